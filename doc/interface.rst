@@ -1,0 +1,430 @@
+Interface
+=========
+
+This chapter defines what is seen at the ports of ``llc_slice`` and ``llc_bank``
+and in the architectural registers of the slice. A testbench can be written from
+it alone. Field layouts are those of the package ``llc_pkg`` (first field is the
+most significant).
+
+Slice ports
+-----------
+
+All ports are synchronous to ``clk`` except ``por_n`` and ``rst_n``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - mesh clock (``mesh_clk``, 1.111 ns) or scan clock (``scan_clk``, 10 ns)
+   * - ``por_n``
+     - in
+     - 1
+     - south
+     - power-on reset, active low, asynchronous
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - warm reset, active low, asynchronous
+   * - ``scan_enable``
+     - in
+     - 1
+     - south
+     - scan shift enable, low in functional mode
+   * - ``scan_in``
+     - in
+     - 40
+     - south
+     - scan chain inputs, four per bank (bank ``k`` owns bits ``4k+3:4k``) and eight for the top (bits 39:32)
+   * - ``scan_out``
+     - out
+     - 40
+     - south
+     - scan chain outputs, numbered as ``scan_in``
+   * - ``mesh_rst_n``
+     - out
+     - 1
+     - north
+     - the slice's internal reset, to the crosspoint port that faces the slice
+   * - ``mesh_rxreq_valid``, ``mesh_rxreq_flit``, ``mesh_rxreq_credit``
+     - in, in, out
+     - 1, 59, 1
+     - north
+     - requests from cores and configuration agents
+   * - ``mesh_rxdat_valid``, ``mesh_rxdat_flit``, ``mesh_rxdat_credit``
+     - in, in, out
+     - 1, 265, 1
+     - north
+     - data beats into the slice: fills, victim data, configuration data
+   * - ``mesh_rxrsp_valid``, ``mesh_rxrsp_flit``, ``mesh_rxrsp_credit``
+     - in, in, out
+     - 1, 8, 1
+     - north
+     - memory write completions
+   * - ``mesh_txreq_valid``, ``mesh_txreq_flit``, ``mesh_txreq_credit``
+     - out, out, in
+     - 1, 47, 1
+     - north
+     - memory reads and memory writes
+   * - ``mesh_txdat_valid``, ``mesh_txdat_flit``, ``mesh_txdat_credit``
+     - out, out, in
+     - 1, 275, 1
+     - north
+     - data beats out of the slice: read data, configuration read data, writeback data
+   * - ``mesh_txrsp_valid``, ``mesh_txrsp_flit``, ``mesh_txrsp_credit``
+     - out, out, in
+     - 1, 24, 1
+     - north
+     - data-buffer grants and completions to requesters
+   * - ``ft_we_in``, ``ft_ew_out``
+     - in, out
+     - 300, 300
+     - west
+     - east-west mesh link, entering eastward and leaving westward
+   * - ``ft_ew_in``, ``ft_we_out``
+     - in, out
+     - 300, 300
+     - east
+     - east-west mesh link, entering westward and leaving eastward
+
+Credit channels
+~~~~~~~~~~~~~~~
+
+A transfer is one cycle with ``valid`` high. The sender may transfer only while
+it holds a credit, and spends one per transfer. The receiver pulses ``credit``
+for one cycle for each buffer entry that it frees, so a credit pulse is one
+credit. There is no other handshake. The slice receives on ``rx`` channels and
+sends on ``tx`` channels.
+
+.. list-table:: Credits granted by the slice
+   :header-rows: 1
+
+   * - Channel
+     - Credits
+     - Freed when
+   * - rxreq
+     - 16
+     - the request's lookup resolves, it merges, or it completes without a lookup
+   * - rxdat
+     - 4
+     - the beat is written into its buffer, one cycle after it arrives
+   * - rxrsp
+     - 4
+     - the completion is consumed, one cycle after it arrives
+
+The slice accepts an rxdat or rxrsp transfer in every cycle, so these two
+channels never stall in the slice. The crosspoint may grant the slice from 1 to
+16 credits on each tx channel; the slice's counters start at zero after every
+reset.
+
+Flit layouts
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flit
+     - Fields, most significant first
+   * - rxreq (59)
+     - ``op[1:0]``, ``part[3:0]``, ``src[6:0]``, ``txn[7:0]``, ``la[37:0]``
+   * - rxdat (265)
+     - ``stxn[7:0]``, ``beat``, ``data[255:0]``
+   * - rxrsp (8)
+     - ``stxn[7:0]``
+   * - txreq (47)
+     - ``write``, ``stxn[7:0]``, ``la[37:0]``
+   * - txdat (275)
+     - ``to_mem``, ``id[14:0]``, ``beat``, ``last``, ``err``, ``data[255:0]``
+   * - txrsp (24)
+     - ``comp``, ``src[6:0]``, ``txn[7:0]``, ``stxn[7:0]``
+
+``la`` is the line address, bits 43:6 of the 44-bit physical address. A
+requester is identified by ``{src, txn}`` (the requester identifier, 15 bits);
+the slice returns it unchanged in every response to that request. Beat 0 of a
+line holds bytes 0 to 31 (``data[7:0]`` is byte 0) and beat 1 bytes 32 to 63.
+
+.. list-table:: Request opcodes
+   :header-rows: 1
+
+   * - ``op``
+     - Name
+     - Meaning
+   * - 0
+     - READ
+     - read a line; the response is two txdat beats
+   * - 1
+     - WRITE_DIRTY
+     - a dirty victim from the requester's cache, written with two data beats after a grant
+   * - 2
+     - WRITE_CLEAN
+     - a clean victim; the slice asks for its data only when it will allocate it
+   * - 3
+     - reserved
+     - must not be sent
+
+A slice transaction number ``stxn`` is ``{gen[1:0], kind[1:0], index[3:0]}``.
+``gen`` is the reset generation. Its kinds are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``kind``
+     - Use
+     - ``index``
+   * - 0
+     - memory read, and the fill beats that answer it
+     - miss-status entry
+   * - 1
+     - memory write, its data beats and its completion
+     - writeback buffer
+   * - 2
+     - grant of a line buffer to a victim writer, and the victim's beats
+     - miss-status entry
+   * - 3
+     - grant of the configuration register to a configuration writer, and its beat
+     - 0
+
+Address map
+~~~~~~~~~~~
+
+The bank of a line is ``la[2:0]`` XOR the three-bit fold of ``la[37:9]`` (the
+XOR of ``la[11:9]``, ``la[14:12]``, ... ``la[35:33]`` and ``{0, la[37:36]}``),
+the set is ``la[8:3]`` and the stored tag is ``la[37:9]``. The configuration
+window is the highest 4 KB page, ``la[37:6]`` all ones. Its 64 lines all address
+the one configuration register below. Lines in the window are never cached and
+never reach memory.
+
+Transactions
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Condition
+     - What the slice sends
+   * - READ
+     - hit
+     - txdat beat 0 and beat 1 (``to_mem`` 0, ``id`` the requester, ``last`` on beat 1)
+   * - READ
+     - miss
+     - txreq read (kind 0) to memory; after both fill beats, the two txdat beats; the line is allocated unless the mask is zero
+   * - WRITE_DIRTY
+     - any
+     - txrsp grant (``comp`` 0, kind 2); the requester then sends two rxdat beats with that ``stxn``; the line is written into the cache with its dirty bit set, or, with a zero mask and a miss, written to memory. No completion follows
+   * - WRITE_CLEAN
+     - hit, or miss with a zero mask
+     - txrsp completion (``comp`` 1) at once; no data is taken and nothing changes
+   * - WRITE_CLEAN
+     - miss, nonzero mask
+     - txrsp grant (kind 2); the two beats are allocated into the cache clean
+   * - READ in the window
+     - configuration read
+     - one txdat beat (``beat`` 0, ``last`` 1) holding the way masks
+   * - WRITE_DIRTY in the window
+     - configuration write
+     - txrsp grant (kind 3); the requester sends one rxdat beat (``beat`` 0); the masks are written; then txrsp completion
+   * - WRITE_CLEAN in the window
+     - any
+     - txrsp completion at once; nothing changes
+
+A memory write is one txreq (``write`` 1, kind 1) and two txdat beats with
+``to_mem`` 1 and ``id`` equal to the zero-extended ``stxn``. The beats may
+precede, follow or surround the txreq. Memory answers with one rxrsp carrying
+that ``stxn``, and the writeback buffer is free from then on. Memory answers a
+read with two rxdat beats, in either order.
+
+The two beats of a response are sent in order, beat 0 first. Other beats may be
+sent between them. An ``err`` bit on a txdat beat means that the beat holds an
+uncorrectable error from the data array. A single-bit error in a 64-bit word of
+the array is corrected without any sign at the ports.
+
+Ordering and collisions
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests meet on
+     - Outcome
+   * - one line
+     - Served in the order in which they reached the port. A read after a victim write of the same line returns the victim's data. A later request does not issue until the earlier one's lookup resolves, and a request that follows a miss waits for the miss to retire unless it merges.
+   * - one line, read after read miss
+     - The later read merges into the miss while the fill has not arrived and the entry has one of its four requester slots free. It is then answered from the fill. Otherwise it waits for the miss to retire and hits. The order of the merged requesters' responses is free.
+   * - one set, other lines
+     - One lookup or miss at a time per set. The order among them is free.
+   * - one miss-status entry
+     - With every entry busy, a request whose lookup misses goes back to waiting and is retried when an entry frees. Hits proceed meanwhile. ``MSHR_ENTRIES`` misses and victim writes may be outstanding.
+   * - one writeback buffer
+     - A request for a line that sits in a writeback buffer waits until memory completes that write, and then reads memory.
+   * - the configuration masks
+     - A request that reaches the port after the completion of a configuration write uses the new masks. A request that is waiting when the write arrives may use either. A configuration read returns the masks of the last completed write.
+   * - a reset
+     - Every request accepted before the reset is lost with no response, and every line in the cache is lost, dirty lines included.
+   * - a stale reset generation
+     - An rxdat or rxrsp transfer whose ``gen`` differs from the current generation is credited and dropped.
+
+Latency
+~~~~~~~
+
+A read that hits in an idle slice returns beat 0 on txdat at most 11 cycles
+after the cycle in which its request is valid at the port, when the slice holds
+txdat credits.
+
+Reset
+~~~~~
+
+``por_n`` and ``rst_n`` are synchronized separately; either one resets the whole
+slice. While reset is asserted and for a fixed stretch after it, the slice
+drives ``mesh_rst_n`` low, returns no credit and drives no ``valid``.
+``mesh_rst_n`` rises in the same cycle as the slice leaves reset. The slice then
+returns its full credit count on each rx channel, one credit a cycle, and counts
+tx credits from zero, so the first transfer in each direction happens in the
+first cycle in which the sender holds a credit. Requests accepted before the
+eight banks have cleared their tags wait in the request queue. The
+feedthrough registers are not reset.
+
+Architectural registers
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Reset value
+     - Written by
+     - Read by
+   * - way mask of partition ``p``
+     - 8 per partition
+     - ``0xFF`` after either reset
+     - configuration write, byte ``p`` of data beat 0
+     - configuration read, byte ``p``; bytes 16 to 31 read as zero
+   * - reset generation
+     - 2
+     - 0 after ``por_n``
+     - advanced by one at the end of each reset caused by ``rst_n`` alone
+     - ``gen`` of every ``stxn`` sent
+
+A way mask bit ``w`` allows partition ``p`` to allocate into way ``w``.
+Lookups compare every way. A zero mask allocates nothing.
+
+Feedthrough
+-----------
+
+``ft_we_out`` equals ``ft_we_in`` one cycle earlier, and ``ft_ew_out`` equals
+``ft_ew_in`` one cycle earlier, in every cycle and in every reset state.
+
+Bank ports
+----------
+
+``llc_bank`` is placed eight times. Every input is captured in a register at the
+bank edge and every output is driven from one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - clock; synchronous reset from the top, active low
+   * - ``scan_enable``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+   * - ``cmd_valid``
+     - in
+     - 1
+     - a command
+   * - ``cmd_op``
+     - in
+     - 2
+     - 0 lookup read, 1 lookup victim, 2 evict read, 3 line write
+   * - ``cmd_set``, ``cmd_tag``
+     - in
+     - 6, 29
+     - set and tag of the line
+   * - ``cmd_mask``
+     - in
+     - 8
+     - ways in which a lookup may choose a victim
+   * - ``cmd_way``, ``cmd_dirty``
+     - in
+     - 3, 1
+     - way to read or write, and the dirty bit that a line write stores
+   * - ``cmd_id``
+     - in
+     - 5
+     - returned unchanged with the command's status and data
+   * - ``cmd_credit``
+     - out
+     - 1
+     - one pulse when a command leaves the command FIFO (4 entries)
+   * - ``wr_valid``, ``wr_data``
+     - in
+     - 1, 256
+     - beat 0 of a line write in the cycle of its command, beat 1 in the next
+   * - ``wr_credit``
+     - out
+     - 1
+     - one pulse when a line of write data leaves the write FIFO (2 lines)
+   * - ``sts_valid``, ``sts_id``
+     - out
+     - 1, 5
+     - status of a lookup or an evict read, in command order
+   * - ``sts_hit``, ``sts_way``
+     - out
+     - 1, 3
+     - the line is present, and its way
+   * - ``sts_alloc``, ``sts_victim_way``
+     - out
+     - 1, 3
+     - the mask is nonzero, and the way chosen for allocation
+   * - ``sts_victim_valid``, ``sts_victim_dirty``, ``sts_victim_tag``
+     - out
+     - 1, 1, 29
+     - state and tag of the line in the chosen way
+   * - ``sts_data``
+     - out
+     - 1
+     - a line read follows this status (a lookup read that hits, or an evict read)
+   * - ``rd_pop``
+     - in
+     - 1
+     - take the next beat of the return FIFO (2 lines)
+   * - ``rd_valid``, ``rd_id``, ``rd_beat``, ``rd_err``, ``rd_data``
+     - out
+     - 1, 5, 1, 1, 256
+     - a returned beat
+
+The top sends a command only while it holds a command credit, and a line write
+only while it also holds a write credit. Both counts start at zero after reset.
+After reset the bank writes all 64 tag rows invalid with good parity, one a
+cycle, and only then returns its 4 command credits and 2 write credits, one per
+cycle. A pulse on ``rd_pop`` in cycle ``t`` puts the next undelivered beat on
+``rd_`` in cycle ``t+2``. The top pops a line's two beats only from the cycle
+after its ``sts_data`` status, and only within the two lines that the return
+FIFO holds, which it counts itself: one slot is reserved with each lookup read
+or evict read that it sends, and freed by a status without data or by the pop
+of the line's beat 1.
+
+A lookup read or lookup victim compares the tag with all eight ways. With no
+hit it picks the allocation way within ``cmd_mask``: the lowest invalid way,
+else the pseudo-LRU way among the masked ways. A lookup read that hits makes the
+hit way the most recently used. A lookup changes nothing else. An evict read
+reads the line in ``cmd_way`` and returns it. A line write stores the line,
+``cmd_tag``, valid and ``cmd_dirty`` in ``cmd_way`` and makes it the most
+recently used. A tag row whose parity fails reads as invalid in every way whose
+32-bit field fails.
