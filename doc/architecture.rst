@@ -1,0 +1,356 @@
+Architecture
+============
+
+The slice has two levels. The top, ``llc_slice``, accepts requests from the
+mesh, decides their order, tracks misses and victim writes, and talks to
+memory. The bank, ``llc_bank``, holds the arrays of one eighth of the cache and
+carries out the commands that the top sends it, one at a time in arrival order.
+The ports of both levels, the flit layouts and the ordering rules seen at the
+ports are defined in the Interface chapter. References such as DR-1 name the
+findings listed in the Design review chapter.
+
+.. list-table:: Levels and names
+   :header-rows: 1
+
+   * - Item
+     - Name
+   * - top level and its sign-off configuration
+     - ``llc_slice``, ``signoff/llc_slice.toml``
+   * - hardened partition, placed eight times
+     - ``llc_bank``, ``signoff/llc_bank.toml``
+   * - locked limits
+     - ``signoff/llc_slice.limits.toml``, ``signoff/llc_bank.limits.toml``
+   * - B0 sign-off configurations
+     - ``signoff/llc_slice_b0.toml``, ``signoff/llc_bank_b0.toml``
+   * - shared types, sizes and flit layouts
+     - ``rtl/llc_pkg.sv``
+
+Addresses
+---------
+
+A request names a line by its line address ``la[37:0]``, the upper 38 bits of
+the 44-bit physical address. The address hash gives the bank as ``la[2:0]``
+XOR a three-bit fold of ``la[37:9]``, and the set as ``la[8:3]``. The bank
+stores ``la[37:9]`` as the tag. Because the fold uses only tag bits, the line
+address of a stored line can be rebuilt from its bank, set and tag, which is
+what a writeback needs. Each bank holds 64 sets of 8 ways of 64-byte lines, so
+a bank holds 32 KB and the slice 256 KB.
+
+Top-level units
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Contents
+   * - port registers
+     - an input register and an output register for each mesh channel, placed
+       in the spine, and a buffer for each mesh pin in the strip along the
+       north edge
+   * - address hash
+     - bank and set of each incoming request, and the decode of the
+       configuration window
+   * - request queue
+     - 16 entries in arrival order, each holding its request until the
+       request's lookup resolves (the rxreq credits equal this depth)
+   * - issue
+     - one decision a cycle, which picks the oldest eligible request and sends
+       it to its bank or merges it into a miss
+   * - miss-status table
+     - ``MSHR_ENTRIES`` entries (8 to 16, planned 12), each with a 64-byte line
+       buffer, the line address, its bank, set and way, a state, and four
+       requester slots for the read that missed and the reads merged into it
+   * - writeback buffers
+     - three buffers of 64 bytes, each held until memory completes its write
+   * - configuration
+     - the way masks of the 16 partitions
+   * - bank crossbar
+     - commands and write data to the eight banks, the 256-bit returns from
+       them, and the txdat arbiter
+   * - feedthrough
+     - one register stage in each direction of the 300-bit east-west mesh link
+   * - reset
+     - the two reset synchronizers, the reset stretch and the reset generation
+
+The number of miss-status entries is set by the first synthesis, within its
+range of 8 to 16, and entered in the Floorplan chapter with the measured cell
+counts. The figure of 12 is the planned one.
+
+Life of a request
+-----------------
+
+Enqueue
+~~~~~~~
+
+A request is captured in the rxreq input register at the end of the cycle in
+which it is valid at the port, hashed to its bank and set, and written into the request
+queue. A request to the configuration window is queued in the same way and is
+served by the configuration unit without a bank lookup.
+
+At enqueue the request is compared with every queued request and with the
+miss-status table, and the results are kept as pairwise same-set and same-line
+bits. The comparison is made against the queue and the table as they will be
+after the issue and the retires of the same cycle. A request that issues or
+retires in the cycle of the enqueue is therefore seen in its new state
+(DR-1). The addresses of the three writeback buffers are compared with
+every queued request in every cycle and the result is not stored, because the
+buffers are allocated and freed at times unrelated to the queue (DR-3).
+
+Issue
+~~~~~
+
+A queued request is eligible when all of the following hold:
+
+- No issued queue entry and no live miss-status entry covers its bank and set.
+  The one exception is a read that can merge into a live read miss to its own
+  line that has a free requester slot and has not yet received both fill
+  beats.
+- No live writeback buffer holds its line.
+- No older queued request is for the same line.
+- A command credit for its bank is available, and for a read also a free slot
+  in that bank's return FIFO, which the top counts itself.
+
+The issue cycle is an AND of the ready bits of each entry followed by an
+age-matrix pick of the oldest ready entry. The chosen request is sent to its
+bank as a lookup read (READ) or a lookup victim (WRITE_DIRTY, WRITE_CLEAN), or
+merges into the miss-status entry of its line. A merge frees the queue entry
+and returns its rxreq credit at once. Line writes and evict reads from the
+miss-status table use the same command credits as the issue.
+
+Lookup result
+~~~~~~~~~~~~~
+
+The bank's status for a lookup resolves the issued request as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Request
+     - Lookup
+     - Action in the top
+   * - READ
+     - hit
+     - The queue entry is freed. The data returns through the reserved return
+       slot, with the requester carried through the bank in the command's
+       identifier.
+   * - READ
+     - miss
+     - The request takes a miss-status entry, which sends the memory read. The
+       queue entry is freed.
+   * - WRITE_DIRTY
+     - hit or miss
+     - The request takes an entry, which grants its line buffer to the writer
+       on txrsp. The queue entry is freed.
+   * - WRITE_CLEAN
+     - hit, or miss with a zero mask
+     - The request is completed on txrsp at once. No entry is taken and the
+       queue entry is freed.
+   * - WRITE_CLEAN
+     - miss with a nonzero mask
+     - The request takes an entry, which grants its line buffer. The queue
+       entry is freed.
+
+A request that needs an entry when none is free goes back to waiting in the
+queue and is retried when an entry frees. Apart from the pseudo-LRU update of a
+read hit, a lookup changes no state in the bank, so a request can be retried
+without anything being undone. Hits never hold an entry. Lookups therefore go
+on while every entry holds a miss, and exactly ``MSHR_ENTRIES`` misses and
+victim writes can be outstanding (DR-5).
+
+Read miss
+~~~~~~~~~
+
+The entry sends a memory read whose slice transaction number carries its own
+index. If the lookup chose a victim way that holds a valid dirty line, the
+entry takes a writeback buffer, waiting for one if all three are busy, and
+sends an evict read that copies the line from the bank into that buffer. The
+evict read reaches the bank's command FIFO ahead of the entry's line write, so
+it reads the old line.
+
+The two fill beats from memory are written into the entry's line buffer, in
+whichever order they arrive. The entry has four requester slots, and the read
+that missed takes the first. Until both fill beats have arrived the entry
+accepts merged reads of its line into the free slots. From then on a read of
+the line waits for the entry to retire and then hits (DR-2). With a nonzero
+mask the entry sends a line write of the fill into the chosen way with the
+dirty bit clear. The requesters are answered from the line buffer. With a zero
+mask the line is not allocated, and the requesters are answered from the line
+buffer alone.
+
+A read miss retires when its line write is in the bank's command FIFO and every
+requester has received both beats. With a zero mask only the second condition
+applies.
+
+Victim write
+~~~~~~~~~~~~
+
+The writer answers the grant with two data beats, which are written into the
+entry's line buffer. The entry then sends a line write into the hit way or,
+on a miss, into the way that the lookup chose, with the dirty bit set for WRITE_DIRTY and
+clear for WRITE_CLEAN. A dirty line that the allocation displaces goes to a
+writeback buffer by an evict read, as for a read miss. A WRITE_DIRTY that
+misses with a zero mask is not allocated. Its data is copied from the line
+buffer into a writeback buffer and written to memory.
+
+A victim write retires when its line write is in the bank's command FIFO, or,
+when it is not allocated, when its data is in a writeback buffer (DR-4).
+
+After either kind of retire, later lookups of the same set enter the bank's
+command FIFO behind the line write and see the new line.
+
+Writeback buffers
+~~~~~~~~~~~~~~~~~
+
+A writeback buffer is allocated when a displacement is known, at the lookup
+result. It sends a memory write whose transaction number carries the buffer's
+index, and its two data beats on txdat. The buffer is freed by memory's
+completion. Memory completes every write, so a buffer always frees. A request
+for a line that sits in a writeback buffer waits until that completion and
+then reads the line from memory.
+
+Data returns
+~~~~~~~~~~~~
+
+The txdat arbiter chooses among read-hit returns from the banks, fill data in
+the line buffers, writeback data and configuration read data, one beat a cycle.
+A hit's return is scheduled when the bank reports the hit, several cycles
+before the data reaches the crossbar (see the Pipeline chapter).
+
+Configuration and partitions
+----------------------------
+
+Every request carries a 4-bit partition identifier. The configuration unit
+holds an 8-bit way mask for each of the 16 partitions, and a set bit allows
+the partition to allocate into that way. Lookups compare all eight ways
+whatever the mask. Allocation picks the lowest invalid way within the mask,
+and else the pseudo-LRU way within the mask. A partition whose mask is zero
+allocates nothing. Its read misses are answered from the line buffer, its
+dirty victims that miss are written to memory, and its clean victims that miss
+are dropped.
+
+The masks are read and written through the configuration window, the highest
+4 KB page of the address space. A configuration write is granted on txrsp.
+The writer then sends one data beat whose byte ``p`` is the mask of partition
+``p``, and the write is completed on txrsp after the masks are written. A new
+mask applies to requests issued after that completion. Both resets set every
+mask to ``0xFF``.
+
+The bank
+--------
+
+Macros
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Use
+     - Row address
+     - Size (um)
+   * - ``fakeram7_64x256``
+     - 1
+     - tags and state, eight 32-bit way fields a row
+     - set
+     - 33.25 x 46.8
+   * - ``fakeram_256x128``
+     - 8
+     - data, 128 bits of a line each
+     - set, ``way[1:0]``
+     - 16.72 x 84.0
+   * - ``fakeram_256x64``
+     - 2
+     - SEC-DED check bits, 64 bits of a line each
+     - set, ``way[1:0]``
+     - 16.72 x 42.0
+
+The data macros form two halves of four, and ``way[2]`` selects the half.
+Data macro ``j`` of each half holds bits ``128j+127:128j`` of the line, and
+each half has one check-bit macro. One access reads or writes a whole line in
+one half (four data macros and one check-bit macro). The macros have no write
+mask and the tag macro has no reset.
+
+Tag format
+~~~~~~~~~~
+
+Way ``w`` occupies bits ``32w+31:32w`` of the tag row of its set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits of the way field
+     - Content
+   * - 31
+     - parity, chosen so that the XOR of all 32 bits is zero
+   * - 30
+     - dirty
+   * - 29
+     - valid
+   * - 28:0
+     - tag, ``la[37:9]``
+
+An all-zero field is an invalid way with correct parity. A way field whose
+parity fails reads as invalid. Because the tag macro has no write mask, a line
+write reads the row, replaces its own way's field and writes the whole row
+back.
+
+Data protection
+~~~~~~~~~~~~~~~
+
+Each 64-bit word of a line, with its 8 check bits, forms a (72,64) SEC-DED
+code. Check byte ``i`` of the check-bit row covers line bits ``64i+63:64i``. A
+single flipped bit among the 72 is corrected. Two flipped bits in one word are
+detected, and the beat that carries the word is returned with ``err`` set. Beat
+0 carries words 0 to 3 and beat 1 words 4 to 7.
+
+Replacement
+~~~~~~~~~~~
+
+Each set has a tree pseudo-LRU of 7 bits, held in flip-flops (448 a bank) and
+cleared by reset. The root bit chooses between ways 0 to 3 and ways 4 to 7, the
+next level between pairs and the leaves between the two ways of a pair. A bit
+points to the half that is to be replaced next, and a bit of one points to the
+upper half (the higher way numbers). An access to way ``w`` sets
+every bit on the path to ``w`` to point away from it. A lookup read that hits
+and a line write count as accesses. No other command changes the bits.
+
+To choose a victim within a mask, the walk starts at the root and follows each
+bit, except that where the half that the bit points to holds no way of the mask
+it takes the other half. The walk is used only when every way of the mask is
+valid. Otherwise the lowest invalid way of the mask is chosen. With a zero mask
+no way is chosen and the status reports that nothing can be allocated.
+
+Command processing
+~~~~~~~~~~~~~~~~~~
+
+The bank takes four commands: lookup read, lookup victim, evict read and line
+write. It behaves as if it executed them one at a time in arrival order. In
+particular, a command that reads a set's tag row after a line write of that
+set sees the row that the line write stored, and a read of a line after its
+line write returns the new data.
+
+.. list-table:: Bank FIFOs
+   :header-rows: 1
+
+   * - FIFO
+     - Depth
+     - Flow control
+   * - command
+     - 4 commands
+     - credit to the top when a command leaves the FIFO
+   * - write data
+     - 2 lines
+     - credit to the top when a line's data leaves the FIFO
+   * - return
+     - 2 lines
+     - slots counted by the top, which pops each beat
+
+Reset of the bank
+~~~~~~~~~~~~~~~~~
+
+The tag macro keeps whatever it holds across a reset. After every reset the
+bank writes all 64 tag rows as zero, one row a cycle, which marks every way
+invalid with correct parity (DR-6). Only then does it return its command and
+write credits. A reset therefore empties the cache, dirty lines included.

@@ -1,0 +1,117 @@
+Clocks, reset and scan
+======================
+
+The slice has one clock domain. Its clock input ``clk`` carries either the mesh
+clock or the scan clock. The chip's clock controller selects one of them, so
+the two are exclusive by construction, and the constraints of each mode define
+exactly one clock on ``clk``. No clock is divided or generated inside the
+slice, and both levels use the same modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clock
+     - Period
+     - Use
+   * - ``func``
+     - ``mesh_clk``
+     - 1.111 ns
+     - normal operation, ``scan_enable`` low
+   * - ``scan_shift``
+     - ``scan_clk``
+     - 10 ns
+     - scan shift, ``scan_enable`` high
+
+Clock tree
+----------
+
+``clk`` enters at the south edge, at the middle channel of the south row. The
+root runs up that channel to the centre of the spine, and a trunk runs along
+the spine to the west and the east. The trunk feeds the top's registers and the
+``clk`` pin of each bank. Each bank pin is fed earlier than the top's registers
+by the bank's own insertion delay, as the bank's timing view gives it, so that
+the registers on the two sides of a bank edge are clocked together.
+
+Inside the bank the macro clock pins are fed about 100 ps ahead of the
+flip-flops. This meets the macros' 50 ps hold without hold buffers, with margin
+for the 10 ps hold uncertainty of B0, and gives the read paths out of the
+macros the time that the paths into them lose. These figures rest on the
+typical-only timing view of the SRAMs and are estimates (see the Pipeline
+chapter).
+
+Clock gates are ICGx1 cells behind the wrapper ``llc_clock_gate``, with their
+test enable on ``scan_enable``. They gate the line buffers of the miss-status
+table, the writeback buffers, the configuration masks and the staging
+registers of each bank. Every clock gate is enabled while reset is asserted, so
+that the registers behind it are reset too (DR-9). The feedthrough registers
+have neither a clock gate nor a reset.
+
+The insertion delay of each level and the skew at the port registers will be
+entered here from the first clock-tree run of each level. No clock tree has
+been built yet.
+
+Reset
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Input
+     - Kind
+     - Reset generation
+   * - ``por_n``
+     - power-on, active low, asynchronous
+     - cleared to 0
+   * - ``rst_n``
+     - warm, active low, asynchronous
+     - advanced by one at the end of a reset caused by ``rst_n`` alone
+
+Each input passes through its own two-stage synchronizer in the top, and either
+one resets the whole slice. Every register uses a synchronous reset, because
+the kit's scan flip-flops have no other. However short the input pulse, the
+internal reset lasts at least as many cycles as the reset pipeline to the banks
+is deep, plus one, so that every register of both levels is in reset in a
+common cycle (DR-8). The internal reset also drives ``mesh_rst_n``, so the
+crosspoint port that faces the slice leaves reset in the same cycle as the
+slice.
+
+While reset is asserted the slice returns no credits and drives no ``valid``.
+After reset each receiver returns its full credit count, one credit a cycle,
+and each sender's count starts at zero. The first transfer on a channel
+therefore happens in the first cycle in which its sender holds a credit. Each
+bank first writes its 64 tag rows as invalid and only then returns its command
+and write credits, so no lookup reaches a bank earlier than 64 cycles after the
+bank leaves reset. Requests accepted in the meantime wait in the request queue.
+
+A reset of the slice has these effects:
+
+- Every request accepted before the reset is lost without a response.
+- Every line in the cache is lost, dirty lines included.
+- Every way mask returns to ``0xFF``.
+- The reset generation is cleared (``por_n``) or advanced (``rst_n`` alone).
+- The crosspoint port that faces the slice is reset through ``mesh_rst_n``.
+- The feedthrough goes on passing mesh traffic in both directions.
+
+Every slice transaction number (memory reads, memory writes and data grants)
+carries the two-bit reset generation. An rxdat or rxrsp transfer of another
+generation is credited and discarded, so a reply to a transaction from before a
+warm reset cannot reach an entry or buffer that has been reused since (DR-7).
+The generation returns to the same value after four warm resets, so a reply
+that outlives four warm resets would be taken as current.
+
+Scan
+----
+
+Every register is a scan flip-flop, the feedthrough registers included. Each
+bank has four chains and the top has eight, which gives the slice 40 chains on
+``scan_in[39:0]`` and ``scan_out[39:0]``, numbered as in the Interface chapter.
+``scan_enable`` selects shift, and it is held low in the ``func`` mode. Shift
+runs on ``scan_clk``. No chain ends on the first stage of a synchronizer.
+
+SRAMs, clock gates and synchronizers sit behind wrappers, so that each kind of
+kit cell is instantiated in one module.
+
+The length of each chain, and whether it inverts the data that it shifts, will
+be listed here from the scan insertion run of each level. Scan has not been
+inserted yet.

@@ -1,0 +1,176 @@
+Design review
+=============
+
+The architecture was reviewed before design work began, by working concrete
+cases through it and recomputing its budgets. Each finding below changed the
+architecture as its Fix column states, and the other chapters describe the
+design with every fix in place. Case files in ``tests/cases/`` are run by the
+testbench's ``+test=cases`` run. None of the tests or runs below has been run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - A dirty victim write to line X is queued in cycle 1 and issues in cycle
+       2, and a read of X queued in cycle 2 is compared with the queue as it
+       stood before that issue. The read then waits forever on a freed entry,
+       or issues into the set while the victim write is live and returns old
+       data.
+     - high
+     - Enqueue compares against the queue and table as they will be after the
+       same cycle's issue and retires.
+     - ``tests/cases/dr01_same_line_pairs.case``, every pairing of operations
+       back to back on one line and on one set
+     - not yet run
+   * - DR-2
+     - A read merges into a miss entry in the cycle in which the entry sends
+       its last beat and retires. The read is never answered, or receives
+       another line once the entry is reused.
+     - high
+     - An entry accepts merges only until its fill arrives. Later reads wait
+       for the retire and then hit.
+     - ``tests/cases/dr02_merge_around_fill.case``, reads of one line in every
+       cycle around the fill and the last beat
+     - not yet run
+   * - DR-3
+     - A miss displaces dirty line Y into a writeback buffer after a read of Y
+       was queued. With the buffer match taken at enqueue, the read issues
+       after the miss retires and reads Y from memory before the write of Y
+       completes.
+     - high
+     - The three buffer addresses are compared with every queued request in
+       every cycle, and the result is not stored.
+     - ``tests/cases/dr03_read_displaced_dirty.case``, with write completions
+       delayed by the memory model
+     - not yet run
+   * - DR-4
+     - A dirty victim write that hits retires at its lookup, and a read of the
+       same line then returns the old line while the victim's beats are still
+       on their way. Without any retire point the set stays blocked.
+     - high
+     - A victim write retires when its line write is in the bank's command
+       FIFO, or, when it is not allocated, when its data is in a writeback
+       buffer.
+     - ``tests/cases/dr04_victim_hit_then_read.case``, with the writer's
+       answer to the grant delayed
+     - not yet run
+   * - DR-5
+     - If every issued request held a miss-status entry, one read hit and one
+       victim write every two cycles would need about 10 entries with no miss
+       at all, and 8 entries would give about 80% of the required throughput.
+       With every entry holding a miss, a hit to an idle bank would wait a
+       whole memory latency.
+     - high
+     - Hits hold no entry. The queue keeps each request until its lookup
+       resolves, and a miss or victim write takes an entry at its lookup
+       result or is retried.
+     - ``+test=workload`` (lookups and data in each direction at least 90% of
+       peak, at the chosen ``MSHR_ENTRIES``) and
+       ``tests/cases/dr05_full_table_hit.case``, a hit timed with the table
+       full of misses
+     - not yet run
+   * - DR-6
+     - After power-up the tag macro holds random rows, so about half the ways
+       read valid and some dirty, and the first allocations write random lines
+       back to random addresses. A four-state simulation shows X on the hit
+       signal.
+     - critical
+     - After every reset each bank writes its 64 tag rows invalid with correct
+       parity before it returns its credits. A reset empties the cache.
+     - the four-state Icarus reset run, and
+       ``tests/cases/dr06_random_tags.case``, reads after reset with random
+       initial tags
+     - Icarus run not yet written, case not yet run
+   * - DR-7
+     - Entry 5 reads line A from memory and ``rst_n`` then resets the slice.
+       After the reset entry 5 serves a miss on line B, and the late fill of A
+       is returned to B's requester as B.
+     - critical
+     - A two-bit reset generation in every slice transaction number, cleared
+       by ``por_n`` and advanced by each warm reset. Transfers of another
+       generation are credited and discarded.
+     - ``+test=warm_reset`` in mid-traffic, with the memory model answering
+       old requests after the reset, and ``tests/cases/dr07_stale_fill.case``
+     - not yet run
+   * - DR-8
+     - The crosspoint leaves reset a cycle before the slice and returns a
+       credit that the slice's counter, still in reset, loses. Each reset can
+       lose another, until rxrsp has no credit and no writeback buffer frees.
+       A reset shorter than the bank reset pipeline lets the top count the
+       banks' credits twice.
+     - high
+     - The slice drives its internal reset out on ``mesh_rst_n`` and stretches
+       every reset to the depth of the bank reset pipeline plus one cycle.
+     - ``+test=warm_reset`` and ``+test=por_reset``, and
+       ``tests/cases/dr08_reset_lengths.case``, resets of one and of many
+       cycles in mid-traffic followed by a full-rate run at the same
+       throughput
+     - not yet run
+   * - DR-9
+     - The configuration masks are clocked through a gate that only a
+       configuration write enables, so a synchronous reset does not reach them
+       and the first miss uses an unknown mask and victim way.
+     - medium
+     - Every clock gate is enabled while reset is asserted.
+     - the four-state Icarus reset run
+     - not yet written
+   * - DR-10
+     - The cut of the spine beside its centre carries about 1,840 long wires,
+       more than the 1,786 usable M4 and M6 tracks of a 70 um spine. A bus
+       that hops over a bank on M6 (187 um) has about 80 ps of transition,
+       above the 75 ps of B0.
+     - high
+     - A spine of 92 um with banks of 175 x 137 um. Every horizontal bus stays
+       in the spine with its repeaters.
+     - global-route congestion map and overflow count of the first placed
+       slice, recorded in ``runs/``
+     - no placed slice yet
+   * - DR-11
+     - A mesh port net runs about 150 um of M7 over a bank to the spine. With
+       the pin load the pin sees about 95 ps, within the 100 ps of A0 and
+       20 ps over the 75 ps of B0, on about 700 ports.
+     - medium
+     - A buffer for each mesh pin, in a strip about 4 um tall along the north
+       edge.
+     - the slice's sign-off electrical check, and the transition limit in the
+       slice's B0 sign-off run
+     - later, after routing
+   * - DR-12
+     - At 12 entries the top's storage alone (6,144 line-buffer bits, 1,536
+       writeback bits, 600 feedthrough registers with repeaters and the port
+       registers) is about 12,000 cells, and the whole top about 25,000,
+       against the planned 17,000.
+     - medium
+     - The first synthesis counts both levels and sets ``MSHR_ENTRIES``
+       nearest the planned counts. A level still off them has its planned size
+       corrected, with its function unchanged, and the outline is derived
+       again.
+     - cell counts of the first synthesis, recorded in ``runs/`` and in the
+       Floorplan chapter
+     - not yet run
+   * - DR-13
+     - Sign-off counts a bank as a block, so its utilization figure reads
+       about 71% for the slice and about 5% for the spine, against a target of
+       53%.
+     - low
+     - The 53% is counted flat (standard cells of both levels and the 88
+       macros over the slice's core) by the project's floorplan check.
+       Sign-off's figures are reported beside it with no limit.
+     - the floorplan check in CI
+     - not yet written
+   * - DR-14
+     - With the macro clocks 80 ps ahead of the flip-flops, hold at the macro
+       inputs passes at FF with the 10 ps uncertainty of B0 by only 4 to 9 ps
+       (an estimate on the SRAMs' typical view).
+     - low
+     - Macro clocks about 100 ps ahead of the flip-flops.
+     - the bank's hold slack at FF in the A0 and B0 sign-off runs
+     - later, after routing

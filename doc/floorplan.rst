@@ -1,0 +1,268 @@
+Floorplan and power
+===================
+
+The slice is about twice as wide as it is tall. Two rows of four banks face a
+horizontal spine. The north row is placed R0 and the south row MX, so every
+bank has its pins on its spine edge. Bank ``k`` of the north row faces bank
+``k+4`` of the south row, and the two form a column whose returns meet in a
+2:1 merge in the spine. The spine holds the top's logic, the port registers,
+the feedthrough registers at its middle, and every horizontal top-level bus
+with its repeaters. No top-level cell stands over a bank.
+
+.. list-table:: Planned outline
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - slice
+     - 740 x 370 um
+   * - bank
+     - 175 x 137 um
+   * - spine
+     - 92 um tall, the full width
+   * - strip for the mesh pin buffers
+     - about 4 um tall, along the north edge
+   * - channels between banks
+     - at most 12 um
+
+Area
+----
+
+.. list-table:: Macro area
+   :header-rows: 1
+
+   * - Macro
+     - Count a bank
+     - Size (um)
+     - Area a bank (um2)
+   * - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - 11,235.8
+   * - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.0
+     - 1,404.5
+   * - ``fakeram7_64x256``
+     - 1
+     - 33.25 x 46.8
+     - 1,556.1
+   * - bank
+     - 11
+     -
+     - 14,196.4
+   * - slice (eight banks)
+     - 88
+     -
+     - 113,571
+
+The cell area is estimated at 0.15 um2 a cell, counted after scan insertion,
+the clock tree and timing repair.
+
+.. list-table:: Planned cell area
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Area (um2)
+   * - bank
+     - 24,000
+     - 3,600
+   * - top, own cells
+     - 17,000
+     - 2,550
+   * - slice, both levels
+     - 209,000
+     - 31,350
+
+Utilization is counted flat, as the standard-cell area of both levels plus the
+88 macros over the core of the slice, and the target is 53%. The core must
+therefore be (31,350 + 113,571) / 0.53 = 273,400 um2. The planned outline of
+740 x 370 um is 273,800 um2 and gives 52.9%. The height is two rows of banks
+and the spine with the north strip (137 + 92 + 137 + 4 = 370 um). The width is
+four banks (700 um) and 40 um for the three channels and the margins at the
+west and east edges.
+
+Finding DR-12 estimates the top at about 25,000 cells rather than 17,000 (at
+12 entries, from its storage of 6,144 line-buffer bits, 1,536 writeback bits,
+600 feedthrough registers and the port registers). That adds 1,200 um2 and
+raises the flat figure to 53.4% on the same outline.
+
+The project's floorplan check computes the flat figure. Sign-off's
+``utilisation_pct`` of each level counts a bank as a block and is reported
+beside it with no limit. Counted that way the eight banks take 191,800 um2, so
+the slice reads about 71%. Inside a bank the macros and cells take 17,796 um2
+of 23,975 um2, or 74%.
+
+The cell counts above, the number of miss-status entries and this outline are
+the planned figures. The first synthesis counts the cells of both levels,
+``MSHR_ENTRIES`` is then set within 8 to 16 to come nearest the planned counts,
+and the outline is derived again from the measured area. The measured counts,
+the chosen number of entries and the resulting outline will be entered in this
+section with the name of their run in ``runs/``. No synthesis has been run
+yet.
+
+Bank floorplan
+--------------
+
+The eight data macros stand in the row farthest from the spine, in four pairs.
+A pair is the half-0 and the half-1 macro of the same bits, mirrored so that
+their pins face a logic channel between them, which holds the half select and
+the write drivers. The tag macro, the two check-bit macros and the rest of the
+bank's logic lie in the row next to the spine, with the edge registers along
+the spine edge.
+
+The far row is 84 um deep, which leaves 53 um of the bank's 137 um for the near
+row, whose deepest macro is the tag macro at 46.8 um. Across the bank the data
+macros take 8 x 16.72 = 133.8 um of the 175 um, which leaves 41 um for the four
+pair channels and the gaps between pairs. In the near row the tag and
+check-bit macros take 66.7 um of the width, which leaves about 108 x 53 um for
+logic.
+
+Spine
+-----
+
+The densest cut of the spine is the one beside its centre, where the buses of
+the four banks on one side pass. The count below takes one command bus for each
+bank and one write-data bus shared by the banks of a side, with the widths of
+the bank ports.
+
+.. list-table:: Long wires at the cut beside the centre
+   :header-rows: 1
+
+   * - Group
+     - Wires
+   * - feedthrough, both directions
+     - 600
+   * - two merged returns, 264 bits each
+     - 528
+   * - write data, with a valid for each of four banks
+     - 260
+   * - commands to four banks, 55 bits each
+     - 220
+   * - status from four banks, 46 bits each
+     - 184
+   * - command credits, write credits and pops of four banks
+     - 12
+   * - scan chains of four banks, scan enable and reset
+     - 34
+   * - total
+     - 1,838
+
+The horizontal layers that carry long wires are M4 and M6, since M2 serves the
+cells. Across 92 um there are 92 / 0.048 = 1,916 tracks of M4 and
+92 / 0.064 = 1,437 tracks of M6, or 3,353 in all. Of these, 70% are taken as
+usable for long wires. The rest go to the M6 straps and their vias and to the
+local wiring of the spine's own cells. The 2,347 usable tracks carry the 1,838
+wires at 78% (55% of all tracks). A spine of 70 um would have 1,786 usable
+tracks, fewer than the wires (DR-10).
+
+A bus that left the spine to cross a bank on M6 would run about 187 um without
+a repeater, which gives about 80 ps of transition against the 75 ps of B0.
+Every horizontal bus therefore stays in the spine with its repeaters. The
+global-route congestion map and overflow count of the first placed slice will
+confirm or correct the occupancy above and will be entered here with the name
+of their run. No placed slice exists yet.
+
+Pins and channels
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Edge
+     - Position
+   * - ``mesh_*``, ``mesh_rst_n``
+     - north
+     - above the centre of the spine
+   * - ``ft_we_in``, ``ft_ew_out``
+     - west
+     - at the height of the spine
+   * - ``ft_ew_in``, ``ft_we_out``
+     - east
+     - at the height of the spine
+   * - ``clk``, ``por_n``, ``rst_n``, ``scan_enable``, ``scan_in``, ``scan_out``
+     - south
+     - at the middle channel of the south row
+   * - ``VDD``, ``VSS``
+     - top face
+     - bump pads on M9
+
+Each mesh pin has a buffer in the north strip, and its net crosses the north
+row on M7 between that buffer and the spine, about 141 um. Without the buffer
+the pin would see about 95 ps of transition, which meets the 100 ps of A0 and
+not the 75 ps of B0 (DR-11). The clock, reset and scan pins are buffered up the
+middle channel of the south row to the spine. The feedthrough pins meet the
+spine directly, and each direction runs about 370 um from its pin to the
+register at the middle and as far again to the other edge.
+
+Layers
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Signal layers
+     - Supply layers
+   * - bank
+     - M1 to M5
+     - M1 to M5, with the supply pins as M5 straps
+   * - top
+     - M1 to M7
+     - straps on M6 and M7, and M8 and M9 for power alone
+
+The top's signals cross the banks only on M6 and M7.
+
+Power
+-----
+
+The static IR drop limit of 3% applies to each rail. The drops of the two
+levels add, so the limit is shared between them.
+
+.. list-table:: IR drop budget, each rail
+   :header-rows: 1
+
+   * - Part
+     - Share
+   * - inside a bank
+     - 1.0%
+   * - bumps to the bank pins and the top's cells
+     - 2.0%
+   * - total
+     - 3.0%
+
+.. list-table:: Macro power for the drop analysis
+   :header-rows: 1
+
+   * - Macro
+     - Each
+     - Count a bank
+     - A bank
+   * - ``fakeram_256x128``
+     - 4 mW
+     - 8
+     - 32 mW
+   * - ``fakeram_256x64``
+     - 2 mW
+     - 2
+     - 4 mW
+   * - ``fakeram7_64x256``
+     - 3 mW
+     - 1
+     - 3 mW
+   * - total
+     -
+     - 11
+     - 39 mW
+
+The 88 macros of the slice draw 312 mW. Over the 23,975 um2 of a bank, the
+macros alone draw about 1.6 W/mm2. The power of the standard cells comes from
+the activity of the testbench's workload run and will be entered here with the
+sign-off run that uses it.
+
+The supplies enter through bump pads of 16 um on M9, with each rail's bumps on
+a 50 um grid. Over 740 x 370 um that is about 100 bumps a rail, about ten of
+them over each bank. The top's grid runs from M9 and M8 down through the M7 and
+M6 straps to the banks' M5 straps and the top's cell rows.

@@ -1,0 +1,205 @@
+Pipeline and timing budgets
+===========================
+
+Read hit
+--------
+
+A read that hits in an idle slice takes the path below. Cycle 0 is the cycle in
+which the request is valid at the mesh port, and each row names the work done
+before the register at the end of that cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Level
+     - Work
+   * - 0
+     - top
+     - pin, strip buffer and net over the north row to the rxreq input register
+   * - 1
+     - top
+     - address hash, enqueue compares, queue write
+   * - 2
+     - top
+     - issue decision, command register
+   * - 3
+     - spine
+     - spine wire to the bank's command register
+   * - 4
+     - bank
+     - tag macro access, with the set taken from the command register
+   * - 5
+     - bank
+     - tag row out of the macro, parity and way compare, hit way, victim
+       choice, address of the data and check-bit macros, status register
+   * - 6
+     - bank
+     - line and check bits out of the macros, into a register
+   * - 7
+     - bank
+     - check-bit syndrome
+   * - 8
+     - bank
+     - correction, beat select, bank output register
+   * - 9
+     - spine
+     - column merge and return crossbar to the txdat output register
+   * - 10
+     - top
+     - first beat at the port, through the buffer in the north strip
+
+The second beat follows in cycle 11. The hit is found in cycle 5 and reported
+on the status port in cycle 6. The txdat arbiter schedules the return from that
+status and pops the bank's return FIFO in cycle 7, which places beat 0 on the
+bank's ``rd_`` port in cycle 9. Because the return is known three cycles ahead,
+the column-merge and crossbar selects come from registers, and cycle 9 holds
+only wires and multiplexers.
+
+.. list-table:: Hit latency
+   :header-rows: 1
+
+   * - Item
+     - Cycles
+     - ns
+   * - required, request at the port to first beat at the port
+     - 11
+     - 12.22
+   * - pipeline above
+     - 10
+     - 11.11
+   * - spare
+     - 1
+     - 1.11
+
+The latency holds when the slice has a txdat credit. If layout shows that a
+port or spine path needs a second register stage, the spare cycle can take it.
+
+Timing targets
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - A0
+     - B0
+   * - setup corner
+     - SS, 0.63 V, 100 C, 5% OCV
+     - same
+   * - hold corners
+     - SS and FF (0.77 V, 0 C)
+     - same
+   * - setup uncertainty
+     - 33 ps
+     - 33 ps
+   * - hold uncertainty
+     - 5 ps
+     - 10 ps
+   * - signal transition
+     - 100 ps
+     - 75 ps
+   * - clock transition
+     - 75 ps
+     - 75 ps
+   * - SLVT cells of each level
+     - at most 28%
+     - at most 28%
+
+LVT cells are not limited. The port budgets of the slice are given in the
+Integration chapter.
+
+Bank edge
+---------
+
+Every bank input is captured and every bank output launched by a register at
+the bank edge. The bank keeps about 30% of the period on its side of each edge
+register, and the top gets the rest of the cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Bank's share
+     - Top's share
+   * - top register to bank input register (``cmd_``, ``wr_``, ``rd_pop``)
+     - 333 ps, pin to register, setup included
+     - 745 ps, clock to pin
+   * - bank output register to top register (``sts_``, ``rd_``, credits)
+     - 333 ps, clock to pin
+     - 745 ps, pin to register, setup included
+
+The top's share is 1111 - 333 - 33 = 745 ps, the 33 ps being the setup
+uncertainty. In the bank's own constraints each bank port has an input or
+output delay of 1111 - 333 = 778 ps outside it. The top's share must hold the
+launching register's clock-to-output, the spine wire, and the command crossbar
+or the column merge and return crossbar, together with the OCV of the clock
+paths that the two registers do not share. The clock tree balances the two
+registers (see the Clocks chapter), so no skew is budgeted beyond that.
+
+With each bank's pins at the middle of its spine edge, the spine wire from the
+centre of the slice is about 280 um long to an outer column and about 95 um to
+an inner one, plus up to 46 um across the spine.
+
+SRAM timing
+-----------
+
+The macros have a timing view at the typical corner only (0.7 V, 25 C), and
+sign-off derates it by 10%. Every figure in this section rests on that view and
+is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Typical view
+     - With 10% derate
+   * - clock to output
+     - 218 ps
+     - 240 ps
+   * - setup of inputs
+     - 50 ps
+     - 55 ps
+   * - hold of inputs
+     - 50 ps
+     - 55 ps
+
+Inside the bank the macro clock pins are fed about 100 ps ahead of the
+flip-flops. Read data therefore appears about 140 ps after the flip-flops'
+clock edge, and a path from a macro to a register has about
+1111 - 140 - 33 = 938 ps before the register's setup. A path from a register
+into a macro loses the same 100 ps and has about 1111 - 100 - 55 - 33 = 923 ps
+after the register's clock-to-output. The path from the tag macro to the data
+macros in cycle 5, through the parity check, the way compare and the hit-way
+select, pays both and has about 923 - 140 = 783 ps. Finding DR-14 put the hold slack at the macro inputs at FF,
+with the 10 ps hold uncertainty of B0 and the macro clocks 80 ps ahead, at 4 to
+9 ps. The further 20 ps raises it to about 24 to 29 ps without hold buffers.
+
+Throughput
+----------
+
+The slice takes one lookup a cycle and moves one 32-byte beat a cycle in each
+direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Per cycle
+     - At 900 MHz
+   * - lookups
+     - 1
+     - 900 million a second
+   * - data out (txdat)
+     - 32 bytes
+     - 28.8 GB/s
+   * - data in (rxdat)
+     - 32 bytes
+     - 28.8 GB/s
+
+A line is two beats, so read data alone fills txdat at one read every two
+cycles. A stream of one read hit and one dirty victim write every two cycles
+uses all three figures at once. The workload run of the testbench measures
+each of the three as a share of its peak, and each share must be at least 90%.
+These shares are entered here from the workload run when it has been made. No
+such run exists yet.

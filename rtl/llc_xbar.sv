@@ -1,0 +1,163 @@
+module llc_xbar
+  import llc_pkg::*;
+(
+  input  logic clk,
+  input  logic reset,
+
+  // lookups from the issue decision
+  input  logic                  issue_valid,
+  input  logic [BANK_WIDTH-1:0] issue_bank,
+  input  logic                  issue_read,
+  input  logic [SET_WIDTH-1:0]  issue_set,
+  input  logic [TAG_WIDTH-1:0]  issue_tag,
+  input  logic [PART_WIDTH-1:0] issue_part,
+  input  logic [3:0]            issue_index,
+  input  logic [PARTITIONS-1:0][WAYS-1:0] masks,
+
+  // evict reads and line writes from the miss-status table
+  input  logic                     command_take,
+  input  logic [BANK_WIDTH-1:0]    command_take_bank,
+  input  logic                     command_take_write,
+  input  logic                     stage_valid,
+  input  logic [BANK_WIDTH-1:0]    stage_bank,
+  input  logic [1:0]               stage_op,
+  input  logic [SET_WIDTH-1:0]     stage_set,
+  input  logic [TAG_WIDTH-1:0]     stage_tag,
+  input  logic [WAY_WIDTH-1:0]     stage_way,
+  input  logic                     stage_dirty,
+  input  logic [BANK_ID_WIDTH-1:0] stage_id,
+  input  logic                     write_valid,
+  input  logic [BANK_WIDTH-1:0]    write_bank,
+  input  logic [BEAT_WIDTH-1:0]    write_data,
+  input  logic [BANKS-1:0]         bank_hold,
+
+  // bank feedback
+  input  logic [BANKS-1:0] bank_cmd_credit,
+  input  logic [BANKS-1:0] bank_wr_credit,
+  input  logic [BANKS-1:0] sts_valid,
+  input  logic [BANKS-1:0] sts_data,
+  input  logic [BANKS-1:0] return_slot_free,
+
+  // bank command and write ports
+  output logic [BANKS-1:0]                    cmd_valid,
+  output logic [BANKS-1:0][1:0]               cmd_op,
+  output logic [BANKS-1:0][SET_WIDTH-1:0]     cmd_set,
+  output logic [BANKS-1:0][TAG_WIDTH-1:0]     cmd_tag,
+  output logic [BANKS-1:0][WAYS-1:0]          cmd_mask,
+  output logic [BANKS-1:0][WAY_WIDTH-1:0]     cmd_way,
+  output logic [BANKS-1:0]                    cmd_dirty,
+  output logic [BANKS-1:0][BANK_ID_WIDTH-1:0] cmd_id,
+  output logic [BANKS-1:0]                    wr_valid,
+  output logic [BEAT_WIDTH-1:0]               wr_data,
+
+  output logic [BANKS-1:0] bank_ready,
+  output logic [BANKS-1:0] command_ready,
+  output logic [BANKS-1:0] command_spare,
+  output logic [BANKS-1:0] write_ready,
+  output logic [BANKS-1:0] return_ready,
+  output logic [BANKS-1:0] return_empty
+);
+
+  logic [BANKS-1:0][2:0] command_count;
+  logic [BANKS-1:0][1:0] write_count;
+  logic [BANKS-1:0][1:0] return_used;
+  logic [BANKS-1:0]      lookup;
+  logic [BANKS-1:0]      take;
+  logic [BANKS-1:0]      staged;
+  logic [BANKS-1:0]      evict;
+  logic [BANKS-1:0]      return_status_free;
+  logic [WAYS-1:0]       issue_mask;
+
+  assign issue_mask = masks[issue_part];
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      lookup[b] = issue_valid && issue_bank == BANK_WIDTH'(b);
+      take[b] = command_take && command_take_bank == BANK_WIDTH'(b);
+      staged[b] = stage_valid && stage_bank == BANK_WIDTH'(b);
+      evict[b] = take[b] & ~command_take_write;
+      return_status_free[b] = sts_valid[b] & ~sts_data[b];
+    end
+  end
+
+  // credit and return slot counts
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      command_count <= '0;
+      write_count <= '0;
+      return_used <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        command_count[b] <= command_count[b] + 3'(bank_cmd_credit[b]) - 3'(lookup[b]) - 3'(take[b]);
+        write_count[b] <= write_count[b] + 2'(bank_wr_credit[b]) - 2'(take[b] & command_take_write);
+        // victim lookups hold a return slot too, so every status without data frees one
+        return_used[b] <= return_used[b] + 2'(lookup[b]) + 2'(evict[b])
+                          - 2'(return_status_free[b]) - 2'(return_slot_free[b]);
+      end
+    end
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      command_ready[b] = command_count[b] != '0;
+      command_spare[b] = command_count[b] > 3'd1;
+      write_ready[b] = write_count[b] != '0;
+      return_ready[b] = return_used[b] != 2'(BANK_RET_DEPTH);
+      return_empty[b] = return_used[b] == '0;
+      // a staged command owns the bank's command register in this cycle
+      bank_ready[b] = command_ready[b] & return_ready[b] & ~bank_hold[b] & ~staged[b];
+    end
+  end
+
+  // command registers, one per bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      cmd_valid <= '0;
+      cmd_op <= '0;
+      cmd_set <= '0;
+      cmd_tag <= '0;
+      cmd_mask <= '0;
+      cmd_way <= '0;
+      cmd_dirty <= '0;
+      cmd_id <= '0;
+    end else begin
+      // payload loads every cycle, cmd_valid qualifies it
+      for (int b = 0; b < BANKS; b++) begin
+        cmd_valid[b] <= lookup[b] | staged[b];
+        if (lookup[b]) begin
+          cmd_op[b] <= issue_read ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
+          cmd_set[b] <= issue_set;
+          cmd_tag[b] <= issue_tag;
+          cmd_mask[b] <= issue_mask;
+          cmd_way[b] <= '0;
+          cmd_dirty[b] <= 1'b0;
+          cmd_id[b] <= {1'b0, issue_index};
+        end else begin
+          cmd_op[b] <= stage_op;
+          cmd_set[b] <= stage_set;
+          cmd_tag[b] <= stage_tag;
+          cmd_mask[b] <= '0;
+          cmd_way[b] <= stage_way;
+          cmd_dirty[b] <= stage_dirty;
+          cmd_id[b] <= stage_id;
+        end
+      end
+    end
+  end
+
+  // shared write bus
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wr_valid <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        wr_valid[b] <= write_valid && write_bank == BANK_WIDTH'(b);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_data <= write_data;
+  end
+
+endmodule

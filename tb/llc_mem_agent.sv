@@ -1,0 +1,408 @@
+package llc_mem_agent_pkg;
+
+  import llc_pkg::*;
+  import llc_tb_pkg::*;
+  import llc_ref_model_pkg::*;
+
+  typedef struct {
+    stxn_t stxn;
+    la_t la;
+    line_t data;
+    longint unsigned ready;
+    bit stale;
+  } mem_read_t;
+
+  typedef struct {
+    stxn_t stxn;
+    logic beat;
+    beat_t data;
+    bit stale;
+    bit final_beat;
+  } mem_beat_t;
+
+  typedef struct {
+    stxn_t stxn;
+    la_t la;
+    int version;
+    longint unsigned ready;
+    bit stale;
+  } mem_completion_t;
+
+  typedef struct {
+    bit have_request;
+    bit have_beat [2];
+    bit complete;
+    stxn_t stxn;
+    la_t la;
+    beat_t beat_data [2];
+    bit err;
+  } mem_write_t;
+
+  class llc_mem_agent;
+
+    llc_ref_model model;
+    logic [GEN_WIDTH-1:0] gen;
+
+    int delay;
+    int write_delay;
+    bit hold_read;
+    bit hold_write;
+    int order;
+
+    bit entry_busy [16];
+    mem_read_t reads [$];
+    mem_beat_t beats [$];
+    mem_completion_t completions [$];
+    mem_write_t writes [WB_BUFFERS];
+
+    int read_count;
+    int write_count;
+    int stale_sent;
+    bit err_possible;
+
+    function new(llc_ref_model model);
+      this.model = model;
+      gen = '0;
+      delay = 4;
+      write_delay = 4;
+      hold_read = 1'b0;
+      hold_write = 1'b0;
+      order = 0;
+      read_count = 0;
+      write_count = 0;
+      stale_sent = 0;
+      err_possible = 1'b0;
+      clear();
+    endfunction
+
+    function void clear();
+      for (int i = 0; i < 16; i++) begin
+        entry_busy[i] = 1'b0;
+      end
+      for (int i = 0; i < WB_BUFFERS; i++) begin
+        clear_write(i);
+      end
+      reads.delete();
+      beats.delete();
+      completions.delete();
+    endfunction
+
+    function void clear_write(int index);
+      writes[index].have_request = 1'b0;
+      writes[index].have_beat[0] = 1'b0;
+      writes[index].have_beat[1] = 1'b0;
+      writes[index].complete = 1'b0;
+      writes[index].stxn = '0;
+      writes[index].la = '0;
+      writes[index].beat_data[0] = '0;
+      writes[index].beat_data[1] = '0;
+      writes[index].err = 1'b0;
+    endfunction
+
+    function bit write_open(la_t la);
+      for (int i = 0; i < WB_BUFFERS; i++) begin
+        if (writes[i].have_request && writes[i].la == la) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
+    endfunction
+
+    function bit check_stxn(stxn_t stxn, stxn_kind_e kind, int limit, string what);
+      if (stxn.gen != gen) begin
+        fail($sformatf("%s with stxn %s of generation %0d, current generation is %0d", what, stxn_text(stxn), stxn.gen, gen));
+        return 1'b0;
+      end
+      if (stxn.kind != kind) begin
+        fail($sformatf("%s with stxn %s of kind %0d, expected kind %0d", what, stxn_text(stxn), stxn.kind, kind));
+        return 1'b0;
+      end
+      if (stxn.index >= limit) begin
+        fail($sformatf("%s with stxn %s, index out of range", what, stxn_text(stxn)));
+        return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    // txreq from the slice
+    function void request(txreq_flit_t flit);
+      if (!flit.write) begin
+        read_request(flit);
+      end else begin
+        write_request(flit);
+      end
+    endfunction
+
+    function void read_request(txreq_flit_t flit);
+      mem_read_t read;
+      llc_request matched;
+      read_count++;
+      note($sformatf("memory read %h stxn %s", flit.la, stxn_text(flit.stxn)));
+      if (!check_stxn(flit.stxn, STXN_FILL, 16, $sformatf("memory read of %h", flit.la))) begin
+        return;
+      end
+      if (is_config(flit.la)) begin
+        fail($sformatf("memory read of configuration line %h", flit.la));
+      end
+      if (entry_busy[flit.stxn.index]) begin
+        fail($sformatf("memory read of %h uses miss-status entry %0d, which is still busy", flit.la, flit.stxn.index));
+      end
+      if (write_open(flit.la)) begin
+        fail($sformatf("memory read of %h while a memory write of the line is not complete", flit.la));
+      end
+      matched = model.match_memory_read(flit.la);
+      if (matched == null) begin
+        if (model.read_open(flit.la)) begin
+          fail($sformatf("memory read of %h, which the cache holds for every open read", flit.la));
+        end else begin
+          fail($sformatf("memory read of %h with no read of the line open", flit.la));
+        end
+      end
+      entry_busy[flit.stxn.index] = 1'b1;
+      read.stxn = flit.stxn;
+      read.la = flit.la;
+      read.data = model.memory(flit.la);
+      read.ready = cycle + 1 + delay;
+      read.stale = 1'b0;
+      reads.push_back(read);
+    endfunction
+
+    function void write_request(txreq_flit_t flit);
+      int index;
+      if (!check_stxn(flit.stxn, STXN_WBACK, WB_BUFFERS, $sformatf("memory write of %h", flit.la))) begin
+        return;
+      end
+      index = flit.stxn.index;
+      note($sformatf("memory write %h stxn %s", flit.la, stxn_text(flit.stxn)));
+      if (is_config(flit.la)) begin
+        fail($sformatf("memory write of configuration line %h", flit.la));
+      end
+      if (writes[index].have_request) begin
+        fail($sformatf("memory write of %h uses writeback buffer %0d before its write of %h completed", flit.la, index, writes[index].la));
+        return;
+      end
+      if (write_open(flit.la)) begin
+        fail($sformatf("second memory write of %h before the first completed", flit.la));
+      end
+      writes[index].have_request = 1'b1;
+      writes[index].stxn = flit.stxn;
+      writes[index].la = flit.la;
+      try_complete(index);
+    endfunction
+
+    // txdat beat with to_mem set
+    function void write_beat(txdat_flit_t flit);
+      stxn_t stxn;
+      int index;
+      if (flit.id[RID_WIDTH-1:STXN_WIDTH] != 0) begin
+        fail($sformatf("memory data beat with id %h, not a zero-extended stxn", flit.id));
+        return;
+      end
+      stxn = stxn_t'(flit.id[STXN_WIDTH-1:0]);
+      if (!check_stxn(stxn, STXN_WBACK, WB_BUFFERS, "memory data beat")) begin
+        return;
+      end
+      index = stxn.index;
+      if (flit.last != flit.beat) begin
+        fail($sformatf("memory data beat %0d of stxn %s with last %0d", flit.beat, stxn_text(stxn), flit.last));
+      end
+      if (writes[index].have_beat[flit.beat]) begin
+        fail($sformatf("memory data beat %0d of stxn %s sent twice", flit.beat, stxn_text(stxn)));
+        return;
+      end
+      if (writes[index].complete) begin
+        fail($sformatf("memory data beat of stxn %s for a writeback buffer whose write is complete", stxn_text(stxn)));
+        return;
+      end
+      writes[index].have_beat[flit.beat] = 1'b1;
+      writes[index].beat_data[flit.beat] = flit.data;
+      writes[index].err = writes[index].err | flit.err;
+      writes[index].stxn = stxn;
+      try_complete(index);
+    endfunction
+
+    function void try_complete(int index);
+      mem_completion_t completion;
+      line_t line;
+      int version;
+      if (!(writes[index].have_request && writes[index].have_beat[0] && writes[index].have_beat[1])) begin
+        return;
+      end
+      line = {writes[index].beat_data[1], writes[index].beat_data[0]};
+      version = model.write_version(writes[index].la, line);
+      write_count++;
+      if (writes[index].err) begin
+        if (!err_possible) begin
+          fail($sformatf("memory write of %h carries an uncorrectable error with no fault armed", writes[index].la));
+        end
+      end else if (version < 0) begin
+        if (model.history.exists(writes[index].la) && model.memory(writes[index].la) == line) begin
+          fail($sformatf("memory write of %h carries the data that memory already holds (a clean line written back)", writes[index].la));
+        end else begin
+          fail($sformatf("memory write of %h carries data that the line never held since memory was written (%h...)", writes[index].la, line[63:0]));
+        end
+      end
+      writes[index].complete = 1'b1;
+      completion.stxn = writes[index].stxn;
+      completion.la = writes[index].la;
+      completion.version = version;
+      completion.ready = cycle + 1 + write_delay;
+      completion.stale = 1'b0;
+      completions.push_back(completion);
+    endfunction
+
+    // replies that are due
+    function void tick();
+      int i;
+      i = 0;
+      while (i < reads.size()) begin
+        if (!hold_read && cycle >= reads[i].ready) begin
+          answer(reads[i]);
+          reads.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    endfunction
+
+    function void answer(mem_read_t read);
+      mem_beat_t first;
+      mem_beat_t second;
+      bit swap;
+      swap = order == 1 || (order == 2 && $urandom_range(1, 0) == 1);
+      first.stxn = read.stxn;
+      first.stale = read.stale;
+      first.beat = swap;
+      first.data = read.data[swap*BEAT_WIDTH +: BEAT_WIDTH];
+      first.final_beat = 1'b0;
+      second.stxn = read.stxn;
+      second.stale = read.stale;
+      second.beat = !swap;
+      second.data = read.data[(!swap)*BEAT_WIDTH +: BEAT_WIDTH];
+      second.final_beat = 1'b1;
+      beats.push_back(first);
+      beats.push_back(second);
+    endfunction
+
+    function bit beat_ready();
+      return beats.size() > 0;
+    endfunction
+
+    function mem_beat_t take_beat();
+      mem_beat_t beat;
+      beat = beats.pop_front();
+      if (beat.stale) begin
+        stale_sent++;
+      end else if (beat.final_beat) begin
+        entry_busy[beat.stxn.index] = 1'b0;
+      end
+      return beat;
+    endfunction
+
+    function bit completion_ready();
+      return completions.size() > 0 && !hold_write && cycle >= completions[0].ready;
+    endfunction
+
+    function mem_completion_t take_completion();
+      mem_completion_t completion;
+      completion = completions.pop_front();
+      if (completion.stale) begin
+        stale_sent++;
+      end else begin
+        if (completion.version >= 0) begin
+          model.commit(completion.la, completion.version);
+        end
+        clear_write(completion.stxn.index);
+      end
+      return completion;
+    endfunction
+
+    // the crosspoint port enters reset: complete writes reach memory at once, and
+    // after a warm reset the replies still come, with the old generation
+    function void port_reset();
+      for (int i = 0; i < WB_BUFFERS; i++) begin
+        if (writes[i].complete) begin
+          if (completions_version(i) >= 0) begin
+            model.commit(writes[i].la, completions_version(i));
+          end
+        end
+        clear_write(i);
+      end
+      foreach (completions[i]) begin
+        completions[i].stale = 1'b1;
+      end
+      foreach (reads[i]) begin
+        reads[i].stale = 1'b1;
+      end
+      foreach (beats[i]) begin
+        beats[i].stale = 1'b1;
+      end
+      for (int i = 0; i < 16; i++) begin
+        entry_busy[i] = 1'b0;
+      end
+    endfunction
+
+    // stale replies that a new generation would take for its own are dropped
+    function void drop_aliasing(logic [GEN_WIDTH-1:0] new_gen);
+      int i;
+      i = 0;
+      while (i < reads.size()) begin
+        if (reads[i].stale && reads[i].stxn.gen == new_gen) begin
+          reads.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      i = 0;
+      while (i < beats.size()) begin
+        if (beats[i].stale && beats[i].stxn.gen == new_gen) begin
+          beats.delete(i);
+        end else begin
+          i++;
+        end
+      end
+      i = 0;
+      while (i < completions.size()) begin
+        if (completions[i].stale && completions[i].stxn.gen == new_gen) begin
+          completions.delete(i);
+        end else begin
+          i++;
+        end
+      end
+    endfunction
+
+    function int completions_version(int index);
+      foreach (completions[i]) begin
+        if (!completions[i].stale && completions[i].stxn.index == index) begin
+          return completions[i].version;
+        end
+      end
+      return -1;
+    endfunction
+
+    function bit idle();
+      if (reads.size() > 0 || beats.size() > 0 || completions.size() > 0) begin
+        return 1'b0;
+      end
+      for (int i = 0; i < WB_BUFFERS; i++) begin
+        if (writes[i].have_request || writes[i].have_beat[0] || writes[i].have_beat[1]) begin
+          return 1'b0;
+        end
+      end
+      return 1'b1;
+    endfunction
+
+    function string state_text();
+      string text;
+      text = $sformatf("memory: %0d reads, %0d beats, %0d completions queued", reads.size(), beats.size(), completions.size());
+      for (int i = 0; i < WB_BUFFERS; i++) begin
+        if (writes[i].have_request || writes[i].have_beat[0] || writes[i].have_beat[1]) begin
+          text = {text, $sformatf("; buffer %0d request %0d beats %0d%0d la %h", i, writes[i].have_request, writes[i].have_beat[0], writes[i].have_beat[1], writes[i].la)};
+        end
+      end
+      return text;
+    endfunction
+
+  endclass
+
+endpackage

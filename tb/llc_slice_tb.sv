@@ -1,0 +1,2319 @@
+module llc_slice_tb;
+
+  import llc_pkg::*;
+  import llc_tb_pkg::*;
+  import llc_ref_model_pkg::*;
+  import llc_mem_agent_pkg::*;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int CONFIG_SRC = 127;
+  localparam int CHANNELS = 3;
+  localparam int CH_REQ = 0;
+  localparam int CH_DAT = 1;
+  localparam int CH_RSP = 2;
+  localparam int RX_CREDIT_BOUND = 4;
+  localparam int INITIAL_CREDIT_BOUND = 32;
+  localparam int RESET_ENTRY_BOUND = 8;
+  localparam int RESET_EXIT_BOUND = 64;
+  localparam int HIT_LATENCY_LIMIT = 11;
+  localparam int RATE_TARGET_PCT = 90;
+  localparam int RATE_TOLERANCE_PCT = 6;
+
+  // slice ports
+  logic clk;
+  logic por_n;
+  logic rst_n;
+  logic scan_enable;
+  logic [39:0] scan_in;
+  logic [39:0] scan_out;
+  logic mesh_rst_n;
+  logic mesh_rxreq_valid;
+  logic [RXREQ_WIDTH-1:0] mesh_rxreq_flit;
+  logic mesh_rxreq_credit;
+  logic mesh_rxdat_valid;
+  logic [RXDAT_WIDTH-1:0] mesh_rxdat_flit;
+  logic mesh_rxdat_credit;
+  logic mesh_rxrsp_valid;
+  logic [RXRSP_WIDTH-1:0] mesh_rxrsp_flit;
+  logic mesh_rxrsp_credit;
+  logic mesh_txreq_valid;
+  logic [TXREQ_WIDTH-1:0] mesh_txreq_flit;
+  logic mesh_txreq_credit;
+  logic mesh_txdat_valid;
+  logic [TXDAT_WIDTH-1:0] mesh_txdat_flit;
+  logic mesh_txdat_credit;
+  logic mesh_txrsp_valid;
+  logic [TXRSP_WIDTH-1:0] mesh_txrsp_flit;
+  logic mesh_txrsp_credit;
+  logic [FT_WIDTH-1:0] ft_we_in;
+  logic [FT_WIDTH-1:0] ft_ew_out;
+  logic [FT_WIDTH-1:0] ft_ew_in;
+  logic [FT_WIDTH-1:0] ft_we_out;
+
+  llc_slice dut (
+    .clk               (clk),
+    .por_n             (por_n),
+    .rst_n             (rst_n),
+    .scan_enable       (scan_enable),
+    .scan_in           (scan_in),
+    .scan_out          (scan_out),
+    .mesh_rst_n        (mesh_rst_n),
+    .mesh_rxreq_valid  (mesh_rxreq_valid),
+    .mesh_rxreq_flit   (mesh_rxreq_flit),
+    .mesh_rxreq_credit (mesh_rxreq_credit),
+    .mesh_rxdat_valid  (mesh_rxdat_valid),
+    .mesh_rxdat_flit   (mesh_rxdat_flit),
+    .mesh_rxdat_credit (mesh_rxdat_credit),
+    .mesh_rxrsp_valid  (mesh_rxrsp_valid),
+    .mesh_rxrsp_flit   (mesh_rxrsp_flit),
+    .mesh_rxrsp_credit (mesh_rxrsp_credit),
+    .mesh_txreq_valid  (mesh_txreq_valid),
+    .mesh_txreq_flit   (mesh_txreq_flit),
+    .mesh_txreq_credit (mesh_txreq_credit),
+    .mesh_txdat_valid  (mesh_txdat_valid),
+    .mesh_txdat_flit   (mesh_txdat_flit),
+    .mesh_txdat_credit (mesh_txdat_credit),
+    .mesh_txrsp_valid  (mesh_txrsp_valid),
+    .mesh_txrsp_flit   (mesh_txrsp_flit),
+    .mesh_txrsp_credit (mesh_txrsp_credit),
+    .ft_we_in          (ft_we_in),
+    .ft_ew_out         (ft_ew_out),
+    .ft_ew_in          (ft_ew_in),
+    .ft_we_out         (ft_we_out)
+  );
+
+  // bench state
+  llc_ref_model model;
+  llc_mem_agent mem;
+
+  typedef struct {
+    stxn_t stxn;
+    logic beat;
+    beat_t data;
+    longint unsigned ready;
+    bit stale;
+    llc_request owner;
+  } core_beat_t;
+
+  llc_request pending [$];
+  llc_request live [int];
+  core_beat_t core_beats [$];
+  int next_txn [128];
+  int grant_delay;
+  longint unsigned watchdog_limit;
+
+  // crosspoint port
+  bit reset_seen;
+  bit port_in_reset;
+  bit cause_por;
+  bit cause_warm;
+  logic [GEN_WIDTH-1:0] gen;
+  int por_left;
+  int rst_left;
+  longint unsigned pin_assert_cycle;
+  longint unsigned pin_release_cycle;
+  bit pin_reset_open;
+  longint unsigned reset_exit_cycle;
+  longint unsigned reset_entry_cycle;
+  int resets_seen;
+
+  int rx_full [CHANNELS];
+  int rx_held [CHANNELS];
+  int rx_initial [CHANNELS];
+  cycle_fifo rx_sent_cycle [CHANNELS];
+  longint unsigned first_credit_cycle [CHANNELS];
+  longint unsigned first_send_cycle [CHANNELS];
+  int rx_credit_latency_max;
+  bit rxdat_turn;
+
+  int tx_limit [CHANNELS];
+  int tx_delay [CHANNELS];
+  int tx_given [CHANNELS];
+  cycle_fifo tx_free_at [CHANNELS];
+
+  // feedthrough
+  logic [FT_WIDTH-1:0] ft_we_last;
+  logic [FT_WIDTH-1:0] ft_ew_last;
+  longint unsigned ft_checked;
+  longint unsigned ft_checked_in_reset;
+
+  // fault injection, applied on the falling edge
+  bit fault_request;
+  int fault_kind;
+  int fault_row;
+  logic [255:0] fault_flip;
+  bit fault_double;
+
+  // counters for expect
+  int count_memrd;
+  int count_memwr;
+  int count_grant;
+  int count_comp;
+  int count_reads;
+
+  // measurement window
+  bit measure_on;
+  longint unsigned measure_cycles;
+  longint unsigned measure_req;
+  longint unsigned measure_txdat;
+  longint unsigned measure_rxdat;
+  longint unsigned measure_no_credit;
+  longint unsigned measure_no_request;
+
+  // latency of reads marked for it
+  int last_latency;
+  int max_latency;
+  int latency_samples;
+
+  // clock
+  real period_ns;
+  real high_ns;
+  real low_ns;
+
+  initial begin
+    clk = 1'b0;
+    por_n = 1'b0;
+    rst_n = 1'b1;
+    scan_enable = 1'b0;
+    scan_in = '0;
+    mesh_rxreq_valid = 1'b0;
+    mesh_rxreq_flit = '0;
+    mesh_rxdat_valid = 1'b0;
+    mesh_rxdat_flit = '0;
+    mesh_rxrsp_valid = 1'b0;
+    mesh_rxrsp_flit = '0;
+    mesh_txreq_credit = 1'b0;
+    mesh_txdat_credit = 1'b0;
+    mesh_txrsp_credit = 1'b0;
+    ft_we_in = '0;
+    ft_ew_in = '0;
+    ft_we_last = '0;
+    ft_ew_last = '0;
+    ft_checked = 0;
+    ft_checked_in_reset = 0;
+    model = new();
+    mem = new(model);
+    for (int s = 0; s < 128; s++) begin
+      next_txn[s] = 0;
+    end
+    grant_delay = 0;
+    watchdog_limit = 400000;
+    reset_seen = 1'b0;
+    port_in_reset = 1'b0;
+    cause_por = 1'b1;
+    cause_warm = 1'b0;
+    gen = '0;
+    por_left = 8;
+    rst_left = 0;
+    pin_assert_cycle = 0;
+    pin_release_cycle = 0;
+    pin_reset_open = 1'b1;
+    reset_exit_cycle = 0;
+    reset_entry_cycle = 0;
+    resets_seen = 0;
+    rx_full[CH_REQ] = RXREQ_CREDITS;
+    rx_full[CH_DAT] = RXDAT_CREDITS;
+    rx_full[CH_RSP] = RXRSP_CREDITS;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      rx_sent_cycle[ch] = new();
+      tx_free_at[ch] = new();
+      rx_held[ch] = 0;
+      rx_initial[ch] = 0;
+      first_credit_cycle[ch] = 0;
+      first_send_cycle[ch] = 0;
+      tx_limit[ch] = 8;
+      tx_delay[ch] = 0;
+      tx_given[ch] = 0;
+    end
+    rx_credit_latency_max = 0;
+    rxdat_turn = 1'b0;
+    fault_request = 1'b0;
+    fault_kind = 0;
+    fault_row = 0;
+    fault_flip = '0;
+    fault_double = 1'b0;
+    count_memrd = 0;
+    count_memwr = 0;
+    count_grant = 0;
+    count_comp = 0;
+    count_reads = 0;
+    measure_on = 1'b0;
+    measure_cycles = 0;
+    measure_req = 0;
+    measure_txdat = 0;
+    measure_rxdat = 0;
+    measure_no_credit = 0;
+    measure_no_request = 0;
+    last_latency = -1;
+    max_latency = -1;
+    latency_samples = 0;
+    llc_fault_pkg::data_armed = 1'b0;
+    llc_fault_pkg::check_armed = 1'b0;
+    llc_fault_pkg::tag_armed = 1'b0;
+  end
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 1.111;
+    end
+    high_ns = $rtoi(period_ns * 500.0) / 1000.0;
+    low_ns = period_ns - high_ns;
+    #(low_ns);
+    forever begin
+      clk = 1'b1;
+      #(high_ns);
+      clk = 1'b0;
+      #(low_ns);
+    end
+  end
+
+  // the port model runs on the falling edge: it samples what the slice drives in
+  // this cycle and drives the inputs that the slice takes at the next rising edge
+  always @(negedge clk) begin
+    kernel();
+  end
+
+  function automatic void kernel();
+    cycle++;
+    feedthrough();
+    reset_pins();
+    apply_fault();
+
+    // outputs are judged only once the power-on reset has acted
+    if (!reset_seen) begin
+      if (mesh_rst_n === 1'b0) begin
+        reset_seen = 1'b1;
+        enter_port_reset();
+        drive_idle();
+        return;
+      end else begin
+        drive_idle();
+        if (cycle > 64) begin
+          fail("mesh_rst_n never went low after power-on reset");
+          end_run();
+        end
+        return;
+      end
+    end
+
+    if ($isunknown(mesh_rst_n)) begin
+      fail("mesh_rst_n is unknown");
+    end
+    if (mesh_rst_n !== 1'b1) begin
+      if (!port_in_reset) begin
+        enter_port_reset();
+      end
+      quiet_in_reset();
+      drive_idle();
+      reset_bounds();
+      return;
+    end
+    if (port_in_reset) begin
+      leave_port_reset();
+    end
+    reset_bounds();
+
+    unknown_outputs();
+    receive_tx();
+    mem.tick();
+    send_rx();
+    take_rx_credits();
+    return_tx_credits();
+
+    if (measure_on) begin
+      measure_cycles++;
+      if (pending.size() == 0) begin
+        measure_no_request++;
+      end else if (!mesh_rxreq_valid) begin
+        measure_no_credit++;
+      end
+    end
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: run passed %0d cycles", watchdog_limit));
+      dump_state();
+      end_run();
+    end
+    if (errors >= max_errors) begin
+      dump_state();
+      end_run();
+    end
+  endfunction
+
+  // feedthrough
+  function automatic void feedthrough();
+    logic [FT_WIDTH-1:0] next_we;
+    logic [FT_WIDTH-1:0] next_ew;
+    if (cycle > 2) begin
+      if (ft_we_out !== ft_we_last) begin
+        fail($sformatf("ft_we_out differs from ft_we_in of the previous cycle in bit %0d", first_difference(ft_we_out, ft_we_last)));
+      end
+      if (ft_ew_out !== ft_ew_last) begin
+        fail($sformatf("ft_ew_out differs from ft_ew_in of the previous cycle in bit %0d", first_difference(ft_ew_out, ft_ew_last)));
+      end
+      ft_checked++;
+      if (mesh_rst_n !== 1'b1 || por_n !== 1'b1 || rst_n !== 1'b1) begin
+        ft_checked_in_reset++;
+      end
+    end
+    for (int word = 0; word < (FT_WIDTH + 31) / 32; word++) begin
+      logic [31:0] a;
+      logic [31:0] b;
+      a = $urandom();
+      b = $urandom();
+      for (int bit_index = 0; bit_index < 32; bit_index++) begin
+        if (word * 32 + bit_index < FT_WIDTH) begin
+          next_we[word*32+bit_index] = a[bit_index];
+          next_ew[word*32+bit_index] = b[bit_index];
+        end
+      end
+    end
+    ft_we_in = next_we;
+    ft_ew_in = next_ew;
+    ft_we_last = next_we;
+    ft_ew_last = next_ew;
+  endfunction
+
+  function automatic int first_difference(logic [FT_WIDTH-1:0] seen, logic [FT_WIDTH-1:0] expected);
+    for (int i = 0; i < FT_WIDTH; i++) begin
+      if (seen[i] !== expected[i]) begin
+        return i;
+      end
+    end
+    return -1;
+  endfunction
+
+  // reset pins
+  function automatic void reset_pins();
+    bit por_was;
+    bit rst_was;
+    por_was = por_n;
+    rst_was = rst_n;
+    if (por_left > 0) begin
+      por_n = 1'b0;
+      por_left--;
+    end else begin
+      por_n = 1'b1;
+    end
+    if (rst_left > 0) begin
+      rst_n = 1'b0;
+      rst_left--;
+    end else begin
+      rst_n = 1'b1;
+    end
+    if ((por_was && !por_n) || (rst_was && !rst_n)) begin
+      pin_assert_cycle = cycle;
+      pin_reset_open = 1'b1;
+    end
+    if ((!por_was || !rst_was) && por_n && rst_n) begin
+      pin_release_cycle = cycle;
+    end
+  endfunction
+
+  function automatic void reset_bounds();
+    if (pin_reset_open && !port_in_reset && reset_seen && cycle > pin_assert_cycle + RESET_ENTRY_BOUND) begin
+      fail($sformatf("mesh_rst_n did not fall within %0d cycles of the reset pin", RESET_ENTRY_BOUND));
+      pin_reset_open = 1'b0;
+    end
+    if (port_in_reset && por_n && rst_n && cycle > pin_release_cycle + RESET_EXIT_BOUND) begin
+      fail($sformatf("mesh_rst_n stayed low %0d cycles after the reset pins rose", RESET_EXIT_BOUND));
+      dump_state();
+      end_run();
+    end
+  endfunction
+
+  function automatic void enter_port_reset();
+    note("crosspoint port enters reset");
+    port_in_reset = 1'b1;
+    reset_entry_cycle = cycle;
+    pin_reset_open = 1'b0;
+    resets_seen++;
+    if (!cause_por && !cause_warm) begin
+      fail("mesh_rst_n fell with no reset pin asserted");
+    end
+
+    // open requests are lost, and victim data granted before the reset still comes, stale
+    foreach (core_beats[i]) begin
+      core_beats[i].stale = 1'b1;
+      core_beats[i].owner = null;
+    end
+    live.delete();
+    mem.port_reset();
+    model.reset();
+
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      rx_held[ch] = 0;
+      rx_initial[ch] = 0;
+      rx_sent_cycle[ch].clear();
+      first_credit_cycle[ch] = 0;
+      first_send_cycle[ch] = 0;
+      tx_given[ch] = 0;
+      tx_free_at[ch].clear();
+    end
+  endfunction
+
+  function automatic void leave_port_reset();
+    int i;
+    port_in_reset = 1'b0;
+    reset_exit_cycle = cycle;
+    if (cause_por) begin
+      gen = '0;
+    end else if (cause_warm) begin
+      gen = gen + 1'b1;
+    end
+    cause_por = 1'b0;
+    cause_warm = 1'b0;
+    mem.gen = gen;
+    mem.drop_aliasing(gen);
+    i = 0;
+    while (i < core_beats.size()) begin
+      if (core_beats[i].stale && core_beats[i].stxn.gen == gen) begin
+        core_beats.delete(i);
+      end else begin
+        i++;
+      end
+    end
+    note($sformatf("crosspoint port leaves reset, generation %0d", gen));
+  endfunction
+
+  function automatic void quiet_in_reset();
+    if (mesh_txreq_valid !== 1'b0 || mesh_txdat_valid !== 1'b0 || mesh_txrsp_valid !== 1'b0) begin
+      fail($sformatf("the slice drives a valid while mesh_rst_n is low (txreq %b txdat %b txrsp %b, cycle %0d of the reset)",
+                     mesh_txreq_valid, mesh_txdat_valid, mesh_txrsp_valid, cycle - reset_entry_cycle + 1));
+    end
+    if (mesh_rxreq_credit !== 1'b0 || mesh_rxdat_credit !== 1'b0 || mesh_rxrsp_credit !== 1'b0) begin
+      fail($sformatf("the slice returns a credit while mesh_rst_n is low (rxreq %b rxdat %b rxrsp %b, cycle %0d of the reset)",
+                     mesh_rxreq_credit, mesh_rxdat_credit, mesh_rxrsp_credit, cycle - reset_entry_cycle + 1));
+    end
+  endfunction
+
+  function automatic void unknown_outputs();
+    if ($isunknown({mesh_txreq_valid, mesh_txdat_valid, mesh_txrsp_valid, mesh_rxreq_credit, mesh_rxdat_credit, mesh_rxrsp_credit})) begin
+      fail("a valid or credit output of the slice is unknown");
+    end
+    if (mesh_txreq_valid === 1'b1 && $isunknown(mesh_txreq_flit)) begin
+      fail("txreq flit is unknown");
+    end
+    if (mesh_txdat_valid === 1'b1 && $isunknown(mesh_txdat_flit[TXDAT_WIDTH-1:BEAT_WIDTH])) begin
+      fail("txdat header is unknown");
+    end
+    if (mesh_txrsp_valid === 1'b1 && $isunknown(mesh_txrsp_flit)) begin
+      fail("txrsp flit is unknown");
+    end
+  endfunction
+
+  function automatic void drive_idle();
+    mesh_rxreq_valid = 1'b0;
+    mesh_rxdat_valid = 1'b0;
+    mesh_rxrsp_valid = 1'b0;
+    mesh_txreq_credit = 1'b0;
+    mesh_txdat_credit = 1'b0;
+    mesh_txrsp_credit = 1'b0;
+  endfunction
+
+  // faults
+  function automatic void apply_fault();
+    if (!fault_request) begin
+      return;
+    end
+    fault_request = 1'b0;
+    llc_fault_pkg::data_armed = 1'b0;
+    llc_fault_pkg::check_armed = 1'b0;
+    llc_fault_pkg::tag_armed = 1'b0;
+    case (fault_kind)
+      1: begin
+        llc_fault_pkg::data_row = fault_row[7:0];
+        llc_fault_pkg::data_flip = fault_flip[127:0];
+        llc_fault_pkg::data_armed = 1'b1;
+      end
+      2: begin
+        llc_fault_pkg::check_row = fault_row[7:0];
+        llc_fault_pkg::check_flip = fault_flip[63:0];
+        llc_fault_pkg::check_armed = 1'b1;
+      end
+      3: begin
+        llc_fault_pkg::tag_row = fault_row[5:0];
+        llc_fault_pkg::tag_flip = fault_flip;
+        llc_fault_pkg::tag_armed = 1'b1;
+        model.fuzz_row(fault_row[5:0]);
+      end
+      default: begin
+      end
+    endcase
+    mem.err_possible = mem.err_possible | fault_double;
+    if (fault_double) begin
+      foreach (live[id]) begin
+        live[id].err_possible = 1'b1;
+      end
+    end
+  endfunction
+
+  // the slice's tx channels
+  function automatic void tx_take(int ch, string name);
+    if (tx_given[ch] == 0) begin
+      fail($sformatf("%s transfer with no credit held", name));
+    end else begin
+      tx_given[ch]--;
+    end
+    tx_free_at[ch].push(cycle + 1 + tx_delay[ch]);
+  endfunction
+
+  function automatic void return_tx_credits();
+    bit pulse [CHANNELS];
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      pulse[ch] = 1'b0;
+      if (tx_free_at[ch].size() > 0 && tx_free_at[ch].head() <= cycle) begin
+        void'(tx_free_at[ch].pop());
+        if (tx_given[ch] + tx_free_at[ch].size() < tx_limit[ch]) begin
+          pulse[ch] = 1'b1;
+        end
+      end else if (tx_given[ch] + tx_free_at[ch].size() < tx_limit[ch]) begin
+        pulse[ch] = 1'b1;
+      end
+      if (pulse[ch]) begin
+        tx_given[ch]++;
+      end
+    end
+    mesh_txreq_credit = pulse[CH_REQ];
+    mesh_txdat_credit = pulse[CH_DAT];
+    mesh_txrsp_credit = pulse[CH_RSP];
+  endfunction
+
+  function automatic void receive_tx();
+    txreq_flit_t request;
+    txdat_flit_t data;
+    txrsp_flit_t response;
+    if (mesh_txreq_valid) begin
+      tx_take(CH_REQ, "txreq");
+      request = txreq_flit_t'(mesh_txreq_flit);
+      if (request.write) begin
+        count_memwr++;
+      end else begin
+        count_memrd++;
+      end
+      mem.request(request);
+    end
+    if (mesh_txdat_valid) begin
+      tx_take(CH_DAT, "txdat");
+      data = txdat_flit_t'(mesh_txdat_flit);
+      if (measure_on) begin
+        measure_txdat++;
+      end
+      if (data.to_mem) begin
+        mem.write_beat(data);
+      end else begin
+        core_data(data);
+      end
+    end
+    if (mesh_txrsp_valid) begin
+      tx_take(CH_RSP, "txrsp");
+      response = txrsp_flit_t'(mesh_txrsp_flit);
+      core_response(response);
+    end
+  endfunction
+
+  // scoreboard for the requesters
+  function automatic void core_data(txdat_flit_t flit);
+    llc_request r;
+    int id;
+    beat_t expected;
+    id = int'(flit.id);
+    if (!live.exists(id)) begin
+      fail($sformatf("txdat beat %0d to requester src %0d txn %0d, which has no open request", flit.beat, flit.id[14:8], flit.id[7:0]));
+      return;
+    end
+    r = live[id];
+    if (r.op != REQ_READ) begin
+      fail($sformatf("txdat beat to a write request: %s", r.text()));
+      return;
+    end
+    if (!r.resolved) begin
+      r.resolved = 1'b1;
+    end
+    if (r.first_beat_cycle == 0) begin
+      r.first_beat_cycle = cycle;
+      if (r.check_latency) begin
+        last_latency = int'(cycle - r.port_cycle);
+        latency_samples++;
+        if (last_latency > max_latency) begin
+          max_latency = last_latency;
+        end
+      end
+    end
+
+    if (r.config_space) begin
+      if (flit.beat != 1'b0 || flit.last != 1'b1 || flit.err) begin
+        fail($sformatf("configuration read beat with beat %0d last %0d err %0d", flit.beat, flit.last, flit.err));
+      end
+      if (flit.data !== r.config_data && !(r.config_either && flit.data === r.config_alt)) begin
+        fail($sformatf("configuration read returned %h, expected %h", flit.data[127:0], r.config_data[127:0]));
+      end
+      finish_request(r);
+      return;
+    end
+
+    if (r.got_beat[flit.beat]) begin
+      fail($sformatf("beat %0d returned twice: %s", flit.beat, r.text()));
+      return;
+    end
+    if (flit.beat == 1'b1 && !r.got_beat[0]) begin
+      fail($sformatf("beat 1 before beat 0: %s", r.text()));
+    end
+    if (flit.last != flit.beat) begin
+      fail($sformatf("beat %0d with last %0d: %s", flit.beat, flit.last, r.text()));
+    end
+    r.got_beat[flit.beat] = 1'b1;
+    expected = r.data[flit.beat*BEAT_WIDTH +: BEAT_WIDTH];
+    if (flit.err) begin
+      r.err_seen = 1'b1;
+      if (!r.err_possible) begin
+        fail($sformatf("beat %0d flagged uncorrectable with no double fault armed: %s", flit.beat, r.text()));
+      end
+    end else if (flit.data !== expected) begin
+      fail($sformatf("beat %0d data %h.., expected %h..: %s", flit.beat, flit.data[127:0], expected[127:0], r.text()));
+    end
+    if (r.got_beat[0] && r.got_beat[1]) begin
+      if (r.pred == PRED_ABSENT && !r.memrd_matched && !r.merge_possible) begin
+        fail($sformatf("read predicted to miss returned with no memory read: %s", r.text()));
+      end
+      if (r.expect_err && !r.err_seen) begin
+        fail($sformatf("uncorrectable fault not flagged on either beat: %s", r.text()));
+      end
+      finish_request(r);
+    end
+  endfunction
+
+  function automatic void core_response(txrsp_flit_t flit);
+    llc_request r;
+    int id;
+    core_beat_t beat;
+    id = int'({flit.src, flit.txn});
+    if (!live.exists(id)) begin
+      fail($sformatf("txrsp %s to src %0d txn %0d, which has no open request", flit.comp ? "completion" : "grant", flit.src, flit.txn));
+      return;
+    end
+    r = live[id];
+    if (r.op == REQ_READ) begin
+      fail($sformatf("txrsp to a read: %s", r.text()));
+      return;
+    end
+
+    if (!flit.comp) begin
+      count_grant++;
+      if (r.got_grant) begin
+        fail($sformatf("second grant: %s", r.text()));
+        return;
+      end
+      if (r.config_space) begin
+        if (r.op != REQ_WRITE_DIRTY) begin
+          fail($sformatf("grant to a clean write of the configuration window: %s", r.text()));
+        end
+        if (flit.stxn.gen != gen || flit.stxn.kind != STXN_CONFIG || flit.stxn.index != 0) begin
+          fail($sformatf("configuration grant with stxn %s: %s", stxn_text(flit.stxn), r.text()));
+        end
+      end else begin
+        if (r.expect_rsp == RSP_COMP) begin
+          fail($sformatf("grant where a completion is due (line present or mask zero): %s", r.text()));
+        end
+        if (flit.stxn.gen != gen || flit.stxn.kind != STXN_VICTIM) begin
+          fail($sformatf("victim grant with stxn %s, generation %0d expected: %s", stxn_text(flit.stxn), gen, r.text()));
+        end else if (mem.entry_busy[flit.stxn.index]) begin
+          fail($sformatf("victim grant names miss-status entry %0d, which is busy: %s", flit.stxn.index, r.text()));
+        end
+        mem.entry_busy[flit.stxn.index] = 1'b1;
+      end
+      r.got_grant = 1'b1;
+      r.resolved = 1'b1;
+      r.grant_stxn = flit.stxn;
+      for (int b = 0; b < (r.config_space ? 1 : 2); b++) begin
+        beat.stxn = flit.stxn;
+        beat.beat = b[0];
+        beat.data = r.config_space ? r.config_data : r.data[b*BEAT_WIDTH +: BEAT_WIDTH];
+        beat.ready = cycle + 1 + grant_delay;
+        beat.stale = 1'b0;
+        beat.owner = r;
+        core_beats.push_back(beat);
+        r.beats_queued++;
+      end
+      return;
+    end
+
+    count_comp++;
+    if (r.config_space) begin
+      if (r.op == REQ_WRITE_DIRTY) begin
+        if (!r.got_grant || r.beats_sent != 1) begin
+          fail($sformatf("configuration completion before its data beat: %s", r.text()));
+        end
+        model.config_complete();
+      end
+      finish_request(r);
+      return;
+    end
+    if (r.op == REQ_WRITE_DIRTY) begin
+      fail($sformatf("completion to a dirty victim write: %s", r.text()));
+      return;
+    end
+    if (r.got_grant) begin
+      fail($sformatf("completion after a grant: %s", r.text()));
+      return;
+    end
+    if (r.expect_rsp == RSP_GRANT) begin
+      fail($sformatf("completion where a grant is due (line absent, mask nonzero): %s", r.text()));
+    end
+    r.resolved = 1'b1;
+    finish_request(r);
+  endfunction
+
+  function automatic void finish_request(llc_request r);
+    note($sformatf("done %s", r.text()));
+    if (r.op == REQ_READ) begin
+      count_reads++;
+    end
+    model.finish(r);
+    live.delete(r.id);
+  endfunction
+
+  // the slice's rx channels
+  function automatic bit assign_txn(llc_request r);
+    for (int tries = 0; tries < 256; tries++) begin
+      int txn;
+      txn = next_txn[r.src];
+      next_txn[r.src] = (next_txn[r.src] + 1) % 256;
+      if (!live.exists(r.src * 256 + txn)) begin
+        r.txn = txn;
+        r.id = r.src * 256 + txn;
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic bit err_possible_now();
+    return (llc_fault_pkg::data_armed || llc_fault_pkg::check_armed) && fault_double;
+  endfunction
+
+  function automatic void send_rx();
+    llc_request r;
+    rxreq_flit_t request;
+    rxdat_flit_t data;
+    rxrsp_flit_t response;
+    bit core_ready;
+    bit mem_ready;
+    core_beat_t beat;
+    mem_beat_t fill;
+    mem_completion_t completion;
+
+    mesh_rxreq_valid = 1'b0;
+    mesh_rxdat_valid = 1'b0;
+    mesh_rxrsp_valid = 1'b0;
+
+    if (pending.size() > 0 && rx_held[CH_REQ] > 0) begin
+      r = pending[0];
+      if (assign_txn(r)) begin
+        void'(pending.pop_front());
+        rx_held[CH_REQ]--;
+        live[r.id] = r;
+        model.accept(r);
+        r.err_possible = err_possible_now();
+        request.op = r.op;
+        request.part = r.part[PART_WIDTH-1:0];
+        request.src = r.src[SRC_WIDTH-1:0];
+        request.txn = r.txn[TXN_WIDTH-1:0];
+        request.la = r.la;
+        mesh_rxreq_valid = 1'b1;
+        mesh_rxreq_flit = request;
+        if (first_send_cycle[CH_REQ] == 0) begin
+          first_send_cycle[CH_REQ] = cycle;
+        end
+        if (measure_on) begin
+          measure_req++;
+        end
+        note($sformatf("send %s pred %0d", r.text(), r.pred));
+      end
+    end
+
+    if (rx_held[CH_DAT] > 0) begin
+      core_ready = core_beats.size() > 0 && core_beats[0].ready <= cycle;
+      mem_ready = mem.beat_ready();
+      if (core_ready && (!mem_ready || rxdat_turn)) begin
+        beat = core_beats.pop_front();
+        data.stxn = beat.stxn;
+        data.beat = beat.beat;
+        data.data = beat.data;
+        if (beat.owner != null) begin
+          beat.owner.beats_sent++;
+          if (beat.owner.beats_sent == beat.owner.beats_queued && !beat.owner.config_space) begin
+            mem.entry_busy[beat.stxn.index] = 1'b0;
+            finish_request(beat.owner);
+          end
+        end
+        rxdat_turn = 1'b0;
+      end else if (mem_ready) begin
+        fill = mem.take_beat();
+        data.stxn = fill.stxn;
+        data.beat = fill.beat;
+        data.data = fill.data;
+        rxdat_turn = 1'b1;
+      end
+      if (core_ready || mem_ready) begin
+        note($sformatf("rxdat stxn %s beat %0d", stxn_text(data.stxn), data.beat));
+        rx_held[CH_DAT]--;
+        rx_sent_cycle[CH_DAT].push(cycle);
+        mesh_rxdat_valid = 1'b1;
+        mesh_rxdat_flit = data;
+        if (first_send_cycle[CH_DAT] == 0) begin
+          first_send_cycle[CH_DAT] = cycle;
+        end
+        if (measure_on) begin
+          measure_rxdat++;
+        end
+      end
+    end
+
+    if (rx_held[CH_RSP] > 0 && mem.completion_ready()) begin
+      completion = mem.take_completion();
+      response.stxn = completion.stxn;
+      note($sformatf("rxrsp stxn %s", stxn_text(response.stxn)));
+      rx_held[CH_RSP]--;
+      rx_sent_cycle[CH_RSP].push(cycle);
+      mesh_rxrsp_valid = 1'b1;
+      mesh_rxrsp_flit = response;
+      if (first_send_cycle[CH_RSP] == 0) begin
+        first_send_cycle[CH_RSP] = cycle;
+      end
+    end
+  endfunction
+
+  function automatic void take_rx_credits();
+    bit pulse [CHANNELS];
+    string names [CHANNELS];
+    names[CH_REQ] = "rxreq";
+    names[CH_DAT] = "rxdat";
+    names[CH_RSP] = "rxrsp";
+    pulse[CH_REQ] = mesh_rxreq_credit;
+    pulse[CH_DAT] = mesh_rxdat_credit;
+    pulse[CH_RSP] = mesh_rxrsp_credit;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (pulse[ch]) begin
+        rx_held[ch]++;
+        if (first_credit_cycle[ch] == 0) begin
+          first_credit_cycle[ch] = cycle;
+        end
+        if (rx_initial[ch] < rx_full[ch]) begin
+          rx_initial[ch]++;
+        end else if (ch != CH_REQ) begin
+          if (rx_sent_cycle[ch].size() > 0) begin
+            longint unsigned sent;
+            sent = rx_sent_cycle[ch].pop();
+            if (int'(cycle - sent) > rx_credit_latency_max) begin
+              rx_credit_latency_max = int'(cycle - sent);
+              note($sformatf("%s credit latency %0d (transfer in cycle %0d)", names[ch], rx_credit_latency_max, sent));
+            end
+          end
+        end
+        if (rx_held[ch] > rx_full[ch]) begin
+          fail($sformatf("%s credits held by the crosspoint exceed %0d", names[ch], rx_full[ch]));
+          rx_held[ch] = rx_full[ch];
+        end
+      end
+      if (rx_initial[ch] < rx_full[ch] && cycle > reset_exit_cycle + INITIAL_CREDIT_BOUND) begin
+        fail($sformatf("%s returned %0d of its %0d credits within %0d cycles of reset", names[ch], rx_initial[ch], rx_full[ch], INITIAL_CREDIT_BOUND));
+        rx_initial[ch] = rx_full[ch];
+      end
+      if (ch != CH_REQ && rx_initial[ch] == rx_full[ch] && rx_sent_cycle[ch].size() > 0) begin
+        if (cycle > rx_sent_cycle[ch].head() + RX_CREDIT_BOUND) begin
+          fail($sformatf("%s credit for the transfer of cycle %0d not returned within %0d cycles", names[ch], rx_sent_cycle[ch].head(), RX_CREDIT_BOUND));
+          void'(rx_sent_cycle[ch].pop());
+        end
+      end
+    end
+  endfunction
+
+  // state for a timeout
+  function automatic void dump_state();
+    int shown;
+    $display("state at cycle %0d: %0d queued, %0d open, %0d victim beats; rx credits held %0d/%0d/%0d; tx credits given %0d/%0d/%0d",
+             cycle, pending.size(), live.num(), core_beats.size(), rx_held[CH_REQ], rx_held[CH_DAT], rx_held[CH_RSP],
+             tx_given[CH_REQ], tx_given[CH_DAT], tx_given[CH_RSP]);
+    $display("  %s", mem.state_text());
+    shown = 0;
+    foreach (live[id]) begin
+      if (shown < 8) begin
+        $display("  open: %s beats %0d%0d grant %0d sent %0d", live[id].text(), live[id].got_beat[0], live[id].got_beat[1], live[id].got_grant, live[id].beats_sent);
+      end
+      shown++;
+    end
+  endfunction
+
+  function automatic void end_run();
+    $display("run summary: %0d cycles, %0d resets, feedthrough checked in %0d cycles (%0d in reset), rx credit latency max %0d",
+             cycle, resets_seen, ft_checked, ft_checked_in_reset, rx_credit_latency_max);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endfunction
+
+  // sequence primitives, called on the rising edge
+  function automatic llc_request push(req_op_e op, int src, la_t la, int part);
+    llc_request r;
+    r = new(op, la, part, src);
+    pending.push_back(r);
+    return r;
+  endfunction
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  task automatic throttle(int depth);
+    while (pending.size() >= depth) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic bit config_write_open();
+    foreach (live[id]) begin
+      if (live[id].config_space && live[id].op == REQ_WRITE_DIRTY) begin
+        return 1'b1;
+      end
+    end
+    foreach (pending[i]) begin
+      if (pending[i].config_space && pending[i].op == REQ_WRITE_DIRTY) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic config_write(logic [7:0] masks [PARTITIONS]);
+    llc_request r;
+    while (config_write_open()) begin
+      @(posedge clk);
+    end
+    r = push(REQ_WRITE_DIRTY, CONFIG_SRC, config_la($urandom_range(63, 0)), 0);
+    for (int i = 0; i < BEAT_WIDTH / 32; i++) begin
+      r.config_data[i*32 +: 32] = $urandom();
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      r.config_data[p*8 +: 8] = masks[p];
+    end
+  endtask
+
+  task automatic config_masks(logic [7:0] m0, logic [7:0] m1, logic [7:0] m2, logic [7:0] m3, logic [7:0] rest);
+    logic [7:0] masks [PARTITIONS];
+    for (int p = 0; p < PARTITIONS; p++) begin
+      masks[p] = rest;
+    end
+    masks[0] = m0;
+    masks[1] = m1;
+    masks[2] = m2;
+    masks[3] = m3;
+    config_write(masks);
+  endtask
+
+  function automatic bit quiet();
+    if (!reset_seen || port_in_reset || por_left > 0 || rst_left > 0) begin
+      return 1'b0;
+    end
+    if (pending.size() > 0 || live.num() > 0 || core_beats.size() > 0 || !mem.idle()) begin
+      return 1'b0;
+    end
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      if (rx_held[ch] != rx_full[ch] || rx_initial[ch] != rx_full[ch]) begin
+        return 1'b0;
+      end
+      if (tx_free_at[ch].size() > 0 || tx_given[ch] != tx_limit[ch]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic drain(int limit = 20000);
+    longint unsigned start;
+    la_t lost [$];
+    start = cycle;
+    while (!quiet()) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        fail($sformatf("drain did not finish within %0d cycles", limit));
+        dump_state();
+        end_run();
+      end
+    end
+    model.lost_lines(lost);
+    foreach (lost[i]) begin
+      if (i < 4) begin
+        fail($sformatf("modified line %h is neither in memory nor possibly in the cache", lost[i]));
+      end
+    end
+  endtask
+
+  // the banks clear their tags for about 70 cycles after a reset
+  task automatic wait_ready();
+    drain();
+    idle(100);
+  endtask
+
+  task automatic expect_count(string kind, int expected);
+    int seen;
+    drain();
+    case (kind)
+      "memrd": begin
+        seen = count_memrd;
+        count_memrd = 0;
+      end
+      "memwr": begin
+        seen = count_memwr;
+        count_memwr = 0;
+      end
+      "grant": begin
+        seen = count_grant;
+        count_grant = 0;
+      end
+      "comp": begin
+        seen = count_comp;
+        count_comp = 0;
+      end
+      default: begin
+        fail($sformatf("expect of unknown kind %s", kind));
+        seen = expected;
+      end
+    endcase
+    if (seen != expected) begin
+      fail($sformatf("expected %0d %s, saw %0d", expected, kind, seen));
+    end
+  endtask
+
+  task automatic clear_counts();
+    count_memrd = 0;
+    count_memwr = 0;
+    count_grant = 0;
+    count_comp = 0;
+  endtask
+
+  // resets return once the crosspoint port is in reset
+  task automatic warm_reset(int cycles);
+    wait_out_of_reset();
+    rst_left = cycles < 1 ? 1 : cycles;
+    cause_warm = 1'b1;
+    wait_port_reset();
+  endtask
+
+  task automatic por_reset(int cycles);
+    wait_out_of_reset();
+    por_left = cycles < 1 ? 1 : cycles;
+    cause_por = 1'b1;
+    wait_port_reset();
+  endtask
+
+  task automatic wait_port_reset();
+    longint unsigned start;
+    start = cycle;
+    @(posedge clk);
+    while (!port_in_reset) begin
+      @(posedge clk);
+      if (cycle > start + 4 * RESET_ENTRY_BOUND) begin
+        fail("reset did not reach mesh_rst_n");
+        end_run();
+      end
+    end
+  endtask
+
+  task automatic wait_out_of_reset();
+    while (port_in_reset || por_left > 0 || rst_left > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  task automatic arm(int kind, int row, logic [255:0] flip);
+    fault_kind = kind;
+    fault_row = row;
+    fault_flip = flip;
+    fault_double = double_fault(kind, flip);
+    fault_request = 1'b1;
+    @(posedge clk);
+  endtask
+
+  task automatic disarm();
+    fault_kind = 0;
+    fault_double = 1'b0;
+    fault_request = 1'b1;
+    @(posedge clk);
+  endtask
+
+  // two flips in one 64-bit word, or in one word's eight check bits
+  function automatic bit double_fault(int kind, logic [255:0] flip);
+    if (kind == 1) begin
+      return $countones(flip[63:0]) > 1 || $countones(flip[127:64]) > 1;
+    end
+    if (kind == 2) begin
+      for (int word = 0; word < 8; word++) begin
+        if ($countones(flip[word*8 +: 8]) > 1) begin
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic set_credits(int ch, int credits);
+    tx_limit[ch] = credits;
+  endtask
+
+  // every modified line is read back before the end of a run
+  task automatic readback(int most);
+    la_t lines [$];
+    model.modified_lines(lines);
+    lines.shuffle();
+    foreach (lines[i]) begin
+      if (i < most) begin
+        void'(push(REQ_READ, 1, lines[i], 0));
+        throttle(8);
+      end
+    end
+    drain();
+  endtask
+
+  task automatic finish_run();
+    readback(96);
+    drain();
+    end_run();
+  endtask
+
+  // random traffic over a small pool of lines
+  task automatic random_traffic(int count, int banks, int first_set, int sets, int tags, int parts, int dirty_pct, int clean_pct, int gap_pct, int depth);
+    for (int i = 0; i < count; i++) begin
+      int pick;
+      la_t la;
+      req_op_e op;
+      pick = $urandom_range(99, 0);
+      la = make_la($urandom_range(banks - 1, 0), first_set + $urandom_range(sets - 1, 0), 64'(16 + $urandom_range(tags - 1, 0)));
+      if (pick < dirty_pct) begin
+        op = REQ_WRITE_DIRTY;
+      end else if (pick < dirty_pct + clean_pct) begin
+        op = REQ_WRITE_CLEAN;
+      end else begin
+        op = REQ_READ;
+      end
+      void'(push(op, $urandom_range(15, 0), la, $urandom_range(parts - 1, 0)));
+      throttle(depth);
+      if ($urandom_range(99, 0) < gap_pct) begin
+        idle($urandom_range(12, 1));
+      end
+    end
+  endtask
+
+  // settings that every run and case starts from
+  task automatic defaults();
+    mem.delay = 4;
+    mem.write_delay = 4;
+    mem.hold_read = 1'b0;
+    mem.hold_write = 1'b0;
+    mem.order = 0;
+    grant_delay = 0;
+    for (int ch = 0; ch < CHANNELS; ch++) begin
+      tx_limit[ch] = 8;
+      tx_delay[ch] = 0;
+    end
+    if (llc_fault_pkg::data_armed || llc_fault_pkg::check_armed || llc_fault_pkg::tag_armed) begin
+      disarm();
+    end
+    mem.err_possible = 1'b0;
+  endtask
+
+  function automatic la_t line(int bank, int set, int tag);
+    return make_la(bank, set, 64'(tag));
+  endfunction
+
+  task automatic wait_done(llc_request r, int limit);
+    longint unsigned start;
+    start = cycle;
+    while (!request_done(r)) begin
+      @(posedge clk);
+      if (cycle > start + limit) begin
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit request_done(llc_request r);
+    return r.port_cycle != 0 && !(live.exists(r.id) && live[r.id] == r);
+  endfunction
+
+  // reads, hits and misses
+  task automatic run_basic();
+    la_t lines [16];
+    la_t extra;
+    watchdog_limit = 60000;
+    wait_ready();
+
+    void'(push(REQ_READ, CONFIG_SRC, config_la(5), 0));
+    expect_count("memrd", 0);
+
+    for (int i = 0; i < 16; i++) begin
+      lines[i] = line(i % 8, 3 + i / 8, 100 + i);
+      void'(push(REQ_READ, i, lines[i], 0));
+    end
+    expect_count("memrd", 16);
+    for (int i = 0; i < 16; i++) begin
+      void'(push(REQ_READ, 16 + i, lines[i], 0));
+    end
+    expect_count("memrd", 0);
+
+    // fills in either beat order
+    for (int order = 1; order <= 2; order++) begin
+      mem.order = order;
+      for (int i = 0; i < 6; i++) begin
+        void'(push(REQ_READ, i, line(i, 5 + order, 120 + i), 0));
+      end
+      expect_count("memrd", 6);
+    end
+    mem.order = 0;
+
+    // clean victims: a hit completes, a miss is granted and allocated
+    clear_counts();
+    void'(push(REQ_WRITE_CLEAN, 3, lines[0], 0));
+    expect_count("comp", 1);
+    extra = line(2, 9, 300);
+    void'(push(REQ_WRITE_CLEAN, 3, extra, 0));
+    expect_count("grant", 1);
+    void'(push(REQ_READ, 4, extra, 0));
+    expect_count("memrd", 0);
+
+    // dirty victims, hit and miss, each read back at once
+    void'(push(REQ_WRITE_DIRTY, 5, lines[1], 0));
+    void'(push(REQ_READ, 6, lines[1], 0));
+    extra = line(3, 9, 301);
+    void'(push(REQ_WRITE_DIRTY, 5, extra, 0));
+    void'(push(REQ_READ, 6, extra, 0));
+    expect_count("memrd", 0);
+    expect_count("grant", 2);
+
+    // random traffic with evictions
+    mem.delay = 6;
+    mem.write_delay = 6;
+    mem.order = 2;
+    random_traffic(1500, 4, 10, 2, 12, 1, 20, 10, 25, 6);
+    drain();
+    mem.delay = 30;
+    mem.write_delay = 30;
+    random_traffic(800, 8, 12, 1, 10, 1, 25, 10, 10, 12);
+    drain();
+    finish_run();
+  endtask
+
+  // merged reads
+  task automatic run_merge();
+    la_t target;
+    int memory_reads;
+    watchdog_limit = 60000;
+    wait_ready();
+    clear_counts();
+
+    // four readers, then two more, while the fill is held
+    mem.hold_read = 1'b1;
+    target = line(1, 5, 400);
+    for (int s = 0; s < 6; s++) begin
+      void'(push(REQ_READ, s, target, 0));
+    end
+    idle(40);
+    if (count_memrd != 1) begin
+      fail($sformatf("six reads of one line made %0d memory reads before the fill", count_memrd));
+    end
+    mem.hold_read = 1'b0;
+    expect_count("memrd", 1);
+
+    // reads in every cycle around the fill and the last beat
+    for (int offset = 0; offset < 12; offset++) begin
+      target = line(offset % 8, 20 + offset, 500 + offset);
+      mem.delay = 6;
+      mem.write_delay = 6;
+      mem.order = offset % 3;
+      void'(push(REQ_READ, 0, target, 0));
+      idle(offset);
+      for (int k = 0; k < 14; k++) begin
+        void'(push(REQ_READ, 1 + k % 8, target, 0));
+        idle(1);
+      end
+      drain();
+    end
+    expect_count("memrd", 12);
+
+    // with a zero mask a fill serves only the readers merged into it
+    mem.order = 0;
+    config_masks(8'hff, 8'h00, 8'hff, 8'hff, 8'hff);
+    drain();
+    clear_counts();
+    mem.hold_read = 1'b1;
+    target = line(2, 33, 600);
+    for (int s = 0; s < 6; s++) begin
+      void'(push(REQ_READ, s, target, 1));
+    end
+    idle(30);
+    mem.hold_read = 1'b0;
+    drain();
+    memory_reads = count_memrd;
+    if (memory_reads < 2) begin
+      fail($sformatf("six reads with a zero mask made %0d memory reads; four requester slots allow at most five readers a fill", memory_reads));
+    end
+
+    // merge-heavy random traffic
+    mem.delay = 24;
+    mem.write_delay = 24;
+    random_traffic(800, 2, 34, 1, 4, 2, 5, 0, 10, 10);
+    drain();
+    mem.delay = 3;
+    mem.write_delay = 3;
+    mem.order = 2;
+    random_traffic(800, 3, 35, 1, 5, 2, 10, 5, 30, 6);
+    drain();
+    finish_run();
+  endtask
+
+  // victims, evictions and writebacks
+  task automatic run_victims();
+    la_t a;
+    la_t b;
+    la_t displaced;
+    la_t other;
+    watchdog_limit = 80000;
+    wait_ready();
+
+    // partition 1 allocates only into way 0, 2 nowhere, 3 only into way 1
+    config_masks(8'hff, 8'h01, 8'h00, 8'h02, 8'hff);
+    drain();
+    clear_counts();
+
+    a = line(0, 7, 600);
+    void'(push(REQ_WRITE_DIRTY, 1, a, 0));
+    void'(push(REQ_READ, 2, a, 0));
+    expect_count("memrd", 0);
+    void'(push(REQ_WRITE_DIRTY, 1, a, 0));
+    void'(push(REQ_READ, 2, a, 0));
+    expect_count("memrd", 0);
+    expect_count("grant", 2);
+
+    b = line(1, 7, 601);
+    void'(push(REQ_WRITE_CLEAN, 3, b, 0));
+    expect_count("grant", 1);
+    void'(push(REQ_WRITE_CLEAN, 3, b, 0));
+    expect_count("comp", 1);
+    void'(push(REQ_READ, 3, b, 0));
+    expect_count("memrd", 0);
+
+    // a displaced dirty line is written back and then read from memory
+    displaced = line(2, 8, 700);
+    other = line(2, 8, 701);
+    void'(push(REQ_WRITE_DIRTY, 4, displaced, 1));
+    drain();
+    void'(push(REQ_READ, 4, other, 1));
+    expect_count("memwr", 1);
+    expect_count("memrd", 1);
+    void'(push(REQ_READ, 5, displaced, 0));
+    expect_count("memrd", 1);
+
+    // a read of a displaced dirty line while its write completion is held
+    for (int gap = 0; gap < 6; gap++) begin
+      displaced = line(3, 9 + gap, 800 + gap);
+      other = line(3, 9 + gap, 820 + gap);
+      void'(push(REQ_WRITE_DIRTY, 6, displaced, 1));
+      drain();
+      mem.hold_write = 1'b1;
+      void'(push(REQ_READ, 6, other, 1));
+      idle(gap);
+      void'(push(REQ_READ, 7, displaced, 0));
+      idle(60);
+      mem.hold_write = 1'b0;
+      drain();
+    end
+
+    // four displacements into three writeback buffers, completions held
+    for (int k = 0; k < 4; k++) begin
+      void'(push(REQ_WRITE_DIRTY, 8, line(5, 16 + k, 850 + k), 1));
+    end
+    drain();
+    clear_counts();
+    mem.hold_write = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      void'(push(REQ_READ, 8, line(5, 16 + k, 860 + k), 1));
+    end
+    idle(80);
+    if (count_memwr != WB_BUFFERS) begin
+      fail($sformatf("%0d memory writes outstanding with completions held, expected %0d", count_memwr, WB_BUFFERS));
+    end
+    mem.hold_write = 1'b0;
+    expect_count("memwr", 4);
+
+    // a victim write, then a read of it, with the grant answered late
+    grant_delay = 40;
+    a = line(6, 11, 900);
+    void'(push(REQ_WRITE_DIRTY, 9, a, 0));
+    void'(push(REQ_READ, 10, a, 0));
+    void'(push(REQ_WRITE_DIRTY, 9, a, 0));
+    void'(push(REQ_READ, 10, a, 0));
+    b = line(6, 12, 901);
+    void'(push(REQ_WRITE_CLEAN, 11, b, 0));
+    void'(push(REQ_READ, 10, b, 0));
+    drain();
+    grant_delay = 0;
+
+    // zero mask: a dirty miss goes to memory, a clean miss is completed
+    clear_counts();
+    b = line(7, 12, 950);
+    void'(push(REQ_WRITE_DIRTY, 12, b, 2));
+    expect_count("memwr", 1);
+    void'(push(REQ_WRITE_CLEAN, 12, line(7, 12, 951), 2));
+    expect_count("comp", 1);
+    void'(push(REQ_READ, 12, b, 0));
+    expect_count("memrd", 1);
+
+    // zero mask: a dirty victim that hits is written into the cache
+    void'(push(REQ_WRITE_DIRTY, 13, a, 2));
+    void'(push(REQ_READ, 13, a, 2));
+    expect_count("memwr", 0);
+    expect_count("memrd", 0);
+
+    // mixed traffic, with completions delayed and held
+    mem.delay = 12;
+    mem.write_delay = 40;
+    random_traffic(700, 2, 40, 2, 14, 4, 40, 15, 10, 6);
+    mem.hold_write = 1'b1;
+    random_traffic(24, 2, 40, 2, 14, 4, 40, 15, 0, 24);
+    idle(100);
+    mem.hold_write = 1'b0;
+    random_traffic(700, 2, 40, 2, 14, 4, 40, 15, 10, 6);
+    drain();
+    finish_run();
+  endtask
+
+  // way masks
+  task automatic run_config();
+    llc_request r;
+    logic [7:0] masks [PARTITIONS];
+    la_t target;
+    watchdog_limit = 60000;
+    wait_ready();
+
+    void'(push(REQ_READ, CONFIG_SRC, config_la(0), 0));
+    for (int p = 0; p < PARTITIONS; p++) begin
+      masks[p] = $urandom_range(255, 0);
+    end
+    config_write(masks);
+    void'(push(REQ_READ, CONFIG_SRC, config_la(63), 0));
+    drain();
+    clear_counts();
+    void'(push(REQ_WRITE_CLEAN, CONFIG_SRC, config_la(9), 0));
+    expect_count("comp", 1);
+    expect_count("memrd", 0);
+    expect_count("memwr", 0);
+
+    // zero mask
+    config_masks(8'hff, 8'h00, 8'hff, 8'h10, 8'hff);
+    drain();
+    clear_counts();
+    target = line(3, 14, 1000);
+    void'(push(REQ_READ, 1, target, 1));
+    drain();
+    void'(push(REQ_READ, 1, target, 1));
+    expect_count("memrd", 2);
+    void'(push(REQ_WRITE_DIRTY, 1, target, 1));
+    expect_count("memwr", 1);
+    void'(push(REQ_WRITE_CLEAN, 1, line(3, 14, 1001), 1));
+    expect_count("comp", 1);
+    expect_count("grant", 1);
+    void'(push(REQ_READ, 2, target, 0));
+    expect_count("memrd", 1);
+    void'(push(REQ_WRITE_DIRTY, 1, target, 1));
+    void'(push(REQ_READ, 1, target, 1));
+    expect_count("memwr", 0);
+    expect_count("memrd", 0);
+
+    // allocation stays within the mask: partition 3 owns way 4 alone
+    void'(push(REQ_READ, 3, line(4, 15, 1010), 3));
+    drain();
+    void'(push(REQ_READ, 3, line(4, 15, 1011), 3));
+    drain();
+    void'(push(REQ_READ, 4, line(4, 15, 1010), 0));
+    expect_count("memrd", 3);
+
+    // a mask changed while requests wait
+    mem.hold_read = 1'b1;
+    for (int i = 0; i < 6; i++) begin
+      void'(push(REQ_READ, 5, line(i, 17, 1020 + i), 2));
+      void'(push(REQ_WRITE_CLEAN, 5, line(i, 18, 1030 + i), 2));
+    end
+    idle(10);
+    config_masks(8'hff, 8'h00, 8'h00, 8'h10, 8'hff);
+    void'(push(REQ_READ, CONFIG_SRC, config_la(1), 0));
+    for (int i = 0; i < 6; i++) begin
+      void'(push(REQ_READ, 6, line(i, 19, 1040 + i), 2));
+      void'(push(REQ_WRITE_DIRTY, 6, line(i, 20, 1050 + i), 2));
+    end
+    idle(30);
+    mem.hold_read = 1'b0;
+    drain();
+    config_masks(8'hff, 8'h00, 8'h0f, 8'h10, 8'hff);
+    drain();
+
+    // random traffic while the masks change
+    for (int round = 0; round < 5; round++) begin
+      random_traffic(200, 3, 22, 2, 12, 4, 25, 15, 10, 6);
+      for (int p = 0; p < PARTITIONS; p++) begin
+        masks[p] = $urandom_range(3, 0) == 0 ? 8'h00 : 8'($urandom_range(255, 0));
+      end
+      masks[0] = 8'hff;
+      config_write(masks);
+    end
+    drain();
+    config_masks(8'hff, 8'hff, 8'hff, 8'hff, 8'hff);
+    finish_run();
+  endtask
+
+  // data and tag faults, with the lines in set 0 and way 0 so that any row numbering gives row 0
+  task automatic run_ecc();
+    llc_request r;
+    la_t clean_line;
+    la_t dirty_line;
+    la_t tag_line;
+    watchdog_limit = 40000;
+    wait_ready();
+
+    clean_line = line(2, 0, 1100);
+    void'(push(REQ_READ, 1, clean_line, 0));
+    dirty_line = line(5, 0, 1101);
+    void'(push(REQ_WRITE_DIRTY, 1, dirty_line, 0));
+    drain();
+    if (model.known_way(clean_line) != 0 || model.known_way(dirty_line) != 0) begin
+      fail("fault lines are not in way 0");
+    end
+
+    // single flips are corrected without a sign
+    arm(1, 0, 256'h1);
+    void'(push(REQ_READ, 2, clean_line, 0));
+    void'(push(REQ_READ, 2, dirty_line, 0));
+    drain();
+    arm(1, 0, (256'h1 << 64) | (256'h1 << 7));
+    void'(push(REQ_READ, 2, clean_line, 0));
+    void'(push(REQ_READ, 2, dirty_line, 0));
+    drain();
+    arm(2, 0, 256'h1);
+    void'(push(REQ_READ, 2, clean_line, 0));
+    drain();
+    arm(2, 0, 256'h8040201008040201);
+    void'(push(REQ_READ, 2, dirty_line, 0));
+    drain();
+    disarm();
+
+    // double flips are flagged
+    arm(1, 0, 256'h3);
+    r = push(REQ_READ, 3, clean_line, 0);
+    r.expect_err = 1'b1;
+    drain();
+    disarm();
+    void'(push(REQ_READ, 3, clean_line, 0));
+    drain();
+    arm(2, 0, 256'h3);
+    r = push(REQ_READ, 3, dirty_line, 0);
+    r.expect_err = 1'b1;
+    drain();
+    disarm();
+    void'(push(REQ_READ, 3, dirty_line, 0));
+    drain();
+
+    // a tag row whose parity fails misses in every way
+    tag_line = line(4, 33, 1200);
+    void'(push(REQ_READ, 4, tag_line, 0));
+    drain();
+    clear_counts();
+    arm(3, 33, {8{32'h1}});
+    void'(push(REQ_READ, 4, tag_line, 0));
+    expect_count("memrd", 1);
+    disarm();
+    void'(push(REQ_READ, 4, tag_line, 0));
+    drain();
+    finish_run();
+  endtask
+
+  // credit back-pressure on every channel
+  task automatic run_credits();
+    watchdog_limit = 120000;
+    wait_ready();
+    for (int round = 0; round < 5; round++) begin
+      case (round)
+        0: begin
+          tx_limit[CH_REQ] = 1;
+          tx_limit[CH_DAT] = 1;
+          tx_limit[CH_RSP] = 1;
+        end
+        1: begin
+          tx_delay[CH_REQ] = 5;
+          tx_delay[CH_DAT] = 5;
+          tx_delay[CH_RSP] = 5;
+        end
+        2: begin
+          tx_limit[CH_REQ] = 2;
+          tx_limit[CH_DAT] = 1;
+          tx_limit[CH_RSP] = 3;
+          tx_delay[CH_REQ] = 2;
+          tx_delay[CH_DAT] = 9;
+          tx_delay[CH_RSP] = 1;
+        end
+        3: begin
+          tx_limit[CH_REQ] = 16;
+          tx_limit[CH_DAT] = 16;
+          tx_limit[CH_RSP] = 16;
+          tx_delay[CH_REQ] = 20;
+          tx_delay[CH_DAT] = 20;
+          tx_delay[CH_RSP] = 20;
+        end
+        default: begin
+          tx_limit[CH_REQ] = 1;
+          tx_limit[CH_DAT] = 2;
+          tx_limit[CH_RSP] = 1;
+          tx_delay[CH_REQ] = 0;
+          tx_delay[CH_DAT] = 0;
+          tx_delay[CH_RSP] = 0;
+        end
+      endcase
+      por_reset(2);
+      wait_ready();
+      mem.delay = round == 4 ? 0 : 5;
+      mem.write_delay = round == 4 ? 0 : 5;
+      config_masks(8'hff, 8'h03, 8'h00, 8'hff, 8'hff);
+      random_traffic(260, 4, 50, 3, 12, 3, 25, 10, 5, 16);
+      drain();
+    end
+    finish_run();
+  endtask
+
+  // feedthrough through resets of both kinds
+  task automatic run_feedthrough();
+    watchdog_limit = 40000;
+    wait_ready();
+    random_traffic(100, 8, 0, 64, 2, 1, 20, 10, 0, 8);
+    warm_reset(1);
+    idle(20);
+    random_traffic(60, 8, 0, 64, 2, 1, 20, 10, 0, 8);
+    por_reset(3);
+    idle(5);
+    warm_reset(25);
+    wait_out_of_reset();
+    random_traffic(60, 8, 0, 64, 2, 1, 20, 10, 0, 8);
+    rst_left = 6;
+    por_left = 9;
+    cause_por = 1'b1;
+    cause_warm = 1'b1;
+    wait_port_reset();
+    wait_out_of_reset();
+    drain();
+    if (ft_checked_in_reset == 0) begin
+      fail("feedthrough not checked during a reset");
+    end
+    finish_run();
+  endtask
+
+  // traffic that leaves fills, completions and victim data outstanding at a reset
+  task automatic reset_traffic(int round);
+    mem.delay = 6;
+    mem.write_delay = 6;
+    grant_delay = round % 2 == 0 ? 30 : 2;
+    config_masks(8'hff, 8'h01, 8'hff, 8'hff, 8'hff);
+    drain();
+    for (int k = 0; k < 3; k++) begin
+      void'(push(REQ_WRITE_DIRTY, 1, line(k, 50 + round, 1500 + k), 1));
+    end
+    drain();
+    mem.hold_read = 1'b1;
+    mem.hold_write = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      void'(push(REQ_READ, 2, line(k, 50 + round, 1510 + k), 1));
+    end
+    random_traffic(30, 8, 0, 64, 4, 1, 30, 10, 0, 16);
+    idle(20 + round * 3);
+  endtask
+
+  task automatic first_access_check(string kind);
+    drain();
+    if (first_send_cycle[CH_REQ] != first_credit_cycle[CH_REQ] + 1) begin
+      fail($sformatf("first request after the %s reset sent in cycle %0d, first rxreq credit in cycle %0d", kind, first_send_cycle[CH_REQ], first_credit_cycle[CH_REQ]));
+    end
+    if (first_credit_cycle[CH_REQ] == 0 || first_credit_cycle[CH_DAT] == 0 || first_credit_cycle[CH_RSP] == 0) begin
+      fail($sformatf("no credit returned after the %s reset", kind));
+    end
+  endtask
+
+  task automatic reset_round(bit power_on, int round, int length);
+    int stale_before;
+    reset_traffic(round);
+    stale_before = mem.stale_sent;
+    if (power_on) begin
+      por_reset(length);
+    end else begin
+      warm_reset(length);
+    end
+
+    // requests queued in reset go at the first credit
+    void'(push(REQ_READ, 3, line(3, 50 + round, 1510), 0));
+    void'(push(REQ_WRITE_DIRTY, 3, line(4, 51 + round, 1520), 0));
+    void'(push(REQ_READ, 3, line(4, 51 + round, 1520), 0));
+
+    // new misses and writebacks take the entries and buffers that the held replies name
+    config_masks(8'hff, 8'h01, 8'hff, 8'hff, 8'hff);
+    for (int k = 0; k < 3; k++) begin
+      void'(push(REQ_WRITE_DIRTY, 4, line(5 + k % 3, 56 + round, 1530 + k), 1));
+      void'(push(REQ_READ, 4, line(5 + k % 3, 56 + round, 1540 + k), 1));
+    end
+    for (int k = 0; k < 6; k++) begin
+      void'(push(REQ_READ, 5, line(k, 57 + round, 1550 + k), 0));
+    end
+    wait_out_of_reset();
+    idle(150);
+    mem.hold_read = 1'b0;
+    mem.hold_write = 1'b0;
+    first_access_check(power_on ? "power-on" : "warm");
+    if (!power_on && mem.stale_sent == stale_before) begin
+      fail("no stale reply reached the slice after the warm reset");
+    end
+    grant_delay = 0;
+  endtask
+
+  // a reset must not lose a credit, so the full-rate run after the resets reaches
+  // the rates of the same run before them
+  task automatic compare_rates(int baseline [3], int after [3]);
+    string names [3];
+    names = '{"lookup", "txdat", "rxdat"};
+    for (int i = 0; i < 3; i++) begin
+      if (after[i] + RATE_TOLERANCE_PCT < baseline[i]) begin
+        fail($sformatf("%s rate %0d%% after the resets, %0d%% before them", names[i], after[i], baseline[i]));
+      end
+    end
+  endtask
+
+  task automatic run_warm_reset();
+    int lengths [6];
+    int baseline [3];
+    int after [3];
+    watchdog_limit = 120000;
+    lengths = '{1, 20, 3, 40, 2, 1};
+    wait_ready();
+    run_workload(2400, 1'b0, baseline);
+    for (int round = 0; round < 6; round++) begin
+      reset_round(1'b0, round, lengths[round]);
+    end
+    random_traffic(200, 4, 0, 8, 10, 1, 25, 10, 5, 8);
+    drain();
+    run_workload(2400, 1'b0, after);
+    compare_rates(baseline, after);
+    finish_run();
+  endtask
+
+  task automatic run_por_reset();
+    int lengths [4];
+    int baseline [3];
+    int after [3];
+    watchdog_limit = 120000;
+    lengths = '{1, 12, 2, 30};
+    wait_ready();
+    run_workload(2400, 1'b0, baseline);
+    for (int round = 0; round < 4; round++) begin
+      // a warm reset first, so that stale replies carry a generation other than zero
+      warm_reset(2);
+      wait_out_of_reset();
+      drain();
+      reset_round(1'b1, round, lengths[round]);
+      if (gen != 0) begin
+        fail("generation not zero after a power-on reset");
+      end
+    end
+    random_traffic(200, 4, 0, 8, 10, 1, 25, 10, 5, 8);
+    drain();
+    run_workload(2400, 1'b0, after);
+    compare_rates(baseline, after);
+    finish_run();
+  endtask
+
+  // hit latency
+  task automatic run_latency();
+    llc_request r;
+    la_t resident [BANKS];
+    watchdog_limit = 40000;
+    wait_ready();
+    for (int b = 0; b < BANKS; b++) begin
+      resident[b] = line(b, 40, 1300 + b);
+      void'(push(REQ_READ, b, resident[b], 0));
+    end
+    drain();
+    for (int b = 0; b < BANKS; b++) begin
+      idle(10);
+      r = push(REQ_READ, 20 + b, resident[b], 0);
+      r.check_latency = 1'b1;
+      drain();
+      if (last_latency > HIT_LATENCY_LIMIT) begin
+        fail($sformatf("hit in bank %0d returned its first beat %0d cycles after the request", b, last_latency));
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", max_latency);
+
+    // a hit while the miss-status table is full of held misses
+    mem.hold_read = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      void'(push(REQ_READ, 30 + k, line(k % 7, 41 + k, 1400 + k), 0));
+    end
+    idle(60);
+    r = push(REQ_READ, 50, resident[7], 0);
+    r.check_latency = 1'b1;
+    wait_done(r, 200);
+    if (!request_done(r)) begin
+      fail("a hit waited behind misses whose fills are held");
+    end else begin
+      $display("hit with the miss-status table full: first beat %0d cycles after the request", last_latency);
+    end
+    mem.hold_read = 1'b0;
+    drain();
+    finish_run();
+  endtask
+
+  // sustained mix: the resident lines are dirty in ways 0 to 5, so reads and victim
+  // writes hit; streaming misses go to ways 6 and 7 and displace only clean lines
+  task automatic run_workload(int requests, bit report, output int rates [3]);
+    longint unsigned start;
+    int stream;
+    int kind;
+    la_t target;
+    int lookup_pct;
+    int out_pct;
+    int in_pct;
+    start = cycle;
+    config_masks(8'h3f, 8'hc0, 8'hff, 8'hff, 8'hff);
+    drain();
+    mem.delay = 8;
+    mem.write_delay = 8;
+    grant_delay = 0;
+    for (int b = 0; b < BANKS; b++) begin
+      for (int s = 0; s < SETS; s++) begin
+        void'(push(REQ_WRITE_DIRTY, (b * SETS + s) % 64, line(b, s, 2000), 0));
+        throttle(8);
+      end
+    end
+    drain();
+
+    measure_cycles = 0;
+    measure_req = 0;
+    measure_txdat = 0;
+    measure_rxdat = 0;
+    measure_no_credit = 0;
+    measure_no_request = 0;
+    stream = 0;
+    for (int i = 0; i < requests; i++) begin
+      kind = $urandom_range(19, 0);
+      target = line($urandom_range(BANKS - 1, 0), $urandom_range(SETS - 1, 0), 2000);
+      if (kind < 9) begin
+        void'(push(REQ_READ, $urandom_range(63, 0), target, 0));
+      end else if (kind < 18) begin
+        void'(push(REQ_WRITE_DIRTY, $urandom_range(63, 0), target, 0));
+      end else if (kind == 18) begin
+        void'(push(REQ_WRITE_CLEAN, $urandom_range(63, 0), target, 0));
+      end else begin
+        target = line($urandom_range(BANKS - 1, 0), $urandom_range(SETS - 1, 0), 3000 + stream);
+        stream++;
+        void'(push(REQ_READ, $urandom_range(63, 0), target, 1));
+      end
+      throttle(6);
+      if (i == 300) begin
+        measure_on = 1'b1;
+      end
+    end
+    measure_on = 1'b0;
+    drain();
+
+    lookup_pct = measure_cycles == 0 ? 0 : int'(measure_req * 100 / measure_cycles);
+    out_pct = measure_cycles == 0 ? 0 : int'(measure_txdat * 100 / measure_cycles);
+    in_pct = measure_cycles == 0 ? 0 : int'(measure_rxdat * 100 / measure_cycles);
+    $display("workload window: %0d cycles, %0d lookups, %0d txdat beats, %0d rxdat beats; %0d cycles without an rxreq credit, %0d without a request ready",
+             measure_cycles, measure_req, measure_txdat, measure_rxdat, measure_no_credit, measure_no_request);
+    rates[0] = lookup_pct;
+    rates[1] = out_pct;
+    rates[2] = in_pct;
+    if (report) begin
+      $display("FIGURE lookup_rate_pct %0d", lookup_pct);
+      $display("FIGURE dat_out_rate_pct %0d", out_pct);
+      $display("FIGURE dat_in_rate_pct %0d", in_pct);
+      $display("FIGURE cycles %0d", cycle);
+      if (lookup_pct < RATE_TARGET_PCT || out_pct < RATE_TARGET_PCT || in_pct < RATE_TARGET_PCT) begin
+        fail($sformatf("sustained rates %0d%% lookups, %0d%% txdat, %0d%% rxdat, below %0d%%", lookup_pct, out_pct, in_pct, RATE_TARGET_PCT));
+      end
+    end else begin
+      $display("rates: lookups %0d%%, txdat %0d%%, rxdat %0d%%", lookup_pct, out_pct, in_pct);
+    end
+    config_masks(8'hff, 8'hff, 8'hff, 8'hff, 8'hff);
+    drain();
+  endtask
+
+  task automatic run_workload_test();
+    int rates [3];
+    watchdog_limit = 60000;
+    wait_ready();
+    run_workload(4000, 1'b1, rates);
+    finish_run();
+  endtask
+
+  // case files
+  function automatic void split(string text, ref string tokens [$]);
+    string current;
+    tokens.delete();
+    current = "";
+    for (int i = 0; i < text.len(); i++) begin
+      byte character;
+      character = text.getc(i);
+      if (character == "#") begin
+        break;
+      end
+      if (character == " " || character == "\t" || character == "\n" || character == "\r") begin
+        if (current.len() > 0) begin
+          tokens.push_back(current);
+        end
+        current = "";
+      end else begin
+        current = {current, string'(character)};
+      end
+    end
+    if (current.len() > 0) begin
+      tokens.push_back(current);
+    end
+  endfunction
+
+  function automatic bit parse_hex(string text, output logic [63:0] value);
+    int first;
+    value = '0;
+    first = 0;
+    if (text.len() > 2 && text.getc(0) == "0" && (text.getc(1) == "x" || text.getc(1) == "X")) begin
+      first = 2;
+    end
+    if (text.len() <= first) begin
+      return 1'b0;
+    end
+    for (int i = first; i < text.len(); i++) begin
+      byte character;
+      character = text.getc(i);
+      if (character >= "0" && character <= "9") begin
+        value = (value << 4) | 64'(character - "0");
+      end else if (character >= "a" && character <= "f") begin
+        value = (value << 4) | 64'(character - "a" + 10);
+      end else if (character >= "A" && character <= "F") begin
+        value = (value << 4) | 64'(character - "A" + 10);
+      end else if (character != "_") begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic bit parse_dec(string text, output int value);
+    value = 0;
+    if (text.len() == 0) begin
+      return 1'b0;
+    end
+    for (int i = 0; i < text.len(); i++) begin
+      byte character;
+      character = text.getc(i);
+      if (character < "0" || character > "9") begin
+        return 1'b0;
+      end
+      value = value * 10 + int'(character - "0");
+    end
+    return 1'b1;
+  endfunction
+
+  function automatic int channel_of(string name);
+    case (name)
+      "txreq": return CH_REQ;
+      "txdat": return CH_DAT;
+      "txrsp": return CH_RSP;
+      default: return -1;
+    endcase
+  endfunction
+
+  task automatic case_error(string where, string message);
+    fail($sformatf("%s: %s", where, message));
+  endtask
+
+  // case files, one command a line, '#' starts a comment
+  // requests: read|dirty|clean SRC LA [PART], cfgwr M0 .. M15, cfgrd [SRC]
+  // time: idle N, drain, expect KIND N (drains, counts since the last expect of KIND), expect_now KIND N
+  // counters: memrd, memwr, grant, comp, reads
+  // memory: memhold read|write on|off, memdelay N [M] (M for write completions), memorder inorder|swap|random
+  // crosspoint: credits CHANNEL N, creditdelay CHANNEL N, grantdelay N, with CHANNEL txreq|txdat|txrsp
+  // resets and faults: warm_reset N, por_reset N, arm data|check|tag ROW MASKHEX, disarm
+  task automatic case_command(string tokens [$], string where);
+    int number;
+    int other;
+    int count;
+    logic [63:0] value;
+    logic [255:0] flip;
+    logic [7:0] masks [PARTITIONS];
+    string verb;
+    verb = tokens[0];
+    count = tokens.size();
+    case (verb)
+      "read", "dirty", "clean": begin
+        req_op_e op;
+        op = verb == "read" ? REQ_READ : (verb == "dirty" ? REQ_WRITE_DIRTY : REQ_WRITE_CLEAN);
+        other = 0;
+        if ((count != 3 && count != 4) || !parse_dec(tokens[1], number) || !parse_hex(tokens[2], value) || (count == 4 && !parse_dec(tokens[3], other))) begin
+          case_error(where, "expected: read|dirty|clean SRC LA [PART]");
+        end else if (number > 126 || other > 15 || value[63:LA_WIDTH] != 0) begin
+          case_error(where, "source, partition or line address out of range");
+        end else if (op == REQ_WRITE_DIRTY && is_config(value[LA_WIDTH-1:0])) begin
+          case_error(where, "configuration writes use cfgwr");
+        end else begin
+          void'(push(op, number, value[LA_WIDTH-1:0], other));
+        end
+      end
+      "cfgwr": begin
+        if (count != PARTITIONS + 1) begin
+          case_error(where, "expected: cfgwr M0 .. M15");
+        end else begin
+          for (int p = 0; p < PARTITIONS; p++) begin
+            if (!parse_hex(tokens[p + 1], value) || value > 255) begin
+              case_error(where, "mask is not a hex byte");
+            end
+            masks[p] = value[7:0];
+          end
+          config_write(masks);
+        end
+      end
+      "cfgrd": begin
+        number = CONFIG_SRC;
+        if (count > 2 || (count == 2 && !parse_dec(tokens[1], number))) begin
+          case_error(where, "expected: cfgrd [SRC]");
+        end else begin
+          void'(push(REQ_READ, number, config_la(0), 0));
+        end
+      end
+      "memdelay": begin
+        if ((count != 2 && count != 3) || !parse_dec(tokens[1], number) || (count == 3 && !parse_dec(tokens[2], other))) begin
+          case_error(where, "expected: memdelay N [M]");
+        end else begin
+          mem.delay = number;
+          mem.write_delay = count == 3 ? other : number;
+        end
+      end
+      "idle", "grantdelay", "warm_reset", "por_reset": begin
+        if (count != 2 || !parse_dec(tokens[1], number)) begin
+          case_error(where, {"expected: ", verb, " N"});
+        end else begin
+          case (verb)
+            "idle": idle(number);
+            "grantdelay": grant_delay = number;
+            "warm_reset": warm_reset(number);
+            default: por_reset(number);
+          endcase
+        end
+      end
+      "drain": begin
+        drain();
+      end
+      "memhold": begin
+        if (count != 3 || (tokens[1] != "read" && tokens[1] != "write") || (tokens[2] != "on" && tokens[2] != "off")) begin
+          case_error(where, "expected: memhold read|write on|off");
+        end else if (tokens[1] == "read") begin
+          mem.hold_read = tokens[2] == "on";
+        end else begin
+          mem.hold_write = tokens[2] == "on";
+        end
+      end
+      "memorder": begin
+        if (count != 2 || (tokens[1] != "inorder" && tokens[1] != "swap" && tokens[1] != "random")) begin
+          case_error(where, "expected: memorder inorder|swap|random");
+        end else begin
+          mem.order = tokens[1] == "inorder" ? 0 : (tokens[1] == "swap" ? 1 : 2);
+        end
+      end
+      "credits", "creditdelay": begin
+        if (count != 3 || channel_of(tokens[1]) < 0 || !parse_dec(tokens[2], number)) begin
+          case_error(where, {"expected: ", verb, " txreq|txdat|txrsp N"});
+        end else if (verb == "credits") begin
+          if (number < 1 || number > 16) begin
+            case_error(where, "credits range from 1 to 16");
+          end else begin
+            tx_limit[channel_of(tokens[1])] = number;
+          end
+        end else begin
+          tx_delay[channel_of(tokens[1])] = number;
+        end
+      end
+      "arm": begin
+        if (count != 4 || (tokens[1] != "data" && tokens[1] != "check" && tokens[1] != "tag") || !parse_dec(tokens[2], number)) begin
+          case_error(where, "expected: arm data|check|tag ROW MASKHEX");
+        end else begin
+          flip = '0;
+          for (int i = 0; i < tokens[3].len(); i++) begin
+            byte character;
+            logic [3:0] nibble;
+            character = tokens[3].getc(tokens[3].len() - 1 - i);
+            if (character >= "0" && character <= "9") begin
+              nibble = 4'(character - "0");
+            end else if (character >= "a" && character <= "f") begin
+              nibble = 4'(character - "a" + 10);
+            end else if (character >= "A" && character <= "F") begin
+              nibble = 4'(character - "A" + 10);
+            end else begin
+              nibble = 4'h0;
+            end
+            if (i < 64) begin
+              flip[i*4 +: 4] = nibble;
+            end
+          end
+          arm(tokens[1] == "data" ? 1 : (tokens[1] == "check" ? 2 : 3), number, flip);
+        end
+      end
+      "disarm": begin
+        disarm();
+      end
+      "expect", "expect_now": begin
+        if (count != 3 || !parse_dec(tokens[2], number)) begin
+          case_error(where, {"expected: ", verb, " memrd|memwr|grant|comp|reads N"});
+        end else if (verb == "expect") begin
+          if (tokens[1] == "reads") begin
+            drain();
+            if (count_reads != number) begin
+              fail($sformatf("%s: expected %0d reads answered, saw %0d", where, number, count_reads));
+            end
+            count_reads = 0;
+          end else begin
+            expect_count(tokens[1], number);
+          end
+        end else begin
+          case (tokens[1])
+            "memrd": other = count_memrd;
+            "memwr": other = count_memwr;
+            "grant": other = count_grant;
+            "comp": other = count_comp;
+            "reads": other = count_reads;
+            default: other = -1;
+          endcase
+          if (other != number) begin
+            fail($sformatf("%s: expected %0d %s by now, saw %0d", where, number, tokens[1], other));
+          end
+        end
+      end
+      default: begin
+        case_error(where, {"unknown command ", verb});
+      end
+    endcase
+  endtask
+
+  task automatic run_case_file(string path);
+    int file;
+    int line_number;
+    int length;
+    string text;
+    string tokens [$];
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open case file %s", path));
+      return;
+    end
+    line_number = 0;
+    while (!$feof(file)) begin
+      text = "";
+      length = $fgets(text, file);
+      if (length == 0) begin
+        break;
+      end
+      line_number++;
+      split(text, tokens);
+      if (tokens.size() > 0) begin
+        case_command(tokens, $sformatf("%s:%0d", path, line_number));
+      end
+    end
+    $fclose(file);
+  endtask
+
+  task automatic run_cases();
+    string list_path;
+    string one;
+    int file;
+    int length;
+    string text;
+    string tokens [$];
+    string names [$];
+    int errors_before;
+    watchdog_limit = 200000;
+    max_errors = 40;
+    list_path = "tests/cases/slice_cases.list";
+    if ($value$plusargs("case=%s", one)) begin
+      names.push_back(one);
+    end else begin
+      file = $fopen(list_path, "r");
+      if (file == 0) begin
+        fail($sformatf("cannot open %s", list_path));
+        end_run();
+      end
+      while (!$feof(file)) begin
+        text = "";
+        length = $fgets(text, file);
+        if (length == 0) begin
+          break;
+        end
+        split(text, tokens);
+        if (tokens.size() == 1) begin
+          names.push_back(tokens[0]);
+        end else if (tokens.size() > 1) begin
+          fail($sformatf("%s: one case file a line", list_path));
+        end
+      end
+      $fclose(file);
+    end
+    if (names.size() == 0) begin
+      fail("no case files listed");
+    end
+    wait_ready();
+    foreach (names[i]) begin
+      errors_before = errors;
+      defaults();
+      por_reset(4);
+      wait_ready();
+      clear_counts();
+      count_reads = 0;
+      run_case_file({"tests/cases/", names[i]});
+      drain();
+      $display("case %s: %s", names[i], errors == errors_before ? "pass" : "FAIL");
+    end
+    finish_run();
+  endtask
+
+  initial begin
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "basic";
+    end
+    trace = $test$plusargs("trace");
+    wait (reset_seen);
+    defaults();
+    case (test)
+      "basic": run_basic();
+      "merge": run_merge();
+      "victims": run_victims();
+      "config": run_config();
+      "ecc": run_ecc();
+      "credits": run_credits();
+      "feedthrough": run_feedthrough();
+      "warm_reset": run_warm_reset();
+      "por_reset": run_por_reset();
+      "latency": run_latency();
+      "cases": run_cases();
+      "workload": run_workload_test();
+      default: begin
+        fail($sformatf("unknown test %s", test));
+        end_run();
+      end
+    endcase
+  end
+
+endmodule
