@@ -747,7 +747,7 @@ end;
 ruleset e: Entry do
   rule "entry takes a writeback buffer"
     miss[e].state != UNUSED & miss[e].wants_buffer & !miss[e].has_buffer
-    & writeback[0].state = FREE
+    & exists b: Buffer do writeback[b].state = FREE endexists
   ==>
   begin
     take_buffer(e);

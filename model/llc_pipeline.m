@@ -40,7 +40,6 @@ type
     line: Line;
     value: Version;
     beats: 0..2;
-    lost: boolean;
     generation: Generation;
   end;
 
@@ -447,7 +446,6 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       found: boolean;
       merged: boolean;
       allocated: boolean;
-      freed: boolean;
       way: Way;
       request: MemoryRequest;
       q: Slot;
@@ -636,12 +634,13 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       elsif queue[q].op = CLEAN & (old_status.hit | !masks[c]) then
         send_completion(c);
         free_slot(q);
-      elsif (LOOKUP_SEES_RETIRE ? miss.state : old_miss.state) != UNUSED then
-        cover "lookup finds no free entry" true;
+      elsif old_miss.state != UNUSED then
+        -- in the retire cycle the request waits without the flag, because the wake-up has already gone
+        cover "lookup finds no free entry" !retire;
+        cover "lookup finds the entry retiring" retire;
         queue[q].issued := false;
-        queue[q].retry := true;
+        queue[q].retry := !(retire & LOOKUP_SEES_RETIRE);
       else
-        cover "lookup takes the entry in its retire cycle" retire;
         cover "victim write hits" queue[q].op != READ & old_status.hit;
         cover "clean victim is allocated" queue[q].op = CLEAN;
         cover "read miss with a zero mask" queue[q].op = READ & !masks[c];
@@ -829,7 +828,6 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       core[c].op := queue[n].op;
       core[c].line := l;
       core[c].value := 0;
-      core[c].lost := false;
     end;
   end;
 end;
@@ -847,9 +845,7 @@ begin
 
   -- requests in the slice are lost, but a grant already sent is still answered
   for c: Core do
-    if core[c].state = GRANTED then
-      core[c].lost := true;
-    elsif core[c].state != IDLE then
+    if core[c].state = WAITING then
       core_done(c);
     end;
   end;

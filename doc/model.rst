@@ -1,0 +1,454 @@
+Protocol models
+===============
+
+The ordering and replay rules of the slice are checked by two explicit-state
+models in Murphi. The message model covers the cores, the slice and memory at
+the level of their messages. The pipeline model covers the top level cycle by
+cycle, with the request queue, the miss-status table, the writeback buffer and
+the bank's command FIFO as the Architecture chapter describes them. Both are
+compiled by rumur into C checkers and run by ``make model``, which calls
+``make -C model``, outside CI. Each checker runs with two threads and a limit
+of 300 s. A run fails on an assertion, an invariant, a deadlock, a time-out or
+a cover statement that no state reaches.
+
+Each rule of the design that the models depend on is a Boolean constant at the
+top of its model. ``make -C model faults`` sets each of them false in turn and
+requires a counterexample, so every check below is seen to fail once. The
+counterexamples are kept as directed testbench cases in ``tests/cases/``.
+
+Common abstractions
+-------------------
+
+Data are tracked as versions of a line rather than as values. When a victim
+write reaches the port, every copy of its line that already exists (in the
+cache, a line buffer, a writeback buffer, a bank command or status, memory, a
+message in flight, and the data a waiting read expects) becomes one version
+older, and the new data are version 0. A read expects version 0 when it reaches
+the port, and the slice must return data of the version that the read expects
+at the time it is answered. Versions stop at 2, so data that are two or more
+writes old are not told apart.
+
+Memory may answer its queued requests in any order, so a memory read can
+overtake an earlier write. This is the case that the writeback buffer compare
+exists for. With an in-order memory the pipeline model does not see DR-3 at
+all.
+
+A warm reset empties the slice in one step and advances the reset generation.
+Requests that the slice had accepted are lost. A core that already holds a
+grant still sends its data beats with the old generation. Memory keeps every
+request, and its replies arrive after the reset with the old generation. Writes
+that memory had received before the reset are performed before any request
+sent after it, and the contents of memory then count as the latest data. The
+testbench's memory agent behaves the same way at the reset of the crosspoint
+port.
+
+Message model
+-------------
+
+``model/llc_messages.m`` holds two cores, the slice and memory. A core sends a
+READ, WRITE_DIRTY, WRITE_CLEAN, configuration write or configuration read when
+the request queue has a credit. The slice resolves the lookup of any eligible
+queued request in one step, using the eligibility rules of the Architecture
+chapter (Issue). Grants, read data and completions reach the cores at once.
+Fill beats, victim beats and configuration beats travel to the slice as
+separate messages in any order, and so do memory's write completions. Memory
+requests wait in memory until memory serves them. A writeback buffer sends its
+two beats and then its write request.
+
+.. list-table:: Sizes of the message model
+   :header-rows: 1
+
+   * - Item
+     - Model
+     - Design
+   * - requesters
+     - 2 cores, one request each, one partition each
+     - 7-bit sources, 16 partitions
+   * - lines
+     - 3, two in set 0 and one in set 1 of one bank
+     - 8 banks of 64 sets
+   * - ways
+     - 1, so a partition mask is on or off
+     - 8
+   * - request queue
+     - 2
+     - 16
+   * - miss-status entries
+     - 2, each with 2 requester slots
+     - 8 to 16, each with 4 slots
+   * - writeback buffers
+     - 1
+     - 3
+   * - messages in flight to the slice
+     - 4 data beats, 2 completions
+     - rxdat 4 credits, rxrsp 4 credits
+   * - requests queued in memory
+     - 6
+     - not limited by the slice
+   * - requests per run
+     - 4
+     -
+   * - warm resets per run
+     - 1
+     -
+
+The model checks the following.
+
+- A read returns the version it expects, and a configuration read returns the
+  masks of the last configuration write ahead of it.
+- Requests to one line are looked up in their order at the port.
+- No message reaches a state that does not expect it. Examples are a grant,
+  read data or a completion to a core that is not waiting for one, a fill or
+  victim beat for an entry of another kind, a duplicate beat, a configuration
+  beat with no granted write and a completion with no write.
+- No two miss-status entries hold the same set.
+- No state is left with a request or message in flight and no rule enabled.
+
+Every rule moves a request or a message forward and the number of requests is
+bounded, so the model has no cycle apart from the one rule that is enabled once
+the slice has drained. Every run of rules therefore ends in a state with no
+other rule enabled, and the checker's stuck-state detection finds every state
+from which the slice cannot drain, lost responses included.
+
+Pipeline model
+--------------
+
+``model/llc_pipeline.m`` is one rule per clock cycle. The rule takes the
+environment's choices for the cycle as parameters: a request at the port, a
+fill beat or write completion from memory, a victim beat from a core, and
+whether the bank executes a command. The top's decisions read the registers as
+they were at the start of the cycle, and the steps are applied in this order.
+
+.. list-table:: Steps of one cycle
+   :header-rows: 1
+
+   * - Step
+     - Action
+   * - credits
+     - rxdat, rxrsp and bank command credits returned in the previous cycle
+       are counted.
+   * - bank
+     - Unless it waits, the bank executes the oldest command of its FIFO and
+       writes its status register. A line write updates the set.
+   * - miss-status entry
+     - The entry takes a free writeback buffer if it needs one, sends an evict
+       read or a line write (these go ahead of any lookup), copies a dirty
+       victim with a zero mask into its buffer, and answers one requester from
+       its line buffer.
+   * - issue
+     - The oldest ready queue entry merges into the entry or is sent to the
+       bank as a lookup.
+   * - retire
+     - An entry whose retire conditions held at the start of the cycle is
+       freed, and every request that waits for an entry is woken.
+   * - lookup result
+     - An evict read's status fills the writeback buffer. A lookup's status
+       resolves its queue entry as a read hit, a completion of a clean victim,
+       an allocation of the entry, or a return to waiting when the entry is
+       busy.
+   * - rxdat, rxrsp
+     - A beat is written into the line buffer, or a completion frees the
+       writeback buffer. Transfers of another generation are dropped. Both
+       return their credit in the next cycle.
+   * - writeback buffer
+     - A full buffer sends its write to memory.
+   * - enqueue
+     - A request at the port is written into a free queue slot, with its
+       pairwise bits computed against the queue and the table as this cycle
+       leaves them.
+
+The queue has fixed slots, an age matrix and stored same-set and same-line bits
+between slots and towards the miss-status entry. A slot that frees clears its
+column, and an allocation copies the column of the slot that took the entry
+into the entry's column. The writeback buffer address is compared with every
+queued request in every cycle.
+
+.. list-table:: Sizes of the pipeline model
+   :header-rows: 1
+
+   * - Item
+     - Model
+   * - requesters
+     - 2 cores, one request each
+   * - lines, ways
+     - 3 lines as in the message model, 1 way
+   * - request queue
+     - 2 slots
+   * - miss-status entries
+     - 1, with 2 requester slots
+   * - writeback buffers
+     - 1
+   * - bank command FIFO
+     - 2 entries, 2 credits
+   * - rxdat and rxrsp credits
+     - 2 and 1
+   * - requests queued in memory
+     - 4
+   * - partition masks
+     - all set, or zero for one core's partition, from power-on, and all set after the reset
+   * - requests per run
+     - 3
+   * - warm resets per run
+     - 1
+
+The table has one entry because a lookup can only find every entry busy when
+there are fewer entries than sets in use, and the model uses two sets.
+
+The pipeline model makes the data, order and message checks of the message
+model, configuration aside. It also checks that every set has at most one
+issued lookup or live miss in every cycle, and that the bank's command credits
+and its FIFO occupancy add up to its depth. The order check uses an arrival
+order kept apart from the age matrix. Every state whose successors are
+all the same state is reported as a deadlock. Once the model has drained after
+its three requests it starts again from power-on.
+
+Results
+-------
+
+The figures are from one run of ``make -C model`` of the files committed with
+this chapter, with two threads for each checker. The whole target, compilation
+included, took 5 min 10 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Bits per state
+     - Result
+   * - message
+     - 7,289,374
+     - 30,196,699
+     - 188 s
+     - 356
+     - no error, all 14 covers reached
+   * - pipeline
+     - 183,094
+     - 2,396,027
+     - 95 s
+     - 290
+     - no error, all 15 covers reached
+
+The figures below are from one run of ``make -C model faults``, which followed
+it. Each line is the model with one rule set false. With two threads the first
+error found, and the states explored until then, differ from run to run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Rule set false
+     - First error
+     - States
+   * - message
+     - ``RESET_GENERATION``
+     - fill beat for an entry with no read miss
+     - 827
+   * - message
+     - ``RETIRE_VICTIM_AT_LINE_WRITE``
+     - invariant "one miss per set"
+     - 262,050
+   * - message
+     - ``WRITEBACK_COMPARE``
+     - read returns stale data
+     - 1,860,491
+   * - message
+     - ``BEATS_BEFORE_WRITE_REQUEST``
+     - deadlock
+     - 1,330,628
+   * - pipeline
+     - ``ENQUEUE_AFTER_UPDATE``
+     - invariant "one lookup or miss per set"
+     - 1,660
+   * - pipeline
+     - ``MERGE_UNTIL_FILL``
+     - deadlock
+     - 89,172
+   * - pipeline
+     - ``WRITEBACK_COMPARE_LIVE``
+     - read returns stale data
+     - 93,294
+   * - pipeline
+     - ``RETIRE_VICTIM_AT_LINE_WRITE``
+     - invariant "one lookup or miss per set"
+     - 67,186
+   * - pipeline
+     - ``RESET_GENERATION``
+     - beat for no entry
+     - 3,003
+   * - pipeline
+     - ``CREDIT_STALE``
+     - deadlock
+     - 43,649
+   * - pipeline
+     - ``LOOKUP_SEES_RETIRE``
+     - deadlock
+     - 83,256
+
+Findings
+--------
+
+With the rules of the Architecture chapter and the decisions below, neither
+model finds an error. The models found the following.
+
+A lookup result in the cycle of a retire
+  A miss's lookup result arrives in the cycle in which the only entry retires.
+  The request finds the table full and goes back to waiting for an entry to
+  free, but the retire of that cycle has already woken the waiting requests,
+  and nothing wakes it again. A later read of the same line waits behind it,
+  and the slice never drains. A request that finds the table full in a cycle
+  with a retire must therefore go back to waiting without the wait flag, so
+  that it issues again. Test: ``model_lookup_at_retire.case``.
+
+A memory write cut by a warm reset
+  The Interface chapter lets the beats of a memory write precede, follow or
+  surround its request. If the request goes first and a warm reset falls
+  before the beats, memory holds a write request that will never get its data,
+  and the model never drains. The slice therefore sends both
+  beats before the request. A reset can then leave memory with beats of an old
+  generation whose request never comes, which memory must discard. The
+  Interface chapter should state this order and what memory does with such
+  beats. Test: ``model_writeback_reset.case``.
+
+A writeback across a warm reset
+  After a warm reset the slice no longer knows the writes it sent before it. A
+  write of line Y sent before the reset could reach memory after a write of Y
+  sent after it and overwrite the newer data. The slice cannot order the two.
+  Both models assume that memory performs the writes it received before a warm
+  reset before any request sent after it. The Interface chapter does not state
+  this. Test: ``model_reset_writeback_order.case``, which releases the old write
+  first and checks the slice's side.
+
+A stale transfer and credits
+  The crosspoint's credit count restarts at a reset, so a stale fill beat
+  arriving after it uses a new credit. If the slice drops it without returning
+  the credit, two stale beats leave the model's crosspoint with no rxdat
+  credit, and the next fill never arrives. A stale transfer is credited one
+  cycle after it arrives, as any other. Test: ``model_stale_credit.case``.
+
+Decisions
+---------
+
+The models had to settle the following questions, which the Architecture
+chapter leaves open. The answers are part of the specification.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Question
+     - Decision
+   * - What happens to a read that merges in the cycle in which the second
+       fill beat arrives?
+     - The merge is accepted. The fill-arrived flag is set by the write of the
+       second beat and stops merges from the next cycle. Requesters are
+       answered only from that cycle on, so the merged read is already in the
+       list and is answered from the fill.
+   * - When is a writeback buffer allocated relative to the evict read?
+     - At the lookup result that shows a dirty line in the chosen way, or, for
+       a WRITE_DIRTY that misses with a zero mask, its own line. If no buffer
+       is free the entry waits. The evict read is sent only after the buffer is
+       allocated, and the line write in a later cycle, behind the evict read in
+       the bank's FIFO. The buffer's address is compared from its allocation.
+   * - How is a victim write of a line that is being filled ordered?
+     - By arrival. A victim write that arrives after the read waits on its set
+       until the read miss retires, then hits the filled line and writes over
+       it. The merged readers get the fill. A victim write that arrives first
+       makes the read wait by the same-line rule and the read then hits the
+       victim's data.
+   * - What does a stale reply do to credits?
+     - It is credited one cycle after it arrives and is then dropped, with no
+       other effect.
+   * - What does a lookup result that needs an entry do in the cycle in which
+       an entry retires?
+     - The request goes back to waiting without the wait flag and issues
+       again. Taking the freed entry at once would also be correct.
+   * - Who uses the bank's command port when an entry and the issue both want
+       it?
+     - The entry's evict read or line write. The issue sends a lookup only in a
+       cycle with no entry command and with a command credit. A merge needs
+       neither.
+   * - When does an entry retire?
+     - In the cycle after the last of its conditions is registered (line write
+       sent, last requester answered, or data in the writeback buffer).
+   * - How are configuration requests ordered in the queue?
+     - The 64 lines of the configuration window count as one line for the
+       same-line rule. A configuration write keeps its queue entry from its
+       grant until its completion, so a configuration read behind it returns
+       the new masks.
+   * - How long may a reply stay in flight?
+     - The reset generation has two bits, so a reply that outlives four warm
+       resets would be taken as current. The models allow one reset. Memory
+       must answer, or the system must drop, every reply before three more
+       warm resets follow its request. The testbench's memory agent drops such
+       replies.
+
+Design review findings
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Finding
+     - Model
+     - Rule set false
+     - Error
+     - Test
+   * - DR-1
+     - pipeline
+     - ``ENQUEUE_AFTER_UPDATE``
+     - a read enqueued in the cycle of the miss's allocation issues into the
+       set while the miss is live
+     - ``model_enqueue_same_cycle.case``
+   * - DR-2
+     - pipeline
+     - ``MERGE_UNTIL_FILL``
+     - a read merges in the retire cycle and is never answered (deadlock)
+     - ``model_merge_at_fill.case``
+   * - DR-3
+     - both
+     - ``WRITEBACK_COMPARE_LIVE``, ``WRITEBACK_COMPARE``
+     - a read of a displaced dirty line reads memory before the write
+       completes
+     - ``model_writeback_read.case``
+   * - DR-4
+     - both
+     - ``RETIRE_VICTIM_AT_LINE_WRITE``
+     - a lookup enters the set of a victim write that hit before its line
+       write
+     - ``model_victim_hit_read.case``
+   * - DR-7
+     - both
+     - ``RESET_GENERATION``
+     - a beat from before the reset is taken by a reused entry or by a new
+       configuration write
+     - ``model_stale_fill.case``
+
+DR-5 (throughput), DR-6 (power-up contents of the tag macro), DR-8 (release of
+reset across credit interfaces) and the physical findings are outside both
+models.
+
+What the models leave out
+-------------------------
+
+- Sizes beyond those in the tables. A requester list never fills, because
+  that needs three readers of one line. The message model never retries a
+  lookup, because with two entries and two sets every request that would find
+  the table full is held back by its set first. The pipeline model covers the
+  retry.
+- Partition masks other than all or nothing, pseudo-LRU replacement and the
+  lowest-invalid-way choice, since each set has one way.
+- The bank crossbar, the return FIFO and its slots, the write data FIFO and its
+  credits, the txdat arbiter, the tx credits (the crosspoint always accepts),
+  the hit latency, and error correction. Read data reach a core in one step.
+- The duration of a reset, the tag clearing that follows it, and power-on reset
+  in mid-traffic. A warm reset is one step, and only one is made per run, so
+  stale replies of two old generations never meet.
+- Configuration requests in the pipeline model, whose masks are fixed from
+  power-on.
+- Livelock across several states in the pipeline model. Its deadlock check
+  finds only states whose every successor is the same state. The message model
+  has no cycles, so its check is complete.
+- Requester identifiers beyond the core, and more than one outstanding request
+  per core.
