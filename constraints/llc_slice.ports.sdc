@@ -17,20 +17,22 @@ set_load 5 [all_outputs]
 
 set outside [at_mean_arrival [get_name $mode_clock]]
 
-# mesh port
+# mesh port, 445 ps outside at the mesh clock and the same share of the scan clock
 set mesh_inputs [get_ports {mesh_rx*_valid mesh_rx*_flit* mesh_tx*_credit}]
 set mesh_outputs [get_ports {mesh_tx*_valid mesh_tx*_flit* mesh_rx*_credit mesh_rst_n}]
-set_input_delay {*}$outside -max 445 $mesh_inputs
+set mesh_budget [expr {445.0 * $period / 1111.0}]
+set_input_delay {*}$outside -max $mesh_budget $mesh_inputs
 set_input_delay {*}$outside -min 0 $mesh_inputs
-set_output_delay {*}$outside -max 445 $mesh_outputs
+set_output_delay {*}$outside -max $mesh_budget $mesh_outputs
 set_output_delay {*}$outside -min 0 $mesh_outputs
 
-# feedthrough
+# feedthrough, 555 ps outside at the mesh clock
 set ft_inputs [get_ports {ft_we_in* ft_ew_in*}]
 set ft_outputs [get_ports {ft_we_out* ft_ew_out*}]
-set_input_delay {*}$outside -max 555 $ft_inputs
+set ft_budget [expr {555.0 * $period / 1111.0}]
+set_input_delay {*}$outside -max $ft_budget $ft_inputs
 set_input_delay {*}$outside -min 0 $ft_inputs
-set_output_delay {*}$outside -max 555 $ft_outputs
+set_output_delay {*}$outside -max $ft_budget $ft_outputs
 set_output_delay {*}$outside -min 0 $ft_outputs
 
 # scan ports, timed against the tester at a third of the period

@@ -242,6 +242,12 @@ precede, follow or surround the txreq. Memory answers with one rxrsp carrying
 that ``stxn``, and the writeback buffer is free from then on. Memory answers a
 read with two rxdat beats, in either order.
 
+A warm reset can cut a memory write in two, leaving memory with a request and
+no beats or with beats and no request. Memory must drop such a partial write
+once it sees a transfer of a newer generation, and must perform every complete
+write sent before a reset ahead of any write of the same line sent after it,
+because the slice cannot order the two.
+
 The two beats of a response are sent in order, beat 0 first. Other beats may be
 sent between them. An ``err`` bit on a txdat beat means that the beat holds an
 uncorrectable error from the data array. A single-bit error in a 64-bit word of

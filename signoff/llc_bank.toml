@@ -31,3 +31,32 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after placement"
+
+[[timing.port]]
+name = ["rst_n", "cmd_*", "wr_*", "rd_*", "sts_*"]
+modes = ["func"]
+input_ns = [0.0, 0.778]
+output_ns = [0.0, 0.778]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.370]
+output_ns = [0.0, 0.370]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = ["clk"]
+modes = ["func"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+modes = ["scan_shift"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0

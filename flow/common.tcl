@@ -1,0 +1,161 @@
+set design $::env(DESIGN)
+set build_dir build/$design
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# defaults, which a level's setup may change
+set threads 4
+set vts {LVT}
+set macros {}
+set blocks {}
+set synth_keep {}
+set place_density 0.6
+set scan_enable_port scan_enable
+set sdc_files [glob -nocomplain constraints/$design.func.sdc constraints/$design.ports.sdc]
+set min_routing_layer M2
+set max_routing_layer M7
+set min_clock_layer M4
+set max_clock_layer M7
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+
+source flow/$design/setup.tcl
+
+# kit files
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set vt_tags {LVT L RVT R SLVT SL}
+
+proc cell_lefs {vts} {
+  global platform vt_tags
+  lmap vt $vts {string cat $platform/lef/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef}
+}
+
+proc cell_libs {corner vts} {
+  global platform
+  set files {}
+  foreach vt $vts {
+    lappend files \
+      $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+      $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+
+# The fakeram views are typical only and serve every corner.
+proc macro_lefs {} {
+  global platform macros blocks
+  concat [lmap name $macros {string cat $platform/lef/$name.lef}] \
+    [lmap name $blocks {string cat build/$name/views/$name.lef}]
+}
+
+proc macro_libs {corner} {
+  global platform macros blocks
+  concat [lmap name $macros {string cat $platform/lib/NLDM/$name.lib}] \
+    [lmap name $blocks {string cat build/$name/views/${name}_$corner.lib}]
+}
+
+# openroad stages
+
+proc read_libraries {corner} {
+  global tech_lef vts platform
+  source $platform/liberty_suppressions.tcl
+  read_lef $tech_lef
+  foreach lef [concat [cell_lefs $vts] [macro_lefs]] {
+    read_lef $lef
+  }
+  foreach lib [concat [cell_libs $corner $vts] [macro_libs $corner]] {
+    read_liberty $lib
+  }
+}
+
+# A constraint that matches nothing stops the run, as does any endpoint,
+# register or port that check_setup finds unconstrained.
+proc read_constraints {files} {
+  foreach file $files {
+    utl::redirectStringBegin
+    set failed [catch {read_sdc $file} message]
+    set warnings [utl::redirectStringEnd]
+    puts -nonewline $warnings
+    if {$failed} {
+      error "constraints: $file: $message"
+    }
+    if {[regexp {\[WARNING STA-\d+\][^\n]*} $warnings first]} {
+      error "constraints: $file: $first"
+    }
+  }
+  utl::redirectStringBegin
+  check_setup -verbose
+  set report [utl::redirectStringEnd]
+  if {[string trim $report] ne ""} {
+    puts $report
+    error "constraints: check_setup found unconstrained or unclocked paths"
+  }
+}
+
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set site [[lindex [$block getRows] 0] getSite]
+  set site_width [$site getWidth]
+  set grid [[ord::get_db_tech] getManufacturingGrid]
+  set placed {}
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![$inst isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    lassign [$inst getOrigin] x y
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      lappend faults "$name is not fixed"
+    }
+    if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] ||
+        [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+      lappend faults "$name lies outside the core"
+    }
+    if {$x % $grid != 0 || $y % $grid != 0} {
+      lappend faults "$name is off the manufacturing grid"
+    }
+    if {([$box xMin] - [$core xMin]) % $site_width != 0} {
+      lappend faults "$name is off the site grid"
+    }
+    foreach other $placed {
+      set other_box [$other getBBox]
+      if {[$box xMin] < [$other_box xMax] && [$other_box xMin] < [$box xMax] &&
+          [$box yMin] < [$other_box yMax] && [$other_box yMin] < [$box yMax]} {
+        lappend faults "$name overlaps [$other getName]"
+      }
+    }
+    lappend placed $inst
+  }
+  if {[llength $faults] > 0} {
+    error "macros: [join $faults {; }]"
+  }
+  puts "macros: [llength $placed] placed, fixed and legal"
+}
+
+proc check_supplies {args} {
+  global_connect
+  set open {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      set type [[$iterm getMTerm] getSigType]
+      if {$type ni {POWER GROUND}} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne $type} {
+        lappend open [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+  if {[llength $open] > 0} {
+    error "supplies: [llength $open] supply pins unconnected, e.g. [lrange $open 0 4]"
+  }
+  foreach net {VDD VSS} {
+    check_power_grid -net $net {*}$args
+  }
+  puts "supplies: every supply pin connected, grid checked"
+}

@@ -1,0 +1,78 @@
+LEVELS := llc_bank llc_slice
+DESIGN ?= llc_bank
+CORNERS := SS TT FF
+
+llc_bank_rtl := rtl/llc_pkg.sv rtl/llc_clock_gate.sv \
+  $(sort $(wildcard rtl/llc_bank*.sv rtl/llc_secded_*.sv rtl/llc_plru*.sv rtl/llc_sram_*.sv))
+llc_slice_rtl := $(sort $(wildcard rtl/*.sv))
+llc_slice_blocks := llc_bank
+
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export FLOW_HOME
+
+# Stages rerun when the content of their inputs changes, never on dates alone,
+# since every checkout lays its files anew. A stamp holds the sha256 of each
+# input and is rewritten only when one of them differs.
+define stamp
+mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
+  if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# $(call run,LEVEL,STAGE,COMMAND): log, run time and peak memory of one tool run
+define run
+mkdir -p build/$(1)/logs && \
+  /usr/bin/time -f "$(2) %e s %M kB" -o build/$(1)/logs/$(2).time \
+  env DESIGN=$(1) $(3) > build/$(1)/logs/$(2).log 2>&1 || \
+  { tail -n 30 build/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+define level_rules
+$(1)_setup := flow/common.tcl flow/$(1)/setup.tcl
+$(1)_scripts := flow/common.tcl $$(sort $$(wildcard flow/$(1)/*.tcl))
+$(1)_sdc := $$(sort $$(wildcard constraints/$(1).*.sdc))
+$(1)_views := $$(foreach block,$$($(1)_blocks),build/$$(block)/views/stamp)
+
+build/$(1)/synth.sha256: FORCE
+	@$$(call stamp,$$@,$$($(1)_rtl) flow/synth.tcl $$($(1)_setup) $$($(1)_sdc))
+
+build/$(1)/1_synth.v: build/$(1)/synth.sha256
+	@echo "$(1): synthesis"
+	@$$(call run,$(1),1_synth,RTL_FILES="$$($(1)_rtl)" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
+
+build/$(1)/floorplan.sha256: build/$(1)/1_synth.v $$($(1)_views) FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/floorplan.tcl flow/scan.tcl $$($(1)_scripts) $$($(1)_sdc))
+
+build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sha256
+	@echo "$(1): floorplan"
+	@$$(call run,$(1),2_floorplan,$(OPENROAD) -exit -no_init -threads 4 flow/stages/floorplan.tcl)
+
+build/$(1)/place.sha256: build/$(1)/2_floorplan.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/place.tcl $$($(1)_scripts) $$($(1)_sdc))
+
+build/$(1)/3_place.odb: build/$(1)/place.sha256
+	@echo "$(1): placement"
+	@$$(call run,$(1),3_place,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/place.tcl)
+
+build/$(1)/abstract.sha256: build/$(1)/3_place.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/abstract.tcl $$($(1)_setup) $$($(1)_sdc))
+
+build/$(1)/views/stamp: build/$(1)/abstract.sha256
+	@echo "$(1): abstract"
+	@$$(foreach corner,$(CORNERS),$$(call run,$(1),4_abstract_$$(corner),CORNER=$$(corner) $(OPENROAD) -exit -no_init -threads 4 flow/stages/abstract.tcl) && ) true
+	@touch $$@
+
+$(1)-synth: build/$(1)/1_synth.v
+$(1)-floorplan: build/$(1)/2_floorplan.odb
+$(1)-place: build/$(1)/3_place.odb
+$(1)-abstract: build/$(1)/views/stamp
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth floorplan place abstract: %: $(DESIGN)-%
+.PHONY: synth floorplan place abstract FORCE
+FORCE:
+
+.DELETE_ON_ERROR:

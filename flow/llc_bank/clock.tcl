@@ -1,0 +1,11 @@
+# clock tree
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L}
+
+# The platform's clock wire estimate is 51 ohm/um; the tree runs on M4 and M5,
+# and M5 has 19.
+set clock_wire_layer M5
+
+# Macro clock pins lead the flip-flops by about 100 ps, which meets the
+# macros' 50 ps hold at every corner without buffers.
+set macro_clock_lead 100

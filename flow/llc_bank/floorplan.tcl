@@ -1,0 +1,243 @@
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set site_width 0.054
+set track 0.048
+
+proc um {value} {
+  expr {round($value * 1000.0) / 1000.0}
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-6) * $step}
+}
+
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-6) * $step}
+}
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# macros by role
+set data {}
+set check {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  switch [[$inst getMaster] getName] {
+    fakeram_256x128 {
+      if {![regexp {half\\?\[(\d)\\?\].*column\\?\[(\d)\\?\]} $name -> half column]} {
+        error "floorplan: no half and column in $name"
+      }
+      dict set data $half,$column $inst
+    }
+    fakeram_256x64 {
+      if {![regexp {half\\?\[(\d)\\?\]} $name -> half]} {
+        error "floorplan: no half in $name"
+      }
+      dict set check $half $inst
+    }
+    fakeram7_64x256 {
+      set tag $inst
+    }
+  }
+}
+if {[dict size $data] != 8 || [dict size $check] != 2 || ![info exists tag]} {
+  error "floorplan: expected 8 data, 2 check and 1 tag macro"
+}
+set data_width [microns [[[dict get $data 0,0] getMaster] getWidth]]
+set data_height [microns [[[dict get $data 0,0] getMaster] getHeight]]
+set check_width [microns [[[dict get $check 0] getMaster] getWidth]]
+set check_height [microns [[[dict get $check 0] getMaster] getHeight]]
+set tag_width [microns [[$tag getMaster] getWidth]]
+set tag_height [microns [[$tag getMaster] getHeight]]
+
+# outline
+# Column x holds bits 128x to 128x+127 of a line, so columns 0 and 2 carry bits
+# 127:0 of beats 0 and 1, and columns 1 and 3 bits 255:128. Pairs stand in the
+# order 0 2 1 3, which keeps each half of the beat buses on one side.
+set column_order {0 2 1 3}
+set channel 10.08
+set pair_x {}
+set x 0.0
+foreach column $column_order {
+  set west [snap_up $x $site_width]
+  set east [snap_up [expr {$west + $data_width + $channel}] $site_width]
+  lappend pair_x $west $east
+  set x [expr {$east + $data_width}]
+}
+set width [snap_up $x 0.432]
+
+# The height brings the slice's flat utilization to 53% with its planned
+# spine. It is a whole number of rows that also puts the mirrored data
+# macros' pins on the M4 tracks when the row is flush with the core's north edge.
+set height 146.34
+set margin 0.54
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 [um $width] [um $height]] \
+  -core_area [list 0 $margin [um $width] [um [expr {$height - $margin}]]]
+source $platform/openRoad/make_tracks.tcl
+
+# data row, flush with the core's north edge
+# In each pair the half-0 macro stands west with its pins east, the half-1
+# macro east with its pins west. Both are flipped in y, which brings address,
+# enables and clock to the south end, next to the tag compare.
+set data_y [expr {$height - $margin - $data_height}]
+foreach column $column_order {west east} $pair_x {
+  place_macro -macro_name [[dict get $data 0,$column] getName] -location [list [um $west] [um $data_y]] -orientation R180 -exact
+  place_macro -macro_name [[dict get $data 1,$column] getName] -location [list [um $east] [um $data_y]] -orientation MX -exact
+}
+
+# south row, below a channel that carries the address to every column
+# The tag sits in the middle with its pins west and its read port up. The check
+# macros stand in the corners, pins inward, so that the logic joining the two
+# channels of each side runs under its back-to-back macros unobstructed.
+set row_gap 4.32
+set south_top [expr {$data_y - $row_gap}]
+set tag_x [snap_down [expr {($width - $tag_width) / 2}] $site_width]
+set tag_y [expr {$south_top - $tag_height}]
+place_macro -macro_name [$tag getName] -location [list [um $tag_x] [um $tag_y]] -orientation MX -exact
+
+set check_y [snap_down [expr {$south_top - $check_height}] $track]
+set check_east [snap_down [expr {$width - $check_width}] $site_width]
+place_macro -macro_name [[dict get $check 0] getName] -location [list 0 [um $check_y]] -orientation MY -exact
+place_macro -macro_name [[dict get $check 1] getName] -location [list [um $check_east] [um $check_y]] -orientation R0 -exact
+
+foreach inst [concat [dict values $data] [dict values $check] $tag] {
+  $inst setPlacementStatus FIRM
+}
+puts [format "floorplan: bank %.3f x %.3f um, pin channels %.2f um, row channel %.2f um" $width $height $channel $row_gap]
+
+# taps
+# Rows in a pin channel are 8 um wide, so the endcaps at their ends serve as
+# their taps.
+lassign $macro_halo halo_x halo_y
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
+  -halo_width_x $halo_x -halo_width_y $halo_y
+
+# room for the hold buffers and upsizing of a later ECO
+# Bands along each macro's pin edge and along the bank's pin edge are held at
+# half density, since the clock tree is frozen by then.
+set band 2.16
+foreach inst [concat [dict values $data] [dict values $check] $tag] {
+  set box [$inst getBBox]
+  set x1 [microns [$box xMin]]
+  set y1 [microns [$box yMin]]
+  set x2 [microns [$box xMax]]
+  set y2 [microns [$box yMax]]
+  if {[$inst getOrient] in {R0 MX}} {
+    create_blockage -region [list [um [expr {$x1 - $halo_x - $band}]] [um $y1] [um [expr {$x1 - $halo_x}]] [um $y2]] -max_density 50
+  } else {
+    create_blockage -region [list [um [expr {$x2 + $halo_x}]] [um $y1] [um [expr {$x2 + $halo_x + $band}]] [um $y2]] -max_density 50
+  }
+}
+create_blockage -region [list 0 [um $margin] [um $width] [um [expr {$margin + $band}]]] -max_density 50
+
+# power grid
+# Rails on M1 and M2, straps on M5, which are the bank's supply pins. Strap
+# centres lie on M5 tracks, so they meet the slice's tracks too.
+add_global_connection -net VDD -inst_pattern {.*} -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins M5
+add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.288
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+
+define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo [list $halo_x $halo_y $halo_x $halo_y]
+add_pdn_connect -grid macros -layers {M4 M5}
+pdngen
+
+# pins, all on the south edge
+# Free M5 tracks are those clear of the straps, which end at the core edge.
+set straps {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M5"} {
+        lappend straps [list [microns [$wire xMin]] [microns [$wire xMax]]]
+      }
+    }
+  }
+}
+set m5 [$tech findLayer M5]
+set tracks [lmap x [[$block findTrackGrid $m5] getGridX] {microns $x}]
+set clearance [expr {2 * $track}]
+
+proc place_south_pins {pins from to} {
+  global tracks straps clearance
+  set free {}
+  foreach x $tracks {
+    if {$x < $from || $x > $to} {
+      continue
+    }
+    set clear 1
+    foreach strap $straps {
+      if {$x > [lindex $strap 0] - $clearance && $x < [lindex $strap 1] + $clearance} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend free $x
+    }
+  }
+  set count [llength $pins]
+  if {[llength $free] < 2 * $count} {
+    error "floorplan: [llength $free] free tracks for $count pins in $from to $to um"
+  }
+  set step [expr {([llength $free] - 1) / double(max($count - 1, 1))}]
+  set index [expr {$count == 1 ? [llength $free] / 2 : 0.0}]
+  foreach pin $pins {
+    set x [lindex $free [expr {int(round($index))}]]
+    place_pin -pin_name $pin -layer M5 -location [list [um $x] 0.15] -pin_size {0.024 0.3} -force_to_die_boundary
+    set index [expr {$index + $step}]
+  }
+}
+
+proc ports {patterns} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  lsort -dictionary $names
+}
+
+# Beat bits 127:0 run under the west pairs and 255:128 under the east pairs,
+# write and read bits interleaved. Status, commands and the clock sit in the
+# middle, under the tag and a little beyond it, status nearest the compare.
+set middle_west [expr {$tag_x - 8.0}]
+set middle_east [expr {$tag_x + $tag_width + 8.0}]
+set west_data {}
+set east_data {}
+for {set bit 0} {$bit < 128} {incr bit} {
+  lappend west_data wr_data\[$bit\] rd_data\[$bit\]
+  lappend east_data wr_data\[[expr {$bit + 128}]\] rd_data\[[expr {$bit + 128}]\]
+}
+set control [concat [ports {sts_*}] [ports {cmd_*}] [ports {clk rst_n scan_*}] \
+  [ports {rd_valid rd_id* rd_beat rd_err rd_pop wr_valid wr_credit}]]
+place_south_pins $west_data 0.5 $middle_west
+place_south_pins $control $middle_west $middle_east
+place_south_pins $east_data $middle_east [expr {$width - 0.5}]
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  error "floorplan: no place for ports [lrange $unplaced 0 9]"
+}

@@ -1,0 +1,31 @@
+source flow/common.tcl
+set_thread_count $threads
+set corner $::env(CORNER)
+file mkdir $build_dir/views $build_dir/abstract
+
+read_libraries $corner
+read_db $build_dir/3_place.odb
+
+# Views are written from a copy of the constraints without set_driving_cell,
+# which write_timing_model would count into every arc.
+set copies {}
+foreach file $sdc_files {
+  set input [open $file]
+  set text [read $input]
+  close $input
+  regsub -all -line {^\s*set_driving_cell\M.*$} $text {} text
+  set copy $build_dir/abstract/[file tail $file]
+  set output [open $copy w]
+  puts -nonewline $output $text
+  close $output
+  lappend copies $copy
+}
+read_constraints $copies
+source $platform/setRC.tcl
+estimate_parasitics -placement
+
+# one corner a session
+write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $build_dir/views/$design.lef
+}
