@@ -55,8 +55,10 @@ module llc_config
     end else begin
       case (state)
         IDLE: begin
-          if (issue_valid) begin
-            state <= issue_write ? GRANT : READ;
+          if (issue_valid && issue_write) begin
+            state <= GRANT;
+          end else if (issue_valid) begin
+            state <= READ;
           end
         end
         READ: begin

@@ -5,6 +5,7 @@ module llc_issue
 ) (
   input  logic [QUEUE_DEPTH-1:0]                   valid,
   input  logic [QUEUE_DEPTH-1:0]                   issued,
+  input  logic [QUEUE_DEPTH-1:0]                   pending,
   input  logic [QUEUE_DEPTH-1:0]                   waiting,
   input  logic [QUEUE_DEPTH-1:0]                   config_request,
   input  logic [QUEUE_DEPTH-1:0][1:0]              op,
@@ -17,12 +18,12 @@ module llc_issue
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  older,
   input  logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0] same_set_mshr,
   input  logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0] same_line_mshr,
+  input  logic [QUEUE_DEPTH-1:0]                   wb_hit,
 
   input  logic [MSHR_ENTRIES-1:0]                  mshr_live,
   input  logic [MSHR_ENTRIES-1:0]                  mshr_merge_open,
-  input  logic [WB_BUFFERS-1:0]                    wb_live,
-  input  logic [WB_BUFFERS-1:0][LA_WIDTH-1:0]      wb_la,
   input  logic [BANKS-1:0]                         bank_ready,
+  input  logic [BANKS-1:0]                         bank_read_ready,
   input  logic                                     config_idle,
   input  logic                                     config_hold,
 
@@ -43,72 +44,64 @@ module llc_issue
 
   logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0] merge_candidates;
   logic [QUEUE_DEPTH-1:0]                   can_merge;
-  logic [QUEUE_DEPTH-1:0]                   queue_block;
-  logic [QUEUE_DEPTH-1:0]                   line_block;
-  logic [QUEUE_DEPTH-1:0]                   mshr_block;
-  logic [QUEUE_DEPTH-1:0]                   wb_block;
-  logic [QUEUE_DEPTH-1:0]                   bank_ok;
   logic [QUEUE_DEPTH-1:0]                   ready;
 
-  // ready bits
+  // ready bits; lookups of one set go in port order, because a read also waits for
+  // a return slot and could otherwise be passed by a victim write of its set
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_ready
+    logic read;
+    logic queue_block;
+    logic order_block;
+    logic line_block;
+    logic mshr_block;
+    logic bank_ok;
+
+    assign read = op[q] == 2'd0;
+    assign merge_candidates[q] = mshr_live & mshr_merge_open & same_line_mshr[q]
+                                 & {MSHR_ENTRIES{read}};
+    assign can_merge[q] = merge_candidates[q] != '0;
+    assign queue_block = |(issued & same_set[q]);
+    assign order_block = |(pending & older[q] & same_set[q]);
+    assign line_block = |(valid & older[q] & same_line[q]);
+    assign mshr_block = |(mshr_live & same_set_mshr[q] & ~merge_candidates[q]);
+    assign bank_ok = read ? bank_read_ready[bank[q]] : bank_ready[bank[q]];
+
+    assign ready[q] = config_request[q]
+                      ? waiting[q] & config_idle
+                      : waiting[q] & ~config_hold & ~queue_block & ~line_block
+                        & ~mshr_block & ~wb_hit[q] & (can_merge[q] | (bank_ok & ~order_block));
+  end
+
+  // oldest ready request and its fields
+  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + LA_WIDTH
+                               + BANK_WIDTH;
+
+  logic [QUEUE_DEPTH-1:0][FIELD_WIDTH-1:0] field;
+  logic [FIELD_WIDTH-1:0]                  selected;
+  logic [LA_WIDTH-1:0]                     issue_la;
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_pick
+    assign issue_select[q] = ready[q] & ~|(ready & older[q]);
+    assign field[q] = issue_select[q]
+                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], la[q], bank[q]}
+                      : '0;
+  end
+
   always_comb begin
+    selected = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      merge_candidates[q] = mshr_live & mshr_merge_open & same_line_mshr[q]
-                            & {MSHR_ENTRIES{op[q] == 2'd0}};
-      can_merge[q] = merge_candidates[q] != '0;
-      queue_block[q] = |(issued & same_set[q]);
-      line_block[q] = |(valid & older[q] & same_line[q]);
-      mshr_block[q] = |(mshr_live & same_set_mshr[q] & ~merge_candidates[q]);
-      wb_block[q] = 1'b0;
-      for (int i = 0; i < WB_BUFFERS; i++) begin
-        if (wb_live[i] && wb_la[i] == la[q]) begin
-          wb_block[q] = 1'b1;
-        end
-      end
-      bank_ok[q] = bank_ready[bank[q]];
-      if (config_request[q]) begin
-        ready[q] = waiting[q] & config_idle;
-      end else begin
-        ready[q] = waiting[q] & ~config_hold & ~queue_block[q] & ~line_block[q]
-                   & ~mshr_block[q] & ~wb_block[q] & (can_merge[q] | bank_ok[q]);
-      end
+      selected = selected | field[q];
     end
   end
 
-  // oldest ready request
-  always_comb begin
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      issue_select[q] = ready[q] & ~|(ready & older[q]);
-    end
-  end
+  assign {merge_entry, issue_index, issue_op, issue_part, issue_rid, issue_la, issue_bank}
+         = selected;
+  assign issue_set = issue_la[8:3];
+  assign issue_tag = issue_la[LA_WIDTH-1:9];
 
   assign issue_valid = ready != '0;
   assign issue_merge = |(issue_select & can_merge);
   assign issue_config = |(issue_select & config_request);
   assign issue_lookup = issue_valid & ~issue_merge & ~issue_config;
-
-  // fields of the selected request
-  always_comb begin
-    merge_entry = '0;
-    issue_index = '0;
-    issue_op = '0;
-    issue_part = '0;
-    issue_rid = '0;
-    issue_set = '0;
-    issue_tag = '0;
-    issue_bank = '0;
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      if (issue_select[q]) begin
-        merge_entry = merge_entry | merge_candidates[q];
-        issue_index = issue_index | 4'(q);
-        issue_op = issue_op | op[q];
-        issue_part = issue_part | part[q];
-        issue_rid = issue_rid | rid[q];
-        issue_set = issue_set | la[q][8:3];
-        issue_tag = issue_tag | la[q][LA_WIDTH-1:9];
-        issue_bank = issue_bank | bank[q];
-      end
-    end
-  end
 
 endmodule

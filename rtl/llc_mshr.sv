@@ -18,6 +18,7 @@ module llc_mshr
   input  logic [BANKS-1:0]                    sts_victim_valid,
   input  logic [BANKS-1:0]                    sts_victim_dirty,
   input  logic [BANKS-1:0][TAG_WIDTH-1:0]     sts_victim_tag,
+  output logic [BANKS-1:0]                    read_miss,
 
   // request queue
   input  logic [QUEUE_DEPTH-1:0][1:0]           queue_op,
@@ -32,11 +33,14 @@ module llc_mshr
   output logic [ENTRIES-1:0]                    alloc_entry,
   output logic [QUEUE_DEPTH-1:0]                alloc_queue,
 
-  // entry state for the issue decision
-  output logic [ENTRIES-1:0]                  live,
-  output logic [ENTRIES-1:0]                  merge_open,
-  output logic [ENTRIES-1:0][LA_WIDTH-1:0]    entry_la,
-  output logic [ENTRIES-1:0][BANK_WIDTH-1:0]  entry_bank,
+  // entry state for the issue decision and the enqueue compares
+  output logic [ENTRIES-1:0]                 live,
+  output logic [ENTRIES-1:0]                 merge_open,
+  output logic [ENTRIES-1:0][LA_WIDTH-1:0]   entry_la,
+  output logic [ENTRIES-1:0][BANK_WIDTH-1:0] entry_bank,
+  output logic [ENTRIES-1:0]                 load_entry,
+  output logic [LA_WIDTH-1:0]                load_la,
+  output logic [BANK_WIDTH-1:0]              load_bank,
 
   // merge of a read
   input  logic                 merge_valid,
@@ -72,96 +76,108 @@ module llc_mshr
   input  logic                 grant_ack,
 
   // evict reads and line writes
-  input  logic [BANKS-1:0]           command_ready,
-  input  logic [BANKS-1:0]           command_spare,
-  input  logic [BANKS-1:0]           write_ready,
-  input  logic [BANKS-1:0]           return_ready,
-  input  logic [BANKS-1:0]           return_empty,
-  output logic [BANKS-1:0]           bank_hold,
-  output logic                       command_take,
-  output logic [BANK_WIDTH-1:0]      command_take_bank,
-  output logic                       command_take_write,
-  output logic                       stage_valid,
-  output logic [BANK_WIDTH-1:0]      stage_bank,
-  output logic [1:0]                 stage_op,
-  output logic [SET_WIDTH-1:0]       stage_set,
-  output logic [TAG_WIDTH-1:0]       stage_tag,
-  output logic [WAY_WIDTH-1:0]       stage_way,
-  output logic                       stage_dirty,
-  output logic [BANK_ID_WIDTH-1:0]   stage_id,
-  output logic                       write_valid,
-  output logic [BANK_WIDTH-1:0]      write_bank,
+  input  logic [BANKS-1:0]         command_ready,
+  input  logic [BANKS-1:0]         command_spare,
+  input  logic [BANKS-1:0]         write_ready,
+  input  logic [BANKS-1:0]         return_ready,
+  input  logic [BANKS-1:0]         return_empty,
+  output logic [BANKS-1:0]         bank_hold,
+  output logic                     command_take,
+  output logic [BANK_WIDTH-1:0]    command_take_bank,
+  output logic                     command_take_write,
+  output logic                     stage_valid,
+  output logic [BANK_WIDTH-1:0]    stage_bank,
+  output logic [1:0]               stage_op,
+  output logic [SET_WIDTH-1:0]     stage_set,
+  output logic [TAG_WIDTH-1:0]     stage_tag,
+  output logic [WAY_WIDTH-1:0]     stage_way,
+  output logic                     stage_dirty,
+  output logic [BANK_ID_WIDTH-1:0] stage_id,
+  output logic                     write_valid,
+  output logic [BANK_WIDTH-1:0]    write_bank,
+  output logic [BEAT_WIDTH-1:0]    write_data,
 
-  // read data to requesters
-  output logic                 serve_request,
-  output logic [RID_WIDTH-1:0] serve_rid,
-  output logic                 serve_beat,
-  input  logic                 serve_ack,
-
-  // line buffer read port, shared by line writes and read data
-  output logic [BEAT_WIDTH-1:0] line_data
+  // read data to requesters, on txdat three cycles after the acknowledge
+  output logic                  serve_request,
+  output logic [RID_WIDTH-1:0]  serve_rid,
+  output logic                  serve_beat,
+  input  logic                  serve_ack,
+  output logic [BEAT_WIDTH-1:0] serve_data
 );
 
-  // entry state
-  logic [ENTRIES-1:0]                                 is_read;
-  logic [ENTRIES-1:0][WAY_WIDTH-1:0]                  way;
-  logic [ENTRIES-1:0]                                 line_dirty;
-  logic [ENTRIES-1:0]                                 write_line;
-  logic [ENTRIES-1:0]                                 need_evict;
-  logic [ENTRIES-1:0]                                 evict_sent;
-  logic [ENTRIES-1:0]                                 to_wb;
-  logic [ENTRIES-1:0]                                 wb_granted;
-  logic [ENTRIES-1:0][1:0]                            wb_index;
-  logic [ENTRIES-1:0][TAG_WIDTH-1:0]                  victim_tag;
-  logic [ENTRIES-1:0]                                 read_sent;
-  logic [ENTRIES-1:0]                                 grant_sent;
-  logic [ENTRIES-1:0][1:0]                            beat_in;
-  logic [ENTRIES-1:0]                                 write_sent;
-  logic [ENTRIES-1:0][2:0]                            requester_count;
-  logic [ENTRIES-1:0][MERGE_SLOTS-1:0][RID_WIDTH-1:0] requester;
-  logic [ENTRIES-1:0][3:0]                            serve_count;
+  // lookup results
+  typedef struct packed {
+    logic [QUEUE_DEPTH-1:0] request;
+    logic [1:0]             op;
+    logic [BANK_WIDTH-1:0]  bank;
+    logic                   hit;
+    logic [WAY_WIDTH-1:0]   way;
+    logic                   allocate;
+    logic [WAY_WIDTH-1:0]   victim_way;
+    logic                   victim_valid;
+    logic                   victim_dirty;
+    logic [TAG_WIDTH-1:0]   victim_tag;
+  } status_t;
 
-  // lookup results, one allocation a cycle
-  logic [BANKS-1:0]                   need_entry;
-  logic [BANKS-1:0]                   respond_now;
-  logic [BANKS-1:0]                   read_hit;
-  logic [BANKS-1:0]                   alloc_bank;
-  logic [ENTRIES-1:0]                 free_entry;
-  logic [3:0]                         alloc_index;
-  logic [1:0]                         alloc_op;
-  logic [LA_WIDTH-1:0]                alloc_la;
-  logic [RID_WIDTH-1:0]               alloc_rid;
-  logic [BANK_WIDTH-1:0]              alloc_bank_index;
-  logic                               alloc_hit;
-  logic [WAY_WIDTH-1:0]               alloc_way;
-  logic                               alloc_allocate;
-  logic [WAY_WIDTH-1:0]               alloc_victim_way;
-  logic                               alloc_victim_valid;
-  logic                               alloc_victim_dirty;
-  logic [TAG_WIDTH-1:0]               alloc_victim_tag;
-  logic                               alloc_read;
+  logic [BANKS-1:0]          lookup;
+  logic [BANKS-1:0][1:0]     request_op;
+  logic [BANKS-1:0]          need_entry;
+  logic [BANKS-1:0]          respond_now;
+  logic [BANKS-1:0]          read_hit;
+  status_t [BANKS-1:0]       status;
 
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic lookup;
-      logic [1:0] request_op;
-      lookup = sts_valid[b] & ~sts_id[b][4];
-      request_op = queue_op[sts_id[b][3:0]];
-      if (request_op == 2'd0) begin
-        need_entry[b] = lookup & ~sts_hit[b];
-        respond_now[b] = 1'b0;
-        read_hit[b] = lookup & sts_hit[b];
-      end else if (request_op == 2'd1) begin
-        need_entry[b] = lookup;
-        respond_now[b] = 1'b0;
-        read_hit[b] = 1'b0;
-      end else begin
-        need_entry[b] = lookup & ~sts_hit[b] & sts_alloc[b];
-        respond_now[b] = lookup & (sts_hit[b] | ~sts_alloc[b]);
-        read_hit[b] = 1'b0;
-      end
-    end
+  for (genvar b = 0; b < BANKS; b++) begin : g_status
+    logic read;
+    logic dirty;
+    logic clean;
+
+    assign lookup[b] = sts_valid[b] & ~sts_id[b][4];
+    assign request_op[b] = queue_op[sts_id[b][3:0]];
+    assign read = lookup[b] & (request_op[b] == 2'd0);
+    assign dirty = lookup[b] & (request_op[b] == 2'd1);
+    assign clean = lookup[b] & request_op[b][1];
+    assign read_hit[b] = read & sts_hit[b];
+    assign read_miss[b] = read & ~sts_hit[b];
+
+    // a clean victim needs an entry only when it allocates
+    assign need_entry[b] = read_miss[b] | dirty | (clean & ~sts_hit[b] & sts_alloc[b]);
+    assign respond_now[b] = clean & (sts_hit[b] | ~sts_alloc[b]);
+
+    assign status[b].request = QUEUE_DEPTH'(1) << sts_id[b][3:0];
+    assign status[b].op = request_op[b];
+    assign status[b].bank = BANK_WIDTH'(b);
+    assign status[b].hit = sts_hit[b];
+    assign status[b].way = sts_way[b];
+    assign status[b].allocate = sts_alloc[b];
+    assign status[b].victim_way = sts_victim_way[b];
+    assign status[b].victim_valid = sts_victim_valid[b];
+    assign status[b].victim_dirty = sts_victim_dirty[b];
+    assign status[b].victim_tag = sts_victim_tag[b];
   end
+
+  // one allocation a cycle; a second status that needs an entry is held a cycle
+  // and takes one then if one is free, instead of going back for another lookup
+  logic [BANKS-1:0]   first_bank;
+  logic [BANKS-1:0]   other_banks;
+  logic [BANKS-1:0]   second_bank;
+  logic [BANKS-1:0]   alloc_bank;
+  logic [BANKS-1:0]   hold_bank;
+  logic [ENTRIES-1:0] free_entry;
+  logic [ENTRIES-1:0] free_after;
+  logic               free_one;
+  logic               free_two;
+  logic               held_valid;
+  status_t            held_status;
+  status_t            first_status;
+  status_t            second_status;
+  status_t            alloc_status;
+  logic               hold;
+  logic               held_alloc;
+  logic               held_fail;
+  logic [QUEUE_DEPTH-1:0] held_request;
+
+  assign other_banks = need_entry & ~first_bank;
+  assign second_bank = other_banks & (~other_banks + BANKS'(1));
 
   llc_rr_arbiter #(
     .WIDTH(BANKS)
@@ -169,121 +185,406 @@ module llc_mshr
     .clk    (clk),
     .reset  (reset),
     .request(need_entry),
-    .advance(alloc_valid),
-    .grant  (alloc_bank)
+    .advance(alloc_bank != '0 || hold_bank != '0),
+    .grant  (first_bank)
   );
 
   assign free_entry = ~live & (live + ENTRIES'(1));
-  assign alloc_valid = (need_entry != '0) && (free_entry != '0);
+  assign free_after = ~live & ~free_entry;
+  assign free_one = free_entry != '0;
+  assign free_two = free_after != '0;
+
+  assign held_alloc = held_valid & free_one;
+  assign held_fail = held_valid & ~free_one;
+  assign alloc_bank = (held_valid || !free_one) ? '0 : first_bank;
+  assign hold_bank = (held_valid || !free_one) ? first_bank : second_bank;
+  assign hold = hold_bank != '0;
+  assign alloc_valid = held_alloc || alloc_bank != '0;
   assign alloc_entry = alloc_valid ? free_entry : '0;
-  assign resolve_full = (~live & ~free_entry) == '0;
+  assign resolve_full = alloc_valid ? !free_two : !free_one;
 
   always_comb begin
-    resolve_free = '0;
-    resolve_wait = '0;
+    first_status = '0;
+    second_status = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      if (first_bank[b]) begin
+        first_status = first_status | status[b];
+      end
+      if (hold_bank[b]) begin
+        second_status = second_status | status[b];
+      end
+    end
+  end
+
+  assign alloc_status = held_valid ? held_status : first_status;
+  assign held_request = held_fail ? held_status.request : '0;
+  assign alloc_queue = alloc_valid ? alloc_status.request : '0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      held_valid <= 1'b0;
+    end else begin
+      held_valid <= hold;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (hold) begin
+      held_status <= second_status;
+    end
+  end
+
+  always_comb begin
+    resolve_free = alloc_queue;
+    resolve_wait = held_request;
     resolve_respond = '0;
     for (int b = 0; b < BANKS; b++) begin
-      logic [QUEUE_DEPTH-1:0] request_bit;
-      request_bit = QUEUE_DEPTH'(1) << sts_id[b][3:0];
       if (read_hit[b]) begin
-        resolve_free = resolve_free | request_bit;
+        resolve_free = resolve_free | status[b].request;
       end
       if (respond_now[b]) begin
-        resolve_respond = resolve_respond | request_bit;
+        resolve_respond = resolve_respond | status[b].request;
       end
-      if (need_entry[b]) begin
-        if (alloc_valid && alloc_bank[b]) begin
-          resolve_free = resolve_free | request_bit;
-        end else begin
-          resolve_wait = resolve_wait | request_bit;
+      if (need_entry[b] && !alloc_bank[b] && !hold_bank[b]) begin
+        resolve_wait = resolve_wait | status[b].request;
+      end
+    end
+  end
+
+  // the entry turns live at the status and loads its fields from the queue a cycle
+  // later, off the status path; the freed slot cannot refill before its credit returns
+  logic [QUEUE_DEPTH-1:0] load_queue;
+  logic [1:0]             load_op;
+  logic                   load_hit;
+  logic [WAY_WIDTH-1:0]   load_way;
+  logic                   load_allocate;
+  logic [WAY_WIDTH-1:0]   load_victim_way;
+  logic                   load_victim_valid;
+  logic                   load_victim_dirty;
+  logic [TAG_WIDTH-1:0]   load_victim_tag;
+  logic [RID_WIDTH-1:0]   load_rid;
+  logic                   load_to_wb;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      load_entry <= '0;
+    end else begin
+      load_entry <= alloc_entry;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (alloc_valid) begin
+      load_queue <= alloc_status.request;
+      load_bank <= alloc_status.bank;
+      load_op <= alloc_status.op;
+      load_hit <= alloc_status.hit;
+      load_way <= alloc_status.way;
+      load_allocate <= alloc_status.allocate;
+      load_victim_way <= alloc_status.victim_way;
+      load_victim_valid <= alloc_status.victim_valid;
+      load_victim_dirty <= alloc_status.victim_dirty;
+      load_victim_tag <= alloc_status.victim_tag;
+    end
+  end
+
+  assign load_to_wb = (load_op != 2'd0) & ~load_hit & ~load_allocate;
+
+  always_comb begin
+    load_la = '0;
+    load_rid = '0;
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      if (load_queue[q]) begin
+        load_la = load_la | queue_la[q];
+        load_rid = load_rid | queue_rid[q];
+      end
+    end
+  end
+
+  // entries
+  logic [ENTRIES-1:0]                  to_wb;
+  logic [ENTRIES-1:0]                  fields;
+  logic [ENTRIES-1:0][1:0]             wb_index;
+  logic [ENTRIES-1:0][WAY_WIDTH-1:0]   way;
+  logic [ENTRIES-1:0]                  line_dirty;
+  logic [ENTRIES-1:0][TAG_WIDTH-1:0]   victim_tag;
+  logic [ENTRIES-1:0][RID_WIDTH-1:0]   first_rid;
+  logic [ENTRIES-1:0][RID_WIDTH-1:0]   next_rid;
+  logic [ENTRIES-1:0]                  next_beat;
+  logic [ENTRIES-1:0]                  wb_want;
+  logic [ENTRIES-1:0]                  read_want;
+  logic [ENTRIES-1:0]                  grant_want;
+  logic [ENTRIES-1:0]                  evict_want;
+  logic [ENTRIES-1:0]                  command_eligible;
+  logic [ENTRIES-1:0]                  hold_want;
+  logic [ENTRIES-1:0]                  serve_want;
+  logic [ENTRIES-1:0]                  retire;
+  logic [ENTRIES-1:0]                  data_hit;
+  logic [ENTRIES-1:0]                  wb_select;
+  logic [ENTRIES-1:0]                  read_select;
+  logic [ENTRIES-1:0]                  grant_select;
+  logic [ENTRIES-1:0]                  command_select;
+  logic [ENTRIES-1:0]                  serve_select;
+  logic [ENTRIES-1:0]                  write_start;
+  logic [ENTRIES-1:0][BEAT_WIDTH-1:0]  write_part;
+  logic [ENTRIES-1:0][BEAT_WIDTH-1:0]  serve_part;
+  logic                                command_evict;
+  logic                                write_busy;
+  logic [ENTRIES-1:0]                  serve_stage1;
+  logic [ENTRIES-1:0]                  serve_stage2;
+  logic                                serve_beat1;
+  logic                                serve_beat2;
+
+  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+    logic                                      entry_live;
+    logic                                      loaded;
+    logic                                      read;
+    logic                                      write_line;
+    logic                                      need_evict;
+    logic                                      victim_to_wb;
+    logic                                      wb_granted;
+    logic                                      read_sent;
+    logic                                      grant_sent;
+    logic                                      evict_sent;
+    logic                                      write_sent;
+    logic [1:0]                                beat_in;
+    logic [2:0]                                requester_count;
+    logic [3:0]                                serve_count;
+    logic [3:0]                                serve_target;
+    logic [MERGE_SLOTS-1:0][RID_WIDTH-1:0]     requester;
+    logic [LA_WIDTH-1:0]                       la;
+    logic [BANK_WIDTH-1:0]                     bank;
+    logic [WAY_WIDTH-1:0]                      line_way;
+    logic                                      dirty;
+    logic [TAG_WIDTH-1:0]                      displaced_tag;
+    logic [1:0]                                buffer;
+    logic [1:0]                                write_port;
+    logic [1:0]                                serve_port;
+    logic                                      write_taken;
+    logic                                      write_want;
+    logic                                      credit_ok;
+    logic                                      slot_ok;
+    logic [1:0]                                line_write;
+    logic [1:0][BEAT_WIDTH-1:0]                storage;
+
+    assign live[e] = entry_live;
+    assign to_wb[e] = victim_to_wb;
+    assign fields[e] = loaded;
+    assign entry_la[e] = la;
+    assign entry_bank[e] = bank;
+    assign way[e] = line_way;
+    assign line_dirty[e] = dirty;
+    assign victim_tag[e] = displaced_tag;
+    assign wb_index[e] = buffer;
+    assign first_rid[e] = requester[0];
+    assign next_rid[e] = requester[serve_count[2:1]];
+    assign next_beat[e] = serve_count[0];
+    assign serve_target = {requester_count, 1'b0};
+
+    // a miss that allocates nothing takes no merges, so a read with a nonzero mask
+    // does its own lookup and leaves the line in the cache
+    assign merge_open[e] = entry_live & read & loaded & write_line & (beat_in != 2'b11)
+                           & (requester_count != 3'(MERGE_SLOTS));
+
+    // pending work, where a memory read or grant may go out while the fields load
+    assign write_taken = write_start[e];
+    assign wb_want[e] = entry_live & loaded & (need_evict | victim_to_wb) & ~wb_granted;
+    assign read_want[e] = entry_live & (loaded | load_entry[e]) & read & ~read_sent;
+    assign grant_want[e] = entry_live & ~read & ~grant_sent
+                           & (loaded ? ~victim_to_wb | wb_granted : load_entry[e] & ~load_to_wb);
+    assign evict_want[e] = entry_live & need_evict & wb_granted & ~evict_sent;
+    assign write_want = entry_live & write_line & (beat_in == 2'b11)
+                        & (~need_evict | evict_sent) & ~write_sent;
+    assign serve_want[e] = entry_live & read & (serve_count != serve_target)
+                           & beat_in[serve_count[0]];
+
+    // a held bank takes no lookups, so a command on it needs no spare credit or slot
+    assign credit_ok = bank_hold[bank] ? command_ready[bank] : command_spare[bank];
+    assign slot_ok = bank_hold[bank] ? return_ready[bank] : return_empty[bank];
+    assign command_eligible[e] = credit_ok
+                                 & ((evict_want[e] & slot_ok)
+                                    | (write_want & write_ready[bank] & ~write_busy));
+    assign hold_want[e] = (evict_want[e] & ~(command_spare[bank] & return_empty[bank]))
+                          | (write_want & write_ready[bank] & ~command_spare[bank]);
+
+    // a line write retires its entry as it is taken, since later lookups of the set
+    // reach the bank behind it
+    always_comb begin
+      if (read) begin
+        retire[e] = entry_live & (beat_in == 2'b11) & (serve_count == serve_target)
+                    & (~write_line | write_sent | write_taken);
+      end else if (write_line) begin
+        retire[e] = entry_live & (write_sent | write_taken);
+      end else begin
+        retire[e] = entry_live & (beat_in == 2'b11);
+      end
+    end
+
+    // beats of this entry
+    assign data_hit[e] = data_valid && data_stxn.gen == generation
+                         && data_stxn.index == 4'(e) && entry_live
+                         && ((data_stxn.kind == STXN_FILL && read && read_sent)
+                             || (data_stxn.kind == STXN_VICTIM && !read && grant_sent));
+    assign line_write[0] = data_hit[e] & ~victim_to_wb & ~data_beat;
+    assign line_write[1] = data_hit[e] & ~victim_to_wb & data_beat;
+
+    // state
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        entry_live <= 1'b0;
+        loaded <= 1'b0;
+        read_sent <= 1'b0;
+        grant_sent <= 1'b0;
+        wb_granted <= 1'b0;
+        evict_sent <= 1'b0;
+        write_sent <= 1'b0;
+        beat_in <= '0;
+        requester_count <= '0;
+        serve_count <= '0;
+      end else if (alloc_entry[e]) begin
+        entry_live <= 1'b1;
+        loaded <= 1'b0;
+        read_sent <= 1'b0;
+        grant_sent <= 1'b0;
+        wb_granted <= 1'b0;
+        evict_sent <= 1'b0;
+        write_sent <= 1'b0;
+        beat_in <= '0;
+        requester_count <= 3'd1;
+        serve_count <= '0;
+      end else begin
+        if (retire[e]) begin
+          entry_live <= 1'b0;
+        end
+        if (load_entry[e]) begin
+          loaded <= 1'b1;
+        end
+        if (read_ack && read_select[e]) begin
+          read_sent <= 1'b1;
+        end
+        if (grant_ack && grant_select[e]) begin
+          grant_sent <= 1'b1;
+        end
+        if (wb_grant && wb_select[e]) begin
+          wb_granted <= 1'b1;
+        end
+        if (command_take && command_select[e] && command_evict) begin
+          evict_sent <= 1'b1;
+        end
+        if (write_taken) begin
+          write_sent <= 1'b1;
+        end
+        if (data_hit[e] && !data_beat) begin
+          beat_in[0] <= 1'b1;
+        end
+        if (data_hit[e] && data_beat) begin
+          beat_in[1] <= 1'b1;
+        end
+        if (merge_valid && merge_entry[e]) begin
+          requester_count <= requester_count + 3'd1;
+        end
+        if (serve_ack && serve_select[e]) begin
+          serve_count <= serve_count + 4'd1;
         end
       end
     end
-  end
 
-  // fields of the allocating request
-  always_comb begin
-    alloc_index = '0;
-    alloc_bank_index = '0;
-    alloc_hit = 1'b0;
-    alloc_way = '0;
-    alloc_allocate = 1'b0;
-    alloc_victim_way = '0;
-    alloc_victim_valid = 1'b0;
-    alloc_victim_dirty = 1'b0;
-    alloc_victim_tag = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      if (alloc_bank[b]) begin
-        alloc_index = alloc_index | sts_id[b][3:0];
-        alloc_bank_index = alloc_bank_index | BANK_WIDTH'(b);
-        alloc_hit = alloc_hit | sts_hit[b];
-        alloc_way = alloc_way | sts_way[b];
-        alloc_allocate = alloc_allocate | sts_alloc[b];
-        alloc_victim_way = alloc_victim_way | sts_victim_way[b];
-        alloc_victim_valid = alloc_victim_valid | sts_victim_valid[b];
-        alloc_victim_dirty = alloc_victim_dirty | sts_victim_dirty[b];
-        alloc_victim_tag = alloc_victim_tag | sts_victim_tag[b];
+    // fields, meaningful once loaded
+    always_ff @(posedge clk) begin
+      if (alloc_entry[e]) begin
+        read <= alloc_status.op == 2'd0;
       end
     end
-  end
 
-  assign alloc_queue = QUEUE_DEPTH'(1) << alloc_index;
-  assign alloc_op = queue_op[alloc_index];
-  assign alloc_la = queue_la[alloc_index];
-  assign alloc_rid = queue_rid[alloc_index];
-  assign alloc_read = alloc_op == 2'd0;
-
-  // entry outputs
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      merge_open[e] = live[e] & is_read[e] & (beat_in[e] != 2'b11)
-                      & (requester_count[e] != 3'(MERGE_SLOTS));
+    always_ff @(posedge clk) begin
+      if (load_entry[e]) begin
+        la <= load_la;
+        bank <= load_bank;
+        line_way <= load_hit ? load_way : load_victim_way;
+        dirty <= load_op == 2'd1;
+        write_line <= load_hit | load_allocate;
+        need_evict <= ~load_hit & load_allocate & load_victim_valid & load_victim_dirty;
+        victim_to_wb <= load_to_wb;
+        displaced_tag <= load_victim_tag;
+      end
     end
-  end
 
-  // pending work of each entry
-  logic [ENTRIES-1:0] wb_want;
-  logic [ENTRIES-1:0] read_want;
-  logic [ENTRIES-1:0] grant_want;
-  logic [ENTRIES-1:0] evict_want;
-  logic [ENTRIES-1:0] write_want;
-  logic [ENTRIES-1:0] command_eligible;
-  logic [ENTRIES-1:0] serve_want;
-  logic [ENTRIES-1:0] retire;
-  logic               write_busy;
+    always_ff @(posedge clk) begin
+      if (wb_grant && wb_select[e]) begin
+        buffer <= wb_grant_index;
+      end
+    end
 
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic [BANK_WIDTH-1:0] b;
-      b = entry_bank[e];
-      wb_want[e] = live[e] & (need_evict[e] | to_wb[e]) & ~wb_granted[e];
-      read_want[e] = live[e] & is_read[e] & ~read_sent[e];
-      grant_want[e] = live[e] & ~is_read[e] & ~grant_sent[e] & (~to_wb[e] | wb_granted[e]);
-      evict_want[e] = live[e] & need_evict[e] & wb_granted[e] & ~evict_sent[e];
-      write_want[e] = live[e] & write_line[e] & (beat_in[e] == 2'b11)
-                      & (~need_evict[e] | evict_sent[e]) & ~write_sent[e];
-      // without a hold, a lookup may take one credit or slot in the same cycle
-      command_eligible[e] = (bank_hold[b] ? command_ready[b] : command_spare[b])
-                            & ((evict_want[e] & (bank_hold[b] ? return_ready[b] : return_empty[b]))
-                               | (write_want[e] & write_ready[b] & ~write_busy));
-      serve_want[e] = live[e] & is_read[e] & (beat_in[e] == 2'b11)
-                      & (serve_count[e] != {requester_count[e], 1'b0});
-      if (is_read[e]) begin
-        retire[e] = live[e] & (beat_in[e] == 2'b11)
-                    & (serve_count[e] == {requester_count[e], 1'b0})
-                    & (~write_line[e] | write_sent[e]);
-      end else if (write_line[e]) begin
-        retire[e] = live[e] & write_sent[e];
+    // requesters, the first from the queue and up to three merged reads
+    always_ff @(posedge clk) begin
+      if (load_entry[e]) begin
+        requester[0] <= load_rid;
+      end
+    end
+
+    for (genvar s = 1; s < MERGE_SLOTS; s++) begin : g_slot
+      always_ff @(posedge clk) begin
+        if (merge_valid && merge_entry[e] && requester_count == 3'(s)) begin
+          requester[s] <= merge_rid;
+        end
+      end
+    end
+
+    // line buffer, two gated beats written from the rxdat register
+    for (genvar k = 0; k < 2; k++) begin : g_beat
+      logic gated_clk;
+
+      llc_clock_gate u_gate (
+        .clk        (clk),
+        .enable     (line_write[k] | reset),
+        .test_enable(scan_enable),
+        .gated_clk  (gated_clk)
+      );
+
+      always_ff @(posedge gated_clk) begin
+        storage[k] <= data;
+      end
+    end
+
+    // read ports, one-hot selects from registers
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        write_port <= '0;
+        serve_port <= '0;
       end else begin
-        retire[e] = live[e] & (beat_in[e] == 2'b11);
+        write_port <= {write_port[0], write_start[e]};
+        serve_port <= {serve_stage2[e] & serve_beat2, serve_stage2[e] & ~serve_beat2};
       end
     end
+
+    assign write_part[e] = ({BEAT_WIDTH{write_port[0]}} & storage[0])
+                           | ({BEAT_WIDTH{write_port[1]}} & storage[1]);
+    assign serve_part[e] = ({BEAT_WIDTH{serve_port[0]}} & storage[0])
+                           | ({BEAT_WIDTH{serve_port[1]}} & storage[1]);
   end
 
   assign retire_any = retire != '0;
 
+  // victim beats of a zero-mask miss go straight to their writeback buffer
+  always_comb begin
+    victim_wb_valid = 1'b0;
+    victim_wb_index = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (data_hit[e] && to_wb[e]) begin
+        victim_wb_valid = 1'b1;
+        victim_wb_index = victim_wb_index | wb_index[e];
+      end
+    end
+  end
+
+  assign victim_wb_beat = data_beat;
+
   // writeback buffer requests
-  logic [ENTRIES-1:0] wb_select;
+  logic [TAG_WIDTH-1:0]  wb_victim_tag;
+  logic [LA_WIDTH-1:0]   wb_entry_la;
+  logic [BANK_WIDTH-1:0] wb_entry_bank;
+  logic [LA_WIDTH-1:0]   wb_victim_upper;
+  logic [LA_WIDTH-1:0]   wb_victim_la;
 
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
@@ -299,20 +600,25 @@ module llc_mshr
   assign wb_request_victim = |(wb_select & to_wb);
 
   always_comb begin
-    wb_request_la = '0;
+    wb_victim_tag = '0;
+    wb_entry_la = '0;
+    wb_entry_bank = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      logic [LA_WIDTH-1:0] victim_la;
-      victim_la = {victim_tag[e], entry_la[e][8:3], 3'b000};
-      victim_la[2:0] = entry_bank[e] ^ bank_of(victim_la);
       if (wb_select[e]) begin
-        wb_request_la = wb_request_la | (to_wb[e] ? entry_la[e] : victim_la);
+        wb_victim_tag = wb_victim_tag | victim_tag[e];
+        wb_entry_la = wb_entry_la | entry_la[e];
+        wb_entry_bank = wb_entry_bank | entry_bank[e];
       end
     end
   end
 
-  // memory reads
-  logic [ENTRIES-1:0] read_select;
+  // the displaced line shares the set and bank, so its low bits undo the fold
+  assign wb_victim_upper = {wb_victim_tag, wb_entry_la[8:3], 3'b000};
+  assign wb_victim_la = {wb_victim_upper[LA_WIDTH-1:3], wb_entry_bank ^ bank_of(wb_victim_upper)};
 
+  assign wb_request_la = wb_request_victim ? wb_entry_la : wb_victim_la;
+
+  // memory reads
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
   ) u_read_arbiter (
@@ -325,20 +631,22 @@ module llc_mshr
 
   assign read_request = read_want != '0;
 
+  logic [LA_WIDTH-1:0] read_entry_la;
+
   always_comb begin
-    read_la = '0;
+    read_entry_la = '0;
     read_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (read_select[e]) begin
-        read_la = read_la | entry_la[e];
+        read_entry_la = read_entry_la | entry_la[e];
         read_index = read_index | 4'(e);
       end
     end
   end
 
-  // grants
-  logic [ENTRIES-1:0] grant_select;
+  assign read_la = |(read_select & fields) ? read_entry_la : load_la;
 
+  // grants
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
   ) u_grant_arbiter (
@@ -351,24 +659,26 @@ module llc_mshr
 
   assign grant_request = grant_want != '0;
 
+  logic [RID_WIDTH-1:0] grant_entry_rid;
+
   always_comb begin
-    grant_rid = '0;
+    grant_entry_rid = '0;
     grant_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (grant_select[e]) begin
-        grant_rid = grant_rid | requester[e][0];
+        grant_entry_rid = grant_entry_rid | first_rid[e];
         grant_index = grant_index | 4'(e);
       end
     end
   end
 
-  // bank commands, a command that cannot go holds its bank against lookups
-  logic [ENTRIES-1:0]     command_select;
-  logic                   command_evict;
-  logic [LA_WIDTH-1:0]    command_la;
-  logic [WAY_WIDTH-1:0]   command_way;
-  logic                   command_dirty;
-  logic [1:0]             command_wb_index;
+  assign grant_rid = |(grant_select & fields) ? grant_entry_rid : load_rid;
+
+  // bank commands
+  logic [LA_WIDTH-1:0]  command_la;
+  logic [WAY_WIDTH-1:0] command_way;
+  logic                 command_dirty;
+  logic [1:0]           command_wb_index;
 
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
@@ -401,12 +711,13 @@ module llc_mshr
     end
   end
 
+  // a command short of a bank credit or return slot holds its bank against lookups
   logic [BANKS-1:0] hold_next;
 
   always_comb begin
     hold_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if ((evict_want[e] || write_want[e]) && !(command_take && command_select[e])) begin
+      if (hold_want[e]) begin
         hold_next[entry_bank[e]] = 1'b1;
       end
     end
@@ -440,37 +751,8 @@ module llc_mshr
     end
   end
 
-  // read data to requesters
-  logic [ENTRIES-1:0]     serve_select;
-  logic [3:0]             serve_position;
-
-  llc_rr_arbiter #(
-    .WIDTH(ENTRIES)
-  ) u_serve_arbiter (
-    .clk    (clk),
-    .reset  (reset),
-    .request(serve_want),
-    .advance(serve_ack),
-    .grant  (serve_select)
-  );
-
-  assign serve_request = (serve_want != '0) & ~command_take_write & ~write_busy;
-
-  always_comb begin
-    serve_position = '0;
-    serve_rid = '0;
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (serve_select[e]) begin
-        serve_position = serve_position | serve_count[e];
-        serve_rid = serve_rid | requester[e][serve_count[e][2:1]];
-      end
-    end
-  end
-
-  assign serve_beat = serve_position[0];
-
-  // line buffer read port, one-hot select registered
-  logic [ENTRIES-1:0][1:0] port_select;
+  // write port, two beats from the line buffer after the line write is taken
+  assign write_start = command_take_write ? command_select : '0;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -483,178 +765,62 @@ module llc_mshr
   end
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      port_select <= '0;
-      write_bank <= '0;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (command_take_write) begin
-          port_select[e] <= {1'b0, command_select[e]};
-        end else if (write_busy) begin
-          port_select[e] <= {port_select[e][0], 1'b0};
-        end else if (serve_ack) begin
-          port_select[e] <= {serve_select[e] & serve_beat, serve_select[e] & ~serve_beat};
-        end else begin
-          port_select[e] <= 2'b00;
-        end
-      end
-      if (command_take_write) begin
-        write_bank <= command_take_bank;
-      end
-    end
-  end
-
-  // line buffers, written from the rxdat register
-  logic [ENTRIES-1:0]        data_hit;
-  logic [ENTRIES-1:0][1:0]   line_write;
-  wire  [BEAT_WIDTH-1:0]     line_buffer [ENTRIES][2];
-
-  always_comb begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      logic index_match;
-      index_match = data_valid && data_stxn.gen == generation
-                    && data_stxn.index == 4'(e) && live[e];
-      data_hit[e] = index_match
-                    && ((data_stxn.kind == STXN_FILL && is_read[e] && read_sent[e])
-                        || (data_stxn.kind == STXN_VICTIM && !is_read[e] && grant_sent[e]));
-      line_write[e][0] = data_hit[e] & ~to_wb[e] & ~data_beat;
-      line_write[e][1] = data_hit[e] & ~to_wb[e] & data_beat;
+    if (command_take_write) begin
+      write_bank <= command_take_bank;
     end
   end
 
   always_comb begin
-    victim_wb_valid = 1'b0;
-    victim_wb_index = '0;
+    write_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      if (data_hit[e] && to_wb[e]) begin
-        victim_wb_valid = 1'b1;
-        victim_wb_index = victim_wb_index | wb_index[e];
+      write_data = write_data | write_part[e];
+    end
+  end
+
+  // read data to requesters
+  llc_rr_arbiter #(
+    .WIDTH(ENTRIES)
+  ) u_serve_arbiter (
+    .clk    (clk),
+    .reset  (reset),
+    .request(serve_want),
+    .advance(serve_ack),
+    .grant  (serve_select)
+  );
+
+  assign serve_request = serve_want != '0;
+
+  always_comb begin
+    serve_rid = '0;
+    serve_beat = 1'b0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      if (serve_select[e]) begin
+        serve_rid = serve_rid | next_rid[e];
+        serve_beat = serve_beat | next_beat[e];
       end
     end
   end
 
-  assign victim_wb_beat = data_beat;
-
-  for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
-    for (genvar k = 0; k < 2; k++) begin : g_beat
-      logic                  gated_clk;
-      logic [BEAT_WIDTH-1:0] storage;
-
-      llc_clock_gate u_gate (
-        .clk        (clk),
-        .enable     (line_write[e][k] | reset),
-        .test_enable(scan_enable),
-        .gated_clk  (gated_clk)
-      );
-
-      always_ff @(posedge gated_clk) begin
-        storage <= data;
-      end
-
-      assign line_buffer[e][k] = storage;
+  // the beat reaches txdat three cycles after its acknowledge, like a bank return
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      serve_stage1 <= '0;
+      serve_stage2 <= '0;
+    end else begin
+      serve_stage1 <= serve_ack ? serve_select : '0;
+      serve_stage2 <= serve_stage1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    serve_beat1 <= serve_beat;
+    serve_beat2 <= serve_beat1;
   end
 
   always_comb begin
-    line_data = '0;
+    serve_data = '0;
     for (int e = 0; e < ENTRIES; e++) begin
-      for (int k = 0; k < 2; k++) begin
-        line_data = line_data | (line_buffer[e][k] & {BEAT_WIDTH{port_select[e][k]}});
-      end
-    end
-  end
-
-  // entry updates
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      live <= '0;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc_entry[e]) begin
-          live[e] <= 1'b1;
-        end else if (retire[e]) begin
-          live[e] <= 1'b0;
-        end
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      read_sent <= '0;
-      grant_sent <= '0;
-      wb_granted <= '0;
-      evict_sent <= '0;
-      write_sent <= '0;
-      beat_in <= '0;
-      requester_count <= '0;
-      serve_count <= '0;
-    end else begin
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (alloc_entry[e]) begin
-          read_sent[e] <= 1'b0;
-          grant_sent[e] <= 1'b0;
-          wb_granted[e] <= 1'b0;
-          evict_sent[e] <= 1'b0;
-          write_sent[e] <= 1'b0;
-          beat_in[e] <= 2'b00;
-          requester_count[e] <= 3'd1;
-          serve_count[e] <= '0;
-        end else begin
-          if (read_ack && read_select[e]) begin
-            read_sent[e] <= 1'b1;
-          end
-          if (grant_ack && grant_select[e]) begin
-            grant_sent[e] <= 1'b1;
-          end
-          if (wb_grant && wb_select[e]) begin
-            wb_granted[e] <= 1'b1;
-          end
-          if (command_take && command_select[e] && command_evict) begin
-            evict_sent[e] <= 1'b1;
-          end
-          if (command_take_write && command_select[e]) begin
-            write_sent[e] <= 1'b1;
-          end
-          if (data_hit[e] && !data_beat) begin
-            beat_in[e][0] <= 1'b1;
-          end
-          if (data_hit[e] && data_beat) begin
-            beat_in[e][1] <= 1'b1;
-          end
-          if (merge_valid && merge_entry[e]) begin
-            requester_count[e] <= requester_count[e] + 3'd1;
-          end
-          if (serve_ack && serve_select[e]) begin
-            serve_count[e] <= serve_count[e] + 4'd1;
-          end
-        end
-      end
-    end
-  end
-
-  // entry fields, meaningful while live
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < ENTRIES; e++) begin
-      if (alloc_entry[e]) begin
-        is_read[e] <= alloc_read;
-        entry_la[e] <= alloc_la;
-        entry_bank[e] <= alloc_bank_index;
-        way[e] <= alloc_hit ? alloc_way : alloc_victim_way;
-        line_dirty[e] <= alloc_op == 2'd1;
-        write_line[e] <= alloc_hit | alloc_allocate;
-        need_evict[e] <= ~alloc_hit & alloc_allocate & alloc_victim_valid & alloc_victim_dirty;
-        to_wb[e] <= ~alloc_read & ~alloc_hit & ~alloc_allocate;
-        victim_tag[e] <= alloc_victim_tag;
-        requester[e][0] <= alloc_rid;
-      end else begin
-        if (wb_grant && wb_select[e]) begin
-          wb_index[e] <= wb_grant_index;
-        end
-        if (merge_valid && merge_entry[e]) begin
-          requester[e][requester_count[e][1:0]] <= merge_rid;
-        end
-      end
+      serve_data = serve_data | serve_part[e];
     end
   end
 

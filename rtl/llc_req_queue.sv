@@ -15,12 +15,19 @@ module llc_req_queue
   input  logic [BANK_WIDTH-1:0] enqueue_bank,
   input  logic                  enqueue_config,
 
-  // miss-status entries and this cycle's allocation
+  // miss-status entries, this cycle's allocation and the entry that loads its fields
   input  logic [MSHR_ENTRIES-1:0][LA_WIDTH-1:0]   mshr_la,
   input  logic [MSHR_ENTRIES-1:0][BANK_WIDTH-1:0] mshr_bank,
   input  logic                                    alloc_valid,
   input  logic [MSHR_ENTRIES-1:0]                 alloc_entry,
   input  logic [QUEUE_DEPTH-1:0]                  alloc_queue,
+  input  logic [MSHR_ENTRIES-1:0]                 load_entry,
+  input  logic [LA_WIDTH-1:0]                     load_la,
+  input  logic [BANK_WIDTH-1:0]                   load_bank,
+
+  // writeback buffers
+  input  logic [WB_BUFFERS-1:0]               wb_live,
+  input  logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] wb_la,
 
   // issue
   input  logic                   issue_valid,
@@ -41,6 +48,7 @@ module llc_req_queue
 
   output logic [QUEUE_DEPTH-1:0]                    valid,
   output logic [QUEUE_DEPTH-1:0]                    issued,
+  output logic [QUEUE_DEPTH-1:0]                    pending,
   output logic [QUEUE_DEPTH-1:0]                    waiting,
   output logic [QUEUE_DEPTH-1:0]                    config_request,
   output logic [QUEUE_DEPTH-1:0][1:0]               op,
@@ -53,6 +61,7 @@ module llc_req_queue
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   older,
   output logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0]  same_set_mshr,
   output logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0]  same_line_mshr,
+  output logic [QUEUE_DEPTH-1:0]                    wb_hit,
   output logic [4:0]                                free_count
 );
 
@@ -63,72 +72,135 @@ module llc_req_queue
   logic [QUEUE_DEPTH-1:0]  line_match;
   logic [MSHR_ENTRIES-1:0] mshr_set_match;
   logic [MSHR_ENTRIES-1:0] mshr_line_match;
+  logic                    load_set_match;
+  logic                    load_line_match;
+  logic [WB_BUFFERS-1:0]   enqueue_wb_match;
+  logic [QUEUE_DEPTH-1:0]  release_wait;
   logic [QUEUE_DEPTH-1:0]  respond_pending;
   logic [QUEUE_DEPTH-1:0]  respond_select;
   logic [QUEUE_DEPTH-1:0]  issue_free;
   logic [QUEUE_DEPTH-1:0]  free;
+  logic [QUEUE_DEPTH-1:0]  freed;
   logic                    enqueue_respond;
 
   // lowest free slot, which the credits guarantee
   assign slot = ~valid & (valid + QUEUE_DEPTH'(1));
 
   // configuration window requests never take part in set or line ordering
-  always_comb begin
-    for (int j = 0; j < QUEUE_DEPTH; j++) begin
-      set_match[j] = enqueue_bank == bank[j]
-                     && enqueue_la[8:3] == la[j][8:3]
-                     && !enqueue_config
-                     && !config_request[j]
-                     && !slot[j];
-      line_match[j] = set_match[j] && enqueue_la[LA_WIDTH-1:9] == la[j][LA_WIDTH-1:9];
-    end
+  for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_match
+    assign set_match[j] = enqueue_bank == bank[j]
+                          && enqueue_la[8:3] == la[j][8:3]
+                          && !enqueue_config
+                          && !config_request[j]
+                          && !slot[j];
+    assign line_match[j] = set_match[j] && enqueue_la[LA_WIDTH-1:9] == la[j][LA_WIDTH-1:9];
   end
 
-  // an entry allocated in this cycle is compared through its queue entry
-  always_comb begin
-    for (int e = 0; e < MSHR_ENTRIES; e++) begin
-      if (alloc_valid && alloc_entry[e]) begin
-        mshr_set_match[e] = |(set_match & alloc_queue);
-        mshr_line_match[e] = |(line_match & alloc_queue);
-      end else begin
-        mshr_set_match[e] = enqueue_bank == mshr_bank[e]
-                            && enqueue_la[8:3] == mshr_la[e][8:3]
-                            && !enqueue_config;
-        mshr_line_match[e] = mshr_set_match[e]
-                             && enqueue_la[LA_WIDTH-1:9] == mshr_la[e][LA_WIDTH-1:9];
-      end
-    end
+  // an entry allocated in this cycle is compared through its queue entry, and one
+  // that loads its fields in this cycle through those fields
+  assign load_set_match = enqueue_bank == load_bank
+                          && enqueue_la[8:3] == load_la[8:3]
+                          && !enqueue_config;
+  assign load_line_match = load_set_match && enqueue_la[LA_WIDTH-1:9] == load_la[LA_WIDTH-1:9];
+
+  for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_mshr_match
+    logic entry_set_match;
+    logic entry_line_match;
+
+    assign entry_set_match = enqueue_bank == mshr_bank[e]
+                             && enqueue_la[8:3] == mshr_la[e][8:3]
+                             && !enqueue_config;
+    assign entry_line_match = entry_set_match
+                              && enqueue_la[LA_WIDTH-1:9] == mshr_la[e][LA_WIDTH-1:9];
+
+    assign mshr_set_match[e] = (alloc_valid && alloc_entry[e]) ? |(set_match & alloc_queue)
+                               : load_entry[e] ? load_set_match
+                               : entry_set_match;
+    assign mshr_line_match[e] = (alloc_valid && alloc_entry[e]) ? |(line_match & alloc_queue)
+                                : load_entry[e] ? load_line_match
+                                : entry_line_match;
   end
 
-  // pairwise bits
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      for (int j = 0; j < QUEUE_DEPTH; j++) begin
-        if (enqueue_valid && slot[q]) begin
-          same_set[q][j] <= set_match[j];
-          same_line[q][j] <= line_match[j];
-          older[q][j] <= valid[j];
-        end else if (enqueue_valid && slot[j]) begin
-          same_set[q][j] <= set_match[q];
-          same_line[q][j] <= line_match[q];
-          older[q][j] <= 1'b0;
+  // pairwise bits, one register a pair, since same set and same line are symmetric
+  // and of two valid entries exactly one is older
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_row
+    for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_pair
+      if (j < q) begin : g_store
+        logic pair_set;
+        logic pair_line;
+        logic pair_older;
+
+        always_ff @(posedge clk) begin
+          if (enqueue_valid && slot[q]) begin
+            pair_set <= set_match[j];
+            pair_line <= line_match[j];
+            pair_older <= valid[j];
+          end else if (enqueue_valid && slot[j]) begin
+            pair_set <= set_match[q];
+            pair_line <= line_match[q];
+            pair_older <= 1'b0;
+          end
         end
+
+        assign same_set[q][j] = pair_set;
+        assign same_line[q][j] = pair_line;
+        assign older[q][j] = pair_older;
+      end else if (j > q) begin : g_mirror
+        assign same_set[q][j] = same_set[j][q];
+        assign same_line[q][j] = same_line[j][q];
+        assign older[q][j] = ~older[j][q];
+      end else begin : g_self
+        assign same_set[q][j] = 1'b0;
+        assign same_line[q][j] = 1'b0;
+        assign older[q][j] = 1'b0;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      for (int e = 0; e < MSHR_ENTRIES; e++) begin
+  // bits against the miss-status entries
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_row_mshr
+    for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_entry
+      logic set_bit;
+      logic line_bit;
+
+      always_ff @(posedge clk) begin
         if (enqueue_valid && slot[q]) begin
-          same_set_mshr[q][e] <= mshr_set_match[e];
-          same_line_mshr[q][e] <= mshr_line_match[e];
+          set_bit <= mshr_set_match[e];
+          line_bit <= mshr_line_match[e];
         end else if (alloc_valid && alloc_entry[e]) begin
-          same_set_mshr[q][e] <= |(same_set[q] & alloc_queue);
-          same_line_mshr[q][e] <= |(same_line[q] & alloc_queue);
+          set_bit <= |(same_set[q] & alloc_queue);
+          line_bit <= |(same_line[q] & alloc_queue);
         end
       end
+
+      assign same_set_mshr[q][e] = set_bit;
+      assign same_line_mshr[q][e] = line_bit;
     end
+  end
+
+  // the writeback buffer compares run every cycle into a register; the cycle of lag
+  // is covered by the live entry of the set, which outlives its buffer grant by two
+  for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_wb_match
+    assign enqueue_wb_match[i] = wb_live[i] && wb_la[i] == enqueue_la;
+  end
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_wb_row
+    logic [WB_BUFFERS-1:0] match;
+    logic                  hit;
+
+    for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
+      assign match[i] = wb_live[i] && wb_la[i] == la[q];
+    end
+
+    always_ff @(posedge clk) begin
+      if (enqueue_valid && slot[q]) begin
+        hit <= enqueue_wb_match != '0;
+      end else begin
+        hit <= match != '0;
+      end
+    end
+
+    assign wb_hit[q] = hit;
   end
 
   // request fields
@@ -163,11 +235,26 @@ module llc_req_queue
   assign issue_free = (issue_valid && !issue_lookup) ? issue_select : '0;
   assign free = resolve_free | issue_free | (respond_ack ? respond_select : '0);
 
+  // credits are counted from a register, off the lookup and issue paths
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      freed <= '0;
+    end else begin
+      freed <= free;
+    end
+  end
+
   always_comb begin
     free_count = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
-      free_count = free_count + 5'(free[q]);
+      free_count = free_count + 5'(freed[q]);
     end
+  end
+
+  // a retire lets the oldest request that found the table full try again, so that
+  // every waiting request does not race for one entry; with a spare entry all go
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_release
+    assign release_wait[q] = ~resolve_full | (mshr_retire & ~|(mshr_wait & older[q]));
   end
 
   // a clean victim in the window is completed at once
@@ -201,16 +288,17 @@ module llc_req_queue
           if (resolve_respond[q]) begin
             respond[q] <= 1'b1;
           end
-          if (mshr_retire) begin
-            mshr_wait[q] <= 1'b0;
-          end else if (resolve_wait[q] && resolve_full) begin
+          if (resolve_wait[q] && resolve_full) begin
             mshr_wait[q] <= 1'b1;
+          end else if (release_wait[q]) begin
+            mshr_wait[q] <= 1'b0;
           end
         end
       end
     end
   end
 
-  assign waiting = valid & ~issued & ~respond & ~mshr_wait;
+  assign pending = valid & ~issued & ~respond;
+  assign waiting = pending & ~mshr_wait;
 
 endmodule

@@ -70,7 +70,15 @@ module llc_reset
     end
   end
 
-  assign mesh_rst_n = ~reset;
+  // the port registers clear one edge after reset rises and leave reset one edge
+  // after it falls, so the crosspoint port follows this stage rather than reset
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      mesh_rst_n <= 1'b0;
+    end else begin
+      mesh_rst_n <= 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -1,7 +1,9 @@
 module llc_rx_port #(
   parameter int WIDTH = 8,
   parameter int CREDITS = 4,
-  parameter int FREE_WIDTH = 1
+  parameter int FREE_WIDTH = 1,
+  // return a credit in the cycle after its entry frees, not a cycle later
+  parameter bit DIRECT = 0
 ) (
   input  logic                  clk,
   input  logic                  reset,
@@ -18,8 +20,6 @@ module llc_rx_port #(
   logic [COUNT_WIDTH-1:0] owed;
   logic                   returning;
 
-  assign returning = owed != '0;
-
   always_ff @(posedge clk) begin
     if (reset) begin
       valid <= 1'b0;
@@ -32,13 +32,15 @@ module llc_rx_port #(
     flit <= port_flit;
   end
 
-  // credit return, full count after reset, one a cycle
+  // full count after reset, then one credit a cycle
+  assign returning = (owed != '0) | (DIRECT && free_count != '0);
+
   always_ff @(posedge clk) begin
     if (reset) begin
       owed <= COUNT_WIDTH'(CREDITS);
       port_credit <= 1'b0;
     end else begin
-      owed <= owed - COUNT_WIDTH'(returning) + COUNT_WIDTH'(free_count);
+      owed <= owed + COUNT_WIDTH'(free_count) - COUNT_WIDTH'(returning);
       port_credit <= returning;
     end
   end

@@ -89,7 +89,8 @@ module llc_slice
   llc_rx_port #(
     .WIDTH     (RXDAT_WIDTH),
     .CREDITS   (RXDAT_CREDITS),
-    .FREE_WIDTH(1)
+    .FREE_WIDTH(1),
+    .DIRECT    (1'b1)
   ) u_rxdat_port (
     .clk        (clk),
     .reset      (reset),
@@ -104,7 +105,8 @@ module llc_slice
   llc_rx_port #(
     .WIDTH     (RXRSP_WIDTH),
     .CREDITS   (RXRSP_CREDITS),
-    .FREE_WIDTH(1)
+    .FREE_WIDTH(1),
+    .DIRECT    (1'b1)
   ) u_rxrsp_port (
     .clk        (clk),
     .reset      (reset),
@@ -159,6 +161,7 @@ module llc_slice
   // request queue
   logic [QUEUE_DEPTH-1:0]                  queue_valid;
   logic [QUEUE_DEPTH-1:0]                  queue_issued;
+  logic [QUEUE_DEPTH-1:0]                  queue_pending;
   logic [QUEUE_DEPTH-1:0]                  queue_waiting;
   logic [QUEUE_DEPTH-1:0]                  queue_config;
   logic [QUEUE_DEPTH-1:0][1:0]             queue_op;
@@ -171,6 +174,7 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_set_mshr;
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_line_mshr;
+  logic [QUEUE_DEPTH-1:0]                  wb_hit;
   logic                                    respond_valid;
   logic [RID_WIDTH-1:0]                    respond_rid;
   logic                                    respond_ack;
@@ -188,6 +192,9 @@ module llc_slice
   logic [ME-1:0]                  mshr_merge_open;
   logic [ME-1:0][LA_WIDTH-1:0]    mshr_la;
   logic [ME-1:0][BANK_WIDTH-1:0]  mshr_bank;
+  logic [ME-1:0]                  load_entry;
+  logic [LA_WIDTH-1:0]            load_la;
+  logic [BANK_WIDTH-1:0]          load_bank;
   logic                           victim_wb_valid;
   logic [1:0]                     victim_wb_index;
   logic                           victim_wb_beat;
@@ -210,7 +217,9 @@ module llc_slice
   logic [BANKS-1:0]               return_ready;
   logic [BANKS-1:0]               return_empty;
   logic [BANKS-1:0]               bank_ready;
+  logic [BANKS-1:0]               bank_read_ready;
   logic [BANKS-1:0]               bank_hold;
+  logic [BANKS-1:0]               read_miss;
   logic                           command_take;
   logic [BANK_WIDTH-1:0]          command_take_bank;
   logic                           command_take_write;
@@ -228,7 +237,8 @@ module llc_slice
   logic [RID_WIDTH-1:0]           serve_rid;
   logic                           serve_beat;
   logic                           serve_ack;
-  logic [BEAT_WIDTH-1:0]          line_data;
+  logic [BEAT_WIDTH-1:0]          write_data;
+  logic [BEAT_WIDTH-1:0]          serve_data;
 
   // issue decision
   logic                   issue_valid;
@@ -280,7 +290,7 @@ module llc_slice
   logic [4:0]             txreq_count;
   logic                   txdat_send_valid;
   logic [TXDAT_WIDTH-1:0] txdat_send_flit;
-  logic [1:0]             txdat_spend;
+  logic                   txdat_spend;
   logic [4:0]             txdat_count;
   logic                   txrsp_send_valid;
   logic [TXRSP_WIDTH-1:0] txrsp_send_flit;
@@ -304,6 +314,11 @@ module llc_slice
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .alloc_queue    (alloc_queue),
+    .load_entry     (load_entry),
+    .load_la        (load_la),
+    .load_bank      (load_bank),
+    .wb_live        (wb_live),
+    .wb_la          (wb_la),
     .issue_valid    (issue_valid),
     .issue_select   (issue_select),
     .issue_lookup   (issue_lookup),
@@ -317,6 +332,7 @@ module llc_slice
     .respond_ack    (respond_ack),
     .valid          (queue_valid),
     .issued         (queue_issued),
+    .pending        (queue_pending),
     .waiting        (queue_waiting),
     .config_request (queue_config),
     .op             (queue_op),
@@ -329,6 +345,7 @@ module llc_slice
     .older          (older),
     .same_set_mshr  (same_set_mshr),
     .same_line_mshr (same_line_mshr),
+    .wb_hit         (wb_hit),
     .free_count     (queue_free_count)
   );
 
@@ -337,6 +354,7 @@ module llc_slice
   ) u_issue (
     .valid          (queue_valid),
     .issued         (queue_issued),
+    .pending        (queue_pending),
     .waiting        (queue_waiting),
     .config_request (queue_config),
     .op             (queue_op),
@@ -349,11 +367,11 @@ module llc_slice
     .older          (older),
     .same_set_mshr  (same_set_mshr),
     .same_line_mshr (same_line_mshr),
+    .wb_hit         (wb_hit),
     .mshr_live      (mshr_live),
     .mshr_merge_open(mshr_merge_open),
-    .wb_live        (wb_live),
-    .wb_la          (wb_la),
     .bank_ready     (bank_ready),
+    .bank_read_ready(bank_read_ready),
     .config_idle    (config_idle),
     .config_hold    (config_hold),
     .issue_valid    (issue_valid),
@@ -387,6 +405,7 @@ module llc_slice
     .sts_victim_valid  (sts_victim_valid),
     .sts_victim_dirty  (sts_victim_dirty),
     .sts_victim_tag    (sts_victim_tag),
+    .read_miss         (read_miss),
     .queue_op          (queue_op),
     .queue_la          (queue_la),
     .queue_rid         (queue_rid),
@@ -402,6 +421,9 @@ module llc_slice
     .merge_open        (mshr_merge_open),
     .entry_la          (mshr_la),
     .entry_bank        (mshr_bank),
+    .load_entry        (load_entry),
+    .load_la           (load_la),
+    .load_bank         (load_bank),
     .merge_valid       (issue_merge),
     .merge_entry       (merge_entry),
     .merge_rid         (issue_rid),
@@ -444,11 +466,12 @@ module llc_slice
     .stage_id          (stage_id),
     .write_valid       (write_valid),
     .write_bank        (write_bank),
+    .write_data        (write_data),
     .serve_request     (serve_request),
     .serve_rid         (serve_rid),
     .serve_beat        (serve_beat),
     .serve_ack         (serve_ack),
-    .line_data         (line_data)
+    .serve_data        (serve_data)
   );
 
   llc_wb_buffers u_wb_buffers (
@@ -531,12 +554,11 @@ module llc_slice
     .stage_id          (stage_id),
     .write_valid       (write_valid),
     .write_bank        (write_bank),
-    .write_data        (line_data),
+    .write_data        (write_data),
     .bank_hold         (bank_hold),
     .bank_cmd_credit   (cmd_credit),
     .bank_wr_credit    (wr_credit),
-    .sts_valid         (sts_valid),
-    .sts_data          (sts_data),
+    .read_miss         (read_miss),
     .return_slot_free  (return_slot_free),
     .cmd_valid         (cmd_valid),
     .cmd_op            (cmd_op),
@@ -549,6 +571,7 @@ module llc_slice
     .wr_valid          (wr_valid),
     .wr_data           (wr_data),
     .bank_ready        (bank_ready),
+    .bank_read_ready   (bank_read_ready),
     .command_ready     (command_ready),
     .command_spare     (command_spare),
     .write_ready       (write_ready),
@@ -586,7 +609,7 @@ module llc_slice
     .serve_request   (serve_request),
     .serve_rid       (serve_rid),
     .serve_beat      (serve_beat),
-    .serve_data      (line_data),
+    .serve_data      (serve_data),
     .serve_ack       (serve_ack),
     .credit_count    (txdat_count),
     .credit_spend    (txdat_spend),
@@ -628,8 +651,7 @@ module llc_slice
   );
 
   llc_tx_port #(
-    .WIDTH      (TXREQ_WIDTH),
-    .SPEND_WIDTH(1)
+    .WIDTH(TXREQ_WIDTH)
   ) u_txreq_port (
     .clk        (clk),
     .reset      (reset),
@@ -644,7 +666,6 @@ module llc_slice
 
   llc_tx_port #(
     .WIDTH       (TXDAT_WIDTH),
-    .SPEND_WIDTH (2),
     .HEADER_WIDTH(TXDAT_WIDTH - BEAT_WIDTH)
   ) u_txdat_port (
     .clk        (clk),
@@ -659,8 +680,7 @@ module llc_slice
   );
 
   llc_tx_port #(
-    .WIDTH      (TXRSP_WIDTH),
-    .SPEND_WIDTH(1)
+    .WIDTH(TXRSP_WIDTH)
   ) u_txrsp_port (
     .clk        (clk),
     .reset      (reset),

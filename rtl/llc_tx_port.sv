@@ -1,21 +1,21 @@
 module llc_tx_port #(
   parameter int WIDTH = 8,
-  parameter int SPEND_WIDTH = 1,
   // the data field below the header needs no reset
   parameter int HEADER_WIDTH = WIDTH
 ) (
-  input  logic                   clk,
-  input  logic                   reset,
-  input  logic                   send_valid,
-  input  logic [WIDTH-1:0]       send_flit,
-  input  logic [SPEND_WIDTH-1:0] spend,
-  output logic [4:0]             count,
-  output logic                   port_valid,
-  output logic [WIDTH-1:0]       port_flit,
-  input  logic                   port_credit
+  input  logic             clk,
+  input  logic             reset,
+  input  logic             send_valid,
+  input  logic [WIDTH-1:0] send_flit,
+  input  logic             spend,
+  output logic [4:0]       count,
+  output logic             port_valid,
+  output logic [WIDTH-1:0] port_flit,
+  input  logic             port_credit
 );
 
-  logic credit_q;
+  logic       credit_q;
+  logic [4:0] held;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -39,15 +39,18 @@ module llc_tx_port #(
     end
   end
 
-  // credits granted by the crosspoint, counted from zero after reset
+  // credits granted by the crosspoint, counted from zero after reset and usable
+  // in the cycle after the input register takes them
   always_ff @(posedge clk) begin
     if (reset) begin
       credit_q <= 1'b0;
-      count <= '0;
+      held <= '0;
     end else begin
       credit_q <= port_credit;
-      count <= count + 5'(credit_q) - 5'(spend);
+      held <= count - 5'(spend);
     end
   end
+
+  assign count = held + 5'(credit_q);
 
 endmodule

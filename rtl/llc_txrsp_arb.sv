@@ -41,12 +41,16 @@ module llc_txrsp_arb
       flit.comp = config_complete;
       {flit.src, flit.txn} = config_rid;
       if (!config_complete) begin
-        flit.stxn = '{gen: generation, kind: STXN_CONFIG, index: 4'd0};
+        flit.stxn.gen = generation;
+        flit.stxn.kind = STXN_CONFIG;
+        flit.stxn.index = 4'd0;
       end
     end else if (grant_request) begin
       flit.comp = 1'b0;
       {flit.src, flit.txn} = grant_rid;
-      flit.stxn = '{gen: generation, kind: STXN_VICTIM, index: grant_index};
+      flit.stxn.gen = generation;
+      flit.stxn.kind = STXN_VICTIM;
+      flit.stxn.index = grant_index;
     end else begin
       flit.comp = 1'b1;
       {flit.src, flit.txn} = respond_rid;

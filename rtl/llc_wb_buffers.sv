@@ -35,7 +35,7 @@ module llc_wb_buffers
   output logic [1:0]          txreq_index,
   input  logic                txreq_ack,
 
-  // memory write data
+  // memory write data, on txdat three cycles after the acknowledge
   output logic                  data_request,
   output logic [1:0]            data_index,
   output logic                  data_beat,
@@ -46,20 +46,17 @@ module llc_wb_buffers
   output logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] la
 );
 
-  logic [WB_BUFFERS-1:0]      from_victim;
-  logic [WB_BUFFERS-1:0]      txreq_sent;
-  logic [WB_BUFFERS-1:0][1:0] beat_in;
-  logic [WB_BUFFERS-1:0][1:0] beat_sent;
-  logic [WB_BUFFERS-1:0]      free_select;
-  logic [WB_BUFFERS-1:0]      txreq_want;
-  logic [WB_BUFFERS-1:0]      txreq_select;
-  logic [WB_BUFFERS-1:0]      data_want;
-  logic [WB_BUFFERS-1:0]      data_select;
-  logic [WB_BUFFERS-1:0]      completed;
-  logic [WB_BUFFERS-1:0][1:0] return_write;
-  logic [WB_BUFFERS-1:0][1:0] victim_write;
-  logic [WB_BUFFERS-1:0][1:0] port_select;
-  wire  [BEAT_WIDTH-1:0]      buffer [WB_BUFFERS][2];
+  logic [WB_BUFFERS-1:0]                 free_select;
+  logic [WB_BUFFERS-1:0]                 txreq_want;
+  logic [WB_BUFFERS-1:0]                 txreq_select;
+  logic [WB_BUFFERS-1:0]                 data_want;
+  logic [WB_BUFFERS-1:0]                 data_select;
+  logic [WB_BUFFERS-1:0]                 next_beat;
+  logic [WB_BUFFERS-1:0][BEAT_WIDTH-1:0] data_part;
+  logic [WB_BUFFERS-1:0]                 data_stage1;
+  logic [WB_BUFFERS-1:0]                 data_stage2;
+  logic                                  beat_stage1;
+  logic                                  beat_stage2;
 
   // allocation
   assign free_select = ~live & (live + WB_BUFFERS'(1));
@@ -75,7 +72,6 @@ module llc_wb_buffers
   end
 
   // memory write requests
-  assign txreq_want = live & ~txreq_sent;
   assign txreq_select = txreq_want & (~txreq_want + WB_BUFFERS'(1));
   assign txreq_request = txreq_want != '0;
 
@@ -91,13 +87,6 @@ module llc_wb_buffers
   end
 
   // memory write data, beat 0 first
-  always_comb begin
-    for (int i = 0; i < WB_BUFFERS; i++) begin
-      data_want[i] = live[i] & ~beat_sent[i][1]
-                     & (beat_sent[i][0] ? beat_in[i][1] : beat_in[i][0]);
-    end
-  end
-
   assign data_select = data_want & (~data_want + WB_BUFFERS'(1));
   assign data_request = data_want != '0;
 
@@ -107,111 +96,122 @@ module llc_wb_buffers
     for (int i = 0; i < WB_BUFFERS; i++) begin
       if (data_select[i]) begin
         data_index = data_index | 2'(i);
-        data_beat = data_beat | beat_sent[i][0];
+        data_beat = data_beat | next_beat[i];
       end
     end
   end
 
-  // completions of another generation are dropped
-  always_comb begin
-    for (int i = 0; i < WB_BUFFERS; i++) begin
-      completed[i] = response_valid && response_stxn.gen == generation
-                     && response_stxn.kind == STXN_WBACK
-                     && response_stxn.index == 4'(i);
-    end
-  end
-
+  // the beat reaches txdat three cycles after its acknowledge
   always_ff @(posedge clk) begin
     if (reset) begin
-      live <= '0;
-      txreq_sent <= '0;
-      beat_in <= '0;
-      beat_sent <= '0;
+      data_stage1 <= '0;
+      data_stage2 <= '0;
     end else begin
-      for (int i = 0; i < WB_BUFFERS; i++) begin
-        if (alloc_grant && free_select[i]) begin
-          live[i] <= 1'b1;
-          txreq_sent[i] <= 1'b0;
-          beat_in[i] <= 2'b00;
-          beat_sent[i] <= 2'b00;
-        end else begin
-          if (completed[i]) begin
-            live[i] <= 1'b0;
-          end
-          if (txreq_ack && txreq_select[i]) begin
-            txreq_sent[i] <= 1'b1;
-          end
-          if (return_write[i][0] || victim_write[i][0]) begin
-            beat_in[i][0] <= 1'b1;
-          end
-          if (return_write[i][1] || victim_write[i][1]) begin
-            beat_in[i][1] <= 1'b1;
-          end
-          if (data_ack && data_select[i]) begin
-            beat_sent[i][data_beat] <= 1'b1;
-          end
-        end
-      end
+      data_stage1 <= data_ack ? data_select : '0;
+      data_stage2 <= data_stage1;
     end
   end
 
   always_ff @(posedge clk) begin
-    for (int i = 0; i < WB_BUFFERS; i++) begin
-      if (alloc_grant && free_select[i]) begin
-        la[i] <= alloc_la;
-        from_victim[i] <= alloc_victim;
-      end
-    end
-  end
-
-  // an evict buffer fills from the banks and a victim buffer from rxdat
-  always_comb begin
-    for (int i = 0; i < WB_BUFFERS; i++) begin
-      for (int k = 0; k < 2; k++) begin
-        return_write[i][k] = return_valid && return_index == 2'(i) && return_beat == 1'(k);
-        victim_write[i][k] = victim_valid && victim_index == 2'(i) && victim_beat == 1'(k);
-      end
-    end
+    beat_stage1 <= data_beat;
+    beat_stage2 <= beat_stage1;
   end
 
   for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
+    logic                       buffer_live;
+    logic [LA_WIDTH-1:0]        line;
+    logic                       from_victim;
+    logic                       txreq_sent;
+    logic [1:0]                 beat_in;
+    logic [1:0]                 beat_sent;
+    logic                       allocate;
+    logic                       completed;
+    logic [1:0]                 write;
+    logic [1:0]                 port;
+    logic [1:0][BEAT_WIDTH-1:0] storage;
+
+    assign live[i] = buffer_live;
+    assign la[i] = line;
+    assign allocate = alloc_grant & free_select[i];
+    assign txreq_want[i] = buffer_live & ~txreq_sent;
+    assign data_want[i] = buffer_live & ~beat_sent[1] & (beat_sent[0] ? beat_in[1] : beat_in[0]);
+    assign next_beat[i] = beat_sent[0];
+
+    // completions of another generation, or for a buffer whose write has not gone
+    // out, are stale and dropped
+    assign completed = response_valid && response_stxn.gen == generation
+                       && response_stxn.kind == STXN_WBACK
+                       && response_stxn.index == 4'(i)
+                       && buffer_live && txreq_sent;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        buffer_live <= 1'b0;
+        txreq_sent <= 1'b0;
+        beat_in <= '0;
+        beat_sent <= '0;
+      end else if (allocate) begin
+        buffer_live <= 1'b1;
+        txreq_sent <= 1'b0;
+        beat_in <= '0;
+        beat_sent <= '0;
+      end else begin
+        if (completed) begin
+          buffer_live <= 1'b0;
+        end
+        if (txreq_ack && txreq_select[i]) begin
+          txreq_sent <= 1'b1;
+        end
+        beat_in <= beat_in | write;
+        if (data_ack && data_select[i]) begin
+          beat_sent <= {beat_sent[0], 1'b1};
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (allocate) begin
+        line <= alloc_la;
+        from_victim <= alloc_victim;
+      end
+    end
+
+    // an evict buffer fills from the banks and a victim buffer from rxdat
     for (genvar k = 0; k < 2; k++) begin : g_beat
-      logic                  gated_clk;
-      logic [BEAT_WIDTH-1:0] storage;
+      logic gated_clk;
+
+      assign write[k] = (return_valid && return_index == 2'(i) && return_beat == 1'(k))
+                        || (victim_valid && victim_index == 2'(i) && victim_beat == 1'(k));
 
       llc_clock_gate u_gate (
         .clk        (clk),
-        .enable     (return_write[i][k] | victim_write[i][k] | reset),
+        .enable     (write[k] | reset),
         .test_enable(scan_enable),
         .gated_clk  (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        storage <= from_victim[i] ? victim_data : return_data;
-      end
-
-      assign buffer[i][k] = storage;
-    end
-  end
-
-  // read port, one-hot select registered a cycle ahead
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      port_select <= '0;
-    end else begin
-      for (int i = 0; i < WB_BUFFERS; i++) begin
-        port_select[i][0] <= data_ack & data_select[i] & ~data_beat;
-        port_select[i][1] <= data_ack & data_select[i] & data_beat;
+        storage[k] <= from_victim ? victim_data : return_data;
       end
     end
+
+    // read port, one-hot select from a register
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        port <= '0;
+      end else begin
+        port <= {data_stage2[i] & beat_stage2, data_stage2[i] & ~beat_stage2};
+      end
+    end
+
+    assign data_part[i] = ({BEAT_WIDTH{port[0]}} & storage[0])
+                          | ({BEAT_WIDTH{port[1]}} & storage[1]);
   end
 
   always_comb begin
     data = '0;
     for (int i = 0; i < WB_BUFFERS; i++) begin
-      for (int k = 0; k < 2; k++) begin
-        data = data | (buffer[i][k] & {BEAT_WIDTH{port_select[i][k]}});
-      end
+      data = data | data_part[i];
     end
   end
 

@@ -34,8 +34,7 @@ module llc_xbar
   // bank feedback
   input  logic [BANKS-1:0] bank_cmd_credit,
   input  logic [BANKS-1:0] bank_wr_credit,
-  input  logic [BANKS-1:0] sts_valid,
-  input  logic [BANKS-1:0] sts_data,
+  input  logic [BANKS-1:0] read_miss,
   input  logic [BANKS-1:0] return_slot_free,
 
   // bank command and write ports
@@ -51,6 +50,7 @@ module llc_xbar
   output logic [BEAT_WIDTH-1:0]               wr_data,
 
   output logic [BANKS-1:0] bank_ready,
+  output logic [BANKS-1:0] bank_read_ready,
   output logic [BANKS-1:0] command_ready,
   output logic [BANKS-1:0] command_spare,
   output logic [BANKS-1:0] write_ready,
@@ -65,7 +65,6 @@ module llc_xbar
   logic [BANKS-1:0]      take;
   logic [BANKS-1:0]      staged;
   logic [BANKS-1:0]      evict;
-  logic [BANKS-1:0]      return_status_free;
   logic [WAYS-1:0]       issue_mask;
 
   assign issue_mask = masks[issue_part];
@@ -76,7 +75,6 @@ module llc_xbar
       take[b] = command_take && command_take_bank == BANK_WIDTH'(b);
       staged[b] = stage_valid && stage_bank == BANK_WIDTH'(b);
       evict[b] = take[b] & ~command_take_write;
-      return_status_free[b] = sts_valid[b] & ~sts_data[b];
     end
   end
 
@@ -90,9 +88,9 @@ module llc_xbar
       for (int b = 0; b < BANKS; b++) begin
         command_count[b] <= command_count[b] + 3'(bank_cmd_credit[b]) - 3'(lookup[b]) - 3'(take[b]);
         write_count[b] <= write_count[b] + 2'(bank_wr_credit[b]) - 2'(take[b] & command_take_write);
-        // victim lookups hold a return slot too, so every status without data frees one
-        return_used[b] <= return_used[b] + 2'(lookup[b]) + 2'(evict[b])
-                          - 2'(return_status_free[b]) - 2'(return_slot_free[b]);
+        // a lookup read or evict read holds a slot until a miss status or its last pop
+        return_used[b] <= return_used[b] + 2'(lookup[b] & issue_read) + 2'(evict[b])
+                          - 2'(read_miss[b]) - 2'(return_slot_free[b]);
       end
     end
   end
@@ -105,7 +103,8 @@ module llc_xbar
       return_ready[b] = return_used[b] != 2'(BANK_RET_DEPTH);
       return_empty[b] = return_used[b] == '0;
       // a staged command owns the bank's command register in this cycle
-      bank_ready[b] = command_ready[b] & return_ready[b] & ~bank_hold[b] & ~staged[b];
+      bank_ready[b] = command_ready[b] & ~bank_hold[b] & ~staged[b];
+      bank_read_ready[b] = bank_ready[b] & return_ready[b];
     end
   end
 
@@ -113,34 +112,30 @@ module llc_xbar
   always_ff @(posedge clk) begin
     if (reset) begin
       cmd_valid <= '0;
-      cmd_op <= '0;
-      cmd_set <= '0;
-      cmd_tag <= '0;
-      cmd_mask <= '0;
-      cmd_way <= '0;
-      cmd_dirty <= '0;
-      cmd_id <= '0;
     end else begin
-      // payload loads every cycle, cmd_valid qualifies it
-      for (int b = 0; b < BANKS; b++) begin
-        cmd_valid[b] <= lookup[b] | staged[b];
-        if (lookup[b]) begin
-          cmd_op[b] <= issue_read ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
-          cmd_set[b] <= issue_set;
-          cmd_tag[b] <= issue_tag;
-          cmd_mask[b] <= issue_mask;
-          cmd_way[b] <= '0;
-          cmd_dirty[b] <= 1'b0;
-          cmd_id[b] <= {1'b0, issue_index};
-        end else begin
-          cmd_op[b] <= stage_op;
-          cmd_set[b] <= stage_set;
-          cmd_tag[b] <= stage_tag;
-          cmd_mask[b] <= '0;
-          cmd_way[b] <= stage_way;
-          cmd_dirty[b] <= stage_dirty;
-          cmd_id[b] <= stage_id;
-        end
+      cmd_valid <= lookup | staged;
+    end
+  end
+
+  // payload loads every cycle, cmd_valid qualifies it
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (lookup[b]) begin
+        cmd_op[b] <= issue_read ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
+        cmd_set[b] <= issue_set;
+        cmd_tag[b] <= issue_tag;
+        cmd_mask[b] <= issue_mask;
+        cmd_way[b] <= '0;
+        cmd_dirty[b] <= 1'b0;
+        cmd_id[b] <= {1'b0, issue_index};
+      end else begin
+        cmd_op[b] <= stage_op;
+        cmd_set[b] <= stage_set;
+        cmd_tag[b] <= stage_tag;
+        cmd_mask[b] <= '0;
+        cmd_way[b] <= stage_way;
+        cmd_dirty[b] <= stage_dirty;
+        cmd_id[b] <= stage_id;
       end
     end
   end
