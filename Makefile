@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 4
 
-.PHONY: all bench bench-bank early model floorplan-check ci signoff clean
+.PHONY: all bench bench-bank early-bank early-slice model floorplan-check ci clean
 
 all: bench
 
@@ -12,6 +12,22 @@ bench:
 
 bench-bank:
 	signoff run signoff/llc_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.bench
+
+# constraints and taps before routing
+early-bank: build/llc_bank/3_place.odb
+	signoff run signoff/llc_bank.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.early
+
+early-slice: build/llc_slice/1_synth.v
+	signoff run signoff/llc_slice.toml --early $< -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice.early
+
+# floorplan and scan targets of both levels, then the bad case that the check must reject
+floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
+	SLICE_DB=$${SLICE_DB:-build/llc_slice/2_floorplan.odb} openroad -no_init -exit scripts/check_floorplan.tcl
+	bash tests/cases/floorplan_bad/run.sh
+
+# the test command of the repository
+ci: bench bench-bank llc_bank-place early-bank early-slice floorplan-check
+	@echo "ci: 6 passed, 0 failed"
 
 # protocol model check, outside CI
 model:

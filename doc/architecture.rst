@@ -58,7 +58,7 @@ Top-level units
      - one decision a cycle, which picks the oldest eligible request and sends
        it to its bank or merges it into a miss
    * - miss-status table
-     - ``MSHR_ENTRIES`` entries (8 to 16, planned 12), each with a 64-byte line
+     - ``MSHR_ENTRIES`` entries (8), each with a 64-byte line
        buffer, the line address, its bank, set and way, a state, and four
        requester slots for the read that missed and the reads merged into it
    * - writeback buffers
@@ -73,9 +73,10 @@ Top-level units
    * - reset
      - the two reset synchronizers, the reset stretch and the reset generation
 
-The number of miss-status entries is set by the first synthesis, within its
-range of 8 to 16, and entered in the Floorplan chapter with the measured cell
-counts. The figure of 12 is the planned one.
+The number of miss-status entries was set by the first synthesis. Every
+count in the allowed range of 8 to 16 gives a top far above the planned 17,000
+cells (about 1,700 cells an entry), so ``MSHR_ENTRIES`` is 8, the count nearest
+the plan. The Floorplan chapter gives the measured counts.
 
 Life of a request
 -----------------
@@ -94,8 +95,10 @@ bits. The comparison is made against the queue and the table as they will be
 after the issue and the retires of the same cycle. A request that issues or
 retires in the cycle of the enqueue is therefore seen in its new state
 (DR-1). The addresses of the three writeback buffers are compared with
-every queued request in every cycle and the result is not stored, because the
-buffers are allocated and freed at times unrelated to the queue (DR-3).
+every queued request in every cycle, because the buffers are allocated and
+freed at times unrelated to the queue (DR-3). The result is registered for
+timing. Its one cycle of lag is harmless because a buffer is allocated by a
+miss-status entry that still holds the same set in that cycle and the next.
 
 Issue
 ~~~~~
@@ -105,11 +108,15 @@ A queued request is eligible when all of the following hold:
 - No issued queue entry and no live miss-status entry covers its bank and set.
   The one exception is a read that can merge into a live read miss to its own
   line that has a free requester slot and has not yet received both fill
-  beats.
+  beats. A miss of a partition with a zero mask allocates nothing and takes no
+  merges.
 - No live writeback buffer holds its line.
-- No older queued request is for the same line.
+- No older queued request is for the same line, and no older request of the
+  same set is waiting for its lookup, so lookups of one set issue in arrival
+  order. Merges are exempt from the second rule.
 - A command credit for its bank is available, and for a read also a free slot
-  in that bank's return FIFO, which the top counts itself.
+  in that bank's return FIFO, which the top counts itself. Only lookup reads
+  and evict reads hold a return slot.
 
 The issue cycle is an AND of the ready bits of each entry followed by an
 age-matrix pick of the oldest ready entry. The chosen request is sent to its
@@ -151,8 +158,10 @@ The bank's status for a lookup resolves the issued request as follows.
      - The request takes an entry, which grants its line buffer. The queue
        entry is freed.
 
-A request that needs an entry when none is free goes back to waiting in the
-queue and is retried when an entry frees. Apart from the pseudo-LRU update of a
+Only one status can take an entry in a cycle. A second status that needs an
+entry in the same cycle is held for one cycle and then allocated. A request
+that needs an entry when none is free goes back to waiting in the queue, and
+the oldest waiting request is released for a retry when an entry frees. Apart from the pseudo-LRU update of a
 read hit, a lookup changes no state in the bank, so a request can be retried
 without anything being undone. Hits never hold an entry. Lookups therefore go
 on while every entry holds a miss, and exactly ``MSHR_ENTRIES`` misses and

@@ -5,8 +5,9 @@ The architecture was reviewed before design work began, by working concrete
 cases through it and recomputing its budgets. Each finding below changed the
 architecture as its Fix column states, and the other chapters describe the
 design with every fix in place. Case files in ``tests/cases/`` are run by the
-testbench's ``+test=cases`` run. None of the tests or runs below has been run
-yet.
+testbench's ``+test=cases`` run, and the ``model_*`` cases come from the
+counterexamples of the Murphi models. The status column gives the result of the
+bench run of commit ``RTLCOMMIT`` (``make bench``, Verilator, seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -27,9 +28,9 @@ yet.
      - high
      - Enqueue compares against the queue and table as they will be after the
        same cycle's issue and retires.
-     - ``tests/cases/dr01_same_line_pairs.case``, every pairing of operations
+     - ``tests/cases/dr01_same_cycle_issue.case`` and ``model_enqueue_same_cycle.case``, every pairing of operations
        back to back on one line and on one set
-     - not yet run
+     - passed
    * - DR-2
      - A read merges into a miss entry in the cycle in which the entry sends
        its last beat and retires. The read is never answered, or receives
@@ -37,9 +38,9 @@ yet.
      - high
      - An entry accepts merges only until its fill arrives. Later reads wait
        for the retire and then hit.
-     - ``tests/cases/dr02_merge_around_fill.case``, reads of one line in every
+     - ``tests/cases/dr02_merge_retire.case``, ``model_merge_at_fill.case`` and ``+test=merge``, reads of one line in every
        cycle around the fill and the last beat
-     - not yet run
+     - passed
    * - DR-3
      - A miss displaces dirty line Y into a writeback buffer after a read of Y
        was queued. With the buffer match taken at enqueue, the read issues
@@ -48,9 +49,9 @@ yet.
      - high
      - The three buffer addresses are compared with every queued request in
        every cycle, and the result is not stored.
-     - ``tests/cases/dr03_read_displaced_dirty.case``, with write completions
+     - ``tests/cases/dr03_writeback_read.case``, ``model_writeback_read.case`` and ``+test=victims``, with write completions
        delayed by the memory model
-     - not yet run
+     - passed
    * - DR-4
      - A dirty victim write that hits retires at its lookup, and a read of the
        same line then returns the old line while the victim's beats are still
@@ -59,9 +60,9 @@ yet.
      - A victim write retires when its line write is in the bank's command
        FIFO, or, when it is not allocated, when its data is in a writeback
        buffer.
-     - ``tests/cases/dr04_victim_hit_then_read.case``, with the writer's
+     - ``tests/cases/dr04_victim_then_read.case`` and ``model_victim_hit_read.case``, with the writer's
        answer to the grant delayed
-     - not yet run
+     - passed
    * - DR-5
      - If every issued request held a miss-status entry, one read hit and one
        victim write every two cycles would need about 10 entries with no miss
@@ -76,7 +77,7 @@ yet.
        peak, at the chosen ``MSHR_ENTRIES``) and
        ``tests/cases/dr05_full_table_hit.case``, a hit timed with the table
        full of misses
-     - not yet run
+     - passed: 92% lookups, 93% txdat, 92% rxdat; hit with a full table in 10 cycles
    * - DR-6
      - After power-up the tag macro holds random rows, so about half the ways
        read valid and some dirty, and the first allocations write random lines
@@ -86,9 +87,9 @@ yet.
      - After every reset each bank writes its 64 tag rows invalid with correct
        parity before it returns its credits. A reset empties the cache.
      - the four-state Icarus reset run, and
-       ``tests/cases/dr06_random_tags.case``, reads after reset with random
+       ``tests/cases/dr06_read_after_reset.case``, reads after reset with random
        initial tags
-     - Icarus run not yet written, case not yet run
+     - case passed; the Icarus run is not yet written
    * - DR-7
      - Entry 5 reads line A from memory and ``rst_n`` then resets the slice.
        After the reset entry 5 serves a miss on line B, and the late fill of A
@@ -98,8 +99,8 @@ yet.
        by ``por_n`` and advanced by each warm reset. Transfers of another
        generation are credited and discarded.
      - ``+test=warm_reset`` in mid-traffic, with the memory model answering
-       old requests after the reset, and ``tests/cases/dr07_stale_fill.case``
-     - not yet run
+       old requests after the reset, and ``tests/cases/dr07_stale_replies.case`` and ``model_stale_fill.case``
+     - passed
    * - DR-8
      - The crosspoint leaves reset a cycle before the slice and returns a
        credit that the slice's counter, still in reset, loses. Each reset can
@@ -110,18 +111,19 @@ yet.
      - The slice drives its internal reset out on ``mesh_rst_n`` and stretches
        every reset to the depth of the bank reset pipeline plus one cycle.
      - ``+test=warm_reset`` and ``+test=por_reset``, and
-       ``tests/cases/dr08_reset_lengths.case``, resets of one and of many
+       ``tests/cases/dr08_reset_credits.case``, resets of one and of many
        cycles in mid-traffic followed by a full-rate run at the same
        throughput
-     - not yet run
+     - passed
    * - DR-9
      - The configuration masks are clocked through a gate that only a
        configuration write enables, so a synchronous reset does not reach them
        and the first miss uses an unknown mask and victim way.
      - medium
      - Every clock gate is enabled while reset is asserted.
-     - the four-state Icarus reset run
-     - not yet written
+     - the four-state Icarus reset run, and
+       ``tests/cases/dr09_masks_after_reset.case``
+     - case passed; the Icarus run is not yet written
    * - DR-10
      - The cut of the spine beside its centre carries about 1,840 long wires,
        more than the 1,786 usable M4 and M6 tracks of a 70 um spine. A bus

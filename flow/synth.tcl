@@ -37,6 +37,10 @@ synth -top $design -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common
 chformal -remove
 opt -purge
 
+# registers keep the names of the nets they drive, so paths and proofs read
+splitnets
+yosys rename -wire {t:$_*DFF*}
+
 # flip-flops
 set dont_use_args {}
 foreach pattern $dont_use {

@@ -265,9 +265,15 @@ module llc_bank
 
   assign written_field = {^{compare_dirty, 1'b1, compare_tag}, compare_dirty, 1'b1, compare_tag};
 
+  // one constant select per way: Verilator misreads the negative-start part
+  // select that Yosys writes for a variable index
   always_comb begin
     tag_row_next = tag_row;
-    tag_row_next[FIELD_WIDTH*compare_way +: FIELD_WIDTH] = written_field;
+    for (int w = 0; w < WAYS; w++) begin
+      if (compare_way == WAY_WIDTH'(w)) begin
+        tag_row_next[FIELD_WIDTH*w +: FIELD_WIDTH] = written_field;
+      end
+    end
   end
 
   // data and check macros
