@@ -1,4 +1,4 @@
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
 .PHONY: all bench bench-bank early-bank early-slice model floorplan-check ci clean
 
@@ -8,7 +8,7 @@ include flow/flow.mk
 
 # function checks on the RTL and bench
 bench:
-	signoff run signoff/llc_slice.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice.bench
+	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice.bench
 
 bench-bank:
 	signoff run signoff/llc_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.bench
@@ -26,7 +26,7 @@ floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
 	bash tests/cases/floorplan_bad/run.sh
 
 # the test command of the repository
-ci: bench bench-bank llc_bank-place early-bank early-slice floorplan-check
+ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check
 	@echo "ci: 6 passed, 0 failed"
 
 # protocol model check, outside CI

@@ -16,6 +16,7 @@ set max_routing_layer M7
 set min_clock_layer M4
 set max_clock_layer M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
+set unconstrained_allowed {}
 
 source flow/$design/setup.tcl
 
@@ -87,9 +88,29 @@ proc read_constraints {files} {
   utl::redirectStringBegin
   check_setup -verbose
   set report [utl::redirectStringEnd]
-  if {[string trim $report] ne ""} {
-    puts $report
-    error "constraints: check_setup found unconstrained or unclocked paths"
+  puts -nonewline $report
+
+  # every item that check_setup lists must be one that the level's setup names
+  set unlisted {}
+  foreach line [split $report \n] {
+    if {[string trim $line] eq "" || [regexp {^Warning: There (is|are) \d+ [^\n]*\.$} $line]} {
+      continue
+    }
+    if {![regexp {^  (\S+)$} $line -> name]} {
+      error "constraints: check_setup line not understood: $line"
+    }
+    set listed 0
+    foreach pattern $::unconstrained_allowed {
+      if {[string match $pattern $name]} {
+        set listed 1
+      }
+    }
+    if {!$listed} {
+      lappend unlisted $name
+    }
+  }
+  if {[llength $unlisted] > 0} {
+    error "constraints: check_setup found unconstrained or unclocked paths at [llength $unlisted] items, such as [lrange $unlisted 0 4]"
   }
 }
 

@@ -4,6 +4,11 @@
 set block [ord::get_db_block]
 set db [ord::get_db]
 set scan_enable [[$block findBTerm $scan_enable_port] getNet]
+foreach iterm [$scan_enable getITerms] {
+  if {[[$iterm getInst] getMaster] ne "NULL" && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+    set scan_enable [[[$iterm getInst] findITerm Y] getNet]
+  }
+}
 
 set swapped 0
 foreach inst [$block getInsts] {
@@ -18,8 +23,12 @@ foreach inst [$block getInsts] {
     dict set nets $pin [[$inst findITerm $pin] getNet]
   }
 
+  set region [$inst getRegion]
   odb::dbInst_destroy $inst
   set flop [odb::dbInst_create $block $scan_master $name]
+  if {$region ne "NULL"} {
+    $region addInst $flop
+  }
   foreach pin {D CLK QN} {
     [$flop findITerm $pin] connect [dict get $nets $pin]
   }

@@ -80,3 +80,20 @@ foreach lib [concat $libs $macro_views] {
 }
 tee -o $build_dir/reports/synth_stat.txt stat {*}$stat_args
 write_verilog -noattr -noexpr -nohex -nodec $build_dir/1_synth.v
+
+# The RTL's local parameters of a hardened block come out as instance
+# parameters, which the timers' Verilog readers reject, and a block has none.
+if {[llength $blocks]} {
+  set netlist_file [open $build_dir/1_synth.v]
+  set netlist [read $netlist_file]
+  close $netlist_file
+  foreach block $blocks {
+    regsub -all "\n  $block #\\(\n(\\s+\\.\\w+\\(\\d+'b\\d+\\),?\n)+\\s+\\) " $netlist "\n  $block " netlist
+    if {[string first "$block #(" $netlist] >= 0} {
+      error "parameters left on $block instances"
+    }
+  }
+  set netlist_file [open $build_dir/1_synth.v w]
+  puts -nonewline $netlist_file $netlist
+  close $netlist_file
+}

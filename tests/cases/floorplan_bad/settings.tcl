@@ -1,0 +1,3 @@
+if {$design eq "llc_slice"} {
+  set max_routing_layer M9
+}
