@@ -22,7 +22,7 @@ early-slice: build/llc_slice/1_synth.v
 
 # floorplan and scan targets of both levels, then the bad case that the check must reject
 floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
-	SLICE_DB=$${SLICE_DB:-build/llc_slice/2_floorplan.odb} openroad -no_init -exit scripts/check_floorplan.tcl
+	SLICE_STAGE=floorplan SLICE_DB=build/llc_slice/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	bash tests/cases/floorplan_bad/run.sh
 
 # the test command of the repository

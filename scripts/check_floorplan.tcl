@@ -12,6 +12,16 @@ set slice_path [input SLICE_DB $root/build/llc_slice/3_place.odb]
 set bank_path [input BANK_DB $root/build/llc_bank/3_place.odb]
 set bank_lef [input BANK_LEF $root/build/llc_bank/views/llc_bank.lef]
 
+# stage of the slice database: place (default) or floorplan
+set slice_stage place
+if {[info exists ::env(SLICE_STAGE)] && $::env(SLICE_STAGE) ne ""} {
+  set slice_stage $::env(SLICE_STAGE)
+}
+if {$slice_stage ni {place floorplan}} {
+  puts "FAIL input: SLICE_STAGE is $slice_stage, expected place or floorplan"
+  exit 1
+}
+
 set passed 0
 set failed 0
 set skipped 0
@@ -259,10 +269,16 @@ proc check_keepouts {level block halo} {
       }
     }
   }
-  if {$unplaced > 0} {
+  # A floorplan database holds unplaced cells by nature; only what is placed
+  # (taps, port buffers) is then judged, and the count says so.
+  set placed [expr {$cells - $unplaced}]
+  set floorplan_only [expr {$::slice_stage eq "floorplan" && $level eq "llc_slice"}]
+  if {$unplaced > 0 && !$floorplan_only} {
     fail keepouts "$level: $unplaced of $cells cells unplaced"
   } elseif {[llength $intruders] > 0} {
     fail keepouts "$level: [llength $intruders] cells over a macro or its halo of $halo um, such as [lrange $intruders 0 4]"
+  } elseif {$unplaced > 0} {
+    pass keepouts "$level: floorplan database, $placed placed cells clear of [llength $zones] macros and their halos, $unplaced cells not placed yet"
   } else {
     pass keepouts "$level: $cells cells clear of [llength $zones] macros and their halos"
   }

@@ -1,0 +1,65 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(SS, 0.63 V, 100 C) with the SDC's derates and uncertainty; clocks are ideal
+before the clock tree. Overflow is the global router's, where it was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - r01
+     - both
+     - 3047f55
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - bank 2,808, top 8,214
+   * - r02
+     - bank
+     - cb2936f
+     - placement
+     - +94.2
+     - 0
+     - +2.0
+     - 313 (trial route)
+     - not run
+     - 3,912
+   * - r02b
+     - bank
+     - CI_COMMIT
+     - placement
+     - +61.9
+     - 0
+     - +8.9
+     - not run
+     - not run
+     - 3,865
+   * - r03
+     - slice
+     - SLICE_COMMIT_RUN
+     - placement
+     - SLICE_WNS_RUN
+     - SLICE_TNS_RUN
+     - SLICE_HOLD_RUN
+     - SLICE_OVF_RUN
+     - not run
+     - SLICE_AREA_RUN
+
+Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r03_slice_place.rst``. Run r02b is the bank of r02 after the tag-row select
+was rewritten and registers kept their names through synthesis. The bank
+worst path is the same tag-compare path, 32 ps shorter in slack.
