@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank early-bank early-slice model floorplan-check ci clean
+.PHONY: all bench bench-bank early-bank early-slice model floorplan-check ci pictures clean
 
 all: bench
 
@@ -28,6 +28,12 @@ floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
 # the test command of the repository
 ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check
 	@echo "ci: 6 passed, 0 failed"
+
+# small layout pictures for the documents, from the placement reports (ImageMagick)
+pictures:
+	mkdir -p doc/images
+	convert build/llc_bank/reports/place.png -resize 600x -colors 32 PNG8:doc/images/llc_bank_place.png
+	convert build/llc_slice/reports/place.png -resize 1000x -colors 32 PNG8:doc/images/llc_slice_place.png
 
 # protocol model check, outside CI
 model:

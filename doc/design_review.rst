@@ -7,7 +7,7 @@ architecture as its Fix column states, and the other chapters describe the
 design with every fix in place. Case files in ``tests/cases/`` are run by the
 testbench's ``+test=cases`` run, and the ``model_*`` cases come from the
 counterexamples of the Murphi models. The status column gives the result of the
-bench run of commit ``RTLCOMMIT`` (``make bench``, Verilator, seed 1).
+bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -134,7 +134,7 @@ bench run of commit ``RTLCOMMIT`` (``make bench``, Verilator, seed 1).
        in the spine with its repeaters.
      - global-route congestion map and overflow count of the first placed
        slice, recorded in ``runs/``
-     - no placed slice yet
+     - slice placed (run r03); its global route has not been completed yet
    * - DR-11
      - A mesh port net runs about 150 um of M7 over a bank to the spine. With
        the pin load the pin sees about 95 ps, within the 100 ps of A0 and
@@ -157,7 +157,7 @@ bench run of commit ``RTLCOMMIT`` (``make bench``, Verilator, seed 1).
        again.
      - cell counts of the first synthesis, recorded in ``runs/`` and in the
        Floorplan chapter
-     - not yet run
+     - run r01: ``MSHR_ENTRIES`` is 8, the top measured 56,279 logic cells and the specification carries the measured sizes
    * - DR-13
      - Sign-off counts a bank as a block, so its utilization figure reads
        about 71% for the slice and about 5% for the spine, against a target of
@@ -167,7 +167,7 @@ bench run of commit ``RTLCOMMIT`` (``make bench``, Verilator, seed 1).
        macros over the slice's core) by the project's floorplan check.
        Sign-off's figures are reported beside it with no limit.
      - the floorplan check in CI
-     - not yet written
+     - runs in CI: 51.1% flat on the slice's floorplan database
    * - DR-14
      - With the macro clocks 80 ps ahead of the flip-flops, hold at the macro
        inputs passes at FF with the 10 ps uncertainty of B0 by only 4 to 9 ps

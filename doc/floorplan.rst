@@ -95,12 +95,35 @@ the slice reads about 71%. Inside a bank the macros and cells take 17,796 um2
 of 23,975 um2, or 74%.
 
 The cell counts above, the number of miss-status entries and this outline are
-the planned figures. The first synthesis counts the cells of both levels,
-``MSHR_ENTRIES`` is then set within 8 to 16 to come nearest the planned counts,
-and the outline is derived again from the measured area. The measured counts,
-the chosen number of entries and the resulting outline will be entered in this
-section with the name of their run in ``runs/``. No synthesis has been run
-yet.
+the planned figures. The first synthesis (run r01) counted the cells of both
+levels. Every count of miss-status entries in the range 8 to 16 leaves the top
+far above its plan, at about 1,700 cells an entry, so ``MSHR_ENTRIES`` is 8.
+The planned sizes are corrected to the measured ones below.
+
+.. list-table:: Measured cell area (synthesis and placement at SS)
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Placed standard-cell area (um2)
+     - Run
+   * - bank
+     - 20,342
+     - 3,865 (22,794 cells and 3,825 taps)
+     - r02b
+   * - top, own cells
+     - 62,569 (56,279 without buffers and ties)
+     - 9,432 at the floorplan, before placement repair
+     - r01, r03
+
+The outline was derived again from these areas. The bank is 174.528 x 146.34
+um: its width is set by the data row (eight macros and four 10.08 um pin
+channels) and its height by the flat target. The slice's floorplan script
+solves its outline for 53% flat utilization from the cell area of both levels,
+and the floorplan check measured 51.1% on the floorplan database of the CI
+run, with the top's cells before placement repair. The top at 56,279 logic
+cells is above the 51,000 that the planned size of the slice allows, which
+stands as an open item.
 
 Bank floorplan
 --------------

@@ -33,8 +33,10 @@ ECO that keeps the clock tree and moves no pin.
    * - SDC
      - constraints of the ``func`` and ``scan_shift`` modes
 
-The Makefile builds these views for each revision. The run that built each set
-will be named here. No view has been built yet.
+The Makefile builds these views for each revision. So far only the bank's
+abstract and its Liberty views at SS, TT and FF have been built, from the
+placed bank with ideal clocks (``make llc_bank-abstract``), for the slice's
+placement. They carry no clock insertion delay and are not for hand-off.
 
 Port timing
 -----------

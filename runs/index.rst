@@ -40,7 +40,7 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 3,912
    * - r02b
      - bank
-     - CI_COMMIT
+     - cbb0bc8
      - placement
      - +61.9
      - 0
@@ -50,14 +50,14 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 3,865
    * - r03
      - slice
-     - SLICE_COMMIT_RUN
+     - between 3047f55 and 471ecc1
      - placement
-     - SLICE_WNS_RUN
-     - SLICE_TNS_RUN
-     - SLICE_HOLD_RUN
-     - SLICE_OVF_RUN
+     - -218.2
+     - -405,401
+     - +16.3
      - not run
-     - SLICE_AREA_RUN
+     - not run
+     - 219,613 with macros
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``. Run r02b is the bank of r02 after the tag-row select

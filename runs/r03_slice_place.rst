@@ -1,0 +1,74 @@
+Slice placement at 1.111 ns
+===========================
+
+The slice was placed with the bank's abstract (LEF and the SS Liberty view of
+the placed bank, ideal clocks) after the top's synthesis with the bank as a
+black box, at the slow corner with the SDC's derates and uncertainty, scan
+flip-flops and clock gates in. The placement stage runs timing-driven global
+placement, electrical repair and legalization; it runs no setup repair.
+
+Run r03 ran the slice's floorplan and placement scripts of commit ``42c5f37``
+on the top's netlist synthesized from the working tree between commits
+``3047f55`` and ``471ecc1``, part way through the top's throughput changes, in
+a scratch folder (``run4``). It is the last complete slice placement of this
+trial; the committed RTL has not been placed at the slice level yet.
+
+::
+
+   worst slack max -218.2
+   tns max -405401.5
+   worst slack min 16.3
+   Design area 219613 um^2 73% utilization.
+   place 2187.62 s 5511552 kB
+
+The failing endpoints of that run, grouped (3,000 worst, ``report_checks
+-format end`` after ``estimate_parasitics -placement``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoints
+     - Count
+     - Worst slack (ps)
+   * - ``ft_ew_out``, ``ft_we_out`` ports
+     - 1,014
+     - -218.2
+   * - writeback buffer registers
+     - 492
+     - -189.9
+   * - bank command registers (``cmd_mask``, ``cmd_tag``, ``cmd_set``, ``cmd_op``)
+     - 579
+     - -181.7
+   * - ``mesh_txdat_flit`` output register
+     - 99
+     - -178.7
+   * - miss-status entry registers
+     - 628
+     - -148.1
+   * - request queue pair bits, crossbar counters
+     - 96
+     - -100.7
+
+Three causes are seen. The feedthrough registers sit in a fence in the middle
+of the spine, and about 370 um of wire to each edge pin is left unrepeated by
+a placement that repairs only slew and capacitance, so the output paths miss
+their 523 ps. The bank command registers and the txdat register are driven
+across the spine from the issue and arbitration logic, which the placer
+spreads over the whole 740 um of spine. The writeback buffers and miss-status
+entries are loaded through wide selects from the bank returns and the rxdat
+register. The first of these needs repeaters, which setup repair would add;
+the second and third need the RTL to register the command and return buses
+once more near the middle of the spine, or the placement to keep the issue
+logic near the centre. The first synthesized top without these changes
+(working tree before the throughput changes) had placed at -639 ps, through
+a 60-level path of the old issue logic.
+
+.. image:: ../doc/images/llc_slice_place.png
+
+The picture shows the two rows of banks about the spine, the mesh strip along
+the north edge, and the top's logic drawn to the middle of the spine, where
+the issue logic, the feedthrough fence and the clock and reset pins meet.
+
+Not done in this run: setup repair, clock tree, global routing (the trial
+route of the placed slice was stopped before it finished, so no overflow
+figure exists yet), hold at FF.

@@ -14,6 +14,9 @@ in two mirrored rows about a horizontal spine.
 
 ![placed bank](doc/images/llc_bank_place.png)
 
+The placed bank (run r02b): data macros in mirrored pairs facing their pin
+channels, tag and check-bit macros and the logic in the row by the spine edge.
+
 The state of the work is the trial netlist: both levels are synthesized and
 placed at full size at 1.111 ns. Nothing is routed and nothing is signed off.
 
@@ -25,25 +28,26 @@ estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, SLICE_COMMIT |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 92, 93, 92 | `+test=workload`, SLICE_COMMIT |
-| first beat of an uncontended hit | at most 11 cycles | 10 cycles | `+test=latency`, SLICE_COMMIT |
-| mutants caught | 26 of 30, 14 of 20 (control) | 26 of 30, 18 of 20 | `make bench`, SLICE_COMMIT |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, cbb0bc8 |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 92, 93, 92 | `+test=workload`, cbb0bc8 |
+| first beat of an uncontended hit | at most 11 cycles | 10 cycles | `+test=latency`, cbb0bc8 |
+| mutants caught | 26 of 30, 14 of 20 (control) | 26 of 30, 18 of 20 | `make bench`, cbb0bc8 |
 | protocol model check | no error | no error, 7.3 M and 183 k states | `make model`, 6750f0b |
-| bank cells, synthesized | at most 72,000 (planned 48,000) | 20,342 | `make llc_bank-synth`, SLICE_COMMIT |
+| bank cells, synthesized | at most 72,000 (planned 48,000) | 20,342 | `make llc_bank-synth`, cbb0bc8 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 56,279 at 8 entries | r01, 3047f55 |
-| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +61.9 ps / 0 | `make llc_bank-place`, SLICE_COMMIT |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | SLICE_WNS | SLICE_RUN |
-| flat utilization | 53% | FLAT_UTIL | floorplan check, SLICE_COMMIT |
-| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, SLICE_COMMIT |
+| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +61.9 ps / 0 | `make llc_bank-place`, cbb0bc8 |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -218.2 ps / -405 ns | r03, RTL between 3047f55 and 471ecc1 |
+| flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
+| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
 
 ## Open
 
-- The slice does not meet placed timing at 1.111 ns (SLICE_WNS). The worst
-  paths are described in runs/r03.
+- The slice does not meet placed timing at 1.111 ns (WNS -218.2 ps against
+  -56 ps, run r03): feedthrough outputs, bank command registers, writeback
+  buffers and miss-status entries. runs/r03 gives the causes.
 - The top is over its planned size: 56,279 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Most of its cells are enable
   multiplexers in front of flip-flops.
@@ -74,6 +78,7 @@ size (run r01).
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
+| `make pictures` | the small layout pictures in `doc/images/`, resized from the placement reports with ImageMagick |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the project
 needs; only its `SIGNOFF PASS` counts as signed off. The flow needs OpenROAD,
