@@ -59,7 +59,20 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,613 with macros
 
+   * - r03b
+     - slice
+     - cbb0bc8
+     - placement
+     - -215.0
+     - -322,673
+     - +16.5
+     - not run
+     - not run
+     - 219,746 with macros
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``. Run r02b is the bank of r02 after the tag-row select
-was rewritten and registers kept their names through synthesis. The bank
+was rewritten and registers kept their names through synthesis. Run r03b is
+``make llc_slice-place`` on the committed RTL; its worst paths are the same
+feedthrough outputs as in r03. The bank
 worst path is the same tag-compare path, 32 ps shorter in slack.

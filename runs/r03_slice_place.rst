@@ -10,8 +10,10 @@ placement, electrical repair and legalization; it runs no setup repair.
 Run r03 ran the slice's floorplan and placement scripts of commit ``42c5f37``
 on the top's netlist synthesized from the working tree between commits
 ``3047f55`` and ``471ecc1``, part way through the top's throughput changes, in
-a scratch folder (``run4``). It is the last complete slice placement of this
-trial; the committed RTL has not been placed at the slice level yet.
+a scratch folder (``run4``). Run r03b then placed the committed RTL with
+``make llc_slice-place`` (commit ``cbb0bc8``) and gave WNS -215.0 ps, TNS
+-322,673 ps and hold +16.5 ps, with the feedthrough outputs again worst; its
+endpoints were not grouped as below.
 
 ::
 

@@ -36,7 +36,7 @@ estimate.
 | bank cells, synthesized | at most 72,000 (planned 48,000) | 20,342 | `make llc_bank-synth`, cbb0bc8 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 56,279 at 8 entries | r01, 3047f55 |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +61.9 ps / 0 | `make llc_bank-place`, cbb0bc8 |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -218.2 ps / -405 ns | r03, RTL between 3047f55 and 471ecc1 |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -215.0 ps / -323 ns | `make llc_slice-place` (r03b), cbb0bc8 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
 
@@ -45,8 +45,8 @@ size (run r01).
 
 ## Open
 
-- The slice does not meet placed timing at 1.111 ns (WNS -218.2 ps against
-  -56 ps, run r03): feedthrough outputs, bank command registers, writeback
+- The slice does not meet placed timing at 1.111 ns (WNS -215.0 ps against
+  -56 ps, run r03b): feedthrough outputs, bank command registers, writeback
   buffers and miss-status entries. runs/r03 gives the causes.
 - The top is over its planned size: 56,279 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Most of its cells are enable
