@@ -51,19 +51,22 @@ The failing endpoints of that run, grouped (3,000 worst, ``report_checks
      - 96
      - -100.7
 
-Three causes are seen. The feedthrough registers sit in a fence in the middle
-of the spine, and about 370 um of wire to each edge pin is left unrepeated by
-a placement that repairs only slew and capacitance, so the output paths miss
-their 523 ps. The bank command registers and the txdat register are driven
-across the spine from the issue and arbitration logic, which the placer
-spreads over the whole 740 um of spine. The writeback buffers and miss-status
-entries are loaded through wide selects from the bank returns and the rxdat
-register. The first of these needs repeaters, which setup repair would add;
-the second and third need the RTL to register the command and return buses
-once more near the middle of the spine, or the placement to keep the issue
-logic near the centre. The first synthesized top without these changes
-(working tree before the throughput changes) had placed at -639 ps, through
-a 60-level path of the old issue logic.
+Three causes are seen. The feedthrough registers are not in the middle of
+the spine: the fence written for them had no group, which the global placer
+ignores, and with a group the placer diverged (GPL-0304). The ``ft_we``
+registers sit near the east edge (median x 719 um) and most ``ft_ew``
+registers near the west edge (median x 32 um), so one side of each link
+crosses about 700 um with about 15 repeaters and arrives at 741 ps against
+523 ps. The bank command registers and the txdat register are driven across
+the spine from the issue and arbitration logic. The writeback buffers are
+loaded from the txdat arbiter's third stage through an AO22 and AO221 chain
+strung along the spine with about 100 um of wire between stages. With
+zero-length wires the worst path has +216 ps of slack, so distance, not logic
+depth, sets the misses. The first needs the registers moved to the middle of
+the spine after global placement; the second and third need the RTL to
+register the command and return buses once more near the middle of the spine.
+The first synthesized top without the throughput changes had placed at
+-639 ps, through a 60-level path of the old issue logic.
 
 .. image:: ../doc/images/llc_slice_place.png
 
@@ -71,6 +74,9 @@ The picture shows the two rows of banks about the spine, the mesh strip along
 the north edge, and the top's logic drawn to the middle of the spine, where
 the issue logic, the feedthrough fence and the clock and reset pins meet.
 
-Not done in this run: setup repair, clock tree, global routing (the trial
-route of the placed slice was stopped before it finished, so no overflow
-figure exists yet), hold at FF.
+A trial global route of the same placement (scratch run3, M2 to M7, layer
+adjustment 0.25) ended with no overflow after 11 extra iterations, at 17.8%
+usage (M2 44%, M4 28%, M6 11%, M7 2%), and WNS -398.7 ps after it. It is not
+part of the flow yet.
+
+Not done in this run: setup repair, clock tree, hold at FF.

@@ -47,7 +47,8 @@ size (run r01).
 
 - The slice does not meet placed timing at 1.111 ns (WNS -215.0 ps against
   -56 ps, run r03b): feedthrough outputs, bank command registers, writeback
-  buffers and miss-status entries. runs/r03 gives the causes.
+  buffers and miss-status entries. runs/r03 gives the causes: the feedthrough
+  registers were placed near the edges, not in the middle of the spine.
 - The top is over its planned size: 56,279 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Most of its cells are enable
   multiplexers in front of flip-flops.
