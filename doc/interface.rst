@@ -406,6 +406,10 @@ bank edge and every output is driven from one.
      - out
      - 1
      - a line read follows this status (a lookup read that hits, or an evict read)
+   * - ``sts_err``
+     - out
+     - 1
+     - the tag row that the command read has at least one way field whose parity fails
    * - ``rd_pop``
      - in
      - 1
@@ -432,5 +436,16 @@ else the pseudo-LRU way among the masked ways. A lookup read that hits makes the
 hit way the most recently used. A lookup changes nothing else. An evict read
 reads the line in ``cmd_way`` and returns it. A line write stores the line,
 ``cmd_tag``, valid and ``cmd_dirty`` in ``cmd_way`` and makes it the most
-recently used. A tag row whose parity fails reads as invalid in every way whose
-32-bit field fails.
+recently used.
+
+A way whose 32-bit tag field fails its parity check reads as invalid, so it
+never hits and is never reported as a valid or dirty victim, and an invalid way
+is the first choice for allocation. A lookup or evict read whose tag row has
+such a field reports ``sts_err`` with its status. The bank then scrubs the row:
+it reads the row again and writes it back with every failing field cleared to
+zero (invalid, with good parity). No command issues from the cycle after the
+failing command's tag compare until the scrub has written the row, which takes
+two cycles of the tag port. The command issued in the cycle of that compare has
+already read the row, so it can report the same error. A scrub takes and
+returns no credit and sends no status. A line write also writes every failing
+field of its row back as zero.

@@ -31,6 +31,7 @@ module llc_bank
   output logic                     sts_victim_dirty,
   output logic [TAG_WIDTH-1:0]     sts_victim_tag,
   output logic                     sts_data,
+  output logic                     sts_err,
 
   input  logic                     rd_pop,
   output logic                     rd_valid,
@@ -158,6 +159,9 @@ module llc_bank
   logic [BANK_ID_WIDTH-1:0] next_id;
   logic                     line_ready;
   logic                     tag_write;
+  logic                     scrub_pending;
+  logic [SET_WIDTH-1:0]     scrub_set;
+  logic                     scrub_issue;
   logic                     issue;
 
   assign next_valid = ~fifo_empty | cmd_valid_q;
@@ -169,14 +173,16 @@ module llc_bank
   assign next_dirty = fifo_empty ? cmd_dirty_q : head_dirty;
   assign next_id = fifo_empty ? cmd_id_q : head_id;
 
-  // a line write in the compare stage owns the tag port for its row write
-  assign issue = cleared & next_valid & ~tag_write & ((next_op != BANK_LINE_WRITE) | line_ready);
+  // a row write in the compare stage owns the tag port, and a pending scrub goes first
+  assign issue = cleared & next_valid & ~tag_write & ~scrub_pending & ((next_op != BANK_LINE_WRITE) | line_ready);
+  assign scrub_issue = scrub_pending & ~tag_write;
 
   assign fifo_push = cmd_valid_q & ~(fifo_empty & issue);
   assign fifo_pop = issue & ~fifo_empty;
 
   // compare stage command
   logic                     compare_valid;
+  logic                     compare_scrub;
   logic [1:0]               compare_op;
   logic [SET_WIDTH-1:0]     compare_set;
   logic [TAG_WIDTH-1:0]     compare_tag;
@@ -188,6 +194,7 @@ module llc_bank
   always_ff @(posedge clk) begin
     if (reset) begin
       compare_valid <= 1'b0;
+      compare_scrub <= 1'b0;
       compare_op <= '0;
       compare_set <= '0;
       compare_tag <= '0;
@@ -197,6 +204,7 @@ module llc_bank
       compare_id <= '0;
     end else begin
       compare_valid <= issue;
+      compare_scrub <= scrub_issue;
       if (issue) begin
         compare_op <= next_op;
         compare_set <= next_set;
@@ -205,6 +213,9 @@ module llc_bank
         compare_way <= next_way;
         compare_dirty <= next_dirty;
         compare_id <= next_id;
+      end
+      if (scrub_issue) begin
+        compare_set <= scrub_set;
       end
     end
   end
@@ -217,10 +228,15 @@ module llc_bank
   logic [ROW_WIDTH-1:0] tag_row_next;
   logic [ROW_WIDTH-1:0] tag_write_data;
 
-  assign tag_write = compare_valid & (compare_op == BANK_LINE_WRITE);
-  assign tag_enable = clear_active | tag_write | issue;
+  logic                 line_write;
+  logic [SET_WIDTH-1:0] read_set;
+
+  assign line_write = compare_valid & (compare_op == BANK_LINE_WRITE);
+  assign tag_write = line_write | compare_scrub;
+  assign tag_enable = clear_active | tag_write | issue | scrub_issue;
   assign tag_write_enable = clear_active | tag_write;
-  assign tag_address = clear_active ? clear_row[SET_WIDTH-1:0] : tag_write ? compare_set : next_set;
+  assign read_set = scrub_pending ? scrub_set : next_set;
+  assign tag_address = clear_active ? clear_row[SET_WIDTH-1:0] : tag_write ? compare_set : read_set;
   assign tag_write_data = clear_active ? '0 : tag_row_next;
 
   llc_sram_tag u_tag (
@@ -233,6 +249,7 @@ module llc_bank
   );
 
   // way compare; a field with bad parity reads as invalid
+  logic [WAYS-1:0]      way_fail;
   logic [WAYS-1:0]      way_valid;
   logic [WAYS-1:0]      way_dirty;
   logic [WAYS-1:0]      way_match;
@@ -243,7 +260,8 @@ module llc_bank
   always_comb begin
     for (int w = 0; w < WAYS; w++) begin
       way_tag[w] = tag_row[FIELD_WIDTH*w +: TAG_WIDTH];
-      way_valid[w] = tag_row[FIELD_WIDTH*w + VALID_BIT] & ~^tag_row[FIELD_WIDTH*w +: FIELD_WIDTH];
+      way_fail[w] = ^tag_row[FIELD_WIDTH*w +: FIELD_WIDTH];
+      way_valid[w] = tag_row[FIELD_WIDTH*w + VALID_BIT] & ~way_fail[w];
       way_dirty[w] = tag_row[FIELD_WIDTH*w + DIRTY_BIT];
       way_match[w] = way_valid[w] & (way_tag[w] == compare_tag);
     end
@@ -260,7 +278,7 @@ module llc_bank
     end
   end
 
-  // row written by a line write
+  // row written by a line write or a scrub
   logic [FIELD_WIDTH-1:0] written_field;
 
   assign written_field = {^{compare_dirty, 1'b1, compare_tag}, compare_dirty, 1'b1, compare_tag};
@@ -268,11 +286,33 @@ module llc_bank
   // one constant select per way: Verilator misreads the negative-start part
   // select that Yosys writes for a variable index
   always_comb begin
-    tag_row_next = tag_row;
     for (int w = 0; w < WAYS; w++) begin
-      if (compare_way == WAY_WIDTH'(w)) begin
+      if (!compare_scrub && compare_way == WAY_WIDTH'(w)) begin
         tag_row_next[FIELD_WIDTH*w +: FIELD_WIDTH] = written_field;
+      end else if (way_fail[w]) begin
+        tag_row_next[FIELD_WIDTH*w +: FIELD_WIDTH] = '0;
+      end else begin
+        tag_row_next[FIELD_WIDTH*w +: FIELD_WIDTH] = tag_row[FIELD_WIDTH*w +: FIELD_WIDTH];
       end
+    end
+  end
+
+  // scrub of a row read with failing fields
+  // A command issued one cycle behind the failing one can fail too. Its error comes in the
+  // cycle in which the scrub issues, so one set register is enough.
+  logic row_error;
+
+  assign row_error = compare_valid & ~line_write & (|way_fail);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      scrub_pending <= 1'b0;
+      scrub_set <= '0;
+    end else if (row_error) begin
+      scrub_pending <= 1'b1;
+      scrub_set <= compare_set;
+    end else if (scrub_issue) begin
+      scrub_pending <= 1'b0;
     end
   end
 
@@ -295,13 +335,13 @@ module llc_bank
   assign data_address = {compare_set, access_way[1:0]};
 
   for (genvar h = 0; h < 2; h++) begin : g_half
-    assign half_enable[h] = (data_read | tag_write) & (access_way[2] == h[0]);
+    assign half_enable[h] = (data_read | line_write) & (access_way[2] == h[0]);
 
     for (genvar c = 0; c < COLUMNS; c++) begin : g_column
       llc_sram_data u_data (
         .clk       (clk),
         .enable    (half_enable[h]),
-        .write     (tag_write),
+        .write     (line_write),
         .address   (data_address),
         .write_data(write_line[128*c +: 128]),
         .read_data (read_line[h][128*c +: 128])
@@ -311,7 +351,7 @@ module llc_bank
     llc_sram_check u_check (
       .clk       (clk),
       .enable    (half_enable[h]),
-      .write     (tag_write),
+      .write     (line_write),
       .address   (data_address),
       .write_data(write_check),
       .read_data (read_check[h])
@@ -325,7 +365,7 @@ module llc_bank
     .scan_enable(scan_enable),
     .beat_valid (wr_valid_q),
     .beat_data  (wr_data_q),
-    .pop        (tag_write),
+    .pop        (line_write),
     .line_ready (line_ready),
     .head_data  (write_line),
     .head_check (write_check)
@@ -340,7 +380,7 @@ module llc_bank
     .set       (compare_set),
     .mask      (compare_mask),
     .valid     (way_valid),
-    .touch     ((lookup_read & hit) | tag_write),
+    .touch     ((lookup_read & hit) | line_write),
     .touch_way (access_way),
     .victim_way(choice_way)
   );
@@ -362,9 +402,10 @@ module llc_bank
       sts_victim_dirty <= 1'b0;
       sts_victim_tag <= '0;
       sts_data <= 1'b0;
+      sts_err <= 1'b0;
     end else begin
-      sts_valid <= compare_valid & ~tag_write;
-      if (compare_valid && !tag_write) begin
+      sts_valid <= compare_valid & ~line_write;
+      if (compare_valid && !line_write) begin
         sts_id <= compare_id;
         sts_hit <= hit;
         sts_way <= hit_way;
@@ -374,6 +415,7 @@ module llc_bank
         sts_victim_dirty <= way_valid[victim_way] & way_dirty[victim_way];
         sts_victim_tag <= way_tag[victim_way];
         sts_data <= data_read;
+        sts_err <= |way_fail;
       end
     end
   end
@@ -443,7 +485,7 @@ module llc_bank
   logic                      wr_grant;
 
   assign cmd_grant = cleared & (cmd_owed != '0) & ~issue;
-  assign wr_grant = cleared & (wr_owed != '0) & ~tag_write;
+  assign wr_grant = cleared & (wr_owed != '0) & ~line_write;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -459,7 +501,7 @@ module llc_bank
         wr_owed <= wr_owed - 1'b1;
       end
       cmd_credit <= issue | cmd_grant;
-      wr_credit <= tag_write | wr_grant;
+      wr_credit <= line_write | wr_grant;
     end
   end
 
