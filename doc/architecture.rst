@@ -302,8 +302,13 @@ Way ``w`` occupies bits ``32w+31:32w`` of the tag row of its set.
 
 An all-zero field is an invalid way with correct parity. A way field whose
 parity fails reads as invalid. Because the tag macro has no write mask, a line
-write reads the row, replaces its own way's field and writes the whole row
-back.
+write reads the row in the cycle in which it issues, replaces its own way's
+field and writes the whole row back in the next cycle. No command issues in
+that cycle, so a command issued right after the line write reads the new row.
+Assertions in the bank's RTL check in simulation that no tag read issues in the
+cycle of a row write, and that a command issued right after a line write of its
+set reads the written field. A row scrub after a parity error uses the same
+read and write.
 
 Data protection
 ~~~~~~~~~~~~~~~

@@ -505,4 +505,40 @@ module llc_bank
     end
   end
 
+`ifndef SYNTHESIS
+  // row write hazards
+  // A command or scrub that issues right after a line write must read the row that the
+  // line write stored. A field whose parity fails is left out, because a fault injected on the
+  // read path would otherwise look like a stale row.
+  logic                   written_last;
+  logic [SET_WIDTH-1:0]   written_set;
+  logic [WAY_WIDTH-1:0]   written_way;
+  logic [FIELD_WIDTH-1:0] written_copy;
+  logic                   follower;
+  logic [FIELD_WIDTH-1:0] follower_field;
+
+  always_ff @(posedge clk) begin
+    written_last <= line_write;
+    if (line_write) begin
+      written_set <= compare_set;
+      written_way <= compare_way;
+      written_copy <= written_field;
+    end
+    follower <= written_last & (issue | scrub_issue) & (read_set == written_set);
+  end
+
+  assign follower_field = tag_row[FIELD_WIDTH*written_way +: FIELD_WIDTH];
+
+  always @(posedge clk) begin
+    if (!reset) begin
+      tag_port_single: assert (!(tag_write && (issue || scrub_issue)))
+        else $error("tag row read issued in the cycle of a tag row write");
+      written_field_seen: assert (!follower || (^follower_field) || follower_field == written_copy)
+        else $error("command behind a line write of set %0d read a stale field", written_set);
+      scrub_set_kept: assert (!(row_error && scrub_pending) || scrub_issue)
+        else $error("scrub of set %0d lost", scrub_set);
+    end
+  end
+`endif
+
 endmodule
