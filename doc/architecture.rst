@@ -160,12 +160,23 @@ The bank's status for a lookup resolves the issued request as follows.
 
 Only one status can take an entry in a cycle. A second status that needs an
 entry in the same cycle is held for one cycle and then allocated. A request
-that needs an entry when none is free goes back to waiting in the queue, and
-the oldest waiting request is released for a retry when an entry frees. Apart from the pseudo-LRU update of a
-read hit, a lookup changes no state in the bank, so a request can be retried
-without anything being undone. Hits never hold an entry. Lookups therefore go
-on while every entry holds a miss, and exactly ``MSHR_ENTRIES`` misses and
-victim writes can be outstanding (DR-5).
+that needs an entry when none is free goes back to waiting in the queue. Apart
+from the pseudo-LRU update of a read hit, a lookup changes no state in the
+bank, so a request can be retried without anything being undone. Hits never
+hold an entry. Lookups therefore go on while every entry holds a miss, and
+exactly ``MSHR_ENTRIES`` misses and victim writes can be outstanding (DR-5).
+
+A request turned away for want of an entry takes the reservation when it is
+older than every other request that is waiting for an entry, including the
+current holder. The queue keeps the reservation as a one-hot register over
+its entries. While it stands, the table allocates only to the holder, and a
+status of any other request that needs an entry, or a held second status, is
+turned away as if the table were full. When an entry retires or one is spare,
+the holder alone is released for its retry, and lookups already in flight
+cannot take the entry that was kept for it. Without a reservation a retire
+releases the oldest waiting request, and a spare entry releases them all. The
+reservation ends when the holder's queue entry resolves in any other way than
+being turned away, or when the holder merges at issue.
 
 Read miss
 ~~~~~~~~~

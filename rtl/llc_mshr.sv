@@ -29,6 +29,7 @@ module llc_mshr
   output logic [QUEUE_DEPTH-1:0]                resolve_respond,
   output logic                                  resolve_full,
   output logic                                  retire_any,
+  input  logic [QUEUE_DEPTH-1:0]                reserve,
   output logic                                  alloc_valid,
   output logic [ENTRIES-1:0]                    alloc_entry,
   output logic [QUEUE_DEPTH-1:0]                alloc_queue,
@@ -122,6 +123,7 @@ module llc_mshr
   logic [BANKS-1:0]          lookup;
   logic [BANKS-1:0][1:0]     request_op;
   logic [BANKS-1:0]          need_entry;
+  logic [BANKS-1:0]          may_allocate;
   logic [BANKS-1:0]          respond_now;
   logic [BANKS-1:0]          read_hit;
   status_t [BANKS-1:0]       status;
@@ -142,6 +144,9 @@ module llc_mshr
     // a clean victim needs an entry only when it allocates
     assign need_entry[b] = read_miss[b] | dirty | (clean & ~sts_hit[b] & sts_alloc[b]);
     assign respond_now[b] = clean & (sts_hit[b] | ~sts_alloc[b]);
+
+    // only the holder of a reservation may take an entry while it stands
+    assign may_allocate[b] = need_entry[b] & (reserve == '0 || reserve[sts_id[b][3:0]]);
 
     assign status[b].request = QUEUE_DEPTH'(1) << sts_id[b][3:0];
     assign status[b].op = request_op[b];
@@ -174,9 +179,10 @@ module llc_mshr
   logic               hold;
   logic               held_alloc;
   logic               held_fail;
+  logic               held_blocked;
   logic [QUEUE_DEPTH-1:0] held_request;
 
-  assign other_banks = need_entry & ~first_bank;
+  assign other_banks = may_allocate & ~first_bank;
   assign second_bank = other_banks & (~other_banks + BANKS'(1));
 
   llc_rr_arbiter #(
@@ -184,7 +190,7 @@ module llc_mshr
   ) u_alloc_arbiter (
     .clk    (clk),
     .reset  (reset),
-    .request(need_entry),
+    .request(may_allocate),
     .advance(alloc_bank != '0 || hold_bank != '0),
     .grant  (first_bank)
   );
@@ -194,8 +200,9 @@ module llc_mshr
   assign free_one = free_entry != '0;
   assign free_two = free_after != '0;
 
-  assign held_alloc = held_valid & free_one;
-  assign held_fail = held_valid & ~free_one;
+  assign held_blocked = reserve != '0 && (reserve & held_status.request) == '0;
+  assign held_alloc = held_valid & free_one & ~held_blocked;
+  assign held_fail = held_valid & ~held_alloc;
   assign alloc_bank = (held_valid || !free_one) ? '0 : first_bank;
   assign hold_bank = (held_valid || !free_one) ? first_bank : second_bank;
   assign hold = hold_bank != '0;

@@ -40,6 +40,7 @@ module llc_req_queue
   input  logic [QUEUE_DEPTH-1:0] resolve_respond,
   input  logic                   resolve_full,
   input  logic                   mshr_retire,
+  output logic [QUEUE_DEPTH-1:0] reserve,
 
   // completions sent without data
   output logic                   respond_valid,
@@ -76,6 +77,13 @@ module llc_req_queue
   logic                    load_line_match;
   logic [WB_BUFFERS-1:0]   enqueue_wb_match;
   logic [QUEUE_DEPTH-1:0]  release_wait;
+  logic [QUEUE_DEPTH-1:0]  release_one;
+  logic [QUEUE_DEPTH-1:0]  turned_away;
+  logic [QUEUE_DEPTH-1:0]  contenders;
+  logic [QUEUE_DEPTH-1:0]  reserve_take;
+  logic                    reserved;
+  logic                    reserve_release;
+  logic                    table_full;
   logic [QUEUE_DEPTH-1:0]  respond_pending;
   logic [QUEUE_DEPTH-1:0]  respond_select;
   logic [QUEUE_DEPTH-1:0]  issue_free;
@@ -251,10 +259,35 @@ module llc_req_queue
     end
   end
 
-  // a retire lets the oldest request that found the table full try again, so that
-  // every waiting request does not race for one entry; with a spare entry all go
+  // miss-status reservation of the oldest request turned away; while it stands every
+  // other request needing an entry is turned away too, so lookups in flight cannot
+  // take the entry that frees for it
+  assign reserved = reserve != '0;
+  assign table_full = resolve_full | reserved;
+  assign turned_away = table_full ? resolve_wait : '0;
+  assign reserve_release = |(reserve & (resolve_free | resolve_respond | issue_free));
+  assign contenders = turned_away | mshr_wait | (reserve_release ? '0 : reserve);
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_reserve
+    assign reserve_take[q] = turned_away[q] & ~|(contenders & older[q]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve <= '0;
+    end else if (reserve_take != '0) begin
+      reserve <= reserve_take;
+    end else if (reserve_release) begin
+      reserve <= '0;
+    end
+  end
+
+  // a retire or a spare entry lets the holder of the reservation, else the oldest
+  // request turned away, try again; with a spare entry and no reservation all go
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_release
-    assign release_wait[q] = ~resolve_full | (mshr_retire & ~|(mshr_wait & older[q]));
+    assign release_one[q] = reserved ? reserve[q] : ~|(mshr_wait & older[q]);
+    assign release_wait[q] = (~table_full)
+                             | ((mshr_retire | ~resolve_full) & release_one[q]);
   end
 
   // a clean victim in the window is completed at once
@@ -288,7 +321,7 @@ module llc_req_queue
           if (resolve_respond[q]) begin
             respond[q] <= 1'b1;
           end
-          if (resolve_wait[q] && resolve_full) begin
+          if (turned_away[q]) begin
             mshr_wait[q] <= 1'b1;
           end else if (release_wait[q]) begin
             mshr_wait[q] <= 1'b0;

@@ -175,6 +175,7 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_set_mshr;
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_line_mshr;
   logic [QUEUE_DEPTH-1:0]                  wb_hit;
+  logic [QUEUE_DEPTH-1:0]                  reserve;
   logic                                    respond_valid;
   logic [RID_WIDTH-1:0]                    respond_rid;
   logic                                    respond_ack;
@@ -327,6 +328,7 @@ module llc_slice
     .resolve_respond(resolve_respond),
     .resolve_full   (resolve_full),
     .mshr_retire    (retire_any),
+    .reserve        (reserve),
     .respond_valid  (respond_valid),
     .respond_rid    (respond_rid),
     .respond_ack    (respond_ack),
@@ -414,6 +416,7 @@ module llc_slice
     .resolve_respond   (resolve_respond),
     .resolve_full      (resolve_full),
     .retire_any        (retire_any),
+    .reserve           (reserve),
     .alloc_valid       (alloc_valid),
     .alloc_entry       (alloc_entry),
     .alloc_queue       (alloc_queue),
