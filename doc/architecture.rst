@@ -30,11 +30,20 @@ Addresses
 
 A request names a line by its line address ``la[37:0]``, the upper 38 bits of
 the 44-bit physical address. The address hash gives the bank as ``la[2:0]``
-XOR a three-bit fold of ``la[37:9]``, and the set as ``la[8:3]``. The bank
-stores ``la[37:9]`` as the tag. Because the fold uses only tag bits, the line
-address of a stored line can be rebuilt from its bank, set and tag, which is
-what a writeback needs. Each bank holds 64 sets of 8 ways of 64-byte lines, so
-a bank holds 32 KB and the slice 256 KB.
+XOR a three-bit fold of ``la[37:9]``, and the set as ``la[8:3]`` XOR a six-bit
+fold of ``la[37:9]`` (the Interface chapter defines both folds). The bank
+stores ``la[37:9]`` as the tag. The chip picks the slice with ``la[5:0]``, which
+is therefore constant within a slice. Folding the tag into the set spreads one
+slice's lines over all 64 sets, where ``la[8:3]`` alone would reach only 8.
+Because the folds use only tag bits, the line address of a stored line can be
+rebuilt from its bank, set and tag, which is what a writeback needs. Each bank
+holds 64 sets of 8 ways of 64-byte lines, so a bank holds 32 KB and the slice
+256 KB.
+
+The hash is computed once, in the enqueue cycle. The queue and the
+miss-status table keep each request's bank and set beside its line address,
+and the same-set compares, the bank commands and the rebuild of a displaced
+line's address use these fields.
 
 Top-level units
 ---------------

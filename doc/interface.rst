@@ -195,12 +195,33 @@ A slice transaction number ``stxn`` is ``{gen[1:0], kind[1:0], index[3:0]}``.
 Address map
 ~~~~~~~~~~~
 
-The bank of a line is ``la[2:0]`` XOR the three-bit fold of ``la[37:9]`` (the
-XOR of ``la[11:9]``, ``la[14:12]``, ... ``la[35:33]`` and ``{0, la[37:36]}``),
-the set is ``la[8:3]`` and the stored tag is ``la[37:9]``. The configuration
-window is the highest 4 KB page, ``la[37:6]`` all ones. Its 64 lines all address
-the one configuration register below. Lines in the window are never cached and
-never reach memory.
+The chip selects the slice by ``la[5:0]``, so consecutive lines go to
+consecutive slices and these six bits are the same for every line that one
+slice receives. The slice's hash therefore draws on the other bits as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - bank
+     - ``la[2:0]`` XOR fold3(``la[37:9]``)
+   * - set
+     - ``la[8:3]`` XOR fold6(``la[37:9]``)
+   * - stored tag
+     - ``la[37:9]``
+
+fold3 is the XOR of ``la[11:9]``, ``la[14:12]``, ... ``la[35:33]`` and
+``{0, la[37:36]}``. fold6 is the XOR of ``la[14:9]``, ``la[20:15]``,
+``la[26:21]``, ``la[32:27]`` and ``{0, la[37:33]}``. Both folds use only tag
+bits, so a stored line's address is rebuilt as ``la[8:3]`` = set XOR
+fold6(tag) and ``la[2:0]`` = bank XOR fold3(tag). With ``la[5:0]`` fixed,
+``la[8:6]`` and the tag still reach all 512 pairs of bank and set, so the lines
+of one slice can fill the whole cache.
+
+The configuration window is the highest 4 KB page, ``la[37:6]`` all ones. Its
+64 lines all address the one configuration register below. Lines in the window
+are never cached and never reach memory.
 
 Transactions
 ~~~~~~~~~~~~

@@ -13,6 +13,7 @@ module llc_issue
   input  logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]    rid,
   input  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]     la,
   input  logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]   bank,
+  input  logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0]    set,
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  same_set,
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  same_line,
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  older,
@@ -73,17 +74,17 @@ module llc_issue
   end
 
   // oldest ready request and its fields
-  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + LA_WIDTH
-                               + BANK_WIDTH;
+  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + TAG_WIDTH
+                               + SET_WIDTH + BANK_WIDTH;
 
   logic [QUEUE_DEPTH-1:0][FIELD_WIDTH-1:0] field;
   logic [FIELD_WIDTH-1:0]                  selected;
-  logic [LA_WIDTH-1:0]                     issue_la;
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_pick
     assign issue_select[q] = ready[q] & ~|(ready & older[q]);
     assign field[q] = issue_select[q]
-                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], la[q], bank[q]}
+                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], la[q][LA_WIDTH-1:9],
+                         set[q], bank[q]}
                       : '0;
   end
 
@@ -94,10 +95,8 @@ module llc_issue
     end
   end
 
-  assign {merge_entry, issue_index, issue_op, issue_part, issue_rid, issue_la, issue_bank}
-         = selected;
-  assign issue_set = issue_la[8:3];
-  assign issue_tag = issue_la[LA_WIDTH-1:9];
+  assign {merge_entry, issue_index, issue_op, issue_part, issue_rid, issue_tag, issue_set,
+          issue_bank} = selected;
 
   assign issue_valid = ready != '0;
   assign issue_merge = |(issue_select & can_merge);

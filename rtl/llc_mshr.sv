@@ -23,6 +23,7 @@ module llc_mshr
   // request queue
   input  logic [QUEUE_DEPTH-1:0][1:0]           queue_op,
   input  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]  queue_la,
+  input  logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0] queue_set,
   input  logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0] queue_rid,
   output logic [QUEUE_DEPTH-1:0]                resolve_free,
   output logic [QUEUE_DEPTH-1:0]                resolve_wait,
@@ -39,9 +40,11 @@ module llc_mshr
   output logic [ENTRIES-1:0]                 merge_open,
   output logic [ENTRIES-1:0][LA_WIDTH-1:0]   entry_la,
   output logic [ENTRIES-1:0][BANK_WIDTH-1:0] entry_bank,
+  output logic [ENTRIES-1:0][SET_WIDTH-1:0]  entry_set,
   output logic [ENTRIES-1:0]                 load_entry,
   output logic [LA_WIDTH-1:0]                load_la,
   output logic [BANK_WIDTH-1:0]              load_bank,
+  output logic [SET_WIDTH-1:0]               load_set,
 
   // merge of a read
   input  logic                 merge_valid,
@@ -299,10 +302,12 @@ module llc_mshr
 
   always_comb begin
     load_la = '0;
+    load_set = '0;
     load_rid = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       if (load_queue[q]) begin
         load_la = load_la | queue_la[q];
+        load_set = load_set | queue_set[q];
         load_rid = load_rid | queue_rid[q];
       end
     end
@@ -361,6 +366,7 @@ module llc_mshr
     logic [MERGE_SLOTS-1:0][RID_WIDTH-1:0]     requester;
     logic [LA_WIDTH-1:0]                       la;
     logic [BANK_WIDTH-1:0]                     bank;
+    logic [SET_WIDTH-1:0]                      set;
     logic [WAY_WIDTH-1:0]                      line_way;
     logic                                      dirty;
     logic [TAG_WIDTH-1:0]                      displaced_tag;
@@ -379,6 +385,7 @@ module llc_mshr
     assign fields[e] = loaded;
     assign entry_la[e] = la;
     assign entry_bank[e] = bank;
+    assign entry_set[e] = set;
     assign way[e] = line_way;
     assign line_dirty[e] = dirty;
     assign victim_tag[e] = displaced_tag;
@@ -507,6 +514,7 @@ module llc_mshr
       if (load_entry[e]) begin
         la <= load_la;
         bank <= load_bank;
+        set <= load_set;
         line_way <= load_hit ? load_way : load_victim_way;
         dirty <= load_op == 2'd1;
         write_line <= load_hit | load_allocate;
@@ -590,8 +598,7 @@ module llc_mshr
   logic [TAG_WIDTH-1:0]  wb_victim_tag;
   logic [LA_WIDTH-1:0]   wb_entry_la;
   logic [BANK_WIDTH-1:0] wb_entry_bank;
-  logic [LA_WIDTH-1:0]   wb_victim_upper;
-  logic [LA_WIDTH-1:0]   wb_victim_la;
+  logic [SET_WIDTH-1:0]  wb_entry_set;
 
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
@@ -610,20 +617,20 @@ module llc_mshr
     wb_victim_tag = '0;
     wb_entry_la = '0;
     wb_entry_bank = '0;
+    wb_entry_set = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (wb_select[e]) begin
         wb_victim_tag = wb_victim_tag | victim_tag[e];
         wb_entry_la = wb_entry_la | entry_la[e];
         wb_entry_bank = wb_entry_bank | entry_bank[e];
+        wb_entry_set = wb_entry_set | entry_set[e];
       end
     end
   end
 
-  // the displaced line shares the set and bank, so its low bits undo the fold
-  assign wb_victim_upper = {wb_victim_tag, wb_entry_la[8:3], 3'b000};
-  assign wb_victim_la = {wb_victim_upper[LA_WIDTH-1:3], wb_entry_bank ^ bank_of(wb_victim_upper)};
-
-  assign wb_request_la = wb_request_victim ? wb_entry_la : wb_victim_la;
+  // the displaced line shares the bank and set of the entry
+  assign wb_request_la = wb_request_victim ? wb_entry_la
+                         : line_of(wb_entry_bank, wb_entry_set, wb_victim_tag);
 
   // memory reads
   llc_rr_arbiter #(
@@ -683,6 +690,7 @@ module llc_mshr
 
   // bank commands
   logic [LA_WIDTH-1:0]  command_la;
+  logic [SET_WIDTH-1:0] command_set;
   logic [WAY_WIDTH-1:0] command_way;
   logic                 command_dirty;
   logic [1:0]           command_wb_index;
@@ -704,6 +712,7 @@ module llc_mshr
   always_comb begin
     command_take_bank = '0;
     command_la = '0;
+    command_set = '0;
     command_way = '0;
     command_dirty = 1'b0;
     command_wb_index = '0;
@@ -711,6 +720,7 @@ module llc_mshr
       if (command_select[e]) begin
         command_take_bank = command_take_bank | entry_bank[e];
         command_la = command_la | entry_la[e];
+        command_set = command_set | entry_set[e];
         command_way = command_way | way[e];
         command_dirty = command_dirty | line_dirty[e];
         command_wb_index = command_wb_index | wb_index[e];
@@ -750,7 +760,7 @@ module llc_mshr
     if (command_take) begin
       stage_bank <= command_take_bank;
       stage_op <= command_evict ? BANK_EVICT_READ : BANK_LINE_WRITE;
-      stage_set <= command_la[8:3];
+      stage_set <= command_set;
       stage_tag <= command_la[LA_WIDTH-1:9];
       stage_way <= command_way;
       stage_dirty <= command_dirty & ~command_evict;

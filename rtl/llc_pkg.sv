@@ -117,17 +117,58 @@ package llc_pkg;
 
   localparam int FT_WIDTH = 300;
 
+  // the tag bits la[37:9] folded onto the bank and set fields
+  function automatic logic [BANK_WIDTH-1:0] bank_fold(input logic [TAG_WIDTH-1:0] tag);
+    logic [BANK_WIDTH-1:0] fold;
+    fold = '0;
+    for (int i = 0; i < TAG_WIDTH; i++) begin
+      fold[i % BANK_WIDTH] = fold[i % BANK_WIDTH] ^ tag[i];
+    end
+    return fold;
+  endfunction
+
+  function automatic logic [SET_WIDTH-1:0] set_fold(input logic [TAG_WIDTH-1:0] tag);
+    logic [SET_WIDTH-1:0] fold;
+    fold = '0;
+    for (int i = 0; i < TAG_WIDTH; i++) begin
+      fold[i % SET_WIDTH] = fold[i % SET_WIDTH] ^ tag[i];
+    end
+    return fold;
+  endfunction
+
+  // address hash; la[5:0] selects the slice, so the set folds in la[8:6] and the
+  // tag to reach every set of every bank
   function automatic logic [BANK_WIDTH-1:0] bank_of(input logic [LA_WIDTH-1:0] la);
     logic [BANK_WIDTH-1:0] fold;
     fold = la[2:0];
-    for (int i = 9; i < LA_WIDTH; i += 3) begin
-      for (int b = 0; b < 3; b++) begin
+    for (int i = 9; i < LA_WIDTH; i += BANK_WIDTH) begin
+      for (int b = 0; b < BANK_WIDTH; b++) begin
         if (i + b < LA_WIDTH) begin
           fold[b] = fold[b] ^ la[i+b];
         end
       end
     end
     return fold;
+  endfunction
+
+  function automatic logic [SET_WIDTH-1:0] set_of(input logic [LA_WIDTH-1:0] la);
+    logic [SET_WIDTH-1:0] fold;
+    fold = la[8:3];
+    for (int i = 9; i < LA_WIDTH; i += SET_WIDTH) begin
+      for (int b = 0; b < SET_WIDTH; b++) begin
+        if (i + b < LA_WIDTH) begin
+          fold[b] = fold[b] ^ la[i+b];
+        end
+      end
+    end
+    return fold;
+  endfunction
+
+  // line address of a stored line
+  function automatic logic [LA_WIDTH-1:0] line_of(input logic [BANK_WIDTH-1:0] bank,
+                                                  input logic [SET_WIDTH-1:0]  set,
+                                                  input logic [TAG_WIDTH-1:0]  tag);
+    return {tag, set ^ set_fold(tag), bank ^ bank_fold(tag)};
   endfunction
 
   function automatic logic is_config(input logic [LA_WIDTH-1:0] la);

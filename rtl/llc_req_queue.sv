@@ -13,17 +13,20 @@ module llc_req_queue
   input  logic [RID_WIDTH-1:0]  enqueue_rid,
   input  logic [LA_WIDTH-1:0]   enqueue_la,
   input  logic [BANK_WIDTH-1:0] enqueue_bank,
+  input  logic [SET_WIDTH-1:0]  enqueue_set,
   input  logic                  enqueue_config,
 
   // miss-status entries, this cycle's allocation and the entry that loads its fields
   input  logic [MSHR_ENTRIES-1:0][LA_WIDTH-1:0]   mshr_la,
   input  logic [MSHR_ENTRIES-1:0][BANK_WIDTH-1:0] mshr_bank,
+  input  logic [MSHR_ENTRIES-1:0][SET_WIDTH-1:0]  mshr_set,
   input  logic                                    alloc_valid,
   input  logic [MSHR_ENTRIES-1:0]                 alloc_entry,
   input  logic [QUEUE_DEPTH-1:0]                  alloc_queue,
   input  logic [MSHR_ENTRIES-1:0]                 load_entry,
   input  logic [LA_WIDTH-1:0]                     load_la,
   input  logic [BANK_WIDTH-1:0]                   load_bank,
+  input  logic [SET_WIDTH-1:0]                    load_set,
 
   // writeback buffers
   input  logic [WB_BUFFERS-1:0]               wb_live,
@@ -57,6 +60,7 @@ module llc_req_queue
   output logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]     rid,
   output logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]      la,
   output logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]    bank,
+  output logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0]     set,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   same_set,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   same_line,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   older,
@@ -97,7 +101,7 @@ module llc_req_queue
   // configuration window requests never take part in set or line ordering
   for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_match
     assign set_match[j] = enqueue_bank == bank[j]
-                          && enqueue_la[8:3] == la[j][8:3]
+                          && enqueue_set == set[j]
                           && !enqueue_config
                           && !config_request[j]
                           && !slot[j];
@@ -107,7 +111,7 @@ module llc_req_queue
   // an entry allocated in this cycle is compared through its queue entry, and one
   // that loads its fields in this cycle through those fields
   assign load_set_match = enqueue_bank == load_bank
-                          && enqueue_la[8:3] == load_la[8:3]
+                          && enqueue_set == load_set
                           && !enqueue_config;
   assign load_line_match = load_set_match && enqueue_la[LA_WIDTH-1:9] == load_la[LA_WIDTH-1:9];
 
@@ -116,7 +120,7 @@ module llc_req_queue
     logic entry_line_match;
 
     assign entry_set_match = enqueue_bank == mshr_bank[e]
-                             && enqueue_la[8:3] == mshr_la[e][8:3]
+                             && enqueue_set == mshr_set[e]
                              && !enqueue_config;
     assign entry_line_match = entry_set_match
                               && enqueue_la[LA_WIDTH-1:9] == mshr_la[e][LA_WIDTH-1:9];
@@ -220,6 +224,7 @@ module llc_req_queue
         rid[q] <= enqueue_rid;
         la[q] <= enqueue_la;
         bank[q] <= enqueue_bank;
+        set[q] <= enqueue_set;
         config_request[q] <= enqueue_config;
       end
     end

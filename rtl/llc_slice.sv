@@ -120,11 +120,13 @@ module llc_slice
 
   // address hash
   logic [BANK_WIDTH-1:0] request_bank;
+  logic [SET_WIDTH-1:0]  request_set;
   logic                  request_config;
 
   llc_hash u_hash (
     .la        (rxreq_flit.la),
     .bank      (request_bank),
+    .set       (request_set),
     .config_hit(request_config)
   );
 
@@ -169,6 +171,7 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]   queue_rid;
   logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]    queue_la;
   logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]  queue_bank;
+  logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0]   queue_set;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_set;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_line;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
@@ -193,9 +196,11 @@ module llc_slice
   logic [ME-1:0]                  mshr_merge_open;
   logic [ME-1:0][LA_WIDTH-1:0]    mshr_la;
   logic [ME-1:0][BANK_WIDTH-1:0]  mshr_bank;
+  logic [ME-1:0][SET_WIDTH-1:0]   mshr_set;
   logic [ME-1:0]                  load_entry;
   logic [LA_WIDTH-1:0]            load_la;
   logic [BANK_WIDTH-1:0]          load_bank;
+  logic [SET_WIDTH-1:0]           load_set;
   logic                           victim_wb_valid;
   logic [1:0]                     victim_wb_index;
   logic                           victim_wb_beat;
@@ -309,15 +314,18 @@ module llc_slice
     .enqueue_rid    ({rxreq_flit.src, rxreq_flit.txn}),
     .enqueue_la     (rxreq_flit.la),
     .enqueue_bank   (request_bank),
+    .enqueue_set    (request_set),
     .enqueue_config (request_config),
     .mshr_la        (mshr_la),
     .mshr_bank      (mshr_bank),
+    .mshr_set       (mshr_set),
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .alloc_queue    (alloc_queue),
     .load_entry     (load_entry),
     .load_la        (load_la),
     .load_bank      (load_bank),
+    .load_set       (load_set),
     .wb_live        (wb_live),
     .wb_la          (wb_la),
     .issue_valid    (issue_valid),
@@ -342,6 +350,7 @@ module llc_slice
     .rid            (queue_rid),
     .la             (queue_la),
     .bank           (queue_bank),
+    .set            (queue_set),
     .same_set       (same_set),
     .same_line      (same_line),
     .older          (older),
@@ -364,6 +373,7 @@ module llc_slice
     .rid            (queue_rid),
     .la             (queue_la),
     .bank           (queue_bank),
+    .set            (queue_set),
     .same_set       (same_set),
     .same_line      (same_line),
     .older          (older),
@@ -410,6 +420,7 @@ module llc_slice
     .read_miss         (read_miss),
     .queue_op          (queue_op),
     .queue_la          (queue_la),
+    .queue_set         (queue_set),
     .queue_rid         (queue_rid),
     .resolve_free      (resolve_free),
     .resolve_wait      (resolve_wait),
@@ -424,9 +435,11 @@ module llc_slice
     .merge_open        (mshr_merge_open),
     .entry_la          (mshr_la),
     .entry_bank        (mshr_bank),
+    .entry_set         (mshr_set),
     .load_entry        (load_entry),
     .load_la           (load_la),
     .load_bank         (load_bank),
+    .load_set          (load_set),
     .merge_valid       (issue_merge),
     .merge_entry       (merge_entry),
     .merge_rid         (issue_rid),
