@@ -233,10 +233,13 @@ Writeback buffers
 
 A writeback buffer is allocated when a displacement is known, at the lookup
 result. It sends a memory write whose transaction number carries the buffer's
-index, and its two data beats on txdat. The buffer is freed by memory's
-completion. Memory completes every write, so a buffer always frees. A request
-for a line that sits in a writeback buffer waits until that completion and
-then reads the line from memory.
+index and waits for memory's grant. Each buffer records three steps: request
+sent, granted and data sent. Its two data beats go to the txdat arbiter only
+once both are in the buffer and the grant has arrived, so memory never
+receives data for which it has no room. The buffer is freed by memory's
+completion. Memory grants and completes every write, so a buffer always frees.
+A request for a line that sits in a writeback buffer waits until that
+completion and then reads the line from memory.
 
 Data returns
 ~~~~~~~~~~~~

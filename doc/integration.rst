@@ -122,10 +122,14 @@ The crosspoint port that faces the slice must do the following:
 - Go on delivering replies to transactions from before a warm reset. The slice
   credits and discards a reply of an older generation.
 
-Memory must answer every memory read with two data beats and every memory
-write with one completion, across slice resets too, because a writeback buffer
-is freed only by its completion. Since the reset generation has two bits, a
-reply must reach the slice before the fourth warm reset after its request. A
+Memory must answer every memory read with two data beats, across slice
+resets too. It must answer every memory write with one grant, sent once it has
+reserved a write buffer for the line, and the write's two beats with one
+completion, because a writeback buffer is freed only by its completion. A
+slice has at most three memory writes outstanding. A write that a warm reset
+cuts short receives no more beats, and memory drops it as the Interface chapter
+describes. Since the reset generation has two bits, a reply must reach the
+slice before the fourth warm reset after its request. A
 requester whose request was accepted before a slice reset receives no response,
 and the chip must recover it by its own means.
 

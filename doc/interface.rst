@@ -66,9 +66,9 @@ All ports are synchronous to ``clk`` except ``por_n`` and ``rst_n``.
      - data beats into the slice: fills, victim data, configuration data
    * - ``mesh_rxrsp_valid``, ``mesh_rxrsp_flit``, ``mesh_rxrsp_credit``
      - in, in, out
-     - 1, 8, 1
+     - 1, 9, 1
      - north
-     - memory write completions
+     - memory write grants and completions
    * - ``mesh_txreq_valid``, ``mesh_txreq_flit``, ``mesh_txreq_credit``
      - out, out, in
      - 1, 47, 1
@@ -118,7 +118,7 @@ sends on ``tx`` channels.
      - the beat is written into its buffer, one cycle after it arrives
    * - rxrsp
      - 4
-     - the completion is consumed, one cycle after it arrives
+     - the grant or completion is consumed, one cycle after it arrives
 
 The slice accepts an rxdat or rxrsp transfer in every cycle, so these two
 channels never stall in the slice. The crosspoint may grant the slice from 1 to
@@ -137,8 +137,8 @@ Flit layouts
      - ``op[1:0]``, ``part[3:0]``, ``src[6:0]``, ``txn[7:0]``, ``la[37:0]``
    * - rxdat (265)
      - ``stxn[7:0]``, ``beat``, ``data[255:0]``
-   * - rxrsp (8)
-     - ``stxn[7:0]``
+   * - rxrsp (9)
+     - ``grant``, ``stxn[7:0]``
    * - txreq (47)
      - ``write``, ``stxn[7:0]``, ``la[37:0]``
    * - txdat (275)
@@ -183,7 +183,7 @@ A slice transaction number ``stxn`` is ``{gen[1:0], kind[1:0], index[3:0]}``.
      - memory read, and the fill beats that answer it
      - miss-status entry
    * - 1
-     - memory write, its data beats and its completion
+     - memory write, its grant, its data beats and its completion
      - writeback buffer
    * - 2
      - grant of a line buffer to a victim writer, and the victim's beats
@@ -257,17 +257,27 @@ Transactions
      - any
      - txrsp completion at once; nothing changes
 
-A memory write is one txreq (``write`` 1, kind 1) and two txdat beats with
-``to_mem`` 1 and ``id`` equal to the zero-extended ``stxn``. The beats may
-precede, follow or surround the txreq. Memory answers with one rxrsp carrying
-that ``stxn``, and the writeback buffer is free from then on. Memory answers a
-read with two rxdat beats, in either order.
+A memory write takes four steps, all with the ``stxn`` of its writeback buffer:
 
-A warm reset can cut a memory write in two, leaving memory with a request and
-no beats or with beats and no request. Memory must drop such a partial write
-once it sees a transfer of a newer generation, and must perform every complete
-write sent before a reset ahead of any write of the same line sent after it,
-because the slice cannot order the two.
+1. The slice sends a txreq with ``write`` 1 (kind 1).
+2. Memory reserves a write buffer for it and answers with an rxrsp grant
+   (``grant`` 1).
+3. The slice sends the two txdat beats, beat 0 first, with ``to_mem`` 1 and
+   ``id`` equal to the zero-extended ``stxn``.
+4. Memory answers the beats with an rxrsp completion (``grant`` 0), and the
+   writeback buffer is free from then on.
+
+No ``to_mem`` beat is sent before the grant of its write. Memory may grant the
+slice's writes in any order, and the beats of different writes may then be
+interleaved. A grant for a buffer whose txreq has not been sent, a second
+grant, and a completion before the grant are dropped. Memory answers a read
+with two rxdat beats, in either order.
+
+A warm reset can cut a memory write short, leaving memory with a request and
+none or one of its beats. Memory must drop such a partial write once it sees a
+transfer of a newer generation, and must perform every complete write sent
+before a reset ahead of any write of the same line sent after it, because the
+slice cannot order the two.
 
 The two beats of a response are sent in order, beat 0 first. Other beats may be
 sent between them. An ``err`` bit on a txdat beat means that the beat holds an
@@ -297,7 +307,7 @@ Ordering and collisions
    * - a reset
      - Every request accepted before the reset is lost with no response, and every line in the cache is lost, dirty lines included.
    * - a stale reset generation
-     - An rxdat or rxrsp transfer whose ``gen`` differs from the current generation is credited and dropped.
+     - An rxdat or rxrsp transfer (fill beat, grant or completion) whose ``gen`` differs from the current generation is credited and dropped.
 
 Latency
 ~~~~~~~

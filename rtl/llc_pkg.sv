@@ -83,6 +83,7 @@ package llc_pkg;
   } rxdat_flit_t;
 
   typedef struct packed {
+    logic  grant;
     stxn_t stxn;
   } rxrsp_flit_t;
 

@@ -509,6 +509,7 @@ module llc_slice
     .victim_beat   (victim_wb_beat),
     .victim_data   (rxdat_flit.data),
     .response_valid(rxrsp_valid),
+    .response_grant(rxrsp_flit.grant),
     .response_stxn (rxrsp_flit.stxn),
     .txreq_request (wb_txreq_request),
     .txreq_la      (wb_txreq_la),

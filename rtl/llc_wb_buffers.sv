@@ -25,8 +25,9 @@ module llc_wb_buffers
   input  logic                  victim_beat,
   input  logic [BEAT_WIDTH-1:0] victim_data,
 
-  // memory write completions
+  // memory write grants and completions
   input  logic                  response_valid,
+  input  logic                  response_grant,
   input  stxn_t                 response_stxn,
 
   // memory write requests
@@ -35,7 +36,7 @@ module llc_wb_buffers
   output logic [1:0]          txreq_index,
   input  logic                txreq_ack,
 
-  // memory write data, on txdat three cycles after the acknowledge
+  // memory write data once granted, on txdat three cycles after the acknowledge
   output logic                  data_request,
   output logic [1:0]            data_index,
   output logic                  data_beat,
@@ -122,6 +123,9 @@ module llc_wb_buffers
     logic [LA_WIDTH-1:0]        line;
     logic                       from_victim;
     logic                       txreq_sent;
+    logic                       granted;
+    logic                       response;
+    logic                       grant_in;
     logic [1:0]                 beat_in;
     logic [1:0]                 beat_sent;
     logic                       allocate;
@@ -134,25 +138,30 @@ module llc_wb_buffers
     assign la[i] = line;
     assign allocate = alloc_grant & free_select[i];
     assign txreq_want[i] = buffer_live & ~txreq_sent;
-    assign data_want[i] = buffer_live & ~beat_sent[1] & (beat_sent[0] ? beat_in[1] : beat_in[0]);
+    assign data_want[i] = buffer_live & granted & ~beat_sent[1]
+                          & (beat_sent[0] ? beat_in[1] : beat_in[0]);
     assign next_beat[i] = beat_sent[0];
 
-    // completions of another generation, or for a buffer whose write has not gone
-    // out, are stale and dropped
-    assign completed = response_valid && response_stxn.gen == generation
-                       && response_stxn.kind == STXN_WBACK
-                       && response_stxn.index == 4'(i)
-                       && buffer_live && txreq_sent;
+    // responses of another generation, or out of turn for the buffer, are stale
+    // and dropped
+    assign response = response_valid && response_stxn.gen == generation
+                      && response_stxn.kind == STXN_WBACK
+                      && response_stxn.index == 4'(i)
+                      && buffer_live;
+    assign grant_in = response & response_grant & txreq_sent;
+    assign completed = response & ~response_grant & granted;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         buffer_live <= 1'b0;
         txreq_sent <= 1'b0;
+        granted <= 1'b0;
         beat_in <= '0;
         beat_sent <= '0;
       end else if (allocate) begin
         buffer_live <= 1'b1;
         txreq_sent <= 1'b0;
+        granted <= 1'b0;
         beat_in <= '0;
         beat_sent <= '0;
       end else begin
@@ -161,6 +170,9 @@ module llc_wb_buffers
         end
         if (txreq_ack && txreq_select[i]) begin
           txreq_sent <= 1'b1;
+        end
+        if (grant_in) begin
+          granted <= 1'b1;
         end
         beat_in <= beat_in | write;
         if (data_ack && data_select[i]) begin
