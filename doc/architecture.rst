@@ -154,6 +154,11 @@ The bank's status for a lookup resolves the issued request as follows.
      - miss
      - The request takes a miss-status entry, which sends the memory read. The
        queue entry is freed.
+   * - READ
+     - miss, tag parity error (``sts_err``)
+     - The read fails. It takes no entry and sends no memory read. The queue
+       entry answers the requester with two error beats and is freed when the
+       second is sent.
    * - WRITE_DIRTY
      - hit or miss
      - The request takes an entry, which grants its line buffer to the writer
@@ -248,6 +253,15 @@ The txdat arbiter chooses among read-hit returns from the banks, fill data in
 the line buffers, writeback data and configuration read data, one beat a cycle.
 A hit's return is scheduled when the bank reports the hit, several cycles
 before the data reaches the crossbar (see the Pipeline chapter).
+
+The error beats of failed reads share the line buffers' slot at the arbiter
+and go ahead of fill data, since they are rare. They select no line buffer, so
+their data is zero. Each writeback buffer keeps one error bit per beat,
+set when the bank returns that evict beat with ``rd_err``. Both sources delay
+their error bits like their data, three cycles after the arbiter's
+acknowledge, and the bits are ORed into the flit's ``err`` ahead of the txdat
+port register. A dirty line with an uncorrectable error therefore reaches
+memory marked as poisoned.
 
 Configuration and partitions
 ----------------------------

@@ -133,6 +133,21 @@ slice before the fourth warm reset after its request. A
 requester whose request was accepted before a slice reset receives no response,
 and the chip must recover it by its own means.
 
+Errors
+------
+
+The slice reports uncorrectable errors with the ``err`` bit of txdat beats, to
+requesters and to memory (see the Interface chapter). A writeback of a dirty
+line with an uncorrectable error reaches memory with ``err`` set on the
+affected beats, and memory should keep the line marked as poisoned. rxdat
+carries no error bit in this interface, so a poisoned line that memory
+returns on a later read is cached and delivered as good data. The chip must
+handle poisoned lines on the memory side if it needs them contained.
+
+A parity error in a tag row loses any dirty line held in a failing way field.
+The read that finds it fails with error beats, and a later read of the line
+returns memory's older copy without any sign.
+
 Scan
 ----
 

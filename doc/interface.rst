@@ -112,7 +112,7 @@ sends on ``tx`` channels.
      - Freed when
    * - rxreq
      - 16
-     - the request's lookup resolves, it merges, or it completes without a lookup
+     - the request's lookup resolves, it merges, or it completes without a lookup; a request that the slice answers from the queue (a completion without data, or the error beats of a failed read) frees its entry when the answer is sent
    * - rxdat
      - 4
      - the beat is written into its buffer, one cycle after it arrives
@@ -238,6 +238,9 @@ Transactions
    * - READ
      - miss
      - txreq read (kind 0) to memory; after both fill beats, the two txdat beats; the line is allocated unless the mask is zero
+   * - READ
+     - miss in a tag row with a parity error
+     - two txdat beats with ``err`` 1 and all-zero data, ``last`` on beat 1; no memory read, nothing allocated
    * - WRITE_DIRTY
      - any
      - txrsp grant (``comp`` 0, kind 2); the requester then sends two rxdat beats with that ``stxn``; the line is written into the cache with its dirty bit set, or, with a zero mask and a miss, written to memory. No completion follows
@@ -280,9 +283,28 @@ before a reset ahead of any write of the same line sent after it, because the
 slice cannot order the two.
 
 The two beats of a response are sent in order, beat 0 first. Other beats may be
-sent between them. An ``err`` bit on a txdat beat means that the beat holds an
-uncorrectable error from the data array. A single-bit error in a 64-bit word of
-the array is corrected without any sign at the ports.
+sent between them. A single-bit error in a 64-bit word of the data array is
+corrected without any sign at the ports. The ``err`` bit of a txdat beat
+reports the uncorrectable errors below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Beat with ``err`` 1
+   * - two flipped bits in a 64-bit word, read hit
+     - the beat to the requester that carries the word, with the data as read
+   * - two flipped bits in a 64-bit word of a dirty line that is displaced
+     - the ``to_mem`` beat that carries the word (poisoned data), with the data as read
+   * - parity error in a tag row, read that misses
+     - both beats to the requester, with all-zero data
+
+A read that hits in a row with a tag parity error, and a victim write in such
+a row, are served normally, because the line found or written is in a good way.
+A read that misses in such a row fails, because its line may have been in the
+failing way. The bank clears every failing way field of the row, so a dirty
+line held there is lost, and a later read of it misses and reads memory's
+copy.
 
 Ordering and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~

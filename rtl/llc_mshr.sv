@@ -18,6 +18,7 @@ module llc_mshr
   input  logic [BANKS-1:0]                    sts_victim_valid,
   input  logic [BANKS-1:0]                    sts_victim_dirty,
   input  logic [BANKS-1:0][TAG_WIDTH-1:0]     sts_victim_tag,
+  input  logic [BANKS-1:0]                    sts_err,
   output logic [BANKS-1:0]                    read_miss,
 
   // request queue
@@ -28,6 +29,7 @@ module llc_mshr
   output logic [QUEUE_DEPTH-1:0]                resolve_free,
   output logic [QUEUE_DEPTH-1:0]                resolve_wait,
   output logic [QUEUE_DEPTH-1:0]                resolve_respond,
+  output logic [QUEUE_DEPTH-1:0]                resolve_fail,
   output logic                                  resolve_full,
   output logic                                  retire_any,
   input  logic [QUEUE_DEPTH-1:0]                reserve,
@@ -101,12 +103,19 @@ module llc_mshr
   output logic [BANK_WIDTH-1:0]    write_bank,
   output logic [BEAT_WIDTH-1:0]    write_data,
 
+  // error beats of failed reads from the queue, ahead of the entries' beats
+  input  logic                 fail_request,
+  input  logic [RID_WIDTH-1:0] fail_rid,
+  input  logic                 fail_beat,
+  output logic                 fail_ack,
+
   // read data to requesters, on txdat three cycles after the acknowledge
   output logic                  serve_request,
   output logic [RID_WIDTH-1:0]  serve_rid,
   output logic                  serve_beat,
   input  logic                  serve_ack,
-  output logic [BEAT_WIDTH-1:0] serve_data
+  output logic [BEAT_WIDTH-1:0] serve_data,
+  output logic                  serve_err
 );
 
   // lookup results
@@ -129,6 +138,7 @@ module llc_mshr
   logic [BANKS-1:0]          may_allocate;
   logic [BANKS-1:0]          respond_now;
   logic [BANKS-1:0]          read_hit;
+  logic [BANKS-1:0]          read_fail;
   status_t [BANKS-1:0]       status;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_status
@@ -144,8 +154,13 @@ module llc_mshr
     assign read_hit[b] = read & sts_hit[b];
     assign read_miss[b] = read & ~sts_hit[b];
 
+    // a read that misses in a row with a failing tag field may have lost its line,
+    // so it fails without a memory read
+    assign read_fail[b] = read_miss[b] & sts_err[b];
+
     // a clean victim needs an entry only when it allocates
-    assign need_entry[b] = read_miss[b] | dirty | (clean & ~sts_hit[b] & sts_alloc[b]);
+    assign need_entry[b] = (read_miss[b] & ~sts_err[b]) | dirty
+                           | (clean & ~sts_hit[b] & sts_alloc[b]);
     assign respond_now[b] = clean & (sts_hit[b] | ~sts_alloc[b]);
 
     // only the holder of a reservation may take an entry while it stands
@@ -248,9 +263,13 @@ module llc_mshr
     resolve_free = alloc_queue;
     resolve_wait = held_request;
     resolve_respond = '0;
+    resolve_fail = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (read_hit[b]) begin
         resolve_free = resolve_free | status[b].request;
+      end
+      if (read_fail[b]) begin
+        resolve_fail = resolve_fail | status[b].request;
       end
       if (respond_now[b]) begin
         resolve_respond = resolve_respond | status[b].request;
@@ -342,6 +361,7 @@ module llc_mshr
   logic [ENTRIES-1:0][BEAT_WIDTH-1:0]  serve_part;
   logic                                command_evict;
   logic                                write_busy;
+  logic                                entry_ack;
   logic [ENTRIES-1:0]                  serve_stage1;
   logic [ENTRIES-1:0]                  serve_stage2;
   logic                                serve_beat1;
@@ -497,7 +517,7 @@ module llc_mshr
         if (merge_valid && merge_entry[e]) begin
           requester_count <= requester_count + 3'd1;
         end
-        if (serve_ack && serve_select[e]) begin
+        if (entry_ack && serve_select[e]) begin
           serve_count <= serve_count + 4'd1;
         end
       end
@@ -795,37 +815,54 @@ module llc_mshr
   end
 
   // read data to requesters
+  logic [RID_WIDTH-1:0] entry_rid;
+  logic                 entry_beat;
+  logic                 fail_stage1;
+  logic                 fail_stage2;
+
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
   ) u_serve_arbiter (
     .clk    (clk),
     .reset  (reset),
     .request(serve_want),
-    .advance(serve_ack),
+    .advance(entry_ack),
     .grant  (serve_select)
   );
 
-  assign serve_request = serve_want != '0;
+  assign serve_request = serve_want != '0 || fail_request;
+  assign fail_ack = serve_ack & fail_request;
+  assign entry_ack = serve_ack & ~fail_request;
 
   always_comb begin
-    serve_rid = '0;
-    serve_beat = 1'b0;
+    entry_rid = '0;
+    entry_beat = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (serve_select[e]) begin
-        serve_rid = serve_rid | next_rid[e];
-        serve_beat = serve_beat | next_beat[e];
+        entry_rid = entry_rid | next_rid[e];
+        entry_beat = entry_beat | next_beat[e];
       end
     end
   end
 
-  // the beat reaches txdat three cycles after its acknowledge, like a bank return
+  assign serve_rid = fail_request ? fail_rid : entry_rid;
+  assign serve_beat = fail_request ? fail_beat : entry_beat;
+
+  // the beat reaches txdat three cycles after its acknowledge, like a bank return;
+  // an error beat selects no line buffer, so its data is zero
   always_ff @(posedge clk) begin
     if (reset) begin
       serve_stage1 <= '0;
       serve_stage2 <= '0;
+      fail_stage1 <= 1'b0;
+      fail_stage2 <= 1'b0;
+      serve_err <= 1'b0;
     end else begin
-      serve_stage1 <= serve_ack ? serve_select : '0;
+      serve_stage1 <= entry_ack ? serve_select : '0;
       serve_stage2 <= serve_stage1;
+      fail_stage1 <= fail_ack;
+      fail_stage2 <= fail_stage1;
+      serve_err <= fail_stage2;
     end
   end
 

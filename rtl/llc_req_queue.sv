@@ -41,6 +41,7 @@ module llc_req_queue
   input  logic [QUEUE_DEPTH-1:0] resolve_free,
   input  logic [QUEUE_DEPTH-1:0] resolve_wait,
   input  logic [QUEUE_DEPTH-1:0] resolve_respond,
+  input  logic [QUEUE_DEPTH-1:0] resolve_fail,
   input  logic                   resolve_full,
   input  logic                   mshr_retire,
   output logic [QUEUE_DEPTH-1:0] reserve,
@@ -49,6 +50,12 @@ module llc_req_queue
   output logic                   respond_valid,
   output logic [RID_WIDTH-1:0]   respond_rid,
   input  logic                   respond_ack,
+
+  // failed reads, answered with two error beats
+  output logic                   fail_request,
+  output logic [RID_WIDTH-1:0]   fail_rid,
+  output logic                   fail_beat,
+  input  logic                   fail_ack,
 
   output logic [QUEUE_DEPTH-1:0]                    valid,
   output logic [QUEUE_DEPTH-1:0]                    issued,
@@ -90,6 +97,11 @@ module llc_req_queue
   logic                    table_full;
   logic [QUEUE_DEPTH-1:0]  respond_pending;
   logic [QUEUE_DEPTH-1:0]  respond_select;
+  logic [QUEUE_DEPTH-1:0]  failed;
+  logic [QUEUE_DEPTH-1:0]  fail_second;
+  logic [QUEUE_DEPTH-1:0]  fail_pending;
+  logic [QUEUE_DEPTH-1:0]  fail_select;
+  logic [QUEUE_DEPTH-1:0]  fail_done;
   logic [QUEUE_DEPTH-1:0]  issue_free;
   logic [QUEUE_DEPTH-1:0]  free;
   logic [QUEUE_DEPTH-1:0]  freed;
@@ -235,18 +247,28 @@ module llc_req_queue
   assign respond_select = respond_pending & (~respond_pending + QUEUE_DEPTH'(1));
   assign respond_valid = respond_pending != '0;
 
+  assign fail_pending = valid & failed;
+  assign fail_select = fail_pending & (~fail_pending + QUEUE_DEPTH'(1));
+  assign fail_request = fail_pending != '0;
+  assign fail_beat = |(fail_select & fail_second);
+  assign fail_done = fail_ack ? fail_select & fail_second : '0;
+
   always_comb begin
     respond_rid = '0;
+    fail_rid = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       if (respond_select[q]) begin
         respond_rid = respond_rid | rid[q];
+      end
+      if (fail_select[q]) begin
+        fail_rid = fail_rid | rid[q];
       end
     end
   end
 
   // merges and configuration requests leave the queue at issue
   assign issue_free = (issue_valid && !issue_lookup) ? issue_select : '0;
-  assign free = resolve_free | issue_free | (respond_ack ? respond_select : '0);
+  assign free = resolve_free | issue_free | (respond_ack ? respond_select : '0) | fail_done;
 
   // credits are counted from a register, off the lookup and issue paths
   always_ff @(posedge clk) begin
@@ -270,7 +292,7 @@ module llc_req_queue
   assign reserved = reserve != '0;
   assign table_full = resolve_full | reserved;
   assign turned_away = table_full ? resolve_wait : '0;
-  assign reserve_release = |(reserve & (resolve_free | resolve_respond | issue_free));
+  assign reserve_release = |(reserve & (resolve_free | resolve_respond | resolve_fail | issue_free));
   assign contenders = turned_away | mshr_wait | (reserve_release ? '0 : reserve);
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_reserve
@@ -304,6 +326,8 @@ module llc_req_queue
       valid <= '0;
       issued <= '0;
       respond <= '0;
+      failed <= '0;
+      fail_second <= '0;
       mshr_wait <= '0;
     end else begin
       for (int q = 0; q < QUEUE_DEPTH; q++) begin
@@ -311,6 +335,8 @@ module llc_req_queue
           valid[q] <= 1'b1;
           issued[q] <= 1'b0;
           respond[q] <= enqueue_respond;
+          failed[q] <= 1'b0;
+          fail_second[q] <= 1'b0;
           mshr_wait[q] <= 1'b0;
         end else begin
           if (free[q]) begin
@@ -320,8 +346,15 @@ module llc_req_queue
           if (issue_valid && issue_lookup && issue_select[q]) begin
             issued[q] <= 1'b1;
           end
-          if (resolve_free[q] || resolve_wait[q] || resolve_respond[q]) begin
+          if (resolve_free[q] || resolve_wait[q] || resolve_respond[q]
+              || resolve_fail[q]) begin
             issued[q] <= 1'b0;
+          end
+          if (resolve_fail[q]) begin
+            failed[q] <= 1'b1;
+          end
+          if (fail_ack && fail_select[q]) begin
+            fail_second[q] <= 1'b1;
           end
           if (resolve_respond[q]) begin
             respond[q] <= 1'b1;
@@ -336,7 +369,7 @@ module llc_req_queue
     end
   end
 
-  assign pending = valid & ~issued & ~respond;
+  assign pending = valid & ~issued & ~respond & ~failed;
   assign waiting = pending & ~mshr_wait;
 
 endmodule

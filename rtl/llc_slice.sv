@@ -153,6 +153,7 @@ module llc_slice
   logic [BANKS-1:0]                    sts_victim_dirty;
   logic [BANKS-1:0][TAG_WIDTH-1:0]     sts_victim_tag;
   logic [BANKS-1:0]                    sts_data;
+  logic [BANKS-1:0]                    sts_err;
   logic [BANKS-1:0]                    rd_pop;
   logic [BANKS-1:0]                    rd_valid;
   logic [BANKS-1:0][BANK_ID_WIDTH-1:0] rd_id;
@@ -182,11 +183,16 @@ module llc_slice
   logic                                    respond_valid;
   logic [RID_WIDTH-1:0]                    respond_rid;
   logic                                    respond_ack;
+  logic                                    fail_request;
+  logic [RID_WIDTH-1:0]                    fail_rid;
+  logic                                    fail_beat;
+  logic                                    fail_ack;
 
   // miss-status table
   logic [QUEUE_DEPTH-1:0]         resolve_free;
   logic [QUEUE_DEPTH-1:0]         resolve_wait;
   logic [QUEUE_DEPTH-1:0]         resolve_respond;
+  logic [QUEUE_DEPTH-1:0]         resolve_fail;
   logic                           resolve_full;
   logic                           retire_any;
   logic                           alloc_valid;
@@ -245,6 +251,7 @@ module llc_slice
   logic                           serve_ack;
   logic [BEAT_WIDTH-1:0]          write_data;
   logic [BEAT_WIDTH-1:0]          serve_data;
+  logic                           serve_err;
 
   // issue decision
   logic                   issue_valid;
@@ -275,6 +282,7 @@ module llc_slice
   logic                               wb_data_beat;
   logic                               wb_data_ack;
   logic [BEAT_WIDTH-1:0]              wb_data;
+  logic                               wb_data_err;
   logic [WB_BUFFERS-1:0]              wb_live;
   logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] wb_la;
 
@@ -296,6 +304,7 @@ module llc_slice
   logic [4:0]             txreq_count;
   logic                   txdat_send_valid;
   logic [TXDAT_WIDTH-1:0] txdat_send_flit;
+  txdat_flit_t            txdat_port_flit;
   logic                   txdat_spend;
   logic [4:0]             txdat_count;
   logic                   txrsp_send_valid;
@@ -334,12 +343,17 @@ module llc_slice
     .resolve_free   (resolve_free),
     .resolve_wait   (resolve_wait),
     .resolve_respond(resolve_respond),
+    .resolve_fail   (resolve_fail),
     .resolve_full   (resolve_full),
     .mshr_retire    (retire_any),
     .reserve        (reserve),
     .respond_valid  (respond_valid),
     .respond_rid    (respond_rid),
     .respond_ack    (respond_ack),
+    .fail_request   (fail_request),
+    .fail_rid       (fail_rid),
+    .fail_beat      (fail_beat),
+    .fail_ack       (fail_ack),
     .valid          (queue_valid),
     .issued         (queue_issued),
     .pending        (queue_pending),
@@ -417,6 +431,7 @@ module llc_slice
     .sts_victim_valid  (sts_victim_valid),
     .sts_victim_dirty  (sts_victim_dirty),
     .sts_victim_tag    (sts_victim_tag),
+    .sts_err           (sts_err),
     .read_miss         (read_miss),
     .queue_op          (queue_op),
     .queue_la          (queue_la),
@@ -425,6 +440,7 @@ module llc_slice
     .resolve_free      (resolve_free),
     .resolve_wait      (resolve_wait),
     .resolve_respond   (resolve_respond),
+    .resolve_fail      (resolve_fail),
     .resolve_full      (resolve_full),
     .retire_any        (retire_any),
     .reserve           (reserve),
@@ -483,11 +499,16 @@ module llc_slice
     .write_valid       (write_valid),
     .write_bank        (write_bank),
     .write_data        (write_data),
+    .fail_request      (fail_request),
+    .fail_rid          (fail_rid),
+    .fail_beat         (fail_beat),
+    .fail_ack          (fail_ack),
     .serve_request     (serve_request),
     .serve_rid         (serve_rid),
     .serve_beat        (serve_beat),
     .serve_ack         (serve_ack),
-    .serve_data        (serve_data)
+    .serve_data        (serve_data),
+    .serve_err         (serve_err)
   );
 
   llc_wb_buffers u_wb_buffers (
@@ -504,6 +525,10 @@ module llc_slice
     .return_index  (wb_return_index),
     .return_beat   (wb_return_beat),
     .return_data   (wb_return_data),
+    .rd_valid      (rd_valid),
+    .rd_id         (rd_id),
+    .rd_beat       (rd_beat),
+    .rd_err        (rd_err),
     .victim_valid  (victim_wb_valid),
     .victim_index  (victim_wb_index),
     .victim_beat   (victim_wb_beat),
@@ -520,6 +545,7 @@ module llc_slice
     .data_beat     (wb_data_beat),
     .data_ack      (wb_data_ack),
     .data          (wb_data),
+    .data_err      (wb_data_err),
     .live          (wb_live),
     .la            (wb_la)
   );
@@ -681,6 +707,12 @@ module llc_slice
     .port_credit(mesh_txreq_credit)
   );
 
+  // error flags of the line buffer beats join the flit beside their data
+  always_comb begin
+    txdat_port_flit = txdat_send_flit;
+    txdat_port_flit.err = txdat_port_flit.err | serve_err | wb_data_err;
+  end
+
   llc_tx_port #(
     .WIDTH       (TXDAT_WIDTH),
     .HEADER_WIDTH(TXDAT_WIDTH - BEAT_WIDTH)
@@ -688,7 +720,7 @@ module llc_slice
     .clk        (clk),
     .reset      (reset),
     .send_valid (txdat_send_valid),
-    .send_flit  (txdat_send_flit),
+    .send_flit  (txdat_port_flit),
     .spend      (txdat_spend),
     .count      (txdat_count),
     .port_valid (mesh_txdat_valid),
@@ -739,6 +771,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[0]),
     .sts_victim_tag  (sts_victim_tag[0]),
     .sts_data        (sts_data[0]),
+    .sts_err         (sts_err[0]),
     .rd_pop          (rd_pop[0]),
     .rd_valid        (rd_valid[0]),
     .rd_id           (rd_id[0]),
@@ -775,6 +808,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[1]),
     .sts_victim_tag  (sts_victim_tag[1]),
     .sts_data        (sts_data[1]),
+    .sts_err         (sts_err[1]),
     .rd_pop          (rd_pop[1]),
     .rd_valid        (rd_valid[1]),
     .rd_id           (rd_id[1]),
@@ -811,6 +845,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[2]),
     .sts_victim_tag  (sts_victim_tag[2]),
     .sts_data        (sts_data[2]),
+    .sts_err         (sts_err[2]),
     .rd_pop          (rd_pop[2]),
     .rd_valid        (rd_valid[2]),
     .rd_id           (rd_id[2]),
@@ -847,6 +882,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[3]),
     .sts_victim_tag  (sts_victim_tag[3]),
     .sts_data        (sts_data[3]),
+    .sts_err         (sts_err[3]),
     .rd_pop          (rd_pop[3]),
     .rd_valid        (rd_valid[3]),
     .rd_id           (rd_id[3]),
@@ -883,6 +919,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[4]),
     .sts_victim_tag  (sts_victim_tag[4]),
     .sts_data        (sts_data[4]),
+    .sts_err         (sts_err[4]),
     .rd_pop          (rd_pop[4]),
     .rd_valid        (rd_valid[4]),
     .rd_id           (rd_id[4]),
@@ -919,6 +956,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[5]),
     .sts_victim_tag  (sts_victim_tag[5]),
     .sts_data        (sts_data[5]),
+    .sts_err         (sts_err[5]),
     .rd_pop          (rd_pop[5]),
     .rd_valid        (rd_valid[5]),
     .rd_id           (rd_id[5]),
@@ -955,6 +993,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[6]),
     .sts_victim_tag  (sts_victim_tag[6]),
     .sts_data        (sts_data[6]),
+    .sts_err         (sts_err[6]),
     .rd_pop          (rd_pop[6]),
     .rd_valid        (rd_valid[6]),
     .rd_id           (rd_id[6]),
@@ -991,6 +1030,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[7]),
     .sts_victim_tag  (sts_victim_tag[7]),
     .sts_data        (sts_data[7]),
+    .sts_err         (sts_err[7]),
     .rd_pop          (rd_pop[7]),
     .rd_valid        (rd_valid[7]),
     .rd_id           (rd_id[7]),

@@ -19,6 +19,12 @@ module llc_wb_buffers
   input  logic                  return_beat,
   input  logic [BEAT_WIDTH-1:0] return_data,
 
+  // uncorrectable errors of evict beats, seen on the bank return ports
+  input  logic [BANKS-1:0]                    rd_valid,
+  input  logic [BANKS-1:0][BANK_ID_WIDTH-1:0] rd_id,
+  input  logic [BANKS-1:0]                    rd_beat,
+  input  logic [BANKS-1:0]                    rd_err,
+
   // victim data from rxdat
   input  logic                  victim_valid,
   input  logic [1:0]            victim_index,
@@ -42,6 +48,7 @@ module llc_wb_buffers
   output logic                  data_beat,
   input  logic                  data_ack,
   output logic [BEAT_WIDTH-1:0] data,
+  output logic                  data_err,
 
   output logic [WB_BUFFERS-1:0]               live,
   output logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] la
@@ -54,6 +61,8 @@ module llc_wb_buffers
   logic [WB_BUFFERS-1:0]                 data_select;
   logic [WB_BUFFERS-1:0]                 next_beat;
   logic [WB_BUFFERS-1:0][BEAT_WIDTH-1:0] data_part;
+  logic [WB_BUFFERS-1:0]                 err_part;
+  logic [BANKS-1:0]                      evict_err;
   logic [WB_BUFFERS-1:0]                 data_stage1;
   logic [WB_BUFFERS-1:0]                 data_stage2;
   logic                                  beat_stage1;
@@ -118,6 +127,10 @@ module llc_wb_buffers
     beat_stage2 <= beat_stage1;
   end
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign evict_err[b] = rd_valid[b] & rd_err[b] & rd_id[b][4];
+  end
+
   for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
     logic                       buffer_live;
     logic [LA_WIDTH-1:0]        line;
@@ -133,6 +146,7 @@ module llc_wb_buffers
     logic [1:0]                 write;
     logic [1:0]                 port;
     logic [1:0][BEAT_WIDTH-1:0] storage;
+    logic [1:0]                 poisoned;
 
     assign live[i] = buffer_live;
     assign la[i] = line;
@@ -207,6 +221,23 @@ module llc_wb_buffers
       end
     end
 
+    // one error bit a beat, sent with the beat to memory as poisoned data
+    for (genvar k = 0; k < 2; k++) begin : g_err
+      logic [BANKS-1:0] seen;
+
+      for (genvar b = 0; b < BANKS; b++) begin : g_seen
+        assign seen[b] = evict_err[b] && rd_id[b][1:0] == 2'(i) && rd_beat[b] == 1'(k);
+      end
+
+      always_ff @(posedge clk) begin
+        if (allocate) begin
+          poisoned[k] <= 1'b0;
+        end else if (seen != '0) begin
+          poisoned[k] <= 1'b1;
+        end
+      end
+    end
+
     // read port, one-hot select from a register
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -218,6 +249,7 @@ module llc_wb_buffers
 
     assign data_part[i] = ({BEAT_WIDTH{port[0]}} & storage[0])
                           | ({BEAT_WIDTH{port[1]}} & storage[1]);
+    assign err_part[i] = |(port & poisoned);
   end
 
   always_comb begin
@@ -226,5 +258,7 @@ module llc_wb_buffers
       data = data | data_part[i];
     end
   end
+
+  assign data_err = err_part != '0;
 
 endmodule
