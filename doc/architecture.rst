@@ -40,10 +40,13 @@ rebuilt from its bank, set and tag, which is what a writeback needs. Each bank
 holds 64 sets of 8 ways of 64-byte lines, so a bank holds 32 KB and the slice
 256 KB.
 
-The hash is computed once, in the enqueue cycle. The queue and the
-miss-status table keep each request's bank and set beside its line address,
-and the same-set compares, the bank commands and the rebuild of a displaced
-line's address use these fields.
+The hash is computed once, in the enqueue cycle. Inside the top a line is
+named by its tag, set and bank (the package type ``address_t``, 38 bits like
+``la``), which the queue, the miss-status table and the writeback buffers
+keep in place of ``la``. The same-set and same-line compares and the bank
+commands read these fields directly, and a displaced line's name is its tag
+from the bank with the entry's set and bank. Only the txreq arbiter rebuilds
+``la``, for the memory reads and writes that it sends.
 
 Top-level units
 ---------------

@@ -293,9 +293,9 @@ reports the uncorrectable errors below.
    * - Error
      - Beat with ``err`` 1
    * - two flipped bits in a 64-bit word, read hit
-     - the beat to the requester that carries the word, with the data as read
+     - the beat to the requester that carries the word
    * - two flipped bits in a 64-bit word of a dirty line that is displaced
-     - the ``to_mem`` beat that carries the word (poisoned data), with the data as read
+     - the ``to_mem`` beat that carries the word (poisoned data)
    * - parity error in a tag row, read that misses
      - both beats to the requester, with all-zero data
 

@@ -11,9 +11,7 @@ module llc_issue
   input  logic [QUEUE_DEPTH-1:0][1:0]              op,
   input  logic [QUEUE_DEPTH-1:0][PART_WIDTH-1:0]   part,
   input  logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]    rid,
-  input  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]     la,
-  input  logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]   bank,
-  input  logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0]    set,
+  input  address_t [QUEUE_DEPTH-1:0]               address,
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  same_set,
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  same_line,
   input  logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]  older,
@@ -65,7 +63,7 @@ module llc_issue
     assign order_block = |(pending & older[q] & same_set[q]);
     assign line_block = |(valid & older[q] & same_line[q]);
     assign mshr_block = |(mshr_live & same_set_mshr[q] & ~merge_candidates[q]);
-    assign bank_ok = read ? bank_read_ready[bank[q]] : bank_ready[bank[q]];
+    assign bank_ok = read ? bank_read_ready[address[q].bank] : bank_ready[address[q].bank];
 
     assign ready[q] = config_request[q]
                       ? waiting[q] & config_idle
@@ -74,8 +72,7 @@ module llc_issue
   end
 
   // oldest ready request and its fields
-  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + TAG_WIDTH
-                               + SET_WIDTH + BANK_WIDTH;
+  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + $bits(address_t);
 
   logic [QUEUE_DEPTH-1:0][FIELD_WIDTH-1:0] field;
   logic [FIELD_WIDTH-1:0]                  selected;
@@ -83,8 +80,7 @@ module llc_issue
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_pick
     assign issue_select[q] = ready[q] & ~|(ready & older[q]);
     assign field[q] = issue_select[q]
-                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], la[q][LA_WIDTH-1:9],
-                         set[q], bank[q]}
+                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], address[q]}
                       : '0;
   end
 

@@ -23,8 +23,7 @@ module llc_mshr
 
   // request queue
   input  logic [QUEUE_DEPTH-1:0][1:0]           queue_op,
-  input  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]  queue_la,
-  input  logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0] queue_set,
+  input  address_t [QUEUE_DEPTH-1:0]            queue_address,
   input  logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0] queue_rid,
   output logic [QUEUE_DEPTH-1:0]                resolve_free,
   output logic [QUEUE_DEPTH-1:0]                resolve_wait,
@@ -40,13 +39,9 @@ module llc_mshr
   // entry state for the issue decision and the enqueue compares
   output logic [ENTRIES-1:0]                 live,
   output logic [ENTRIES-1:0]                 merge_open,
-  output logic [ENTRIES-1:0][LA_WIDTH-1:0]   entry_la,
-  output logic [ENTRIES-1:0][BANK_WIDTH-1:0] entry_bank,
-  output logic [ENTRIES-1:0][SET_WIDTH-1:0]  entry_set,
+  output address_t [ENTRIES-1:0]            entry_address,
   output logic [ENTRIES-1:0]                 load_entry,
-  output logic [LA_WIDTH-1:0]                load_la,
-  output logic [BANK_WIDTH-1:0]              load_bank,
-  output logic [SET_WIDTH-1:0]               load_set,
+  output address_t                           load_address,
 
   // merge of a read
   input  logic                 merge_valid,
@@ -64,14 +59,14 @@ module llc_mshr
 
   // writeback buffer allocation
   output logic                wb_request,
-  output logic [LA_WIDTH-1:0] wb_request_la,
+  output address_t            wb_request_address,
   output logic                wb_request_victim,
   input  logic                wb_grant,
   input  logic [1:0]          wb_grant_index,
 
   // memory reads
   output logic                read_request,
-  output logic [LA_WIDTH-1:0] read_la,
+  output address_t            read_address,
   output logic [3:0]          read_index,
   input  logic                read_ack,
 
@@ -122,7 +117,6 @@ module llc_mshr
   typedef struct packed {
     logic [QUEUE_DEPTH-1:0] request;
     logic [1:0]             op;
-    logic [BANK_WIDTH-1:0]  bank;
     logic                   hit;
     logic [WAY_WIDTH-1:0]   way;
     logic                   allocate;
@@ -168,7 +162,6 @@ module llc_mshr
 
     assign status[b].request = QUEUE_DEPTH'(1) << sts_id[b][3:0];
     assign status[b].op = request_op[b];
-    assign status[b].bank = BANK_WIDTH'(b);
     assign status[b].hit = sts_hit[b];
     assign status[b].way = sts_way[b];
     assign status[b].allocate = sts_alloc[b];
@@ -305,7 +298,6 @@ module llc_mshr
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       load_queue <= alloc_status.request;
-      load_bank <= alloc_status.bank;
       load_op <= alloc_status.op;
       load_hit <= alloc_status.hit;
       load_way <= alloc_status.way;
@@ -320,13 +312,11 @@ module llc_mshr
   assign load_to_wb = (load_op != 2'd0) & ~load_hit & ~load_allocate;
 
   always_comb begin
-    load_la = '0;
-    load_set = '0;
+    load_address = '0;
     load_rid = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       if (load_queue[q]) begin
-        load_la = load_la | queue_la[q];
-        load_set = load_set | queue_set[q];
+        load_address = load_address | queue_address[q];
         load_rid = load_rid | queue_rid[q];
       end
     end
@@ -384,9 +374,8 @@ module llc_mshr
     logic [3:0]                                serve_count;
     logic [3:0]                                serve_target;
     logic [MERGE_SLOTS-1:0][RID_WIDTH-1:0]     requester;
-    logic [LA_WIDTH-1:0]                       la;
+    address_t                                  address;
     logic [BANK_WIDTH-1:0]                     bank;
-    logic [SET_WIDTH-1:0]                      set;
     logic [WAY_WIDTH-1:0]                      line_way;
     logic                                      dirty;
     logic [TAG_WIDTH-1:0]                      displaced_tag;
@@ -403,9 +392,8 @@ module llc_mshr
     assign live[e] = entry_live;
     assign to_wb[e] = victim_to_wb;
     assign fields[e] = loaded;
-    assign entry_la[e] = la;
-    assign entry_bank[e] = bank;
-    assign entry_set[e] = set;
+    assign entry_address[e] = address;
+    assign bank = address.bank;
     assign way[e] = line_way;
     assign line_dirty[e] = dirty;
     assign victim_tag[e] = displaced_tag;
@@ -532,9 +520,7 @@ module llc_mshr
 
     always_ff @(posedge clk) begin
       if (load_entry[e]) begin
-        la <= load_la;
-        bank <= load_bank;
-        set <= load_set;
+        address <= load_address;
         line_way <= load_hit ? load_way : load_victim_way;
         dirty <= load_op == 2'd1;
         write_line <= load_hit | load_allocate;
@@ -616,9 +602,7 @@ module llc_mshr
 
   // writeback buffer requests
   logic [TAG_WIDTH-1:0]  wb_victim_tag;
-  logic [LA_WIDTH-1:0]   wb_entry_la;
-  logic [BANK_WIDTH-1:0] wb_entry_bank;
-  logic [SET_WIDTH-1:0]  wb_entry_set;
+  address_t              wb_entry_address;
 
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
@@ -635,22 +619,19 @@ module llc_mshr
 
   always_comb begin
     wb_victim_tag = '0;
-    wb_entry_la = '0;
-    wb_entry_bank = '0;
-    wb_entry_set = '0;
+    wb_entry_address = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (wb_select[e]) begin
         wb_victim_tag = wb_victim_tag | victim_tag[e];
-        wb_entry_la = wb_entry_la | entry_la[e];
-        wb_entry_bank = wb_entry_bank | entry_bank[e];
-        wb_entry_set = wb_entry_set | entry_set[e];
+        wb_entry_address = wb_entry_address | entry_address[e];
       end
     end
   end
 
   // the displaced line shares the bank and set of the entry
-  assign wb_request_la = wb_request_victim ? wb_entry_la
-                         : line_of(wb_entry_bank, wb_entry_set, wb_victim_tag);
+  assign wb_request_address = wb_request_victim
+                              ? wb_entry_address
+                              : {wb_victim_tag, wb_entry_address.set, wb_entry_address.bank};
 
   // memory reads
   llc_rr_arbiter #(
@@ -665,20 +646,20 @@ module llc_mshr
 
   assign read_request = read_want != '0;
 
-  logic [LA_WIDTH-1:0] read_entry_la;
+  address_t read_entry_address;
 
   always_comb begin
-    read_entry_la = '0;
+    read_entry_address = '0;
     read_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (read_select[e]) begin
-        read_entry_la = read_entry_la | entry_la[e];
+        read_entry_address = read_entry_address | entry_address[e];
         read_index = read_index | 4'(e);
       end
     end
   end
 
-  assign read_la = |(read_select & fields) ? read_entry_la : load_la;
+  assign read_address = |(read_select & fields) ? read_entry_address : load_address;
 
   // grants
   llc_rr_arbiter #(
@@ -709,8 +690,7 @@ module llc_mshr
   assign grant_rid = |(grant_select & fields) ? grant_entry_rid : load_rid;
 
   // bank commands
-  logic [LA_WIDTH-1:0]  command_la;
-  logic [SET_WIDTH-1:0] command_set;
+  address_t             command_address;
   logic [WAY_WIDTH-1:0] command_way;
   logic                 command_dirty;
   logic [1:0]           command_wb_index;
@@ -726,21 +706,18 @@ module llc_mshr
   );
 
   assign command_take = command_eligible != '0;
+  assign command_take_bank = command_address.bank;
   assign command_evict = |(command_select & evict_want);
   assign command_take_write = command_take & ~command_evict;
 
   always_comb begin
-    command_take_bank = '0;
-    command_la = '0;
-    command_set = '0;
+    command_address = '0;
     command_way = '0;
     command_dirty = 1'b0;
     command_wb_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (command_select[e]) begin
-        command_take_bank = command_take_bank | entry_bank[e];
-        command_la = command_la | entry_la[e];
-        command_set = command_set | entry_set[e];
+        command_address = command_address | entry_address[e];
         command_way = command_way | way[e];
         command_dirty = command_dirty | line_dirty[e];
         command_wb_index = command_wb_index | wb_index[e];
@@ -755,7 +732,7 @@ module llc_mshr
     hold_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (hold_want[e]) begin
-        hold_next[entry_bank[e]] = 1'b1;
+        hold_next[entry_address[e].bank] = 1'b1;
       end
     end
   end
@@ -780,8 +757,8 @@ module llc_mshr
     if (command_take) begin
       stage_bank <= command_take_bank;
       stage_op <= command_evict ? BANK_EVICT_READ : BANK_LINE_WRITE;
-      stage_set <= command_set;
-      stage_tag <= command_la[LA_WIDTH-1:9];
+      stage_set <= command_address.set;
+      stage_tag <= command_address.tag;
       stage_way <= command_way;
       stage_dirty <= command_dirty & ~command_evict;
       stage_id <= command_evict ? {3'b100, command_wb_index} : '0;

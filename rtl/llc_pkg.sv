@@ -118,6 +118,13 @@ package llc_pkg;
 
   localparam int FT_WIDTH = 300;
 
+  // a line inside the top, its tag beside the hashed set and bank
+  typedef struct packed {
+    logic [TAG_WIDTH-1:0]  tag;
+    logic [SET_WIDTH-1:0]  set;
+    logic [BANK_WIDTH-1:0] bank;
+  } address_t;
+
   // the tag bits la[37:9] folded onto the bank and set fields
   function automatic logic [BANK_WIDTH-1:0] bank_fold(input logic [TAG_WIDTH-1:0] tag);
     logic [BANK_WIDTH-1:0] fold;
@@ -165,11 +172,14 @@ package llc_pkg;
     return fold;
   endfunction
 
+  function automatic address_t address_of(input logic [LA_WIDTH-1:0] la);
+    return {la[LA_WIDTH-1:9], set_of(la), bank_of(la)};
+  endfunction
+
   // line address of a stored line
-  function automatic logic [LA_WIDTH-1:0] line_of(input logic [BANK_WIDTH-1:0] bank,
-                                                  input logic [SET_WIDTH-1:0]  set,
-                                                  input logic [TAG_WIDTH-1:0]  tag);
-    return {tag, set ^ set_fold(tag), bank ^ bank_fold(tag)};
+  function automatic logic [LA_WIDTH-1:0] la_of(input address_t address);
+    return {address.tag, address.set ^ set_fold(address.tag),
+            address.bank ^ bank_fold(address.tag)};
   endfunction
 
   function automatic logic is_config(input logic [LA_WIDTH-1:0] la);

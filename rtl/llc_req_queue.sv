@@ -11,26 +11,20 @@ module llc_req_queue
   input  logic [1:0]            enqueue_op,
   input  logic [PART_WIDTH-1:0] enqueue_part,
   input  logic [RID_WIDTH-1:0]  enqueue_rid,
-  input  logic [LA_WIDTH-1:0]   enqueue_la,
-  input  logic [BANK_WIDTH-1:0] enqueue_bank,
-  input  logic [SET_WIDTH-1:0]  enqueue_set,
+  input  address_t              enqueue_address,
   input  logic                  enqueue_config,
 
   // miss-status entries, this cycle's allocation and the entry that loads its fields
-  input  logic [MSHR_ENTRIES-1:0][LA_WIDTH-1:0]   mshr_la,
-  input  logic [MSHR_ENTRIES-1:0][BANK_WIDTH-1:0] mshr_bank,
-  input  logic [MSHR_ENTRIES-1:0][SET_WIDTH-1:0]  mshr_set,
+  input  address_t [MSHR_ENTRIES-1:0]             mshr_address,
   input  logic                                    alloc_valid,
   input  logic [MSHR_ENTRIES-1:0]                 alloc_entry,
   input  logic [QUEUE_DEPTH-1:0]                  alloc_queue,
   input  logic [MSHR_ENTRIES-1:0]                 load_entry,
-  input  logic [LA_WIDTH-1:0]                     load_la,
-  input  logic [BANK_WIDTH-1:0]                   load_bank,
-  input  logic [SET_WIDTH-1:0]                    load_set,
+  input  address_t                                load_address,
 
   // writeback buffers
   input  logic [WB_BUFFERS-1:0]               wb_live,
-  input  logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] wb_la,
+  input  address_t [WB_BUFFERS-1:0]          wb_address,
 
   // issue
   input  logic                   issue_valid,
@@ -65,9 +59,7 @@ module llc_req_queue
   output logic [QUEUE_DEPTH-1:0][1:0]               op,
   output logic [QUEUE_DEPTH-1:0][PART_WIDTH-1:0]    part,
   output logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]     rid,
-  output logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]      la,
-  output logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]    bank,
-  output logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0]     set,
+  output address_t [QUEUE_DEPTH-1:0]                address,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   same_set,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   same_line,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   older,
@@ -112,30 +104,29 @@ module llc_req_queue
 
   // configuration window requests never take part in set or line ordering
   for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_match
-    assign set_match[j] = enqueue_bank == bank[j]
-                          && enqueue_set == set[j]
+    assign set_match[j] = enqueue_address.bank == address[j].bank
+                          && enqueue_address.set == address[j].set
                           && !enqueue_config
                           && !config_request[j]
                           && !slot[j];
-    assign line_match[j] = set_match[j] && enqueue_la[LA_WIDTH-1:9] == la[j][LA_WIDTH-1:9];
+    assign line_match[j] = set_match[j] && enqueue_address.tag == address[j].tag;
   end
 
   // an entry allocated in this cycle is compared through its queue entry, and one
   // that loads its fields in this cycle through those fields
-  assign load_set_match = enqueue_bank == load_bank
-                          && enqueue_set == load_set
+  assign load_set_match = enqueue_address.bank == load_address.bank
+                          && enqueue_address.set == load_address.set
                           && !enqueue_config;
-  assign load_line_match = load_set_match && enqueue_la[LA_WIDTH-1:9] == load_la[LA_WIDTH-1:9];
+  assign load_line_match = load_set_match && enqueue_address.tag == load_address.tag;
 
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_mshr_match
     logic entry_set_match;
     logic entry_line_match;
 
-    assign entry_set_match = enqueue_bank == mshr_bank[e]
-                             && enqueue_set == mshr_set[e]
+    assign entry_set_match = enqueue_address.bank == mshr_address[e].bank
+                             && enqueue_address.set == mshr_address[e].set
                              && !enqueue_config;
-    assign entry_line_match = entry_set_match
-                              && enqueue_la[LA_WIDTH-1:9] == mshr_la[e][LA_WIDTH-1:9];
+    assign entry_line_match = entry_set_match && enqueue_address.tag == mshr_address[e].tag;
 
     assign mshr_set_match[e] = (alloc_valid && alloc_entry[e]) ? |(set_match & alloc_queue)
                                : load_entry[e] ? load_set_match
@@ -205,7 +196,7 @@ module llc_req_queue
   // the writeback buffer compares run every cycle into a register; the cycle of lag
   // is covered by the live entry of the set, which outlives its buffer grant by two
   for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_wb_match
-    assign enqueue_wb_match[i] = wb_live[i] && wb_la[i] == enqueue_la;
+    assign enqueue_wb_match[i] = wb_live[i] && wb_address[i] == enqueue_address;
   end
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_wb_row
@@ -213,7 +204,7 @@ module llc_req_queue
     logic                  hit;
 
     for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
-      assign match[i] = wb_live[i] && wb_la[i] == la[q];
+      assign match[i] = wb_live[i] && wb_address[i] == address[q];
     end
 
     always_ff @(posedge clk) begin
@@ -234,9 +225,7 @@ module llc_req_queue
         op[q] <= enqueue_op;
         part[q] <= enqueue_part;
         rid[q] <= enqueue_rid;
-        la[q] <= enqueue_la;
-        bank[q] <= enqueue_bank;
-        set[q] <= enqueue_set;
+        address[q] <= enqueue_address;
         config_request[q] <= enqueue_config;
       end
     end

@@ -119,14 +119,12 @@ module llc_slice
   );
 
   // address hash
-  logic [BANK_WIDTH-1:0] request_bank;
-  logic [SET_WIDTH-1:0]  request_set;
+  address_t              request_address;
   logic                  request_config;
 
   llc_hash u_hash (
     .la        (rxreq_flit.la),
-    .bank      (request_bank),
-    .set       (request_set),
+    .address   (request_address),
     .config_hit(request_config)
   );
 
@@ -170,9 +168,7 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0][1:0]             queue_op;
   logic [QUEUE_DEPTH-1:0][PART_WIDTH-1:0]  queue_part;
   logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]   queue_rid;
-  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]    queue_la;
-  logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]  queue_bank;
-  logic [QUEUE_DEPTH-1:0][SET_WIDTH-1:0]   queue_set;
+  address_t [QUEUE_DEPTH-1:0]              queue_address;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_set;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_line;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
@@ -200,23 +196,19 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0]         alloc_queue;
   logic [ME-1:0]                  mshr_live;
   logic [ME-1:0]                  mshr_merge_open;
-  logic [ME-1:0][LA_WIDTH-1:0]    mshr_la;
-  logic [ME-1:0][BANK_WIDTH-1:0]  mshr_bank;
-  logic [ME-1:0][SET_WIDTH-1:0]   mshr_set;
+  address_t [ME-1:0]              mshr_address;
   logic [ME-1:0]                  load_entry;
-  logic [LA_WIDTH-1:0]            load_la;
-  logic [BANK_WIDTH-1:0]          load_bank;
-  logic [SET_WIDTH-1:0]           load_set;
+  address_t                       load_address;
   logic                           victim_wb_valid;
   logic [1:0]                     victim_wb_index;
   logic                           victim_wb_beat;
   logic                           wb_alloc_request;
-  logic [LA_WIDTH-1:0]            wb_alloc_la;
+  address_t                       wb_alloc_address;
   logic                           wb_alloc_victim;
   logic                           wb_alloc_grant;
   logic [1:0]                     wb_alloc_index;
   logic                           read_request;
-  logic [LA_WIDTH-1:0]            read_la;
+  address_t                       read_address;
   logic [3:0]                     read_index;
   logic                           read_ack;
   logic                           grant_request;
@@ -274,7 +266,7 @@ module llc_slice
   logic                               wb_return_beat;
   logic [BEAT_WIDTH-1:0]              wb_return_data;
   logic                               wb_txreq_request;
-  logic [LA_WIDTH-1:0]                wb_txreq_la;
+  address_t                           wb_txreq_address;
   logic [1:0]                         wb_txreq_index;
   logic                               wb_txreq_ack;
   logic                               wb_data_request;
@@ -284,7 +276,7 @@ module llc_slice
   logic [BEAT_WIDTH-1:0]              wb_data;
   logic                               wb_data_err;
   logic [WB_BUFFERS-1:0]              wb_live;
-  logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] wb_la;
+  address_t [WB_BUFFERS-1:0]          wb_address;
 
   // configuration
   logic                                config_idle;
@@ -321,22 +313,16 @@ module llc_slice
     .enqueue_op     (rxreq_flit.op),
     .enqueue_part   (rxreq_flit.part),
     .enqueue_rid    ({rxreq_flit.src, rxreq_flit.txn}),
-    .enqueue_la     (rxreq_flit.la),
-    .enqueue_bank   (request_bank),
-    .enqueue_set    (request_set),
+    .enqueue_address(request_address),
     .enqueue_config (request_config),
-    .mshr_la        (mshr_la),
-    .mshr_bank      (mshr_bank),
-    .mshr_set       (mshr_set),
+    .mshr_address   (mshr_address),
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .alloc_queue    (alloc_queue),
     .load_entry     (load_entry),
-    .load_la        (load_la),
-    .load_bank      (load_bank),
-    .load_set       (load_set),
+    .load_address   (load_address),
     .wb_live        (wb_live),
-    .wb_la          (wb_la),
+    .wb_address     (wb_address),
     .issue_valid    (issue_valid),
     .issue_select   (issue_select),
     .issue_lookup   (issue_lookup),
@@ -362,9 +348,7 @@ module llc_slice
     .op             (queue_op),
     .part           (queue_part),
     .rid            (queue_rid),
-    .la             (queue_la),
-    .bank           (queue_bank),
-    .set            (queue_set),
+    .address        (queue_address),
     .same_set       (same_set),
     .same_line      (same_line),
     .older          (older),
@@ -385,9 +369,7 @@ module llc_slice
     .op             (queue_op),
     .part           (queue_part),
     .rid            (queue_rid),
-    .la             (queue_la),
-    .bank           (queue_bank),
-    .set            (queue_set),
+    .address        (queue_address),
     .same_set       (same_set),
     .same_line      (same_line),
     .older          (older),
@@ -434,8 +416,7 @@ module llc_slice
     .sts_err           (sts_err),
     .read_miss         (read_miss),
     .queue_op          (queue_op),
-    .queue_la          (queue_la),
-    .queue_set         (queue_set),
+    .queue_address     (queue_address),
     .queue_rid         (queue_rid),
     .resolve_free      (resolve_free),
     .resolve_wait      (resolve_wait),
@@ -449,13 +430,9 @@ module llc_slice
     .alloc_queue       (alloc_queue),
     .live              (mshr_live),
     .merge_open        (mshr_merge_open),
-    .entry_la          (mshr_la),
-    .entry_bank        (mshr_bank),
-    .entry_set         (mshr_set),
+    .entry_address     (mshr_address),
     .load_entry        (load_entry),
-    .load_la           (load_la),
-    .load_bank         (load_bank),
-    .load_set          (load_set),
+    .load_address      (load_address),
     .merge_valid       (issue_merge),
     .merge_entry       (merge_entry),
     .merge_rid         (issue_rid),
@@ -467,12 +444,12 @@ module llc_slice
     .victim_wb_index   (victim_wb_index),
     .victim_wb_beat    (victim_wb_beat),
     .wb_request        (wb_alloc_request),
-    .wb_request_la     (wb_alloc_la),
+    .wb_request_address(wb_alloc_address),
     .wb_request_victim (wb_alloc_victim),
     .wb_grant          (wb_alloc_grant),
     .wb_grant_index    (wb_alloc_index),
     .read_request      (read_request),
-    .read_la           (read_la),
+    .read_address      (read_address),
     .read_index        (read_index),
     .read_ack          (read_ack),
     .grant_request     (grant_request),
@@ -517,7 +494,7 @@ module llc_slice
     .scan_enable   (scan_enable),
     .generation    (generation),
     .alloc_request (wb_alloc_request),
-    .alloc_la      (wb_alloc_la),
+    .alloc_address (wb_alloc_address),
     .alloc_victim  (wb_alloc_victim),
     .alloc_grant   (wb_alloc_grant),
     .alloc_index   (wb_alloc_index),
@@ -537,7 +514,7 @@ module llc_slice
     .response_grant(rxrsp_flit.grant),
     .response_stxn (rxrsp_flit.stxn),
     .txreq_request (wb_txreq_request),
-    .txreq_la      (wb_txreq_la),
+    .txreq_address (wb_txreq_address),
     .txreq_index   (wb_txreq_index),
     .txreq_ack     (wb_txreq_ack),
     .data_request  (wb_data_request),
@@ -547,7 +524,7 @@ module llc_slice
     .data          (wb_data),
     .data_err      (wb_data_err),
     .live          (wb_live),
-    .la            (wb_la)
+    .address       (wb_address)
   );
 
   llc_config u_config (
@@ -664,11 +641,11 @@ module llc_slice
     .generation  (generation),
     .credit_count(txreq_count),
     .wb_request  (wb_txreq_request),
-    .wb_la       (wb_txreq_la),
+    .wb_address  (wb_txreq_address),
     .wb_index    (wb_txreq_index),
     .wb_ack      (wb_txreq_ack),
     .read_request(read_request),
-    .read_la     (read_la),
+    .read_address(read_address),
     .read_index  (read_index),
     .read_ack    (read_ack),
     .send_valid  (txreq_send_valid),

@@ -6,13 +6,13 @@ module llc_txreq_arb
 
   // memory writes
   input  logic                wb_request,
-  input  logic [LA_WIDTH-1:0] wb_la,
+  input  address_t            wb_address,
   input  logic [1:0]          wb_index,
   output logic                wb_ack,
 
   // memory reads
   input  logic                read_request,
-  input  logic [LA_WIDTH-1:0] read_la,
+  input  address_t            read_address,
   input  logic [3:0]          read_index,
   output logic                read_ack,
 
@@ -21,6 +21,7 @@ module llc_txreq_arb
 );
 
   txreq_flit_t flit;
+  address_t    address;
 
   // writes first, since a writeback buffer frees only after its write
   assign wb_ack = (credit_count != '0) & wb_request;
@@ -33,12 +34,13 @@ module llc_txreq_arb
     if (wb_request) begin
       flit.stxn.kind = STXN_WBACK;
       flit.stxn.index = {2'b00, wb_index};
-      flit.la = wb_la;
+      address = wb_address;
     end else begin
       flit.stxn.kind = STXN_FILL;
       flit.stxn.index = read_index;
-      flit.la = read_la;
+      address = read_address;
     end
+    flit.la = la_of(address);
   end
 
   assign send_flit = flit;

@@ -8,7 +8,7 @@ module llc_wb_buffers
 
   // allocation
   input  logic                alloc_request,
-  input  logic [LA_WIDTH-1:0] alloc_la,
+  input  address_t            alloc_address,
   input  logic                alloc_victim,
   output logic                alloc_grant,
   output logic [1:0]          alloc_index,
@@ -38,7 +38,7 @@ module llc_wb_buffers
 
   // memory write requests
   output logic                txreq_request,
-  output logic [LA_WIDTH-1:0] txreq_la,
+  output address_t            txreq_address,
   output logic [1:0]          txreq_index,
   input  logic                txreq_ack,
 
@@ -50,8 +50,8 @@ module llc_wb_buffers
   output logic [BEAT_WIDTH-1:0] data,
   output logic                  data_err,
 
-  output logic [WB_BUFFERS-1:0]               live,
-  output logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] la
+  output logic [WB_BUFFERS-1:0]     live,
+  output address_t [WB_BUFFERS-1:0] address
 );
 
   logic [WB_BUFFERS-1:0]                 free_select;
@@ -86,11 +86,11 @@ module llc_wb_buffers
   assign txreq_request = txreq_want != '0;
 
   always_comb begin
-    txreq_la = '0;
+    txreq_address = '0;
     txreq_index = '0;
     for (int i = 0; i < WB_BUFFERS; i++) begin
       if (txreq_select[i]) begin
-        txreq_la = txreq_la | la[i];
+        txreq_address = txreq_address | address[i];
         txreq_index = txreq_index | 2'(i);
       end
     end
@@ -133,7 +133,7 @@ module llc_wb_buffers
 
   for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
     logic                       buffer_live;
-    logic [LA_WIDTH-1:0]        line;
+    address_t                   line;
     logic                       from_victim;
     logic                       txreq_sent;
     logic                       granted;
@@ -149,7 +149,7 @@ module llc_wb_buffers
     logic [1:0]                 poisoned;
 
     assign live[i] = buffer_live;
-    assign la[i] = line;
+    assign address[i] = line;
     assign allocate = alloc_grant & free_select[i];
     assign txreq_want[i] = buffer_live & ~txreq_sent;
     assign data_want[i] = buffer_live & granted & ~beat_sent[1]
@@ -197,7 +197,7 @@ module llc_wb_buffers
 
     always_ff @(posedge clk) begin
       if (allocate) begin
-        line <= alloc_la;
+        line <= alloc_address;
         from_victim <= alloc_victim;
       end
     end
