@@ -296,6 +296,7 @@ module llc_slice
   logic [4:0]             txreq_count;
   logic                   txdat_send_valid;
   logic [TXDAT_WIDTH-1:0] txdat_send_flit;
+  txdat_flit_t            txdat_arb_flit;
   txdat_flit_t            txdat_port_flit;
   logic                   txdat_spend;
   logic [4:0]             txdat_count;
@@ -685,10 +686,10 @@ module llc_slice
   );
 
   // error flags of the line buffer beats join the flit beside their data
-  always_comb begin
-    txdat_port_flit = txdat_send_flit;
-    txdat_port_flit.err = txdat_port_flit.err | serve_err | wb_data_err;
-  end
+  assign txdat_arb_flit = txdat_send_flit;
+  assign txdat_port_flit = {txdat_arb_flit.to_mem, txdat_arb_flit.id, txdat_arb_flit.beat,
+                            txdat_arb_flit.last, txdat_arb_flit.err | serve_err | wb_data_err,
+                            txdat_arb_flit.data};
 
   llc_tx_port #(
     .WIDTH       (TXDAT_WIDTH),

@@ -20,13 +20,18 @@ module llc_txreq_arb
   output logic [TXREQ_WIDTH-1:0] send_flit
 );
 
-  txreq_flit_t flit;
-  address_t    address;
+  txreq_flit_t         flit;
+  address_t            address;
+  logic [LA_WIDTH-1:0] la;
 
   // writes first, since a writeback buffer frees only after its write
   assign wb_ack = (credit_count != '0) & wb_request;
   assign read_ack = (credit_count != '0) & ~wb_request & read_request;
   assign send_valid = wb_ack | read_ack;
+
+  // memory is addressed by la, rebuilt from the line's tag, set and bank
+  assign address = wb_request ? wb_address : read_address;
+  assign la = la_of(address);
 
   always_comb begin
     flit.write = wb_request;
@@ -34,13 +39,11 @@ module llc_txreq_arb
     if (wb_request) begin
       flit.stxn.kind = STXN_WBACK;
       flit.stxn.index = {2'b00, wb_index};
-      address = wb_address;
     end else begin
       flit.stxn.kind = STXN_FILL;
       flit.stxn.index = read_index;
-      address = read_address;
     end
-    flit.la = la_of(address);
+    flit.la = la;
   end
 
   assign send_flit = flit;
