@@ -183,17 +183,24 @@ bank, so a request can be retried without anything being undone. Hits never
 hold an entry. Lookups therefore go on while every entry holds a miss, and
 exactly ``MSHR_ENTRIES`` misses and victim writes can be outstanding (DR-5).
 
-A request turned away for want of an entry takes the reservation when it is
-older than every other request that is waiting for an entry, including the
-current holder. The queue keeps the reservation as a one-hot register over
-its entries. While it stands, the table allocates only to the holder, and a
+The reservation belongs to the oldest request turned away. The queue keeps
+it as a one-hot register over its entries and moves it to the oldest request
+waiting for an entry in the cycle after that request is turned away, which
+keeps the register off the status path. The holder keeps it through its retry
+until its queue entry resolves in any other way than being turned away, or it
+merges at issue. While it stands, the last free entry is kept for the holder: a
 status of any other request that needs an entry, or a held second status, is
-turned away as if the table were full. When an entry retires or one is spare,
-the holder alone is released for its retry, and lookups already in flight
-cannot take the entry that was kept for it. Without a reservation a retire
-releases the oldest waiting request, and a spare entry releases them all. The
-reservation ends when the holder's queue entry resolves in any other way than
-being turned away, or when the holder merges at issue.
+allocated only while at least two entries are free, and is otherwise turned
+away as if the table were full. Lookups already in flight therefore cannot
+take the entry that frees for the holder, while further free entries are not
+left idle.
+
+Turned-away requests wait in the queue until they are released for a retry.
+A retire, or a single spare entry, releases the holder (without a reservation,
+the oldest waiting request). When entries are spare beyond the one kept for
+the holder, every waiting request is released. When the holder resolves, the
+reservation passes to the oldest request still waiting, and a request turned
+away that is older than the holder takes it over.
 
 Read miss
 ~~~~~~~~~

@@ -321,7 +321,7 @@ Ordering and collisions
    * - one set, other lines
      - One lookup or miss at a time per set. The order among them is free.
    * - one miss-status entry
-     - With every entry busy, a request whose lookup needs an entry goes back to waiting and is retried when an entry frees. Hits proceed meanwhile. ``MSHR_ENTRIES`` misses and victim writes may be outstanding. The oldest request so turned away holds a reservation: the next entry that frees is kept for it, and every other lookup that needs an entry while the reservation stands is turned away as if the table were full. The reservation ends when its holder resolves (it allocates, hits, merges or completes otherwise) and is lost by a reset. There is at most one, and a request turned away that is older than its holder takes it over.
+     - With every entry busy, a request whose lookup needs an entry goes back to waiting and is retried when an entry frees. Hits proceed meanwhile. ``MSHR_ENTRIES`` misses and victim writes may be outstanding. The oldest request so turned away holds a reservation: the next entry that frees is kept for it, and every other lookup that needs an entry while the reservation stands is turned away as if the table were full, unless a further entry is free beside the one kept. When its holder resolves (it allocates, hits, merges or completes otherwise), the reservation passes to the oldest request still waiting for an entry. There is at most one, a request turned away that is older than its holder takes it over, and a reset clears it.
    * - one writeback buffer
      - A request for a line that sits in a writeback buffer waits until memory completes that write, and then reads memory.
    * - the configuration masks

@@ -30,6 +30,7 @@ module llc_mshr
   output logic [QUEUE_DEPTH-1:0]                resolve_respond,
   output logic [QUEUE_DEPTH-1:0]                resolve_fail,
   output logic                                  resolve_full,
+  output logic                                  resolve_tight,
   output logic                                  retire_any,
   input  logic [QUEUE_DEPTH-1:0]                reserve,
   output logic                                  alloc_valid,
@@ -130,6 +131,7 @@ module llc_mshr
   logic [BANKS-1:0][1:0]     request_op;
   logic [BANKS-1:0]          need_entry;
   logic [BANKS-1:0]          may_allocate;
+  logic [BANKS-1:0]          holder;
   logic [BANKS-1:0]          respond_now;
   logic [BANKS-1:0]          read_hit;
   logic [BANKS-1:0]          read_fail;
@@ -157,8 +159,7 @@ module llc_mshr
                            | (clean & ~sts_hit[b] & sts_alloc[b]);
     assign respond_now[b] = clean & (sts_hit[b] | ~sts_alloc[b]);
 
-    // only the holder of a reservation may take an entry while it stands
-    assign may_allocate[b] = need_entry[b] & (reserve == '0 || reserve[sts_id[b][3:0]]);
+    assign holder[b] = reserve[sts_id[b][3:0]];
 
     assign status[b].request = QUEUE_DEPTH'(1) << sts_id[b][3:0];
     assign status[b].op = request_op[b];
@@ -180,8 +181,10 @@ module llc_mshr
   logic [BANKS-1:0]   hold_bank;
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] free_after;
+  logic [ENTRIES-1:0] free_rest;
   logic               free_one;
   logic               free_two;
+  logic               free_three;
   logic               held_valid;
   status_t            held_status;
   status_t            first_status;
@@ -193,6 +196,16 @@ module llc_mshr
   logic               held_blocked;
   logic [QUEUE_DEPTH-1:0] held_request;
 
+  assign free_entry = ~live & (live + ENTRIES'(1));
+  assign free_after = ~live & ~free_entry;
+  assign free_rest = free_after & ~(free_after & (~free_after + ENTRIES'(1)));
+  assign free_one = free_entry != '0;
+  assign free_two = free_after != '0;
+  assign free_three = free_rest != '0;
+
+  // while a reservation stands, another request may take an entry only if one
+  // stays free for the holder
+  assign may_allocate = (reserve == '0 || free_two) ? need_entry : need_entry & holder;
   assign other_banks = may_allocate & ~first_bank;
   assign second_bank = other_banks & (~other_banks + BANKS'(1));
 
@@ -206,12 +219,7 @@ module llc_mshr
     .grant  (first_bank)
   );
 
-  assign free_entry = ~live & (live + ENTRIES'(1));
-  assign free_after = ~live & ~free_entry;
-  assign free_one = free_entry != '0;
-  assign free_two = free_after != '0;
-
-  assign held_blocked = reserve != '0 && (reserve & held_status.request) == '0;
+  assign held_blocked = reserve != '0 && (reserve & held_status.request) == '0 && !free_two;
   assign held_alloc = held_valid & free_one & ~held_blocked;
   assign held_fail = held_valid & ~held_alloc;
   assign alloc_bank = (held_valid || !free_one) ? '0 : first_bank;
@@ -220,6 +228,7 @@ module llc_mshr
   assign alloc_valid = held_alloc || alloc_bank != '0;
   assign alloc_entry = alloc_valid ? free_entry : '0;
   assign resolve_full = alloc_valid ? !free_two : !free_one;
+  assign resolve_tight = alloc_valid ? !free_three : !free_two;
 
   always_comb begin
     first_status = '0;

@@ -37,6 +37,7 @@ module llc_req_queue
   input  logic [QUEUE_DEPTH-1:0] resolve_respond,
   input  logic [QUEUE_DEPTH-1:0] resolve_fail,
   input  logic                   resolve_full,
+  input  logic                   resolve_tight,
   input  logic                   mshr_retire,
   output logic [QUEUE_DEPTH-1:0] reserve,
 
@@ -81,11 +82,12 @@ module llc_req_queue
   logic [WB_BUFFERS-1:0]   enqueue_wb_match;
   logic [QUEUE_DEPTH-1:0]  release_wait;
   logic [QUEUE_DEPTH-1:0]  release_one;
+  logic [QUEUE_DEPTH-1:0]  older_wait;
+  logic [QUEUE_DEPTH-1:0]  oldest_wait;
   logic [QUEUE_DEPTH-1:0]  turned_away;
-  logic [QUEUE_DEPTH-1:0]  contenders;
-  logic [QUEUE_DEPTH-1:0]  reserve_take;
   logic                    reserved;
   logic                    reserve_release;
+  logic                    reserve_keep;
   logic                    table_full;
   logic [QUEUE_DEPTH-1:0]  respond_pending;
   logic [QUEUE_DEPTH-1:0]  respond_select;
@@ -275,33 +277,36 @@ module llc_req_queue
     end
   end
 
-  // miss-status reservation of the oldest request turned away; while it stands every
-  // other request needing an entry is turned away too, so lookups in flight cannot
-  // take the entry that frees for it
+  // miss-status reservation of the oldest request turned away; while it stands the
+  // table keeps its last free entry for the holder, so lookups in flight cannot take
+  // the entry that frees for it
   assign reserved = reserve != '0;
-  assign table_full = resolve_full | reserved;
+  assign table_full = resolve_full | (reserved & resolve_tight);
   assign turned_away = table_full ? resolve_wait : '0;
-  assign reserve_release = |(reserve & (resolve_free | resolve_respond | resolve_fail | issue_free));
-  assign contenders = turned_away | mshr_wait | (reserve_release ? '0 : reserve);
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_reserve
-    assign reserve_take[q] = turned_away[q] & ~|(contenders & older[q]);
+    assign older_wait[q] = |(mshr_wait & older[q]);
+    assign oldest_wait[q] = mshr_wait[q] & ~older_wait[q];
   end
+
+  // the reservation moves to the oldest waiting request in the cycle after it is
+  // turned away, off the status path, and stays with it through its retry
+  assign reserve_release = |(reserve & (resolve_free | resolve_respond | resolve_fail
+                                        | issue_free));
+  assign reserve_keep = reserved & ~reserve_release & ~|(reserve & older_wait);
 
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve <= '0;
-    end else if (reserve_take != '0) begin
-      reserve <= reserve_take;
-    end else if (reserve_release) begin
-      reserve <= '0;
+    end else if (!reserve_keep) begin
+      reserve <= oldest_wait;
     end
   end
 
   // a retire or a spare entry lets the holder of the reservation, else the oldest
-  // request turned away, try again; with a spare entry and no reservation all go
+  // request turned away, try again; with entries to spare beside it all go
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_release
-    assign release_one[q] = reserved ? reserve[q] : ~|(mshr_wait & older[q]);
+    assign release_one[q] = reserved ? reserve[q] : oldest_wait[q];
     assign release_wait[q] = (~table_full)
                              | ((mshr_retire | ~resolve_full) & release_one[q]);
   end

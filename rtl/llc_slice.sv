@@ -190,6 +190,7 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0]         resolve_respond;
   logic [QUEUE_DEPTH-1:0]         resolve_fail;
   logic                           resolve_full;
+  logic                           resolve_tight;
   logic                           retire_any;
   logic                           alloc_valid;
   logic [ME-1:0]                  alloc_entry;
@@ -332,6 +333,7 @@ module llc_slice
     .resolve_respond(resolve_respond),
     .resolve_fail   (resolve_fail),
     .resolve_full   (resolve_full),
+    .resolve_tight  (resolve_tight),
     .mshr_retire    (retire_any),
     .reserve        (reserve),
     .respond_valid  (respond_valid),
@@ -424,6 +426,7 @@ module llc_slice
     .resolve_respond   (resolve_respond),
     .resolve_fail      (resolve_fail),
     .resolve_full      (resolve_full),
+    .resolve_tight     (resolve_tight),
     .retire_any        (retire_any),
     .reserve           (reserve),
     .alloc_valid       (alloc_valid),
