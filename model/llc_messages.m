@@ -1,17 +1,21 @@
 -- sizes
 const
   QUEUE_DEPTH: 2;
-  REQUEST_LIMIT: 4;
+  REQUEST_LIMIT: 3;
   RESET_LIMIT: 1;
   RXDAT_SLOTS: 4;
   RXRSP_SLOTS: 2;
   MEMORY_DEPTH: 6;
+  MEMORY_WRITE_BUFFERS: 1;
+  CHANNEL_DEPTH: 4;
 
 -- design rules, set false only by the fault runs
   RESET_GENERATION: true;
   RETIRE_VICTIM_AT_LINE_WRITE: true;
   WRITEBACK_COMPARE: true;
-  BEATS_BEFORE_WRITE_REQUEST: true;
+  WRITE_GRANT: true;
+  DROP_CUT_WRITE: true;
+  CUT_WRITE_TIMEOUT: true;
 
 type
   Core: scalarset(2);
@@ -27,6 +31,8 @@ type
   QueueCount: 0..QUEUE_DEPTH;
   MemoryIndex: 0..MEMORY_DEPTH-1;
   MemoryCount: 0..MEMORY_DEPTH;
+  ChannelIndex: 0..CHANNEL_DEPTH-1;
+  ChannelCount: 0..CHANNEL_DEPTH;
   DataSlot: scalarset(RXDAT_SLOTS);
   ResponseSlot: scalarset(RXRSP_SLOTS);
   Masks: array [Core] of boolean;
@@ -72,7 +78,8 @@ type
   end;
 
   WritebackBuffer: record
-    state: enum { FREE, EMPTY, FULL, BEATS_SENT, REQUEST_FIRST, REQUEST_SENT };
+    state: enum { FREE, EMPTY, FULL, REQUESTED, ONE_BEAT, TWO_BEATS };
+    granted: boolean;
     line: Line;
     value: Version;
   end;
@@ -95,6 +102,7 @@ type
   end;
 
   ResponseMessage: record
+    grant: boolean;
     generation: Generation;
     buffer: Buffer;
   end;
@@ -105,7 +113,16 @@ type
     entry: Entry;
     buffer: Buffer;
     line: Line;
+    granted: boolean;
     performed: boolean;
+  end;
+
+  WriteBeat: record
+    other: boolean;
+    generation: Generation;
+    buffer: Buffer;
+    line: Line;
+    value: Version;
   end;
 
   MemoryBeats: record
@@ -134,6 +151,10 @@ var
   memory_queue: array [MemoryIndex] of MemoryRequest;
   memory_count: MemoryCount;
   memory_beats: array [Generation] of array [Buffer] of MemoryBeats;
+  channel: array [ChannelIndex] of WriteBeat;
+  channel_count: ChannelCount;
+  other: enum { OTHER_IDLE, OTHER_GRANTED, OTHER_SENT, OTHER_DONE };
+  other_beats: 0..1;
 
   latest_masks: Masks;
 
@@ -207,6 +228,13 @@ begin
       end;
     end;
   end;
+  for i: ChannelIndex do
+    if i < channel_count then
+      if !channel[i].other & channel[i].line = l then
+        channel[i].value := older(channel[i].value);
+      end;
+    end;
+  end;
 end;
 
 -- channels
@@ -244,13 +272,6 @@ begin
   error "rxrsp overflow";
 end;
 
-procedure memory_put(r: MemoryRequest);
-begin
-  assert memory_count < MEMORY_DEPTH "memory queue overflow";
-  memory_queue[memory_count] := r;
-  memory_count := memory_count + 1;
-end;
-
 procedure memory_remove(k: MemoryIndex);
 begin
   for i: MemoryIndex do
@@ -260,6 +281,133 @@ begin
   end;
   memory_count := memory_count - 1;
   undefine memory_queue[memory_count];
+end;
+
+-- once memory sees a newer transfer it drops every write that a reset cut short
+procedure memory_drop_cut();
+var found: boolean;
+    k: MemoryIndex;
+begin
+  for t: MemoryIndex do
+    found := false;
+    for i: MemoryIndex do
+      if !found & i < memory_count then
+        if memory_queue[i].write & !memory_queue[i].performed & memory_queue[i].generation != generation then
+          found := true;
+          k := i;
+        end;
+      end;
+    end;
+    if found then
+      undefine memory_beats[memory_queue[k].generation][memory_queue[k].buffer];
+      memory_beats[memory_queue[k].generation][memory_queue[k].buffer].count := 0;
+      memory_remove(k);
+    end;
+  end;
+end;
+
+-- a request from the slice, which shows memory the current generation
+procedure memory_put(r: MemoryRequest);
+begin
+  if DROP_CUT_WRITE then
+    memory_drop_cut();
+  end;
+  assert memory_count < MEMORY_DEPTH "memory queue overflow";
+  memory_queue[memory_count] := r;
+  memory_count := memory_count + 1;
+end;
+
+function write_buffers_used(): MemoryCount;
+var n: MemoryCount;
+begin
+  n := 0;
+  if other = OTHER_GRANTED | other = OTHER_SENT then
+    n := n + 1;
+  end;
+  for k: MemoryIndex do
+    if k < memory_count then
+      if memory_queue[k].write then
+        if memory_queue[k].granted & n < MEMORY_DEPTH then
+          n := n + 1;
+        end;
+      end;
+    end;
+  end;
+  return n;
+end;
+
+function slice_write_waits(): boolean;
+begin
+  for k: MemoryIndex do
+    if k < memory_count then
+      if memory_queue[k].write then
+        if !memory_queue[k].granted then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+-- memory takes the beat at the head of its data channel only into the write buffer reserved for its write
+function beat_has_buffer(m: WriteBeat): boolean;
+begin
+  if m.other then
+    return other = OTHER_SENT;
+  end;
+  for k: MemoryIndex do
+    if k < memory_count then
+      if memory_queue[k].write then
+        if memory_queue[k].generation = m.generation & memory_queue[k].buffer = m.buffer & memory_queue[k].granted then
+          return true;
+        end;
+      end;
+    end;
+  end;
+  return false;
+end;
+
+procedure memory_takes_beats();
+var m: WriteBeat;
+    go: boolean;
+begin
+  go := true;
+  for t: ChannelIndex do
+    if go & channel_count > 0 then
+      m := channel[0];
+      go := beat_has_buffer(m);
+      if go then
+        for i: ChannelIndex do
+          if i < channel_count - 1 then
+            channel[i] := channel[i + 1];
+          end;
+        end;
+        channel_count := channel_count - 1;
+        undefine channel[channel_count];
+        if m.other then
+          if other_beats = 1 then
+            other := OTHER_DONE;
+            other_beats := 0;
+          else
+            other_beats := 1;
+          end;
+        else
+          assert memory_beats[m.generation][m.buffer].count < 2 "third beat of a memory write";
+          memory_beats[m.generation][m.buffer].count := memory_beats[m.generation][m.buffer].count + 1;
+          memory_beats[m.generation][m.buffer].line := m.line;
+          memory_beats[m.generation][m.buffer].value := m.value;
+        end;
+      end;
+    end;
+  end;
+end;
+
+procedure channel_put(m: WriteBeat);
+begin
+  assert channel_count < CHANNEL_DEPTH "memory data channel overflow";
+  channel[channel_count] := m;
+  channel_count := channel_count + 1;
 end;
 
 -- responses reach the cores at once
@@ -458,7 +606,9 @@ begin
        & (forall b: Buffer do writeback[b].state = FREE endforall)
        & (forall s: DataSlot do isundefined(rxdat[s].kind) endforall)
        & (forall s: ResponseSlot do isundefined(rxrsp[s].generation) endforall)
-       & memory_count = 0;
+       & memory_count = 0
+       & channel_count = 0
+       & other != OTHER_GRANTED & other != OTHER_SENT;
 end;
 
 startstate
@@ -497,6 +647,10 @@ startstate
       memory_beats[g][b].count := 0;
     end;
   end;
+  undefine channel;
+  channel_count := 0;
+  other := OTHER_IDLE;
+  other_beats := 0;
 end;
 
 -- a request reaches the port while the queue has a credit
@@ -814,20 +968,10 @@ ruleset e: Entry; r: Requester do
   end;
 end;
 
--- writeback buffers send their beats, then the write request
+-- writeback buffers send the write request, then the beats once memory has granted it
 ruleset b: Buffer do
-  rule "writeback buffer sends its beats"
-    writeback[b].state = (BEATS_BEFORE_WRITE_REQUEST ? FULL : REQUEST_FIRST)
-  ==>
-  begin
-    memory_beats[generation][b].count := 2;
-    memory_beats[generation][b].line := writeback[b].line;
-    memory_beats[generation][b].value := writeback[b].value;
-    writeback[b].state := (BEATS_BEFORE_WRITE_REQUEST ? BEATS_SENT : REQUEST_SENT);
-  end;
-
   rule "writeback buffer sends its write request"
-    writeback[b].state = (BEATS_BEFORE_WRITE_REQUEST ? BEATS_SENT : FULL)
+    writeback[b].state = FULL
   ==>
   var request: MemoryRequest;
   begin
@@ -836,10 +980,66 @@ ruleset b: Buffer do
     request.generation := generation;
     request.buffer := b;
     request.line := writeback[b].line;
+    request.granted := false;
     request.performed := false;
     memory_put(request);
-    writeback[b].state := (BEATS_BEFORE_WRITE_REQUEST ? REQUEST_SENT : REQUEST_FIRST);
+    writeback[b].state := REQUESTED;
+    writeback[b].granted := false;
   end;
+
+  rule "writeback buffer sends beat 0"
+    writeback[b].state = REQUESTED & (writeback[b].granted | !WRITE_GRANT) & channel_count < CHANNEL_DEPTH
+  ==>
+  var m: WriteBeat;
+  begin
+    undefine m;
+    m.other := false;
+    m.generation := generation;
+    m.buffer := b;
+    m.line := writeback[b].line;
+    m.value := writeback[b].value;
+    channel_put(m);
+    memory_takes_beats();
+    writeback[b].state := ONE_BEAT;
+  end;
+
+  rule "writeback buffer sends beat 1"
+    writeback[b].state = ONE_BEAT & channel_count < CHANNEL_DEPTH
+  ==>
+  var m: WriteBeat;
+  begin
+    undefine m;
+    m.other := false;
+    m.generation := generation;
+    m.buffer := b;
+    m.line := writeback[b].line;
+    m.value := writeback[b].value;
+    channel_put(m);
+    memory_takes_beats();
+    writeback[b].state := TWO_BEATS;
+  end;
+end;
+
+-- the other writer competes for memory's write buffer only while a write of the slice waits for one
+rule "memory grants the other writer"
+  other = OTHER_IDLE & write_buffers_used() < MEMORY_WRITE_BUFFERS & slice_write_waits()
+==>
+begin
+  cover "slice write waits behind the other writer" true;
+  other := OTHER_GRANTED;
+end;
+
+rule "other writer sends its beats"
+  other = OTHER_GRANTED & channel_count + 2 <= CHANNEL_DEPTH
+==>
+var m: WriteBeat;
+begin
+  undefine m;
+  m.other := true;
+  channel_put(m);
+  channel_put(m);
+  other := OTHER_SENT;
+  memory_takes_beats();
 end;
 
 -- memory serves its requests in any order
@@ -864,9 +1064,42 @@ ruleset k: MemoryIndex do
     memory_remove(k);
   end;
 
-  rule "memory performs a write"
+  rule "memory grants a write"
     k < memory_count
-    & (k < memory_count ? memory_queue[k].write : false)
+    & (k < memory_count ? memory_queue[k].write & !memory_queue[k].granted : false)
+    & write_buffers_used() < MEMORY_WRITE_BUFFERS
+    & (!WRITE_GRANT | exists s: ResponseSlot do isundefined(rxrsp[s].generation) endexists)
+  ==>
+  var response: ResponseMessage;
+  begin
+    -- without the grant, memory still reserves a write buffer before it takes the beats
+    memory_queue[k].granted := true;
+    if WRITE_GRANT then
+      response.grant := true;
+      response.generation := memory_queue[k].generation;
+      response.buffer := memory_queue[k].buffer;
+      rxrsp_put(response);
+    end;
+    memory_takes_beats();
+  end;
+
+  -- a write that a reset cut short is also dropped by a time-out, since the slice may send nothing newer
+  rule "memory drops a write cut by a reset"
+    DROP_CUT_WRITE & CUT_WRITE_TIMEOUT
+    & k < memory_count
+    & (k < memory_count ? memory_queue[k].write & !memory_queue[k].performed
+                          & memory_queue[k].generation != generation : false)
+  ==>
+  begin
+    cover "granted write dropped after the reset" memory_queue[k].granted;
+    undefine memory_beats[memory_queue[k].generation][memory_queue[k].buffer];
+    memory_beats[memory_queue[k].generation][memory_queue[k].buffer].count := 0;
+    memory_remove(k);
+  end;
+
+  rule "memory completes a write"
+    k < memory_count
+    & (k < memory_count ? memory_queue[k].write & memory_queue[k].granted : false)
     & (k < memory_count ? memory_queue[k].performed
                           | memory_beats[memory_queue[k].generation][memory_queue[k].buffer].count = 2 : false)
     & exists s: ResponseSlot do isundefined(rxrsp[s].generation) endexists
@@ -882,6 +1115,7 @@ ruleset k: MemoryIndex do
       undefine memory_beats[g][b];
       memory_beats[g][b].count := 0;
     end;
+    response.grant := false;
     response.generation := g;
     response.buffer := b;
     rxrsp_put(response);
@@ -890,7 +1124,7 @@ ruleset k: MemoryIndex do
 end;
 
 ruleset s: ResponseSlot do
-  rule "slice takes a write completion"
+  rule "slice takes a grant or write completion"
     !isundefined(rxrsp[s].generation)
   ==>
   var m: ResponseMessage;
@@ -898,12 +1132,19 @@ ruleset s: ResponseSlot do
     m := rxrsp[s];
     undefine rxrsp[s];
     if RESET_GENERATION & m.generation != generation then
-      cover "stale write completion dropped" true;
+      cover "stale grant dropped" m.grant;
+      cover "stale write completion dropped" !m.grant;
       return;
     end;
-    assert writeback[m.buffer].state = REQUEST_SENT "write completion with no write";
-    undefine writeback[m.buffer];
-    writeback[m.buffer].state := FREE;
+    if m.grant then
+      assert (writeback[m.buffer].state = REQUESTED | writeback[m.buffer].state = ONE_BEAT
+              | writeback[m.buffer].state = TWO_BEATS) & !writeback[m.buffer].granted "grant with no write";
+      writeback[m.buffer].granted := true;
+    else
+      assert writeback[m.buffer].state = TWO_BEATS & (writeback[m.buffer].granted | !WRITE_GRANT) "write completion with no write";
+      undefine writeback[m.buffer];
+      writeback[m.buffer].state := FREE;
+    end;
   end;
 end;
 
@@ -943,10 +1184,14 @@ begin
     end;
   end;
 
-  -- writes sent before the reset reach memory first, and what memory then holds is the latest data
+  -- writes sent whole before the reset reach memory first, and what memory then holds is the latest data
+  memory_takes_beats();
   for i: MemoryIndex do
     if i < memory_count then
       if memory_queue[i].write & !memory_queue[i].performed then
+        cover "write cut by the reset before its grant" !memory_queue[i].granted;
+        cover "write cut by the reset between its beats"
+          memory_beats[memory_queue[i].generation][memory_queue[i].buffer].count = 1;
         if memory_beats[memory_queue[i].generation][memory_queue[i].buffer].count = 2 then
           memory[memory_queue[i].line] := memory_beats[memory_queue[i].generation][memory_queue[i].buffer].value;
           undefine memory_beats[memory_queue[i].generation][memory_queue[i].buffer];
@@ -956,7 +1201,6 @@ begin
       end;
     end;
   end;
-  cover "writeback beats left without their request" exists b: Buffer do memory_beats[(generation + 3) % 4][b].count = 2 endexists;
   for l: Line do
     memory[l] := 0;
   end;
@@ -964,6 +1208,13 @@ begin
     for b: Buffer do
       if memory_beats[g][b].count > 0 then
         memory_beats[g][b].value := 0;
+      end;
+    end;
+  end;
+  for i: ChannelIndex do
+    if i < channel_count then
+      if !channel[i].other then
+        channel[i].value := 0;
       end;
     end;
   end;
