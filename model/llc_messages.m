@@ -283,40 +283,6 @@ begin
   undefine memory_queue[memory_count];
 end;
 
--- once memory sees a newer transfer it drops every write that a reset cut short
-procedure memory_drop_cut();
-var found: boolean;
-    k: MemoryIndex;
-begin
-  for t: MemoryIndex do
-    found := false;
-    for i: MemoryIndex do
-      if !found & i < memory_count then
-        if memory_queue[i].write & !memory_queue[i].performed & memory_queue[i].generation != generation then
-          found := true;
-          k := i;
-        end;
-      end;
-    end;
-    if found then
-      undefine memory_beats[memory_queue[k].generation][memory_queue[k].buffer];
-      memory_beats[memory_queue[k].generation][memory_queue[k].buffer].count := 0;
-      memory_remove(k);
-    end;
-  end;
-end;
-
--- a request from the slice, which shows memory the current generation
-procedure memory_put(r: MemoryRequest);
-begin
-  if DROP_CUT_WRITE then
-    memory_drop_cut();
-  end;
-  assert memory_count < MEMORY_DEPTH "memory queue overflow";
-  memory_queue[memory_count] := r;
-  memory_count := memory_count + 1;
-end;
-
 function write_buffers_used(): MemoryCount;
 var n: MemoryCount;
 begin
@@ -368,15 +334,35 @@ begin
   return false;
 end;
 
+-- a beat of a write that memory has dropped is discarded
+function beat_dropped(m: WriteBeat): boolean;
+begin
+  if m.other then
+    return false;
+  end;
+  for k: MemoryIndex do
+    if k < memory_count then
+      if memory_queue[k].write then
+        if memory_queue[k].generation = m.generation & memory_queue[k].buffer = m.buffer then
+          return false;
+        end;
+      end;
+    end;
+  end;
+  return true;
+end;
+
 procedure memory_takes_beats();
 var m: WriteBeat;
     go: boolean;
+    dropped: boolean;
 begin
   go := true;
   for t: ChannelIndex do
     if go & channel_count > 0 then
       m := channel[0];
-      go := beat_has_buffer(m);
+      dropped := beat_dropped(m);
+      go := dropped | beat_has_buffer(m);
       if go then
         for i: ChannelIndex do
           if i < channel_count - 1 then
@@ -385,7 +371,8 @@ begin
         end;
         channel_count := channel_count - 1;
         undefine channel[channel_count];
-        if m.other then
+        if dropped then
+        elsif m.other then
           if other_beats = 1 then
             other := OTHER_DONE;
             other_beats := 0;
@@ -401,6 +388,41 @@ begin
       end;
     end;
   end;
+end;
+
+-- once memory sees a newer transfer it drops every write that a reset cut short
+procedure memory_drop_cut();
+var found: boolean;
+    k: MemoryIndex;
+begin
+  for t: MemoryIndex do
+    found := false;
+    for i: MemoryIndex do
+      if !found & i < memory_count then
+        if memory_queue[i].write & !memory_queue[i].performed & memory_queue[i].generation != generation then
+          found := true;
+          k := i;
+        end;
+      end;
+    end;
+    if found then
+      undefine memory_beats[memory_queue[k].generation][memory_queue[k].buffer];
+      memory_beats[memory_queue[k].generation][memory_queue[k].buffer].count := 0;
+      memory_remove(k);
+    end;
+  end;
+end;
+
+-- a request from the slice, which shows memory the current generation
+procedure memory_put(r: MemoryRequest);
+begin
+  if DROP_CUT_WRITE then
+    memory_drop_cut();
+    memory_takes_beats();
+  end;
+  assert memory_count < MEMORY_DEPTH "memory queue overflow";
+  memory_queue[memory_count] := r;
+  memory_count := memory_count + 1;
 end;
 
 procedure channel_put(m: WriteBeat);
@@ -1095,6 +1117,7 @@ ruleset k: MemoryIndex do
     undefine memory_beats[memory_queue[k].generation][memory_queue[k].buffer];
     memory_beats[memory_queue[k].generation][memory_queue[k].buffer].count := 0;
     memory_remove(k);
+    memory_takes_beats();
   end;
 
   rule "memory completes a write"
