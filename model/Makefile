@@ -9,9 +9,10 @@ RUMUR := rumur
 DEADLOCK_llc_messages := stuck
 DEADLOCK_llc_pipeline := stuttering
 
-MESSAGE_RULES := RESET_GENERATION RETIRE_VICTIM_AT_LINE_WRITE WRITEBACK_COMPARE BEATS_BEFORE_WRITE_REQUEST
+MESSAGE_RULES := RESET_GENERATION RETIRE_VICTIM_AT_LINE_WRITE WRITEBACK_COMPARE WRITE_GRANT \
+                 DROP_CUT_WRITE CUT_WRITE_TIMEOUT
 PIPELINE_RULES := ENQUEUE_AFTER_UPDATE MERGE_UNTIL_FILL WRITEBACK_COMPARE_LIVE RETIRE_VICTIM_AT_LINE_WRITE \
-                  RESET_GENERATION CREDIT_STALE LOOKUP_SEES_RETIRE
+                  RESET_GENERATION CREDIT_STALE LOOKUP_SEES_RETIRE MISS_RESERVATION
 
 .PHONY: all faults fault clean
 .SECONDARY:

@@ -4,7 +4,7 @@ const
   RESET_LIMIT: 1;
   RXDAT_CREDITS: 2;
   RXRSP_CREDITS: 1;
-  MEMORY_DEPTH: 4;
+  MEMORY_DEPTH: 3;
   COMMAND_DEPTH: 2;
 
 -- design rules, set false only by the fault runs
@@ -15,6 +15,7 @@ const
   RESET_GENERATION: true;
   CREDIT_STALE: true;
   LOOKUP_SEES_RETIRE: true;
+  MISS_RESERVATION: true;
 
 type
   Core: scalarset(2);
@@ -32,7 +33,7 @@ type
 
   Op: enum { READ, DIRTY, CLEAN };
   Arrival: enum { NOTHING, ARRIVE_READ, ARRIVE_DIRTY, ARRIVE_CLEAN };
-  MemoryAction: enum { MEMORY_IDLE, FILL_BEAT0, FILL_BEAT1, WRITE_DONE };
+  MemoryAction: enum { MEMORY_IDLE, FILL_BEAT0, FILL_BEAT1, WRITE_GRANT, WRITE_DONE, WRITE_DROP };
 
   CoreState: record
     state: enum { IDLE, WAITING, GRANTED };
@@ -50,6 +51,7 @@ type
     line: Line;
     issued: boolean;
     retry: boolean;
+    turned_away: boolean;
     older: array [Slot] of boolean;
     same_set: array [Slot] of boolean;
     same_line: array [Slot] of boolean;
@@ -81,7 +83,7 @@ type
   end;
 
   WritebackBuffer: record
-    state: enum { FREE, ALLOCATED, FULL, SENT };
+    state: enum { FREE, ALLOCATED, FULL, REQUESTED, GRANT_RECEIVED, SENT };
     line: Line;
     value: Version;
   end;
@@ -120,6 +122,8 @@ type
     line: Line;
     value: Version;
     sent: array [Beat] of boolean;
+    granted: boolean;
+    data: boolean;
     performed: boolean;
   end;
 
@@ -130,6 +134,10 @@ var
   queue: Queue;
   miss: MissEntry;
   writeback: WritebackBuffer;
+  reserve: record
+    valid: boolean;
+    slot: Slot;
+  end;
   masks: array [Core] of boolean;
   generation: Generation;
   resets: 0..RESET_LIMIT;
@@ -204,7 +212,7 @@ begin
       miss.value := older(miss.value);
     end;
   end;
-  if writeback.state = FULL | writeback.state = SENT then
+  if writeback.state != FREE & writeback.state != ALLOCATED then
     if writeback.line = l then
       writeback.value := older(writeback.value);
     end;
@@ -212,7 +220,7 @@ begin
   memory[l] := older(memory[l]);
   for i: MemoryIndex do
     if i < memory_count then
-      if memory_queue[i].write & !memory_queue[i].performed then
+      if memory_queue[i].write & memory_queue[i].data & !memory_queue[i].performed then
         if memory_queue[i].line = l then
           memory_queue[i].value := older(memory_queue[i].value);
         end;
@@ -317,6 +325,8 @@ begin
   miss.state := UNUSED;
   undefine writeback;
   writeback.state := FREE;
+  undefine reserve;
+  reserve.valid := false;
   for s: Set do
     undefine tags[s];
     tags[s].valid := false;
@@ -406,12 +416,57 @@ begin
   return !memory_queue[k].write & !memory_queue[k].sent[b];
 end;
 
+function grant_possible(k: MemoryIndex): boolean;
+begin
+  if k >= memory_count | rxrsp_credits = 0 then
+    return false;
+  end;
+  if !memory_queue[k].write then
+    return false;
+  end;
+  return !memory_queue[k].granted;
+end;
+
 function write_possible(k: MemoryIndex): boolean;
 begin
   if k >= memory_count | rxrsp_credits = 0 then
     return false;
   end;
-  return memory_queue[k].write;
+  if !memory_queue[k].write then
+    return false;
+  end;
+  return memory_queue[k].granted & (memory_queue[k].data | memory_queue[k].performed);
+end;
+
+-- memory drops a write that a reset cut short when it sees a newer transfer or times out
+function drop_possible(k: MemoryIndex): boolean;
+begin
+  if k >= memory_count then
+    return false;
+  end;
+  if !memory_queue[k].write then
+    return false;
+  end;
+  return !memory_queue[k].performed & memory_queue[k].generation != generation;
+end;
+
+-- oldest request waiting for an entry, from the wait flags at the start of the cycle
+function oldest_waiting(j: Slot; q: Queue): boolean;
+begin
+  if !q[j].valid then
+    return false;
+  end;
+  if !q[j].retry then
+    return false;
+  end;
+  for i: Slot do
+    if i != j & q[i].valid then
+      if q[i].retry & q[j].older[i] then
+        return false;
+      end;
+    end;
+  end;
+  return true;
 end;
 
 ruleset zero_mask: boolean do
@@ -431,7 +486,9 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
     & (memory_action = MEMORY_IDLE & k = 0
        | memory_action = FILL_BEAT0 & !victim_beat & fill_possible(k, 0)
        | memory_action = FILL_BEAT1 & !victim_beat & fill_possible(k, 1)
-       | memory_action = WRITE_DONE & write_possible(k))
+       | memory_action = WRITE_GRANT & grant_possible(k)
+       | memory_action = WRITE_DONE & write_possible(k)
+       | memory_action = WRITE_DROP & drop_possible(k))
     & (arrival = NOTHING & arrival_line = 0
        | arrival != NOTHING & requests < REQUEST_LIMIT & core[arrival_core].state = IDLE
          & exists q: Slot do !queue[q].valid endexists)
@@ -440,6 +497,13 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       old_miss: MissEntry;
       old_writeback: WritebackBuffer;
       old_status: Status;
+      old_reserve: boolean;
+      holder: Slot;
+      turned: array [Slot] of boolean;
+      release: boolean;
+      table_full: boolean;
+      entry_full: boolean;
+      keep: boolean;
       command: Command;
       retire: boolean;
       port_busy: boolean;
@@ -460,6 +524,13 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
     old_miss := miss;
     old_writeback := writeback;
     old_status := status;
+    old_reserve := reserve.valid;
+    if old_reserve then
+      holder := reserve.slot;
+    end;
+    for i: Slot do
+      turned[i] := false;
+    end;
     retire := retiring(old_miss);
     merged := false;
     allocated := false;
@@ -604,7 +675,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       command_credits := command_credits - 1;
     end;
 
-    -- retire frees the entry and wakes the requests that wait for one
+    -- retire frees the entry
     if retire then
       undefine miss;
       miss.state := UNUSED;
@@ -612,7 +683,6 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
         if queue[i].valid then
           queue[i].miss_set := false;
           queue[i].miss_line := false;
-          queue[i].retry := false;
         end;
       end;
     end;
@@ -634,13 +704,18 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       elsif queue[q].op = CLEAN & (old_status.hit | !masks[c]) then
         send_completion(c);
         free_slot(q);
-      elsif old_miss.state != UNUSED then
-        -- in the retire cycle the request waits without the flag, because the wake-up has already gone
-        cover "lookup finds no free entry" !retire;
+      elsif old_miss.state != UNUSED | old_reserve & holder != q then
+        -- the last free entry is kept for the holder of the reservation
+        cover "lookup finds no free entry" old_miss.state != UNUSED & !retire;
         cover "lookup finds the entry retiring" retire;
+        cover "free entry kept for the holder" old_miss.state = UNUSED;
         queue[q].issued := false;
-        queue[q].retry := !(retire & LOOKUP_SEES_RETIRE);
+        queue[q].turned_away := true;
+        turned[q] := true;
       else
+        assert !exists j: Slot do j != q & queue[j].valid & queue[j].turned_away & queue[q].arrived_before[j] endexists
+               "a younger request takes the entry ahead of one turned away";
+        cover "holder of the reservation allocates" old_reserve & holder = q;
         cover "victim write hits" queue[q].op != READ & old_status.hit;
         cover "clean victim is allocated" queue[q].op = CLEAN;
         cover "read miss with a zero mask" queue[q].op = READ & !masks[c];
@@ -693,6 +768,45 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       end;
     end;
 
+    -- wait flags: a retire, or a free entry at the start of the cycle, lets the holder of the reservation
+    -- (without one, the oldest waiting request) try again, and with no reservation a free entry releases all
+    entry_full := allocated | old_miss.state != UNUSED;
+    table_full := entry_full | old_reserve;
+    for j: Slot do
+      if old_queue[j].valid & queue[j].valid then
+        if old_reserve then
+          release := holder = j;
+        else
+          release := oldest_waiting(j, old_queue);
+        end;
+        release := (retire | LOOKUP_SEES_RETIRE & !entry_full) & release | LOOKUP_SEES_RETIRE & !table_full;
+        if turned[j] then
+          queue[j].retry := true;
+        elsif release then
+          queue[j].retry := false;
+        end;
+      end;
+    end;
+
+    -- the reservation follows the oldest waiting request from the cycle after it is turned away,
+    -- and stays with its holder through the retry until the holder resolves
+    keep := false;
+    if old_reserve then
+      keep := queue[holder].valid
+            & !exists i: Slot do i != holder & old_queue[i].valid & old_queue[i].retry & old_queue[holder].older[i] endexists;
+    end;
+    if !keep then
+      undefine reserve;
+      reserve.valid := false;
+      for j: Slot do
+        if MISS_RESERVATION & oldest_waiting(j, old_queue) then
+          reserve.valid := true;
+          reserve.slot := j;
+        end;
+      end;
+    end;
+    cover "reservation passes to another request" old_reserve & reserve.valid & reserve.slot != holder;
+
     -- rxdat beat
     if memory_action = FILL_BEAT0 | memory_action = FILL_BEAT1 | victim_beat then
       if victim_beat then
@@ -730,39 +844,73 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       end;
     end;
 
-    -- rxrsp completion
-    if memory_action = WRITE_DONE then
+    -- rxrsp grant or completion, or a write that memory drops
+    if memory_action = WRITE_GRANT | memory_action = WRITE_DONE then
       g := memory_queue[k].generation;
-      if !memory_queue[k].performed then
-        memory[memory_queue[k].line] := memory_queue[k].value;
+      if memory_action = WRITE_GRANT then
+        memory_queue[k].granted := true;
+
+        -- after a stale grant nothing that memory does with the write reaches the slice
+        if g != generation then
+          memory_remove(k);
+        end;
+      else
+        if !memory_queue[k].performed then
+          memory[memory_queue[k].line] := memory_queue[k].value;
+        end;
+        memory_remove(k);
       end;
-      memory_remove(k);
       rxrsp_credits := rxrsp_credits - 1;
       if g != generation & RESET_GENERATION then
-        cover "stale completion dropped" true;
+        cover "stale grant dropped" memory_action = WRITE_GRANT;
+        cover "stale completion dropped" memory_action = WRITE_DONE;
         rxrsp_return := CREDIT_STALE;
       else
         rxrsp_return := true;
-        assert old_writeback.state = SENT "write completion with no write";
-        undefine writeback;
-        writeback.state := FREE;
-        for i: Slot do
-          if queue[i].valid then
-            queue[i].buffer_line := false;
+        if memory_action = WRITE_GRANT then
+          assert old_writeback.state = REQUESTED "grant with no write";
+          writeback.state := GRANT_RECEIVED;
+        else
+          assert old_writeback.state = SENT "write completion with no write";
+          undefine writeback;
+          writeback.state := FREE;
+          for i: Slot do
+            if queue[i].valid then
+              queue[i].buffer_line := false;
+            end;
           end;
         end;
       end;
     end;
+    if memory_action = WRITE_DROP then
+      memory_remove(k);
+    end;
 
-    -- writeback buffer sends its write to memory
+    -- writeback buffer sends its write request, and its beats once memory has granted it
     if old_writeback.state = FULL then
       undefine request;
       request.write := true;
       request.generation := generation;
       request.line := writeback.line;
-      request.value := writeback.value;
+      request.granted := false;
+      request.data := false;
       request.performed := false;
       memory_put(request);
+      writeback.state := REQUESTED;
+    end;
+    if old_writeback.state = GRANT_RECEIVED then
+      found := false;
+      for i: MemoryIndex do
+        if !found & i < memory_count then
+          if memory_queue[i].write & memory_queue[i].generation = generation then
+            assert memory_queue[i].granted & !memory_queue[i].data "beats with no granted write";
+            memory_queue[i].data := true;
+            memory_queue[i].value := writeback.value;
+            found := true;
+          end;
+        end;
+      end;
+      assert found "beats with no write request";
       writeback.state := SENT;
     end;
 
@@ -789,6 +937,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       queue[n].op := (arrival = ARRIVE_READ ? READ : (arrival = ARRIVE_DIRTY ? DIRTY : CLEAN));
       queue[n].issued := false;
       queue[n].retry := false;
+      queue[n].turned_away := false;
       for j: Slot do
         queue[n].older[j] := false;
         queue[n].same_set[j] := false;
@@ -835,6 +984,8 @@ end;
 rule "warm reset"
   resets < RESET_LIMIT
 ==>
+var found: boolean;
+    k: MemoryIndex;
 begin
   resets := resets + 1;
   generation := (generation + 1) % 4;
@@ -853,11 +1004,27 @@ begin
   -- writes sent before the reset reach memory first, and what memory then holds is the latest data
   for i: MemoryIndex do
     if i < memory_count then
-      if memory_queue[i].write & !memory_queue[i].performed then
+      if memory_queue[i].write & memory_queue[i].data & !memory_queue[i].performed then
         memory[memory_queue[i].line] := memory_queue[i].value;
         memory_queue[i].performed := true;
         undefine memory_queue[i].value;
       end;
+    end;
+  end;
+  -- nothing that memory does with a granted write cut short reaches the slice again
+  for t: MemoryIndex do
+    found := false;
+    for i: MemoryIndex do
+      if !found & i < memory_count then
+        if memory_queue[i].write & !memory_queue[i].performed & memory_queue[i].granted then
+          found := true;
+          k := i;
+        end;
+      end;
+    end;
+    if found then
+      cover "reset cuts a granted write" true;
+      memory_remove(k);
     end;
   end;
   for l: Line do
