@@ -477,12 +477,15 @@ end;
 
 
 -- one clock cycle
+-- a core parameter that the cycle leaves unused copies the other, so the same cycle is not fired twice
 ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
         memory_action: MemoryAction; k: MemoryIndex; victim_beat: boolean; beat_core: Core;
         bank_wait: boolean do
   rule "cycle"
     (!bank_wait | command_count > 0)
     & (!victim_beat | core[beat_core].state = GRANTED & rxdat_credits > 0)
+    & (victim_beat | beat_core = arrival_core)
+    & (arrival != NOTHING | !victim_beat | arrival_core = beat_core)
     & (memory_action = MEMORY_IDLE & k = 0
        | memory_action = FILL_BEAT0 & !victim_beat & fill_possible(k, 0)
        | memory_action = FILL_BEAT1 & !victim_beat & fill_possible(k, 1)
