@@ -13,8 +13,10 @@ a cover statement that no state reaches.
 
 Each rule of the design that the models depend on is a Boolean constant at the
 top of its model. ``make -C model faults`` sets each of them false in turn and
-requires a counterexample, so every check below is seen to fail once. The
-counterexamples are kept as directed testbench cases in ``tests/cases/``.
+requires a counterexample, so every check below is seen to fail once. Most
+counterexamples are kept as directed testbench cases in ``tests/cases/``. Those
+of the memory write grant, the cut memory writes and the miss-status
+reservation have no case yet (see Findings).
 
 Common abstractions
 -------------------
@@ -37,10 +39,17 @@ A warm reset empties the slice in one step and advances the reset generation.
 Requests that the slice had accepted are lost. A core that already holds a
 grant still sends its data beats with the old generation. Memory keeps every
 request, and its replies arrive after the reset with the old generation. Writes
-that memory had received before the reset are performed before any request
-sent after it, and the contents of memory then count as the latest data. The
-testbench's memory agent behaves the same way at the reset of the crosspoint
-port.
+that memory had received whole before the reset are performed before any
+request sent after it, and the contents of memory then count as the latest
+data. The testbench's memory agent behaves the same way at the reset of the
+crosspoint port.
+
+A memory write that the reset cuts short (not yet granted, or granted with
+fewer than two beats sent) never receives its remaining beats. Memory may
+still grant it, and the grant reaches the slice with the old generation. The
+Interface chapter has memory drop such a write once it sees a transfer of a
+newer generation. The models also let memory drop it at any time after the
+reset, as a time-out would (see Findings).
 
 Message model
 -------------
@@ -51,9 +60,25 @@ the request queue has a credit. The slice resolves the lookup of any eligible
 queued request in one step, using the eligibility rules of the Architecture
 chapter (Issue). Grants, read data and completions reach the cores at once.
 Fill beats, victim beats and configuration beats travel to the slice as
-separate messages in any order, and so do memory's write completions. Memory
-requests wait in memory until memory serves them. A writeback buffer sends its
-two beats and then its write request.
+separate messages in any order, and so do memory's grants and write
+completions. Memory requests wait in memory until memory serves them, in any
+order.
+
+A writeback buffer sends its write request, waits for memory's grant, sends
+beat 0 and beat 1 in two steps, and is freed by the completion. Memory grants a
+write only when it can reserve one of its write buffers, and it completes the
+write once both beats are in that buffer. The beats of all writers reach memory
+over one data channel, in order. Memory takes the beat at the head of the
+channel only into the write buffer reserved for its write, so a beat without a
+reservation stops every beat behind it. Memory takes a beat whose write holds
+a buffer in the step that sends the beat or grants the write. Taking it later
+would change nothing that the slice sees, since the completion can still come
+at any later step. Memory discards the beats of a write that it has dropped.
+
+Memory has one write buffer, which the slice shares with one other writer. The
+other writer is granted the buffer only while a write of the slice waits for a
+grant, which is the only time the two compete. It then sends its two beats and
+is completed when memory has taken them. It writes once in each run.
 
 .. list-table:: Sizes of the message model
    :header-rows: 1
@@ -80,13 +105,19 @@ two beats and then its write request.
      - 1
      - 3
    * - messages in flight to the slice
-     - 4 data beats, 2 completions
+     - 4 data beats, 2 grants or completions
      - rxdat 4 credits, rxrsp 4 credits
    * - requests queued in memory
      - 6
      - not limited by the slice
-   * - requests per run
+   * - memory write buffers
+     - 1, shared with one other writer
+     - not specified
+   * - beats in the data channel into memory
      - 4
+     - not specified
+   * - requests per run
+     - 3
      -
    * - warm resets per run
      - 1
@@ -100,24 +131,28 @@ The model checks the following.
 - No message reaches a state that does not expect it. Examples are a grant,
   read data or a completion to a core that is not waiting for one, a fill or
   victim beat for an entry of another kind, a duplicate beat, a configuration
-  beat with no granted write and a completion with no write.
+  beat with no granted write, a memory grant for a buffer that has not sent its
+  request or was already granted, and a completion before both beats.
 - No two miss-status entries hold the same set.
-- No state is left with a request or message in flight and no rule enabled.
+- No state is left with a request or message in flight, a write in memory or
+  the other writer's write unfinished, and no rule enabled.
 
-Every rule moves a request or a message forward and the number of requests is
-bounded, so the model has no cycle apart from the one rule that is enabled once
-the slice has drained. Every run of rules therefore ends in a state with no
-other rule enabled, and the checker's stuck-state detection finds every state
-from which the slice cannot drain, lost responses included.
+Every rule moves a request or a message forward and the number of requests and
+of the other writer's writes is bounded, so the model has no cycle apart from
+the one rule that is enabled once the slice has drained. Every run of rules
+therefore ends in a state with no other rule enabled, and the checker's
+stuck-state detection finds every state from which the slice cannot drain,
+lost responses included.
 
 Pipeline model
 --------------
 
 ``model/llc_pipeline.m`` is one rule per clock cycle. The rule takes the
 environment's choices for the cycle as parameters: a request at the port, a
-fill beat or write completion from memory, a victim beat from a core, and
-whether the bank executes a command. The top's decisions read the registers as
-they were at the start of the cycle, and the steps are applied in this order.
+fill beat, write grant or write completion from memory (or memory dropping a
+write that a reset cut short), a victim beat from a core, and whether the bank
+executes a command. The top's decisions read the registers as they were at the
+start of the cycle, and the steps are applied in this order.
 
 .. list-table:: Steps of one cycle
    :header-rows: 1
@@ -140,18 +175,29 @@ they were at the start of the cycle, and the steps are applied in this order.
        bank as a lookup.
    * - retire
      - An entry whose retire conditions held at the start of the cycle is
-       freed, and every request that waits for an entry is woken.
+       freed.
    * - lookup result
      - An evict read's status fills the writeback buffer. A lookup's status
        resolves its queue entry as a read hit, a completion of a clean victim,
-       an allocation of the entry, or a return to waiting when the entry is
-       busy.
+       an allocation of the entry, or a return to waiting (turned away) when
+       the entry is busy or is kept for the holder of the reservation.
+   * - wait flags
+     - A turned-away request sets its wait flag. A retire, or a free entry at
+       the start of the cycle, releases the holder of the reservation, or
+       without one the oldest waiting request. With no reservation, a free
+       entry that no lookup takes in the cycle releases every waiting request.
+   * - reservation
+     - Unless its holder stays in the queue and no older request waits, the
+       reservation moves to the oldest request whose wait flag was set at the
+       start of the cycle, or lapses.
    * - rxdat, rxrsp
-     - A beat is written into the line buffer, or a completion frees the
-       writeback buffer. Transfers of another generation are dropped. Both
-       return their credit in the next cycle.
+     - A beat is written into the line buffer, a grant lets the writeback
+       buffer send its beats, or a completion frees the writeback buffer.
+       Transfers of another generation are dropped. Both return their credit
+       in the next cycle.
    * - writeback buffer
-     - A full buffer sends its write to memory.
+     - A full buffer sends its write request to memory. A granted buffer sends
+       both beats, which the model merges into one step.
    * - enqueue
      - A request at the port is written into a free queue slot, with its
        pairwise bits computed against the queue and the table as this cycle
@@ -183,7 +229,7 @@ queued request in every cycle.
    * - rxdat and rxrsp credits
      - 2 and 1
    * - requests queued in memory
-     - 4
+     - 3
    * - partition masks
      - all set, or zero for one core's partition, from power-on, and all set after the reset
    * - requests per run
@@ -192,22 +238,38 @@ queued request in every cycle.
      - 1
 
 The table has one entry because a lookup can only find every entry busy when
-there are fewer entries than sets in use, and the model uses two sets.
+there are fewer entries than sets in use, and the model uses two sets. With one
+entry the table never has two free entries, so the rule that lets another
+request allocate beside the entry kept for the holder is not exercised.
 
 The pipeline model makes the data, order and message checks of the message
 model, configuration aside. It also checks that every set has at most one
-issued lookup or live miss in every cycle, and that the bank's command credits
-and its FIFO occupancy add up to its depth. The order check uses an arrival
-order kept apart from the age matrix. Every state whose successors are
-all the same state is reported as a deadlock. Once the model has drained after
-its three requests it starts again from power-on.
+issued lookup or live miss in every cycle, that the bank's command credits
+and its FIFO occupancy add up to its depth, and that no request takes the entry
+while an older request that was turned away still waits for it. The order
+check uses an arrival order kept apart from the age matrix. Every state whose
+successors are all the same state is reported as a deadlock. Once the model
+has drained after its three requests it starts again from power-on.
+
+The last check stands in for starvation, which the models cannot express.
+Starvation is a request overtaken forever, a liveness property under fairness.
+rumur checks safety properties and a ``liveness`` property that only asks that
+a good state stays reachable from every state, which holds with or without the
+reservation because the cores can always stop sending. The model therefore
+checks the bounded form, no overtaking at all, and ``MISS_RESERVATION`` set
+false shows the first overtaking. It does not show the repetition, since the
+model has three requests per run. The check is stricter than the design, where
+a younger lookup can still take an entry in the cycle before the reservation
+moves to an older request that was just turned away. With one bank and two
+sets the model cannot reach that case, because the younger lookup would have to
+be in flight in the set of the live miss or of the older request.
 
 Results
 -------
 
 The figures are from one run of ``make -C model`` of the files committed with
-this chapter, with two threads for each checker. The whole target, compilation
-included, took 5 min 10 s.
+this chapter, with two threads for each checker, on a machine shared with
+other jobs. The whole target, compilation included, took 3 min 32 s.
 
 .. list-table::
    :header-rows: 1
@@ -219,20 +281,20 @@ included, took 5 min 10 s.
      - Bits per state
      - Result
    * - message
-     - 7,289,374
-     - 30,196,699
-     - 188 s
-     - 356
-     - no error, all 14 covers reached
+     - 487,863
+     - 1,714,423
+     - 16 s
+     - 422
+     - no error, all 18 covers reached
    * - pipeline
-     - 183,094
-     - 2,396,027
-     - 95 s
-     - 290
-     - no error, all 15 covers reached
+     - 253,982
+     - 1,779,631
+     - 158 s
+     - 295
+     - no error, all 20 covers reached
 
 The figures below are from one run of ``make -C model faults``, which followed
-it. Each line is the model with one rule set false. With two threads the first
+it and took 8 min 8 s. Each line is the model with one rule set false. With two threads the first
 error found, and the states explored until then, differ from run to run.
 
 .. list-table::
@@ -245,72 +307,113 @@ error found, and the states explored until then, differ from run to run.
    * - message
      - ``RESET_GENERATION``
      - fill beat for an entry with no read miss
-     - 827
+     - 825
    * - message
      - ``RETIRE_VICTIM_AT_LINE_WRITE``
      - invariant "one miss per set"
-     - 262,050
+     - 36,739
    * - message
      - ``WRITEBACK_COMPARE``
      - read returns stale data
-     - 1,860,491
+     - 124,229
    * - message
-     - ``BEATS_BEFORE_WRITE_REQUEST``
+     - ``WRITE_GRANT``
      - deadlock
-     - 1,330,628
+     - 119,343
+   * - message
+     - ``DROP_CUT_WRITE``
+     - deadlock
+     - 15,163
+   * - message
+     - ``CUT_WRITE_TIMEOUT``
+     - deadlock
+     - 99,719
    * - pipeline
      - ``ENQUEUE_AFTER_UPDATE``
      - invariant "one lookup or miss per set"
-     - 1,660
+     - 1,562
    * - pipeline
      - ``MERGE_UNTIL_FILL``
      - deadlock
-     - 89,172
+     - 106,679
    * - pipeline
      - ``WRITEBACK_COMPARE_LIVE``
      - read returns stale data
-     - 93,294
+     - 138,129
    * - pipeline
      - ``RETIRE_VICTIM_AT_LINE_WRITE``
      - invariant "one lookup or miss per set"
-     - 67,186
+     - 83,139
    * - pipeline
      - ``RESET_GENERATION``
      - beat for no entry
-     - 3,003
+     - 3,261
    * - pipeline
      - ``CREDIT_STALE``
      - deadlock
-     - 43,649
+     - 48,112
    * - pipeline
      - ``LOOKUP_SEES_RETIRE``
      - deadlock
-     - 83,256
+     - 95,939
+   * - pipeline
+     - ``MISS_RESERVATION``
+     - a younger request takes the entry ahead of one turned away
+     - 51,965
 
 Findings
 --------
 
-With the rules of the Architecture chapter and the decisions below, neither
-model finds an error. The models found the following.
+With the rules of the Architecture and Interface chapters, the decisions below
+and the time-out assumed for cut memory writes, neither model finds an error.
+The models found the following.
 
 A lookup result in the cycle of a retire
   A miss's lookup result arrives in the cycle in which the only entry retires.
   The request finds the table full and goes back to waiting for an entry to
   free, but the retire of that cycle has already woken the waiting requests,
   and nothing wakes it again. A later read of the same line waits behind it,
-  and the slice never drains. A request that finds the table full in a cycle
-  with a retire must therefore go back to waiting without the wait flag, so
-  that it issues again. Test: ``model_lookup_at_retire.case``.
+  and the slice never drains. A free entry at the start of a cycle therefore
+  also releases a waiting request (see Decisions). Test:
+  ``model_lookup_at_retire.case``.
 
 A memory write cut by a warm reset
-  The Interface chapter lets the beats of a memory write precede, follow or
-  surround its request. If the request goes first and a warm reset falls
-  before the beats, memory holds a write request that will never get its data,
-  and the model never drains. The slice therefore sends both
-  beats before the request. A reset can then leave memory with beats of an old
-  generation whose request never comes, which memory must discard. The
-  Interface chapter should state this order and what memory does with such
-  beats. Test: ``model_writeback_reset.case``.
+  A warm reset can fall after a write request and before its beats. If memory
+  kept such a write, it would wait for beats that never come, and the model
+  never drains (``DROP_CUT_WRITE`` set false). The slice first answered this by
+  sending its beats ahead of the request. With the grant of the Interface
+  chapter the request must go first, so memory drops the cut write instead.
+  Test: ``model_writeback_reset.case``, written for the earlier order.
+
+A cut memory write that memory keeps
+  The Interface chapter has memory drop a cut write once it sees a transfer of
+  a newer generation. If the slice sends nothing more after the reset, memory
+  never sees one. A write that memory had granted keeps its write buffer, which
+  other requesters need, and one that it had not granted keeps its place in the
+  queue. In the counterexample (``CUT_WRITE_TIMEOUT`` set false) a dirty victim
+  with a zero mask is written to memory and granted, the reset falls before its
+  beats, and the run has no request left. Both models assume that memory also
+  drops a cut write after a time-out. The Interface chapter should allow this,
+  or have memory drop such writes when the crosspoint port is reset. No test
+  yet.
+
+Memory write data without a grant
+  With ``WRITE_GRANT`` set false the slice sends its beats right after the
+  write request, and memory still reserves a write buffer before it takes
+  them. Memory grants its only write buffer to the other writer while the
+  slice's write waits. The slice's beats reach the head of the data channel
+  first and cannot be taken, the other writer's beats behind them never
+  arrive, and neither write completes. This is the hang that the grant
+  removes. No test yet.
+
+A younger request takes the entry of a turned-away one
+  With ``MISS_RESERVATION`` set false, a dirty victim of line 2 with a zero
+  mask holds the entry, and a read of line 0 finds it busy and is turned away.
+  A younger read of line 1, in the same set, issues in the cycle in which the
+  entry retires, while the older read still has its wait flag set, and its
+  lookup takes the freed entry. The older read can only find the entry busy
+  again. Repeated with new requests, this is the starvation that the
+  reservation prevents. No test yet.
 
 A writeback across a warm reset
   After a warm reset the slice no longer knows the writes it sent before it. A
@@ -362,8 +465,10 @@ chapter leaves open. The answers are part of the specification.
        other effect.
    * - What does a lookup result that needs an entry do in the cycle in which
        an entry retires?
-     - The request goes back to waiting without the wait flag and issues
-       again. Taking the freed entry at once would also be correct.
+     - The request is turned away and sets its wait flag. The free entry at
+       the start of the next cycle releases it (with a reservation, only the
+       holder), so it issues again. Without that release nothing wakes it
+       (``LOOKUP_SEES_RETIRE`` set false).
    * - Who uses the bank's command port when an entry and the issue both want
        it?
      - The entry's evict read or line write. The issue sends a lookup only in a
@@ -436,7 +541,16 @@ What the models leave out
   that needs three readers of one line. The message model never retries a
   lookup, because with two entries and two sets every request that would find
   the table full is held back by its set first. The pipeline model covers the
-  retry.
+  retry and the reservation.
+- A fourth request in the message model. With four requests per run the
+  message model passed 11.3 million states in 362 s without an error before
+  it was stopped, which is over the time limit, so it runs three.
+- More than one write buffer in memory, more than one other writer, and
+  memory's fairness between writers. Memory may grant in any order, and the
+  other writer writes once a run. The pipeline model has no other writer.
+- The two memory write beats in the pipeline model, which are sent in one
+  step. The message model sends them in two steps, so a reset can fall
+  between them.
 - Partition masks other than all or nothing, pseudo-LRU replacement and the
   lowest-invalid-way choice, since each set has one way.
 - The bank crossbar, the return FIFO and its slots, the write data FIFO and its
@@ -450,5 +564,13 @@ What the models leave out
 - Livelock across several states in the pipeline model. Its deadlock check
   finds only states whose every successor is the same state. The message model
   has no cycles, so its check is complete.
+- Starvation, a liveness property under fairness, as described under Pipeline
+  model. Only its bounded form, no overtaking of a turned-away request, is
+  checked.
+- The second lookup status of a cycle, which the design holds for one cycle,
+  and the case of two free entries, since the pipeline model has one bank and
+  one entry.
 - Requester identifiers beyond the core, and more than one outstanding request
   per core.
+- Tag parity errors, failed reads and poisoned writeback data, and the
+  address hash. The models name lines and sets directly.
