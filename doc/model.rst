@@ -542,9 +542,10 @@ What the models leave out
   lookup, because with two entries and two sets every request that would find
   the table full is held back by its set first. The pipeline model covers the
   retry and the reservation.
-- A fourth request in the message model. With four requests per run the
-  message model passed 11.3 million states in 362 s without an error before
-  it was stopped, which is over the time limit, so it runs three.
+- A fourth request in the message model, which would exceed the time limit.
+  One run of the committed model with ``REQUEST_LIMIT`` set to 4, outside
+  ``make model``, found no error in 12,007,798 states and took 407 s with two
+  threads.
 - More than one write buffer in memory, more than one other writer, and
   memory's fairness between writers. Memory may grant in any order, and the
   other writer writes once a run. The pipeline model has no other writer.
