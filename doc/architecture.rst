@@ -30,11 +30,23 @@ Addresses
 
 A request names a line by its line address ``la[37:0]``, the upper 38 bits of
 the 44-bit physical address. The address hash gives the bank as ``la[2:0]``
-XOR a three-bit fold of ``la[37:9]``, and the set as ``la[8:3]``. The bank
-stores ``la[37:9]`` as the tag. Because the fold uses only tag bits, the line
-address of a stored line can be rebuilt from its bank, set and tag, which is
-what a writeback needs. Each bank holds 64 sets of 8 ways of 64-byte lines, so
-a bank holds 32 KB and the slice 256 KB.
+XOR a three-bit fold of ``la[37:9]``, and the set as ``la[8:3]`` XOR a six-bit
+fold of ``la[37:9]`` (the Interface chapter defines both folds). The bank
+stores ``la[37:9]`` as the tag. The chip picks the slice with ``la[5:0]``, which
+is therefore constant within a slice. Folding the tag into the set spreads one
+slice's lines over all 64 sets, where ``la[8:3]`` alone would reach only 8.
+Because the folds use only tag bits, the line address of a stored line can be
+rebuilt from its bank, set and tag, which is what a writeback needs. Each bank
+holds 64 sets of 8 ways of 64-byte lines, so a bank holds 32 KB and the slice
+256 KB.
+
+The hash is computed once, in the enqueue cycle. Inside the top a line is
+named by its tag, set and bank (the package type ``address_t``, 38 bits like
+``la``), which the queue, the miss-status table and the writeback buffers
+keep in place of ``la``. The same-set and same-line compares and the bank
+commands read these fields directly, and a displaced line's name is its tag
+from the bank with the entry's set and bank. Only the txreq arbiter rebuilds
+``la``, for the memory reads and writes that it sends.
 
 Top-level units
 ---------------
@@ -145,6 +157,11 @@ The bank's status for a lookup resolves the issued request as follows.
      - miss
      - The request takes a miss-status entry, which sends the memory read. The
        queue entry is freed.
+   * - READ
+     - miss, tag parity error (``sts_err``)
+     - The read fails. It takes no entry and sends no memory read. The queue
+       entry answers the requester with two error beats and is freed when the
+       second is sent.
    * - WRITE_DIRTY
      - hit or miss
      - The request takes an entry, which grants its line buffer to the writer
@@ -160,12 +177,30 @@ The bank's status for a lookup resolves the issued request as follows.
 
 Only one status can take an entry in a cycle. A second status that needs an
 entry in the same cycle is held for one cycle and then allocated. A request
-that needs an entry when none is free goes back to waiting in the queue, and
-the oldest waiting request is released for a retry when an entry frees. Apart from the pseudo-LRU update of a
-read hit, a lookup changes no state in the bank, so a request can be retried
-without anything being undone. Hits never hold an entry. Lookups therefore go
-on while every entry holds a miss, and exactly ``MSHR_ENTRIES`` misses and
-victim writes can be outstanding (DR-5).
+that needs an entry when none is free goes back to waiting in the queue. Apart
+from the pseudo-LRU update of a read hit, a lookup changes no state in the
+bank, so a request can be retried without anything being undone. Hits never
+hold an entry. Lookups therefore go on while every entry holds a miss, and
+exactly ``MSHR_ENTRIES`` misses and victim writes can be outstanding (DR-5).
+
+The reservation belongs to the oldest request turned away. The queue keeps
+it as a one-hot register over its entries and moves it to the oldest request
+waiting for an entry in the cycle after that request is turned away, which
+keeps the register off the status path. The holder keeps it through its retry
+until its queue entry resolves in any other way than being turned away, or it
+merges at issue. While it stands, the last free entry is kept for the holder: a
+status of any other request that needs an entry, or a held second status, is
+allocated only while at least two entries are free, and is otherwise turned
+away as if the table were full. Lookups already in flight therefore cannot
+take the entry that frees for the holder, while further free entries are not
+left idle.
+
+Turned-away requests wait in the queue until they are released for a retry.
+A retire, or a single spare entry, releases the holder (without a reservation,
+the oldest waiting request). When entries are spare beyond the one kept for
+the holder, every waiting request is released. When the holder resolves, the
+reservation passes to the oldest request still waiting, and a request turned
+away that is older than the holder takes it over.
 
 Read miss
 ~~~~~~~~~
@@ -213,10 +248,13 @@ Writeback buffers
 
 A writeback buffer is allocated when a displacement is known, at the lookup
 result. It sends a memory write whose transaction number carries the buffer's
-index, and its two data beats on txdat. The buffer is freed by memory's
-completion. Memory completes every write, so a buffer always frees. A request
-for a line that sits in a writeback buffer waits until that completion and
-then reads the line from memory.
+index and waits for memory's grant. Each buffer records three steps: request
+sent, granted and data sent. Its two data beats go to the txdat arbiter only
+once both are in the buffer and the grant has arrived, so memory never
+receives data for which it has no room. The buffer is freed by memory's
+completion. Memory grants and completes every write, so a buffer always frees.
+A request for a line that sits in a writeback buffer waits until that
+completion and then reads the line from memory.
 
 Data returns
 ~~~~~~~~~~~~
@@ -225,6 +263,15 @@ The txdat arbiter chooses among read-hit returns from the banks, fill data in
 the line buffers, writeback data and configuration read data, one beat a cycle.
 A hit's return is scheduled when the bank reports the hit, several cycles
 before the data reaches the crossbar (see the Pipeline chapter).
+
+The error beats of failed reads share the line buffers' slot at the arbiter
+and go ahead of fill data, since they are rare. They select no line buffer, so
+their data is zero. Each writeback buffer keeps one error bit per beat,
+set when the bank returns that evict beat with ``rd_err``. Both sources delay
+their error bits like their data, three cycles after the arbiter's
+acknowledge, and the bits are ORed into the flit's ``err`` ahead of the txdat
+port register. A dirty line with an uncorrectable error therefore reaches
+memory marked as poisoned.
 
 Configuration and partitions
 ----------------------------

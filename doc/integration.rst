@@ -122,12 +122,31 @@ The crosspoint port that faces the slice must do the following:
 - Go on delivering replies to transactions from before a warm reset. The slice
   credits and discards a reply of an older generation.
 
-Memory must answer every memory read with two data beats and every memory
-write with one completion, across slice resets too, because a writeback buffer
-is freed only by its completion. Since the reset generation has two bits, a
-reply must reach the slice before the fourth warm reset after its request. A
+Memory must answer every memory read with two data beats, across slice
+resets too. It must answer every memory write with one grant, sent once it has
+reserved a write buffer for the line, and the write's two beats with one
+completion, because a writeback buffer is freed only by its completion. A
+slice has at most three memory writes outstanding. A write that a warm reset
+cuts short receives no more beats, and memory drops it as the Interface chapter
+describes. Since the reset generation has two bits, a reply must reach the
+slice before the fourth warm reset after its request. A
 requester whose request was accepted before a slice reset receives no response,
 and the chip must recover it by its own means.
+
+Errors
+------
+
+The slice reports uncorrectable errors with the ``err`` bit of txdat beats, to
+requesters and to memory (see the Interface chapter). A writeback of a dirty
+line with an uncorrectable error reaches memory with ``err`` set on the
+affected beats, and memory should keep the line marked as poisoned. rxdat
+carries no error bit in this interface, so a poisoned line that memory
+returns on a later read is cached and delivered as good data. The chip must
+handle poisoned lines on the memory side if it needs them contained.
+
+A parity error in a tag row loses any dirty line held in a failing way field.
+The read that finds it fails with error beats, and a later read of the line
+returns memory's older copy without any sign.
 
 Scan
 ----

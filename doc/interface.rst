@@ -66,9 +66,9 @@ All ports are synchronous to ``clk`` except ``por_n`` and ``rst_n``.
      - data beats into the slice: fills, victim data, configuration data
    * - ``mesh_rxrsp_valid``, ``mesh_rxrsp_flit``, ``mesh_rxrsp_credit``
      - in, in, out
-     - 1, 8, 1
+     - 1, 9, 1
      - north
-     - memory write completions
+     - memory write grants and completions
    * - ``mesh_txreq_valid``, ``mesh_txreq_flit``, ``mesh_txreq_credit``
      - out, out, in
      - 1, 47, 1
@@ -112,13 +112,13 @@ sends on ``tx`` channels.
      - Freed when
    * - rxreq
      - 16
-     - the request's lookup resolves, it merges, or it completes without a lookup
+     - the request's lookup resolves, it merges, or it completes without a lookup; a request that the slice answers from the queue (a completion without data, or the error beats of a failed read) frees its entry when the answer is sent
    * - rxdat
      - 4
      - the beat is written into its buffer, one cycle after it arrives
    * - rxrsp
      - 4
-     - the completion is consumed, one cycle after it arrives
+     - the grant or completion is consumed, one cycle after it arrives
 
 The slice accepts an rxdat or rxrsp transfer in every cycle, so these two
 channels never stall in the slice. The crosspoint may grant the slice from 1 to
@@ -137,8 +137,8 @@ Flit layouts
      - ``op[1:0]``, ``part[3:0]``, ``src[6:0]``, ``txn[7:0]``, ``la[37:0]``
    * - rxdat (265)
      - ``stxn[7:0]``, ``beat``, ``data[255:0]``
-   * - rxrsp (8)
-     - ``stxn[7:0]``
+   * - rxrsp (9)
+     - ``grant``, ``stxn[7:0]``
    * - txreq (47)
      - ``write``, ``stxn[7:0]``, ``la[37:0]``
    * - txdat (275)
@@ -183,7 +183,7 @@ A slice transaction number ``stxn`` is ``{gen[1:0], kind[1:0], index[3:0]}``.
      - memory read, and the fill beats that answer it
      - miss-status entry
    * - 1
-     - memory write, its data beats and its completion
+     - memory write, its grant, its data beats and its completion
      - writeback buffer
    * - 2
      - grant of a line buffer to a victim writer, and the victim's beats
@@ -195,12 +195,33 @@ A slice transaction number ``stxn`` is ``{gen[1:0], kind[1:0], index[3:0]}``.
 Address map
 ~~~~~~~~~~~
 
-The bank of a line is ``la[2:0]`` XOR the three-bit fold of ``la[37:9]`` (the
-XOR of ``la[11:9]``, ``la[14:12]``, ... ``la[35:33]`` and ``{0, la[37:36]}``),
-the set is ``la[8:3]`` and the stored tag is ``la[37:9]``. The configuration
-window is the highest 4 KB page, ``la[37:6]`` all ones. Its 64 lines all address
-the one configuration register below. Lines in the window are never cached and
-never reach memory.
+The chip selects the slice by ``la[5:0]``, so consecutive lines go to
+consecutive slices and these six bits are the same for every line that one
+slice receives. The slice's hash therefore draws on the other bits as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Field
+     - Value
+   * - bank
+     - ``la[2:0]`` XOR fold3(``la[37:9]``)
+   * - set
+     - ``la[8:3]`` XOR fold6(``la[37:9]``)
+   * - stored tag
+     - ``la[37:9]``
+
+fold3 is the XOR of ``la[11:9]``, ``la[14:12]``, ... ``la[35:33]`` and
+``{0, la[37:36]}``. fold6 is the XOR of ``la[14:9]``, ``la[20:15]``,
+``la[26:21]``, ``la[32:27]`` and ``{0, la[37:33]}``. Both folds use only tag
+bits, so a stored line's address is rebuilt as ``la[8:3]`` = set XOR
+fold6(tag) and ``la[2:0]`` = bank XOR fold3(tag). With ``la[5:0]`` fixed,
+``la[8:6]`` and the tag still reach all 512 pairs of bank and set, so the lines
+of one slice can fill the whole cache.
+
+The configuration window is the highest 4 KB page, ``la[37:6]`` all ones. Its
+64 lines all address the one configuration register below. Lines in the window
+are never cached and never reach memory.
 
 Transactions
 ~~~~~~~~~~~~
@@ -217,6 +238,9 @@ Transactions
    * - READ
      - miss
      - txreq read (kind 0) to memory; after both fill beats, the two txdat beats; the line is allocated unless the mask is zero
+   * - READ
+     - miss in a tag row with a parity error
+     - two txdat beats with ``err`` 1 and all-zero data, ``last`` on beat 1; no memory read, nothing allocated
    * - WRITE_DIRTY
      - any
      - txrsp grant (``comp`` 0, kind 2); the requester then sends two rxdat beats with that ``stxn``; the line is written into the cache with its dirty bit set, or, with a zero mask and a miss, written to memory. No completion follows
@@ -236,22 +260,51 @@ Transactions
      - any
      - txrsp completion at once; nothing changes
 
-A memory write is one txreq (``write`` 1, kind 1) and two txdat beats with
-``to_mem`` 1 and ``id`` equal to the zero-extended ``stxn``. The beats may
-precede, follow or surround the txreq. Memory answers with one rxrsp carrying
-that ``stxn``, and the writeback buffer is free from then on. Memory answers a
-read with two rxdat beats, in either order.
+A memory write takes four steps, all with the ``stxn`` of its writeback buffer:
 
-A warm reset can cut a memory write in two, leaving memory with a request and
-no beats or with beats and no request. Memory must drop such a partial write
-once it sees a transfer of a newer generation, and must perform every complete
-write sent before a reset ahead of any write of the same line sent after it,
-because the slice cannot order the two.
+1. The slice sends a txreq with ``write`` 1 (kind 1).
+2. Memory reserves a write buffer for it and answers with an rxrsp grant
+   (``grant`` 1).
+3. The slice sends the two txdat beats, beat 0 first, with ``to_mem`` 1 and
+   ``id`` equal to the zero-extended ``stxn``.
+4. Memory answers the beats with an rxrsp completion (``grant`` 0), and the
+   writeback buffer is free from then on.
+
+No ``to_mem`` beat is sent before the grant of its write. Memory may grant the
+slice's writes in any order, and the beats of different writes may then be
+interleaved. A grant for a buffer whose txreq has not been sent, a second
+grant, and a completion before the grant are dropped. Memory answers a read
+with two rxdat beats, in either order.
+
+A warm reset can cut a memory write short, leaving memory with a request and
+none or one of its beats. Memory must drop such a partial write once it sees a
+transfer of a newer generation, and must perform every complete write sent
+before a reset ahead of any write of the same line sent after it, because the
+slice cannot order the two.
 
 The two beats of a response are sent in order, beat 0 first. Other beats may be
-sent between them. An ``err`` bit on a txdat beat means that the beat holds an
-uncorrectable error from the data array. A single-bit error in a 64-bit word of
-the array is corrected without any sign at the ports.
+sent between them. A single-bit error in a 64-bit word of the data array is
+corrected without any sign at the ports. The ``err`` bit of a txdat beat
+reports the uncorrectable errors below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Error
+     - Beat with ``err`` 1
+   * - two flipped bits in a 64-bit word, read hit
+     - the beat to the requester that carries the word
+   * - two flipped bits in a 64-bit word of a dirty line that is displaced
+     - the ``to_mem`` beat that carries the word (poisoned data)
+   * - parity error in a tag row, read that misses
+     - both beats to the requester, with all-zero data
+
+A read that hits in a row with a tag parity error, and a victim write in such
+a row, are served normally, because the line found or written is in a good way.
+A read that misses in such a row fails, because its line may have been in the
+failing way. The bank clears every failing way field of the row, so a dirty
+line held there is lost, and a later read of it misses and reads memory's
+copy.
 
 Ordering and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -268,7 +321,7 @@ Ordering and collisions
    * - one set, other lines
      - One lookup or miss at a time per set. The order among them is free.
    * - one miss-status entry
-     - With every entry busy, a request whose lookup misses goes back to waiting and is retried when an entry frees. Hits proceed meanwhile. ``MSHR_ENTRIES`` misses and victim writes may be outstanding.
+     - With every entry busy, a request whose lookup needs an entry goes back to waiting and is retried when an entry frees. Hits proceed meanwhile. ``MSHR_ENTRIES`` misses and victim writes may be outstanding. The oldest request so turned away holds a reservation: the next entry that frees is kept for it, and every other lookup that needs an entry while the reservation stands is turned away as if the table were full, unless a further entry is free beside the one kept. When its holder resolves (it allocates, hits, merges or completes otherwise), the reservation passes to the oldest request still waiting for an entry. There is at most one, a request turned away that is older than its holder takes it over, and a reset clears it.
    * - one writeback buffer
      - A request for a line that sits in a writeback buffer waits until memory completes that write, and then reads memory.
    * - the configuration masks
@@ -276,7 +329,7 @@ Ordering and collisions
    * - a reset
      - Every request accepted before the reset is lost with no response, and every line in the cache is lost, dirty lines included.
    * - a stale reset generation
-     - An rxdat or rxrsp transfer whose ``gen`` differs from the current generation is credited and dropped.
+     - An rxdat or rxrsp transfer (fill beat, grant or completion) whose ``gen`` differs from the current generation is credited and dropped.
 
 Latency
 ~~~~~~~

@@ -18,17 +18,21 @@ module llc_mshr
   input  logic [BANKS-1:0]                    sts_victim_valid,
   input  logic [BANKS-1:0]                    sts_victim_dirty,
   input  logic [BANKS-1:0][TAG_WIDTH-1:0]     sts_victim_tag,
+  input  logic [BANKS-1:0]                    sts_err,
   output logic [BANKS-1:0]                    read_miss,
 
   // request queue
   input  logic [QUEUE_DEPTH-1:0][1:0]           queue_op,
-  input  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]  queue_la,
+  input  address_t [QUEUE_DEPTH-1:0]            queue_address,
   input  logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0] queue_rid,
   output logic [QUEUE_DEPTH-1:0]                resolve_free,
   output logic [QUEUE_DEPTH-1:0]                resolve_wait,
   output logic [QUEUE_DEPTH-1:0]                resolve_respond,
+  output logic [QUEUE_DEPTH-1:0]                resolve_fail,
   output logic                                  resolve_full,
+  output logic                                  resolve_tight,
   output logic                                  retire_any,
+  input  logic [QUEUE_DEPTH-1:0]                reserve,
   output logic                                  alloc_valid,
   output logic [ENTRIES-1:0]                    alloc_entry,
   output logic [QUEUE_DEPTH-1:0]                alloc_queue,
@@ -36,11 +40,9 @@ module llc_mshr
   // entry state for the issue decision and the enqueue compares
   output logic [ENTRIES-1:0]                 live,
   output logic [ENTRIES-1:0]                 merge_open,
-  output logic [ENTRIES-1:0][LA_WIDTH-1:0]   entry_la,
-  output logic [ENTRIES-1:0][BANK_WIDTH-1:0] entry_bank,
+  output address_t [ENTRIES-1:0]            entry_address,
   output logic [ENTRIES-1:0]                 load_entry,
-  output logic [LA_WIDTH-1:0]                load_la,
-  output logic [BANK_WIDTH-1:0]              load_bank,
+  output address_t                           load_address,
 
   // merge of a read
   input  logic                 merge_valid,
@@ -58,14 +60,14 @@ module llc_mshr
 
   // writeback buffer allocation
   output logic                wb_request,
-  output logic [LA_WIDTH-1:0] wb_request_la,
+  output address_t            wb_request_address,
   output logic                wb_request_victim,
   input  logic                wb_grant,
   input  logic [1:0]          wb_grant_index,
 
   // memory reads
   output logic                read_request,
-  output logic [LA_WIDTH-1:0] read_la,
+  output address_t            read_address,
   output logic [3:0]          read_index,
   input  logic                read_ack,
 
@@ -97,19 +99,25 @@ module llc_mshr
   output logic [BANK_WIDTH-1:0]    write_bank,
   output logic [BEAT_WIDTH-1:0]    write_data,
 
+  // error beats of failed reads from the queue, ahead of the entries' beats
+  input  logic                 fail_request,
+  input  logic [RID_WIDTH-1:0] fail_rid,
+  input  logic                 fail_beat,
+  output logic                 fail_ack,
+
   // read data to requesters, on txdat three cycles after the acknowledge
   output logic                  serve_request,
   output logic [RID_WIDTH-1:0]  serve_rid,
   output logic                  serve_beat,
   input  logic                  serve_ack,
-  output logic [BEAT_WIDTH-1:0] serve_data
+  output logic [BEAT_WIDTH-1:0] serve_data,
+  output logic                  serve_err
 );
 
   // lookup results
   typedef struct packed {
     logic [QUEUE_DEPTH-1:0] request;
     logic [1:0]             op;
-    logic [BANK_WIDTH-1:0]  bank;
     logic                   hit;
     logic [WAY_WIDTH-1:0]   way;
     logic                   allocate;
@@ -122,8 +130,11 @@ module llc_mshr
   logic [BANKS-1:0]          lookup;
   logic [BANKS-1:0][1:0]     request_op;
   logic [BANKS-1:0]          need_entry;
+  logic [BANKS-1:0]          may_allocate;
+  logic [BANKS-1:0]          holder;
   logic [BANKS-1:0]          respond_now;
   logic [BANKS-1:0]          read_hit;
+  logic [BANKS-1:0]          read_fail;
   status_t [BANKS-1:0]       status;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_status
@@ -139,13 +150,19 @@ module llc_mshr
     assign read_hit[b] = read & sts_hit[b];
     assign read_miss[b] = read & ~sts_hit[b];
 
+    // a read that misses in a row with a failing tag field may have lost its line,
+    // so it fails without a memory read
+    assign read_fail[b] = read_miss[b] & sts_err[b];
+
     // a clean victim needs an entry only when it allocates
-    assign need_entry[b] = read_miss[b] | dirty | (clean & ~sts_hit[b] & sts_alloc[b]);
+    assign need_entry[b] = (read_miss[b] & ~sts_err[b]) | dirty
+                           | (clean & ~sts_hit[b] & sts_alloc[b]);
     assign respond_now[b] = clean & (sts_hit[b] | ~sts_alloc[b]);
+
+    assign holder[b] = reserve[sts_id[b][3:0]];
 
     assign status[b].request = QUEUE_DEPTH'(1) << sts_id[b][3:0];
     assign status[b].op = request_op[b];
-    assign status[b].bank = BANK_WIDTH'(b);
     assign status[b].hit = sts_hit[b];
     assign status[b].way = sts_way[b];
     assign status[b].allocate = sts_alloc[b];
@@ -164,8 +181,10 @@ module llc_mshr
   logic [BANKS-1:0]   hold_bank;
   logic [ENTRIES-1:0] free_entry;
   logic [ENTRIES-1:0] free_after;
+  logic [ENTRIES-1:0] free_rest;
   logic               free_one;
   logic               free_two;
+  logic               free_three;
   logic               held_valid;
   status_t            held_status;
   status_t            first_status;
@@ -174,9 +193,20 @@ module llc_mshr
   logic               hold;
   logic               held_alloc;
   logic               held_fail;
+  logic               held_blocked;
   logic [QUEUE_DEPTH-1:0] held_request;
 
-  assign other_banks = need_entry & ~first_bank;
+  assign free_entry = ~live & (live + ENTRIES'(1));
+  assign free_after = ~live & ~free_entry;
+  assign free_rest = free_after & ~(free_after & (~free_after + ENTRIES'(1)));
+  assign free_one = free_entry != '0;
+  assign free_two = free_after != '0;
+  assign free_three = free_rest != '0;
+
+  // while a reservation stands, another request may take an entry only if one
+  // stays free for the holder
+  assign may_allocate = (reserve == '0 || free_two) ? need_entry : need_entry & holder;
+  assign other_banks = may_allocate & ~first_bank;
   assign second_bank = other_banks & (~other_banks + BANKS'(1));
 
   llc_rr_arbiter #(
@@ -184,24 +214,21 @@ module llc_mshr
   ) u_alloc_arbiter (
     .clk    (clk),
     .reset  (reset),
-    .request(need_entry),
+    .request(may_allocate),
     .advance(alloc_bank != '0 || hold_bank != '0),
     .grant  (first_bank)
   );
 
-  assign free_entry = ~live & (live + ENTRIES'(1));
-  assign free_after = ~live & ~free_entry;
-  assign free_one = free_entry != '0;
-  assign free_two = free_after != '0;
-
-  assign held_alloc = held_valid & free_one;
-  assign held_fail = held_valid & ~free_one;
+  assign held_blocked = reserve != '0 && (reserve & held_status.request) == '0 && !free_two;
+  assign held_alloc = held_valid & free_one & ~held_blocked;
+  assign held_fail = held_valid & ~held_alloc;
   assign alloc_bank = (held_valid || !free_one) ? '0 : first_bank;
   assign hold_bank = (held_valid || !free_one) ? first_bank : second_bank;
   assign hold = hold_bank != '0;
   assign alloc_valid = held_alloc || alloc_bank != '0;
   assign alloc_entry = alloc_valid ? free_entry : '0;
   assign resolve_full = alloc_valid ? !free_two : !free_one;
+  assign resolve_tight = alloc_valid ? !free_three : !free_two;
 
   always_comb begin
     first_status = '0;
@@ -238,9 +265,13 @@ module llc_mshr
     resolve_free = alloc_queue;
     resolve_wait = held_request;
     resolve_respond = '0;
+    resolve_fail = '0;
     for (int b = 0; b < BANKS; b++) begin
       if (read_hit[b]) begin
         resolve_free = resolve_free | status[b].request;
+      end
+      if (read_fail[b]) begin
+        resolve_fail = resolve_fail | status[b].request;
       end
       if (respond_now[b]) begin
         resolve_respond = resolve_respond | status[b].request;
@@ -276,7 +307,6 @@ module llc_mshr
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
       load_queue <= alloc_status.request;
-      load_bank <= alloc_status.bank;
       load_op <= alloc_status.op;
       load_hit <= alloc_status.hit;
       load_way <= alloc_status.way;
@@ -291,11 +321,11 @@ module llc_mshr
   assign load_to_wb = (load_op != 2'd0) & ~load_hit & ~load_allocate;
 
   always_comb begin
-    load_la = '0;
+    load_address = '0;
     load_rid = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       if (load_queue[q]) begin
-        load_la = load_la | queue_la[q];
+        load_address = load_address | queue_address[q];
         load_rid = load_rid | queue_rid[q];
       end
     end
@@ -330,6 +360,7 @@ module llc_mshr
   logic [ENTRIES-1:0][BEAT_WIDTH-1:0]  serve_part;
   logic                                command_evict;
   logic                                write_busy;
+  logic                                entry_ack;
   logic [ENTRIES-1:0]                  serve_stage1;
   logic [ENTRIES-1:0]                  serve_stage2;
   logic                                serve_beat1;
@@ -352,7 +383,7 @@ module llc_mshr
     logic [3:0]                                serve_count;
     logic [3:0]                                serve_target;
     logic [MERGE_SLOTS-1:0][RID_WIDTH-1:0]     requester;
-    logic [LA_WIDTH-1:0]                       la;
+    address_t                                  address;
     logic [BANK_WIDTH-1:0]                     bank;
     logic [WAY_WIDTH-1:0]                      line_way;
     logic                                      dirty;
@@ -370,8 +401,8 @@ module llc_mshr
     assign live[e] = entry_live;
     assign to_wb[e] = victim_to_wb;
     assign fields[e] = loaded;
-    assign entry_la[e] = la;
-    assign entry_bank[e] = bank;
+    assign entry_address[e] = address;
+    assign bank = address.bank;
     assign way[e] = line_way;
     assign line_dirty[e] = dirty;
     assign victim_tag[e] = displaced_tag;
@@ -483,7 +514,7 @@ module llc_mshr
         if (merge_valid && merge_entry[e]) begin
           requester_count <= requester_count + 3'd1;
         end
-        if (serve_ack && serve_select[e]) begin
+        if (entry_ack && serve_select[e]) begin
           serve_count <= serve_count + 4'd1;
         end
       end
@@ -498,8 +529,7 @@ module llc_mshr
 
     always_ff @(posedge clk) begin
       if (load_entry[e]) begin
-        la <= load_la;
-        bank <= load_bank;
+        address <= load_address;
         line_way <= load_hit ? load_way : load_victim_way;
         dirty <= load_op == 2'd1;
         write_line <= load_hit | load_allocate;
@@ -581,10 +611,7 @@ module llc_mshr
 
   // writeback buffer requests
   logic [TAG_WIDTH-1:0]  wb_victim_tag;
-  logic [LA_WIDTH-1:0]   wb_entry_la;
-  logic [BANK_WIDTH-1:0] wb_entry_bank;
-  logic [LA_WIDTH-1:0]   wb_victim_upper;
-  logic [LA_WIDTH-1:0]   wb_victim_la;
+  address_t              wb_entry_address;
 
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
@@ -601,22 +628,19 @@ module llc_mshr
 
   always_comb begin
     wb_victim_tag = '0;
-    wb_entry_la = '0;
-    wb_entry_bank = '0;
+    wb_entry_address = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (wb_select[e]) begin
         wb_victim_tag = wb_victim_tag | victim_tag[e];
-        wb_entry_la = wb_entry_la | entry_la[e];
-        wb_entry_bank = wb_entry_bank | entry_bank[e];
+        wb_entry_address = wb_entry_address | entry_address[e];
       end
     end
   end
 
-  // the displaced line shares the set and bank, so its low bits undo the fold
-  assign wb_victim_upper = {wb_victim_tag, wb_entry_la[8:3], 3'b000};
-  assign wb_victim_la = {wb_victim_upper[LA_WIDTH-1:3], wb_entry_bank ^ bank_of(wb_victim_upper)};
-
-  assign wb_request_la = wb_request_victim ? wb_entry_la : wb_victim_la;
+  // the displaced line shares the bank and set of the entry
+  assign wb_request_address = wb_request_victim
+                              ? wb_entry_address
+                              : {wb_victim_tag, wb_entry_address.set, wb_entry_address.bank};
 
   // memory reads
   llc_rr_arbiter #(
@@ -631,20 +655,20 @@ module llc_mshr
 
   assign read_request = read_want != '0;
 
-  logic [LA_WIDTH-1:0] read_entry_la;
+  address_t read_entry_address;
 
   always_comb begin
-    read_entry_la = '0;
+    read_entry_address = '0;
     read_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (read_select[e]) begin
-        read_entry_la = read_entry_la | entry_la[e];
+        read_entry_address = read_entry_address | entry_address[e];
         read_index = read_index | 4'(e);
       end
     end
   end
 
-  assign read_la = |(read_select & fields) ? read_entry_la : load_la;
+  assign read_address = |(read_select & fields) ? read_entry_address : load_address;
 
   // grants
   llc_rr_arbiter #(
@@ -675,7 +699,7 @@ module llc_mshr
   assign grant_rid = |(grant_select & fields) ? grant_entry_rid : load_rid;
 
   // bank commands
-  logic [LA_WIDTH-1:0]  command_la;
+  address_t             command_address;
   logic [WAY_WIDTH-1:0] command_way;
   logic                 command_dirty;
   logic [1:0]           command_wb_index;
@@ -691,19 +715,18 @@ module llc_mshr
   );
 
   assign command_take = command_eligible != '0;
+  assign command_take_bank = command_address.bank;
   assign command_evict = |(command_select & evict_want);
   assign command_take_write = command_take & ~command_evict;
 
   always_comb begin
-    command_take_bank = '0;
-    command_la = '0;
+    command_address = '0;
     command_way = '0;
     command_dirty = 1'b0;
     command_wb_index = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (command_select[e]) begin
-        command_take_bank = command_take_bank | entry_bank[e];
-        command_la = command_la | entry_la[e];
+        command_address = command_address | entry_address[e];
         command_way = command_way | way[e];
         command_dirty = command_dirty | line_dirty[e];
         command_wb_index = command_wb_index | wb_index[e];
@@ -718,7 +741,7 @@ module llc_mshr
     hold_next = '0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (hold_want[e]) begin
-        hold_next[entry_bank[e]] = 1'b1;
+        hold_next[entry_address[e].bank] = 1'b1;
       end
     end
   end
@@ -743,8 +766,8 @@ module llc_mshr
     if (command_take) begin
       stage_bank <= command_take_bank;
       stage_op <= command_evict ? BANK_EVICT_READ : BANK_LINE_WRITE;
-      stage_set <= command_la[8:3];
-      stage_tag <= command_la[LA_WIDTH-1:9];
+      stage_set <= command_address.set;
+      stage_tag <= command_address.tag;
       stage_way <= command_way;
       stage_dirty <= command_dirty & ~command_evict;
       stage_id <= command_evict ? {3'b100, command_wb_index} : '0;
@@ -778,37 +801,54 @@ module llc_mshr
   end
 
   // read data to requesters
+  logic [RID_WIDTH-1:0] entry_rid;
+  logic                 entry_beat;
+  logic                 fail_stage1;
+  logic                 fail_stage2;
+
   llc_rr_arbiter #(
     .WIDTH(ENTRIES)
   ) u_serve_arbiter (
     .clk    (clk),
     .reset  (reset),
     .request(serve_want),
-    .advance(serve_ack),
+    .advance(entry_ack),
     .grant  (serve_select)
   );
 
-  assign serve_request = serve_want != '0;
+  assign serve_request = serve_want != '0 || fail_request;
+  assign fail_ack = serve_ack & fail_request;
+  assign entry_ack = serve_ack & ~fail_request;
 
   always_comb begin
-    serve_rid = '0;
-    serve_beat = 1'b0;
+    entry_rid = '0;
+    entry_beat = 1'b0;
     for (int e = 0; e < ENTRIES; e++) begin
       if (serve_select[e]) begin
-        serve_rid = serve_rid | next_rid[e];
-        serve_beat = serve_beat | next_beat[e];
+        entry_rid = entry_rid | next_rid[e];
+        entry_beat = entry_beat | next_beat[e];
       end
     end
   end
 
-  // the beat reaches txdat three cycles after its acknowledge, like a bank return
+  assign serve_rid = fail_request ? fail_rid : entry_rid;
+  assign serve_beat = fail_request ? fail_beat : entry_beat;
+
+  // the beat reaches txdat three cycles after its acknowledge, like a bank return;
+  // an error beat selects no line buffer, so its data is zero
   always_ff @(posedge clk) begin
     if (reset) begin
       serve_stage1 <= '0;
       serve_stage2 <= '0;
+      fail_stage1 <= 1'b0;
+      fail_stage2 <= 1'b0;
+      serve_err <= 1'b0;
     end else begin
-      serve_stage1 <= serve_ack ? serve_select : '0;
+      serve_stage1 <= entry_ack ? serve_select : '0;
       serve_stage2 <= serve_stage1;
+      fail_stage1 <= fail_ack;
+      fail_stage2 <= fail_stage1;
+      serve_err <= fail_stage2;
     end
   end
 

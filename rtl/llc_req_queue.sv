@@ -11,23 +11,20 @@ module llc_req_queue
   input  logic [1:0]            enqueue_op,
   input  logic [PART_WIDTH-1:0] enqueue_part,
   input  logic [RID_WIDTH-1:0]  enqueue_rid,
-  input  logic [LA_WIDTH-1:0]   enqueue_la,
-  input  logic [BANK_WIDTH-1:0] enqueue_bank,
+  input  address_t              enqueue_address,
   input  logic                  enqueue_config,
 
   // miss-status entries, this cycle's allocation and the entry that loads its fields
-  input  logic [MSHR_ENTRIES-1:0][LA_WIDTH-1:0]   mshr_la,
-  input  logic [MSHR_ENTRIES-1:0][BANK_WIDTH-1:0] mshr_bank,
+  input  address_t [MSHR_ENTRIES-1:0]             mshr_address,
   input  logic                                    alloc_valid,
   input  logic [MSHR_ENTRIES-1:0]                 alloc_entry,
   input  logic [QUEUE_DEPTH-1:0]                  alloc_queue,
   input  logic [MSHR_ENTRIES-1:0]                 load_entry,
-  input  logic [LA_WIDTH-1:0]                     load_la,
-  input  logic [BANK_WIDTH-1:0]                   load_bank,
+  input  address_t                                load_address,
 
   // writeback buffers
   input  logic [WB_BUFFERS-1:0]               wb_live,
-  input  logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] wb_la,
+  input  address_t [WB_BUFFERS-1:0]          wb_address,
 
   // issue
   input  logic                   issue_valid,
@@ -38,13 +35,22 @@ module llc_req_queue
   input  logic [QUEUE_DEPTH-1:0] resolve_free,
   input  logic [QUEUE_DEPTH-1:0] resolve_wait,
   input  logic [QUEUE_DEPTH-1:0] resolve_respond,
+  input  logic [QUEUE_DEPTH-1:0] resolve_fail,
   input  logic                   resolve_full,
+  input  logic                   resolve_tight,
   input  logic                   mshr_retire,
+  output logic [QUEUE_DEPTH-1:0] reserve,
 
   // completions sent without data
   output logic                   respond_valid,
   output logic [RID_WIDTH-1:0]   respond_rid,
   input  logic                   respond_ack,
+
+  // failed reads, answered with two error beats
+  output logic                   fail_request,
+  output logic [RID_WIDTH-1:0]   fail_rid,
+  output logic                   fail_beat,
+  input  logic                   fail_ack,
 
   output logic [QUEUE_DEPTH-1:0]                    valid,
   output logic [QUEUE_DEPTH-1:0]                    issued,
@@ -54,8 +60,7 @@ module llc_req_queue
   output logic [QUEUE_DEPTH-1:0][1:0]               op,
   output logic [QUEUE_DEPTH-1:0][PART_WIDTH-1:0]    part,
   output logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]     rid,
-  output logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]      la,
-  output logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]    bank,
+  output address_t [QUEUE_DEPTH-1:0]                address,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   same_set,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   same_line,
   output logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0]   older,
@@ -76,8 +81,21 @@ module llc_req_queue
   logic                    load_line_match;
   logic [WB_BUFFERS-1:0]   enqueue_wb_match;
   logic [QUEUE_DEPTH-1:0]  release_wait;
+  logic [QUEUE_DEPTH-1:0]  release_one;
+  logic [QUEUE_DEPTH-1:0]  older_wait;
+  logic [QUEUE_DEPTH-1:0]  oldest_wait;
+  logic [QUEUE_DEPTH-1:0]  turned_away;
+  logic                    reserved;
+  logic                    reserve_release;
+  logic                    reserve_keep;
+  logic                    table_full;
   logic [QUEUE_DEPTH-1:0]  respond_pending;
   logic [QUEUE_DEPTH-1:0]  respond_select;
+  logic [QUEUE_DEPTH-1:0]  failed;
+  logic [QUEUE_DEPTH-1:0]  fail_second;
+  logic [QUEUE_DEPTH-1:0]  fail_pending;
+  logic [QUEUE_DEPTH-1:0]  fail_select;
+  logic [QUEUE_DEPTH-1:0]  fail_done;
   logic [QUEUE_DEPTH-1:0]  issue_free;
   logic [QUEUE_DEPTH-1:0]  free;
   logic [QUEUE_DEPTH-1:0]  freed;
@@ -88,30 +106,29 @@ module llc_req_queue
 
   // configuration window requests never take part in set or line ordering
   for (genvar j = 0; j < QUEUE_DEPTH; j++) begin : g_match
-    assign set_match[j] = enqueue_bank == bank[j]
-                          && enqueue_la[8:3] == la[j][8:3]
+    assign set_match[j] = enqueue_address.bank == address[j].bank
+                          && enqueue_address.set == address[j].set
                           && !enqueue_config
                           && !config_request[j]
                           && !slot[j];
-    assign line_match[j] = set_match[j] && enqueue_la[LA_WIDTH-1:9] == la[j][LA_WIDTH-1:9];
+    assign line_match[j] = set_match[j] && enqueue_address.tag == address[j].tag;
   end
 
   // an entry allocated in this cycle is compared through its queue entry, and one
   // that loads its fields in this cycle through those fields
-  assign load_set_match = enqueue_bank == load_bank
-                          && enqueue_la[8:3] == load_la[8:3]
+  assign load_set_match = enqueue_address.bank == load_address.bank
+                          && enqueue_address.set == load_address.set
                           && !enqueue_config;
-  assign load_line_match = load_set_match && enqueue_la[LA_WIDTH-1:9] == load_la[LA_WIDTH-1:9];
+  assign load_line_match = load_set_match && enqueue_address.tag == load_address.tag;
 
   for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_mshr_match
     logic entry_set_match;
     logic entry_line_match;
 
-    assign entry_set_match = enqueue_bank == mshr_bank[e]
-                             && enqueue_la[8:3] == mshr_la[e][8:3]
+    assign entry_set_match = enqueue_address.bank == mshr_address[e].bank
+                             && enqueue_address.set == mshr_address[e].set
                              && !enqueue_config;
-    assign entry_line_match = entry_set_match
-                              && enqueue_la[LA_WIDTH-1:9] == mshr_la[e][LA_WIDTH-1:9];
+    assign entry_line_match = entry_set_match && enqueue_address.tag == mshr_address[e].tag;
 
     assign mshr_set_match[e] = (alloc_valid && alloc_entry[e]) ? |(set_match & alloc_queue)
                                : load_entry[e] ? load_set_match
@@ -181,7 +198,7 @@ module llc_req_queue
   // the writeback buffer compares run every cycle into a register; the cycle of lag
   // is covered by the live entry of the set, which outlives its buffer grant by two
   for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_wb_match
-    assign enqueue_wb_match[i] = wb_live[i] && wb_la[i] == enqueue_la;
+    assign enqueue_wb_match[i] = wb_live[i] && wb_address[i] == enqueue_address;
   end
 
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_wb_row
@@ -189,7 +206,7 @@ module llc_req_queue
     logic                  hit;
 
     for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
-      assign match[i] = wb_live[i] && wb_la[i] == la[q];
+      assign match[i] = wb_live[i] && wb_address[i] == address[q];
     end
 
     always_ff @(posedge clk) begin
@@ -210,8 +227,7 @@ module llc_req_queue
         op[q] <= enqueue_op;
         part[q] <= enqueue_part;
         rid[q] <= enqueue_rid;
-        la[q] <= enqueue_la;
-        bank[q] <= enqueue_bank;
+        address[q] <= enqueue_address;
         config_request[q] <= enqueue_config;
       end
     end
@@ -222,18 +238,28 @@ module llc_req_queue
   assign respond_select = respond_pending & (~respond_pending + QUEUE_DEPTH'(1));
   assign respond_valid = respond_pending != '0;
 
+  assign fail_pending = valid & failed;
+  assign fail_select = fail_pending & (~fail_pending + QUEUE_DEPTH'(1));
+  assign fail_request = fail_pending != '0;
+  assign fail_beat = |(fail_select & fail_second);
+  assign fail_done = fail_ack ? fail_select & fail_second : '0;
+
   always_comb begin
     respond_rid = '0;
+    fail_rid = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       if (respond_select[q]) begin
         respond_rid = respond_rid | rid[q];
+      end
+      if (fail_select[q]) begin
+        fail_rid = fail_rid | rid[q];
       end
     end
   end
 
   // merges and configuration requests leave the queue at issue
   assign issue_free = (issue_valid && !issue_lookup) ? issue_select : '0;
-  assign free = resolve_free | issue_free | (respond_ack ? respond_select : '0);
+  assign free = resolve_free | issue_free | (respond_ack ? respond_select : '0) | fail_done;
 
   // credits are counted from a register, off the lookup and issue paths
   always_ff @(posedge clk) begin
@@ -251,10 +277,38 @@ module llc_req_queue
     end
   end
 
-  // a retire lets the oldest request that found the table full try again, so that
-  // every waiting request does not race for one entry; with a spare entry all go
+  // miss-status reservation of the oldest request turned away; while it stands the
+  // table keeps its last free entry for the holder, so lookups in flight cannot take
+  // the entry that frees for it
+  assign reserved = reserve != '0;
+  assign table_full = resolve_full | (reserved & resolve_tight);
+  assign turned_away = table_full ? resolve_wait : '0;
+
+  for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_reserve
+    assign older_wait[q] = |(mshr_wait & older[q]);
+    assign oldest_wait[q] = mshr_wait[q] & ~older_wait[q];
+  end
+
+  // the reservation moves to the oldest waiting request in the cycle after it is
+  // turned away, off the status path, and stays with it through its retry
+  assign reserve_release = |(reserve & (resolve_free | resolve_respond | resolve_fail
+                                        | issue_free));
+  assign reserve_keep = reserved & ~reserve_release & ~|(reserve & older_wait);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve <= '0;
+    end else if (!reserve_keep) begin
+      reserve <= oldest_wait;
+    end
+  end
+
+  // a retire or a spare entry lets the holder of the reservation, else the oldest
+  // request turned away, try again; with entries to spare beside it all go
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_release
-    assign release_wait[q] = ~resolve_full | (mshr_retire & ~|(mshr_wait & older[q]));
+    assign release_one[q] = reserved ? reserve[q] : oldest_wait[q];
+    assign release_wait[q] = (~table_full)
+                             | ((mshr_retire | ~resolve_full) & release_one[q]);
   end
 
   // a clean victim in the window is completed at once
@@ -266,6 +320,8 @@ module llc_req_queue
       valid <= '0;
       issued <= '0;
       respond <= '0;
+      failed <= '0;
+      fail_second <= '0;
       mshr_wait <= '0;
     end else begin
       for (int q = 0; q < QUEUE_DEPTH; q++) begin
@@ -273,6 +329,8 @@ module llc_req_queue
           valid[q] <= 1'b1;
           issued[q] <= 1'b0;
           respond[q] <= enqueue_respond;
+          failed[q] <= 1'b0;
+          fail_second[q] <= 1'b0;
           mshr_wait[q] <= 1'b0;
         end else begin
           if (free[q]) begin
@@ -282,13 +340,20 @@ module llc_req_queue
           if (issue_valid && issue_lookup && issue_select[q]) begin
             issued[q] <= 1'b1;
           end
-          if (resolve_free[q] || resolve_wait[q] || resolve_respond[q]) begin
+          if (resolve_free[q] || resolve_wait[q] || resolve_respond[q]
+              || resolve_fail[q]) begin
             issued[q] <= 1'b0;
+          end
+          if (resolve_fail[q]) begin
+            failed[q] <= 1'b1;
+          end
+          if (fail_ack && fail_select[q]) begin
+            fail_second[q] <= 1'b1;
           end
           if (resolve_respond[q]) begin
             respond[q] <= 1'b1;
           end
-          if (resolve_wait[q] && resolve_full) begin
+          if (turned_away[q]) begin
             mshr_wait[q] <= 1'b1;
           end else if (release_wait[q]) begin
             mshr_wait[q] <= 1'b0;
@@ -298,7 +363,7 @@ module llc_req_queue
     end
   end
 
-  assign pending = valid & ~issued & ~respond;
+  assign pending = valid & ~issued & ~respond & ~failed;
   assign waiting = pending & ~mshr_wait;
 
 endmodule

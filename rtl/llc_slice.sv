@@ -119,12 +119,12 @@ module llc_slice
   );
 
   // address hash
-  logic [BANK_WIDTH-1:0] request_bank;
+  address_t              request_address;
   logic                  request_config;
 
   llc_hash u_hash (
     .la        (rxreq_flit.la),
-    .bank      (request_bank),
+    .address   (request_address),
     .config_hit(request_config)
   );
 
@@ -151,6 +151,7 @@ module llc_slice
   logic [BANKS-1:0]                    sts_victim_dirty;
   logic [BANKS-1:0][TAG_WIDTH-1:0]     sts_victim_tag;
   logic [BANKS-1:0]                    sts_data;
+  logic [BANKS-1:0]                    sts_err;
   logic [BANKS-1:0]                    rd_pop;
   logic [BANKS-1:0]                    rd_valid;
   logic [BANKS-1:0][BANK_ID_WIDTH-1:0] rd_id;
@@ -167,44 +168,48 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0][1:0]             queue_op;
   logic [QUEUE_DEPTH-1:0][PART_WIDTH-1:0]  queue_part;
   logic [QUEUE_DEPTH-1:0][RID_WIDTH-1:0]   queue_rid;
-  logic [QUEUE_DEPTH-1:0][LA_WIDTH-1:0]    queue_la;
-  logic [QUEUE_DEPTH-1:0][BANK_WIDTH-1:0]  queue_bank;
+  address_t [QUEUE_DEPTH-1:0]              queue_address;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_set;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] same_line;
   logic [QUEUE_DEPTH-1:0][QUEUE_DEPTH-1:0] older;
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_set_mshr;
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_line_mshr;
   logic [QUEUE_DEPTH-1:0]                  wb_hit;
+  logic [QUEUE_DEPTH-1:0]                  reserve;
   logic                                    respond_valid;
   logic [RID_WIDTH-1:0]                    respond_rid;
   logic                                    respond_ack;
+  logic                                    fail_request;
+  logic [RID_WIDTH-1:0]                    fail_rid;
+  logic                                    fail_beat;
+  logic                                    fail_ack;
 
   // miss-status table
   logic [QUEUE_DEPTH-1:0]         resolve_free;
   logic [QUEUE_DEPTH-1:0]         resolve_wait;
   logic [QUEUE_DEPTH-1:0]         resolve_respond;
+  logic [QUEUE_DEPTH-1:0]         resolve_fail;
   logic                           resolve_full;
+  logic                           resolve_tight;
   logic                           retire_any;
   logic                           alloc_valid;
   logic [ME-1:0]                  alloc_entry;
   logic [QUEUE_DEPTH-1:0]         alloc_queue;
   logic [ME-1:0]                  mshr_live;
   logic [ME-1:0]                  mshr_merge_open;
-  logic [ME-1:0][LA_WIDTH-1:0]    mshr_la;
-  logic [ME-1:0][BANK_WIDTH-1:0]  mshr_bank;
+  address_t [ME-1:0]              mshr_address;
   logic [ME-1:0]                  load_entry;
-  logic [LA_WIDTH-1:0]            load_la;
-  logic [BANK_WIDTH-1:0]          load_bank;
+  address_t                       load_address;
   logic                           victim_wb_valid;
   logic [1:0]                     victim_wb_index;
   logic                           victim_wb_beat;
   logic                           wb_alloc_request;
-  logic [LA_WIDTH-1:0]            wb_alloc_la;
+  address_t                       wb_alloc_address;
   logic                           wb_alloc_victim;
   logic                           wb_alloc_grant;
   logic [1:0]                     wb_alloc_index;
   logic                           read_request;
-  logic [LA_WIDTH-1:0]            read_la;
+  address_t                       read_address;
   logic [3:0]                     read_index;
   logic                           read_ack;
   logic                           grant_request;
@@ -239,6 +244,7 @@ module llc_slice
   logic                           serve_ack;
   logic [BEAT_WIDTH-1:0]          write_data;
   logic [BEAT_WIDTH-1:0]          serve_data;
+  logic                           serve_err;
 
   // issue decision
   logic                   issue_valid;
@@ -261,7 +267,7 @@ module llc_slice
   logic                               wb_return_beat;
   logic [BEAT_WIDTH-1:0]              wb_return_data;
   logic                               wb_txreq_request;
-  logic [LA_WIDTH-1:0]                wb_txreq_la;
+  address_t                           wb_txreq_address;
   logic [1:0]                         wb_txreq_index;
   logic                               wb_txreq_ack;
   logic                               wb_data_request;
@@ -269,8 +275,9 @@ module llc_slice
   logic                               wb_data_beat;
   logic                               wb_data_ack;
   logic [BEAT_WIDTH-1:0]              wb_data;
+  logic                               wb_data_err;
   logic [WB_BUFFERS-1:0]              wb_live;
-  logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] wb_la;
+  address_t [WB_BUFFERS-1:0]          wb_address;
 
   // configuration
   logic                                config_idle;
@@ -290,6 +297,8 @@ module llc_slice
   logic [4:0]             txreq_count;
   logic                   txdat_send_valid;
   logic [TXDAT_WIDTH-1:0] txdat_send_flit;
+  txdat_flit_t            txdat_arb_flit;
+  txdat_flit_t            txdat_port_flit;
   logic                   txdat_spend;
   logic [4:0]             txdat_count;
   logic                   txrsp_send_valid;
@@ -306,30 +315,34 @@ module llc_slice
     .enqueue_op     (rxreq_flit.op),
     .enqueue_part   (rxreq_flit.part),
     .enqueue_rid    ({rxreq_flit.src, rxreq_flit.txn}),
-    .enqueue_la     (rxreq_flit.la),
-    .enqueue_bank   (request_bank),
+    .enqueue_address(request_address),
     .enqueue_config (request_config),
-    .mshr_la        (mshr_la),
-    .mshr_bank      (mshr_bank),
+    .mshr_address   (mshr_address),
     .alloc_valid    (alloc_valid),
     .alloc_entry    (alloc_entry),
     .alloc_queue    (alloc_queue),
     .load_entry     (load_entry),
-    .load_la        (load_la),
-    .load_bank      (load_bank),
+    .load_address   (load_address),
     .wb_live        (wb_live),
-    .wb_la          (wb_la),
+    .wb_address     (wb_address),
     .issue_valid    (issue_valid),
     .issue_select   (issue_select),
     .issue_lookup   (issue_lookup),
     .resolve_free   (resolve_free),
     .resolve_wait   (resolve_wait),
     .resolve_respond(resolve_respond),
+    .resolve_fail   (resolve_fail),
     .resolve_full   (resolve_full),
+    .resolve_tight  (resolve_tight),
     .mshr_retire    (retire_any),
+    .reserve        (reserve),
     .respond_valid  (respond_valid),
     .respond_rid    (respond_rid),
     .respond_ack    (respond_ack),
+    .fail_request   (fail_request),
+    .fail_rid       (fail_rid),
+    .fail_beat      (fail_beat),
+    .fail_ack       (fail_ack),
     .valid          (queue_valid),
     .issued         (queue_issued),
     .pending        (queue_pending),
@@ -338,8 +351,7 @@ module llc_slice
     .op             (queue_op),
     .part           (queue_part),
     .rid            (queue_rid),
-    .la             (queue_la),
-    .bank           (queue_bank),
+    .address        (queue_address),
     .same_set       (same_set),
     .same_line      (same_line),
     .older          (older),
@@ -360,8 +372,7 @@ module llc_slice
     .op             (queue_op),
     .part           (queue_part),
     .rid            (queue_rid),
-    .la             (queue_la),
-    .bank           (queue_bank),
+    .address        (queue_address),
     .same_set       (same_set),
     .same_line      (same_line),
     .older          (older),
@@ -405,25 +416,27 @@ module llc_slice
     .sts_victim_valid  (sts_victim_valid),
     .sts_victim_dirty  (sts_victim_dirty),
     .sts_victim_tag    (sts_victim_tag),
+    .sts_err           (sts_err),
     .read_miss         (read_miss),
     .queue_op          (queue_op),
-    .queue_la          (queue_la),
+    .queue_address     (queue_address),
     .queue_rid         (queue_rid),
     .resolve_free      (resolve_free),
     .resolve_wait      (resolve_wait),
     .resolve_respond   (resolve_respond),
+    .resolve_fail      (resolve_fail),
     .resolve_full      (resolve_full),
+    .resolve_tight     (resolve_tight),
     .retire_any        (retire_any),
+    .reserve           (reserve),
     .alloc_valid       (alloc_valid),
     .alloc_entry       (alloc_entry),
     .alloc_queue       (alloc_queue),
     .live              (mshr_live),
     .merge_open        (mshr_merge_open),
-    .entry_la          (mshr_la),
-    .entry_bank        (mshr_bank),
+    .entry_address     (mshr_address),
     .load_entry        (load_entry),
-    .load_la           (load_la),
-    .load_bank         (load_bank),
+    .load_address      (load_address),
     .merge_valid       (issue_merge),
     .merge_entry       (merge_entry),
     .merge_rid         (issue_rid),
@@ -435,12 +448,12 @@ module llc_slice
     .victim_wb_index   (victim_wb_index),
     .victim_wb_beat    (victim_wb_beat),
     .wb_request        (wb_alloc_request),
-    .wb_request_la     (wb_alloc_la),
+    .wb_request_address(wb_alloc_address),
     .wb_request_victim (wb_alloc_victim),
     .wb_grant          (wb_alloc_grant),
     .wb_grant_index    (wb_alloc_index),
     .read_request      (read_request),
-    .read_la           (read_la),
+    .read_address      (read_address),
     .read_index        (read_index),
     .read_ack          (read_ack),
     .grant_request     (grant_request),
@@ -467,11 +480,16 @@ module llc_slice
     .write_valid       (write_valid),
     .write_bank        (write_bank),
     .write_data        (write_data),
+    .fail_request      (fail_request),
+    .fail_rid          (fail_rid),
+    .fail_beat         (fail_beat),
+    .fail_ack          (fail_ack),
     .serve_request     (serve_request),
     .serve_rid         (serve_rid),
     .serve_beat        (serve_beat),
     .serve_ack         (serve_ack),
-    .serve_data        (serve_data)
+    .serve_data        (serve_data),
+    .serve_err         (serve_err)
   );
 
   llc_wb_buffers u_wb_buffers (
@@ -480,7 +498,7 @@ module llc_slice
     .scan_enable   (scan_enable),
     .generation    (generation),
     .alloc_request (wb_alloc_request),
-    .alloc_la      (wb_alloc_la),
+    .alloc_address (wb_alloc_address),
     .alloc_victim  (wb_alloc_victim),
     .alloc_grant   (wb_alloc_grant),
     .alloc_index   (wb_alloc_index),
@@ -488,14 +506,19 @@ module llc_slice
     .return_index  (wb_return_index),
     .return_beat   (wb_return_beat),
     .return_data   (wb_return_data),
+    .rd_valid      (rd_valid),
+    .rd_id         (rd_id),
+    .rd_beat       (rd_beat),
+    .rd_err        (rd_err),
     .victim_valid  (victim_wb_valid),
     .victim_index  (victim_wb_index),
     .victim_beat   (victim_wb_beat),
     .victim_data   (rxdat_flit.data),
     .response_valid(rxrsp_valid),
+    .response_grant(rxrsp_flit.grant),
     .response_stxn (rxrsp_flit.stxn),
     .txreq_request (wb_txreq_request),
-    .txreq_la      (wb_txreq_la),
+    .txreq_address (wb_txreq_address),
     .txreq_index   (wb_txreq_index),
     .txreq_ack     (wb_txreq_ack),
     .data_request  (wb_data_request),
@@ -503,8 +526,9 @@ module llc_slice
     .data_beat     (wb_data_beat),
     .data_ack      (wb_data_ack),
     .data          (wb_data),
+    .data_err      (wb_data_err),
     .live          (wb_live),
-    .la            (wb_la)
+    .address       (wb_address)
   );
 
   llc_config u_config (
@@ -621,11 +645,11 @@ module llc_slice
     .generation  (generation),
     .credit_count(txreq_count),
     .wb_request  (wb_txreq_request),
-    .wb_la       (wb_txreq_la),
+    .wb_address  (wb_txreq_address),
     .wb_index    (wb_txreq_index),
     .wb_ack      (wb_txreq_ack),
     .read_request(read_request),
-    .read_la     (read_la),
+    .read_address(read_address),
     .read_index  (read_index),
     .read_ack    (read_ack),
     .send_valid  (txreq_send_valid),
@@ -664,6 +688,12 @@ module llc_slice
     .port_credit(mesh_txreq_credit)
   );
 
+  // error flags of the line buffer beats join the flit beside their data
+  assign txdat_arb_flit = txdat_send_flit;
+  assign txdat_port_flit = {txdat_arb_flit.to_mem, txdat_arb_flit.id, txdat_arb_flit.beat,
+                            txdat_arb_flit.last, txdat_arb_flit.err | serve_err | wb_data_err,
+                            txdat_arb_flit.data};
+
   llc_tx_port #(
     .WIDTH       (TXDAT_WIDTH),
     .HEADER_WIDTH(TXDAT_WIDTH - BEAT_WIDTH)
@@ -671,7 +701,7 @@ module llc_slice
     .clk        (clk),
     .reset      (reset),
     .send_valid (txdat_send_valid),
-    .send_flit  (txdat_send_flit),
+    .send_flit  (txdat_port_flit),
     .spend      (txdat_spend),
     .count      (txdat_count),
     .port_valid (mesh_txdat_valid),
@@ -722,6 +752,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[0]),
     .sts_victim_tag  (sts_victim_tag[0]),
     .sts_data        (sts_data[0]),
+    .sts_err         (sts_err[0]),
     .rd_pop          (rd_pop[0]),
     .rd_valid        (rd_valid[0]),
     .rd_id           (rd_id[0]),
@@ -758,6 +789,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[1]),
     .sts_victim_tag  (sts_victim_tag[1]),
     .sts_data        (sts_data[1]),
+    .sts_err         (sts_err[1]),
     .rd_pop          (rd_pop[1]),
     .rd_valid        (rd_valid[1]),
     .rd_id           (rd_id[1]),
@@ -794,6 +826,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[2]),
     .sts_victim_tag  (sts_victim_tag[2]),
     .sts_data        (sts_data[2]),
+    .sts_err         (sts_err[2]),
     .rd_pop          (rd_pop[2]),
     .rd_valid        (rd_valid[2]),
     .rd_id           (rd_id[2]),
@@ -830,6 +863,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[3]),
     .sts_victim_tag  (sts_victim_tag[3]),
     .sts_data        (sts_data[3]),
+    .sts_err         (sts_err[3]),
     .rd_pop          (rd_pop[3]),
     .rd_valid        (rd_valid[3]),
     .rd_id           (rd_id[3]),
@@ -866,6 +900,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[4]),
     .sts_victim_tag  (sts_victim_tag[4]),
     .sts_data        (sts_data[4]),
+    .sts_err         (sts_err[4]),
     .rd_pop          (rd_pop[4]),
     .rd_valid        (rd_valid[4]),
     .rd_id           (rd_id[4]),
@@ -902,6 +937,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[5]),
     .sts_victim_tag  (sts_victim_tag[5]),
     .sts_data        (sts_data[5]),
+    .sts_err         (sts_err[5]),
     .rd_pop          (rd_pop[5]),
     .rd_valid        (rd_valid[5]),
     .rd_id           (rd_id[5]),
@@ -938,6 +974,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[6]),
     .sts_victim_tag  (sts_victim_tag[6]),
     .sts_data        (sts_data[6]),
+    .sts_err         (sts_err[6]),
     .rd_pop          (rd_pop[6]),
     .rd_valid        (rd_valid[6]),
     .rd_id           (rd_id[6]),
@@ -974,6 +1011,7 @@ module llc_slice
     .sts_victim_dirty(sts_victim_dirty[7]),
     .sts_victim_tag  (sts_victim_tag[7]),
     .sts_data        (sts_data[7]),
+    .sts_err         (sts_err[7]),
     .rd_pop          (rd_pop[7]),
     .rd_valid        (rd_valid[7]),
     .rd_id           (rd_id[7]),

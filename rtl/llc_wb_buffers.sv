@@ -8,7 +8,7 @@ module llc_wb_buffers
 
   // allocation
   input  logic                alloc_request,
-  input  logic [LA_WIDTH-1:0] alloc_la,
+  input  address_t            alloc_address,
   input  logic                alloc_victim,
   output logic                alloc_grant,
   output logic [1:0]          alloc_index,
@@ -19,31 +19,39 @@ module llc_wb_buffers
   input  logic                  return_beat,
   input  logic [BEAT_WIDTH-1:0] return_data,
 
+  // uncorrectable errors of evict beats, seen on the bank return ports
+  input  logic [BANKS-1:0]                    rd_valid,
+  input  logic [BANKS-1:0][BANK_ID_WIDTH-1:0] rd_id,
+  input  logic [BANKS-1:0]                    rd_beat,
+  input  logic [BANKS-1:0]                    rd_err,
+
   // victim data from rxdat
   input  logic                  victim_valid,
   input  logic [1:0]            victim_index,
   input  logic                  victim_beat,
   input  logic [BEAT_WIDTH-1:0] victim_data,
 
-  // memory write completions
+  // memory write grants and completions
   input  logic                  response_valid,
+  input  logic                  response_grant,
   input  stxn_t                 response_stxn,
 
   // memory write requests
   output logic                txreq_request,
-  output logic [LA_WIDTH-1:0] txreq_la,
+  output address_t            txreq_address,
   output logic [1:0]          txreq_index,
   input  logic                txreq_ack,
 
-  // memory write data, on txdat three cycles after the acknowledge
+  // memory write data once granted, on txdat three cycles after the acknowledge
   output logic                  data_request,
   output logic [1:0]            data_index,
   output logic                  data_beat,
   input  logic                  data_ack,
   output logic [BEAT_WIDTH-1:0] data,
+  output logic                  data_err,
 
-  output logic [WB_BUFFERS-1:0]               live,
-  output logic [WB_BUFFERS-1:0][LA_WIDTH-1:0] la
+  output logic [WB_BUFFERS-1:0]     live,
+  output address_t [WB_BUFFERS-1:0] address
 );
 
   logic [WB_BUFFERS-1:0]                 free_select;
@@ -53,6 +61,8 @@ module llc_wb_buffers
   logic [WB_BUFFERS-1:0]                 data_select;
   logic [WB_BUFFERS-1:0]                 next_beat;
   logic [WB_BUFFERS-1:0][BEAT_WIDTH-1:0] data_part;
+  logic [WB_BUFFERS-1:0]                 err_part;
+  logic [BANKS-1:0]                      evict_err;
   logic [WB_BUFFERS-1:0]                 data_stage1;
   logic [WB_BUFFERS-1:0]                 data_stage2;
   logic                                  beat_stage1;
@@ -76,11 +86,11 @@ module llc_wb_buffers
   assign txreq_request = txreq_want != '0;
 
   always_comb begin
-    txreq_la = '0;
+    txreq_address = '0;
     txreq_index = '0;
     for (int i = 0; i < WB_BUFFERS; i++) begin
       if (txreq_select[i]) begin
-        txreq_la = txreq_la | la[i];
+        txreq_address = txreq_address | address[i];
         txreq_index = txreq_index | 2'(i);
       end
     end
@@ -117,11 +127,18 @@ module llc_wb_buffers
     beat_stage2 <= beat_stage1;
   end
 
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign evict_err[b] = rd_valid[b] & rd_err[b] & rd_id[b][4];
+  end
+
   for (genvar i = 0; i < WB_BUFFERS; i++) begin : g_buffer
     logic                       buffer_live;
-    logic [LA_WIDTH-1:0]        line;
+    address_t                   line;
     logic                       from_victim;
     logic                       txreq_sent;
+    logic                       granted;
+    logic                       response;
+    logic                       grant_in;
     logic [1:0]                 beat_in;
     logic [1:0]                 beat_sent;
     logic                       allocate;
@@ -129,30 +146,36 @@ module llc_wb_buffers
     logic [1:0]                 write;
     logic [1:0]                 port;
     logic [1:0][BEAT_WIDTH-1:0] storage;
+    logic [1:0]                 poisoned;
 
     assign live[i] = buffer_live;
-    assign la[i] = line;
+    assign address[i] = line;
     assign allocate = alloc_grant & free_select[i];
     assign txreq_want[i] = buffer_live & ~txreq_sent;
-    assign data_want[i] = buffer_live & ~beat_sent[1] & (beat_sent[0] ? beat_in[1] : beat_in[0]);
+    assign data_want[i] = buffer_live & granted & ~beat_sent[1]
+                          & (beat_sent[0] ? beat_in[1] : beat_in[0]);
     assign next_beat[i] = beat_sent[0];
 
-    // completions of another generation, or for a buffer whose write has not gone
-    // out, are stale and dropped
-    assign completed = response_valid && response_stxn.gen == generation
-                       && response_stxn.kind == STXN_WBACK
-                       && response_stxn.index == 4'(i)
-                       && buffer_live && txreq_sent;
+    // responses of another generation, or out of turn for the buffer, are stale
+    // and dropped
+    assign response = response_valid && response_stxn.gen == generation
+                      && response_stxn.kind == STXN_WBACK
+                      && response_stxn.index == 4'(i)
+                      && buffer_live;
+    assign grant_in = response & response_grant & txreq_sent;
+    assign completed = response & ~response_grant & granted;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         buffer_live <= 1'b0;
         txreq_sent <= 1'b0;
+        granted <= 1'b0;
         beat_in <= '0;
         beat_sent <= '0;
       end else if (allocate) begin
         buffer_live <= 1'b1;
         txreq_sent <= 1'b0;
+        granted <= 1'b0;
         beat_in <= '0;
         beat_sent <= '0;
       end else begin
@@ -161,6 +184,9 @@ module llc_wb_buffers
         end
         if (txreq_ack && txreq_select[i]) begin
           txreq_sent <= 1'b1;
+        end
+        if (grant_in) begin
+          granted <= 1'b1;
         end
         beat_in <= beat_in | write;
         if (data_ack && data_select[i]) begin
@@ -171,7 +197,7 @@ module llc_wb_buffers
 
     always_ff @(posedge clk) begin
       if (allocate) begin
-        line <= alloc_la;
+        line <= alloc_address;
         from_victim <= alloc_victim;
       end
     end
@@ -195,6 +221,23 @@ module llc_wb_buffers
       end
     end
 
+    // one error bit a beat, sent with the beat to memory as poisoned data
+    for (genvar k = 0; k < 2; k++) begin : g_err
+      logic [BANKS-1:0] seen;
+
+      for (genvar b = 0; b < BANKS; b++) begin : g_seen
+        assign seen[b] = evict_err[b] && rd_id[b][1:0] == 2'(i) && rd_beat[b] == 1'(k);
+      end
+
+      always_ff @(posedge clk) begin
+        if (allocate) begin
+          poisoned[k] <= 1'b0;
+        end else if (seen != '0) begin
+          poisoned[k] <= 1'b1;
+        end
+      end
+    end
+
     // read port, one-hot select from a register
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -206,6 +249,7 @@ module llc_wb_buffers
 
     assign data_part[i] = ({BEAT_WIDTH{port[0]}} & storage[0])
                           | ({BEAT_WIDTH{port[1]}} & storage[1]);
+    assign err_part[i] = |(port & poisoned);
   end
 
   always_comb begin
@@ -214,5 +258,7 @@ module llc_wb_buffers
       data = data | data_part[i];
     end
   end
+
+  assign data_err = err_part != '0;
 
 endmodule
