@@ -8,7 +8,7 @@ include flow/flow.mk
 
 # function checks on the RTL and bench
 bench:
-	signoff run signoff/llc_slice.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice.bench
+	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice.bench
 
 bench-bank:
 	signoff run signoff/llc_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.bench

@@ -20,22 +20,29 @@ package llc_mem_agent_pkg;
     bit final_beat;
   } mem_beat_t;
 
+  // rxrsp toward the slice: a buffer grant or a write completion
   typedef struct {
     stxn_t stxn;
+    bit grant;
     la_t la;
-    int version;
     longint unsigned ready;
     bit stale;
-  } mem_completion_t;
+  } mem_response_t;
 
   typedef struct {
     bit have_request;
+    bit pooled;
+    bit grant_sent;
+    longint unsigned grant_cycle;
     bit have_beat [2];
     bit complete;
     stxn_t stxn;
     la_t la;
     beat_t beat_data [2];
-    bit err;
+    bit beat_err [2];
+    int version;
+    bit poisoned;
+    line_t line;
   } mem_write_t;
 
   class llc_mem_agent;
@@ -45,31 +52,48 @@ package llc_mem_agent_pkg;
 
     int delay;
     int write_delay;
+    int grant_delay;
+    int pool_size;
+    int grant_order;
     bit hold_read;
     bit hold_write;
+    bit hold_grant;
+    bit hold_stale;
     int order;
 
     bit entry_busy [16];
     mem_read_t reads [$];
     mem_beat_t beats [$];
-    mem_completion_t completions [$];
+    mem_response_t responses [$];
     mem_write_t writes [WB_BUFFERS];
+    int grant_waiting [$];
+    int pool_used;
 
     int read_count;
     int write_count;
+    int grant_count;
+    int poison_count;
     int stale_sent;
     bit err_possible;
+    bit [1:0] poison_expect [la_t];
 
     function new(llc_ref_model model);
       this.model = model;
       gen = '0;
       delay = 4;
       write_delay = 4;
+      grant_delay = 2;
+      pool_size = 2;
+      grant_order = 2;
       hold_read = 1'b0;
       hold_write = 1'b0;
+      hold_grant = 1'b0;
+      hold_stale = 1'b0;
       order = 0;
       read_count = 0;
       write_count = 0;
+      grant_count = 0;
+      poison_count = 0;
       stale_sent = 0;
       err_possible = 1'b0;
       clear();
@@ -84,11 +108,16 @@ package llc_mem_agent_pkg;
       end
       reads.delete();
       beats.delete();
-      completions.delete();
+      responses.delete();
+      grant_waiting.delete();
+      pool_used = 0;
     endfunction
 
     function void clear_write(int index);
       writes[index].have_request = 1'b0;
+      writes[index].pooled = 1'b0;
+      writes[index].grant_sent = 1'b0;
+      writes[index].grant_cycle = 0;
       writes[index].have_beat[0] = 1'b0;
       writes[index].have_beat[1] = 1'b0;
       writes[index].complete = 1'b0;
@@ -96,7 +125,11 @@ package llc_mem_agent_pkg;
       writes[index].la = '0;
       writes[index].beat_data[0] = '0;
       writes[index].beat_data[1] = '0;
-      writes[index].err = 1'b0;
+      writes[index].beat_err[0] = 1'b0;
+      writes[index].beat_err[1] = 1'b0;
+      writes[index].version = -1;
+      writes[index].poisoned = 1'b0;
+      writes[index].line = '0;
     endfunction
 
     function bit write_open(la_t la);
@@ -157,6 +190,8 @@ package llc_mem_agent_pkg;
         end else begin
           fail($sformatf("memory read of %h with no read of the line open", flit.la));
         end
+      end else if (matched.expect_fail) begin
+        fail($sformatf("memory read of %h for a read whose tag row fails", flit.la));
       end
       entry_busy[flit.stxn.index] = 1'b1;
       read.stxn = flit.stxn;
@@ -167,6 +202,7 @@ package llc_mem_agent_pkg;
       reads.push_back(read);
     endfunction
 
+    // a memory write waits for a buffer of the pool, then for its grant
     function void write_request(txreq_flit_t flit);
       int index;
       if (!check_stxn(flit.stxn, STXN_WBACK, WB_BUFFERS, $sformatf("memory write of %h", flit.la))) begin
@@ -187,6 +223,7 @@ package llc_mem_agent_pkg;
       writes[index].have_request = 1'b1;
       writes[index].stxn = flit.stxn;
       writes[index].la = flit.la;
+      grant_waiting.push_back(index);
       try_complete(index);
     endfunction
 
@@ -203,8 +240,15 @@ package llc_mem_agent_pkg;
         return;
       end
       index = stxn.index;
+      if (!writes[index].grant_sent || cycle <= writes[index].grant_cycle) begin
+        fail($sformatf("memory data beat %0d of stxn %s before its grant%s", flit.beat, stxn_text(stxn),
+                       writes[index].have_request ? "" : " and before its request"));
+      end
       if (flit.last != flit.beat) begin
         fail($sformatf("memory data beat %0d of stxn %s with last %0d", flit.beat, stxn_text(stxn), flit.last));
+      end
+      if (flit.beat == 1'b1 && !writes[index].have_beat[0]) begin
+        fail($sformatf("memory data beat 1 of stxn %s before beat 0", stxn_text(stxn)));
       end
       if (writes[index].have_beat[flit.beat]) begin
         fail($sformatf("memory data beat %0d of stxn %s sent twice", flit.beat, stxn_text(stxn)));
@@ -216,25 +260,35 @@ package llc_mem_agent_pkg;
       end
       writes[index].have_beat[flit.beat] = 1'b1;
       writes[index].beat_data[flit.beat] = flit.data;
-      writes[index].err = writes[index].err | flit.err;
+      writes[index].beat_err[flit.beat] = flit.err;
       writes[index].stxn = stxn;
       try_complete(index);
     endfunction
 
     function void try_complete(int index);
-      mem_completion_t completion;
+      mem_response_t completion;
       line_t line;
       int version;
+      bit [1:0] err;
       if (!(writes[index].have_request && writes[index].have_beat[0] && writes[index].have_beat[1])) begin
         return;
       end
       line = {writes[index].beat_data[1], writes[index].beat_data[0]};
+      err = {writes[index].beat_err[1], writes[index].beat_err[0]};
       version = model.write_version(writes[index].la, line);
       write_count++;
-      if (writes[index].err) begin
-        if (!err_possible) begin
-          fail($sformatf("memory write of %h carries an uncorrectable error with no fault armed", writes[index].la));
+      if (poison_expect.exists(writes[index].la)) begin
+        if (err != poison_expect[writes[index].la]) begin
+          fail($sformatf("memory write of %h with err %b on beats 1 and 0, expected %b", writes[index].la, err, poison_expect[writes[index].la]));
         end
+        poison_expect.delete(writes[index].la);
+      end else if (err != 0 && !err_possible) begin
+        fail($sformatf("memory write of %h carries an uncorrectable error with no fault armed", writes[index].la));
+      end
+      if (err != 0) begin
+        poison_count++;
+        writes[index].poisoned = 1'b1;
+        writes[index].line = line;
       end else if (version < 0) begin
         if (model.history.exists(writes[index].la) && model.memory(writes[index].la) == line) begin
           fail($sformatf("memory write of %h carries the data that memory already holds (a clean line written back)", writes[index].la));
@@ -243,17 +297,30 @@ package llc_mem_agent_pkg;
         end
       end
       writes[index].complete = 1'b1;
+      writes[index].version = version;
       completion.stxn = writes[index].stxn;
+      completion.grant = 1'b0;
       completion.la = writes[index].la;
-      completion.version = version;
       completion.ready = cycle + 1 + write_delay;
       completion.stale = 1'b0;
-      completions.push_back(completion);
+      responses.push_back(completion);
     endfunction
 
-    // replies that are due
+    // memory holds what a complete write carried
+    function void perform(int index);
+      if (writes[index].poisoned) begin
+        model.store(writes[index].la, writes[index].line);
+      end else if (writes[index].version >= 0) begin
+        model.commit(writes[index].la, writes[index].version);
+      end
+    endfunction
+
+    // replies that are due, and grants for writes that find a free buffer
     function void tick();
       int i;
+      int pick;
+      int index;
+      mem_response_t grant;
       i = 0;
       while (i < reads.size()) begin
         if (!hold_read && cycle >= reads[i].ready) begin
@@ -262,6 +329,23 @@ package llc_mem_agent_pkg;
         end else begin
           i++;
         end
+      end
+      while (!hold_grant && pool_used < pool_size && grant_waiting.size() > 0) begin
+        case (grant_order)
+          0: pick = 0;
+          1: pick = grant_waiting.size() - 1;
+          default: pick = $urandom_range(grant_waiting.size() - 1, 0);
+        endcase
+        index = grant_waiting[pick];
+        grant_waiting.delete(pick);
+        pool_used++;
+        writes[index].pooled = 1'b1;
+        grant.stxn = writes[index].stxn;
+        grant.grant = 1'b1;
+        grant.la = writes[index].la;
+        grant.ready = cycle + 1 + grant_delay;
+        grant.stale = 1'b0;
+        responses.push_back(grant);
       end
     endfunction
 
@@ -299,37 +383,59 @@ package llc_mem_agent_pkg;
       return beat;
     endfunction
 
-    function bit completion_ready();
-      return completions.size() > 0 && !hold_write && cycle >= completions[0].ready;
-    endfunction
-
-    function mem_completion_t take_completion();
-      mem_completion_t completion;
-      completion = completions.pop_front();
-      if (completion.stale) begin
-        stale_sent++;
-      end else begin
-        if (completion.version >= 0) begin
-          model.commit(completion.la, completion.version);
+    // the first response that is due and not held, in queue order
+    function int next_response();
+      foreach (responses[i]) begin
+        if (cycle >= responses[i].ready) begin
+          if (responses[i].stale ? !hold_stale : (responses[i].grant ? !hold_grant : !hold_write)) begin
+            return i;
+          end
         end
-        clear_write(completion.stxn.index);
       end
-      return completion;
+      return -1;
     endfunction
 
-    // the crosspoint port enters reset: complete writes reach memory at once, and
-    // after a warm reset the replies still come, with the old generation
+    function bit response_ready();
+      return next_response() >= 0;
+    endfunction
+
+    function mem_response_t take_response();
+      mem_response_t response;
+      int i;
+      int index;
+      i = next_response();
+      response = responses[i];
+      responses.delete(i);
+      index = response.stxn.index;
+      if (response.stale) begin
+        stale_sent++;
+      end else if (response.grant) begin
+        grant_count++;
+        writes[index].grant_sent = 1'b1;
+        writes[index].grant_cycle = cycle;
+      end else begin
+        perform(index);
+        if (writes[index].pooled) begin
+          pool_used--;
+        end
+        clear_write(index);
+      end
+      return response;
+    endfunction
+
+    // the crosspoint port enters reset: complete writes reach memory at once, partial
+    // writes are dropped, and after a warm reset the replies still come, with the old generation
     function void port_reset();
       for (int i = 0; i < WB_BUFFERS; i++) begin
         if (writes[i].complete) begin
-          if (completions_version(i) >= 0) begin
-            model.commit(writes[i].la, completions_version(i));
-          end
+          perform(i);
         end
         clear_write(i);
       end
-      foreach (completions[i]) begin
-        completions[i].stale = 1'b1;
+      grant_waiting.delete();
+      pool_used = 0;
+      foreach (responses[i]) begin
+        responses[i].stale = 1'b1;
       end
       foreach (reads[i]) begin
         reads[i].stale = 1'b1;
@@ -362,26 +468,17 @@ package llc_mem_agent_pkg;
         end
       end
       i = 0;
-      while (i < completions.size()) begin
-        if (completions[i].stale && completions[i].stxn.gen == new_gen) begin
-          completions.delete(i);
+      while (i < responses.size()) begin
+        if (responses[i].stale && responses[i].stxn.gen == new_gen) begin
+          responses.delete(i);
         end else begin
           i++;
         end
       end
     endfunction
 
-    function int completions_version(int index);
-      foreach (completions[i]) begin
-        if (!completions[i].stale && completions[i].stxn.index == index) begin
-          return completions[i].version;
-        end
-      end
-      return -1;
-    endfunction
-
     function bit idle();
-      if (reads.size() > 0 || beats.size() > 0 || completions.size() > 0) begin
+      if (reads.size() > 0 || beats.size() > 0 || responses.size() > 0 || grant_waiting.size() > 0) begin
         return 1'b0;
       end
       for (int i = 0; i < WB_BUFFERS; i++) begin
@@ -394,10 +491,12 @@ package llc_mem_agent_pkg;
 
     function string state_text();
       string text;
-      text = $sformatf("memory: %0d reads, %0d beats, %0d completions queued", reads.size(), beats.size(), completions.size());
+      text = $sformatf("memory: %0d reads, %0d beats, %0d responses queued, %0d writes wait for a buffer, %0d of %0d buffers used",
+                       reads.size(), beats.size(), responses.size(), grant_waiting.size(), pool_used, pool_size);
       for (int i = 0; i < WB_BUFFERS; i++) begin
         if (writes[i].have_request || writes[i].have_beat[0] || writes[i].have_beat[1]) begin
-          text = {text, $sformatf("; buffer %0d request %0d beats %0d%0d la %h", i, writes[i].have_request, writes[i].have_beat[0], writes[i].have_beat[1], writes[i].la)};
+          text = {text, $sformatf("; buffer %0d request %0d grant %0d beats %0d%0d la %h", i, writes[i].have_request, writes[i].grant_sent,
+                                  writes[i].have_beat[0], writes[i].have_beat[1], writes[i].la)};
         end
       end
       return text;

@@ -94,6 +94,22 @@ package llc_ref_model_pkg;
       end
     endfunction
 
+    // memory takes a poisoned write as it came
+    function void store(la_t la, line_t line);
+      touch(la);
+      history[la].truncate(gold_version[la] + 1);
+      history[la].add(line);
+      mem_version[la] = history[la].size() - 1;
+      gold_version[la] = mem_version[la];
+    endfunction
+
+    // a dirty line dropped by the cache: the newest copy is memory's again
+    function void lose(la_t la);
+      touch(la);
+      history[la].truncate(mem_version[la] + 1);
+      gold_version[la] = mem_version[la];
+    endfunction
+
     function bit modified(la_t la);
       return history.exists(la) && gold_version[la] != mem_version[la];
     endfunction

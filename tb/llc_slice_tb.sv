@@ -20,6 +20,11 @@ module llc_slice_tb;
   localparam int HIT_LATENCY_LIMIT = 11;
   localparam int RATE_TARGET_PCT = 90;
   localparam int RATE_TOLERANCE_PCT = 6;
+  localparam int BACK_TO_BACK_CYCLES = 14;
+  localparam logic [5:0] SLICE_LINE_BITS = 6'h15;
+  localparam int STARVE_MEMORY_CYCLES = 120;
+  localparam int STARVE_STREAM_CYCLES = 4000;
+  localparam int STARVE_SLACK_CYCLES = 300;
 
   // slice ports
   logic clk;
@@ -152,6 +157,12 @@ module llc_slice_tb;
   int count_grant;
   int count_comp;
   int count_reads;
+  int count_failed;
+
+  // reads queued behind a victim write of their line
+  int victim_read_count;
+  int victim_read_fast;
+  int victim_read_min;
 
   // measurement window
   bit measure_on;
@@ -239,6 +250,10 @@ module llc_slice_tb;
     count_grant = 0;
     count_comp = 0;
     count_reads = 0;
+    count_failed = 0;
+    victim_read_count = 0;
+    victim_read_fast = 0;
+    victim_read_min = -1;
     measure_on = 1'b0;
     measure_cycles = 0;
     measure_req = 0;
@@ -537,6 +552,9 @@ module llc_slice_tb;
         llc_fault_pkg::tag_flip = fault_flip;
         llc_fault_pkg::tag_armed = 1'b1;
         model.fuzz_row(fault_row[5:0]);
+        foreach (live[id]) begin
+          live[id].fail_possible = live[id].fail_possible | tag_fault_reaches(live[id]);
+        end
       end
       default: begin
       end
@@ -665,7 +683,24 @@ module llc_slice_tb;
     end
     r.got_beat[flit.beat] = 1'b1;
     expected = r.data[flit.beat*BEAT_WIDTH +: BEAT_WIDTH];
-    if (flit.err) begin
+
+    // a read that misses in a tag row whose parity fails is answered as failed
+    if (flit.beat == 1'b0 && flit.err && r.fail_possible && flit.data === '0) begin
+      r.failed = 1'b1;
+    end
+    if (r.failed) begin
+      if (!flit.err || flit.data !== '0) begin
+        fail($sformatf("failed read: beat %0d with err %0d and data %h.., expected err 1 and zero data: %s", flit.beat, flit.err, flit.data[127:0], r.text()));
+      end
+    end else if (r.err_exact) begin
+      if (flit.err != r.err_beats[flit.beat]) begin
+        fail($sformatf("beat %0d with err %0d, expected %0d: %s", flit.beat, flit.err, r.err_beats[flit.beat], r.text()));
+      end
+      if (!r.err_beats[flit.beat] && flit.data !== expected) begin
+        fail($sformatf("beat %0d data %h.., expected %h..: %s", flit.beat, flit.data[127:0], expected[127:0], r.text()));
+      end
+      r.err_seen = r.err_seen | flit.err;
+    end else if (flit.err) begin
       r.err_seen = 1'b1;
       if (!r.err_possible) begin
         fail($sformatf("beat %0d flagged uncorrectable with no double fault armed: %s", flit.beat, r.text()));
@@ -674,12 +709,21 @@ module llc_slice_tb;
       fail($sformatf("beat %0d data %h.., expected %h..: %s", flit.beat, flit.data[127:0], expected[127:0], r.text()));
     end
     if (r.got_beat[0] && r.got_beat[1]) begin
-      if (r.pred == PRED_ABSENT && !r.memrd_matched && !r.merge_possible) begin
+      if (r.failed) begin
+        count_failed++;
+        if (r.memrd_matched) begin
+          fail($sformatf("failed read also read memory: %s", r.text()));
+        end
+      end else if (r.pred == PRED_ABSENT && !r.memrd_matched && !r.merge_possible) begin
         fail($sformatf("read predicted to miss returned with no memory read: %s", r.text()));
+      end
+      if (r.expect_fail && !r.failed) begin
+        fail($sformatf("read of a line in a tag row whose parity fails was not answered as failed: %s", r.text()));
       end
       if (r.expect_err && !r.err_seen) begin
         fail($sformatf("uncorrectable fault not flagged on either beat: %s", r.text()));
       end
+      victim_read_done(r);
       finish_request(r);
     end
   endfunction
@@ -793,16 +837,56 @@ module llc_slice_tb;
     return (llc_fault_pkg::data_armed || llc_fault_pkg::check_armed) && fault_double;
   endfunction
 
+  function automatic bit tag_fault_reaches(llc_request r);
+    return llc_fault_pkg::tag_armed && r.op == REQ_READ && !r.config_space && set_of_la(r.la) == int'(llc_fault_pkg::tag_row);
+  endfunction
+
+  // a read that reaches the port while a victim write of its line still owes data
+  function automatic void victim_read_accept(llc_request r);
+    if (r.op != REQ_READ || r.config_space) begin
+      return;
+    end
+    foreach (live[id]) begin
+      if (live[id] != r && live[id].op == REQ_WRITE_DIRTY && !live[id].config_space && live[id].la == r.la) begin
+        r.behind_victim = 1'b1;
+      end
+    end
+  endfunction
+
+  function automatic void victim_data_sent(llc_request victim);
+    foreach (live[id]) begin
+      if (live[id].behind_victim && live[id].victim_cycle == 0 && live[id].la == victim.la) begin
+        live[id].victim_cycle = cycle;
+      end
+    end
+  endfunction
+
+  // the read issues straight behind the victim's line write when its first beat leaves
+  // BACK_TO_BACK_CYCLES after the victim's last beat arrives
+  function automatic void victim_read_done(llc_request r);
+    int latency;
+    if (!r.behind_victim || r.victim_cycle == 0 || r.failed) begin
+      return;
+    end
+    latency = int'(r.first_beat_cycle - r.victim_cycle);
+    victim_read_count++;
+    if (victim_read_min < 0 || latency < victim_read_min) begin
+      victim_read_min = latency;
+    end
+    if (latency <= BACK_TO_BACK_CYCLES) begin
+      victim_read_fast++;
+    end
+  endfunction
+
   function automatic void send_rx();
     llc_request r;
     rxreq_flit_t request;
     rxdat_flit_t data;
-    rxrsp_flit_t response;
+    mem_response_t response;
     bit core_ready;
     bit mem_ready;
     core_beat_t beat;
     mem_beat_t fill;
-    mem_completion_t completion;
 
     mesh_rxreq_valid = 1'b0;
     mesh_rxdat_valid = 1'b0;
@@ -816,6 +900,8 @@ module llc_slice_tb;
         live[r.id] = r;
         model.accept(r);
         r.err_possible = err_possible_now();
+        r.fail_possible = r.fail_possible | tag_fault_reaches(r);
+        victim_read_accept(r);
         request.op = r.op;
         request.part = r.part[PART_WIDTH-1:0];
         request.src = r.src[SRC_WIDTH-1:0];
@@ -845,6 +931,9 @@ module llc_slice_tb;
           beat.owner.beats_sent++;
           if (beat.owner.beats_sent == beat.owner.beats_queued && !beat.owner.config_space) begin
             mem.entry_busy[beat.stxn.index] = 1'b0;
+            if (beat.owner.op == REQ_WRITE_DIRTY) begin
+              victim_data_sent(beat.owner);
+            end
             finish_request(beat.owner);
           end
         end
@@ -871,14 +960,13 @@ module llc_slice_tb;
       end
     end
 
-    if (rx_held[CH_RSP] > 0 && mem.completion_ready()) begin
-      completion = mem.take_completion();
-      response.stxn = completion.stxn;
-      note($sformatf("rxrsp stxn %s", stxn_text(response.stxn)));
+    if (rx_held[CH_RSP] > 0 && mem.response_ready()) begin
+      response = mem.take_response();
+      note($sformatf("rxrsp %s stxn %s%s", response.grant ? "grant" : "completion", stxn_text(response.stxn), response.stale ? " (stale)" : ""));
       rx_held[CH_RSP]--;
       rx_sent_cycle[CH_RSP].push(cycle);
       mesh_rxrsp_valid = 1'b1;
-      mesh_rxrsp_flit = response;
+      mesh_rxrsp_flit = RXRSP_WIDTH'({response.grant, response.stxn});
       if (first_send_cycle[CH_RSP] == 0) begin
         first_send_cycle[CH_RSP] = cycle;
       end
@@ -1079,6 +1167,10 @@ module llc_slice_tb;
         seen = count_comp;
         count_comp = 0;
       end
+      "failed": begin
+        seen = count_failed;
+        count_failed = 0;
+      end
       default: begin
         fail($sformatf("expect of unknown kind %s", kind));
         seen = expected;
@@ -1090,6 +1182,7 @@ module llc_slice_tb;
   endtask
 
   task automatic clear_counts();
+    count_failed = 0;
     count_memrd = 0;
     count_memwr = 0;
     count_grant = 0;
@@ -1214,6 +1307,12 @@ module llc_slice_tb;
     mem.write_delay = 4;
     mem.hold_read = 1'b0;
     mem.hold_write = 1'b0;
+    mem.hold_grant = 1'b0;
+    mem.hold_stale = 1'b0;
+    mem.grant_delay = 2;
+    mem.pool_size = 2;
+    mem.grant_order = 2;
+    mem.poison_expect.delete();
     mem.order = 0;
     grant_delay = 0;
     for (int ch = 0; ch < CHANNELS; ch++) begin
@@ -1245,12 +1344,48 @@ module llc_slice_tb;
     return r.port_cycle != 0 && !(live.exists(r.id) && live[r.id] == r);
   endfunction
 
+  // a slice sees a single value of la[5:0], yet every bank and set must hold eight of its lines
+  task automatic capacity_case();
+    la_t lines [$];
+    int per_key [BANKS*SETS];
+    longint unsigned tag;
+    la_t candidate;
+    for (int key = 0; key < BANKS*SETS; key++) begin
+      per_key[key] = 0;
+    end
+    tag = 64'h4000;
+    while (lines.size() < BANKS*SETS*WAYS) begin
+      for (int upper = 0; upper < 8; upper++) begin
+        candidate = {tag[TAG_WIDTH-1:0], upper[2:0], SLICE_LINE_BITS};
+        if (per_key[set_key(candidate)] < WAYS) begin
+          per_key[set_key(candidate)]++;
+          lines.push_back(candidate);
+        end
+      end
+      tag++;
+    end
+    clear_counts();
+    foreach (lines[i]) begin
+      void'(push(REQ_WRITE_DIRTY, i % 64, lines[i], 0));
+      throttle(8);
+    end
+    expect_count("memwr", 0);
+    lines.shuffle();
+    foreach (lines[i]) begin
+      void'(push(REQ_READ, i % 64, lines[i], 0));
+      throttle(8);
+    end
+    expect_count("memrd", 0);
+    $display("FIGURE capacity_lines %0d", lines.size());
+  endtask
+
   // reads, hits and misses
   task automatic run_basic();
     la_t lines [16];
     la_t extra;
-    watchdog_limit = 60000;
+    watchdog_limit = 120000;
     wait_ready();
+    capacity_case();
 
     void'(push(REQ_READ, CONFIG_SRC, config_la(5), 0));
     expect_count("memrd", 0);
@@ -1478,17 +1613,54 @@ module llc_slice_tb;
     expect_count("memwr", 0);
     expect_count("memrd", 0);
 
+    back_to_back_case();
+
     // mixed traffic, with completions delayed and held
     mem.delay = 12;
     mem.write_delay = 40;
     random_traffic(700, 2, 40, 2, 14, 4, 40, 15, 10, 6);
+    // queued without waiting for the slice, which takes at most 16 while completions are held
     mem.hold_write = 1'b1;
-    random_traffic(24, 2, 40, 2, 14, 4, 40, 15, 0, 24);
+    random_traffic(24, 2, 40, 2, 14, 4, 40, 15, 0, 64);
     idle(100);
     mem.hold_write = 1'b0;
     random_traffic(700, 2, 40, 2, 14, 4, 40, 15, 10, 6);
     drain();
     finish_run();
+  endtask
+
+  // a read queued behind a dirty victim of its line, in a set where the victim misses
+  // and in one where it hits, must return the victim's data
+  task automatic back_to_back_case();
+    int count_before;
+    int fast_before;
+    la_t target;
+    config_masks(8'hff, 8'hff, 8'hff, 8'hff, 8'hff);
+    drain();
+    clear_counts();
+    count_before = victim_read_count;
+    fast_before = victim_read_fast;
+    for (int k = 0; k < 16; k++) begin
+      target = line(k % 8, 44 + k / 8, 1700 + k);
+      if (k >= 8) begin
+        void'(push(REQ_READ, 14, target, 0));
+        drain();
+      end
+      void'(push(REQ_WRITE_DIRTY, 15, target, 0));
+      void'(push(REQ_READ, 16, target, 0));
+      drain();
+    end
+    expect_count("memrd", 8);
+    $display("FIGURE victim_read_back_to_back %0d", victim_read_fast - fast_before);
+    $display("reads behind a victim of their line: %0d, first beat at least %0d cycles after the victim's last beat",
+             victim_read_count - count_before, victim_read_min);
+    if (victim_read_count - count_before != 16) begin
+      fail($sformatf("%0d of 16 reads reached the port while a victim write of their line owed data", victim_read_count - count_before));
+    end
+    if (victim_read_fast == fast_before) begin
+      fail($sformatf("no read issued straight behind the victim's line write: first beat at least %0d cycles after the victim's last beat, %0d expected",
+                     victim_read_min, BACK_TO_BACK_CYCLES));
+    end
   endtask
 
   // way masks
@@ -1580,7 +1752,7 @@ module llc_slice_tb;
     la_t clean_line;
     la_t dirty_line;
     la_t tag_line;
-    watchdog_limit = 40000;
+    watchdog_limit = 60000;
     wait_ready();
 
     clean_line = line(2, 0, 1100);
@@ -1592,24 +1764,28 @@ module llc_slice_tb;
       fail("fault lines are not in way 0");
     end
 
-    // single flips are corrected without a sign
-    arm(1, 0, 256'h1);
-    void'(push(REQ_READ, 2, clean_line, 0));
-    void'(push(REQ_READ, 2, dirty_line, 0));
-    drain();
+    // single flips are corrected without a sign, in every bit of a data word and its check byte
+    for (int i = 0; i < 128; i++) begin
+      arm(1, 0, 256'h1 << i);
+      ecc_read(2, clean_line, 2'b00);
+      ecc_read(2, dirty_line, 2'b00);
+      drain();
+    end
+    for (int i = 0; i < 64; i++) begin
+      arm(2, 0, 256'h1 << i);
+      ecc_read(2, i % 2 == 0 ? clean_line : dirty_line, 2'b00);
+      drain();
+    end
     arm(1, 0, (256'h1 << 64) | (256'h1 << 7));
-    void'(push(REQ_READ, 2, clean_line, 0));
-    void'(push(REQ_READ, 2, dirty_line, 0));
-    drain();
-    arm(2, 0, 256'h1);
-    void'(push(REQ_READ, 2, clean_line, 0));
+    ecc_read(2, clean_line, 2'b00);
+    ecc_read(2, dirty_line, 2'b00);
     drain();
     arm(2, 0, 256'h8040201008040201);
-    void'(push(REQ_READ, 2, dirty_line, 0));
+    ecc_read(2, dirty_line, 2'b00);
     drain();
     disarm();
 
-    // double flips are flagged
+    // double flips are flagged on the beat that holds the word
     arm(1, 0, 256'h3);
     r = push(REQ_READ, 3, clean_line, 0);
     r.expect_err = 1'b1;
@@ -1617,26 +1793,133 @@ module llc_slice_tb;
     disarm();
     void'(push(REQ_READ, 3, clean_line, 0));
     drain();
-    arm(2, 0, 256'h3);
-    r = push(REQ_READ, 3, dirty_line, 0);
-    r.expect_err = 1'b1;
-    drain();
+    for (int word = 0; word < 8; word++) begin
+      arm(2, 0, 256'h3 << (8 * word));
+      ecc_read(3, word % 2 == 0 ? dirty_line : clean_line, word < 4 ? 2'b01 : 2'b10);
+      drain();
+    end
     disarm();
     void'(push(REQ_READ, 3, dirty_line, 0));
     drain();
 
-    // a tag row whose parity fails misses in every way
+    // a tag row whose parity fails in every way: the read that misses is answered as
+    // failed, without a memory read, and the row is rewritten invalid
     tag_line = line(4, 33, 1200);
     void'(push(REQ_READ, 4, tag_line, 0));
     drain();
+    idle(30);
     clear_counts();
     arm(3, 33, {8{32'h1}});
-    void'(push(REQ_READ, 4, tag_line, 0));
-    expect_count("memrd", 1);
+    r = push(REQ_READ, 4, tag_line, 0);
+    r.expect_fail = 1'b1;
+    expect_count("memrd", 0);
+    expect_count("failed", 1);
+    idle(20);
     disarm();
     void'(push(REQ_READ, 4, tag_line, 0));
-    drain();
+    expect_count("memrd", 1);
+
+    tag_error_case();
+    poison_case();
     finish_run();
+  endtask
+
+  task automatic ecc_read(int src, la_t target, bit [1:0] err_beats);
+    llc_request r;
+    r = push(REQ_READ, src, target, 0);
+    r.err_exact = 1'b1;
+    r.err_beats = err_beats;
+    r.expect_err = err_beats != 0;
+  endtask
+
+  // a tag field whose parity fails in one way of a row holding lines in three ways
+  task automatic tag_error_case();
+    llc_request r;
+    la_t lost;
+    la_t kept;
+    la_t written;
+    la_t added;
+    int set;
+    set = 37;
+    lost = line(6, set, 1210);
+    kept = line(6, set, 1211);
+    written = line(6, set, 1212);
+    added = line(6, set, 1213);
+    void'(push(REQ_WRITE_DIRTY, 5, lost, 0));
+    drain();
+    void'(push(REQ_READ, 5, kept, 0));
+    drain();
+    void'(push(REQ_WRITE_DIRTY, 5, written, 0));
+    drain();
+    if (model.known_way(lost) != 0 || model.known_way(kept) != 1 || model.known_way(written) != 2) begin
+      fail("tag fault lines are not in ways 0, 1 and 2");
+    end
+    clear_counts();
+
+    // the victim's line write may still be on its way to the bank after the bench is quiet
+    idle(30);
+
+    // a read that hits in a good way is served; the row rewrite then drops the dirty line
+    arm(3, set, 256'h1);
+    void'(push(REQ_READ, 6, kept, 0));
+    drain();
+    model.lose(lost);
+    expect_count("memrd", 0);
+    expect_count("failed", 0);
+
+    // a read of the dropped line is answered as failed
+    r = push(REQ_READ, 6, lost, 0);
+    r.expect_fail = 1'b1;
+    expect_count("failed", 1);
+    expect_count("memrd", 0);
+
+    // victims that hit and that miss are served as usual
+    void'(push(REQ_WRITE_DIRTY, 7, written, 0));
+    void'(push(REQ_WRITE_DIRTY, 7, added, 0));
+    expect_count("grant", 2);
+    idle(20);
+    disarm();
+
+    // the dropped line comes from memory in its older version; the others hit
+    void'(push(REQ_READ, 8, lost, 0));
+    expect_count("memrd", 1);
+    void'(push(REQ_READ, 8, kept, 0));
+    void'(push(REQ_READ, 8, written, 0));
+    void'(push(REQ_READ, 8, added, 0));
+    expect_count("memrd", 0);
+    expect_count("failed", 0);
+  endtask
+
+  // an evicted dirty line with a double error goes to memory poisoned on that beat alone
+  task automatic poison_case();
+    la_t dirty [2];
+    la_t other;
+    config_masks(8'hff, 8'h01, 8'hff, 8'hff, 8'hff);
+    drain();
+    for (int k = 0; k < 2; k++) begin
+      dirty[k] = line(3 + k, 0, 1220 + k);
+      other = line(3 + k, 0, 1230 + k);
+      void'(push(REQ_WRITE_DIRTY, 9, dirty[k], 1));
+      drain();
+      idle(30);
+      clear_counts();
+      mem.poison_expect[dirty[k]] = k == 0 ? 2'b01 : 2'b10;
+      mem.err_possible = 1'b1;
+      arm(2, 0, 256'h3 << (8 * (k == 0 ? 1 : 6)));
+      void'(push(REQ_READ, 9, other, 1));
+      expect_count("memwr", 1);
+      expect_count("memrd", 1);
+      disarm();
+      mem.err_possible = 1'b0;
+      if (mem.poison_expect.exists(dirty[k])) begin
+        fail($sformatf("no memory write of the poisoned line %h", dirty[k]));
+        mem.poison_expect.delete(dirty[k]);
+      end
+      void'(push(REQ_READ, 9, dirty[k], 0));
+      expect_count("memrd", 1);
+    end
+    config_masks(8'hff, 8'hff, 8'hff, 8'hff, 8'hff);
+    drain();
   endtask
 
   // credit back-pressure on every channel
@@ -1837,6 +2120,115 @@ module llc_slice_tb;
     finish_run();
   endtask
 
+  // misses to new sets keep the miss-status table full while hits keep the oldest miss's
+  // bank busy; the oldest miss turned away must still take the next free entry, so no miss
+  // waits much longer than the table takes to turn over
+  task automatic starvation_case();
+    la_t resident [8];
+    llc_request misses [$];
+    llc_request oldest;
+    int hits;
+    int depth;
+    int warm;
+    int victims;
+    int outstanding;
+    int entries;
+    int busy;
+    int worst;
+    int bound;
+    int latency;
+    longint unsigned start;
+    int k;
+    if (!$value$plusargs("starve_hits=%d", hits)) begin
+      hits = 2;
+    end
+    if (!$value$plusargs("starve_depth=%d", depth)) begin
+      depth = 2;
+    end
+    if (!$value$plusargs("starve_warm=%d", warm)) begin
+      warm = 1000;
+    end
+    if (!$value$plusargs("starve_outstanding=%d", outstanding)) begin
+      outstanding = 99;
+    end
+    if (!$value$plusargs("starve_victims=%d", victims)) begin
+      victims = 0;
+    end
+    if ($value$plusargs("starve_txdat=%d", k)) begin
+      tx_limit[CH_DAT] = k;
+    end
+    if ($value$plusargs("starve_txdelay=%d", k)) begin
+      tx_delay[CH_DAT] = k;
+    end
+    for (int i = 0; i < 8; i++) begin
+      resident[i] = line(0, 56 + i, 1890 + i);
+      void'(push(REQ_READ, 39, resident[i], 0));
+    end
+    drain();
+    mem.delay = STARVE_MEMORY_CYCLES;
+    clear_counts();
+    oldest = null;
+    entries = 0;
+    start = cycle;
+    k = 0;
+    while (cycle < start + STARVE_STREAM_CYCLES) begin
+      if (oldest == null && cycle >= start + warm) begin
+        oldest = push(REQ_READ, 38, line(0, 40, 1899), 0);
+        misses.push_back(oldest);
+      end
+      for (int h = 0; h < hits; h++) begin
+        void'(push(REQ_READ, 48 + h % 8, resident[(k + h) % 8], 0));
+      end
+      if (waiting_misses(misses) < outstanding) begin
+        misses.push_back(push(victims != 0 && k % victims == 0 ? REQ_WRITE_DIRTY : REQ_READ, 40 + k % 8,
+                              line(1 + k % 7, (k / 7) % SETS, 1900 + k), 0));
+        k++;
+      end
+      while (pending.size() >= depth) begin
+        @(posedge clk);
+        busy = 0;
+        for (int i = 0; i < 16; i++) begin
+          busy += mem.entry_busy[i];
+        end
+        if (busy > entries) begin
+          entries = busy;
+        end
+      end
+    end
+    drain();
+    worst = 0;
+    foreach (misses[i]) begin
+      if (misses[i].op == REQ_READ) begin
+        latency = int'(misses[i].first_beat_cycle - misses[i].port_cycle);
+        if (latency > worst) begin
+          worst = latency;
+        end
+      end
+    end
+    bound = entries * STARVE_MEMORY_CYCLES + STARVE_SLACK_CYCLES;
+    $display("FIGURE miss_wait_max_cycles %0d", worst);
+    $display("%0d misses over %0d cycles with %0d miss-status entries in use at most; oldest miss waited %0d cycles, longest wait %0d, bound %0d",
+             misses.size(), STARVE_STREAM_CYCLES, entries, int'(oldest.first_beat_cycle - oldest.port_cycle), worst, bound);
+    if (worst > bound) begin
+      fail($sformatf("a miss waited %0d cycles for its first beat, more than %0d entries times the memory latency of %0d plus %0d",
+                     worst, entries, STARVE_MEMORY_CYCLES, STARVE_SLACK_CYCLES));
+    end
+    mem.delay = 4;
+    tx_limit[CH_DAT] = 8;
+    tx_delay[CH_DAT] = 0;
+  endtask
+
+  function automatic int waiting_misses(ref llc_request misses [$]);
+    int count;
+    count = 0;
+    foreach (misses[i]) begin
+      if (misses[i].op == REQ_READ && !misses[i].memrd_matched) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
   // hit latency
   task automatic run_latency();
     llc_request r;
@@ -1875,6 +2267,7 @@ module llc_slice_tb;
     end
     mem.hold_read = 1'b0;
     drain();
+    starvation_case();
     finish_run();
   endtask
 
@@ -2013,6 +2406,35 @@ module llc_slice_tb;
     return 1'b1;
   endfunction
 
+  // a line is a hex line address, or BANK:SET:TAG in hex, placed by the hash
+  function automatic bit parse_line(string text, output logic [63:0] value);
+    int colon [$];
+    logic [63:0] bank;
+    logic [63:0] set;
+    logic [63:0] tag;
+    value = '0;
+    for (int i = 0; i < text.len(); i++) begin
+      if (text.getc(i) == ":") begin
+        colon.push_back(i);
+      end
+    end
+    if (colon.size() == 0) begin
+      return parse_hex(text, value);
+    end
+    if (colon.size() != 2) begin
+      return 1'b0;
+    end
+    if (!parse_hex(text.substr(0, colon[0] - 1), bank) || !parse_hex(text.substr(colon[0] + 1, colon[1] - 1), set)
+        || !parse_hex(text.substr(colon[1] + 1, text.len() - 1), tag)) begin
+      return 1'b0;
+    end
+    if (bank >= BANKS || set >= SETS || tag >= (64'h1 << TAG_WIDTH)) begin
+      return 1'b0;
+    end
+    value = 64'(make_la(int'(bank), int'(set), tag));
+    return 1'b1;
+  endfunction
+
   function automatic bit parse_dec(string text, output int value);
     value = 0;
     if (text.len() == 0) begin
@@ -2043,10 +2465,12 @@ module llc_slice_tb;
   endtask
 
   // case files, one command a line, '#' starts a comment
-  // requests: read|dirty|clean SRC LA [PART], cfgwr M0 .. M15, cfgrd [SRC]
+  // requests: read|dirty|clean SRC LINE [PART], cfgwr M0 .. M15, cfgrd [SRC]
+  // lines: a hex line address, or BANK:SET:TAG in hex, which the hash places in that bank and set
   // time: idle N, drain, expect KIND N (drains, counts since the last expect of KIND), expect_now KIND N
-  // counters: memrd, memwr, grant, comp, reads
-  // memory: memhold read|write on|off, memdelay N [M] (M for write completions), memorder inorder|swap|random
+  // counters: memrd, memwr, grant, comp, failed, reads
+  // memory: memhold read|write|grant|stale on|off, memdelay N [M] (M for write completions),
+  // memorder inorder|swap|random, mempool N (write buffers), memgrant inorder|reverse|random [DELAY]
   // crosspoint: credits CHANNEL N, creditdelay CHANNEL N, grantdelay N, with CHANNEL txreq|txdat|txrsp
   // resets and faults: warm_reset N, por_reset N, arm data|check|tag ROW MASKHEX, disarm
   task automatic case_command(string tokens [$], string where);
@@ -2064,7 +2488,7 @@ module llc_slice_tb;
         req_op_e op;
         op = verb == "read" ? REQ_READ : (verb == "dirty" ? REQ_WRITE_DIRTY : REQ_WRITE_CLEAN);
         other = 0;
-        if ((count != 3 && count != 4) || !parse_dec(tokens[1], number) || !parse_hex(tokens[2], value) || (count == 4 && !parse_dec(tokens[3], other))) begin
+        if ((count != 3 && count != 4) || !parse_dec(tokens[1], number) || !parse_line(tokens[2], value) || (count == 4 && !parse_dec(tokens[3], other))) begin
           case_error(where, "expected: read|dirty|clean SRC LA [PART]");
         end else if (number > 126 || other > 15 || value[63:LA_WIDTH] != 0) begin
           case_error(where, "source, partition or line address out of range");
@@ -2119,12 +2543,34 @@ module llc_slice_tb;
         drain();
       end
       "memhold": begin
-        if (count != 3 || (tokens[1] != "read" && tokens[1] != "write") || (tokens[2] != "on" && tokens[2] != "off")) begin
-          case_error(where, "expected: memhold read|write on|off");
-        end else if (tokens[1] == "read") begin
-          mem.hold_read = tokens[2] == "on";
+        if (count != 3 || (tokens[1] != "read" && tokens[1] != "write" && tokens[1] != "grant" && tokens[1] != "stale")
+            || (tokens[2] != "on" && tokens[2] != "off")) begin
+          case_error(where, "expected: memhold read|write|grant|stale on|off");
         end else begin
-          mem.hold_write = tokens[2] == "on";
+          case (tokens[1])
+            "read": mem.hold_read = tokens[2] == "on";
+            "write": mem.hold_write = tokens[2] == "on";
+            "grant": mem.hold_grant = tokens[2] == "on";
+            default: mem.hold_stale = tokens[2] == "on";
+          endcase
+        end
+      end
+      "mempool": begin
+        if (count != 2 || !parse_dec(tokens[1], number) || number < 1 || number > WB_BUFFERS) begin
+          case_error(where, $sformatf("expected: mempool N, with N from 1 to %0d", WB_BUFFERS));
+        end else begin
+          mem.pool_size = number;
+        end
+      end
+      "memgrant": begin
+        if ((count != 2 && count != 3) || (tokens[1] != "inorder" && tokens[1] != "reverse" && tokens[1] != "random")
+            || (count == 3 && !parse_dec(tokens[2], number))) begin
+          case_error(where, "expected: memgrant inorder|reverse|random [DELAY]");
+        end else begin
+          mem.grant_order = tokens[1] == "inorder" ? 0 : (tokens[1] == "reverse" ? 1 : 2);
+          if (count == 3) begin
+            mem.grant_delay = number;
+          end
         end
       end
       "memorder": begin
@@ -2177,7 +2623,7 @@ module llc_slice_tb;
       end
       "expect", "expect_now": begin
         if (count != 3 || !parse_dec(tokens[2], number)) begin
-          case_error(where, {"expected: ", verb, " memrd|memwr|grant|comp|reads N"});
+          case_error(where, {"expected: ", verb, " memrd|memwr|grant|comp|failed|reads N"});
         end else if (verb == "expect") begin
           if (tokens[1] == "reads") begin
             drain();
@@ -2194,6 +2640,7 @@ module llc_slice_tb;
             "memwr": other = count_memwr;
             "grant": other = count_grant;
             "comp": other = count_comp;
+            "failed": other = count_failed;
             "reads": other = count_reads;
             default: other = -1;
           endcase

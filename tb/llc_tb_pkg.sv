@@ -38,18 +38,53 @@ package llc_tb_pkg;
     end
   endfunction
 
+  // address hash: the bank folds the tag to three bits, the set to six
+  function automatic logic [2:0] fold3(logic [TAG_WIDTH-1:0] tag);
+    logic [2:0] fold;
+    fold = '0;
+    for (int i = 0; i < TAG_WIDTH; i += 3) begin
+      for (int b = 0; b < 3; b++) begin
+        if (i + b < TAG_WIDTH) begin
+          fold[b] = fold[b] ^ tag[i+b];
+        end
+      end
+    end
+    return fold;
+  endfunction
+
+  function automatic logic [5:0] fold6(logic [TAG_WIDTH-1:0] tag);
+    logic [5:0] fold;
+    fold = '0;
+    for (int i = 0; i < TAG_WIDTH; i += 6) begin
+      for (int b = 0; b < 6; b++) begin
+        if (i + b < TAG_WIDTH) begin
+          fold[b] = fold[b] ^ tag[i+b];
+        end
+      end
+    end
+    return fold;
+  endfunction
+
+  function automatic int bank_of_la(la_t la);
+    return int'(la[2:0] ^ fold3(la[LA_WIDTH-1:9]));
+  endfunction
+
+  function automatic int set_of_la(la_t la);
+    return int'(la[8:3] ^ fold6(la[LA_WIDTH-1:9]));
+  endfunction
+
   // line addresses
   function automatic la_t make_la(int bank, int set, longint unsigned tag);
     la_t la;
     la = '0;
     la[LA_WIDTH-1:9] = tag[TAG_WIDTH-1:0];
-    la[8:3] = set[5:0];
-    la[2:0] = bank[2:0] ^ bank_of(la);
+    la[8:3] = set[5:0] ^ fold6(la[LA_WIDTH-1:9]);
+    la[2:0] = bank[2:0] ^ fold3(la[LA_WIDTH-1:9]);
     return la;
   endfunction
 
   function automatic int set_key(la_t la);
-    return int'(bank_of(la)) * SETS + int'(la[8:3]);
+    return bank_of_la(la) * SETS + set_of_la(la);
   endfunction
 
   function automatic la_t config_la(int line);
@@ -201,6 +236,13 @@ package llc_tb_pkg;
     bit err_possible;
     bit expect_err;
     bit err_seen;
+    bit err_exact;
+    bit [1:0] err_beats;
+    bit fail_possible;
+    bit expect_fail;
+    bit failed;
+    bit behind_victim;
+    longint unsigned victim_cycle;
     bit check_latency;
 
     bit got_beat [2];
@@ -233,6 +275,13 @@ package llc_tb_pkg;
       this.err_possible = 1'b0;
       this.expect_err = 1'b0;
       this.err_seen = 1'b0;
+      this.err_exact = 1'b0;
+      this.err_beats = 2'b00;
+      this.fail_possible = 1'b0;
+      this.expect_fail = 1'b0;
+      this.failed = 1'b0;
+      this.behind_victim = 1'b0;
+      this.victim_cycle = 0;
       this.check_latency = 1'b0;
       this.got_beat[0] = 1'b0;
       this.got_beat[1] = 1'b0;

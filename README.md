@@ -74,10 +74,10 @@ size (run r01).
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and its bad case |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and its bad case |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
-| `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make pictures` | the small layout pictures in `doc/images/`, resized from the placement reports with ImageMagick |
 
