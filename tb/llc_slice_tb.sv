@@ -711,6 +711,7 @@ module llc_slice_tb;
     if (r.got_beat[0] && r.got_beat[1]) begin
       if (r.failed) begin
         count_failed++;
+        model.drop_line(set_key(r.la), r.la);
         if (r.memrd_matched) begin
           fail($sformatf("failed read also read memory: %s", r.text()));
         end
@@ -1969,6 +1970,13 @@ module llc_slice_tb;
       mem.write_delay = round == 4 ? 0 : 5;
       config_masks(8'hff, 8'h03, 8'h00, 8'hff, 8'hff);
       random_traffic(260, 4, 50, 3, 12, 3, 25, 10, 5, 16);
+
+      // configuration reads and writes that wait for a txdat or txrsp credit
+      for (int i = 0; i < 4; i++) begin
+        void'(push(REQ_READ, 20 + i, line(i, 52, 1600 + i), 0));
+        void'(push(REQ_READ, CONFIG_SRC, config_la(i), 0));
+      end
+      config_masks(8'hff, 8'h03, 8'h00, 8'hff, 8'hff);
       drain();
     end
     finish_run();
@@ -2127,11 +2135,6 @@ module llc_slice_tb;
     la_t resident [8];
     llc_request misses [$];
     llc_request oldest;
-    int hits;
-    int depth;
-    int warm;
-    int victims;
-    int outstanding;
     int entries;
     int busy;
     int worst;
@@ -2139,27 +2142,6 @@ module llc_slice_tb;
     int latency;
     longint unsigned start;
     int k;
-    if (!$value$plusargs("starve_hits=%d", hits)) begin
-      hits = 2;
-    end
-    if (!$value$plusargs("starve_depth=%d", depth)) begin
-      depth = 2;
-    end
-    if (!$value$plusargs("starve_warm=%d", warm)) begin
-      warm = 1000;
-    end
-    if (!$value$plusargs("starve_outstanding=%d", outstanding)) begin
-      outstanding = 99;
-    end
-    if (!$value$plusargs("starve_victims=%d", victims)) begin
-      victims = 0;
-    end
-    if ($value$plusargs("starve_txdat=%d", k)) begin
-      tx_limit[CH_DAT] = k;
-    end
-    if ($value$plusargs("starve_txdelay=%d", k)) begin
-      tx_delay[CH_DAT] = k;
-    end
     for (int i = 0; i < 8; i++) begin
       resident[i] = line(0, 56 + i, 1890 + i);
       void'(push(REQ_READ, 39, resident[i], 0));
@@ -2172,19 +2154,16 @@ module llc_slice_tb;
     start = cycle;
     k = 0;
     while (cycle < start + STARVE_STREAM_CYCLES) begin
-      if (oldest == null && cycle >= start + warm) begin
-        oldest = push(REQ_READ, 38, line(0, 40, 1899), 0);
+      if (oldest == null && cycle >= start + STARVE_STREAM_CYCLES / 4) begin
+        oldest = push(REQ_READ, 37, line(0, 40, 1899), 0);
         misses.push_back(oldest);
       end
-      for (int h = 0; h < hits; h++) begin
-        void'(push(REQ_READ, 48 + h % 8, resident[(k + h) % 8], 0));
+      for (int h = 0; h < 2; h++) begin
+        void'(push(REQ_READ, 48 + h, resident[(k + h) % 8], 0));
       end
-      if (waiting_misses(misses) < outstanding) begin
-        misses.push_back(push(victims != 0 && k % victims == 0 ? REQ_WRITE_DIRTY : REQ_READ, 40 + k % 8,
-                              line(1 + k % 7, (k / 7) % SETS, 1900 + k), 0));
-        k++;
-      end
-      while (pending.size() >= depth) begin
+      misses.push_back(push(REQ_READ, 40 + k % 8, line(1 + k % 7, (k / 7) % SETS, 1900 + k), 0));
+      k++;
+      while (pending.size() >= 2) begin
         @(posedge clk);
         busy = 0;
         for (int i = 0; i < 16; i++) begin
@@ -2198,36 +2177,21 @@ module llc_slice_tb;
     drain();
     worst = 0;
     foreach (misses[i]) begin
-      if (misses[i].op == REQ_READ) begin
-        latency = int'(misses[i].first_beat_cycle - misses[i].port_cycle);
-        if (latency > worst) begin
-          worst = latency;
-        end
+      latency = int'(misses[i].first_beat_cycle - misses[i].port_cycle);
+      if (latency > worst) begin
+        worst = latency;
       end
     end
     bound = entries * STARVE_MEMORY_CYCLES + STARVE_SLACK_CYCLES;
     $display("FIGURE miss_wait_max_cycles %0d", worst);
-    $display("%0d misses over %0d cycles with %0d miss-status entries in use at most; oldest miss waited %0d cycles, longest wait %0d, bound %0d",
+    $display("%0d misses over %0d cycles with %0d miss-status entries in use at most; a miss sent into the full table in the busy bank waited %0d cycles, the longest wait was %0d, bound %0d",
              misses.size(), STARVE_STREAM_CYCLES, entries, int'(oldest.first_beat_cycle - oldest.port_cycle), worst, bound);
     if (worst > bound) begin
       fail($sformatf("a miss waited %0d cycles for its first beat, more than %0d entries times the memory latency of %0d plus %0d",
                      worst, entries, STARVE_MEMORY_CYCLES, STARVE_SLACK_CYCLES));
     end
     mem.delay = 4;
-    tx_limit[CH_DAT] = 8;
-    tx_delay[CH_DAT] = 0;
   endtask
-
-  function automatic int waiting_misses(ref llc_request misses [$]);
-    int count;
-    count = 0;
-    foreach (misses[i]) begin
-      if (misses[i].op == REQ_READ && !misses[i].memrd_matched) begin
-        count++;
-      end
-    end
-    return count;
-  endfunction
 
   // hit latency
   task automatic run_latency();
