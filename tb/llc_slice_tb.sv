@@ -1330,6 +1330,13 @@ module llc_slice_tb;
     return make_la(bank, set, 64'(tag));
   endfunction
 
+  // a tag whose six-bit fold is zero, so that the set is la[8:3] under either hash
+  function automatic la_t plain_line(int bank, int set, int number);
+    longint unsigned tag;
+    tag = longint'(number) ^ (longint'(number) << 6);
+    return make_la(bank, set, tag);
+  endfunction
+
   task automatic wait_done(llc_request r, int limit);
     longint unsigned start;
     start = cycle;
@@ -1756,9 +1763,9 @@ module llc_slice_tb;
     watchdog_limit = 60000;
     wait_ready();
 
-    clean_line = line(2, 0, 1100);
+    clean_line = plain_line(2, 0, 1100);
     void'(push(REQ_READ, 1, clean_line, 0));
-    dirty_line = line(5, 0, 1101);
+    dirty_line = plain_line(5, 0, 1101);
     void'(push(REQ_WRITE_DIRTY, 1, dirty_line, 0));
     drain();
     if (model.known_way(clean_line) != 0 || model.known_way(dirty_line) != 0) begin
@@ -1805,7 +1812,7 @@ module llc_slice_tb;
 
     // a tag row whose parity fails in every way: the read that misses is answered as
     // failed, without a memory read, and the row is rewritten invalid
-    tag_line = line(4, 33, 1200);
+    tag_line = plain_line(4, 33, 1200);
     void'(push(REQ_READ, 4, tag_line, 0));
     drain();
     idle(30);
@@ -1842,10 +1849,10 @@ module llc_slice_tb;
     la_t added;
     int set;
     set = 37;
-    lost = line(6, set, 1210);
-    kept = line(6, set, 1211);
-    written = line(6, set, 1212);
-    added = line(6, set, 1213);
+    lost = plain_line(6, set, 1210);
+    kept = plain_line(6, set, 1211);
+    written = plain_line(6, set, 1212);
+    added = plain_line(6, set, 1213);
     void'(push(REQ_WRITE_DIRTY, 5, lost, 0));
     drain();
     void'(push(REQ_READ, 5, kept, 0));
@@ -1898,8 +1905,8 @@ module llc_slice_tb;
     config_masks(8'hff, 8'h01, 8'hff, 8'hff, 8'hff);
     drain();
     for (int k = 0; k < 2; k++) begin
-      dirty[k] = line(3 + k, 0, 1220 + k);
-      other = line(3 + k, 0, 1230 + k);
+      dirty[k] = plain_line(3 + k, 0, 1220 + k);
+      other = plain_line(3 + k, 0, 1230 + k);
       void'(push(REQ_WRITE_DIRTY, 9, dirty[k], 1));
       drain();
       idle(30);
@@ -2319,6 +2326,26 @@ module llc_slice_tb;
     finish_run();
   endtask
 
+  // one directed case alone, for a look at a design by hand: +test=scenario +scenario=NAME
+  task automatic run_scenario();
+    string name;
+    watchdog_limit = 120000;
+    if (!$value$plusargs("scenario=%s", name)) begin
+      name = "";
+    end
+    wait_ready();
+    case (name)
+      "back_to_back": back_to_back_case();
+      "capacity": capacity_case();
+      "starvation": starvation_case();
+      "tag_error": tag_error_case();
+      "poison": poison_case();
+      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error or poison", name));
+    endcase
+    drain();
+    end_run();
+  endtask
+
   // case files
   function automatic void split(string text, ref string tokens [$]);
     string current;
@@ -2720,6 +2747,7 @@ module llc_slice_tb;
       "latency": run_latency();
       "cases": run_cases();
       "workload": run_workload_test();
+      "scenario": run_scenario();
       default: begin
         fail($sformatf("unknown test %s", test));
         end_run();
