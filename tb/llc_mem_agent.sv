@@ -67,6 +67,7 @@ package llc_mem_agent_pkg;
     mem_response_t responses [$];
     mem_write_t writes [WB_BUFFERS];
     int grant_waiting [$];
+    la_t write_log [$];
     int pool_used;
 
     int read_count;
@@ -224,6 +225,7 @@ package llc_mem_agent_pkg;
       writes[index].stxn = flit.stxn;
       writes[index].la = flit.la;
       grant_waiting.push_back(index);
+      write_log.push_back(flit.la);
       try_complete(index);
     endfunction
 

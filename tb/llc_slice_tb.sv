@@ -1671,6 +1671,63 @@ module llc_slice_tb;
     end
   endtask
 
+  // a hit makes its way the most recently used, so the next allocation in the set
+  // passes it by: two sets of a bank go through the same history, the first shows
+  // which way an allocation takes, and in the second that way is hit first
+  task automatic replacement_case();
+    la_t first [BANKS][WAYS];
+    la_t second [BANKS][WAYS];
+    int taken [BANKS];
+    la_t victim;
+    for (int way = 0; way < WAYS; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        first[bank][way] = line(bank, 60, 2400 + 16 * bank + way);
+        second[bank][way] = line(bank, 61, 2400 + 16 * bank + way);
+        void'(push(REQ_WRITE_DIRTY, 2, first[bank][way], 0));
+        void'(push(REQ_WRITE_DIRTY, 2, second[bank][way], 0));
+      end
+      drain();
+    end
+    mem.write_log.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      taken[bank] = -1;
+      void'(push(REQ_WRITE_DIRTY, 3, line(bank, 60, 2600 + bank), 0));
+    end
+    drain();
+    foreach (mem.write_log[i]) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        for (int way = 0; way < WAYS; way++) begin
+          if (mem.write_log[i] == first[bank][way]) begin
+            taken[bank] = way;
+          end
+        end
+      end
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      if (taken[bank] < 0) begin
+        fail($sformatf("an allocation in a full set of bank %0d wrote no line of the set back", bank));
+      end else begin
+        void'(push(REQ_READ, 4, second[bank][taken[bank]], 0));
+      end
+    end
+    drain();
+    mem.write_log.delete();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      void'(push(REQ_WRITE_DIRTY, 3, line(bank, 61, 2600 + bank), 0));
+    end
+    drain();
+    foreach (mem.write_log[i]) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (taken[bank] >= 0 && mem.write_log[i] == second[bank][taken[bank]]) begin
+          fail($sformatf("bank %0d allocated over way %0d of a set right after a hit in it", bank, taken[bank]));
+        end
+      end
+    end
+    if (mem.write_log.size() != BANKS) begin
+      fail($sformatf("%0d lines written back by %0d allocations in full sets", mem.write_log.size(), BANKS));
+    end
+  endtask
+
   // way masks
   task automatic run_config();
     llc_request r;
@@ -1678,6 +1735,7 @@ module llc_slice_tb;
     la_t target;
     watchdog_limit = 60000;
     wait_ready();
+    replacement_case();
 
     void'(push(REQ_READ, CONFIG_SRC, config_la(0), 0));
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -1757,32 +1815,57 @@ module llc_slice_tb;
   // data and tag faults, with the lines in set 0 and way 0 so that any row numbering gives row 0
   task automatic run_ecc();
     llc_request r;
+    la_t fault_lines [BANKS][4];
     la_t clean_line;
     la_t dirty_line;
     la_t tag_line;
-    watchdog_limit = 60000;
+    watchdog_limit = 80000;
     wait_ready();
 
-    clean_line = plain_line(2, 0, 1100);
-    void'(push(REQ_READ, 1, clean_line, 0));
-    dirty_line = plain_line(5, 0, 1101);
-    void'(push(REQ_WRITE_DIRTY, 1, dirty_line, 0));
-    drain();
-    if (model.known_way(clean_line) != 0 || model.known_way(dirty_line) != 0) begin
-      fail("fault lines are not in way 0");
+    // set 0 of every bank holds four lines, in ways 0 to 3 and so in rows 0 to 3 of the
+    // data and check macros; even banks read them clean, odd banks hold them dirty
+    for (int way = 0; way < 4; way++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        fault_lines[bank][way] = plain_line(bank, 0, 1100 + 8 * way + bank);
+        void'(push(bank % 2 == 0 ? REQ_READ : REQ_WRITE_DIRTY, 1, fault_lines[bank][way], 0));
+      end
+      drain();
     end
+    idle(30);
+    for (int bank = 0; bank < BANKS; bank++) begin
+      for (int way = 0; way < 4; way++) begin
+        if (model.known_way(fault_lines[bank][way]) != way) begin
+          fail($sformatf("fault line %h of bank %0d is not in way %0d", fault_lines[bank][way], bank, way));
+        end
+      end
+    end
+    clean_line = fault_lines[2][0];
+    dirty_line = fault_lines[5][0];
 
-    // single flips are corrected without a sign, in every bit of a data word and its check byte
+    // single flips are corrected without a sign, in every bit of a data word and its
+    // check byte, in every bank
     for (int i = 0; i < 128; i++) begin
       arm(1, 0, 256'h1 << i);
-      ecc_read(2, clean_line, 2'b00);
-      ecc_read(2, dirty_line, 2'b00);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        ecc_read(2, fault_lines[bank][0], 2'b00);
+      end
       drain();
     end
     for (int i = 0; i < 64; i++) begin
       arm(2, 0, 256'h1 << i);
-      ecc_read(2, i % 2 == 0 ? clean_line : dirty_line, 2'b00);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        ecc_read(2, fault_lines[bank][0], 2'b00);
+      end
       drain();
+    end
+    for (int row = 1; row < 4; row++) begin
+      for (int i = 0; i < 4; i++) begin
+        arm(i < 2 ? 1 : 2, row, i < 2 ? 256'h1 << (64 * i + 5 * row) : 256'h1 << (32 * (i - 2) + 9 * row));
+        for (int bank = 0; bank < BANKS; bank++) begin
+          ecc_read(2, fault_lines[bank][row], 2'b00);
+        end
+        drain();
+      end
     end
     arm(1, 0, (256'h1 << 64) | (256'h1 << 7));
     ecc_read(2, clean_line, 2'b00);
@@ -1793,7 +1876,7 @@ module llc_slice_tb;
     drain();
     disarm();
 
-    // double flips are flagged on the beat that holds the word
+    // double flips are flagged on the beat that holds the word, and on no other
     arm(1, 0, 256'h3);
     r = push(REQ_READ, 3, clean_line, 0);
     r.expect_err = 1'b1;
@@ -1803,7 +1886,9 @@ module llc_slice_tb;
     drain();
     for (int word = 0; word < 8; word++) begin
       arm(2, 0, 256'h3 << (8 * word));
-      ecc_read(3, word % 2 == 0 ? dirty_line : clean_line, word < 4 ? 2'b01 : 2'b10);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        ecc_read(3, fault_lines[bank][0], word < 4 ? 2'b01 : 2'b10);
+      end
       drain();
     end
     disarm();
@@ -1905,15 +1990,15 @@ module llc_slice_tb;
     config_masks(8'hff, 8'h01, 8'hff, 8'hff, 8'hff);
     drain();
     for (int k = 0; k < 2; k++) begin
-      dirty[k] = plain_line(3 + k, 0, 1220 + k);
-      other = plain_line(3 + k, 0, 1230 + k);
+      dirty[k] = plain_line(3 + k, 2, 1220 + k);
+      other = plain_line(3 + k, 2, 1230 + k);
       void'(push(REQ_WRITE_DIRTY, 9, dirty[k], 1));
       drain();
       idle(30);
       clear_counts();
       mem.poison_expect[dirty[k]] = k == 0 ? 2'b01 : 2'b10;
       mem.err_possible = 1'b1;
-      arm(2, 0, 256'h3 << (8 * (k == 0 ? 1 : 6)));
+      arm(2, 8, 256'h3 << (8 * (k == 0 ? 1 : 6)));
       void'(push(REQ_READ, 9, other, 1));
       expect_count("memwr", 1);
       expect_count("memrd", 1);
@@ -2340,7 +2425,8 @@ module llc_slice_tb;
       "starvation": starvation_case();
       "tag_error": tag_error_case();
       "poison": poison_case();
-      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error or poison", name));
+      "replacement": replacement_case();
+      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error, poison or replacement", name));
     endcase
     drain();
     end_run();

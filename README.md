@@ -62,11 +62,9 @@ size (run r01).
   (`llc_sram_check.sv:10`), the fill match of a data beat
   (`llc_mshr.sv:426`) and the reset term of a write-buffer clock gate
   (`llc_bank_write_buffer.sv:82`).
-- At 2 of 12 seeds the bench's `+test=victims` run deadlocks because the
-  bench holds memory completions until the slice takes a seventeenth request,
-  which a 16-entry queue never does. The sign-off seed passes. The bench's
-  wait is at fault, not the slice.
-- The bench does not catch a missing generation check on memory completions.
+- The bench expects the amended interface (set hash, memory write grants,
+  tag parity outcome, poisoned writebacks), so 9 of its 12 runs fail on the
+  RTL as committed before it (sign-off bench check, d508900).
 - Not yet done: clock trees, routing, GDS, whole sign-off runs, flat timing,
   the four-state Icarus run, the scan shift simulation, the B0 ECO.
 
