@@ -242,9 +242,10 @@ package llc_mem_agent_pkg;
         return;
       end
       index = stxn.index;
-      if (!writes[index].grant_sent || cycle <= writes[index].grant_cycle) begin
-        fail($sformatf("memory data beat %0d of stxn %s before its grant%s", flit.beat, stxn_text(stxn),
-                       writes[index].have_request ? "" : " and before its request"));
+      if (!writes[index].have_request) begin
+        fail($sformatf("memory data beat %0d of stxn %s before its request and its grant", flit.beat, stxn_text(stxn)));
+      end else if (!writes[index].grant_sent || cycle <= writes[index].grant_cycle) begin
+        fail($sformatf("memory data beat %0d of stxn %s before its grant", flit.beat, stxn_text(stxn)));
       end
       if (flit.last != flit.beat) begin
         fail($sformatf("memory data beat %0d of stxn %s with last %0d", flit.beat, stxn_text(stxn), flit.last));

@@ -1673,12 +1673,13 @@ module llc_slice_tb;
 
   // a hit makes its way the most recently used, so the next allocation in the set
   // passes it by: two sets of a bank go through the same history, the first shows
-  // which way an allocation takes, and in the second that way is hit first
+  // which way an allocation takes, and in the second that way is hit first. A read of
+  // a third set follows each hit at once, so that nothing else reaches the second set
   task automatic replacement_case();
     la_t first [BANKS][WAYS];
     la_t second [BANKS][WAYS];
+    la_t third [BANKS];
     int taken [BANKS];
-    la_t victim;
     for (int way = 0; way < WAYS; way++) begin
       for (int bank = 0; bank < BANKS; bank++) begin
         first[bank][way] = line(bank, 60, 2400 + 16 * bank + way);
@@ -1688,6 +1689,11 @@ module llc_slice_tb;
       end
       drain();
     end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      third[bank] = line(bank, 62, 2400 + 16 * bank);
+      void'(push(REQ_WRITE_DIRTY, 2, third[bank], 0));
+    end
+    drain();
     mem.write_log.delete();
     for (int bank = 0; bank < BANKS; bank++) begin
       taken[bank] = -1;
@@ -1708,6 +1714,7 @@ module llc_slice_tb;
         fail($sformatf("an allocation in a full set of bank %0d wrote no line of the set back", bank));
       end else begin
         void'(push(REQ_READ, 4, second[bank][taken[bank]], 0));
+        void'(push(REQ_READ, 5, third[bank], 0));
       end
     end
     drain();
