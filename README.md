@@ -62,11 +62,9 @@ size (run r01).
   (`llc_sram_check.sv:10`), the fill match of a data beat
   (`llc_mshr.sv:426`) and the reset term of a write-buffer clock gate
   (`llc_bank_write_buffer.sv:82`).
-- At 2 of 12 seeds the bench's `+test=victims` run deadlocks because the
-  bench holds memory completions until the slice takes a seventeenth request,
-  which a 16-entry queue never does. The sign-off seed passes. The bench's
-  wait is at fault, not the slice.
-- The bench does not catch a missing generation check on memory completions.
+- The bench expects the amended interface (set hash, memory write grants,
+  tag parity outcome, poisoned writebacks), so 9 of its 12 runs fail on the
+  RTL as committed before it (sign-off bench check, d508900).
 - Not yet done: clock trees, routing, GDS, whole sign-off runs, flat timing,
   the four-state Icarus run, the scan shift simulation, the B0 ECO.
 
@@ -74,10 +72,10 @@ size (run r01).
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and its bad case |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and its bad case |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
-| `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants` |
+| `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make pictures` | the small layout pictures in `doc/images/`, resized from the placement reports with ImageMagick |
 
