@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank early-bank early-slice model floorplan-check ci pictures clean
+.PHONY: all bench bench-bank early-bank early-slice model floorplan-check xprop ci pictures clean
 
 all: bench
 
@@ -24,6 +24,11 @@ early-slice: build/llc_slice/1_synth.v
 floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
 	SLICE_STAGE=floorplan SLICE_DB=build/llc_slice/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan.tcl
 	bash tests/cases/floorplan_bad/run.sh
+
+# four-state run of the slice from reset, then the bad case that it must reject
+xprop:
+	bash scripts/xprop.sh
+	bash tests/cases/xprop_bad/run.sh
 
 # the test command of the repository
 ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check
