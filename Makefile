@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank early-bank early-slice model floorplan-check xprop ci pictures clean
+.PHONY: all bench bench-bank early-bank early-slice model floorplan-check xprop slvt-share ci pictures clean
 
 all: bench
 
@@ -29,6 +29,19 @@ floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
 xprop:
 	bash scripts/xprop.sh
 	bash tests/cases/xprop_bad/run.sh
+
+# SLVT share of each level, from its final database by default (SLVT_FROM=3_place.odb
+# or 1_synth.v for an earlier stage), then the bad case that it must reject
+SLVT_FROM ?= 6_final.odb
+slvt-share:
+	@status=0; for level in $(LEVELS); do \
+	  mkdir -p build/$$level; \
+	  LEVEL=$$level INPUT=build/$$level/$(SLVT_FROM) BLOCK_LEFS=build/llc_bank/views/llc_bank.lef \
+	    openroad -no_init -exit scripts/slvt_share.tcl > build/$$level/slvt_share.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) slvt" build/$$level/slvt_share.log || \
+	    { echo "FAIL slvt: $$level: no verdict, see build/$$level/slvt_share.log"; status=1; }; \
+	done; exit $$status
+	bash tests/cases/slvt_bad/run.sh
 
 # the test command of the repository
 ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check
