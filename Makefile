@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank early-bank early-slice model floorplan-check xprop slvt-share ci pictures clean
+.PHONY: all bench bench-bank early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing ci pictures clean
 
 all: bench
 
@@ -42,6 +42,34 @@ slvt-share:
 	    { echo "FAIL slvt: $$level: no verdict, see build/$$level/slvt_share.log"; status=1; }; \
 	done; exit $$status
 	bash tests/cases/slvt_bad/run.sh
+
+# scan shift through every chain of each level's final netlist, the slice with
+# its banks, then the hand-written case with a broken chain
+SCAN_BANK_NETLIST ?= build/signoff/llc_bank/layout/final.v
+SCAN_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
+scan-shift:
+	@status=0; \
+	LEVEL=llc_bank NETLISTS="$(SCAN_BANK_NETLIST)" CHAINS=build/llc_bank/scan_chains.txt \
+	  bash scripts/scan_shift.sh || status=1; \
+	LEVEL=llc_slice NETLISTS="$(SCAN_SLICE_NETLIST) $(SCAN_BANK_NETLIST)" CHAINS=build/llc_slice/scan_chains.txt \
+	  bash scripts/scan_shift.sh || status=1; \
+	bash tests/cases/scan_shift/run.sh || status=1; \
+	exit $$status
+
+# flat timing of the slice with its eight banks, from the final netlists and
+# parasitics of both levels' sign-off runs, then the case without parasitics
+FLAT_TOP ?= build/signoff/llc_slice
+FLAT_BANK ?= build/signoff/llc_bank
+flat-timing:
+	@mkdir -p build/flat_timing; status=0; \
+	for mode in func scan_shift; do for corner in SS FF; do \
+	  MODE=$$mode CORNER=$$corner TOP_OUT=$(FLAT_TOP) BANK_OUT=$(FLAT_BANK) \
+	    sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) flat" build/flat_timing/$$mode.$$corner.log || \
+	    { echo "FAIL flat: $$mode $$corner: no verdict, see build/flat_timing/$$mode.$$corner.log"; status=1; }; \
+	done; done; \
+	bash tests/cases/flat_timing_missing/run.sh || status=1; \
+	exit $$status
 
 # the test command of the repository
 ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check
