@@ -89,7 +89,7 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
      - the four-state Icarus reset run, and
        ``tests/cases/dr06_read_after_reset.case``, reads after reset with random
        initial tags
-     - case passed; the Icarus run is not yet written
+     - case passed; Icarus run passed, no control output unknown after reset
    * - DR-7
      - Entry 5 reads line A from memory and ``rst_n`` then resets the slice.
        After the reset entry 5 serves a miss on line B, and the late fill of A
@@ -123,7 +123,7 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
      - Every clock gate is enabled while reset is asserted.
      - the four-state Icarus reset run, and
        ``tests/cases/dr09_masks_after_reset.case``
-     - case passed; the Icarus run is not yet written
+     - case passed; Icarus run passed, no control output unknown after reset
    * - DR-10
      - The cut of the spine beside its centre carries about 1,840 long wires,
        more than the 1,786 usable M4 and M6 tracks of a 70 um spine. A bus

@@ -64,17 +64,222 @@ if {[llength $banks] != $bank_count} {
   abort "$mode $corner: [llength $banks] instances of llc_bank, expected $bank_count"
 }
 
-# parasitics: the top's, then the bank's under each of its instances
-proc read_parasitics {} {
-  read_spef $::top_spef
-  foreach bank $::banks {
-    read_spef -path [get_full_name $bank] $::bank_spef
+# Parasitics, merged into one flat file. OpenSTA joins no parasitics across a
+# hierarchical pin: read level by level, a net that crosses a bank's edge
+# loses the wire on the far side of the pin from its driver, the long spine
+# wires of the bank outputs among them. Each such net is therefore written
+# whole, the top's part and the bank's part meeting at the bank pin, and every
+# other bank net once under each instance.
+proc sections {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[string first "*NAME_MAP" $text] >= 0} {
+    abort "$::mode $::corner: $file has a name map, which the merge does not read"
   }
+  set start [string first "\n*D_NET " $text]
+  if {$start < 0} {
+    abort "$::mode $::corner: $file holds no net"
+  }
+  set header [string range $text 0 $start]
+  set nets {}
+  while {$start >= 0} {
+    set end [string first "\n*D_NET " $text [expr {$start + 1}]]
+    set last [expr {$end < 0 ? [string length $text] : $end}]
+    lappend nets [string trim [string range $text [expr {$start + 1}] $last]]
+    set start $end
+  }
+  return [list $header $nets]
+}
+
+proc units {header} {
+  regexp -all -inline -line {^\*[TCR]_UNIT .*$} $header
+}
+
+proc node {token port prefix} {
+  if {$token eq $port} {
+    return "[string trimright $prefix /]:$port"
+  }
+  return $prefix$token
+}
+
+set flat_spef $report_dir/flat.$corner.spef
+file mkdir $report_dir
+lassign [sections $top_spef] top_header top_nets
+lassign [sections $bank_spef] bank_header bank_nets
+if {[units $top_header] ne [units $bank_header]} {
+  abort "$mode $corner: the two levels' parasitics differ in units"
+}
+
+# the bank's nets: those of a port, kept apart, and the rest under a placeholder
+set port_nets {}
+set inner {}
+foreach net $bank_nets {
+  set lines [split $net "\n"]
+  if {[regexp -line {^\*P (\S+)} $net -> port]} {
+    dict set port_nets $port $lines
+    continue
+  }
+  set body {}
+  foreach line $lines {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      lappend body "*D_NET @@/$name $total"
+    } elseif {[regexp {^\*I (\S+) (.*)$} $line -> pin rest]} {
+      lappend body "*I @@/$pin $rest"
+    } elseif {[regexp {^(\d+) (\S+) (\S+)( \S+)?$} $line -> index first second third]} {
+      if {$third eq ""} {
+        lappend body "$index @@/$first $second"
+      } else {
+        lappend body "$index @@/$first @@/$second$third"
+      }
+    } else {
+      lappend body $line
+    }
+  }
+  lappend inner [join $body "\n"]
+}
+set inner [join $inner "\n\n"]
+
+# Appends a bank port's net to a top net: its pins under the instance, its
+# port node on the bank pin and its inner nodes renamed into the top net.
+proc port_part {lines instance port net next} {
+  set prefix $instance/
+  set conn {}
+  set caps {}
+  set resistors {}
+  set total 0.0
+  set renamed {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\*D_NET \S+ (\S+)$} $line -> total]} {
+      continue
+    }
+    if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
+      continue
+    }
+    if {[regexp {^\*P } $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^\*I (\S+) (.*)$} $line -> pin rest]} {
+      lappend conn "*I $prefix$pin $rest"
+      continue
+    }
+    if {![regexp {^\d+ (\S+) (\S+)( \S+)?$} $line -> first second third]} {
+      abort "$::mode $::corner: $port: parasitics line not understood: $line"
+    }
+    set tokens [expr {$third eq "" ? [list $first] : [list $first $second]}]
+    set mapped {}
+    foreach token $tokens {
+      if {[string first "$port:" $token] == 0} {
+        if {![dict exists $renamed $token]} {
+          dict set renamed $token "$net:[expr {$next + [dict size $renamed]}]"
+        }
+        lappend mapped [dict get $renamed $token]
+      } else {
+        lappend mapped [node $token $port $prefix]
+      }
+    }
+    set value [expr {$third eq "" ? $second : [string trim $third]}]
+    if {$section eq "CAP"} {
+      lappend caps "[join $mapped { }] $value"
+    } else {
+      lappend resistors "[join $mapped { }] $value"
+    }
+  }
+  list $total $conn $caps $resistors
+}
+
+set bank_names [lmap bank $banks {get_full_name $bank}]
+set stream [open $flat_spef w]
+puts -nonewline $stream $top_header
+set merged {}
+foreach net $top_nets {
+  set lines [split $net "\n"]
+  set pins [regexp -all -inline -line {^\*I (\S+):(\S+) } $net]
+  set parts {}
+  foreach {- instance port} $pins {
+    # a bank pin with no net inside the bank ends the top net
+    if {$instance in $bank_names && [dict exists $port_nets $port]} {
+      lappend parts $instance $port
+    }
+  }
+  if {[llength $parts] == 0} {
+    puts $stream "$net\n"
+    continue
+  }
+  regexp {^\*D_NET (\S+) (\S+)} [lindex $lines 0] -> name total
+  set conn {}
+  set caps {}
+  set resistors {}
+  set section ""
+  foreach line [lrange $lines 1 end] {
+    if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
+      continue
+    }
+    switch $section {
+      CONN {lappend conn $line}
+      CAP {regexp {^\d+ (.*)$} $line -> entry; lappend caps $entry}
+      RES {regexp {^\d+ (.*)$} $line -> entry; lappend resistors $entry}
+    }
+  }
+  set next 900000
+  foreach {instance port} $parts {
+    lassign [port_part [dict get $port_nets $port] $instance $port $name $next] part_total part_conn part_caps part_resistors
+    set total [expr {$total + $part_total}]
+    lappend conn {*}$part_conn
+    lappend caps {*}$part_caps
+    lappend resistors {*}$part_resistors
+    incr next 10000
+    dict set merged "$instance:$port" 1
+  }
+  puts $stream "*D_NET $name $total\n*CONN\n[join $conn "\n"]"
+  puts $stream "*CAP"
+  set index 0
+  foreach cap $caps {
+    puts $stream "[incr index] $cap"
+  }
+  puts $stream "*RES"
+  set index 0
+  foreach resistor $resistors {
+    puts $stream "[incr index] $resistor"
+  }
+  puts $stream "*END\n"
+}
+
+# bank nets, under every instance; a port net that meets no top net stays
+# inside its bank
+foreach instance $bank_names {
+  puts $stream [string map [list @@/ $instance/] $inner]
+  dict for {port lines} $port_nets {
+    if {[dict exists $merged "$instance:$port"]} {
+      continue
+    }
+    lassign [port_part $lines $instance $port $instance/$port 900000] part_total part_conn part_caps part_resistors
+    puts $stream "\n*D_NET $instance/$port $part_total\n*CONN\n[join $part_conn "\n"]\n*CAP"
+    set index 0
+    foreach cap $part_caps {
+      puts $stream "[incr index] $cap"
+    }
+    puts $stream "*RES"
+    set index 0
+    foreach resistor $part_resistors {
+      puts $stream "[incr index] $resistor"
+    }
+    puts $stream "*END"
+  }
+  puts $stream ""
+}
+close $stream
+puts "flat: $mode $corner: [dict size $merged] bank pins joined to their top nets in $flat_spef"
+
+proc read_parasitics {} {
+  read_spef $::flat_spef
 }
 
 # Constraints of the routed slice, clocks propagated. The port budgets refer to
 # the mean clock arrival, so the parasitics are read before the constraints,
-# and again after them, because a load set later is not timed until then.
+# and again after them, because the port loads that they set are not timed
+# until then.
 read_parasitics
 set clock_tree_built 1
 foreach sdc $sdc_files {
@@ -101,11 +306,40 @@ proc report_value {command pattern} {
   return $value
 }
 
-set unannotated [report_value report_parasitic_annotation {Found (\d+) unannotated drivers}]
-set partial [report_value report_parasitic_annotation {Found (\d+) partially unannotated drivers}]
-set failed [expr {$unannotated + $partial > 0}]
+# parasitics of every loaded net
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+  abort "$mode $corner: parasitic annotation report not understood"
+}
+set section ""
+set driver ""
+set gaps {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> load]} {
+    lappend gaps "$driver to $load"
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "unannotated"} {
+      if {[get_ports -quiet $driver] ne ""} {
+        set net [get_nets -quiet $driver]
+      } else {
+        set net [get_nets -quiet -of_objects [get_pins $driver]]
+      }
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend gaps $driver
+      }
+    }
+  } elseif {[string trim $line] ne ""} {
+    abort "$mode $corner: parasitic annotation line not understood: $line"
+  }
+}
+set failed [expr {[llength $gaps] > 0}]
 if {$failed} {
-  puts "FAIL flat: $mode $corner: $unannotated drivers without parasitics, $partial partly annotated"
+  puts "FAIL flat: $mode $corner: [llength $gaps] loaded nets without parasitics, such as [lrange $gaps 0 4]"
 }
 
 # slack

@@ -5,7 +5,8 @@ module scan_shift_tb;
 
   localparam int CHAINS = `CHAINS;
   localparam int WIDTH = `SCAN_WIDTH;
-  localparam int MARGIN = 128;
+  localparam int MARGIN = 256;
+  localparam int TRANSITIONS_MINIMUM = 16;
   localparam int CYCLES = `LONGEST + MARGIN;
   localparam int MATCH_MINIMUM = 32;
 
@@ -37,6 +38,7 @@ module scan_shift_tb;
   bit parity;
   int errors;
   int first_error;
+  int transitions;
   int found;
   string diagnosis;
   string polarity_name [2];
@@ -45,10 +47,13 @@ module scan_shift_tb;
     $readmemh("chains.hex", chain_table);
     polarity_name[0] = "not inverted";
     polarity_name[1] = "inverted";
+    // The pattern changes in about one cycle of eight. Every flop's fanout
+    // toggles with it, so a sparse pattern shortens the run several times.
     seed = 7;
     for (int chain = 0; chain < CHAINS; chain++) begin
-      for (int cycle = 0; cycle < CYCLES; cycle++) begin
-        pattern[chain][cycle] = $random(seed);
+      pattern[chain][0] = 1'b0;
+      for (int cycle = 1; cycle < CYCLES; cycle++) begin
+        pattern[chain][cycle] = pattern[chain][cycle - 1] ^ (($random(seed) & 7) == 0);
       end
     end
 
@@ -77,6 +82,10 @@ module scan_shift_tb;
       parity = chain_table[4*chain+3][0];
       errors = 0;
       first_error = -1;
+      transitions = 0;
+      for (int cycle = 1; cycle <= CYCLES - length; cycle++) begin
+        transitions = transitions + int'(pattern[chain][cycle] != pattern[chain][cycle - 1]);
+      end
       for (int cycle = length; cycle <= CYCLES; cycle++) begin
         if (observed[chain][cycle] !== (pattern[chain][cycle - length] ^ parity)) begin
           errors = errors + 1;
@@ -85,9 +94,13 @@ module scan_shift_tb;
           end
         end
       end
-      if (errors == 0) begin
-        $display("PASS chain scan_in[%0d] to scan_out[%0d]: %0d flops, %s, %0d bits checked", in_bit, out_bit,
-                 length, polarity_name[parity], CYCLES + 1 - length);
+      if (length == 0 || transitions < TRANSITIONS_MINIMUM) begin
+        failed = failed + 1;
+        $display("FAIL chain scan_in[%0d] to scan_out[%0d]: %0d flops, %0d pattern transitions checked, too few to judge",
+                 in_bit, out_bit, length, transitions);
+      end else if (errors == 0) begin
+        $display("PASS chain scan_in[%0d] to scan_out[%0d]: %0d flops, %s, %0d bits with %0d transitions checked",
+                 in_bit, out_bit, length, polarity_name[parity], CYCLES + 1 - length, transitions);
       end else begin
         failed = failed + 1;
         found = -1;

@@ -39,6 +39,8 @@ estimate.
 | slice placed setup WNS / TNS, SS | WNS at least -56 ps | -215.0 ps / -323 ns | `make llc_slice-place` (r03b), cbb0bc8 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
+| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, 7cb16a6 |
+| SLVT cells of each level | at most 28% | 0 of 22,794 (bank), 0 of 99,024 (top), placed | `make slvt-share SLVT_FROM=3_place.odb`, c78bdec |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
@@ -67,8 +69,13 @@ size (run r01).
   which a 16-entry queue never does. The sign-off seed passes. The bench's
   wait is at fault, not the slice.
 - The bench does not catch a missing generation check on memory completions.
-- Not yet done: clock trees, routing, GDS, whole sign-off runs, flat timing,
-  the four-state Icarus run, the scan shift simulation, the B0 ECO.
+- `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
+  the final netlists, parasitics and databases of both levels' sign-off runs,
+  and the chain order files, none of which exist yet. The scan shift harness
+  has passed only on a trial stitch of the placed netlists (40 chains through
+  281,424 instances in 905 s), and flat timing has run only on placement
+  estimates, so neither has judged the design.
+- Not yet done: clock trees, routing, GDS, whole sign-off runs, the B0 ECO.
 
 ## Building
 
@@ -79,6 +86,10 @@ size (run r01).
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
+| `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released |
+| `make slvt-share` | SLVT share of each level's cells against 28%, from the final databases (`SLVT_FROM=3_place.odb` for an earlier stage) |
+| `make scan-shift` | scan shift through every chain of each level's final netlist in Icarus, the slice with its banks |
+| `make flat-timing` | flat timing of the slice with its eight banks in OpenSTA, both modes, SS and FF |
 | `make pictures` | the small layout pictures in `doc/images/`, resized from the placement reports with ImageMagick |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the project
@@ -98,6 +109,6 @@ of its inputs changes.
 | `constraints/` | SDC by level and mode (`func`, `scan_shift`) |
 | `flow/` | Tcl flow: synthesis, stages, and setup, floorplan and clock files per level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
-| `scripts/` | the project's floorplan and scan check |
+| `scripts/` | the project's own checks: floorplan and scan targets, reset run, SLVT share, scan shift, flat timing |
 | `doc/` | specification, interface, integration notes, model findings, design review |
 | `runs/` | table of runs and records of the runs that decided something |
