@@ -55,6 +55,9 @@ if [ $status -ne 0 ] || [ -n "$unexpected" ]; then
 fi
 
 # simulate
+# Icarus, not Verilator: Verilator built the placed bank in 273 s and ran it
+# in 0.4 s, but let data race through the kit's flip-flops, so its chains of
+# 1,186 flops delivered the pattern after 3 to 52 cycles.
 (cd $out && timeout ${SCAN_TIMEOUT:-3600} vvp -n scan_shift.vvp > sim.log 2>&1)
 status=$?
 grep -E "^(PASS|FAIL|scan shift)" $out/sim.log | head -60

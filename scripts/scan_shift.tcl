@@ -51,7 +51,8 @@ if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $log line]} {
 set block [ord::get_db_block]
 puts "$level: [llength [$block getInsts]] instances linked from [llength $::env(NETLISTS)] netlists"
 
-# chain order file: scan_in port, flops from scan input to scan output, scan_out port
+# chain order file: scan_in port, flops from scan input to scan output, scan_out
+# port, one chain a line; a flop inside a bank is written INSTANCE/NAME
 if {![file readable $chain_file]} {
   abort "$level: missing chain order file $chain_file"
 }
