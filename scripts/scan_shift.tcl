@@ -86,6 +86,31 @@ if {$listed ne [lsort -integer $scan_inputs]} {
   abort "$level: the chains start at scan_in bits {$listed}, the netlist has {[lsort -integer $scan_inputs]}"
 }
 
+# every scan flop on exactly one chain
+set listed_flops {}
+set repeated {}
+foreach chain $chains {
+  foreach flop [lindex $chain 3] {
+    if {[dict exists $listed_flops $flop]} {
+      lappend repeated $flop
+    }
+    dict set listed_flops $flop 1
+  }
+}
+set unlisted {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed_flops [$inst getName]]} {
+    lappend unlisted [$inst getName]
+  }
+}
+set coverage_failures [expr {[llength $repeated] + [llength $unlisted]}]
+if {[llength $repeated] > 0} {
+  puts "FAIL trace: [llength $repeated] flops on more than one chain, such as [lrange $repeated 0 4]"
+}
+if {[llength $unlisted] > 0} {
+  puts "FAIL trace: [llength $unlisted] scan flops on no chain, such as [lrange $unlisted 0 4]"
+}
+
 # Follows a net through buffers and inverters to the scan inputs and scan
 # output ports that it reaches, with the number of inversions on the way.
 proc next_stops {net} {
@@ -218,5 +243,5 @@ close $stream
 set stream [open $out/defines.txt w]
 puts $stream "-DCHAINS=[llength $chains] -DSCAN_WIDTH=[llength $scan_inputs] -DLONGEST=$longest"
 close $stream
-puts "trace: [llength $chains] chains, longest $longest flops, $failures not as listed"
-exit [expr {$failures > 0 ? 2 : 0}]
+puts "trace: [llength $chains] chains, [dict size $listed_flops] flops, longest $longest, $failures not as listed"
+exit [expr {$failures + $coverage_failures > 0 ? 2 : 0}]
