@@ -86,7 +86,7 @@ size (run r01).
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
-| `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released |
+| `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
 | `make slvt-share` | SLVT share of each level's cells against 28%, from the final databases (`SLVT_FROM=3_place.odb` for an earlier stage) |
 | `make scan-shift` | scan shift through every chain of each level's final netlist in Icarus, the slice with its banks |
 | `make flat-timing` | flat timing of the slice with its eight banks in OpenSTA, both modes, SS and FF |
