@@ -27,8 +27,10 @@ floorplan-check: build/llc_bank/3_place.odb build/llc_slice/2_floorplan.odb
 
 # four-state run of the slice from reset, then the bad case that it must reject
 xprop:
-	bash scripts/xprop.sh
-	bash tests/cases/xprop_bad/run.sh
+	@status=0; \
+	bash scripts/xprop.sh || status=1; \
+	bash tests/cases/xprop_bad/run.sh || status=1; \
+	exit $$status
 
 # SLVT share of each level, from its final database by default (SLVT_FROM=3_place.odb
 # or 1_synth.v for an earlier stage), then the bad case that it must reject
@@ -40,8 +42,9 @@ slvt-share:
 	    openroad -no_init -exit scripts/slvt_share.tcl > build/$$level/slvt_share.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) slvt" build/$$level/slvt_share.log || \
 	    { echo "FAIL slvt: $$level: no verdict, see build/$$level/slvt_share.log"; status=1; }; \
-	done; exit $$status
-	bash tests/cases/slvt_bad/run.sh
+	done; \
+	bash tests/cases/slvt_bad/run.sh || status=1; \
+	exit $$status
 
 # scan shift through every chain of each level's final netlist, the slice with
 # its banks, then the hand-written case with a broken chain
