@@ -1,0 +1,360 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+proc input {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
+proc abort {message} {
+  puts "FAIL flat: $message"
+  exit 1
+}
+
+set mode [input MODE func]
+if {$mode ni {func scan_shift}} {
+  abort "MODE is $mode, expected func or scan_shift"
+}
+set corner [input CORNER SS]
+if {$corner ni {SS FF}} {
+  abort "CORNER is $corner, expected SS or FF"
+}
+set top_out [input TOP_OUT build/signoff/llc_slice]
+set bank_out [input BANK_OUT build/signoff/llc_bank]
+set report_dir [input REPORTS build/flat_timing]
+set bank_count 8
+
+# inputs, every one of them present before anything is read
+set top_netlist $top_out/layout/final.v
+set bank_netlist $bank_out/layout/final.v
+set top_spef $top_out/parasitics/$corner.spef
+set bank_spef $bank_out/parasitics/$corner.spef
+set sdc_files [list constraints/llc_slice.$mode.sdc constraints/llc_slice.ports.sdc]
+set libs {}
+foreach vt {LVT RVT SLVT} {
+  lappend libs \
+    $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz \
+    $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+# the SRAM views are typical only and serve both corners
+foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
+  lappend libs $platform/lib/NLDM/$macro.lib
+}
+set files [concat $top_netlist $bank_netlist $top_spef $bank_spef $sdc_files $libs]
+set missing [lmap file $files {expr {[file readable $file] ? [continue] : $file}}]
+if {[llength $missing] > 0} {
+  abort "$mode $corner: [llength $missing] inputs missing: [join $missing {, }]"
+}
+
+# libraries and the linked hierarchy, the bank as its own netlist
+foreach lib $libs {
+  read_liberty $lib
+}
+read_verilog $bank_netlist
+read_verilog $top_netlist
+if {![link_design llc_slice]} {
+  abort "$mode $corner: llc_slice does not link from $top_netlist and $bank_netlist"
+}
+set banks [get_cells -filter "ref_name == llc_bank" *]
+if {[llength $banks] != $bank_count} {
+  abort "$mode $corner: [llength $banks] instances of llc_bank, expected $bank_count"
+}
+
+# Parasitics, merged into one flat file. OpenSTA joins no parasitics across a
+# hierarchical pin: read level by level, a net that crosses a bank's edge
+# loses the wire on the far side of the pin from its driver, the long spine
+# wires of the bank outputs among them. Each such net is therefore written
+# whole, the top's part and the bank's part meeting at the bank pin, and every
+# other bank net once under each instance.
+proc sections {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[string first "*NAME_MAP" $text] >= 0} {
+    abort "$::mode $::corner: $file has a name map, which the merge does not read"
+  }
+  set start [string first "\n*D_NET " $text]
+  if {$start < 0} {
+    abort "$::mode $::corner: $file holds no net"
+  }
+  set header [string range $text 0 $start]
+  set nets {}
+  while {$start >= 0} {
+    set end [string first "\n*D_NET " $text [expr {$start + 1}]]
+    set last [expr {$end < 0 ? [string length $text] : $end}]
+    lappend nets [string trim [string range $text [expr {$start + 1}] $last]]
+    set start $end
+  }
+  return [list $header $nets]
+}
+
+proc units {header} {
+  regexp -all -inline -line {^\*[TCR]_UNIT .*$} $header
+}
+
+proc node {token port prefix} {
+  if {$token eq $port} {
+    return "[string trimright $prefix /]:$port"
+  }
+  return $prefix$token
+}
+
+set flat_spef $report_dir/flat.$corner.spef
+file mkdir $report_dir
+lassign [sections $top_spef] top_header top_nets
+lassign [sections $bank_spef] bank_header bank_nets
+if {[units $top_header] ne [units $bank_header]} {
+  abort "$mode $corner: the two levels' parasitics differ in units"
+}
+
+# the bank's nets: those of a port, kept apart, and the rest under a placeholder
+set port_nets {}
+set inner {}
+foreach net $bank_nets {
+  set lines [split $net "\n"]
+  if {[regexp -line {^\*P (\S+)} $net -> port]} {
+    dict set port_nets $port $lines
+    continue
+  }
+  set body {}
+  foreach line $lines {
+    if {[regexp {^\*D_NET (\S+) (\S+)$} $line -> name total]} {
+      lappend body "*D_NET @@/$name $total"
+    } elseif {[regexp {^\*I (\S+) (.*)$} $line -> pin rest]} {
+      lappend body "*I @@/$pin $rest"
+    } elseif {[regexp {^(\d+) (\S+) (\S+)( \S+)?$} $line -> index first second third]} {
+      if {$third eq ""} {
+        lappend body "$index @@/$first $second"
+      } else {
+        lappend body "$index @@/$first @@/$second$third"
+      }
+    } else {
+      lappend body $line
+    }
+  }
+  lappend inner [join $body "\n"]
+}
+set inner [join $inner "\n\n"]
+
+# Appends a bank port's net to a top net: its pins under the instance, its
+# port node on the bank pin and its inner nodes renamed into the top net.
+proc port_part {lines instance port net next} {
+  set prefix $instance/
+  set conn {}
+  set caps {}
+  set resistors {}
+  set total 0.0
+  set renamed {}
+  set section ""
+  foreach line $lines {
+    if {[regexp {^\*D_NET \S+ (\S+)$} $line -> total]} {
+      continue
+    }
+    if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
+      continue
+    }
+    if {[regexp {^\*P } $line] || [string trim $line] eq ""} {
+      continue
+    }
+    if {[regexp {^\*I (\S+) (.*)$} $line -> pin rest]} {
+      lappend conn "*I $prefix$pin $rest"
+      continue
+    }
+    if {![regexp {^\d+ (\S+) (\S+)( \S+)?$} $line -> first second third]} {
+      abort "$::mode $::corner: $port: parasitics line not understood: $line"
+    }
+    set tokens [expr {$third eq "" ? [list $first] : [list $first $second]}]
+    set mapped {}
+    foreach token $tokens {
+      if {[string first "$port:" $token] == 0} {
+        if {![dict exists $renamed $token]} {
+          dict set renamed $token "$net:[expr {$next + [dict size $renamed]}]"
+        }
+        lappend mapped [dict get $renamed $token]
+      } else {
+        lappend mapped [node $token $port $prefix]
+      }
+    }
+    set value [expr {$third eq "" ? $second : [string trim $third]}]
+    if {$section eq "CAP"} {
+      lappend caps "[join $mapped { }] $value"
+    } else {
+      lappend resistors "[join $mapped { }] $value"
+    }
+  }
+  list $total $conn $caps $resistors
+}
+
+set bank_names [lmap bank $banks {get_full_name $bank}]
+set stream [open $flat_spef w]
+puts -nonewline $stream $top_header
+set merged {}
+foreach net $top_nets {
+  set lines [split $net "\n"]
+  set pins [regexp -all -inline -line {^\*I (\S+):(\S+) } $net]
+  set parts {}
+  foreach {- instance port} $pins {
+    # a bank pin with no net inside the bank ends the top net
+    if {$instance in $bank_names && [dict exists $port_nets $port]} {
+      lappend parts $instance $port
+    }
+  }
+  if {[llength $parts] == 0} {
+    puts $stream "$net\n"
+    continue
+  }
+  regexp {^\*D_NET (\S+) (\S+)} [lindex $lines 0] -> name total
+  set conn {}
+  set caps {}
+  set resistors {}
+  set section ""
+  foreach line [lrange $lines 1 end] {
+    if {[regexp {^\*(CONN|CAP|RES|END)$} $line -> section]} {
+      continue
+    }
+    switch $section {
+      CONN {lappend conn $line}
+      CAP {regexp {^\d+ (.*)$} $line -> entry; lappend caps $entry}
+      RES {regexp {^\d+ (.*)$} $line -> entry; lappend resistors $entry}
+    }
+  }
+  set next 900000
+  foreach {instance port} $parts {
+    lassign [port_part [dict get $port_nets $port] $instance $port $name $next] part_total part_conn part_caps part_resistors
+    set total [expr {$total + $part_total}]
+    lappend conn {*}$part_conn
+    lappend caps {*}$part_caps
+    lappend resistors {*}$part_resistors
+    incr next 10000
+    dict set merged "$instance:$port" 1
+  }
+  puts $stream "*D_NET $name $total\n*CONN\n[join $conn "\n"]"
+  puts $stream "*CAP"
+  set index 0
+  foreach cap $caps {
+    puts $stream "[incr index] $cap"
+  }
+  puts $stream "*RES"
+  set index 0
+  foreach resistor $resistors {
+    puts $stream "[incr index] $resistor"
+  }
+  puts $stream "*END\n"
+}
+
+# bank nets, under every instance; a port net that meets no top net stays
+# inside its bank
+foreach instance $bank_names {
+  puts $stream [string map [list @@/ $instance/] $inner]
+  dict for {port lines} $port_nets {
+    if {[dict exists $merged "$instance:$port"]} {
+      continue
+    }
+    lassign [port_part $lines $instance $port $instance/$port 900000] part_total part_conn part_caps part_resistors
+    puts $stream "\n*D_NET $instance/$port $part_total\n*CONN\n[join $part_conn "\n"]\n*CAP"
+    set index 0
+    foreach cap $part_caps {
+      puts $stream "[incr index] $cap"
+    }
+    puts $stream "*RES"
+    set index 0
+    foreach resistor $part_resistors {
+      puts $stream "[incr index] $resistor"
+    }
+    puts $stream "*END"
+  }
+  puts $stream ""
+}
+close $stream
+puts "flat: $mode $corner: [dict size $merged] bank pins joined to their top nets in $flat_spef"
+
+proc read_parasitics {} {
+  read_spef $::flat_spef
+}
+
+# Constraints of the routed slice, clocks propagated. The port budgets refer to
+# the mean clock arrival, so the parasitics are read before the constraints,
+# and again after them, because the port loads that they set are not timed
+# until then.
+read_parasitics
+set clock_tree_built 1
+foreach sdc $sdc_files {
+  if {[catch {read_sdc $sdc} message]} {
+    abort "$mode $corner: $sdc does not read: $message"
+  }
+}
+
+# The SRAM instances have only a typical view, so their delays are derated by
+# 10% rather than the 5% of the constraints.
+set sram_cells [get_cells -hierarchical -filter "ref_name =~ fakeram*" *]
+set_timing_derate -cell_delay -early 0.90 [get_cells $sram_cells]
+set_timing_derate -cell_delay -late 1.10 [get_cells $sram_cells]
+
+read_parasitics
+
+proc report_value {command pattern} {
+  sta::redirect_string_begin
+  eval $command
+  set text [sta::redirect_string_end]
+  if {![regexp $pattern $text -> value]} {
+    abort "$::mode $::corner: '$command' not understood: [string trim $text]"
+  }
+  return $value
+}
+
+# parasitics of every loaded net
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found \d+ unannotated drivers} $annotation] || ![regexp {Found \d+ partially unannotated drivers} $annotation]} {
+  abort "$mode $corner: parasitic annotation report not understood"
+}
+set section ""
+set driver ""
+set gaps {}
+foreach line [split $annotation "\n"] {
+  if {[regexp {^Found \d+ (unannotated|partially unannotated) drivers} $line -> section]} {
+    continue
+  }
+  if {[regexp {^  (\S+)$} $line -> load]} {
+    lappend gaps "$driver to $load"
+  } elseif {[regexp {^ (\S+)$} $line -> driver]} {
+    if {$section eq "unannotated"} {
+      if {[get_ports -quiet $driver] ne ""} {
+        set net [get_nets -quiet $driver]
+      } else {
+        set net [get_nets -quiet -of_objects [get_pins $driver]]
+      }
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend gaps $driver
+      }
+    }
+  } elseif {[string trim $line] ne ""} {
+    abort "$mode $corner: parasitic annotation line not understood: $line"
+  }
+}
+set failed [expr {[llength $gaps] > 0}]
+if {$failed} {
+  puts "FAIL flat: $mode $corner: [llength $gaps] loaded nets without parasitics, such as [lrange $gaps 0 4]"
+}
+
+# slack
+set number {(-?[0-9.]+(?:e[-+]?[0-9]+)?)\s*$}
+set setup_wns [report_value {report_worst_slack -max -digits 1} $number]
+set setup_tns [report_value {report_tns -max -digits 1} $number]
+set hold_wns [report_value {report_worst_slack -min -digits 1} $number]
+set hold_tns [report_value {report_tns -min -digits 1} $number]
+file mkdir $report_dir
+report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/$mode.$corner.setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/$mode.$corner.hold.rpt
+
+if {$setup_wns < 0 || $hold_wns < 0} {
+  set failed 1
+}
+puts [format "%s flat: %-10s %s  setup WNS %8.1f ps TNS %10.1f ps  hold WNS %7.1f ps TNS %9.1f ps" \
+  [expr {$failed ? "FAIL" : "PASS"}] $mode $corner $setup_wns $setup_tns $hold_wns $hold_tns]
+exit $failed
