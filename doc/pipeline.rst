@@ -22,39 +22,50 @@ before the register at the end of that cycle.
      - address hash, enqueue compares, queue write
    * - 2
      - top
-     - issue decision, command register
+     - issue decision, spine command register
    * - 3
-     - spine
-     - spine wire to the bank's command register
+     - top
+     - spine wire to the command register of the bank
    * - 4
+     - spine
+     - wire to the bank's own command register
+   * - 5
      - bank
      - tag macro access, with the set taken from the command register
-   * - 5
+   * - 6
      - bank
      - tag row out of the macro, parity and way compare, hit way, victim
        choice, address of the data and check-bit macros, status register
-   * - 6
-     - bank
-     - line and check bits out of the macros, into a register
    * - 7
      - bank
-     - check-bit syndrome
+     - line and check bits out of the macros, into a register
    * - 8
      - bank
-     - correction, beat select, bank output register
+     - check-bit syndrome
    * - 9
+     - bank
+     - correction, beat select, bank output register
+   * - 10
      - spine
      - column merge and return crossbar to the txdat output register
-   * - 10
+   * - 11
      - top
      - first beat at the port, through the buffer in the north strip
 
-The second beat follows in cycle 11. The hit is found in cycle 5 and reported
-on the status port in cycle 6. The txdat arbiter schedules the return from that
-status and pops the bank's return FIFO in cycle 7, which places beat 0 on the
-bank's ``rd_`` port in cycle 9. Because the return is known three cycles ahead,
-the column-merge and crossbar selects come from registers, and cycle 9 holds
+The second beat follows in cycle 12. The hit is found in cycle 6 and reported
+on the status port in cycle 7. The txdat arbiter schedules the return from that
+status and pops the bank's return FIFO in cycle 8, which places beat 0 on the
+bank's ``rd_`` port in cycle 10. Because the return is known three cycles ahead,
+the column-merge and crossbar selects come from registers, and cycle 10 holds
 only wires and multiplexers.
+
+The spine command register holds one lookup and one miss-status command, each
+with its bank number, and is placed in the middle of the spine with the issue
+logic. The command register of each bank is placed near that bank and selects
+between the two. Line-write data passes a register in the middle of the spine
+as well, so the write beats keep their cycles relative to the line-write
+command. Command credits and return slots are counted at the issue decision,
+so the counts include the commands held in the spine register.
 
 .. list-table:: Hit latency
    :header-rows: 1
@@ -66,14 +77,18 @@ only wires and multiplexers.
      - 11
      - 12.22
    * - pipeline above
-     - 10
-     - 11.11
+     - 11
+     - 12.22
    * - spare
-     - 1
-     - 1.11
+     - 0
+     - 0
 
-The latency holds when the slice has a txdat credit. If layout shows that a
-port or spine path needs a second register stage, the spare cycle can take it.
+The latency holds when the slice has a txdat credit. The pipeline uses every
+cycle of the limit, so no further register fits on the hit path.
+
+Evict beats from the banks pass one more register in the middle of the spine
+before they load the writeback buffers. The fill is one cycle later, which
+only delays the buffer's own memory write.
 
 Timing targets
 --------------

@@ -274,10 +274,22 @@ module llc_txdat_arb
   assign return_beat = |(stage3.bank & rd_beat);
   assign return_err = |(stage3.bank & rd_err);
 
-  assign wb_write_valid = return_valid & stage3.bank_to_wb;
-  assign wb_write_index = stage3.wb_line;
-  assign wb_write_beat = return_beat;
-  assign wb_write_data = return_data;
+  // Evict beats are registered in the middle of the spine before they load the
+  // writeback buffers, which are spread along it. Nothing waits on the buffer
+  // fill but the buffer's own memory write.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      wb_write_valid <= 1'b0;
+    end else begin
+      wb_write_valid <= return_valid & stage3.bank_to_wb;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wb_write_index <= stage3.wb_line;
+    wb_write_beat <= return_beat;
+    wb_write_data <= return_data;
+  end
 
   // txdat flit
   txdat_flit_t flit;

@@ -108,34 +108,97 @@ module llc_xbar
     end
   end
 
+  // spine register
+  // Commands and write data take one register in the middle of the spine on
+  // their way to the banks. Credits and return slots are still counted at the
+  // issue decision, so the counts cover the commands in this stage.
+  logic                     spine_lookup;
+  logic [BANK_WIDTH-1:0]    spine_lookup_bank;
+  logic                     spine_read;
+  logic [SET_WIDTH-1:0]     spine_set;
+  logic [TAG_WIDTH-1:0]     spine_tag;
+  logic [WAYS-1:0]          spine_mask;
+  logic [3:0]               spine_index;
+  logic                     spine_staged;
+  logic [BANK_WIDTH-1:0]    spine_stage_bank;
+  logic [1:0]               spine_stage_op;
+  logic [SET_WIDTH-1:0]     spine_stage_set;
+  logic [TAG_WIDTH-1:0]     spine_stage_tag;
+  logic [WAY_WIDTH-1:0]     spine_stage_way;
+  logic                     spine_stage_dirty;
+  logic [BANK_ID_WIDTH-1:0] spine_stage_id;
+  logic                     spine_write;
+  logic [BANK_WIDTH-1:0]    spine_write_bank;
+  logic [BEAT_WIDTH-1:0]    spine_write_data;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spine_lookup <= 1'b0;
+      spine_staged <= 1'b0;
+      spine_write <= 1'b0;
+    end else begin
+      spine_lookup <= issue_valid;
+      spine_staged <= stage_valid;
+      spine_write <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    spine_lookup_bank <= issue_bank;
+    spine_read <= issue_read;
+    spine_set <= issue_set;
+    spine_tag <= issue_tag;
+    spine_mask <= issue_mask;
+    spine_index <= issue_index;
+    spine_stage_bank <= stage_bank;
+    spine_stage_op <= stage_op;
+    spine_stage_set <= stage_set;
+    spine_stage_tag <= stage_tag;
+    spine_stage_way <= stage_way;
+    spine_stage_dirty <= stage_dirty;
+    spine_stage_id <= stage_id;
+    spine_write_bank <= write_bank;
+    spine_write_data <= write_data;
+  end
+
   // command registers, one per bank
+  logic [BANKS-1:0] bank_lookup;
+  logic [BANKS-1:0] bank_staged;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      bank_lookup[b] = spine_lookup && spine_lookup_bank == BANK_WIDTH'(b);
+      bank_staged[b] = spine_staged && spine_stage_bank == BANK_WIDTH'(b);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cmd_valid <= '0;
     end else begin
-      cmd_valid <= lookup | staged;
+      cmd_valid <= bank_lookup | bank_staged;
     end
   end
 
   // payload loads every cycle, cmd_valid qualifies it
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      if (lookup[b]) begin
-        cmd_op[b] <= issue_read ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
-        cmd_set[b] <= issue_set;
-        cmd_tag[b] <= issue_tag;
-        cmd_mask[b] <= issue_mask;
+      if (bank_lookup[b]) begin
+        cmd_op[b] <= spine_read ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
+        cmd_set[b] <= spine_set;
+        cmd_tag[b] <= spine_tag;
+        cmd_mask[b] <= spine_mask;
         cmd_way[b] <= '0;
         cmd_dirty[b] <= 1'b0;
-        cmd_id[b] <= {1'b0, issue_index};
+        cmd_id[b] <= {1'b0, spine_index};
       end else begin
-        cmd_op[b] <= stage_op;
-        cmd_set[b] <= stage_set;
-        cmd_tag[b] <= stage_tag;
+        cmd_op[b] <= spine_stage_op;
+        cmd_set[b] <= spine_stage_set;
+        cmd_tag[b] <= spine_stage_tag;
         cmd_mask[b] <= '0;
-        cmd_way[b] <= stage_way;
-        cmd_dirty[b] <= stage_dirty;
-        cmd_id[b] <= stage_id;
+        cmd_way[b] <= spine_stage_way;
+        cmd_dirty[b] <= spine_stage_dirty;
+        cmd_id[b] <= spine_stage_id;
       end
     end
   end
@@ -146,13 +209,13 @@ module llc_xbar
       wr_valid <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        wr_valid[b] <= write_valid && write_bank == BANK_WIDTH'(b);
+        wr_valid[b] <= spine_write && spine_write_bank == BANK_WIDTH'(b);
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    wr_data <= write_data;
+    wr_data <= spine_write_data;
   end
 
 endmodule
