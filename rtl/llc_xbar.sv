@@ -79,6 +79,19 @@ module llc_xbar
   end
 
   // credit and return slot counts
+  // The issue decision settles late in the cycle, so the bank's feedback is
+  // added first and the decision only selects among the results.
+  logic [BANKS-1:0][2:0] command_base;
+  logic [BANKS-1:0][1:0] return_base;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      command_base[b] = command_count[b] + 3'(bank_cmd_credit[b]);
+      // a lookup read or evict read holds a slot until a miss status or its last pop
+      return_base[b] = return_used[b] - 2'(read_miss[b]) - 2'(return_slot_free[b]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       command_count <= '0;
@@ -86,11 +99,17 @@ module llc_xbar
       return_used <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        command_count[b] <= command_count[b] + 3'(bank_cmd_credit[b]) - 3'(lookup[b]) - 3'(take[b]);
+        case ({lookup[b], take[b]})
+          2'b00: command_count[b] <= command_base[b];
+          2'b11: command_count[b] <= command_base[b] - 3'd2;
+          default: command_count[b] <= command_base[b] - 3'd1;
+        endcase
         write_count[b] <= write_count[b] + 2'(bank_wr_credit[b]) - 2'(take[b] & command_take_write);
-        // a lookup read or evict read holds a slot until a miss status or its last pop
-        return_used[b] <= return_used[b] + 2'(lookup[b] & issue_read) + 2'(evict[b])
-                          - 2'(read_miss[b]) - 2'(return_slot_free[b]);
+        case ({lookup[b] & issue_read, evict[b]})
+          2'b00: return_used[b] <= return_base[b];
+          2'b11: return_used[b] <= return_base[b] + 2'd2;
+          default: return_used[b] <= return_base[b] + 2'd1;
+        endcase
       end
     end
   end
