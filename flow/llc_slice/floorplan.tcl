@@ -208,39 +208,7 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-
-# The mesh pins' buffers are fenced into the north strip, which holds nothing
-# else, so each sits right under its pin.
-set strip [odb::dbRegion_create $block mesh_strip]
-$strip setRegionType EXCLUSIVE
-odb::dbBox_create $strip [expr {round($core_x * $dbu)}] [expr {round(($core_y + $north_y + $bank_height + $halo_y) * $dbu)}] \
-  [expr {round(($core_x + $core_width) * $dbu)}] [expr {round(($core_y + $core_height) * $dbu)}]
-foreach name $mesh {
-  if {[dict exists $port_buffers $name]} {
-    $strip addInst [dict get $port_buffers $name]
-  }
-}
-puts "floorplan: [dict size $port_buffers] port buffers, [llength [$strip getRegionInsts]] of them in the north strip"
-
-# feedthrough registers
-# Each direction's single register stage is fenced into the middle of the
-# spine. That splits the link's wire into two halves of about 370 um, each of
-# which has to fit in the 523 ps left by the outside budget and the margin.
-set feedthrough [odb::dbRegion_create $block feedthrough]
-$feedthrough setRegionType INCLUSIVE
-set fence_width 30.0
-odb::dbBox_create $feedthrough [expr {round(($die_center - $fence_width / 2) * $dbu)}] \
-  [expr {round(($spine_bottom + $halo_y) * $dbu)}] \
-  [expr {round(($die_center + $fence_width / 2) * $dbu)}] [expr {round(($spine_top - $halo_y) * $dbu)}]
-foreach name [ports_matching {ft_we_in* ft_ew_in*}] {
-  set net [[[dict get $port_buffers $name] findITerm Y] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "D"} {
-      $feedthrough addInst [$iterm getInst]
-    }
-  }
-}
-puts "floorplan: [llength [$feedthrough getRegionInsts]] feedthrough registers in the middle of the spine"
+puts "floorplan: [dict size $port_buffers] port buffers"
 
 # taps
 set tap_master TAPCELL_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]]

@@ -23,6 +23,11 @@ global_placement -timing_driven -density $place_density
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
+# steps of the level's own between global placement and repair
+if {[file exists flow/$design/place.tcl]} {
+  source flow/$design/place.tcl
+}
+
 # electrical repair
 repair_design
 set_case_analysis 0 [get_ports $scan_enable_port]
@@ -36,6 +41,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     odb::dbBlockage_destroy $blockage
   }
 }
+detailed_placement
+
+# setup repair
+# One pass after legalization, for the paths that distance leaves short once
+# electrical repair is done. Its run time is logged.
+estimate_parasitics -placement
+set repair_start [clock seconds]
+repair_timing -setup
+puts "repair_timing: [expr {[clock seconds] - $repair_start}] s"
 detailed_placement
 optimize_mirroring
 check_placement -verbose
