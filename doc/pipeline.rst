@@ -60,12 +60,11 @@ the column-merge and crossbar selects come from registers, and cycle 10 holds
 only wires and multiplexers.
 
 The spine command register holds one lookup and one miss-status command, each
-with its bank number, and is placed in the middle of the spine with the issue
-logic. The command register of each bank is placed near that bank and selects
-between the two. Line-write data passes a register in the middle of the spine
-as well, so the write beats keep their cycles relative to the line-write
-command. Command credits and return slots are counted at the issue decision,
-so the counts include the commands held in the spine register.
+with its bank number, and the command register of each bank selects between
+the two. Line-write data passes a spine register of its own in the same cycle,
+so the write beats keep their cycles relative to the line-write command.
+Command credits and return slots are counted at the issue decision, so the
+counts include the commands held in the spine register.
 
 .. list-table:: Hit latency
    :header-rows: 1
@@ -86,9 +85,9 @@ so the counts include the commands held in the spine register.
 The latency holds when the slice has a txdat credit. The pipeline uses every
 cycle of the limit, so no further register fits on the hit path.
 
-Evict beats from the banks pass one more register in the middle of the spine
-before they load the writeback buffers. The fill is one cycle later, which
-only delays the buffer's own memory write.
+Evict beats from the banks pass one more register before they load the
+writeback buffers. The fill is one cycle later, which only delays the buffer's
+own memory write.
 
 Timing targets
 --------------

@@ -274,8 +274,8 @@ module llc_txdat_arb
   assign return_beat = |(stage3.bank & rd_beat);
   assign return_err = |(stage3.bank & rd_err);
 
-  // Evict beats are registered in the middle of the spine before they load the
-  // writeback buffers, which are spread along it. Nothing waits on the buffer
+  // Evict beats are registered once more before they load the writeback
+  // buffers, which are spread along the spine. Nothing waits on the buffer
   // fill but the buffer's own memory write.
   always_ff @(posedge clk) begin
     if (reset) begin

@@ -128,9 +128,9 @@ module llc_xbar
   end
 
   // spine register
-  // Commands and write data take one register in the middle of the spine on
-  // their way to the banks. Credits and return slots are still counted at the
-  // issue decision, so the counts cover the commands in this stage.
+  // Commands and write data take one register stage between the issue decision
+  // and the bank command registers. Credits and return slots are still counted
+  // at the issue decision, so the counts cover the commands in this stage.
   logic                     spine_lookup;
   logic [BANK_WIDTH-1:0]    spine_lookup_bank;
   logic                     spine_read;
