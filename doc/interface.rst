@@ -278,7 +278,10 @@ with two rxdat beats, in either order.
 
 A warm reset can cut a memory write short, leaving memory with a request and
 none or one of its beats. Memory must drop such a partial write once it sees a
-transfer of a newer generation, and must perform every complete write sent
+transfer of a newer generation, or once a time-out of its own choosing expires
+with no beat of that write, since a slice that leaves reset may send nothing for
+a long time and the reserved buffer would otherwise stay taken. Memory must
+perform every complete write sent
 before a reset ahead of any write of the same line sent after it, because the
 slice cannot order the two.
 
