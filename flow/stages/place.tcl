@@ -50,10 +50,6 @@ estimate_parasitics -placement
 set repair_start [clock seconds]
 repair_timing -setup
 puts "repair_timing: [expr {[clock seconds] - $repair_start}] s"
-
-# Legalization moves some cells tens of microns, which leaves slew violations
-# behind the buffers of the first repair, so electrical repair runs again.
-repair_design
 detailed_placement
 optimize_mirroring
 check_placement -verbose
