@@ -70,9 +70,41 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,746 with macros
 
+   * - r04
+     - slice
+     - fbdae44, scripts of the working tree
+     - placement
+     - -497.9
+     - -569,991
+     - +13.7
+     - not run
+     - not run
+     - 219,438 with macros
+   * - r04b
+     - slice
+     - 4edfb45, scripts of 567cb99
+     - placement
+     - -16.4
+     - -265
+     - +14.2
+     - not run
+     - not run
+     - 218,727 with macros
+   * - r04c
+     - slice
+     - 4edfb45, scripts of 27828de
+     - placement
+     - -33.5
+     - -1,596
+     - +14.2
+     - not run
+     - not run
+     - 218,825 with macros
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
-``r03_slice_place.rst``. Run r02b is the bank of r02 after the tag-row select
-was rewritten and registers kept their names through synthesis. Run r03b is
-``make llc_slice-place`` on the committed RTL; its worst paths are the same
-feedthrough outputs as in r03. The bank
-worst path is the same tag-compare path, 32 ps shorter in slack.
+``r03_slice_place.rst``, ``r04_slice_place_timing.rst``. Runs r04 to r04c are
+described in their record, and the flow keeps the scripts of r04b. Run r02b is
+the bank of r02 after the tag-row select was rewritten and registers kept their
+names through synthesis. Run r03b is ``make llc_slice-place`` on the committed
+RTL; its worst paths are the same feedthrough outputs as in r03. The bank worst
+path is the same tag-compare path, 32 ps shorter in slack.
