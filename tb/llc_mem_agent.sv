@@ -68,6 +68,7 @@ package llc_mem_agent_pkg;
     mem_write_t writes [WB_BUFFERS];
     int grant_waiting [$];
     la_t write_log [$];
+    la_t read_log [$];
     int pool_used;
 
     int read_count;
@@ -195,6 +196,7 @@ package llc_mem_agent_pkg;
         fail($sformatf("memory read of %h for a read whose tag row fails", flit.la));
       end
       entry_busy[flit.stxn.index] = 1'b1;
+      read_log.push_back(flit.la);
       read.stxn = flit.stxn;
       read.la = flit.la;
       read.data = model.memory(flit.la);
@@ -242,6 +244,7 @@ package llc_mem_agent_pkg;
         return;
       end
       index = stxn.index;
+      note($sformatf("memory data beat %0d stxn %s", flit.beat, stxn_text(stxn)));
       if (!writes[index].have_request) begin
         fail($sformatf("memory data beat %0d of stxn %s before its request and its grant", flit.beat, stxn_text(stxn)));
       end else if (!writes[index].grant_sent || cycle <= writes[index].grant_cycle) begin

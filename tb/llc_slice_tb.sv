@@ -19,8 +19,8 @@ module llc_slice_tb;
   localparam int RESET_EXIT_BOUND = 64;
   localparam int HIT_LATENCY_LIMIT = 11;
   localparam int RATE_TARGET_PCT = 90;
-  localparam int RATE_TOLERANCE_PCT = 6;
-  localparam int BACK_TO_BACK_CYCLES = 14;
+  localparam int RATE_TOLERANCE_PCT = 2;
+  localparam int VICTIM_LOOKUP_STEPS = 4;
   localparam logic [5:0] SLICE_LINE_BITS = 6'h15;
   localparam int STARVE_MEMORY_CYCLES = 120;
   localparam int STARVE_STREAM_CYCLES = 4000;
@@ -163,6 +163,7 @@ module llc_slice_tb;
   int victim_read_count;
   int victim_read_fast;
   int victim_read_min;
+  int back_to_back_cycles;
 
   // measurement window
   bit measure_on;
@@ -254,6 +255,7 @@ module llc_slice_tb;
     victim_read_count = 0;
     victim_read_fast = 0;
     victim_read_min = -1;
+    back_to_back_cycles = -1;
     measure_on = 1'b0;
     measure_cycles = 0;
     measure_req = 0;
@@ -862,8 +864,8 @@ module llc_slice_tb;
     end
   endfunction
 
-  // the read issues straight behind the victim's line write when its first beat leaves
-  // BACK_TO_BACK_CYCLES after the victim's last beat arrives
+  // the read issued straight behind the victim's line write when its first beat left
+  // within back_to_back_cycles of the victim's last beat
   function automatic void victim_read_done(llc_request r);
     int latency;
     if (!r.behind_victim || r.victim_cycle == 0 || r.failed) begin
@@ -874,7 +876,7 @@ module llc_slice_tb;
     if (victim_read_min < 0 || latency < victim_read_min) begin
       victim_read_min = latency;
     end
-    if (latency <= BACK_TO_BACK_CYCLES) begin
+    if (latency <= back_to_back_cycles) begin
       victim_read_fast++;
     end
   endfunction
@@ -1643,8 +1645,28 @@ module llc_slice_tb;
     int count_before;
     int fast_before;
     la_t target;
+    llc_request r;
     config_masks(8'hff, 8'hff, 8'hff, 8'hff, 8'hff);
     drain();
+
+    // The read's first beat is due VICTIM_LOOKUP_STEPS cycles later than an uncontended
+    // hit's. Two are in the top: the victim's last beat is written into the line buffer
+    // in the cycle after it reaches the port, the entry sends its line write in the next,
+    // and the read then issues as a request two cycles younger than that beat would.
+    // Two are in the bank: its line write starts once the second write beat is in, one
+    // cycle after the command, and no command starts while it writes the tag row. One
+    // more idle cycle in the bank after a line write makes the read late
+    target = line(0, 43, 1690);
+    void'(push(REQ_READ, 14, target, 0));
+    drain();
+    idle(10);
+    r = push(REQ_READ, 14, target, 0);
+    r.check_latency = 1'b1;
+    drain();
+    if (last_latency > HIT_LATENCY_LIMIT) begin
+      fail($sformatf("uncontended hit returned its first beat %0d cycles after the request", last_latency));
+    end
+    back_to_back_cycles = last_latency + VICTIM_LOOKUP_STEPS;
     clear_counts();
     count_before = victim_read_count;
     fast_before = victim_read_fast;
@@ -1660,14 +1682,14 @@ module llc_slice_tb;
     end
     expect_count("memrd", 8);
     $display("FIGURE victim_read_back_to_back %0d", victim_read_fast - fast_before);
-    $display("reads behind a victim of their line: %0d, first beat at least %0d cycles after the victim's last beat",
-             victim_read_count - count_before, victim_read_min);
+    $display("reads behind a victim of their line: %0d, first beat at least %0d cycles after the victim's last beat; hit latency %0d, so %0d expected",
+             victim_read_count - count_before, victim_read_min, last_latency, back_to_back_cycles);
     if (victim_read_count - count_before != 16) begin
       fail($sformatf("%0d of 16 reads reached the port while a victim write of their line owed data", victim_read_count - count_before));
     end
     if (victim_read_fast == fast_before) begin
       fail($sformatf("no read issued straight behind the victim's line write: first beat at least %0d cycles after the victim's last beat, %0d expected",
-                     victim_read_min, BACK_TO_BACK_CYCLES));
+                     victim_read_min, back_to_back_cycles));
     end
   endtask
 
@@ -2172,8 +2194,9 @@ module llc_slice_tb;
     grant_delay = 0;
   endtask
 
-  // a reset must not lose a credit, so the full-rate run after the resets reaches
-  // the rates of the same run before them
+  // a reset restores every credit and empties the slice, so the same stream of
+  // requests after the resets must reach the rates it reached before them. The
+  // tolerance is the bench's own, for the state that the resets leave in memory
   task automatic compare_rates(int baseline [3], int after [3]);
     string names [3];
     names = '{"lookup", "txdat", "rxdat"};
@@ -2188,16 +2211,18 @@ module llc_slice_tb;
     int lengths [6];
     int baseline [3];
     int after [3];
+    int unsigned seed;
     watchdog_limit = 120000;
     lengths = '{1, 20, 3, 40, 2, 1};
     wait_ready();
-    run_workload(2400, 1'b0, baseline);
+    seed = $urandom() | 1;
+    run_workload(2400, 1'b0, seed, baseline);
     for (int round = 0; round < 6; round++) begin
       reset_round(1'b0, round, lengths[round]);
     end
     random_traffic(200, 4, 0, 8, 10, 1, 25, 10, 5, 8);
     drain();
-    run_workload(2400, 1'b0, after);
+    run_workload(2400, 1'b0, seed, after);
     compare_rates(baseline, after);
     finish_run();
   endtask
@@ -2206,10 +2231,12 @@ module llc_slice_tb;
     int lengths [4];
     int baseline [3];
     int after [3];
+    int unsigned seed;
     watchdog_limit = 120000;
     lengths = '{1, 12, 2, 30};
     wait_ready();
-    run_workload(2400, 1'b0, baseline);
+    seed = $urandom() | 1;
+    run_workload(2400, 1'b0, seed, baseline);
     for (int round = 0; round < 4; round++) begin
       // a warm reset first, so that stale replies carry a generation other than zero
       warm_reset(2);
@@ -2222,7 +2249,7 @@ module llc_slice_tb;
     end
     random_traffic(200, 4, 0, 8, 10, 1, 25, 10, 5, 8);
     drain();
-    run_workload(2400, 1'b0, after);
+    run_workload(2400, 1'b0, seed, after);
     compare_rates(baseline, after);
     finish_run();
   endtask
@@ -2334,9 +2361,22 @@ module llc_slice_tb;
     finish_run();
   endtask
 
+  // a draw for the workload mix; a nonzero seed repeats the same stream of requests
+  function automatic int workload_draw(int unsigned seed, int request, int field, int span);
+    if (seed == 0) begin
+      return $urandom_range(span - 1, 0);
+    end
+    return int'(mix32(seed ^ (request * 32'h9e3779b9) ^ (field * 32'h85ebca6b)) % span);
+  endfunction
+
   // sustained mix: the resident lines are dirty in ways 0 to 5, so reads and victim
-  // writes hit; streaming misses go to ways 6 and 7 and displace only clean lines
-  task automatic run_workload(int requests, bit report, output int rates [3]);
+  // writes hit; streaming misses go to ways 6 and 7 and displace only clean lines.
+  // Memory answers a read 9 cycles after its request, and a write with a grant 3 cycles
+  // after the request and a completion 9 cycles after the last beat. The specification
+  // gives no memory latency. These values are the bench's own and far shorter than a
+  // DRAM read, and since the mix writes nothing to memory only the read latency enters,
+  // through the one read miss in 20 requests
+  task automatic run_workload(int requests, bit report, int unsigned seed, output int rates [3]);
     longint unsigned start;
     int stream;
     int kind;
@@ -2344,6 +2384,9 @@ module llc_slice_tb;
     int lookup_pct;
     int out_pct;
     int in_pct;
+    int source;
+    int memory_reads;
+    int memory_writes;
     start = cycle;
     config_masks(8'h3f, 8'hc0, 8'hff, 8'hff, 8'hff);
     drain();
@@ -2365,19 +2408,22 @@ module llc_slice_tb;
     measure_no_credit = 0;
     measure_no_request = 0;
     stream = 0;
+    memory_reads = count_memrd;
+    memory_writes = count_memwr;
     for (int i = 0; i < requests; i++) begin
-      kind = $urandom_range(19, 0);
-      target = line($urandom_range(BANKS - 1, 0), $urandom_range(SETS - 1, 0), 2000);
+      kind = workload_draw(seed, i, 0, 20);
+      target = line(workload_draw(seed, i, 1, BANKS), workload_draw(seed, i, 2, SETS), 2000);
+      source = workload_draw(seed, i, 3, 64);
       if (kind < 9) begin
-        void'(push(REQ_READ, $urandom_range(63, 0), target, 0));
+        void'(push(REQ_READ, source, target, 0));
       end else if (kind < 18) begin
-        void'(push(REQ_WRITE_DIRTY, $urandom_range(63, 0), target, 0));
+        void'(push(REQ_WRITE_DIRTY, source, target, 0));
       end else if (kind == 18) begin
-        void'(push(REQ_WRITE_CLEAN, $urandom_range(63, 0), target, 0));
+        void'(push(REQ_WRITE_CLEAN, source, target, 0));
       end else begin
-        target = line($urandom_range(BANKS - 1, 0), $urandom_range(SETS - 1, 0), 3000 + stream);
+        target = line(workload_draw(seed, i, 1, BANKS), workload_draw(seed, i, 2, SETS), 3000 + stream);
         stream++;
-        void'(push(REQ_READ, $urandom_range(63, 0), target, 1));
+        void'(push(REQ_READ, source, target, 1));
       end
       throttle(6);
       if (i == 300) begin
@@ -2386,12 +2432,16 @@ module llc_slice_tb;
     end
     measure_on = 1'b0;
     drain();
+    memory_reads = count_memrd - memory_reads;
+    memory_writes = count_memwr - memory_writes;
 
     lookup_pct = measure_cycles == 0 ? 0 : int'(measure_req * 100 / measure_cycles);
     out_pct = measure_cycles == 0 ? 0 : int'(measure_txdat * 100 / measure_cycles);
     in_pct = measure_cycles == 0 ? 0 : int'(measure_rxdat * 100 / measure_cycles);
     $display("workload window: %0d cycles, %0d lookups, %0d txdat beats, %0d rxdat beats; %0d cycles without an rxreq credit, %0d without a request ready",
              measure_cycles, measure_req, measure_txdat, measure_rxdat, measure_no_credit, measure_no_request);
+    $display("workload memory traffic: %0d reads, %0d writes; read latency %0d cycles, write grant %0d, completion %0d",
+             memory_reads, memory_writes, mem.delay + 1, mem.grant_delay + 1, mem.write_delay + 1);
     rates[0] = lookup_pct;
     rates[1] = out_pct;
     rates[2] = in_pct;
@@ -2414,7 +2464,7 @@ module llc_slice_tb;
     int rates [3];
     watchdog_limit = 60000;
     wait_ready();
-    run_workload(4000, 1'b1, rates);
+    run_workload(4000, 1'b1, 0, rates);
     finish_run();
   endtask
 
@@ -2552,6 +2602,7 @@ module llc_slice_tb;
   // requests: read|dirty|clean SRC LINE [PART], cfgwr M0 .. M15, cfgrd [SRC]
   // lines: a hex line address, or BANK:SET:TAG in hex, which the hash places in that bank and set
   // time: idle N, drain, expect KIND N (drains, counts since the last expect of KIND), expect_now KIND N
+  // order: readorder FIRST LINE .. (drains; memory read FIRST ahead of every other line, since the last readorder)
   // counters: memrd, memwr, grant, comp, failed, reads
   // memory: memhold read|write|grant|stale on|off, memdelay N [M] (M for write completions),
   // memorder inorder|swap|random, mempool N (write buffers), memgrant inorder|reverse|random [DELAY]
@@ -2705,6 +2756,35 @@ module llc_slice_tb;
       "disarm": begin
         disarm();
       end
+      "readorder": begin
+        la_t order [$];
+        int position [$];
+        if (count < 3) begin
+          case_error(where, "expected: readorder FIRST LINE ..");
+        end else begin
+          for (int i = 1; i < count; i++) begin
+            if (!parse_line(tokens[i], value) || value[63:LA_WIDTH] != 0) begin
+              case_error(where, {"not a line: ", tokens[i]});
+            end
+            order.push_back(value[LA_WIDTH-1:0]);
+          end
+          drain();
+          foreach (order[i]) begin
+            position.push_back(-1);
+            foreach (mem.read_log[j]) begin
+              if (position[i] < 0 && mem.read_log[j] == order[i]) begin
+                position[i] = j;
+              end
+            end
+            if (position[i] < 0) begin
+              fail($sformatf("%s: no memory read of %h", where, order[i]));
+            end else if (i > 0 && position[0] >= 0 && position[i] < position[0]) begin
+              fail($sformatf("%s: memory read of %h came before that of %h", where, order[i], order[0]));
+            end
+          end
+          mem.read_log.delete();
+        end
+      end
       "expect", "expect_now": begin
         if (count != 3 || !parse_dec(tokens[2], number)) begin
           case_error(where, {"expected: ", verb, " memrd|memwr|grant|comp|failed|reads N"});
@@ -2812,6 +2892,7 @@ module llc_slice_tb;
       wait_ready();
       clear_counts();
       count_reads = 0;
+      mem.read_log.delete();
       run_case_file({"tests/cases/", names[i]});
       drain();
       $display("case %s: %s", names[i], errors == errors_before ? "pass" : "FAIL");
