@@ -13,10 +13,10 @@ a cover statement that no state reaches.
 
 Each rule of the design that the models depend on is a Boolean constant at the
 top of its model. ``make -C model faults`` sets each of them false in turn and
-requires a counterexample, so every check below is seen to fail once. Most
-counterexamples are kept as directed testbench cases in ``tests/cases/``. Those
-of the memory write grant, the cut memory writes and the miss-status
-reservation have no case yet (see Findings).
+requires a counterexample, so every check below is seen to fail once. Every
+counterexample is kept as a directed testbench case in ``tests/cases/``, which
+sets up on the slice the situation of the counterexample and checks what the
+slice must do in it.
 
 Common abstractions
 -------------------
@@ -383,7 +383,9 @@ A memory write cut by a warm reset
   never drains (``DROP_CUT_WRITE`` set false). The slice first answered this by
   sending its beats ahead of the request. With the grant of the Interface
   chapter the request must go first, so memory drops the cut write instead.
-  Test: ``model_writeback_reset.case``, written for the earlier order.
+  Tests: ``model_writeback_reset.case`` and ``model_drop_cut_write.case``, which
+  cut a write before its grant, between the grant and its beats and between
+  the beats, and let a stale grant arrive after the reset.
 
 A cut memory write that memory keeps
   The Interface chapter has memory drop a cut write once it sees a transfer of
@@ -394,8 +396,9 @@ A cut memory write that memory keeps
   with a zero mask is written to memory and granted, the reset falls before its
   beats, and the run has no request left. Both models assume that memory also
   drops a cut write after a time-out. The Interface chapter should allow this,
-  or have memory drop such writes when the crosspoint port is reset. No test
-  yet.
+  or have memory drop such writes when the crosspoint port is reset. Test:
+  ``model_cut_write_timeout.case``, in which the testbench's memory drops the
+  write when the crosspoint port enters reset.
 
 Memory write data without a grant
   With ``WRITE_GRANT`` set false the slice sends its beats right after the
@@ -404,7 +407,8 @@ Memory write data without a grant
   slice's write waits. The slice's beats reach the head of the data channel
   first and cannot be taken, the other writer's beats behind them never
   arrive, and neither write completes. This is the hang that the grant
-  removes. No test yet.
+  removes. Test: ``model_write_grant.case``, in which memory's one write
+  buffer is held while three writes of the slice wait for their grants.
 
 A younger request takes the entry of a turned-away one
   With ``MISS_RESERVATION`` set false, a dirty victim of line 2 with a zero
@@ -413,7 +417,7 @@ A younger request takes the entry of a turned-away one
   entry retires, while the older read still has its wait flag set, and its
   lookup takes the freed entry. The older read can only find the entry busy
   again. Repeated with new requests, this is the starvation that the
-  reservation prevents. No test yet.
+  reservation prevents. Test: ``model_miss_reservation.case``.
 
 A writeback across a warm reset
   After a warm reset the slice no longer knows the writes it sent before it. A
