@@ -2369,8 +2369,9 @@ module llc_slice_tb;
     return int'(mix32(seed ^ (request * 32'h9e3779b9) ^ (field * 32'h85ebca6b)) % span);
   endfunction
 
-  // sustained mix: the resident lines are dirty in ways 0 to 5, so reads and victim
-  // writes hit; streaming misses go to ways 6 and 7 and displace only clean lines.
+  // sustained mix, shuffled within every 20 requests: 9 read hits, 9 dirty victims, one
+  // clean victim and one read miss. The resident lines are dirty in ways 0 to 5, so reads
+  // and victim writes hit; streaming misses go to ways 6 and 7 and displace only clean lines.
   // Memory answers a read 9 cycles after its request, and a write with a grant 3 cycles
   // after the request and a completion 9 cycles after the last beat. The specification
   // gives no memory latency. These values are the bench's own and far shorter than a
@@ -2384,6 +2385,7 @@ module llc_slice_tb;
     int lookup_pct;
     int out_pct;
     int in_pct;
+    int mix [20];
     int source;
     int memory_reads;
     int memory_writes;
@@ -2411,7 +2413,19 @@ module llc_slice_tb;
     memory_reads = count_memrd;
     memory_writes = count_memwr;
     for (int i = 0; i < requests; i++) begin
-      kind = workload_draw(seed, i, 0, 20);
+      if (i % 20 == 0) begin
+        for (int k = 0; k < 20; k++) begin
+          mix[k] = k;
+        end
+        for (int k = 19; k > 0; k--) begin
+          int other;
+          other = workload_draw(seed, i + k, 0, k + 1);
+          kind = mix[k];
+          mix[k] = mix[other];
+          mix[other] = kind;
+        end
+      end
+      kind = mix[i % 20];
       target = line(workload_draw(seed, i, 1, BANKS), workload_draw(seed, i, 2, SETS), 2000);
       source = workload_draw(seed, i, 3, 64);
       if (kind < 9) begin
