@@ -14,9 +14,10 @@ a cover statement that no state reaches.
 Each rule of the design that the models depend on is a Boolean constant at the
 top of its model. ``make -C model faults`` sets each of them false in turn and
 requires a counterexample, so every check below is seen to fail once. Every
-counterexample is kept as a directed testbench case in ``tests/cases/``, which
-sets up on the slice the situation of the counterexample and checks what the
-slice must do in it.
+counterexample has a directed testbench case in ``tests/cases/`` that checks
+what the slice must do in its situation. For the memory write grant and the cut
+memory writes, whose failures are in memory, the case checks the slice's side
+only.
 
 Common abstractions
 -------------------
