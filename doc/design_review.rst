@@ -176,3 +176,82 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
      - Macro clocks about 100 ps ahead of the flip-flops.
      - the bank's hold slack at FF in the A0 and B0 sign-off runs
      - later, after routing
+
+Second review
+-------------
+
+A second reading of the plan against the requirements gave five more cases.
+Each was turned into a test or model run and run on the design as it stood
+(commit ``5d048ac``) before any change. The status column gives the result of
+the bench on commit ``831732a`` and later (``signoff run --only
+lock,design,bench``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - A line write of X enters the bank's command FIFO, its miss-status entry
+       retires, and a waiting read of X queues right behind it. If the read's
+       tag access fell in the cycle in which the line write merges the row, it
+       would see the old row, miss and install a second copy.
+     - high
+     - None needed. The line write reads its row in its issue cycle and writes
+       it in the next, and the bank issues no command in that cycle, so the
+       next command reads the new row.
+     - bank assertions ``tag_port_single`` and ``written_field_seen`` in every
+       bench run, and ``back_to_back_case`` in ``+test=victims`` (16 reads
+       issued straight behind their victim's line write)
+     - passed before and after
+   * - R2-2
+     - Memory has one free write buffer and grants it to another writer. The
+       slice's unsolicited writeback beats then block the data channel ahead
+       of the other writer's beats, and both hang.
+     - high
+     - Memory grants each write on rxrsp (``grant`` bit) once it has reserved
+       a buffer, and the slice sends the beats only after the grant. Memory
+       drops a write cut by a warm reset on a newer generation or after a
+       time-out.
+     - the bench's memory agent (two buffers, grants in random order) and its
+       assertion on any beat before its grant, the grant and stale-reply cases,
+       the message model with ``WRITE_GRANT`` set false (deadlock)
+     - failed before (no grant bit), passed after
+   * - R2-3
+     - With every miss-status entry busy, an entry that frees is taken by a
+       younger lookup already in flight, and the oldest miss that was turned
+       away can lose every freed entry in turn.
+     - medium
+     - The last free entry is kept for the oldest request turned away, and
+       other lookups take an entry only while two are free.
+     - the pipeline model with ``MISS_RESERVATION`` set false (a younger read
+       takes the entry first), ``starvation_case`` in ``+test=latency`` and
+       ``model_miss_reservation.case``
+     - fixed on the model's counterexample; the bench cases passed before the
+       fix too, so they do not show starvation
+   * - R2-4
+     - The chip selects the slice by ``la[5:0]``, which are then constant in
+       one slice, and a set index of ``la[8:3]`` reaches only 8 of each bank's
+       64 sets.
+     - high
+     - The set is ``la[8:3]`` XOR a six-bit fold of the tag, independent of
+       the bank's fold.
+     - ``capacity_case`` in ``+test=basic``: 4,096 lines with one ``la[5:0]``,
+       all read back as hits
+     - failed before, passed after
+   * - R2-5
+     - A flipped bit in the tag of dirty line X makes its way read as invalid.
+       A read of X misses and returns memory's stale copy as good, and a
+       double-bit data error reaches a core or memory unmarked.
+     - high
+     - The bank reports a failing tag field with ``sts_err`` and scrubs the
+       row. A read that misses with it fails (two ``err`` beats, no memory
+       read), and a poisoned writeback carries ``err`` on its beats.
+     - ``+test=ecc`` (tag fault outcome, poisoned writebacks, single and double
+       errors in every bank)
+     - failed before, passed after
