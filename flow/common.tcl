@@ -17,6 +17,11 @@ set min_clock_layer M4
 set max_clock_layer M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set unconstrained_allowed {}
+set repair_corners {SS FF}
+set setup_margin 10
+set hold_margin 10
+set routing_adjustment 0.25
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 source flow/$design/setup.tcl
 
@@ -58,15 +63,25 @@ proc macro_libs {corner} {
 
 # openroad stages
 
-proc read_libraries {corner} {
+# With several corners, each is defined and gets its own views.
+proc read_libraries {corners} {
   global tech_lef vts platform
   source $platform/liberty_suppressions.tcl
   read_lef $tech_lef
   foreach lef [concat [cell_lefs $vts] [macro_lefs]] {
     read_lef $lef
   }
-  foreach lib [concat [cell_libs $corner $vts] [macro_libs $corner]] {
-    read_liberty $lib
+  if {[llength $corners] == 1} {
+    foreach lib [concat [cell_libs $corners $vts] [macro_libs $corners]] {
+      read_liberty $lib
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [cell_libs $corner $vts] [macro_libs $corner]] {
+      read_liberty -corner $corner $lib
+    }
   }
 }
 

@@ -9,6 +9,12 @@ llc_slice_blocks := llc_bank
 
 YOSYS ?= yosys
 OPENROAD ?= openroad
+KLAYOUT ?= klayout
+GDS_FILES := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+# The views of a block come from its routed database, with its extracted
+# parasitics, unless ABSTRACT_SOURCE names an earlier stage (3_place).
+ABSTRACT_SOURCE ?= 6_final
 export FLOW_HOME
 
 # Stages rerun when the content of their inputs changes, never on dates alone,
@@ -48,31 +54,63 @@ build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sha256
 	@$$(call run,$(1),2_floorplan,$(OPENROAD) -exit -no_init -threads 4 flow/stages/floorplan.tcl)
 
 build/$(1)/place.sha256: build/$(1)/2_floorplan.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/place.tcl $$($(1)_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/place.tcl flow/stages/scan_stitch.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/3_place.odb: build/$(1)/place.sha256
 	@echo "$(1): placement"
 	@$$(call run,$(1),3_place,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/place.tcl)
 
-build/$(1)/abstract.sha256: build/$(1)/3_place.odb FORCE
+build/$(1)/cts.sha256: build/$(1)/3_place.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/cts.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
+
+build/$(1)/4_cts.odb: build/$(1)/cts.sha256
+	@echo "$(1): clock tree"
+	@$$(call run,$(1),4_cts,$(OPENROAD) -exit -no_init -threads 4 flow/stages/cts.tcl)
+
+build/$(1)/route.sha256: build/$(1)/4_cts.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/route.tcl $$($(1)_scripts) $$($(1)_sdc))
+
+build/$(1)/5_route.odb: build/$(1)/route.sha256
+	@echo "$(1): routing"
+	@$$(call run,$(1),5_route,$(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
+
+build/$(1)/final.sha256: build/$(1)/5_route.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
+
+build/$(1)/6_final.odb: build/$(1)/final.sha256
+	@echo "$(1): fill, extraction and final timing"
+	@$$(call run,$(1),6_final,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
+
+# The fakeram macros ship no layout, so their cells stay empty in the stream.
+build/$(1)/6_final.gds: build/$(1)/6_final.odb
+	@echo "$(1): stream-out"
+	@$$(call run,$(1),6_gds,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=build/$(1)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd out_file=build/$(1)/6_final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+build/$(1)/abstract.sha256: build/$(1)/$(ABSTRACT_SOURCE).odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/abstract.tcl $$($(1)_setup) $$($(1)_sdc))
 
 build/$(1)/views/stamp: build/$(1)/abstract.sha256
 	@echo "$(1): abstract"
-	@$$(foreach corner,$(CORNERS),$$(call run,$(1),4_abstract_$$(corner),CORNER=$$(corner) $(OPENROAD) -exit -no_init -threads 4 flow/stages/abstract.tcl) && ) true
+	@$$(foreach corner,$(CORNERS),$$(call run,$(1),4_abstract_$$(corner),CORNER=$$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) -exit -no_init -threads 4 flow/stages/abstract.tcl) && ) true
 	@touch $$@
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
+$(1)-cts: build/$(1)/4_cts.odb
+$(1)-route: build/$(1)/5_route.odb
+$(1)-final: build/$(1)/6_final.gds
 $(1)-abstract: build/$(1)/views/stamp
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-synth floorplan place abstract: %: $(DESIGN)-%
-.PHONY: synth floorplan place abstract FORCE
+synth floorplan place cts route final abstract: %: $(DESIGN)-%
+.PHONY: synth floorplan place cts route final abstract FORCE
 FORCE:
 
 .DELETE_ON_ERROR:

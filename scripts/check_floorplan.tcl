@@ -617,7 +617,8 @@ proc check_flops {level block} {
 }
 
 # Follows a chain from a net through buffers, inverters and lockup latches to
-# the next scan input, a bank's scan input or a scan output port.
+# the next scan input, a bank's scan input or a scan output port. Functional
+# outputs that a flop also drives are not stops.
 proc next_stops {net} {
   set stops {}
   set seen {}
@@ -629,7 +630,7 @@ proc next_stops {net} {
     }
     dict set seen $net 1
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
+      if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
         lappend stops [list port [$bterm getName]]
       }
     }

@@ -241,3 +241,28 @@ foreach bterm [$block getBTerms] {
 if {[llength $unplaced] > 0} {
   error "floorplan: no place for ports [lrange $unplaced 0 9]"
 }
+
+# port buffers
+# Every switching port gets its own buffer, placed by its pin. Synthesis
+# buffers go first, since a port that already drives one is skipped, and the
+# clock is held out, since its tree starts at the pin. The nets between pins
+# and buffers are held, which keeps the buffers through later buffer removal.
+set base_tag [dict get $vt_tags [lindex $vts 0]]
+remove_buffers
+set_dont_touch [get_nets clk]
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_$base_tag
+unset_dont_touch [get_nets clk]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND} || [$bterm getName] eq "clk"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "BUFx4f_ASAP7_75t_$base_tag"} {
+      incr port_buffers
+    }
+  }
+  $net setDoNotTouch 1
+}
+puts "floorplan: $port_buffers port buffers"

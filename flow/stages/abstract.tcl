@@ -1,10 +1,11 @@
 source flow/common.tcl
 set_thread_count $threads
 set corner $::env(CORNER)
+set source $::env(ABSTRACT_SOURCE)
 file mkdir $build_dir/views $build_dir/abstract
 
 read_libraries $corner
-read_db $build_dir/3_place.odb
+read_db $build_dir/$source.odb
 
 # Views are written from a copy of the constraints without set_driving_cell,
 # which write_timing_model would count into every arc.
@@ -20,9 +21,19 @@ foreach file $sdc_files {
   close $output
   lappend copies $copy
 }
-read_constraints $copies
-source $platform/setRC.tcl
-estimate_parasitics -placement
+
+# A routed block is timed through its built tree with its extracted
+# parasitics, a placed one with ideal clocks and estimated wires.
+if {$source eq "6_final"} {
+  read_spef $build_dir/6_final.spef
+  set ::clock_tree_built 1
+  read_constraints $copies
+  set_propagated_clock [all_clocks]
+} else {
+  read_constraints $copies
+  source $platform/setRC.tcl
+  estimate_parasitics -placement
+}
 
 # one corner a session
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib

@@ -20,6 +20,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 remove_buffers
 repair_design -pre_placement
 global_placement -timing_driven -density $place_density
+
+# scan chains, stitched by location
+source flow/stages/scan_stitch.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 

@@ -1,0 +1,65 @@
+source flow/common.tcl
+if {[file exists flow/$design/clock.tcl]} {
+  source flow/$design/clock.tcl
+}
+set_thread_count $threads
+file mkdir $build_dir/reports
+set report $build_dir/reports/route
+
+read_libraries $repair_corners
+read_db $build_dir/4_cts.odb
+source $platform/setRC.tcl
+if {[info exists clock_wire_layer]} {
+  set_wire_rc -clock -layer $clock_wire_layer
+}
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set_dont_use $dont_use
+estimate_parasitics -placement
+
+# The port delays count from the built tree's mean arrival. The scan enable
+# stays free, so that shift paths keep their hold repair.
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+
+# global route
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+global_route -congestion_report_file $report.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# repair with global-route parasitics
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt
+check_placement -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_tns -digits 1
+report_worst_slack -min -digits 1
+
+# antennas
+# The ASAP7 technology LEF states no antenna rules and the kit has no diode,
+# so there is nothing for repair_antennas to do. The check still runs after
+# detailed routing.
+
+# detailed route
+detailed_route -output_drc $report.drc.rpt -verbose 1
+check_antennas -report_file $report.antenna.rpt
+
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted > 0} {
+  error "route: $unrouted nets without wires"
+}
+report_design_area
+write_db $build_dir/5_route.odb
