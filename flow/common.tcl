@@ -18,6 +18,7 @@ set max_clock_layer M7
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_*}
 set unconstrained_allowed {}
 set repair_corners {SS FF}
+set macro_detours 0
 set setup_margin 10
 set hold_margin 10
 set routing_adjustment 0.25

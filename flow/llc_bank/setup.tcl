@@ -18,5 +18,16 @@ set max_routing_layer M5
 set min_clock_layer M4
 set max_clock_layer M5
 
+# The macros block M1 to M4 and the bank stops at M5, so the pin channels
+# meet only through the row channel. With the platform's 0.25 the global
+# router had not cleared them after 20 rounds; 0.10 left 32 gcells of
+# overflow at the channels' mouths for the detailed router.
+set routing_adjustment 0.10
+
+# Nets between pin channels get buffers at waypoints in the row channel
+# (flow/stages/detours.tcl), from placement on, so that repair sees the
+# length that the router will give them.
+set macro_detours 1
+
 # placement
 set place_density 0.55

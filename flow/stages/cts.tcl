@@ -36,8 +36,11 @@ if {[info exists macro_clock_lead]} {
 }
 
 # register tree
+# The tree's nets get no double spacing. With it, the global router spent
+# round after round taking the rule off one clock net at a time.
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets
+  -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
+  -apply_ndr none
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -156,6 +159,10 @@ if {[llength $macro_pins] > 0} {
   }
   puts [format "cts: macro tree hangs on net %s, lead %.1f ps at %s, planned %.1f ps" [$tap getName] [macro_lead $corner] $corner $macro_clock_lead]
 }
+if {$macro_detours} {
+  source flow/stages/detours.tcl
+  add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] $clock_root_buffer
+}
 detailed_placement
 estimate_parasitics -placement
 report_clock_tree $build_dir/reports/cts.clock.rpt
@@ -175,6 +182,9 @@ report_worst_slack -min -digits 1
 
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 repair_timing -hold -hold_margin $hold_margin
+if {$macro_detours} {
+  add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] $clock_root_buffer
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

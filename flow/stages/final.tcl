@@ -48,6 +48,8 @@ foreach corner $repair_corners {
     -fields {slew cap input_pins fanout} -digits 1 > $report.setup_$corner.rpt
   report_checks -scenes $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
     -digits 1 > $report.hold_$corner.rpt
+  puts "final: worst paths at $corner"
+  report_checks -scenes $corner -path_delay min_max -format end -group_path_count 1 -digits 1
 }
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
 report_worst_slack -max -digits 1

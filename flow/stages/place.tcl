@@ -28,6 +28,10 @@ report_worst_slack -max -digits 1
 
 # electrical repair
 repair_design
+if {$macro_detours} {
+  source flow/stages/detours.tcl
+  add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] {}
+}
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
