@@ -7,6 +7,31 @@ set report $build_dir/reports/final
 read_libraries $repair_corners
 read_db $build_dir/5_route.odb
 
+# port net names
+# Each port's net takes the port's name. A net named after another bit of a
+# bus port, as scan stitching can leave behind, is written to Verilog as
+# that bit and gives it a second driver.
+set block [ord::get_db_block]
+set renames {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && [$net getName] ne [$bterm getName] && [llength [$net getBTerms]] == 1} {
+    lappend renames $net [$bterm getName]
+  }
+}
+set index 0
+foreach {net name} $renames {
+  $net rename port_net_[incr index]
+}
+foreach {net name} $renames {
+  set other [$block findNet $name]
+  if {$other ne "NULL"} {
+    $other rename ${name}_inner
+  }
+  $net rename $name
+}
+puts "final: [expr {[llength $renames] / 2}] port nets renamed after their ports"
+
 # fill
 filler_placement $fill_cells
 check_placement -verbose
