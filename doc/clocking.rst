@@ -47,9 +47,35 @@ registers of each bank. Every clock gate is enabled while reset is asserted, so
 that the registers behind it are reset too (DR-9). The feedthrough registers
 have neither a clock gate nor a reset.
 
-The insertion delay of each level and the skew at the port registers will be
-entered here from the first clock-tree run of each level. No clock tree has
-been built yet.
+In the bank, the macro clock pins are taken off the clock net before the tree
+is built. Pins within 15 um of each other share a leaf buffer, and a root
+buffer at their centre drives the leaves. Its input is tapped from the
+register tree at the level that brings the macros' lead over the flip-flops'
+mean nearest 100 ps, which is the output of the tree's root buffer. The
+tree's nets carry no non-default rule.
+
+.. list-table:: Bank clock arrival after the clock stage, placement estimates (run r05)
+   :header-rows: 1
+
+   * - Corner
+     - Flip-flops, min / mean / max (ps)
+     - Macros, min / mean / max (ps)
+     - Macro lead (ps)
+   * - SS
+     - 243.9 / 333.7 / 467.2
+     - 197.0 / 223.9 / 238.0
+     - 109.8
+   * - FF
+     - 143.8 / 196.5 / 282.4
+     - 110.4 / 123.4 / 131.9
+     - 73.2
+
+The spread at the flip-flops is far above plan. Branches of the gated trees
+that cross the macro row are detoured through the row channel, and with
+global-route estimates the read path's line registers arrive up to 685 ps at
+SS against a mean of 366 ps. This is the cause of the bank's hold misses in
+run r05. These figures rest on the SRAMs' typical-only views and are
+estimates. The slice's tree has not been built yet.
 
 Reset
 -----
@@ -112,6 +138,39 @@ runs on ``scan_clk``. No chain ends on the first stage of a synchronizer.
 SRAMs, clock gates and synchronizers sit behind wrappers, so that each kind of
 kit cell is instantiated in one module.
 
-The length of each chain, and whether it inverts the data that it shifts, will
-be listed here from the scan insertion run of each level. Scan has not been
-inserted yet.
+Chains are stitched by the placement stage, after global placement, and the
+flow writes their order to ``build/LEVEL/scan_chains.tsv``. Flip-flops are
+taken clock gate by clock gate, from west to east, and within a clock gate in
+columns 5 um wide, up one column and down the next. The whole order is then
+cut into chains of equal length. Neighbours on a chain thus mostly share a
+leaf of the clock tree, which keeps the hold buffers on shift paths few. A
+flip-flop whose data input comes straight from an input port, through
+buffers and inverters only, never ends a chain, so no synchronizer's first
+stage can drive a scan output.
+
+The kit's scan flip-flop has only an inverted output, and the scan input of
+each flip-flop is the ``QN`` of the one before it. A flip-flop at position
+``p`` of a chain (0 next to ``scan_in``) therefore holds the bit shifted in
+inverted when ``p`` is odd, and ``scan_out`` gives the last flip-flop's state
+inverted. The port buffers at both ends do not invert.
+
+A chain of odd length thus gives out the inverse of what it was given, and a
+chain of even length gives it unchanged.
+
+.. list-table:: Chains of the bank (run r05)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flip-flops
+     - Output against input
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 1,185
+     - inverted
+   * - 1, 2, 3
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,186 each
+     - unchanged
+
+The top's own chains are not stitched yet.

@@ -70,8 +70,21 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,746 with macros
 
+   * - r05
+     - bank
+     - ce2520d
+     - global route (detailed route not finished)
+     - +12.2 (SS and FF, global route)
+     - 0
+     - -206.0 (SS and FF, global route)
+     - 34 gcells
+     - 49 after 14 passes
+     - not measured
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
-``r03_slice_place.rst``. Run r02b is the bank of r02 after the tag-row select
+``r03_slice_place.rst``, ``r05_bank_route.rst``. Run r05 is the bank with
+stitched scan chains, a clock tree and a global route, whose hold figure
+comes from detoured clock branches. Run r02b is the bank of r02 after the tag-row select
 was rewritten and registers kept their names through synthesis. Run r03b is
 ``make llc_slice-place`` on the committed RTL; its worst paths are the same
 feedthrough outputs as in r03. The bank

@@ -17,8 +17,10 @@ in two mirrored rows about a horizontal spine.
 The placed bank (run r02b): data macros in mirrored pairs facing their pin
 channels, tag and check-bit macros and the logic in the row by the spine edge.
 
-The state of the work is the trial netlist: both levels are synthesized and
-placed at full size at 1.111 ns. Nothing is routed and nothing is signed off.
+The state of the work is the trial netlist. Both levels are synthesized and
+placed at full size at 1.111 ns. The bank has stitched scan chains, a clock
+tree and a global route (run r05); its detailed route, GDS and whole sign-off
+run have no results yet. Nothing is signed off.
 
 ## Targets and results
 
@@ -39,6 +41,8 @@ estimate.
 | slice placed setup WNS / TNS, SS | WNS at least -56 ps | -215.0 ps / -323 ns | `make llc_slice-place` (r03b), cbb0bc8 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
+| bank setup / hold WNS at the global route, worst of SS and FF | at least 0 each | +12.2 ps / -206.0 ps | `make llc_bank-route` (r05), ce2520d |
+| bank mutants caught | 26 of 30, 14 of 20 (control) | 11 of 30, 18 of 20 | `signoff run signoff/llc_bank.toml --only ...mutants` (r05), ce2520d |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
@@ -52,9 +56,14 @@ size (run r01).
 - The top is over its planned size: 56,279 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Most of its cells are enable
   multiplexers in front of flip-flops.
-- Scan chains are not stitched. Every flip-flop is a scan flip-flop with its
-  scan enable connected, but its scan input is tied to its own data input,
-  and the floorplan check reports the chain count as not judged.
+- The top's own eight scan chains are not stitched; its placement stage now
+  runs the same stitching as the bank's, but the slice has not been placed
+  with it. The bank's four chains are stitched (run r05). No scan-shift
+  simulation has been run on either level.
+- The bank misses hold after its global route (-206.0 ps, run r05). Clock
+  branches that cross the macro row reach their flip-flops through detours,
+  over 400 ps of skew at SS, and the route stage runs no hold repair.
+- The bank's own mutant run catches 11 of 30 mutants (run r05), against 85%.
 - Mutant survivors without a better test yet: a SEC-DED double-error flag of
   one beat (`llc_bank_read_path.sv:115`), one syndrome bit of the decoder
   (`llc_secded_decode.sv:34`), one check bit of the encoder
@@ -67,8 +76,8 @@ size (run r01).
   which a 16-entry queue never does. The sign-off seed passes. The bench's
   wait is at fault, not the slice.
 - The bench does not catch a missing generation check on memory completions.
-- Not yet done: clock trees, routing, GDS, whole sign-off runs, flat timing,
-  the four-state Icarus run, the scan shift simulation, the B0 ECO.
+- Not yet done: the slice's clock tree, routing, GDS and whole sign-off, flat
+  timing, the four-state Icarus run, the scan shift simulation, the B0 ECO.
 
 ## Building
 
@@ -76,10 +85,12 @@ size (run r01).
 |---|---|
 | `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and its bad case |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
-| `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
+| `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree and repair, global and detailed routing, then fill, extraction, final timing and GDS, under `build/llc_bank/` |
+| `make llc_bank-abstract` | LEF and one Liberty view per corner of the routed bank (`ABSTRACT_SOURCE=3_place` for the placed one, as CI does) |
+| `make signoff-bank` | the whole sign-off of the routed bank, `build/signoff/llc_bank/` |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
-| `make pictures` | the small layout pictures in `doc/images/`, resized from the placement reports with ImageMagick |
+| `make pictures` | the small layout pictures in `doc/images/`, resized from the placement and final reports with ImageMagick |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the project
 needs; only its `SIGNOFF PASS` counts as signed off. The flow needs OpenROAD,
