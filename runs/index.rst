@@ -78,7 +78,7 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 0
      - -206.0 (SS and FF, global route)
      - 34 gcells
-     - 49 after 14 passes
+     - 6 in pass 25, not finished
      - not measured
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,

@@ -43,10 +43,10 @@ sign-off run (``make signoff-bank``) have no results here.
      - -206.0
      - global-route estimates; 34 gcells of overflow
    * - detailed route
-     - over 3,600, not finished
+     - over 3,900, not finished
      -
      -
-     - 7,044 violations after the first pass, 49 after the 14th
+     - 7,044 violations after the first pass, 6 in the 25th
 
 Setup and hold figures from the clock tree on are the worst over SS and FF.
 The global route left 34 gcells of overflow (M3 2, M4 29, M5 3) at 33% usage
