@@ -101,9 +101,22 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 218,825 with macros
 
+   * - r05
+     - bank
+     - ce2520d
+     - global route (detailed route not finished)
+     - +12.2 (SS and FF, global route)
+     - 0
+     - -206.0 (SS and FF, global route)
+     - 34 gcells
+     - 6 in pass 25, not finished
+     - not measured
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
-``r03_slice_place.rst``, ``r04_slice_place_timing.rst``. Runs r04 to r04c are
-described in their record, and the flow keeps the scripts of r04b. Run r02b is
+``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``.
+Runs r04 to r04c are described in their record, and the flow keeps the scripts
+of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
+global route, whose hold figure comes from detoured clock branches. Run r02b is
 the bank of r02 after the tag-row select was rewritten and registers kept their
 names through synthesis. Run r03b is ``make llc_slice-place`` on the committed
 RTL; its worst paths are the same feedthrough outputs as in r03. The bank worst

@@ -20,6 +20,9 @@ unset_case_analysis [get_ports $scan_enable_port]
 remove_buffers
 repair_design -pre_placement
 global_placement -timing_driven -density $place_density
+
+# scan chains, stitched by location
+source flow/stages/scan_stitch.tcl
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 
@@ -30,6 +33,10 @@ if {[file exists flow/$design/place.tcl]} {
 
 # electrical repair
 repair_design
+if {$macro_detours} {
+  source flow/stages/detours.tcl
+  add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] {}
+}
 set_case_analysis 0 [get_ports $scan_enable_port]
 estimate_parasitics -placement
 
