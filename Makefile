@@ -56,6 +56,11 @@ SCAN_BANK_NETLIST ?= build/signoff/llc_bank/layout/final.v
 SCAN_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
 scan-shift:
 	@status=0; \
+	for level in $(LEVELS); do \
+	  [ -f build/$$level/scan_chains.tsv ] && awk -F '\t' 'NR > 1 { order[$$1] = order[$$1] " " $$3 } \
+	    END { for (c in order) print "scan_in[" c "]" order[c] " scan_out[" c "]" }' \
+	    build/$$level/scan_chains.tsv | sort -t '[' -k2 -n > build/$$level/scan_chains.txt; \
+	done; \
 	LEVEL=llc_bank NETLISTS="$(SCAN_BANK_NETLIST)" CHAINS=build/llc_bank/scan_chains.txt \
 	  bash scripts/scan_shift.sh || status=1; \
 	LEVEL=llc_slice NETLISTS="$(SCAN_SLICE_NETLIST) $(SCAN_BANK_NETLIST)" CHAINS=build/llc_slice/scan_chains.txt \
@@ -82,8 +87,8 @@ flat-timing:
 # CI takes the bank's views from its placed database, which keeps it short of
 # a full route of the bank.
 ci: ABSTRACT_SOURCE = 3_place
-ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check
-	@echo "ci: 6 passed, 0 failed"
+ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop
+	@echo "ci: 7 passed, 0 failed"
 
 # small layout pictures for the documents, from the placement and final reports (ImageMagick)
 pictures:
