@@ -17,8 +17,9 @@ in two mirrored rows about a horizontal spine.
 The placed bank (run r02b): data macros in mirrored pairs facing their pin
 channels, tag and check-bit macros and the logic in the row by the spine edge.
 
-The state of the work is the trial netlist: both levels are synthesized and
-placed at full size at 1.111 ns. Nothing is routed and nothing is signed off.
+The state of the work: both levels are synthesized and placed at full size at
+1.111 ns, and the bank has stitched scan chains, a clock tree and a global
+route. Nothing is routed to the end and nothing is signed off.
 
 ## Targets and results
 
@@ -28,15 +29,17 @@ estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, cbb0bc8 |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 92, 93, 92 | `+test=workload`, cbb0bc8 |
-| first beat of an uncontended hit | at most 11 cycles | 10 cycles | `+test=latency`, cbb0bc8 |
-| mutants caught | 26 of 30, 14 of 20 (control) | 26 of 30, 18 of 20 | `make bench`, cbb0bc8 |
-| protocol model check | no error | no error, 7.3 M and 183 k states | `make model`, 6750f0b |
-| bank cells, synthesized | at most 72,000 (planned 48,000) | 20,342 | `make llc_bank-synth`, cbb0bc8 |
-| top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 56,279 at 8 entries | r01, 3047f55 |
-| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +61.9 ps / 0 | `make llc_bank-place`, cbb0bc8 |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -215.0 ps / -323 ns | `make llc_slice-place` (r03b), cbb0bc8 |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 831732a |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, 831732a |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 831732a |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 831732a |
+| mutants caught | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `make bench`, 831732a |
+| protocol model check | no error | no error, 488 k and 254 k states | `make model`, 50ae46c |
+| bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
+| top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
+| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +65.8 ps / 0 | run r05, ce2520d |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | SLICE_WNS | SLICE_RUN |
+| bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, 7cb16a6 |
@@ -47,41 +50,46 @@ size (run r01).
 
 ## Open
 
-- The slice does not meet placed timing at 1.111 ns (WNS -215.0 ps against
-  -56 ps, run r03b): feedthrough outputs, bank command registers, writeback
-  buffers and miss-status entries. runs/r03 gives the causes: the feedthrough
-  registers were placed near the edges, not in the middle of the spine.
-- The top is over its planned size: 56,279 logic cells against at most 51,000,
-  so sign-off's `size` check fails on the slice. Most of its cells are enable
-  multiplexers in front of flip-flops.
-- Scan chains are not stitched. Every flip-flop is a scan flip-flop with its
-  scan enable connected, but its scan input is tied to its own data input,
-  and the floorplan check reports the chain count as not judged.
-- Mutant survivors without a better test yet: a SEC-DED double-error flag of
-  one beat (`llc_bank_read_path.sv:115`), one syndrome bit of the decoder
-  (`llc_secded_decode.sv:34`), one check bit of the encoder
-  (`llc_secded_encode.sv:20`), one check-bit macro write bit
-  (`llc_sram_check.sv:10`), the fill match of a data beat
-  (`llc_mshr.sv:426`) and the reset term of a write-buffer clock gate
-  (`llc_bank_write_buffer.sv:82`).
-- The bench expects the amended interface (set hash, memory write grants,
-  tag parity outcome, poisoned writebacks), so 9 of its 12 runs fail on the
-  RTL as committed before it (sign-off bench check, d508900).
+- Nothing is routed to the end. The bank's detailed route of run r05 had not
+  finished, so neither level has a fill, GDS, extracted parasitics, routed
+  views or a whole sign-off run, and the slice has no clock tree.
+- The bank misses hold by 206 ps after its global route (run r05): clock
+  branches that cross the macro row were routed round it, and hold repair was
+  left out of the route stage. The tree has to keep gated branches off the
+  macro row.
+- The top is over its planned size: 59,325 logic cells against at most 51,000,
+  so sign-off's `size` check fails on the slice. Storage and its read and
+  enable multiplexers dominate; the attempts so far are in run r06.
+- The top's own eight scan chains are not stitched; the bank's four are.
+  No scan shift simulation has run on a final netlist.
+- The bank's own mutant draw (`signoff/llc_bank.toml`, drawn from bank modules
+  only) catches 11 of 30 through the slice bench; it is not part of CI.
+- Mutant survivors of the slice's draw: the buffer-live term of a writeback
+  buffer's response (`llc_wb_buffers.sv:161`), the writeback arbiter's
+  priority mask (`llc_rr_arbiter.sv:29`, an order the specification leaves
+  free) and the fill match of a data beat (`llc_mshr.sv:457`).
+- The bench's starvation case and miss-reservation case pass with the
+  reservation's turn-away removed, so they do not catch its loss; the
+  pipeline model does.
+- The message model runs three requests instead of four to stay within five
+  minutes (doc/model.rst).
 - `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
   the final netlists, parasitics and databases of both levels' sign-off runs,
-  and the chain order files, none of which exist yet. The scan shift harness
-  has passed only on a trial stitch of the placed netlists (40 chains through
-  281,424 instances in 905 s), and flat timing has run only on placement
+  none of which exist yet. The scan shift harness has passed only on a trial
+  stitch of the placed netlists, and flat timing has run only on placement
   estimates, so neither has judged the design.
-- Not yet done: clock trees, routing, GDS, whole sign-off runs, the B0 ECO.
+- Not yet done: the slice's clock tree and routing, GDS, whole sign-off runs,
+  flat timing, RTL freeze, the B0 ECO.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and its bad case |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
-| `make llc_bank-abstract` | LEF and one Liberty view per corner of the placed bank |
+| `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level |
+| `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
+| `make signoff-bank` | the whole sign-off run of the bank |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
