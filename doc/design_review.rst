@@ -77,7 +77,8 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        peak, at the chosen ``MSHR_ENTRIES``) and
        ``tests/cases/dr05_full_table_hit.case``, a hit timed with the table
        full of misses
-     - passed: 92% lookups, 93% txdat, 92% rxdat; hit with a full table in 10 cycles
+     - passed on ``831732a``: 97% lookups, 97% txdat, 97% rxdat; the hit
+       returns while every entry holds a miss
    * - DR-6
      - After power-up the tag macro holds random rows, so about half the ways
        read valid and some dirty, and the first allocations write random lines

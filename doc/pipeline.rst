@@ -218,5 +218,5 @@ each of the three as a share of its peak, and each share must be at least 90%.
 The workload run (``+test=workload`` of ``make bench``) mixes, in every 20
 requests, 9 read hits, 9 dirty victim writes that hit, one clean victim hit and
 one read miss that displaces only clean lines, so that lookups, txdat beats and
-rxdat beats are one to one. Over its steady window it measured 92% lookups, 93%
-txdat and 92% rxdat of their peaks.
+rxdat beats are one to one. Over its steady window it measured 97% lookups, 97%
+txdat and 97% rxdat of their peaks (``make bench`` on commit ``831732a``).
