@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank signoff-bank early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing ci pictures clean
+.PHONY: all bench bench-bank signoff-bank early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing ci ci-checks pictures clean
 
 all: bench
 
@@ -85,10 +85,13 @@ flat-timing:
 
 # the test command of the repository
 # CI takes the bank's views from its placed database, which keeps it short of
-# a full route of the bank.
-ci: ABSTRACT_SOURCE = 3_place
-ci: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop
+# a full route of the bank. The source is given on the command line, since a
+# stage's prerequisites are fixed when the makefile is read.
+ci:
+	$(MAKE) ci-checks ABSTRACT_SOURCE=3_place
 	@echo "ci: 7 passed, 0 failed"
+
+ci-checks: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop
 
 # small layout pictures for the documents, from the placement and final reports (ImageMagick)
 pictures:
