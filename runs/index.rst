@@ -112,8 +112,20 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 6 in pass 25, not finished
      - not measured
 
+   * - r07
+     - slice
+     - 831732a
+     - placement
+     - -85.0
+     - -39,100
+     - +14.9
+     - not run
+     - not run
+     - 219,006 with macros
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
-``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``.
+``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
+``r06_top_size.rst``, ``r07_merged_place.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

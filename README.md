@@ -37,8 +37,8 @@ estimate.
 | protocol model check | no error | no error, 488 k and 254 k states | `make model`, 50ae46c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
-| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +65.8 ps / 0 | run r05, ce2520d |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | SLICE_WNS | SLICE_RUN |
+| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -85.0 ps / -39.1 ns (-16.4 ps before the protocol changes, r04b) | run r07, 831732a |
 | bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
@@ -50,6 +50,9 @@ size (run r01).
 
 ## Open
 
+- The merged slice misses placed timing: WNS -85.0 ps against -56 ps (run
+  r07), on the txdat column merge, the failed-read serve path and the
+  reservation check in the allocation decision.
 - Nothing is routed to the end. The bank's detailed route of run r05 had not
   finished, so neither level has a fill, GDS, extracted parasitics, routed
   views or a whole sign-off run, and the slice has no clock tree.
@@ -85,7 +88,7 @@ size (run r01).
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 27 minutes on a clean clone of 8dfa001 here, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
