@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank signoff-bank early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing ci ci-checks pictures clean
+.PHONY: all bench bench-bank signoff signoff-bank signoff-slice early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing ci ci-checks pictures clean
 
 all: bench
 
@@ -16,6 +16,20 @@ bench-bank:
 # whole sign-off of the routed bank
 signoff-bank: build/llc_bank/6_final.gds
 	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank
+
+# whole sign-off of the routed slice with its routed banks
+signoff-slice: build/llc_slice/6_final.gds
+	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice
+
+# both levels from the RTL to GDS, the command at both levels and the own checks
+# A level that fails does not stop the rest, so that every miss is reported.
+signoff:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) signoff-bank || status=1; \
+	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) -k slvt-share scan-shift flat-timing xprop || status=1; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
+	exit $$status
 
 # constraints and taps before routing
 early-bank: build/llc_bank/3_place.odb
