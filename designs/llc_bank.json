@@ -61,6 +61,17 @@
     "seconds": 40,
     "instance": "dut.u_bank0",
     "plusargs": [
+      "+test=basic",
+      "+test=merge",
+      "+test=victims",
+      "+test=config",
+      "+test=ecc",
+      "+test=credits",
+      "+test=feedthrough",
+      "+test=warm_reset",
+      "+test=por_reset",
+      "+test=latency",
+      "+test=cases",
       "+test=workload"
     ]
   },
