@@ -328,6 +328,13 @@ package llc_ref_model_pkg;
               end
             end
           end
+
+          // an older waiting request may now allocate the line that a later one expects to miss
+          foreach (open[i]) begin
+            if (!open[i].config_space && !open[i].resolved && open[i].pred == PRED_ABSENT && line_state.exists(open[i].la)) begin
+              open[i].pred = PRED_UNKNOWN;
+            end
+          end
         end
         default: begin
           r.expect_rsp = RSP_COMP;

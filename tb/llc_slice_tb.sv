@@ -1757,6 +1757,150 @@ module llc_slice_tb;
     end
   endtask
 
+  // tree pseudo-LRU of one set: node 0 is the root, node n has children 2n+1 (lower
+  // half) and 2n+2 (upper half), and a bit of one points to the upper half
+  function automatic logic [6:0] plru_touched(logic [6:0] tree, int way);
+    int node;
+    int first;
+    int size;
+    bit upper;
+    node = 0;
+    first = 0;
+    size = WAYS;
+    while (size > 1) begin
+      upper = way >= first + size / 2;
+      tree[node] = !upper;
+      node = 2 * node + (upper ? 2 : 1);
+      first = upper ? first + size / 2 : first;
+      size = size / 2;
+    end
+    return tree;
+  endfunction
+
+  function automatic int plru_choice(logic [6:0] tree, logic [7:0] mask);
+    int node;
+    int first;
+    int size;
+    bit upper;
+    logic [7:0] lower_ways;
+    logic [7:0] upper_ways;
+    node = 0;
+    first = 0;
+    size = WAYS;
+    while (size > 1) begin
+      lower_ways = '0;
+      upper_ways = '0;
+      for (int w = first; w < first + size / 2; w++) begin
+        lower_ways[w] = mask[w];
+        upper_ways[w + size / 2] = mask[w + size / 2];
+      end
+      upper = tree[node];
+      if (upper && upper_ways == '0) begin
+        upper = 1'b0;
+      end else if (!upper && lower_ways == '0) begin
+        upper = 1'b1;
+      end
+      node = 2 * node + (upper ? 2 : 1);
+      first = upper ? first + size / 2 : first;
+      size = size / 2;
+    end
+    return first;
+  endfunction
+
+  // one set of every bank is filled with dirty lines and then taken through read hits,
+  // victim hits and allocations under several masks, one request per bank at a time.
+  // Every line stays dirty, so each allocation writes back exactly the line of the way
+  // that the tree chose
+  task automatic plru_case();
+    logic [7:0] masks [PARTITIONS];
+    logic [6:0] tree [BANKS];
+    la_t resident [BANKS][WAYS];
+    la_t displaced [BANKS];
+    int kind [BANKS];
+    int part [BANKS];
+    int choice [BANKS];
+    int way;
+    int next_tag;
+    int reads_before;
+    int set;
+    set = 30;
+    next_tag = 3400;
+    por_reset(4);
+    wait_ready();
+    masks = '{8'hff, 8'h0f, 8'hf0, 8'h81, 8'h3c, 8'h66, 8'h18, 8'h55,
+              8'h80, 8'h01, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff, 8'hff};
+    config_write(masks);
+    drain();
+
+    // ways fill from the lowest
+    for (int w = 0; w < WAYS; w++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
+        resident[bank][w] = line(bank, set, next_tag);
+        next_tag++;
+        void'(push(REQ_WRITE_DIRTY, 2, resident[bank][w], 0));
+      end
+      drain();
+    end
+    for (int bank = 0; bank < BANKS; bank++) begin
+      tree[bank] = '0;
+      for (int w = 0; w < WAYS; w++) begin
+        tree[bank] = plru_touched(tree[bank], w);
+      end
+    end
+    mem.write_log.delete();
+
+    for (int step = 0; step < 48; step++) begin
+      reads_before = count_memrd;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        kind[bank] = $urandom_range(2, 0);
+        way = $urandom_range(WAYS - 1, 0);
+        case (kind[bank])
+          0: begin
+            void'(push(REQ_READ, 3, resident[bank][way], 0));
+            tree[bank] = plru_touched(tree[bank], way);
+          end
+          1: begin
+            void'(push(REQ_WRITE_DIRTY, 3, resident[bank][way], 0));
+            tree[bank] = plru_touched(tree[bank], way);
+          end
+          default: begin
+            part[bank] = $urandom_range(9, 0);
+            choice[bank] = plru_choice(tree[bank], masks[part[bank]]);
+            displaced[bank] = resident[bank][choice[bank]];
+            resident[bank][choice[bank]] = line(bank, set, next_tag);
+            next_tag++;
+            void'(push(REQ_WRITE_DIRTY, 4, resident[bank][choice[bank]], part[bank]));
+            tree[bank] = plru_touched(tree[bank], choice[bank]);
+          end
+        endcase
+      end
+      drain();
+      if (count_memrd != reads_before) begin
+        fail($sformatf("pseudo-LRU step %0d: %0d memory reads for lines that the set holds", step, count_memrd - reads_before));
+      end
+      for (int bank = 0; bank < BANKS; bank++) begin
+        int written;
+        written = 0;
+        foreach (mem.write_log[i]) begin
+          if (bank_of_la(mem.write_log[i]) == bank) begin
+            written++;
+            if (kind[bank] != 2 || mem.write_log[i] != displaced[bank]) begin
+              fail($sformatf("pseudo-LRU step %0d, bank %0d: line %h written back, expected %s", step, bank, mem.write_log[i],
+                             kind[bank] == 2 ? $sformatf("%h of way %0d under mask %h", displaced[bank], choice[bank], masks[part[bank]]) : "none"));
+            end
+          end
+        end
+        if (kind[bank] == 2 && written == 0) begin
+          fail($sformatf("pseudo-LRU step %0d, bank %0d: no write-back for an allocation under mask %h, expected %h of way %0d",
+                         step, bank, masks[part[bank]], displaced[bank], choice[bank]));
+        end
+      end
+      mem.write_log.delete();
+    end
+    config_masks(8'hff, 8'hff, 8'hff, 8'hff, 8'hff);
+    drain();
+  endtask
+
   // way masks
   task automatic run_config();
     llc_request r;
@@ -1765,6 +1909,7 @@ module llc_slice_tb;
     watchdog_limit = 60000;
     wait_ready();
     replacement_case();
+    plru_case();
 
     void'(push(REQ_READ, CONFIG_SRC, config_la(0), 0));
     for (int p = 0; p < PARTITIONS; p++) begin
@@ -2497,7 +2642,8 @@ module llc_slice_tb;
       "tag_error": tag_error_case();
       "poison": poison_case();
       "replacement": replacement_case();
-      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error, poison or replacement", name));
+      "plru": plru_case();
+      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error, poison, replacement or plru", name));
     endcase
     drain();
     end_run();
