@@ -2464,6 +2464,55 @@ module llc_slice_tb;
     mem.delay = 4;
   endtask
 
+  // an entry that frees while the table is full is kept for the oldest request turned
+  // away, so a younger lookup that reaches its bank just then is turned away too.
+  // Seven entries hold read misses whose fills are held and the eighth a victim write
+  // whose data comes 40 cycles after its grant, so that entry alone frees. The
+  // younger read reaches the port at a different time in each round, around the
+  // arrival of that data, and its memory read must follow the older one's
+  task automatic reservation_case();
+    la_t older;
+    la_t younger;
+    int older_position;
+    int younger_position;
+    int tag;
+    mem.read_log.delete();
+    for (int round = 0; round < 21; round++) begin
+      tag = 3800 + 16 * round;
+      mem.hold_read = 1'b1;
+      for (int bank = 0; bank < 7; bank++) begin
+        void'(push(REQ_READ, 41, line(bank, 20 + bank, tag + bank), 0));
+      end
+      grant_delay = 40;
+      void'(push(REQ_WRITE_DIRTY, 41, line(7, 27, tag + 7), 0));
+      idle(15);
+      older = line(3, 28, tag + 8);
+      younger = line(4, 29, tag + 9);
+      void'(push(REQ_READ, 42, older, 0));
+      idle(30 + round);
+      void'(push(REQ_READ, 43, younger, 0));
+      idle(80);
+      mem.hold_read = 1'b0;
+      grant_delay = 0;
+      drain();
+      older_position = -1;
+      younger_position = -1;
+      foreach (mem.read_log[i]) begin
+        if (mem.read_log[i] == older) begin
+          older_position = i;
+        end
+        if (mem.read_log[i] == younger) begin
+          younger_position = i;
+        end
+      end
+      if (older_position < 0 || younger_position < 0 || younger_position < older_position) begin
+        fail($sformatf("reservation round %0d: memory read of the older read %h at %0d, of the younger read %h at %0d",
+                       round, older, older_position, younger, younger_position));
+      end
+      mem.read_log.delete();
+    end
+  endtask
+
   // hit latency
   task automatic run_latency();
     llc_request r;
@@ -2503,6 +2552,7 @@ module llc_slice_tb;
     mem.hold_read = 1'b0;
     drain();
     starvation_case();
+    reservation_case();
     finish_run();
   endtask
 
@@ -2639,11 +2689,12 @@ module llc_slice_tb;
       "back_to_back": back_to_back_case();
       "capacity": capacity_case();
       "starvation": starvation_case();
+      "reservation": reservation_case();
       "tag_error": tag_error_case();
       "poison": poison_case();
       "replacement": replacement_case();
       "plru": plru_case();
-      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error, poison, replacement or plru", name));
+      default: fail($sformatf("unknown scenario '%s': back_to_back, capacity, starvation, tag_error, poison, replacement, plru or reservation", name));
     endcase
     drain();
     end_run();
