@@ -231,10 +231,12 @@ lock,design,bench``).
      - The last free entry is kept for the oldest request turned away, and
        other lookups take an entry only while two are free.
      - the pipeline model with ``MISS_RESERVATION`` set false (a younger read
-       takes the entry first), ``starvation_case`` in ``+test=latency`` and
-       ``model_miss_reservation.case``
-     - fixed on the model's counterexample; the bench cases passed before the
-       fix too, so they do not show starvation
+       takes the entry first), ``starvation_case`` and ``reservation_case`` in
+       ``+test=latency``, and ``model_miss_reservation.case``
+     - fixed on the model's counterexample; ``starvation_case`` and the case
+       file pass without the fix, while ``reservation_case``, in which a
+       younger read reaches its bank as the kept entry frees, fails on a copy
+       of the RTL with the turn-away removed
    * - R2-4
      - The chip selects the slice by ``la[5:0]``, which are then constant in
        one slice, and a set index of ``la[8:3]`` reaches only 8 of each bank's

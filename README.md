@@ -33,7 +33,8 @@ estimate.
 | lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, 831732a |
 | first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 831732a |
 | line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 831732a |
-| mutants caught | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `make bench`, 831732a |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants`, 67dfdfe |
+| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `signoff run signoff/llc_bank.toml --only lock,design,bench,mutants`, 67dfdfe |
 | protocol model check | no error | no error, 488 k and 254 k states | `make model`, 50ae46c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
@@ -65,15 +66,27 @@ size (run r01).
   enable multiplexers dominate; the attempts so far are in run r06.
 - The top's own eight scan chains are not stitched; the bank's four are.
   No scan shift simulation has run on a final netlist.
-- The bank's own mutant draw (`signoff/llc_bank.toml`, drawn from bank modules
-  only) catches 11 of 30 through the slice bench; it is not part of CI.
-- Mutant survivors of the slice's draw: the buffer-live term of a writeback
-  buffer's response (`llc_wb_buffers.sv:161`), the writeback arbiter's
-  priority mask (`llc_rr_arbiter.sv:29`, an order the specification leaves
-  free) and the fill match of a data beat (`llc_mshr.sv:457`).
-- The bench's starvation case and miss-reservation case pass with the
-  reservation's turn-away removed, so they do not catch its loss; the
-  pipeline model does.
+- The bank's own mutant draw (`signoff/llc_bank.toml`, bank modules only) runs
+  through the slice bench's twelve runs and is not part of CI. Three of its
+  survivors change only the bank's `rd_` and `sts_` outputs in cycles without
+  `rd_valid` or `sts_valid`, or the tag macro's pins during reset, none of
+  which the interface defines or the slice ports show. A fourth loads beat 0 of
+  a line write into the beat 1 slot as well, where beat 1 overwrites it in the
+  next cycle. The fifth reloads the beat 0 slot of write-buffer line 0 from the
+  idle write-data register (`llc_bank_write_buffer.sv:78`). It corrupts a line
+  only if that line still waits in the FIFO when the next line has arrived,
+  which no run reached and which is not shown to be impossible.
+- The bank's outputs are checked only through the slice ports, because the
+  sign-off's design check rejects a bench that binds a monitor into the bank.
+- Mutant survivors of the slice's draw, none with an effect that the
+  specification constrains: the buffer-live term of a writeback buffer's
+  response (`llc_wb_buffers.sv:161`), since a free buffer's grant and
+  completion flags already hold what a stray response would set; the
+  writeback arbiter's priority mask (`llc_rr_arbiter.sv:29`), an order the
+  specification leaves free with no bound on the wait; and the kind and sent
+  terms of miss-status entry 4's data-beat match (`llc_mshr.sv:457`), since
+  every beat of the current generation with index 4 is one that the entry
+  awaits (configuration beats carry index 0).
 - The message model runs three requests instead of four to stay within five
   minutes (doc/model.rst).
 - `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
