@@ -11,7 +11,7 @@ bench:
 	signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice.bench
 
 bench-bank:
-	signoff run signoff/llc_bank.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.bench
+	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.bench
 
 # whole sign-off of the routed bank
 signoff-bank: build/llc_bank/6_final.gds
