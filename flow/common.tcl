@@ -26,6 +26,11 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L}
 
 source flow/$design/setup.tcl
 
+# a shared machine pins the thread count from the command line
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
 # kit files
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
 set vt_tags {LVT L RVT R SLVT SL}
