@@ -23,12 +23,25 @@ foreach file $sdc_files {
 }
 
 # A routed block is timed through its built tree with its extracted
-# parasitics, a placed one with ideal clocks and estimated wires.
+# parasitics, one with a tree and no wires through that tree with estimated
+# wires, and a placed one with ideal clocks.
 if {$source eq "6_final"} {
   read_spef $build_dir/6_final.spef
   set ::clock_tree_built 1
   read_constraints $copies
   set_propagated_clock [all_clocks]
+} elseif {$source eq "4_cts"} {
+  set ::clock_tree_built 1
+  read_constraints $copies
+  set_propagated_clock [all_clocks]
+  source $platform/setRC.tcl
+  if {[file exists flow/$design/clock.tcl]} {
+    source flow/$design/clock.tcl
+  }
+  if {[info exists clock_wire_layer]} {
+    set_wire_rc -clock -layer $clock_wire_layer
+  }
+  estimate_parasitics -placement
 } else {
   read_constraints $copies
   source $platform/setRC.tcl
