@@ -21,15 +21,17 @@ remove_buffers
 repair_design -pre_placement
 global_placement -timing_driven -density $place_density
 
-# scan chains, stitched by location
-source flow/stages/scan_stitch.tcl
-estimate_parasitics -placement
-report_worst_slack -max -digits 1
-
 # steps of the level's own between global placement and repair
 if {[file exists flow/$design/place.tcl]} {
   source flow/$design/place.tcl
 }
+
+# scan chains, stitched by location
+# The level's own steps come first, since they may move registers and walk
+# nets that expect one load on each register's output.
+source flow/stages/scan_stitch.tcl
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
 
 # electrical repair
 repair_design
