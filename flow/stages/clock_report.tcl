@@ -22,6 +22,24 @@ proc clock_latencies {} {
   return $found
 }
 
+# A block's insertion delay at a corner is the rising max clock tree path of
+# its timing view.
+proc view_insertion {name corner} {
+  set file build/$name/views/${name}_$corner.lib
+  set input [open $file]
+  set text [read $input]
+  close $input
+  set start [string first "timing_type : max_clock_tree_path" $text]
+  if {$start < 0 || ![regexp -start $start {cell_rise[^v]*values\s*\(\s*"([^",]+)} $text -> value]} {
+    error "clock report: no max_clock_tree_path in $file"
+  }
+  set scale 1.0
+  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
+    set scale 1000.0
+  }
+  expr {[string trim $value] * $scale}
+}
+
 proc report_clock_tree {file} {
   set output [open $file w]
   puts $output [format "%-7s %-7s %6s %8s %8s %8s %8s  %s" corner sinks count min mean max spread "latest pin"]
@@ -41,6 +59,47 @@ proc report_clock_tree {file} {
       puts $output [format "%-7s macro lead over the flip-flops' mean: %.1f ps" $corner [expr {[dict get $kinds flops] - [dict get $kinds macros]}]]
     }
   }
+
+  # bank edges
+  # Each block's registers are clocked at its pin's arrival plus the view's
+  # insertion delay. They are compared with the flip-flops of this level
+  # that stand over the block's width, in the spine beside it.
+  if {[llength $::blocks] > 0} {
+    set found [clock_latencies]
+    set flops {}
+    foreach key [dict keys $found flops,*] {
+      set corner [lindex [split $key ,] 1]
+      foreach value [dict get $found $key] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins [lindex $value 1]]]]
+        lassign [$inst getLocation] x y
+        dict lappend flops $corner [list $x $y [lindex $value 0]]
+      }
+    }
+    puts $output [format "%-7s %-28s %8s %9s %8s %9s %8s" corner "block clock pin" pin insertion block "top mean" skew]
+    foreach key [lsort [dict keys $found macros,*]] {
+      set corner [lindex [split $key ,] 1]
+      foreach value [dict get $found $key] {
+        lassign $value time pin
+        set inst [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin]]]
+        if {[[$inst getMaster] getName] ni $::blocks} {
+          continue
+        }
+        set box [$inst getBBox]
+        set insertion [view_insertion [[$inst getMaster] getName] $corner]
+        set beside {}
+        foreach flop [dict get $flops $corner] {
+          if {[lindex $flop 0] >= [$box xMin] && [lindex $flop 0] <= [$box xMax] &&
+              ([lindex $flop 1] < [$box yMin] || [lindex $flop 1] > [$box yMax])} {
+            lappend beside [lindex $flop 2]
+          }
+        }
+        set top_mean [expr {[tcl::mathop::+ {*}$beside] / max(1, [llength $beside])}]
+        set block_time [expr {$time + $insertion}]
+        puts $output [format "%-7s %-28s %8.1f %9.1f %8.1f %9.1f %8.1f" $corner $pin $time $insertion $block_time $top_mean [expr {$block_time - $top_mean}]]
+      }
+    }
+  }
+
   utl::redirectStringBegin
   report_clock_skew -digits 1
   puts -nonewline $output [utl::redirectStringEnd]

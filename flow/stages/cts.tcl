@@ -26,7 +26,8 @@ set block [ord::get_db_block]
 set clock [lindex [all_clocks] 0]
 set clock_net [[$block findBTerm [get_full_name [lindex [get_property $clock sources] 0]]] getNet]
 set macro_pins {}
-if {[info exists macro_clock_lead]} {
+set clock_trunk flow/$design/clock_trunk.tcl
+if {[info exists macro_clock_lead] || [file exists $clock_trunk]} {
   foreach iterm [$clock_net getITerms] {
     if {[[$iterm getInst] isBlock]} {
       lappend macro_pins $iterm
@@ -44,12 +45,18 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# A level with a clock trunk of its own builds it here, and hangs its
+# macros' clock pins on it.
+if {[file exists $clock_trunk]} {
+  source $clock_trunk
+}
+
 # macro tree
 # Macro clock pins within macro_clock_cluster of each other share a leaf
 # buffer, and a root buffer at the centre drives the leaves. The root's input
 # starts on the clock port's net and steps down the register tree while that
 # brings the macros' lead nearer the plan.
-if {[llength $macro_pins] > 0} {
+if {[llength $macro_pins] > 0 && ![file exists $clock_trunk]} {
   set dbu [$block getDbUnitsPerMicron]
   set clusters {}
   foreach iterm $macro_pins {
@@ -179,8 +186,17 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $build_dir/reports/cts_tree.setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $build_dir/reports/cts_tree.hold.rpt
+write_db $build_dir/4_1_clock_tree.odb
 
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+# REPAIR_TNS limits setup repair to that percentage of the failing
+# endpoints, so that a trial ends in time.
+set repair_limits {}
+if {[info exists ::env(REPAIR_TNS)]} {
+  lappend repair_limits -repair_tns $::env(REPAIR_TNS)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin
 if {$macro_detours} {
   add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] $clock_root_buffer
