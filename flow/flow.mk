@@ -72,7 +72,7 @@ build/$(1)/route.sha256: build/$(1)/4_cts.odb FORCE
 
 build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
-	@$$(call run,$(1),5_route,$(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
+	@$$(call run,$(1),5_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
 
 build/$(1)/final.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))

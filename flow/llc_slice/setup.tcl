@@ -29,6 +29,12 @@ set die_margin 2.16
 # which has to work around a frozen clock tree.
 set place_density 0.6
 
+# global route
+# The middle of the spine, where the top's logic and the feedthrough
+# registers meet, overflowed by 7,628 after two rounds of the router at the
+# platform's 0.25, and by 314 after five at 0.10 (run r10).
+set routing_adjustment 0.10
+
 # routing layers
 set min_routing_layer M2
 set max_routing_layer M7

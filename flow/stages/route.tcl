@@ -36,13 +36,21 @@ global_route -congestion_report_file $report.congestion.rpt -congestion_iteratio
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \
+  -display_option {Instances/Physical/* false} -display_option {{Heat Maps/Routing Congestion} true} \
+  $report.congestion.png
 
 # repair with global-route parasitics
 # Hold is not repaired here. Clock branches that cross the macro row reach
 # their flip-flops through detours, over 400 ps of skew at SS, and hold
 # repair against it had made no progress after 13 minutes.
+# REPAIR_TNS limits setup repair as in the clock stage.
+set repair_limits {}
+if {[info exists ::env(REPAIR_TNS)]} {
+  lappend repair_limits -repair_tns $::env(REPAIR_TNS)
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_limits
 global_route -start_incremental
 if {$macro_detours} {
   add_detours $signal_buffer $clock_root_buffer
@@ -60,8 +68,15 @@ report_worst_slack -min -digits 1
 # so there is nothing for repair_antennas to do. The check still runs after
 # detailed routing.
 
+write_db $build_dir/5_1_global_route.odb
+
 # detailed route
-detailed_route -output_drc $report.drc.rpt -verbose 1
+# ROUTE_ITERATIONS bounds the router's passes, so that a trial ends in time.
+set route_limits {}
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  lappend route_limits -droute_end_iter $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $report.drc.rpt -verbose 1 {*}$route_limits
 check_antennas -report_file $report.antenna.rpt
 
 set unrouted 0
