@@ -51,7 +51,8 @@ slvt-share:
 	exit $$status
 
 # scan shift through every chain of each level's final netlist, the slice with
-# its banks, then the hand-written case with a broken chain
+# its banks, then the hand-written case with a broken chain. Bank k passes the
+# slice's scan_in[4k+3:4k] through its own four chains.
 SCAN_BANK_NETLIST ?= build/signoff/llc_bank/layout/final.v
 SCAN_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
 scan-shift:
@@ -61,6 +62,12 @@ scan-shift:
 	    END { for (c in order) print "scan_in[" c "]" order[c] " scan_out[" c "]" }' \
 	    build/$$level/scan_chains.tsv | sort -t '[' -k2 -n > build/$$level/scan_chains.txt; \
 	done; \
+	for bank in 0 1 2 3 4 5 6 7; do \
+	  [ -f build/llc_bank/scan_chains.tsv ] && awk -F '\t' -v bank=$$bank 'NR > 1 { order[$$1] = order[$$1] " u_bank" bank "/" $$3 } \
+	    END { for (c in order) print "scan_in[" 4 * bank + c "]" order[c] " scan_out[" 4 * bank + c "]" }' \
+	    build/llc_bank/scan_chains.tsv >> build/llc_slice/scan_chains.txt; \
+	done; \
+	[ -f build/llc_slice/scan_chains.txt ] && sort -t '[' -k2 -n -o build/llc_slice/scan_chains.txt build/llc_slice/scan_chains.txt; \
 	LEVEL=llc_bank NETLISTS="$(SCAN_BANK_NETLIST)" CHAINS=build/llc_bank/scan_chains.txt \
 	  bash scripts/scan_shift.sh || status=1; \
 	LEVEL=llc_slice NETLISTS="$(SCAN_SLICE_NETLIST) $(SCAN_BANK_NETLIST)" CHAINS=build/llc_slice/scan_chains.txt \
@@ -93,12 +100,13 @@ ci:
 
 ci-checks: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop
 
-# small layout pictures for the documents, from the placement and final reports (ImageMagick)
+# small layout pictures for the documents, from the placement, route and final reports (ImageMagick)
 pictures:
 	mkdir -p doc/images
 	convert build/llc_bank/reports/place.png -resize 600x -colors 32 PNG8:doc/images/llc_bank_place.png
 	convert build/llc_bank/reports/route.png -resize 600x -colors 32 PNG8:doc/images/llc_bank_route.png
 	convert build/llc_slice/reports/place.png -resize 1000x -colors 32 PNG8:doc/images/llc_slice_place.png
+	convert build/llc_slice/reports/route.congestion.png -resize 800x -colors 16 PNG8:doc/images/llc_slice_congestion.png
 
 # protocol model check, outside CI
 model:
