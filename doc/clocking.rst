@@ -75,7 +75,67 @@ that cross the macro row are detoured through the row channel, and with
 global-route estimates the read path's line registers arrive up to 685 ps at
 SS against a mean of 366 ps. This is the cause of the bank's hold misses in
 run r05. These figures rest on the SRAMs' typical-only views and are
-estimates. The slice's tree has not been built yet.
+estimates.
+
+Slice clock tree
+----------------
+
+The tree builder first builds the top's register tree from ``clk``, with the
+bank clock pins taken off the net, and the clock stage then cuts the port's
+net in front of that tree (``flow/llc_slice/clock_trunk.tcl``):
+
+- The root is a chain of BUFx16f buffers, at most 65 um apart, from the pin up
+  the middle channel of the south row to the spine's centre line. The
+  repeaters that clock net repair had put on the wire from the pin to the
+  tree's roots are removed.
+- At the centre of the spine the root feeds two delay lines of BUFx4
+  buffers, one to the roots of the register tree and one to the bank trunk.
+- The bank trunk runs along the spine's centre line in two levels, a quarter
+  and a half of the bank row from the root, then to a buffer over each bank
+  column and a buffer at each bank's clock pin, just clear of the bank's halo.
+- The delay lines are made as long as brings the bank pins' mean arrival
+  ahead of the registers' mean by the bank's insertion delay at SS. The
+  insertion delay is the rising max clock tree path of the bank's timing
+  view.
+- Each column's branch then gets as many buffers as bring the bank's
+  registers (pin arrival plus insertion delay) nearest the mean arrival of
+  the spine's flip-flops over the bank's width. The tree builder clocks the
+  flip-flops over the outer columns up to 50 ps later than those in the
+  middle.
+
+The clock stage's report ``build/llc_slice/reports/cts.clock.rpt`` gives the
+arrivals of the flip-flops and bank pins at each corner, and for each bank
+the skew across its edge: pin arrival plus view insertion less the mean of
+the flip-flops beside it. The bank view's insertion delay is 334.4 ps at SS
+and 226.8 ps at FF, from the bank's clock-tree database. The bank's own
+report gives its flip-flops' mean as 328.4 ps at SS and 193.5 ps at FF, so
+the FF skews below are about 33 ps later than the bank's flip-flops are.
+
+.. list-table:: Slice clock arrival after the clock stage, placement estimates (run r10, placement of r07)
+   :header-rows: 1
+
+   * - Corner
+     - Flip-flops, min / mean / max (ps)
+     - Bank pins, min / max (ps)
+     - Skew across the bank edges (ps)
+   * - SS
+     - 779.8 / 821.3 / 944.6
+     - 486.8 / 537.6
+     - -3.0 to +7.4
+   * - FF
+     - 466.9 / 509.5 / 609.0
+     - 309.8 / 339.3
+     - +10.5 to +30.6
+
+The root has five buffers and the register line nine. The spread of 165 ps at
+the flip-flops comes from the tree builder, whose latest sinks are the mesh
+port registers by the north edge. Since the port budgets count from the mean
+arrival, the inputs of those registers miss hold by up to 221 ps at SS before
+repair. The whole insertion of the top's flip-flops is about 820 ps at SS,
+of which the root takes about 160 ps and the register line about 240 ps.
+Beyond the root, about 660 ps of clock path on each side of a bank edge is
+unshared, and the 5% derates make that about 65 ps of the setup and hold
+margin of every path across it.
 
 Reset
 -----
@@ -138,8 +198,9 @@ runs on ``scan_clk``. No chain ends on the first stage of a synchronizer.
 SRAMs, clock gates and synchronizers sit behind wrappers, so that each kind of
 kit cell is instantiated in one module.
 
-Chains are stitched by the placement stage, after global placement, and the
-flow writes their order to ``build/LEVEL/scan_chains.tsv``. Flip-flops are
+Chains are stitched by the placement stage, after global placement and the
+level's own placement steps (the slice moves its feedthrough registers to the
+middle of the spine first), and the flow writes their order to ``build/LEVEL/scan_chains.tsv``. Flip-flops are
 taken clock gate by clock gate, from west to east, and within a clock gate in
 columns 5 um wide, up one column and down the next. The whole order is then
 cut into chains of equal length. Neighbours on a chain thus mostly share a
@@ -173,4 +234,22 @@ chain of even length gives it unchanged.
      - 1,186 each
      - unchanged
 
-The top's own chains are not stitched yet.
+The top's eight chains take ``scan_in[39:32]`` and ``scan_out[39:32]``, whose
+ports reach no register of a bank. The first stages of the two reset
+synchronizers stand inside chain 34, and no chain ends on either.
+
+.. list-table:: Chains of the top (run r10)
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Flip-flops
+     - Output against input
+   * - 32, 36
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,534 each
+     - unchanged
+   * - 33, 34, 35, 37, 38, 39
+     - ``scan_in[k]``, ``scan_out[k]``
+     - 1,535 each
+     - inverted

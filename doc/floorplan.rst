@@ -182,10 +182,19 @@ tracks, fewer than the wires (DR-10).
 
 A bus that left the spine to cross a bank on M6 would run about 187 um without
 a repeater, which gives about 80 ps of transition against the 75 ps of B0.
-Every horizontal bus therefore stays in the spine with its repeaters. The
-global-route congestion map and overflow count of the first placed slice will
-confirm or correct the occupancy above and will be entered here with the name
-of their run. No placed slice exists yet.
+Every horizontal bus therefore stays in the spine with its repeaters.
+
+The global route of the slice's clock-tree database (run r10, on the placement
+of run r07) confirms the cut along most of the spine, where M4 and M6 are
+below half full, and corrects it at the middle. There the top's own logic and
+the 600 feedthrough registers meet in a strip about 30 um wide, and almost
+all the overflow lies in that strip, from the spine into the middle channel
+of the north row. With the platform's layer adjustment of 0.25 the router
+left 7,628 gcells of overflow after two rounds (M2 3,697, M4 2,260, M6 1,623).
+With 0.10 none was left after 14 rounds, at 42% usage on M2, 26% on M4 and
+10% on M6 over the whole die.
+
+.. image:: images/llc_slice_congestion.png
 
 Pins and channels
 -----------------
@@ -289,3 +298,12 @@ The supplies enter through bump pads of 16 um on M9, with each rail's bumps on
 a 50 um grid. Over 740 x 370 um that is about 100 bumps a rail, about ten of
 them over each bank. The top's grid runs from M9 and M8 down through the M7 and
 M6 straps to the banks' M5 straps and the top's cell rows.
+
+Sign-off feeds each rail at its bumps. The VDD bumps stand on the 50 um grid
+from (10.16, 10.16) um, half a pad inside the core's south-west corner, and
+the VSS bumps are
+offset from them by 25 um in both directions, which gives 120 VDD and 112 VSS
+bumps inside the core. Every M9 strap of a rail that passes under one of its
+bumps gets a feed point at the bump's centre, 176 for VDD and 168 for VSS.
+``scripts/bump_sources.tcl`` writes these points from the floorplan database,
+and they stand as ``[power] sources`` in the slice's sign-off configuration.

@@ -123,13 +123,26 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,006 with macros
 
+   * - r10
+     - slice
+     - cd8134e, scripts of this run
+     - clock tree and global route, on the placement of r07
+     - -589.1 (clock tree of trial 4, before repair)
+     - not read
+     - -220.8 (clock tree of trial 4, before repair)
+     - 7,628 at 0.25, none at 0.10
+     - not run
+     - not read
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
-``r06_top_size.rst``, ``r07_merged_place.rst``.
+``r06_top_size.rst``, ``r07_merged_place.rst``, ``r10_slice_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
 the bank of r02 after the tag-row select was rewritten and registers kept their
 names through synthesis. Run r03b is ``make llc_slice-place`` on the committed
 RTL; its worst paths are the same feedthrough outputs as in r03. The bank worst
-path is the same tag-compare path, 32 ps shorter in slack.
+path is the same tag-compare path, 32 ps shorter in slack. Run r10 times the
+placement of r07 with the bank's clock-tree views, which r07's placed views
+left out on every bank-to-top path.

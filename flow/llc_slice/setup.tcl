@@ -32,7 +32,7 @@ set place_density 0.6
 # global route
 # The middle of the spine, where the top's logic and the feedthrough
 # registers meet, overflowed by 7,628 after two rounds of the router at the
-# platform's 0.25, and by 314 after five at 0.10 (run r10).
+# platform's 0.25. At 0.10 the overflow was gone after 14 rounds (run r10).
 set routing_adjustment 0.10
 
 # routing layers
