@@ -111,7 +111,7 @@ and 226.8 ps at FF, from the bank's clock-tree database. The bank's own
 report gives its flip-flops' mean as 328.4 ps at SS and 193.5 ps at FF, so
 the FF skews below are about 33 ps later than the bank's flip-flops are.
 
-.. list-table:: Slice clock arrival after the clock stage, placement estimates (run r10, placement of r07)
+.. list-table:: Slice clock arrival after the clock stage, placement estimates (run r10)
    :header-rows: 1
 
    * - Corner
@@ -119,23 +119,24 @@ the FF skews below are about 33 ps later than the bank's flip-flops are.
      - Bank pins, min / max (ps)
      - Skew across the bank edges (ps)
    * - SS
-     - 779.8 / 821.3 / 944.6
-     - 486.8 / 537.6
-     - -3.0 to +7.4
+     - 752.4 / 790.9 / 893.7
+     - 459.0 / 513.1
+     - +3.3 to +5.9
    * - FF
-     - 466.9 / 509.5 / 609.0
-     - 309.8 / 339.3
-     - +10.5 to +30.6
+     - 460.8 / 492.9 / 567.6
+     - 295.1 / 325.3
+     - +13.7 to +31.4
 
-The root has five buffers and the register line nine. The spread of 165 ps at
-the flip-flops comes from the tree builder, whose latest sinks are the mesh
-port registers by the north edge. Since the port budgets count from the mean
-arrival, the inputs of those registers miss hold by up to 221 ps at SS before
-repair. The whole insertion of the top's flip-flops is about 820 ps at SS,
-of which the root takes about 160 ps and the register line about 240 ps.
-Beyond the root, about 660 ps of clock path on each side of a bank edge is
-unshared, and the 5% derates make that about 65 ps of the setup and hold
-margin of every path across it.
+The root has five buffers, the register line eight and the bank line one,
+and the outer columns' branches carry one and two trim buffers. The spread of
+141 ps at the flip-flops comes from the tree builder. Its latest sinks are a
+command register (``cmd_tag[214]``) at SS and a mesh port register at FF.
+Since the port budgets count from the mean arrival, the mesh
+inputs miss hold by up to 105 ps at SS before repair. The whole insertion of
+the top's flip-flops is about 790 ps at SS, of which the root takes about
+160 ps and the register line about 200 ps. Beyond the root, about 640 ps of
+clock path on each side of a bank edge is unshared, and the 5% derates make
+that about 60 ps of the setup and hold margin of every path across it.
 
 Reset
 -----

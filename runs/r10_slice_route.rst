@@ -35,7 +35,19 @@ next scan input. The placement stage now runs the level's own steps first
 and stitches after them, which also orders the chains by the feedthrough
 registers' final places. The bank has no steps of its own and is unchanged.
 The slice's eight chains hold 12,278 flip-flops (1,534 or 1,535 each), and
-the two synchronizer first stages stand inside chain 34, not at its end.
+the two synchronizer first stages stand inside chain 34, not at its end. The
+floorplan check (``SLICE_STAGE=place``) passed on both placements and traced
+every chain: the top's eight, and through each bank its four chains of 1,188
+flip-flops.
+
+The shift simulation was tried on netlists written from the placed databases
+of the slice (r07 copy) and the bank. Its trace needs the banks' chains in
+the slice's order file, which ``make scan-shift`` did not write, and the
+Makefile now adds them. The trace then reached the listed first flip-flop of
+all 40 chains, but matched none of them by name: OpenROAD's netlist keeps the
+escaped names (``data_q\[96\]``) that the order file writes plain. The
+script is built for sign-off's final netlist and was not run on one, so the
+simulation has no result.
 
 Bank views
 ----------
@@ -133,6 +145,23 @@ Timing repair at the clock stage of trial 4 started from -589.1 ps (setup)
 and -220.8 ps (hold) on the placement of r07. The setup repair was given 10% of the failing
 endpoints (``REPAIR_TNS=10``) and had made no pass in 14 minutes on the path
 above, so it was stopped. It is the placement's miss, not the tree's.
+
+The clock stage then ran on the fresh placement with the script of trial 5.
+It removed six repeaters, set eight buffers in the register line and one and
+two trim buffers on the outer columns::
+
+   clock trunk: root of 5 buffers, 8 in the registers line, banks lead the registers by 323.6 ps at SS against 334.4 ps of insertion
+   SS      flops    12278    752.4    790.9    893.7    141.3  cmd_tag[214]$_DFF_P_/CLK
+   FF      flops    12278    460.8    492.9    567.6    106.8  mesh_txrsp_flit[7]$_SDFF_PP0_/CLK
+   SS      u_bank3/clk                     513.0     334.4    847.4     841.6      5.8
+   FF      u_bank2/clk                     295.1     226.8    521.9     490.6     31.3
+   worst slack max -535.6
+   worst slack min -105.3
+
+The skew across the bank edges is +3.3 to +5.9 ps at SS and +13.7 to +31.4 ps
+at FF. The setup miss is the placement's bank-to-top path, 130 ps worse with
+the built tree, and the hold miss is at the mesh inputs of the latest port
+registers.
 
 Global route
 ------------
