@@ -1,10 +1,5 @@
-# Root, trunk and bank branches of the slice's clock. The register tree is
-# already built from the clock port, with the banks' clock pins taken off it.
-# The port's net is cut in front of that tree: a chain of root buffers runs up
-# the middle channel of the south row to the spine, where the trunk to the
-# bank pins and a delay line into the register tree part. The delay line is as
-# long as brings the registers' mean arrival later than the bank pins' by the
-# bank's own insertion delay.
+# The register tree is already built from the clock port, with the banks'
+# clock pins taken off the clock net.
 set dbu [$block getDbUnitsPerMicron]
 set site [[lindex [$block getRows] 0] getSite]
 set site_width [$site getWidth]
@@ -50,7 +45,6 @@ proc bank_lead {corner} {
 # spine and columns
 set south_top [$core yMin]
 set north_bottom [$core yMax]
-set columns {}
 set column_pins {}
 foreach iterm $macro_pins {
   set box [[$iterm getInst] getBBox]
@@ -69,14 +63,7 @@ if {[llength $column_xs] != 4} {
   error "clock trunk: banks stand in [llength $column_xs] columns, expected 4"
 }
 
-# root up the middle channel
-# Buffers stand at most 65 um apart from the clock pin to the spine's
-# centre line, which keeps the clock slew on M5 well inside its limit.
-set clock_bterm [lindex [$clock_net getBTerms] 0]
-set pin_box [$clock_bterm getBBox]
-set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-set pin_y [expr {max([$pin_box yMax], [$core yMin])}]
-
+# repeaters
 # Clock net repair put buffers on the long wire from the pin to the tree's
 # roots. The root chain takes that wire over, so they are removed, and the
 # roots are taken off the net that the last of them drove.
@@ -112,6 +99,14 @@ if {$tree_net ne $clock_net} {
   odb::dbNet_destroy $tree_net
 }
 puts "clock trunk: $repeaters repeaters removed, [llength $tree_loads] tree roots"
+
+# root up the middle channel
+# Buffers stand at most 65 um apart from the clock pin to the spine's
+# centre line, to hold the clock slew limit on M5.
+set clock_bterm [lindex [$clock_net getBTerms] 0]
+set pin_box [$clock_bterm getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {max([$pin_box yMax], [$core yMin])}]
 set root_count [expr {int(ceil(($spine_y - $pin_y) / (65.0 * $dbu))) + 1}]
 set net $clock_net
 for {set index 0} {$index < $root_count} {incr index} {
