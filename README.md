@@ -18,7 +18,7 @@ The placed bank (run r02b): data macros in mirrored pairs facing their pin
 channels, tag and check-bit macros and the logic in the row by the spine edge.
 
 The state of the work: both levels are synthesized and placed at full size at
-1.111 ns, and the bank has stitched scan chains, a clock tree and a global
+1.111 ns, and both have stitched scan chains, a clock tree and a global
 route. Nothing is routed to the end and nothing is signed off.
 
 ## Targets and results
@@ -38,7 +38,9 @@ estimate.
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -85.0 ps / -39.1 ns (-16.4 ps before the protocol changes, r04b) | run r07, 831732a |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -405.0 ps / -233.0 ns, with the bank's clock-tree views (r07 read -85.0 ps on views that left bank-to-top paths untimed) | run r10, cd8134e |
+| slice clock skew across the bank edges, SS / FF | no target | +3.3 to +5.9 ps / +13.7 to +31.4 ps, placement estimates | run r10, cd8134e |
+| slice global-route overflow | none | none (layer adjustment 0.10), on the placement of r07 | run r10, cd8134e |
 | bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
@@ -50,12 +52,12 @@ size (run r01).
 
 ## Open
 
-- The merged slice misses placed timing: WNS -85.0 ps against -56 ps (run
-  r07), on the txdat column merge, the failed-read serve path and the
-  reservation check in the allocation decision.
+- The merged slice misses placed timing. Run r07 read -85.0 ps on the txdat
+  column merge, the failed-read serve path and the reservation check, and
+  run r10, with bank views that time the bank-to-top paths, reads -405.0 ps.
 - Nothing is routed to the end. The bank's detailed route of run r05 had not
   finished, so neither level has a fill, GDS, extracted parasitics, routed
-  views or a whole sign-off run, and the slice has no clock tree.
+  views or a whole sign-off run.
 - The bank misses hold by 206 ps after its global route (run r05): clock
   branches that cross the macro row were routed round it, and hold repair was
   left out of the route stage. The tree has to keep gated branches off the
@@ -63,8 +65,11 @@ size (run r01).
 - The top is over its planned size: 59,325 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Storage and its read and
   enable multiplexers dominate; the attempts so far are in run r06.
-- The top's own eight scan chains are not stitched; the bank's four are.
-  No scan shift simulation has run on a final netlist.
+- The top's eight scan chains and the bank's four are stitched and traced at
+  placement (run r10). No scan shift simulation has run on a final netlist.
+- The slice misses setup by 405 ps after placement on the bank status path
+  from `u_bank0/sts_id` to the request queue's line bits, which the bank's
+  clock-tree views time and its placed views did not (run r10).
 - The bank's own mutant draw (`signoff/llc_bank.toml`, drawn from bank modules
   only) catches 11 of 30 through the slice bench; it is not part of CI.
 - Mutant survivors of the slice's draw: the buffer-live term of a writeback
@@ -81,8 +86,9 @@ size (run r01).
   none of which exist yet. The scan shift harness has passed only on a trial
   stitch of the placed netlists, and flat timing has run only on placement
   estimates, so neither has judged the design.
-- Not yet done: the slice's clock tree and routing, GDS, whole sign-off runs,
-  flat timing, RTL freeze, the B0 ECO.
+- Not yet done: the slice's timing repair after its clock tree, detailed
+  routing, GDS, IR drop at the bumps, whole sign-off runs, flat timing, RTL
+  freeze, the B0 ECO.
 
 ## Building
 
