@@ -192,7 +192,8 @@ all the overflow lies in that strip, from the spine into the middle channel
 of the north row. With the platform's layer adjustment of 0.25 the router
 left 7,628 gcells of overflow after two rounds (M2 3,697, M4 2,260, M6 1,623).
 With 0.10 none was left after 14 rounds, at 42% usage on M2, 26% on M4 and
-10% on M6 over the whole die.
+10% on M6 over the whole die. The fresh placement of the same run routed
+without overflow after 13 rounds at the same usage.
 
 .. image:: images/llc_slice_congestion.png
 

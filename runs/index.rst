@@ -126,13 +126,13 @@ before the clock tree. Overflow is the global router's, where it was run.
    * - r10
      - slice
      - cd8134e, scripts of this run
-     - clock tree and global route, on the placement of r07
-     - -589.1 (clock tree of trial 4, before repair)
-     - not read
-     - -220.8 (clock tree of trial 4, before repair)
-     - 7,628 at 0.25, none at 0.10
+     - placement, clock tree and global route
+     - -405.0 (placement), -535.6 (clock tree, before repair)
+     - -233,000 (placement)
+     - +25.7 (placement), -105.3 (clock tree, before repair)
+     - none at 0.10 (7,628 at 0.25 on the placement of r07)
      - not run
-     - not read
+     - 218,935 with macros
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,

@@ -19,6 +19,47 @@ neither met the condition for a detailed route (no overflow and timing nearly
 met). No fill, GDS, extraction or sign-off run exists, and the IR drop was
 not analysed.
 
+.. list-table:: Stages (setup and hold in ps; placement with ideal clocks, later stages before timing repair)
+   :header-rows: 1
+
+   * - Level, stage
+     - Run time (s), peak memory
+     - Setup SS / FF
+     - Hold SS / FF
+   * - bank, synthesis to placement
+     - 37, 21, 206; 1.0 GB
+     - +22.1 (SS)
+     - +11.2 (SS)
+   * - bank, clock tree with repair
+     - 186; 1.0 GB
+     - +11.0, worst of both
+     - -8.2, worst of both
+   * - bank, three views
+     - 20 to 24 each; 0.5 GB
+     -
+     -
+   * - slice, synthesis and floorplan
+     - 156, 47; 0.9 GB
+     -
+     -
+   * - slice, placement
+     - 3,825; 5.5 GB
+     - -405.0 / +232.0
+     - +25.7 / +8.7
+   * - slice, clock tree
+     - about 870 to the tree; repair stopped after 25 min
+     - -535.6 / +89.6
+     - -49.5 / -37.0
+   * - slice, global route (trial script)
+     - 1,212; 5.1 GB
+     - -649.4, worst of both
+     - -81.8, worst of both
+
+The slice's clock-tree figures by corner hold the scan enable at 0, as the
+functional constraints do. With it free, as the clock stage times the shift
+paths, hold reads -105.3 ps at the mesh inputs. The global-route figures
+leave it free.
+
 Scan chains
 -----------
 
@@ -210,8 +251,14 @@ route then ended without overflow, at 42% on M2 and 26% on M4::
    worst slack max -721.0
    worst slack min -188.8
 
+The clock-tree database of the fresh placement, without timing repair, was
+routed globally with the same settings by a trial script. It ended without
+overflow after 13 rounds, with 2,391,301 um of wire, in 1,072 s, and read
+-649.4 ps (setup) and -81.8 ps (hold) on global-route parasitics, the worst
+of SS and FF with the scan enable free.
+
 The middle of the spine is still the most used part of the die (picture
-below), and spreading the feedthrough registers over a wider strip would
+below, from the route stage on trial 4), and spreading the feedthrough registers over a wider strip would
 relieve it. The stage was stopped in the electrical repair that follows,
 since the timing was far from met and a detailed route was not to start.
 
