@@ -127,6 +127,8 @@ the west end of the spine reaches the request queue's miss-status line bits
 in one cycle. This is the bank-to-top path that run r07 did not time, and the
 fix is in the RTL.
 
+Clock tree
+----------
 
 The first trials fed the bank pins from the trunk with the register tree as
 the tree builder left it. Three faults showed in the clock report:
@@ -183,9 +185,10 @@ budgets counted from the mean arrival, their inputs miss hold by 221 ps at SS
 before repair.
 
 Timing repair at the clock stage of trial 4 started from -589.1 ps (setup)
-and -220.8 ps (hold) on the placement of r07. The setup repair was given 10% of the failing
-endpoints (``REPAIR_TNS=10``) and had made no pass in 14 minutes on the path
-above, so it was stopped. It is the placement's miss, not the tree's.
+and -220.8 ps (hold) on the placement of r07. The setup repair was given 10%
+of the failing endpoints (``REPAIR_TNS=10``) and had made no pass in 14
+minutes on the path above, so it was stopped. It is the placement's miss, not
+the tree's.
 
 The clock stage then ran on the fresh placement with the script of trial 5.
 It removed six repeaters, set eight buffers in the register line and one and
@@ -258,8 +261,8 @@ overflow after 13 rounds, with 2,391,301 um of wire, in 1,072 s, and read
 of SS and FF with the scan enable free.
 
 The middle of the spine is still the most used part of the die (picture
-below, from the route stage on trial 4), and spreading the feedthrough registers over a wider strip would
-relieve it. The stage was stopped in the electrical repair that follows,
+below, from the route stage on trial 4), and spreading the feedthrough
+registers over a wider strip would relieve it. The stage was stopped in the electrical repair that follows,
 since the timing was far from met and a detailed route was not to start.
 
 .. image:: ../doc/images/llc_slice_congestion.png
@@ -268,8 +271,9 @@ Not done or not checked
 -----------------------
 
 - No detailed route, so no DRC count, fill, GDS, antenna check, extraction or
-  sign-off run, and no IR drop. The bump feed points in the sign-off
-  configuration have not been read by sign-off yet.
+  sign-off run, and no IR drop. ``signoff validate`` accepts the
+  configuration with the bump feed points, but no sign-off run has used
+  them.
 - Setup at SS misses by 405 ps after placement on the bank-to-top paths that
   the clock-tree views show. That is work for the RTL.
 - Hold at FF and SS after repair, and setup after the tree with repair, have
