@@ -23,8 +23,10 @@ foreach file $sdc_files {
 }
 
 # A routed block is timed through its built tree with its extracted
-# parasitics, one with a tree and no wires through that tree with estimated
-# wires, and a placed one with ideal clocks.
+# parasitics, a block with a tree but no wires through that tree on estimated
+# wires, and a placed one with ideal clocks. A placed view still carries a
+# clock tree path, the delay of the unbuffered clock net, which a top with
+# ideal clocks takes from every clock-to-output arc.
 if {$source eq "6_final"} {
   read_spef $build_dir/6_final.spef
   set ::clock_tree_built 1
