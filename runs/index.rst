@@ -129,7 +129,7 @@ before the clock tree. Overflow is the global router's, where it was run.
      - placement, clock tree and global route
      - -405.0 (placement), -535.6 (clock tree, before repair)
      - -233,000 (placement)
-     - +25.7 (placement), -105.3 (clock tree, before repair)
+     - +25.7 (placement), -105.3 (clock tree, before repair), +7.5 (hold repair alone)
      - none at 0.10 (7,628 at 0.25 on the placement of r07)
      - not run
      - 218,935 with macros

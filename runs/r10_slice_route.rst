@@ -50,6 +50,10 @@ not analysed.
      - about 870 to the tree; repair stopped after 25 min
      - -535.6 / +89.6
      - -49.5 / -37.0
+   * - slice, hold repair alone on the tree (trial script)
+     - 1,284; 2.9 GB
+     - -535.6 / +89.6
+     - +11.1 / +7.5
    * - slice, global route (trial script)
      - 1,212; 5.1 GB
      - -649.4, worst of both
@@ -205,7 +209,14 @@ two trim buffers on the outer columns::
 The skew across the bank edges is +3.3 to +5.9 ps at SS and +13.7 to +31.4 ps
 at FF. The setup miss is the placement's bank-to-top path, 130 ps worse with
 the built tree, and the hold miss is at the mesh inputs of the latest port
-registers.
+registers. The stage's setup repair (``REPAIR_TNS=5``) made no pass in 25
+minutes and was stopped, so the stage wrote no database of its own. Hold
+repair alone, run by a trial script on the tree's database with the stage's
+settings, inserted 2,094 buffers in 1,131 s::
+
+   [INFO RSZ-0046] Found 1531 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% | -49.509 | -4426.290 | cmd_id[17]$_SDFF_PN0_/SI
+       final |       0 |    2094 |            0 |    +0.1% |  10.006 |   0.000 | queue_address[458]$_DFFE_PP_/SI
 
 Global route
 ------------
@@ -276,8 +287,8 @@ Not done or not checked
   them.
 - Setup at SS misses by 405 ps after placement on the bank-to-top paths that
   the clock-tree views show. That is work for the RTL.
-- Hold at FF and SS after repair, and setup after the tree with repair, have
-  no figures.
+- Setup after the tree with repair has no figure, and the hold figures after
+  repair come from a trial script, not from the clock stage.
 - The skew across the bank edges is measured against the flip-flops over
   each bank's width, not against the registers that each bank pin actually
   meets.
