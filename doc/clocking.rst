@@ -93,8 +93,8 @@ net in front of that tree (``flow/llc_slice/clock_trunk.tcl``):
 - The bank trunk runs along the spine's centre line in two levels, a quarter
   and a half of the bank row from the root, then to a buffer over each bank
   column and a buffer at each bank's clock pin, just clear of the bank's halo.
-- The delay lines are made as long as brings the bank pins' mean arrival
-  ahead of the registers' mean by the bank's insertion delay at SS. The
+- The delay lines are made long enough that the bank pins' mean arrival
+  leads the registers' mean by the bank's insertion delay at SS. The
   insertion delay is the rising max clock tree path of the bank's timing
   view.
 - Each column's branch then gets as many buffers as bring the bank's
@@ -109,7 +109,8 @@ the skew across its edge: pin arrival plus view insertion less the mean of
 the flip-flops beside it. The bank view's insertion delay is 334.4 ps at SS
 and 226.8 ps at FF, from the bank's clock-tree database. The bank's own
 report gives its flip-flops' mean as 328.4 ps at SS and 193.5 ps at FF, so
-the FF skews below are about 33 ps later than the bank's flip-flops are.
+at FF the bank's flip-flops are clocked about 33 ps earlier than the skews
+below assume.
 
 .. list-table:: Slice clock arrival after the clock stage, placement estimates (run r10)
    :header-rows: 1
@@ -131,8 +132,8 @@ The root has five buffers, the register line eight and the bank line one,
 and the outer columns' branches carry one and two trim buffers. The spread of
 141 ps at the flip-flops comes from the tree builder. Its latest sinks are a
 command register (``cmd_tag[214]``) at SS and a mesh port register at FF.
-Since the port budgets count from the mean arrival, the mesh
-inputs miss hold by up to 105 ps at SS before repair. The whole insertion of
+Since the port budgets count from the mean arrival, the mesh inputs miss
+hold by up to 105 ps at SS before repair. The whole insertion of
 the top's flip-flops is about 790 ps at SS, of which the root takes about
 160 ps and the register line about 200 ps. Beyond the root, about 640 ps of
 clock path on each side of a bank edge is unshared, and the 5% derates make
