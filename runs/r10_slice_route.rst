@@ -218,6 +218,29 @@ settings, inserted 2,094 buffers in 1,131 s::
            0 |       0 |       0 |            0 |    +0.0% | -49.509 | -4426.290 | cmd_id[17]$_SDFF_PN0_/SI
        final |       0 |    2094 |            0 |    +0.1% |  10.006 |   0.000 | queue_address[458]$_DFFE_PP_/SI
 
+Leaf clusters of at most 25 um, against the tree builder's 50, were tried
+last on the same placement and kept:
+
+.. list-table:: Leaf cluster diameter on the fresh placement (before timing repair)
+   :header-rows: 1
+
+   * - Diameter
+     - Flip-flops at SS, min / mean / max (ps)
+     - Skew across the bank edges, SS / FF (ps)
+     - Setup, hold (ps, worst of both corners)
+   * - 50 um
+     - 752.4 / 790.9 / 893.7
+     - +3.3 to +5.9 / +13.7 to +31.4
+     - -535.6, -105.3
+   * - 25 um
+     - 749.4 / 789.2 / 869.3
+     - -6.4 to +14.2 / +9.7 to +31.1
+     - -512.6, -119.2
+
+With 25 um the column trim had one buffer of about 25 ps to give column 0
+for a skew of -14.2 ps, which is why its skew ends at +14.1 ps. The hold
+repair figures above are from the tree with 50 um clusters.
+
 Global route
 ------------
 
