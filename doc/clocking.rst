@@ -120,21 +120,22 @@ below assume.
      - Bank pins, min / max (ps)
      - Skew across the bank edges (ps)
    * - SS
-     - 752.4 / 790.9 / 893.7
-     - 459.0 / 513.1
-     - +3.3 to +5.9
+     - 749.4 / 789.2 / 869.3
+     - 458.4 / 490.7
+     - -6.4 to +14.2
    * - FF
-     - 460.8 / 492.9 / 567.6
-     - 295.1 / 325.3
-     - +13.7 to +31.4
+     - 459.8 / 492.5 / 560.6
+     - 294.4 / 313.3
+     - +9.7 to +31.1
 
 The root has five buffers, the register line eight and the bank line one,
-and the outer columns' branches carry one and two trim buffers. The spread of
-141 ps at the flip-flops comes from the tree builder. Its latest sinks are a
-command register (``cmd_tag[214]``) at SS and a mesh port register at FF.
-Since the port budgets count from the mean arrival, the mesh inputs miss
-hold by up to 105 ps at SS before repair. The whole insertion of
-the top's flip-flops is about 790 ps at SS, of which the root takes about
+and the west column's branch carries one trim buffer. The tree builder's
+leaf clusters are at most 25 um across, which took the spread at the
+flip-flops from 141 to 120 ps at SS. The latest sink is a mesh port register
+(``mesh_txrsp_flit[7]``). Since the port budgets count from the mean arrival,
+the mesh inputs miss hold by up to 119 ps before repair. One trim buffer
+moves a column by about 25 ps at SS, which bounds the skew across the bank
+edges. The whole insertion of the top's flip-flops is about 790 ps at SS, of which the root takes about
 160 ps and the register line about 200 ps. Beyond the root, about 640 ps of
 clock path on each side of a bank edge is unshared, and the 5% derates make
 that about 60 ps of the setup and hold margin of every path across it.
