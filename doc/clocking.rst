@@ -135,8 +135,8 @@ flip-flops from 141 to 120 ps at SS. The latest sink is a mesh port register
 (``mesh_txrsp_flit[7]``). Since the port budgets count from the mean arrival,
 the mesh inputs miss hold by up to 119 ps before repair. One trim buffer
 moves a column by about 25 ps at SS, which bounds the skew across the bank
-edges. The whole insertion of the top's flip-flops is about 790 ps at SS, of which the root takes about
-160 ps and the register line about 200 ps. Beyond the root, about 640 ps of
+edges. The whole insertion of the top's flip-flops is about 790 ps at SS, of
+which the root takes about 160 ps and the register line about 200 ps. Beyond the root, about 640 ps of
 clock path on each side of a bank edge is unshared, and the 5% derates make
 that about 60 ps of the setup and hold margin of every path across it.
 

@@ -39,7 +39,7 @@ estimate.
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
 | slice placed setup WNS / TNS, SS | WNS at least -56 ps | -405.0 ps / -233.0 ns, with the bank's clock-tree views (r07 read -85.0 ps on views that left bank-to-top paths untimed) | run r10, cd8134e |
-| slice clock skew across the bank edges, SS / FF | no target | +3.3 to +5.9 ps / +13.7 to +31.4 ps, placement estimates | run r10, cd8134e |
+| slice clock skew across the bank edges, SS / FF | no target | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10, cd8134e |
 | slice global-route overflow | none | none (layer adjustment 0.10), clock-tree database before timing repair | run r10, cd8134e |
 | bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
