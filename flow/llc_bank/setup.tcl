@@ -1,6 +1,6 @@
 set design llc_bank
 set macros {fakeram7_64x256 fakeram_256x128 fakeram_256x64}
-set threads 8
+set threads 4
 set sdc_files {constraints/llc_bank.func.sdc constraints/llc_bank.ports.sdc}
 
 # cells

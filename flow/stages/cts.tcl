@@ -35,6 +35,12 @@ if {[info exists macro_clock_lead]} {
   }
 }
 
+# clock gates by pin channel
+if {$macro_detours} {
+  source flow/stages/clock_gates.tcl
+  detailed_placement
+}
+
 # register tree
 # The tree's nets get no double spacing. With it, the global router spent
 # round after round taking the rule off one clock net at a time.
