@@ -94,11 +94,17 @@ ci:
 ci-checks: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop
 
 # small layout pictures for the documents, from the placement and final reports (ImageMagick)
-pictures:
+# Each is made on its own, so that a level that is not routed yet stops only its own picture.
+pictures: doc/images/llc_bank_place.png doc/images/llc_bank_route.png doc/images/llc_slice_place.png
+
+doc/images/llc_bank_place.png: build/llc_bank/reports/place.png
+doc/images/llc_bank_route.png: build/llc_bank/reports/route.png
+doc/images/llc_slice_place.png: build/llc_slice/reports/place.png
+doc/images/llc_bank_%.png: picture_width = 600
+doc/images/llc_slice_%.png: picture_width = 1000
+doc/images/%.png:
 	mkdir -p doc/images
-	convert build/llc_bank/reports/place.png -resize 600x -colors 32 PNG8:doc/images/llc_bank_place.png
-	convert build/llc_bank/reports/route.png -resize 600x -colors 32 PNG8:doc/images/llc_bank_route.png
-	convert build/llc_slice/reports/place.png -resize 1000x -colors 32 PNG8:doc/images/llc_slice_place.png
+	convert $(firstword $^) -resize $(picture_width)x -colors 32 PNG8:$@
 
 # protocol model check, outside CI
 model:

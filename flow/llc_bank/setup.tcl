@@ -15,7 +15,10 @@ set macro_halo {1.08 0.54}
 # routing layers
 set min_routing_layer M2
 set max_routing_layer M5
-set min_clock_layer M4
+# Clock nets may take M2 and M3 as well. On M4 and M5 alone the global
+# router took the macro tree round the full row channel, and the macros'
+# lead over the flip-flops fell from 96 to 22 ps at SS.
+set min_clock_layer M2
 set max_clock_layer M5
 
 # The macros block M1 to M4 and the bank stops at M5, so the pin channels

@@ -2,6 +2,7 @@ source flow/common.tcl
 if {[file exists flow/$design/clock.tcl]} {
   source flow/$design/clock.tcl
 }
+source flow/stages/clock_report.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
 set report $build_dir/reports/route
@@ -34,13 +35,14 @@ detailed_placement
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
 global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
+report_clock_tree $report.clock.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # repair with global-route parasitics
-# Hold is not repaired here. Clock branches that cross the macro row reach
-# their flip-flops through detours, over 400 ps of skew at SS, and hold
-# repair against it had made no progress after 13 minutes.
+# Hold is repaired at the clock stage only. With global-route parasitics the
+# bank had 902 hold endpoints left, most of them shift paths between copies of
+# one clock gate, and repair against them gave no result in ten minutes.
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 global_route -start_incremental
@@ -54,6 +56,8 @@ estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
+report_tns -min -digits 1
+write_db $build_dir/5_1_grt.odb
 
 # antennas
 # The ASAP7 technology LEF states no antenna rules and the kit has no diode,
@@ -61,7 +65,11 @@ report_worst_slack -min -digits 1
 # detailed routing.
 
 # detailed route
-detailed_route -output_drc $report.drc.rpt -verbose 1
+# The router's passes are bounded, so that a few markers it cannot clear end
+# the stage rather than hold it for an hour. Whatever is left stands in the
+# report and is judged by sign-off.
+set route_iterations 16
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report.antenna.rpt
 
 set unrouted 0
