@@ -47,35 +47,48 @@ registers of each bank. Every clock gate is enabled while reset is asserted, so
 that the registers behind it are reset too (DR-9). The feedthrough registers
 have neither a clock gate nor a reset.
 
-In the bank, the macro clock pins are taken off the clock net before the tree
-is built. Pins within 15 um of each other share a leaf buffer, and a root
-buffer at their centre drives the leaves. Its input is tapped from the
-register tree at the level that brings the macros' lead over the flip-flops'
-mean nearest 100 ps, which is the output of the tree's root buffer. The
-tree's nets carry no non-default rule.
+In the bank, the macros block M1 to M4, and M5, the bank's top layer, runs
+north-south. The pin channels between the data macros therefore meet only
+through the row channel under them, and the cells west and east of the tag
+macro meet only above and below it. Before the tree is built, each clock gate whose registers
+lie in more than one such region gets a copy for every further region
+(``flow/stages/clock_gates.tcl``). A copy for a pin channel stands at the
+channel's mouth, and a copy for one side of the tag macro at the centre of its
+registers. Each copy clocks only the registers of its own region, so no gated
+clock net spans two regions and no branch of the tree is detoured round a
+macro. The bank's 9 clock gates have 27 copies. Clock nets are routed on M2 to
+M5.
 
-.. list-table:: Bank clock arrival after the clock stage, placement estimates (run r05)
+The macro clock pins are taken off the clock net before the tree is built.
+Pins within 15 um of each other share a leaf buffer, and a root buffer at their
+centre drives the leaves. Its input is tapped from the register tree at the
+level that brings the macros' lead over the flip-flops' mean nearest 100 ps,
+which is the output of the tree's root buffer. The tree's nets carry no
+non-default rule.
+
+.. list-table:: Bank clock arrival at SS (run r09)
    :header-rows: 1
 
-   * - Corner
+   * - Parasitics
      - Flip-flops, min / mean / max (ps)
      - Macros, min / mean / max (ps)
      - Macro lead (ps)
-   * - SS
-     - 243.9 / 333.7 / 467.2
-     - 197.0 / 223.9 / 238.0
-     - 109.8
-   * - FF
-     - 143.8 / 196.5 / 282.4
-     - 110.4 / 123.4 / 131.9
-     - 73.2
+   * - placement estimates, clock stage
+     - 285.8 / 317.9 / 368.3
+     - 194.7 / 221.6 / 235.8
+     - 96.4
+   * - global route, before repair
+     - 308.8 / 367.6 / 461.7
+     - 226.4 / 257.4 / 281.7
+     - 110.2
 
-The spread at the flip-flops is far above plan. Branches of the gated trees
-that cross the macro row are detoured through the row channel, and with
-global-route estimates the read path's line registers arrive up to 685 ps at
-SS against a mean of 366 ps. This is the cause of the bank's hold misses in
-run r05. These figures rest on the SRAMs' typical-only views and are
-estimates. The slice's tree has not been built yet.
+Without the copies (run r05), the flip-flops' arrival at SS spanned 243.9 to
+467.2 ps at the clock stage and 258.8 to 685.0 ps with global-route estimates.
+With global-route parasitics 902 endpoints still miss hold by up to 74 ps,
+the worst on shift paths between flip-flops of one gate that sit behind two
+of its copies, since the chains are stitched by the original gates. These
+figures rest on the SRAMs' typical-only views and are estimates. The slice's
+tree has not been built yet.
 
 Reset
 -----

@@ -123,9 +123,20 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,006 with macros
 
+   * - r09
+     - bank
+     - 3f53d86
+     - detailed route (not finished)
+     - -10.2 (SS and FF, global route)
+     - -39.8
+     - -81.9 (SS and FF, global route)
+     - 1 gcell
+     - 335 after 12 of 16 passes, not finished
+     - 18,438 with macros, clock stage
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
-``r06_top_size.rst``, ``r07_merged_place.rst``.
+``r06_top_size.rst``, ``r07_merged_place.rst``, ``r09_bank_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
@@ -133,3 +144,5 @@ the bank of r02 after the tag-row select was rewritten and registers kept their
 names through synthesis. Run r03b is ``make llc_slice-place`` on the committed
 RTL; its worst paths are the same feedthrough outputs as in r03. The bank worst
 path is the same tag-compare path, 32 ps shorter in slack.
+Run r09 is the bank with a clock gate copy for each region that the macros
+part and clock nets on M2 to M5, up to its detailed route.

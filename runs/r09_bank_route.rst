@@ -1,0 +1,212 @@
+Bank clock tree by region and detailed route
+============================================
+
+Run r09 took the bank from the RTL with the ``sts_err`` status output through
+``make llc_bank-route`` on the flow of commit ``3f53d86``, with OpenROAD on 4
+threads on a shared machine. The detailed router was still in its passes when
+this record was written, so the fill, extraction, final timing, stream-out,
+the routed views and the whole sign-off run have no results here. The stage
+writes ``build/llc_bank/5_route.odb`` and ``build/llc_bank/reports/route.drc.rpt``
+when the router ends.
+
+.. list-table:: Stages
+   :header-rows: 1
+
+   * - Stage
+     - Run time (s)
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Notes
+   * - synthesis
+     - 35
+     -
+     -
+     - 20,759 cells
+   * - floorplan
+     - 23
+     -
+     -
+     -
+   * - placement
+     - 262
+     - +22.1
+     - +11.2
+     - SS, ideal clocks; four chains of 1,188 flip-flops
+   * - clock tree and repair
+     - 171
+     - +10.9
+     - +10.0
+     - placement estimates; 27 clock gate copies, 1,216 hold buffers
+   * - global route and setup repair
+     - about 960
+     - -10.2
+     - -81.9
+     - global-route estimates; 1 gcell of overflow
+   * - detailed route
+     - over 6,000 by the end of pass 12, not finished
+     -
+     -
+     - 11,429 markers after the first pass, 335 after the twelfth
+   * - fill, extraction, stream-out, views, sign-off
+     - not reached
+     -
+     -
+     -
+
+Setup and hold figures from the clock tree on are the worst over SS and FF.
+The global route used 33.9% of the resources and 1 gcell overflowed (M2 to
+M5), against 34 gcells in r05. Area after the clock stage was 18,438 um2 of
+cells and macros (73% of the core).
+
+Clock tree
+----------
+
+Every macro blocks M1 to M4 and the bank stops at M5, whose tracks run
+north-south. The four pin channels of the data row therefore meet only through
+the row channel under them, and the cells west and east of the tag macro meet
+only above and below it. In run r05 the gated trees of the read path's line
+registers and of the write buffer's beat registers had sinks in several pin
+channels, and the return path's two entry gates had 512 of their registers west
+of the tag macro and 512 east of it. The tree builder balanced each gated net
+as one tree, and ``detours.tcl`` then sent its branches round the macros. Some
+leaves reached their flip-flops through eight buffers and two long detours.
+
+The clock stage now gives every clock gate a copy for each region that holds
+its registers, before the tree is built (``flow/stages/clock_gates.tcl``). A
+region is a pin channel, a gap between two macros of a row that is deeper than
+it is wide, or one side of a macro with room on both sides, counted only where
+a gate has registers on both of its sides. A copy for a pin channel stands at
+the channel's mouth in the row channel, and a copy for a side at the centre of
+its registers. The 9 clock gates got 27 copies. The copies have the same
+enable and test enable as their original, so the gating is unchanged.
+Sign-off's equivalence, which proves clock gates as enables, has not run on
+them yet. The first trial split only the
+pin channels (18 copies). It left the two entry gates' trees round the tag
+macro, whose registers arrived up to 522.7 ps at SS with global-route
+parasitics against a mean of 392.2 ps, and it took 3,395 hold buffers.
+
+.. list-table:: Clock at the clock stage, SS, placement estimates
+   :header-rows: 1
+
+   * - Run
+     - Flip-flops, min / mean / max (ps)
+     - Spread (ps)
+     - Macro lead (ps)
+     - Hold buffers
+     - Detour buffers on clock nets
+   * - r05, one tree a gate
+     - 243.9 / 333.7 / 467.2
+     - 223.3
+     - 109.8
+     - 1,841
+     - not counted (134 on all nets)
+   * - r09, pin channels only
+     - 295.7 / 358.2 / 451.5
+     - 155.8
+     - 110.4
+     - 3,395
+     - 28
+   * - r09, channels and tag sides
+     - 285.8 / 317.9 / 368.3
+     - 82.6
+     - 96.4
+     - 1,216
+     - 8
+
+The global route of the first tree with clock nets on M4 and M5 alone, as in
+r05, took the macro tree's nets round the full M4 of the row channel. The macros' arrival
+at SS spread from 255.2 to 413.3 ps, and their lead over the flip-flops fell
+from 96.4 to 21.7 ps. The bank's clock nets now route on M2 to M5. With
+global-route parasitics the flip-flops then arrive at SS between 308.8 and
+461.7 ps (mean 367.6 ps), against 258.8 to 685.0 ps (mean 366.0 ps) in
+r05, and the macros lead by 110.2 ps.
+
+Hold after the global route
+---------------------------
+
+With global-route parasitics 902 endpoints missed hold before repair, worst
+-74.3 ps and -12,285 ps in all (r05: -244.6 ps). The worst is a shift path
+between two flip-flops of one clock gate that now sit behind two of its
+copies (``check_q[29]`` to ``data_q[249]`` of a write buffer beat), since the
+chains are stitched by the original gates at placement. On the capture side that
+path also runs through a detour buffer to the original gate, which stayed
+where placement put it, beside the tag macro, and drives 92 ps of wire to the
+root of its own tree. The original should move to the centre of the registers
+it keeps, as its copies do. Hold repair with global-route parasitics ran for
+ten minutes without a result, and at the
+clock stage a hold margin of 40 ps took 5,770 buffers and stopped at the
+resizer's buffer limit (RSZ-0060). The route stage therefore repairs setup
+only, and the hold misses stand.
+
+Report excerpts are in ``runs/r09_reports/``: the clock arrival at the clock
+stage and with global-route parasitics, the clock stage's worst setup path,
+and the worst hold path with global-route parasitics. That path comes from a
+scratch session on the clock-tree database with the route stage's detours
+and global route, whose figures equal the stage's own.
+
+Detailed route
+--------------
+
+The global route ended with one gcell of overflow (r05: 34), and the router's
+first pass left 11,429 markers (r05: 7,044). The stage now bounds the router at
+16 passes and writes a marker report every fifth pass, so that it ends with
+whatever is left. Binned in 10 um squares, 1,013 of the 1,127 markers after the
+fifth pass lie in one place: x 58 to 66 um and y 40 to 62 um, west of the tag
+macro's read port and under the mouth of the second pin channel from the west.
+The rest are spread over the south strip (60), the mouth of the fourth channel
+(38) and the row channel (29). End-of-line keep-out, shorts and cut spacing on
+M2 to M4 make up most of them, and 328 of the 1,013 name a ``tag_row`` net.
+
+Cell density there is 44% (the south area west of the tag holds 52%), so the
+crowd is of wires, not cells. The tag macro has 523 pins on its west edge, one
+on every M4 track (0.048 um), and its read port faces this corner. Each pin
+leaves west on M4 and must change layer within a few microns, where the
+vertical wires from the pin channel's mouth also turn into the row channel.
+The fix belongs in the floorplan and was not tried in this run: a band in front
+of the tag's pin edge kept free of cells, wide enough for staggered escapes,
+or the tag turned so that its read port faces the open south area rather than
+a channel mouth. The router's passes and their markers were:
+
+::
+
+   pass      0      1      2      3      4      5      6     7     8     9    10    11
+   markers  11,429  3,600  3,518  1,905  1,361  1,127  1,060  816   761   580   390   335
+   minutes  14.0   13.5    8.4    7.0    4.5    3.6    3.2   3.3   5.1   7.2  10.0  11.7
+
+The passes slow down as the markers gather in that corner. The markers left at the end stand as a miss of
+the routing check.
+
+Sign-off
+--------
+
+The groups that need no layout ran with ``signoff run signoff/llc_bank.toml
+--only lock,design,bench,coverage,mutants,size -j 2`` on this run's
+synthesized netlist while the router worked.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Figure
+   * - lock, design, size
+     - pass
+     - 19,358 cells of 48,000 planned
+   * - bench
+     - pass
+     - 4 of 4, through the slice bench, 97 lookups and beats per hundred cycles
+   * - coverage
+     - pass
+     - 3 of 3
+   * - mutants
+     - fail
+     - 12 of 30 caught (40%, at least 85%), 2 more proved equivalent
+
+The mutant score is that of the bank's own draw through the slice bench, and
+is worked on apart from this run.
+
+Not done in this run: the end of the detailed route, fill, extraction, GDS,
+the routed bank's views, the whole sign-off run (equivalence of the clock
+gate copies included), the routed picture, hold repair after the global route,
+the floorplan fix in front of the tag macro, restitching the scan chains by
+clock gate copy, and the slice with the routed bank.

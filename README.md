@@ -19,7 +19,8 @@ channels, tag and check-bit macros and the logic in the row by the spine edge.
 
 The state of the work: both levels are synthesized and placed at full size at
 1.111 ns, and the bank has stitched scan chains, a clock tree and a global
-route. Nothing is routed to the end and nothing is signed off.
+route, and was in its detailed route at the time of writing (run r09).
+Nothing is routed to the end and nothing is signed off.
 
 ## Targets and results
 
@@ -39,7 +40,8 @@ estimate.
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
 | slice placed setup WNS / TNS, SS | WNS at least -56 ps | -85.0 ps / -39.1 ns (-16.4 ps before the protocol changes, r04b) | run r07, 831732a |
-| bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
+| bank after global route, worst of SS and FF | setup and hold met | setup -10.2 ps, hold -81.9 ps, 1 gcell of overflow | run r09, 3f53d86 |
+| bank clock arrival at the flip-flops, SS, global route | | 308.8 to 461.7 ps, macros 110.2 ps ahead | run r09, 3f53d86 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, 7cb16a6 |
@@ -53,20 +55,25 @@ size (run r01).
 - The merged slice misses placed timing: WNS -85.0 ps against -56 ps (run
   r07), on the txdat column merge, the failed-read serve path and the
   reservation check in the allocation decision.
-- Nothing is routed to the end. The bank's detailed route of run r05 had not
-  finished, so neither level has a fill, GDS, extracted parasitics, routed
-  views or a whole sign-off run, and the slice has no clock tree.
-- The bank misses hold by 206 ps after its global route (run r05): clock
-  branches that cross the macro row were routed round it, and hold repair was
-  left out of the route stage. The tree has to keep gated branches off the
-  macro row.
+- Nothing is routed to the end. The bank's detailed route of run r09 had 335
+  markers after 12 of its 16 passes, most of them in front of the tag macro's
+  read port, where its 523 pins stand on every M4 track. Neither level has a
+  fill, GDS, extracted parasitics, routed views or a whole sign-off run yet,
+  and the slice has no clock tree.
+- The bank misses hold by 82 ps after its global route (run r09; 206 ps in
+  r05). Each clock gate now has a copy for every region that the macros part,
+  so no gated branch is detoured, but shift paths between flip-flops behind
+  two copies of one gate miss hold, since the chains are stitched by the
+  original gates. Hold repair with global-route parasitics gave no result in
+  ten minutes and is left out of the route stage.
 - The top is over its planned size: 59,325 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Storage and its read and
   enable multiplexers dominate; the attempts so far are in run r06.
 - The top's own eight scan chains are not stitched; the bank's four are.
   No scan shift simulation has run on a final netlist.
 - The bank's own mutant draw (`signoff/llc_bank.toml`, drawn from bank modules
-  only) catches 11 of 30 through the slice bench; it is not part of CI.
+  only) catches 12 of 30 through the slice bench (run r09); it is not part
+  of CI.
 - Mutant survivors of the slice's draw: the buffer-live term of a writeback
   buffer's response (`llc_wb_buffers.sv:161`), the writeback arbiter's
   priority mask (`llc_rr_arbiter.sv:29`, an order the specification leaves
