@@ -43,7 +43,7 @@ when the router ends.
      - -81.9
      - global-route estimates; 1 gcell of overflow
    * - detailed route
-     - over 6,000 by the end of pass 12, not finished
+     - over 6,000 at the time of writing, in the 13th of 16 passes
      -
      -
      - 11,429 markers after the first pass, 335 after the twelfth
@@ -64,26 +64,28 @@ Clock tree
 Every macro blocks M1 to M4 and the bank stops at M5, whose tracks run
 north-south. The four pin channels of the data row therefore meet only through
 the row channel under them, and the cells west and east of the tag macro meet
-only above and below it. In run r05 the gated trees of the read path's line
-registers and of the write buffer's beat registers had sinks in several pin
-channels, and the return path's two entry gates had 512 of their registers west
-of the tag macro and 512 east of it. The tree builder balanced each gated net
-as one tree, and ``detours.tcl`` then sent its branches round the macros. Some
-leaves reached their flip-flops through eight buffers and two long detours.
+only above and below it. Placement puts the read path's line registers and the
+write buffer's beat registers into several pin channels, and the return path's
+1,024 entry registers half west and half east of the tag macro. The tree
+builder balances each gated net as one tree, and ``detours.tcl`` then sends
+its branches round the macros. In run r05 some leaves reached their
+flip-flops through eight buffers and two long detours.
 
 The clock stage now gives every clock gate a copy for each region that holds
 its registers, before the tree is built (``flow/stages/clock_gates.tcl``). A
-region is a pin channel, a gap between two macros of a row that is deeper than
-it is wide, or one side of a macro with room on both sides, counted only where
-a gate has registers on both of its sides. A copy for a pin channel stands at
-the channel's mouth in the row channel, and a copy for a side at the centre of
-its registers. The 9 clock gates got 27 copies. The copies have the same
-enable and test enable as their original, so the gating is unchanged.
+region is a pin channel (a gap between two macros of a row that is deeper
+than it is wide) or one side of a macro with room on both sides, counted only
+where a gate has registers on both of its sides. A copy for a pin channel
+stands at the channel's mouth in the row channel, and a copy for a side at the
+centre of its registers. The 9 clock gates got 27 copies. The copies have the
+same enable and test enable as their original, so the gating is unchanged.
 Sign-off's equivalence, which proves clock gates as enables, has not run on
-them yet. The first trial split only the
-pin channels (18 copies). It left the two entry gates' trees round the tag
-macro, whose registers arrived up to 522.7 ps at SS with global-route
-parasitics against a mean of 392.2 ps, and it took 3,395 hold buffers.
+them yet.
+
+The first trial split only the pin channels (18 copies). It left the two entry
+gates' trees round the tag macro, and it took 3,395 hold buffers. In a global
+route with clock nets on M4 and M5 their registers arrived up to 522.7 ps at
+SS against a mean of 392.2 ps.
 
 .. list-table:: Clock at the clock stage, SS, placement estimates
    :header-rows: 1
@@ -113,30 +115,33 @@ parasitics against a mean of 392.2 ps, and it took 3,395 hold buffers.
      - 1,216
      - 8
 
-The global route of the first tree with clock nets on M4 and M5 alone, as in
-r05, took the macro tree's nets round the full M4 of the row channel. The macros' arrival
-at SS spread from 255.2 to 413.3 ps, and their lead over the flip-flops fell
-from 96.4 to 21.7 ps. The bank's clock nets now route on M2 to M5. With
-global-route parasitics the flip-flops then arrive at SS between 308.8 and
-461.7 ps (mean 367.6 ps), against 258.8 to 685.0 ps (mean 366.0 ps) in
-r05, and the macros lead by 110.2 ps.
+The global route of this tree with clock nets on M4 and M5 alone, as in r05,
+took the macro tree's nets round the full M4 of the row channel. The macros'
+arrival at SS spread from 255.2 to 413.3 ps, and their lead over the
+flip-flops fell from 96.4 to 21.7 ps. The bank's clock nets now route on M2 to
+M5. With global-route parasitics the flip-flops then arrive at SS between
+308.8 and 461.7 ps (mean 367.6 ps), against 258.8 to 685.0 ps (mean 366.0 ps)
+in r05, and the macros lead by 110.2 ps.
 
 Hold after the global route
 ---------------------------
 
 With global-route parasitics 902 endpoints missed hold before repair, worst
 -74.3 ps and -12,285 ps in all (r05: -244.6 ps). The worst is a shift path
-between two flip-flops of one clock gate that now sit behind two of its
-copies (``check_q[29]`` to ``data_q[249]`` of a write buffer beat), since the
-chains are stitched by the original gates at placement. On the capture side that
-path also runs through a detour buffer to the original gate, which stayed
-where placement put it, beside the tag macro, and drives 92 ps of wire to the
-root of its own tree. The original should move to the centre of the registers
-it keeps, as its copies do. Hold repair with global-route parasitics ran for
-ten minutes without a result, and at the
-clock stage a hold margin of 40 ps took 5,770 buffers and stopped at the
-resizer's buffer limit (RSZ-0060). The route stage therefore repairs setup
-only, and the hold misses stand.
+between two flip-flops of one clock gate that now sit behind two of its copies
+(``check_q[29]`` to ``data_q[249]`` of a write buffer beat), since the chains
+are stitched by the original gates at placement. On the capture side the path
+also runs through a detour buffer to the original gate, which stayed where
+placement put it, beside the tag macro, and whose output takes 92 ps to reach
+the root of its own tree. The original should move to the centre of the
+registers it keeps, as its copies do.
+
+Hold repair with global-route parasitics ran for ten minutes without a result,
+and at the clock stage a hold margin of 40 ps took 5,770 buffers and stopped at
+the resizer's buffer limit (RSZ-0060). The route stage therefore repairs setup
+only, and the hold misses stand. After setup repair and the incremental route
+the worst of SS and FF was -10.2 ps of setup (-39.8 ps in all) and -81.9 ps of
+hold (-12,363 ps in all).
 
 Report excerpts are in ``runs/r09_reports/``: the clock arrival at the clock
 stage and with global-route parasitics, the clock stage's worst setup path,
