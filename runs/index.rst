@@ -131,7 +131,7 @@ before the clock tree. Overflow is the global router's, where it was run.
      - -39.8
      - -81.9 (SS and FF, global route)
      - 1 gcell
-     - 248 after 14 of 16 passes, not finished
+     - 225 after 15 of 16 passes, not finished
      - 18,438 with macros, clock stage
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,

@@ -43,10 +43,10 @@ when the router ends.
      - -81.9
      - global-route estimates; 1 gcell of overflow
    * - detailed route
-     - over 7,000 at the time of writing, in the 15th of 16 passes
+     - over 7,500 at the time of writing, in the last of 16 passes
      -
      -
-     - 11,429 markers after the first pass, 248 after the 14th
+     - 11,429 markers after the first pass, 225 after the 15th
    * - fill, extraction, stream-out, views, sign-off
      - not reached
      -
@@ -174,9 +174,9 @@ a channel mouth. The router's passes and their markers were:
 
 ::
 
-   pass      0      1      2      3      4      5      6     7     8     9    10    11    12    13
-   markers  11,429  3,600  3,518  1,905  1,361  1,127  1,060  816   761   580   390   335   259   248
-   minutes  14.0   13.5    8.4    7.0    4.5    3.6    3.2   3.3   5.1   7.2  10.0  11.7  13.8  12.3
+   pass      0      1      2      3      4      5      6     7     8     9    10    11    12    13    14
+   markers  11,429  3,600  3,518  1,905  1,361  1,127  1,060  816   761   580   390   335   259   248   225
+   minutes  14.0   13.5    8.4    7.0    4.5    3.6    3.2   3.3   5.1   7.2  10.0  11.7  13.8  12.3  10.6
 
 The passes slow down as the markers gather in that corner: after the tenth
 pass, 349 of the 390 markers lie in it. The markers left at the end stand as a miss of

@@ -55,8 +55,8 @@ size (run r01).
 - The merged slice misses placed timing: WNS -85.0 ps against -56 ps (run
   r07), on the txdat column merge, the failed-read serve path and the
   reservation check in the allocation decision.
-- Nothing is routed to the end. The bank's detailed route of run r09 had 248
-  markers after 14 of its 16 passes, most of them in front of the tag macro's
+- Nothing is routed to the end. The bank's detailed route of run r09 had 225
+  markers after 15 of its 16 passes, most of them in front of the tag macro's
   read port, where its 523 pins stand on every M4 track. Neither level has a
   fill, GDS, extracted parasitics, routed views or a whole sign-off run yet,
   and the slice has no clock tree.
