@@ -19,7 +19,8 @@ channels, tag and check-bit macros and the logic in the row by the spine edge.
 
 The state of the work: both levels are synthesized and placed at full size at
 1.111 ns, and both have stitched scan chains, a clock tree and a global
-route. Nothing is routed to the end and nothing is signed off.
+route. The bank was in its detailed route at the time of writing (run r09).
+Nothing is routed to the end and nothing is signed off.
 
 ## Targets and results
 
@@ -42,7 +43,8 @@ estimate.
 | slice placed setup WNS / TNS, SS | WNS at least -56 ps | -405.0 ps / -233.0 ns, with the bank's clock-tree views (r07 read -85.0 ps on views that left bank-to-top paths untimed) | run r10, cd8134e |
 | slice clock skew across the bank edges, SS / FF | no target | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10, cd8134e |
 | slice global-route overflow | none | none (layer adjustment 0.10), clock-tree database before timing repair | run r10, cd8134e |
-| bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
+| bank after global route, worst of SS and FF | setup and hold met | setup -10.2 ps, hold -81.9 ps, 1 gcell of overflow | run r09, 3f53d86 |
+| bank clock arrival at the flip-flops, SS, global route | | 308.8 to 461.7 ps, macros 110.2 ps ahead | run r09, 3f53d86 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, 7cb16a6 |
@@ -56,21 +58,21 @@ size (run r01).
 - The merged slice misses placed timing. Run r07 read -85.0 ps on the txdat
   column merge, the failed-read serve path and the reservation check, and
   run r10, with bank views that time the bank-to-top paths, reads -405.0 ps.
-- Nothing is routed to the end. The bank's detailed route of run r05 had not
-  finished, so neither level has a fill, GDS, extracted parasitics, routed
-  views or a whole sign-off run.
-- The bank misses hold by 206 ps after its global route (run r05): clock
-  branches that cross the macro row were routed round it, and hold repair was
-  left out of the route stage. The tree has to keep gated branches off the
-  macro row.
+- Nothing is routed to the end. The bank's detailed route of run r09 had 225
+  markers after 15 of its 16 passes, most of them in front of the tag macro's
+  read port, where its 523 pins stand on every M4 track. Neither level has a
+  fill, GDS, extracted parasitics, routed views or a whole sign-off run yet.
+- The bank misses hold by 82 ps after its global route (run r09; 206 ps in
+  r05). Each clock gate now has a copy for every region that the macros part,
+  so no gated branch is detoured, but shift paths between flip-flops behind
+  two copies of one gate miss hold, since the chains are stitched by the
+  original gates. Hold repair with global-route parasitics gave no result in
+  ten minutes and is left out of the route stage.
 - The top is over its planned size: 59,325 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Storage and its read and
   enable multiplexers dominate; the attempts so far are in run r06.
 - The top's eight scan chains and the bank's four are stitched and traced at
   placement (run r10). No scan shift simulation has run on a final netlist.
-- The slice misses setup by 405 ps after placement on the bank status path
-  from `u_bank0/sts_id` to the request queue's line bits, which the bank's
-  clock-tree views time and its placed views did not (run r10).
 - The bank's own mutant draw (`signoff/llc_bank.toml`, bank modules only) runs
   through the slice bench's twelve runs, in CI. Three of its
   survivors change only the bank's `rd_` and `sts_` outputs in cycles without
