@@ -57,7 +57,10 @@ on the status port in cycle 7. The txdat arbiter schedules the return from that
 status and pops the bank's return FIFO in cycle 8, which places beat 0 on the
 bank's ``rd_`` port in cycle 10. Because the return is known three cycles ahead,
 the column-merge and crossbar selects come from registers, and cycle 10 holds
-only wires and multiplexers.
+only wires and multiplexers. Each bank's select has its own register for every
+32-bit group of the beat, placed by that group's gates. Each column's sum is
+a net of its own, which runs straight to the txdat output register in the
+middle of the spine.
 
 The spine command register holds one lookup and one miss-status command, each
 with its bank number, and the command register of each bank selects between

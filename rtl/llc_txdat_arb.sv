@@ -258,18 +258,39 @@ module llc_txdat_arb
   end
 
   // column merge of bank k and k+4, then the four columns
-  logic [3:0][BEAT_WIDTH-1:0] column_data;
-  logic [BEAT_WIDTH-1:0]      return_data;
-  logic                       return_valid;
-  logic                       return_beat;
-  logic                       return_err;
+  // Every bank's select has its own register for each 32-bit group, which
+  // placement puts by that group's gates, so no select is buffered along the
+  // spine. keep stops synthesis from merging the copies. The column sums are
+  // kept as nets, so that mapping cannot fold the merge into one AND-OR chain
+  // that passes every column on its way to the txdat register.
+  localparam int GROUP_WIDTH = 32;
+  localparam int GROUPS = BEAT_WIDTH / GROUP_WIDTH;
+
+  (* keep *) logic [3:0][BEAT_WIDTH-1:0] column_data;
+  logic [BEAT_WIDTH-1:0]                 return_data;
+  logic                                  return_valid;
+  logic                                  return_beat;
+  logic                                  return_err;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    assign column_data[c] = ({BEAT_WIDTH{stage3.bank[c]}} & rd_data[c])
-                            | ({BEAT_WIDTH{stage3.bank[c + 4]}} & rd_data[c + 4]);
+    for (genvar g = 0; g < GROUPS; g++) begin : g_group
+      logic north_select;
+      logic south_select;
+
+      (* keep *)
+      always_ff @(posedge clk) begin
+        north_select <= stage2.bank[c];
+        south_select <= stage2.bank[c + 4];
+      end
+
+      assign column_data[c][GROUP_WIDTH*g +: GROUP_WIDTH] =
+        ({GROUP_WIDTH{north_select}} & rd_data[c][GROUP_WIDTH*g +: GROUP_WIDTH])
+        | ({GROUP_WIDTH{south_select}} & rd_data[c + 4][GROUP_WIDTH*g +: GROUP_WIDTH]);
+    end
   end
 
   assign return_data = column_data[0] | column_data[1] | column_data[2] | column_data[3];
+
   assign return_valid = |(stage3.bank & rd_valid);
   assign return_beat = |(stage3.bank & rd_beat);
   assign return_err = |(stage3.bank & rd_err);
