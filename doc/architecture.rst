@@ -266,7 +266,10 @@ before the data reaches the crossbar (see the Pipeline chapter).
 
 The error beats of failed reads share the line buffers' slot at the arbiter
 and go ahead of fill data, since they are rare. They select no line buffer, so
-their data is zero. Each writeback buffer keeps one error bit per beat,
+their data is zero. The queue offers them from a register, which it loads with
+the oldest failed read. A read that fails is therefore offered two cycles after
+its status, and the offer is withdrawn for the cycle after each beat is taken,
+in which a beat from a line buffer may be sent. Each writeback buffer keeps one error bit per beat,
 set when the bank returns that evict beat with ``rd_err``. Both sources delay
 their error bits like their data, three cycles after the arbiter's
 acknowledge, and the bits are ORed into the flit's ``err`` ahead of the txdat

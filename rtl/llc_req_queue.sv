@@ -94,6 +94,8 @@ module llc_req_queue
   logic [QUEUE_DEPTH-1:0]  failed;
   logic [QUEUE_DEPTH-1:0]  fail_second;
   logic [QUEUE_DEPTH-1:0]  fail_pending;
+  logic [QUEUE_DEPTH-1:0]  fail_choice;
+  logic [RID_WIDTH-1:0]    fail_choice_rid;
   logic [QUEUE_DEPTH-1:0]  fail_select;
   logic [QUEUE_DEPTH-1:0]  fail_done;
   logic [QUEUE_DEPTH-1:0]  issue_free;
@@ -238,24 +240,46 @@ module llc_req_queue
   assign respond_select = respond_pending & (~respond_pending + QUEUE_DEPTH'(1));
   assign respond_valid = respond_pending != '0;
 
-  assign fail_pending = valid & failed;
-  assign fail_select = fail_pending & (~fail_pending + QUEUE_DEPTH'(1));
-  assign fail_request = fail_pending != '0;
-  assign fail_beat = |(fail_select & fail_second);
-  assign fail_done = fail_ack ? fail_select & fail_second : '0;
-
   always_comb begin
     respond_rid = '0;
-    fail_rid = '0;
     for (int q = 0; q < QUEUE_DEPTH; q++) begin
       if (respond_select[q]) begin
         respond_rid = respond_rid | rid[q];
       end
-      if (fail_select[q]) begin
-        fail_rid = fail_rid | rid[q];
+    end
+  end
+
+  // error beats of failed reads
+  // The oldest-slot choice is registered, so the serve arbiters see the request
+  // from a register. An entry's state lags its register by a cycle, so the
+  // request drops for the cycle after each beat is taken.
+  assign fail_pending = valid & failed;
+  assign fail_choice = fail_pending & (~fail_pending + QUEUE_DEPTH'(1));
+
+  always_comb begin
+    fail_choice_rid = '0;
+    for (int q = 0; q < QUEUE_DEPTH; q++) begin
+      if (fail_choice[q]) begin
+        fail_choice_rid = fail_choice_rid | rid[q];
       end
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      fail_request <= 1'b0;
+    end else begin
+      fail_request <= (fail_pending != '0) & ~fail_ack;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fail_select <= fail_choice;
+    fail_rid <= fail_choice_rid;
+    fail_beat <= |(fail_choice & fail_second);
+  end
+
+  assign fail_done = fail_ack ? fail_select & fail_second : '0;
 
   // merges and configuration requests leave the queue at issue
   assign issue_free = (issue_valid && !issue_lookup) ? issue_select : '0;
