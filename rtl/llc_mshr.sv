@@ -180,8 +180,6 @@ module llc_mshr
   logic [BANKS-1:0]   alloc_bank;
   logic [BANKS-1:0]   hold_bank;
   logic [ENTRIES-1:0] free_entry;
-  logic [ENTRIES-1:0] free_after;
-  logic [ENTRIES-1:0] free_rest;
   logic               free_one;
   logic               free_two;
   logic               free_three;
@@ -197,11 +195,6 @@ module llc_mshr
   logic [QUEUE_DEPTH-1:0] held_request;
 
   assign free_entry = ~live & (live + ENTRIES'(1));
-  assign free_after = ~live & ~free_entry;
-  assign free_rest = free_after & ~(free_after & (~free_after + ENTRIES'(1)));
-  assign free_one = free_entry != '0;
-  assign free_two = free_after != '0;
-  assign free_three = free_rest != '0;
 
   // while a reservation stands, another request may take an entry only if one
   // stays free for the holder
@@ -594,6 +587,57 @@ module llc_mshr
   end
 
   assign retire_any = retire != '0;
+
+  // free entries
+  // The flags for one, two and three free entries are counted a cycle ahead from
+  // the entries that do not retire and this cycle's allocation, so the
+  // allocation decision and the reservation check read them from registers.
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+
+  logic [ENTRIES-1:0]     free_later;
+  logic [COUNT_WIDTH-1:0] free_next;
+
+  assign free_later = ~live | retire;
+
+  always_comb begin
+    free_next = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_next = free_next + COUNT_WIDTH'(free_later[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_one <= 1'b1;
+      free_two <= 1'b1;
+      free_three <= 1'b1;
+    end else if (alloc_valid) begin
+      free_one <= free_next > COUNT_WIDTH'(1);
+      free_two <= free_next > COUNT_WIDTH'(2);
+      free_three <= free_next > COUNT_WIDTH'(3);
+    end else begin
+      free_one <= free_next > COUNT_WIDTH'(0);
+      free_two <= free_next > COUNT_WIDTH'(1);
+      free_three <= free_next > COUNT_WIDTH'(2);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // flags against the entries, from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset) begin
+      free_flags_match: assert (free_one == ($countones(~live) > 0)
+                                && free_two == ($countones(~live) > 1)
+                                && free_three == ($countones(~live) > 2))
+        else $error("free-entry flags differ from the live entries");
+    end
+  end
+`endif
 
   // victim beats of a zero-mask miss go straight to their writeback buffer
   always_comb begin
