@@ -35,8 +35,17 @@ proc load_insts {net} {
   return $insts
 }
 
+# A register's output also feeds the scan-in of the next flop of its chain, or
+# the chain's scan-out buffer. Neither is part of the link.
 proc next_link_cell {net from} {
-  set loads [load_insts $net]
+  set loads {}
+  foreach inst [load_insts $net] {
+    set scan_in [$inst findITerm SI]
+    if {($scan_in ne "NULL" && [$scan_in getNet] eq $net) || [string match scan_out_buffer_* [$inst getName]]} {
+      continue
+    }
+    lappend loads $inst
+  }
   if {[llength $loads] != 1} {
     error "feedthrough: a net after [$from getName] has [llength $loads] loads, expected one"
   }
