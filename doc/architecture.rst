@@ -264,15 +264,22 @@ the line buffers, writeback data and configuration read data, one beat a cycle.
 A hit's return is scheduled when the bank reports the hit, several cycles
 before the data reaches the crossbar (see the Pipeline chapter).
 
+Each miss-status entry's request to serve a beat from its line buffer comes
+from a register. It is raised in the cycle after the fill beat that it needs
+has been written, or after a merged read adds a requester, and an entry whose
+beat is taken requests its next beat in the following cycle without a gap.
+
 The error beats of failed reads share the line buffers' slot at the arbiter
 and go ahead of fill data, since they are rare. They select no line buffer, so
 their data is zero. The queue offers them from a register, which it loads with
 the oldest failed read. A read that fails is therefore offered two cycles after
 its status, and the offer is withdrawn for the cycle after each beat is taken,
-in which a beat from a line buffer may be sent. Each writeback buffer keeps one error bit per beat,
-set when the bank returns that evict beat with ``rd_err``. Both sources delay
-their error bits like their data, three cycles after the arbiter's
-acknowledge, and the bits are ORed into the flit's ``err`` ahead of the txdat
+in which a beat from a line buffer may be sent.
+
+Each writeback buffer keeps one error bit per beat, set when the bank returns
+that evict beat with ``rd_err``. The failed reads' error bits and the
+writeback buffers' are delayed like their data, three cycles after the
+arbiter's acknowledge, and are ORed into the flit's ``err`` ahead of the txdat
 port register. A dirty line with an uncorrectable error therefore reaches
 memory marked as poisoned.
 

@@ -340,7 +340,12 @@ module llc_mshr
   logic [ENTRIES-1:0]                  evict_want;
   logic [ENTRIES-1:0]                  command_eligible;
   logic [ENTRIES-1:0]                  hold_want;
+  logic                                merge_write;
+  logic [ENTRIES-1:0]                  merge_write_entry;
+  logic [RID_WIDTH-1:0]                merge_write_rid;
   logic [ENTRIES-1:0]                  serve_want;
+  logic [ENTRIES-1:0]                  serve_next;
+  logic [ENTRIES-1:0]                  serve_offer;
   logic [ENTRIES-1:0]                  retire;
   logic [ENTRIES-1:0]                  data_hit;
   logic [ENTRIES-1:0]                  wb_select;
@@ -358,6 +363,20 @@ module llc_mshr
   logic [ENTRIES-1:0]                  serve_stage2;
   logic                                serve_beat1;
   logic                                serve_beat2;
+
+  // merges, registered for the requester write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_write <= 1'b0;
+    end else begin
+      merge_write <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_write_entry <= merge_entry;
+    merge_write_rid <= merge_rid;
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                                      entry_live;
@@ -421,6 +440,8 @@ module llc_mshr
                         & (~need_evict | evict_sent) & ~write_sent;
     assign serve_want[e] = entry_live & read & (serve_count != serve_target)
                            & beat_in[serve_count[0]];
+    assign serve_next[e] = entry_live & read & (serve_count + 4'd1 != serve_target)
+                           & beat_in[~serve_count[0]];
 
     // a held bank takes no lookups, so a command on it needs no spare credit or slot
     assign credit_ok = bank_hold[bank] ? command_ready[bank] : command_spare[bank];
@@ -545,13 +566,27 @@ module llc_mshr
       end
     end
 
+    // A merged requester is written in the cycle after its merge, when the count
+    // already includes it. Its slot is read at the earliest in the cycle after that.
     for (genvar s = 1; s < MERGE_SLOTS; s++) begin : g_slot
       always_ff @(posedge clk) begin
-        if (merge_valid && merge_entry[e] && requester_count == 3'(s)) begin
-          requester[s] <= merge_rid;
+        if (merge_write && merge_write_entry[e] && requester_count == 3'(s + 1)) begin
+          requester[s] <= merge_write_rid;
         end
       end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset) begin
+        merged_slot_written: assert (!(entry_ack && serve_select[e] && merge_write
+                                       && merge_write_entry[e]
+                                       && requester_count == {1'b0, serve_count[2:1]} + 3'd1))
+          else $error("entry %0d serves requester slot %0d in the cycle it is written", e,
+                      serve_count[2:1]);
+      end
+    end
+`endif
 
     // line buffer, two gated beats written from the rxdat register
     for (genvar k = 0; k < 2; k++) begin : g_beat
@@ -623,7 +658,7 @@ module llc_mshr
   end
 
 `ifndef SYNTHESIS
-  // flags against the entries, from the first reset on
+  // registered flags and requests against the entries, from the first reset on
   logic reset_seen = 1'b0;
 
   always @(posedge clk) begin
@@ -635,6 +670,8 @@ module llc_mshr
                                 && free_two == ($countones(~live) > 1)
                                 && free_three == ($countones(~live) > 2))
         else $error("free-entry flags differ from the live entries");
+      serve_offer_wanted: assert ((serve_offer & ~serve_want) == '0)
+        else $error("serve request of an entry with no beat to serve");
     end
   end
 `endif
@@ -845,6 +882,20 @@ module llc_mshr
   end
 
   // read data to requesters
+  // The serve requests come from registers, so the txdat arbiter sees them
+  // early. Each is counted a cycle ahead: an entry whose beat is taken offers
+  // its next beat, and a beat that arrives or a read that merges raises the
+  // request a cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      serve_offer <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        serve_offer[e] <= (entry_ack && serve_select[e]) ? serve_next[e] : serve_want[e];
+      end
+    end
+  end
+
   logic [RID_WIDTH-1:0] entry_rid;
   logic                 entry_beat;
   logic                 fail_stage1;
@@ -855,12 +906,12 @@ module llc_mshr
   ) u_serve_arbiter (
     .clk    (clk),
     .reset  (reset),
-    .request(serve_want),
+    .request(serve_offer),
     .advance(entry_ack),
     .grant  (serve_select)
   );
 
-  assign serve_request = serve_want != '0 || fail_request;
+  assign serve_request = serve_offer != '0 || fail_request;
   assign fail_ack = serve_ack & fail_request;
   assign entry_ack = serve_ack & ~fail_request;
 
