@@ -195,8 +195,12 @@ module llc_txdat_arb
   assign config_ack = other_go & config_request;
   assign wb_ack = other_go & ~config_request & wb_request;
   assign serve_ack = other_go & ~config_request & ~wb_request & serve_request;
-  assign block_new = other_want & other_first;
   assign credit_spend = pick_txdat | other_go;
+
+  // The block comes from the flag alone, so the bank pick does not wait on the
+  // other sources' requests. Every such request stays up until it is taken, and
+  // a flag left by one that drops while credits are there is cleared a cycle later.
+  assign block_new = other_first & credit_ok;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -205,6 +209,8 @@ module llc_txdat_arb
       other_first <= 1'b0;
     end else if (other_want) begin
       other_first <= 1'b1;
+    end else if (credit_ok) begin
+      other_first <= 1'b0;
     end
   end
 
