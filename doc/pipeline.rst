@@ -222,4 +222,4 @@ The workload run (``+test=workload`` of ``make bench``) mixes, in every 20
 requests, 9 read hits, 9 dirty victim writes that hit, one clean victim hit and
 one read miss that displaces only clean lines, so that lookups, txdat beats and
 rxdat beats are one to one. Over its steady window it measured 97% lookups, 97%
-txdat and 97% rxdat of their peaks (``make bench`` on commit ``831732a``).
+txdat and 97% rxdat of their peaks (``make bench`` on commit ``827620b``).

@@ -123,9 +123,51 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,006 with macros
 
+   * - r08
+     - slice
+     - 1fe340f (RTL of 9e85090)
+     - placement
+     - -92.6
+     - -52,326
+     - +35.8
+     - not run
+     - not run
+     - 218,427 with macros
+   * - r08
+     - bank
+     - 1fe340f
+     - placement
+     - +22.1
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - 18,193 with macros
+   * - r09
+     - slice
+     - 1f5c0ea
+     - placement
+     - -127.3
+     - -24,258
+     - +36.2
+     - not run
+     - not run
+     - 218,384 with macros
+   * - r10
+     - slice
+     - 827620b
+     - placement, running at the time of writing
+     - not known
+     - not known
+     - not known
+     - not run
+     - not run
+     - not known
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
-``r06_top_size.rst``, ``r07_merged_place.rst``.
+``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
+(runs r08 to r10).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

@@ -29,16 +29,16 @@ estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 831732a |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, 831732a |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 831732a |
-| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 831732a |
-| mutants caught | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `make bench`, 831732a |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 827620b |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, 827620b |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 827620b |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 827620b |
+| mutants caught | 85% of 30, 70% of 20 (control) | 29 of 30, 18 of 20 | `make bench`, 827620b |
 | protocol model check | no error | no error, 488 k and 254 k states | `make model`, 50ae46c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
-| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -85.0 ps / -39.1 ns (-16.4 ps before the protocol changes, r04b) | run r07, 831732a |
+| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +22.1 ps / 0 | run r08, 1fe340f |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -127.3 ps / -24.3 ns (r08: -92.6 ps / -52.3 ns; r07: -85.0 ps / -39.1 ns) | run r09, 1f5c0ea |
 | bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
@@ -50,9 +50,13 @@ size (run r01).
 
 ## Open
 
-- The merged slice misses placed timing: WNS -85.0 ps against -56 ps (run
-  r07), on the txdat column merge, the failed-read serve path and the
-  reservation check in the allocation decision.
+- The slice misses placed timing: WNS -127.3 ps against -56 ps (run r09).
+  The column merge and the reservation check no longer fail. The loop from
+  the other txdat sources' requests through the txdat slot arbitration back
+  into the miss-status serve registers is worst, followed by the queue's
+  miss-status compares and the issue decision (about -80 ps). Run r10, with
+  the block on new bank lines taken from a register, had not finished when
+  this was written.
 - Nothing is routed to the end. The bank's detailed route of run r05 had not
   finished, so neither level has a fill, GDS, extracted parasitics, routed
   views or a whole sign-off run, and the slice has no clock tree.
@@ -67,10 +71,11 @@ size (run r01).
   No scan shift simulation has run on a final netlist.
 - The bank's own mutant draw (`signoff/llc_bank.toml`, drawn from bank modules
   only) catches 11 of 30 through the slice bench; it is not part of CI.
-- Mutant survivors of the slice's draw: the buffer-live term of a writeback
-  buffer's response (`llc_wb_buffers.sv:161`), the writeback arbiter's
+- Mutant survivors of the slice's draw at 827620b: the writeback arbiter's
   priority mask (`llc_rr_arbiter.sv:29`, an order the specification leaves
-  free) and the fill match of a data beat (`llc_mshr.sv:457`).
+  free), the fill match of a data beat (`llc_mshr.sv:471`) and the
+  reservation's keep term stuck at 0 (`llc_req_queue.sv:320`). The draw
+  follows the RTL, so it differs from the one at 831732a.
 - The bench's starvation case and miss-reservation case pass with the
   reservation's turn-away removed, so they do not catch its loss; the
   pipeline model does.
