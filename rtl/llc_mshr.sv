@@ -180,8 +180,6 @@ module llc_mshr
   logic [BANKS-1:0]   alloc_bank;
   logic [BANKS-1:0]   hold_bank;
   logic [ENTRIES-1:0] free_entry;
-  logic [ENTRIES-1:0] free_after;
-  logic [ENTRIES-1:0] free_rest;
   logic               free_one;
   logic               free_two;
   logic               free_three;
@@ -197,11 +195,6 @@ module llc_mshr
   logic [QUEUE_DEPTH-1:0] held_request;
 
   assign free_entry = ~live & (live + ENTRIES'(1));
-  assign free_after = ~live & ~free_entry;
-  assign free_rest = free_after & ~(free_after & (~free_after + ENTRIES'(1)));
-  assign free_one = free_entry != '0;
-  assign free_two = free_after != '0;
-  assign free_three = free_rest != '0;
 
   // while a reservation stands, another request may take an entry only if one
   // stays free for the holder
@@ -347,7 +340,12 @@ module llc_mshr
   logic [ENTRIES-1:0]                  evict_want;
   logic [ENTRIES-1:0]                  command_eligible;
   logic [ENTRIES-1:0]                  hold_want;
+  logic                                merge_write;
+  logic [ENTRIES-1:0]                  merge_write_entry;
+  logic [RID_WIDTH-1:0]                merge_write_rid;
   logic [ENTRIES-1:0]                  serve_want;
+  logic [ENTRIES-1:0]                  serve_next;
+  logic [ENTRIES-1:0]                  serve_offer;
   logic [ENTRIES-1:0]                  retire;
   logic [ENTRIES-1:0]                  data_hit;
   logic [ENTRIES-1:0]                  wb_select;
@@ -365,6 +363,20 @@ module llc_mshr
   logic [ENTRIES-1:0]                  serve_stage2;
   logic                                serve_beat1;
   logic                                serve_beat2;
+
+  // merges, registered for the requester write
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      merge_write <= 1'b0;
+    end else begin
+      merge_write <= merge_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    merge_write_entry <= merge_entry;
+    merge_write_rid <= merge_rid;
+  end
 
   for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
     logic                                      entry_live;
@@ -428,6 +440,8 @@ module llc_mshr
                         & (~need_evict | evict_sent) & ~write_sent;
     assign serve_want[e] = entry_live & read & (serve_count != serve_target)
                            & beat_in[serve_count[0]];
+    assign serve_next[e] = entry_live & read & (serve_count + 4'd1 != serve_target)
+                           & beat_in[~serve_count[0]];
 
     // a held bank takes no lookups, so a command on it needs no spare credit or slot
     assign credit_ok = bank_hold[bank] ? command_ready[bank] : command_spare[bank];
@@ -552,13 +566,27 @@ module llc_mshr
       end
     end
 
+    // A merged requester is written in the cycle after its merge, when the count
+    // already includes it. Its slot is read at the earliest in the cycle after that.
     for (genvar s = 1; s < MERGE_SLOTS; s++) begin : g_slot
       always_ff @(posedge clk) begin
-        if (merge_valid && merge_entry[e] && requester_count == 3'(s)) begin
-          requester[s] <= merge_rid;
+        if (merge_write && merge_write_entry[e] && requester_count == 3'(s + 1)) begin
+          requester[s] <= merge_write_rid;
         end
       end
     end
+
+`ifndef SYNTHESIS
+    always @(posedge clk) begin
+      if (!reset) begin
+        merged_slot_written: assert (!(entry_ack && serve_select[e] && merge_write
+                                       && merge_write_entry[e]
+                                       && requester_count == {1'b0, serve_count[2:1]} + 3'd1))
+          else $error("entry %0d serves requester slot %0d in the cycle it is written", e,
+                      serve_count[2:1]);
+      end
+    end
+`endif
 
     // line buffer, two gated beats written from the rxdat register
     for (genvar k = 0; k < 2; k++) begin : g_beat
@@ -594,6 +622,59 @@ module llc_mshr
   end
 
   assign retire_any = retire != '0;
+
+  // free entries
+  // The flags for one, two and three free entries are counted a cycle ahead from
+  // the entries that do not retire and this cycle's allocation, so the
+  // allocation decision and the reservation check read them from registers.
+  localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
+
+  logic [ENTRIES-1:0]     free_later;
+  logic [COUNT_WIDTH-1:0] free_next;
+
+  assign free_later = ~live | retire;
+
+  always_comb begin
+    free_next = '0;
+    for (int e = 0; e < ENTRIES; e++) begin
+      free_next = free_next + COUNT_WIDTH'(free_later[e]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      free_one <= 1'b1;
+      free_two <= 1'b1;
+      free_three <= 1'b1;
+    end else if (alloc_valid) begin
+      free_one <= free_next > COUNT_WIDTH'(1);
+      free_two <= free_next > COUNT_WIDTH'(2);
+      free_three <= free_next > COUNT_WIDTH'(3);
+    end else begin
+      free_one <= free_next > COUNT_WIDTH'(0);
+      free_two <= free_next > COUNT_WIDTH'(1);
+      free_three <= free_next > COUNT_WIDTH'(2);
+    end
+  end
+
+`ifndef SYNTHESIS
+  // registered flags and requests against the entries, from the first reset on
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset) begin
+      free_flags_match: assert (free_one == ($countones(~live) > 0)
+                                && free_two == ($countones(~live) > 1)
+                                && free_three == ($countones(~live) > 2))
+        else $error("free-entry flags differ from the live entries");
+      serve_offer_wanted: assert ((serve_offer & ~serve_want) == '0)
+        else $error("serve request of an entry with no beat to serve");
+    end
+  end
+`endif
 
   // victim beats of a zero-mask miss go straight to their writeback buffer
   always_comb begin
@@ -801,6 +882,20 @@ module llc_mshr
   end
 
   // read data to requesters
+  // The serve requests come from registers, so the txdat arbiter sees them
+  // early. Each is counted a cycle ahead: an entry whose beat is taken offers
+  // its next beat, and a beat that arrives or a read that merges raises the
+  // request a cycle later.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      serve_offer <= '0;
+    end else begin
+      for (int e = 0; e < ENTRIES; e++) begin
+        serve_offer[e] <= (entry_ack && serve_select[e]) ? serve_next[e] : serve_want[e];
+      end
+    end
+  end
+
   logic [RID_WIDTH-1:0] entry_rid;
   logic                 entry_beat;
   logic                 fail_stage1;
@@ -811,12 +906,12 @@ module llc_mshr
   ) u_serve_arbiter (
     .clk    (clk),
     .reset  (reset),
-    .request(serve_want),
+    .request(serve_offer),
     .advance(entry_ack),
     .grant  (serve_select)
   );
 
-  assign serve_request = serve_want != '0 || fail_request;
+  assign serve_request = serve_offer != '0 || fail_request;
   assign fail_ack = serve_ack & fail_request;
   assign entry_ack = serve_ack & ~fail_request;
 

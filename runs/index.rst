@@ -123,6 +123,47 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 219,006 with macros
 
+   * - r08
+     - slice
+     - 1fe340f (RTL of 9e85090)
+     - placement
+     - -92.6
+     - -52,326
+     - +35.8
+     - not run
+     - not run
+     - 218,427 with macros
+   * - r08
+     - bank
+     - 1fe340f
+     - placement
+     - +22.1
+     - 0
+     - +11.2
+     - not run
+     - not run
+     - 18,193 with macros
+   * - r08b
+     - slice
+     - 1f5c0ea
+     - placement
+     - -127.3
+     - -24,258
+     - +36.2
+     - not run
+     - not run
+     - 218,384 with macros
+   * - r08c
+     - slice
+     - 827620b
+     - placement, running at the time of writing
+     - not known
+     - not known
+     - not known
+     - not run
+     - not run
+     - not known
+
    * - r09
      - bank
      - 3f53d86
@@ -147,8 +188,8 @@ before the clock tree. Overflow is the global router's, where it was run.
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
-``r06_top_size.rst``, ``r07_merged_place.rst``, ``r09_bank_route.rst``,
-``r10_slice_route.rst``.
+``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
+(runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
@@ -157,6 +198,7 @@ names through synthesis. Run r03b is ``make llc_slice-place`` on the committed
 RTL; its worst paths are the same feedthrough outputs as in r03. The bank worst
 path is the same tag-compare path, 32 ps shorter in slack. Run r10 times the
 placement of r07 with the bank's clock-tree views, which r07's placed views
-left out on every bank-to-top path.
+left out on every bank-to-top path. Runs r08 to r08c used placed bank views
+too, so their figures leave out the bank-to-top paths.
 Run r09 is the bank with a clock gate copy for each region that the macros
 part and clock nets on M2 to M5, up to its detailed route.
