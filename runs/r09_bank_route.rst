@@ -182,6 +182,12 @@ The passes slow down as the markers gather in that corner: after the tenth
 pass, 349 of the 390 markers lie in it. The markers left at the end stand as a miss of
 the routing check.
 
+The router's process ended during the 16th pass, at 197 markers, when the
+session that ran it closed, and no routed database was written. The same
+clock-tree database (the clock stage rerun on the merged flow gave the same
++10.9 ps and +10.0 ps and 18,438 um2) was routed again with ``make
+llc_bank-final`` on 8 threads, as run r09b.
+
 Sign-off
 --------
 
@@ -208,8 +214,10 @@ synthesized netlist while the router worked.
      - fail
      - 12 of 30 caught (40%, at least 85%), 2 more proved equivalent
 
-The mutant score is that of the bank's own draw through the slice bench, and
-is worked on apart from this run.
+The mutant score is that of the bank's own draw through the slice bench with
+the bank's design file running one bench run. With all twelve runs and the new
+cases of commits ``4b26fa9`` to ``67dfdfe`` the same draw catches 27 of 30 and
+passes.
 
 Not done in this run: the end of the detailed route, fill, extraction, GDS,
 the routed bank's views, the whole sign-off run (equivalence of the clock
