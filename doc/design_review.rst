@@ -135,7 +135,7 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        in the spine with its repeaters.
      - global-route congestion map and overflow count of the first placed
        slice, recorded in ``runs/``
-     - trial global route of the placed slice (run r03, scratch): no overflow after 11 extra iterations, M4 28% and M6 11% used; not yet a flow stage
+     - global route of the slice with its clock tree (run r10, route stage): no overflow at a layer adjustment of 0.10 (7,628 gcells at 0.25), hot spot in the middle 30 um of the spine; the detailed route has not run, so the routed figures are still open
    * - DR-11
      - A mesh port net runs about 150 um of M7 over a bank to the spine. With
        the pin load the pin sees about 95 ps, within the 100 ps of A0 and
