@@ -18,90 +18,115 @@ The placed bank (run r02b): data macros in mirrored pairs facing their pin
 channels, tag and check-bit macros and the logic in the row by the spine edge.
 
 The state of the work: both levels are synthesized and placed at full size at
-1.111 ns, and both have stitched scan chains, a clock tree and a global
-route. The bank was in its detailed route at the time of writing (run r09).
-Nothing is routed to the end and nothing is signed off.
+1.111 ns with stitched scan chains. The bank has a clock tree by region and a
+global route, and its detailed route was running when these figures were
+written. The slice has its clock trunk, hold repair and a global route
+without overflow, but misses setup by 405 ps. Nothing is routed to the end
+and nothing is signed off. The figures below are from commit `b66b81d` unless
+a row names another.
 
 ## Targets and results
 
-Figures come from the runs named, on the commit given. Runs are described in
-`runs/`; SRAM timing rests on the macros' typical-only views and is an
-estimate.
+Figures come from the runs named. Runs are described in `runs/`; SRAM timing
+rests on the macros' typical-only views and is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 831732a |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, 831732a |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 831732a |
-| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 831732a |
-| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants`, 67dfdfe |
-| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `signoff run signoff/llc_bank.toml --only lock,design,bench,mutants`, 67dfdfe |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, b66b81d |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, b66b81d |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, b66b81d |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, b66b81d |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, b66b81d |
+| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `make bench-bank`, b66b81d |
 | protocol model check | no error | no error, 488 k and 254 k states | `make model`, 50ae46c |
-| bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
+| bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r09, 3f53d86 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
-| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -405.0 ps / -233.0 ns, with the bank's clock-tree views (r07 read -85.0 ps on views that left bank-to-top paths untimed) | run r10, cd8134e |
-| slice clock skew across the bank edges, SS / FF | no target | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10, cd8134e |
-| slice global-route overflow | none | none (layer adjustment 0.10), clock-tree database before timing repair | run r10, cd8134e |
+| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +22.1 ps / 0 | runs r08 and r09, 1fe340f and 3f53d86 |
+| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | -405.0 ps / -233.0 ns | run r10, RTL of cd8134e |
+| slice placed setup WNS, SS, bank outputs untimed | | -92.6 ps (r08), -127.3 ps (r08b) | runs r08 and r08b, 1fe340f and 1f5c0ea |
+| bank clock, SS, global route | macros about 100 ps ahead | flip-flops 308.8 to 461.7 ps, macros 110.2 ps ahead | run r09, 3f53d86 |
 | bank after global route, worst of SS and FF | setup and hold met | setup -10.2 ps, hold -81.9 ps, 1 gcell of overflow | run r09, 3f53d86 |
-| bank clock arrival at the flip-flops, SS, global route | | 308.8 to 461.7 ps, macros 110.2 ps ahead | run r09, 3f53d86 |
+| bank detailed route | no violation | 225 markers after 15 of 16 passes (run r09, not finished) | run r09, 3f53d86 |
+| slice clock skew across the bank edges, SS / FF | | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10 |
+| slice after clock tree and hold repair, SS / FF | hold met | hold +11.1 / +7.5 ps, setup not repaired | run r10 |
+| slice global-route overflow | none | none (layer adjustment 0.10) | run r10 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
-| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, cbb0bc8 |
+| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, b66b81d |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, 7cb16a6 |
 | SLVT cells of each level | at most 28% | 0 of 22,794 (bank), 0 of 99,024 (top), placed | `make slvt-share SLVT_FROM=3_place.odb`, c78bdec |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
 
+![slice congestion after global route](doc/images/llc_slice_congestion.png)
+
+The slice's routing congestion after its global route (run r10): the middle of
+the spine, where the top's logic meets the feedthrough registers, is the most
+used part of the die.
+
 ## Open
 
-- The merged slice misses placed timing. Run r07 read -85.0 ps on the txdat
-  column merge, the failed-read serve path and the reservation check, and
-  run r10, with bank views that time the bank-to-top paths, reads -405.0 ps.
-- Nothing is routed to the end. The bank's detailed route of run r09 had 225
-  markers after 15 of its 16 passes, most of them in front of the tag macro's
-  read port, where its 523 pins stand on every M4 track. Neither level has a
-  fill, GDS, extracted parasitics, routed views or a whole sign-off run yet.
+- The slice misses placed timing by 349 ps. Every slice placement up to run
+  r08b used bank views written from the bank's placed database, whose clock
+  tree path (the delay of the unbuffered clock net, about 1.7 ns at SS) the
+  ideal-clock slice subtracts from each of the bank's output arcs, so no
+  bank-to-top path was timed. With views from the bank's clock-tree database
+  (run r10) the worst paths run from the bank status (`u_bank0/sts_id`) along
+  the spine through the miss-status table's resolve logic into the request
+  queue's line bits, about 1,400 ps at SS. The fix is in the RTL: a register
+  stage for the bank status at the top and the resolve logic split. Inside
+  the top, runs r08 and r08b still fail on the serve loop through the txdat
+  slot arbitration, the queue's miss-status compares and the issue decision.
+- CI builds the bank's views from its placed database, which leaves the bank
+  outputs untimed in the early sign-off of the slice.
+- Nothing is routed to the end. The bank's detailed route (run r09) stood at
+  197 to 225 markers in its last passes, most of them in front of the tag
+  macro's read port, where its 523 pins stand on every M4 track. Neither
+  level has a fill, GDS, extracted parasitics, routed views or a whole
+  sign-off run yet. The floorplan fix in front of the tag macro was not tried.
 - The bank misses hold by 82 ps after its global route (run r09; 206 ps in
   r05). Each clock gate now has a copy for every region that the macros part,
   so no gated branch is detoured, but shift paths between flip-flops behind
   two copies of one gate miss hold, since the chains are stitched by the
   original gates. Hold repair with global-route parasitics gave no result in
-  ten minutes and is left out of the route stage.
+  ten minutes and is left out of the route stage. Sign-off's equivalence has
+  not run on the gate copies.
+- The slice's setup repair after its clock tree made no pass in 25 minutes on
+  the bank status path, so the clock stage wrote no database (run r10).
 - The top is over its planned size: 59,325 logic cells against at most 51,000,
   so sign-off's `size` check fails on the slice. Storage and its read and
   enable multiplexers dominate; the attempts so far are in run r06.
 - The top's eight scan chains and the bank's four are stitched and traced at
-  placement (run r10). No scan shift simulation has run on a final netlist.
-- The bank's own mutant draw (`signoff/llc_bank.toml`, bank modules only) runs
-  through the slice bench's twelve runs, in CI. Three of its
-  survivors change only the bank's `rd_` and `sts_` outputs in cycles without
-  `rd_valid` or `sts_valid`, or the tag macro's pins during reset, none of
-  which the interface defines or the slice ports show. A fourth loads beat 0 of
-  a line write into the beat 1 slot as well, where beat 1 overwrites it in the
-  next cycle. The fifth reloads the beat 0 slot of write-buffer line 0 from the
-  idle write-data register (`llc_bank_write_buffer.sv:78`). It corrupts a line
-  only if that line still waits in the FIFO when the next line has arrived,
-  which no run reached and which is not shown to be impossible.
+  placement (run r10). No scan shift simulation has run on a final netlist,
+  and the feedthrough registers moved after stitching have long chain links
+  whose shift timing was not checked.
+- The bank's own mutant draw leaves three survivors that change the bank's
+  `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
+  the tag macro's pins during reset, none of which the interface defines or
+  the slice ports show. The fourth reloads the beat 0 slot of write-buffer
+  line 0 from the idle write-data register (`llc_bank_write_buffer.sv:78`). It
+  corrupts a line only if that line still waits in the FIFO when the next
+  line has arrived, which no run reached and which is not shown to be
+  impossible.
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
-- Mutant survivors of the slice's draw, none with an effect that the
-  specification constrains: the buffer-live term of a writeback buffer's
-  response (`llc_wb_buffers.sv:161`), since a free buffer's grant and
-  completion flags already hold what a stray response would set; the
-  writeback arbiter's priority mask (`llc_rr_arbiter.sv:29`), an order the
-  specification leaves free with no bound on the wait; and the kind and sent
-  terms of miss-status entry 4's data-beat match (`llc_mshr.sv:457`), since
-  every beat of the current generation with index 4 is one that the entry
-  awaits (configuration beats carry index 0).
+- Mutant survivors of the slice's draw: the writeback arbiter's priority mask
+  (`llc_rr_arbiter.sv:29`), an order the specification leaves free with no
+  bound on the wait, and the fill-match term of miss-status entry 4's
+  data-beat match (`llc_mshr.sv:471`), since every beat of the current
+  generation with index 4 is one that the entry awaits (configuration beats
+  carry index 0).
 - The message model runs three requests instead of four to stay within five
   minutes (doc/model.rst).
+- Synthesis moves the zero-wire slack of unchanged issue-decision paths by 45
+  to 80 ps from one netlist to the next (run r08), since the mapper is given
+  no delay target.
 - `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
   the final netlists, parasitics and databases of both levels' sign-off runs,
   none of which exist yet. The scan shift harness has passed only on a trial
   stitch of the placed netlists, and flat timing has run only on placement
   estimates, so neither has judged the design.
-- Not yet done: the slice's timing repair after its clock tree, detailed
+- Not yet done: the slice's setup repair after its clock tree, detailed
   routing, GDS, IR drop at the bumps, whole sign-off runs, flat timing, RTL
   freeze, the B0 ECO.
 
@@ -109,18 +134,19 @@ size (run r01).
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 27 minutes on a clean clone of 8dfa001 here, ending `ci: 7 passed, 0 failed` |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; CI_MINUTES minutes on a clean clone of CI_COMMIT here, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
-| `make signoff-bank` | the whole sign-off run of the bank |
+| `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS |
+| `make signoff` | both levels from the RTL to GDS, the command at both levels, then the SLVT share, scan shift, flat timing and four-state runs; it has not yet run to its end |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
 | `make slvt-share` | SLVT share of each level's cells against 28%, from the final databases (`SLVT_FROM=3_place.odb` for an earlier stage) |
 | `make scan-shift` | scan shift through every chain of each level's final netlist in Icarus, the slice with its banks |
 | `make flat-timing` | flat timing of the slice with its eight banks in OpenSTA, both modes, SS and FF |
-| `make pictures` | the small layout pictures in `doc/images/`, resized from the placement reports with ImageMagick |
+| `make pictures` | the small layout pictures in `doc/images/`, each resized on its own from the stage reports with ImageMagick |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the project
 needs; only its `SIGNOFF PASS` counts as signed off. The flow needs OpenROAD,
