@@ -52,7 +52,7 @@ rests on the macros' typical-only views and is an estimate.
 | slice global-route overflow | none | none (layer adjustment 0.10) | run r10 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, b66b81d |
-| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, 7cb16a6 |
+| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, b66b81d |
 | SLVT cells of each level | at most 28% | 0 of 22,794 (bank), 0 of 99,024 (top), placed | `make slvt-share SLVT_FROM=3_place.odb`, c78bdec |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
