@@ -33,8 +33,6 @@ module llc_mshr
   output logic                                  resolve_tight,
   output logic                                  retire_any,
   input  logic [QUEUE_DEPTH-1:0]                reserve,
-  output logic                                  alloc_valid,
-  output logic [ENTRIES-1:0]                    alloc_entry,
   output logic [QUEUE_DEPTH-1:0]                alloc_queue,
 
   // entry state for the issue decision and the enqueue compares
@@ -42,6 +40,7 @@ module llc_mshr
   output logic [ENTRIES-1:0]                 merge_open,
   output address_t [ENTRIES-1:0]            entry_address,
   output logic [ENTRIES-1:0]                 load_entry,
+  output logic [QUEUE_DEPTH-1:0]             load_queue,
   output address_t                           load_address,
 
   // merge of a read
@@ -137,39 +136,72 @@ module llc_mshr
   logic [BANKS-1:0]          read_fail;
   status_t [BANKS-1:0]       status;
 
+  // Lookup results are registered at the top before they resolve, because the
+  // spine wire from an outer bank and the resolve logic do not fit one cycle.
+  // The txdat arbiter takes the status unregistered, so hits keep their latency.
   for (genvar b = 0; b < BANKS; b++) begin : g_status
-    logic read;
-    logic dirty;
-    logic clean;
+    logic                 result_valid;
+    logic [3:0]           result_index;
+    logic                 result_hit;
+    logic [WAY_WIDTH-1:0] result_way;
+    logic                 result_alloc;
+    logic [WAY_WIDTH-1:0] result_victim_way;
+    logic                 result_victim_valid;
+    logic                 result_victim_dirty;
+    logic [TAG_WIDTH-1:0] result_victim_tag;
+    logic                 result_err;
+    logic                 read;
+    logic                 dirty;
+    logic                 clean;
 
-    assign lookup[b] = sts_valid[b] & ~sts_id[b][4];
-    assign request_op[b] = queue_op[sts_id[b][3:0]];
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        result_valid <= 1'b0;
+      end else begin
+        result_valid <= sts_valid[b] & ~sts_id[b][4];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      result_index <= sts_id[b][3:0];
+      result_hit <= sts_hit[b];
+      result_way <= sts_way[b];
+      result_alloc <= sts_alloc[b];
+      result_victim_way <= sts_victim_way[b];
+      result_victim_valid <= sts_victim_valid[b];
+      result_victim_dirty <= sts_victim_dirty[b];
+      result_victim_tag <= sts_victim_tag[b];
+      result_err <= sts_err[b];
+    end
+
+    assign lookup[b] = result_valid;
+    assign request_op[b] = queue_op[result_index];
     assign read = lookup[b] & (request_op[b] == 2'd0);
     assign dirty = lookup[b] & (request_op[b] == 2'd1);
     assign clean = lookup[b] & request_op[b][1];
-    assign read_hit[b] = read & sts_hit[b];
-    assign read_miss[b] = read & ~sts_hit[b];
+    assign read_hit[b] = read & result_hit;
+    assign read_miss[b] = read & ~result_hit;
 
     // a read that misses in a row with a failing tag field may have lost its line,
     // so it fails without a memory read
-    assign read_fail[b] = read_miss[b] & sts_err[b];
+    assign read_fail[b] = read_miss[b] & result_err;
 
     // a clean victim needs an entry only when it allocates
-    assign need_entry[b] = (read_miss[b] & ~sts_err[b]) | dirty
-                           | (clean & ~sts_hit[b] & sts_alloc[b]);
-    assign respond_now[b] = clean & (sts_hit[b] | ~sts_alloc[b]);
+    assign need_entry[b] = (read_miss[b] & ~result_err) | dirty
+                           | (clean & ~result_hit & result_alloc);
+    assign respond_now[b] = clean & (result_hit | ~result_alloc);
 
-    assign holder[b] = reserve[sts_id[b][3:0]];
+    assign holder[b] = reserve[result_index];
 
-    assign status[b].request = QUEUE_DEPTH'(1) << sts_id[b][3:0];
+    assign status[b].request = QUEUE_DEPTH'(1) << result_index;
     assign status[b].op = request_op[b];
-    assign status[b].hit = sts_hit[b];
-    assign status[b].way = sts_way[b];
-    assign status[b].allocate = sts_alloc[b];
-    assign status[b].victim_way = sts_victim_way[b];
-    assign status[b].victim_valid = sts_victim_valid[b];
-    assign status[b].victim_dirty = sts_victim_dirty[b];
-    assign status[b].victim_tag = sts_victim_tag[b];
+    assign status[b].hit = result_hit;
+    assign status[b].way = result_way;
+    assign status[b].allocate = result_alloc;
+    assign status[b].victim_way = result_victim_way;
+    assign status[b].victim_valid = result_victim_valid;
+    assign status[b].victim_dirty = result_victim_dirty;
+    assign status[b].victim_tag = result_victim_tag;
   end
 
   // one allocation a cycle; a second status that needs an entry is held a cycle
@@ -180,6 +212,8 @@ module llc_mshr
   logic [BANKS-1:0]   alloc_bank;
   logic [BANKS-1:0]   hold_bank;
   logic [ENTRIES-1:0] free_entry;
+  logic               alloc_valid;
+  logic [ENTRIES-1:0] alloc_entry;
   logic               free_one;
   logic               free_two;
   logic               free_three;
@@ -254,8 +288,15 @@ module llc_mshr
     end
   end
 
+  // An allocated request leaves the queue when its entry loads, a cycle after
+  // the allocation. Its slot still holds the set in that cycle, while the queue
+  // copies the slot's same-set and same-line bits into the entry's column.
+  logic [QUEUE_DEPTH-1:0] load_free;
+
+  assign load_free = (load_entry != '0) ? load_queue : '0;
+
   always_comb begin
-    resolve_free = alloc_queue;
+    resolve_free = load_free;
     resolve_wait = held_request;
     resolve_respond = '0;
     resolve_fail = '0;
@@ -276,8 +317,7 @@ module llc_mshr
   end
 
   // the entry turns live at the status and loads its fields from the queue a cycle
-  // later, off the status path; the freed slot cannot refill before its credit returns
-  logic [QUEUE_DEPTH-1:0] load_queue;
+  // later, off the status path
   logic [1:0]             load_op;
   logic                   load_hit;
   logic [WAY_WIDTH-1:0]   load_way;

@@ -16,10 +16,9 @@ module llc_req_queue
 
   // miss-status entries, this cycle's allocation and the entry that loads its fields
   input  address_t [MSHR_ENTRIES-1:0]             mshr_address,
-  input  logic                                    alloc_valid,
-  input  logic [MSHR_ENTRIES-1:0]                 alloc_entry,
   input  logic [QUEUE_DEPTH-1:0]                  alloc_queue,
   input  logic [MSHR_ENTRIES-1:0]                 load_entry,
+  input  logic [QUEUE_DEPTH-1:0]                  load_queue,
   input  address_t                                load_address,
 
   // writeback buffers
@@ -116,8 +115,9 @@ module llc_req_queue
     assign line_match[j] = set_match[j] && enqueue_address.tag == address[j].tag;
   end
 
-  // an entry allocated in this cycle is compared through its queue entry, and one
-  // that loads its fields in this cycle through those fields
+  // An entry that loads its fields in this cycle is compared through those fields.
+  // An entry allocated in this cycle is compared with its old address, and its
+  // column is copied from the allocated slot's bits in the next cycle.
   assign load_set_match = enqueue_address.bank == load_address.bank
                           && enqueue_address.set == load_address.set
                           && !enqueue_config;
@@ -132,12 +132,8 @@ module llc_req_queue
                              && !enqueue_config;
     assign entry_line_match = entry_set_match && enqueue_address.tag == mshr_address[e].tag;
 
-    assign mshr_set_match[e] = (alloc_valid && alloc_entry[e]) ? |(set_match & alloc_queue)
-                               : load_entry[e] ? load_set_match
-                               : entry_set_match;
-    assign mshr_line_match[e] = (alloc_valid && alloc_entry[e]) ? |(line_match & alloc_queue)
-                                : load_entry[e] ? load_line_match
-                                : entry_line_match;
+    assign mshr_set_match[e] = load_entry[e] ? load_set_match : entry_set_match;
+    assign mshr_line_match[e] = load_entry[e] ? load_line_match : entry_line_match;
   end
 
   // pairwise bits, one register a pair, since same set and same line are symmetric
@@ -176,7 +172,8 @@ module llc_req_queue
     end
   end
 
-  // bits against the miss-status entries
+  // bits against the miss-status entries, with the column of a new entry copied
+  // in its load cycle, off the lookup path
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_row_mshr
     for (genvar e = 0; e < MSHR_ENTRIES; e++) begin : g_entry
       logic set_bit;
@@ -186,9 +183,9 @@ module llc_req_queue
         if (enqueue_valid && slot[q]) begin
           set_bit <= mshr_set_match[e];
           line_bit <= mshr_line_match[e];
-        end else if (alloc_valid && alloc_entry[e]) begin
-          set_bit <= |(same_set[q] & alloc_queue);
-          line_bit <= |(same_line[q] & alloc_queue);
+        end else if (load_entry[e]) begin
+          set_bit <= |(same_set[q] & load_queue);
+          line_bit <= |(same_line[q] & load_queue);
         end
       end
 
@@ -315,8 +312,8 @@ module llc_req_queue
 
   // the reservation moves to the oldest waiting request in the cycle after it is
   // turned away, off the status path, and stays with it through its retry
-  assign reserve_release = |(reserve & (resolve_free | resolve_respond | resolve_fail
-                                        | issue_free));
+  assign reserve_release = |(reserve & (resolve_free | alloc_queue | resolve_respond
+                                        | resolve_fail | issue_free));
   assign reserve_keep = reserved & ~reserve_release & ~|(reserve & older_wait);
 
   always_ff @(posedge clk) begin

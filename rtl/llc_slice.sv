@@ -192,13 +192,12 @@ module llc_slice
   logic                           resolve_full;
   logic                           resolve_tight;
   logic                           retire_any;
-  logic                           alloc_valid;
-  logic [ME-1:0]                  alloc_entry;
   logic [QUEUE_DEPTH-1:0]         alloc_queue;
   logic [ME-1:0]                  mshr_live;
   logic [ME-1:0]                  mshr_merge_open;
   address_t [ME-1:0]              mshr_address;
   logic [ME-1:0]                  load_entry;
+  logic [QUEUE_DEPTH-1:0]         load_queue;
   address_t                       load_address;
   logic                           victim_wb_valid;
   logic [1:0]                     victim_wb_index;
@@ -318,10 +317,9 @@ module llc_slice
     .enqueue_address(request_address),
     .enqueue_config (request_config),
     .mshr_address   (mshr_address),
-    .alloc_valid    (alloc_valid),
-    .alloc_entry    (alloc_entry),
     .alloc_queue    (alloc_queue),
     .load_entry     (load_entry),
+    .load_queue     (load_queue),
     .load_address   (load_address),
     .wb_live        (wb_live),
     .wb_address     (wb_address),
@@ -429,13 +427,12 @@ module llc_slice
     .resolve_tight     (resolve_tight),
     .retire_any        (retire_any),
     .reserve           (reserve),
-    .alloc_valid       (alloc_valid),
-    .alloc_entry       (alloc_entry),
     .alloc_queue       (alloc_queue),
     .live              (mshr_live),
     .merge_open        (mshr_merge_open),
     .entry_address     (mshr_address),
     .load_entry        (load_entry),
+    .load_queue        (load_queue),
     .load_address      (load_address),
     .merge_valid       (issue_merge),
     .merge_entry       (merge_entry),

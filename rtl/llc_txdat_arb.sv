@@ -72,6 +72,7 @@ module llc_txdat_arb
   assign credit_ok = credit_count != '0;
 
   // lines announced by sts_data, two per bank
+  logic [BANKS-1:0]                 stored;
   logic [BANKS-1:0]                 head_to_wb;
   logic [BANKS-1:0][RID_WIDTH-1:0]  head_id;
   logic [BANKS-1:0]                 head_beat;
@@ -81,6 +82,7 @@ module llc_txdat_arb
   logic [BANKS-1:0]                 rotate_grant;
   logic [BANKS-1:0]                 pick;
   logic                             block_new;
+  logic                             other_want;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank
     logic                            arriving;
@@ -98,11 +100,15 @@ module llc_txdat_arb
     assign arrive_to_wb = sts_id[b][4];
     assign arrive_id = sts_id[b][4] ? RID_WIDTH'(sts_id[b][1:0]) : queue_rid[sts_id[b][3:0]];
 
-    // a pop may follow its status in the next cycle
-    assign head_to_wb[b] = (line_count != '0) ? line_to_wb[head] : arrive_to_wb;
-    assign head_id[b] = (line_count != '0) ? line_id[head] : arrive_id;
+    // A pop may follow its status in the next cycle. A txdat line whose status
+    // arrives in this cycle takes the slot only when no other source wants it, so
+    // the other sources' acknowledge does not wait on the status from the spine.
+    assign stored[b] = line_count != '0;
+    assign head_to_wb[b] = stored[b] ? line_to_wb[head] : arrive_to_wb;
+    assign head_id[b] = stored[b] ? line_id[head] : arrive_id;
     assign head_beat[b] = beat;
-    assign candidate[b] = ((line_count != '0) | arriving) & (head_to_wb[b] | credit_ok);
+    assign candidate[b] = (stored[b] | arriving)
+                          & (head_to_wb[b] | (credit_ok & (stored[b] | ~other_want)));
 
     // another source that lost the slot once keeps new txdat lines out of the next one
     assign allowed[b] = candidate[b] & ~(block_new & ~beat & ~head_to_wb[b]);
@@ -185,13 +191,12 @@ module llc_txdat_arb
     end
   end
 
-  // other sources take a slot that no txdat line takes
-  logic other_want;
+  // other sources take a slot that no stored txdat line may take
   logic other_go;
   logic other_first;
 
   assign other_want = (config_request | wb_request | serve_request) & credit_ok;
-  assign other_go = other_want & ~pick_txdat;
+  assign other_go = other_want & ~|(allowed & stored & ~head_to_wb);
   assign config_ack = other_go & config_request;
   assign wb_ack = other_go & ~config_request & wb_request;
   assign serve_ack = other_go & ~config_request & ~wb_request & serve_request;
