@@ -105,8 +105,11 @@ At enqueue the request is compared with every queued request and with the
 miss-status table, and the results are kept as pairwise same-set and same-line
 bits. The comparison is made against the queue and the table as they will be
 after the issue and the retires of the same cycle. A request that issues or
-retires in the cycle of the enqueue is therefore seen in its new state
-(DR-1). The addresses of the three writeback buffers are compared with
+retires in the cycle of the enqueue is therefore seen in its new state, and an
+entry that loads its fields in that cycle is compared through those fields
+(DR-1). An entry allocated in the cycle of the enqueue is compared with its
+old address, and the column copy of its load cycle then sets the new request's
+bits, since that request is already in the queue. The addresses of the three writeback buffers are compared with
 every queued request in every cycle, because the buffers are allocated and
 freed at times unrelated to the queue (DR-3). The result is registered for
 timing. Its one cycle of lag is harmless because a buffer is allocated by a
@@ -174,6 +177,13 @@ The bank's status for a lookup resolves the issued request as follows.
      - miss with a nonzero mask
      - The request takes an entry, which grants its line buffer. The queue
        entry is freed.
+
+The status is registered at the top before it resolves, so the actions above
+take place in the cycle after the status leaves the bank. A request that takes
+an entry is freed from the queue one cycle after the allocation, when the
+entry loads its address and fields from the queue. Until then its slot stays
+issued and holds the set, and in that cycle the queue copies the slot's
+same-set and same-line bits into the entry's column of every queued request.
 
 Only one status can take an entry in a cycle. A second status that needs an
 entry in the same cycle is held for one cycle and then allocated. A request
@@ -262,7 +272,9 @@ Data returns
 The txdat arbiter chooses among read-hit returns from the banks, fill data in
 the line buffers, writeback data and configuration read data, one beat a cycle.
 A hit's return is scheduled when the bank reports the hit, several cycles
-before the data reaches the crossbar (see the Pipeline chapter).
+before the data reaches the crossbar (see the Pipeline chapter). Bank returns
+go ahead of the other sources, except that a return whose status arrives while
+another source wants the slot competes only from the next cycle on.
 
 Each miss-status entry's request to serve a beat from its line buffer comes
 from a register. It is raised in the cycle after the fill beat that it needs
@@ -272,8 +284,8 @@ beat is taken requests its next beat in the following cycle without a gap.
 The error beats of failed reads share the line buffers' slot at the arbiter
 and go ahead of fill data, since they are rare. They select no line buffer, so
 their data is zero. The queue offers them from a register, which it loads with
-the oldest failed read. A read that fails is therefore offered two cycles after
-its status, and the offer is withdrawn for the cycle after each beat is taken,
+the oldest failed read. A read that fails is therefore offered three cycles after
+its status leaves the bank, and the offer is withdrawn for the cycle after each beat is taken,
 in which a beat from a line buffer may be sent.
 
 Each writeback buffer keeps one error bit per beat, set when the bank returns

@@ -112,7 +112,7 @@ sends on ``tx`` channels.
      - Freed when
    * - rxreq
      - 16
-     - the request's lookup resolves, it merges, or it completes without a lookup; a request that the slice answers from the queue (a completion without data, or the error beats of a failed read) frees its entry when the answer is sent
+     - the request's lookup resolves (one cycle later for a request that takes a miss-status entry), it merges, or it completes without a lookup; a request that the slice answers from the queue (a completion without data, or the error beats of a failed read) frees its entry when the answer is sent
    * - rxdat
      - 4
      - the beat is written into its buffer, one cycle after it arrives

@@ -177,11 +177,17 @@ start of the cycle, and the steps are applied in this order.
    * - retire
      - An entry whose retire conditions held at the start of the cycle is
        freed.
+   * - load
+     - The entry allocated in the previous cycle loads. The queue slot that
+       took it, still issued until now, copies its same-set and same-line
+       bits into the entry's column of every other queued request and frees.
    * - lookup result
-     - An evict read's status fills the writeback buffer. A lookup's status
-       resolves its queue entry as a read hit, a completion of a clean victim,
-       an allocation of the entry, or a return to waiting (turned away) when
-       the entry is busy or is kept for the holder of the reservation.
+     - An evict read's status fills the writeback buffer. A lookup's status,
+       held for one cycle in the top's status register, resolves its queue
+       entry as a read hit, a completion of a clean victim, an allocation of
+       the entry, or a return to waiting (turned away) when the entry is busy
+       or is kept for the holder of the reservation. The bank's status of the
+       previous cycle moves into the status register.
    * - wait flags
      - A turned-away request sets its wait flag. A retire, or a free entry at
        the start of the cycle, releases the holder of the reservation, or
@@ -202,12 +208,14 @@ start of the cycle, and the steps are applied in this order.
    * - enqueue
      - A request at the port is written into a free queue slot, with its
        pairwise bits computed against the queue and the table as this cycle
-       leaves them.
+       leaves them. An entry allocated in this cycle counts as no match, since
+       the slice compares it with its old address, and the next cycle's load
+       sets the bits.
 
 The queue has fixed slots, an age matrix and stored same-set and same-line bits
 between slots and towards the miss-status entry. A slot that frees clears its
-column, and an allocation copies the column of the slot that took the entry
-into the entry's column. The writeback buffer address is compared with every
+column, and the load that follows an allocation copies the column of the slot
+that took the entry into the entry's column. The writeback buffer address is compared with every
 queued request in every cycle.
 
 .. list-table:: Sizes of the pipeline model
@@ -245,7 +253,8 @@ request allocate beside the entry kept for the holder is not exercised.
 
 The pipeline model makes the data, order and message checks of the message
 model, configuration aside. It also checks that every set has at most one
-issued lookup or live miss in every cycle, that the bank's command credits
+issued lookup or live miss in every cycle (a slot in its load cycle counts
+with its entry), that the bank's command credits
 and its FIFO occupancy add up to its depth, and that no request takes the entry
 while an older request that was turned away still waits for it. The order
 check uses an arrival order kept apart from the age matrix. Every state whose
@@ -270,7 +279,7 @@ Results
 
 The figures are from one run of ``make -C model`` of the files committed with
 this chapter, with two threads for each checker, on a machine shared with
-other jobs. The whole target, compilation included, took 3 min 32 s.
+other jobs. The whole target, compilation included, took 3 min 50 s.
 
 .. list-table::
    :header-rows: 1
@@ -284,18 +293,18 @@ other jobs. The whole target, compilation included, took 3 min 32 s.
    * - message
      - 487,863
      - 1,714,423
-     - 16 s
+     - 15 s
      - 422
      - no error, all 18 covers reached
    * - pipeline
-     - 253,982
-     - 1,779,631
-     - 158 s
-     - 295
+     - 318,429
+     - 2,165,747
+     - 199 s
+     - 315
      - no error, all 20 covers reached
 
 The figures below are from one run of ``make -C model faults``, which followed
-it and took 8 min 8 s. Each line is the model with one rule set false. With two threads the first
+it and took 11 min 24 s. Each line is the model with one rule set false. With two threads the first
 error found, and the states explored until then, differ from run to run.
 
 .. list-table::
@@ -308,59 +317,63 @@ error found, and the states explored until then, differ from run to run.
    * - message
      - ``RESET_GENERATION``
      - fill beat for an entry with no read miss
-     - 825
+     - 851
    * - message
      - ``RETIRE_VICTIM_AT_LINE_WRITE``
      - invariant "one miss per set"
-     - 36,739
+     - 41,295
    * - message
      - ``WRITEBACK_COMPARE``
      - read returns stale data
-     - 124,229
+     - 136,734
    * - message
      - ``WRITE_GRANT``
      - deadlock
-     - 119,343
+     - 152,614
    * - message
      - ``DROP_CUT_WRITE``
      - deadlock
-     - 15,163
+     - 103,848
    * - message
      - ``CUT_WRITE_TIMEOUT``
      - deadlock
-     - 99,719
+     - 102,462
    * - pipeline
      - ``ENQUEUE_AFTER_UPDATE``
      - invariant "one lookup or miss per set"
-     - 1,562
+     - 4,433
+   * - pipeline
+     - ``COPY_AT_LOAD``
+     - invariant "one lookup or miss per set"
+     - 5,115
    * - pipeline
      - ``MERGE_UNTIL_FILL``
      - deadlock
-     - 106,679
+     - 113,203
    * - pipeline
      - ``WRITEBACK_COMPARE_LIVE``
      - read returns stale data
-     - 138,129
+     - 207,762
    * - pipeline
      - ``RETIRE_VICTIM_AT_LINE_WRITE``
      - invariant "one lookup or miss per set"
-     - 83,139
+     - 144,612
    * - pipeline
      - ``RESET_GENERATION``
      - beat for no entry
-     - 3,261
+     - 3,928
    * - pipeline
      - ``CREDIT_STALE``
      - deadlock
-     - 48,112
+     - 97,017
    * - pipeline
      - ``LOOKUP_SEES_RETIRE``
      - deadlock
-     - 95,939
+     - 97,674
    * - pipeline
      - ``MISS_RESERVATION``
      - a younger request takes the entry ahead of one turned away
-     - 51,965
+     - 73,635
 
 Findings
 --------
@@ -507,9 +520,9 @@ Design review findings
      - Test
    * - DR-1
      - pipeline
-     - ``ENQUEUE_AFTER_UPDATE``
-     - a read enqueued in the cycle of the miss's allocation issues into the
-       set while the miss is live
+     - ``ENQUEUE_AFTER_UPDATE``, ``COPY_AT_LOAD``
+     - a read enqueued in the cycle of the miss's allocation, or of its load,
+       issues into the set while the miss is live
      - ``model_enqueue_same_cycle.case``
    * - DR-2
      - pipeline

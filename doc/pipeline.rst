@@ -62,6 +62,23 @@ only wires and multiplexers. Each bank's select has its own register for every
 a net of its own, which runs straight to the txdat output register in the
 middle of the spine.
 
+The miss-status table and the request queue read the status from a register
+of their own at the top, because the spine wire from an outer bank and the
+resolve logic do not fit in one cycle. A lookup therefore resolves in the cycle
+after its status reaches the top (cycle 8 for the read above), and a miss sends
+its memory read one cycle later than the bank status alone would allow. A
+request that takes a miss-status entry keeps its queue slot, still issued, for
+one further cycle while the entry loads its fields. In that cycle the slot holds
+its set against the issue decision, and the queue copies the slot's same-set and
+same-line bits into the entry's column, so the allocation does not reach the
+queue's per-row bits in the cycle of the status.
+
+The txdat arbiter takes the status straight from the spine, which keeps the hit
+at 11 cycles. A line whose status arrives while a line buffer, a writeback
+buffer or a configuration read wants the txdat slot is counted and competes
+from the next cycle, so the acknowledge of those sources does not depend on
+the status pins.
+
 The spine command register holds one lookup and one miss-status command, each
 with its bank number, and the command register of each bank selects between
 the two. Line-write data passes a spine register of its own in the same cycle,
@@ -153,6 +170,11 @@ launching register's clock-to-output, the spine wire, and the command crossbar
 or the column merge and return crossbar, together with the OCV of the clock
 paths that the two registers do not share. The clock tree balances the two
 registers (see the Clocks chapter), so no skew is budgeted beyond that.
+
+A bank's status meets two kinds of register at the top: the status register in
+front of the miss-status table, with only wire and repeaters before it, and the
+txdat arbiter's pick of the next return (``rd_pop`` and the slot registers),
+which must stay in the status cycle.
 
 With each bank's pins at the middle of its spine edge, the spine wire from the
 centre of the slice is about 280 um long to an outer column and about 95 um to

@@ -11,7 +11,7 @@ DEADLOCK_llc_pipeline := stuttering
 
 MESSAGE_RULES := RESET_GENERATION RETIRE_VICTIM_AT_LINE_WRITE WRITEBACK_COMPARE WRITE_GRANT \
                  DROP_CUT_WRITE CUT_WRITE_TIMEOUT
-PIPELINE_RULES := ENQUEUE_AFTER_UPDATE MERGE_UNTIL_FILL WRITEBACK_COMPARE_LIVE RETIRE_VICTIM_AT_LINE_WRITE \
+PIPELINE_RULES := ENQUEUE_AFTER_UPDATE COPY_AT_LOAD MERGE_UNTIL_FILL WRITEBACK_COMPARE_LIVE RETIRE_VICTIM_AT_LINE_WRITE \
                   RESET_GENERATION CREDIT_STALE LOOKUP_SEES_RETIRE MISS_RESERVATION
 
 .PHONY: all faults fault clean

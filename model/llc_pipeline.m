@@ -9,6 +9,7 @@ const
 
 -- design rules, set false only by the fault runs
   ENQUEUE_AFTER_UPDATE: true;
+  COPY_AT_LOAD: true;
   MERGE_UNTIL_FILL: true;
   WRITEBACK_COMPARE_LIVE: true;
   RETIRE_VICTIM_AT_LINE_WRITE: true;
@@ -148,6 +149,11 @@ var
   command_credits: CommandCount;
   command_return: boolean;
   status: Status;
+  result: Status;
+  load: record
+    valid: boolean;
+    slot: Slot;
+  end;
 
   rxdat_credits: 0..RXDAT_CREDITS;
   rxdat_return: boolean;
@@ -205,6 +211,11 @@ begin
   if status.op = EVICT_STATUS then
     if status.line = l then
       status.value := older(status.value);
+    end;
+  end;
+  if result.op = LOOKUP_STATUS then
+    if result.hit & result.line = l then
+      result.value := older(result.value);
     end;
   end;
   if miss.state != UNUSED then
@@ -310,7 +321,7 @@ begin
        & miss.state = UNUSED
        & writeback.state = FREE
        & command_count = 0 & !command_return
-       & status.op = NO_STATUS
+       & status.op = NO_STATUS & result.op = NO_STATUS & !load.valid
        & memory_count = 0
        & !rxdat_return & !rxrsp_return;
 end;
@@ -337,6 +348,10 @@ begin
   command_return := false;
   undefine status;
   status.op := NO_STATUS;
+  undefine result;
+  result.op := NO_STATUS;
+  undefine load;
+  load.valid := false;
   rxdat_credits := RXDAT_CREDITS;
   rxdat_return := false;
   rxrsp_credits := RXRSP_CREDITS;
@@ -500,6 +515,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       old_miss: MissEntry;
       old_writeback: WritebackBuffer;
       old_status: Status;
+      old_result: Status;
       old_reserve: boolean;
       holder: Slot;
       turned: array [Slot] of boolean;
@@ -513,6 +529,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       found: boolean;
       merged: boolean;
       allocated: boolean;
+      loading: boolean;
       way: Way;
       request: MemoryRequest;
       q: Slot;
@@ -527,6 +544,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
     old_miss := miss;
     old_writeback := writeback;
     old_status := status;
+    old_result := result;
     old_reserve := reserve.valid;
     if old_reserve then
       holder := reserve.slot;
@@ -537,6 +555,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
     retire := retiring(old_miss);
     merged := false;
     allocated := false;
+    loading := load.valid;
 
     -- credits returned for last cycle's transfers
     if rxdat_return then
@@ -690,21 +709,37 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       end;
     end;
 
-    -- lookup results
+    -- the entry allocated in the last cycle loads, and its queue slot, which held the set
+    -- until now, copies its bits into the entry's column and frees
+    if load.valid then
+      if COPY_AT_LOAD then
+        for i: Slot do
+          if i != load.slot & queue[i].valid then
+            queue[i].miss_set := queue[i].same_set[load.slot];
+            queue[i].miss_line := queue[i].same_line[load.slot];
+          end;
+        end;
+      end;
+      free_slot(load.slot);
+      undefine load;
+      load.valid := false;
+    end;
+
+    -- lookup results, from the top's status register a cycle after the bank's
     if old_status.op = EVICT_STATUS then
       assert writeback.state = ALLOCATED & writeback.line = old_status.line "evict data with no writeback buffer";
       writeback.state := FULL;
       writeback.value := old_status.value;
     end;
-    if old_status.op = LOOKUP_STATUS then
-      q := old_status.slot;
-      assert queue[q].valid & queue[q].issued & queue[q].line = old_status.line "lookup result with no issued request";
+    if old_result.op = LOOKUP_STATUS then
+      q := old_result.slot;
+      assert queue[q].valid & queue[q].issued & queue[q].line = old_result.line "lookup result with no issued request";
       c := queue[q].core;
-      if queue[q].op = READ & old_status.hit then
+      if queue[q].op = READ & old_result.hit then
         cover "read hit" true;
-        send_read_data(c, old_status.value);
+        send_read_data(c, old_result.value);
         free_slot(q);
-      elsif queue[q].op = CLEAN & (old_status.hit | !masks[c]) then
+      elsif queue[q].op = CLEAN & (old_result.hit | !masks[c]) then
         send_completion(c);
         free_slot(q);
       elsif old_miss.state != UNUSED | old_reserve & holder != q then
@@ -719,19 +754,19 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
         assert !exists j: Slot do j != q & queue[j].valid & queue[j].turned_away & queue[q].arrived_before[j] endexists
                "a younger request takes the entry ahead of one turned away";
         cover "holder of the reservation allocates" old_reserve & holder = q;
-        cover "victim write hits" queue[q].op != READ & old_status.hit;
+        cover "victim write hits" queue[q].op != READ & old_result.hit;
         cover "clean victim is allocated" queue[q].op = CLEAN;
         cover "read miss with a zero mask" queue[q].op = READ & !masks[c];
-        cover "dirty victim with a zero mask" queue[q].op = DIRTY & !old_status.hit & !masks[c];
+        cover "dirty victim with a zero mask" queue[q].op = DIRTY & !old_result.hit & !masks[c];
         allocated := true;
         undefine miss;
         miss.state := (queue[q].op = READ ? READ_MISS : VICTIM);
         miss.line := queue[q].line;
-        miss.hit := old_status.hit;
-        miss.allocate := old_status.hit | masks[c];
+        miss.hit := old_result.hit;
+        miss.allocate := old_result.hit | masks[c];
         miss.dirty := queue[q].op = DIRTY;
-        if old_status.victim_valid & !old_status.hit then
-          miss.victim_line := old_status.victim_line;
+        if old_result.victim_valid & !old_result.hit then
+          miss.victim_line := old_result.victim_line;
         end;
         miss.beats[0] := false;
         miss.beats[1] := false;
@@ -740,20 +775,22 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
         miss.requester[0].core := c;
         miss.requester[0].served := false;
         miss.requester[1].valid := false;
-        if old_status.hit then
+        if old_result.hit then
           miss.wants_buffer := false;
         elsif miss.allocate then
-          miss.wants_buffer := old_status.victim_valid & old_status.victim_dirty;
+          miss.wants_buffer := old_result.victim_valid & old_result.victim_dirty;
         else
           miss.wants_buffer := queue[q].op = DIRTY;
         end;
         miss.has_buffer := false;
         miss.evict_sent := false;
         miss.written := false;
-        for i: Slot do
-          if i != q & queue[i].valid then
-            queue[i].miss_set := queue[i].same_set[q];
-            queue[i].miss_line := queue[i].same_line[q];
+        if !COPY_AT_LOAD then
+          for i: Slot do
+            if i != q & queue[i].valid then
+              queue[i].miss_set := queue[i].same_set[q];
+              queue[i].miss_line := queue[i].same_line[q];
+            end;
           end;
         end;
         if queue[q].op = READ then
@@ -767,8 +804,14 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
         else
           send_grant(c);
         end;
-        free_slot(q);
+        load.valid := true;
+        load.slot := q;
       end;
+    end;
+    undefine result;
+    result.op := NO_STATUS;
+    if old_status.op = LOOKUP_STATUS then
+      result := old_status;
     end;
 
     -- wait flags: a retire, or a free entry at the start of the cycle, lets the holder of the reservation
@@ -795,7 +838,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
     -- and stays with its holder through the retry until the holder resolves
     keep := false;
     if old_reserve then
-      keep := queue[holder].valid
+      keep := queue[holder].valid & !(load.valid & load.slot = holder)
             & !exists i: Slot do i != holder & old_queue[i].valid & old_queue[i].retry & old_queue[holder].older[i] endexists;
     end;
     if !keep then
@@ -961,7 +1004,11 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
       end;
       queue[n].miss_set := false;
       queue[n].miss_line := false;
-      if (ENQUEUE_AFTER_UPDATE ? miss.state : old_miss.state) != UNUSED then
+      -- an entry allocated in this cycle is compared with its old address, taken here as no
+      -- match, and the copy in its load cycle sets the bits; one that loads in this cycle is
+      -- compared through the fields that it loads
+      if !allocated & (ENQUEUE_AFTER_UPDATE | !loading)
+         & (ENQUEUE_AFTER_UPDATE ? miss.state : old_miss.state) != UNUSED then
         queue[n].miss_set := set_of(ENQUEUE_AFTER_UPDATE ? miss.line : old_miss.line) = set_of(l);
         queue[n].miss_line := (ENQUEUE_AFTER_UPDATE ? miss.line : old_miss.line) = l;
       end;
@@ -970,7 +1017,7 @@ ruleset arrival: Arrival; arrival_core: Core; arrival_line: Line;
         queue[n].buffer_line := writeback.line = l;
       end;
 
-      cover "request enqueued as its set's entry is allocated" allocated & queue[n].miss_set;
+      cover "request enqueued as its set's entry is allocated" allocated & set_of(miss.line) = set_of(l);
       cover "request enqueued as another request's slot frees"
         exists j: Slot do j != n & old_queue[j].valid & !queue[j].valid endexists;
       cover "request enqueued behind a writeback buffer of its line"
@@ -1048,7 +1095,9 @@ invariant "command credits"
 invariant "one lookup or miss per set"
   forall s: Set do
     (miss.state = UNUSED | set_of(miss.line) != s)
-    | forall q: Slot do !queue[q].valid | !queue[q].issued | set_of(queue[q].line) != s endforall
+    | forall q: Slot do
+        !queue[q].valid | !queue[q].issued | load.valid & load.slot = q | set_of(queue[q].line) != s
+      endforall
   endforall
   & forall s: Set do forall p: Slot do forall q: Slot do
     p = q | !queue[p].valid | !queue[q].valid | !queue[p].issued | !queue[q].issued
