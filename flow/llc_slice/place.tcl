@@ -35,13 +35,16 @@ proc load_insts {net} {
   return $insts
 }
 
-# A register's output also feeds the scan-in of the next flop of its chain, or
-# the chain's scan-out buffer. Neither is part of the link.
+# A flop's scan-in, or a chain's scan-out buffer, is not part of the link. Until
+# the chains are stitched every flop's scan-in sits on its own D net, so a flop
+# whose D is on the net is the link's register and stays.
 proc next_link_cell {net from} {
   set loads {}
   foreach inst [load_insts $net] {
     set scan_in [$inst findITerm SI]
-    if {($scan_in ne "NULL" && [$scan_in getNet] eq $net) || [string match scan_out_buffer_* [$inst getName]]} {
+    set data [$inst findITerm D]
+    set scan_only [expr {$scan_in ne "NULL" && [$scan_in getNet] eq $net && ($data eq "NULL" || [$data getNet] ne $net)}]
+    if {$scan_only || [string match scan_out_buffer_* [$inst getName]]} {
       continue
     }
     lappend loads $inst
