@@ -33,6 +33,7 @@ module llc_mshr
   output logic                                  resolve_tight,
   output logic                                  retire_any,
   input  logic [QUEUE_DEPTH-1:0]                reserve,
+  input  logic                                  reserved,
   output logic [QUEUE_DEPTH-1:0]                alloc_queue,
 
   // entry state for the issue decision and the enqueue compares
@@ -139,20 +140,23 @@ module llc_mshr
   // Lookup results are registered at the top before they resolve, because the
   // spine wire from an outer bank and the resolve logic do not fit one cycle.
   // The txdat arbiter takes the status unregistered, so hits keep their latency.
+  // The request's slot and op are decoded ahead of the register, since an issued
+  // slot keeps its fields until it resolves.
   for (genvar b = 0; b < BANKS; b++) begin : g_status
-    logic                 result_valid;
-    logic [3:0]           result_index;
-    logic                 result_hit;
-    logic [WAY_WIDTH-1:0] result_way;
-    logic                 result_alloc;
-    logic [WAY_WIDTH-1:0] result_victim_way;
-    logic                 result_victim_valid;
-    logic                 result_victim_dirty;
-    logic [TAG_WIDTH-1:0] result_victim_tag;
-    logic                 result_err;
-    logic                 read;
-    logic                 dirty;
-    logic                 clean;
+    logic                   result_valid;
+    logic [QUEUE_DEPTH-1:0] result_request;
+    logic [1:0]             result_op;
+    logic                   result_hit;
+    logic [WAY_WIDTH-1:0]   result_way;
+    logic                   result_alloc;
+    logic [WAY_WIDTH-1:0]   result_victim_way;
+    logic                   result_victim_valid;
+    logic                   result_victim_dirty;
+    logic [TAG_WIDTH-1:0]   result_victim_tag;
+    logic                   result_err;
+    logic                   read;
+    logic                   dirty;
+    logic                   clean;
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -163,7 +167,8 @@ module llc_mshr
     end
 
     always_ff @(posedge clk) begin
-      result_index <= sts_id[b][3:0];
+      result_request <= QUEUE_DEPTH'(1) << sts_id[b][3:0];
+      result_op <= queue_op[sts_id[b][3:0]];
       result_hit <= sts_hit[b];
       result_way <= sts_way[b];
       result_alloc <= sts_alloc[b];
@@ -175,7 +180,7 @@ module llc_mshr
     end
 
     assign lookup[b] = result_valid;
-    assign request_op[b] = queue_op[result_index];
+    assign request_op[b] = result_op;
     assign read = lookup[b] & (request_op[b] == 2'd0);
     assign dirty = lookup[b] & (request_op[b] == 2'd1);
     assign clean = lookup[b] & request_op[b][1];
@@ -191,9 +196,9 @@ module llc_mshr
                            | (clean & ~result_hit & result_alloc);
     assign respond_now[b] = clean & (result_hit | ~result_alloc);
 
-    assign holder[b] = reserve[result_index];
+    assign holder[b] = |(reserve & result_request);
 
-    assign status[b].request = QUEUE_DEPTH'(1) << result_index;
+    assign status[b].request = result_request;
     assign status[b].op = request_op[b];
     assign status[b].hit = result_hit;
     assign status[b].way = result_way;
@@ -232,7 +237,7 @@ module llc_mshr
 
   // while a reservation stands, another request may take an entry only if one
   // stays free for the holder
-  assign may_allocate = (reserve == '0 || free_two) ? need_entry : need_entry & holder;
+  assign may_allocate = (!reserved || free_two) ? need_entry : need_entry & holder;
   assign other_banks = may_allocate & ~first_bank;
   assign second_bank = other_banks & (~other_banks + BANKS'(1));
 
@@ -246,7 +251,7 @@ module llc_mshr
     .grant  (first_bank)
   );
 
-  assign held_blocked = reserve != '0 && (reserve & held_status.request) == '0 && !free_two;
+  assign held_blocked = reserved && (reserve & held_status.request) == '0 && !free_two;
   assign held_alloc = held_valid & free_one & ~held_blocked;
   assign held_fail = held_valid & ~held_alloc;
   assign alloc_bank = (held_valid || !free_one) ? '0 : first_bank;

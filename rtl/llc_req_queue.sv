@@ -39,6 +39,7 @@ module llc_req_queue
   input  logic                   resolve_tight,
   input  logic                   mshr_retire,
   output logic [QUEUE_DEPTH-1:0] reserve,
+  output logic                   reserved,
 
   // completions sent without data
   output logic                   respond_valid,
@@ -84,7 +85,6 @@ module llc_req_queue
   logic [QUEUE_DEPTH-1:0]  older_wait;
   logic [QUEUE_DEPTH-1:0]  oldest_wait;
   logic [QUEUE_DEPTH-1:0]  turned_away;
-  logic                    reserved;
   logic                    reserve_release;
   logic                    reserve_keep;
   logic                    table_full;
@@ -301,7 +301,6 @@ module llc_req_queue
   // miss-status reservation of the oldest request turned away; while it stands the
   // table keeps its last free entry for the holder, so lookups in flight cannot take
   // the entry that frees for it
-  assign reserved = reserve != '0;
   assign table_full = resolve_full | (reserved & resolve_tight);
   assign turned_away = table_full ? resolve_wait : '0;
 
@@ -316,11 +315,14 @@ module llc_req_queue
                                         | resolve_fail | issue_free));
   assign reserve_keep = reserved & ~reserve_release & ~|(reserve & older_wait);
 
+  // a flag beside the register says whether a reservation stands
   always_ff @(posedge clk) begin
     if (reset) begin
       reserve <= '0;
+      reserved <= 1'b0;
     end else if (!reserve_keep) begin
       reserve <= oldest_wait;
+      reserved <= oldest_wait != '0;
     end
   end
 

@@ -176,6 +176,7 @@ module llc_slice
   logic [QUEUE_DEPTH-1:0][ME-1:0]          same_line_mshr;
   logic [QUEUE_DEPTH-1:0]                  wb_hit;
   logic [QUEUE_DEPTH-1:0]                  reserve;
+  logic                                    reserved;
   logic                                    respond_valid;
   logic [RID_WIDTH-1:0]                    respond_rid;
   logic                                    respond_ack;
@@ -334,6 +335,7 @@ module llc_slice
     .resolve_tight  (resolve_tight),
     .mshr_retire    (retire_any),
     .reserve        (reserve),
+    .reserved       (reserved),
     .respond_valid  (respond_valid),
     .respond_rid    (respond_rid),
     .respond_ack    (respond_ack),
@@ -427,6 +429,7 @@ module llc_slice
     .resolve_tight     (resolve_tight),
     .retire_any        (retire_any),
     .reserve           (reserve),
+    .reserved          (reserved),
     .alloc_queue       (alloc_queue),
     .live              (mshr_live),
     .merge_open        (mshr_merge_open),
