@@ -252,9 +252,22 @@ module llc_txdat_arb
   assign slot.from_bank = pick_txdat;
   assign slot.config_read = config_ack;
   assign slot.to_mem = wb_ack;
-  assign slot.id = pick_txdat ? pick_id : other_id;
+  assign slot.id = other_id;
   assign slot.beat = ~pick_txdat & other_beat;
   assign slot.last = ~pick_txdat & other_last;
+
+  // The bank line's requester and the other source's are registered apart and
+  // chosen a stage later, since both the bank pick and the line buffer serve
+  // settle late in the cycle.
+  logic [RID_WIDTH-1:0] stage1_bank_id;
+  slot_t                stage1_chosen;
+
+  always_comb begin
+    stage1_chosen = stage1;
+    if (stage1.from_bank) begin
+      stage1_chosen.id = stage1_bank_id;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -263,9 +276,13 @@ module llc_txdat_arb
       stage3 <= '0;
     end else begin
       stage1 <= slot;
-      stage2 <= stage1;
+      stage2 <= stage1_chosen;
       stage3 <= stage2;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage1_bank_id <= pick_id;
   end
 
   // column merge of bank k and k+4, then the four columns
