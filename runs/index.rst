@@ -175,9 +175,21 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 218,935 with macros
 
+   * - r11
+     - slice
+     - 5934ce1
+     - placement
+     - -76.2
+     - -785
+     - +21.9
+     - not run
+     - not run
+     - 218,518 with macros
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
-``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``, ``r10_slice_route.rst``.
+``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``, ``r10_slice_route.rst``,
+``r11_slice_status_path.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

@@ -29,17 +29,17 @@ estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 831732a |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 97, 97, 97 | `+test=workload`, 831732a |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 831732a |
-| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 831732a |
-| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `signoff run signoff/llc_slice.toml --only lock,design,bench,mutants`, 67dfdfe |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 5934ce1 |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, 5934ce1 |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 5934ce1 |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 5934ce1 |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, 5934ce1 |
 | mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `signoff run signoff/llc_bank.toml --only lock,design,bench,mutants`, 67dfdfe |
-| protocol model check | no error | no error, 488 k and 254 k states | `make model`, 50ae46c |
+| protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -405.0 ps / -233.0 ns, with the bank's clock-tree views (r07 read -85.0 ps on views that left bank-to-top paths untimed) | run r10, cd8134e |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -76.2 ps / -0.8 ns, with the bank's clock-tree views (r10 read -405.0 ps on the bank status path) | run r11, 5934ce1 |
 | slice clock skew across the bank edges, SS / FF | no target | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10, cd8134e |
 | slice global-route overflow | none | none (layer adjustment 0.10), clock-tree database before timing repair | run r10, cd8134e |
 | bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
@@ -53,9 +53,11 @@ size (run r01).
 
 ## Open
 
-- The merged slice misses placed timing. Run r07 read -85.0 ps on the txdat
-  column merge, the failed-read serve path and the reservation check, and
-  run r10, with bank views that time the bank-to-top paths, reads -405.0 ps.
+- The merged slice misses placed timing. With bank views that time the
+  bank-to-top paths, run r10 read -405.0 ps on the bank status path, and run
+  r11, with that status registered at the top, reads -76.2 ps on the txdat
+  slot's requester select, a bank's `scan_out` to the south edge (-58.9 ps)
+  and the issue decision.
 - Nothing is routed to the end. The bank's detailed route of run r05 had not
   finished, so neither level has a fill, GDS, extracted parasitics, routed
   views or a whole sign-off run.
@@ -68,9 +70,6 @@ size (run r01).
   enable multiplexers dominate; the attempts so far are in run r06.
 - The top's eight scan chains and the bank's four are stitched and traced at
   placement (run r10). No scan shift simulation has run on a final netlist.
-- The slice misses setup by 405 ps after placement on the bank status path
-  from `u_bank0/sts_id` to the request queue's line bits, which the bank's
-  clock-tree views time and its placed views did not (run r10).
 - The bank's own mutant draw (`signoff/llc_bank.toml`, bank modules only) runs
   through the slice bench's twelve runs, in CI. Three of its
   survivors change only the bank's `rd_` and `sts_` outputs in cycles without
@@ -84,14 +83,15 @@ size (run r01).
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
 - Mutant survivors of the slice's draw, none with an effect that the
-  specification constrains: the buffer-live term of a writeback buffer's
-  response (`llc_wb_buffers.sv:161`), since a free buffer's grant and
-  completion flags already hold what a stray response would set; the
-  writeback arbiter's priority mask (`llc_rr_arbiter.sv:29`), an order the
-  specification leaves free with no bound on the wait; and the kind and sent
-  terms of miss-status entry 4's data-beat match (`llc_mshr.sv:457`), since
-  every beat of the current generation with index 4 is one that the entry
-  awaits (configuration beats carry index 0).
+  specification constrains: the writeback arbiter's priority mask
+  (`llc_rr_arbiter.sv:29`), an order the specification leaves free with no
+  bound on the wait, and the kind and sent terms of a miss-status entry's
+  data-beat match (`llc_mshr.sv:516`), since every beat of the current
+  generation with the entry's index is one that the entry awaits
+  (configuration beats carry index 0). The draw changes with the netlist, and
+  earlier draws also left the buffer-live term of a writeback buffer's
+  response (`llc_wb_buffers.sv:161`), whose grant and completion flags
+  already hold what a stray response would set.
 - The message model runs three requests instead of four to stay within five
   minutes (doc/model.rst).
 - `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
