@@ -57,17 +57,21 @@ figure at +167.7 ps instead of +191.6 ps and was dropped.
      - ``81cfa0c``
      - ``c4f8f65``
      - ``5934ce1``
+     - ``5111f8e``
    * - worst path through a bank's ``sts_`` pins (ps)
      - +138.3, to ``reserve[0]``
      - +365.1, to ``u_txdat_arb.stage1``
      - +385.2, to ``u_txdat_arb.stage1``
+     - +416.5, to ``u_txdat_arb.stage1``
    * - slice WNS (ps)
      - +135.2
      - +180.8
      - +191.6
+     - +202.2
    * - worst path of the slice
      - ``u_xbar.command_count`` to ``return_used``
      - ``u_xbar.command_count`` to ``u_mshr.free_one``
+     - ``u_xbar.command_count`` to ``command_count``
      - ``u_xbar.command_count`` to ``command_count``
 
 Zero-wire slack is OpenSTA on the synthesized netlist with the functional
@@ -186,7 +190,10 @@ run measured 96 lookups, 96 txdat beats and 96 rxdat beats per hundred cycles
 failed reads come from sources below 32. ``tag_fail_source.case`` sends a
 failed read from source 37. It then caught 29 of 30 mutants
 (19 of 20 control mutants), and coverage was 99.8% of lines and 99.6% of
-branches. The two survivors are those that the README lists.
+branches. The two survivors are those that the README lists. On ``5111f8e`` the
+bench passed again with the same hit latency, workload figures and coverage,
+and caught 28 of 30 mutants (19 of 20 control mutants), the third survivor
+being the writeback buffer's buffer-live term that the README also lists.
 
 ``make model`` found no error (pipeline model 318,429 states in 199 s against
 253,982 in 158 s before), and ``make -C model faults`` gave a counterexample

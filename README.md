@@ -29,11 +29,11 @@ estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 5934ce1 |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, 5934ce1 |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 5934ce1 |
-| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 5934ce1 |
-| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, 5934ce1 |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 5111f8e |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, 5111f8e |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 5111f8e |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 5111f8e |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `make bench`, 5111f8e |
 | mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `signoff run signoff/llc_bank.toml --only lock,design,bench,mutants`, 67dfdfe |
 | protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
@@ -83,15 +83,14 @@ size (run r01).
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
 - Mutant survivors of the slice's draw, none with an effect that the
-  specification constrains: the writeback arbiter's priority mask
-  (`llc_rr_arbiter.sv:29`), an order the specification leaves free with no
-  bound on the wait, and the kind and sent terms of a miss-status entry's
-  data-beat match (`llc_mshr.sv:516`), since every beat of the current
-  generation with the entry's index is one that the entry awaits
-  (configuration beats carry index 0). The draw changes with the netlist, and
-  earlier draws also left the buffer-live term of a writeback buffer's
-  response (`llc_wb_buffers.sv:161`), whose grant and completion flags
-  already hold what a stray response would set.
+  specification constrains: the buffer-live term of a writeback buffer's
+  response (`llc_wb_buffers.sv:161`), since a free buffer's grant and
+  completion flags already hold what a stray response would set; the
+  writeback arbiter's priority mask (`llc_rr_arbiter.sv:29`), an order the
+  specification leaves free with no bound on the wait; and the kind and sent
+  terms of a miss-status entry's data-beat match (`llc_mshr.sv:516`), since
+  every beat of the current generation with the entry's index is one that
+  the entry awaits (configuration beats carry index 0).
 - The message model runs three requests instead of four to stay within five
   minutes (doc/model.rst).
 - `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
