@@ -185,6 +185,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - not run
      - 218,518 with macros
+   * - r11b
+     - slice
+     - 5111f8e
+     - placement
+     - -87.8
+     - -4,167
+     - +27.5
+     - not run
+     - not run
+     - 218,502 with macros
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,

@@ -3,7 +3,7 @@ Bank status path of the slice
 
 Run r11 timed the bank-to-top paths that run r10 found with the bank's
 clock-tree views, moved them into two cycles in the RTL and placed the slice
-again. The bank was built in the same tree with ``make llc_bank-cts`` and
+twice (runs r11 and r11b). The bank was built in the same tree with ``make llc_bank-cts`` and
 ``make llc_bank-abstract ABSTRACT_SOURCE=4_cts``, and every slice figure
 below uses those views (max clock tree path 334.4 ps at SS). OpenROAD ran
 with 4 threads on a shared machine.
@@ -175,9 +175,53 @@ repeaters, against a budget of 370 ps outside the slice. The third is the
 issue decision and the credit counts, as in runs r08 and r09.
 
 The requester select now sits one stage later, between ``stage1`` and
-``stage2`` (commit ``5111f8e``). Run r11b places that commit. It was still
-running when this record was written (log ``build/llc_slice/logs/3_place.log``),
-so its figures are not given here.
+``stage2`` (commit ``5111f8e``), and run r11b placed that commit in 3,268 s.
+Setup repair started from -227.5 ps on 264 endpoints and took 921 s::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% | -227.520 |   -34820.4 |   -21523.4 |    264 | u_xbar.spine_mask\[1\]$_DFF_P_/D
+    final |      33 |     401 |      112 |      6 |   172 |    +0.0% |  -92.039 |   -12077.4 |    -4669.4 |    121 | u_xbar.spine_mask\[1\]$_DFF_P_/D
+   worst slack max -87.8
+   tns max -4167.3
+   worst slack min 27.5
+
+.. list-table:: Runs r11 and r11b after placement at SS
+   :header-rows: 1
+
+   * - Endpoints
+     - r11 (``5934ce1``), worst slack (ps)
+     - r11b (``5111f8e``), worst slack (ps)
+   * - txdat slot and port registers (``stage1``, ``held``)
+     - -76.2
+     - -18.8, from ``fail_request``
+   * - any path through a bank's ``sts_`` pins
+     - -75.9
+     - +38.9
+   * - ``scan_out[13]`` from ``u_bank3``
+     - -58.9
+     - -55.0
+   * - issue decision and credit counts (``spine_mask``, ``command_count``, ``return_used``, ``reserve``, ``mshr_wait``, ``requester_count``)
+     - -30.2
+     - -87.8
+   * - slice WNS, TNS, failing endpoints
+     - -76.2, -785, 56
+     - -87.8, -4,167, 109
+   * - hold WNS, slew violations, area with macros
+     - +21.9, 477, 218,518 um2
+     - +27.5, 443, 218,502 um2
+
+The change did what it was for: the txdat group and the bank's status pins
+pass or nearly pass. The issue decision, whose logic did not change between
+the two commits, lost 58 ps to this placement and is now the worst group. Its
+paths start at the miss-status entries' requester counts, which decide
+whether a read can merge, and run through the ready bits and the age pick to
+the spine command register, the credit counts and the reservation::
+
+     u_mshr.g_entry[4].requester_count[0]$_SDFFE_PP0P_ (SDFHx1_ASAP7_75t_L)
+     u_xbar.spine_mask[1]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+           -87.8   slack (VIOLATED)
+
+That is the next work for the RTL, with the ``scan_out`` port path, which
+sits at the bar in both runs.
 
 Function
 --------
@@ -202,7 +246,8 @@ for every switch, the new ``COPY_AT_LOAD`` among them.
 Not done or not checked
 -----------------------
 
-- The slice misses the -56 ps bar after placement: -76.2 ps on ``5934ce1``.
+- The slice misses the -56 ps bar after placement: -76.2 ps on ``5934ce1``
+  (r11) and -87.8 ps on ``5111f8e`` (r11b), the latter on the issue decision.
 - The bank's ``scan_out`` to the south edge fails in the functional mode
   (-58.9 ps) and needs the floorplan, the chain ends or the port budget, not
   the status path.

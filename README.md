@@ -39,7 +39,7 @@ estimate.
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,504 | `make llc_bank-synth`, 831732a |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +78.5 ps / 0 | run r07, 831732a |
-| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -76.2 ps / -0.8 ns, with the bank's clock-tree views (r10 read -405.0 ps on the bank status path) | run r11, 5934ce1 |
+| slice placed setup WNS / TNS, SS | WNS at least -56 ps | -87.8 ps / -4.2 ns, with the bank's clock-tree views (r11 read -76.2 ps on 5934ce1, r10 -405.0 ps on the bank status path) | run r11b, 5111f8e |
 | slice clock skew across the bank edges, SS / FF | no target | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10, cd8134e |
 | slice global-route overflow | none | none (layer adjustment 0.10), clock-tree database before timing repair | run r10, cd8134e |
 | bank after global route, worst of SS and FF | setup and hold met | setup +12.2 ps, hold -206.0 ps | run r05, ce2520d |
@@ -55,9 +55,10 @@ size (run r01).
 
 - The merged slice misses placed timing. With bank views that time the
   bank-to-top paths, run r10 read -405.0 ps on the bank status path, and run
-  r11, with that status registered at the top, reads -76.2 ps on the txdat
-  slot's requester select, a bank's `scan_out` to the south edge (-58.9 ps)
-  and the issue decision.
+  r11, with that status registered at the top, read -76.2 ps on the txdat
+  slot's requester select. With that select a stage later, run r11b reads
+  -87.8 ps on the issue decision, and a bank's `scan_out` to the south edge
+  sits at -55.0 ps.
 - Nothing is routed to the end. The bank's detailed route of run r05 had not
   finished, so neither level has a fill, GDS, extracted parasitics, routed
   views or a whole sign-off run.
