@@ -51,6 +51,19 @@ if {[regexp {\[(WARNING|ERROR) STA-\d+\][^\n]*} $log line]} {
 set block [ord::get_db_block]
 puts "$level: [llength [$block getInsts]] instances linked from [llength $::env(NETLISTS)] netlists"
 
+# The netlist escapes names such as data_q[96]$_DFF_P_, and the linked
+# database keeps a backslash before each bracket. The order file has them
+# plain, so names are compared without the backslashes.
+proc plain_name {inst} {
+  string map {\\ ""} [$inst getName]
+}
+set flops_by_name {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set flops_by_name [plain_name $inst] $inst
+  }
+}
+
 # chain order file: scan_in port, flops from scan input to scan output, scan_out
 # port, one chain a line; a flop inside a bank is written INSTANCE/NAME
 if {![file readable $chain_file]} {
@@ -98,9 +111,9 @@ foreach chain $chains {
   }
 }
 set unlisted {}
-foreach inst [$block getInsts] {
-  if {[string match SDF* [[$inst getMaster] getName]] && ![dict exists $listed_flops [$inst getName]]} {
-    lappend unlisted [$inst getName]
+foreach name [dict keys $flops_by_name] {
+  if {![dict exists $listed_flops $name]} {
+    lappend unlisted $name
   }
 }
 set coverage_failures [expr {[llength $repeated] + [llength $unlisted]}]
@@ -138,7 +151,7 @@ proc next_stops {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDF* $master]} {
         if {$pin eq "SI"} {
-          lappend stops [list flop [$inst getName] $parity]
+          lappend stops [list flop [plain_name $inst] $parity]
         }
       } elseif {[regexp {^(BUF|HB|INV)} $master kind]} {
         set output [$inst findITerm Y]
@@ -183,7 +196,7 @@ foreach chain $chains {
     set name $reached
     if {$kind eq "flop"} {
       set parity [expr {$parity ^ 1}]
-      set output [[$block findInst $reached] findITerm QN]
+      set output [[dict get $flops_by_name $reached] findITerm QN]
       set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
     }
   }

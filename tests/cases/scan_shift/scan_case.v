@@ -39,9 +39,10 @@ module scan_case (clk, scan_enable, data_in, data_out, scan_in, scan_out);
   BUFx2_ASAP7_75t_L u_out1 (.A(f_qn), .Y(scan_out[1]));
 
   // chain 2: g and h, with one inverter, so the output is inverted
+  // h has an escaped name, as synthesis writes a register bit
   SDFHx1_ASAP7_75t_R u_g (.CLK(clk), .D(f_qn), .SE(scan_enable), .SI(scan_in[2]), .QN(g_qn));
   INVx1_ASAP7_75t_L u_g_inv (.A(g_qn), .Y(g_inv));
-  SDFHx1_ASAP7_75t_L u_h (.CLK(clk), .D(g_qn), .SE(scan_enable), .SI(g_inv), .QN(h_qn));
+  SDFHx1_ASAP7_75t_L \u_h.data_q[1]$_DFF_P_  (.CLK(clk), .D(g_qn), .SE(scan_enable), .SI(g_inv), .QN(h_qn));
   BUFx2_ASAP7_75t_L u_out2 (.A(h_qn), .Y(scan_out[2]));
   BUFx2_ASAP7_75t_L u_data (.A(h_qn), .Y(data_out));
 endmodule
