@@ -47,13 +47,15 @@ module scan_shift_tb;
     $readmemh("chains.hex", chain_table);
     polarity_name[0] = "not inverted";
     polarity_name[1] = "inverted";
-    // The pattern changes in about one cycle of eight. Every flop's fanout
-    // toggles with it, and the placed bank's run took 68 s instead of 115 s.
+    // The pattern changes in about one cycle of eight, and only in the cycles
+    // whose bits reach the chain's output before the run ends. Every flop's
+    // fanout toggles with it, so later changes would only cost time.
     seed = 7;
     for (int chain = 0; chain < CHAINS; chain++) begin
+      length = chain_table[4*chain+2];
       pattern[chain][0] = 1'b0;
       for (int cycle = 1; cycle < CYCLES; cycle++) begin
-        pattern[chain][cycle] = pattern[chain][cycle - 1] ^ (($random(seed) & 7) == 0);
+        pattern[chain][cycle] = pattern[chain][cycle - 1] ^ ((($random(seed) & 7) == 0) && cycle <= CYCLES - length);
       end
     end
 
