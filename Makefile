@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank signoff signoff-bank signoff-slice early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing ci ci-checks pictures clean
+.PHONY: all bench bench-bank signoff signoff-bank signoff-slice early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
 
 all: bench
 
@@ -63,6 +63,13 @@ slvt-share:
 	done; \
 	bash tests/cases/slvt_bad/run.sh || status=1; \
 	exit $$status
+
+# netlist of a level's database from an earlier stage, written as the final
+# stage writes it, so that the scan shift and SLVT checks can run before
+# routing (make netlist NETLIST_DB=build/llc_bank/4_cts.odb)
+netlist:
+	@[ -n "$(NETLIST_DB)" ] || { echo "FAIL netlist: NETLIST_DB is not set"; exit 1; }
+	INPUT=$(NETLIST_DB) OUTPUT=$(basename $(NETLIST_DB)).v openroad -no_init -exit scripts/write_netlist.tcl
 
 # scan shift through every chain of each level's final netlist, the slice with
 # its banks, then the hand-written case with a broken chain. Bank k passes the
