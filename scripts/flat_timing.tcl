@@ -329,7 +329,11 @@ foreach line [split $annotation "\n"] {
       } else {
         set net [get_nets -quiet -of_objects [get_pins $driver]]
       }
-      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+      # The clock tree's dummy loads drive no net.
+      if {$net in {"" NULL}} {
+        continue
+      }
+      if {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
         lappend gaps $driver
       }
     }
