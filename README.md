@@ -125,9 +125,11 @@ used part of the die.
   no delay target.
 - `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
   the final netlists, parasitics and databases of both levels' sign-off runs,
-  none of which exist yet. The scan shift harness has passed only on a trial
-  stitch of the placed netlists, and flat timing has run only on placement
-  estimates, so neither has judged the design.
+  none of which exist yet. The scan shift harness of 3181ddb passed on
+  netlists that `make netlist` wrote from the bank's clock-tree database and
+  the slice's placement database, every chain of the slice and its banks
+  included. Flat timing has run only on placement estimates, so it has not
+  judged the design.
 - Not yet done: the slice's setup repair after its clock tree, detailed
   routing, GDS, IR drop at the bumps, whole sign-off runs, flat timing, RTL
   freeze, the B0 ECO.
@@ -147,6 +149,7 @@ used part of the die.
 | `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
 | `make slvt-share` | SLVT share of each level's cells against 28%, from the final databases (`SLVT_FROM=3_place.odb` for an earlier stage) |
 | `make scan-shift` | scan shift through every chain of each level's final netlist in Icarus, the slice with its banks |
+| `make netlist NETLIST_DB=build/LEVEL/STAGE.odb` | a level's netlist from the database of an earlier stage, as the final stage writes it, for the two checks above |
 | `make flat-timing` | flat timing of the slice with its eight banks in OpenSTA, both modes, SS and FF |
 | `make pictures` | the small layout pictures in `doc/images/`, each resized on its own from the stage reports with ImageMagick |
 
