@@ -224,6 +224,15 @@ flip-flop whose data input comes straight from an input port, through
 buffers and inverters only, never ends a chain, so no synchronizer's first
 stage can drive a scan output.
 
+In the bank the clock stage gives clock gates copies by region, so flip-flops
+of one gate that were neighbours at placement can sit behind two copies. The
+clock stage therefore stitches the bank's chains again once the tree is built.
+The placement order stands within each copy, the copies follow each other by
+the mean position of their flip-flops in that order, and the result is cut
+into the same four chains with the same rule for their ends. Links between
+two copies are then one for each copy, and buffers that served only the old
+links are removed. The clock stage writes the new order to the same file.
+
 The kit's scan flip-flop has only an inverted output, and the scan input of
 each flip-flop is the ``QN`` of the one before it. A flip-flop at position
 ``p`` of a chain (0 next to ``scan_in``) therefore holds the bit shifted in

@@ -61,7 +61,7 @@ build/$(1)/3_place.odb: build/$(1)/place.sha256
 	@$$(call run,$(1),3_place,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/place.tcl)
 
 build/$(1)/cts.sha256: build/$(1)/3_place.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/cts.tcl flow/stages/clock_gates.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/cts.tcl flow/stages/clock_gates.tcl flow/stages/scan_stitch.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/4_cts.odb: build/$(1)/cts.sha256
 	@echo "$(1): clock tree"

@@ -105,3 +105,27 @@ proc report_clock_tree {file} {
   puts -nonewline $output [utl::redirectStringEnd]
   close $output
 }
+
+# worst setup and hold slack at each corner, with the total of hold misses
+proc report_corner_slack {} {
+  foreach name [sta::scenes] {
+    set scene [sta::find_scene $name]
+    puts [format "slack %s: setup %.1f ps, hold %.1f ps, hold total %.1f ps" $name \
+      [expr {[sta::worst_slack_scene $scene max] * 1e12}] [expr {[sta::worst_slack_scene $scene min] * 1e12}] \
+      [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e12}]]
+  }
+}
+
+# hold misses by endpoint, scan inputs apart from the rest
+proc report_hold_misses {} {
+  set shift 0
+  set other 0
+  foreach path [find_timing_paths -path_delay min -slack_max 0 -group_path_count 100000 -endpoint_path_count 1] {
+    if {[get_property [get_property $path endpoint] lib_pin_name] eq "SI"} {
+      incr shift
+    } else {
+      incr other
+    }
+  }
+  puts "hold misses: $shift at scan inputs, $other at other endpoints"
+}

@@ -49,6 +49,15 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter $clock_cluster_diameter -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# scan chains by gate copy
+# The chains were stitched at placement by the original clock gates. Behind
+# the copies, neighbours of one gate sat on different trees, and their shift
+# paths missed hold by up to 74 ps with global-route parasitics.
+if {$macro_detours} {
+  set scan_restitch 1
+  source flow/stages/scan_stitch.tcl
+}
 estimate_parasitics -placement
 
 # A level with a clock trunk of its own builds it here, and hangs its
@@ -222,6 +231,7 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_corner_slack
 report_design_area
 
 write_db $build_dir/4_cts.odb

@@ -38,6 +38,8 @@ estimate_parasitics -global_routing
 report_clock_tree $report.clock.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_corner_slack
+report_hold_misses
 save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \
   -display_option {Instances/Physical/* false} -display_option {{Heat Maps/Routing Congestion} true} \
   $report.congestion.png
@@ -65,6 +67,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_corner_slack
+report_hold_misses
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report.hold.rpt
 write_db $build_dir/5_1_grt.odb
 
 # antennas
@@ -76,12 +81,14 @@ write_db $build_dir/5_1_grt.odb
 # The router's passes are bounded, so that a few markers it cannot clear end
 # the stage rather than hold it for an hour. Whatever is left stands in the
 # report and is judged by sign-off. ROUTE_ITERATIONS sets a shorter bound for
-# trials.
+# trials, which report their markers after every pass.
 set route_iterations 16
+set report_step 5
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
+  set report_step 1
 }
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step $report_step -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report.antenna.rpt
 
 set unrouted 0

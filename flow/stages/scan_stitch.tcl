@@ -5,6 +5,9 @@ set port_buffer BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]]
 if {![info exists scan_column_width]} {
   set scan_column_width 5.0
 }
+if {![info exists scan_restitch]} {
+  set scan_restitch 0
+}
 
 proc single_input_cell {inst} {
   set master [$inst getMaster]
@@ -121,11 +124,71 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# chains stitched before
+# A restitch keeps, for each of the level's own chains, the net that feeds its
+# first SI and the cell input that takes its last QN towards scan_out.
+proc scan_load {net} {
+  set nets [list $net]
+  set seen {}
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI" && [$inst findITerm QN] ne "NULL"} {
+        return $iterm
+      }
+      if {[single_input_cell $inst]} {
+        lappend nets [[output_iterm $inst] getNet]
+      }
+    }
+  }
+  return NULL
+}
+
+proc chain_tail {bterm} {
+  set hop NULL
+  set driver [driver_iterm [$bterm getNet]]
+  while {$driver ne "NULL" && [single_input_cell [$driver getInst]]} {
+    set hop [input_iterm [$driver getInst]]
+    set driver [driver_iterm [$hop getNet]]
+  }
+  if {$hop eq "NULL" || $driver eq "NULL" || [[$driver getMTerm] getName] ne "QN"} {
+    return NULL
+  }
+  return $hop
+}
+
+if {$scan_restitch} {
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+      set first [scan_load [$bterm getNet]]
+      if {$first ne "NULL"} {
+        dict set chain_inputs $index [list $bterm [$first getNet]]
+      }
+    } elseif {[regexp {^scan_out\[(\d+)\]$} [$bterm getName] -> index]} {
+      set tail [chain_tail $bterm]
+      if {$tail ne "NULL"} {
+        dict set chain_outputs $index [list $bterm $tail]
+      }
+    }
+  }
+}
 set chain_ports [lsort -integer [dict keys $chain_inputs]]
 if {$chain_ports ne [lsort -integer [dict keys $chain_outputs]] || [llength $chain_ports] == 0} {
-  error "scan: free scan inputs [dict keys $chain_inputs] and tied scan outputs [dict keys $chain_outputs] do not pair"
+  error "scan: chain inputs [dict keys $chain_inputs] and chain outputs [dict keys $chain_outputs] do not pair"
 }
 set chain_count [llength $chain_ports]
+set by_pin [lsort -integer -index 1 [lmap index $chain_ports {
+  list $index [lindex [pin_center [lindex [dict get $chain_inputs $index] 0]] 0]
+}]]
 
 # chain ends
 # A flip-flop whose D comes straight from an input port, through buffers and
@@ -158,9 +221,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# order by clock domain and location
+# order by clock gate and location
 # Neighbours on a chain share a clock gate, so that they will mostly share a
-# leaf of the clock tree and their shift paths need few hold buffers. Domains
+# leaf of the clock tree and their shift paths need few hold buffers. Gates
 # follow each other from west to east, each one snaking through columns of
 # its own, and the whole order is cut into equal chains.
 proc snake {items column} {
@@ -182,31 +245,70 @@ proc snake {items column} {
   return $order
 }
 
-set domains {}
-foreach inst $flops {
-  set box [$inst getBBox]
-  set driver [driver_iterm [[$inst findITerm CLK] getNet]]
-  set domain [expr {$driver eq "NULL" ? "" : [[$driver getInst] getName]}]
-  dict lappend domains $domain [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+# The gate is the clock gate, or the clock port, at the root of the flop's
+# branch of the tree.
+proc clock_gate {inst} {
+  set gate [driver_iterm [[$inst findITerm CLK] getNet]]
+  while {$gate ne "NULL" && [single_input_cell [$gate getInst]]} {
+    set gate [driver_iterm [[input_iterm [$gate getInst]] getNet]]
+  }
+  expr {$gate eq "NULL" ? "" : [[$gate getInst] getName]}
 }
-set by_center {}
-dict for {domain items} $domains {
-  set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
-  lappend by_center [list $x $domain]
-}
-set column [expr {round($scan_column_width * $dbu)}]
+
 set ordered {}
-foreach pair [lsort -integer -index 0 $by_center] {
-  foreach item [snake [dict get $domains [lindex $pair 1]] $column] {
-    lappend ordered [lindex $item 2]
+if {$scan_restitch} {
+  # A restitch once the clock gates have their copies keeps the order of the
+  # chains as the placer saw them, and regroups it by gate copy. A gate
+  # follows the gate before it by the mean of its flops' old positions.
+  set old {}
+  foreach pair $by_pin {
+    set si [scan_load [lindex [dict get $chain_inputs [lindex $pair 0]] 1]]
+    while {$si ne "NULL"} {
+      set flop [$si getInst]
+      if {[dict exists $old $flop]} {
+        error "scan: chain [lindex $pair 0] loops at [$flop getName]"
+      }
+      dict set old $flop [dict size $old]
+      set si [scan_load [[$flop findITerm QN] getNet]]
+    }
+  }
+  if {[dict size $old] != [llength $flops]} {
+    error "scan: [dict size $old] of [llength $flops] scan flip-flops found on the chains"
+  }
+  set groups {}
+  dict for {flop position} $old {
+    dict lappend groups [clock_gate $flop] [list $position $flop]
+  }
+  set by_position {}
+  dict for {gate items} $groups {
+    lappend by_position [list [expr {double([tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]]) / [llength $items]}] $gate]
+  }
+  foreach pair [lsort -real -index 0 $by_position] {
+    foreach item [dict get $groups [lindex $pair 1]] {
+      lappend ordered [lindex $item 1]
+    }
+  }
+} else {
+  set domains {}
+  foreach inst $flops {
+    set box [$inst getBBox]
+    dict lappend domains [clock_gate $inst] [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+  set by_center {}
+  dict for {domain items} $domains {
+    set x [expr {[tcl::mathop::+ {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+    lappend by_center [list $x $domain]
+  }
+  set column [expr {round($scan_column_width * $dbu)}]
+  foreach pair [lsort -integer -index 0 $by_center] {
+    foreach item [snake [dict get $domains [lindex $pair 1]] $column] {
+      lappend ordered [lindex $item 2]
+    }
   }
 }
 
 set total [llength $ordered]
 set chains {}
-set by_pin [lsort -integer -index 1 [lmap index $chain_ports {
-  list $index [lindex [pin_center [lindex [dict get $chain_inputs $index] 0]] 0]
-}]]
 set number 0
 foreach pair $by_pin {
   set index [lindex $pair 0]
@@ -227,12 +329,23 @@ foreach pair $by_pin {
 }
 
 # stitching
-# SDFH has only QN, so each flop passes the inverse of its scan data on.
+# SDFH has only QN, so each flop passes the inverse of its scan data on. A
+# restitch frees every scan input first.
+set freed {}
+if {$scan_restitch} {
+  foreach flop $flops {
+    set si [$flop findITerm SI]
+    if {[$si getNet] ne "NULL"} {
+      dict set freed [[$si getNet] getName] 1
+      detach $si
+    }
+  }
+}
 set ties {}
 foreach index $chain_ports {
   set order [dict get $chains $index]
   lassign [dict get $chain_inputs $index] in_bterm in_net
-  if {[llength [$in_net getITerms]] == 0} {
+  if {!$scan_restitch && [llength [$in_net getITerms]] == 0} {
     set buffer [new_buffer scan_in_buffer_$index [$db findMaster $port_buffer] [pin_center $in_bterm]]
     attach [$buffer findITerm A] $in_net
     set in_net [odb::dbNet_create $block scan_in_$index]
@@ -241,9 +354,19 @@ foreach index $chain_ports {
   set previous $in_net
   foreach flop $order {
     set si [$flop findITerm SI]
-    detach $si
+    if {[$si getNet] ne "NULL"} {
+      detach $si
+    }
     attach $si $previous
     set previous [[$flop findITerm QN] getNet]
+  }
+
+  if {$scan_restitch} {
+    set hop [lindex [dict get $chain_outputs $index] 1]
+    dict set freed [[$hop getNet] getName] 1
+    detach $hop
+    attach $hop $previous
+    continue
   }
 
   # Synthesis may leave all tied scan outputs on one net, so each port gets a
@@ -288,6 +411,32 @@ foreach tie [dict keys $ties] {
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $net
   }
+}
+
+# buffers of the old chains that now drive nothing
+set removed 0
+set names [dict keys $freed]
+while {[llength $names] > 0} {
+  set names [lassign $names name]
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
+  set driver [driver_iterm $net]
+  if {$loads > 0 || $driver eq "NULL" || ![single_input_cell [$driver getInst]]} {
+    continue
+  }
+  set input [[input_iterm [$driver getInst]] getNet]
+  odb::dbInst_destroy [$driver getInst]
+  odb::dbNet_destroy $net
+  incr removed
+  if {$input ne "NULL"} {
+    lappend names [$input getName]
+  }
+}
+if {$scan_restitch} {
+  puts "scan: chains restitched by clock gate, $removed buffers of the old chains removed"
 }
 
 # chain order for the shift simulation
