@@ -133,6 +133,29 @@ foreach inst [concat [dict values $data] [dict values $check] $tag] {
 }
 create_blockage -region [list 0 [um $margin] [um $width] [um [expr {$margin + $band}]]] -max_density 50
 
+# room round the tag's read port
+# The row channel over the tag is the only way between the bank's two halves
+# under the data row, and the tag's read data leave on every M4 track of the
+# top quarter of its pin edge, under the mouth of the second pin channel. In
+# run r09, cells packed both, the global router sent clock nets round the
+# tag, and the detailed router left nine in ten of its markers at that
+# corner. Global placement holds the channel over the tag nearly free and
+# the area from the read port up to the data row, beyond the band above, at
+# a quarter density.
+set tag_box [$tag getBBox]
+set read_low [microns [$tag_box yMax]]
+foreach iterm [$tag getITerms] {
+  if {[string match rd_out* [[$iterm getMTerm] getName]]} {
+    set read_low [expr {min($read_low, [microns [[$iterm getBBox] yMin]])}]
+  }
+}
+set escape 6.48
+set tag_west [expr {[microns [$tag_box xMin]] - $halo_x}]
+create_blockage -region [list [um [expr {$tag_west - $band - $escape}]] [um $read_low] \
+  [um [expr {$tag_west - $band}]] [um [expr {$data_y - $halo_y}]]] -max_density 25
+create_blockage -region [list [um $tag_west] [um [expr {[microns [$tag_box yMax]] + $halo_y}]] \
+  [um [expr {[microns [$tag_box xMax]] + $halo_x}]] [um [expr {$data_y - $halo_y}]]] -max_density 10
+
 # power grid
 # Rails on M1 and M2, straps on M5, which are the bank's supply pins. Strap
 # centres lie on M5 tracks, so they meet the slice's tracks too.
