@@ -33,6 +33,7 @@ proc pin_point {iterm} {
 
 proc add_detours {signal_buffer clock_buffer} {
   set block [ord::get_db_block]
+  set core [$block getCoreArea]
   set margin [expr {[$block getDbUnitsPerMicron]}]
   set boxes {}
   set edges_x {}
@@ -88,6 +89,10 @@ proc add_detours {signal_buffer clock_buffer} {
           [lmap y $edges_y {list $driver_x $y}] [lmap y $edges_y {list $load_x $y}] \
           [lmap x $edges_x {list $x $driver_y}] [lmap x $edges_x {list $x $load_y}]] {
         lassign $candidate x y
+        # A macro flush with the core's edge leaves no way round that side.
+        if {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]} {
+          continue
+        }
         if {[path_blocked $driver_x $driver_y $x $y $boxes] || [path_blocked $x $y $load_x $load_y $boxes]} {
           continue
         }

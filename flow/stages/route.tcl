@@ -45,16 +45,17 @@ save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Insta
   $report.congestion.png
 
 # repair with global-route parasitics
-# Hold is repaired at the clock stage only. With global-route parasitics the
-# bank had 902 hold endpoints left, most of them shift paths between copies of
-# one clock gate, and repair against them gave no result in ten minutes.
-# REPAIR_TNS limits setup repair as in the clock stage.
+# REPAIR_TNS limits setup repair as in the clock stage. Hold repair follows,
+# and its run time is logged.
 set repair_limits {}
 if {[info exists ::env(REPAIR_TNS)]} {
   lappend repair_limits -repair_tns $::env(REPAIR_TNS)
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_limits
+set repair_start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin
+puts "repair_timing -hold: [expr {[clock seconds] - $repair_start}] s"
 global_route -start_incremental
 if {$macro_detours} {
   add_detours $signal_buffer $clock_root_buffer
