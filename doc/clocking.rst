@@ -84,10 +84,17 @@ non-default rule.
 
 Without the copies (run r05), the flip-flops' arrival at SS spanned 243.9 to
 467.2 ps at the clock stage and 258.8 to 685.0 ps with global-route estimates.
-With global-route parasitics 902 endpoints still miss hold by up to 74 ps,
-the worst on shift paths between flip-flops of one gate that sit behind two
-of its copies, since the chains are stitched by the original gates. These
-figures rest on the SRAMs' typical-only views and are estimates.
+In run r09, 902 endpoints missed hold by up to 74 ps with global-route
+parasitics. Nets between two pin channels, clock nets to the channels' gate
+copies among them, then had detour buffers at waypoints beyond the core's
+north edge, where the data row leaves no way through, and the global router
+took them back down one channel and up the other. Waypoints now lie inside
+the core. With that, the scan chains stitched again by gate copy (see Scan)
+and the floorplan of run r13, the flip-flops arrive at SS between 296.5 and
+436.4 ps with global-route parasitics (mean 342.7 ps, macros 90.2 ps ahead),
+and 177 endpoints miss hold by up to 23.8 ps at FF before repair. The route
+stage repairs hold against those parasitics, with 69 buffers in run r13e.
+These figures rest on the SRAMs' typical-only views and are estimates.
 
 Slice clock tree
 ----------------

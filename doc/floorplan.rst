@@ -142,6 +142,18 @@ pair channels and the gaps between pairs. In the near row the tag and
 check-bit macros take 66.7 um of the width, which leaves about 108 x 53 um for
 logic.
 
+The tag macro stands flush under the row channel, and its pins face west,
+with the read port's 256 outputs on every M4 track of the top quarter of the
+pin edge. The channel over the tag, 4.32 um deep, is the only way between the
+bank's two halves under the data row, and the tag's west edge lies under the
+mouth of the second pin channel. Global placement therefore holds the channel
+over the tag at 10% density and a band 6.48 um wide in front of the read port,
+from its lowest pin up to the data row, at 25%. Like the half-density bands
+along the pin edges, these blockages are lifted before legalization, so
+they cut no row. In run r13d they took the global route from 1 gcell of
+overflow to none and the markers after the router's third pass from 3,518
+to 1,919.
+
 Spine
 -----
 

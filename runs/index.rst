@@ -207,11 +207,45 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 218,502 with macros
 
+   * - r13c
+     - bank
+     - 083368e
+     - global route
+     - -5.8 (SS, global route)
+     - -14.6
+     - -133.4 (FF, global route)
+     - 43 gcells
+     - not run
+     - 18,429 with macros, clock stage
+
+   * - r13d
+     - bank
+     - 80827db
+     - detailed route, three passes
+     - -5.0 (SS, global route)
+     - -24.8
+     - -140.0 (FF, global route)
+     - none
+     - 1,919 after 3 passes
+     - 18,426 with macros, clock stage
+
+   * - r13e
+     - bank
+     - 7ea4fb6
+     - detailed route, three passes
+     - +12.7 (SS, global route)
+     - 0
+     - +7.8 (FF, global route)
+     - none
+     - 1,715 after 3 passes
+     - 18,418 with macros, clock stage
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
-``r11_slice_status_path.rst`` (runs r11 and r11b).
+``r11_slice_status_path.rst`` (runs r11 and r11b), ``r13_bank_hold_tag.rst``
+(runs r13a to r13e).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
@@ -224,3 +258,8 @@ left out on every bank-to-top path. Runs r08 to r08c used placed bank views
 too, so their figures leave out the bank-to-top paths.
 Run r09 is the bank with a clock gate copy for each region that the macros
 part and clock nets on M2 to M5, up to its detailed route.
+Runs r13c to r13e are the bank with its scan chains restitched by clock gate
+copy at the clock stage, r13d and r13e also with the channel over the tag
+macro and the area in front of its read port kept thin at global placement,
+and r13e with detour waypoints inside the core and hold repair at global
+route.
