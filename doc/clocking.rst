@@ -84,10 +84,17 @@ non-default rule.
 
 Without the copies (run r05), the flip-flops' arrival at SS spanned 243.9 to
 467.2 ps at the clock stage and 258.8 to 685.0 ps with global-route estimates.
-With global-route parasitics 902 endpoints still miss hold by up to 74 ps,
-the worst on shift paths between flip-flops of one gate that sit behind two
-of its copies, since the chains are stitched by the original gates. These
-figures rest on the SRAMs' typical-only views and are estimates.
+In run r09, 902 endpoints missed hold by up to 74 ps with global-route
+parasitics. Nets between two pin channels, clock nets to the channels' gate
+copies among them, then had detour buffers at waypoints beyond the core's
+north edge, where the data row leaves no way through, and the global router
+took them back down one channel and up the other. Waypoints now lie inside
+the core. With that, the scan chains stitched again by gate copy (see Scan)
+and the floorplan of run r13, the flip-flops arrive at SS between 296.5 and
+436.4 ps with global-route parasitics (mean 342.7 ps, macros 90.2 ps ahead),
+and 177 endpoints miss hold by up to 23.8 ps at FF before repair. The route
+stage repairs hold against those parasitics, with 69 buffers in run r13e.
+These figures rest on the SRAMs' typical-only views and are estimates.
 
 Slice clock tree
 ----------------
@@ -223,6 +230,15 @@ leaf of the clock tree, which keeps the hold buffers on shift paths few. A
 flip-flop whose data input comes straight from an input port, through
 buffers and inverters only, never ends a chain, so no synchronizer's first
 stage can drive a scan output.
+
+In the bank the clock stage gives clock gates copies by region, so flip-flops
+of one gate that were neighbours at placement can sit behind two copies. The
+clock stage therefore stitches the bank's chains again once the tree is built.
+The placement order stands within each copy, the copies follow each other by
+the mean position of their flip-flops in that order, and the result is cut
+into the same four chains with the same rule for their ends. Links between
+two copies are then one for each copy, and buffers that served only the old
+links are removed. The clock stage writes the new order to the same file.
 
 The kit's scan flip-flop has only an inverted output, and the scan input of
 each flip-flop is the ``QN`` of the one before it. A flip-flop at position

@@ -38,15 +38,15 @@ estimate_parasitics -global_routing
 report_clock_tree $report.clock.rpt
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_corner_slack
+report_hold_misses
 save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Instances/StdCells/* false} \
   -display_option {Instances/Physical/* false} -display_option {{Heat Maps/Routing Congestion} true} \
   $report.congestion.png
 
 # repair with global-route parasitics
-# Hold is repaired at the clock stage only. With global-route parasitics the
-# bank had 902 hold endpoints left, most of them shift paths between copies of
-# one clock gate, and repair against them gave no result in ten minutes.
 # REPAIR_TNS and REPAIR_ITERATIONS limit setup repair as in the clock stage.
+# Hold repair follows, and its run time is logged.
 set repair_limits {}
 if {[info exists ::env(REPAIR_TNS)]} {
   lappend repair_limits -repair_tns $::env(REPAIR_TNS)
@@ -56,6 +56,9 @@ if {[info exists ::env(REPAIR_ITERATIONS)]} {
 }
 repair_design
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
+set repair_start [clock seconds]
+repair_timing -hold -hold_margin $hold_margin
+puts "repair_timing -hold: [expr {[clock seconds] - $repair_start}] s"
 global_route -start_incremental
 if {$macro_detours} {
   add_detours $signal_buffer $clock_root_buffer
@@ -68,6 +71,9 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
 report_tns -min -digits 1
+report_corner_slack
+report_hold_misses
+report_checks -path_delay min -group_path_count 20 -format full_clock_expanded -digits 1 > $report.hold.rpt
 write_db $build_dir/5_1_grt.odb
 
 # antennas
@@ -79,12 +85,14 @@ write_db $build_dir/5_1_grt.odb
 # The router's passes are bounded, so that a few markers it cannot clear end
 # the stage rather than hold it for an hour. Whatever is left stands in the
 # report and is judged by sign-off. ROUTE_ITERATIONS sets a shorter bound for
-# trials.
+# trials, which report their markers after every pass.
 set route_iterations 16
+set report_step 5
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
+  set report_step 1
 }
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step $report_step -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report.antenna.rpt
 
 set unrouted 0
