@@ -17,6 +17,8 @@ module llc_slice_tb;
   localparam int INITIAL_CREDIT_BOUND = 32;
   localparam int RESET_ENTRY_BOUND = 8;
   localparam int RESET_EXIT_BOUND = 64;
+  // two synchronizer stages, the reset register and the port register
+  localparam int POR_SETTLE = 4;
   localparam int HIT_LATENCY_LIMIT = 11;
   localparam int RATE_TARGET_PCT = 90;
   localparam int RATE_TOLERANCE_PCT = 2;
@@ -299,8 +301,11 @@ module llc_slice_tb;
     apply_fault();
 
     // outputs are judged only once the power-on reset has acted
+    // Until por_n has crossed to the port register, mesh_rst_n holds whatever
+    // the flip-flops powered up with, and a netlist run started from random
+    // values can show it low, then high, then low.
     if (!reset_seen) begin
-      if (mesh_rst_n === 1'b0) begin
+      if (mesh_rst_n === 1'b0 && cycle > POR_SETTLE) begin
         reset_seen = 1'b1;
         enter_port_reset();
         drive_idle();
