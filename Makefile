@@ -96,6 +96,10 @@ scan-shift:
 	bash tests/cases/scan_shift/run.sh || status=1; \
 	exit $$status
 
+# worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics
+macro-hold:
+	SIGNOFF_OUT=build/signoff/llc_bank CORNER=FF openroad -no_init -exit scripts/macro_hold.tcl
+
 # flat timing of the slice with its eight banks, from the final netlists and
 # parasitics of both levels' sign-off runs, then the case without parasitics
 FLAT_TOP ?= build/signoff/llc_slice

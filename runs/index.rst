@@ -174,6 +174,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 1 gcell
      - 225 after 15 of 16 passes, not finished
      - 18,438 with macros, clock stage
+   * - r09b
+     - bank
+     - 7a1e256 (bank scripts of 3f53d86)
+     - GDS and whole sign-off
+     - -35.7 (SS, sign-off)
+     - -394
+     - -54.8 (FF, sign-off)
+     - 1 gcell
+     - 190 (router), 12 (deck, 54 of 270 windows), 24 shorts
+     - 18,516 with macros
 
    * - r10
      - slice

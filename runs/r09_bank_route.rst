@@ -224,3 +224,86 @@ the routed bank's views, the whole sign-off run (equivalence of the clock
 gate copies included), the routed picture, hold repair after the global route,
 the floorplan fix in front of the tag macro, restitching the scan chains by
 clock gate copy, and the slice with the routed bank.
+
+Run r09b: the route to the end
+------------------------------
+
+The same clock-tree database was routed again on commit ``7a1e256`` (the
+bank's scripts unchanged from ``3f53d86``) with ``make llc_bank-final
+THREADS=6``, then ``make llc_bank-abstract`` and ``make signoff-bank``. The
+router's passes repeated r09's counts exactly and ended the sixteenth pass at
+190 markers, in 9,272 s and 7.7 GB for the whole route stage. Fill,
+extraction and final timing took 150 s, the stream-out 12 s.
+
+.. list-table:: Run r09b, final timing with extracted parasitics (flow's report)
+   :header-rows: 1
+
+   * - Corner
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst path
+   * - SS
+     - -35.7
+     - -14.4
+     - setup: ``reset`` to the syndrome register of read path 0; hold: a
+       shift path into write-buffer line 1
+   * - FF
+     - +177.4
+     - -54.8
+     - hold: the same shift path
+
+At SS the flip-flops' clock arrives between 290.0 and 453.1 ps and the macros
+lead the flip-flops' mean by 116.4 ps (80.0 ps at FF).
+
+The whole sign-off run on this database ended ``SIGNOFF FAIL llc_bank``, 21
+groups passed. The failing groups:
+
+.. list-table:: Run r09b, ``make signoff-bank``
+   :header-rows: 1
+
+   * - Group
+     - Figure
+     - Cause
+   * - slack
+     - setup -35.7 ps at SS (21 endpoints); hold -14.4 / -38.4 / -54.8 ps at
+       SS / TT / FF (107, 472 and 625 endpoints)
+     - shift paths between flip-flops behind two copies of one clock gate, as
+       at global route, and the reset register's fanout at SS
+   * - clocks
+     - port register skew 88.4 ps at SS against 55.6 ps (4 of 635 registers);
+       clock pin transition 189.3 ps at TT against 60 ps (166 of 4,752 pins)
+     - the latest port registers are the read path's syndrome registers; the
+       slow clock pins are the check-bit registers of write-buffer line 0,
+       beat 1
+   * - electrical
+     - 324 pins over 100 ps at SS, worst 236 ps at a data macro's ``wd_in[54]``
+     - long write-data nets to the data macros, and the same clock pins
+   * - routing, drc, lvs
+     - 190 router markers, 12 deck markers in the 54 windows drawn (M4
+       spacing and a bent M4 wire), 24 shorts
+     - all in front of the tag macro's read port (x 58 to 66 um, y 40 to
+       62 um)
+   * - gatesim
+     - 24 of 96 netlist runs fail at cycle 3
+     - the bench judged ``mesh_rst_n`` before the power-on reset had reached
+       it, in runs started from random flip-flop values; a bench fix
+       (``e13baf1``) waits four edges
+   * - record
+     - no row for the bank in ``runs/signoff.csv``
+     - the run was made without ``--record``
+
+Passed: lock, size (19,358 of 48,000 cells), structure, design, placement,
+crossings, grid, parasitics, corners, equivalence (the clock gate copies
+included, with ``scan_enable`` at 0), exceptions, constrained, sdc, power
+(73.4 mW, of which 67.1 mW in the macros, an estimate on their typical-only
+views), coverage (100% lines and branches), static IR drop (0.50%, 3.5 mV,
+with ideal supplies at the M5 pins), bench, rtl, macros and mutants (90% and
+90%). Sign-off's timing of the macros rests on their typical-only views, so
+every path that touches a macro is an estimate.
+
+The routed bank:
+
+.. image:: ../doc/images/llc_bank_route.png
+
+The hold misses and the tag corner are the subject of run r13, whose flow
+was routed as run r15.
