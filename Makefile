@@ -14,12 +14,14 @@ bench-bank:
 	signoff run signoff/llc_bank.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank.bench
 
 # whole sign-off of the routed bank
+# SIGNOFF_RECORD=--record writes the run's figures to runs/signoff.csv, which
+# later runs are held to.
 signoff-bank: build/llc_bank/6_final.gds
-	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank
+	signoff run signoff/llc_bank.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llc_bank
 
 # whole sign-off of the routed slice with its routed banks
 signoff-slice: build/llc_slice/6_final.gds
-	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice
+	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llc_slice
 
 # both levels from the RTL to GDS, the command at both levels and the own checks
 # A level that fails does not stop the rest, so that every miss is reported.
