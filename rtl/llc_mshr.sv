@@ -469,10 +469,29 @@ module llc_mshr
     assign next_beat[e] = serve_count[0];
     assign serve_target = {requester_count, 1'b0};
 
-    // a miss that allocates nothing takes no merges, so a read with a nonzero mask
-    // does its own lookup and leaves the line in the cache
-    assign merge_open[e] = entry_live & read & loaded & write_line & (beat_in != 2'b11)
-                           & (requester_count != 3'(MERGE_SLOTS));
+    // A miss that allocates nothing takes no merges, so a read with a nonzero mask
+    // does its own lookup and leaves the line in the cache. The flag is registered
+    // from the entry's next state, so the issue decision reads it from a register.
+    logic       open_to_merge;
+    logic       open_to_merge_next;
+    logic [1:0] beat_next;
+    logic [2:0] requester_next;
+
+    assign beat_next = beat_in | {data_hit[e] & data_beat, data_hit[e] & ~data_beat};
+    assign requester_next = requester_count + 3'(merge_valid & merge_entry[e]);
+    assign open_to_merge_next = ~alloc_entry[e] & entry_live & read & (loaded | load_entry[e])
+                                & (load_entry[e] ? load_hit | load_allocate : write_line)
+                                & (beat_next != 2'b11) & (requester_next != 3'(MERGE_SLOTS));
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        open_to_merge <= 1'b0;
+      end else begin
+        open_to_merge <= open_to_merge_next;
+      end
+    end
+
+    assign merge_open[e] = open_to_merge;
 
     // pending work, where a memory read or grant may go out while the fields load
     assign write_taken = write_start[e];
@@ -629,6 +648,10 @@ module llc_mshr
                                        && requester_count == {1'b0, serve_count[2:1]} + 3'd1))
           else $error("entry %0d serves requester slot %0d in the cycle it is written", e,
                       serve_count[2:1]);
+        merge_open_match: assert (open_to_merge == (entry_live & read & loaded & write_line
+                                                    & (beat_in != 2'b11)
+                                                    & (requester_count != 3'(MERGE_SLOTS))))
+          else $error("entry %0d merge flag differs from its state", e);
       end
     end
 `endif
