@@ -63,24 +63,36 @@ module llc_xbar
   logic [BANKS-1:0][1:0] return_used;
   logic [BANKS-1:0]      lookup;
   logic [BANKS-1:0]      take;
-  logic [BANKS-1:0]      staged;
   logic [BANKS-1:0]      evict;
-  logic [WAYS-1:0]       issue_mask;
-
-  assign issue_mask = masks[issue_part];
+  logic [BANKS-1:0]      spine_bank;
+  logic [BANKS-1:0]      spine_bank_read;
+  logic [BANKS-1:0]      staged;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       lookup[b] = issue_valid && issue_bank == BANK_WIDTH'(b);
       take[b] = command_take && command_take_bank == BANK_WIDTH'(b);
-      staged[b] = stage_valid && stage_bank == BANK_WIDTH'(b);
       evict[b] = take[b] & ~command_take_write;
     end
   end
 
+  // lookups in the spine register and staged commands, a bit for each bank
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      spine_bank <= '0;
+      spine_bank_read <= '0;
+      staged <= '0;
+    end else begin
+      spine_bank <= lookup;
+      spine_bank_read <= issue_read ? lookup : '0;
+      staged <= take;
+    end
+  end
+
   // credit and return slot counts
-  // The issue decision settles late in the cycle, so the bank's feedback is
-  // added first and the decision only selects among the results.
+  // A lookup is counted as it leaves the spine register, so no count waits on
+  // the issue decision. The flags below take the lookup in the spine register
+  // off the counts, which gives the same flags as counting at the decision.
   logic [BANKS-1:0][2:0] command_base;
   logic [BANKS-1:0][1:0] return_base;
 
@@ -99,13 +111,13 @@ module llc_xbar
       return_used <= '0;
     end else begin
       for (int b = 0; b < BANKS; b++) begin
-        case ({lookup[b], take[b]})
+        case ({spine_bank[b], take[b]})
           2'b00: command_count[b] <= command_base[b];
           2'b11: command_count[b] <= command_base[b] - 3'd2;
           default: command_count[b] <= command_base[b] - 3'd1;
         endcase
         write_count[b] <= write_count[b] + 2'(bank_wr_credit[b]) - 2'(take[b] & command_take_write);
-        case ({lookup[b] & issue_read, evict[b]})
+        case ({spine_bank_read[b], evict[b]})
           2'b00: return_used[b] <= return_base[b];
           2'b11: return_used[b] <= return_base[b] + 2'd2;
           default: return_used[b] <= return_base[b] + 2'd1;
@@ -116,26 +128,69 @@ module llc_xbar
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      command_ready[b] = command_count[b] != '0;
-      command_spare[b] = command_count[b] > 3'd1;
+      command_ready[b] = spine_bank[b] ? command_count[b] > 3'd1 : command_count[b] != '0;
+      command_spare[b] = spine_bank[b] ? command_count[b] > 3'd2 : command_count[b] > 3'd1;
       write_ready[b] = write_count[b] != '0;
-      return_ready[b] = return_used[b] != 2'(BANK_RET_DEPTH);
-      return_empty[b] = return_used[b] == '0;
+      return_ready[b] = spine_bank_read[b] ? return_used[b] < 2'(BANK_RET_DEPTH - 1)
+                                           : return_used[b] != 2'(BANK_RET_DEPTH);
+      return_empty[b] = return_used[b] == '0 && !spine_bank_read[b];
       // a staged command owns the bank's command register in this cycle
       bank_ready[b] = command_ready[b] & ~bank_hold[b] & ~staged[b];
       bank_read_ready[b] = bank_ready[b] & return_ready[b];
     end
   end
 
+`ifndef SYNTHESIS
+  // Counts kept at the issue decision, as before the spine stage took them over,
+  // against the counts and flags above. The staged bits against the command stage.
+  logic                  reset_seen = 1'b0;
+  logic [BANKS-1:0][2:0] decision_command_count;
+  logic [BANKS-1:0][1:0] decision_return_used;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      decision_command_count <= '0;
+      decision_return_used <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        decision_command_count[b] <= decision_command_count[b] + 3'(bank_cmd_credit[b])
+                                     - 3'(lookup[b]) - 3'(take[b]);
+        decision_return_used[b] <= decision_return_used[b] - 2'(read_miss[b])
+                                   - 2'(return_slot_free[b]) + 2'(lookup[b] & issue_read)
+                                   + 2'(evict[b]);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset) begin
+      staged_match: assert (staged == (stage_valid ? BANKS'(1) << stage_bank : '0))
+        else $error("staged bank bits differ from the command stage");
+      for (int b = 0; b < BANKS; b++) begin
+        credits_match: assert (command_count[b] >= 3'(spine_bank[b])
+                               && command_count[b] - 3'(spine_bank[b]) == decision_command_count[b]
+                               && command_ready[b] == (decision_command_count[b] != '0)
+                               && command_spare[b] == (decision_command_count[b] > 3'd1))
+          else $error("bank %0d credits differ from those counted at the issue decision", b);
+        slots_match: assert (return_used[b] + 2'(spine_bank_read[b]) == decision_return_used[b]
+                             && return_ready[b] == (decision_return_used[b] != 2'(BANK_RET_DEPTH))
+                             && return_empty[b] == (decision_return_used[b] == '0))
+          else $error("bank %0d return slots differ from those counted at the issue decision", b);
+      end
+    end
+  end
+`endif
+
   // spine register
   // Commands and write data take one register stage between the issue decision
-  // and the bank command registers. Credits and return slots are still counted
-  // at the issue decision, so the counts cover the commands in this stage.
-  logic                     spine_lookup;
-  logic [BANK_WIDTH-1:0]    spine_lookup_bank;
+  // and the bank command registers.
   logic                     spine_read;
   logic [SET_WIDTH-1:0]     spine_set;
   logic [TAG_WIDTH-1:0]     spine_tag;
+  logic [PART_WIDTH-1:0]    spine_part;
   logic [WAYS-1:0]          spine_mask;
   logic [3:0]               spine_index;
   logic                     spine_staged;
@@ -152,22 +207,19 @@ module llc_xbar
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      spine_lookup <= 1'b0;
       spine_staged <= 1'b0;
       spine_write <= 1'b0;
     end else begin
-      spine_lookup <= issue_valid;
       spine_staged <= stage_valid;
       spine_write <= write_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    spine_lookup_bank <= issue_bank;
     spine_read <= issue_read;
     spine_set <= issue_set;
     spine_tag <= issue_tag;
-    spine_mask <= issue_mask;
+    spine_part <= issue_part;
     spine_index <= issue_index;
     spine_stage_bank <= stage_bank;
     spine_stage_op <= stage_op;
@@ -180,13 +232,17 @@ module llc_xbar
     spine_write_data <= write_data;
   end
 
+  // The partition's mask is read a cycle after the issue. A mask write comes
+  // only while the configuration holds the issue, so the mask is the same.
+  assign spine_mask = masks[spine_part];
+
   // command registers, one per bank
   logic [BANKS-1:0] bank_lookup;
   logic [BANKS-1:0] bank_staged;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_lookup[b] = spine_lookup && spine_lookup_bank == BANK_WIDTH'(b);
+      bank_lookup[b] = spine_bank[b];
       bank_staged[b] = spine_staged && spine_stage_bank == BANK_WIDTH'(b);
     end
   end
