@@ -26,8 +26,8 @@ module llc_issue
   input  logic                                     config_idle,
   input  logic                                     config_hold,
 
-  output logic                                     issue_valid,
-  output logic [QUEUE_DEPTH-1:0]                   issue_select,
+  output logic [QUEUE_DEPTH-1:0]                   lookup_select,
+  output logic [QUEUE_DEPTH-1:0]                   leave_select,
   output logic                                     issue_lookup,
   output logic                                     issue_merge,
   output logic                                     issue_config,
@@ -44,6 +44,7 @@ module llc_issue
   logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0] merge_candidates;
   logic [QUEUE_DEPTH-1:0]                   can_merge;
   logic [QUEUE_DEPTH-1:0]                   ready;
+  logic [QUEUE_DEPTH-1:0]                   issue_select;
 
   // ready bits; lookups of one set go in port order, because a read also waits for
   // a return slot and could otherwise be passed by a victim write of its set
@@ -94,9 +95,12 @@ module llc_issue
   assign {merge_entry, issue_index, issue_op, issue_part, issue_rid, issue_tag, issue_set,
           issue_bank} = selected;
 
-  assign issue_valid = ready != '0;
+  // a merge or a configuration request leaves the queue at issue, a lookup stays
+  assign lookup_select = issue_select & ~can_merge & ~config_request;
+  assign leave_select = issue_select & (can_merge | config_request);
+
+  assign issue_lookup = lookup_select != '0;
   assign issue_merge = |(issue_select & can_merge);
   assign issue_config = |(issue_select & config_request);
-  assign issue_lookup = issue_valid & ~issue_merge & ~issue_config;
 
 endmodule

@@ -26,9 +26,8 @@ module llc_req_queue
   input  address_t [WB_BUFFERS-1:0]          wb_address,
 
   // issue
-  input  logic                   issue_valid,
-  input  logic [QUEUE_DEPTH-1:0] issue_select,
-  input  logic                   issue_lookup,
+  input  logic [QUEUE_DEPTH-1:0] lookup_select,
+  input  logic [QUEUE_DEPTH-1:0] leave_select,
 
   // lookup results
   input  logic [QUEUE_DEPTH-1:0] resolve_free,
@@ -81,6 +80,9 @@ module llc_req_queue
   logic                    load_line_match;
   logic [WB_BUFFERS-1:0]   enqueue_wb_match;
   logic [QUEUE_DEPTH-1:0]  release_wait;
+  logic [QUEUE_DEPTH-1:0]  wait_flag;
+  logic [QUEUE_DEPTH-1:0]  retire_release;
+  logic                    retired;
   logic [QUEUE_DEPTH-1:0]  release_one;
   logic [QUEUE_DEPTH-1:0]  older_wait;
   logic [QUEUE_DEPTH-1:0]  oldest_wait;
@@ -279,7 +281,7 @@ module llc_req_queue
   assign fail_done = fail_ack ? fail_select & fail_second : '0;
 
   // merges and configuration requests leave the queue at issue
-  assign issue_free = (issue_valid && !issue_lookup) ? issue_select : '0;
+  assign issue_free = leave_select;
   assign free = resolve_free | issue_free | (respond_ack ? respond_select : '0) | fail_done;
 
   // credits are counted from a register, off the lookup and issue paths
@@ -330,9 +332,23 @@ module llc_req_queue
   // request turned away, try again; with entries to spare beside it all go
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_release
     assign release_one[q] = reserved ? reserve[q] : oldest_wait[q];
-    assign release_wait[q] = (~table_full)
-                             | ((mshr_retire | ~resolve_full) & release_one[q]);
+    assign release_wait[q] = ~table_full | (~resolve_full & release_one[q]);
   end
+
+  // The retire settles late in the miss-status table, so the slot that it releases
+  // and the retire are registered, and the wait flag drops a register later. The
+  // flag reads the same as when the retire released it in its own cycle.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      retired <= 1'b0;
+      retire_release <= '0;
+    end else begin
+      retired <= mshr_retire;
+      retire_release <= release_one & ~turned_away;
+    end
+  end
+
+  assign mshr_wait = retired ? wait_flag & ~retire_release : wait_flag;
 
   // a clean victim in the window is completed at once
   assign enqueue_respond = enqueue_config && enqueue_op[1];
@@ -345,7 +361,7 @@ module llc_req_queue
       respond <= '0;
       failed <= '0;
       fail_second <= '0;
-      mshr_wait <= '0;
+      wait_flag <= '0;
     end else begin
       for (int q = 0; q < QUEUE_DEPTH; q++) begin
         if (enqueue_valid && slot[q]) begin
@@ -354,13 +370,13 @@ module llc_req_queue
           respond[q] <= enqueue_respond;
           failed[q] <= 1'b0;
           fail_second[q] <= 1'b0;
-          mshr_wait[q] <= 1'b0;
+          wait_flag[q] <= 1'b0;
         end else begin
           if (free[q]) begin
             valid[q] <= 1'b0;
             respond[q] <= 1'b0;
           end
-          if (issue_valid && issue_lookup && issue_select[q]) begin
+          if (lookup_select[q]) begin
             issued[q] <= 1'b1;
           end
           if (resolve_free[q] || resolve_wait[q] || resolve_respond[q]
@@ -377,9 +393,11 @@ module llc_req_queue
             respond[q] <= 1'b1;
           end
           if (turned_away[q]) begin
-            mshr_wait[q] <= 1'b1;
+            wait_flag[q] <= 1'b1;
           end else if (release_wait[q]) begin
-            mshr_wait[q] <= 1'b0;
+            wait_flag[q] <= 1'b0;
+          end else begin
+            wait_flag[q] <= mshr_wait[q];
           end
         end
       end
@@ -388,5 +406,32 @@ module llc_req_queue
 
   assign pending = valid & ~issued & ~respond & ~failed;
   assign waiting = pending & ~mshr_wait;
+
+`ifndef SYNTHESIS
+  // wait flags released in the retire's own cycle, against the flags above
+  logic                   reset_seen = 1'b0;
+  logic [QUEUE_DEPTH-1:0] wait_at_retire;
+
+  always @(posedge clk) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+      wait_at_retire <= '0;
+    end else begin
+      for (int q = 0; q < QUEUE_DEPTH; q++) begin
+        if (enqueue_valid && slot[q]) begin
+          wait_at_retire[q] <= 1'b0;
+        end else if (turned_away[q]) begin
+          wait_at_retire[q] <= 1'b1;
+        end else if (release_wait[q] || (mshr_retire && release_one[q])) begin
+          wait_at_retire[q] <= 1'b0;
+        end
+      end
+    end
+    if (reset_seen && !reset) begin
+      wait_flags_match: assert (mshr_wait == wait_at_retire)
+        else $error("wait flags differ from those released in the retire's cycle");
+    end
+  end
+`endif
 
 endmodule

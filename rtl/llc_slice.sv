@@ -247,8 +247,8 @@ module llc_slice
   logic                           serve_err;
 
   // issue decision
-  logic                   issue_valid;
-  logic [QUEUE_DEPTH-1:0] issue_select;
+  logic [QUEUE_DEPTH-1:0] lookup_select;
+  logic [QUEUE_DEPTH-1:0] leave_select;
   logic                   issue_lookup;
   logic                   issue_merge;
   logic                   issue_config;
@@ -324,9 +324,8 @@ module llc_slice
     .load_address   (load_address),
     .wb_live        (wb_live),
     .wb_address     (wb_address),
-    .issue_valid    (issue_valid),
-    .issue_select   (issue_select),
-    .issue_lookup   (issue_lookup),
+    .lookup_select  (lookup_select),
+    .leave_select   (leave_select),
     .resolve_free   (resolve_free),
     .resolve_wait   (resolve_wait),
     .resolve_respond(resolve_respond),
@@ -385,8 +384,8 @@ module llc_slice
     .bank_read_ready(bank_read_ready),
     .config_idle    (config_idle),
     .config_hold    (config_hold),
-    .issue_valid    (issue_valid),
-    .issue_select   (issue_select),
+    .lookup_select  (lookup_select),
+    .leave_select   (leave_select),
     .issue_lookup   (issue_lookup),
     .issue_merge    (issue_merge),
     .issue_config   (issue_config),
