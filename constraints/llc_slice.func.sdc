@@ -5,3 +5,10 @@ set_clock_uncertainty -hold 5 [get_clocks mesh_clk]
 
 # scan_enable is tied low by the chip's test controller in functional mode
 set_case_analysis 0 [get_ports scan_enable]
+
+# scan outputs
+# In this mode scan_out shows the last flip-flop of each chain, and the test
+# controller reads scan_out only while it shifts, on scan_clk, where the
+# scan_shift mode times it. Nothing captures the port against mesh_clk, so its
+# setup check is removed here. The hold check stays.
+set_false_path -setup -to [get_ports scan_out*]
