@@ -28,7 +28,8 @@ module llc_issue
 
   output logic [QUEUE_DEPTH-1:0]                   lookup_select,
   output logic [QUEUE_DEPTH-1:0]                   leave_select,
-  output logic                                     issue_lookup,
+  output logic [BANKS-1:0]                         lookup_bank,
+  output logic [BANKS-1:0]                         lookup_bank_read,
   output logic                                     issue_merge,
   output logic                                     issue_config,
   output logic [MSHR_ENTRIES-1:0]                  merge_entry,
@@ -37,8 +38,7 @@ module llc_issue
   output logic [PART_WIDTH-1:0]                    issue_part,
   output logic [RID_WIDTH-1:0]                     issue_rid,
   output logic [SET_WIDTH-1:0]                     issue_set,
-  output logic [TAG_WIDTH-1:0]                     issue_tag,
-  output logic [BANK_WIDTH-1:0]                    issue_bank
+  output logic [TAG_WIDTH-1:0]                     issue_tag
 );
 
   logic [QUEUE_DEPTH-1:0][MSHR_ENTRIES-1:0] merge_candidates;
@@ -73,7 +73,7 @@ module llc_issue
   end
 
   // oldest ready request and its fields
-  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + $bits(address_t);
+  localparam int FIELD_WIDTH = MSHR_ENTRIES + 4 + 2 + PART_WIDTH + RID_WIDTH + TAG_WIDTH + SET_WIDTH;
 
   logic [QUEUE_DEPTH-1:0][FIELD_WIDTH-1:0] field;
   logic [FIELD_WIDTH-1:0]                  selected;
@@ -81,7 +81,8 @@ module llc_issue
   for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_pick
     assign issue_select[q] = ready[q] & ~|(ready & older[q]);
     assign field[q] = issue_select[q]
-                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], address[q]}
+                      ? {merge_candidates[q], 4'(q), op[q], part[q], rid[q], address[q].tag,
+                         address[q].set}
                       : '0;
   end
 
@@ -92,14 +93,25 @@ module llc_issue
     end
   end
 
-  assign {merge_entry, issue_index, issue_op, issue_part, issue_rid, issue_tag, issue_set,
-          issue_bank} = selected;
+  assign {merge_entry, issue_index, issue_op, issue_part, issue_rid, issue_tag, issue_set} = selected;
 
   // a merge or a configuration request leaves the queue at issue, a lookup stays
   assign lookup_select = issue_select & ~can_merge & ~config_request;
   assign leave_select = issue_select & (can_merge | config_request);
 
-  assign issue_lookup = lookup_select != '0;
+  // the lookup's bank, one bit a bank, from each slot's own bank
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    logic [QUEUE_DEPTH-1:0] in_bank;
+    logic [QUEUE_DEPTH-1:0] read_in_bank;
+
+    for (genvar q = 0; q < QUEUE_DEPTH; q++) begin : g_slot
+      assign in_bank[q] = address[q].bank == BANK_WIDTH'(b);
+      assign read_in_bank[q] = in_bank[q] & (op[q] == 2'd0);
+    end
+
+    assign lookup_bank[b] = |(lookup_select & in_bank);
+    assign lookup_bank_read[b] = |(lookup_select & read_in_bank);
+  end
   assign issue_merge = |(issue_select & can_merge);
   assign issue_config = |(issue_select & config_request);
 

@@ -249,7 +249,8 @@ module llc_slice
   // issue decision
   logic [QUEUE_DEPTH-1:0] lookup_select;
   logic [QUEUE_DEPTH-1:0] leave_select;
-  logic                   issue_lookup;
+  logic [BANKS-1:0]       lookup_bank;
+  logic [BANKS-1:0]       lookup_bank_read;
   logic                   issue_merge;
   logic                   issue_config;
   logic [ME-1:0]          merge_entry;
@@ -259,7 +260,6 @@ module llc_slice
   logic [RID_WIDTH-1:0]   issue_rid;
   logic [SET_WIDTH-1:0]   issue_set;
   logic [TAG_WIDTH-1:0]   issue_tag;
-  logic [BANK_WIDTH-1:0]  issue_bank;
 
   // writeback buffers
   logic                               wb_return_valid;
@@ -386,7 +386,8 @@ module llc_slice
     .config_hold    (config_hold),
     .lookup_select  (lookup_select),
     .leave_select   (leave_select),
-    .issue_lookup   (issue_lookup),
+    .lookup_bank    (lookup_bank),
+    .lookup_bank_read(lookup_bank_read),
     .issue_merge    (issue_merge),
     .issue_config   (issue_config),
     .merge_entry    (merge_entry),
@@ -395,8 +396,7 @@ module llc_slice
     .issue_part     (issue_part),
     .issue_rid      (issue_rid),
     .issue_set      (issue_set),
-    .issue_tag      (issue_tag),
-    .issue_bank     (issue_bank)
+    .issue_tag      (issue_tag)
   );
 
   llc_mshr #(
@@ -556,9 +556,8 @@ module llc_slice
   llc_xbar u_xbar (
     .clk               (clk),
     .reset             (reset),
-    .issue_valid       (issue_lookup),
-    .issue_bank        (issue_bank),
-    .issue_read        (issue_op == 2'd0),
+    .lookup_bank       (lookup_bank),
+    .lookup_bank_read  (lookup_bank_read),
     .issue_set         (issue_set),
     .issue_tag         (issue_tag),
     .issue_part        (issue_part),

@@ -5,9 +5,8 @@ module llc_xbar
   input  logic reset,
 
   // lookups from the issue decision
-  input  logic                  issue_valid,
-  input  logic [BANK_WIDTH-1:0] issue_bank,
-  input  logic                  issue_read,
+  input  logic [BANKS-1:0]      lookup_bank,
+  input  logic [BANKS-1:0]      lookup_bank_read,
   input  logic [SET_WIDTH-1:0]  issue_set,
   input  logic [TAG_WIDTH-1:0]  issue_tag,
   input  logic [PART_WIDTH-1:0] issue_part,
@@ -61,7 +60,6 @@ module llc_xbar
   logic [BANKS-1:0][2:0] command_count;
   logic [BANKS-1:0][1:0] write_count;
   logic [BANKS-1:0][1:0] return_used;
-  logic [BANKS-1:0]      lookup;
   logic [BANKS-1:0]      take;
   logic [BANKS-1:0]      evict;
   logic [BANKS-1:0]      spine_bank;
@@ -70,7 +68,6 @@ module llc_xbar
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      lookup[b] = issue_valid && issue_bank == BANK_WIDTH'(b);
       take[b] = command_take && command_take_bank == BANK_WIDTH'(b);
       evict[b] = take[b] & ~command_take_write;
     end
@@ -83,8 +80,8 @@ module llc_xbar
       spine_bank_read <= '0;
       staged <= '0;
     end else begin
-      spine_bank <= lookup;
-      spine_bank_read <= issue_read ? lookup : '0;
+      spine_bank <= lookup_bank;
+      spine_bank_read <= lookup_bank_read;
       staged <= take;
     end
   end
@@ -154,9 +151,9 @@ module llc_xbar
     end else begin
       for (int b = 0; b < BANKS; b++) begin
         decision_command_count[b] <= decision_command_count[b] + 3'(bank_cmd_credit[b])
-                                     - 3'(lookup[b]) - 3'(take[b]);
+                                     - 3'(lookup_bank[b]) - 3'(take[b]);
         decision_return_used[b] <= decision_return_used[b] - 2'(read_miss[b])
-                                   - 2'(return_slot_free[b]) + 2'(lookup[b] & issue_read)
+                                   - 2'(return_slot_free[b]) + 2'(lookup_bank_read[b])
                                    + 2'(evict[b]);
       end
     end
@@ -187,7 +184,6 @@ module llc_xbar
   // spine register
   // Commands and write data take one register stage between the issue decision
   // and the bank command registers.
-  logic                     spine_read;
   logic [SET_WIDTH-1:0]     spine_set;
   logic [TAG_WIDTH-1:0]     spine_tag;
   logic [PART_WIDTH-1:0]    spine_part;
@@ -216,7 +212,6 @@ module llc_xbar
   end
 
   always_ff @(posedge clk) begin
-    spine_read <= issue_read;
     spine_set <= issue_set;
     spine_tag <= issue_tag;
     spine_part <= issue_part;
@@ -259,7 +254,7 @@ module llc_xbar
   always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (bank_lookup[b]) begin
-        cmd_op[b] <= spine_read ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
+        cmd_op[b] <= spine_bank_read[b] ? BANK_LOOKUP_READ : BANK_LOOKUP_VICTIM;
         cmd_set[b] <= spine_set;
         cmd_tag[b] <= spine_tag;
         cmd_mask[b] <= spine_mask;
