@@ -392,6 +392,8 @@ module llc_mshr
   logic [ENTRIES-1:0]                  serve_next;
   logic [ENTRIES-1:0]                  serve_offer;
   logic [ENTRIES-1:0]                  retire;
+  logic [ENTRIES-1:0]                  retire_settled;
+  logic [ENTRIES-1:0]                  retire_at_write;
   logic [ENTRIES-1:0]                  data_hit;
   logic [ENTRIES-1:0]                  wb_select;
   logic [ENTRIES-1:0]                  read_select;
@@ -520,14 +522,19 @@ module llc_mshr
     // reach the bank behind it
     always_comb begin
       if (read) begin
-        retire[e] = entry_live & (beat_in == 2'b11) & (serve_count == serve_target)
-                    & (~write_line | write_sent | write_taken);
+        retire_settled[e] = entry_live & (beat_in == 2'b11) & (serve_count == serve_target)
+                            & (~write_line | write_sent);
+        retire_at_write[e] = entry_live & (beat_in == 2'b11) & (serve_count == serve_target);
       end else if (write_line) begin
-        retire[e] = entry_live & (write_sent | write_taken);
+        retire_settled[e] = entry_live & write_sent;
+        retire_at_write[e] = entry_live;
       end else begin
-        retire[e] = entry_live & (beat_in == 2'b11);
+        retire_settled[e] = entry_live & (beat_in == 2'b11);
+        retire_at_write[e] = 1'b0;
       end
     end
+
+    assign retire[e] = retire_settled[e] | (write_taken & retire_at_write[e]);
 
     // beats of this entry
     assign data_hit[e] = data_valid && data_stxn.gen == generation
@@ -695,12 +702,18 @@ module llc_mshr
   // The flags for one, two and three free entries are counted a cycle ahead from
   // the entries that do not retire and this cycle's allocation, so the
   // allocation decision and the reservation check read them from registers.
+  // A retire at a line write waits on the command pick, and at most one comes
+  // in a cycle, so it selects between two sets of flags counted without it.
   localparam int COUNT_WIDTH = $clog2(ENTRIES + 1);
 
   logic [ENTRIES-1:0]     free_later;
   logic [COUNT_WIDTH-1:0] free_next;
+  logic                   write_retire;
+  logic [2:0]             flags_settled;
+  logic [2:0]             flags_written;
 
-  assign free_later = ~live | retire;
+  assign free_later = ~live | retire_settled;
+  assign write_retire = |(write_start & retire_at_write);
 
   always_comb begin
     free_next = '0;
@@ -709,19 +722,24 @@ module llc_mshr
     end
   end
 
+  always_comb begin
+    if (alloc_valid) begin
+      flags_settled = {free_next > COUNT_WIDTH'(3), free_next > COUNT_WIDTH'(2),
+                       free_next > COUNT_WIDTH'(1)};
+      flags_written = {free_next > COUNT_WIDTH'(2), free_next > COUNT_WIDTH'(1),
+                       free_next > COUNT_WIDTH'(0)};
+    end else begin
+      flags_settled = {free_next > COUNT_WIDTH'(2), free_next > COUNT_WIDTH'(1),
+                       free_next > COUNT_WIDTH'(0)};
+      flags_written = {free_next > COUNT_WIDTH'(1), free_next > COUNT_WIDTH'(0), 1'b1};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
-      free_one <= 1'b1;
-      free_two <= 1'b1;
-      free_three <= 1'b1;
-    end else if (alloc_valid) begin
-      free_one <= free_next > COUNT_WIDTH'(1);
-      free_two <= free_next > COUNT_WIDTH'(2);
-      free_three <= free_next > COUNT_WIDTH'(3);
+      {free_three, free_two, free_one} <= '1;
     end else begin
-      free_one <= free_next > COUNT_WIDTH'(0);
-      free_two <= free_next > COUNT_WIDTH'(1);
-      free_three <= free_next > COUNT_WIDTH'(2);
+      {free_three, free_two, free_one} <= write_retire ? flags_written : flags_settled;
     end
   end
 
