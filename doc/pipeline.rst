@@ -79,12 +79,28 @@ buffer or a configuration read wants the txdat slot is counted and competes
 from the next cycle, so the acknowledge of those sources does not depend on
 the status pins.
 
-The spine command register holds one lookup and one miss-status command, each
-with its bank number, and the command register of each bank selects between
-the two. Line-write data passes a spine register of its own in the same cycle,
-so the write beats keep their cycles relative to the line-write command.
-Command credits and return slots are counted at the issue decision, so the
-counts include the commands held in the spine register.
+The spine command register holds one lookup, with a bit for each bank, and one
+miss-status command with its bank number. The command register of each bank
+selects between the two. Line-write data passes a spine register of its own
+in the same cycle, so the write beats keep their cycles relative to the
+line-write command.
+Command credits and return slots are counted as a lookup leaves the spine
+register, so no count waits on the issue decision. Each bank's ready flags
+take the lookup held in the spine register off its counts, and the issue
+decision therefore sees the same credits and slots as if the lookup had been
+counted in its own cycle. The partition's way mask is read in the spine stage.
+A mask is written only while the configuration request holds the issue, so a
+lookup in the spine register meets the mask of its issue cycle.
+
+The issue decision takes its inputs from registers, with few gates between.
+Each miss-status entry's merge flag is a register loaded from the entry's next
+state. A retire in the miss-status table settles late in its cycle, so the
+request that it releases from waiting and the retire itself are registered,
+and the wait flag drops one register later. The flag reads the same in every
+cycle as if the retire had cleared it in its own cycle. The queue marks an
+issued lookup and frees a merge or a configuration request from the picked
+slot's own bits. The crossbar receives the lookup's bank as the OR of the
+slots' own banks under the pick.
 
 .. list-table:: Hit latency
    :header-rows: 1

@@ -21,8 +21,8 @@ The state of the work: both levels are synthesized and placed at full size at
 1.111 ns with stitched scan chains. The bank has a clock tree by region and a
 global route, and its detailed route was running when these figures were
 written. The slice has its clock trunk, hold repair and a global route
-without overflow; its placement misses setup by 32 ps (run r11b). Nothing is routed to the end
-and nothing is signed off. The figures below are from commits `b66b81d` and `5111f8e` as
+without overflow, and its placement meets setup at SS (run r12b). Nothing is
+routed to the end and nothing is signed off. The figures below are from commits `b66b81d` and `aa994bc` as
 a row names another.
 
 ## Targets and results
@@ -32,17 +32,17 @@ rests on the macros' typical-only views and is an estimate.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, 5111f8e |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, 5111f8e |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, 5111f8e |
-| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 5111f8e |
-| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `make bench`, 5111f8e |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, aa994bc |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, aa994bc |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, aa994bc |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, aa994bc |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, aa994bc |
 | mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `make bench-bank`, b66b81d |
 | protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r09, 3f53d86 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +22.1 ps / 0 | runs r08 and r09, 1fe340f and 3f53d86 |
-| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | -87.8 ps / -4.2 ns (r11 read -76.2 ps on 5934ce1, r10 -405.0 ps on the bank status path) | run r11b, 5111f8e |
+| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +4.7 ps / 0 (r12 read -0.5 ps on cf622ea, r11b -87.8 ps on 5111f8e) | run r12b, 9a0c8f0 |
 | slice placed setup WNS, SS, bank outputs untimed | | -92.6 ps (r08), -127.3 ps (r08b) | runs r08 and r08b, 1fe340f and 1f5c0ea |
 | bank clock, SS, global route | macros about 100 ps ahead | flip-flops 308.8 to 461.7 ps, macros 110.2 ps ahead | run r09, 3f53d86 |
 | bank after global route, worst of SS and FF | setup and hold met | setup -10.2 ps, hold -81.9 ps, 1 gcell of overflow | run r09, 3f53d86 |
@@ -66,16 +66,15 @@ used part of the die.
 
 ## Open
 
-- The slice misses placed timing by 32 ps. Every slice placement up to run
-  r08b used bank views written from the bank's placed database, whose clock
-  tree path (the delay of the unbuffered clock net, about 1.7 ns at SS) the
-  ideal-clock slice subtracts from each of the bank's output arcs, so no
-  bank-to-top path was timed. With views from the bank's clock-tree database,
-  run r10 read -405.0 ps on the bank status path; run r11, with that status
-  registered at the top, read -76.2 ps on the txdat slot's requester select.
-  With that select a stage later, run r11b reads -87.8 ps on the issue
-  decision (requester counts to the spine command register, credit counts,
-  reservation), and a bank's `scan_out` to the south edge sits at -55.0 ps.
+- The slice meets placed timing at SS with the bank's clock-tree views: run
+  r12b reads +4.7 ps with no failing endpoint, after the issue decision took
+  its inputs from registers and its per-bank outputs from the slots' own bits
+  (runs r12 and r12b). No clock tree, routing or hold repair has run on that
+  placement. The `func` mode no longer checks setup on `scan_out`, which the
+  test controller reads only during shift. The `scan_shift` mode times it.
+  The synthesized top of 9a0c8f0 has 60,935 cells without buffers and ties
+  (58,009 at cf622ea), since the mapper changed its choices across the
+  netlist.
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
 - Nothing is routed to the end. The bank's detailed route (run r09) stood at
@@ -109,15 +108,16 @@ used part of the die.
   impossible.
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
-- Mutant survivors of the slice's draw at 5111f8e, none with an effect that
-  the specification constrains: the buffer-live term of a writeback buffer's
-  response (`llc_wb_buffers.sv:161`), since a free buffer's grant and
-  completion flags already hold what a stray response would set; the
-  writeback arbiter's priority mask (`llc_rr_arbiter.sv:29`), an order the
-  specification leaves free with no bound on the wait; and the kind and sent
-  terms of a miss-status entry's data-beat match (`llc_mshr.sv:516`), since
-  every beat of the current generation with the entry's index is one that
-  the entry awaits (configuration beats carry index 0).
+- Mutant survivors of the slice's draw at aa994bc, none with an effect that
+  the specification constrains: the writeback arbiter's priority mask
+  (`llc_rr_arbiter.sv:29`), an order the specification leaves free with no
+  bound on the wait; and the kind and sent terms of a miss-status entry's
+  data-beat match (`llc_mshr.sv:542`), since every beat of the current
+  generation with the entry's index is one that the entry awaits
+  (configuration beats carry index 0). The buffer-live term of a writeback
+  buffer's response (`llc_wb_buffers.sv:161`), a survivor of the draw at
+  5111f8e, was set aside by the tool's rule and redrawn at aa994bc, so no
+  test catches it yet.
 - The message model runs three requests instead of four to stay within five
   minutes (doc/model.rst).
 - Synthesis moves the zero-wire slack of unchanged issue-decision paths by 45
