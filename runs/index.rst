@@ -206,12 +206,33 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - not run
      - 218,502 with macros
+   * - r12
+     - slice
+     - cf622ea
+     - placement
+     - -0.5
+     - -0.5
+     - +33.5
+     - not run
+     - not run
+     - 218,386 with macros
+   * - r12b
+     - slice
+     - 9a0c8f0
+     - placement
+     - +4.7
+     - 0
+     - +16.2
+     - not run
+     - not run
+     - 218,813 with macros
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
-``r11_slice_status_path.rst`` (runs r11 and r11b).
+``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
+(runs r12 and r12b).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
