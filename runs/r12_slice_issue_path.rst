@@ -4,10 +4,10 @@ Issue decision of the slice
 Run r12 placed the slice after the issue decision was taken off the paths
 that run r11b found, and run r12b placed it again after two further changes.
 Both used ``make llc_slice-place ABSTRACT_SOURCE=4_cts THREADS=4`` on a shared
-machine. The bank's stamps in the seeded build did not match this branch's
-bank flow (its setup and clock tree scripts differ from those that built the
-views of run r11b), so make rebuilt the bank from synthesis to its clock-tree
-views before run r12. The slice's figures below use those views. Timed with
+machine. The bank's build, copied from that of run r11b, carried stamps of an
+older bank flow (its setup and clock tree scripts differ from this branch's),
+so make rebuilt the bank from synthesis to its clock-tree views before run
+r12. The slice's figures below use those views. Timed with
 the views of run r11b instead, the placed database of run r12 gives the same
 worst slack and the same failing endpoint.
 
@@ -231,7 +231,8 @@ the cycle in which the victim's retire lets a turned-away read go to memory.
 It fails on the RTL with entry 6's retire at a line write removed
 (``expected 8 memrd by now, saw 7``). On ``aa994bc`` the bench passed: all
 12 runs, 99.8% of lines and 99.6% of branches, 29 of 30 mutants (19 of 20
-control mutants, mutant 109 now caught by the cases run), the hit in 11
+control mutants, mutant 109 now caught by the cases run, with the RTL of
+``9a0c8f0``), the hit in 11
 cycles and the workload at 96, 96 and 96 per hundred cycles. The two
 survivors are the two above.
 
