@@ -236,6 +236,10 @@ control mutants, mutant 109 now caught by the cases run, with the RTL of
 cycles and the workload at 96, 96 and 96 per hundred cycles. The two
 survivors are the two above.
 
+``make early-slice`` on the synthesized netlist of ``9a0c8f0`` passed its
+``exceptions``, ``constrained`` and ``sdc`` checks with the false path in
+place (5 exceptions, 40 excepted endpoints, the ``scan_out`` ports).
+
 Not done or not checked
 -----------------------
 
