@@ -37,8 +37,13 @@ iverilog -g2012 -o $out/xprop.vvp -s llc_xprop_tb \
 status=$?
 
 # Icarus cannot read the ifnone edge paths in the specify blocks of some kit
-# cells and skips those timing arcs. Any other message fails the run.
-unexpected=$(grep -v -E "^$out/cells_L\.v:[0-9]+: sorry: ifnone with an edge-sensitive path is not supported\.$" $out/compile.log)
+# cells and skips those timing arcs. It also makes an always_comb block that
+# assigns one field of a struct sensitive to the whole struct, which changes
+# no result, and says so for the txdat arbiter's stage1. Any other message
+# fails the run.
+unexpected=$(grep -v -E -e "^$out/cells_L\.v:[0-9]+: sorry: ifnone with an edge-sensitive path is not supported\.$" \
+  -e "^:0: sorry: constant selects in always_\* processes are not fully supported \(the process will be sensitive to all bits in 'stage1\[31:0\]'\)\.$" \
+  $out/compile.log)
 skipped=$(grep -c "sorry: ifnone" $out/compile.log)
 if [ $status -ne 0 ] || [ -n "$unexpected" ]; then
   echo "$unexpected" | head -20
