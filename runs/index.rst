@@ -270,12 +270,24 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 1,715 after 3 passes
      - 18,418 with macros, clock stage
 
+   * - r14
+     - slice
+     - 10960db, RTL of 5111f8e
+     - global route, stopped in repair
+     - -152.8 (clock stage), -1,055.1 (global route)
+     - -17,290 (clock stage)
+     - +9.7 (clock stage), -201.6 (global route)
+     - 2,443 gcells
+     - not run
+     - 218,947 with macros, clock stage
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
-(runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e).
+(runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
+``r14_slice_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
