@@ -281,13 +281,24 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 218,947 with macros, clock stage
 
+   * - r16
+     - slice
+     - ec1cb0b, RTL of 9a0c8f0
+     - clock tree
+     - -58.1 (clock stage)
+     - -4,874 (clock stage)
+     - +8.8 (clock stage)
+     - not run
+     - not run
+     - 219,433 with macros, clock stage
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
 (runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
-``r14_slice_route.rst``.
+``r14_slice_route.rst`` (runs r14 and r16).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

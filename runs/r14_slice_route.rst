@@ -69,6 +69,31 @@ run was stopped, since a route of this database could not finish or mean
 anything before the session's end. No detailed route, fill, GDS or sign-off
 of the slice exists.
 
+Run r16: clock stage on the issue-path RTL
+------------------------------------------
+
+Run r16 ran the clock stage on the placed database of run r12b (RTL of
+``9a0c8f0``) with the stage of ``10960db`` (commit ``ec1cb0b`` on the branch
+of r12b), ``REPAIR_TNS=5 REPAIR_ITERATIONS=100``, on the bank's clock-tree
+views. Setup repair took the slice from -175.7 to -57.1 ps in its 100 moves,
+and hold repair inserted 4,629 buffers::
+
+   clock trunk: column 3, bank edge skew -4.3 ps at FF
+   worst slack max -175.7
+   worst slack min -155.8
+       final |      14 |      70 |       17 |      0 |    18 |    +0.0% |  -57.098 |    -1919.1 |    -4798.3 |    304 | u_mshr.serve_offer\[3\]$_SDFF_PP0_/D
+   [INFO RSZ-0032] Inserted 4629 hold buffers.
+   worst slack max -58.1
+   tns max -4874.4
+   worst slack min 8.8
+   4_cts 1594.98 s 2988584 kB
+
+At SS the flip-flops' clock arrives between 725.3 and 874.0 ps (148.7 ps of
+spread) and the bank pins between 459.2 and 515.9 ps; the skew across the
+bank edges is +0.8 to +13.2 ps at SS and -5.7 to +7.6 ps at FF, with the
+placement's parasitics. Cell area with the macros is 219,433 um2. No global
+route of this database has run.
+
 Next
 ----
 
