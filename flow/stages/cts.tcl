@@ -197,12 +197,18 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 > $build_dir
 write_db $build_dir/4_1_clock_tree.odb
 
 # REPAIR_TNS limits setup repair to that percentage of the failing
-# endpoints, so that a trial ends in time.
+# endpoints, and REPAIR_ITERATIONS to that many moves, so that a trial ends
+# in time. At the slice every move updates the timing of about 110,000 tags,
+# a few seconds each, since the tree's branches split the paths for
+# reconvergence pessimism.
 set repair_limits {}
 if {[info exists ::env(REPAIR_TNS)]} {
   lappend repair_limits -repair_tns $::env(REPAIR_TNS)
 }
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_limits
+if {[info exists ::env(REPAIR_ITERATIONS)]} {
+  lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
+}
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
 repair_timing -hold -hold_margin $hold_margin
 if {$macro_detours} {
   add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] $clock_root_buffer

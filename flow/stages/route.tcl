@@ -46,13 +46,16 @@ save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Insta
 # Hold is repaired at the clock stage only. With global-route parasitics the
 # bank had 902 hold endpoints left, most of them shift paths between copies of
 # one clock gate, and repair against them gave no result in ten minutes.
-# REPAIR_TNS limits setup repair as in the clock stage.
+# REPAIR_TNS and REPAIR_ITERATIONS limit setup repair as in the clock stage.
 set repair_limits {}
 if {[info exists ::env(REPAIR_TNS)]} {
   lappend repair_limits -repair_tns $::env(REPAIR_TNS)
 }
+if {[info exists ::env(REPAIR_ITERATIONS)]} {
+  lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
+}
 repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp {*}$repair_limits
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
 global_route -start_incremental
 if {$macro_detours} {
   add_detours $signal_buffer $clock_root_buffer
