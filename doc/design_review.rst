@@ -135,7 +135,13 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        in the spine with its repeaters.
      - global-route congestion map and overflow count of the first placed
        slice, recorded in ``runs/``
-     - global route of the slice with its clock tree (run r10, route stage): no overflow at a layer adjustment of 0.10 (7,628 gcells at 0.25), hot spot in the middle 30 um of the spine; the detailed route has not run, so the routed figures are still open
+     - global route of the slice with its clock tree (run r10, route stage):
+       no overflow at a layer adjustment of 0.10 (7,628 gcells at 0.25), hot
+       spot in the middle 30 um of the spine. With hold repair's 2,418
+       buffers (run r14) the same adjustment left 2,443 gcells over, in the
+       spine's centre and the middle channel, and the clock nets were
+       detoured. No detailed route of the slice has run, so the routed
+       figures are open.
    * - DR-11
      - A mesh port net runs about 150 um of M7 over a bank to the spine. With
        the pin load the pin sees about 95 ps, within the 100 ps of A0 and
@@ -145,7 +151,8 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        edge.
      - the slice's sign-off electrical check, and the transition limit in the
        slice's B0 sign-off run
-     - later, after routing
+     - not run: no routed slice exists (run r14 stopped after its global
+       route)
    * - DR-12
      - At 12 entries the top's storage alone (6,144 line-buffer bits, 1,536
        writeback bits, 600 feedthrough registers with repeaters and the port
