@@ -648,8 +648,14 @@ module llc_mshr
     end
 
 `ifndef SYNTHESIS
+    // from the first reset on, since a netlist run starts from random values
+    logic checks_armed = 1'b0;
+
     always @(posedge clk) begin
-      if (!reset) begin
+      if (reset) begin
+        checks_armed <= 1'b1;
+      end
+      if (checks_armed && !reset) begin
         merged_slot_written: assert (!(entry_ack && serve_select[e] && merge_write
                                        && merge_write_entry[e]
                                        && requester_count == {1'b0, serve_count[2:1]} + 3'd1))
