@@ -281,6 +281,17 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - 218,947 with macros, clock stage
 
+   * - r15
+     - bank
+     - f07f4e1, sign-off on b43792d
+     - GDS and whole sign-off
+     - -1.1 (SS, sign-off)
+     - -1.1
+     - -0.9 (FF, sign-off)
+     - none
+     - 14 (router), 0 (deck, 54 of 270 windows), 2 shorts
+     - 18,504 with macros
+
    * - r16
      - slice
      - ec1cb0b, RTL of 9a0c8f0
@@ -298,7 +309,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
 (runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
-``r14_slice_route.rst`` (runs r14 and r16).
+``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
@@ -316,3 +327,7 @@ copy at the clock stage, r13d and r13e also with the channel over the tag
 macro and the area in front of its read port kept thin at global placement,
 and r13e with detour waypoints inside the core and hold repair at global
 route.
+
+``signoff.csv`` holds the figures of the bank's sign-off run of r15, written by
+``make signoff-bank SIGNOFF_RECORD=--record``; sign-off's ``record`` check holds
+later runs of the bank to them.

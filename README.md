@@ -12,92 +12,106 @@ crossbar. The bank `llc_bank` (64 sets of 8 ways, 11 SRAM macros, pseudo-LRU
 within the partition's mask, SEC-DED) is hardened once and placed eight times,
 in two mirrored rows about a horizontal spine.
 
-![placed bank](doc/images/llc_bank_place.png)
 
-The placed bank (run r02b): data macros in mirrored pairs facing their pin
-channels, tag and check-bit macros and the logic in the row by the spine edge.
+![routed bank](doc/images/llc_bank_route.png)
 
-The state of the work: both levels are synthesized and placed at full size at
-1.111 ns with stitched scan chains. The bank has a clock tree by region and a
-global route, and its detailed route was running when these figures were
-written. The slice has its clock trunk, hold repair and a global route
-without overflow, and its placement meets setup at SS (run r12b). Nothing is
-routed to the end and nothing is signed off. The figures below are from commits `b66b81d` and `aa994bc` as
-a row names another.
+The routed bank (run r15): data macros in mirrored pairs facing their pin
+channels, tag and check-bit macros and the logic in the row by the spine edge,
+the pins on the south (spine) edge.
+
+The state of the work: both levels are synthesized at full size at 1.111 ns
+with stitched scan chains, and the slice meets its placed timing at SS (run
+r12b). The bank is routed to GDS and has a whole sign-off run (run r15), which
+fails on 14 router markers beside the data macros, one setup and one hold
+endpoint missed by about 1 ps, clock pin transitions in write-buffer line 0,
+and the transition at the data macros' write inputs. The slice has a clock
+tree on the current RTL (run r16, setup -58.1 ps); its only global route so
+far (run r14, on older RTL) overflowed in the spine's centre, so the slice
+has no detailed route, GDS or sign-off run, and RTL freeze is not declared.
+The figures below come from the commits that each row names, all of them
+reachable from `b58c7ba`.
 
 ## Targets and results
 
 Figures come from the runs named. Runs are described in `runs/`; SRAM timing
-rests on the macros' typical-only views and is an estimate.
+and power rest on the macros' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass | `make bench`, aa994bc |
-| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, aa994bc |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, aa994bc |
+| bench, 12 runs on the RTL | all pass | all pass | `make bench`, aa994bc; CI rehearsal on cda4839 |
+| lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, cda4839 |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, cda4839 |
 | line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, aa994bc |
-| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, aa994bc |
-| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `make bench-bank`, b66b81d |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, cda4839 |
+| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `make bench-bank`, cda4839 |
 | protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
-| bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r09, 3f53d86 |
-| top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 59,325 at 8 entries | `make llc_slice-synth`, 831732a |
-| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +22.1 ps / 0 | runs r08 and r09, 1fe340f and 3f53d86 |
-| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +4.7 ps / 0 (r12 read -0.5 ps on cf622ea, r11b -87.8 ps on 5111f8e) | run r12b, 9a0c8f0 |
-| slice placed setup WNS, SS, bank outputs untimed | | -92.6 ps (r08), -127.3 ps (r08b) | runs r08 and r08b, 1fe340f and 1f5c0ea |
-| bank clock, SS, global route | macros about 100 ps ahead | flip-flops 308.8 to 461.7 ps, macros 110.2 ps ahead | run r09, 3f53d86 |
-| bank after global route, worst of SS and FF | setup and hold met | setup -10.2 ps, hold -81.9 ps, 1 gcell of overflow | run r09, 3f53d86 |
-| bank detailed route | no violation | 225 markers after 15 of 16 passes (run r09, not finished) | run r09, 3f53d86 |
-| slice clock skew across the bank edges, SS / FF | | -6.4 to +14.2 ps / +9.7 to +31.1 ps, placement estimates | run r10 |
-| slice after clock tree and hold repair, SS / FF | hold met | hold +11.1 / +7.5 ps, setup not repaired | run r10 |
-| slice global-route overflow | none | none (layer adjustment 0.10) | run r10 |
+| bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r15, f07f4e1 |
+| top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 60,935 at 8 entries (fails) | run r12b, 9a0c8f0 |
+| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +4.7 ps / 0 (r12 -0.5 ps, r11b -87.8 ps, r10 -405.0 ps) | run r12b, 9a0c8f0 |
+| slice after its clock tree, SS | | setup -58.1 ps / -4.9 ns, hold +8.8 ps, bank edge skew +0.8 to +13.2 ps (FF -5.7 to +7.6 ps), placement parasitics | run r16, RTL of 9a0c8f0 |
+| slice global route | no overflow | 2,443 gcells over, setup -1,055 ps (older RTL, before the fixes of r12) | run r14, RTL of 5111f8e |
+| bank clock, SS, final | macros about 100 ps ahead | flip-flops 286.3 to 426.2 ps, macros 93.6 ps ahead (61.9 ps at FF) | run r15, f07f4e1 |
+| bank final timing, sign-off | setup and hold met | setup -1.1 ps at SS (1 endpoint), hold -0.9 ps at FF (1 endpoint) | run r15, f07f4e1 |
+| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +20.6 ps over 1,527 pins, an estimate (r09b: +20.2 ps) | `make macro-hold`, run r15 |
+| bank route | no violation | 14 router markers, LVS 2 shorts, DRC 0 in the 54 of 270 windows drawn | run r15, f07f4e1 |
+| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | 200 ps on 105 pins of write-buffer line 0; 80.2 ps on 1 of 634 port registers | run r15, f07f4e1 |
+| bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` | run r15, f07f4e1 |
+| bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins,, power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
+| bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, gatesim | run r15, f07f4e1 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
-| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, b66b81d |
-| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, b66b81d |
-| SLVT cells of each level | at most 28% | 0 of 22,794 (bank), 0 of 99,024 (top), placed | `make slvt-share SLVT_FROM=3_place.odb`, c78bdec |
+| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
+| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
+| SLVT cells of each level | at most 28% | 0 of 26,733 (bank, final); 0 of 99,024 (top, placed) | `make slvt-share`, run r15; c78bdec |
+| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist; top: only on its placement netlist (3181ddb) | `make scan-shift`, run r15 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
 
-![slice congestion after global route](doc/images/llc_slice_congestion.png)
+![slice congestion after global route](runs/r14_slice_congestion.png)
 
-The slice's routing congestion after its global route (run r10): the middle of
-the spine, where the top's logic meets the feedthrough registers, is the most
-used part of the die.
+The slice's routing congestion after its global route of run r14 (red is
+full): the spine's centre, where the top's logic is densest, and the middle
+channel with the clock, reset and scan pins overflow, and the clock nets
+there were detoured.
 
 ## Open
 
-- The slice meets placed timing at SS with the bank's clock-tree views: run
-  r12b reads +4.7 ps with no failing endpoint, after the issue decision took
-  its inputs from registers and its per-bank outputs from the slots' own bits
-  (runs r12 and r12b). No clock tree, routing or hold repair has run on that
-  placement. The `func` mode no longer checks setup on `scan_out`, which the
-  test controller reads only during shift. The `scan_shift` mode times it.
-  The synthesized top of 9a0c8f0 has 60,935 cells without buffers and ties
-  (58,009 at cf622ea), since the mapper changed its choices across the
-  netlist.
+- The slice has no detailed route, GDS or sign-off run. Its global route
+  (run r14, on the RTL of 5111f8e with 2,418 hold buffers) left 2,443 gcells
+  over in the spine's centre, and detoured clock nets spread the bank pins'
+  clock by 111.8 ps, which gave -1,055 ps of setup. The clock trunk needs
+  routing resources of its own and the spine's centre a lower placement
+  density before the next route, which is to start from the clock stage of
+  run r16 (RTL of 9a0c8f0).
+- The slice misses setup by 58.1 ps after its clock tree (run r16), where
+  setup repair was bounded at 100 moves. Each move updates about 111,000
+  timing tags at the slice, a few seconds each, so unbounded repair did not
+  finish in 45 minutes (runs r10 and r14).
+- The slice's `func` mode has no setup check on `scan_out`, because the test
+  controller reads it only while it shifts; the `scan_shift` mode times it.
+  The reason is the interface's, with no proof or testbench assertion behind
+  it. The `scan_in` paths to the far banks are still timed in `func` mode
+  and were among the worst after the clock tree of run r14.
+- The bank (run r15) misses sign-off on: 14 router markers, all where wires
+  meet data macro edges (M2 to M4 spacing, 2 shorts); setup -1.1 ps from the
+  tag macro's `rd_out` to the check-bit macro's address; hold -0.9 ps on one
+  write-buffer path at FF; the clock pins of write-buffer line 0 at 200 ps
+  (60 ps at TT) and one port register 80.2 ps late; 293 pins over the 100 ps
+  transition at SS, worst at the data macros' write data; LVS shorts as
+  above. The routed bank's views have not been read by the slice yet.
+- Run r09b, the bank routed before its chains were restitched by clock gate
+  copy, is kept as the record of the hold and tag-corner misses that r15
+  removed (hold -54.8 ps at FF, 190 router markers).
+- The top is over its planned size: 60,935 logic cells at 9a0c8f0 against
+  at most 51,000, so sign-off's `size` check fails on the slice. Storage and
+  its read and enable multiplexers dominate; the attempts so far are in run
+  r06.
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
-- Nothing is routed to the end. The bank's detailed route (run r09) stood at
-  197 to 225 markers in its last passes, most of them in front of the tag
-  macro's read port, where its 523 pins stand on every M4 track. Neither
-  level has a fill, GDS, extracted parasitics, routed views or a whole
-  sign-off run yet. The floorplan fix in front of the tag macro was not tried.
-- The bank misses hold by 82 ps after its global route (run r09; 206 ps in
-  r05). Each clock gate now has a copy for every region that the macros part,
-  so no gated branch is detoured, but shift paths between flip-flops behind
-  two copies of one gate miss hold, since the chains are stitched by the
-  original gates. Hold repair with global-route parasitics gave no result in
-  ten minutes and is left out of the route stage. Sign-off's equivalence has
-  not run on the gate copies.
-- The slice's setup repair after its clock tree made no pass in 25 minutes on
-  the bank status path, so the clock stage wrote no database (run r10).
-- The top is over its planned size: 59,325 logic cells against at most 51,000,
-  so sign-off's `size` check fails on the slice. Storage and its read and
-  enable multiplexers dominate; the attempts so far are in run r06.
-- The top's eight scan chains and the bank's four are stitched and traced at
-  placement (run r10). No scan shift simulation has run on a final netlist,
-  and the feedthrough registers moved after stitching have long chain links
-  whose shift timing was not checked.
+- `make scan-shift`, `make flat-timing` and `make signoff` stop on the
+  slice's missing final files. The scan shift harness passed on the slice's
+  placement netlist with its banks (3181ddb); flat timing has run only on
+  placement estimates.
 - The bank's own mutant draw leaves three survivors that change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -108,7 +122,7 @@ used part of the die.
   impossible.
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
-- Mutant survivors of the slice's draw at aa994bc, none with an effect that
+- Mutant survivors of the slice's draw at cda4839, none with an effect that
   the specification constrains: the writeback arbiter's priority mask
   (`llc_rr_arbiter.sv:29`), an order the specification leaves free with no
   bound on the wait; and the kind and sent terms of a miss-status entry's
@@ -116,33 +130,28 @@ used part of the die.
   generation with the entry's index is one that the entry awaits
   (configuration beats carry index 0). The buffer-live term of a writeback
   buffer's response (`llc_wb_buffers.sv:161`), a survivor of the draw at
-  5111f8e, was set aside by the tool's rule and redrawn at aa994bc, so no
-  test catches it yet.
+  5111f8e, was set aside by the tool's rule and redrawn since, so no test
+  catches it yet.
+- `tests/cases/victim_retire_release.case` checks the exact cycle of a memory
+  read, so a change to the release timing or the bench's delays moves it.
 - The message model runs three requests instead of four to stay within five
   minutes (doc/model.rst).
-- Synthesis moves the zero-wire slack of unchanged issue-decision paths by 45
-  to 80 ps from one netlist to the next (run r08), since the mapper is given
-  no delay target.
-- `make scan-shift`, `make flat-timing` and `make slvt-share` fail: they read
-  the final netlists, parasitics and databases of both levels' sign-off runs,
-  none of which exist yet. The scan shift harness of 3181ddb passed on
-  netlists that `make netlist` wrote from the bank's clock-tree database and
-  the slice's placement database, every chain of the slice and its banks
-  included. Flat timing has run only on placement estimates, so it has not
-  judged the design.
-- Not yet done: the slice's setup repair after its clock tree, detailed
-  routing, GDS, IR drop at the bumps, whole sign-off runs, flat timing, RTL
-  freeze, the B0 ECO.
+- Synthesis moves the zero-wire slack of unchanged paths by 45 to 80 ps from
+  one netlist to the next (runs r08 and r12), since the mapper is given no
+  delay target.
+- Not yet done: the slice's route, GDS, IR drop at the bumps and sign-off
+  run, flat timing, RTL freeze and its outline, the B0 ECO.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 24 minutes on a clean clone of b66b81d here, ending `ci: 7 passed, 0 failed` |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 26 minutes on a clean clone of cda4839 here, with other runs on the machine, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
-| `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS |
+| `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS; `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
+| `make macro-hold` | worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics |
 | `make signoff` | both levels from the RTL to GDS, the command at both levels, then the SLVT share, scan shift, flat timing and four-state runs; it has not yet run to its end |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
