@@ -76,8 +76,10 @@ Sign-off
      - 73.4 mW
      - 73.4 mW, 67.1 mW of it in the macros
    * - gate-level runs
-     - 24 of 96 failed (bench's reset check)
-     - failed on a check in the slice RTL, see below
+     - 24 of 96 failed (bench's reset check); 24 of 24 items pass with
+       ``e13baf1`` and ``b58c7ba``
+     - failed on a check in the slice RTL; 24 of 24 items pass with
+       ``b58c7ba``
 
 The 105 slow clock pins all belong to registers of write-buffer line 0, and
 the worst transitions at the data macros are on their write data. Neither
@@ -92,8 +94,10 @@ of a 174.528 x 146.34 um die.
 The gate-level runs failed on the slice RTL's merge-flag check
 (``merge_open_match``), which checked before the first reset had reached
 the miss-status table in runs started from random flip-flop values. The
-check is armed from the first reset since ``b58c7ba``, and the gate-level
-group was run again on this bank's netlists with that RTL (below).
+check is armed from the first reset since ``b58c7ba``. The gate-level group
+run again on this bank's netlists with that RTL (``signoff run
+signoff/llc_bank.toml --only gatesim``) passed 24 of 24 items, as it did on
+the netlists of r09b.
 
 The bank's scan shift (``make scan-shift``, Icarus, on sign-off's final
 netlist) passed: 4 chains of 1,188 flip-flops, 1,444 shift cycles. The SLVT

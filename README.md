@@ -57,7 +57,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | 200 ps on 105 pins of write-buffer line 0; 80.2 ps on 1 of 634 port registers | run r15, f07f4e1 |
 | bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` | run r15, f07f4e1 |
 | bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins,, power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
-| bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, gatesim | run r15, f07f4e1 |
+| bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24) | run r15, f07f4e1 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
