@@ -47,6 +47,7 @@ and power rest on the macros' typical-only views and are estimates.
 | protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r15, f07f4e1 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 60,935 at 8 entries (fails) | run r12b, 9a0c8f0 |
+| bank placed setup WNS / TNS, SS | WNS at least -56 ps | +55.4 ps / 0, hold +18.8 ps | runs r13d and r13e, flow of f07f4e1 |
 | slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +4.7 ps / 0 (r12 -0.5 ps, r11b -87.8 ps, r10 -405.0 ps) | run r12b, 9a0c8f0 |
 | slice after its clock tree, SS | | setup -58.1 ps / -4.9 ns, hold +8.8 ps, bank edge skew +0.8 to +13.2 ps (FF -5.7 to +7.6 ps), placement parasitics | run r16, RTL of 9a0c8f0 |
 | slice global route | no overflow | 2,443 gcells over, setup -1,055 ps (older RTL, before the fixes of r12) | run r14, RTL of 5111f8e |
@@ -56,7 +57,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank route | no violation | 14 router markers, LVS 2 shorts, DRC 0 in the 54 of 270 windows drawn | run r15, f07f4e1 |
 | bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | 200 ps on 105 pins of write-buffer line 0; 80.2 ps on 1 of 634 port registers | run r15, f07f4e1 |
 | bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` | run r15, f07f4e1 |
-| bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins,, power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
+| bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins; power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24) | run r15, f07f4e1 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
