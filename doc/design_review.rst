@@ -183,11 +183,12 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
      - low
      - Macro clocks about 100 ps ahead of the flip-flops.
      - the bank's hold slack at FF in the A0 and B0 sign-off runs
-     - run r09b: worst hold at the 1,527 macro inputs at FF +20.2 ps with
+     - run r15: worst hold at the 1,527 macro inputs at FF +20.6 ps with
        sign-off's database and parasitics (``make macro-hold``), an estimate
-       on the macros' typical-only views; the macros lead the flip-flops' mean
-       by 80.0 ps at FF. The bank's own worst hold at FF is -54.8 ps, on shift
-       paths between flip-flops (run r09b). The B0 run has not been made.
+       on the macros' typical-only views (r09b: +20.2 ps); the macros lead
+       the flip-flops' mean by 61.9 ps at FF. The bank's own worst hold at FF
+       is -0.9 ps on one write-buffer path (r09b: -54.8 ps). The B0 run has
+       not been made.
 
 Second review
 -------------
