@@ -81,10 +81,14 @@ Sign-off
      - failed on a check in the slice RTL; 24 of 24 items pass with
        ``b58c7ba``
 
-The 105 slow clock pins all belong to registers of write-buffer line 0, and
-the worst transitions at the data macros are on their write data. Neither
-branch of the tree nor those nets have been read yet, so their cause is
-open. The remaining setup and hold misses are within 1.2 ps.
+The 105 slow clock pins all belong to registers of write-buffer line 0. A
+look at the worst one after this run shows its leaf net
+(``clknet_3_7__leaf_...g_line[0].g_beat[0].slot_clk``): one BUFx12f drives 14
+flip-flops spread over x 70.6 to 124.8 um and y 5.9 to 61.0 um, across the
+tag macro, so the leaf clusters of this gated branch are far wider than the
+tree's cluster diameter. The worst transitions at the data macros are on
+their write data, whose nets have not been read yet. The remaining setup and
+hold misses are within 1.2 ps.
 
 At SS the flip-flops' clock arrives between 286.3 and 426.2 ps (139.9 ps of
 spread), and the macros lead the flip-flops' mean by 93.6 ps (61.9 ps at
