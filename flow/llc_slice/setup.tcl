@@ -32,8 +32,12 @@ set place_density 0.6
 # global route
 # The middle of the spine, where the top's logic and the feedthrough
 # registers meet, overflowed by 7,628 after two rounds of the router at the
-# platform's 0.25. At 0.10 the overflow was gone after 14 rounds (run r10).
-set routing_adjustment 0.10
+# platform's 0.25. At 0.10 the overflow was gone after 14 rounds (run r10),
+# but with the tree's hold buffers it came back: 2,443 gcells over, all on
+# the horizontal layers and by at most 7 tracks a gcell, about the tenth
+# that the adjustment held back (run r14). The global route now has every
+# track, and the detailed router settles the last conflicts.
+set routing_adjustment 0.0
 
 # routing layers
 set min_routing_layer M2
