@@ -82,10 +82,11 @@ build/$(1)/6_final.odb: build/$(1)/final.sha256
 	@$$(call run,$(1),6_final,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
 
 # The fakeram macros ship no layout, so their cells stay empty in the stream.
-build/$(1)/6_final.gds: build/$(1)/6_final.odb
+# A hardened block's cells come from its own stream.
+build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(foreach block,$$($(1)_blocks),build/$$(block)/6_final.gds)
 	@echo "$(1): stream-out"
 	@$$(call run,$(1),6_gds,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) \
-	  -rd in_def=build/$(1)/6_final.def -rd in_files="$(GDS_FILES)" -rd seal_file= \
+	  -rd in_def=build/$(1)/6_final.def -rd in_files="$(GDS_FILES) $$(foreach block,$$($(1)_blocks),build/$$(block)/6_final.gds)" -rd seal_file= \
 	  -rd out_file=build/$(1)/6_final.gds -rd tech_file=build/$(1)/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
