@@ -33,6 +33,13 @@ mkdir -p build/$(1)/logs && \
   { tail -n 30 build/$(1)/logs/$(2).log; echo "$(1) $(2) failed, see build/$(1)/logs/$(2).log"; exit 1; }
 endef
 
+# The slice's setup repair is bounded at the clock stage and after global
+# route, where each move updates about 111,000 timing tags (run r14). After
+# global route its repair takes placement parasitics: on global-route ones
+# repair_design had not passed 6,400 of 109,000 nets in 15 minutes (run r17).
+llc_slice_cts_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100
+llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=placement
+
 define level_rules
 $(1)_setup := flow/common.tcl flow/$(1)/setup.tcl
 $(1)_scripts := flow/common.tcl $$(sort $$(wildcard flow/$(1)/*.tcl))
@@ -65,14 +72,14 @@ build/$(1)/cts.sha256: build/$(1)/3_place.odb FORCE
 
 build/$(1)/4_cts.odb: build/$(1)/cts.sha256
 	@echo "$(1): clock tree"
-	@$$(call run,$(1),4_cts,$(OPENROAD) -exit -no_init -threads 4 flow/stages/cts.tcl)
+	@$$(call run,$(1),4_cts,$$($(1)_cts_env) $(OPENROAD) -exit -no_init -threads 4 flow/stages/cts.tcl)
 
 build/$(1)/route.sha256: build/$(1)/4_cts.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/route.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
-	@$$(call run,$(1),5_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
+	@$$(call run,$(1),5_route,$$($(1)_route_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
 
 build/$(1)/final.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))

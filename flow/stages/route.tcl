@@ -46,7 +46,16 @@ save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Insta
 
 # repair with global-route parasitics
 # REPAIR_TNS and REPAIR_ITERATIONS limit setup repair as in the clock stage.
-# Hold repair follows, and its run time is logged.
+# Hold repair follows, and its run time is logged. REPAIR_PARASITICS=placement
+# repairs on placement parasitics instead, for a level where each move's
+# incremental global route makes repair too slow to finish.
+set repair_parasitics global_routing
+if {[info exists ::env(REPAIR_PARASITICS)]} {
+  set repair_parasitics $::env(REPAIR_PARASITICS)
+}
+if {$repair_parasitics ne "global_routing"} {
+  estimate_parasitics -$repair_parasitics
+}
 set repair_limits {}
 if {[info exists ::env(REPAIR_TNS)]} {
   lappend repair_limits -repair_tns $::env(REPAIR_TNS)
