@@ -35,8 +35,9 @@ endef
 
 # The slice's setup repair is bounded at the clock stage and after global
 # route, where each move updates about 111,000 timing tags (run r14). After
-# global route its repair takes placement parasitics: on global-route ones
-# repair_design had not passed 6,400 of 109,000 nets in 15 minutes (run r17).
+# global route, on global-route parasitics, repair_design had not passed
+# 6,400 of 109,000 nets in 15 minutes (run r17), so the slice repairs on
+# placement parasitics ahead of the global route.
 llc_slice_cts_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100
 llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=placement
 

@@ -23,6 +23,41 @@ read_constraints $sdc_files
 set_propagated_clock [all_clocks]
 unset_case_analysis [get_ports $scan_enable_port]
 
+# repair limits
+# REPAIR_TNS and REPAIR_ITERATIONS limit setup repair as in the clock stage.
+# Hold repair follows setup repair, and its run time is logged.
+set repair_limits {}
+if {[info exists ::env(REPAIR_TNS)]} {
+  lappend repair_limits -repair_tns $::env(REPAIR_TNS)
+}
+if {[info exists ::env(REPAIR_ITERATIONS)]} {
+  lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
+}
+
+proc repair {} {
+  global repair_limits setup_margin hold_margin
+  repair_design
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
+  set repair_start [clock seconds]
+  repair_timing -hold -hold_margin $hold_margin
+  puts "repair_timing -hold: [expr {[clock seconds] - $repair_start}] s"
+}
+
+# repair on placement parasitics
+# REPAIR_PARASITICS=placement repairs ahead of the global route, on a level
+# where each move's incremental global route makes repair after it too slow
+# to finish. Repair on placement parasitics after the global route left the
+# router's nets out of step with the netlist, and its incremental update
+# crashed in detailed placement (run r17).
+set repair_parasitics global_routing
+if {[info exists ::env(REPAIR_PARASITICS)]} {
+  set repair_parasitics $::env(REPAIR_PARASITICS)
+}
+if {$repair_parasitics eq "placement"} {
+  estimate_parasitics -placement
+  repair
+}
+
 # detours round the macros, then global route
 set signal_buffer BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]]
 if {$macro_detours} {
@@ -45,35 +80,15 @@ save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Insta
   $report.congestion.png
 
 # repair with global-route parasitics
-# REPAIR_TNS and REPAIR_ITERATIONS limit setup repair as in the clock stage.
-# Hold repair follows, and its run time is logged. REPAIR_PARASITICS=placement
-# repairs on placement parasitics instead, for a level where each move's
-# incremental global route makes repair too slow to finish.
-set repair_parasitics global_routing
-if {[info exists ::env(REPAIR_PARASITICS)]} {
-  set repair_parasitics $::env(REPAIR_PARASITICS)
+if {$repair_parasitics eq "global_routing"} {
+  repair
+  global_route -start_incremental
+  if {$macro_detours} {
+    add_detours $signal_buffer $clock_root_buffer
+  }
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt -allow_congestion
 }
-if {$repair_parasitics ne "global_routing"} {
-  estimate_parasitics -$repair_parasitics
-}
-set repair_limits {}
-if {[info exists ::env(REPAIR_TNS)]} {
-  lappend repair_limits -repair_tns $::env(REPAIR_TNS)
-}
-if {[info exists ::env(REPAIR_ITERATIONS)]} {
-  lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
-}
-repair_design
-repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
-set repair_start [clock seconds]
-repair_timing -hold -hold_margin $hold_margin
-puts "repair_timing -hold: [expr {[clock seconds] - $repair_start}] s"
-global_route -start_incremental
-if {$macro_detours} {
-  add_detours $signal_buffer $clock_root_buffer
-}
-detailed_placement
-global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt -allow_congestion
 check_placement -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
