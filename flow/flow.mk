@@ -76,7 +76,7 @@ build/$(1)/4_cts.odb: build/$(1)/cts.sha256
 	@$$(call run,$(1),4_cts,$$($(1)_cts_env) $(OPENROAD) -exit -no_init -threads 4 flow/stages/cts.tcl)
 
 build/$(1)/route.sha256: build/$(1)/4_cts.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/route.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/route.tcl flow/stages/detail_route.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
