@@ -1,0 +1,89 @@
+Slice routed on the routed bank's views
+=======================================
+
+Run r17 took the slice of run r12b (RTL of ``9a0c8f0``, whose netlist the
+RTL of ``b58c7ba`` synthesizes unchanged) through its clock stage, global
+route and detailed route, with the views of the routed bank of run r15
+(insertion 376.0 ps at SS, 247.6 ps at FF). Its placement is r12b's
+database: the place stage's inputs differ from those of r12b only in
+``scan_stitch.tcl``, whose new restitch is off at placement, and
+``detours.tcl``, which the slice does not use, so their stamps were renewed
+by hand rather than placing the slice again. The run used 8 threads.
+
+Placement at a lower density
+----------------------------
+
+A placement at a target density of 0.4, to spread the spine's centre where
+r14 overflowed, was stopped in its setup repair. The placer spread the top's
+logic along the spine rather than across it, and legalized wire length grew
+from 1.86 to 2.62 million um, with 903 endpoints failing by up to 504 ps
+before repair (r12b at 0.6: 113 endpoints, -81.2 ps). The density stays 0.6.
+
+Clock stage
+-----------
+
+``make llc_slice-cts`` with setup repair bounded at 100 moves rebalanced the
+trunk to the routed bank's insertion::
+
+   clock trunk: bank insertion 376.0 ps at SS
+   clock trunk: bank insertion 247.6 ps at FF
+   clock trunk: root of 5 buffers, 8 in the registers line, banks lead the registers by 376.5 ps at SS against 376.0 ps of insertion
+   clock trunk: root of 5 buffers, 8 in the registers line, banks lead the registers by 225.4 ps at FF against 247.6 ps of insertion
+   [INFO RSZ-0032] Inserted 5298 hold buffers.
+   worst slack max -84.4
+   tns max -4056.3
+   worst slack min 8.8
+
+The trunk's buffers scale less from SS to FF than the bank's tree, so at FF
+the banks lead by 22 ps less than their insertion. Skew across the bank
+edges is -12.6 to +11.2 ps at SS and +2.4 to +30.3 ps at FF. The worst setup
+path ends at the enable of a writeback-buffer clock gate, whose clock pin
+sits early in the tree. The stage took 1,700 s.
+
+Global route
+------------
+
+With the layer adjustment at 0.0 (r14: 0.10, which left 2,443 gcells over
+by at most 7 tracks, all on the horizontal layers), the global route had no
+overflow after 11 extra rounds, in 14.4 minutes::
+
+   Total         28135025       3578126           12.72%             0 /  0 /  0
+   worst slack max -218.3
+   worst slack min -33.5
+
+The clock nets were no longer detoured as in r14: the banks' clock pins
+spread 65.9 ps at SS (r14: 111.8 ps), and the skew across the bank edges was
+-48.3 to +1.6 ps at SS.
+
+.. image:: r17_slice_congestion.png
+
+Repair on global-route parasitics did not get through ``repair_design``:
+after 15 minutes it had not reported its first 6,400 of 109,318 nets, since
+each buffer it inserts is routed again incrementally. Repair on placement
+parasitics after the global route then finished in 8 minutes (821 buffers
+for transition, setup -81.7 ps after 114 moves, 10 hold buffers), but the
+router's incremental update crashed in the detailed placement that followed
+(signal 11 in ``GlobalRouter::addDirtyNet``), because repair had removed
+nets that the router still held. The slice now repairs on placement
+parasitics ahead of its global route (``REPAIR_PARASITICS=placement`` in
+``flow/flow.mk``). The global route after that repair, again without
+overflow, read::
+
+   Total         28135029       3596876           12.78%             0 /  0 /  0
+   slack SS: setup -203.4 ps, hold -21.5 ps, hold total -213.9 ps
+   slack FF: setup 112.6 ps, hold -61.7 ps, hold total -6979.6 ps
+   hold misses: 212 at scan inputs, 394 at other endpoints
+
+The worst hold misses at FF end in the spine's write-data registers of the
+crossbar, fed from the miss-status line buffers.
+
+Detailed route
+--------------
+
+The centre of the spine is full at every horizontal layer, and the detailed
+router's first pass met it: 149 markers at 10% of the first pass, 42,780 at
+20% and 44,613 at 30%, after 15 minutes. A route of 16 passes could not end
+within the session, so it was stopped and the router run again alone on the
+saved global route (``flow/stages/detail_route.tcl``) with its first pass
+only (``ROUTE_ITERATIONS=0``), so that the rest of the flow and the sign-off
+run could follow.
