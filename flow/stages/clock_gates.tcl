@@ -10,6 +10,11 @@
 # for a channel stands at the channel's mouth, a copy for the side of a macro
 # at the centre of its sinks. Gaps under a micron hold no cell and are left
 # out.
+#
+# Sinks in a strip that runs past a macro's end, such as the row channel over
+# the tag macro, lie beside no macro, yet a net that joins both of its ends
+# runs the whole width of the bank. Such sinks are split by the side of the
+# macro's centre that they stand on, and each part gets a copy of its own.
 
 set block [ord::get_db_block]
 set core [$block getCoreArea]
@@ -87,7 +92,8 @@ proc region_at {x y} {
   return [concat open $sides]
 }
 
-proc keep_sides {region parted} {
+proc keep_sides {region parted x} {
+  global islands
   if {[lindex $region 0] ne "open"} {
     return $region
   }
@@ -95,6 +101,18 @@ proc keep_sides {region parted} {
   foreach {side name} [lrange $region 1 end] {
     if {$name in $parted} {
       lappend kept $side $name
+    }
+  }
+  if {$kept ne "open" || [llength $parted] == 0} {
+    return $kept
+  }
+
+  # a strip beside no macro
+  set kept strip
+  foreach island $islands {
+    lassign $island x1 y1 x2 y2 name
+    if {$name in $parted} {
+      lappend kept [expr {2 * $x < $x1 + $x2 ? "west" : "east"}] $name
     }
   }
   return $kept
@@ -141,7 +159,8 @@ foreach gate [$block getInsts] {
   set found {}
   foreach iterm [$output getITerms] {
     if {[$iterm getInst] ne $gate} {
-      lappend found [list [region_at {*}[center_of [$iterm getInst]]] $iterm]
+      set center [center_of [$iterm getInst]]
+      lappend found [list [region_at {*}$center] $iterm [lindex $center 0]]
     }
   }
   set parted {}
@@ -160,7 +179,7 @@ foreach gate [$block getInsts] {
   }
   set regions {}
   foreach item $found {
-    dict lappend regions [keep_sides [lindex $item 0] $parted] [lindex $item 1]
+    dict lappend regions [keep_sides [lindex $item 0] $parted [lindex $item 2]] [lindex $item 1]
   }
   if {[dict size $regions] < 2} {
     continue
@@ -168,17 +187,12 @@ foreach gate [$block getInsts] {
 
   # The original keeps the region it stands in, or else the first, and
   # moves to that region's place.
-  set own [keep_sides [region_at {*}[center_of $gate]] $parted]
+  set gate_center [center_of $gate]
+  set own [keep_sides [region_at {*}$gate_center] $parted [lindex $gate_center 0]]
   if {![dict exists $regions $own]} {
     set own [lindex [dict keys $regions] 0]
     $gate setLocation {*}[gate_location $own [dict get $regions $own] [$master getWidth]]
     incr moved
-  }
-
-  # Sinks open to both sides go with an original that stands beside a macro.
-  if {[lindex $own 0] eq "open" && $own ne "open" && [dict exists $regions open]} {
-    dict lappend regions $own {*}[dict get $regions open]
-    dict unset regions open
   }
 
   set number 0

@@ -109,24 +109,37 @@ if {[llength $macro_pins] > 0 && ![file exists $clock_trunk]} {
     return $inst
   }
 
+  # The leaves on each side of their centre hang on a branch buffer of their
+  # own. A root that drove every leaf along the row channel left 137 ps of
+  # transition at the leaves at SS.
+  set leaves [lmap cluster $clusters {center $cluster}]
+  set center [center $leaves]
+  set sides {}
+  foreach location $leaves cluster $clusters {
+    set side [expr {[lindex $location 0] < [lindex $center 0] ? "west" : "east"}]
+    dict lappend sides $side [list $location $cluster]
+  }
   set macro_net [odb::dbNet_create $block macro_clock]
   $macro_net setSigType CLOCK
-  set leaves {}
   set number 0
-  foreach cluster $clusters {
-    set leaf_net [odb::dbNet_create $block macro_clock_$number]
-    $leaf_net setSigType CLOCK
-    set location [center $cluster]
-    clock_buffer $macro_clock_buffer macro_clock_leaf_$number $location $macro_net $leaf_net
-    foreach point $cluster {
-      [lindex $point 2] connect $leaf_net
+  dict for {side members} $sides {
+    set branch_net [odb::dbNet_create $block macro_clock_$side]
+    $branch_net setSigType CLOCK
+    set location [center [lmap member $members {lindex $member 0}]]
+    clock_buffer $clock_root_buffer macro_clock_$side $location $macro_net $branch_net
+    foreach member $members {
+      lassign $member location cluster
+      set leaf_net [odb::dbNet_create $block macro_clock_$number]
+      $leaf_net setSigType CLOCK
+      clock_buffer $macro_clock_buffer macro_clock_leaf_$number $location $branch_net $leaf_net
+      foreach point $cluster {
+        [lindex $point 2] connect $leaf_net
+      }
+      incr number
     }
-    lappend leaves $location
-    incr number
   }
-  set center [center $leaves]
   set macro_root [clock_buffer $clock_root_buffer macro_clock_root $center $clock_net $macro_net]
-  puts "cts: macro tree of [llength $clusters] leaf buffers for [llength $macro_pins] macro clock pins"
+  puts "cts: macro tree of [dict size $sides] branch and [llength $clusters] leaf buffers for [llength $macro_pins] macro clock pins"
   estimate_parasitics -placement
 
   set corner [lindex $repair_corners 0]
