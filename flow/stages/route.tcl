@@ -45,6 +45,10 @@ save_image -resolution 0.5 -display_option {Nets/* false} -display_option {Insta
   $report.congestion.png
 
 # repair with global-route parasitics
+# Transitions are repaired to 20% under the limit, since the detailed route
+# lengthens nets between pin channels. In run r15 a data macro's write data
+# ran 160 um, about twice its way through the row channel, and reached
+# 238 ps at SS.
 # REPAIR_TNS and REPAIR_ITERATIONS limit setup repair as in the clock stage.
 # Hold repair follows, and its run time is logged.
 set repair_limits {}
@@ -54,7 +58,7 @@ if {[info exists ::env(REPAIR_TNS)]} {
 if {[info exists ::env(REPAIR_ITERATIONS)]} {
   lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
 }
-repair_design
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
 set repair_start [clock seconds]
 repair_timing -hold -hold_margin $hold_margin
