@@ -74,7 +74,16 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
 	@$$(call run,$(1),5_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
 
-build/$(1)/final.sha256: build/$(1)/5_route.odb FORCE
+# repair on the extracted parasitics of the routed wires, and the new and
+# changed nets routed again
+build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/eco.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
+
+build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
+	@echo "$(1): ECO on the routed database"
+	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
+
+build/$(1)/final.sha256: build/$(1)/5_2_eco.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/6_final.odb: build/$(1)/final.sha256
@@ -102,15 +111,16 @@ $(1)-floorplan: build/$(1)/2_floorplan.odb
 $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-route: build/$(1)/5_route.odb
+$(1)-eco: build/$(1)/5_2_eco.odb
 $(1)-final: build/$(1)/6_final.gds
 $(1)-abstract: build/$(1)/views/stamp
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
-synth floorplan place cts route final abstract: %: $(DESIGN)-%
-.PHONY: synth floorplan place cts route final abstract FORCE
+synth floorplan place cts route eco final abstract: %: $(DESIGN)-%
+.PHONY: synth floorplan place cts route eco final abstract FORCE
 FORCE:
 
 .DELETE_ON_ERROR:
