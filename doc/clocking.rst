@@ -54,17 +54,28 @@ macro meet only above and below it. Before the tree is built, each clock gate wh
 lie in more than one such region gets a copy for every further region
 (``flow/stages/clock_gates.tcl``). A copy for a pin channel stands at the
 channel's mouth, and a copy for one side of the tag macro at the centre of its
-registers. Each copy clocks only the registers of its own region, so no gated
-clock net spans two regions and no branch of the tree is detoured round a
-macro. The bank's 9 clock gates have 27 copies. Clock nets are routed on M2 to
-M5.
+registers. Registers in the row channel over the tag macro, or in the strip
+under it, stand beside no macro and reach both sides. They are split at the
+tag macro's centre line, and each part gets a copy of its own at the centre
+of its registers. Each copy clocks only the registers of its own region, so no
+gated clock net spans two regions and no branch of the tree is detoured round
+a macro. The bank's 9 clock gates have 42 copies. Clock nets are routed on M2
+to M5.
+
+Until run r18 the registers of the row channel went with the gate that stood
+east of the tag macro. That net ran 123 um along the channel, one of its leaf
+buffers stood below the tag macro, across it from its 14 flip-flops, and in
+run r15 105 clock pins of the write buffer were over 60 ps at TT, the worst
+at 200 ps in line 0.
 
 The macro clock pins are taken off the clock net before the tree is built.
-Pins within 15 um of each other share a leaf buffer, and a root buffer at their
-centre drives the leaves. Its input is tapped from the register tree at the
-level that brings the macros' lead over the flip-flops' mean nearest 100 ps,
-which is the output of the tree's root buffer. The tree's nets carry no
-non-default rule.
+Pins within 15 um of each other share a BUFx12f leaf buffer, the leaves west
+and east of their centre share a branch buffer, and a root buffer at the
+centre drives the two branches. Its input is tapped from the register tree at
+the level that brings the macros' lead over the flip-flops' mean nearest
+100 ps, which is the clock port's own net in run r18. The tree's nets carry no
+non-default rule. With BUFx4f leaves and no branch level (run r15), the leaves'
+outputs reached 166 ps of transition at SS and their inputs 137 ps.
 
 .. list-table:: Bank clock arrival at SS (run r09)
    :header-rows: 1

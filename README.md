@@ -149,7 +149,7 @@ there were detoured.
 |---|---|
 | `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 26 minutes on a clean clone of cda4839 here, with other runs on the machine, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
-| `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level |
+| `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-eco`, `make llc_bank-final` | clock tree, routing, repair on the routed database's extracted parasitics with the changed nets routed again, and fill, extraction and GDS of a level |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
 | `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS; `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make macro-hold` | worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics |
