@@ -50,8 +50,8 @@ foreach inst [$block getInsts] {
   dict set masters $inst [[$inst getMaster] getName]
   dict set locations $inst [$inst getLocation]
 }
-# The route stage's markers come from its report, since the database keeps
-# them in sets that Tcl cannot walk.
+# The route stage's markers are counted from its report, since the database
+# keeps them in sets that Tcl cannot walk.
 set marked {}
 set markers 0
 set input [open build/$design/reports/route.drc.rpt]
@@ -80,7 +80,6 @@ set repair_limits {}
 if {[info exists ::env(REPAIR_ITERATIONS)]} {
   lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
 }
-global_route -start_incremental
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose {*}$repair_limits
 repair_timing -hold -hold_margin $eco_hold_margin
@@ -96,8 +95,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Only new and resized cells move in legalization, so that the routed
-# cells around them keep their wires.
+# Only new and resized cells move in legalization, so that the cells that
+# repair timed keep their places.
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added $inst] && ![dict exists $resized $inst]} {
@@ -111,10 +110,9 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# nets to route again: those of every new, resized or moved cell, and
-# those that the detailed router left markers on
+# nets whose pins changed or moved
 set moved 0
-set touched $marked
+set touched {}
 foreach inst [$block getInsts] {
   set changed [expr {[dict exists $added $inst] || [dict exists $resized $inst]}]
   if {!$changed && [dict exists $locations $inst] && [dict get $locations $inst] ne [$inst getLocation]} {
@@ -131,27 +129,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
+puts "eco: [dict size $added] cells added, [dict size $resized] resized, $moved moved, [dict size $touched] nets touched"
+
+# route again
+# Every signal wire is removed and the level is routed again as the route
+# stage routes it. With only the touched nets' wires removed, incremental
+# global route and detailed route stopped in the router's first pass on
+# connectivity errors of nets that had not been touched (run r18).
+# Without a touched net the routed database stands as it is.
 set removed 0
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
   }
-}
-puts "eco: [dict size $added] cells added, [dict size $resized] resized, $moved moved, wires of $removed nets removed"
-
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
-global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion
-
-# Without a removed wire the routed database stands as it is.
-if {$removed > 0} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
   set route_iterations 16
   if {[info exists ::env(ROUTE_ITERATIONS)]} {
     set route_iterations $::env(ROUTE_ITERATIONS)
   }
-  detailed_route -output_drc $report.drc.rpt -droute_end_iter $route_iterations -verbose 1
+  detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
   check_antennas -report_file $report.antenna.rpt
 }
+puts "eco: wires of $removed nets routed again"
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -170,6 +173,7 @@ puts $output "slew violations before: $slews_before"
 puts $output "cells added: [dict size $added]"
 puts $output "cells resized: [dict size $resized]"
 puts $output "cells moved by legalization: $moved"
+puts $output "nets touched: [dict size $touched]"
 puts $output "nets routed again: $removed"
 foreach inst [dict keys $added] {
   puts $output "added [$inst getName] [[$inst getMaster] getName]"
