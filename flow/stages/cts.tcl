@@ -111,7 +111,8 @@ if {[llength $macro_pins] > 0 && ![file exists $clock_trunk]} {
 
   # The leaves on each side of their centre hang on a branch buffer of their
   # own. A root that drove every leaf along the row channel left 137 ps of
-  # transition at the leaves at SS.
+  # transition at the leaves at SS. No buffer takes the name of a net, since
+  # sign-off then read the net's parasitics as partial.
   set leaves [lmap cluster $clusters {center $cluster}]
   set center [center $leaves]
   set sides {}
@@ -126,7 +127,7 @@ if {[llength $macro_pins] > 0 && ![file exists $clock_trunk]} {
     set branch_net [odb::dbNet_create $block macro_clock_$side]
     $branch_net setSigType CLOCK
     set location [center [lmap member $members {lindex $member 0}]]
-    clock_buffer $clock_root_buffer macro_clock_$side $location $macro_net $branch_net
+    clock_buffer $clock_root_buffer macro_clock_branch_$side $location $macro_net $branch_net
     foreach member $members {
       lassign $member location cluster
       set leaf_net [odb::dbNet_create $block macro_clock_$number]
