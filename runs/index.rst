@@ -302,6 +302,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - not run
      - 219,433 with macros, clock stage
+   * - r18
+     - bank
+     - 47fc572
+     - GDS and whole sign-off, after the ECO stage
+     - +6.4 (SS, sign-off)
+     - 0
+     - -16.7 (SS, sign-off), -1.8 (FF)
+     - none
+     - 39 (router), 3 (deck), 8 shorts
+     - 18,546 with macros
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
@@ -309,7 +319,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
 (runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
-``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``.
+``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
+``r18_bank_eco.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
