@@ -187,8 +187,11 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        sign-off's database and parasitics (``make macro-hold``), an estimate
        on the macros' typical-only views (r09b: +20.2 ps); the macros lead
        the flip-flops' mean by 61.9 ps at FF. The bank's own worst hold at FF
-       is -0.9 ps on one write-buffer path (r09b: -54.8 ps). The B0 run has
-       not been made.
+       is -0.9 ps on one write-buffer path (r09b: -54.8 ps). Run r18 reads
+       +44.8 ps at the macro inputs, with the macros 80.6 ps ahead at FF, but
+       its two branch nets of the macro tree were read without their wires'
+       parasitics, so the figure is not relied on. The B0 run has not been
+       made.
 
 Second review
 -------------

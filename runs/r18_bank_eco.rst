@@ -117,6 +117,9 @@ since power was not measured.
    * - hold WNS, FF
      - -0.9 ps (1)
      - -1.8 ps (1), ``scan_in[1]`` to a syndrome register's scan input
+   * - hold at the 1,527 macro inputs, FF (``make macro-hold``)
+     - +20.6 ps
+     - +44.8 ps, with the macro tree's branch nets partly annotated
    * - clock pin transition, TT (limit 60 ps)
      - 200.0 ps, 105 pins
      - 60.05 ps, 2 pins (``compare_tag[13]``)
@@ -149,7 +152,10 @@ nets (``macro_clock_west`` is both), and these are the only nets that sign-off
 reads with partial parasitics, although the SPEF joins every pin of both. The
 same names stopped Yosys, and OpenSTA reads the SPEF's nodes of those nets
 as pins of the buffers (``pin macro_clock_east:42 not found``). The buffers
-are renamed in ``b616759``, which has not been run.
+are renamed in ``b616759``, which has not been run. Every figure that runs
+through the macro clocks rests on those partial parasitics: the SS hold misses
+from the data macros, the macros' lead (133.9 ps at SS, 80.6 ps at FF in the
+final stage) and the macro-input hold above.
 
 The markers lie where the pin channel of data column 3 meets the row channel,
 at the south-east corner of ``g_half[0].g_column[3]`` (x 147 to 149 um,
