@@ -139,9 +139,9 @@ since power was not measured.
      - 376.0 ps
      - 340.4 ps
 
-The late syndrome registers and the SS hold misses have one cause. The read
-path's line gate has a copy for the row channel east of the tag
-(``u_icg_region_5``). Its clock input is fed through a detour buffer from a
+The SS hold misses run from the data macros to syndrome registers clocked
+late. The read path's line gate has a copy for the row channel east of the
+tag (``u_icg_region_5``). Its clock input is fed through a detour buffer from a
 leaf of the register tree, reaches 150 ps of transition at SS, and the gate
 adds 85.5 ps. The registers behind it are clocked up to 66.8 ps after the
 flip-flops' mean at SS, while the data macros that feed them lead that mean by
