@@ -152,7 +152,10 @@ nets (``macro_clock_west`` is both), and these are the only nets that sign-off
 reads with partial parasitics, although the SPEF joins every pin of both. The
 same names stopped Yosys, and OpenSTA reads the SPEF's nodes of those nets
 as pins of the buffers (``pin macro_clock_east:42 not found``). The buffers
-are renamed in ``b616759``, which has not been run. Every figure that runs
+are renamed in ``b616759``. Its clock stage ran afterwards in 221 s, with no
+cell that shares a net's name and the same macro lead (106.9 ps at SS). The
+route has not been run on it, so the build's clock database is now newer than
+its routed ones. Every figure that runs
 through the macro clocks rests on those partial parasitics: the SS hold misses
 from the data macros, the macros' lead (133.9 ps at SS, 80.6 ps at FF in the
 final stage) and the macro-input hold above.
