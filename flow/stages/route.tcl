@@ -34,9 +34,13 @@ if {[info exists ::env(REPAIR_ITERATIONS)]} {
   lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
 }
 
+# Transitions are repaired to 20% under the limit, since the detailed route
+# lengthens nets between pin channels. In run r15 a data macro's write data
+# ran 160 um, about twice its way through the row channel, and reached
+# 238 ps at SS.
 proc repair {} {
   global repair_limits setup_margin hold_margin
-  repair_design
+  repair_design -slew_margin 20
   repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -verbose {*}$repair_limits
   set repair_start [clock seconds]
   repair_timing -hold -hold_margin $hold_margin
