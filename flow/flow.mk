@@ -84,6 +84,9 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 
 # repair on the extracted parasitics of the routed wires, and the new and
 # changed nets routed again
+# The final stage reads the route stage's database, not this one: the ECO
+# routes the whole level again, and in run r18 that took the bank from 10
+# router markers and -8.2 ps of hold at SS to 39 markers and -16.7 ps.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/eco.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
 
@@ -91,7 +94,7 @@ build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@echo "$(1): ECO on the routed database"
 	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
 
-build/$(1)/final.sha256: build/$(1)/5_2_eco.odb FORCE
+build/$(1)/final.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/6_final.odb: build/$(1)/final.sha256

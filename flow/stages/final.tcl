@@ -5,7 +5,7 @@ file mkdir $build_dir/reports
 set report $build_dir/reports/final
 
 read_libraries $repair_corners
-read_db $build_dir/5_2_eco.odb
+read_db $build_dir/5_route.odb
 
 # port net names
 # Each port's net takes the port's name. A net named after another bit of a
