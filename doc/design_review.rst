@@ -140,8 +140,12 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        spot in the middle 30 um of the spine. With hold repair's 2,418
        buffers (run r14) the same adjustment left 2,443 gcells over, in the
        spine's centre and the middle channel, and the clock nets were
-       detoured. No detailed route of the slice has run, so the routed
-       figures are open.
+       detoured. Run r17, with 5,298 hold buffers, at an adjustment of 0.0:
+       no overflow and clock nets not detoured (bank clock pins spread
+       65.9 ps at SS, r14: 111.8 ps), but every horizontal track of the
+       spine's centre in use, and the detailed router's first pass left
+       167,520 markers, nearly all in the spine's centre. The finding stands:
+       the centre needs fewer wires or more room.
    * - DR-11
      - A mesh port net runs about 150 um of M7 over a bank to the spine. With
        the pin load the pin sees about 95 ps, within the 100 ps of A0 and

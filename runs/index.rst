@@ -302,6 +302,17 @@ before the clock tree. Overflow is the global router's, where it was run.
      - not run
      - not run
      - 219,433 with macros, clock stage
+   * - r17
+     - slice
+     - b733b92, RTL of 9a0c8f0 (placement of r12b)
+     - detailed route, first pass only
+     - -203.4 (global route)
+     - -37,672 (global route)
+     - -61.7 (FF, global route)
+     - none
+     - 167,520 (router, first pass)
+     - 219,594 with macros
+
    * - r18
      - bank
      - 47fc572
@@ -320,7 +331,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
 (runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
-``r18_bank_eco.rst``.
+``r17_slice_route.rst``, ``r18_bank_eco.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

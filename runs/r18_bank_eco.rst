@@ -182,3 +182,7 @@ ECO stage's second route are left as they are.
 Stage times: placement 305 s and clock stage 216 s at 4 threads, route
 4,674 s, ECO 4,821 s and final 153 s at 6, stream-out 15 s, views 134 s in
 three sessions, sign-off 32 minutes at 4 jobs.
+
+After this run the final stage reads the route stage's database again, and
+the ECO stage runs only on its own (``make llc_bank-eco``), since routing the
+whole bank again undid the stage's repair.

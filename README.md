@@ -20,16 +20,18 @@ channels, tag and check-bit macros and the logic in the row by the spine edge,
 the pins on the south (spine) edge.
 
 The state of the work: both levels are synthesized at full size at 1.111 ns
-with stitched scan chains, and the slice meets its placed timing at SS (run
-r12b). The bank is routed to GDS and has a whole sign-off run (run r15), which
-fails on 14 router markers beside the data macros, one setup and one hold
-endpoint missed by about 1 ps, clock pin transitions in write-buffer line 0,
-and the transition at the data macros' write inputs. The slice has a clock
-tree on the current RTL (run r16, setup -58.1 ps); its only global route so
-far (run r14, on older RTL) overflowed in the spine's centre, so the slice
-has no detailed route, GDS or sign-off run, and RTL freeze is not declared.
-The figures below come from the commits that each row names, all of them
-reachable from `b58c7ba`.
+with stitched scan chains. The bank is routed to GDS with a whole sign-off
+run (run r15: 14 router markers, setup and hold each missed by about 1 ps on
+one endpoint, slow clock pins in write-buffer line 0 and slow write data at
+the data macros). Run r18 fixed the bank's clock pins and most transitions in
+the clock and route stages, but its ECO stage routed the bank again and left
+more markers and hold misses, and its sign-off run lost seven groups to a
+naming fault that is fixed but not yet routed again. The slice is routed on
+r15's views through global route without overflow (run r17), but the
+detailed router's first pass left 167,520 markers in the spine's centre, so
+the slice's route is a first, dirty pass and its sign-off run is open. RTL
+freeze is not declared. The figures below come from the commits that each
+row names, all of them reachable from the commit of this README.
 
 ## Targets and results
 
@@ -50,15 +52,17 @@ and power rest on the macros' typical-only views and are estimates.
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +55.4 ps / 0, hold +18.8 ps | runs r13d and r13e, flow of f07f4e1 |
 | slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +4.7 ps / 0 (r12 -0.5 ps, r11b -87.8 ps, r10 -405.0 ps) | run r12b, 9a0c8f0 |
 | slice after its clock tree, SS | | setup -58.1 ps / -4.9 ns, hold +8.8 ps, bank edge skew +0.8 to +13.2 ps (FF -5.7 to +7.6 ps), placement parasitics | run r16, RTL of 9a0c8f0 |
-| slice global route | no overflow | 2,443 gcells over, setup -1,055 ps (older RTL, before the fixes of r12) | run r14, RTL of 5111f8e |
+| slice after its clock tree on the routed bank's views, SS | | setup -84.4 ps / -4.1 ns, hold +8.8 ps with 5,298 hold buffers, bank edge skew -12.6 to +11.2 ps (FF +2.4 to +30.3 ps), placement parasitics | run r17, b733b92 |
+| slice global route | no overflow | none (r14: 2,443 gcells), setup -203.4 ps at SS, hold -61.7 ps at FF on 606 endpoints, global-route parasitics | run r17, b733b92 |
+| slice detailed route | no violation | 167,520 markers after the first pass only, 97% of those listed in the spine's centre | run r17, b733b92 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 286.3 to 426.2 ps, macros 93.6 ps ahead (61.9 ps at FF) | run r15, f07f4e1 |
 | bank final timing, sign-off | setup and hold met | setup -1.1 ps at SS (1 endpoint), hold -0.9 ps at FF (1 endpoint) | run r15, f07f4e1 |
 | bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +20.6 ps over 1,527 pins, an estimate (r09b: +20.2 ps) | `make macro-hold`, run r15 |
-| bank route | no violation | 14 router markers, LVS 2 shorts, DRC 0 in the 54 of 270 windows drawn | run r15, f07f4e1 |
-| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | 200 ps on 105 pins of write-buffer line 0; 80.2 ps on 1 of 634 port registers | run r15, f07f4e1 |
-| bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` | run r15, f07f4e1 |
+| bank route | no violation | 14 router markers, LVS 2 shorts, DRC 0 in the 54 of 270 windows drawn (r18: 10 markers before its ECO stage, 39 after it, 8 shorts, 3 deck markers) | run r15, f07f4e1; run r18, 47fc572 |
+| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | 200 ps on 105 pins of write-buffer line 0; 80.2 ps on 1 of 634 port registers (r18: 60.05 ps on 2 pins; 66.8 ps on 2) | run r15, f07f4e1; run r18, 47fc572 |
+| bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` (r18: 49, worst 189.6 ps) | run r15, f07f4e1; run r18, 47fc572 |
 | bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins; power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
-| bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24) | run r15, f07f4e1 |
+| bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24). r18: FAIL, 14 passed, seven not run on a naming fault fixed in b616759 | run r15, f07f4e1; run r18, 47fc572 |
 | flat utilization | 53% | 51.1% (floorplan database) | floorplan check, cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
@@ -68,24 +72,29 @@ and power rest on the macros' typical-only views and are estimates.
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
 
-![slice congestion after global route](runs/r14_slice_congestion.png)
+![slice congestion after global route](runs/r17_slice_congestion.png)
 
-The slice's routing congestion after its global route of run r14 (red is
-full): the spine's centre, where the top's logic is densest, and the middle
-channel with the clock, reset and scan pins overflow, and the clock nets
-there were detoured.
+The slice's routing congestion after its global route of run r17 (red is
+full): no gcell is over, but the spine's centre and the middle channel use
+every horizontal track, and the detailed router's first pass left its
+markers there.
 
 ## Open
 
-- The slice has no detailed route, GDS or sign-off run. Its global route
-  (run r14, on the RTL of 5111f8e with 2,418 hold buffers) left 2,443 gcells
-  over in the spine's centre, and detoured clock nets spread the bank pins'
-  clock by 111.8 ps, which gave -1,055 ps of setup. The clock trunk needs
-  routing resources of its own and the spine's centre a lower placement
-  density before the next route, which is to start from the clock stage of
-  run r16 (RTL of 9a0c8f0).
-- The slice misses setup by 58.1 ps after its clock tree (run r16), where
-  setup repair was bounded at 100 moves. Each move updates about 111,000
+- The slice's route (run r17) is a first pass of the detailed router only,
+  with 167,520 markers in the spine's centre, where the global route used
+  every horizontal track. The centre needs fewer wires or more room (a
+  taller spine, the top's logic spread along it, or fewer long buses through
+  the middle) before a route can converge; more passes of the router on the
+  same placement will not clear it. The slice's fill, GDS and whole sign-off
+  run are recorded in run r17 as far as they went.
+- The slice's global-route figures: setup -203.4 ps at SS and hold -61.7 ps
+  at FF on 606 endpoints (212 of them scan inputs), with repair on placement
+  parasitics ahead of the global route, since repair on global-route
+  parasitics did not get through `repair_design` at the slice.
+- The slice misses setup by 84.4 ps after its clock tree (run r17; r16 on
+  the bank's clock-tree views: 58.1 ps), where setup repair was bounded at
+  100 moves. Each move updates about 111,000
   timing tags at the slice, a few seconds each, so unbounded repair did not
   finish in 45 minutes (runs r10 and r14).
 - The slice's `func` mode has no setup check on `scan_out`, because the test
@@ -99,7 +108,18 @@ there were detoured.
   write-buffer path at FF; the clock pins of write-buffer line 0 at 200 ps
   (60 ps at TT) and one port register 80.2 ps late; 293 pins over the 100 ps
   transition at SS, worst at the data macros' write data; LVS shorts as
-  above. The routed bank's views have not been read by the slice yet.
+  above. The slice of run r17 is built on this bank's views and GDS.
+- Run r18 (bank, flow of 47fc572) split the row-channel registers' clock gate
+  copies at the tag macro, which brought the clock pins to 60.05 ps at TT
+  (2 pins) and port skew to 66.8 ps, and repaired transitions 20% under the
+  limit (49 pins over, worst 189.6 ps). Its ECO stage then routed the bank
+  again whole and ended at 39 router markers, 8 LVS shorts and 3 deck
+  markers at one data macro corner crowded with detour buffers, and hold
+  -16.7 ps at SS on 102 endpoints behind one late gate copy. The final stage
+  reads the route stage's database again, and the ECO stage runs only as
+  `make llc_bank-eco`. Two buffers named like their nets stopped seven
+  sign-off groups of r18 (gatesim, equiv, rtl, structure, crossings, power,
+  IR); they are renamed in b616759, which has not been routed again.
 - Run r09b, the bank routed before its chains were restitched by clock gate
   copy, is kept as the record of the hold and tag-corner misses that r15
   removed (hold -54.8 ps at FF, 190 router markers).
@@ -109,10 +129,11 @@ there were detoured.
   r06.
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
-- `make scan-shift`, `make flat-timing` and `make signoff` stop on the
-  slice's missing final files. The scan shift harness passed on the slice's
-  placement netlist with its banks (3181ddb); flat timing has run only on
-  placement estimates.
+- `make scan-shift`, `make flat-timing` and `make signoff` have not run on
+  the slice's final files, which need the slice's sign-off run. The scan
+  shift harness passed on the slice's placement netlist with its banks
+  (3181ddb); flat timing has run only on placement estimates. `make
+  signoff` has never run to its end.
 - The bank's own mutant draw leaves three survivors that change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -140,16 +161,17 @@ there were detoured.
 - Synthesis moves the zero-wire slack of unchanged paths by 45 to 80 ps from
   one netlist to the next (runs r08 and r12), since the mapper is given no
   delay target.
-- Not yet done: the slice's route, GDS, IR drop at the bumps and sign-off
-  run, flat timing, RTL freeze and its outline, the B0 ECO.
+- Not yet done: a converged route of the slice, its sign-off run, IR drop at
+  the bumps, flat timing, RTL freeze and its outline, the B0 ECO.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 26 minutes on a clean clone of cda4839 here, with other runs on the machine, ending `ci: 7 passed, 0 failed` |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 26 minutes on a clean clone of 76b0424 here, with other runs on the machine, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
-| `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-eco`, `make llc_bank-final` | clock tree, routing, repair on the routed database's extracted parasitics with the changed nets routed again, and fill, extraction and GDS of a level |
+| `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
+| `make llc_bank-eco` | repair on the routed database's extracted parasitics, with the level routed again; outside the chain to the final stage since run r18 |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
 | `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS; `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make macro-hold` | worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics |
