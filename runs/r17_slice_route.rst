@@ -87,3 +87,18 @@ within the session, so it was stopped and the router run again alone on the
 saved global route (``flow/stages/detail_route.tcl``) with its first pass
 only (``ROUTE_ITERATIONS=0``), so that the rest of the flow and the sign-off
 run could follow.
+
+The first pass took 71 minutes at 8 threads (5,124 s with pin access,
+15.1 GB) and left 167,520 markers: spacing, end-of-line and shorts on M2 to
+M4, and cut spacing. The report lists the first 10,000 of each kind, and of
+the 56,507 listed, 54,914 lie between x 200 and 500 um and y 150 and 300 um,
+the spine's centre under the congestion map's dark column::
+
+   Completing 20% with 42780 violations.
+   Completing 60% with 88188 violations.
+   Completing 100% with 158918 violations.
+   [INFO DRT-0199]   Number of violations = 167520.
+
+A route of the spine's centre needs fewer wires there, not more passes: the
+global route had every track of the horizontal layers and no margin, so the
+detailed router found no room for its own detours round pin access and vias.
