@@ -24,7 +24,7 @@ proc trunk_buffer {master name location input} {
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   $inst setLocation {*}[snapped {*}$location]
   $inst setPlacementStatus PLACED
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
@@ -153,7 +153,7 @@ proc set_delay_line {name length} {
     if {$index == $length - 1} {
       set output $output_net
     } else {
-      set output [odb::dbNet_create $block clock_${name}_delay_$index]
+      set output [odb::dbNet_create $block clock_${name}_delay_${index}_net]
       $output setSigType CLOCK
     }
     [$inst findITerm Y] connect $output
