@@ -102,3 +102,41 @@ the spine's centre under the congestion map's dark column::
 A route of the spine's centre needs fewer wires there, not more passes: the
 global route had every track of the horizontal layers and no margin, so the
 detailed router found no room for its own detours round pin access and vias.
+
+Fill, extraction and stream-out
+-------------------------------
+
+``make llc_slice-final`` filled the slice (2,685,684 filler cells), extracted
+it and wrote its timing at each corner in 1,330 s (13.6 GB), and streamed it
+out with the bank's own stream of run r15 merged in (78 s, 433 MB). The flow's
+extraction of this route reads::
+
+   worst slack max -357.4
+   tns max -85578.6
+   worst slack min -118.6
+   tns min -47630.7
+   Design area 219594 um^2 73% utilization.
+
+Its parasitics also moved the clock. The trunk, routed on M6 and M7, is
+faster than the M5 wire that the clock stage estimated it with, while the
+register tree changed less, so the banks' clock pins now arrive 80 to 119 ps
+early against the top's registers at SS, and 59 to 85 ps at FF::
+
+   corner  block clock pin                   pin insertion    block  top mean     skew
+   SS      u_bank2/clk                     320.7     376.0    696.7     816.1   -119.4
+   FF      u_bank0/clk                     191.5     247.6    439.1     524.3    -85.2
+
+The trunk needs balancing against the layers that it is routed on, or on its
+extracted wires.
+
+Every buffer of the trunk had an output net of its own name (32 of them), so
+the netlist that sign-off writes from the final database would have declared
+a net and a cell of one name. The nets were renamed in r17's final database
+before its sign-off run, by a session that read it, renamed each net that
+shares its name with a cell to that name with ``_net`` appended, and wrote it
+back. The trunk's script names them so since ``5725e14``.
+
+The whole sign-off run of the slice (``make signoff-slice SIGNOFF_JOBS=12``)
+started on this database and stream at 07:17.
+
+.. image:: ../doc/images/llc_slice_route.png
