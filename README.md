@@ -13,11 +13,13 @@ within the partition's mask, SEC-DED) is hardened once and placed eight times,
 in two mirrored rows about a horizontal spine.
 
 
-![routed bank](doc/images/llc_bank_route.png)
+![routed slice](doc/images/llc_slice_route.png)
 
-The routed bank (run r15): data macros in mirrored pairs facing their pin
-channels, tag and check-bit macros and the logic in the row by the spine edge,
-the pins on the south (spine) edge.
+The slice after the first pass of its detailed route (run r17): eight banks
+in two rows about the spine, the top's logic in the spine, the mesh pins and
+their buffers on the north edge above the middle channel, the clock, reset
+and scan pins on the south edge below it, and the feedthrough pins on the
+west and east edges.
 
 The state of the work: both levels are synthesized at full size at 1.111 ns
 with stitched scan chains. The bank is routed to GDS with a whole sign-off
@@ -29,7 +31,9 @@ more markers and hold misses, and its sign-off run lost seven groups to a
 naming fault that is fixed but not yet routed again. The slice is routed on
 r15's views through global route without overflow (run r17), but the
 detailed router's first pass left 167,520 markers in the spine's centre, so
-the slice's route is a first, dirty pass and its sign-off run is open. RTL
+the slice's route is a first, dirty pass. It is filled, extracted (setup
+-357.4 ps at SS, hold -118.6 ps at FF in the flow's own timing) and streamed
+out with its banks, and its whole sign-off run has not finished yet. RTL
 freeze is not declared. The figures below come from the commits that each
 row names, all of them reachable from the commit of this README.
 
@@ -55,6 +59,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -84.4 ps / -4.1 ns, hold +8.8 ps with 5,298 hold buffers, bank edge skew -12.6 to +11.2 ps (FF +2.4 to +30.3 ps), placement parasitics | run r17, b733b92 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -203.4 ps at SS, hold -61.7 ps at FF on 606 endpoints, global-route parasitics | run r17, b733b92 |
 | slice detailed route | no violation | 167,520 markers after the first pass only, 97% of those listed in the spine's centre | run r17, b733b92 |
+| slice final timing, flow's extraction | setup and hold met | setup -357.4 ps / -85.6 ns at SS, hold -118.6 ps / -47.6 ns at FF; bank clock pins 80 to 119 ps early at SS | run r17, b733b92 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 286.3 to 426.2 ps, macros 93.6 ps ahead (61.9 ps at FF) | run r15, f07f4e1 |
 | bank final timing, sign-off | setup and hold met | setup -1.1 ps at SS (1 endpoint), hold -0.9 ps at FF (1 endpoint) | run r15, f07f4e1 |
 | bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +20.6 ps over 1,527 pins, an estimate (r09b: +20.2 ps) | `make macro-hold`, run r15 |
@@ -72,6 +77,12 @@ and power rest on the macros' typical-only views and are estimates.
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
 
+![routed bank](doc/images/llc_bank_route.png)
+
+The routed bank (run r15): data macros in mirrored pairs facing their pin
+channels, tag and check-bit macros and the logic in the row by the spine edge,
+the pins on the south (spine) edge.
+
 ![slice congestion after global route](runs/r17_slice_congestion.png)
 
 The slice's routing congestion after its global route of run r17 (red is
@@ -86,8 +97,12 @@ markers there.
   every horizontal track. The centre needs fewer wires or more room (a
   taller spine, the top's logic spread along it, or fewer long buses through
   the middle) before a route can converge; more passes of the router on the
-  same placement will not clear it. The slice's fill, GDS and whole sign-off
-  run are recorded in run r17 as far as they went.
+  same placement will not clear it. The slice's fill and GDS are done; its
+  whole sign-off run has not finished.
+- On the slice's extracted wires the clock trunk is faster than the M5 wire
+  that the clock stage estimated it with, so the banks' clock pins arrive 80
+  to 119 ps early against the top's registers at SS (run r17). The trunk
+  needs balancing against the layers it is routed on.
 - The slice's global-route figures: setup -203.4 ps at SS and hold -61.7 ps
   at FF on 606 endpoints (212 of them scan inputs), with repair on placement
   parasitics ahead of the global route, since repair on global-route
