@@ -130,12 +130,13 @@ ci-checks: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-c
 # small layout pictures for the documents, from the placement and final reports (ImageMagick)
 # Each is made on its own, so that a level that is not routed yet stops only its own picture.
 pictures: doc/images/llc_bank_place.png doc/images/llc_bank_route.png doc/images/llc_slice_place.png \
-  doc/images/llc_slice_congestion.png
+  doc/images/llc_slice_congestion.png doc/images/llc_slice_route.png
 
 doc/images/llc_bank_place.png: build/llc_bank/reports/place.png
 doc/images/llc_bank_route.png: build/llc_bank/reports/route.png
 doc/images/llc_slice_place.png: build/llc_slice/reports/place.png
 doc/images/llc_slice_congestion.png: build/llc_slice/reports/route.congestion.png
+doc/images/llc_slice_route.png: build/llc_slice/reports/route.png
 doc/images/llc_bank_%.png: picture_width = 600
 doc/images/llc_slice_%.png: picture_width = 1000
 doc/images/%.png:
