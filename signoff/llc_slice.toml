@@ -33,6 +33,11 @@ lef = "build/llc_bank/views/llc_bank.lef"
 gds = "build/llc_bank/6_final.gds"
 lib = { slow = "build/llc_bank/views/llc_bank_SS.lib", typical = "build/llc_bank/views/llc_bank_TT.lib", fast = "build/llc_bank/views/llc_bank_FF.lib" }
 
+[[allow]]
+what = "constant_output"
+names = ["mesh_txreq_flit[41]", "mesh_txreq_flit[43]", "mesh_txrsp_flit[3]"]
+reason = "stxn bits that no transfer sets at 8 miss-status entries: index[3] (entries 0 to 7, writeback buffers 0 to 2) in txreq and txrsp, and kind[1] in txreq, which carries only memory reads and writes (kinds 0 and 1)"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["por_n", "rst_n"]
