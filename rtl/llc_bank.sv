@@ -516,6 +516,7 @@ module llc_bank
   logic [FIELD_WIDTH-1:0] written_copy;
   logic                   follower;
   logic [FIELD_WIDTH-1:0] follower_field;
+  logic                   reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     written_last <= line_write;
@@ -529,8 +530,12 @@ module llc_bank
 
   assign follower_field = tag_row[FIELD_WIDTH*written_way +: FIELD_WIDTH];
 
+  // from the first reset on, since a netlist run starts from random values
   always @(posedge clk) begin
-    if (!reset) begin
+    if (reset) begin
+      reset_seen <= 1'b1;
+    end
+    if (reset_seen && !reset) begin
       tag_port_single: assert (!(tag_write && (issue || scrub_issue)))
         else $error("tag row read issued in the cycle of a tag row write");
       written_field_seen: assert (!follower || (^follower_field) || follower_field == written_copy)
