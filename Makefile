@@ -104,6 +104,7 @@ macro-hold:
 
 # flat timing of the slice with its eight banks, from the final netlists and
 # parasitics of both levels' sign-off runs, then the case without parasitics
+# and the parasitics with a name that their name map lacks
 FLAT_TOP ?= build/signoff/llc_slice
 FLAT_BANK ?= build/signoff/llc_bank
 flat-timing:
@@ -115,6 +116,7 @@ flat-timing:
 	    { echo "FAIL flat: $$mode $$corner: no verdict, see build/flat_timing/$$mode.$$corner.log"; status=1; }; \
 	done; done; \
 	bash tests/cases/flat_timing_missing/run.sh || status=1; \
+	bash tests/cases/spef_names_bad/run.sh || status=1; \
 	exit $$status
 
 # the test command of the repository

@@ -70,12 +70,19 @@ if {[llength $banks] != $bank_count} {
 # wires of the bank outputs among them. Each such net is therefore written
 # whole, the top's part and the bank's part meeting at the bank pin, and every
 # other bank net once under each instance.
-proc sections {file} {
+# A file with a name map is read through a copy with the names written out.
+proc sections {file level} {
   set stream [open $file]
   set text [read $stream]
   close $stream
   if {[string first "*NAME_MAP" $text] >= 0} {
-    abort "$::mode $::corner: $file has a name map, which the merge does not read"
+    set expanded $::report_dir/$level.$::corner.spef
+    if {[catch {exec python3 scripts/spef_names.py $file $expanded} message]} {
+      abort "$::mode $::corner: $message"
+    }
+    set stream [open $expanded]
+    set text [read $stream]
+    close $stream
   }
   set start [string first "\n*D_NET " $text]
   if {$start < 0} {
@@ -105,8 +112,8 @@ proc node {token port prefix} {
 
 set flat_spef $report_dir/flat.$corner.spef
 file mkdir $report_dir
-lassign [sections $top_spef] top_header top_nets
-lassign [sections $bank_spef] bank_header bank_nets
+lassign [sections $top_spef top] top_header top_nets
+lassign [sections $bank_spef bank] bank_header bank_nets
 if {[units $top_header] ne [units $bank_header]} {
   abort "$mode $corner: the two levels' parasitics differ in units"
 }
