@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 """Write a SPEF file with its name map expanded, so that every net, instance
-and pin appears under its own name."""
+and pin appears under its own name, and with no space at the end of a line."""
 
 import re
 import sys
@@ -26,7 +26,7 @@ with open(source) as lines, open(target, "w") as output:
                 continue
             section = "body"
         try:
-            output.write(reference.sub(lambda match: names[match.group(1)], line))
+            output.write(reference.sub(lambda match: names[match.group(1)], line.rstrip()) + "\n")
         except KeyError as missing:
             sys.exit(f"FAIL spef names: {source} line {number}: *{missing.args[0]} is not in the name map")
 if section == "header":
