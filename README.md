@@ -72,7 +72,7 @@ and power rest on the macros' typical-only views and are estimates.
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
 | SLVT cells of each level | at most 28% | 0 of 26,733 (bank, final, run r15); 0 of 106,571 (slice, final, run r17) | `make slvt-share`, runs r15 and r17 |
-| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist; top: only on its placement netlist (3181ddb) | `make scan-shift`, run r15 |
+| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist (run r15); slice with its banks: 40 chains, 1,874 shift cycles, on the final netlists of runs r17 and r15 (307 s) | `make scan-shift`, runs r15 and r17 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
