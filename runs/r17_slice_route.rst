@@ -140,3 +140,46 @@ The whole sign-off run of the slice (``make signoff-slice SIGNOFF_JOBS=12``)
 started on this database and stream at 07:17.
 
 .. image:: ../doc/images/llc_slice_route.png
+
+Sign-off
+--------
+
+The whole sign-off run (``make signoff-slice SIGNOFF_JOBS=12``, on
+``b733b92``'s configuration) had not finished when this record was written:
+after 50 minutes it was drawing the DRC windows of the slice, and its LVS,
+timing and electrical groups had not reported. The groups that had
+reported:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, design, bench, equiv, coverage, mutants, rtl
+     - pass (equivalence and RTL checks with ``scan_enable`` at 0)
+   * - size
+     - open: 60,935 cells against at most 51,000 (pending row)
+   * - structure
+     - fail: three constant outputs, ``mesh_txreq_flit[41]`` and ``[43]``
+       and ``mesh_txrsp_flit[3]``, stxn bits that no transfer sets at 8
+       miss-status entries; allowed with that reason since ``806195e``
+   * - gatesim
+     - fail, 0 of 24: the bank's row-write check fired at 1 ns, before the
+       slice's reset had reached the bank in the netlist run, which starts
+       from random flip-flop values. The check is armed from the first reset
+       since ``5c65642``; ``signoff run --only gatesim`` on that commit and
+       r17's netlists passed 24 of 24.
+
+Own checks on the final netlists
+--------------------------------
+
+The scan shift (``make scan-shift``, Icarus, the slice's sign-off netlist with
+r15's bank netlist) passed: 40 chains, 1,874 shift cycles, in 307 s. Its
+first attempt failed its trace on the top's eight chains, because the
+chain list in the build folder came from the stopped placement at 0.4 and
+not from r12b's; with r12b's list every chain shifted. The SLVT share is 0 of
+106,571 cells.
+
+The floorplan check on the final databases of r17 and r15 reads a flat
+utilization of 54.2%: the top's cells 15,271 um2 and the bank's 4,307 um2
+(taps included), macros 14,196 um2 a bank, over a core of 301,460 um2.
