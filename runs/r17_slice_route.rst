@@ -183,3 +183,12 @@ not from r12b's; with r12b's list every chain shifted. The SLVT share is 0 of
 The floorplan check on the final databases of r17 and r15 reads a flat
 utilization of 54.2%: the top's cells 15,271 um2 and the bank's 4,307 um2
 (taps included), macros 14,196 um2 a bank, over a core of 301,460 um2.
+
+Flat timing (``make flat-timing``) read both levels' sign-off netlists and
+parasitics, the slice's from this run and the bank's from run r15. Both
+parasitics files carry a name map, which the flat merge did not read, so
+they are now read through a copy with the names written out
+(``scripts/spef_names.py``)::
+
+   FAIL flat: func       SS  setup WNS   -357.4 ps TNS  -100016.4 ps  hold WNS  -103.9 ps TNS   -8371.7 ps
+   FAIL flat: func       FF  setup WNS    104.0 ps TNS        0.0 ps  hold WNS   -88.1 ps TNS  -26889.0 ps

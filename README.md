@@ -59,6 +59,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -84.4 ps / -4.1 ns, hold +8.8 ps with 5,298 hold buffers, bank edge skew -12.6 to +11.2 ps (FF +2.4 to +30.3 ps), placement parasitics | run r17, b733b92 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -203.4 ps at SS, hold -61.7 ps at FF on 606 endpoints, global-route parasitics | run r17, b733b92 |
 | slice detailed route | no violation | 167,520 markers after the first pass only, 97% of those listed in the spine's centre | run r17, b733b92 |
+| slice flat timing, both levels' sign-off netlists and parasitics, `func` | setup and hold met | SS: setup -357.4 ps / -100.0 ns, hold -103.9 ps / -8.4 ns; FF: setup +104.0 ps, hold -88.1 ps / -26.9 ns | `make flat-timing`, runs r17 and r15 |
 | slice final timing, flow's extraction | setup and hold met | setup -357.4 ps / -85.6 ns at SS, hold -118.6 ps / -47.6 ns at FF; bank clock pins 80 to 119 ps early at SS | run r17, b733b92 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 286.3 to 426.2 ps, macros 93.6 ps ahead (61.9 ps at FF) | run r15, f07f4e1 |
 | bank final timing, sign-off | setup and hold met | setup -1.1 ps at SS (1 endpoint), hold -0.9 ps at FF (1 endpoint) | run r15, f07f4e1 |
@@ -68,6 +69,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` (r18: 49, worst 189.6 ps) | run r15, f07f4e1; run r18, 47fc572 |
 | bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins; power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24). r18: FAIL, 14 passed, seven not run on a naming fault fixed in b616759 | run r15, f07f4e1; run r18, 47fc572 |
+| slice sign-off verdict | SIGNOFF PASS | not finished: lock, design, bench, equiv, coverage, mutants and rtl passed; size open (60,935 cells); structure failed on three constant stxn bits (allowed since 806195e); gatesim failed on a bank check armed before reset, which passes 24 of 24 since 5c65642; DRC, LVS, timing, clock and electrical groups still running | run r17, b733b92 |
 | flat utilization | 53% | 54.2%: top cells 15,271 um2, bank cells 8 x 4,307 um2, macros 8 x 14,196 um2 over a core of 301,460 um2 (floorplan database: 51.1%) | floorplan check on the final databases of runs r17 and r15; cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
@@ -144,11 +146,10 @@ markers there.
   r06.
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
-- `make scan-shift`, `make flat-timing` and `make signoff` have not run on
-  the slice's final files, which need the slice's sign-off run. The scan
-  shift harness passed on the slice's placement netlist with its banks
-  (3181ddb); flat timing has run only on placement estimates. `make
-  signoff` has never run to its end.
+- `make signoff` has never run to its end. The slice's whole sign-off run
+  (run r17) was still drawing its DRC windows at the time of this README,
+  about 80 of them an hour, and its LVS, timing, clock and electrical groups
+  had not reported.
 - The bank's own mutant draw leaves three survivors that change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -176,8 +177,8 @@ markers there.
 - Synthesis moves the zero-wire slack of unchanged paths by 45 to 80 ps from
   one netlist to the next (runs r08 and r12), since the mapper is given no
   delay target.
-- Not yet done: a converged route of the slice, its sign-off run, IR drop at
-  the bumps, flat timing, RTL freeze and its outline, the B0 ECO.
+- Not yet done: a converged route of the slice, the end of its sign-off run,
+  IR drop at the bumps, RTL freeze and its outline, the B0 ECO.
 
 ## Building
 
