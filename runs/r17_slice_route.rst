@@ -146,9 +146,9 @@ Sign-off
 
 The whole sign-off run (``make signoff-slice SIGNOFF_JOBS=12``, on
 ``b733b92``'s configuration) had not finished when this record was written:
-after 50 minutes it was drawing the DRC windows of the slice, and its LVS,
-timing and electrical groups had not reported. The groups that had
-reported:
+after 85 minutes it was drawing the DRC windows of the slice, about 80 an
+hour, and its timing, clock and electrical groups had not reported. The
+groups that had reported:
 
 .. list-table::
    :header-rows: 1
@@ -169,6 +169,10 @@ reported:
        from random flip-flop values. The check is armed from the first reset
        since ``5c65642``; ``signoff run --only gatesim`` on that commit and
        r17's netlists passed 24 of 24.
+   * - lvs
+     - fail: 3,830 shorts of the first-pass route, VDD to VSS among them
+       (the metal traced to the cells' pins, the banks not checked inside),
+       after 75 minutes
 
 Own checks on the final netlists
 --------------------------------

@@ -69,7 +69,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` (r18: 49, worst 189.6 ps) | run r15, f07f4e1; run r18, 47fc572 |
 | bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins; power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24). r18: FAIL, 14 passed, seven not run on a naming fault fixed in b616759 | run r15, f07f4e1; run r18, 47fc572 |
-| slice sign-off verdict | SIGNOFF PASS | not finished: lock, design, bench, equiv, coverage, mutants and rtl passed; size open (60,935 cells); structure failed on three constant stxn bits (allowed since 806195e); gatesim failed on a bank check armed before reset, which passes 24 of 24 since 5c65642; DRC, LVS, timing, clock and electrical groups still running | run r17, b733b92 |
+| slice sign-off verdict | SIGNOFF PASS | not finished: lock, design, bench, equiv, coverage, mutants and rtl passed; size open (60,935 cells); structure failed on three constant stxn bits (allowed since 806195e); gatesim failed on a bank check armed before reset, which passes 24 of 24 since 5c65642; lvs failed on 3,830 shorts of the first-pass route, VDD to VSS among them; DRC, timing, clock and electrical groups still running | run r17, b733b92 |
 | flat utilization | 53% | 54.2%: top cells 15,271 um2, bank cells 8 x 4,307 um2, macros 8 x 14,196 um2 over a core of 301,460 um2 (floorplan database: 51.1%) | floorplan check on the final databases of runs r17 and r15; cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
