@@ -196,3 +196,8 @@ they are now read through a copy with the names written out
 
    FAIL flat: func       SS  setup WNS   -357.4 ps TNS  -100016.4 ps  hold WNS  -103.9 ps TNS   -8371.7 ps
    FAIL flat: func       FF  setup WNS    104.0 ps TNS        0.0 ps  hold WNS   -88.1 ps TNS  -26889.0 ps
+   FAIL flat: scan_shift SS  setup WNS    337.6 ps TNS        0.0 ps  hold WNS  -114.1 ps TNS   -9183.2 ps
+   FAIL flat: scan_shift FF  setup WNS    403.3 ps TNS        0.0 ps  hold WNS   -87.8 ps TNS  -18534.6 ps
+
+The four runs took 41 minutes at 3 threads. The hold misses follow the
+bank clock pins that arrive up to 119 ps early on the extracted trunk.

@@ -59,7 +59,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -84.4 ps / -4.1 ns, hold +8.8 ps with 5,298 hold buffers, bank edge skew -12.6 to +11.2 ps (FF +2.4 to +30.3 ps), placement parasitics | run r17, b733b92 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -203.4 ps at SS, hold -61.7 ps at FF on 606 endpoints, global-route parasitics | run r17, b733b92 |
 | slice detailed route | no violation | 167,520 markers after the first pass only, 97% of those listed in the spine's centre | run r17, b733b92 |
-| slice flat timing, both levels' sign-off netlists and parasitics, `func` | setup and hold met | SS: setup -357.4 ps / -100.0 ns, hold -103.9 ps / -8.4 ns; FF: setup +104.0 ps, hold -88.1 ps / -26.9 ns | `make flat-timing`, runs r17 and r15 |
+| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -357.4 ps / -100.0 ns, hold -103.9 ps / -8.4 ns; `func` FF: setup +104.0 ps, hold -88.1 ps / -26.9 ns; `scan_shift`: setup met, hold -114.1 ps at SS and -87.8 ps at FF | `make flat-timing`, runs r17 and r15 |
 | slice final timing, flow's extraction | setup and hold met | setup -357.4 ps / -85.6 ns at SS, hold -118.6 ps / -47.6 ns at FF; bank clock pins 80 to 119 ps early at SS | run r17, b733b92 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 286.3 to 426.2 ps, macros 93.6 ps ahead (61.9 ps at FF) | run r15, f07f4e1 |
 | bank final timing, sign-off | setup and hold met | setup -1.1 ps at SS (1 endpoint), hold -0.9 ps at FF (1 endpoint) | run r15, f07f4e1 |
