@@ -199,5 +199,6 @@ they are now read through a copy with the names written out
    FAIL flat: scan_shift SS  setup WNS    337.6 ps TNS        0.0 ps  hold WNS  -114.1 ps TNS   -9183.2 ps
    FAIL flat: scan_shift FF  setup WNS    403.3 ps TNS        0.0 ps  hold WNS   -87.8 ps TNS  -18534.6 ps
 
-The four runs took 41 minutes at 3 threads. The hold misses follow the
-bank clock pins that arrive up to 119 ps early on the extracted trunk.
+The four runs took 41 minutes at 3 threads. Their hold paths have not been
+read yet; the bank clock pins that arrive up to 119 ps early on the
+extracted trunk are the first suspect.

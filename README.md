@@ -184,7 +184,7 @@ markers there.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 26 minutes on a clean clone of 88f3218 here, beside the slice's sign-off run, ending `ci: 7 passed, 0 failed` |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 25 minutes on a clean clone of 5c65642 here, beside the slice's sign-off run, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
 | `make llc_bank-eco` | repair on the routed database's extracted parasitics, with the level routed again; outside the chain to the final stage since run r18 |
