@@ -199,6 +199,19 @@ they are now read through a copy with the names written out
    FAIL flat: scan_shift SS  setup WNS    337.6 ps TNS        0.0 ps  hold WNS  -114.1 ps TNS   -9183.2 ps
    FAIL flat: scan_shift FF  setup WNS    403.3 ps TNS        0.0 ps  hold WNS   -87.8 ps TNS  -18534.6 ps
 
-The four runs took 41 minutes at 3 threads. Their hold paths have not been
-read yet; the bank clock pins that arrive up to 119 ps early on the
-extracted trunk are the first suspect.
+The four runs took 41 minutes at 3 threads. The worst hold path is the same
+in every run, from the mesh input ``mesh_rxreq_flit[19]`` to its port
+register, and 7 of the 10 worst at FF in ``func`` start at mesh inputs. Their
+input delay counts from the clock's mean arrival, which the flat design puts
+at 449.2 ps at FF, while the port register's clock arrives at 618.4 ps::
+
+   Startpoint: mesh_rxreq_flit[19] (input port clocked by mesh_clk)
+   Endpoint: request_address[19]$_DFF_P_
+    449.2  449.2   clock network delay (propagated)
+    618.4  618.4   clock network delay (propagated)
+           -88.1   slack (VIOLATED)
+
+The mean is taken over the banks' registers as well, which arrive earlier
+on the extracted trunk, so the flat runs hold the port registers to a
+reference that the slice alone does not use. The paths inside the design
+have not been read.
