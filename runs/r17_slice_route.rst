@@ -211,7 +211,10 @@ at 449.2 ps at FF, while the port register's clock arrives at 618.4 ps::
     618.4  618.4   clock network delay (propagated)
            -88.1   slack (VIOLATED)
 
-The mean is taken over the banks' registers as well, which arrive earlier
-on the extracted trunk, so the flat runs hold the port registers to a
-reference that the slice alone does not use. The paths inside the design
-have not been read.
+That mean lies below the top registers' own mean at FF (508.1 ps in the
+flow's extraction) and near the banks' registers (a bank pin at about
+190 ps plus the bank's 247.6 ps of insertion), so it appears to include the
+banks' registers, which the early trunk brings forward. The flat runs would
+then hold the port registers to a reference that the slice alone does not
+use. This reading and the paths inside the design have not been checked
+further.
