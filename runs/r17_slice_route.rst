@@ -82,8 +82,8 @@ Detailed route
 
 The centre of the spine is full at every horizontal layer, and the detailed
 router's first pass met it: 149 markers at 10% of the first pass, 42,780 at
-20% and 44,613 at 30%, after 15 minutes. A route of 16 passes could not end
-within the session, so it was stopped and the router run again alone on the
+20% and 44,613 at 30%, after 15 minutes. At that rate 16 passes would have
+taken several hours, so the route was stopped and the router run again alone on the
 saved global route (``flow/stages/detail_route.tcl``) with its first pass
 only (``ROUTE_ITERATIONS=0``), so that the rest of the flow and the sign-off
 run could follow.
