@@ -103,8 +103,9 @@ macro-hold:
 	SIGNOFF_OUT=build/signoff/llc_bank CORNER=FF openroad -no_init -exit scripts/macro_hold.tcl
 
 # flat timing of the slice with its eight banks, from the final netlists and
-# parasitics of both levels' sign-off runs, then the case without parasitics
-# and the parasitics with a name that their name map lacks
+# parasitics of both levels' sign-off runs, then the case without parasitics,
+# the parasitics with a name that their name map lacks, and the port budgets
+# that do not come from the mean clock arrival
 FLAT_TOP ?= build/signoff/llc_slice
 FLAT_BANK ?= build/signoff/llc_bank
 flat-timing:
@@ -117,6 +118,7 @@ flat-timing:
 	done; done; \
 	bash tests/cases/flat_timing_missing/run.sh || status=1; \
 	bash tests/cases/spef_names_bad/run.sh || status=1; \
+	bash tests/cases/flat_timing_reference/run.sh || status=1; \
 	exit $$status
 
 # the test command of the repository

@@ -14,6 +14,11 @@ GDS_FILES := $(foreach vt,L R,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(
 
 # The views of a block come from its routed database, with its extracted
 # parasitics, unless ABSTRACT_SOURCE names an earlier stage (3_place).
+# A level's floorplan and placement rerun when its blocks' LEF changes, and its
+# clock, route and final stages when any of their views or its clock scripts
+# (flow/LEVEL/clock*.tcl, which only those stages read) change, so a top can
+# be placed on a block's clock-stage views (ABSTRACT_SOURCE=4_cts) and take
+# the routed block's timing from its clock stage on.
 ABSTRACT_SOURCE ?= 6_final
 export FLOW_HOME
 
@@ -43,9 +48,11 @@ llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=plac
 
 define level_rules
 $(1)_setup := flow/common.tcl flow/$(1)/setup.tcl
-$(1)_scripts := flow/common.tcl $$(sort $$(wildcard flow/$(1)/*.tcl))
+$(1)_scripts := flow/common.tcl $$(sort $$(filter-out flow/$(1)/clock%.tcl,$$(wildcard flow/$(1)/*.tcl)))
+$(1)_clock_scripts := $$(sort $$(wildcard flow/$(1)/clock*.tcl))
 $(1)_sdc := $$(sort $$(wildcard constraints/$(1).*.sdc))
 $(1)_views := $$(foreach block,$$($(1)_blocks),build/$$(block)/views/stamp)
+$(1)_block_lefs := $$(foreach block,$$($(1)_blocks),build/$$(block)/views/lef.sha256)
 
 build/$(1)/synth.sha256: FORCE
 	@$$(call stamp,$$@,$$($(1)_rtl) flow/synth.tcl $$($(1)_setup) $$($(1)_sdc))
@@ -55,7 +62,7 @@ build/$(1)/1_synth.v: build/$(1)/synth.sha256
 	@$$(call run,$(1),1_synth,RTL_FILES="$$($(1)_rtl)" TMPDIR=/tmp $(YOSYS) -c flow/synth.tcl)
 
 build/$(1)/floorplan.sha256: build/$(1)/1_synth.v $$($(1)_views) FORCE
-	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/floorplan.tcl flow/scan.tcl $$($(1)_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< $$($(1)_block_lefs) flow/stages/floorplan.tcl flow/scan.tcl $$($(1)_scripts) $$($(1)_sdc))
 
 build/$(1)/2_floorplan.odb: build/$(1)/floorplan.sha256
 	@echo "$(1): floorplan"
@@ -68,15 +75,15 @@ build/$(1)/3_place.odb: build/$(1)/place.sha256
 	@echo "$(1): placement"
 	@$$(call run,$(1),3_place,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/place.tcl)
 
-build/$(1)/cts.sha256: build/$(1)/3_place.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/cts.tcl flow/stages/clock_gates.tcl flow/stages/scan_stitch.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
+build/$(1)/cts.sha256: build/$(1)/3_place.odb $$($(1)_views) FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/cts.tcl flow/stages/clock_gates.tcl flow/stages/scan_stitch.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/4_cts.odb: build/$(1)/cts.sha256
 	@echo "$(1): clock tree"
 	@$$(call run,$(1),4_cts,$$($(1)_cts_env) $(OPENROAD) -exit -no_init -threads 4 flow/stages/cts.tcl)
 
-build/$(1)/route.sha256: build/$(1)/4_cts.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/route.tcl flow/stages/detail_route.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_sdc))
+build/$(1)/route.sha256: build/$(1)/4_cts.odb $$($(1)_views) FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/route.tcl flow/stages/detail_route.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
@@ -88,14 +95,14 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # routes the whole level again, and in run r18 that took the bank from 10
 # router markers and -8.2 ps of hold at SS to 39 markers and -16.7 ps.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/eco.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/eco.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@echo "$(1): ECO on the routed database"
 	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
 
-build/$(1)/final.sha256: build/$(1)/5_route.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_sdc))
+build/$(1)/final.sha256: build/$(1)/5_route.odb $$($(1)_views) FORCE
+	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/6_final.odb: build/$(1)/final.sha256
 	@echo "$(1): fill, extraction and final timing"
@@ -111,12 +118,14 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(foreach block,$$($(1)_blocks),
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
 build/$(1)/abstract.sha256: build/$(1)/$(ABSTRACT_SOURCE).odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/abstract.tcl $$($(1)_setup) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/abstract.tcl $$($(1)_setup) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/views/stamp: build/$(1)/abstract.sha256
 	@echo "$(1): abstract"
 	@$$(foreach corner,$(CORNERS),$$(call run,$(1),4_abstract_$$(corner),CORNER=$$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) -exit -no_init -threads 4 flow/stages/abstract.tcl) && ) true
-	@touch $$@
+	@cd build/$(1)/views && sha256sum $(1).lef > lef.sha256 && sha256sum $(1).lef $$(foreach corner,$(CORNERS),$(1)_$$(corner).lib) > stamp
+
+build/$(1)/views/lef.sha256: build/$(1)/views/stamp ;
 
 $(1)-synth: build/$(1)/1_synth.v
 $(1)-floorplan: build/$(1)/2_floorplan.odb

@@ -30,7 +30,67 @@ set top_netlist $top_out/layout/final.v
 set bank_netlist $bank_out/layout/final.v
 set top_spef $top_out/parasitics/$corner.spef
 set bank_spef $bank_out/parasitics/$corner.spef
-set sdc_files [list constraints/llc_slice.$mode.sdc constraints/llc_slice.ports.sdc]
+set sdc_dir [input SDC_DIR constraints]
+set sdc_files [list $sdc_dir/llc_slice.$mode.sdc $sdc_dir/llc_slice.ports.sdc]
+
+# The port budgets refer to the mean clock arrival at the registers. The
+# slice's own sign-off takes that mean over the top's registers, the banks
+# being blocks there, but flat the banks' 38,000 registers, whose clock pins
+# are fed early by the bank's insertion, would pull it down and move every
+# port's budget. The constraints are therefore read from a copy in which the
+# one call to at_mean_arrival is replaced by top_mean_arrival, which takes
+# the same mean and reference pin over the registers outside the banks.
+source /opt/signoff/sdc.tcl
+proc top_mean_arrival {clock} {
+  set found [::clock_arrival::latencies]
+  if {![dict exists $found $clock]} {
+    abort "$::mode $::corner: $clock reaches no register"
+  }
+  set pins {}
+  dict for {pin corners} [dict get $found $clock] {
+    if {![string match u_bank* [sta::get_full_name $pin]]} {
+      dict set pins $pin [lindex [dict values $corners] 0]
+    }
+  }
+  if {[dict size $pins] == 0} {
+    abort "$::mode $::corner: $clock reaches no register outside the banks"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $pins]] / [dict size $pins]}]
+  set ranked [lsort -real -index 0 [lsort -index 1 [lmap {pin time} $pins {
+    list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $pin
+  }]]]
+  lassign [lindex $ranked 0] off label pin
+  puts [format "flat: %s %s: ports refer to %s, %.1f ps from the mean of %d top registers (%.1f ps)" \
+    $::mode $::corner $label [expr {$off * 1e12}] [dict size $pins] [expr {$mean * 1e12}]]
+  list -clock $clock -reference_pin $pin
+}
+file mkdir $report_dir
+set read_files {}
+foreach sdc $sdc_files {
+  if {![file readable $sdc]} {
+    abort "$mode $corner: $sdc is missing"
+  }
+  set stream [open $sdc]
+  set text [read $stream]
+  close $stream
+  set calls [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
+  if {[string match *ports.sdc $sdc]} {
+    if {$calls != 1} {
+      abort "$mode $corner: $sdc calls at_mean_arrival $calls times, expected once"
+    }
+    set copy $report_dir/[file tail $sdc].$mode.$corner
+    set stream [open $copy w]
+    puts -nonewline $stream "# written by scripts/flat_timing.tcl from $sdc\n$text"
+    close $stream
+    lappend read_files $copy
+  } else {
+    if {$calls != 0} {
+      abort "$mode $corner: $sdc calls at_mean_arrival, which only the ports file is expected to"
+    }
+    lappend read_files $sdc
+  }
+}
+
 set libs {}
 foreach vt {LVT RVT SLVT} {
   lappend libs \
@@ -44,7 +104,7 @@ foreach vt {LVT RVT SLVT} {
 foreach macro {fakeram7_64x256 fakeram_256x128 fakeram_256x64} {
   lappend libs $platform/lib/NLDM/$macro.lib
 }
-set files [concat $top_netlist $bank_netlist $top_spef $bank_spef $sdc_files $libs]
+set files [concat $top_netlist $bank_netlist $top_spef $bank_spef $libs]
 set missing [lmap file $files {expr {[file readable $file] ? [continue] : $file}}]
 if {[llength $missing] > 0} {
   abort "$mode $corner: [llength $missing] inputs missing: [join $missing {, }]"
@@ -283,13 +343,12 @@ proc read_parasitics {} {
   read_spef $::flat_spef
 }
 
-# Constraints of the routed slice, clocks propagated. The port budgets refer to
-# the mean clock arrival, so the parasitics are read before the constraints,
-# and again after them, because the port loads that they set are not timed
-# until then.
+# Constraints of the routed slice, clocks propagated. The parasitics are read
+# before the constraints, for the mean clock arrival, and again after them,
+# because the port loads that they set are not timed until then.
 read_parasitics
 set clock_tree_built 1
-foreach sdc $sdc_files {
+foreach sdc $read_files {
   if {[catch {read_sdc $sdc} message]} {
     abort "$mode $corner: $sdc does not read: $message"
   }
@@ -359,7 +418,6 @@ set setup_wns [report_value {report_worst_slack -max -digits 1} $number]
 set setup_tns [report_value {report_tns -max -digits 1} $number]
 set hold_wns [report_value {report_worst_slack -min -digits 1} $number]
 set hold_tns [report_value {report_tns -min -digits 1} $number]
-file mkdir $report_dir
 report_checks -path_delay max -group_path_count 10 -digits 1 > $report_dir/$mode.$corner.setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $report_dir/$mode.$corner.hold.rpt
 

@@ -13,9 +13,10 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_R}
 # floorplan
 # The outline is solved for the flat utilization: the cell area of both levels
 # and the 88 macros over the core. flat_cell_area is the placed cell area of
-# the top plus eight banks, as measured by scripts/check_floorplan.tcl.
+# the top plus eight banks, as measured by scripts/check_floorplan.tcl on the
+# final databases of runs r17 and r15 (15,271 um2 and 8 x 4,307 um2).
 set flat_utilization 0.53
-set flat_cell_area 46100.0
+set flat_cell_area 49727.0
 set bank_macros {fakeram7_64x256 1 fakeram_256x128 8 fakeram_256x64 2}
 set bank_channel 12.0
 set macro_halo {1.0 1.08}
@@ -28,6 +29,16 @@ set die_margin 2.16
 # beside every bank edge for the hold buffers and upsizing of a later ECO,
 # which has to work around a frozen clock tree.
 set place_density 0.6
+# The spine's centre used every horizontal track at global route, and the
+# detailed router's first pass left 167,520 markers there, while the spine as
+# a whole stayed a sixth full (run r17). Routability-driven placement inflates
+# the cells of the bins that the router's estimate finds over capacity at the
+# adjustment of 0.10, under which the centre overflowed in run r14, so the
+# centre spreads where it is crowded and the rest of the spine keeps its
+# timing-driven placement (a uniform density of 0.4 spread the whole spine
+# and cost 500 ps, run r17).
+set place_routability 1
+set place_routability_adjustment 0.10
 
 # global route
 # The middle of the spine, where the top's logic and the feedthrough

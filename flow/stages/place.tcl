@@ -19,7 +19,15 @@ unset_case_analysis [get_ports $scan_enable_port]
 # large fanouts took its repair over ten minutes.
 remove_buffers
 repair_design -pre_placement
-global_placement -timing_driven -density $place_density
+# A level that sets place_routability also places for routability: the
+# placer inflates the cells of the bins that the router's estimate, at the
+# level's place_routability_adjustment, finds over capacity.
+set place_options {}
+if {[info exists place_routability] && $place_routability} {
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $place_routability_adjustment
+  lappend place_options -routability_driven
+}
+global_placement -timing_driven {*}$place_options -density $place_density
 
 # steps of the level's own between global placement and repair
 if {[file exists flow/$design/place.tcl]} {
