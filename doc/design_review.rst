@@ -194,8 +194,11 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        is -0.9 ps on one write-buffer path (r09b: -54.8 ps). Run r18 reads
        +44.8 ps at the macro inputs, with the macros 80.6 ps ahead at FF, but
        its two branch nets of the macro tree were read without their wires'
-       parasitics, so the figure is not relied on. The B0 run has not been
-       made.
+       parasitics, so the figure is not relied on. Run r19 (whole sign-off
+       run, both branch nets extracted): +30.2 ps at the 1,527 macro inputs
+       at FF, an estimate, with the macros 62.5 ps ahead of the flip-flops'
+       mean; the bank's own worst hold at FF is -1.7 ps on one scan shift
+       path between syndrome registers. The B0 run has not been made.
 
 Second review
 -------------

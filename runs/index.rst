@@ -324,6 +324,17 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 39 (router), 3 (deck), 8 shorts
      - 18,546 with macros
 
+   * - r19
+     - bank
+     - 04bb77b, RTL of 5c65642
+     - GDS, views and whole sign-off
+     - -7.4 (SS, sign-off)
+     - -13.8
+     - -1.7 (FF, sign-off)
+     - none
+     - 10 (router), 0 (deck, 54 of 270 windows), 1 short
+     - 18,530 with macros
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
@@ -331,7 +342,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
 (runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
-``r17_slice_route.rst``, ``r18_bank_eco.rst``.
+``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

@@ -61,14 +61,14 @@ and power rest on the macros' typical-only views and are estimates.
 | slice detailed route | no violation | 167,520 markers after the first pass only, 97% of those listed in the spine's centre | run r17, b733b92 |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -357.4 ps / -100.0 ns, hold -103.9 ps / -8.4 ns; `func` FF: setup +104.0 ps, hold -88.1 ps / -26.9 ns; `scan_shift`: setup met, hold -114.1 ps at SS and -87.8 ps at FF | `make flat-timing`, runs r17 and r15 |
 | slice final timing, flow's extraction | setup and hold met | setup -357.4 ps / -85.6 ns at SS, hold -118.6 ps / -47.6 ns at FF; bank clock pins 80 to 119 ps early at SS | run r17, b733b92 |
-| bank clock, SS, final | macros about 100 ps ahead | flip-flops 286.3 to 426.2 ps, macros 93.6 ps ahead (61.9 ps at FF) | run r15, f07f4e1 |
-| bank final timing, sign-off | setup and hold met | setup -1.1 ps at SS (1 endpoint), hold -0.9 ps at FF (1 endpoint) | run r15, f07f4e1 |
-| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +20.6 ps over 1,527 pins, an estimate (r09b: +20.2 ps) | `make macro-hold`, run r15 |
-| bank route | no violation | 14 router markers, LVS 2 shorts, DRC 0 in the 54 of 270 windows drawn (r18: 10 markers before its ECO stage, 39 after it, 8 shorts, 3 deck markers) | run r15, f07f4e1; run r18, 47fc572 |
-| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | 200 ps on 105 pins of write-buffer line 0; 80.2 ps on 1 of 634 port registers (r18: 60.05 ps on 2 pins; 66.8 ps on 2) | run r15, f07f4e1; run r18, 47fc572 |
-| bank transitions, sign-off | 100 ps | 293 pins over at SS, worst 238 ps at a data macro's `wd_in` (r18: 49, worst 189.6 ps) | run r15, f07f4e1; run r18, 47fc572 |
-| bank static IR drop, power | | IR drop 0.37% (2.6 mV) with ideal supplies at the M5 pins; power 73.4 mW (67.1 mW in the macros), estimates | run r15, f07f4e1 |
-| bank sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed; failed: routing, lvs, slack, clocks, electrical, and gatesim on a check in the slice RTL that passes since b58c7ba (`--only gatesim`, 24 of 24). r18: FAIL, 14 passed, seven not run on a naming fault fixed in b616759 | run r15, f07f4e1; run r18, 47fc572 |
+| bank clock, SS, final | macros about 100 ps ahead | flip-flops 276.7 to 376.9 ps, macros 108.1 ps ahead (62.5 ps at FF) | run r19, 04bb77b |
+| bank final timing, sign-off | setup and hold met | setup -7.4 ps at SS (2 endpoints, tag macro to check-bit macro), hold -1.7 ps at FF (1 scan shift endpoint); r15: -1.1 and -0.9 ps | run r19, 04bb77b |
+| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +30.2 ps over 1,527 pins, an estimate (r15: +20.6 ps) | `make macro-hold`, run r19 |
+| bank route | no violation | 10 router markers, 8 of them at one data macro corner; LVS 1 short; DRC 0 in the 54 of 270 windows drawn | run r19, 04bb77b |
+| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | clock pins 63.9 ps at TT on 9 of 4,752 (command FIFO tag registers); port skew 50.6 ps, met | run r19, 04bb77b |
+| bank transitions, sign-off | 100 ps | 52 pins over at SS, worst 159.7 ps at a placement buffer's input (r15: 293, worst 238 ps) | run r19, 04bb77b |
+| bank static IR drop, power | | IR drop 0.46% (3.2 mV) with ideal supplies at the M5 pins; power 73.5 mW (67.1 mW in the macros), estimates | run r19, 04bb77b |
+| bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 groups passed; open: routing, lvs, slack, clocks, electrical (each in `signoff/pending` with its figure) | run r19, 04bb77b |
 | slice sign-off verdict | SIGNOFF PASS | not finished: lock, design, bench, equiv, coverage, mutants and rtl passed; size open (60,935 cells); structure failed on three constant stxn bits (allowed since 806195e); gatesim failed on a bank check armed before reset, which passes 24 of 24 since 5c65642; lvs failed on 3,830 shorts of the first-pass route, VDD to VSS among them; DRC, timing, clock and electrical groups still running | run r17, b733b92 |
 | flat utilization | 53% | 54.2%: top cells 15,271 um2, bank cells 8 x 4,307 um2, macros 8 x 14,196 um2 over a core of 301,460 um2 (floorplan database: 51.1%) | floorplan check on the final databases of runs r17 and r15; cbb0bc8 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
