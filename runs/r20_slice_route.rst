@@ -1,0 +1,167 @@
+Slice on a taller spine, placed for routability
+===============================================
+
+Run r20 took the slice from its RTL (``5c65642``) through placement, clock
+tree, global route and the detailed router's first pass, on a new machine
+from an empty build folder, with the flow of ``f7f7749``. Against run r17 it
+changed three things, each from r17's results:
+
+- The outline comes from the measured flat cell area of runs r17 and r15
+  (49,727 um2 against the 46,100 estimated before), which at 53% gives a
+  core of 733.104 x 420.390 um and a spine of 122.6 um (r17: 113 um), so
+  about 8% more horizontal tracks where r17's global route had used them
+  all. The die is 737.424 x 424.710 um (313,191 um2).
+- Global placement is routability-driven, at a layer adjustment of 0.10
+  for its estimate, under which the spine's centre overflowed in run r14.
+- The clock tree estimates its wires on M6 (12 ohm/um) rather than M5
+  (19 ohm/um), since the trunk is routed on M6 and M7 and r17's banks'
+  clock pins arrived 80 to 119 ps early once extracted.
+
+The bank is run r19's: the slice was floorplanned and placed on the bank's
+clock-stage views (``ABSTRACT_SOURCE=4_cts``), whose LEF differs from the
+routed bank's only in the tops of seven obstruction rectangles (145.823 against
+145.931 um, a band 0.11 um tall inside the bank's edge away from its pins,
+where the slice places nothing), and
+took the routed bank's views (insertion 330.0 ps at SS, 220.3 ps at FF)
+from its clock stage on. The floorplan and placement stamps were renewed
+by hand for that LEF and for the stamp rules of ``f7f7749``, which leave
+the clock scripts out of those two stages; neither stage reads what
+changed. Threads: 8 for placement and clock tree, 12 for the route.
+
+Placement
+---------
+
+The routability loop inflated the crowded bins in 14 rounds, from a
+weighted congestion of 1.092 to 1.009 (target 1.01). Legalized wire length
+is 1.91 million um (r12b: 1.86). Placement ended at setup +3.7 ps, TNS 0,
+hold +15.7 ps at SS, in 2,628 s. The top's logic still stands in the
+spine's centre, in a band under the north row's inner banks, where the
+mesh port registers meet the mesh nets that cross the north row on M7, and
+in a second cluster below it.
+
+Clock tree
+----------
+
+::
+
+   clock trunk: bank insertion 330.0 ps at SS
+   clock trunk: bank insertion 220.3 ps at FF
+   clock trunk: root of 5 buffers, 6 in the registers line, banks lead the registers by 320.3 ps at SS against 330.0 ps of insertion
+   clock trunk: root of 5 buffers, 6 in the registers line, banks lead the registers by 194.9 ps at FF against 220.3 ps of insertion
+   [INFO RSZ-0032] Inserted 3020 hold buffers.
+   worst slack max -43.9
+   tns max -5682.1
+   worst slack min 9.8
+
+Bank edge skew after the column trims is +1.8 to +12.7 ps at SS and +18.4
+to +23.7 ps at FF. The stage took 1,298 s (r17: 1,700 s, 5,298 hold
+buffers).
+
+Global route
+------------
+
+After repair on placement parasitics (3,199 buffers for 2,006 transition
+misses at 20% under the limit), the global route had no overflow at the
+adjustment of 0.0::
+
+   M2             4122576       1362836           33.06%             0 /  0 /  0
+   M3             5088375        926563           18.21%             0 /  0 /  0
+   M4             3895374        728739           18.71%             0 /  0 /  0
+   M5             3770390        225485            5.98%             0 /  0 /  0
+   M6             4998669        326842            6.54%             0 /  0 /  0
+   M7             7636588         74146            0.97%             0 /  0 /  0
+   Total         29511972       3644611           12.35%             0 /  0 /  0
+   slack SS: setup -250.8 ps, hold -11.9 ps, hold total -37.0 ps
+   slack FF: setup 27.6 ps, hold -56.0 ps, hold total -5018.1 ps
+   hold misses: 139 at scan inputs, 350 at other endpoints
+
+The M6 estimate held the bank edge at global route: skew -9.0 to +12.0 ps
+at SS and +1.7 to +32.7 ps at FF (r17 at global route: -48.3 to +1.6 ps
+at SS).
+
+.. image:: r20_slice_congestion.png
+
+The congestion map still has the spine's centre full: the band under the
+north row's inner banks at or over every track, the cluster below it less
+so than in r17, and the column of the 600 feedthrough registers at the die's
+centre line. The usage figures above are over the whole die, where M6 and
+M7 also run over the banks; in the spine's centre every layer up to M4 is
+full.
+
+A trial global route on the same database (same script, per-layer
+adjustments of 0.5 on M2, 0.3 on M3 and 0.15 on M4, 0 above) tested
+whether moving wires off the pin-access layers would leave the detailed
+router room. It moved demand up (M5 14.3%, M6 11.3%, M7 3.0%) but ended
+with 26 gcells over after 20 extra rounds in 51 minutes, setup -457.9 ps at
+SS and hold -129.3 ps at FF on 1,816 endpoints. The centre lacks room on
+every layer, not only on the lower ones, so this is not taken into the flow.
+
+Detailed route
+--------------
+
+The route stage's detailed route, bounded at passes 0 to 5
+(``ROUTE_ITERATIONS=5``), ended its first pass at 133,722 markers after 43
+minutes at 12 threads (r17: 167,520 after 71 minutes at 8)::
+
+   Completing 10% with 128 violations.
+   Completing 20% with 34980 violations.
+   Completing 60% with 72135 violations.
+   [INFO DRT-0199]   Number of violations = 133722.
+
+Its second pass was still at 10% after 5 minutes, at 133,578 markers, so
+five passes would have taken hours without reaching a route; the stage was
+stopped there, and the router run again alone on the saved global route
+(``flow/stages/detail_route.tcl``) with its first pass only
+(``ROUTE_ITERATIONS=0``), so that fill, extraction, the stream and the
+sign-off run could follow on a database of this placement.
+
+The first pass alone took 3,557 s at 12 threads (15.4 GB) and gave the
+same count, 133,722 markers: spacing, end-of-line and shorts on M2 to M4,
+and cut spacing. The report lists the first 10,000 of each kind; of the
+54,065 listed, 51,796 lie between x 200 and 500 um and y 140 and 290 um,
+and 31,538 in the spine's top 30 um (y 240 to 280 um, under the north row's
+inner banks), with the most at x 350 to 400 um, the die's centre line.
+
+Fill, extraction and stream-out
+-------------------------------
+
+``make llc_slice-final`` at 12 threads filled the slice (2,908,290 filler
+cells), extracted it and wrote its timing at each corner, and streamed it
+out with the bank's stream of run r19 merged in (77 s, 452 MB). The flow's
+extraction of this route reads::
+
+   worst slack max -242.1
+   tns max -66177.6
+   worst slack min -57.4
+   tns min -12217.8
+   Design area 219870 um^2 71% utilization.
+
+The worst setup path runs from a data beat's port register to the enable of
+a writeback buffer's clock gate; the worst hold paths at FF end in the
+crossbar's spine write-data registers, fed from the miss-status line
+buffers (as in r17), and at SS in the request address registers behind the
+mesh input pins (-31.2 ps).
+
+With the trunk estimated on M6, the banks' clock pins now arrive 13.8 to
+43.0 ps early against the top's registers at SS (r17: 80 to 119 ps) and
+-21.4 to +18.3 ps at FF::
+
+   corner  block clock pin                   pin insertion    block  top mean     skew
+   SS      u_bank0/clk                     483.0     330.0    813.1     856.1    -43.0
+   SS      u_bank1/clk                     466.2     330.0    796.2     810.0    -13.8
+   FF      u_bank0/clk                     310.8     220.3    531.1     552.4    -21.3
+   FF      u_bank1/clk                     304.8     220.3    525.1     506.9     18.3
+
+Banks 0 and 4, at the west end, are the earliest at both corners.
+
+.. image:: ../doc/images/llc_slice_route.png
+
+Own checks on the final databases
+---------------------------------
+
+- Flat utilization (``scripts/check_floorplan.tcl`` on the final databases
+  of runs r20 and r19): 53.1%, top cells 15,547 um2 and bank cells
+  8 x 4,334 um2 (cells and taps, without fill), macros 8 x 14,196 um2,
+  over a core of 308,190 um2.
+- SLVT share (``make slvt-share``): 0 of 108,476 cells at the slice, 0 of
+  26,820 in the bank.

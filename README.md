@@ -15,27 +15,25 @@ in two mirrored rows about a horizontal spine.
 
 ![routed slice](doc/images/llc_slice_route.png)
 
-The slice after the first pass of its detailed route (run r17): eight banks
-in two rows about the spine, the top's logic in the spine, the mesh pins and
-their buffers on the north edge above the middle channel, the clock, reset
-and scan pins on the south edge below it, and the feedthrough pins on the
-west and east edges.
+The slice after the first pass of its detailed route (run r20): eight banks
+in two rows about the spine, the top's logic in the spine's centre, the mesh
+pins and their buffers on the north edge above the middle channel, the
+clock, reset and scan pins on the south edge below it, and the feedthrough
+pins on the west and east edges.
 
 The state of the work: both levels are synthesized at full size at 1.111 ns
-with stitched scan chains. The bank is routed to GDS with a whole sign-off
-run (run r15: 14 router markers, setup and hold each missed by about 1 ps on
-one endpoint, slow clock pins in write-buffer line 0 and slow write data at
-the data macros). Run r18 fixed the bank's clock pins and most transitions in
-the clock and route stages, but its ECO stage routed the bank again and left
-more markers and hold misses, and its sign-off run lost seven groups to a
-naming fault that is fixed but not yet routed again. The slice is routed on
-r15's views through global route without overflow (run r17), but the
-detailed router's first pass left 167,520 markers in the spine's centre, so
-the slice's route is a first, dirty pass. It is filled, extracted (setup
--357.4 ps at SS, hold -118.6 ps at FF in the flow's own timing) and streamed
-out with its banks, and its whole sign-off run has not finished yet. RTL
-freeze is not declared. The figures below come from the commits that each
-row names, all of them reachable from the commit of this README.
+with stitched scan chains, and were built again from an empty build folder
+with the committed flow (runs r19 and r20). The bank is routed to GDS, and
+its whole sign-off run ends SIGNOFF OPEN (run r19): 23 groups pass, and what
+stays open is listed in `signoff/pending` with its figure (10 router markers
+and 1 short at one data macro corner, setup -7.4 ps and hold -1.7 ps on
+three endpoints, 9 clock pins at 63.9 ps against 60 ps at TT, 52 pins over
+the 100 ps transition). The slice (run r20), on a spine 8% taller and placed
+for routability, has no global-route overflow, but the spine's centre is
+still full on every layer up to M4, and the detailed router's first pass
+left 133,722 markers there (r17: 167,520). SLICE_FINAL_STATE RTL freeze is
+declared at 5c65642 (below). The figures come from the commits and runs
+that each row names, all of them reachable from the commit of this README.
 
 ## Targets and results
 
@@ -54,13 +52,13 @@ and power rest on the macros' typical-only views and are estimates.
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r15, f07f4e1 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 60,935 at 8 entries (fails) | run r12b, 9a0c8f0 |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +55.4 ps / 0, hold +18.8 ps | runs r13d and r13e, flow of f07f4e1 |
-| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +4.7 ps / 0 (r12 -0.5 ps, r11b -87.8 ps, r10 -405.0 ps) | run r12b, 9a0c8f0 |
+| slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +3.7 ps / 0, hold +15.7 ps, on the spine of 122.6 um, placed for routability (r12b: +4.7 ps, r11b -87.8 ps, r10 -405.0 ps) | run r20, f7f7749 |
 | slice after its clock tree, SS | | setup -58.1 ps / -4.9 ns, hold +8.8 ps, bank edge skew +0.8 to +13.2 ps (FF -5.7 to +7.6 ps), placement parasitics | run r16, RTL of 9a0c8f0 |
-| slice after its clock tree on the routed bank's views, SS | | setup -84.4 ps / -4.1 ns, hold +8.8 ps with 5,298 hold buffers, bank edge skew -12.6 to +11.2 ps (FF +2.4 to +30.3 ps), placement parasitics | run r17, b733b92 |
-| slice global route | no overflow | none (r14: 2,443 gcells), setup -203.4 ps at SS, hold -61.7 ps at FF on 606 endpoints, global-route parasitics | run r17, b733b92 |
-| slice detailed route | no violation | 167,520 markers after the first pass only, 97% of those listed in the spine's centre | run r17, b733b92 |
+| slice after its clock tree on the routed bank's views, SS | | setup -43.9 ps / -5.7 ns, hold +9.8 ps with 3,020 hold buffers, bank edge skew +1.8 to +12.7 ps (FF +18.4 to +23.7 ps), placement parasitics (r17: -84.4 ps, 5,298 hold buffers) | run r20, f7f7749 |
+| slice global route | no overflow | none (r14: 2,443 gcells), setup -250.8 ps at SS, hold -56.0 ps at FF on 489 endpoints, global-route parasitics; the spine's centre full on every layer up to M4 | run r20, f7f7749 |
+| slice detailed route | no violation | 133,722 markers after the first pass only (r17: 167,520), 96% of those listed in the spine's centre | run r20, f7f7749 |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -357.4 ps / -100.0 ns, hold -103.9 ps / -8.4 ns; `func` FF: setup +104.0 ps, hold -88.1 ps / -26.9 ns; `scan_shift`: setup met, hold -114.1 ps at SS and -87.8 ps at FF | `make flat-timing`, runs r17 and r15 |
-| slice final timing, flow's extraction | setup and hold met | setup -357.4 ps / -85.6 ns at SS, hold -118.6 ps / -47.6 ns at FF; bank clock pins 80 to 119 ps early at SS | run r17, b733b92 |
+| slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF (r17: 80 to 119 ps early at SS) | run r20, f7f7749 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 276.7 to 376.9 ps, macros 108.1 ps ahead (62.5 ps at FF) | run r19, 04bb77b |
 | bank final timing, sign-off | setup and hold met | setup -7.4 ps at SS (2 endpoints, tag macro to check-bit macro), hold -1.7 ps at FF (1 scan shift endpoint); r15: -1.1 and -0.9 ps | run r19, 04bb77b |
 | bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +30.2 ps over 1,527 pins, an estimate (r15: +20.6 ps) | `make macro-hold`, run r19 |
@@ -70,10 +68,10 @@ and power rest on the macros' typical-only views and are estimates.
 | bank static IR drop, power | | IR drop 0.46% (3.2 mV) with ideal supplies at the M5 pins; power 73.5 mW (67.1 mW in the macros), estimates | run r19, 04bb77b |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 groups passed; open: routing, lvs, slack, clocks, electrical (each in `signoff/pending` with its figure) | run r19, 04bb77b |
 | slice sign-off verdict | SIGNOFF PASS | not finished: lock, design, bench, equiv, coverage, mutants and rtl passed; size open (60,935 cells); structure failed on three constant stxn bits (allowed since 806195e); gatesim failed on a bank check armed before reset, which passes 24 of 24 since 5c65642; lvs failed on 3,830 shorts of the first-pass route, VDD to VSS among them; DRC, timing, clock and electrical groups still running | run r17, b733b92 |
-| flat utilization | 53% | 54.2%: top cells 15,271 um2, bank cells 8 x 4,307 um2, macros 8 x 14,196 um2 over a core of 301,460 um2 (floorplan database: 51.1%) | floorplan check on the final databases of runs r17 and r15; cbb0bc8 |
+| flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
-| SLVT cells of each level | at most 28% | 0 of 26,733 (bank, final, run r15); 0 of 106,571 (slice, final, run r17) | `make slvt-share`, runs r15 and r17 |
+| SLVT cells of each level | at most 28% | 0 of 26,820 (bank, final, run r19); 0 of 108,476 (slice, final, run r20) | `make slvt-share`, runs r19 and r20 |
 | scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist (run r15); slice with its banks: 40 chains, 1,874 shift cycles, on the final netlists of runs r17 and r15 (307 s) | `make scan-shift`, runs r15 and r17 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
@@ -81,62 +79,89 @@ size (run r01).
 
 ![routed bank](doc/images/llc_bank_route.png)
 
-The routed bank (run r15): data macros in mirrored pairs facing their pin
+The routed bank (run r19): data macros in mirrored pairs facing their pin
 channels, tag and check-bit macros and the logic in the row by the spine edge,
 the pins on the south (spine) edge.
 
-![slice congestion after global route](runs/r17_slice_congestion.png)
+![slice congestion after global route](runs/r20_slice_congestion.png)
 
-The slice's routing congestion after its global route of run r17 (red is
-full): no gcell is over, but the spine's centre and the middle channel use
-every horizontal track, and the detailed router's first pass left its
-markers there.
+The slice's routing congestion after its global route of run r20 (red is
+full): no gcell is over, but the band of the spine's centre under the north
+row's inner banks, where the mesh port registers meet the mesh nets from
+the north edge, and the column of feedthrough registers at the die's centre
+line use every track up to M4, and the detailed router's first pass left
+its markers there.
+
+## RTL freeze
+
+RTL freeze is declared at `5c65642`, the last change to `rtl/`, whose RTL
+both levels were built from in runs r19 and r20. From here an RTL change
+needs a reason from a report, a review finding or a failing test, given in
+its commit message.
+
+The outline that goes with it, from the measured standard-cell area of both
+levels (cells and taps, without fill; floorplan check on the final databases
+of runs r20 and r19) and the 88 macros at 53% flat utilization:
+
+| | width (um) | height (um) | area (um2) |
+|---|---|---|---|
+| slice die at 53.0% | 737.424 | 426.060 | 314,187 |
+| slice core at 53.0% | 733.104 | 421.740 | 309,179 |
+| slice die of run r20 (53.1%) | 737.424 | 424.710 | 313,191 |
+| bank (die and core width) | 174.528 | 146.340 | 25,540 |
+
+The measured cell areas are 15,547 um2 for the top and 4,334 um2 for each
+bank (4,222 um2 without taps in the bank's sign-off run), 50,219 um2 flat,
+and the macros take 113,571 um2. The width follows from four bank columns
+with channels of 11.664 um; the height is the core area over that width, in
+whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 ## Open
 
-- The slice's route (run r17) is a first pass of the detailed router only,
-  with 167,520 markers in the spine's centre, where the global route used
-  every horizontal track. The centre needs fewer wires or more room (a
-  taller spine, the top's logic spread along it, or fewer long buses through
-  the middle) before a route can converge; more passes of the router on the
-  same placement will not clear it. The slice's fill and GDS are done; its
-  whole sign-off run has not finished.
-- On the slice's extracted wires the clock trunk is faster than the M5 wire
-  that the clock stage estimated it with, so the banks' clock pins arrive 80
-  to 119 ps early against the top's registers at SS (run r17). The trunk
-  needs balancing against the layers it is routed on.
-- The slice's global-route figures: setup -203.4 ps at SS and hold -61.7 ps
-  at FF on 606 endpoints (212 of them scan inputs), with repair on placement
-  parasitics ahead of the global route, since repair on global-route
-  parasitics did not get through `repair_design` at the slice.
-- The slice misses setup by 84.4 ps after its clock tree (run r17; r16 on
-  the bank's clock-tree views: 58.1 ps), where setup repair was bounded at
-  100 moves. Each move updates about 111,000
-  timing tags at the slice, a few seconds each, so unbounded repair did not
-  finish in 45 minutes (runs r10 and r14).
+- The slice's route (run r20) is a first pass of the detailed router only,
+  with 133,722 markers, nearly all in the spine's centre. The taller spine
+  (122.6 um against 113) and routability-driven placement took the first
+  pass from 167,520 markers (r17) to that, but the centre is still full on
+  every layer up to M4: a second pass was still at 10% after 5 minutes, and
+  a trial global route that reserved part of M2 to M4 for pin access
+  overflowed (run r20). The centre needs fewer wires or more room: the
+  mesh port registers and their M7 landings in one band under the north
+  row's inner banks, the 600 feedthrough registers in one column at the
+  die's centre line, and the crossbar between them. More passes of the
+  router on this placement will not clear it.
+- The slice's whole sign-off run has not finished on any route. At the
+  slice its DRC group draws 614 windows of 10 um, and in run r17 it drew
+  about 80 an hour at 12 jobs, which is longer than the rest of a session
+  once the slice is routed. SLICE_SIGNOFF_STATE
+- The slice's clock trunk is estimated on M6 since run r20 (r17's M5
+  estimate left the banks' clock pins 80 to 119 ps early once extracted).
+  At global route the bank edge skew was -9.0 to +12.0 ps at SS and +1.7 to
+  +32.7 ps at FF. SLICE_CLOCK_STATE
+- The slice's global-route figures (run r20): setup -250.8 ps at SS and
+  hold -56.0 ps at FF on 489 endpoints (139 of them scan inputs), with
+  repair on placement parasitics ahead of the global route, since repair on
+  global-route parasitics did not get through `repair_design` at the slice
+  (run r17).
+- The slice misses setup by 43.9 ps after its clock tree (run r20; r17:
+  84.4 ps), where setup repair is bounded at 100 moves. Each move updates
+  about 111,000 timing tags at the slice, a few seconds each, so unbounded
+  repair did not finish in 45 minutes (runs r10 and r14).
 - The slice's `func` mode has no setup check on `scan_out`, because the test
   controller reads it only while it shifts; the `scan_shift` mode times it.
   The reason is the interface's, with no proof or testbench assertion behind
   it. The `scan_in` paths to the far banks are still timed in `func` mode
-  and were among the worst after the clock tree of run r14.
-- The bank (run r15) misses sign-off on: 14 router markers, all where wires
-  meet data macro edges (M2 to M4 spacing, 2 shorts); setup -1.1 ps from the
-  tag macro's `rd_out` to the check-bit macro's address; hold -0.9 ps on one
-  write-buffer path at FF; the clock pins of write-buffer line 0 at 200 ps
-  (60 ps at TT) and one port register 80.2 ps late; 293 pins over the 100 ps
-  transition at SS, worst at the data macros' write data; LVS shorts as
-  above. The slice of run r17 is built on this bank's views and GDS.
-- Run r18 (bank, flow of 47fc572) split the row-channel registers' clock gate
-  copies at the tag macro, which brought the clock pins to 60.05 ps at TT
-  (2 pins) and port skew to 66.8 ps, and repaired transitions 20% under the
-  limit (49 pins over, worst 189.6 ps). Its ECO stage then routed the bank
-  again whole and ended at 39 router markers, 8 LVS shorts and 3 deck
-  markers at one data macro corner crowded with detour buffers, and hold
-  -16.7 ps at SS on 102 endpoints behind one late gate copy. The final stage
-  reads the route stage's database again, and the ECO stage runs only as
-  `make llc_bank-eco`. Two buffers named like their nets stopped seven
-  sign-off groups of r18 (gatesim, equiv, rtl, structure, crossings, power,
-  IR); they are renamed in b616759, which has not been routed again.
+  and were the worst after the clock tree of run r20.
+- The bank (run r19) misses sign-off on: 10 router markers, 8 of them at the
+  south-east corner of data macro `g_half[0].g_column[3]`, where the detour
+  buffers crowd the macro's pin edge (r18 put its 39 markers at the same
+  corner), and 1 LVS short there; setup -7.4 ps at SS from the tag macro's
+  `rd_out` to the check-bit macro's `ce_in` (2 endpoints; r15: -1.1 ps);
+  hold -1.7 ps at FF on one scan shift path; 9 clock pins of the command
+  FIFO at 63.9 ps at TT against 60 ps; 52 pins over the 100 ps transition
+  at SS, worst 159.7 ps. The bank's ECO stage (run r18) routed the bank
+  again whole and made the corner worse, so the final stage reads the route
+  stage's database and the ECO stage runs only as `make llc_bank-eco`; no
+  ECO of the routed bank has been made since.
 - Run r09b, the bank routed before its chains were restitched by clock gate
   copy, is kept as the record of the hold and tag-corner misses that r15
   removed (hold -54.8 ps at FF, 190 router markers).
@@ -146,10 +171,11 @@ markers there.
   r06.
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
-- `make signoff` has never run to its end. The slice's whole sign-off run
-  (run r17) was still drawing its DRC windows at the time of this README,
-  about 80 of them an hour, and its LVS, timing, clock and electrical groups
-  had not reported.
+- `make signoff` has never run to its end in one go. Its parts ran in
+  runs r19 and r20: the bank from the RTL to its views in 56 minutes and
+  its sign-off run in about 30, the slice to its first-pass route in about
+  3 hours at 8 and 12 threads; the slice's sign-off run is the part that
+  has not ended.
 - The bank's own mutant draw leaves three survivors that change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -178,7 +204,7 @@ markers there.
   one netlist to the next (runs r08 and r12), since the mapper is given no
   delay target.
 - Not yet done: a converged route of the slice, the end of its sign-off run,
-  IR drop at the bumps, RTL freeze and its outline, the B0 ECO.
+  IR drop at the bumps, the B0 ECO.
 
 ## Building
 
