@@ -165,3 +165,52 @@ Own checks on the final databases
   over a core of 308,190 um2.
 - SLVT share (``make slvt-share``): 0 of 108,476 cells at the slice, 0 of
   26,820 in the bank.
+- Scan shift (``make scan-shift``, Icarus, on the netlists that the
+  sign-off runs of r20 and r19 wrote from the final databases): the bank's
+  4 chains, and the slice's 40 chains through its own 8 and the banks' 32,
+  each shift their pattern to their outputs, in 1,874 shift cycles and
+  328 s; the hand-written case with a broken chain fails as it must.
+- Flat timing (``make flat-timing``, both levels' sign-off netlists and
+  parasitics, every bank copy with its own): ``func`` at SS, setup
+  -242.1 ps (TNS -66.8 ns), hold -38.9 ps (TNS -2.4 ns); at FF, setup
+  +154.1 ps, hold -57.4 ps (TNS -15.0 ns) from a miss-status line buffer to
+  the crossbar's spine write data, the path of the flow's own worst hold;
+  ``scan_shift`` had not reported when this record was written. The ports now
+  refer to the mean clock arrival over the top's 12,938 registers
+  (758.6 ps at SS), as the slice's own sign-off takes it with the banks as
+  blocks; over all 51,042 registers, as r17's flat run took it, the mean is
+  707.0 ps. The worst hold path at SS runs from bank 1's status output
+  register, clocked at 635.1 ps, to the top's status register that
+  captures it, clocked at 814.8 ps, a wider gap across the bank edge than
+  the flow's clock report gives; the difference is not explained yet. A
+  first flat run of this change left the clocks ideal, since the new
+  reference skipped the call that propagates them; its figures were
+  discarded, and the script now stops on an ideal clock. The reader drops
+  the coupling capacitance that bank nets' entries give to bank port nodes
+  (14,944 warnings of one kind at SS), a weakness of the script that this
+  run showed.
+
+Sign-off
+--------
+
+The whole sign-off run (``make signoff-slice SIGNOFF_JOBS=14``, on
+``f7f7749``'s configuration) started at 14:25. An hour in, it read::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   OPEN  size         1 of 2 items passed, 99 s
+   PASS  design       14 of 14 items passed, 178 s
+   PASS  structure    7 of 7 items passed, 185 s
+   PASS  equiv        6 of 6 items passed, 228 s
+   PASS  bench        15 of 15 items passed, 228 s
+   PASS  coverage     3 of 3 items passed, 323 s
+   PASS  crossings    3 of 3 items passed, 397 s
+   FAIL  gatesim      24 of 25 items passed, 495 s
+   PASS  rtl          6 of 6 items passed, 585 s
+   PASS  mutants      2 of 2 items passed, 740 s
+
+``size`` is the top's 60,935 cells against at most 51,000. ``gatesim``
+failed only on its pending row from r17: all 24 netlist runs pass, and the
+row is removed. The DRC group cut its 637 windows of 10 um (16 MB each on
+average) in 13 minutes and drew them heaviest first, 40 in the first 12
+minutes at 14 jobs; its layout, timing, clock, electrical, power and IR
+groups had not reported when this record was written.

@@ -42,12 +42,17 @@ set sdc_files [list $sdc_dir/llc_slice.$mode.sdc $sdc_dir/llc_slice.ports.sdc]
 # the same mean and reference pin over the registers outside the banks.
 source /opt/signoff/sdc.tcl
 proc top_mean_arrival {clock} {
-  set found [::clock_arrival::latencies]
-  if {![dict exists $found $clock]} {
-    abort "$::mode $::corner: $clock reaches no register"
+  # measure propagates the built tree's clocks, as at_mean_arrival does, and
+  # gives every register's arrival
+  lassign [::clock_arrival::measure $clock] name found means
+  if {![[sta::find_clock $name] is_propagated]} {
+    abort "$::mode $::corner: $name is not propagated"
+  }
+  if {[dict size $found] == 0} {
+    abort "$::mode $::corner: $name reaches no register"
   }
   set pins {}
-  dict for {pin corners} [dict get $found $clock] {
+  dict for {pin corners} $found {
     if {![string match u_bank* [sta::get_full_name $pin]]} {
       dict set pins $pin [lindex [dict values $corners] 0]
     }
@@ -60,9 +65,10 @@ proc top_mean_arrival {clock} {
     list [expr {abs($time - $mean)}] [sta::get_full_name $pin] $pin
   }]]]
   lassign [lindex $ranked 0] off label pin
-  puts [format "flat: %s %s: ports refer to %s, %.1f ps from the mean of %d top registers (%.1f ps)" \
-    $::mode $::corner $label [expr {$off * 1e12}] [dict size $pins] [expr {$mean * 1e12}]]
-  list -clock $clock -reference_pin $pin
+  puts [format "flat: %s %s: ports refer to %s, %.1f ps from the mean of %d top registers (%.1f ps; all %d registers %.1f ps)" \
+    $::mode $::corner $label [expr {$off * 1e12}] [dict size $pins] [expr {$mean * 1e12}] \
+    [dict size $found] [expr {[lindex [dict values $means] 0] * 1e12}]]
+  list -clock $name -reference_pin $pin
 }
 file mkdir $report_dir
 set read_files {}
@@ -351,6 +357,11 @@ set clock_tree_built 1
 foreach sdc $read_files {
   if {[catch {read_sdc $sdc} message]} {
     abort "$mode $corner: $sdc does not read: $message"
+  }
+}
+foreach clock [all_clocks] {
+  if {![$clock is_virtual] && ![$clock is_propagated]} {
+    abort "$mode $corner: clock [get_name $clock] is ideal after the constraints"
   }
 }
 

@@ -31,7 +31,10 @@ three endpoints, 9 clock pins at 63.9 ps against 60 ps at TT, 52 pins over
 the 100 ps transition). The slice (run r20), on a spine 8% taller and placed
 for routability, has no global-route overflow, but the spine's centre is
 still full on every layer up to M4, and the detailed router's first pass
-left 133,722 markers there (r17: 167,520). SLICE_FINAL_STATE RTL freeze is
+left 133,722 markers there (r17: 167,520). It is filled, extracted (setup
+-242.1 ps at SS and hold -57.4 ps at FF in the flow's own timing) and
+streamed out with its banks, and its whole sign-off run had not ended when
+this README was written (see Open). RTL freeze is
 declared at 5c65642 (below). The figures come from the commits and runs
 that each row names, all of them reachable from the commit of this README.
 
@@ -57,7 +60,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -43.9 ps / -5.7 ns, hold +9.8 ps with 3,020 hold buffers, bank edge skew +1.8 to +12.7 ps (FF +18.4 to +23.7 ps), placement parasitics (r17: -84.4 ps, 5,298 hold buffers) | run r20, f7f7749 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -250.8 ps at SS, hold -56.0 ps at FF on 489 endpoints, global-route parasitics; the spine's centre full on every layer up to M4 | run r20, f7f7749 |
 | slice detailed route | no violation | 133,722 markers after the first pass only (r17: 167,520), 96% of those listed in the spine's centre | run r20, f7f7749 |
-| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -357.4 ps / -100.0 ns, hold -103.9 ps / -8.4 ns; `func` FF: setup +104.0 ps, hold -88.1 ps / -26.9 ns; `scan_shift`: setup met, hold -114.1 ps at SS and -87.8 ps at FF | `make flat-timing`, runs r17 and r15 |
+| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -242.1 ps / -66.8 ns, hold -38.9 ps / -2.4 ns, ports referred to the top's registers (r17, referred to all registers: setup -357.4 ps, hold -103.9 ps); `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns, from a miss-status line buffer to the crossbar's write data as in the flow's own timing (r17: -88.1 ps); `scan_shift` had not reported at the time of this README | `make flat-timing`, runs r20 and r19 |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF (r17: 80 to 119 ps early at SS) | run r20, f7f7749 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 276.7 to 376.9 ps, macros 108.1 ps ahead (62.5 ps at FF) | run r19, 04bb77b |
 | bank final timing, sign-off | setup and hold met | setup -7.4 ps at SS (2 endpoints, tag macro to check-bit macro), hold -1.7 ps at FF (1 scan shift endpoint); r15: -1.1 and -0.9 ps | run r19, 04bb77b |
@@ -67,12 +70,12 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 52 pins over at SS, worst 159.7 ps at a placement buffer's input (r15: 293, worst 238 ps) | run r19, 04bb77b |
 | bank static IR drop, power | | IR drop 0.46% (3.2 mV) with ideal supplies at the M5 pins; power 73.5 mW (67.1 mW in the macros), estimates | run r19, 04bb77b |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 groups passed; open: routing, lvs, slack, clocks, electrical (each in `signoff/pending` with its figure) | run r19, 04bb77b |
-| slice sign-off verdict | SIGNOFF PASS | not finished: lock, design, bench, equiv, coverage, mutants and rtl passed; size open (60,935 cells); structure failed on three constant stxn bits (allowed since 806195e); gatesim failed on a bank check armed before reset, which passes 24 of 24 since 5c65642; lvs failed on 3,830 shorts of the first-pass route, VDD to VSS among them; DRC, timing, clock and electrical groups still running | run r17, b733b92 |
+| slice sign-off verdict | SIGNOFF PASS | not finished: of run r20's whole run, lock, design, structure, equiv, bench, coverage, crossings, rtl and mutants passed; size open (60,935 cells); gatesim failed only on its stale pending row (24 of 24 netlist runs pass); DRC, LVS, layout, timing, clock, electrical, power and IR groups still running (r17's run ended with the session likewise) | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
 | SLVT cells of each level | at most 28% | 0 of 26,820 (bank, final, run r19); 0 of 108,476 (slice, final, run r20) | `make slvt-share`, runs r19 and r20 |
-| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist (run r15); slice with its banks: 40 chains, 1,874 shift cycles, on the final netlists of runs r17 and r15 (307 s) | `make scan-shift`, runs r15 and r17 |
+| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist; slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `make scan-shift`, runs r19 and r20 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
@@ -132,11 +135,23 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 - The slice's whole sign-off run has not finished on any route. At the
   slice its DRC group draws 614 windows of 10 um, and in run r17 it drew
   about 80 an hour at 12 jobs, which is longer than the rest of a session
-  once the slice is routed. SLICE_SIGNOFF_STATE
+  once the slice is routed. Run r20's whole run started at 14:25 at 14 jobs.
+  An hour in, it had passed lock, design, structure, equiv, bench,
+  coverage, crossings, rtl and mutants, left size open (60,935 cells),
+  and failed gatesim only on its pending row from r17 (all 24 netlist runs
+  pass, and the row is removed since); its DRC group had cut its 637
+  windows, heaviest first, and drawn 40 of them in 12 minutes, and its
+  layout, timing, clock, electrical, power and IR groups had not reported.
 - The slice's clock trunk is estimated on M6 since run r20 (r17's M5
   estimate left the banks' clock pins 80 to 119 ps early once extracted).
   At global route the bank edge skew was -9.0 to +12.0 ps at SS and +1.7 to
-  +32.7 ps at FF. SLICE_CLOCK_STATE
+  +32.7 ps at FF, and once extracted the banks' clock pins arrive 13.8 to
+  43.0 ps early against the top's registers at SS and -21.4 to +18.3 ps at
+  FF, all by the flow's own clock report. Flat timing (`make flat-timing`)
+  on the sign-off parasitics reads more: its worst hold path at SS runs
+  from a bank's status output register, clocked at 635.1 ps, to the top's
+  register that captures it, clocked at 814.8 ps. The two readings of the
+  bank edge differ, and the difference is not explained yet.
 - The slice's global-route figures (run r20): setup -250.8 ps at SS and
   hold -56.0 ps at FF on 489 endpoints (139 of them scan inputs), with
   repair on placement parasitics ahead of the global route, since repair on
@@ -210,7 +225,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 25 minutes on a clean clone of 5c65642 here, beside the slice's sign-off run, ending `ci: 7 passed, 0 failed` |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; 31 minutes on a clean clone of ee69b54 here, beside the slice's detailed route, ending `ci: 7 passed, 0 failed` |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
 | `make llc_bank-eco` | repair on the routed database's extracted parasitics, with the level routed again; outside the chain to the final stage since run r18 |
