@@ -175,7 +175,8 @@ Own checks on the final databases
   -242.1 ps (TNS -66.8 ns), hold -38.9 ps (TNS -2.4 ns); at FF, setup
   +154.1 ps, hold -57.4 ps (TNS -15.0 ns) from a miss-status line buffer to
   the crossbar's spine write data, the path of the flow's own worst hold;
-  ``scan_shift`` had not reported when this record was written. The ports now
+  ``scan_shift`` at SS, setup +332.5 ps, hold -38.9 ps (TNS -1.4 ns); at
+  FF it had not reported when this record was written. The ports now
   refer to the mean clock arrival over the top's 12,938 registers
   (758.6 ps at SS), as the slice's own sign-off takes it with the banks as
   blocks; over all 51,042 registers, as r17's flat run took it, the mean is
@@ -212,5 +213,13 @@ The whole sign-off run (``make signoff-slice SIGNOFF_JOBS=14``, on
 failed only on its pending row from r17: all 24 netlist runs pass, and the
 row is removed. The DRC group cut its 637 windows of 10 um (16 MB each on
 average) in 13 minutes and drew them heaviest first, 40 in the first 12
-minutes at 14 jobs; its layout, timing, clock, electrical, power and IR
-groups had not reported when this record was written.
+minutes at 14 jobs. Later::
+
+   PASS  placement    4 of 4 items passed, 2999 s
+   OPEN  lvs          6 of 7 items passed, 3903 s
+           fail shorts: 4239 shorts: VDD to VSS to _000064_ to _000087_, mesh_txdat_flit[106] to mesh_txdat_flit[29] to mesh_txdat_flit[44] to net95296, ...
+
+LVS finds 4,239 shorts on the first-pass route (r17: 3,830), VDD to VSS
+among them. At 15:33 the DRC group had drawn 164 of its 637 windows; its
+routing, timing, clock, electrical, power and IR groups had not reported
+when this record was written.
