@@ -176,7 +176,7 @@ Own checks on the final databases
   +154.1 ps, hold -57.4 ps (TNS -15.0 ns) from a miss-status line buffer to
   the crossbar's spine write data, the path of the flow's own worst hold;
   ``scan_shift`` at SS, setup +332.5 ps, hold -38.9 ps (TNS -1.4 ns); at
-  FF it had not reported when this record was written. The ports now
+  FF, setup +397.7 ps, hold -44.7 ps (TNS -6.8 ns). The ports now
   refer to the mean clock arrival over the top's 12,938 registers
   (758.6 ps at SS), as the slice's own sign-off takes it with the banks as
   blocks; over all 51,042 registers, as r17's flat run took it, the mean is
@@ -220,6 +220,33 @@ minutes at 14 jobs. Later::
            fail shorts: 4239 shorts: VDD to VSS to _000064_ to _000087_, mesh_txdat_flit[106] to mesh_txdat_flit[29] to mesh_txdat_flit[44] to net95296, ...
 
 LVS finds 4,239 shorts on the first-pass route (r17: 3,830), VDD to VSS
-among them. At 15:33 the DRC group had drawn 164 of its 637 windows; its
-routing, timing, clock, electrical, power and IR groups had not reported
-when this record was written.
+among them. Two hours in, the run had reported::
+
+   PASS  power        3 of 3 items passed, 6492 s
+   FAIL  drc          3 of 23 items passed, 7168 s
+   FAIL  electrical   7 of 13 items passed, 7206 s
+   PASS  parasitics   3 of 3 items passed, 7211 s
+   FAIL  slack        22 of 30 items passed, 7215 s
+   PASS  corners      11 of 11 items passed, 7215 s
+   PASS  grid         7 of 7 items passed, 7595 s
+
+- drc: the deck ran on 637 of the die's 3,182 windows of 10 um (4 hours
+  of the run's 14 jobs); 20 rules that stock blocks do not break fail, the
+  most on M4 (4,444 of M4.S.2, 4,164 of M4.AUX.3, 3,580 of M4.S.1), then
+  M5.S.2 (296) and M6.S.2 (102); of the 12,632 markers of the twelve
+  metal rules among them, 12,310 lie between x 200 and 500 um and y 140
+  and 290 um, where the router's markers stand; 377,957 markers in
+  17 rules that stock blocks break too are not judged.
+- electrical: 2,801 pins over the 100 ps transition at SS (1,036 at TT, 799
+  at FF), worst 291.3 ps at a repair buffer's input (``wire134947/A``).
+- slack: setup -242.1 ps at SS on 832 of 28,443 endpoints (TNS -66.2 ns),
+  from a data beat's port register to a writeback buffer's clock gate
+  enable; one feedthrough output -1.9 ps (``ft_ew_out[60]``); hold -31.1 ps
+  at SS (mesh input to request address, 117 endpoints), -45.5 ps at TT
+  (394) and -57.4 ps at FF (951 endpoints, a miss-status line buffer to the
+  crossbar's spine write data), in both modes.
+- power passes (the banks counted at their own run's 73.5 mW each), and the
+  grid check passes on both supplies.
+
+The routing, clock, IR and exception groups had not reported when this
+record was written, and the run's verdict is not on record.

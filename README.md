@@ -60,7 +60,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -43.9 ps / -5.7 ns, hold +9.8 ps with 3,020 hold buffers, bank edge skew +1.8 to +12.7 ps (FF +18.4 to +23.7 ps), placement parasitics (r17: -84.4 ps, 5,298 hold buffers) | run r20, f7f7749 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -250.8 ps at SS, hold -56.0 ps at FF on 489 endpoints, global-route parasitics; the spine's centre full on every layer up to M4 | run r20, f7f7749 |
 | slice detailed route | no violation | 133,722 markers after the first pass only (r17: 167,520), 96% of those listed in the spine's centre | run r20, f7f7749 |
-| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -242.1 ps / -66.8 ns, hold -38.9 ps / -2.4 ns, ports referred to the top's registers (r17, referred to all registers: setup -357.4 ps, hold -103.9 ps); `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns, from a miss-status line buffer to the crossbar's write data as in the flow's own timing (r17: -88.1 ps); `scan_shift` SS: setup +332.5 ps, hold -38.9 ps (FF not reported at the time of this README) | `make flat-timing`, runs r20 and r19 |
+| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -242.1 ps / -66.8 ns, hold -38.9 ps / -2.4 ns, ports referred to the top's registers (r17, referred to all registers: setup -357.4 ps, hold -103.9 ps); `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns, from a miss-status line buffer to the crossbar's write data as in the flow's own timing (r17: -88.1 ps); `scan_shift`: setup met, hold -38.9 ps at SS and -44.7 ps at FF | `make flat-timing`, runs r20 and r19 |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF (r17: 80 to 119 ps early at SS) | run r20, f7f7749 |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 276.7 to 376.9 ps, macros 108.1 ps ahead (62.5 ps at FF) | run r19, 04bb77b |
 | bank final timing, sign-off | setup and hold met | setup -7.4 ps at SS (2 endpoints, tag macro to check-bit macro), hold -1.7 ps at FF (1 scan shift endpoint); r15: -1.1 and -0.9 ps | run r19, 04bb77b |
@@ -70,7 +70,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 52 pins over at SS, worst 159.7 ps at a placement buffer's input (r15: 293, worst 238 ps) | run r19, 04bb77b |
 | bank static IR drop, power | | IR drop 0.46% (3.2 mV) with ideal supplies at the M5 pins; power 73.5 mW (67.1 mW in the macros), estimates | run r19, 04bb77b |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 groups passed; open: routing, lvs, slack, clocks, electrical (each in `signoff/pending` with its figure) | run r19, 04bb77b |
-| slice sign-off verdict | SIGNOFF PASS | not finished: of run r20's whole run, lock, design, structure, equiv, bench, coverage, crossings, rtl and mutants passed; size open (60,935 cells); gatesim failed only on its stale pending row (24 of 24 netlist runs pass); placement passed; LVS 4,239 shorts of the first-pass route; DRC, routing, timing, clock, electrical, power and IR groups still running (r17's run ended with the session likewise) | run r20, f7f7749 |
+| slice sign-off verdict | SIGNOFF PASS | not finished: of run r20's whole run, lock, design, structure, equiv, bench, coverage, crossings, rtl, mutants, placement, power, parasitics, corners and grid passed; size open (60,935 cells); gatesim failed only on its stale pending row (24 of 24 netlist runs pass); LVS 4,239 shorts; DRC 20 rules in the spine's centre; electrical 2,801 pins over at SS; slack setup -242.1 ps, hold -57.4 ps; routing, clocks, IR and exceptions not reported (r17's run ended with its session likewise) | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
@@ -139,10 +139,13 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   An hour in, it had passed lock, design, structure, equiv, bench,
   coverage, crossings, rtl and mutants, left size open (60,935 cells),
   and failed gatesim only on its pending row from r17 (all 24 netlist runs
-  pass, and the row is removed since). Later, placement passed, LVS found
-  4,239 shorts on the first-pass route (VDD to VSS among them), and the DRC
-  group had drawn 164 of its 637 windows, heaviest first, by 15:33; the
-  routing, timing, clock, electrical, power and IR groups had not reported.
+  pass, and the row is removed since). Later, placement, power, parasitics,
+  corners and grid passed; LVS found 4,239 shorts on the first-pass route
+  (VDD to VSS among them); DRC failed on 20 rules in the spine's centre
+  after 637 windows; electrical found 2,801 pins over 100 ps at SS; slack
+  read setup -242.1 ps at SS and hold -57.4 ps at FF. Its routing, clock,
+  IR and exception groups had not reported after two and a half hours, so
+  the run has no verdict on record.
 - The slice's clock trunk is estimated on M6 since run r20 (r17's M5
   estimate left the banks' clock pins 80 to 119 ps early once extracted).
   At global route the bank edge skew was -9.0 to +12.0 ps at SS and +1.7 to
