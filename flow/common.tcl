@@ -69,6 +69,19 @@ proc macro_libs {corner} {
 
 # openroad stages
 
+# An adjustment is one figure for every routing layer, or pairs of a layer and
+# its own figure.
+proc set_routing_adjustment {adjustment} {
+  global min_routing_layer max_routing_layer
+  if {[llength $adjustment] == 1} {
+    set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $adjustment
+    return
+  }
+  foreach {layer figure} $adjustment {
+    set_global_routing_layer_adjustment $layer $figure
+  }
+}
+
 # With several corners, each is defined and gets its own views.
 proc read_libraries {corners} {
   global tech_lef vts platform

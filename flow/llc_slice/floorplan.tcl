@@ -148,13 +148,13 @@ proc ports_matching {patterns} {
 
 set placed {}
 set mesh [ports_matching {mesh_*}]
-place_edge_pins $mesh M7 north $die_center 4
+place_edge_pins $mesh M7 north $die_center $mesh_pin_step
 lappend placed {*}$mesh
 
 foreach {west_pattern east_pattern layer} {ft_we_in* ft_we_out* M4 ft_ew_out* ft_ew_in* M6} {
   set west [ports_matching [list $west_pattern]]
   set east [ports_matching [list $east_pattern]]
-  set step [expr {$layer eq "M4" ? 4 : 3}]
+  set step [dict get $feedthrough_pin_steps $layer]
   place_edge_pins $west $layer west $spine_center $step
   place_edge_pins $east $layer east $spine_center $step
   lappend placed {*}$west {*}$east

@@ -23,32 +23,32 @@ set macro_halo {1.0 1.08}
 set strip_height 4.05
 set spine_min 92.0
 set die_margin 2.16
+# The mesh pins take every eighth M7 track, which spans both inner banks of
+# the north row, so that the port registers under them and their vias down
+# from M7 spread over 354 um of the spine (177 um at every fourth track,
+# where the band under the pins was the densest part of run r20's route).
+# The feedthrough pins likewise span 115 um of the spine's height.
+set mesh_pin_step 8
+set feedthrough_pin_steps {M4 8 M6 6}
 
 # placement
 # The spine is about a sixth full, so a target density of 0.6 leaves room
 # beside every bank edge for the hold buffers and upsizing of a later ECO,
 # which has to work around a frozen clock tree.
 set place_density 0.6
-# The spine's centre used every horizontal track at global route, and the
-# detailed router's first pass left 167,520 markers there, while the spine as
-# a whole stayed a sixth full (run r17). Routability-driven placement inflates
-# the cells of the bins that the router's estimate finds over capacity at the
-# adjustment of 0.10, under which the centre overflowed in run r14, so the
-# centre spreads where it is crowded and the rest of the spine keeps its
-# timing-driven placement (a uniform density of 0.4 spread the whole spine
-# and cost 500 ps, run r17).
+# Placement is routability-driven against the capacity that the detailed
+# router can use. Under a global route that could use every track, the
+# spine's centre was routed globally without overflow and the detailed
+# router's first pass still left 133,722 markers there (run r20), nearly all
+# on M2 to M4 where pin access takes its share. The placer now inflates
+# the cells of every bin that overflows with those layers held back.
 set place_routability 1
-set place_routability_adjustment 0.10
+set place_routability_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 
 # global route
-# The middle of the spine, where the top's logic and the feedthrough
-# registers meet, overflowed by 7,628 after two rounds of the router at the
-# platform's 0.25. At 0.10 the overflow was gone after 14 rounds (run r10),
-# but with the tree's hold buffers it came back: 2,443 gcells over, all on
-# the horizontal layers and by at most 7 tracks a gcell, about the tenth
-# that the adjustment held back (run r14). The global route now has every
-# track, and the detailed router settles the last conflicts.
-set routing_adjustment 0.0
+# The global route keeps the placer's adjustments, so that what it routes
+# without overflow leaves the detailed router its pin access.
+set routing_adjustment $place_routability_adjustment
 
 # routing layers
 set min_routing_layer M2

@@ -145,7 +145,7 @@ if {[dict size $touched] > 0} {
       incr removed
     }
   }
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+  set_routing_adjustment $routing_adjustment
   global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
   set route_iterations 16
   if {[info exists ::env(ROUTE_ITERATIONS)]} {

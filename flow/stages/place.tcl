@@ -24,7 +24,7 @@ repair_design -pre_placement
 # level's place_routability_adjustment, finds over capacity.
 set place_options {}
 if {[info exists place_routability] && $place_routability} {
-  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $place_routability_adjustment
+  set_routing_adjustment $place_routability_adjustment
   lappend place_options -routability_driven
 }
 global_placement -timing_driven {*}$place_options -density $place_density

@@ -71,7 +71,7 @@ if {$macro_detours} {
 detailed_placement
 # A few gcells of overflow are left to the detailed router, whose own count
 # of violations is what the stage is judged by.
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set_routing_adjustment $routing_adjustment
 global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_clock_tree $report.clock.rpt
