@@ -352,7 +352,16 @@ proc read_parasitics {} {
 # Constraints of the routed slice, clocks propagated. The parasitics are read
 # before the constraints, for the mean clock arrival, and again after them,
 # because the port loads that they set are not timed until then.
+# OpenSTA only warns on a node that the netlist lacks, and grounds a coupling
+# to it on the near node, so a merge that misnames nodes stops here.
+sta::redirect_string_begin
 read_parasitics
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set warnings [regexp -all -inline -line {^Warning .*$} $messages]
+if {[llength $warnings] > 0} {
+  abort "$mode $corner: $flat_spef reads with [llength $warnings] warnings, such as [lindex $warnings 0]"
+}
 set clock_tree_built 1
 foreach sdc $read_files {
   if {[catch {read_sdc $sdc} message]} {
