@@ -169,9 +169,11 @@ proc units {header} {
   regexp -all -inline -line {^\*[TCR]_UNIT .*$} $header
 }
 
-proc node {token port prefix} {
-  if {$token eq $port} {
-    return "[string trimright $prefix /]:$port"
+# A bare name is a port node. The bank's parasitics couple a port's net to
+# other ports by their bare names too, and those become the bank's pins.
+proc node {token prefix} {
+  if {[string first : $token] < 0} {
+    return "[string trimright $prefix /]:$token"
   }
   return $prefix$token
 }
@@ -201,9 +203,9 @@ foreach net $bank_nets {
       lappend body "*I @@/$pin $rest"
     } elseif {[regexp {^(\d+) (\S+) (\S+)( \S+)?$} $line -> index first second third]} {
       if {$third eq ""} {
-        lappend body "$index @@/$first $second"
+        lappend body "$index [node $first @@/] $second"
       } else {
-        lappend body "$index @@/$first @@/$second$third"
+        lappend body "$index [node $first @@/] [node $second @@/]$third"
       }
     } else {
       lappend body $line
@@ -249,7 +251,7 @@ proc port_part {lines instance port net next} {
         }
         lappend mapped [dict get $renamed $token]
       } else {
-        lappend mapped [node $token $port $prefix]
+        lappend mapped [node $token $prefix]
       }
     }
     set value [expr {$third eq "" ? $second : [string trim $third]}]
@@ -322,7 +324,7 @@ foreach net $top_nets {
 # bank nets, under every instance; a port net that meets no top net stays
 # inside its bank
 foreach instance $bank_names {
-  puts $stream [string map [list @@/ $instance/] $inner]
+  puts $stream [string map [list @@/ $instance/ @@: $instance:] $inner]
   dict for {port lines} $port_nets {
     if {[dict exists $merged "$instance:$port"]} {
       continue

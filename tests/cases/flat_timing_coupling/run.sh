@@ -21,7 +21,7 @@ sed 's/^6 b:1 n:1 0.0002$/&\n7 b c 0.0001/' $case/bank/parasitics/SS.spef > $out
 MODE=func CORNER=SS TOP_OUT=$case/top BANK_OUT=$out/bad SDC_DIR=$case/constraints REPORTS=$out/bad \
   sta -no_init -no_splash -exit scripts/flat_timing.tcl > $out/bad.log 2>&1
 status=$?
-if [ $status -eq 0 ] || ! grep -Eq "^FAIL flat: func SS: .* reads with 8 warnings, such as Warning [0-9]+: .* u_bank[0-7]/c not found" $out/bad.log; then
+if [ $status -eq 0 ] || ! grep -Eq "^FAIL flat: func SS: .* reads with 8 warnings, such as Warning [0-9]+: .* u_bank[0-7]:c not found" $out/bad.log; then
   echo "flat timing on a coupling to a missing bank port: exit $status, expected a failure on 8 warnings (log $out/bad.log)"
   exit 1
 fi
