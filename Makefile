@@ -105,8 +105,9 @@ macro-hold:
 # flat timing of the slice with its eight banks, from the final netlists and
 # parasitics of both levels' sign-off runs, then the case without parasitics,
 # the parasitics with a name that their name map lacks, the port budgets that
-# do not come from the mean clock arrival, and the bank parasitics that couple
-# its ports to each other and to a port that it lacks
+# do not come from the mean clock arrival, the bank parasitics that couple its
+# ports to each other and to a port that it lacks, and a clock gate that a
+# case constant closes
 FLAT_TOP ?= build/signoff/llc_slice
 FLAT_BANK ?= build/signoff/llc_bank
 flat-timing:
@@ -121,6 +122,7 @@ flat-timing:
 	bash tests/cases/spef_names_bad/run.sh || status=1; \
 	bash tests/cases/flat_timing_reference/run.sh || status=1; \
 	bash tests/cases/flat_timing_coupling/run.sh || status=1; \
+	bash tests/cases/flat_timing_unclocked/run.sh || status=1; \
 	exit $$status
 
 # the test command of the repository

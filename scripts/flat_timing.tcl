@@ -51,6 +51,18 @@ proc top_mean_arrival {clock} {
   if {[dict size $found] == 0} {
     abort "$::mode $::corner: $name reaches no register"
   }
+
+  # OpenSTA disables a clock gate's clock arc when a case constant holds its
+  # SE pin at 1 or its ENA pin at all, and the registers behind the gate go
+  # untimed without a warning.
+  set registers [sta::all_registers -clock_pins]
+  set missing [lmap pin $registers {
+    expr {[dict exists $found $pin] ? [continue] : [sta::get_full_name $pin]}
+  }]
+  if {[llength $missing] > 0} {
+    set ::unclocked [format "%d of %d registers get no arrival of %s, such as %s" \
+      [llength $missing] [llength $registers] $name [lindex [lsort $missing] 0]]
+  }
   set pins {}
   dict for {pin corners} $found {
     if {![string match u_bank* [sta::get_full_name $pin]]} {
@@ -429,9 +441,14 @@ foreach line [split $annotation "\n"] {
     abort "$mode $corner: parasitic annotation line not understood: $line"
   }
 }
-set failed [expr {[llength $gaps] > 0}]
-if {$failed} {
+set failed 0
+if {[llength $gaps] > 0} {
   puts "FAIL flat: $mode $corner: [llength $gaps] loaded nets without parasitics, such as [lrange $gaps 0 4]"
+  set failed 1
+}
+if {[info exists unclocked]} {
+  puts "FAIL flat: $mode $corner: $unclocked"
+  set failed 1
 }
 
 # slack

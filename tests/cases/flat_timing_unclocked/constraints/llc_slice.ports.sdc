@@ -1,0 +1,7 @@
+source /opt/signoff/sdc.tcl
+
+set outside [at_mean_arrival mesh_clk]
+set_input_delay {*}$outside -max 300 [get_ports {d enable}]
+set_input_delay {*}$outside -min 100 [get_ports {d enable}]
+set_output_delay {*}$outside -max 300 [get_ports {g q* p*}]
+set_output_delay {*}$outside -min 0 [get_ports {g q* p*}]
