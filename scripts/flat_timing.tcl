@@ -51,6 +51,18 @@ proc top_mean_arrival {clock} {
   if {[dict size $found] == 0} {
     abort "$::mode $::corner: $name reaches no register"
   }
+
+  # OpenSTA disables a clock gate's clock arc when a case constant holds its
+  # SE pin at 1 or its ENA pin at all, and the registers behind the gate go
+  # untimed without a warning.
+  set registers [sta::all_registers -clock_pins]
+  set missing [lmap pin $registers {
+    expr {[dict exists $found $pin] ? [continue] : [sta::get_full_name $pin]}
+  }]
+  if {[llength $missing] > 0} {
+    set ::unclocked [format "%d of %d registers get no arrival of %s, such as %s" \
+      [llength $missing] [llength $registers] $name [lindex [lsort $missing] 0]]
+  }
   set pins {}
   dict for {pin corners} $found {
     if {![string match u_bank* [sta::get_full_name $pin]]} {
@@ -169,9 +181,11 @@ proc units {header} {
   regexp -all -inline -line {^\*[TCR]_UNIT .*$} $header
 }
 
-proc node {token port prefix} {
-  if {$token eq $port} {
-    return "[string trimright $prefix /]:$port"
+# A bare name is a port node. The bank's parasitics couple a port's net to
+# other ports by their bare names too, and those become the bank's pins.
+proc node {token prefix} {
+  if {[string first : $token] < 0} {
+    return "[string trimright $prefix /]:$token"
   }
   return $prefix$token
 }
@@ -201,9 +215,9 @@ foreach net $bank_nets {
       lappend body "*I @@/$pin $rest"
     } elseif {[regexp {^(\d+) (\S+) (\S+)( \S+)?$} $line -> index first second third]} {
       if {$third eq ""} {
-        lappend body "$index @@/$first $second"
+        lappend body "$index [node $first @@/] $second"
       } else {
-        lappend body "$index @@/$first @@/$second$third"
+        lappend body "$index [node $first @@/] [node $second @@/]$third"
       }
     } else {
       lappend body $line
@@ -249,7 +263,7 @@ proc port_part {lines instance port net next} {
         }
         lappend mapped [dict get $renamed $token]
       } else {
-        lappend mapped [node $token $port $prefix]
+        lappend mapped [node $token $prefix]
       }
     }
     set value [expr {$third eq "" ? $second : [string trim $third]}]
@@ -322,7 +336,7 @@ foreach net $top_nets {
 # bank nets, under every instance; a port net that meets no top net stays
 # inside its bank
 foreach instance $bank_names {
-  puts $stream [string map [list @@/ $instance/] $inner]
+  puts $stream [string map [list @@/ $instance/ @@: $instance:] $inner]
   dict for {port lines} $port_nets {
     if {[dict exists $merged "$instance:$port"]} {
       continue
@@ -352,7 +366,16 @@ proc read_parasitics {} {
 # Constraints of the routed slice, clocks propagated. The parasitics are read
 # before the constraints, for the mean clock arrival, and again after them,
 # because the port loads that they set are not timed until then.
+# OpenSTA only warns on a node that the netlist lacks, and grounds a coupling
+# to it on the near node, so a merge that misnames nodes stops here.
+sta::redirect_string_begin
 read_parasitics
+set messages [sta::redirect_string_end]
+puts -nonewline $messages
+set warnings [regexp -all -inline -line {^Warning .*$} $messages]
+if {[llength $warnings] > 0} {
+  abort "$mode $corner: $flat_spef reads with [llength $warnings] warnings, such as [lindex $warnings 0]"
+}
 set clock_tree_built 1
 foreach sdc $read_files {
   if {[catch {read_sdc $sdc} message]} {
@@ -418,9 +441,14 @@ foreach line [split $annotation "\n"] {
     abort "$mode $corner: parasitic annotation line not understood: $line"
   }
 }
-set failed [expr {[llength $gaps] > 0}]
-if {$failed} {
+set failed 0
+if {[llength $gaps] > 0} {
   puts "FAIL flat: $mode $corner: [llength $gaps] loaded nets without parasitics, such as [lrange $gaps 0 4]"
+  set failed 1
+}
+if {[info exists unclocked]} {
+  puts "FAIL flat: $mode $corner: $unclocked"
+  set failed 1
 }
 
 # slack
