@@ -118,12 +118,12 @@ build/$(1)/6_final.gds: build/$(1)/6_final.odb $$(foreach block,$$($(1)_blocks),
 	  -r $(FLOW_HOME)/util/def2stream.py)
 
 build/$(1)/abstract.sha256: build/$(1)/$(ABSTRACT_SOURCE).odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/abstract.tcl $$($(1)_setup) $$($(1)_clock_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/abstract.tcl flow/stages/clock_report.tcl $$($(1)_setup) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/views/stamp: build/$(1)/abstract.sha256
 	@echo "$(1): abstract"
 	@$$(foreach corner,$(CORNERS),$$(call run,$(1),4_abstract_$$(corner),CORNER=$$(corner) ABSTRACT_SOURCE=$(ABSTRACT_SOURCE) $(OPENROAD) -exit -no_init -threads 4 flow/stages/abstract.tcl) && ) true
-	@cd build/$(1)/views && sha256sum $(1).lef > lef.sha256 && sha256sum $(1).lef $$(foreach corner,$(CORNERS),$(1)_$$(corner).lib) > stamp
+	@cd build/$(1)/views && sha256sum $(1).lef > lef.sha256 && sha256sum $(1).lef $$(foreach corner,$(CORNERS),$(1)_$$(corner).lib $(1)_$$(corner).insertion) > stamp
 
 build/$(1)/views/lef.sha256: build/$(1)/views/stamp ;
 

@@ -50,6 +50,31 @@ if {$source eq "6_final"} {
   estimate_parasitics -placement
 }
 
+# insertion delay
+# The top delivers the clock to the block's pin early by the mean late
+# latency of the block's flip-flops. The view's max_clock_tree_path is the
+# latest flip-flop's latency without derates, 56 ps over that mean at SS
+# (run r20), so a top balanced on it clocked the block's registers early.
+# A placed view has ideal clocks and no insertion.
+set insertion 0.0
+if {$source ne "3_place"} {
+  source flow/stages/clock_report.tcl
+  set flops {}
+  dict for {key values} [clock_latencies] {
+    if {[string match flops,* $key]} {
+      lappend flops {*}[lmap value $values {lindex $value 0}]
+    }
+  }
+  if {[llength $flops] == 0} {
+    error "abstract: no flip-flop has a propagated clock arrival"
+  }
+  set insertion [expr {[tcl::mathop::+ {*}$flops] / [llength $flops]}]
+  puts [format "abstract: mean flip-flop latency %.1f ps over %d flip-flops at %s" $insertion [llength $flops] $corner]
+}
+set output [open $build_dir/views/${design}_$corner.insertion w]
+puts $output [format %.1f $insertion]
+close $output
+
 # one corner a session
 write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/views/${design}_$corner.lib
 if {$corner eq "SS"} {

@@ -22,22 +22,20 @@ proc clock_latencies {} {
   return $found
 }
 
-# A block's insertion delay at a corner is the rising max clock tree path of
-# its timing view.
+# A block's insertion delay at a corner is the mean late latency of its
+# flip-flops, which its abstract stage writes beside its timing view.
 proc view_insertion {name corner} {
-  set file build/$name/views/${name}_$corner.lib
+  set file build/$name/views/${name}_$corner.insertion
+  if {![file exists $file]} {
+    error "clock report: no insertion delay in $file"
+  }
   set input [open $file]
-  set text [read $input]
+  set value [string trim [read $input]]
   close $input
-  set start [string first "timing_type : max_clock_tree_path" $text]
-  if {$start < 0 || ![regexp -start $start {cell_rise[^v]*values\s*\(\s*"([^",]+)} $text -> value]} {
-    error "clock report: no max_clock_tree_path in $file"
+  if {![string is double -strict $value]} {
+    error "clock report: $file holds '$value', not a delay in ps"
   }
-  set scale 1.0
-  if {[regexp {time_unit\s*:\s*"1ns"} $text]} {
-    set scale 1000.0
-  }
-  expr {[string trim $value] * $scale}
+  return $value
 }
 
 proc report_clock_tree {file} {
