@@ -10,7 +10,7 @@ package llc_fault_pkg;
   logic [63:0]  check_flip = '0;
 
   bit           tag_armed = 1'b0;
-  logic [5:0]   tag_row = '0;
+  logic [63:0]  tag_rows = '0;
   logic [255:0] tag_flip = '0;
 
 endpackage

@@ -150,6 +150,7 @@ module llc_slice_tb;
   bit fault_request;
   int fault_kind;
   int fault_row;
+  logic [63:0] fault_tag_rows;
   logic [255:0] fault_flip;
   bit fault_double;
 
@@ -246,6 +247,7 @@ module llc_slice_tb;
     fault_request = 1'b0;
     fault_kind = 0;
     fault_row = 0;
+    fault_tag_rows = '0;
     fault_flip = '0;
     fault_double = 1'b0;
     count_memrd = 0;
@@ -555,10 +557,14 @@ module llc_slice_tb;
         llc_fault_pkg::check_armed = 1'b1;
       end
       3: begin
-        llc_fault_pkg::tag_row = fault_row[5:0];
+        llc_fault_pkg::tag_rows = fault_tag_rows;
         llc_fault_pkg::tag_flip = fault_flip;
         llc_fault_pkg::tag_armed = 1'b1;
-        model.fuzz_row(fault_row[5:0]);
+        for (int row = 0; row < SETS; row++) begin
+          if (fault_tag_rows[row]) begin
+            model.fuzz_row(row);
+          end
+        end
         foreach (live[id]) begin
           live[id].fail_possible = live[id].fail_possible | tag_fault_reaches(live[id]);
         end
@@ -846,7 +852,7 @@ module llc_slice_tb;
   endfunction
 
   function automatic bit tag_fault_reaches(llc_request r);
-    return llc_fault_pkg::tag_armed && r.op == REQ_READ && !r.config_space && set_of_la(r.la) == int'(llc_fault_pkg::tag_row);
+    return llc_fault_pkg::tag_armed && r.op == REQ_READ && !r.config_space && llc_fault_pkg::tag_rows[set_of_la(r.la)];
   endfunction
 
   // a read that reaches the port while a victim write of its line still owes data
@@ -1234,8 +1240,19 @@ module llc_slice_tb;
   task automatic arm(int kind, int row, logic [255:0] flip);
     fault_kind = kind;
     fault_row = row;
+    fault_tag_rows = 64'h1 << row[5:0];
     fault_flip = flip;
     fault_double = double_fault(kind, flip);
+    fault_request = 1'b1;
+    @(posedge clk);
+  endtask
+
+  // one flip pattern in several tag rows at once
+  task automatic arm_tag_rows(logic [63:0] rows, logic [255:0] flip);
+    fault_kind = 3;
+    fault_tag_rows = rows;
+    fault_flip = flip;
+    fault_double = 1'b0;
     fault_request = 1'b1;
     @(posedge clk);
   endtask
@@ -2801,6 +2818,24 @@ module llc_slice_tb;
     return 1'b1;
   endfunction
 
+  // decimal tag rows separated by commas, one bit a row
+  function automatic bit parse_rows(string text, output logic [63:0] rows);
+    int start;
+    int row;
+    rows = '0;
+    start = 0;
+    for (int i = 0; i <= text.len(); i++) begin
+      if (i == text.len() || text.getc(i) == ",") begin
+        if (i == start || !parse_dec(text.substr(start, i - 1), row) || row >= SETS) begin
+          return 1'b0;
+        end
+        rows[row] = 1'b1;
+        start = i + 1;
+      end
+    end
+    return 1'b1;
+  endfunction
+
   function automatic int channel_of(string name);
     case (name)
       "txreq": return CH_REQ;
@@ -2824,6 +2859,7 @@ module llc_slice_tb;
   // memorder inorder|swap|random, mempool N (write buffers), memgrant inorder|reverse|random [DELAY]
   // crosspoint: credits CHANNEL N, creditdelay CHANNEL N, grantdelay N, with CHANNEL txreq|txdat|txrsp
   // resets and faults: warm_reset N, por_reset N, arm data|check|tag ROW MASKHEX, disarm
+  // (a tag fault may name several rows as ROW,ROW,..)
   task automatic case_command(string tokens [$], string where);
     int number;
     int other;
@@ -2945,8 +2981,10 @@ module llc_slice_tb;
         end
       end
       "arm": begin
-        if (count != 4 || (tokens[1] != "data" && tokens[1] != "check" && tokens[1] != "tag") || !parse_dec(tokens[2], number)) begin
-          case_error(where, "expected: arm data|check|tag ROW MASKHEX");
+        logic [63:0] rows;
+        if (count != 4 || (tokens[1] != "data" && tokens[1] != "check" && tokens[1] != "tag")
+            || (tokens[1] == "tag" ? !parse_rows(tokens[2], rows) : !parse_dec(tokens[2], number))) begin
+          case_error(where, "expected: arm data|check|tag ROW MASKHEX, or arm tag ROW,ROW,.. MASKHEX");
         end else begin
           flip = '0;
           for (int i = 0; i < tokens[3].len(); i++) begin
@@ -2966,7 +3004,11 @@ module llc_slice_tb;
               flip[i*4 +: 4] = nibble;
             end
           end
-          arm(tokens[1] == "data" ? 1 : (tokens[1] == "check" ? 2 : 3), number, flip);
+          if (tokens[1] == "tag") begin
+            arm_tag_rows(rows, flip);
+          end else begin
+            arm(tokens[1] == "data" ? 1 : 2, number, flip);
+          end
         end
       end
       "disarm": begin

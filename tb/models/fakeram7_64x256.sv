@@ -26,7 +26,7 @@ module fakeram7_64x256 (
       end else if (we_in) begin
         mem[addr_in] <= wd_in;
         rd_out <= mem[addr_in];
-      end else if (llc_fault_pkg::tag_armed && addr_in == llc_fault_pkg::tag_row) begin
+      end else if (llc_fault_pkg::tag_armed && llc_fault_pkg::tag_rows[addr_in]) begin
         rd_out <= mem[addr_in] ^ llc_fault_pkg::tag_flip;
       end else begin
         rd_out <= mem[addr_in];
