@@ -195,14 +195,24 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   its sign-off run in about 30, the slice to its first-pass route in about
   3 hours at 8 and 12 threads; the slice's sign-off run is the part that
   has not ended.
-- The bank's own mutant draw leaves three survivors that change the bank's
+- The bank's own mutant draw leaves four survivors. Three change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
-  the slice ports show. The fourth reloads the beat 0 slot of write-buffer
-  line 0 from the idle write-data register (`llc_bank_write_buffer.sv:78`). It
-  corrupts a line only if that line still waits in the FIFO when the next
-  line has arrived, which no run reached and which is not shown to be
-  impossible.
+  the slice ports show. The fourth (`write_beat` stuck at 1 in
+  `llc_bank_write_buffer.sv:78`) loads the beat 1 slot of write-buffer line 0
+  with beat 0 as well, and beat 1 overwrites it in the next cycle. Only a line
+  write reads the slot, at the earliest in the cycle after its beat 1 is
+  stored, and line 0 takes beats only while it is empty, because the top sends
+  a line write only with one of the bank's two write credits, which return as
+  lines leave. The mutant of the same line that reloads the beat 0 slot of
+  line 0 from the idle write-data register is caught by
+  `tests/cases/line_write_behind_scrubs.case`, so the draw's mutants run on
+  f8bc17a catches 28 of 30 and 18 of 20. In that case two reads that fail on
+  tag parity in two rows of bank 0 hold its commands while both rows are
+  scrubbed, so the first of two line writes still waits when the second is
+  in, and the line read back has zeros in beat 0. The case reaches that state
+  in one round at each of its two memory delays, so a change in the timing of
+  the bank or the crossbar can move it out of the case's range of idle steps.
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
 - Mutant survivors of the slice's draw at cda4839, none with an effect that
@@ -213,8 +223,13 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   generation with the entry's index is one that the entry awaits
   (configuration beats carry index 0). The buffer-live term of a writeback
   buffer's response (`llc_wb_buffers.sv:161`), a survivor of the draw at
-  5111f8e, was set aside by the tool's rule and redrawn since, so no test
-  catches it yet.
+  5111f8e that the tool has set aside since, changes no register, so no test
+  can catch it. The response feeds only the buffer's grant, which needs the
+  request sent, and its completion, which needs the grant. A buffer that is
+  not live has its request-sent and granted flags both clear after reset, or
+  both set after the completion that freed it, and an allocation clears both.
+  A stray response to it then meets neither condition, or sets a granted flag
+  that is already set and clears a live flag that is already clear.
 - `tests/cases/victim_retire_release.case` checks the exact cycle of a memory
   read, so a change to the release timing or the bench's delays moves it.
 - The message model runs three requests instead of four to stay within five
