@@ -335,6 +335,28 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 10 (router), 0 (deck, 54 of 270 windows), 1 short
      - 18,530 with macros
 
+   * - r20
+     - slice
+     - f7f7749, RTL of 5c65642
+     - GDS and whole sign-off, detailed route first pass only
+     - -242.1 (SS, sign-off)
+     - -66,170
+     - -57.4 (FF, sign-off)
+     - none (adjustment 0.0)
+     - 133,722 (router, first pass), 4,239 shorts
+     - 15,547 top cells and taps
+
+   * - r21
+     - slice
+     - dev flow of this record, RTL of 5c65642 (netlist of r20)
+     - detailed route first pass only
+     - -617.9 (global route)
+     - -310,318 (global route)
+     - -311.4 (SS, global route)
+     - 1,428 (M2 0.5, M3 0.3, M4 0.2, M5 to M7 0.1)
+     - DR_PENDING
+     - 219,639 with macros, clock stage
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
@@ -342,7 +364,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r11_slice_status_path.rst`` (runs r11 and r11b), ``r12_slice_issue_path.rst``
 (runs r12 and r12b), ``r13_bank_hold_tag.rst`` (runs r13a to r13e),
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
-``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``.
+``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
+``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
+``r21_slice_routability.rst`` (runs r21 and r21b).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

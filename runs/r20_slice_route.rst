@@ -183,13 +183,14 @@ Own checks on the final databases
   707.0 ps. The worst hold path at SS runs from bank 1's status output
   register, clocked at 635.1 ps, to the top's status register that
   captures it, clocked at 814.8 ps, a wider gap across the bank edge than
-  the flow's clock report gives; the difference is not explained yet. A
+  the flow's clock report gives (explained in runs/r20_flat_bank_edge.rst). A
   first flat run of this change left the clocks ideal, since the new
   reference skipped the call that propagates them; its figures were
-  discarded, and the script now stops on an ideal clock. The reader drops
-  the coupling capacitance that bank nets' entries give to bank port nodes
-  (14,944 warnings of one kind at SS), a weakness of the script that this
-  run showed.
+  discarded, and the script now stops on an ideal clock. The merged
+  parasitics named bank ports in other nets' couplings under the instance
+  rather than as its pins (14,944 warnings of one kind at SS); OpenSTA kept
+  those couplings on the nets' own nodes, so no capacitance was lost, and
+  the script now writes the pins and stops on any such warning.
 
 Sign-off
 --------

@@ -28,15 +28,17 @@ its whole sign-off run ends SIGNOFF OPEN (run r19): 23 groups pass, and what
 stays open is listed in `signoff/pending` with its figure (10 router markers
 and 1 short at one data macro corner, setup -7.4 ps and hold -1.7 ps on
 three endpoints, 9 clock pins at 63.9 ps against 60 ps at TT, 52 pins over
-the 100 ps transition). The slice (run r20), on a spine 8% taller and placed
-for routability, has no global-route overflow, but the spine's centre is
-still full on every layer up to M4, and the detailed router's first pass
-left 133,722 markers there (r17: 167,520). It is filled, extracted (setup
--242.1 ps at SS and hold -57.4 ps at FF in the flow's own timing) and
-streamed out with its banks, and its whole sign-off run had not ended when
-this README was written (see Open). RTL freeze is
-declared at 5c65642 (below). The figures come from the commits and runs
-that each row names, all of them reachable from the commit of this README.
+the 100 ps transition). The slice of run r20 is routed to GDS on the
+detailed router's first pass only, with 133,722 markers in the spine's
+centre, and its whole sign-off run (run r20) reports on every group: it
+fails, with its misses listed in `signoff/pending` (routing, LVS shorts,
+DRC, electrical, slack, IR drop at the bumps, size, and the bank LEF that
+r20 was placed on). Run r21 spread the top's logic for the detailed
+router's capacity and took the router's first pass from 133,722 to
+DR_R21 markers (runs/r21_slice_routability.rst); the slice still does not
+route. RTL freeze is declared at 5c65642 (below). The figures come from the
+commits and runs that each row names, all of them reachable from the commit
+of this README.
 
 ## Targets and results
 
@@ -50,7 +52,7 @@ and power rest on the macros' typical-only views and are estimates.
 | first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, cda4839 |
 | line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, aa994bc |
 | mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, cda4839 |
-| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 27 of 30, 18 of 20 | `make bench-bank`, cda4839 |
+| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 28 of 30, 18 of 20 | mutants run of the bank draw, f8bc17a |
 | protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r15, f07f4e1 |
 | top cells, synthesized, without buffers and ties | at most 51,000 (planned 34,000) | 60,935 at 8 entries (fails) | run r12b, 9a0c8f0 |
@@ -60,8 +62,10 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -43.9 ps / -5.7 ns, hold +9.8 ps with 3,020 hold buffers, bank edge skew +1.8 to +12.7 ps (FF +18.4 to +23.7 ps), placement parasitics (r17: -84.4 ps, 5,298 hold buffers) | run r20, f7f7749 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -250.8 ps at SS, hold -56.0 ps at FF on 489 endpoints, global-route parasitics; the spine's centre full on every layer up to M4 | run r20, f7f7749 |
 | slice detailed route | no violation | 133,722 markers after the first pass only (r17: 167,520), 96% of those listed in the spine's centre | run r20, f7f7749 |
-| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -242.1 ps / -66.8 ns, hold -38.9 ps / -2.4 ns, ports referred to the top's registers (r17, referred to all registers: setup -357.4 ps, hold -103.9 ps); `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns, from a miss-status line buffer to the crossbar's write data as in the flow's own timing (r17: -88.1 ps); `scan_shift`: setup met, hold -38.9 ps at SS and -44.7 ps at FF | `make flat-timing`, runs r20 and r19 |
-| slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF (r17: 80 to 119 ps early at SS) | run r20, f7f7749 |
+| slice spread for the router's capacity | | placed setup -2.3 ps, hold +16.5 ps; clock stage setup -65.0 ps, hold +23.6 ps; global route at adjustments of 0.5 (M2) to 0.1 (M5 to M7): overflow 1,428, setup -617.9 ps and hold -311.4 ps at SS with the top's clock nets detoured; detailed router's first pass DR_R21 markers | run r21, FLOW_R21 |
+| slice static IR drop at the bumps | at most 2% | VDD 7.34% (51.4 mV at bank 0's supply pins), VSS 31.1% (217 mV in one row at the spine's north edge) | sign-off run of r20 |
+| slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -242.1 ps / -66.8 ns, hold -38.9 ps / -2.4 ns, ports referred to the top's registers (r17, referred to all registers: setup -357.4 ps, hold -103.9 ps); `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns, from a miss-status line buffer to the crossbar's write data as in the flow's own timing (r17: -88.1 ps); `scan_shift`: setup met, hold -38.9 ps at SS and -44.7 ps at FF, and fails since 34,600 of 51,042 registers get no clock arrival behind clock gates whose SE pin the mode holds at 1 | `make flat-timing`, runs r20 and r19, runs/r20_flat_bank_edge.rst |
+| slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
 | bank clock, SS, final | macros about 100 ps ahead | flip-flops 276.7 to 376.9 ps, macros 108.1 ps ahead (62.5 ps at FF) | run r19, 04bb77b |
 | bank final timing, sign-off | setup and hold met | setup -7.4 ps at SS (2 endpoints, tag macro to check-bit macro), hold -1.7 ps at FF (1 scan shift endpoint); r15: -1.1 and -0.9 ps | run r19, 04bb77b |
 | bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +30.2 ps over 1,527 pins, an estimate (r15: +20.6 ps) | `make macro-hold`, run r19 |
@@ -121,41 +125,50 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 ## Open
 
-- The slice's route (run r20) is a first pass of the detailed router only,
-  with 133,722 markers, nearly all in the spine's centre. The taller spine
-  (122.6 um against 113) and routability-driven placement took the first
-  pass from 167,520 markers (r17) to that, but the centre is still full on
-  every layer up to M4: a second pass was still at 10% after 5 minutes, and
-  a trial global route that reserved part of M2 to M4 for pin access
-  overflowed (run r20). The centre needs fewer wires or more room: the
-  mesh port registers and their M7 landings in one band under the north
-  row's inner banks, the 600 feedthrough registers in one column at the
-  die's centre line, and the crossbar between them. More passes of the
-  router on this placement will not clear it.
-- The slice's whole sign-off run has not finished on any route. At the
-  slice its DRC group draws 614 windows of 10 um, and in run r17 it drew
-  about 80 an hour at 12 jobs, which is longer than the rest of a session
-  once the slice is routed. Run r20's whole run started at 14:25 at 14 jobs.
-  An hour in, it had passed lock, design, structure, equiv, bench,
-  coverage, crossings, rtl and mutants, left size open (60,935 cells),
-  and failed gatesim only on its pending row from r17 (all 24 netlist runs
-  pass, and the row is removed since). Later, placement, power, parasitics,
-  corners and grid passed; LVS found 4,239 shorts on the first-pass route
-  (VDD to VSS among them); DRC failed on 20 rules in the spine's centre
-  after 637 windows; electrical found 2,801 pins over 100 ps at SS; slack
-  read setup -242.1 ps at SS and hold -57.4 ps at FF. Its routing, clock,
-  IR and exception groups had not reported after two and a half hours, so
-  the run has no verdict on record.
+- The slice does not route. Run r20's route is a first pass of the
+  detailed router only, with 133,722 markers, nearly all in the spine's
+  centre, where its global route (at adjustment 0.0, every track usable)
+  had put almost every wire on M2 to M4 and reported no overflow. Run r21
+  spread the mesh and feedthrough pins and placed and routed globally
+  against the capacity that pin access leaves (adjustments of 0.5 on M2 to
+  0.1 on M5 to M7). Its global route overflowed (1,428 over the middle 320
+  um of the spine, every layer) and detoured the top's clock nets, so its
+  timing is not meaningful, but the router's first pass left DR_R21
+  markers. The centre still needs the top's logic spread over more of the
+  spine's width than the routability loop gives, or fewer wires (the top
+  is 60,935 cells against 34,000 planned), and the clock tree's nets need
+  priority in the global route (runs/r21_slice_routability.rst).
+- The slice's whole sign-off run of r20 (14 jobs at first, then 11, about
+  VERDICT_HOURS hours) ends VERDICT_LINE. Passed: lock, design, structure,
+  bench, equiv, coverage, placement, gatesim (24 of 24 netlist runs),
+  mutants, rtl, grid, parasitics, corners, power (estimate) and crossings.
+  Open with their figures in `signoff/pending`: size, LVS (4,239 shorts,
+  VDD to VSS among them), electrical (2,801 pins over 100 ps at SS), slack
+  (setup -242.1 ps, hold -57.4 ps), DRC (20 rules in the spine's centre on
+  637 of 3,182 windows), ROUTING_LINE. Two groups failed on items that no
+  row covered when it ran, and have rows now: `macros`, since r20 was placed
+  on the bank's clock-stage LEF (obstructions 0.108 um lower on seven
+  layers than the final LEF's), and `ir`, the first static drop of the
+  slice's grid against its bump sources: 7.34% on VDD at the banks' supply
+  pins (every bank 4.6 to 7.3%) and 31.1% on VSS in one row at the spine's
+  north edge near x 281 um, against 2%. The grid feeds the banks through
+  too little metal from the bumps, and that row's rail is fed from far
+  away; neither is analysed further yet.
 - The slice's clock trunk is estimated on M6 since run r20 (r17's M5
   estimate left the banks' clock pins 80 to 119 ps early once extracted).
-  At global route the bank edge skew was -9.0 to +12.0 ps at SS and +1.7 to
-  +32.7 ps at FF, and once extracted the banks' clock pins arrive 13.8 to
-  43.0 ps early against the top's registers at SS and -21.4 to +18.3 ps at
-  FF, all by the flow's own clock report. Flat timing (`make flat-timing`)
-  on the sign-off parasitics reads more: its worst hold path at SS runs
-  from a bank's status output register, clocked at 635.1 ps, to the top's
-  register that captures it, clocked at 814.8 ps. The two readings of the
-  bank edge differ, and the difference is not explained yet.
+  In runs up to r20 the trunk and the clock report took a bank's insertion
+  from its view's `max_clock_tree_path` (330.0 ps at SS), which is the
+  latency of the bank's latest flip-flop without derates. Flat timing
+  showed the bank's flip-flops clocked 274.1 ps after the pin on average
+  with the late derate, so the banks' registers ran 69 to 99 ps early
+  against the top's registers beside them at SS (26 to 66 ps at FF), where
+  the report had 13.8 to 43.0 ps; the worst flat hold path at SS, from bank
+  1's status output register to the top's register that captures it,
+  splits its 179.7 ps clock gap into those parts and the 5% derate
+  (runs/r20_flat_bank_edge.rst). The bank's abstract stage now writes the
+  mean late latency of its flip-flops beside each view (273.7 ps at SS,
+  176.1 ps at FF on r19's final database), and the trunk and report take
+  that. Only a clock stage of run r21 has been built on it so far.
 - The slice's global-route figures (run r20): setup -250.8 ps at SS and
   hold -56.0 ps at FF on 489 endpoints (139 of them scan inputs), with
   repair on placement parasitics ahead of the global route, since repair on
@@ -190,11 +203,14 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   r06.
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
-- `make signoff` has never run to its end in one go. Its parts ran in
-  runs r19 and r20: the bank from the RTL to its views in 56 minutes and
-  its sign-off run in about 30, the slice to its first-pass route in about
-  3 hours at 8 and 12 threads; the slice's sign-off run is the part that
-  has not ended.
+- `make signoff` has never run to its end in one go, which takes longer
+  than a session here. Its parts ran in runs r19 and r20: the bank from the
+  RTL to its views in 56 minutes and its sign-off run in about 30, the
+  slice to its first-pass route in about 3 hours at 8 and 12 threads, and
+  the slice's sign-off run in about VERDICT_HOURS hours at 11 to 14 jobs,
+  about 9 hours in all. The committed slice flow asks the router for up to
+  16 passes, which do not end on this placement; r20 and r21 ran its first
+  pass alone (`ROUTE_ITERATIONS=0`).
 - The bank's own mutant draw leaves four survivors. Three change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -237,8 +253,8 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 - Synthesis moves the zero-wire slack of unchanged paths by 45 to 80 ps from
   one netlist to the next (runs r08 and r12), since the mapper is given no
   delay target.
-- Not yet done: a converged route of the slice, the end of its sign-off run,
-  IR drop at the bumps, the B0 ECO.
+- Not yet done: a converged route of the slice, IR drop within 2% at the
+  bumps, the B0 ECO.
 
 ## Building
 
