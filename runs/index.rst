@@ -348,13 +348,13 @@ before the clock tree. Overflow is the global router's, where it was run.
 
    * - r21
      - slice
-     - dev flow of this record, RTL of 5c65642 (netlist of r20)
+     - 061e6b9, RTL of 5c65642 (netlist of r20)
      - detailed route first pass only
      - -617.9 (global route)
      - -310,318 (global route)
      - -311.4 (SS, global route)
      - 1,428 (M2 0.5, M3 0.3, M4 0.2, M5 to M7 0.1)
-     - DR_PENDING
+     - 30,604 (router, 80% of the first pass; r20: 100,841 there)
      - 219,639 with macros, clock stage
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,

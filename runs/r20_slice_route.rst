@@ -249,5 +249,38 @@ among them. Two hours in, the run had reported::
 - power passes (the banks counted at their own run's 73.5 mW each), and the
   grid check passes on both supplies.
 
-The routing, clock, IR and exception groups had not reported when this
-record was written, and the run's verdict is not on record.
+That run ended with its session. A second whole run on the same databases
+(``make signoff-slice SIGNOFF_JOBS=11 SIGNOFF_RECORD=--record``, beside
+the placement and routes of run r21) gave the same figures for every group
+above, gatesim and mutants passing, and reported the rest after 5.4 hours::
+
+   FAIL  macros       6 of 7 items passed, 7697 s
+           fail lef/llc_bank: 7 differences from the LEF that the layout was made with: the obstructions on LVTN, the obstructions on LVTP, the obstructions on M1, ...
+   FAIL  ir           0 of 2 items passed, 13156 s
+           fail drop/VSS: 31.061 % (at most 2), 217 mV at wire120992 (281.178, 270)
+           fail drop/VDD: 7.3449 % (at most 2), 51.4 mV at u_bank0 (89.27, 299.479)
+   PASS  exceptions   3 of 3 items passed, 16207 s
+   FAIL  clocks       5 of 10 items passed, 16210 s
+           fail port_skew/func/SS/mesh_clk: 0.10634 ns (at most 0.05555), rxdat_flit[8]$_DFF_P_/CLK at 0.8649, mean 0.7586; 115 of 1295 port registers over
+           fail slew/func/TT: 168 ps (at most 60), u_mshr.g_entry[6].storage[129]$_DFF_P_/CLK; 3018 of 12938 pins over
+   PASS  constrained  19 of 19 items passed, 16210 s
+   PASS  sdc          22 of 22 items passed, 16215 s
+   OPEN  routing      4 of 43 items passed, 19454 s
+   SIGNOFF FAIL llc_slice (not signed off): 19 passed; failed: macros, ir, clocks; open: size, routing, drc, lvs, slack, electrical, levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+- macros: the slice was placed on the bank's clock-stage LEF (above), whose
+  obstructions on seven layers differ from the final LEF's.
+- ir: the first static drop of the slice's grid against its 176 VDD and
+  168 VSS bump points. VDD drops 4.5 to 7.3% at the eight banks' supply
+  pins and VSS 31.1% in one row of the top at the spine's north edge near
+  x 281 um (65,706 VSS nodes over 2%, average 5.2 mV); the limit is 2%.
+  The causes have not been analysed.
+- clocks: port skew 106.3 ps at SS against 55.6 ps on 115 of the 1,295
+  port registers, and clock pin transitions of 168 ps at TT against 60 ps
+  on 3,018 of the top's 12,938 registers, behind tree nets routed through
+  the spine's crowded centre.
+- routing: 39 of 43 rule items fail, 106,042 entries in the check's list
+  of violations, the same region as the router's markers.
+
+The three failed groups had no pending row when the run started; each has
+one now with the figures above.

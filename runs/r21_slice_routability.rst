@@ -132,16 +132,21 @@ Detailed route
 
 The detailed router's first pass was run alone on the saved global route
 (``ROUTE_ITERATIONS=0``, 8 threads). The first attempt was stopped at 80%
-of the pass by the memory guard that kept the slice's sign-off run alive
-beside it. Against r20's first pass at the same points::
+of the pass, after 39 minutes at 13.9 GB, by the memory guard that kept the
+slice's sign-off run alive beside it; a second attempt repeated the same
+counts and was stopped at 20% to free the machine for other runs, so the
+pass has no end count. Against r20's first pass at the same points::
 
    pass 0     r20        r21
    20%       34,980     10,948
    50%       71,686     22,381
    80%      100,841     30,604
-   100%     125,454     DR_FULL
+   100%     125,454     not reached
 
-DR_END
+The router processes the die in the same order in both runs, so the counts
+at equal points compare the same regions: r21 leaves about a third of
+r20's markers there. The pass was not finished, so its markers were not
+listed by layer or place, and no later pass was run.
 
 Findings
 --------

@@ -23,22 +23,23 @@ pins on the west and east edges.
 
 The state of the work: both levels are synthesized at full size at 1.111 ns
 with stitched scan chains, and were built again from an empty build folder
-with the committed flow (runs r19 and r20). The bank is routed to GDS, and
-its whole sign-off run ends SIGNOFF OPEN (run r19): 23 groups pass, and what
-stays open is listed in `signoff/pending` with its figure (10 router markers
-and 1 short at one data macro corner, setup -7.4 ps and hold -1.7 ps on
-three endpoints, 9 clock pins at 63.9 ps against 60 ps at TT, 52 pins over
-the 100 ps transition). The slice of run r20 is routed to GDS on the
-detailed router's first pass only, with 133,722 markers in the spine's
-centre, and its whole sign-off run (run r20) reports on every group: it
-fails, with its misses listed in `signoff/pending` (routing, LVS shorts,
-DRC, electrical, slack, IR drop at the bumps, size, and the bank LEF that
-r20 was placed on). Run r21 spread the top's logic for the detailed
-router's capacity and took the router's first pass from 133,722 to
-DR_R21 markers (runs/r21_slice_routability.rst); the slice still does not
-route. RTL freeze is declared at 5c65642 (below). The figures come from the
-commits and runs that each row names, all of them reachable from the commit
-of this README.
+(runs r19 and r20, with the flows of 04bb77b and f7f7749). The bank is
+routed to GDS, and its whole sign-off run ends SIGNOFF OPEN (run r19): 23
+groups pass, and what stays open is listed in `signoff/pending` with its
+figure (10 router markers and 1 short at one data macro corner, setup -7.4
+ps and hold -1.7 ps on three endpoints, 9 clock pins at 63.9 ps against 60
+ps at TT, 52 pins over the 100 ps transition). The slice of run r20 is
+routed to GDS on the detailed router's first pass only, with 133,722 markers
+in the spine's centre, and its whole sign-off run reported on every group
+and ended SIGNOFF FAIL; each of its misses now stands in `signoff/pending`
+with its figure (size, routing, LVS shorts, DRC, electrical, slack, clocks,
+IR drop at the bumps, and the bank LEF that r20 was placed on). Run r21
+spread the top's logic for the detailed router's capacity, and at equal
+points of the router's first pass it left about a third of r20's markers
+(30,604 against 100,841 at 80%; runs/r21_slice_routability.rst), but its
+global route overflowed and the slice still does not route. RTL freeze is
+declared at 5c65642 (below). The figures come from the commits and runs that
+each row names, all of them reachable from the commit of this README.
 
 ## Targets and results
 
@@ -62,7 +63,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice after its clock tree on the routed bank's views, SS | | setup -43.9 ps / -5.7 ns, hold +9.8 ps with 3,020 hold buffers, bank edge skew +1.8 to +12.7 ps (FF +18.4 to +23.7 ps), placement parasitics (r17: -84.4 ps, 5,298 hold buffers) | run r20, f7f7749 |
 | slice global route | no overflow | none (r14: 2,443 gcells), setup -250.8 ps at SS, hold -56.0 ps at FF on 489 endpoints, global-route parasitics; the spine's centre full on every layer up to M4 | run r20, f7f7749 |
 | slice detailed route | no violation | 133,722 markers after the first pass only (r17: 167,520), 96% of those listed in the spine's centre | run r20, f7f7749 |
-| slice spread for the router's capacity | | placed setup -2.3 ps, hold +16.5 ps; clock stage setup -65.0 ps, hold +23.6 ps; global route at adjustments of 0.5 (M2) to 0.1 (M5 to M7): overflow 1,428, setup -617.9 ps and hold -311.4 ps at SS with the top's clock nets detoured; detailed router's first pass DR_R21 markers | run r21, FLOW_R21 |
+| slice spread for the router's capacity | | placed setup -2.3 ps, hold +16.5 ps; clock stage setup -65.0 ps, hold +23.6 ps; global route at adjustments of 0.5 (M2) to 0.1 (M5 to M7): overflow 1,428, setup -617.9 ps and hold -311.4 ps at SS with the top's clock nets detoured; detailed router's first pass 30,604 markers at 80% of the pass, against r20's 100,841 at the same point (133,722 at its end) | run r21, flow of 061e6b9 |
 | slice static IR drop at the bumps | at most 2% | VDD 7.34% (51.4 mV at bank 0's supply pins), VSS 31.1% (217 mV in one row at the spine's north edge) | sign-off run of r20 |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | `func` SS: setup -242.1 ps / -66.8 ns, hold -38.9 ps / -2.4 ns, ports referred to the top's registers (r17, referred to all registers: setup -357.4 ps, hold -103.9 ps); `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns, from a miss-status line buffer to the crossbar's write data as in the flow's own timing (r17: -88.1 ps); `scan_shift`: setup met, hold -38.9 ps at SS and -44.7 ps at FF, and fails since 34,600 of 51,042 registers get no clock arrival behind clock gates whose SE pin the mode holds at 1 | `make flat-timing`, runs r20 and r19, runs/r20_flat_bank_edge.rst |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
@@ -74,7 +75,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 52 pins over at SS, worst 159.7 ps at a placement buffer's input (r15: 293, worst 238 ps) | run r19, 04bb77b |
 | bank static IR drop, power | | IR drop 0.46% (3.2 mV) with ideal supplies at the M5 pins; power 73.5 mW (67.1 mW in the macros), estimates | run r19, 04bb77b |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 23 groups passed; open: routing, lvs, slack, clocks, electrical (each in `signoff/pending` with its figure) | run r19, 04bb77b |
-| slice sign-off verdict | SIGNOFF PASS | not finished: of run r20's whole run, lock, design, structure, equiv, bench, coverage, crossings, rtl, mutants, placement, power, parasitics, corners and grid passed; size open (60,935 cells); gatesim failed only on its stale pending row (24 of 24 netlist runs pass); LVS 4,239 shorts; DRC 20 rules in the spine's centre; electrical 2,801 pins over at SS; slack setup -242.1 ps, hold -57.4 ps; routing, clocks, IR and exceptions not reported (r17's run ended with its session likewise) | run r20, f7f7749 |
+| slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
@@ -133,27 +134,32 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   against the capacity that pin access leaves (adjustments of 0.5 on M2 to
   0.1 on M5 to M7). Its global route overflowed (1,428 over the middle 320
   um of the spine, every layer) and detoured the top's clock nets, so its
-  timing is not meaningful, but the router's first pass left DR_R21
-  markers. The centre still needs the top's logic spread over more of the
+  timing is not meaningful, but at 80% of the router's first pass it
+  had left 30,604 markers where r20 had left 100,841. The centre still needs the top's logic spread over more of the
   spine's width than the routability loop gives, or fewer wires (the top
   is 60,935 cells against 34,000 planned), and the clock tree's nets need
   priority in the global route (runs/r21_slice_routability.rst).
-- The slice's whole sign-off run of r20 (14 jobs at first, then 11, about
-  VERDICT_HOURS hours) ends VERDICT_LINE. Passed: lock, design, structure,
-  bench, equiv, coverage, placement, gatesim (24 of 24 netlist runs),
-  mutants, rtl, grid, parasitics, corners, power (estimate) and crossings.
-  Open with their figures in `signoff/pending`: size, LVS (4,239 shorts,
-  VDD to VSS among them), electrical (2,801 pins over 100 ps at SS), slack
-  (setup -242.1 ps, hold -57.4 ps), DRC (20 rules in the spine's centre on
-  637 of 3,182 windows), ROUTING_LINE. Two groups failed on items that no
-  row covered when it ran, and have rows now: `macros`, since r20 was placed
-  on the bank's clock-stage LEF (obstructions 0.108 um lower on seven
-  layers than the final LEF's), and `ir`, the first static drop of the
-  slice's grid against its bump sources: 7.34% on VDD at the banks' supply
-  pins (every bank 4.6 to 7.3%) and 31.1% on VSS in one row at the spine's
-  north edge near x 281 um, against 2%. The grid feeds the banks through
-  too little metal from the bumps, and that row's rail is fed from far
-  away; neither is analysed further yet.
+- The slice's whole sign-off run of r20 (`make signoff-slice`, 11 jobs, 5.4
+  hours beside other runs) ended SIGNOFF FAIL, 19 groups passed, failed:
+  macros, ir and clocks, open: size, routing, drc, lvs, slack, electrical
+  and levels. Passed: lock, design, structure, bench, equiv, coverage,
+  placement, gatesim (24 of 24 netlist runs), mutants, rtl, grid,
+  parasitics, corners, power (estimate), crossings, exceptions, constrained
+  and sdc, and the three bench goals. Open with their rows: size, LVS (4,239
+  shorts, VDD to VSS among them), electrical (2,801 pins over 100 ps at SS),
+  slack (setup -242.1 ps, hold -57.4 ps), DRC (20 rules in the spine's
+  centre on 637 of 3,182 windows) and routing (39 of its 43 rule items,
+  106,042 entries in its list of violations). Three groups failed on items
+  that no row covered when it ran, and have rows now. `macros` found that
+  r20 was placed on the bank's clock-stage LEF, whose obstructions on seven
+  layers end 0.108 um lower than the final LEF's. `clocks` found port skew
+  of 106.3 ps at SS against 55.6 ps on 115 of the 1,295 port registers, and
+  clock pin transitions of 168 ps at TT against 60 ps on 3,018 of the top's
+  12,938 registers, where the tree's nets run through the spine's crowded
+  centre. `ir` gave the first static drop of the slice's grid against its
+  bump sources: 7.34% on VDD at the banks' supply pins (every bank 4.5 to
+  7.3%) and 31.1% on VSS in one row at the spine's north edge near x 281 um,
+  against 2%. The causes have not been analysed yet.
 - The slice's clock trunk is estimated on M6 since run r20 (r17's M5
   estimate left the banks' clock pins 80 to 119 ps early once extracted).
   In runs up to r20 the trunk and the clock report took a bank's insertion
@@ -207,7 +213,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   than a session here. Its parts ran in runs r19 and r20: the bank from the
   RTL to its views in 56 minutes and its sign-off run in about 30, the
   slice to its first-pass route in about 3 hours at 8 and 12 threads, and
-  the slice's sign-off run in about VERDICT_HOURS hours at 11 to 14 jobs,
+  the slice's sign-off run in 5.4 hours at 11 jobs beside other runs,
   about 9 hours in all. The committed slice flow asks the router for up to
   16 passes, which do not end on this placement; r20 and r21 ran its first
   pass alone (`ROUTE_ITERATIONS=0`).
