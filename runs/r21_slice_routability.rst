@@ -118,6 +118,11 @@ in 20 rounds (81 minutes at 4 threads)::
    slack FF: setup -111.8 ps, hold -280.1 ps, hold total -275947.1 ps
    tns max -310318.2
 
+.. image:: r21_slice_congestion.png
+
+The map's colours count against the held-back capacity, so they do not
+compare one for one with r20's map.
+
 The wires moved up: M5 to M7 now carry 1.53 million units of demand
 against 0.63 million in r20, and the total wire length is 2.85 million um
 (r20: 2.29 million). The congestion map shows the spine full over the
