@@ -126,19 +126,22 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 ## Open
 
-- The slice does not route. Run r20's route is a first pass of the
-  detailed router only, with 133,722 markers, nearly all in the spine's
-  centre, where its global route (at adjustment 0.0, every track usable)
-  had put almost every wire on M2 to M4 and reported no overflow. Run r21
-  spread the mesh and feedthrough pins and placed and routed globally
-  against the capacity that pin access leaves (adjustments of 0.5 on M2 to
-  0.1 on M5 to M7). Its global route overflowed (1,428 over the middle 320
-  um of the spine, every layer) and detoured the top's clock nets, so its
-  timing is not meaningful, but at 80% of the router's first pass it
-  had left 30,604 markers where r20 had left 100,841. The centre still needs the top's logic spread over more of the
-  spine's width than the routability loop gives, or fewer wires (the top
-  is 60,935 cells against 34,000 planned), and the clock tree's nets need
-  priority in the global route (runs/r21_slice_routability.rst).
+- The slice does not route. Run r20's route is a first pass of the detailed
+  router only, with 133,722 markers, nearly all in the spine's centre, where
+  its global route (at adjustment 0.0, every track usable) had put almost
+  every wire on M2 to M4 and reported no overflow. Run r21 spread the mesh
+  and feedthrough pins and placed and routed globally against the capacity
+  that pin access leaves (adjustments of 0.5 on M2 to 0.1 on M5 to M7). Its
+  global route overflowed (1,428 over the middle 320 um of the spine, every
+  layer) and detoured the top's clock nets, so its timing is not meaningful,
+  but at 80% of the router's first pass it had left 30,604 markers where r20
+  had left 100,841. The centre still needs the top's logic spread over more
+  of the spine's width than the routability loop gives, or fewer wires (the
+  top is 60,935 cells against 34,000 planned), and the clock tree's nets
+  need priority in the global route (runs/r21_slice_routability.rst). The
+  committed slice flow carries r21's pin steps and adjustments, and the
+  bank's insertion from the mean flip-flop latency (its clock stage r21b,
+  not routed).
 - The slice's whole sign-off run of r20 (`make signoff-slice`, 11 jobs, 5.4
   hours beside other runs) ended SIGNOFF FAIL, 19 groups passed, failed:
   macros, ir and clocks, open: size, routing, drc, lvs, slack, electrical
