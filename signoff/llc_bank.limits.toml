@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 48000
 
 [limits]
-ir_drop_pct = 1.0
+ir_drop_pct = 0.7
 
 [timing]
 max_slew_ns = 0.100

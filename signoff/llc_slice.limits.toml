@@ -1,9 +1,9 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 122000
 
 [limits]
-ir_drop_pct = 2.0
+ir_drop_pct = 2.3
 
 [timing]
 max_slew_ns = 0.100
@@ -51,3 +51,7 @@ min = 90
 [[goal]]
 figure = "bench_dat_in_rate_pct"
 min = 90
+
+[[goal]]
+figure = "die_area_um2"
+max = 314200
