@@ -334,6 +334,24 @@ Ordering and collisions
    * - a stale reset generation
      - An rxdat or rxrsp transfer (fill beat, grant or completion) whose ``gen`` differs from the current generation is credited and dropped.
 
+Wait for a miss-status entry
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reservation moves to the oldest request turned away in the cycle after its
+turn-away. Only in that cycle can another status take an entry that frees, so
+from the second cycle after the turn-away the request is not turned away again
+while no older request is. The first entry that frees is kept for it, and it
+takes that entry at its retry unless the retry hits or merges.
+
+With its bank otherwise idle, no older request ready to issue and a txreq
+credit held, the retry issues in the cycle after that entry retires and then
+takes the path of a first lookup, so a read's memory read leaves the slice 8
+cycles after the retry issues, 9 cycles after the retire. The entry of a read
+miss with one requester retires 3 cycles before beat 1 of that requester's
+answer is at the port. The memory read of a read that holds the reservation
+therefore comes at most 6 cycles after the last beat of the answer that frees
+its entry.
+
 Latency
 ~~~~~~~
 

@@ -192,8 +192,11 @@ package llc_mem_agent_pkg;
         end else begin
           fail($sformatf("memory read of %h with no read of the line open", flit.la));
         end
-      end else if (matched.expect_fail) begin
-        fail($sformatf("memory read of %h for a read whose tag row fails", flit.la));
+      end else begin
+        matched.memrd_cycle = cycle;
+        if (matched.expect_fail) begin
+          fail($sformatf("memory read of %h for a read whose tag row fails", flit.la));
+        end
       end
       entry_busy[flit.stxn.index] = 1'b1;
       read_log.push_back(flit.la);

@@ -27,6 +27,11 @@ module llc_slice_tb;
   localparam int STARVE_MEMORY_CYCLES = 120;
   localparam int STARVE_STREAM_CYCLES = 4000;
   localparam int STARVE_SLACK_CYCLES = 300;
+  localparam int RESERVE_MEMORY_CYCLES = 200;
+  localparam int RESERVE_SPACING_CYCLES = 20;
+  localparam int RESERVE_BURST = 6;
+  localparam int RESERVE_RETRY_CYCLES = 6;
+  localparam int RESERVE_LIMIT_CYCLES = 2000;
 
   // slice ports
   logic clk;
@@ -695,6 +700,9 @@ module llc_slice_tb;
       fail($sformatf("beat %0d with last %0d: %s", flit.beat, flit.last, r.text()));
     end
     r.got_beat[flit.beat] = 1'b1;
+    if (flit.beat == 1'b1) begin
+      r.last_beat_cycle = cycle;
+    end
     expected = r.data[flit.beat*BEAT_WIDTH +: BEAT_WIDTH];
 
     // a read that misses in a tag row whose parity fails is answered as failed
@@ -2535,6 +2543,69 @@ module llc_slice_tb;
     end
   endtask
 
+  // the oldest read turned away takes the first entry that frees, whatever younger lookups
+  // are in flight then. Eight misses fill the table 20 cycles apart, so that their entries
+  // free one at a time a memory latency later, and the older read finds the table full.
+  // A burst of younger misses in banks 5 and 6 reaches the port just ahead of each of the
+  // first three frees. The older read's memory read must follow the last beat of the first
+  // answer that frees an entry by RESERVE_RETRY_CYCLES at most
+  task automatic reservation_wait_case();
+    llc_request held [8];
+    llc_request oldest;
+    llc_request younger [$];
+    longint unsigned start;
+    longint unsigned first_free;
+    int step;
+    int since;
+    int wait_cycles;
+    mem.delay = RESERVE_MEMORY_CYCLES;
+    oldest = null;
+    start = cycle;
+    while ((oldest == null || oldest.memrd_cycle == 0) && cycle < start + RESERVE_LIMIT_CYCLES) begin
+      step = int'(cycle - start);
+      if (step < 8 * RESERVE_SPACING_CYCLES && step % RESERVE_SPACING_CYCLES == 0) begin
+        held[step / RESERVE_SPACING_CYCLES] = push(REQ_READ, 60 + step / RESERVE_SPACING_CYCLES,
+          line(step / RESERVE_SPACING_CYCLES, 44 + step / RESERVE_SPACING_CYCLES, 4200 + step / RESERVE_SPACING_CYCLES), 0);
+      end
+      if (step == 8 * RESERVE_SPACING_CYCLES) begin
+        oldest = push(REQ_READ, 70, line(3, 56, 4210), 0);
+      end
+      for (int k = 0; k < 3; k++) begin
+        if (held[k] != null && held[k].memrd_cycle != 0) begin
+          since = int'(cycle - held[k].memrd_cycle);
+          if (since >= RESERVE_MEMORY_CYCLES - 2 && since < RESERVE_MEMORY_CYCLES - 2 + RESERVE_BURST) begin
+            younger.push_back(push(REQ_READ, 71 + younger.size(),
+              line(5 + k % 2, 20 + younger.size(), 4220 + younger.size()), 0));
+          end
+        end
+      end
+      @(posedge clk);
+    end
+
+    first_free = 0;
+    foreach (held[i]) begin
+      if (held[i].last_beat_cycle != 0 && (first_free == 0 || held[i].last_beat_cycle < first_free)) begin
+        first_free = held[i].last_beat_cycle;
+      end
+    end
+    if (oldest.memrd_cycle == 0 || first_free == 0) begin
+      fail($sformatf("reservation wait: no memory read of the older read within %0d cycles", RESERVE_LIMIT_CYCLES));
+    end else if (oldest.memrd_cycle < first_free) begin
+      fail("reservation wait: the older read found an entry free, so the table was never full");
+    end else begin
+      wait_cycles = int'(oldest.memrd_cycle - first_free);
+      $display("FIGURE reservation_wait_cycles %0d", wait_cycles);
+      $display("older read turned away at a full table: memory read %0d cycles after the last beat of the first answer that freed an entry, with %0d younger misses sent around the frees",
+               wait_cycles, younger.size());
+      if (wait_cycles > RESERVE_RETRY_CYCLES) begin
+        fail($sformatf("reservation wait: the older read's memory read came %0d cycles after the first entry freed, more than %0d",
+                       wait_cycles, RESERVE_RETRY_CYCLES));
+      end
+    end
+    drain();
+    mem.delay = 4;
+  endtask
+
   // hit latency
   task automatic run_latency();
     llc_request r;
@@ -2575,6 +2646,7 @@ module llc_slice_tb;
     drain();
     starvation_case();
     reservation_case();
+    reservation_wait_case();
     finish_run();
   endtask
 

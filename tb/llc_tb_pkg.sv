@@ -232,6 +232,7 @@ package llc_tb_pkg;
     bit may_alloc;
     bit merge_possible;
     bit memrd_matched;
+    longint unsigned memrd_cycle;
     bit resolved;
     bit err_possible;
     bit expect_err;
@@ -251,6 +252,7 @@ package llc_tb_pkg;
     int beats_queued;
     int beats_sent;
     longint unsigned first_beat_cycle;
+    longint unsigned last_beat_cycle;
 
     function new(req_op_e op, la_t la, int part, int src);
       this.op = op;
@@ -271,6 +273,7 @@ package llc_tb_pkg;
       this.may_alloc = 1'b0;
       this.merge_possible = 1'b0;
       this.memrd_matched = 1'b0;
+      this.memrd_cycle = 0;
       this.resolved = 1'b0;
       this.err_possible = 1'b0;
       this.expect_err = 1'b0;
@@ -290,6 +293,7 @@ package llc_tb_pkg;
       this.beats_queued = 0;
       this.beats_sent = 0;
       this.first_beat_cycle = 0;
+      this.last_beat_cycle = 0;
     endfunction
 
     function string text();
