@@ -145,8 +145,10 @@ returns on a later read is cached and delivered as good data. The chip must
 handle poisoned lines on the memory side if it needs them contained.
 
 A parity error in a tag row loses any dirty line held in a failing way field.
-The read that finds it fails with error beats, and a later read of the line
-returns memory's older copy without any sign.
+Only a read that misses in the row shows the error, with error beats. A read
+that hits in another way of the row, or a victim write, is served without any
+sign of it, and a later read of the lost line returns memory's older copy as
+good data.
 
 Scan
 ----

@@ -301,13 +301,16 @@ reports the uncorrectable errors below.
      - the ``to_mem`` beat that carries the word (poisoned data)
    * - parity error in a tag row, read that misses
      - both beats to the requester, with all-zero data
+   * - parity error in a tag row, read that hits or victim write
+     - none
 
-A read that hits in a row with a tag parity error, and a victim write in such
-a row, are served normally, because the line found or written is in a good way.
-A read that misses in such a row fails, because its line may have been in the
-failing way. The bank clears every failing way field of the row, so a dirty
-line held there is lost, and a later read of it misses and reads memory's
-copy.
+A read that misses in a row with a tag parity error fails, because its line may
+have been in the failing way. A read that hits in such a row, and a victim write
+in such a row, are served as usual with ``err`` 0, because the line found or
+written is in a good way, and no port shows the error. In every case the bank
+clears each failing way field of the row without writing its line back, so a
+dirty line held in a failing field is lost. Once the row reads clean, a read of
+that line misses and returns memory's older copy with ``err`` 0.
 
 Ordering and collisions
 ~~~~~~~~~~~~~~~~~~~~~~~

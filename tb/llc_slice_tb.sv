@@ -2931,7 +2931,8 @@ module llc_slice_tb;
   // memorder inorder|swap|random, mempool N (write buffers), memgrant inorder|reverse|random [DELAY]
   // crosspoint: credits CHANNEL N, creditdelay CHANNEL N, grantdelay N, with CHANNEL txreq|txdat|txrsp
   // resets and faults: warm_reset N, por_reset N, arm data|check|tag ROW MASKHEX, disarm
-  // (a tag fault may name several rows as ROW,ROW,..)
+  // (a tag fault may name several rows as ROW,ROW,..), lost LINE (a dirty line that a
+  // tag scrub has dropped, whose newest copy is memory's again)
   task automatic case_command(string tokens [$], string where);
     int number;
     int other;
@@ -3085,6 +3086,15 @@ module llc_slice_tb;
       end
       "disarm": begin
         disarm();
+      end
+      "lost": begin
+        if (count != 2 || !parse_line(tokens[1], value) || value[63:LA_WIDTH] != 0) begin
+          case_error(where, "expected: lost LINE");
+        end else if (!model.modified(value[LA_WIDTH-1:0])) begin
+          case_error(where, $sformatf("line %h holds no data newer than memory's", value[LA_WIDTH-1:0]));
+        end else begin
+          model.lose(value[LA_WIDTH-1:0]);
+        end
       end
       "readorder": begin
         la_t order [$];
