@@ -253,12 +253,20 @@ lock,design,bench``).
      - The last free entry is kept for the oldest request turned away, and
        other lookups take an entry only while two are free.
      - the pipeline model with ``MISS_RESERVATION`` set false (a younger read
-       takes the entry first), ``starvation_case`` and ``reservation_case`` in
-       ``+test=latency``, and ``model_miss_reservation.case``
+       takes the entry first), ``starvation_case``, ``reservation_case`` and
+       ``reservation_wait_case`` in ``+test=latency``, and
+       ``model_miss_reservation.case``. ``reservation_wait_case`` checks the
+       bound on the holder's wait that the Interface chapter gives (Wait for a
+       miss-status entry): its memory read at most 6 cycles after beat 1 of
+       the answer that frees the entry, with younger lookups in flight at
+       every free
      - fixed on the model's counterexample; ``starvation_case`` and the case
-       file pass without the fix, while ``reservation_case``, in which a
-       younger read reaches its bank as the kept entry frees, fails on a copy
-       of the RTL with the turn-away removed
+       file pass without the fix. On the RTL of ``5c65642``
+       ``reservation_wait_case`` measures 6 cycles and passes (``make bench``
+       on ``dd58bc4``). On a copy of that RTL with the turn-away removed it
+       measures 67 cycles and fails, and ``reservation_case``, in which a
+       younger read reaches its bank as the kept entry frees, fails in rounds
+       8 to 14 of 21 (Verilator, ``+test=latency``, seed 1)
    * - R2-4
      - The chip selects the slice by ``la[5:0]``, which are then constant in
        one slice, and a set index of ``la[8:3]`` reaches only 8 of each bank's
@@ -280,3 +288,39 @@ lock,design,bench``).
      - ``+test=ecc`` (tag fault outcome, poisoned writebacks, single and double
        errors in every bank)
      - failed before, passed after
+
+Cases after the RTL freeze
+--------------------------
+
+The case below was raised against the specification after the RTL freeze at
+``5c65642``. It was run on the frozen RTL, which was not changed for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F-1
+     - A read hits in one way of a tag row while the field of a dirty line in
+       another way of the row fails its parity check. The read is served, the
+       bank's scrub drops the dirty line without a memory write, and no port
+       reports the error, so a later read of the line returns memory's older
+       copy as good data. The specification gave an outcome at the ports only
+       for a read that misses in such a row, and the Integration chapter said
+       that the read that finds the error fails.
+     - high
+     - None in the RTL. The Interface chapter states the outcome: the read,
+       or a victim write in such a row, is served with ``err`` 0, the failing
+       way's line is dropped without a memory write, and a later read of it
+       returns memory's older copy with ``err`` 0. The slice has no port on
+       which to report the error.
+     - ``tests/cases/tag_scrub_on_hit.case``, a read hit and a dirty victim
+       write hit beside a failing dirty field, and ``tag_error_case`` in
+       ``+test=ecc``
+     - outcome specified, case passed (``make bench`` on ``dd58bc4``); the
+       loss of the dirty line stays open

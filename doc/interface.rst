@@ -344,7 +344,8 @@ The reservation moves to the oldest request turned away in the cycle after its
 turn-away. Only in that cycle can another status take an entry that frees, so
 from the second cycle after the turn-away the request is not turned away again
 while no older request is. The first entry that frees is kept for it, and it
-takes that entry at its retry unless the retry hits or merges.
+takes that entry at its retry unless the retry resolves without one (a hit, a
+merge or a failed read).
 
 With its bank otherwise idle, no older request ready to issue and a txreq
 credit held, the retry issues in the cycle after that entry retires and then
