@@ -110,11 +110,12 @@ macro-hold:
 # case constant closes
 FLAT_TOP ?= build/signoff/llc_slice
 FLAT_BANK ?= build/signoff/llc_bank
+FLAT_THREADS ?= 3
 flat-timing:
 	@mkdir -p build/flat_timing; status=0; \
 	for mode in func scan_shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_OUT=$(FLAT_TOP) BANK_OUT=$(FLAT_BANK) \
-	    sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) flat" build/flat_timing/$$mode.$$corner.log || \
 	    { echo "FAIL flat: $$mode $$corner: no verdict, see build/flat_timing/$$mode.$$corner.log"; status=1; }; \
 	done; done; \

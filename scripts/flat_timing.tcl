@@ -376,10 +376,87 @@ set warnings [regexp -all -inline -line {^Warning .*$} $messages]
 if {[llength $warnings] > 0} {
   abort "$mode $corner: $flat_spef reads with [llength $warnings] warnings, such as [lindex $warnings 0]"
 }
+# Leaf loads of a pin's net and of the buffers and inverters that it drives,
+# across the bank edges.
+proc tree_loads {root} {
+  set loads {}
+  set drivers [list $root]
+  while {[llength $drivers] > 0} {
+    set drivers [lassign $drivers driver]
+    set pins [$driver connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_leaf] || ![$pin is_load]} {
+        continue
+      }
+      set instance [$pin instance]
+      set cell [$instance liberty_cell]
+      if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        set outputs [$instance pin_iterator]
+        while {[$outputs has_next]} {
+          set output [$outputs next]
+          if {[$output is_driver]} {
+            lappend drivers $output
+          }
+        }
+        $outputs finish
+      } else {
+        lappend loads $pin
+      }
+    }
+    $pins finish
+  }
+  return $loads
+}
+
+# OpenSTA disables a clock gate's clock arc when a case constant holds its
+# SE or ENA pin, and in scan_shift the scan enable holds the SE pin of every
+# gate at 1. A constant that opens the gates from a port is therefore moved
+# off the port onto the port's other loads, the flip-flops' SE pins among
+# them, so that the gates pass the clock as they do in silicon while every
+# other pin keeps its value. A constant that closes a gate stays.
+proc open_clock_gates {} {
+  foreach port [all_inputs] {
+    set root [sta::get_port_pin $port]
+    set value [sta::pin_case_logic_value $root]
+    if {$value ni {0 1}} {
+      continue
+    }
+    set opened 0
+    set held {0 {} 1 {}}
+    foreach pin [tree_loads $root] {
+      set level [sta::pin_sim_logic_value $pin]
+      if {$level ni {0 1}} {
+        abort "$::mode $::corner: [get_full_name $port] held at $value leaves [sta::get_full_name $pin] at $level"
+      }
+      if {[get_property [$pin instance] is_clock_gate] && $level == 1} {
+        incr opened
+      } else {
+        dict lappend held $level $pin
+      }
+    }
+    if {$opened == 0} {
+      continue
+    }
+    unset_case_analysis $port
+    dict for {level pins} $held {
+      if {[llength $pins] > 0} {
+        set_case_analysis $level $pins
+      }
+    }
+    puts [format "flat: %s %s: %s held at %s on %d loads in place of the port, %d clock gate pins left free" \
+      $::mode $::corner [get_full_name $port] $value \
+      [expr {[llength [dict get $held 0]] + [llength [dict get $held 1]]}] $opened]
+  }
+}
+
 set clock_tree_built 1
 foreach sdc $read_files {
   if {[catch {read_sdc $sdc} message]} {
     abort "$mode $corner: $sdc does not read: $message"
+  }
+  if {$sdc eq [lindex $read_files 0]} {
+    open_clock_gates
   }
 }
 foreach clock [all_clocks] {
