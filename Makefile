@@ -106,8 +106,9 @@ macro-hold:
 # parasitics of both levels' sign-off runs, then the case without parasitics,
 # the parasitics with a name that their name map lacks, the port budgets that
 # do not come from the mean clock arrival, the bank parasitics that couple its
-# ports to each other and to a port that it lacks, and a clock gate that a
-# case constant closes
+# ports to each other and to a port that it lacks, a clock gate that a case
+# constant closes, and scan chains behind a clock gate with a scan input that
+# reaches a data pin
 FLAT_TOP ?= build/signoff/llc_slice
 FLAT_BANK ?= build/signoff/llc_bank
 FLAT_THREADS ?= 3
@@ -124,6 +125,7 @@ flat-timing:
 	bash tests/cases/flat_timing_reference/run.sh || status=1; \
 	bash tests/cases/flat_timing_coupling/run.sh || status=1; \
 	bash tests/cases/flat_timing_unclocked/run.sh || status=1; \
+	bash tests/cases/flat_timing_scan/run.sh || status=1; \
 	exit $$status
 
 # the test command of the repository

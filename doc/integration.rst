@@ -155,9 +155,14 @@ The scan ports are ``scan_enable``, ``scan_in[39:0]`` and ``scan_out[39:0]`` at
 the south edge, 40 chains numbered as in the Interface chapter. The chip's test
 controller holds ``scan_enable`` low in the ``func`` mode and high during shift,
 and shifts with the scan clock on ``clk``. It must read ``scan_out`` only
-during shift. In the ``func`` mode ``scan_out`` follows the last flip-flop of
-each chain and has no setup check against the mesh clock. The chain lengths
-will be entered in the Clocks chapter from the scan insertion run.
+during shift, with ``scan_enable`` high. In the ``func`` mode ``scan_out``
+follows the last flip-flop of each chain and has no setup check against the
+mesh clock. Every ``scan_in`` port ends at the scan input of a chain's first
+flip-flop, which takes its data input while ``scan_enable`` is low, so
+``scan_in`` has no setup check in the ``func`` mode either. Both keep their
+hold checks, and both are timed against the scan clock in the ``scan_shift``
+mode. The chain lengths will be entered in the Clocks chapter from the scan
+insertion run.
 
 Power and layers
 ----------------

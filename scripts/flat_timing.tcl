@@ -84,6 +84,7 @@ proc top_mean_arrival {clock} {
 }
 file mkdir $report_dir
 set read_files {}
+set constraints ""
 foreach sdc $sdc_files {
   if {![file readable $sdc]} {
     abort "$mode $corner: $sdc is missing"
@@ -91,6 +92,7 @@ foreach sdc $sdc_files {
   set stream [open $sdc]
   set text [read $stream]
   close $stream
+  append constraints $text
   set calls [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
   if {[string match *ports.sdc $sdc]} {
     if {$calls != 1} {
@@ -518,7 +520,41 @@ foreach line [split $annotation "\n"] {
     abort "$mode $corner: parasitic annotation line not understood: $line"
   }
 }
+# The setup false path from scan_in in func rests on every scan input
+# ending at a flip-flop's SI pin whose SE the mode holds at 0, where the
+# flip-flop takes D and SI cannot change its state.
+set scan_false [regexp -line {^\s*set_false_path\s.*-from \[get_ports \{?scan_in\*\}?\]} $constraints]
+if {$scan_false} {
+  set scan_ports [get_ports -quiet scan_in*]
+  if {[llength $scan_ports] == 0} {
+    abort "$mode $corner: the constraints name a false path from scan_in*, and the design has no such port"
+  }
+  set scan_ends 0
+  set scan_wrong {}
+  foreach port $scan_ports {
+    set loads [tree_loads [sta::get_port_pin $port]]
+    if {[llength $loads] == 0} {
+      lappend scan_wrong "[get_full_name $port] reaches no load"
+    }
+    foreach pin $loads {
+      set select [[$pin instance] find_pin SE]
+      if {[[$pin liberty_port] name] eq "SI" && $select ne "NULL" && [sta::pin_sim_logic_value $select] eq "0"} {
+        incr scan_ends
+      } else {
+        lappend scan_wrong "[get_full_name $port] reaches [sta::get_full_name $pin]"
+      }
+    }
+  }
+  if {[llength $scan_wrong] == 0} {
+    puts "flat: $mode $corner: the false path from scan_in* holds: [llength $scan_ports] ports end at $scan_ends SI pins whose SE is held at 0"
+  }
+}
+
 set failed 0
+if {$scan_false && [llength $scan_wrong] > 0} {
+  puts "FAIL flat: $mode $corner: the false path from scan_in* does not hold: [llength $scan_wrong] loads are not an SI pin with SE held at 0, such as [lindex $scan_wrong 0]"
+  set failed 1
+}
 if {[llength $gaps] > 0} {
   puts "FAIL flat: $mode $corner: [llength $gaps] loaded nets without parasitics, such as [lrange $gaps 0 4]"
   set failed 1
