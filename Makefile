@@ -74,7 +74,8 @@ netlist:
 	INPUT=$(NETLIST_DB) OUTPUT=$(basename $(NETLIST_DB)).v openroad -no_init -exit scripts/write_netlist.tcl
 
 # scan shift through every chain of each level's final netlist, the slice with
-# its banks, then the hand-written case with a broken chain. Bank k passes the
+# its banks, then the hand-written case with a broken chain and the same case
+# with scan_out sampled once while scan_enable is low. Bank k passes the
 # slice's scan_in[4k+3:4k] through its own four chains.
 SCAN_BANK_NETLIST ?= build/signoff/llc_bank/layout/final.v
 SCAN_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
@@ -96,6 +97,7 @@ scan-shift:
 	LEVEL=llc_slice NETLISTS="$(SCAN_SLICE_NETLIST) $(SCAN_BANK_NETLIST)" CHAINS=build/llc_slice/scan_chains.txt \
 	  bash scripts/scan_shift.sh || status=1; \
 	bash tests/cases/scan_shift/run.sh || status=1; \
+	bash tests/cases/scan_out_low/run.sh || status=1; \
 	exit $$status
 
 # worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics

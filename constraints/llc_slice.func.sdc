@@ -10,7 +10,8 @@ set_case_analysis 0 [get_ports scan_enable]
 # In this mode scan_out shows the last flip-flop of each chain, and the test
 # controller reads scan_out only while it shifts, on scan_clk, where the
 # scan_shift mode times it. Nothing captures the port against mesh_clk, so its
-# setup check is removed here. The hold check stays.
+# setup check is removed here. The hold check stays. The scan shift bench
+# fails on any sample of scan_out taken with scan_enable low.
 set_false_path -setup -to [get_ports scan_out*]
 
 # scan inputs

@@ -100,7 +100,7 @@ fi
 # took 893 s to build the placed slice with its banks and 0.2 s to run it.
 # Icarus compiles it in about 30 s and runs it in 200 to 260 s, and it keeps
 # unknown values, so a link that nothing drives shows as X.
-(cd $out && timeout ${SCAN_TIMEOUT:-3600} vvp -n scan_shift.vvp > sim.log 2>&1)
+(cd $out && timeout ${SCAN_TIMEOUT:-3600} vvp -n scan_shift.vvp ${SCAN_ARGS:-} > sim.log 2>&1)
 status=$?
 grep -E "^(PASS|FAIL|scan shift)" $out/sim.log | head -60
 echo "run time: $(( $(date +%s) - start )) s"

@@ -235,7 +235,7 @@ foreach base [lsort [dict keys $ports]] {
   if {$base eq $clock_port} {
     lappend connections ".$base\(clk)"
   } elseif {$base eq $scan_enable_port} {
-    lappend connections ".$base\(1'b1)"
+    lappend connections ".$base\($base)"
   } elseif {$base in {scan_in scan_out}} {
     lappend connections ".$base\($base)"
   } elseif {$direction eq "INPUT"} {

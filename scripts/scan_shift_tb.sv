@@ -11,6 +11,7 @@ module scan_shift_tb;
   localparam int MATCH_MINIMUM = 32;
 
   logic clk;
+  logic scan_enable;
   logic [WIDTH-1:0] scan_in;
   wire [WIDTH-1:0] scan_out;
 
@@ -42,6 +43,8 @@ module scan_shift_tb;
   int found;
   string diagnosis;
   string polarity_name [2];
+  int capture_cycle;
+  int low_samples;
 
   initial begin
     $readmemh("chains.hex", chain_table);
@@ -60,10 +63,22 @@ module scan_shift_tb;
     end
 
     // shift with scan_enable high: sample every output, then drive the next bit
+    // +capture_cycle=N holds scan_enable low through cycle N, as a capture.
+    if (!$value$plusargs("capture_cycle=%d", capture_cycle)) begin
+      capture_cycle = -1;
+    end
+    low_samples = 0;
     clk = 1'b0;
     scan_in = '0;
     for (int cycle = 0; cycle <= CYCLES; cycle++) begin
+      scan_enable = cycle != capture_cycle;
       #5;
+      // The func mode of the constraints has no setup check on scan_out, which
+      // holds only while the test controller reads it with scan_enable high.
+      if (scan_enable !== 1'b1) begin
+        low_samples = low_samples + 1;
+        $display("FAIL scan_out sampled in cycle %0d with scan_enable %b", cycle, scan_enable);
+      end
       for (int chain = 0; chain < CHAINS; chain++) begin
         observed[chain][cycle] = scan_out[chain_table[4*chain+1]];
         if (cycle < CYCLES) begin
@@ -123,7 +138,8 @@ module scan_shift_tb;
                  polarity_name[parity], diagnosis);
       end
     end
-    $display("scan shift: %0d chains, %0d failed, %0d shift cycles", CHAINS, failed, CYCLES);
+    $display("scan shift: %0d chains, %0d failed, %0d shift cycles, %0d samples with scan_enable low", CHAINS, failed, CYCLES,
+             low_samples);
     $finish;
   end
 
