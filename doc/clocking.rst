@@ -295,3 +295,53 @@ synchronizers stand inside chain 34, and no chain ends on either.
      - ``scan_in[k]``, ``scan_out[k]``
      - 1,535 each
      - inverted
+
+Timing exceptions
+-----------------
+
+Each mode's constraints carry the exceptions below, each with its reason in a
+comment beside it. A false path inside the one clock of a mode rests on the
+check named in the last column, which has a bad case in ``tests/cases/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Exception
+     - Reason
+     - Check
+   * - both
+     - ``func``
+     - ``scan_enable`` held at 0
+     - the test controller holds it low in normal operation
+     - none, a case constant
+   * - both
+     - ``scan_shift``
+     - ``scan_enable`` held at 1
+     - the test controller holds it high through the shift
+     - none, a case constant; flat timing holds it at the flip-flops' SE
+       pins and leaves the clock gates' SE pins free, so that the registers
+       behind the gates are clocked
+   * - slice
+     - ``func``
+     - no setup check to ``scan_out``
+     - ``scan_out`` is read only during shift, on the scan clock
+     - the scan shift bench fails on a sample of ``scan_out`` taken with
+       ``scan_enable`` low (``scan_out_low``)
+   * - slice
+     - ``func``
+     - no setup check from ``scan_in``
+     - every ``scan_in`` ends at the scan input of a chain's first flip-flop,
+       whose data input is selected while ``scan_enable`` is low
+     - flat timing fails unless every load of ``scan_in`` is an SI pin whose
+       SE is held at 0 (``flat_timing_scan``)
+   * - slice
+     - both
+     - ``por_n`` and ``rst_n`` bounded to 500 ps, without a hold check
+     - asynchronous inputs into two-stage synchronizers
+     - the sign-off's crossing check of the synchronizers
+
+The bank's constraints hold no false path, multicycle path or delay bound.
+Its scan ports keep their setup and hold checks in both modes, with a third of
+the period outside the bank.
