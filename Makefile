@@ -74,7 +74,8 @@ netlist:
 	INPUT=$(NETLIST_DB) OUTPUT=$(basename $(NETLIST_DB)).v openroad -no_init -exit scripts/write_netlist.tcl
 
 # scan shift through every chain of each level's final netlist, the slice with
-# its banks, then the hand-written case with a broken chain. Bank k passes the
+# its banks, then the hand-written case with a broken chain and the same case
+# with scan_out sampled once while scan_enable is low. Bank k passes the
 # slice's scan_in[4k+3:4k] through its own four chains.
 SCAN_BANK_NETLIST ?= build/signoff/llc_bank/layout/final.v
 SCAN_SLICE_NETLIST ?= build/signoff/llc_slice/layout/final.v
@@ -96,6 +97,7 @@ scan-shift:
 	LEVEL=llc_slice NETLISTS="$(SCAN_SLICE_NETLIST) $(SCAN_BANK_NETLIST)" CHAINS=build/llc_slice/scan_chains.txt \
 	  bash scripts/scan_shift.sh || status=1; \
 	bash tests/cases/scan_shift/run.sh || status=1; \
+	bash tests/cases/scan_out_low/run.sh || status=1; \
 	exit $$status
 
 # worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics
@@ -106,15 +108,17 @@ macro-hold:
 # parasitics of both levels' sign-off runs, then the case without parasitics,
 # the parasitics with a name that their name map lacks, the port budgets that
 # do not come from the mean clock arrival, the bank parasitics that couple its
-# ports to each other and to a port that it lacks, and a clock gate that a
-# case constant closes
+# ports to each other and to a port that it lacks, a clock gate that a case
+# constant closes, and scan chains behind a clock gate with a scan input that
+# reaches a data pin
 FLAT_TOP ?= build/signoff/llc_slice
 FLAT_BANK ?= build/signoff/llc_bank
+FLAT_THREADS ?= 3
 flat-timing:
 	@mkdir -p build/flat_timing; status=0; \
 	for mode in func scan_shift; do for corner in SS FF; do \
 	  MODE=$$mode CORNER=$$corner TOP_OUT=$(FLAT_TOP) BANK_OUT=$(FLAT_BANK) \
-	    sta -no_init -no_splash -threads 3 -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
+	    sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing.tcl > build/flat_timing/$$mode.$$corner.log 2>&1 || status=1; \
 	  grep -E "^(PASS|FAIL) flat" build/flat_timing/$$mode.$$corner.log || \
 	    { echo "FAIL flat: $$mode $$corner: no verdict, see build/flat_timing/$$mode.$$corner.log"; status=1; }; \
 	done; done; \
@@ -123,6 +127,7 @@ flat-timing:
 	bash tests/cases/flat_timing_reference/run.sh || status=1; \
 	bash tests/cases/flat_timing_coupling/run.sh || status=1; \
 	bash tests/cases/flat_timing_unclocked/run.sh || status=1; \
+	bash tests/cases/flat_timing_scan/run.sh || status=1; \
 	exit $$status
 
 # the test command of the repository

@@ -84,6 +84,7 @@ proc top_mean_arrival {clock} {
 }
 file mkdir $report_dir
 set read_files {}
+set constraints ""
 foreach sdc $sdc_files {
   if {![file readable $sdc]} {
     abort "$mode $corner: $sdc is missing"
@@ -91,6 +92,7 @@ foreach sdc $sdc_files {
   set stream [open $sdc]
   set text [read $stream]
   close $stream
+  append constraints $text
   set calls [regsub -all {\[at_mean_arrival } $text {[top_mean_arrival } text]
   if {[string match *ports.sdc $sdc]} {
     if {$calls != 1} {
@@ -376,10 +378,87 @@ set warnings [regexp -all -inline -line {^Warning .*$} $messages]
 if {[llength $warnings] > 0} {
   abort "$mode $corner: $flat_spef reads with [llength $warnings] warnings, such as [lindex $warnings 0]"
 }
+# Leaf loads of a pin's net and of the buffers and inverters that it drives,
+# across the bank edges.
+proc tree_loads {root} {
+  set loads {}
+  set drivers [list $root]
+  while {[llength $drivers] > 0} {
+    set drivers [lassign $drivers driver]
+    set pins [$driver connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {![$pin is_leaf] || ![$pin is_load]} {
+        continue
+      }
+      set instance [$pin instance]
+      set cell [$instance liberty_cell]
+      if {$cell ne "NULL" && ([$cell is_buffer] || [$cell is_inverter])} {
+        set outputs [$instance pin_iterator]
+        while {[$outputs has_next]} {
+          set output [$outputs next]
+          if {[$output is_driver]} {
+            lappend drivers $output
+          }
+        }
+        $outputs finish
+      } else {
+        lappend loads $pin
+      }
+    }
+    $pins finish
+  }
+  return $loads
+}
+
+# OpenSTA disables a clock gate's clock arc when a case constant holds its
+# SE or ENA pin, and in scan_shift the scan enable holds the SE pin of every
+# gate at 1. A constant that opens the gates from a port is therefore moved
+# off the port onto the port's other loads, the flip-flops' SE pins among
+# them, so that the gates pass the clock as they do in silicon while every
+# other pin keeps its value. A constant that closes a gate stays.
+proc open_clock_gates {} {
+  foreach port [all_inputs] {
+    set root [sta::get_port_pin $port]
+    set value [sta::pin_case_logic_value $root]
+    if {$value ni {0 1}} {
+      continue
+    }
+    set opened 0
+    set held {0 {} 1 {}}
+    foreach pin [tree_loads $root] {
+      set level [sta::pin_sim_logic_value $pin]
+      if {$level ni {0 1}} {
+        abort "$::mode $::corner: [get_full_name $port] held at $value leaves [sta::get_full_name $pin] at $level"
+      }
+      if {[get_property [$pin instance] is_clock_gate] && $level == 1} {
+        incr opened
+      } else {
+        dict lappend held $level $pin
+      }
+    }
+    if {$opened == 0} {
+      continue
+    }
+    unset_case_analysis $port
+    dict for {level pins} $held {
+      if {[llength $pins] > 0} {
+        set_case_analysis $level $pins
+      }
+    }
+    puts [format "flat: %s %s: %s held at %s on %d loads in place of the port, %d clock gate pins left free" \
+      $::mode $::corner [get_full_name $port] $value \
+      [expr {[llength [dict get $held 0]] + [llength [dict get $held 1]]}] $opened]
+  }
+}
+
 set clock_tree_built 1
 foreach sdc $read_files {
   if {[catch {read_sdc $sdc} message]} {
     abort "$mode $corner: $sdc does not read: $message"
+  }
+  if {$sdc eq [lindex $read_files 0]} {
+    open_clock_gates
   }
 }
 foreach clock [all_clocks] {
@@ -441,7 +520,41 @@ foreach line [split $annotation "\n"] {
     abort "$mode $corner: parasitic annotation line not understood: $line"
   }
 }
+# The setup false path from scan_in in func rests on every scan input
+# ending at a flip-flop's SI pin whose SE the mode holds at 0, where the
+# flip-flop takes D and SI cannot change its state.
+set scan_false [regexp -line {^\s*set_false_path\s.*-from \[get_ports \{?scan_in\*\}?\]} $constraints]
+if {$scan_false} {
+  set scan_ports [get_ports -quiet scan_in*]
+  if {[llength $scan_ports] == 0} {
+    abort "$mode $corner: the constraints name a false path from scan_in*, and the design has no such port"
+  }
+  set scan_ends 0
+  set scan_wrong {}
+  foreach port $scan_ports {
+    set loads [tree_loads [sta::get_port_pin $port]]
+    if {[llength $loads] == 0} {
+      lappend scan_wrong "[get_full_name $port] reaches no load"
+    }
+    foreach pin $loads {
+      set select [[$pin instance] find_pin SE]
+      if {[[$pin liberty_port] name] eq "SI" && $select ne "NULL" && [sta::pin_sim_logic_value $select] eq "0"} {
+        incr scan_ends
+      } else {
+        lappend scan_wrong "[get_full_name $port] reaches [sta::get_full_name $pin]"
+      }
+    }
+  }
+  if {[llength $scan_wrong] == 0} {
+    puts "flat: $mode $corner: the false path from scan_in* holds: [llength $scan_ports] ports end at $scan_ends SI pins whose SE is held at 0"
+  }
+}
+
 set failed 0
+if {$scan_false && [llength $scan_wrong] > 0} {
+  puts "FAIL flat: $mode $corner: the false path from scan_in* does not hold: [llength $scan_wrong] loads are not an SI pin with SE held at 0, such as [lindex $scan_wrong 0]"
+  set failed 1
+}
 if {[llength $gaps] > 0} {
   puts "FAIL flat: $mode $corner: [llength $gaps] loaded nets without parasitics, such as [lrange $gaps 0 4]"
   set failed 1
