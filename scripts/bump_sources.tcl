@@ -1,5 +1,6 @@
-# Writes the [power] sources of the slice's sign-off configuration: one feed
-# point on every M9 strap of a rail that passes under one of its bumps.
+# Writes the [power] sources of the slice's sign-off configuration: feed
+# points along every M9 strap of a rail that passes under one of its bumps, one
+# for each strap width of the 16 um that the pad covers.
 # Bumps are 16 um square, each rail's on a 50 um grid inside the core, and the
 # VSS grid is offset from the VDD grid by half a pitch in both directions.
 set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/llc_slice/2_floorplan.odb"}]
@@ -11,6 +12,7 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set pitch 50.0
 set pad 16.0
+set step 1.6
 
 foreach {net offset} {VDD 0.0 VSS 25.0} {
   set straps {}
@@ -38,7 +40,9 @@ foreach {net offset} {VDD 0.0 VSS 25.0} {
       foreach strap [lsort -real -index 0 $straps] {
         lassign $strap strap_x strap_low strap_high
         if {abs($strap_x - $x) <= $pad / 2 && $y >= $strap_low && $y <= $strap_high} {
-          lappend points [format {["M9", %.3f, %.3f]} $strap_x $y]
+          for {set along [expr {($step - $pad) / 2}]} {$along < $pad / 2} {set along [expr {$along + $step}]} {
+            lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $along}]]
+          }
           set found 1
         }
       }
