@@ -280,3 +280,44 @@ lock,design,bench``).
      - ``+test=ecc`` (tag fault outcome, poisoned writebacks, single and double
        errors in every bank)
      - failed before, passed after
+
+Review of the floorplan and power change
+----------------------------------------
+
+The floorplan, power and size parts of the plan were changed after the first
+full pass of the slice (the top's logic placed along the spine, the static
+drop shared as 0.7% in the bank and 2.3% at the slice, the top's planned size
+corrected). The change was read again against the requirements and the
+measured figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FR-2
+     - At 2.3% each rail of the slice may lose 16.1 mV at sign-off's 0.7 V
+       (14.5 mV at 0.63 V), against 51.4 mV measured on VDD and 217 mV in one
+       VSS row in run r20. At 0.92 A a rail from about 120 bumps, an evenly
+       connected grid loses about 1% in M9 and M8, so the figures point to
+       missing connections.
+     - high
+     - The spine's outer VSS rails, which had no via to M5 over 183.6 um
+       between channels, reach the core's M5 straps. The top's M6 contacts
+       every bank's 33 M5 straps on both rails in both rows (checked on r20's
+       floorplan and on the rebuilt grid). A drop budget by layer adds up to
+       2.1%, and the grid is strengthened where the measured drop exceeded it:
+       a 0.544 um M6 pair on each bank's centre line, M7 doubled over the
+       banks, M8 and M9 at 5.4 um. The bump points cover the pads and include
+       the VDD row that r20's taller outline added.
+     - the slice's sign-off ``ir`` group, and the budget by layer in the
+       Floorplan chapter
+     - run r27, own analysis on r20's final database with the grid rebuilt:
+       VDD 1.86% (13.0 mV, at a bank's pins), VSS 1.64% (11.4 mV), the top's
+       cells at most 5.4 and 7.0 mV; sign-off's ``ir`` group not yet run on
+       the new grid

@@ -263,20 +263,31 @@ The top's signals cross the banks only on M6 and M7.
 Power
 -----
 
-The static IR drop limit of 3% applies to each rail. The drops of the two
-levels add, so the limit is shared between them.
+The static IR drop limit of 3% of the supply applies to each rail. The drops
+of the two levels add, because the bank's analysis holds its M5 supply pins at
+the supply and the slice's analysis carries each bank's current to those pins.
+The limit is therefore shared between them. The bank's own drop was 0.46% (3.2
+mV) in run r19, at its 73.5 mW with ideal supplies at the M5 pins. Its share
+is set at 0.7%, which leaves about half as much again for the bank's later
+changes, and the remaining 2.3% is the slice's, from the bumps to the banks'
+pins and to the top's cells. Sign-off analyzes the drop at the typical corner,
+whose 0.7 V makes the shares 4.9 mV and 16.1 mV.
 
 .. list-table:: IR drop budget, each rail
    :header-rows: 1
 
    * - Part
      - Share
+     - At 0.7 V
    * - inside a bank
-     - 1.0%
+     - 0.7%
+     - 4.9 mV
    * - bumps to the bank pins and the top's cells
-     - 2.0%
+     - 2.3%
+     - 16.1 mV
    * - total
      - 3.0%
+     - 21.0 mV
 
 .. list-table:: Macro power for the drop analysis
    :header-rows: 1
@@ -302,21 +313,136 @@ levels add, so the limit is shared between them.
      - 11
      - 39 mW
 
-The 88 macros of the slice draw 312 mW. Over the 23,975 um2 of a bank, the
-macros alone draw about 1.6 W/mm2. The power of the standard cells comes from
-the activity of the testbench's workload run and will be entered here with the
-sign-off run that uses it.
+The 88 macros of the slice draw 312 mW at these figures. Sign-off takes the
+bank's power from the bank's own run instead, 73.5 mW with 67.1 mW in its
+macros (run r19, an estimate on the SRAMs' typical-only models). With the
+top's cells at 55.1 mW, the slice drew 643.1 mW in run r20 (an estimate), or
+0.92 A a rail at 0.7 V. Each bank draws 105 mA of it, over 25,540 um2, which
+is about five times the density of the spine, channels and strip.
+
+Grid
+~~~~
 
 The supplies enter through bump pads of 16 um on M9, with each rail's bumps on
-a 50 um grid. Over 740 x 370 um that is about 100 bumps a rail, about ten of
-them over each bank. The top's grid runs from M9 and M8 down through the M7 and
-M6 straps to the banks' M5 straps and the top's cell rows.
+a 50 um grid. The VDD bumps stand on the grid from (10.16, 10.16) um, half a
+pad inside the core's south-west corner, and the VSS bumps are offset from
+them by 25 um in both directions. On the outline of run r20 (core 733.1 x
+420.4 um) that gives 135 VDD bumps in 9 rows and 112 VSS bumps in 8 rows.
 
-Sign-off feeds each rail at its bumps. The VDD bumps stand on the 50 um grid
-from (10.16, 10.16) um, half a pad inside the core's south-west corner, and
-the VSS bumps are
-offset from them by 25 um in both directions, which gives 120 VDD and 112 VSS
-bumps inside the core. Every M9 strap of a rail that passes under one of its
-bumps gets a feed point at the bump's centre, 176 for VDD and 168 for VSS.
+.. list-table:: Supply straps, each rail
+   :header-rows: 1
+
+   * - Layer
+     - Width
+     - Pitch
+     - Where
+   * - M1, M2
+     - 0.018 um
+     - 0.54 um
+     - cell rows, on the rails
+   * - M5
+     - 0.12 um
+     - 5.4 um
+     - spine, channels and strip
+   * - M6
+     - 0.288 um
+     - 10.8 um
+     - spine, channels and strip
+   * - M6
+     - 0.544 um
+     - 10.8 um
+     - over the banks
+   * - M7
+     - 0.544 um
+     - 10.8 um
+     - spine, channels and strip
+   * - M7
+     - 0.544 um
+     - 5.4 um
+     - over the banks
+   * - M8, M9
+     - 1.6 um
+     - 5.4 um
+     - the whole core
+
+The spine's M6 straps stay narrow and sparse, because M6 carries the spine's
+horizontal buses. Over the banks the top's only signal wires are the mesh nets
+across the north row, so M6 takes the widest width of the technology's width
+table there and M7 is doubled (M7 held 43 mm of wire in run r20). M8 and M9 carry power alone, at the densest pitch
+that their 1.0 um spacing for wide straps allows. Vias between M6 and M7 over
+the banks have a cut pitch of 0.078 um (49 cuts), and 0.34 by 0.08 um in the
+spine.
+
+The drop analysis feeds each bank's current into the midpoint of every one of
+its M5 supply straps, which lie on the bank's centre line, 73.17 um from its
+edge in both orientations. The bank's M6 straps are therefore placed from that
+line. One VSS strap and one VDD strap pass 0.308 um below and above it, and
+the rest follow at 10.8 um. Every one of a bank's 33 M5 straps of each rail
+has a via to every M6 strap of its rail that crosses it, in the R0 row and in
+the MX row.
+
+The cell rows nearest the banks end at the placement halo of 1.08 um, and their
+outer rails belong to VSS on both edges of the spine. The core's M5 straps stop
+at the bank grid's halo, which is half the placement halo (0.54 um), so that
+they still reach those outer rails.
+
+Drop by layer
+~~~~~~~~~~~~~
+
+Most of the current runs from the bumps through M9 and M8, down the via stack,
+and along the bank's M6 pair into the bank's M5 straps. The slice's share is
+split along that path. The last part is the stiffest. A bank's M5 pin is 0.12
+um wide, so a via under the 0.544 um M6 strap has 16 cuts (0.74 ohm), and the
+33 vias of a rail on the centre line alone drop 2.4 mV at 105 mA. With the
+M6 strap's own run to the M7 crossings, that part gets 1.0%. M8 and M9 at 5.4
+um spread a rail's current over about 1.35 ohm a square from pads that feed
+three straps each, for which 0.7% is allowed, and the via stack down to M6
+gets 0.4%.
+
+.. list-table:: Drop budget by layer, each rail
+   :header-rows: 1
+
+   * - Part
+     - Layers
+     - Budget
+     - Run r27, VDD
+     - Run r27, VSS
+   * - bumps to M9 and M8
+     - M9, V8, M8
+     - 0.7% (4.9 mV)
+     - 0.60% (4.2 mV)
+     - 0.59% (4.1 mV)
+   * - via stack
+     - V7, M7, V6
+     - 0.4% (2.8 mV)
+     - 0.33% (2.3 mV)
+     - 0.29% (2.0 mV)
+   * - M6 onto the banks' M5
+     - M6, V5, the bank's M5 strap
+     - 1.0% (7.0 mV)
+     - 0.93% (6.5 mV)
+     - 0.76% (5.3 mV)
+   * - path to the worst bank
+     -
+     - 2.1% (14.7 mV)
+     - 1.86% (13.0 mV)
+     - 1.64% (11.4 mV)
+   * - margin, for the top's cells and later changes
+     -
+     - 0.2% (1.4 mV)
+     -
+     -
+
+The figures of run r27 are each part's share of the worst bank's drop, found by
+solving the grid above M5 again with that part's resistance set to nearly
+zero, at r20's bank power with the top's cells left out. The top's cells, on
+the whole database, drop at most 5.4 mV on VDD and 7.0 mV on VSS in the same
+run.
+
+Sign-off feeds each rail at its bumps. Every M9 strap of a rail that passes
+under one of its bumps gets a feed point every 1.6 um (one strap width) along
+the 16 um that the pad covers, since a pad joins each strap under it over its
+whole length. That gives 4,050 feed points for VDD and 3,360 for VSS.
 ``scripts/bump_sources.tcl`` writes these points from the floorplan database,
 and they stand as ``[power] sources`` in the slice's sign-off configuration.
+They must be written again whenever the outline or the M9 straps change.

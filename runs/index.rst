@@ -357,6 +357,17 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 30,604 (router, 80% of the first pass; r20: 100,841 there)
      - 219,639 with macros, clock stage
 
+   * - r27
+     - slice
+     - 44623e6, r20's databases
+     - supply grid rebuilt on r20's final database, static drop (own solve)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - r20's
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
@@ -366,7 +377,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
-``r21_slice_routability.rst`` (runs r21 and r21b).
+``r21_slice_routability.rst`` (runs r21 and r21b), ``r27_slice_grid.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
