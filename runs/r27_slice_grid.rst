@@ -199,11 +199,15 @@ Not run or not checked
   that was floorplanned with it, which the slice's next floorplan provides,
   with the bump points written again from that floorplan if its outline
   changes.
-- DRC of the new straps and vias was not run. The 0.544 um M6 and M7 widths
-  are in the technology's width table, and the 0.078 um V6 pitch leaves 46 nm
-  between cuts against the deck's 45 nm. r20's deck run already flags the
-  grid's V5 and V7 arrays under the via-width rules (V5.M6.AUX.2,
-  V7.M8.AUX.2), and the new arrays add to those counts.
+- DRC was not run on the whole layout. The platform's deck was run on one
+  window of 50 x 50 um of the rebuilt floorplan (x 150 to 200 um, y 320 to
+  370 um), which holds bank 0's centre pair, its M7 straps, the channel and
+  bank 1's edge, and on the same window of r20's floorplan. The new window has
+  no width or spacing marker on M5 to M9 and no spacing marker on V5 to V8.
+  Its width markers on V6 to V8 all lie in via cells cut by the window's edge,
+  as do r20's. The new via arrays add to the classes V5.M6.AUX.2,
+  V6.M7.AUX.2 and V7.M8.AUX.2 (via width against metal width), which r20's
+  whole deck run already reports 40,122, 6,577 and 159,099 times.
 - Routing was not run on the new grid. M7 over the banks now takes about a
   quarter of the tracks instead of an eighth, on the layer that the mesh nets
   use across the north row.
