@@ -368,14 +368,15 @@ them by 25 um in both directions. On the outline of run r20 (core 733.1 x
 The spine's M6 straps stay narrow and sparse, because M6 carries the spine's
 horizontal buses. Over the banks the top's only signal wires are the mesh nets
 across the north row, so M6 takes the widest width of the technology's width
-table there and M7 is doubled (M7 held 43 mm of wire in run r20). M8 and M9 carry power alone, at the densest pitch
-that their 1.0 um spacing for wide straps allows. Vias between M6 and M7 over
+table there and M7 is doubled (M7 held 43 mm of wire in run r20). M8 and M9
+carry power alone, at the densest pitch that their 1.0 um spacing for wide
+straps allows. Vias between M6 and M7 over
 the banks have a cut pitch of 0.078 um (49 cuts), and 0.34 by 0.08 um in the
 spine.
 
 The drop analysis feeds each bank's current into the midpoint of every one of
-its M5 supply straps, which lie on the bank's centre line, 73.17 um from its
-edge in both orientations. The bank's M6 straps are therefore placed from that
+its M5 supply straps. Those midpoints lie on the bank's centre line, 73.17 um
+from its edge in both orientations. The bank's M6 straps are therefore placed from that
 line. One VSS strap and one VDD strap pass 0.308 um below and above it, and
 the rest follow at 10.8 um. Every one of a bank's 33 M5 straps of each rail
 has a via to every M6 strap of its rail that crosses it, in the R0 row and in
