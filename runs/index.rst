@@ -367,6 +367,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - n/a
      - n/a
+   * - r27
+     - slice
+     - 44623e6, r20's databases
+     - supply grid rebuilt on r20's final database, static drop (own solve)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - r20's
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
@@ -378,7 +388,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
 ``r21_slice_routability.rst`` (runs r21 and r21b), ``r25_flat_timing.rst``
-(runs r25 and r25b).
+(runs r25 and r25b), ``r27_slice_grid.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
