@@ -89,16 +89,18 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
 	@$$(call run,$(1),5_route,$$($(1)_route_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
 
-# repair on the extracted parasitics of the routed wires, and the new and
-# changed nets routed again
-# The final stage reads the route stage's database, not this one: the ECO
-# routes the whole level again, and in run r18 that took the bank from 10
-# router markers and -8.2 ps of hold at SS to 39 markers and -16.7 ps.
+# repair on the extracted parasitics of the routed wires, with only the new
+# and changed nets routed again
+# Extraction runs in a session of its own, since it rewrites the wires of the
+# database that it reads. The final stage still reads the route stage's
+# database, since the ECO of run r21 left more router markers than the route
+# did, at other macro corners.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/eco.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@echo "$(1): ECO on the routed database"
+	@$$(call run,$(1),5_2_eco_parasitics,$(OPENROAD) -exit -no_init -threads 4 flow/stages/eco_parasitics.tcl)
 	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
 
 build/$(1)/final.sha256: build/$(1)/5_route.odb $$($(1)_views) FORCE

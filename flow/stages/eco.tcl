@@ -7,21 +7,29 @@ set_thread_count $threads
 file mkdir $build_dir/reports
 set report $build_dir/reports/eco
 
-read_libraries $repair_corners
+# Sign-off judges the register clock pins' transition at TT, so TT is read
+# beside the repair corners.
+set eco_corners [concat $repair_corners TT]
+read_libraries $eco_corners
 read_db $build_dir/5_route.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 
 # parasitics of the routed wires
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
-file delete $design.totCap
-foreach corner $repair_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
+# They come from a session of their own (flow/stages/eco_parasitics.tcl).
+# Extraction rewrites every wire of the database that it reads, and on such a
+# database the detailed router found 774 nets broken, as the router of run
+# r18 did on wr_data[215].
+foreach corner $eco_corners {
+  read_spef -corner $corner $build_dir/5_route.spef
 }
+
+# Nets that the ECO changes are estimated from their placement. Every other
+# net keeps its extracted parasitics.
+est::set_parasitics_src placement
 
 # As at the route stage, the scan enable stays free, so that shift paths
 # keep their hold repair.
@@ -37,124 +45,516 @@ proc slew_violations {} {
   regexp -all {VIOLATED} $text
 }
 
+# pins of a kind whose transition at a corner is over a bound
+proc slow_pins {pins corner bound} {
+  sta::worst_slack_cmd max
+  set scene [sta::find_scenes $corner]
+  set found {}
+  foreach pin $pins {
+    set vertex [lindex [$pin vertices] 0]
+    set slew [expr {max([$vertex slew_scenes_string rise $scene max 0 3], [$vertex slew_scenes_string fall $scene max 0 3])}]
+    if {$slew > $bound} {
+      lappend found [list $pin $slew]
+    }
+  }
+  return $found
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc center_of {iterms} {
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found iterm_x iterm_y
+    incr x $iterm_x
+    incr y $iterm_y
+  }
+  list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+proc add_buffer {master name location input loads} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType [$input getSigType]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $output
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  return $buffer
+}
+
 puts "eco: before repair"
 report_corner_slack
 report_hold_misses
 set slews_before [slew_violations]
 puts "eco: $slews_before slew violations"
 
+# Sign-off's limit for register clock pins is 60 ps at TT. Leaves are split
+# from 55 ps.
+set clock_pin_bound 55
+set register_clock_pins [all_registers -clock_pins]
+set slow_clock_pins [slow_pins $register_clock_pins TT $clock_pin_bound]
+puts "eco: [llength $slow_clock_pins] register clock pins over $clock_pin_bound ps at TT"
+
+# Clock nets are left alone by repair_design, so their loads are checked
+# here against the transition limit less a margin.
+set clock_net_bound 90
+set register_pins {}
+foreach pin $register_clock_pins {
+  dict set register_pins $pin 1
+}
+set clock_loads {}
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && ![dict exists $register_pins $pin]} {
+    lappend clock_loads $pin
+  }
+}
+set slow_clock_loads [slow_pins $clock_loads SS $clock_net_bound]
+puts "eco: [llength $slow_clock_loads] other clock net loads over $clock_net_bound ps at SS"
+
 # state before the edits
+# Each cell's pins are kept with the nets they are on, since repair can swap
+# pins or remove a buffer and join its nets, and the clock edits move pins of
+# cells that stay as they are.
+proc pin_nets {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      lappend pairs [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $pairs
+}
 set masters {}
 set locations {}
+set cell_nets {}
 foreach inst [$block getInsts] {
-  dict set masters $inst [[$inst getMaster] getName]
-  dict set locations $inst [$inst getLocation]
+  set name [$inst getName]
+  dict set masters $name [[$inst getMaster] getName]
+  dict set locations $name [$inst getLocation]
+  dict set cell_nets $name [pin_nets $inst]
 }
-# The route stage's markers are counted from its report, since the database
-# keeps them in sets that Tcl cannot walk.
+
+# route markers
+# The database keeps the markers in sets that Tcl cannot walk, so they are
+# read from the route stage's report, with the nets and macros they name.
 set marked {}
+set marker_boxes {}
 set markers 0
-set input [open build/$design/reports/route.drc.rpt]
+set input [open $build_dir/reports/route.drc.rpt]
 foreach line [split [read $input] \n] {
   if {[string match "*violation type:*" $line]} {
     incr markers
   }
   if {[regexp {^\s*srcs:} $line]} {
-    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+    set sources $line
+  }
+  if {[regexp {bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)} $line -> x1 y1 x2 y2]} {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
       set net [$block findNet $name]
       if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
         dict set marked $name $net
       }
     }
+    foreach {- name} [regexp -all -inline {inst:(\S+)} $sources] {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && [$inst isBlock]} {
+        dict lappend marker_boxes $inst [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
+      }
+    }
   }
 }
 close $input
-puts "eco: $markers router markers on [dict size $marked] signal nets"
+puts "eco: $markers router markers on [dict size $marked] signal nets, [dict size $marker_boxes] macros"
 
-# repair on the routed wires
-# The margins are a little under the route stage's, since these parasitics
-# are the extracted ones that sign-off also reads.
+# global router
+# Round each macro's markers the global router gets no capacity on any layer,
+# so that the nets routed again turn into the pin channel clear of the
+# macro's corner.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+set tech [ord::get_db_tech]
+set routing_layers {}
+for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
+  lappend routing_layers [[$tech findRoutingLayer $level] getName]
+}
+set marker_margin [expr {round(1.0 * $dbu)}]
+set marker_regions {}
+dict for {macro boxes} $marker_boxes {
+  set region [list \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 0}]] - $marker_margin}] \
+    [expr {[tcl::mathfunc::min {*}[lmap box $boxes {lindex $box 1}]] - $marker_margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 2}]] + $marker_margin}] \
+    [expr {[tcl::mathfunc::max {*}[lmap box $boxes {lindex $box 3}]] + $marker_margin}]]
+  dict set marker_regions $macro $region
+  foreach layer $routing_layers {
+    set_global_routing_region_adjustment [lmap value $region {expr {double($value) / $dbu}}] -layer $layer -adjustment 1.0
+  }
+}
+
+# new leaf buffers for the slow clock pins
+# The slow pins of each leaf get a copy of its buffer at their centre, fed
+# from the leaf's own input. In run r19 the command FIFO's tag registers sat
+# 35 um from their leaf buffer, across the strip under the tag macro, next to
+# the buffer that fed the leaf.
+set leaves {}
+foreach item $slow_clock_pins {
+  set iterm [sta::sta_to_db_pin [lindex $item 0]]
+  dict lappend leaves [$iterm getNet] $iterm
+}
+set number 0
+dict for {net iterms} $leaves {
+  set leaf [[driver_of $net] getInst]
+  if {[[$leaf getMaster] getName] ni $clock_buffers} {
+    error "eco: clock pins over $clock_pin_bound ps behind [$leaf getName], which is no clock buffer"
+  }
+  set buffer [add_buffer [[$leaf getMaster] getName] eco_clock_leaf_$number [center_of $iterms] \
+    [[$leaf findITerm A] getNet] $iterms]
+  puts "eco: [llength $iterms] clock pins of [$net getName] moved to [$buffer getName]"
+  incr number
+}
+
+# slow clock gates
+# A clock gate whose clock input is slow takes its clock from the net of the
+# nearest gate whose input is not. In run r19 the read path's gate for the
+# pin channel of data column 0 was fed through a detour, 122 um of wire from
+# a leaf in the next channel, and reached 112.9 ps at SS. The registers
+# behind it were the latest of the bank, and a repeater on that wire (first
+# attempt of run r21) made them 44 ps later, which broke hold from the data
+# macros.
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+set slow_gates {}
+set slow_other {}
+foreach item $slow_clock_loads {
+  set iterm [sta::sta_to_db_pin [lindex $item 0]]
+  if {[lsearch -exact $gates [$iterm getInst]] >= 0} {
+    dict set slow_gates [$iterm getInst] $iterm
+  } else {
+    lappend slow_other $iterm
+  }
+}
+dict for {gate iterm} $slow_gates {
+  lassign [$iterm getAvgXY] found gate_x gate_y
+  set nearest {}
+  foreach other $gates {
+    set clock_pin [$other findITerm CLK]
+    set net [$clock_pin getNet]
+    if {[dict exists $slow_gates $other] || $net eq "NULL" || $net eq [$iterm getNet]} {
+      continue
+    }
+    lassign [$clock_pin getAvgXY] found x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance $net [$other getName]]
+    }
+  }
+  lassign $nearest distance net other
+  puts [format "eco: %s takes its clock from %s, the net of %s, %.1f um away" [$gate getName] [$net getName] $other [expr {double($distance) / $dbu}]]
+  set old_net [$iterm getNet]
+  $iterm disconnect
+  $iterm connect $net
+
+  # a detour buffer left without loads goes
+  set driver [driver_of $old_net]
+  if {[llength [$old_net getITerms]] == 1 && $driver ne "NULL" && [[[$driver getInst] getMaster] getName] in $clock_buffers} {
+    puts "eco: [[$driver getInst] getName] removed, since it has no loads left"
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $old_net
+  }
+}
+
+# repeaters on other slow clock nets
+# A clock net whose other loads are slow gets a root buffer halfway to them,
+# which then drives them. In run r19 this was the clock port's net, 77 um up
+# to the two root buffers, so the repeater delays both trees alike. The
+# legalizer moves a repeater that lands on a macro to the nearest free site.
+set repeated {}
+foreach iterm $slow_other {
+  dict lappend repeated [$iterm getNet] $iterm
+}
+set number 0
+dict for {net iterms} $repeated {
+  set driver [driver_of $net]
+  if {$driver ne "NULL"} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+  } else {
+    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found driver_x driver_y
+  }
+  lassign [center_of $iterms] load_x load_y
+  set location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  set buffer [add_buffer $clock_root_buffer eco_clock_repeater_$number $location $net $iterms]
+  puts "eco: [llength $iterms] loads of [$net getName] moved to [$buffer getName]"
+  incr number
+}
+
+# buffers off the macros' pin edges
+# Every marker of run r19 stands where nets from the row channel turn into a
+# pin channel beside a macro's pins. The global router's cells are 0.57 um,
+# so the one at the corner of data macro g_half[0].g_column[3] holds only
+# 0.18 by 0.33 um outside the macro, yet the router counts all of its M5,
+# which runs over the macro, and turned nine nets there, beside the macro's
+# clock, chip enable and write enable pins. The detour and repair buffers
+# that stand at the pin edge by the markers draw those nets in. They move
+# into the channel, away from the edge, and a blockage keeps the band beside
+# the edge clear while cells are legalized. Buffers on clock nets or on the
+# macro's own pins stay.
+set band_width [expr {round(1.5 * $dbu)}]
+set band_shift [expr {round(3.0 * $dbu)}]
+set halo_x [expr {round([lindex $macro_halo 0] * $dbu)}]
+set blockages {}
+dict for {macro region} $marker_regions {
+  set box [$macro getBBox]
+  set pin_x 0
+  set pins 0
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      incr pin_x [[$iterm getBBox] xMin]
+      incr pins
+    }
+  }
+  if {$pin_x / $pins > ([$box xMin] + [$box xMax]) / 2} {
+    set band_x1 [$box xMax]
+    set band_x2 [expr {[$box xMax] + $halo_x + $band_width}]
+    set step $band_shift
+  } else {
+    set band_x1 [expr {[$box xMin] - $halo_x - $band_width}]
+    set band_x2 [$box xMin]
+    set step [expr {-$band_shift}]
+  }
+  set band_y1 [expr {max([$box yMin], [lindex $region 1])}]
+  set band_y2 [expr {min([$box yMax], [lindex $region 3])}]
+  lappend blockages [odb::dbBlockage_create $block $band_x1 $band_y1 $band_x2 $band_y2]
+
+  set shifted 0
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    if {[$inst isBlock] || [$inst getPlacementStatus] ne "PLACED" || ![string match BUF* [[$inst getMaster] getName]] ||
+        [$cell xMax] <= $band_x1 || [$cell xMin] >= $band_x2 || [$cell yMax] <= $band_y1 || [$cell yMin] >= $band_y2} {
+      continue
+    }
+    set keep 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      if {[$net getSigType] eq "CLOCK"} {
+        set keep 1
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $macro} {
+          set keep 1
+        }
+      }
+    }
+    if {!$keep} {
+      lassign [$inst getLocation] x y
+      $inst setLocation [expr {$x + $step}] $y
+      incr shifted
+    }
+  }
+  puts "eco: $shifted buffers moved off the pin edge of [$macro getName]"
+}
+
+# Only cells that the ECO added, resized or moved are legalized, so that
+# every other cell keeps the place that the route was made for.
+proc legalize {} {
+  global masters locations
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] &&
+        [dict get $masters $name] eq [[$inst getMaster] getName] && [dict get $locations $name] eq [$inst getLocation]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The clock buffers take their places before repair, which then times the
+# clock as it will be built.
+legalize
+
+# repair
+# The margins are small, since these parasitics are the extracted ones that
+# sign-off also reads.
+set eco_slew_margin 10
 set eco_setup_margin 5
 set eco_hold_margin 5
-set repair_limits {}
-if {[info exists ::env(REPAIR_ITERATIONS)]} {
-  lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
+repair_design -slew_margin $eco_slew_margin
+legalize
+
+# Repair buffers placed along a net's straight line over a macro are moved
+# into a channel, and a net from there to a load in another channel gets a
+# detour buffer in the row channel, as at the route stage. Transitions are
+# then repaired again on the detoured nets.
+source flow/stages/detours.tcl
+if {[add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] $clock_root_buffer] > 0} {
+  legalize
+  repair_design -slew_margin $eco_slew_margin
+  legalize
 }
-repair_design -slew_margin 10
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose {*}$repair_limits
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -verbose
 repair_timing -hold -hold_margin $eco_hold_margin
+legalize
 
-# new and resized cells
-set added {}
-set resized {}
-foreach inst [$block getInsts] {
-  if {![dict exists $masters $inst]} {
-    dict set added $inst 1
-  } elseif {[dict get $masters $inst] ne [[$inst getMaster] getName]} {
-    dict set resized $inst 1
-  }
-}
-
-# Only new and resized cells move in legalization, so that the cells that
-# repair timed keep their places.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $added $inst] && ![dict exists $resized $inst]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+# Buffers that repair put over a macro move to the nearest free site, so hold
+# is repaired once more where that moved a path.
+repair_timing -hold -hold_margin $eco_hold_margin
+legalize
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
 }
 check_placement -verbose
 
-# nets whose pins changed or moved
-set moved 0
+# new, resized, moved, rewired and removed cells
+set added {}
+set resized {}
+set moved {}
+set rewired {}
 set touched {}
 foreach inst [$block getInsts] {
-  set changed [expr {[dict exists $added $inst] || [dict exists $resized $inst]}]
-  if {!$changed && [dict exists $locations $inst] && [dict get $locations $inst] ne [$inst getLocation]} {
-    set changed 1
-    incr moved
-  }
-  if {!$changed} {
+  set name [$inst getName]
+  set pairs [pin_nets $inst]
+  if {![dict exists $masters $name]} {
+    dict set added $name 1
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    dict set resized $name 1
+  } elseif {[dict get $locations $name] ne [$inst getLocation]} {
+    dict set moved $name 1
+  } elseif {[dict get $cell_nets $name] ne $pairs} {
+    # only the nets of the pins that changed
+    dict set rewired $name 1
+    set before [dict get $cell_nets $name]
+    set changed {}
+    dict for {pin net_name} $pairs {
+      if {![dict exists $before $pin] || [dict get $before $pin] ne $net_name} {
+        lappend changed $pin $net_name
+      }
+    }
+    dict for {pin net_name} $before {
+      if {![dict exists $pairs $pin] || [dict get $pairs $pin] ne $net_name} {
+        lappend changed $pin $net_name
+      }
+    }
+    set pairs $changed
+  } else {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+  if {[dict exists $cell_nets $name] && ![dict exists $rewired $name]} {
+    lappend pairs {*}[dict get $cell_nets $name]
+  }
+  foreach {pin net_name} $pairs {
+    set net [$block findNet $net_name]
+    if {$net ne "NULL"} {
+      dict set touched $net_name $net
     }
   }
 }
-puts "eco: [dict size $added] cells added, [dict size $resized] resized, $moved moved, [dict size $touched] nets touched"
+set removed {}
+dict for {name pairs} $cell_nets {
+  if {[$block findInst $name] eq "NULL"} {
+    dict set removed $name [dict get $masters $name]
+    foreach {pin net_name} $pairs {
+      set net [$block findNet $net_name]
+      if {$net ne "NULL"} {
+        dict set touched $net_name $net
+      }
+    }
+  }
+}
+puts "eco: [dict size $added] cells added, [dict size $resized] resized, [dict size $moved] moved, [dict size $rewired] rewired, [dict size $removed] removed, [dict size $touched] nets touched"
 
-# route again
-# Every signal wire is removed and the level is routed again as the route
-# stage routes it. With only the touched nets' wires removed, incremental
-# global route and detailed route stopped in the router's first pass on
-# connectivity errors of nets that had not been touched (run r18).
-# Without a touched net the routed database stands as it is.
-set removed 0
-if {[dict size $touched] > 0} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr removed
-    }
-  }
-  set_routing_adjustment $routing_adjustment
-  global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
-  set route_iterations 16
-  if {[info exists ::env(ROUTE_ITERATIONS)]} {
-    set route_iterations $::env(ROUTE_ITERATIONS)
-  }
-  detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
-  check_antennas -report_file $report.antenna.rpt
+dict for {name net} $marked {
+  dict set touched $name $net
 }
-puts "eco: wires of $removed nets routed again"
+
+# new global routes
+# On a routed database the global router counts every wire as a blockage,
+# so the wires of the nets to be routed again are removed before it starts.
+# It then takes up only nets that are new since it started, and repair
+# cannot run while it is started, since repair_timing asks it for routes of
+# the nets it changes (GRT-0703). Each net to be routed again is therefore
+# made anew under its own name, with the same pins, once the router has
+# started.
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -start_incremental
+dict for {name net} $touched {
+  set type [$net getSigType]
+  set iterms [$net getITerms]
+  set bterms [$net getBTerms]
+  $net rename ${name}_old
+  set fresh [odb::dbNet_create $block $name]
+  $fresh setSigType $type
+  $fresh setDoNotTouch [$net isDoNotTouch]
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $fresh
+  }
+  foreach bterm $bterms {
+    $bterm disconnect
+    $bterm connect $fresh
+  }
+  odb::dbNet_destroy $net
+  dict set touched $name $fresh
+}
+global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion -verbose
+
+# detailed route
+# On a routed database the router can stop in its first pass with DRT-1231
+# at a pin of a net that the ECO did not touch. That net's wires are removed
+# as well and the router is run again, at most three times in all.
+set route_iterations 16
+set rerouted {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "eco: detailed route failed: $message"
+  }
+  foreach {- pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+    puts "eco: $pin has no access point, wires of [$net getName] removed"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    dict set rerouted [$net getName] 1
+  }
+}
+check_antennas -report_file $report.antenna.rpt
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -166,21 +566,63 @@ if {$unrouted > 0} {
   error "eco: $unrouted nets without wires"
 }
 
-# changes and the estimate after repair
-set output [open $report.changes.rpt w]
-puts $output "router markers before: $markers on [dict size $marked] signal nets"
-puts $output "slew violations before: $slews_before"
-puts $output "cells added: [dict size $added]"
-puts $output "cells resized: [dict size $resized]"
-puts $output "cells moved by legalization: $moved"
-puts $output "nets touched: [dict size $touched]"
-puts $output "nets routed again: $removed"
-foreach inst [dict keys $added] {
-  puts $output "added [$inst getName] [[$inst getMaster] getName]"
-}
-foreach inst [dict keys $resized] {
-  puts $output "resized [$inst getName] [dict get $masters $inst] -> [[$inst getMaster] getName]"
-}
-close $output
 report_design_area
 write_db $build_dir/5_2_eco.odb
+
+# timing on the new wires
+# The database is written first, since extraction rewrites its wires.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build_dir/5_2_eco.spef
+file delete $design.totCap
+foreach corner $eco_corners {
+  read_spef -corner $corner $build_dir/5_2_eco.spef
+}
+puts "eco: after repair and route"
+report_corner_slack
+report_hold_misses
+set slews_after [slew_violations]
+puts "eco: $slews_after slew violations"
+set slow_clock_pins_after [slow_pins [all_registers -clock_pins] TT $clock_pin_bound]
+puts "eco: [llength $slow_clock_pins_after] register clock pins over $clock_pin_bound ps at TT"
+report_clock_tree $report.clock.rpt
+foreach corner $eco_corners {
+  report_checks -scenes $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap input_pins fanout} -digits 1 > $report.setup_$corner.rpt
+  report_checks -scenes $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
+    -digits 1 > $report.hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+
+# changes
+set output [open $report.changes.rpt w]
+puts $output "router markers before: $markers on [dict size $marked] signal nets"
+puts $output "slew violations before: $slews_before, after: $slews_after"
+puts $output "register clock pins over $clock_pin_bound ps at TT before: [llength $slow_clock_pins], after: [llength $slow_clock_pins_after]"
+puts $output "cells added: [dict size $added]"
+puts $output "cells resized: [dict size $resized]"
+puts $output "cells moved: [dict size $moved]"
+puts $output "cells rewired: [dict size $rewired]"
+puts $output "cells removed: [dict size $removed]"
+puts $output "nets routed again: [expr {[dict size $touched] + [dict size $rerouted]}]"
+foreach name [dict keys $added] {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  puts $output [format "added %s %s at %.3f %.3f" $name [[$inst getMaster] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach name [dict keys $resized] {
+  puts $output "resized $name [dict get $masters $name] -> [[[$block findInst $name] getMaster] getName]"
+}
+foreach name [dict keys $moved] {
+  lassign [dict get $locations $name] x1 y1
+  lassign [[$block findInst $name] getLocation] x2 y2
+  puts $output [format "moved %s from %.3f %.3f to %.3f %.3f" $name \
+    [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}] [expr {double($x2) / $dbu}] [expr {double($y2) / $dbu}]]
+}
+foreach name [dict keys $rewired] {
+  puts $output "rewired $name"
+}
+dict for {name master} $removed {
+  puts $output "removed $name $master"
+}
+close $output
