@@ -93,7 +93,7 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # and changed nets routed again
 # Extraction runs in a session of its own, since it rewrites the wires of the
 # database that it reads. The final stage still reads the route stage's
-# database, since the ECO of run r21 left more router markers than the route
+# database, since the ECO of run r22 left more router markers than the route
 # did, at other macro corners.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))

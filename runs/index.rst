@@ -335,6 +335,17 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 10 (router), 0 (deck, 54 of 270 windows), 1 short
      - 18,530 with macros
 
+   * - r22
+     - bank
+     - 4a2afbb, on the route of r19
+     - ECO stage on the routed database (detailed route), no final stage or
+       sign-off
+     - -34.6 (SS, ECO stage, first attempt)
+     - not reported
+     - -33.3 (FF, ECO stage, first attempt)
+     - 55 (incremental, second attempt)
+     - 43 (router, first attempt), 38 after pass 5 (second attempt)
+     - 18,550 with macros (first attempt)
    * - r20
      - slice
      - f7f7749, RTL of 5c65642
@@ -366,7 +377,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
-``r21_slice_routability.rst`` (runs r21 and r21b).
+``r21_slice_routability.rst`` (runs r21 and r21b),
+``r22_bank_eco.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

@@ -234,7 +234,7 @@ dict for {net iterms} $leaves {
 # pin channel of data column 0 was fed through a detour, 122 um of wire from
 # a leaf in the next channel, and reached 112.9 ps at SS. The registers
 # behind it were the latest of the bank, and a repeater on that wire (first
-# attempt of run r21) made them 44 ps later, which broke hold from the data
+# attempt of run r22) made them 44 ps later, which broke hold from the data
 # macros.
 set gates {}
 foreach inst [$block getInsts] {
