@@ -133,6 +133,44 @@ foreach inst [concat [dict values $data] [dict values $check] $tag] {
 }
 create_blockage -region [list 0 [um $margin] [um $width] [um [expr {$margin + $band}]]] -max_density 50
 
+# pin-edge corners of the data macros
+# Nets from the row channel turn into a pin channel at the corner where the
+# macro's clock, chip enable and write enable pins stand. In run r19 the
+# detour and repair buffers packed beside that corner of g_half[0].g_column[3]
+# and the router left 8 of its 10 markers there, so no cell is placed within
+# 2.7 um of the pin edge from the row channel's top rows up to 2.7 um above
+# the macro's bottom edge.
+# The blockage starts past the endcaps at the halo's edge, which must stay
+# in their rows.
+set corner_reach 2.7
+foreach inst [dict values $data] {
+  set box [$inst getBBox]
+  set y1 [expr {[microns [$box yMin]] - $halo_y - 1.08}]
+  set y2 [expr {[microns [$box yMin]] + $corner_reach}]
+  if {[$inst getOrient] eq "MX"} {
+    set x1 [expr {[microns [$box xMin]] - $corner_reach}]
+    set x2 [microns [$box xMin]]
+  } else {
+    set x1 [microns [$box xMax]]
+    set x2 [expr {$x1 + $corner_reach}]
+  }
+  foreach cell [$block getInsts] {
+    if {![string match TAPCELL* [[$cell getMaster] getName]]} {
+      continue
+    }
+    set cell_box [$cell getBBox]
+    if {[microns [$cell_box xMax]] > $x1 && [microns [$cell_box xMin]] < $x2 &&
+        [microns [$cell_box yMax]] > $y1 && [microns [$cell_box yMin]] < $y2} {
+      if {[$inst getOrient] eq "MX"} {
+        set x2 [expr {min($x2, [microns [$cell_box xMin]])}]
+      } else {
+        set x1 [expr {max($x1, [microns [$cell_box xMax]])}]
+      }
+    }
+  }
+  create_blockage -region [list [um $x1] [um $y1] [um $x2] [um $y2]]
+}
+
 # room round the tag's read port
 # The row channel over the tag is the only way between the bank's two halves
 # under the data row, and the tag's read data leave on every M4 track of the
@@ -175,6 +213,35 @@ define_pdn_grid -name macros -macro -cells $macros -voltage_domains CORE -halo [
 add_pdn_connect -grid macros -layers {M4 M5}
 pdngen
 
+# M5 tracks at the data macros' pin edges
+# The macros' edges lie off the track grid, and the M5 track nearest a pin
+# edge outside the macro is 14 nm from it, so a via to M4 there overlaps the
+# macro's M4 obstruction. In run r19 two markers stood at such a via by
+# g_half[1].g_column[1]'s pin edge. Those tracks are blocked along every pin
+# edge.
+set m5 [$tech findLayer M5]
+set tracks [lmap x [[$block findTrackGrid $m5] getGridX] {microns $x}]
+set edge_tracks 0
+foreach inst [dict values $data] {
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MX"} {
+    set edge [microns [$box xMin]]
+    set side -1
+  } else {
+    set edge [microns [$box xMax]]
+    set side 1
+  }
+  foreach x $tracks {
+    set distance [expr {($x - $edge) * $side}]
+    if {$distance > 0 && $distance < 0.03} {
+      odb::dbObstruction_create $block $m5 [expr {round(($x - 0.012) * [$block getDbUnitsPerMicron])}] [$box yMin] \
+        [expr {round(($x + 0.012) * [$block getDbUnitsPerMicron])}] [$box yMax]
+      incr edge_tracks
+    }
+  }
+}
+puts "floorplan: $edge_tracks M5 tracks blocked at data macro pin edges"
+
 # pins, all on the south edge
 # Free M5 tracks are those clear of the straps, which end at the core edge.
 set straps {}
@@ -187,8 +254,6 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-set m5 [$tech findLayer M5]
-set tracks [lmap x [[$block findTrackGrid $m5] getGridX] {microns $x}]
 set clearance [expr {2 * $track}]
 
 proc place_south_pins {pins from to} {

@@ -27,10 +27,22 @@ set max_clock_layer M5
 # overflow at the channels' mouths for the detailed router.
 set routing_adjustment 0.10
 
+# Setup is repaired to 25 ps at the clock stage and the global route, since
+# the worst path of run r19 (the tag's rd_out to the check macro's ce_in)
+# lost 18 ps from the global route to the extracted detailed route. The
+# route stage repairs transitions a second time after its incremental route.
+set setup_margin 25
+set route_slew_rounds 1
+
 # Nets between pin channels get buffers at waypoints in the row channel
 # (flow/stages/detours.tcl), from placement on, so that repair sees the
 # length that the router will give them.
 set macro_detours 1
+
+# Waypoints stand 4 um into a pin channel from the macro's edge, beyond its
+# halo and the half-density band, since at 1 um the detour buffers of run r19
+# packed against the pin edges at the channels' mouths.
+set detour_offset {4.0 1.0}
 
 # placement
 set place_density 0.55

@@ -31,10 +31,18 @@ proc pin_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Waypoints stand 1 um off the macros' corners, or detour_offset (x and y,
+# in um) where a level sets it.
 proc add_detours {signal_buffer clock_buffer} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set margin [expr {[$block getDbUnitsPerMicron]}]
+  set dbu [$block getDbUnitsPerMicron]
+  set offset {1.0 1.0}
+  if {[info exists ::detour_offset]} {
+    set offset $::detour_offset
+  }
+  set margin_x [expr {round([lindex $offset 0] * $dbu)}]
+  set margin_y [expr {round([lindex $offset 1] * $dbu)}]
   set boxes {}
   set edges_x {}
   set edges_y {}
@@ -42,8 +50,8 @@ proc add_detours {signal_buffer clock_buffer} {
     if {[$inst isBlock]} {
       set box [$inst getBBox]
       lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      lappend edges_x [expr {[$box xMin] - $margin}] [expr {[$box xMax] + $margin}]
-      lappend edges_y [expr {[$box yMin] - $margin}] [expr {[$box yMax] + $margin}]
+      lappend edges_x [expr {[$box xMin] - $margin_x}] [expr {[$box xMax] + $margin_x}]
+      lappend edges_y [expr {[$box yMin] - $margin_y}] [expr {[$box yMax] + $margin_y}]
     }
   }
 

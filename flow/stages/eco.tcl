@@ -187,6 +187,9 @@ puts "eco: $markers router markers on [dict size $marked] signal nets, [dict siz
 # so that the nets routed again turn into the pin channel clear of the
 # macro's corner.
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $routing_adjustment
+if {[file exists flow/$design/route.tcl]} {
+  source flow/$design/route.tcl
+}
 set tech [ord::get_db_tech]
 set routing_layers {}
 for {set level [[$tech findLayer $min_routing_layer] getRoutingLevel]} {$level <= [[$tech findLayer $max_routing_layer] getRoutingLevel]} {incr level} {
@@ -400,10 +403,11 @@ legalize
 
 # repair
 # The margins are small, since these parasitics are the extracted ones that
-# sign-off also reads.
+# sign-off also reads. Hold keeps 6 ps, since flat timing of the slice reads
+# hold inside a bank 4 to 6 ps worse than the bank alone.
 set eco_slew_margin 10
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 6
 repair_design -slew_margin $eco_slew_margin
 legalize
 

@@ -72,6 +72,9 @@ detailed_placement
 # A few gcells of overflow are left to the detailed router, whose own count
 # of violations is what the stage is judged by.
 set_routing_adjustment $routing_adjustment
+if {[file exists flow/$design/route.tcl]} {
+  source flow/$design/route.tcl
+}
 global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
 estimate_parasitics -global_routing
 report_clock_tree $report.clock.rpt
@@ -92,6 +95,23 @@ if {$repair_parasitics eq "global_routing"} {
   }
   detailed_placement
   global_route -end_incremental -congestion_report_file $report.congestion_repair.rpt -allow_congestion
+
+  # A level that sets route_slew_rounds repairs transitions again on the
+  # nets that the incremental route has laid anew, which in run r19 came out
+  # up to 138 ps at SS after repair to 80 ps.
+  if {[info exists route_slew_rounds]} {
+    for {set round 1} {$round <= $route_slew_rounds} {incr round} {
+      estimate_parasitics -global_routing
+      repair_design -slew_margin 20
+      repair_timing -hold -hold_margin $hold_margin
+      global_route -start_incremental
+      if {$macro_detours} {
+        add_detours $signal_buffer $clock_root_buffer
+      }
+      detailed_placement
+      global_route -end_incremental -congestion_report_file $report.congestion_repair_$round.rpt -allow_congestion
+    }
+  }
 }
 check_placement -verbose
 estimate_parasitics -global_routing
