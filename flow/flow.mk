@@ -46,6 +46,11 @@ endef
 llc_slice_cts_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100
 llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=placement
 
+# The final stage reads the route stage's database, or the one that a
+# level's final_source names.
+llc_bank_final_source := 5_route
+llc_slice_final_source := 5_route
+
 define level_rules
 $(1)_setup := flow/common.tcl flow/$(1)/setup.tcl
 $(1)_scripts := flow/common.tcl $$(sort $$(filter-out flow/$(1)/clock%.tcl,$$(wildcard flow/$(1)/*.tcl)))
@@ -103,12 +108,12 @@ build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@$$(call run,$(1),5_2_eco_parasitics,$(OPENROAD) -exit -no_init -threads 4 flow/stages/eco_parasitics.tcl)
 	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
 
-build/$(1)/final.sha256: build/$(1)/5_route.odb $$($(1)_views) FORCE
+build/$(1)/final.sha256: build/$(1)/$$($(1)_final_source).odb $$($(1)_views) FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/6_final.odb: build/$(1)/final.sha256
 	@echo "$(1): fill, extraction and final timing"
-	@$$(call run,$(1),6_final,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
+	@$$(call run,$(1),6_final,FINAL_SOURCE=$$($(1)_final_source) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
 
 # The fakeram macros ship no layout, so their cells stay empty in the stream.
 # A hardened block's cells come from its own stream.

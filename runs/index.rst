@@ -346,6 +346,17 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 55 (incremental, second attempt)
      - 43 (router, first attempt), 38 after pass 5 (second attempt)
      - 18,550 with macros (first attempt)
+
+   * - r23
+     - bank
+     - d9fd11d, RTL of 5c65642
+     - GDS (route and final stages, no sign-off on this database)
+     - +10.5 (SS, final stage)
+     - 0
+     - +1.6 (FF, final stage)
+     - none
+     - 0 (router)
+     - 18,571 with macros
    * - r20
      - slice
      - f7f7749, RTL of 5c65642
@@ -378,7 +389,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
 ``r21_slice_routability.rst`` (runs r21 and r21b),
-``r22_bank_eco.rst``.
+``r22_bank_eco.rst``, ``r23_bank_route.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

@@ -5,7 +5,12 @@ file mkdir $build_dir/reports
 set report $build_dir/reports/final
 
 read_libraries $repair_corners
-read_db $build_dir/5_route.odb
+# A level whose routed database takes an ECO names that stage in FINAL_SOURCE.
+set final_source 5_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set final_source $::env(FINAL_SOURCE)
+}
+read_db $build_dir/$final_source.odb
 
 # port net names
 # Each port's net takes the port's name. A net named after another bit of a
