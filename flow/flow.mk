@@ -98,8 +98,8 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # and changed nets routed again
 # Extraction runs in a session of its own, since it rewrites the wires of the
 # database that it reads. The final stage still reads the route stage's
-# database, since the ECO of run r22 left more router markers than the route
-# did, at other macro corners.
+# database, since the ECOs of runs r22 and r24 left more router markers than
+# the route did, and r24 broke hold at the clock port's repeater.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 

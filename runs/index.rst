@@ -357,6 +357,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - none
      - 0 (router)
      - 18,571 with macros
+   * - r24
+     - bank
+     - d9fd11d, on the route of r23
+     - ECO stage on the routed database, no final stage or sign-off
+     - +4.7 (SS, ECO stage)
+     - not reported
+     - -49.8 (FF, ECO stage)
+     - none (incremental)
+     - 579 (router)
+     - not reported
    * - r20
      - slice
      - f7f7749, RTL of 5c65642
@@ -389,7 +399,7 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
 ``r21_slice_routability.rst`` (runs r21 and r21b),
-``r22_bank_eco.rst``, ``r23_bank_route.rst``.
+``r22_bank_eco.rst``, ``r23_bank_route.rst``, ``r24_bank_eco.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
