@@ -50,6 +50,7 @@ llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=plac
 # level's final_source names.
 llc_bank_final_source := 5_route
 llc_slice_final_source := 5_route
+llc_bank_final_env := FILL_OVER_BLOCKAGES=1
 
 define level_rules
 $(1)_setup := flow/common.tcl flow/$(1)/setup.tcl
@@ -113,7 +114,7 @@ build/$(1)/final.sha256: build/$(1)/$$($(1)_final_source).odb $$($(1)_views) FOR
 
 build/$(1)/6_final.odb: build/$(1)/final.sha256
 	@echo "$(1): fill, extraction and final timing"
-	@$$(call run,$(1),6_final,FINAL_SOURCE=$$($(1)_final_source) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
+	@$$(call run,$(1),6_final,$$($(1)_final_env) FINAL_SOURCE=$$($(1)_final_source) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
 
 # The fakeram macros ship no layout, so their cells stay empty in the stream.
 # A hardened block's cells come from its own stream.

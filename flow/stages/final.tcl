@@ -38,6 +38,14 @@ foreach {net name} $renames {
 puts "final: [expr {[llength $renames] / 2}] port nets renamed after their ports"
 
 # fill
+# With FILL_OVER_BLOCKAGES set, the placement blockages go first, so that
+# fill closes every row and each n-well reaches a tap. The bank's corner
+# blockages of run r23 left 32 n-wells without a tap at sign-off.
+if {[info exists ::env(FILL_OVER_BLOCKAGES)]} {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
