@@ -349,13 +349,13 @@ before the clock tree. Overflow is the global router's, where it was run.
 
    * - r23
      - bank
-     - d9fd11d, RTL of 5c65642
-     - GDS (route and final stages, no sign-off on this database)
-     - +10.5 (SS, final stage)
+     - d9fd11d, RTL of 5c65642, fill of eef89ae
+     - GDS, views and whole sign-off
+     - +10.5 (SS, sign-off)
      - 0
-     - +1.6 (FF, final stage)
+     - +1.6 (FF, sign-off)
      - none
-     - 0 (router)
+     - 0 (router), 0 (deck), LVS clean
      - 18,571 with macros
    * - r24
      - bank
@@ -418,6 +418,6 @@ macro and the area in front of its read port kept thin at global placement,
 and r13e with detour waypoints inside the core and hold repair at global
 route.
 
-``signoff.csv`` holds the figures of the bank's sign-off run of r15, written by
+``signoff.csv`` holds the figures of the bank's sign-off run of r23, written by
 ``make signoff-bank SIGNOFF_RECORD=--record``; sign-off's ``record`` check holds
 later runs of the bank to them.

@@ -31,7 +31,8 @@ address it:
 
 On the clock stage's database, a global route alone put 22 nets on M2 to M4
 through the corner cell of ``g_half[0].g_column[3]`` without the closed
-regions, 13 with them on M2 to M4 and 6 with M5 closed as well. The route
+regions, 12 with them on M2 to M4, and 6 on M2 to M5 with M5 closed as
+well. The route
 stage's global route had no overflow (33.0% of the resources used).
 
 The setup miss of r19 (-7.4 ps, the tag's ``rd_out`` through the tag compare
@@ -97,6 +98,38 @@ extraction, which matched sign-off's figures on r19::
      - 108.1 ps
      - 101.2 ps
 
+Sign-off
+--------
+
+``make signoff-bank SIGNOFF_JOBS=4`` on this route (about 30 minutes) ended::
+
+   SIGNOFF FAIL llc_bank (not signed off): 23 passed; failed: routing, slack; open: lvs, clocks, electrical
+
+Routing and slack failed only on their pending rows, under which nothing
+failed any more: no router marker, setup +10.5 ps at SS, hold +4.8 ps at SS
+and +1.6 ps at FF. LVS no longer found r19's short, but 32 n-wells reached
+no tap, at the corner blockages (for example 152.523, 62.91 um), since
+fill is not placed in a blockage and the rows there were left open. The
+final stage now takes the blockages out before fill (``FILL_OVER_BLOCKAGES``,
+set for the bank in ``flow/flow.mk``), and ``signoff run --only lvs`` then
+passed every LVS item. Clocks stay open at 60.8 ps at TT on 4 of 4,752
+register clock pins (``compare_tag[4]``), port skew 35.6 ps at SS (at most
+55.6). Electrical stays open on the 24 pins above. Static IR drop with ideal
+supplies is 0.50% (3.5 mV, limit 0.7%) and power 73.6 mW, both estimates on
+the macros' typical-only views; DRC found no deck marker.
+
+With those rows removed and the fill changed, ``make signoff-bank
+SIGNOFF_JOBS=4 SIGNOFF_RECORD=--record`` on the new final database (about 40
+minutes beside other runs) wrote its figures to ``runs/signoff.csv`` and
+ended::
+
+   SIGNOFF OPEN llc_bank (not signed off): 25 passed; open: clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+The views were written again from the final database. The LEF keeps its
+outline and every pin; only its obstructions end at 145.823 um in place of
+r19's 145.931 um. The insertion that the abstract stage writes is 289.0 ps at
+SS, 225.4 ps at TT and 190.3 ps at FF (r19: 273.7, 210.8, 176.1).
+
 Stage times: synthesis 26 s, floorplan 12 s, placement 205 s, clock stage
 197 s, route 4,191 s (its detailed route about 65 minutes), final 184 s.
 
@@ -107,9 +140,14 @@ The first placement with the corner blockages stopped in legalization
 (``DPL-0033``), since the blockages covered the endcaps at the halo's edge;
 they now start past the endcaps. The first route trial stopped on a region
 with a negative corner (``STA-0572``) at the macros flush with the core's
-west edge. Holding the corner cells' M2 to M4 in a region made of only the
-corner cell changed nothing, since the global router lowers only the edges
-between the cells of a region. The clock tree of this run is 24 ps later at
+west edge. Regions drawn 0.05 um inside the cells' edges changed nothing
+(24 nets on M2 to M4 through the corner cell of ``g_half[0].g_column[3]``
+in that trial), and regions on the cells' edges brought it to 13. The
+router seems to lower only the edges between whole cells of a region, which
+was not checked in its source. The clock tree of this run is 24 ps later at
 SS than r19's, which moves the bank's insertion in its views; the clock
 port's net (159 ps at ``clkbuf_0_clk/A``) was left to the ECO stage. No
-sign-off ran on this route's database alone.
+ECO stage improved on this route (run r24), so the final stage reads it.
+Hold at FF is +1.6 ps, under the 4 to 6 ps by which flat timing of the slice
+reads hold inside a bank worse than the bank alone, so that margin is not
+kept; r24's ECO, which repaired hold to 6 ps, broke it instead.
