@@ -46,6 +46,12 @@ endef
 llc_slice_cts_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100
 llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=placement
 
+# The final stage reads the route stage's database, or the one that a
+# level's final_source names.
+llc_bank_final_source := 5_route
+llc_slice_final_source := 5_route
+llc_bank_final_env := FILL_OVER_BLOCKAGES=1
+
 define level_rules
 $(1)_setup := flow/common.tcl flow/$(1)/setup.tcl
 $(1)_scripts := flow/common.tcl $$(sort $$(filter-out flow/$(1)/clock%.tcl,$$(wildcard flow/$(1)/*.tcl)))
@@ -89,24 +95,26 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 	@echo "$(1): routing"
 	@$$(call run,$(1),5_route,$$($(1)_route_env) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/route.tcl)
 
-# repair on the extracted parasitics of the routed wires, and the new and
-# changed nets routed again
-# The final stage reads the route stage's database, not this one: the ECO
-# routes the whole level again, and in run r18 that took the bank from 10
-# router markers and -8.2 ps of hold at SS to 39 markers and -16.7 ps.
+# repair on the extracted parasitics of the routed wires, with only the new
+# and changed nets routed again
+# Extraction runs in a session of its own, since it rewrites the wires of the
+# database that it reads. The final stage still reads the route stage's
+# database, since the ECOs of runs r22 and r24 left more router markers than
+# the route did, and r24 broke hold at the clock port's repeater.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/eco.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@echo "$(1): ECO on the routed database"
+	@$$(call run,$(1),5_2_eco_parasitics,$(OPENROAD) -exit -no_init -threads 4 flow/stages/eco_parasitics.tcl)
 	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
 
-build/$(1)/final.sha256: build/$(1)/5_route.odb $$($(1)_views) FORCE
+build/$(1)/final.sha256: build/$(1)/$$($(1)_final_source).odb $$($(1)_views) FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/6_final.odb: build/$(1)/final.sha256
 	@echo "$(1): fill, extraction and final timing"
-	@$$(call run,$(1),6_final,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
+	@$$(call run,$(1),6_final,$$($(1)_final_env) FINAL_SOURCE=$$($(1)_final_source) QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/final.tcl)
 
 # The fakeram macros ship no layout, so their cells stay empty in the stream.
 # A hardened block's cells come from its own stream.

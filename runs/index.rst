@@ -357,6 +357,38 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 30,604 (router, 80% of the first pass; r20: 100,841 there)
      - 219,639 with macros, clock stage
 
+   * - r22
+     - bank
+     - 4a2afbb, on the route of r19
+     - ECO stage on the routed database (detailed route), no final stage or
+       sign-off
+     - -34.6 (SS, ECO stage, first attempt)
+     - not reported
+     - -33.3 (FF, ECO stage, first attempt)
+     - 55 (incremental, second attempt)
+     - 43 (router, first attempt), 38 after pass 5 (second attempt)
+     - 18,550 with macros (first attempt)
+
+   * - r23
+     - bank
+     - d9fd11d, RTL of 5c65642, fill of eef89ae
+     - GDS, views and whole sign-off
+     - +10.5 (SS, sign-off)
+     - 0
+     - +1.6 (FF, sign-off)
+     - none
+     - 0 (router), 0 (deck), LVS clean
+     - 18,571 with macros
+   * - r24
+     - bank
+     - d9fd11d, on the route of r23
+     - ECO stage on the routed database, no final stage or sign-off
+     - +4.7 (SS, ECO stage)
+     - not reported
+     - -49.8 (FF, ECO stage)
+     - none (incremental)
+     - 579 (router)
+     - not reported
    * - r25
      - slice, flat
      - ff979f9 (sign-off netlists of r20 and r19)
@@ -387,8 +419,9 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
-``r21_slice_routability.rst`` (runs r21 and r21b), ``r25_flat_timing.rst``
-(runs r25 and r25b), ``r27_slice_grid.rst``.
+``r21_slice_routability.rst`` (runs r21 and r21b), ``r22_bank_eco.rst``,
+``r23_bank_route.rst``, ``r24_bank_eco.rst``, ``r25_flat_timing.rst`` (runs r25
+and r25b), ``r27_slice_grid.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
@@ -407,6 +440,6 @@ macro and the area in front of its read port kept thin at global placement,
 and r13e with detour waypoints inside the core and hold repair at global
 route.
 
-``signoff.csv`` holds the figures of the bank's sign-off run of r15, written by
+``signoff.csv`` holds the figures of the bank's sign-off run of r23, written by
 ``make signoff-bank SIGNOFF_RECORD=--record``; sign-off's ``record`` check holds
 later runs of the bank to them.

@@ -5,7 +5,12 @@ file mkdir $build_dir/reports
 set report $build_dir/reports/final
 
 read_libraries $repair_corners
-read_db $build_dir/5_route.odb
+# A level whose routed database takes an ECO names that stage in FINAL_SOURCE.
+set final_source 5_route
+if {[info exists ::env(FINAL_SOURCE)]} {
+  set final_source $::env(FINAL_SOURCE)
+}
+read_db $build_dir/$final_source.odb
 
 # port net names
 # Each port's net takes the port's name. A net named after another bit of a
@@ -33,6 +38,14 @@ foreach {net name} $renames {
 puts "final: [expr {[llength $renames] / 2}] port nets renamed after their ports"
 
 # fill
+# With FILL_OVER_BLOCKAGES set, the placement blockages go first, so that
+# fill closes every row and each n-well reaches a tap. The bank's corner
+# blockages of run r23 left 32 n-wells without a tap at sign-off.
+if {[info exists ::env(FILL_OVER_BLOCKAGES)]} {
+  foreach blockage [$block getBlockages] {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 filler_placement $fill_cells
 check_placement -verbose
 global_connect
