@@ -1,3 +1,10 @@
+# seeds released
+# The registers seeded ahead of global placement are movable again for
+# repair and legalization.
+foreach inst $seeded {
+  $inst setPlacementStatus PLACED
+}
+
 # feedthrough registers
 # Global placement leaves each feedthrough register at one end of its link,
 # which puts about 700 um of wire on one side of it. Every register is moved to

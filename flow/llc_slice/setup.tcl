@@ -32,6 +32,9 @@ set mesh_pin_step 8
 set feedthrough_pin_steps {M4 8 M6 6}
 
 # placement
+# The line and writeback buffers are seeded in bit order over this span of
+# the spine, about the middle of the banks' write-data pins.
+set line_spread 500.0
 # The spine is about a sixth full, so a target density of 0.6 leaves room
 # beside every bank edge for the hold buffers and upsizing of a later ECO,
 # which has to work around a frozen clock tree.

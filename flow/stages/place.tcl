@@ -19,6 +19,11 @@ unset_case_analysis [get_ports $scan_enable_port]
 # large fanouts took its repair over ten minutes.
 remove_buffers
 repair_design -pre_placement
+# steps of the level's own ahead of global placement
+if {[file exists flow/$design/preplace.tcl]} {
+  source flow/$design/preplace.tcl
+}
+
 # A level that sets place_routability also places for routability: the
 # placer inflates the cells of the bins that the router's estimate, at the
 # level's place_routability_adjustment, finds over capacity.
