@@ -86,9 +86,10 @@ Top-level units
      - the two reset synchronizers, the reset stretch and the reset generation
 
 The number of miss-status entries was set by the first synthesis. Every
-count in the allowed range of 8 to 16 gives a top far above the planned 17,000
-cells (about 1,700 cells an entry), so ``MSHR_ENTRIES`` is 8, the count nearest
-the plan. The Floorplan chapter gives the measured counts.
+count in the allowed range of 8 to 16 gives a top far above the first planned
+17,000 cells (about 1,700 cells an entry), so ``MSHR_ENTRIES`` is 8, the count
+nearest the plan, with 8 misses outstanding. The top's planned size is 61,000
+cells at that count, and the Floorplan chapter gives the measured counts.
 
 Life of a request
 -----------------

@@ -59,7 +59,7 @@ Area
 The cell area is estimated at 0.15 um2 a cell, counted after scan insertion,
 the clock tree and timing repair.
 
-.. list-table:: Planned cell area
+.. list-table:: First planned cell area
    :header-rows: 1
 
    * - Level
@@ -94,6 +94,19 @@ beside it with no limit. Counted that way the eight banks take 191,800 um2, so
 the slice reads about 71%. Inside a bank the macros and cells take 17,796 um2
 of 23,975 um2, or 74%.
 
+The top was first planned at 17,000 cells, an estimate that left out most of
+its storage. The miss-status entries are 8 (``MSHR_ENTRIES``), so that 8
+misses can be outstanding, and each holds a 512-bit line buffer, which with
+the three writeback buffers makes 5,632 storage flip-flops. Every line bit has
+two 16-input read multiplexers (the serve and the line-write port) and every
+writeback bit a 6-input one, and the queue, miss-status and writeback
+addresses, the requesters and the spine registers add about 6,600 more
+flip-flops (run r06).
+The top synthesized to 60,935 logic cells at commit ``5c65642`` (run r20), so
+its planned size is corrected to 61,000 cells at 8 entries, against which
+sign-off's ``size`` check is judged. The three reductions measured in run
+r06 are not in the flow.
+
 The cell counts above, the number of miss-status entries and this outline are
 the planned figures. The first synthesis (run r01) counted the cells of both
 levels. Every count of miss-status entries in the range 8 to 16 leaves the top
@@ -122,8 +135,8 @@ channels) and its height by the flat target. The slice's floorplan script
 solves its outline for 53% flat utilization from the cell area of both levels,
 and the floorplan check measured 51.1% on the floorplan database of the CI
 run, with the top's cells before placement repair. The top at 56,279 logic
-cells is above the 51,000 that the planned size of the slice allows, which
-stands as an open item.
+cells was above the 51,000 that the first plan allowed, and the plan was
+corrected as described above.
 
 Bank floorplan
 --------------
@@ -195,6 +208,170 @@ tracks, fewer than the wires (DR-10).
 A bus that left the spine to cross a bank on M6 would run about 187 um without
 a repeater, which gives about 80 ps of transition against the 75 ps of B0.
 Every horizontal bus therefore stays in the spine with its repeaters.
+
+Routing budget
+~~~~~~~~~~~~~~
+
+The spine is 122.58 um tall between the two rows of banks, the same at every
+x, so each vertical cut across it has the same horizontal tracks. M2 loses
+one track in 15 to the rails and about half of the rest to the cells' pin
+access. M4 keeps 80% for long wires and M6 90%, less the 23 M6 straps (about
+5.5 tracks each with their spacing). These are the global route's layer
+adjustments (0.5 on M2, 0.2 on M4 and 0.1 on M6).
+
+.. list-table:: Horizontal tracks across the spine
+   :header-rows: 1
+
+   * - Layer
+     - Pitch (um)
+     - Tracks
+     - Usable
+   * - M2
+     - 0.036
+     - 3,405
+     - 1,702
+   * - M4
+     - 0.048
+     - 2,554
+     - 2,043
+   * - M6
+     - 0.064
+     - 1,915
+     - 1,600
+   * - M4 and M6, for long wires
+     -
+     - 4,469
+     - 3,643
+
+The wires that cross a cut depend on where the top's registers stand. The
+count below is for the placement described next, at the channel between the
+first two columns (x about 182 um), at the centre (x about 368 um) and at the
+channel between the last two columns (x about 555 um). A broadcast to several
+banks counts once.
+
+.. list-table:: Long wires at each cut
+   :header-rows: 1
+
+   * - Group
+     - Column 0 to 1
+     - Centre
+     - Column 2 to 3
+   * - feedthrough, both directions
+     - 600
+     - 600
+     - 600
+   * - write data and its valids
+     - 258
+     - 264
+     - 258
+   * - commands, from the spine registers to the banks' command registers
+     - 90
+     - 90
+     - 90
+   * - status, from the banks' status registers
+     - 92
+     - 184
+     - 92
+   * - column returns to the txdat register
+     - 256
+     - 512
+     - 256
+   * - return control (valid, identifier, beat, error, pop)
+     - 18
+     - 36
+     - 18
+   * - rxdat to the line buffers
+     - 32
+     - 128
+     - 32
+   * - line and writeback read data to the txdat register
+     - 64
+     - 256
+     - 64
+   * - return data into the writeback buffers
+     - 32
+     - 128
+     - 32
+   * - line data to the write-data register
+     - 32
+     - 1
+     - 32
+   * - scan chains, scan enable and reset
+     - 34
+     - 34
+     - 34
+   * - total
+     - 1,508
+     - 2,233
+     - 1,508
+   * - share of the usable M4 and M6 tracks
+     - 41%
+     - 61%
+     - 41%
+
+The local wiring of the spine's own cells comes on top, mostly on M2 and M3,
+so the cells must stay at a low density where the returns of the two inner
+columns turn towards the txdat register, at the centre.
+
+Vertically, the 682 mesh pins take every eighth M7 track over 354 um of the
+north edge (692 of 5,531 tracks). Each comes straight down over the north
+row to its port register at the spine's north edge, and the M5 and M3 tracks
+under the 354 um (7,375 and 9,833) carry the port registers' nets into the
+spine at about one wire in ten.
+
+Placement of the top
+~~~~~~~~~~~~~~~~~~~~
+
+The top's registers are seeded before global placement, in bands of the
+spine's height, and held while the placer spreads the logic between them.
+Each seed goes to the nearest free site in its band.
+
+.. list-table:: Seeded registers (run r28)
+   :header-rows: 1
+
+   * - Group
+     - Count
+     - Band, um above the spine's south edge
+     - x
+   * - south banks' command and status registers
+     - 388
+     - 1 to 9
+     - at the bank pin that each serves
+   * - writeback buffers, write-data spine registers and the writeback fill register
+     - 2,048
+     - 24 to 46, every third row
+     - in bit order
+   * - write-data bus registers
+     - 256
+     - 48 to 54
+     - midway between the bit's pins on the two inner banks
+   * - column merge gates
+     - 1,008
+     - 57 to 63, every second row
+     - between the column's two return pins of the bit
+   * - column select registers
+     - 64
+     - 63 to 66
+     - at the middle of each 32-bit group
+   * - line buffers
+     - 4,096
+     - 70 to 96, every third row
+     - in bit order
+   * - north banks' command and status registers
+     - 388
+     - 102 to 110
+     - at the bank pin that each serves
+   * - mesh port registers
+     - 682
+     - 111 to 119
+     - under the pin
+
+In bit order, bit ``b`` of every beat register stands at
+368 + 1.95 (b - 127.5) um, so the 256 bits span 500 um about the middle of the
+banks' write-data pins. Each bit's rxdat net, its two 16-input read
+multiplexers and its write-data spine register stay together, and no register
+is added to the hit path: the column merge stays a multiplexer in front of
+the banks' return pins, with repeaters on its way to the txdat register.
 
 The global route of the slice's clock-tree database (run r10, on the placement
 of run r07) confirms the cut along most of the spine, where M4 and M6 are

@@ -290,3 +290,36 @@ foreach corner $repair_corners {
     puts [format "clock trunk: column %d, bank edge skew %.1f ps at %s" $number $skew $corner]
   }
 }
+
+# wide rule on the upper levels
+# Under congestion the global router detoured the top's clock nets through
+# the spine's centre, one tree net by 252 ps (run r21). The trunk and every
+# tree net that drives no register, gate or bank get double width and
+# spacing, which holds their tracks in the global route. The leaves keep the
+# default rule, since a rule on every tree net left the router taking it off
+# one net at a time.
+create_ndr -name clock_upper -spacing {*2} -width {*2}
+set upper_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set upper 1
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    incr loads
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || [$master isSequential] || ![string match {BUF*} [$master getName]]} {
+      set upper 0
+      break
+    }
+  }
+  if {$upper && $loads > 0} {
+    assign_ndr -ndr clock_upper -net [$net getName]
+    incr upper_nets
+  }
+}
+puts "clock trunk: $upper_nets upper tree nets on rule clock_upper"
