@@ -293,8 +293,9 @@ foreach corner $repair_corners {
 
 # wide rule on the upper levels
 # Under congestion the global router detoured the top's clock nets through
-# the spine's centre, one tree net by 252 ps (run r21). The trunk and every
-# tree net that drives no register, gate or bank get double width and
+# the spine's centre, one tree net by 252 ps (run r21). The trunk, with its
+# nets to the banks, and every tree net that drives no register or gate get
+# double width and
 # spacing, which holds their tracks in the global route. The leaves keep the
 # default rule, since a rule on every tree net left the router taking it off
 # one net at a time.
@@ -312,7 +313,10 @@ foreach net [$block getNets] {
     }
     incr loads
     set master [[$iterm getInst] getMaster]
-    if {[$master isBlock] || [$master isSequential] || ![string match {BUF*} [$master getName]]} {
+    if {[$master isBlock]} {
+      continue
+    }
+    if {[$master isSequential] || ![string match {BUF*} [$master getName]]} {
       set upper 0
       break
     }
