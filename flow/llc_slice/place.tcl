@@ -44,14 +44,35 @@ proc load_insts {net} {
 
 # A flop's scan-in, or a chain's scan-out buffer, is not part of the link. Until
 # the chains are stitched every flop's scan-in sits on its own D net, so a flop
-# whose D is on the net is the link's register and stays.
+# whose D is on the net is the link's register and stays. Timing-driven
+# placement may buffer that scan-in apart from D, and such a buffer is no
+# part of the link either.
+proc scan_only {inst net} {
+  set scan_in [$inst findITerm SI]
+  set data [$inst findITerm D]
+  if {$scan_in ne "NULL" && [$scan_in getNet] eq $net && ($data eq "NULL" || [$data getNet] ne $net)} {
+    return 1
+  }
+  if {![string match {BUF*} [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [[$inst getFirstOutput] getNet]
+  set loads [load_insts $output]
+  if {[llength $loads] == 0} {
+    return 0
+  }
+  foreach load $loads {
+    if {![scan_only $load $output]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc next_link_cell {net from} {
   set loads {}
   foreach inst [load_insts $net] {
-    set scan_in [$inst findITerm SI]
-    set data [$inst findITerm D]
-    set scan_only [expr {$scan_in ne "NULL" && [$scan_in getNet] eq $net && ($data eq "NULL" || [$data getNet] ne $net)}]
-    if {$scan_only || [string match scan_out_buffer_* [$inst getName]]} {
+    if {[scan_only $inst $net] || [string match scan_out_buffer_* [$inst getName]]} {
       continue
     }
     lappend loads $inst
