@@ -356,6 +356,26 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 1,428 (M2 0.5, M3 0.3, M4 0.2, M5 to M7 0.1)
      - 30,604 (router, 80% of the first pass; r20: 100,841 there)
      - 219,639 with macros, clock stage
+   * - r28
+     - slice
+     - b0c2e41 to 197eaa6, RTL of 5c65642, bank of r19
+     - global route stopped (overflow; 4,725 after two rounds on the placed database)
+     - -47.5 (clock stage)
+     - n/a
+     - +24.2 (clock stage)
+     - 4,725 (placed database, two rounds)
+     - not run
+     - 18,668 placement area with inflation
+   * - r29
+     - slice
+     - r28 with the middle 340 um at 35%
+     - placement stopped (diverged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
@@ -366,7 +386,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
-``r21_slice_routability.rst`` (runs r21 and r21b).
+``r21_slice_routability.rst`` (runs r21 and r21b), ``r28_slice_seeded.rst``
+(runs r28, r28b, r28c and r29).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
