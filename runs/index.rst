@@ -334,7 +334,6 @@ before the clock tree. Overflow is the global router's, where it was run.
      - none
      - 10 (router), 0 (deck, 54 of 270 windows), 1 short
      - 18,530 with macros
-
    * - r20
      - slice
      - f7f7749, RTL of 5c65642
@@ -345,7 +344,6 @@ before the clock tree. Overflow is the global router's, where it was run.
      - none (adjustment 0.0)
      - 133,722 (router, first pass), 4,239 shorts
      - 15,547 top cells and taps
-
    * - r21
      - slice
      - 061e6b9, RTL of 5c65642 (netlist of r20)
@@ -356,7 +354,6 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 1,428 (M2 0.5, M3 0.3, M4 0.2, M5 to M7 0.1)
      - 30,604 (router, 80% of the first pass; r20: 100,841 there)
      - 219,639 with macros, clock stage
-
    * - r22
      - bank
      - 4a2afbb, on the route of r19
@@ -368,7 +365,6 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 55 (incremental, second attempt)
      - 43 (router, first attempt), 38 after pass 5 (second attempt)
      - 18,550 with macros (first attempt)
-
    * - r23
      - bank
      - d9fd11d, RTL of 5c65642, fill of eef89ae
@@ -409,6 +405,26 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - not run
      - r20's
+   * - r28
+     - slice
+     - b0c2e41 to 197eaa6, RTL of 5c65642, bank of r19
+     - global route stopped (overflow; 4,725 after two rounds on the placed database)
+     - -47.5 (clock stage)
+     - n/a
+     - +24.2 (clock stage)
+     - 4,725 (placed database, two rounds)
+     - not run
+     - 18,668 placement area with inflation
+   * - r29
+     - slice
+     - r28 with the middle 340 um at 35%
+     - placement stopped (diverged)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - not run
+     - n/a
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
@@ -421,7 +437,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
 ``r21_slice_routability.rst`` (runs r21 and r21b), ``r22_bank_eco.rst``,
 ``r23_bank_route.rst``, ``r24_bank_eco.rst``, ``r25_flat_timing.rst`` (runs r25
-and r25b), ``r27_slice_grid.rst``.
+and r25b), ``r27_slice_grid.rst``, ``r28_slice_seeded.rst`` (runs r28, r28b,
+r28c and r29).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
