@@ -145,3 +145,57 @@ synth floorplan place cts route eco final abstract: %: $(DESIGN)-%
 FORCE:
 
 .DELETE_ON_ERROR:
+
+# B0 revision
+# Each level's ECO reads its routed A0 database and writes into build/b0,
+# so that A0 and its sign-off stay as they are. The slice's ECO reads the
+# bank's B0 views, and its stream takes the bank's B0 GDS.
+# The slice's setup repair is bounded as at its A0 stages.
+llc_slice_b0_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100
+B0_GDS_FILES := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+define b0_run
+mkdir -p build/b0/$(1)/logs && \
+  /usr/bin/time -f "$(2) %e s %M kB" -o build/b0/$(1)/logs/$(2).time \
+  env DESIGN=$(1) $(3) > build/b0/$(1)/logs/$(2).log 2>&1 || \
+  { tail -n 30 build/b0/$(1)/logs/$(2).log; echo "$(1) B0 $(2) failed, see build/b0/$(1)/logs/$(2).log"; exit 1; }
+endef
+
+define b0_rules
+$(1)_b0_views := $$(foreach block,$$($(1)_blocks),build/b0/$$(block)/views/stamp)
+
+build/b0/$(1)/eco.sha256: build/$(1)/6_final.odb $$($(1)_b0_views) FORCE
+	@$$(call stamp,$$@,build/$(1)/6_final.odb build/$(1)/6_final.spef $$($(1)_b0_views) flow/b0/eco.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+
+build/b0/$(1)/6_1_eco_grt.odb: build/b0/$(1)/eco.sha256
+	@echo "$(1) B0: ECO on the A0 database"
+	@$$(call b0_run,$(1),6_eco,$$($(1)_b0_env) $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco.tcl)
+
+build/b0/$(1)/route.sha256: build/b0/$(1)/6_1_eco_grt.odb FORCE
+	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+
+build/b0/$(1)/6_final.odb: build/b0/$(1)/route.sha256
+	@echo "$(1) B0: detailed route, fill, extraction and timing"
+	@$$(call b0_run,$(1),6_eco_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco_route.tcl)
+
+build/b0/$(1)/6_final.gds: build/b0/$(1)/6_final.odb $$(foreach block,$$($(1)_blocks),build/b0/$$(block)/6_final.gds)
+	@echo "$(1) B0: stream-out"
+	@$$(call b0_run,$(1),6_gds,GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(1) \
+	  -rd in_def=build/b0/$(1)/6_final.def -rd in_files="$(B0_GDS_FILES) $$(foreach block,$$($(1)_blocks),build/b0/$$(block)/6_final.gds)" -rd seal_file= \
+	  -rd out_file=build/b0/$(1)/6_final.gds -rd tech_file=build/b0/$(1)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py)
+
+build/b0/$(1)/abstract.sha256: build/b0/$(1)/6_final.odb FORCE
+	@$$(call stamp,$$@,$$< flow/b0/abstract.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_setup) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+
+build/b0/$(1)/views/stamp: build/b0/$(1)/abstract.sha256
+	@echo "$(1) B0: abstract"
+	@$$(foreach corner,$(CORNERS),$$(call b0_run,$(1),6_abstract_$$(corner),CORNER=$$(corner) $(OPENROAD) -exit -no_init -threads 4 flow/b0/abstract.tcl) && ) true
+	@cd build/b0/$(1)/views && sha256sum $(1).lef $$(foreach corner,$(CORNERS),$(1)_$$(corner).lib $(1)_$$(corner).insertion) > stamp
+
+$(1)-b0: build/b0/$(1)/6_final.gds
+$(1)-b0-abstract: build/b0/$(1)/views/stamp
+.PHONY: $(1)-b0 $(1)-b0-abstract
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call b0_rules,$(level))))

@@ -1,0 +1,254 @@
+source flow/common.tcl
+if {[file exists flow/$design/clock.tcl]} {
+  source flow/$design/clock.tcl
+}
+source flow/stages/clock_report.tcl
+source flow/b0/common.tcl
+set_thread_count $threads
+file mkdir $build_dir/reports
+set report $build_dir/reports/eco
+
+read_libraries $repair_corners
+read_db $a0_dir/6_final.odb
+
+# read_db drops the libraries read before it, and the A0 database holds no
+# SLVT cells, so their LEF is read again.
+set libraries [lmap library [[ord::get_db] getLibs] {$library getName}]
+foreach lef [cell_lefs $vts] {
+  if {[file rootname [file tail $lef]] ni $libraries} {
+    read_lef -library $lef
+  }
+}
+source $platform/setRC.tcl
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+set_dont_use $dont_use
+set block [ord::get_db_block]
+
+# A0 parasitics and the B0 constraints
+# The scan enable stays free, as at the A0 route stage, so that shift paths
+# get their hold repair too.
+foreach corner $repair_corners {
+  read_spef -corner $corner $a0_dir/6_final.spef
+}
+set ::clock_tree_built 1
+read_constraints $sdc_files
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports $scan_enable_port]
+
+proc slew_violations {} {
+  utl::redirectStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::redirectStringEnd]
+  regexp -all {VIOLATED} $text
+}
+
+puts "eco: A0 database against the B0 figures"
+report_corner_slack
+report_hold_misses
+set slews_before [slew_violations]
+puts "eco: $slews_before slew violations"
+set corner_slack_before {}
+foreach name [sta::scenes] {
+  set scene [sta::find_scene $name]
+  dict set corner_slack_before $name [list [expr {[sta::worst_slack_scene $scene max] * 1e12}] \
+    [expr {[sta::worst_slack_scene $scene min] * 1e12}]]
+}
+
+# frozen clock tree
+# Every clock net and every buffer that drives one is kept out of repair.
+# Registers and clock gates keep their cells, since a larger one can move in
+# legalization and take its clock pin's wire with it. The first trial resized
+# 94 scan flip-flops for transitions and moved 30 of them.
+set clock_nets 0
+set clock_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set_dont_touch [get_nets [$net getName]]
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isOutputSignal] && ![string match ICG* [[$inst getMaster] getName]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr clock_buffers
+    }
+  }
+}
+set_dont_use [concat $dont_use {*DFF*_ASAP7* SDF*_ASAP7* DHL*_ASAP7* DLL*_ASAP7* ICG*_ASAP7*}]
+puts "eco: $clock_nets clock nets and $clock_buffers clock buffers kept"
+
+# A0 state
+set masters {}
+set locations {}
+set a0_cells 0
+foreach inst [$block getInsts] {
+  set type [[$inst getMaster] getType]
+  if {$type eq "CORE_SPACER"} {
+    continue
+  }
+  if {[string match CORE* $type] && $type ne "CORE_WELLTAP"} {
+    incr a0_cells
+  }
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+set a0_instances [dict size $masters]
+
+# repair
+# The fill goes first, so that new and larger cells find room. Buffer
+# removal, pin swaps and gate clones are left out, since B0 may only add,
+# resize and swap cells. Setup repair may swap Vt, and hold repair must
+# keep the setup margin.
+remove_fillers
+set_routing_adjustment $routing_adjustment
+global_route -start_incremental
+set eco_setup_margin 2
+set eco_hold_margin 2
+repair_design -slew_margin 10
+set repair_limits {}
+if {[info exists ::env(REPAIR_TNS)]} {
+  lappend repair_limits -repair_tns $::env(REPAIR_TNS)
+}
+if {[info exists ::env(REPAIR_ITERATIONS)]} {
+  lappend repair_limits -max_iterations $::env(REPAIR_ITERATIONS)
+}
+repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose {*}$repair_limits
+repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
+
+# Only added and changed cells move in legalization.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# changes
+# A swap keeps the cell's size and function and changes its Vt (the
+# master's suffix). A swapped cell's pins lie where they were, so its nets
+# keep their global route.
+proc vt_base {master} {
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {} base
+  return $base
+}
+set added {}
+set resized {}
+set swapped {}
+set moved {}
+set removed {}
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    continue
+  }
+  set rewire 0
+  if {![dict exists $masters $name]} {
+    dict set added $name $master
+    set rewire 1
+  } else {
+    set before [dict get $masters $name]
+    if {$before ne $master && [vt_base $before] eq [vt_base $master]} {
+      dict set swapped $name "$before $master"
+    } elseif {$before ne $master} {
+      dict set resized $name "$before $master"
+      set rewire 1
+    }
+    if {[dict get $locations $name] ne [$inst getLocation]} {
+      dict set moved $name "[dict get $locations $name] [$inst getLocation]"
+      set rewire 1
+    }
+  }
+  if {!$rewire} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach name [dict keys $masters] {
+  if {[$block findInst $name] eq "NULL"} {
+    lappend removed $name
+  }
+}
+puts "eco: [dict size $added] added, [dict size $resized] resized, [dict size $swapped] swapped, [dict size $moved] moved, [llength $removed] removed, [dict size $touched] nets routed again globally"
+
+# global route of the touched nets
+# Registers keep their cells, so no change may touch a clock net.
+foreach net [dict values $touched] {
+  if {[$net getSigType] eq "CLOCK"} {
+    error "eco: a change touches clock net [$net getName]"
+  }
+}
+global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion
+write_db $build_dir/6_1_eco_grt.odb
+
+# hold buffers and cell area
+# Hold buffers are the cells that hold repair names hold*, from A0 and B0.
+set cell_area 0.0
+set hold_area 0.0
+set hold_count 0
+set b0_hold_area 0.0
+set b0_hold_count 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![string match CORE* [$master getType]] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[string match hold* [$inst getName]]} {
+    set hold_area [expr {$hold_area + $area}]
+    incr hold_count
+    if {[dict exists $added [$inst getName]]} {
+      set b0_hold_area [expr {$b0_hold_area + $area}]
+      incr b0_hold_count
+    }
+  }
+}
+
+# change report
+set output [open $report.changes.rpt w]
+puts $output "start: $a0_dir/6_final.odb, $a0_instances instances without fill, $a0_cells of them cells without taps"
+puts $output "clock nets kept: $clock_nets, clock buffers kept: $clock_buffers"
+dict for {name slack} $corner_slack_before {
+  puts $output [format "A0 slack %s: setup %.1f ps, hold %.1f ps (B0 constraints, A0 parasitics)" $name {*}$slack]
+}
+puts $output "slew violations before: $slews_before"
+puts $output "added: [dict size $added]"
+puts $output "resized: [dict size $resized]"
+puts $output "swapped: [dict size $swapped]"
+puts $output "moved: [dict size $moved] ([format %.2f [expr {100.0 * [dict size $moved] / $a0_cells}]]% of $a0_cells cells)"
+puts $output "removed: [llength $removed]"
+puts $output "nets routed again globally: [dict size $touched]"
+puts $output [format "hold buffers: %d (%d added in B0), %.1f um2 (%.1f um2 in B0) of %.1f um2 of cells, %.2f%%" \
+  $hold_count $b0_hold_count $hold_area $b0_hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
+dict for {name master} $added {
+  puts $output "added $name $master"
+}
+dict for {name change} $resized {
+  puts $output "resized $name [join $change { -> }]"
+}
+dict for {name change} $swapped {
+  puts $output "swapped $name [join $change { -> }]"
+}
+dict for {name change} $moved {
+  puts $output "moved $name $change"
+}
+foreach name $removed {
+  puts $output "removed $name"
+}
+close $output
+report_design_area
