@@ -1,6 +1,6 @@
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench bench-bank signoff signoff-bank signoff-slice early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
+.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-bank-b0 signoff-slice-b0 hold-buffers handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
 
 all: bench
 
@@ -23,13 +23,24 @@ signoff-bank: build/llc_bank/6_final.gds
 signoff-slice: build/llc_slice/6_final.gds
 	signoff run signoff/llc_slice.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_RECORD) --out build/signoff/llc_slice
 
-# both levels from the RTL to GDS, the command at both levels and the own checks
+# B0 sign-off of each level on its ECO's database
+signoff-bank-b0: build/b0/llc_bank/6_final.gds
+	signoff run signoff/llc_bank_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_bank_b0
+
+signoff-slice-b0: build/b0/llc_slice/6_final.gds
+	signoff run signoff/llc_slice_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice_b0
+
+# both levels from the RTL to GDS and through their B0 ECOs, the command at
+# both levels and revisions, and the own checks
 # A level that fails does not stop the rest, so that every miss is reported.
 signoff:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) signoff-bank || status=1; \
 	$(MAKE) signoff-slice || status=1; \
+	$(MAKE) signoff-bank-b0 || status=1; \
+	$(MAKE) signoff-slice-b0 || status=1; \
 	$(MAKE) -k slvt-share scan-shift flat-timing xprop || status=1; \
+	$(MAKE) -k slvt-share hold-buffers SLVT_BUILD=build/b0 || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
@@ -53,18 +64,59 @@ xprop:
 	exit $$status
 
 # SLVT share of each level, from its final database by default (SLVT_FROM=3_place.odb
-# or 1_synth.v for an earlier stage), then the bad case that it must reject
+# or 1_synth.v for an earlier stage, SLVT_BUILD=build/b0 for B0), then the bad
+# case that it must reject
 SLVT_FROM ?= 6_final.odb
+SLVT_BUILD ?= build
 slvt-share:
 	@status=0; for level in $(LEVELS); do \
-	  mkdir -p build/$$level; \
-	  LEVEL=$$level INPUT=build/$$level/$(SLVT_FROM) BLOCK_LEFS=build/llc_bank/views/llc_bank.lef \
-	    openroad -no_init -exit scripts/slvt_share.tcl > build/$$level/slvt_share.log 2>&1 || status=1; \
-	  grep -E "^(PASS|FAIL) slvt" build/$$level/slvt_share.log || \
-	    { echo "FAIL slvt: $$level: no verdict, see build/$$level/slvt_share.log"; status=1; }; \
+	  mkdir -p $(SLVT_BUILD)/$$level; \
+	  LEVEL=$$level INPUT=$(SLVT_BUILD)/$$level/$(SLVT_FROM) BLOCK_LEFS=$(SLVT_BUILD)/llc_bank/views/llc_bank.lef \
+	    openroad -no_init -exit scripts/slvt_share.tcl > $(SLVT_BUILD)/$$level/slvt_share.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) slvt" $(SLVT_BUILD)/$$level/slvt_share.log || \
+	    { echo "FAIL slvt: $$level: no verdict, see $(SLVT_BUILD)/$$level/slvt_share.log"; status=1; }; \
 	done; \
 	bash tests/cases/slvt_bad/run.sh || status=1; \
 	exit $$status
+
+# hold buffers of each level's B0 database against 10% of its cell area,
+# then the bad case that the count must reject
+hold-buffers:
+	@status=0; for level in $(LEVELS); do \
+	  mkdir -p build/b0/$$level; \
+	  LEVEL=$$level INPUT=build/b0/$$level/6_final.odb \
+	    openroad -no_init -exit scripts/hold_buffers.tcl > build/b0/$$level/hold_buffers.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) hold_buffers" build/b0/$$level/hold_buffers.log || \
+	    { echo "FAIL hold_buffers: $$level: no verdict, see build/b0/$$level/hold_buffers.log"; status=1; }; \
+	done; \
+	bash tests/cases/hold_buffers_bad/run.sh || status=1; \
+	exit $$status
+
+# hand-off views of each level and revision under build/handoff: GDS, LEF,
+# Liberty and insertion delay at each corner, netlist, SPEF at each corner
+# and the SDC of each mode. ASAP7 has one set of extraction rules, so the
+# SPEF of every corner is the same extraction.
+MODES := func scan_shift
+define handoff_rules
+handoff-$(1)-$(2): $(3)/6_final.gds $(3)/views/stamp
+	@rm -rf build/handoff/$(1)/$(2) && mkdir -p build/handoff/$(1)/$(2)
+	cp $(3)/6_final.gds build/handoff/$(1)/$(2)/$(2).gds
+	cp $(3)/6_final.v build/handoff/$(1)/$(2)/$(2).v
+	cp $(3)/views/$(2).lef build/handoff/$(1)/$(2)/$(2).lef
+	@for corner in $(CORNERS); do \
+	  cp $(3)/views/$(2)_$$$$corner.lib $(3)/views/$(2)_$$$$corner.insertion build/handoff/$(1)/$(2)/ && \
+	  cp $(3)/6_final.spef build/handoff/$(1)/$(2)/$(2)_$$$$corner.spef || exit 1; \
+	done
+	@for mode in $(MODES); do \
+	  cat constraints/$(2).$$$$mode.sdc constraints/$(2).ports.sdc $(4) > build/handoff/$(1)/$(2)/$(2).$$$$mode.sdc || exit 1; \
+	done
+	@echo "handoff: $(1) $(2) in build/handoff/$(1)/$(2)"
+.PHONY: handoff-$(1)-$(2)
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,a0,$(level),build/$(level),)))
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,b0,$(level),build/b0/$(level),constraints/$(level)_b0.sdc)))
+
+handoff: $(foreach revision,a0 b0,$(foreach level,$(LEVELS),handoff-$(revision)-$(level)))
 
 # netlist of a level's database from an earlier stage, written as the final
 # stage writes it, so that the scan shift and SLVT checks can run before
