@@ -1,4 +1,4 @@
-include = ["signoff/b0_figures.toml", "signoff/llc_bank.limits.toml"]
+include = "signoff/llc_bank.limits.toml"
 design = "designs/llc_bank.json"
 
 # B0 is the ECO of the routed A0 bank (flow/b0/eco.tcl).
@@ -20,6 +20,12 @@ max = 536
 figure = "cells_removed"
 max = 0
 
+# The B0 hold uncertainty of 10 ps and transition limit of 75 ps stand in
+# constraints/llc_bank_b0.sdc, which each mode reads last. A clock entry here
+# binds after the locked A0 entry, and the format has no key for a tighter
+# slew, so the sdc check holds that file only to A0's 5 ps and 100 ps. The
+# slack check times hold with its 10 ps, and the electrical check holds
+# transitions to its 75 ps.
 [[mode]]
 name = "func"
 sdc = ["constraints/llc_bank.func.sdc", "constraints/llc_bank.ports.sdc", "constraints/llc_bank_b0.sdc"]

@@ -1,4 +1,4 @@
-include = ["signoff/b0_figures.toml", "signoff/llc_slice.limits.toml"]
+include = "signoff/llc_slice.limits.toml"
 design = "designs/llc_slice.json"
 patience = 4
 
@@ -22,6 +22,12 @@ max = 2169
 figure = "cells_removed"
 max = 0
 
+# The B0 hold uncertainty of 10 ps and transition limit of 75 ps stand in
+# constraints/llc_slice_b0.sdc, which each mode reads last. A clock entry here
+# binds after the locked A0 entry, and the format has no key for a tighter
+# slew, so the sdc check holds that file only to A0's 5 ps and 100 ps. The
+# slack check times hold with its 10 ps, and the electrical check holds
+# transitions to its 75 ps.
 [[mode]]
 name = "func"
 sdc = ["constraints/llc_slice.func.sdc", "constraints/llc_slice.ports.sdc", "constraints/llc_slice_b0.sdc"]
