@@ -1,6 +1,7 @@
 SIGNOFF_JOBS ?= 8
+MODES := func scan_shift
 
-.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-bank-b0 signoff-slice-b0 hold-buffers handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
+.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-bank-b0 signoff-slice-b0 hold-buffers b0-constraints handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
 
 all: bench
 
@@ -40,7 +41,7 @@ signoff:
 	$(MAKE) signoff-bank-b0 || status=1; \
 	$(MAKE) signoff-slice-b0 || status=1; \
 	$(MAKE) -k slvt-share scan-shift flat-timing xprop || status=1; \
-	$(MAKE) -k slvt-share hold-buffers SLVT_BUILD=build/b0 || status=1; \
+	$(MAKE) -k slvt-share hold-buffers b0-constraints SLVT_BUILD=build/b0 || status=1; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
 	exit $$status
 
@@ -92,11 +93,25 @@ hold-buffers:
 	bash tests/cases/hold_buffers_bad/run.sh || status=1; \
 	exit $$status
 
+# B0 hold uncertainty and transition limit of each level's B0 constraints in
+# both modes, on the level's B0 netlist, then the bad case that the check
+# must reject. Sign-off's own sdc check holds them only to the A0 figures.
+b0-constraints:
+	@status=0; for level in $(LEVELS); do for mode in $(MODES); do \
+	  views=; [ $$level = llc_slice ] && views=build/b0/llc_bank/views/llc_bank; \
+	  LEVEL=$$level MODE=$$mode INPUT=build/b0/$$level/6_final.v BLOCK_VIEWS=$$views \
+	    SDC_FILES="constraints/$$level.$$mode.sdc constraints/$$level.ports.sdc constraints/$${level}_b0.sdc" \
+	    openroad -no_init -exit scripts/b0_constraints.tcl > build/b0/$$level.$$mode.constraints.log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) b0_constraints" build/b0/$$level.$$mode.constraints.log || \
+	    { echo "FAIL b0_constraints: $$level $$mode: no verdict, see build/b0/$$level.$$mode.constraints.log"; status=1; }; \
+	done; done; \
+	bash tests/cases/b0_constraints_bad/run.sh || status=1; \
+	exit $$status
+
 # hand-off views of each level and revision under build/handoff: GDS, LEF,
 # Liberty and insertion delay at each corner, netlist, SPEF at each corner
 # and the SDC of each mode. ASAP7 has one set of extraction rules, so the
 # SPEF of every corner is the same extraction.
-MODES := func scan_shift
 define handoff_rules
 handoff-$(1)-$(2): $(3)/6_final.gds $(3)/views/stamp
 	@rm -rf build/handoff/$(1)/$(2) && mkdir -p build/handoff/$(1)/$(2)
