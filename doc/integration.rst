@@ -43,8 +43,8 @@ because B0 is an ECO that keeps the clock tree and moves no pin.
 
 The port constraints take the mean clock arrival at the level's registers
 from ``at_mean_arrival`` of the sign-off command's ``sdc.tcl``, which the SDC
-sources. A tool without it needs the arrival as a number, which is the
-insertion delay of the same corner.
+sources. A tool without that file must refer the port delays to the mean
+arrival itself, since a plain ``-clock`` delay counts from the clock pin.
 
 The SRAM views are typical only, so every figure that runs through a macro is
 an estimate.
@@ -401,13 +401,18 @@ limits:
 
 The ECO of a level is the make target ``LEVEL-b0`` and writes into
 ``build/b0/LEVEL``. It reads the A0 database, its extraction and the B0
-constraints, keeps every clock net and clock buffer out of repair, and
-repairs transitions, setup (sizing and Vt swaps) and hold. Only new and
-changed cells are legalized, and only their nets are routed again. Its report
+constraints. Every clock net and clock buffer is kept out of repair, and
+every register and clock gate keeps its cell. It repairs transitions, setup
+(sizing and Vt swaps) and hold, legalizes only new and changed cells, and
+routes the touched nets again globally. Its report
 ``build/b0/LEVEL/reports/eco.changes.rpt`` lists every instance that it
 added, resized, swapped or moved, with the counts and the hold buffers' share
-of the cell area. The slice's ECO reads the bank's B0 views and streams the
-bank's B0 GDS. B0 changes no RTL and no test, so it has no patch.
+of the cell area. Its route stage (``flow/b0/eco_route.tcl``) then routes
+the whole level again in detail along that global route, because the router
+found no pin access among the A0 wires (run r26). The clock nets therefore
+take new wires along their A0 guides, while the tree's cells, places and
+sinks stay as they were. The slice's ECO reads the bank's B0 views and
+streams the bank's B0 GDS. B0 changes no RTL and no test, so it has no patch.
 
 B0 has its own sign-off configuration for each level
 (``signoff/llc_bank_b0.toml``, ``signoff/llc_slice_b0.toml``), with the
