@@ -26,7 +26,14 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: wires of $removed nets removed"
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter 16 -verbose 1
+# As at the A0 route stage, ROUTE_ITERATIONS sets a shorter bound for
+# trials. Run r26 had 854 markers in its twelfth pass, which took 20 minutes
+# at 4 threads, most of them at the macro corners where the detours land.
+set route_iterations 16
+if {[info exists ::env(ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(ROUTE_ITERATIONS)
+}
+detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
 check_antennas -report_file $report.antenna.rpt
 
 set unrouted 0
