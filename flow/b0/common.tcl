@@ -5,8 +5,10 @@ set build_dir build/b0/$design
 lappend sdc_files constraints/${design}_b0.sdc
 
 # Vt swapping is open in B0, so SLVT is read and may be used by repair.
-# RVT stays out of repair as in A0.
+# RVT stays out of repair as in A0. The filler of a gap beside an SLVT cell
+# must be SLVT too.
 lappend vts SLVT
+lappend fill_cells FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
 
 # blocks by their B0 views
 proc macro_lefs {} {

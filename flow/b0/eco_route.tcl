@@ -46,6 +46,8 @@ if {$unrouted > 0} {
   error "eco route: $unrouted nets without wires"
 }
 
+write_db $build_dir/6_2_eco_route.odb
+
 # fill and files, as at the A0 final stage
 filler_placement $fill_cells
 check_placement -verbose
