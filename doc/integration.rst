@@ -141,10 +141,16 @@ The slice does the same for each bank, whose insertion delay its views give.
      - 62.5
      - r19
    * - bank, B0
-     - SS, TT, FF
-     - see the B0 views
-     - unchanged, the tree is frozen
-     - r26
+     - SS
+     - open, the B0 views are not built; 306.8 with the port's driving cell,
+       against A0's 305.0 in the same report
+     - 110.1
+     - r26b
+   * - bank, B0
+     - FF
+     - open; 189.5 with the port's driving cell, against A0's 187.4
+     - 64.6
+     - r26b
    * - slice, A0 and B0
      - SS, TT, FF
      - open
@@ -339,7 +345,7 @@ supply network ahead of the bumps is not part of it.
    * - bank, B0
      - 0.7%
      - from the B0 sign-off run
-     - r26
+     - r26b
 
 Power at the workload is 73.5 mW a bank (67.1 mW in the macros) in run r19
 and 643.1 mW for the slice in run r20, both estimates on the macros'
@@ -457,8 +463,11 @@ Neither revision is signed off at either level.
        against at most 51,000; no proof behind the ``scan_out`` false path
      - r20
    * - B0, bank
-     - from the B0 sign-off run
-     - r26
+     - the first-pass route only: 10,295 router markers, setup -50.7 ps at
+       SS (tag macro to check-bit macro), hold -2.4 ps at FF, 427 pins over
+       75 ps (the ECO stage's own timing); the 9 clock pins over 60 ps at TT
+       stay with the frozen tree
+     - r26b
    * - B0, slice
      - not run: the ECO waits for a routed A0 slice, and its run needs about
        14 GB

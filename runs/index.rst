@@ -357,6 +357,28 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 30,604 (router, 80% of the first pass; r20: 100,841 there)
      - 219,639 with macros, clock stage
 
+   * - r26
+     - bank
+     - 10cc295, B0 ECO on r19's routed bank
+     - B0 ECO and global route; detailed route stopped in its twelfth pass
+     - +4.5 (SS, repair estimate)
+     - 0 (repair estimate)
+     - +2.0 (repair estimate)
+     - none
+     - 854 (router, 70% of pass 12)
+     - 18,623 with macros
+
+   * - r26b
+     - bank
+     - 9a97a26, B0 ECO on r19's routed bank
+     - B0 GDS and whole B0 sign-off, detailed route first pass only
+     - -50.7 (SS, ECO route stage)
+     - not reported
+     - -2.4 (FF, ECO route stage)
+     - none
+     - 10,295 (router, first pass)
+     - 18,623 with macros
+
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
@@ -366,7 +388,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r14_slice_route.rst`` (runs r14 and r16), ``r15_bank_route.rst``,
 ``r17_slice_route.rst``, ``r18_bank_eco.rst``, ``r19_bank_route.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
-``r21_slice_routability.rst`` (runs r21 and r21b).
+``r21_slice_routability.rst`` (runs r21 and r21b), ``r26_b0_eco.rst`` (runs
+r26 and r26b).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
