@@ -174,8 +174,25 @@ Sign-off
 --------
 
 The whole sign-off run on r26b's database (``signoff run
-signoff/llc_bank_b0.toml -j 4 --out build/signoff/llc_bank_b0``) started at
-the end of the ECO and had not ended when this record was first written.
+signoff/llc_bank_b0.toml -j 4 --out build/signoff/llc_bank_b0``) passed
+frozen (clock tree, pins, outline and logic against r19's database), sdc,
+constrained, exceptions, equivalence, rtl, structure, crossings, bench,
+coverage, placement, macros, grid, parasitics, corners, power and IR, and
+failed these, each now a pending row with its figure::
+
+   FAIL  lvs          6 of 7 items passed, 233 s
+           fail shorts: 760 shorts: sts_id[3] to sts_victim_tag[8], clk to clknet_leaf_23_clk_regs, VDD to VSS to _01190_ to _01396_, ...
+   FAIL  electrical   7 of 13 items passed, 934 s
+           fail slew/func/SS: 427 pins over; worst place9151/A 0.2153 ns (at most 0.075), wire13419/Y 0.1611 ns (at most 0.075)
+   FAIL  slack        31 of 36 items passed, 935 s
+           fail setup/func/SS: -0.050723 ns (at least 0), u_tag.u_macro/rd_out[99] to g_half[0].u_check.u_macro/addr_in[1]; 6 of 11071 endpoints miss, by 0.1372 ns in all
+           fail hold/func/FF: -0.00244 ns (at least 0), cmd_set_q[1]$_SDFF_PP0_/QN to u_cmd_fifo.write_pointer[1]$_SDFFE_PP0P_/SI; 2 of 11071 endpoints miss, by 0.003391 ns in all
+   FAIL  routing      4 of 30 items passed, 1067 s
+   FAIL  clocks       8 of 10 items passed, 1111 s
+           fail slew/func/TT: 71.725 ps (at most 60), u_cmd_fifo.tag_q[1][2]$_SDFFCE_PN0P_/CLK; 9 of 4752 pins over
+
+Lock was not applicable, since the worktree has no ``../shared/lock`` beside
+it. The run's remaining checks (mutants, gate-level simulation, DRC and the goals) had not reported when this record was written.
 
 Not done
 --------
