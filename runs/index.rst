@@ -395,6 +395,26 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - n/a
      - n/a
+   * - r26
+     - bank
+     - 10cc295, B0 ECO on r19's routed bank
+     - B0 ECO and global route; detailed route stopped in its twelfth pass
+     - +4.5 (SS, repair estimate)
+     - 0 (repair estimate)
+     - +2.0 (repair estimate)
+     - none
+     - 854 (router, 70% of pass 12)
+     - 18,623 with macros
+   * - r26b
+     - bank
+     - 9a97a26, B0 ECO on r19's routed bank
+     - B0 GDS and whole B0 sign-off, detailed route first pass only
+     - -50.7 (SS, ECO route stage)
+     - not reported
+     - -2.4 (FF, ECO route stage)
+     - none
+     - 10,295 (router, first pass)
+     - 18,623 with macros
    * - r27
      - slice
      - 44623e6, r20's databases
@@ -437,8 +457,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r20_slice_route.rst``, ``r20_flat_bank_edge.rst``,
 ``r21_slice_routability.rst`` (runs r21 and r21b), ``r22_bank_eco.rst``,
 ``r23_bank_route.rst``, ``r24_bank_eco.rst``, ``r25_flat_timing.rst`` (runs r25
-and r25b), ``r27_slice_grid.rst``, ``r28_slice_seeded.rst`` (runs r28, r28b,
-r28c and r29).
+and r25b), ``r26_b0_eco.rst`` (runs r26 and r26b), ``r27_slice_grid.rst``,
+``r28_slice_seeded.rst`` (runs r28, r28b, r28c and r29).
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is
