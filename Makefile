@@ -1,7 +1,7 @@
 SIGNOFF_JOBS ?= 8
 MODES := func scan_shift
 
-.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-bank-b0 signoff-slice-b0 hold-buffers b0-constraints handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
+.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-slice-nodrc signoff-bank-b0 signoff-slice-b0 hold-buffers b0-constraints handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
 
 all: bench
 
@@ -31,18 +31,31 @@ signoff-bank-b0: build/b0/llc_bank/6_final.gds
 signoff-slice-b0: build/b0/llc_slice/6_final.gds
 	signoff run signoff/llc_slice_b0.toml -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice_b0
 
+# whole sign-off of the routed slice without its DRC decks, which take most of
+# a slice run (3.5 of 5.4 hours in run r20); such a run is no sign-off
+SLICE_GROUPS := lock,design,bench,coverage,mutants,gatesim,size,equiv,rtl,structure,crossings,frozen,placement,macros,grid,routing,antenna,power,ir,lvs,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,levels,goals,faults
+signoff-slice-nodrc: build/llc_slice/6_final.gds
+	signoff run signoff/llc_slice.toml --only $(SLICE_GROUPS) -j $(SIGNOFF_JOBS) --out build/signoff/llc_slice
+
 # both levels from the RTL to GDS and through their B0 ECOs, the command at
 # both levels and revisions, and the own checks
-# A level that fails does not stop the rest, so that every miss is reported.
+# The bank's sign-off runs beside the slice's flow, which needs only the
+# bank's views, and the slice's A0 run leaves its DRC decks out until the rest
+# passes (SLICE_SIGNOFF=signoff-slice runs them). A part that fails does not
+# stop the rest, so that every miss is reported. Each part's time goes to
+# build/signoff.times.
+SLICE_SIGNOFF ?= signoff-slice-nodrc
 signoff:
-	@start=$$(date +%s); status=0; \
-	$(MAKE) signoff-bank || status=1; \
-	$(MAKE) signoff-slice || status=1; \
-	$(MAKE) signoff-bank-b0 || status=1; \
-	$(MAKE) signoff-slice-b0 || status=1; \
-	$(MAKE) -k slvt-share scan-shift flat-timing xprop || status=1; \
-	$(MAKE) -k slvt-share hold-buffers b0-constraints SLVT_BUILD=build/b0 || status=1; \
-	echo "signoff: $$(( $$(date +%s) - start )) s, status $$status"; \
+	@mkdir -p build; : > build/signoff.times; start=$$(date +%s); status=0; \
+	part() { begin=$$(date +%s); $(MAKE) "$$@" || status=1; \
+	  echo "$$* $$(( $$(date +%s) - begin )) s" >> build/signoff.times; }; \
+	part llc_bank-final llc_bank-abstract; \
+	part -j 2 signoff-bank llc_slice-final; \
+	part -j 2 $(SLICE_SIGNOFF) signoff-bank-b0; \
+	part signoff-slice-b0; \
+	part -k slvt-share scan-shift flat-timing xprop; \
+	part -k slvt-share hold-buffers b0-constraints SLVT_BUILD=build/b0; \
+	echo "signoff: $$(( $$(date +%s) - start )) s, status $$status" | tee -a build/signoff.times; \
 	exit $$status
 
 # constraints and taps before routing

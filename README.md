@@ -229,14 +229,16 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   removed (hold -54.8 ps at FF, 190 router markers).
 - CI builds the bank's views from its placed database, which leaves the bank
   outputs untimed in the early sign-off of the slice.
-- `make signoff` has never run to its end in one go, which takes longer
-  than a session here. Its parts ran in runs r19 and r20: the bank from the
-  RTL to its views in 56 minutes and its sign-off run in about 30, the
-  slice to its first-pass route in about 3 hours at 8 and 12 threads, and
-  the slice's sign-off run in 5.4 hours at 11 jobs beside other runs,
-  about 9 hours in all. The committed slice flow asks the router for up to
-  16 passes, which do not end on this placement; r20 and r21 ran its first
-  pass alone (`ROUTE_ITERATIONS=0`).
+- `make signoff` has never run to its end in one go. It now runs the bank's
+  sign-off beside the slice's flow and the slice's A0 run without its DRC
+  decks (`SLICE_SIGNOFF=signoff-slice` puts them back), and logs each part's
+  time in `build/signoff.times`. The parts measured so far: the bank from
+  the RTL to GDS in about 1.9 hours at 4 threads (run r23, its route 70
+  minutes), the slice to its clock stage in about 2.2 hours at 4 threads on
+  a loaded machine (run r28) with a global route that does not end while it
+  overflows, and the slice's whole sign-off run in 5.4 hours at 11 jobs, of
+  which DRC took about 3.5 (run r20). The 5 hours asked of the whole run are
+  not met until the slice routes in one pass of its flow.
 - The bank's own mutant draw leaves four survivors. Three change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -294,7 +296,9 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
 | `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS; `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make macro-hold` | worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics |
-| `make signoff` | both levels from the RTL to GDS, the command at both levels, then the SLVT share, scan shift, flat timing and four-state runs; it has not yet run to its end |
+| `make signoff` | both levels from the RTL to GDS and through their B0 ECOs, the command at both levels and revisions (the slice's A0 run without DRC), then the SLVT share, scan shift, flat timing, four-state, hold-buffer and B0 constraint checks; part times in `build/signoff.times`; it has not yet run to its end |
+| `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for each level and revision, under `build/handoff/` |
+| `make signoff-bank-b0`, `make signoff-slice-b0` | the B0 sign-off run of a level on its B0 ECO's database (`build/b0/`) |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
