@@ -233,8 +233,8 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   sign-off beside the slice's flow and the slice's A0 run without its DRC
   decks (`SLICE_SIGNOFF=signoff-slice` puts them back), and logs each part's
   time in `build/signoff.times`. The parts measured so far: the bank from
-  the RTL to GDS in about 1.9 hours at 4 threads (run r23, its route 70
-  minutes), the slice to its clock stage in about 2.2 hours at 4 threads on
+  the RTL to its routed database in 78 minutes at 4 threads (run r23, its
+  route 70 minutes), the slice to its clock stage in about 2.2 hours at 4 threads on
   a loaded machine (run r28) with a global route that does not end while it
   overflows, and the slice's whole sign-off run in 5.4 hours at 11 jobs, of
   which DRC took about 3.5 (run r20). The 5 hours asked of the whole run are
