@@ -191,8 +191,8 @@ failed these, each now a pending row with its figure::
    FAIL  clocks       8 of 10 items passed, 1111 s
            fail slew/func/TT: 71.725 ps (at most 60), u_cmd_fifo.tag_q[1][2]$_SDFFCE_PN0P_/CLK; 9 of 4752 pins over
 
-Lock was not applicable, since the worktree has no ``../shared/lock`` beside
-it. The run's remaining checks (mutants, gate-level simulation, DRC and the goals) had not reported when this record was written.
+Lock was not applicable, since the run's working copy had no locked limits
+beside it to compare. The run's remaining checks (mutants, gate-level simulation, DRC and the goals) had not reported when this record was written.
 
 Not done
 --------
