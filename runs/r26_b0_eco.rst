@@ -192,7 +192,10 @@ failed these, each now a pending row with its figure::
            fail slew/func/TT: 71.725 ps (at most 60), u_cmd_fifo.tag_q[1][2]$_SDFFCE_PN0P_/CLK; 9 of 4752 pins over
 
 Lock was not applicable, since the worktree has no ``../shared/lock`` beside
-it. The run's remaining checks (mutants, gate-level simulation, DRC and the goals) had not reported when this record was written.
+it. Gate-level simulation passed (24 of 24 runs), and DRC failed on 9 rules
+that stock blocks do not break (M4.AUX.3 162, M4.S.1 140, M4.S.2 96 in the
+54 windows drawn). The run's remaining checks
+(mutants and the goals) had not reported when this record was written.
 
 Not done
 --------
