@@ -371,7 +371,7 @@ before the clock tree. Overflow is the global router's, where it was run.
    * - r26b
      - bank
      - 9a97a26, B0 ECO on r19's routed bank
-     - B0 GDS and whole B0 sign-off, detailed route first pass only
+     - B0 GDS and whole B0 sign-off (FAIL), detailed route first pass only
      - -50.7 (SS, ECO route stage)
      - not reported
      - -2.4 (FF, ECO route stage)

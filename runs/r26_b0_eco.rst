@@ -194,8 +194,14 @@ failed these, each now a pending row with its figure::
 Lock was not applicable, since the worktree has no ``../shared/lock`` beside
 it. Gate-level simulation passed (24 of 24 runs), and DRC failed on 9 rules
 that stock blocks do not break (M4.AUX.3 162, M4.S.1 140, M4.S.2 96 in the
-54 windows drawn). The run's remaining checks
-(mutants and the goals) had not reported when this record was written.
+54 windows drawn). Mutants (2 of 2) and the goals passed: 1,144 cells
+added, 56 resized, 13 moved and none removed by sign-off's count, and IR drop
+0.43% (3.0 mV), an estimate. Record failed, since ``runs/signoff.csv`` has no
+B0 row, and r26b was not recorded. The run ended::
+
+   SIGNOFF FAIL llc_bank_b0 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every failed check now has a pending row.
 
 Not done
 --------
