@@ -192,7 +192,16 @@ failed these, each now a pending row with its figure::
            fail slew/func/TT: 71.725 ps (at most 60), u_cmd_fifo.tag_q[1][2]$_SDFFCE_PN0P_/CLK; 9 of 4752 pins over
 
 Lock was not applicable, since the run's working copy had no locked limits
-beside it to compare. The run's remaining checks (mutants, gate-level simulation, DRC and the goals) had not reported when this record was written.
+beside it to compare. Gate-level simulation passed (24 of 24 runs), and DRC failed on 9 rules
+that stock blocks do not break (M4.AUX.3 162, M4.S.1 140, M4.S.2 96 in the
+54 windows drawn). Mutants (2 of 2) and the goals passed: 1,144 cells
+added, 56 resized, 13 moved and none removed by sign-off's count, and IR drop
+0.43% (3.0 mV), an estimate. Record failed, since ``runs/signoff.csv`` has no
+B0 row, and r26b was not recorded. The run ended::
+
+   SIGNOFF FAIL llc_bank_b0 (not signed off): 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, record; not applicable: lock, antenna, rebuilt, levels, faults
+
+Every failed check now has a pending row.
 
 Not done
 --------
