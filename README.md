@@ -75,6 +75,9 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 24 pins over at SS, worst 159.0 ps at the clock port's net into the tree's root buffer, 8 of them on clock nets (r19: 52, worst 159.7 ps) | run r23, d9fd11d |
 | bank static IR drop, power | at most 0.7% | IR drop 0.50% (3.5 mV) with ideal supplies at the M5 pins (r19: 0.46%); power 73.6 mW, estimates | run r23, d9fd11d |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 25 groups passed; open: clocks, electrical (each in `signoff/pending` with its figure); routing, lvs and slack now pass | run r23, d9fd11d and eef89ae |
+| bank B0 ECO, on r19's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,144 added, 52 resized, 4 swapped, 13 moved (0.05%), none removed; hold buffers 1.95%, SLVT 2.03% | runs r26 and r26b, 9a97a26 |
+| bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, record, on a route of the detailed router's first pass only (each in `signoff/pending`) | run r26b, 9a97a26 |
+| slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
@@ -281,9 +284,18 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 - Synthesis moves the zero-wire slack of unchanged paths by 45 to 80 ps from
   one netlist to the next (runs r08 and r12), since the mapper is given no
   delay target.
+- B0 (runs r26 and r26b): the bank's ECO cannot reroute only its changed
+  nets, since the detailed router then stops on an untouched flip-flop's pin
+  (DRT-1231), so its route stage routes the whole bank again along the A0
+  guides, and that route did not converge (854 markers in pass 12). r26b
+  was signed off on the first pass. Setup repair on wire-load estimates left
+  the check-bit macro path at -50.7 ps once routed. Sign-off's format gives
+  no way to bind the B0 hold uncertainty or transition limit, so its sdc
+  check holds the B0 constraints to A0's figures and `make b0-constraints`
+  checks the B0 ones.
 - Not yet done: a converged route of the slice, its sign-off `ir` on the
-  new grid, A0 sign-off at either level, the slice's B0 ECO on a routed A0
-  slice, and release 1.0.
+  new grid, A0 sign-off at either level, a routed B0 bank that passes
+  sign-off, the slice's B0 ECO, and release 1.0.
 
 ## Building
 
@@ -298,7 +310,9 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 | `make macro-hold` | worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics |
 | `make signoff` | both levels from the RTL to GDS and through their B0 ECOs, the command at both levels and revisions (the slice's A0 run without DRC), then the SLVT share, scan shift, flat timing, four-state, hold-buffer and B0 constraint checks; part times in `build/signoff.times`; it has not yet run to its end |
 | `make handoff` | GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for each level and revision, under `build/handoff/` |
-| `make signoff-bank-b0`, `make signoff-slice-b0` | the B0 sign-off run of a level on its B0 ECO's database (`build/b0/`) |
+| `make llc_bank-b0`, `make llc_slice-b0` | a level's B0 ECO, route and stream into `build/b0/LEVEL/` |
+| `make signoff-bank-b0`, `make signoff-slice-b0` | the B0 sign-off run of a level on its B0 ECO's database |
+| `make hold-buffers`, `make b0-constraints`, `make slvt-share SLVT_BUILD=build/b0` | B0 checks that sign-off does not make, each with its bad case |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
