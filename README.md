@@ -21,6 +21,14 @@ pins and their buffers on the north edge above the middle channel, the
 clock, reset and scan pins on the south edge below it, and the feedthrough
 pins on the west and east edges.
 
+![slice placed from the routing budget](runs/r28_slice_place.png)
+
+The slice placed from the spine's routing budget (run r28): the line buffers
+in bit order in the band above the spine's middle, the writeback buffers in
+the band below it, the mesh port registers under the north pins, and the
+feedthrough column at the die's centre line, where the global route still
+overflows.
+
 The state of the work: both levels are built from the RTL frozen at 5c65642.
 The bank is routed to GDS with no router marker, no LVS short and no DRC
 marker, and its whole sign-off run ends SIGNOFF OPEN with 25 groups passed
