@@ -8,9 +8,12 @@ foreach inst $seeded {
 # feedthrough registers
 # Global placement leaves each feedthrough register at one end of its link,
 # which puts about 700 um of wire on one side of it. Every register is moved to
-# the die's centre line, level with its input pin, before repair buffers both
-# halves and the legalizer finds it a site. West-to-east registers line up
-# west of the line and east-to-west ones east of it.
+# the die's centre line before repair buffers both halves and the legalizer
+# finds it a site. West-to-east registers line up west of the line and
+# east-to-west ones east of it.
+# The registers keep their pins' order but stand in the spine's lower half,
+# since at the centre the upper half carries the mesh ports, the north banks'
+# interface and the line buffers, where run r28 overflowed.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -134,6 +137,7 @@ foreach {pattern side} {ft_we_in* west ft_ew_in* east} {
     set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
     set row [expr {($pin_y - [$core yMin] - $row_height / 2) / $row_height}]
     set row [expr {min(max($row, $lowest_row), $highest_row)}]
+    set row [expr {$lowest_row + ($row - $lowest_row) / 2}]
     set y [expr {[$core yMin] + $row * $row_height}]
     dict incr taken "$side $row"
     set offset [expr {[dict get $taken "$side $row"] * $width}]
