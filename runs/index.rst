@@ -445,6 +445,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - not run
      - n/a
+   * - r30
+     - slice
+     - f97dd21, RTL of 5c65642, bank rebuilt from 57b10af
+     - placed; clock stage and route not run
+     - +3.9 (placement)
+     - n/a
+     - +37.0 (placement)
+     - 2,951 (placed database, two rounds)
+     - not run
+     - n/a
 
 Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
@@ -458,7 +468,8 @@ Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r21_slice_routability.rst`` (runs r21 and r21b), ``r22_bank_eco.rst``,
 ``r23_bank_route.rst``, ``r24_bank_eco.rst``, ``r25_flat_timing.rst`` (runs r25
 and r25b), ``r26_b0_eco.rst`` (runs r26 and r26b), ``r27_slice_grid.rst``,
-``r28_slice_seeded.rst`` (runs r28, r28b, r28c and r29).
+``r28_slice_seeded.rst`` (runs r28, r28b, r28c and r29),
+``r30_slice_lower_feedthrough.rst``.
 Runs r04 to r04c are described in their record, and the flow keeps the scripts
 of r04b. Run r05 is the bank with stitched scan chains, a clock tree and a
 global route, whose hold figure comes from detoured clock branches. Run r02b is

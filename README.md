@@ -38,7 +38,14 @@ not route yet. Its top is now placed from the spine's routing budget, with
 its registers seeded in bit order along the spine (run r28), and its clock
 stage meets hold with about half the hold buffers of r21 at setup -47.5 ps,
 but its global route still overflows at the feedthrough column and under
-the mesh pins. Its last whole sign-off run is r20's (SIGNOFF FAIL). The
+the mesh pins. Run r30 (placement of f97dd21, the feedthrough registers in the
+spine's lower half) met setup at placement (+3.9 ps, hold +37.0 ps) and cut
+the placed database's global-route overflow from 4,725 to 2,951, still at
+the centre column (runs/r30_slice_lower_feedthrough.rst). The bank rebuilt
+from 57b10af on a new machine gave run r23's figures again (setup +10.5 ps,
+hold +1.6 ps at FF); its sign-off run ended SIGNOFF FAIL on `record` alone,
+since runs/signoff.csv has no row for the reservation wait figure, with
+clocks and electrical open as before. Its last whole sign-off run is r20's (SIGNOFF FAIL). The
 grid's missing connections are found and fixed, and an own solve reads
 1.86% and 1.64% of static drop against 2.3% (run r27), not yet confirmed by
 sign-off. The B0 ECO, the hand-off targets and the B0 sign-off
@@ -72,6 +79,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice detailed route | no violation | 133,722 markers after the first pass only (r17: 167,520), 96% of those listed in the spine's centre | run r20, f7f7749 |
 | slice spread for the router's capacity | | placed setup -2.3 ps, hold +16.5 ps; clock stage setup -65.0 ps, hold +23.6 ps; global route at adjustments of 0.5 (M2) to 0.1 (M5 to M7): overflow 1,428, setup -617.9 ps and hold -311.4 ps at SS with the top's clock nets detoured; detailed router's first pass 30,604 markers at 80% of the pass, against r20's 100,841 at the same point (133,722 at its end) | run r21, flow of 061e6b9 |
 | slice placed from the spine's routing budget (seeded registers) | global route without overflow | placed setup -12.8 ps, hold +36.3 ps; clock stage setup -47.5 ps, hold +24.2 ps with 1,874 hold buffers, bank edge skew -7.3 to +15.7 ps at SS; global route of the placed database 4,725 overflow after two rounds, 2,041 of it at the feedthrough column; the flow's global route still overflowing after 20 rounds (stopped) | run r28, flow of 197eaa6 with the grid of 44623e6 |
+| slice placed with the feedthrough registers in the spine's lower half | global route without overflow | placed setup +3.9 ps, hold +37.0 ps, 44 endpoints repaired after legalization in 15 s; global route of the placed database 2,951 overflow after two rounds (M2 1,163, M4 982, M6 796), 2,115 of 2,189 gcells between x 320 and 400 um | run r30, f97dd21 |
 | slice static IR drop at the bumps | at most 2.3% (0.7% in the bank) | own solve on the grid of 44623e6 rebuilt on r20's final database: VDD 1.86% (13.0 mV at the bank pins), VSS 1.64% (11.4 mV), the top's cells 5.4 and 7.0 mV; sign-off's `ir` not yet run on it (r20: VDD 7.34%, VSS 31.1%) | run r27, runs/r27_slice_grid.rst |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | all 51,042 registers clocked in both modes; `func` SS: setup -242.1 ps / -66.1 ns, hold -38.9 ps / -2.4 ns; `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns; `scan_shift`: setup met, hold -38.9 ps at SS and -57.4 ps at FF on functional paths into D pins, and -19.5 ps at SS and -44.7 ps at FF on 22 and 322 shift paths into SI pins | `make flat-timing` on runs r20 and r19, runs r25 and r25b, ff979f9; runs/r25_flat_timing.rst |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
