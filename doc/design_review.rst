@@ -344,6 +344,22 @@ measured figures.
      - Fix
      - Covered by
      - Status
+   * - FR-1
+     - The plan places the top's logic from the spine's routing budget. A
+       register added on the column return to ease its wire, between the
+       column merge and the txdat register, would bring the first beat of an
+       uncontended hit to cycle 12, against the limit of 11.
+     - high
+     - None needed in the RTL. The placement adds no register: the column
+       merge stays a multiplexer in front of the banks' return pins, seeded
+       between each column's two return pins, with repeaters on its way to the
+       txdat register (Floorplan and power, Placement of the top). Every
+       placement-driven change since is made in the flow's placement scripts,
+       and the RTL stays at the freeze.
+     - ``+test=latency`` in ``make bench``, run after any placement-driven
+       change to the RTL
+     - 11 cycles (``make bench`` on ``dd58bc4``); the RTL has not changed
+       since the freeze at ``5c65642``, so no rerun was due
    * - FR-2
      - At 2.3% each rail of the slice may lose 16.1 mV at sign-off's 0.7 V
        (14.5 mV at 0.63 V), against 51.4 mV measured on VDD and 217 mV in one
@@ -365,3 +381,16 @@ measured figures.
        VDD 1.86% (13.0 mV, at a bank's pins), VSS 1.64% (11.4 mV), the top's
        cells at most 5.4 and 7.0 mV; sign-off's ``ir`` group not yet run on
        the new grid
+   * - FR-3
+     - The corrected planned size of 61,000 cells for the top holds only at
+       8 miss-status entries, whose line buffers and their read multiplexers
+       make up most of it. A specification that left the entry count open in
+       its range of 8 to 16 would let the size limit pass at a count that the
+       outline was not derived for.
+     - medium
+     - The Floorplan chapter states the count: ``MSHR_ENTRIES`` is 8, so that
+       8 misses can be outstanding, and the planned size of 61,000 cells is
+       the measured one at that count (run r20).
+     - sign-off's ``size`` check
+     - 66,275 cells against 122,000, passed (``signoff run --only size`` on
+       the netlist of run r20, ``5c65642``)

@@ -192,6 +192,16 @@ foreach net [dict values $touched] {
     error "eco: a change touches clock net [$net getName]"
   }
 }
+# The wires of the touched nets are removed, and the rest keep theirs, so
+# that the detailed router routes only these nets again.
+set destroyed 0
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: wires of $destroyed touched nets removed"
 global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion
 write_db $build_dir/6_1_eco_grt.odb
 

@@ -14,34 +14,55 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 set block [ord::get_db_block]
 
 # detailed route
-# Every wire is removed and the level is routed again along its global
-# route, the A0 guides for untouched nets, clock nets among them. With the
-# untouched wires kept, the router found no access point for the scan enable
-# pin of an unchanged flip-flop among them and stopped (run r26).
-set removed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr removed
+# The ECO stage removed the wires of the nets that it touched, and only those
+# are routed again, along their incremental global route. Every other net
+# keeps its A0 wires. Where the router finds no access point for a pin
+# (DRT-1231), which can happen on an unchanged cell beside a new one, the
+# wires of every net on that cell are removed too and the route runs again.
+proc unrouted_nets {} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+      lappend nets $net
+    }
   }
+  return $nets
 }
-puts "eco route: wires of $removed nets removed"
-# As at the A0 route stage, ROUTE_ITERATIONS sets a shorter bound for
-# trials. Run r26 had 854 markers in its twelfth pass, which took 20 minutes
-# at 4 threads, most of them at the macro corners where the detours land.
+puts "eco route: [llength [unrouted_nets]] nets to route"
+# As at the A0 route stage, ROUTE_ITERATIONS sets a shorter bound for trials.
 set route_iterations 16
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
 }
-detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1
-check_antennas -report_file $report.antenna.rpt
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
+set rerouted {}
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1} message]
+  set log [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+  if {$attempt == 3 || [llength $pins] == 0} {
+    error "eco route: detailed route failed in attempt $attempt: $message"
+  }
+  foreach {- pin} $pins {
+    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
+    set inst [$block findInst $inst_name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        dict set rerouted [$net getName] 1
+      }
+    }
+    puts "eco route: $pin has no access point, wires of the nets of $inst_name removed"
   }
 }
+puts "eco route: routed in $attempt attempt(s), [dict size $rerouted] untouched nets routed again"
+check_antennas -report_file $report.antenna.rpt
+
+set unrouted [llength [unrouted_nets]]
 if {$unrouted > 0} {
   error "eco route: $unrouted nets without wires"
 }

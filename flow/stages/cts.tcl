@@ -36,6 +36,38 @@ if {[info exists macro_clock_lead] || [file exists $clock_trunk]} {
   }
 }
 
+# clock port buffer
+# A level that names clock_port_buffer gets one at its clock pin, which takes
+# every remaining sink onto net clock_port. Without it the port itself drove
+# the 58 um from the bank's south edge to both root buffers above the tag
+# macro, and clkbuf_0_clk/A read 159 ps of transition at SS (run r23).
+if {[info exists clock_port_buffer]} {
+  set clock_bterm [$block findBTerm [$clock_net getName]]
+  if {$clock_bterm eq "NULL"} {
+    set clock_bterm [lindex [$clock_net getBTerms] 0]
+  }
+  set pin_box [$clock_bterm getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set core [$block getCoreArea]
+  set port_dbu [$block getDbUnitsPerMicron]
+  set pin_x [expr {max([$core xMin], min($pin_x, [$core xMax] - 2 * $port_dbu))}]
+  set pin_y [expr {max([$core yMin], min($pin_y, [$core yMax] - 2 * $port_dbu))}]
+  set port_net [odb::dbNet_create $block clock_port]
+  $port_net setSigType CLOCK
+  foreach iterm [$clock_net getITerms] {
+    $iterm disconnect
+    $iterm connect $port_net
+  }
+  set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_port_buffer] clock_port_buffer]
+  $port_buffer setLocation $pin_x $pin_y
+  $port_buffer setPlacementStatus PLACED
+  [$port_buffer findITerm A] connect $clock_net
+  [$port_buffer findITerm Y] connect $port_net
+  detailed_placement
+  puts "cts: clock port buffer $clock_port_buffer at ([expr {double($pin_x) / $port_dbu}], [expr {double($pin_y) / $port_dbu}]) um drives [llength [$port_net getITerms]] pins"
+}
+
 # clock gates by pin channel
 if {$macro_detours} {
   source flow/stages/clock_gates.tcl
