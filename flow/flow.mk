@@ -180,7 +180,7 @@ build/b0/$(1)/6_1_eco_grt.odb: build/b0/$(1)/eco.sha256
 	@$$(call b0_run,$(1),6_eco,$$($(1)_b0_env) $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco.tcl)
 
 build/b0/$(1)/route.sha256: build/b0/$(1)/6_1_eco_grt.odb FORCE
-	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/b0/eco_detail.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
 
 build/b0/$(1)/6_final.odb: build/b0/$(1)/route.sha256
 	@echo "$(1) B0: detailed route, fill, extraction and timing"

@@ -7,67 +7,47 @@ source flow/b0/common.tcl
 set_thread_count $threads
 set report $build_dir/reports/eco_route
 
+# detailed route
+# The ECO stage removed the wires of the nets that it touched, and only those
+# are routed again, along their incremental global route; every other net
+# keeps its A0 wires. Each attempt runs in a session of its own
+# (flow/b0/eco_detail.tcl), at most three in all.
+set no_access $build_dir/eco_route.no_access
+file delete $no_access $build_dir/6_2_eco_route.odb
+for {set attempt 1} {1} {incr attempt} {
+  set failed [catch {exec -ignorestderr openroad -exit -no_init -threads $threads flow/b0/eco_detail.tcl >@ stdout 2>@ stderr} message]
+  if {!$failed && [file exists $build_dir/6_2_eco_route.odb]} {
+    break
+  }
+  set listed 0
+  if {[file exists $no_access]} {
+    set input [open $no_access]
+    set listed [llength [split [string trim [read $input]] \n]]
+    close $input
+  }
+  if {$attempt == 3 || $listed == 0} {
+    error "eco route: detailed route failed in attempt $attempt: $message"
+  }
+  puts "eco route: attempt $attempt stopped, $listed pins without access point so far"
+}
+puts "eco route: routed in $attempt attempt(s)"
+
 read_libraries $repair_corners
-read_db $build_dir/6_1_eco_grt.odb
+read_db $build_dir/6_2_eco_route.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
-
-# detailed route
-# The ECO stage removed the wires of the nets that it touched, and only those
-# are routed again, along their incremental global route. Every other net
-# keeps its A0 wires. Where the router finds no access point for a pin
-# (DRT-1231), which can happen on an unchanged cell beside a new one, the
-# wires of every net on that cell are removed too and the route runs again.
-proc unrouted_nets {} {
-  set nets {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-      lappend nets $net
-    }
-  }
-  return $nets
-}
-puts "eco route: [llength [unrouted_nets]] nets to route"
-# As at the A0 route stage, ROUTE_ITERATIONS sets a shorter bound for trials.
-set route_iterations 16
-if {[info exists ::env(ROUTE_ITERATIONS)]} {
-  set route_iterations $::env(ROUTE_ITERATIONS)
-}
-set rerouted {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error "eco route: detailed route failed in attempt $attempt: $message"
-  }
-  foreach {- pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set inst [$block findInst $inst_name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set rerouted [$net getName] 1
-      }
-    }
-    puts "eco route: $pin has no access point, wires of the nets of $inst_name removed"
-  }
-}
-puts "eco route: routed in $attempt attempt(s), [dict size $rerouted] untouched nets routed again"
 check_antennas -report_file $report.antenna.rpt
 
-set unrouted [llength [unrouted_nets]]
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
 if {$unrouted > 0} {
   error "eco route: $unrouted nets without wires"
 }
-
-write_db $build_dir/6_2_eco_route.odb
 
 # fill and files, as at the A0 final stage
 filler_placement $fill_cells

@@ -31,6 +31,61 @@ proc pin_point {iterm} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# the first cell or port ahead of a clock net that is no buffer or inverter,
+# which names the branch of the tree that the net belongs to
+proc clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![string match {[BI][UN][FV]*} [[$inst getMaster] getName]] && ![string match CKINV* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Clock leaves: every clock buffer of the tree that drives register or gate
+# clock pins, with its place and the branch of the tree it belongs to.
+# Detour buffers are no leaves, since they come later than the tree's own.
+proc clock_leaves {clock_buffer} {
+  set leaves {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver NULL
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[[$iterm getMTerm] getSigType] eq "CLOCK" && ![[$iterm getInst] isBlock]} {
+        incr sinks
+      }
+    }
+    if {$driver eq "NULL" || $sinks == 0 || ![string match BUF* [[[$driver getInst] getMaster] getName]] ||
+        [string match detour_* [[$driver getInst] getName]]} {
+      continue
+    }
+    lappend leaves [list $net {*}[pin_point $driver] [clock_root $net]]
+  }
+  return $leaves
+}
+
 # Waypoints stand 1 um off the macros' corners, or detour_offset (x and y,
 # in um) where a level sets it.
 proc add_detours {signal_buffer clock_buffer} {
@@ -58,6 +113,12 @@ proc add_detours {signal_buffer clock_buffer} {
   set added 0
   set unreached 0
   set number 0
+  set rehung 0
+  set leaves {}
+  if {$clock_buffer ne ""} {
+    set leaves [clock_leaves $clock_buffer]
+  }
+  set reach [expr {round((([info exists ::clock_cluster_diameter]) ? $::clock_cluster_diameter : 25) * $dbu)}]
   foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND} || [llength [$net getBTerms]] > 0 || [$net isDoNotTouch]} {
       continue
@@ -116,6 +177,63 @@ proc add_detours {signal_buffer clock_buffer} {
       dict lappend groups [lrange $best 1 2] $iterm
     }
 
+    # Flip-flop clock pins that their leaf cannot reach round the macros go to the
+    # nearest leaf of the same branch that reaches them, within a leaf
+    # cluster's diameter. A detour buffer at a waypoint put 40 um of wire
+    # between it and the compare_tag registers, the bank's latest and
+    # slowest clock pins (61 ps at TT in run r23).
+    if {$clock && [llength $leaves] > 0} {
+      set root [clock_root $net]
+      dict for {waypoint loads} $groups {
+        set best {}
+        set flops 1
+        foreach iterm $loads {
+          if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            set flops 0
+          }
+        }
+        if {!$flops} {
+          continue
+        }
+        foreach leaf $leaves {
+          lassign $leaf leaf_net leaf_x leaf_y leaf_root
+          if {$leaf_net eq $net || $leaf_root ne $root} {
+            continue
+          }
+          set cost 0
+          foreach iterm $loads {
+            lassign [pin_point $iterm] load_x load_y
+            set distance [expr {abs($load_x - $leaf_x) + abs($load_y - $leaf_y)}]
+            if {$distance > $reach || [path_blocked $leaf_x $leaf_y $load_x $load_y $boxes]} {
+              set cost ""
+              break
+            }
+            set cost [expr {max($cost, $distance)}]
+          }
+          if {$cost ne "" && ($best eq "" || $cost < [lindex $best 0])} {
+            set best [list $cost $leaf_net]
+          }
+        }
+        if {$best ne ""} {
+          foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect [lindex $best 1]
+            puts "detours: [[$iterm getInst] getName] from [$net getName] to [[lindex $best 1] getName]"
+          }
+          incr rehung [llength $loads]
+          dict unset groups $waypoint
+        }
+      }
+      # A leaf left with no load is taken out of the tree.
+      if {[llength [$net getITerms]] == 1 && [dict size $groups] == 0} {
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set leaves [lsearch -all -inline -not -index 0 $leaves $net]
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        continue
+      }
+    }
+
     # one buffer for each waypoint
     set master [[ord::get_db] findMaster [expr {$clock ? $clock_buffer : $signal_buffer}]]
     dict for {waypoint loads} $groups {
@@ -137,6 +255,6 @@ proc add_detours {signal_buffer clock_buffer} {
       [$buffer findITerm Y] connect $branch
     }
   }
-  puts "detours: $added buffers round macros, $unreached loads with no waypoint"
+  puts "detours: $added buffers round macros, $unreached loads with no waypoint, $rehung clock pins moved to a nearer leaf"
   return $added
 }
