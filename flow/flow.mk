@@ -102,7 +102,7 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # database, since the ECOs of runs r22 and r24 left more router markers than
 # the route did, and r24 broke hold at the clock port's repeater.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
-	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
+	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
 build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@echo "$(1): ECO on the routed database"
@@ -180,7 +180,7 @@ build/b0/$(1)/6_1_eco_grt.odb: build/b0/$(1)/eco.sha256
 	@$$(call b0_run,$(1),6_eco,$$($(1)_b0_env) $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco.tcl)
 
 build/b0/$(1)/route.sha256: build/b0/$(1)/6_1_eco_grt.odb FORCE
-	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/b0/eco_detail.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
 
 build/b0/$(1)/6_final.odb: build/b0/$(1)/route.sha256
 	@echo "$(1) B0: detailed route, fill, extraction and timing"

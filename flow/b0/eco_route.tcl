@@ -10,27 +10,10 @@ set report $build_dir/reports/eco_route
 # detailed route
 # The ECO stage removed the wires of the nets that it touched, and only those
 # are routed again, along their incremental global route; every other net
-# keeps its A0 wires. Each attempt runs in a session of its own
-# (flow/b0/eco_detail.tcl), at most three in all.
-set no_access $build_dir/eco_route.no_access
-file delete $no_access $build_dir/6_2_eco_route.odb
-for {set attempt 1} {1} {incr attempt} {
-  set failed [catch {exec -ignorestderr openroad -exit -no_init -threads $threads flow/b0/eco_detail.tcl >@ stdout 2>@ stderr} message]
-  if {!$failed && [file exists $build_dir/6_2_eco_route.odb]} {
-    break
-  }
-  set listed 0
-  if {[file exists $no_access]} {
-    set input [open $no_access]
-    set listed [llength [split [string trim [read $input]] \n]]
-    close $input
-  }
-  if {$attempt == 3 || $listed == 0} {
-    error "eco route: detailed route failed in attempt $attempt: $message"
-  }
-  puts "eco route: attempt $attempt stopped, $listed pins without access point so far"
-}
-puts "eco route: routed in $attempt attempt(s)"
+# keeps its A0 wires.
+source flow/stages/eco_detail_run.tcl
+set attempts [route_eco $build_dir/6_1_eco_grt.odb $build_dir/6_2_eco_route.odb $report]
+puts "eco route: routed in $attempts attempt(s)"
 
 read_libraries $repair_corners
 read_db $build_dir/6_2_eco_route.odb

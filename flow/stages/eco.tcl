@@ -531,84 +531,19 @@ dict for {name net} $touched {
 }
 global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion -verbose
 
-# detailed route
-# On a routed database the router can stop in its first pass with DRT-1231
-# at a pin of a net that the ECO did not touch. That net's wires are removed
-# as well and the router is run again, at most three times in all.
-set route_iterations 16
-set rerouted {}
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $report.drc.rpt -drc_report_iter_step 5 -droute_end_iter $route_iterations -verbose 1} message]
-  set log [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
-  if {$attempt == 3 || [llength $pins] == 0} {
-    error "eco: detailed route failed: $message"
-  }
-  foreach {- pin} $pins {
-    regexp {^(.*)/([^/]+)$} $pin -> inst_name pin_name
-    set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-    puts "eco: $pin has no access point, wires of [$net getName] removed"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set rerouted [$net getName] 1
-  }
-}
-check_antennas -report_file $report.antenna.rpt
-
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL"} {
-    incr unrouted
-  }
-}
-if {$unrouted > 0} {
-  error "eco: $unrouted nets without wires"
-}
-
-report_design_area
-write_db $build_dir/5_2_eco.odb
-
-# timing on the new wires
-# The database is written first, since extraction rewrites its wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build_dir/5_2_eco.spef
-file delete $design.totCap
-foreach corner $eco_corners {
-  read_spef -corner $corner $build_dir/5_2_eco.spef
-}
-puts "eco: after repair and route"
-report_corner_slack
-report_hold_misses
-set slews_after [slew_violations]
-puts "eco: $slews_after slew violations"
-set slow_clock_pins_after [slow_pins [all_registers -clock_pins] TT $clock_pin_bound]
-puts "eco: [llength $slow_clock_pins_after] register clock pins over $clock_pin_bound ps at TT"
-report_clock_tree $report.clock.rpt
-foreach corner $eco_corners {
-  report_checks -scenes $corner -path_delay max -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} -digits 1 > $report.setup_$corner.rpt
-  report_checks -scenes $corner -path_delay min -group_path_count 20 -format full_clock_expanded \
-    -digits 1 > $report.hold_$corner.rpt
-}
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.electrical.rpt
+write_db $build_dir/5_2_eco_grt.odb
 
 # changes
 set output [open $report.changes.rpt w]
 puts $output "router markers before: $markers on [dict size $marked] signal nets"
-puts $output "slew violations before: $slews_before, after: $slews_after"
-puts $output "register clock pins over $clock_pin_bound ps at TT before: [llength $slow_clock_pins], after: [llength $slow_clock_pins_after]"
+puts $output "slew violations before: $slews_before"
+puts $output "register clock pins over $clock_pin_bound ps at TT before: [llength $slow_clock_pins]"
 puts $output "cells added: [dict size $added]"
 puts $output "cells resized: [dict size $resized]"
 puts $output "cells moved: [dict size $moved]"
 puts $output "cells rewired: [dict size $rewired]"
 puts $output "cells removed: [dict size $removed]"
-puts $output "nets routed again: [expr {[dict size $touched] + [dict size $rerouted]}]"
+puts $output "nets routed again: [dict size $touched]"
 foreach name [dict keys $added] {
   set inst [$block findInst $name]
   lassign [$inst getLocation] x y
@@ -630,3 +565,12 @@ dict for {name master} $removed {
   puts $output "removed $name $master"
 }
 close $output
+
+# detailed route
+# Each attempt runs in a session of its own from the database as written
+# (flow/stages/eco_detail.tcl). The final stage extracts the new wires and
+# reports the timing, transitions and clock pins that the ECO leaves.
+source flow/stages/eco_detail_run.tcl
+set attempts [route_eco $build_dir/5_2_eco_grt.odb $build_dir/5_2_eco.odb $report]
+puts "eco: routed in $attempts attempt(s)"
+

@@ -1,21 +1,19 @@
-# detailed route of the B0 ECO, one attempt in a session of its own
-# flow/b0/eco_route.tcl runs this file up to three times. Each attempt reads
-# the ECO's global-route database as written, removes the wires of every net
-# on a cell whose pin the router found no access point for in an earlier
-# attempt (DRT-1231, listed in eco_route.no_access), and routes every net
-# without wires. A retry in the session of the stopped attempt began with
-# the violations that the stopped pass had left and never cleared them
-# (run r24), so no attempt continues from another's state.
+# detailed route of an ECO, one attempt in a session of its own
+# An ECO stage (flow/stages/eco.tcl, flow/b0/eco_route.tcl) runs this file up
+# to three times with ECO_INPUT, its database after the incremental global
+# route, ECO_OUTPUT, ECO_REPORT and ECO_NO_ACCESS. Each attempt reads the
+# input as written, removes the wires of every net on a cell whose pin the
+# router found no access point for in an earlier attempt (DRT-1231, listed
+# in ECO_NO_ACCESS), and routes every net without wires. A retry in the
+# session of the stopped attempt began with the violations that the stopped
+# pass had left and never cleared them (run r24), so no attempt continues
+# from another's state.
 source flow/common.tcl
-if {[file exists flow/$design/clock.tcl]} {
-  source flow/$design/clock.tcl
-}
-source flow/b0/common.tcl
 set_thread_count $threads
-set report $build_dir/reports/eco_route
-set no_access $build_dir/eco_route.no_access
+set report $::env(ECO_REPORT)
+set no_access $::env(ECO_NO_ACCESS)
 
-read_db $build_dir/6_1_eco_grt.odb
+read_db $::env(ECO_INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set block [ord::get_db_block]
 
@@ -48,9 +46,9 @@ foreach net [$block getNets] {
     incr to_route
   }
 }
-puts "eco detail: $to_route nets to route, $cleared of them untouched by the ECO but on a cell without pin access before"
+puts "eco detail: $to_route nets to route, $cleared of them on a cell without pin access in an earlier attempt"
 
-# As at the A0 route stage, ROUTE_ITERATIONS sets a shorter bound for trials.
+# As at the route stage, ROUTE_ITERATIONS sets a shorter bound for trials.
 set route_iterations 16
 if {[info exists ::env(ROUTE_ITERATIONS)]} {
   set route_iterations $::env(ROUTE_ITERATIONS)
@@ -71,4 +69,4 @@ if {$failed} {
   puts "eco detail: [expr {[llength $pins] / 2}] pins without access point, listed in $no_access"
   exit 3
 }
-write_db $build_dir/6_2_eco_route.odb
+write_db $::env(ECO_OUTPUT)
