@@ -64,7 +64,6 @@ foreach blockage [[ord::get_db_block] getBlockages] {
   }
 }
 detailed_placement
-write_db $build_dir/3_1_place_legal.odb
 
 # setup repair
 # One pass after legalization, for the paths that distance leaves short once
