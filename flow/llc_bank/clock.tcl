@@ -21,13 +21,3 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_L
 # to 384 ps.
 set clock_cluster_diameter 25
 
-# A buffer at the clock pin drives the tree's root, so that the port no
-# longer drives the 58 um to both root buffers (159 ps of transition at
-# clkbuf_0_clk/A at SS in run r23).
-set clock_port_buffer BUFx12f_ASAP7_75t_L
-
-# Hold is repaired to 14 ps at the clock stage. Run r23 repaired to 10 ps and
-# read +4.8 ps at SS and +1.6 ps at FF after extraction; flat timing reads hold
-# inside a bank 4 to 6 ps worse than the bank alone, and the B0 stepping adds
-# 5 ps of hold uncertainty.
-set hold_margin 14
