@@ -69,7 +69,7 @@ Findings
   upper levels then ran from there over the macros to the far leaves: more
   pins over 100 ps than r23, not fewer. It is taken out again (run r34).
 - With the 14 ps hold margin the clock stage put 1,739 hold buffers in;
-  the route's last markers stood in front of the tag's read port, the
-  route took 77 minutes, and the tag compare lost its setup. Whether the
-  margin or the port buffer's tree caused that was not separated here. Runs r33 (port buffer, 10 ps) and r34 (no port buffer, 10 ps, the
-  re-hung pins) separate the two.
+  the route's last markers stood in front of the tag's read port, the route
+  took 77 minutes, and the tag compare lost its setup. Runs r33 (port
+  buffer, 10 ps) and r34 (no port buffer, 10 ps, the re-hung pins)
+  separate the two causes (runs/r33_r34_bank_clock.rst).
