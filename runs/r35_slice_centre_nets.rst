@@ -39,7 +39,7 @@ the 30 largest groups in ``r35_reports/centre_nets.txt``):
    * - the request queue's addresses (``queue_address``, ``u_req_queue.wb_address``, ``request_address``, ``load_queue``, ``mshr_address``) into their compare logic
      - 1,202
    * - feedthrough links and their scan hops (``ft_*``)
-     - 1,125
+     - 1,142
    * - rxdat flit into the line buffers
      - 207
    * - miss-status line buffers and read ports
