@@ -455,8 +455,49 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 2,951 (placed database, two rounds)
      - not run
      - n/a
+   * - r32
+     - bank
+     - b0cebda, RTL of 5c65642
+     - final stage; sign-off clocks and electrical only
+     - -43.3 (final)
+     - n/a
+     - -3.2 (final, FF)
+     - none
+     - not run
+     - n/a
+   * - r33
+     - bank
+     - b0cebda with a 10 ps hold margin, RTL of 5c65642
+     - final stage; sign-off clocks, electrical and slack only
+     - +2.2 (final)
+     - 0
+     - +3.7 (final)
+     - none
+     - not run
+     - n/a
+   * - r34
+     - bank
+     - 21aa02a, RTL of 5c65642
+     - final stage and whole sign-off run
+     - +33.9 (final)
+     - 0
+     - +8.0 (final)
+     - none
+     - see record
+     - n/a
+   * - r35
+     - slice
+     - b0cebda, RTL of 5c65642, bank of r32
+     - placed; clock stage and route not run
+     - -22.4 (placement)
+     - -1,053.7
+     - +40.5 (placement)
+     - 1,814 (placed database, two rounds)
+     - not run
+     - n/a
 
-Records: ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
+``r35_slice_centre_nets.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
