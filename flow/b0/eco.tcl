@@ -102,10 +102,46 @@ set a0_instances [dict size $masters]
 # keep the setup margin.
 remove_fillers
 set_routing_adjustment $routing_adjustment
+if {[file exists flow/$design/route.tcl]} {
+  source flow/$design/route.tcl
+}
 global_route -start_incremental
 set eco_setup_margin 2
 set eco_hold_margin 2
+
+# Only added and changed cells move in legalization.
+proc b0_legalize {} {
+  global masters
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
 repair_design -slew_margin 10
+# Repeaters that repair put along a net's straight line over a macro are
+# legalized into a channel, and a net from there to a load in another
+# channel gets a detour buffer in the row channel, as at the A0 stages;
+# transitions are then repaired again. Without this, the B0 route of run
+# r34's bank put 1,434 of its 1,499 markers after pass 5 on M4, shorts with
+# the data macros' obstructions and the supply straps in the data row. Clock
+# nets are frozen, so they get no detour.
+if {$macro_detours} {
+  b0_legalize
+  source flow/stages/detours.tcl
+  if {[add_detours BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]] {}] > 0} {
+    b0_legalize
+    repair_design -slew_margin 10
+  }
+}
 set repair_limits {}
 if {[info exists ::env(REPAIR_TNS)]} {
   lappend repair_limits -repair_tns $::env(REPAIR_TNS)
@@ -116,19 +152,7 @@ if {[info exists ::env(REPAIR_ITERATIONS)]} {
 repair_timing -setup -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose {*}$repair_limits
 repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal
 
-# Only added and changed cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+b0_legalize
 check_placement -verbose
 
 # changes
