@@ -495,9 +495,19 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 1,814 (placed database, two rounds)
      - not run
      - n/a
+   * - r36
+     - slice
+     - 21aa02a, RTL of 5c65642, bank of r32
+     - placed; clock stage and route not run
+     - -867.2 (placement)
+     - -217,620.8
+     - +39.4 (placement)
+     - 69,096 (placed database, two rounds)
+     - not run
+     - n/a
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
-``r35_slice_centre_nets.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

@@ -289,23 +289,4 @@ set bus_xs [lmap cell $bus_cells {
     + [iterm_x [[$block findInst u_bank2] findITerm "wr_data\[$bit\]"]] / 2}
 }]
 puts "preplace: [seed_band $bus_cells $bus_xs [expr {$middle - 12}] [expr {$middle - 6}]] write-data bus registers"
-# address registers
-# The request queue's, the miss-status table's and the writeback buffers'
-# addresses feed the compare logic between them. Unseeded, that logic stood
-# on the feedthrough column at the die's centre line, where its nets were
-# the largest named group in the overflowing gcells of run r35's global
-# route. They are seeded west of the column, beside the rest of the request
-# queue, with bit b of every entry at one x, so that each bit's compares
-# stay together.
-set address_cells {}
-set address_xs {}
-lassign $address_span address_low address_high
-foreach {pattern width} $address_registers {
-  foreach cell [find_registers $pattern] {
-    set bit [expr {[bit_of $cell {\\\[([0-9]+)\\\][^\[]*$}] % $width}]
-    lappend address_cells $cell
-    lappend address_xs [expr {$address_low + ($bit + 0.5) / $width * ($address_high - $address_low)}]
-  }
-}
-puts "preplace: [seed_band $address_cells $address_xs 10 23] address registers"
 puts "preplace: [llength $seeded] cells seeded"

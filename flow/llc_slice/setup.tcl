@@ -35,11 +35,6 @@ set feedthrough_pin_steps {M4 8 M6 6}
 # The line and writeback buffers are seeded in bit order over this span of
 # the spine, about the middle of the banks' write-data pins.
 set line_spread 500.0
-# The address registers of the request queue, the miss-status table and the
-# writeback buffers are seeded over this span of x (um), west of the
-# feedthrough column, with each pattern's bits (its width) spread over it.
-set address_span {220.0 340.0}
-set address_registers {queue_address* 38 mshr_address* 38 u_req_queue.wb_address* 38 request_address* 38 queue_rid* 15 queue_part* 4}
 # The spine is about a sixth full, so a target density of 0.6 leaves room
 # beside every bank edge for the hold buffers and upsizing of a later ECO,
 # which has to work around a frozen clock tree.

@@ -31,28 +31,25 @@ overflows.
 
 The state of the work: both levels are built from the RTL frozen at 5c65642.
 The bank is routed to GDS with no router marker, no LVS short and no DRC
-marker, and its whole sign-off run ends SIGNOFF OPEN with 25 groups passed
-(run r23). Open are 4 clock pins at 60.8 ps against 60 ps at TT and 24 pins
-over the 100 ps transition at SS, each in `signoff/pending`. The slice does
-not route yet. Its top is now placed from the spine's routing budget, with
-its registers seeded in bit order along the spine (run r28), and its clock
-stage meets hold with about half the hold buffers of r21 at setup -47.5 ps,
-but its global route still overflows at the feedthrough column and under
-the mesh pins. Run r30 (placement of f97dd21, the feedthrough registers in the
-spine's lower half) met setup at placement (+3.9 ps, hold +37.0 ps) and cut
-the placed database's global-route overflow from 4,725 to 2,951, still at
-the centre column (runs/r30_slice_lower_feedthrough.rst). The bank rebuilt
-from 57b10af on a new machine gave run r23's figures again (setup +10.5 ps,
-hold +1.6 ps at FF); its sign-off run ended SIGNOFF FAIL on `record` alone,
-since runs/signoff.csv has no row for the reservation wait figure, with
-clocks and electrical open as before. Its last whole sign-off run is r20's (SIGNOFF FAIL). The
-grid's missing connections are found and fixed, and an own solve reads
-1.86% and 1.64% of static drop against 2.3% (run r27), not yet confirmed by
-sign-off. The B0 ECO, the hand-off targets and the B0 sign-off
-configurations are written and were tried on the bank (run r26). Neither
-level is signed off in A0 or B0, and release 1.0 is not made. The figures
-come from the commits and runs that each row names, all of them reachable
-from the commit of this README.
+marker, and its whole sign-off run ends SIGNOFF OPEN with 26 groups passed
+and one open: `electrical`, 31 pins over 100 ps of transition at SS, worst
+159.8 ps (run r34, flow of 21aa02a). Its `clocks` group now passes, since
+flip-flop clock pins that their leaf reached only round a macro hang on the
+nearest leaf of their branch (the `compare_tag` registers, 60.8 ps at TT in
+r23), and it keeps setup +33.9 ps and hold +8.0 ps at sign-off
+(runs/r33_r34_bank_clock.rst). A buffer at the bank's clock pin (runs r32
+and r33) made transitions worse, not better, and is not used. The slice
+does not route yet: its placed database's global route still overflows
+at the centre column (1,814 after two rounds in run r35), where the
+request queue's address compares and the feedthrough meet
+(runs/r35_slice_centre_nets.rst); run r36 seeds the address registers west
+of that column. The grid's missing connections are fixed, and an own solve
+reads 1.86% and 1.64% of static drop against 2.3% (run r27), not yet
+confirmed by sign-off. The B0 ECO of the bank now routes only the nets that
+it touched; its route on r34 had not converged when this README was
+written. Neither level is signed off in A0 or B0, and release 1.0 is not
+made. The figures come from the commits and runs that each row names, all
+of them reachable from the commit of this README.
 
 ## Targets and results
 
@@ -83,14 +80,14 @@ and power rest on the macros' typical-only views and are estimates.
 | slice static IR drop at the bumps | at most 2.3% (0.7% in the bank) | own solve on the grid of 44623e6 rebuilt on r20's final database: VDD 1.86% (13.0 mV at the bank pins), VSS 1.64% (11.4 mV), the top's cells 5.4 and 7.0 mV; sign-off's `ir` not yet run on it (r20: VDD 7.34%, VSS 31.1%) | run r27, runs/r27_slice_grid.rst |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | all 51,042 registers clocked in both modes; `func` SS: setup -242.1 ps / -66.1 ns, hold -38.9 ps / -2.4 ns; `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns; `scan_shift`: setup met, hold -38.9 ps at SS and -57.4 ps at FF on functional paths into D pins, and -19.5 ps at SS and -44.7 ps at FF on 22 and 322 shift paths into SI pins | `make flat-timing` on runs r20 and r19, runs r25 and r25b, ff979f9; runs/r25_flat_timing.rst |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
-| bank clock, SS, final | macros about 100 ps ahead | flip-flops 288.3 to 402.4 ps, macros 101.2 ps ahead | run r23, d9fd11d |
-| bank final timing, sign-off | setup and hold met | setup +10.5 ps at SS, hold +4.8 ps at SS and +1.6 ps at FF (r19: -7.4 and -1.7 ps); the 4 to 6 ps of margin that flat timing asks for is not kept at FF | run r23, d9fd11d |
-| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +30.2 ps over 1,527 pins, an estimate (r15: +20.6 ps); not rerun on r23 | `make macro-hold`, run r19 |
-| bank route | no violation | no router marker (r19: 10), LVS clean (r19: 1 short), no DRC marker | run r23, d9fd11d and the fill of eef89ae |
-| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | clock pins 60.8 ps at TT on 4 of 4,752 (`compare_tag` registers; r19: 63.9 ps on 9); port skew 35.6 ps, met | run r23, d9fd11d |
-| bank transitions, sign-off | 100 ps | 24 pins over at SS, worst 159.0 ps at the clock port's net into the tree's root buffer, 8 of them on clock nets (r19: 52, worst 159.7 ps) | run r23, d9fd11d |
-| bank static IR drop, power | at most 0.7% | IR drop 0.50% (3.5 mV) with ideal supplies at the M5 pins (r19: 0.46%); power 73.6 mW, estimates | run r23, d9fd11d |
-| bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 25 groups passed; open: clocks, electrical (each in `signoff/pending` with its figure); routing, lvs and slack now pass | run r23, d9fd11d and eef89ae |
+| bank clock, SS, final | macros about 100 ps ahead | flip-flops 283.9 to 373.1 ps, macros 102.7 ps ahead (r23: 288.3 to 402.4 ps, 101.2 ps) | run r34, 21aa02a |
+| bank final timing, sign-off | setup and hold met | setup +33.9 ps at SS, hold +22.7 ps at SS and +8.0 ps at FF (r23: +10.5, +4.8 and +1.6 ps), which keeps the 4 to 6 ps that flat timing asks for | run r34, 21aa02a |
+| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +16.9 ps over 1,527 pins, an estimate (r19: +30.2 ps) | `make macro-hold` on run r34's sign-off run, 21aa02a |
+| bank route | no violation | no router marker after 12 passes (r23: 11), LVS clean, no DRC marker | run r34, 21aa02a |
+| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | passed: no clock pin over 60 ps at TT (r23: 60.8 ps on 4 `compare_tag` pins), port skew 20.0 ps | run r34, 21aa02a |
+| bank transitions, sign-off | 100 ps | 31 pins over at SS (2 at TT, 2 at FF), worst 159.8 ps at the D pins of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, the clock port's net 114.9 ps (r23: 24, worst 159.0 ps); with a clock port buffer 58 to 61 (runs r32, r33) | run r34, 21aa02a |
+| bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.2 mV) with ideal supplies at the M5 pins (r23: 0.50%); power 73.6 mW, estimates | run r34, 21aa02a |
+| bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed, open: electrical (its row in `signoff/pending`); `lock` passed in a run of its own, since the run was made in a second checkout | run r34, 21aa02a |
 | bank B0 ECO, on r19's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,144 added, 52 resized, 4 swapped, 13 moved (0.05%), none removed; hold buffers 1.95%, SLVT 2.03% | runs r26 and r26b, 9a97a26 |
 | bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, record, on a route of the detailed router's first pass only (each in `signoff/pending`) | run r26b, 9a97a26 |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
@@ -98,8 +95,8 @@ and power rest on the macros' typical-only views and are estimates.
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
-| SLVT cells of each level | at most 28% | 0 of 26,820 (bank, final, run r19); 0 of 108,476 (slice, final, run r20) | `make slvt-share`, runs r19 and r20 |
-| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist; slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `make scan-shift`, runs r19 and r20 |
+| SLVT cells of each level | at most 28% | bank 0 of 26,987 (final, run r34); slice 0 of 108,476 (final, run r20) | `make slvt-share`, runs r34 and r20 |
+| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist (run r34); slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `make scan-shift`, runs r34, r20 and r19 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
@@ -232,17 +229,17 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   data (design review F-1, tests/cases/tag_scrub_on_hit.case). Containing
   it needs an error port or a correcting tag code, an RTL change that would
   reopen both levels, and it is not made.
-- The bank (run r23) misses sign-off on 4 clock pins at 60.8 ps against 60
-  ps at TT (`compare_tag` registers) and 24 pins over 100 ps at SS, worst
-  159.0 ps on the clock port's net from the south edge to the tree's root
-  buffers above the tag macro, 8 of them on clock nets. Its hold at FF is
-  +1.6 ps, short of the 4 to 6 ps that flat timing asks the bank to keep.
-  The fix at the cause would put a root buffer beside the clock pin in the
-  clock stage. The ECO stage on the routed bank (runs r22 and r24) cleared
-  the clock pins but left 579 router markers and hold -49.8 ps at FF, where
-  its clock port repeater landed beside the tag macro, so the final stage
-  reads the route stage's database. `macro-hold`, the SLVT share and scan
-  shift were not rerun on r23.
+- The bank (run r34) misses sign-off only on transitions: 31 pins over
+  100 ps at SS, most of them up to 115 ps, the worst 159.8 ps at the D pins
+  of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, and the clock
+  port's net at 114.9 ps into the tree's root buffers above the tag macro.
+  A buffer at the clock pin (runs r32 and r33) moved the tree's upper
+  levels to the south edge, where the builder's first-level buffers drove
+  leaves up to 130 um away over the macros, and raised the count to 58 to
+  61. The ECO stage on the routed database (`make llc_bank-eco`), whose
+  detailed route now runs each attempt from the database as written, has
+  not run on r34. The earlier ECO runs (r22, r24) cleared the clock pins
+  but left router markers and broke hold at a clock port repeater.
 - Run r09b, the bank routed before its chains were restitched by clock gate
   copy, is kept as the record of the hold and tag-corner misses that r15
   removed (hold -54.8 ps at FF, 190 router markers).
