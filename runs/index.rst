@@ -505,9 +505,19 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 69,096 (placed database, two rounds)
      - not run
      - n/a
+   * - r37
+     - bank B0
+     - 21aa02a (r37b: 94224d1), on r34's routed bank
+     - ECO and incremental detailed route, unfinished
+     - +33.9 (ECO stage, A0 parasitics)
+     - 0
+     - +3.0 (FF, B0 uncertainty, A0 parasitics)
+     - n/a
+     - 1,246 markers after pass 11
+     - n/a
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
-``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

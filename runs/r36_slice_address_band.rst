@@ -35,7 +35,7 @@ and threads as r35.
 
 The worst path runs from ``u_config.state[2]`` through the request queue's
 issue logic to ``u_xbar.spine_tag[11]`` (1,922 ps of arrival). The
-overflowing gcells moved with the registers: 8,628 of the 10,348 listed lie
+overflowing gcells moved with the registers: 9,328 of the 10,348 listed lie
 between x 220 and 360 um (``scripts/congestion_nets.py``).
 
 Findings

@@ -42,12 +42,13 @@ and r33) made transitions worse, not better, and is not used. The slice
 does not route yet: its placed database's global route still overflows
 at the centre column (1,814 after two rounds in run r35), where the
 request queue's address compares and the feedthrough meet
-(runs/r35_slice_centre_nets.rst); run r36 seeds the address registers west
-of that column. The grid's missing connections are fixed, and an own solve
+(runs/r35_slice_centre_nets.rst). Seeding the compares' registers in one
+band west of the column (run r36) raised the overflow to 69,096 and is
+taken out again. The grid's missing connections are fixed, and an own solve
 reads 1.86% and 1.64% of static drop against 2.3% (run r27), not yet
 confirmed by sign-off. The B0 ECO of the bank now routes only the nets that
-it touched; its route on r34 had not converged when this README was
-written. Neither level is signed off in A0 or B0, and release 1.0 is not
+it touched; its route on r34 (run r37) had 1,246 markers after pass 11 and
+had not ended when this README was written. Neither level is signed off in A0 or B0, and release 1.0 is not
 made. The figures come from the commits and runs that each row names, all
 of them reachable from the commit of this README.
 
@@ -77,6 +78,8 @@ and power rest on the macros' typical-only views and are estimates.
 | slice spread for the router's capacity | | placed setup -2.3 ps, hold +16.5 ps; clock stage setup -65.0 ps, hold +23.6 ps; global route at adjustments of 0.5 (M2) to 0.1 (M5 to M7): overflow 1,428, setup -617.9 ps and hold -311.4 ps at SS with the top's clock nets detoured; detailed router's first pass 30,604 markers at 80% of the pass, against r20's 100,841 at the same point (133,722 at its end) | run r21, flow of 061e6b9 |
 | slice placed from the spine's routing budget (seeded registers) | global route without overflow | placed setup -12.8 ps, hold +36.3 ps; clock stage setup -47.5 ps, hold +24.2 ps with 1,874 hold buffers, bank edge skew -7.3 to +15.7 ps at SS; global route of the placed database 4,725 overflow after two rounds, 2,041 of it at the feedthrough column; the flow's global route still overflowing after 20 rounds (stopped) | run r28, flow of 197eaa6 with the grid of 44623e6 |
 | slice placed with the feedthrough registers in the spine's lower half | global route without overflow | placed setup +3.9 ps, hold +37.0 ps, 44 endpoints repaired after legalization in 15 s; global route of the placed database 2,951 overflow after two rounds (M2 1,163, M4 982, M6 796), 2,115 of 2,189 gcells between x 320 and 400 um | run r30, f97dd21 |
+| slice placed as r30 on the bank views of the day, centre nets traced | global route without overflow | placed setup -22.4 ps, hold +40.5 ps; global route of the placed database 1,814 overflow after two rounds (M2 899, M4 553, M6 354), 989 of 1,137 gcells at x 340 to 400 um; nets there: feedthrough 1,142, address compares 1,202, unnamed logic 1,732 of 6,020 | run r35, b0cebda |
+| slice with the address registers seeded in one band west of the centre | global route without overflow | placed setup -867.2 ps; global route 69,096 overflow after two rounds; taken out | run r36, 21aa02a |
 | slice static IR drop at the bumps | at most 2.3% (0.7% in the bank) | own solve on the grid of 44623e6 rebuilt on r20's final database: VDD 1.86% (13.0 mV at the bank pins), VSS 1.64% (11.4 mV), the top's cells 5.4 and 7.0 mV; sign-off's `ir` not yet run on it (r20: VDD 7.34%, VSS 31.1%) | run r27, runs/r27_slice_grid.rst |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | all 51,042 registers clocked in both modes; `func` SS: setup -242.1 ps / -66.1 ns, hold -38.9 ps / -2.4 ns; `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns; `scan_shift`: setup met, hold -38.9 ps at SS and -57.4 ps at FF on functional paths into D pins, and -19.5 ps at SS and -44.7 ps at FF on 22 and 322 shift paths into SI pins | `make flat-timing` on runs r20 and r19, runs r25 and r25b, ff979f9; runs/r25_flat_timing.rst |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
@@ -88,8 +91,8 @@ and power rest on the macros' typical-only views and are estimates.
 | bank transitions, sign-off | 100 ps | 31 pins over at SS (2 at TT, 2 at FF), worst 159.8 ps at the D pins of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, the clock port's net 114.9 ps (r23: 24, worst 159.0 ps); with a clock port buffer 58 to 61 (runs r32, r33) | run r34, 21aa02a |
 | bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.2 mV) with ideal supplies at the M5 pins (r23: 0.50%); power 73.6 mW, estimates | run r34, 21aa02a |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed, open: electrical (its row in `signoff/pending`); `lock` passed in a run of its own, since the run was made in a second checkout | run r34, 21aa02a |
-| bank B0 ECO, on r19's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,144 added, 52 resized, 4 swapped, 13 moved (0.05%), none removed; hold buffers 1.95%, SLVT 2.03% | runs r26 and r26b, 9a97a26 |
-| bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 passed; failed: routing, drc, lvs, slack, clocks, electrical, record, on a route of the detailed router's first pass only (each in `signoff/pending`) | run r26b, 9a97a26 |
+| bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,142 added (826 long-wire repeaters, 316 load buffers, no hold buffer: A0 hold reads +3.0 ps at FF under the B0 uncertainty), 45 resized, none swapped, 9 moved (0.03%), none removed; hold buffers 1.92%; only the 2,038 touched nets routed again, 1,246 router markers after pass 11, still routing (r26 on r19's bank: 1,144 added, 13 moved) | run r37, 21aa02a |
+| bank B0 sign-off verdict | SIGNOFF PASS | not run on r37, whose route had not ended; last verdict SIGNOFF FAIL, 22 passed, on r19's bank routed again whole with the first pass only (run r26b) | run r26b, 9a97a26 |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
@@ -144,21 +147,22 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 - The slice does not route. Runs r20 and r21 placed the top's logic as one
   cluster at the spine's centre. Run r28 placed it from the spine's routing
-  budget (Floorplan and power, Routing budget): the banks' interface
-  registers at their pins, the column merges between each column's return
-  pins, the mesh port registers under their pins and the line and
-  writeback buffers in bit order over 500 um. Its global route still
-  overflows (4,725 after two rounds on the placed database, 2,041 of it in
-  the feedthrough column at the die's centre line, nearly all horizontal in
-  the spine's upper half), and the flow's own global route had not cleared
-  it after 20 rounds. A lower density over the whole spine (r28b) left
-  -404.7 ps after legalization, a lower density over the middle (r29) did
-  not converge, and staggering the feedthrough registers (r28c) raised the
-  overflow to 6,719. None of the three placements that reached a global
-  route (r20 at full capacity, r21 and r28) is clean at the adjustments the
-  detailed router needs. The next step is a placement that moves the
-  wires' ends out of the spine's upper half at the centre, and then the
-  redesign of the top's storage (runs/r28_slice_seeded.rst).
+  budget (Floorplan and power, Routing budget), and runs r30 and r35 moved
+  the feedthrough registers into the spine's lower half. The placed
+  database's global route still overflows by 1,814 after two rounds (run
+  r35), 989 of its 1,137 gcells at x 340 to 400 um over the spine's whole
+  height. Traced to their registers, the nets there are the feedthrough
+  (1,142), the compares between the request queue's 16 addresses and the
+  miss-status and writeback addresses (1,202), and unnamed logic (1,732).
+  The feedthrough's register stage cannot leave the centre, since each half
+  of a link already uses its budget. Seeding the compares' registers in
+  one band west of the column (r36) raised the overflow to 69,096. The
+  placements that reached a global route without clearing it are r20, r21,
+  r28, r30, r35 and r36 (and r28b, r28c and r29 stopped before), so the
+  next step is the redesign of the top's storage and compares that the
+  closure plan sets after three failed placements, with its own review
+  (runs/r28_slice_seeded.rst, runs/r35_slice_centre_nets.rst,
+  runs/r36_slice_address_band.rst).
 - The global router takes the wide rule of the clock tree's upper levels
   off one net at a time while overflow lasts, and starts its rounds again
   after each, so the rule holds the clock's tracks only in a route without
@@ -297,18 +301,20 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 - Synthesis moves the zero-wire slack of unchanged paths by 45 to 80 ps from
   one netlist to the next (runs r08 and r12), since the mapper is given no
   delay target.
-- B0 (runs r26 and r26b): the bank's ECO cannot reroute only its changed
-  nets, since the detailed router then stops on an untouched flip-flop's pin
-  (DRT-1231), so its route stage routes the whole bank again along the A0
-  guides, and that route did not converge (854 markers in pass 12). r26b
-  was signed off on the first pass. Setup repair on wire-load estimates left
-  the check-bit macro path at -50.7 ps once routed. Sign-off's format gives
-  no way to bind the B0 hold uncertainty or transition limit, so its sdc
-  check holds the B0 constraints to A0's figures and `make b0-constraints`
-  checks the B0 ones.
+- B0 (run r37): the bank's ECO now removes only the wires of the nets that
+  it touches and routes those again, each detailed-route attempt in a
+  session of its own, which got past the router's DRT-1231 stop of runs
+  r24 and r26. The route converges slowly (1,246 markers after pass 11),
+  with most markers M4 shorts where repair's repeaters stand between the
+  data macros; run r37b, with those repeaters detoured as at the A0 stages,
+  was still in its first passes. Sign-off's format gives no way to bind
+  the B0 hold uncertainty or transition limit, so its sdc check holds the
+  B0 constraints to A0's figures and `make b0-constraints` checks the B0
+  ones.
 - Not yet done: a converged route of the slice, its sign-off `ir` on the
-  new grid, A0 sign-off at either level, a routed B0 bank that passes
-  sign-off, the slice's B0 ECO, and release 1.0.
+  new grid, A0 sign-off at either level (the bank is open on transitions
+  alone), a routed B0 bank that passes sign-off, the slice's B0 ECO, and
+  release 1.0.
 
 ## Building
 
