@@ -285,25 +285,43 @@ dict for {gate iterm} $slow_gates {
   }
 }
 
-# repeaters on other slow clock nets
-# A clock net whose other loads are slow gets a root buffer halfway to them,
-# which then drives them. In run r19 this was the clock port's net, 77 um up
-# to the two root buffers, so the repeater delays both trees alike. The
-# legalizer moves a repeater that lands on a macro to the nearest free site.
+# slow clock nets other than leaves
+# A clock buffer that drives slow loads takes the strongest clock buffer of
+# its threshold voltage, so that its whole branch moves alike. In run r24 a
+# repeater that took only the slow loads of a branch clocked them about
+# 100 ps after their neighbours, and 805 endpoints missed hold.
+#
+# The clock port's net gets a root buffer at the pin instead, which takes
+# every load of the net, so that both trees and the delay buffers on the
+# port are delayed alike. In run r24 a repeater halfway up took only the two
+# roots and was legalized beside the tag macro.
 set repeated {}
 foreach iterm $slow_other {
   dict lappend repeated [$iterm getNet] $iterm
 }
+set port_inward [expr {round(2.0 * $dbu)}]
 set number 0
 dict for {net iterms} $repeated {
   set driver [driver_of $net]
   if {$driver ne "NULL"} {
-    lassign [$driver getAvgXY] found driver_x driver_y
-  } else {
-    lassign [[lindex [$net getBTerms] 0] getFirstPinLocation] found driver_x driver_y
+    set cell [$driver getInst]
+    set master [[$cell getMaster] getName]
+    set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx16f_]
+    if {$master ni $clock_buffers || $master eq $stronger} {
+      error "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps behind [$cell getName] ($master), which cannot be made stronger"
+    }
+    $cell swapMaster [[ord::get_db] findMaster $stronger]
+    puts "eco: [$cell getName] resized from $master to $stronger for [llength $iterms] slow loads of [$net getName]"
+    continue
   }
-  lassign [center_of $iterms] load_x load_y
-  set location [list [expr {($driver_x + $load_x) / 2}] [expr {($driver_y + $load_y) / 2}]]
+  set iterms [$net getITerms]
+  set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
+  set die [$block getDieArea]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set location [list \
+    [expr {min(max($pin_x, [$die xMin] + $port_inward), [$die xMax] - $port_inward)}] \
+    [expr {min(max($pin_y, [$die yMin] + $port_inward), [$die yMax] - $port_inward)}]]
   set buffer [add_buffer $clock_root_buffer eco_clock_repeater_$number $location $net $iterms]
   puts "eco: [llength $iterms] loads of [$net getName] moved to [$buffer getName]"
   incr number
