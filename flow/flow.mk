@@ -48,7 +48,7 @@ llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=plac
 
 # The final stage reads the route stage's database, or the one that a
 # level's final_source names.
-llc_bank_final_source := 5_route
+llc_bank_final_source := 5_2_eco
 llc_slice_final_source := 5_route
 llc_bank_final_env := FILL_OVER_BLOCKAGES=1
 
@@ -98,9 +98,8 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # repair on the extracted parasitics of the routed wires, with only the new
 # and changed nets routed again
 # Extraction runs in a session of its own, since it rewrites the wires of the
-# database that it reads. The final stage still reads the route stage's
-# database, since the ECOs of runs r22 and r24 left more router markers than
-# the route did, and r24 broke hold at the clock port's repeater.
+# database that it reads. The bank's final stage reads the ECO's database:
+# in run r38 its route of the 719 touched nets ended with no marker.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 

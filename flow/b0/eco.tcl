@@ -219,14 +219,12 @@ foreach net [dict values $touched] {
   }
 }
 # The wires of the touched nets are removed, and the rest keep theirs, so
-# that the detailed router routes only these nets again.
-#
-# The global route starts after the edits, as at the A0 ECO stage. Started
-# before repair (run r37), it laid 227 of the nets over the data macros on
-# M2 to M4, inside their obstructions, and the detailed router ended with
-# 1,122 shorts there. Once started, the router takes up only nets that are
-# new, so each touched net is made anew under its own name, with the same
-# pins.
+# that the detailed router routes only these nets again. Their guides come
+# from a global route of every net with every signal wire taken out in this
+# session, as at the A0 ECO stage. Started before repair (run r37), the
+# incremental route laid 227 of the nets over the data macros on M2 to M4,
+# inside their obstructions, and the detailed router ended with 1,122 shorts
+# there.
 set destroyed 0
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
@@ -235,28 +233,14 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: wires of $destroyed touched nets removed"
-global_route -start_incremental
-dict for {name net} $touched {
-  set type [$net getSigType]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  $net rename ${name}_old
-  set fresh [odb::dbNet_create $block $name]
-  $fresh setSigType $type
-  $fresh setDoNotTouch [$net isDoNotTouch]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  dict set touched $name $fresh
-}
-global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion
 write_db $build_dir/6_1_eco_grt.odb
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion
+write_guides $build_dir/6_1_eco_grt.guide
 
 # hold buffers and cell area
 # Hold buffers are the cells that hold repair names hold*, from A0 and B0.

@@ -324,6 +324,22 @@ dict for {net iterms} $repeated {
     [expr {min(max($pin_y, [$die yMin] + $port_inward), [$die yMax] - $port_inward)}]]
   set buffer [add_buffer $clock_root_buffer eco_clock_repeater_$number $location $net $iterms]
   puts "eco: [llength $iterms] loads of [$net getName] moved to [$buffer getName]"
+
+  # The repeater's net runs about 100 um round the tag macro to the roots,
+  # where the wire's own resistance sets the transition: in the second
+  # attempt of run r38 it reached 150 ps at the roots behind the repeater, so
+  # the net is routed at twice the width and spacing.
+  if {[[ord::get_db_tech] findNonDefaultRule eco_clock_wide] eq "NULL" && [$block findNonDefaultRule eco_clock_wide] eq "NULL"} {
+    set widths {}
+    set spacings {}
+    for {set level [[$tech findLayer $min_clock_layer] getRoutingLevel]} {$level <= [[$tech findLayer $max_clock_layer] getRoutingLevel]} {incr level} {
+      set layer [$tech findRoutingLayer $level]
+      lappend widths [format "%s:%.3f" [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]]
+      lappend spacings [format "%s:%.3f" [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]]
+    }
+    create_ndr -name eco_clock_wide -width $widths -spacing $spacings
+  }
+  assign_ndr -ndr eco_clock_wide -net [[[$buffer findITerm Y] getNet] getName]
   incr number
 }
 
@@ -515,41 +531,27 @@ dict for {name net} $marked {
 }
 
 # new global routes
-# On a routed database the global router counts every wire as a blockage,
-# so the wires of the nets to be routed again are removed before it starts.
-# It then takes up only nets that are new since it started, and repair
-# cannot run while it is started, since repair_timing asks it for routes of
-# the nets it changes (GRT-0703). Each net to be routed again is therefore
-# made anew under its own name, with the same pins, once the router has
-# started.
+# The detailed router lays only the touched nets again, and every other net
+# keeps its wires. The guides come from a global route of every net with
+# every signal wire taken out in this session, as at the route stage, and go
+# to a guide file beside the database. A global route on the routed
+# database counts every wire left as used, and in the first attempt of run
+# r38 it took the touched nets round the full channels: the clock root's net
+# grew from 61 to 233 um and a repeated data net to 291 um, with transitions
+# up to 623 ps.
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -start_incremental
-dict for {name net} $touched {
-  set type [$net getSigType]
-  set iterms [$net getITerms]
-  set bterms [$net getBTerms]
-  $net rename ${name}_old
-  set fresh [odb::dbNet_create $block $name]
-  $fresh setSigType $type
-  $fresh setDoNotTouch [$net isDoNotTouch]
-  foreach iterm $iterms {
-    $iterm disconnect
-    $iterm connect $fresh
-  }
-  foreach bterm $bterms {
-    $bterm disconnect
-    $bterm connect $fresh
-  }
-  odb::dbNet_destroy $net
-  dict set touched $name $fresh
-}
-global_route -end_incremental -congestion_report_file $report.congestion.rpt -allow_congestion -verbose
-
 write_db $build_dir/5_2_eco_grt.odb
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
+write_guides $build_dir/5_2_eco_grt.guide
 
 # changes
 set output [open $report.changes.rpt w]

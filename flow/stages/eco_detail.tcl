@@ -4,7 +4,8 @@
 # route, ECO_OUTPUT, ECO_REPORT and ECO_NO_ACCESS. Each attempt reads the
 # input as written, removes the wires of every net on a cell whose pin the
 # router found no access point for in an earlier attempt (DRT-1231, listed
-# in ECO_NO_ACCESS), and routes every net without wires. A retry in the
+# in ECO_NO_ACCESS), and routes every net without wires along the guides
+# in ECO_GUIDES. A retry in the
 # session of the stopped attempt began with the violations that the stopped
 # pass had left and never cleared them (run r24), so no attempt continues
 # from another's state.
@@ -15,6 +16,7 @@ set no_access $::env(ECO_NO_ACCESS)
 
 read_db $::env(ECO_INPUT)
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
+read_guides $::env(ECO_GUIDES)
 set block [ord::get_db_block]
 
 set cleared 0

@@ -5,10 +5,14 @@
 proc route_eco {input output report} {
   global build_dir threads
   set no_access $output.no_access
+  set guides [file rootname $input].guide
+  if {![file exists $guides]} {
+    error "eco route: no guide file $guides beside $input"
+  }
   file delete $no_access $output
   for {set attempt 1} {1} {incr attempt} {
     set failed [catch {exec -ignorestderr env ECO_INPUT=$input ECO_OUTPUT=$output ECO_REPORT=$report \
-      ECO_NO_ACCESS=$no_access openroad -exit -no_init -threads $threads flow/stages/eco_detail.tcl >@ stdout 2>@ stderr} message]
+      ECO_GUIDES=$guides ECO_NO_ACCESS=$no_access openroad -exit -no_init -threads $threads flow/stages/eco_detail.tcl >@ stdout 2>@ stderr} message]
     if {!$failed && [file exists $output]} {
       return $attempt
     }
