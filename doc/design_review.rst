@@ -394,3 +394,119 @@ measured figures.
      - sign-off's ``size`` check
      - 66,275 cells against 122,000, passed (``signoff run --only size`` on
        the netlist of run r20, ``5c65642``)
+Line buffer pool
+----------------
+
+After six placements of the slice overflowed the global route at the spine's
+centre, a storage change was tried: the miss-status table's eight entries
+share a pool of four line buffers, an entry takes one before its memory read
+or victim grant, and a retiring entry hands its buffer to the oldest waiting
+entry. The changed plan was read once against the requirements by working
+cases through it. The change was not adopted (run r39: the overflow stayed at
+the feedthrough column, placed setup fell by 140 ps, and PR-1 conflicts with
+the requirements), so every row below is closed by keeping one line buffer
+per entry, and the RTL stays at the freeze of ``5c65642``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PR-1
+     - Eight read misses to eight sets on an idle slice take entries 0 to 7,
+       but only four memory reads leave; reads 5 to 8 wait until the first
+       fills retire, so the last fill lands near twice the memory latency.
+       The requirements let as many misses be outstanding as there are
+       entries.
+     - high
+     - Keep one line buffer per entry (at least 8).
+     - run r39's record
+     - not adopted
+   * - PR-2
+     - In the workload, 9 of every 20 requests are dirty victims that hit and
+       hold a line buffer for 5 + D cycles (D, the core's answer to a grant),
+       and a read miss holds one for 6 + M (M, the memory round trip). Four
+       buffers carry 90 per hundred cycles only while 9D + M is at most 38
+       cycles; eight allowed about 118.
+     - high
+     - Keep one line buffer per entry; a pool would have to be sized from
+       stated D and M.
+     - ``+test=workload`` (90 with the pool, 96 without)
+     - not adopted
+   * - PR-3
+     - Four cores each send their victim's beats only after their own read's
+       fill. The four victims hold all four buffers, the four reads wait for
+       a buffer, and no fill comes.
+     - medium
+     - Keep one buffer per entry, with which this needs eight such pairs and
+       eight entries.
+     - run r39's record
+     - not adopted
+   * - PR-4
+     - Entries 0 to 3 hold the buffers and wait for writeback buffers, which
+       newer entries without a line buffer hold and cannot fill, since the
+       plan let them defer their evict read.
+     - medium
+     - Keep one buffer per entry; a pool would need the evict read sent as
+       soon as the writeback buffer is held.
+     - run r39's record
+     - not adopted
+   * - PR-5
+     - A buffer frees in the cycle in which read H takes entry 4. The pool
+       does not yet see H waiting, gives the buffer ahead to entry 5, and a
+       younger read's memory read leaves first.
+     - medium
+     - Keep one buffer per entry.
+     - run r39's record
+     - not adopted
+   * - PR-6
+     - Grants to zero-mask dirty victims use a writeback buffer, so up to
+       seven grants and reads are outstanding against the stated four, and a
+       new read reaches the port before the old holder's last beat.
+     - medium
+     - Keep one buffer per entry.
+     - run r39's record
+     - not adopted
+   * - PR-7
+     - The reservation holder's wait was bounded by the answer that frees a
+       buffer, but a holder that has answered may still wait for a writeback
+       buffer, and a victim's buffer frees with no answer at all.
+     - medium
+     - Keep one buffer per entry; the stated bound of 6 cycles after the
+       answer that frees the entry stands.
+     - ``+test=latency`` (``reservation_wait_case``)
+     - not adopted
+   * - PR-8
+     - The pool's rules were not model-checked before its RTL, and the
+       pipeline model ran past its five minutes.
+     - medium
+     - The pipeline model was cut to 143 s and both new rules were seen to
+       fail in fault runs; with the pool not adopted the models stay as they
+       were.
+     - ``make model``
+     - not adopted
+   * - PR-9
+     - "A victim write with a zero mask" gives back its buffer at load even
+       when it hits, which would leave stale dirty data in the cache.
+     - low
+     - Keep one buffer per entry.
+     - run r39's record
+     - not adopted
+   * - PR-10
+     - The retire cycle was defined one cycle apart in two chapters.
+     - low
+     - Keep one buffer per entry.
+     - run r39's record
+     - not adopted
+   * - PR-11
+     - The size figures of the per-entry design were given twice, as about
+       61,000 and as 66,283 cells, with no run named.
+     - low
+     - Keep one buffer per entry; run r39's record names both runs.
+     - run r39's record
+     - not adopted

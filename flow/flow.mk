@@ -48,7 +48,7 @@ llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=plac
 
 # The final stage reads the route stage's database, or the one that a
 # level's final_source names.
-llc_bank_final_source := 5_2_eco
+llc_bank_final_source := 5_route
 llc_slice_final_source := 5_route
 llc_bank_final_env := FILL_OVER_BLOCKAGES=1
 
@@ -98,8 +98,10 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # repair on the extracted parasitics of the routed wires, with only the new
 # and changed nets routed again
 # Extraction runs in a session of its own, since it rewrites the wires of the
-# database that it reads. The bank's final stage reads the ECO's database:
-# in run r38 its route of the 719 touched nets ended with no marker.
+# database that it reads. The final stage still reads the route stage's
+# database. The ECO of run r38 routed its 719 touched nets with no marker and
+# left 7 pins over 100 ps instead of 31, but its repeater at the clock pin
+# made the roots' transition 155 ps and broke hold by 24.7 ps at FF.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 

@@ -515,9 +515,30 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - 1,246 markers after pass 11
      - n/a
+   * - r38
+     - bank
+     - 721802e, on r34's routed bank
+     - ECO stage and final stage, four attempts; not adopted
+     - +33.8 (final, attempt 4)
+     - 0
+     - -24.7 (FF, attempt 4)
+     - n/a
+     - no router marker
+     - n/a
+   * - r39
+     - slice
+     - f67c235 with the line buffer pool (r39_line_buffer_pool.patch), bank of r32
+     - placed; clock stage and route not run; not adopted
+     - -162.6 (placement)
+     - -26,270.4
+     - +39.4 (placement)
+     - 790 (placed database, two rounds)
+     - not run
+     - n/a
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
-``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
+``r39_slice_line_buffer_pool.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,
