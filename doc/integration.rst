@@ -460,18 +460,18 @@ Neither revision is signed off at either level.
      - Misses
      - Run
    * - A0, bank
-     - 4 clock pins at 60.8 ps against 60 ps at TT; 24 pins over 100 ps of
-       transition at SS, worst 159.0 ps on the clock port's net; hold +1.6 ps
-       at FF, short of the 4 to 6 ps that flat timing asks the bank to keep
-     - r23
+     - 31 pins over 100 ps of transition at SS, worst 159.8 ps at two write
+       buffer D pins, and 114.9 ps at the clock tree's roots, whose net runs
+       about 97 um from the clock pin round the tag macro; every other group
+       of sign-off passes, with setup +33.9 ps at SS and hold +8.0 ps at FF
+     - r34
    * - A0, slice
-     - not routed clean: 133,722 router markers after the detailed router's
-       first pass, 4,239 LVS shorts and 20 DRC rules in the spine's centre;
-       setup -242.1 ps at SS, hold -57.4 ps at FF; 2,801 pins over 100 ps;
-       port skew 106.3 ps against 55.6 ps and clock pins at 168 ps at TT;
-       static drop 7.34% (VDD) and 31.1% (VSS) at the bumps on r20's grid;
-       the placement of run r28 still overflows in the global route
-     - r20, r28
+     - not routed: the placed database's global route overflows at the
+       feedthrough column (1,814 after two rounds), and the last detailed
+       route (r20) left 133,722 router markers, 4,239 LVS shorts and 20 DRC
+       rules in the spine's centre, setup -242.1 ps at SS, hold -57.4 ps at
+       FF, 2,801 pins over 100 ps and port skew 106.3 ps against 55.6 ps
+     - r20, r35
    * - B0, bank
      - the first-pass route only: 10,295 router markers, setup -50.7 ps at
        SS (tag macro to check-bit macro), hold -2.4 ps at FF, 427 pins over

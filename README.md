@@ -80,6 +80,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice placed with the feedthrough registers in the spine's lower half | global route without overflow | placed setup +3.9 ps, hold +37.0 ps, 44 endpoints repaired after legalization in 15 s; global route of the placed database 2,951 overflow after two rounds (M2 1,163, M4 982, M6 796), 2,115 of 2,189 gcells between x 320 and 400 um | run r30, f97dd21 |
 | slice placed as r30 on the bank views of the day, centre nets traced | global route without overflow | placed setup -22.4 ps, hold +40.5 ps; global route of the placed database 1,814 overflow after two rounds (M2 899, M4 553, M6 354), 989 of 1,137 gcells at x 340 to 400 um; nets there: feedthrough 1,142, address compares 1,202, unnamed logic 1,732 of 6,020 | run r35, b0cebda |
 | slice with the address registers seeded in one band west of the centre | global route without overflow | placed setup -867.2 ps; global route 69,096 overflow after two rounds; taken out | run r36, 21aa02a |
+| slice with a pool of four line buffers for the eight miss-status entries (storage redesign) | global route without overflow | synthesized top 59,756 cells (66,283 at the freeze); placed setup -162.6 ps, hold +39.4 ps; global route 790 overflow after two rounds (M2 466, M4 228, M6 96), 404 of 442 gcells at x 360 to 380 um; workload 90 (96 at the freeze); not adopted (design review PR-1 to PR-11) | run r39, f67c235 with runs/r39_line_buffer_pool.patch |
 | slice static IR drop at the bumps | at most 2.3% (0.7% in the bank) | own solve on the grid of 44623e6 rebuilt on r20's final database: VDD 1.86% (13.0 mV at the bank pins), VSS 1.64% (11.4 mV), the top's cells 5.4 and 7.0 mV; sign-off's `ir` not yet run on it (r20: VDD 7.34%, VSS 31.1%) | run r27, runs/r27_slice_grid.rst |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | all 51,042 registers clocked in both modes; `func` SS: setup -242.1 ps / -66.1 ns, hold -38.9 ps / -2.4 ns; `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns; `scan_shift`: setup met, hold -38.9 ps at SS and -57.4 ps at FF on functional paths into D pins, and -19.5 ps at SS and -44.7 ps at FF on 22 and 322 shift paths into SI pins | `make flat-timing` on runs r20 and r19, runs r25 and r25b, ff979f9; runs/r25_flat_timing.rst |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
@@ -89,6 +90,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank route | no violation | no router marker after 12 passes (r23: 11), LVS clean, no DRC marker | run r34, 21aa02a |
 | bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | passed: no clock pin over 60 ps at TT (r23: 60.8 ps on 4 `compare_tag` pins), port skew 20.0 ps | run r34, 21aa02a |
 | bank transitions, sign-off | 100 ps | 31 pins over at SS (2 at TT, 2 at FF), worst 159.8 ps at the D pins of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, the clock port's net 114.9 ps (r23: 24, worst 159.0 ps); with a clock port buffer 58 to 61 (runs r32, r33) | run r34, 21aa02a |
+| bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | routed its 719 touched nets with no marker along guides from a whole global route; 7 pins over 100 ps at SS in the flow's final report (from 31), but the clock port's repeater left the roots at 155 to 157 ps and hold -24.7 ps at FF, so it is not used (incremental global route: nets 4 times longer, hold -79.6 ps) | run r38, 721802e |
 | bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.2 mV) with ideal supplies at the M5 pins (r23: 0.50%); power 73.6 mW, estimates | run r34, 21aa02a |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed, open: electrical (its row in `signoff/pending`); `lock` passed in a run of its own, since the run was made in a second checkout | run r34, 21aa02a |
 | bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,142 added (826 long-wire repeaters, 316 load buffers, no hold buffer: A0 hold reads +3.0 ps at FF under the B0 uncertainty), 45 resized, none swapped, 9 moved (0.03%), none removed; hold buffers 1.92%; only the 2,038 touched nets routed again, 1,246 router markers after pass 11, still routing (r26 on r19's bank: 1,144 added, 13 moved) | run r37, 21aa02a |
@@ -158,11 +160,19 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   of a link already uses its budget. Seeding the compares' registers in
   one band west of the column (r36) raised the overflow to 69,096. The
   placements that reached a global route without clearing it are r20, r21,
-  r28, r30, r35 and r36 (and r28b, r28c and r29 stopped before), so the
-  next step is the redesign of the top's storage and compares that the
-  closure plan sets after three failed placements, with its own review
+  r28, r30, r35 and r36 (and r28b, r28c and r29 stopped before). The
+  storage redesign that follows three failed placements was tried in run
+  r39: a pool of four line buffers for the eight miss-status entries took
+  the synthesized top from 66,283 to 59,756 cells and the overflow from
+  1,814 to 790, but 404 of the 442 overflowing gcells still lie at the
+  feedthrough column (x 360 to 380 um), placed setup fell from -22.4 to
+  -162.6 ps, and the review of the changed plan found that it allows only
+  four memory reads where the specification lets eight misses be
+  outstanding (design review PR-1 to PR-11). The pool is not adopted and the
+  RTL stays at the freeze. The overflow's cause is the centre column, where
+  the feedthrough registers meet the top's buses, and it is not closed
   (runs/r28_slice_seeded.rst, runs/r35_slice_centre_nets.rst,
-  runs/r36_slice_address_band.rst).
+  runs/r36_slice_address_band.rst, runs/r39_slice_line_buffer_pool.rst).
 - The global router takes the wide rule of the clock tree's upper levels
   off one net at a time while overflow lasts, and starts its rounds again
   after each, so the rule holds the clock's tracks only in a route without
