@@ -291,56 +291,27 @@ dict for {gate iterm} $slow_gates {
 # repeater that took only the slow loads of a branch clocked them about
 # 100 ps after their neighbours, and 805 endpoints missed hold.
 #
-# The clock port's net gets a root buffer at the pin instead, which takes
-# every load of the net, so that both trees and the delay buffers on the
-# port are delayed alike. In run r24 a repeater halfway up took only the two
-# roots and was legalized beside the tag macro.
+# The clock port's net is left as it is. A repeater at the pin that took
+# every load of the net (run r38) was routed again round the tag macro with
+# twice the resistance, left the roots at 155 ps, and broke hold by 24.7 ps.
 set repeated {}
 foreach iterm $slow_other {
   dict lappend repeated [$iterm getNet] $iterm
 }
-set port_inward [expr {round(2.0 * $dbu)}]
-set number 0
 dict for {net iterms} $repeated {
   set driver [driver_of $net]
-  if {$driver ne "NULL"} {
-    set cell [$driver getInst]
-    set master [[$cell getMaster] getName]
-    set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx16f_]
-    if {$master ni $clock_buffers || $master eq $stronger} {
-      error "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps behind [$cell getName] ($master), which cannot be made stronger"
-    }
-    $cell swapMaster [[ord::get_db] findMaster $stronger]
-    puts "eco: [$cell getName] resized from $master to $stronger for [llength $iterms] slow loads of [$net getName]"
+  if {$driver eq "NULL"} {
+    puts "eco: [llength $iterms] loads of the port's net [$net getName] left over $clock_net_bound ps"
     continue
   }
-  set iterms [$net getITerms]
-  set pin_box [[lindex [[lindex [$net getBTerms] 0] getBPins] 0] getBBox]
-  set die [$block getDieArea]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set location [list \
-    [expr {min(max($pin_x, [$die xMin] + $port_inward), [$die xMax] - $port_inward)}] \
-    [expr {min(max($pin_y, [$die yMin] + $port_inward), [$die yMax] - $port_inward)}]]
-  set buffer [add_buffer $clock_root_buffer eco_clock_repeater_$number $location $net $iterms]
-  puts "eco: [llength $iterms] loads of [$net getName] moved to [$buffer getName]"
-
-  # The repeater's net runs about 100 um round the tag macro to the roots,
-  # where the wire's own resistance sets the transition: in the second
-  # attempt of run r38 it reached 150 ps at the roots behind the repeater, so
-  # the net is routed at twice the width and spacing.
-  if {[[ord::get_db_tech] findNonDefaultRule eco_clock_wide] eq "NULL" && [$block findNonDefaultRule eco_clock_wide] eq "NULL"} {
-    set widths {}
-    set spacings {}
-    for {set level [[$tech findLayer $min_clock_layer] getRoutingLevel]} {$level <= [[$tech findLayer $max_clock_layer] getRoutingLevel]} {incr level} {
-      set layer [$tech findRoutingLayer $level]
-      lappend widths [format "%s:%.3f" [$layer getName] [expr {2.0 * [$layer getWidth] / $dbu}]]
-      lappend spacings [format "%s:%.3f" [$layer getName] [expr {2.0 * [$layer getSpacing] / $dbu}]]
-    }
-    create_ndr -name eco_clock_wide -width $widths -spacing $spacings
+  set cell [$driver getInst]
+  set master [[$cell getMaster] getName]
+  set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx16f_]
+  if {$master ni $clock_buffers || $master eq $stronger} {
+    error "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps behind [$cell getName] ($master), which cannot be made stronger"
   }
-  assign_ndr -ndr eco_clock_wide -net [[[$buffer findITerm Y] getNet] getName]
-  incr number
+  $cell swapMaster [[ord::get_db] findMaster $stronger]
+  puts "eco: [$cell getName] resized from $master to $stronger for [llength $iterms] slow loads of [$net getName]"
 }
 
 # buffers off the macros' pin edges
