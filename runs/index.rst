@@ -517,11 +517,11 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
    * - r38
      - bank
-     - 721802e, on r34's routed bank
-     - ECO stage and final stage, four attempts; not adopted
-     - +33.8 (final, attempt 4)
+     - 721802e (attempt 5: 1a2502b), on r34's routed bank
+     - ECO stage and final stage, five attempts; not adopted
+     - +35.4 (final, attempt 5)
      - 0
-     - -24.7 (FF, attempt 4)
+     - +2.1 (FF, attempt 5)
      - n/a
      - no router marker
      - n/a

@@ -6,7 +6,7 @@ routed database of run r34, whose sign-off left 31 pins over 100 ps of
 transition at SS: the D pins of ``u_write_buffer.g_line[*].g_beat[*]``
 registers, a few repair buffers, and the clock port's net at the two tree
 roots above the tag macro (``clkbuf_0_clk/A`` 114.9 ps,
-``macro_clock_root/A`` 113.9 ps). Four attempts were made, each from
+``macro_clock_root/A`` 113.9 ps). Five attempts were made, each from
 r34's route. The stage's opening report was the same in each::
 
    slack SS: setup 33.9 ps, hold 22.7 ps, hold total 0.0 ps
@@ -67,6 +67,17 @@ The extracted net had 4,706 ohm and 18.2 fF, against 2,520 ohm and
 12.6 fF for the port's net of r34, so the wider rule did not bring the
 wire back onto the routes it had.
 
+Attempt 5: the clock port's net left alone (1a2502b)
+----------------------------------------------------
+
+With the port's net left as routed and only ``clkbuf_1_0__f_clk``
+resized, the stage added 83 cells (no hold buffer), rewired 175 and routed
+163 nets again, with no marker after 16 passes. The final stage read setup
++35.4 ps at SS and hold +2.1 ps at FF, and 12 pins over 100 ps: the two
+roots at 115.7 and 114.8 ps as in r34, and nets that the stage had routed
+again (``place8420/A`` 125.3 ps, two ``data_q[62]`` D pins 116.1 ps),
+which its repair had judged on placement estimates.
+
 Findings
 --------
 
@@ -78,8 +89,13 @@ Findings
   the tag macro. The roots' slow input made ``clkbuf_0_clk`` 72 ps slow at
   FF, so the registers behind it were clocked late against those behind
   the delay buffers, and hold failed by 24.7 ps.
+- Nets that the ECO routes again come out slower than its repair judged
+  them on placement estimates, so a second round on their extracted
+  parasitics is needed before the stage can close the last transitions.
 - The ECO's database is not used: the final stage still reads the route
-  stage's, and r34 stays the bank's A0 database. The clock port's net and
+  stage's, and r34 stays the bank's A0 database, since attempt 5 keeps 12
+  pins over and leaves hold at +2.1 ps, under the 4 to 6 ps that flat
+  timing asks for. The clock port's net and
   the last transitions stay in ``signoff/pending``.
 
 .. list-table:: Run r38 against run r34
@@ -90,27 +106,33 @@ Findings
      - r38, attempt 2
      - r38, attempt 3
      - r38, attempt 4
+     - r38, attempt 5
    * - setup WNS, SS
      - +33.9 ps
      - +2.4 ps
      - +33.9 ps
      - +33.8 ps
+     - +35.4 ps
    * - hold WNS, FF
      - +8.0 ps
      - -79.6 ps
      - -22.7 ps
      - -24.7 ps
+     - +2.1 ps
    * - pins over 100 ps, SS (flow's report)
      - 31 (sign-off)
      - 63
      - 7
      - 7
+     - 12
    * - clock roots' transition, SS
      - 114.9 ps
      - 262.6 ps (``clkbuf_1_1__f_clk/A``)
      - 150.0 ps
      - 157.1 ps
+     - 115.7 ps
    * - router markers
+     - 0
      - 0
      - 0
      - 0
