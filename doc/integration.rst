@@ -473,11 +473,11 @@ Neither revision is signed off at either level.
        FF, 2,801 pins over 100 ps and port skew 106.3 ps against 55.6 ps
      - r20, r35
    * - B0, bank
-     - the first-pass route only: 10,295 router markers, setup -50.7 ps at
-       SS (tag macro to check-bit macro), hold -2.4 ps at FF, 427 pins over
-       75 ps (the ECO stage's own timing); the 9 clock pins over 60 ps at TT
-       stay with the frozen tree
-     - r26b
+     - 10 router markers and 3 LVS shorts left by the ECO's route; setup
+       -41.6 ps at SS on 9 endpoints (the tag compare's status registers);
+       75 pins over the B0 transition of 75 ps, worst 186.7 ps; the frozen
+       tree passes the clock checks, and hold is met under 10 ps
+     - r40
    * - B0, slice
      - not run: the ECO waits for a routed A0 slice, and its run needs about
        14 GB

@@ -535,10 +535,20 @@ before the clock tree. Overflow is the global router's, where it was run.
      - 790 (placed database, two rounds)
      - not run
      - n/a
+   * - r40
+     - bank B0
+     - 721802e, on r34's routed bank
+     - ECO, detailed route, final stage and sign-off (SIGNOFF FAIL on two stale pending rows)
+     - -41.6 (sign-off)
+     - -119.9
+     - met (FF, B0 uncertainty)
+     - n/a
+     - 10 router markers; DRC passed
+     - n/a
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
-``r39_slice_line_buffer_pool.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

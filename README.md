@@ -41,14 +41,22 @@ r23), and it keeps setup +33.9 ps and hold +8.0 ps at sign-off
 and r33) made transitions worse, not better, and is not used. The slice
 does not route yet: its placed database's global route still overflows
 at the centre column (1,814 after two rounds in run r35), where the
-request queue's address compares and the feedthrough meet
-(runs/r35_slice_centre_nets.rst). Seeding the compares' registers in one
-band west of the column (run r36) raised the overflow to 69,096 and is
-taken out again. The grid's missing connections are fixed, and an own solve
-reads 1.86% and 1.64% of static drop against 2.3% (run r27), not yet
-confirmed by sign-off. The B0 ECO of the bank now routes only the nets that
-it touched; its route on r34 (run r37) had 1,246 markers after pass 11 and
-had not ended when this README was written. Neither level is signed off in A0 or B0, and release 1.0 is not
+feedthrough registers meet the top's buses (runs/r35_slice_centre_nets.rst).
+Seeding the compares' registers west of the column (run r36) made it
+worse, and the storage redesign that the closure plan sets after three
+failed placements, a pool of four line buffers for the eight miss-status
+entries (run r39), took the overflow to 790 but left it at the same
+column, cost 140 ps of placed setup, and was found by its review to break
+the specification's eight outstanding misses; it is not adopted, and the
+RTL stays at the freeze. The grid's missing connections are fixed, and an
+own solve reads 1.86% and 1.64% of static drop against 2.3% (run r27), not
+yet confirmed by sign-off. The bank's scripted ECO stage (run r38) now
+routes only its touched nets, with no marker, along guides from a whole
+global route, but none of its five attempts kept hold and closed the last
+transitions, so r34 stays the bank's A0 database. The bank's B0 ECO on r34
+(run r40) routes to 10 markers with the same guides and passes the frozen
+and clock checks, and its sign-off leaves routing, LVS, setup (-41.6 ps)
+and 75 transitions over the B0 limit open. Neither level is signed off in A0 or B0, and release 1.0 is not
 made. The figures come from the commits and runs that each row names, all
 of them reachable from the commit of this README.
 
@@ -90,11 +98,11 @@ and power rest on the macros' typical-only views and are estimates.
 | bank route | no violation | no router marker after 12 passes (r23: 11), LVS clean, no DRC marker | run r34, 21aa02a |
 | bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | passed: no clock pin over 60 ps at TT (r23: 60.8 ps on 4 `compare_tag` pins), port skew 20.0 ps | run r34, 21aa02a |
 | bank transitions, sign-off | 100 ps | 31 pins over at SS (2 at TT, 2 at FF), worst 159.8 ps at the D pins of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, the clock port's net 114.9 ps (r23: 24, worst 159.0 ps); with a clock port buffer 58 to 61 (runs r32, r33) | run r34, 21aa02a |
-| bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | routed its 719 touched nets with no marker along guides from a whole global route; 7 pins over 100 ps at SS in the flow's final report (from 31), but the clock port's repeater left the roots at 155 to 157 ps and hold -24.7 ps at FF, so it is not used (incremental global route: nets 4 times longer, hold -79.6 ps) | run r38, 721802e |
+| bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | routes only its touched nets, with no marker, along guides from a whole global route; best attempt (5): 12 pins over 100 ps at SS in the flow's final report (from 31), setup +35.4 ps, hold +2.1 ps at FF, the clock roots still 115.7 ps; a repeater at the clock pin (attempts 3, 4) left the roots at 150 to 157 ps and hold at -22.7 to -24.7 ps; the incremental global route (attempt 2) made nets 4 times longer; not adopted, r34 stays | run r38, 721802e and 1a2502b |
 | bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.2 mV) with ideal supplies at the M5 pins (r23: 0.50%); power 73.6 mW, estimates | run r34, 21aa02a |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed, open: electrical (its row in `signoff/pending`); `lock` passed in a run of its own, since the run was made in a second checkout | run r34, 21aa02a |
-| bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,142 added (826 long-wire repeaters, 316 load buffers, no hold buffer: A0 hold reads +3.0 ps at FF under the B0 uncertainty), 45 resized, none swapped, 9 moved (0.03%), none removed; hold buffers 1.92%; only the 2,038 touched nets routed again, 1,246 router markers after pass 11, still routing (r26 on r19's bank: 1,144 added, 13 moved) | run r37, 21aa02a |
-| bank B0 sign-off verdict | SIGNOFF PASS | not run on r37, whose route had not ended; last verdict SIGNOFF FAIL, 22 passed, on r19's bank routed again whole with the first pass only (run r26b) | run r26b, 9a97a26 |
+| bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,167 added (837 long-wire repeaters, 316 load buffers, 12 detours, 2 hold buffers), 45 resized, 3 swapped, 14 moved (0.05%), none removed; hold buffers 1.91%; the touched nets routed along guides from a whole global route: 10 router markers after 16 passes (r37, incremental global route: 1,246 after pass 11); sign-off's `frozen` group passed | run r40, 721802e |
+| bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed: `clocks` and `drc` failed only because their pending rows no longer applied (both groups pass and the rows are removed); open: routing (10 markers), lvs (3 shorts), slack (setup -41.6 ps at SS on 9 endpoints), electrical (75 pins over 75 ps, worst 186.7 ps), record | run r40, 721802e |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
@@ -330,7 +338,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 30 minutes on a clean clone of 21aa02a here with an empty HOME, beside three flow runs, ending `ci: 7 passed, 0 failed` (26 minutes on d265a46) |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 26 minutes on a clean clone of 4e1f666 here with an empty HOME, beside a bank run, ending `ci: 7 passed, 0 failed` (30 minutes on 21aa02a) |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
 | `make llc_bank-eco` | repair on the routed database's extracted parasitics, with the level routed again; outside the chain to the final stage since run r18 |
