@@ -47,8 +47,8 @@ llc_slice_cts_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100
 llc_slice_route_env := REPAIR_TNS=5 REPAIR_ITERATIONS=100 REPAIR_PARASITICS=placement
 
 # The final stage reads the route stage's database, or the one that a
-# level's final_source names.
-llc_bank_final_source := 5_route
+# level's final_source names. The bank's is its third ECO round's.
+llc_bank_final_source := 5_4_eco
 llc_slice_final_source := 5_route
 llc_bank_final_env := FILL_OVER_BLOCKAGES=1
 
@@ -98,10 +98,7 @@ build/$(1)/5_route.odb: build/$(1)/route.sha256
 # repair on the extracted parasitics of the routed wires, with only the new
 # and changed nets routed again
 # Extraction runs in a session of its own, since it rewrites the wires of the
-# database that it reads. The final stage still reads the route stage's
-# database. The ECO of run r38 routed its 719 touched nets with no marker and
-# left 7 pins over 100 ps instead of 31, but its repeater at the clock pin
-# made the roots' transition 155 ps and broke hold by 24.7 ps at FF.
+# database that it reads.
 build/$(1)/eco.sha256: build/$(1)/5_route.odb FORCE
 	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
 
@@ -109,6 +106,25 @@ build/$(1)/5_2_eco.odb: build/$(1)/eco.sha256
 	@echo "$(1): ECO on the routed database"
 	@$$(call run,$(1),5_2_eco_parasitics,$(OPENROAD) -exit -no_init -threads 4 flow/stages/eco_parasitics.tcl)
 	@$$(call run,$(1),5_2_eco,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
+
+# A second round repairs on the extraction of the first round's route, whose
+# new nets the first round had judged on placement estimates (run r38).
+build/$(1)/eco_2.sha256: build/$(1)/5_2_eco.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/eco_detour.py flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
+
+build/$(1)/5_3_eco.odb: build/$(1)/eco_2.sha256
+	@echo "$(1): second ECO round on the routed database"
+	@$$(call run,$(1),5_3_eco_parasitics,ECO_SOURCE=5_2_eco $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco_parasitics.tcl)
+	@$$(call run,$(1),5_3_eco,ECO_SOURCE=5_2_eco ECO_TARGET=5_3_eco ECO_REPORT=eco_2 ECO_MARKERS=eco.drc.rpt ECO_PREVIOUS=eco.changes.rpt QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
+
+# A third round takes what the second round's route left (run r42).
+build/$(1)/eco_3.sha256: build/$(1)/5_3_eco.odb FORCE
+	@$$(call stamp,$$@,$$< flow/stages/eco_parasitics.tcl flow/stages/eco.tcl flow/stages/eco_detour.py flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/stages/clock_report.tcl flow/stages/detours.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
+
+build/$(1)/5_4_eco.odb: build/$(1)/eco_3.sha256
+	@echo "$(1): third ECO round on the routed database"
+	@$$(call run,$(1),5_4_eco_parasitics,ECO_SOURCE=5_3_eco $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco_parasitics.tcl)
+	@$$(call run,$(1),5_4_eco,ECO_SOURCE=5_3_eco ECO_TARGET=5_4_eco ECO_REPORT=eco_3 ECO_MARKERS=eco_2.drc.rpt ECO_PREVIOUS=eco_2.changes.rpt QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/stages/eco.tcl)
 
 build/$(1)/final.sha256: build/$(1)/$$($(1)_final_source).odb $$($(1)_views) FORCE
 	@$$(call stamp,$$@,$$< $$($(1)_views) flow/stages/final.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc))
@@ -142,9 +158,11 @@ $(1)-place: build/$(1)/3_place.odb
 $(1)-cts: build/$(1)/4_cts.odb
 $(1)-route: build/$(1)/5_route.odb
 $(1)-eco: build/$(1)/5_2_eco.odb
+$(1)-eco-2: build/$(1)/5_3_eco.odb
+$(1)-eco-3: build/$(1)/5_4_eco.odb
 $(1)-final: build/$(1)/6_final.gds
 $(1)-abstract: build/$(1)/views/stamp
-.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-final $(1)-abstract
+.PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-eco $(1)-eco-2 $(1)-eco-3 $(1)-final $(1)-abstract
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -183,9 +201,28 @@ build/b0/$(1)/6_1_eco_grt.odb: build/b0/$(1)/eco.sha256
 build/b0/$(1)/route.sha256: build/b0/$(1)/6_1_eco_grt.odb FORCE
 	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
 
-build/b0/$(1)/6_final.odb: build/b0/$(1)/route.sha256
+build/b0/$(1)/6_2_final.odb: build/b0/$(1)/route.sha256
 	@echo "$(1) B0: detailed route, fill, extraction and timing"
-	@$$(call b0_run,$(1),6_eco_route,QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco_route.tcl)
+	@$$(call b0_run,$(1),6_eco_route,ROUTE_INPUT=6_1_eco_grt ROUTE_OUTPUT=6_2_eco_route ROUTE_FINAL=6_2_final ROUTE_REPORT=eco_route \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco_route.tcl)
+
+# A second round repairs on the first round's extraction, since the first
+# round judged its new nets on placement estimates (run r40).
+build/b0/$(1)/eco_2.sha256: build/b0/$(1)/6_2_final.odb FORCE
+	@$$(call stamp,$$@,$$< build/b0/$(1)/6_2_final.spef $$($(1)_b0_views) flow/b0/eco.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+
+build/b0/$(1)/6_3_eco_grt.odb: build/b0/$(1)/eco_2.sha256
+	@echo "$(1) B0: second ECO round"
+	@$$(call b0_run,$(1),6_eco_2,ECO_SOURCE=build/b0/$(1)/6_2_final ECO_TARGET=6_3_eco_grt ECO_REPORT=eco_2 ECO_MARKERS=eco_route.drc.rpt \
+	  $$($(1)_b0_env) $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco.tcl)
+
+build/b0/$(1)/route_2.sha256: build/b0/$(1)/6_3_eco_grt.odb FORCE
+	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
+
+build/b0/$(1)/6_final.odb: build/b0/$(1)/route_2.sha256
+	@echo "$(1) B0: second round's detailed route, fill, extraction and timing"
+	@$$(call b0_run,$(1),6_eco_route_2,ROUTE_INPUT=6_3_eco_grt ROUTE_OUTPUT=6_4_eco_route ROUTE_FINAL=6_final ROUTE_REPORT=eco_route_2 \
+	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco_route.tcl)
 
 build/b0/$(1)/6_final.gds: build/b0/$(1)/6_final.odb $$(foreach block,$$($(1)_blocks),build/b0/$$(block)/6_final.gds)
 	@echo "$(1) B0: stream-out"

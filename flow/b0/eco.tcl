@@ -6,10 +6,27 @@ source flow/stages/clock_report.tcl
 source flow/b0/common.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
+
+# ECO rounds
+# The first round reads the level's A0 database and its extraction. A second
+# round reads the first round's routed and extracted database (ECO_SOURCE,
+# a path without its extension) and repairs what the first round's new nets
+# left, since those were judged on placement estimates: the first round of
+# run r40 left setup -41.6 ps at SS and 75 pins over 75 ps on nets that it
+# had routed again. ECO_TARGET names the database for the detailed route and
+# ECO_REPORT the report. Each round's report counts its own changes against
+# the database that it read.
+set eco_source $a0_dir/6_final
+set eco_target 6_1_eco_grt
 set report $build_dir/reports/eco
+if {[info exists ::env(ECO_SOURCE)]} {
+  set eco_source $::env(ECO_SOURCE)
+  set eco_target $::env(ECO_TARGET)
+  set report $build_dir/reports/$::env(ECO_REPORT)
+}
 
 read_libraries $repair_corners
-read_db $a0_dir/6_final.odb
+read_db $eco_source.odb
 
 # read_db drops the libraries read before it, and the A0 database holds no
 # SLVT cells, so their LEF is read again.
@@ -28,7 +45,7 @@ set block [ord::get_db_block]
 # The scan enable stays free, as at the A0 route stage, so that shift paths
 # get their hold repair too.
 foreach corner $repair_corners {
-  read_spef -corner $corner $a0_dir/6_final.spef
+  read_spef -corner $corner $eco_source.spef
 }
 set ::clock_tree_built 1
 read_constraints $sdc_files
@@ -42,7 +59,7 @@ proc slew_violations {} {
   regexp -all {VIOLATED} $text
 }
 
-puts "eco: A0 database against the B0 figures"
+puts "eco: $eco_source against the B0 figures"
 report_corner_slack
 report_hold_misses
 set slews_before [slew_violations]
@@ -94,6 +111,36 @@ foreach inst [$block getInsts] {
   dict set locations [$inst getName] [$inst getLocation]
 }
 set a0_instances [dict size $masters]
+
+# router markers of the round before
+# A second round reads the markers that the first round's route left
+# (ECO_MARKERS) and routes their signal nets again. Unlike the A0 stage, it
+# leaves the global router's capacity at the macros alone, since the B0
+# markers of run r40 stand in the mouth of the pin channel between the
+# column 3 data macros, above the check macro, which every net into that
+# channel passes. Trial second rounds on r40 held 211 violations there
+# after ten passes with the mouth left open and 257 with it closed (run
+# r43).
+set marked {}
+set markers 0
+if {[info exists ::env(ECO_MARKERS)]} {
+  set input [open $build_dir/reports/$::env(ECO_MARKERS)]
+  foreach line [split [read $input] \n] {
+    if {[string match "*violation type:*" $line]} {
+      incr markers
+    }
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK}} {
+          dict set marked $name $net
+        }
+      }
+    }
+  }
+  close $input
+  puts "eco: $markers router markers of the round before, on [dict size $marked] signal nets"
+}
 
 # repair
 # The fill goes first, so that new and larger cells find room. Buffer
@@ -218,6 +265,9 @@ foreach net [dict values $touched] {
     error "eco: a change touches clock net [$net getName]"
   }
 }
+dict for {name net} $marked {
+  dict set touched $name $net
+}
 # The wires of the touched nets are removed, and the rest keep theirs, so
 # that the detailed router routes only these nets again. Their guides come
 # from a global route of every net with every signal wire taken out in this
@@ -233,14 +283,14 @@ foreach net [dict values $touched] {
   }
 }
 puts "eco: wires of $destroyed touched nets removed"
-write_db $build_dir/6_1_eco_grt.odb
+write_db $build_dir/$eco_target.odb
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion
-write_guides $build_dir/6_1_eco_grt.guide
+write_guides $build_dir/$eco_target.guide
 
 # hold buffers and cell area
 # Hold buffers are the cells that hold repair names hold*, from A0 and B0.
@@ -268,10 +318,10 @@ foreach inst [$block getInsts] {
 
 # change report
 set output [open $report.changes.rpt w]
-puts $output "start: $a0_dir/6_final.odb, $a0_instances instances without fill, $a0_cells of them cells without taps"
+puts $output "start: $eco_source.odb, $a0_instances instances without fill, $a0_cells of them cells without taps"
 puts $output "clock nets kept: $clock_nets, clock buffers kept: $clock_buffers"
 dict for {name slack} $corner_slack_before {
-  puts $output [format "A0 slack %s: setup %.1f ps, hold %.1f ps (B0 constraints, A0 parasitics)" $name {*}$slack]
+  puts $output [format "slack before, %s: setup %.1f ps, hold %.1f ps (B0 constraints, extracted parasitics of the start)" $name {*}$slack]
 }
 puts $output "slew violations before: $slews_before"
 puts $output "added: [dict size $added]"
@@ -282,16 +332,16 @@ puts $output "removed: [llength $removed]"
 puts $output "nets routed again globally: [dict size $touched]"
 puts $output [format "hold buffers: %d (%d added in B0), %.1f um2 (%.1f um2 in B0) of %.1f um2 of cells, %.2f%%" \
   $hold_count $b0_hold_count $hold_area $b0_hold_area $cell_area [expr {100.0 * $hold_area / $cell_area}]]
-dict for {name master} $added {
+foreach {name master} $added {
   puts $output "added $name $master"
 }
-dict for {name change} $resized {
+foreach {name change} $resized {
   puts $output "resized $name [join $change { -> }]"
 }
-dict for {name change} $swapped {
+foreach {name change} $swapped {
   puts $output "swapped $name [join $change { -> }]"
 }
-dict for {name change} $moved {
+foreach {name change} $moved {
   puts $output "moved $name $change"
 }
 foreach name $removed {

@@ -5,13 +5,31 @@ if {[file exists flow/$design/clock.tcl]} {
 source flow/stages/clock_report.tcl
 set_thread_count $threads
 file mkdir $build_dir/reports
+# ECO rounds
+# A round reads ECO_SOURCE (a routed database and the SPEF that
+# flow/stages/eco_parasitics.tcl extracted from it) and the router markers of
+# its route in ECO_MARKERS, and writes ECO_TARGET with its report under
+# ECO_REPORT. The first round starts from the route stage. A second round
+# starts from the first round's database, since nets that a round routes
+# again are repaired on placement estimates and came out slower than those
+# judged them: in the fifth attempt of run r38 net13533 was routed over
+# 94.5 um for 49.4 um of half-perimeter, and its loads read 116 ps.
+set eco_source 5_route
+set eco_target 5_2_eco
 set report $build_dir/reports/eco
+set eco_markers $build_dir/reports/route.drc.rpt
+if {[info exists ::env(ECO_SOURCE)]} {
+  set eco_source $::env(ECO_SOURCE)
+  set eco_target $::env(ECO_TARGET)
+  set report $build_dir/reports/$::env(ECO_REPORT)
+  set eco_markers $build_dir/reports/$::env(ECO_MARKERS)
+}
 
 # Sign-off judges the register clock pins' transition at TT, so TT is read
 # beside the repair corners.
 set eco_corners [concat $repair_corners TT]
 read_libraries $eco_corners
-read_db $build_dir/5_route.odb
+read_db $build_dir/$eco_source.odb
 source $platform/setRC.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
@@ -24,12 +42,38 @@ set dbu [$block getDbUnitsPerMicron]
 # database the detailed router found 774 nets broken, as the router of run
 # r18 did on wr_data[215].
 foreach corner $eco_corners {
-  read_spef -corner $corner $build_dir/5_route.spef
+  read_spef -corner $corner $build_dir/$eco_source.spef
 }
 
 # Nets that the ECO changes are estimated from their placement. Every other
 # net keeps its extracted parasitics.
 est::set_parasitics_src placement
+
+# wire estimate of a later round
+# A round after the first scales the estimate of its changed nets by how
+# much longer than their half-perimeter the nets of the round before were
+# routed (the largest ratio over those of 20 um and more, since one net over
+# the limit fails the level). In run r42 the first round's repeaters were
+# placed for 55 um and routed over 95 to 107 um, round macros and the logic
+# above them, and their loads read up to 144 ps against an estimate under
+# 90 ps. Of its 72 such nets, 68 came out within 1.5 times, and the longest
+# 2.25 times.
+if {[info exists ::env(ECO_PREVIOUS)]} {
+  set output [exec env ECO_DATABASE=$build_dir/$eco_source.odb ECO_CHANGES=$build_dir/reports/$::env(ECO_PREVIOUS) \
+    openroad -no_init -python -exit flow/stages/eco_detour.py 2>@ stderr]
+  if {![regexp {eco detour: (\S+) (\d+)} $output -> ratio nets]} {
+    error "eco: no detour figure from flow/stages/eco_detour.py"
+  }
+  set wire_scale [expr {max(1.0, $ratio)}]
+  set input [open $platform/setRC.tcl]
+  set found [regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $input] -> resistance capacitance]
+  close $input
+  if {!$found} {
+    error "eco: no signal wire estimate in $platform/setRC.tcl"
+  }
+  set_wire_rc -signal -resistance [expr {$resistance * $wire_scale}] -capacitance [expr {$capacitance * $wire_scale}]
+  puts [format "eco: changed nets estimated at %.2f times their length, from %d nets of the round before" $wire_scale $nets]
+}
 
 # As at the route stage, the scan enable stays free, so that shift paths
 # keep their hold repair.
@@ -152,11 +196,12 @@ foreach inst [$block getInsts] {
 
 # route markers
 # The database keeps the markers in sets that Tcl cannot walk, so they are
-# read from the route stage's report, with the nets and macros they name.
+# read from the report of the route that made the source database, with the
+# nets and macros they name.
 set marked {}
 set marker_boxes {}
 set markers 0
-set input [open $build_dir/reports/route.drc.rpt]
+set input [open $eco_markers]
 foreach line [split [read $input] \n] {
   if {[string match "*violation type:*" $line]} {
     incr markers
@@ -291,24 +336,62 @@ dict for {gate iterm} $slow_gates {
 # repeater that took only the slow loads of a branch clocked them about
 # 100 ps after their neighbours, and 805 endpoints missed hold.
 #
-# The clock port's net is left as it is. A repeater at the pin that took
-# every load of the net (run r38) was routed again round the tag macro with
-# twice the resistance, left the roots at 155 ps, and broke hold by 24.7 ps.
+# The clock port's net gets no repeater. One at the pin that took every load
+# of the net (run r38) was routed again round the tag macro with twice the
+# resistance, left the roots at 155 ps, and broke hold by 24.7 ps. Its slow
+# loads, the tree's root buffers, move instead onto the straight line from
+# the pin into the core, at their own distance from the edge. In run r34
+# the port's 97 um ran north over the tag macro on M5 (54.6 um) and then
+# 27.5 um west on M2 to the roots, 1,270 of its 2,520 ohm; from the pin's
+# line the roots take that turn on their own drive, and the port's net is
+# the straight M5 run, where the macro blocks M1 to M4.
 set repeated {}
 foreach iterm $slow_other {
   dict lappend repeated [$iterm getNet] $iterm
 }
+set core [$block getCoreArea]
 dict for {net iterms} $repeated {
   set driver [driver_of $net]
   if {$driver eq "NULL"} {
-    puts "eco: [llength $iterms] loads of the port's net [$net getName] left over $clock_net_bound ps"
+    set bterm [lindex [$net getBTerms] 0]
+    if {$bterm eq ""} {
+      error "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps, which has no driver"
+    }
+    set pin_box [$bterm getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set die [$block getDieArea]
+    set on_x_edge [expr {$pin_y <= [$die yMin] + $dbu || $pin_y >= [$die yMax] - $dbu}]
+    foreach iterm $iterms {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] ni $clock_buffers} {
+        error "eco: [$iterm getName] of the port's net [$net getName] is over $clock_net_bound ps and is no clock buffer"
+      }
+      lassign [$inst getLocation] x y
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+      if {$on_x_edge} {
+        set x [expr {max([$core xMin], min($pin_x - $width / 2, [$core xMax] - $width))}]
+      } else {
+        set y [expr {max([$core yMin], min($pin_y - $height / 2, [$core yMax] - $height))}]
+      }
+      $inst setLocation $x $y
+      puts [format "eco: %s, a slow load of the port's net %s, moved to (%.3f, %.3f) um on the pin's line" \
+        [$inst getName] [$net getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    }
     continue
   }
   set cell [$driver getInst]
   set master [[$cell getMaster] getName]
   set stronger [regsub {^BUFx[0-9]+f?_} $master BUFx16f_]
-  if {$master ni $clock_buffers || $master eq $stronger} {
-    error "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps behind [$cell getName] ($master), which cannot be made stronger"
+  # A second round finds the branch already at the strongest buffer. Its
+  # loads stay, and the final stage reports them against the limit.
+  if {$master eq $stronger} {
+    puts "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps behind [$cell getName], which is already $master"
+    continue
+  }
+  if {$master ni $clock_buffers} {
+    error "eco: [llength $iterms] loads of [$net getName] over $clock_net_bound ps behind [$cell getName] ($master), which is no clock buffer"
   }
   $cell swapMaster [[ord::get_db] findMaster $stronger]
   puts "eco: [$cell getName] resized from $master to $stronger for [llength $iterms] slow loads of [$net getName]"
@@ -515,14 +598,14 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-write_db $build_dir/5_2_eco_grt.odb
+write_db $build_dir/${eco_target}_grt.odb
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
 global_route -congestion_report_file $report.congestion.rpt -congestion_iterations 20 -allow_congestion -verbose
-write_guides $build_dir/5_2_eco_grt.guide
+write_guides $build_dir/${eco_target}_grt.guide
 
 # changes
 set output [open $report.changes.rpt w]
@@ -562,6 +645,6 @@ close $output
 # (flow/stages/eco_detail.tcl). The final stage extracts the new wires and
 # reports the timing, transitions and clock pins that the ECO leaves.
 source flow/stages/eco_detail_run.tcl
-set attempts [route_eco $build_dir/5_2_eco_grt.odb $build_dir/5_2_eco.odb $report]
+set attempts [route_eco $build_dir/${eco_target}_grt.odb $build_dir/$eco_target.odb $report]
 puts "eco: routed in $attempts attempt(s)"
 
