@@ -127,19 +127,19 @@ The slice does the same for each bank, whose insertion delay its views give.
      - Run
    * - bank, A0
      - SS
-     - 273.7
-     - 108.1
-     - r19
+     - 260.7
+     - 111.2
+     - r42
    * - bank, A0
      - TT
-     - 210.8
+     - 200.4
      - not reported
-     - r19
+     - r42
    * - bank, A0
      - FF
-     - 176.1
-     - 62.5
-     - r19
+     - 166.9
+     - 67.5
+     - r42
    * - bank, B0
      - SS
      - open, the B0 views are not built; 306.8 with the port's driving cell,
@@ -160,8 +160,9 @@ The slice does the same for each bank, whose insertion delay its views give.
 The bank's macro clock pins are fed on purpose about 100 ps ahead of its
 flip-flops (the Clocks chapter), and these latencies and advances are
 estimates, since they rest on the SRAMs' typical-only views. The bank's mean
-latency is taken with the 5% late derate, and the latest flip-flop is about
-56 ps later than that mean at SS. The slice's own insertion delay is open
+latency is taken with the 5% late derate, and in the final stage's clock
+report of run r42 the latest flip-flop is 72.8 ps later than the mean at
+SS. The slice's own insertion delay is open
 until a slice routes clean and its views are written.
 
 ``por_n`` and ``rst_n`` are active low and may be asserted and released at any
@@ -451,7 +452,7 @@ slvt-share SLVT_BUILD=build/b0``, both on the B0 databases.
 Known misses
 ------------
 
-Neither revision is signed off at either level.
+Only the bank's A0 revision is signed off.
 
 .. list-table::
    :header-rows: 1
@@ -460,11 +461,10 @@ Neither revision is signed off at either level.
      - Misses
      - Run
    * - A0, bank
-     - 31 pins over 100 ps of transition at SS, worst 159.8 ps at two write
-       buffer D pins, and 114.9 ps at the clock tree's roots, whose net runs
-       about 97 um from the clock pin round the tag macro; every other group
-       of sign-off passes, with setup +33.9 ps at SS and hold +8.0 ps at FF
-     - r34
+     - none: sign-off ends SIGNOFF PASS, with setup +17.7 ps at SS and hold
+       +2.8 ps at FF; hold is below the 4 to 6 ps by which flat timing of
+       the slice reads hold inside a bank worse than the bank alone
+     - r42
    * - A0, slice
      - not routed: the placed database's global route overflows at the
        feedthrough column (1,814 after two rounds), and the last detailed
@@ -476,7 +476,9 @@ Neither revision is signed off at either level.
      - 10 router markers and 3 LVS shorts left by the ECO's route; setup
        -41.6 ps at SS on 9 endpoints (the tag compare's status registers);
        75 pins over the B0 transition of 75 ps, worst 186.7 ps; the frozen
-       tree passes the clock checks, and hold is met under 10 ps
+       tree passes the clock checks, and hold is met under 10 ps; these
+       figures are of the ECO on r34's route, and the B0 ECO on the signed-off
+       A0 database (r42) has not finished
      - r40
    * - B0, slice
      - not run: the ECO waits for a routed A0 slice, and its run needs about

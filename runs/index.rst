@@ -545,10 +545,41 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - 10 router markers; DRC passed
      - n/a
+   * - r41
+     - slice
+     - scratch global route of r39's placed database with M8 for signals
+     - global route of the placed database; not adopted (the specification keeps signals to M7)
+     - n/a
+     - n/a
+     - n/a
+     - 191 (r39: 790)
+     - not run
+     - n/a
+   * - r42
+     - bank
+     - 46f5c3e, on r34's routed bank
+     - three ECO rounds, final stage and sign-off
+     - +17.7 (final stage)
+     - 0
+     - +2.8 (FF)
+     - n/a
+     - no router marker
+     - SIGNOFF_AREA
+   * - r43
+     - bank B0
+     - 25c1fa2 and later, scratch, on r40's B0 database
+     - trial second ECO rounds, routes stopped
+     - -41.6 (r40's extraction)
+     - n/a
+     - n/a
+     - n/a
+     - 211 and 257 violations after ten passes
+     - n/a
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
-``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``,
+``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

@@ -30,35 +30,41 @@ feedthrough column at the die's centre line, where the global route still
 overflows.
 
 The state of the work: both levels are built from the RTL frozen at 5c65642.
-The bank is routed to GDS with no router marker, no LVS short and no DRC
-marker, and its whole sign-off run ends SIGNOFF OPEN with 26 groups passed
-and one open: `electrical`, 31 pins over 100 ps of transition at SS, worst
-159.8 ps (run r34, flow of 21aa02a). Its `clocks` group now passes, since
-flip-flop clock pins that their leaf reached only round a macro hang on the
-nearest leaf of their branch (the `compare_tag` registers, 60.8 ps at TT in
-r23), and it keeps setup +33.9 ps and hold +8.0 ps at sign-off
-(runs/r33_r34_bank_clock.rst). A buffer at the bank's clock pin (runs r32
-and r33) made transitions worse, not better, and is not used. The slice
-does not route yet: its placed database's global route still overflows
-at the centre column (1,814 after two rounds in run r35), where the
-feedthrough registers meet the top's buses (runs/r35_slice_centre_nets.rst).
-Seeding the compares' registers west of the column (run r36) made it
-worse, and the storage redesign that the closure plan sets after three
-failed placements, a pool of four line buffers for the eight miss-status
-entries (run r39), took the overflow to 790 but left it at the same
-column, cost 140 ps of placed setup, and was found by its review to break
-the specification's eight outstanding misses; it is not adopted, and the
-RTL stays at the freeze. The grid's missing connections are fixed, and an
+The bank's A0 database is the route of run r34 (flow of 21aa02a, which the
+flow rebuilds unchanged) after three rounds of the scripted ECO stage on
+the routed database (run r42). Its whole sign-off run ends SIGNOFF PASS:
+no router marker, LVS and DRC clean, setup +17.7 ps at SS, hold +2.8 ps at
+FF, and no pin over 100 ps of transition (31 in r34). The clock port's net,
+114.9 ps at the tree's roots in r34, reads 73.4 ps since the ECO moves the
+roots onto the straight line from the clock pin, where the net runs on M5
+over the tag macro; a stronger driver on the clock port was refused by
+sign-off's `sdc` group, since the specification's `BUFx4_ASAP7_75t_R`
+drives clock ports too. Nets that a round routes again came out up to 2.25
+times their half-perimeter, so each later round scales its wire estimate by
+the largest such ratio of the round before (runs/r42_bank_eco_rounds.rst).
+Hold at FF (+2.8 ps) is below the 4 to 6 ps that flat timing of the slice
+takes from hold inside a bank. The bank's B0 ECO is being run again on the
+new A0 database; its last finished run (r40, on r34) left routing, LVS,
+setup (-41.6 ps) and 75 transitions over the B0 limit open, and trial
+second rounds on it (run r43) did not route clean at the mouth of a data
+macro pin channel. The slice does not route yet: its placed database's
+global route still overflows at the centre column (1,814 after two rounds
+in run r35), where the feedthrough registers meet the top's buses
+(runs/r35_slice_centre_nets.rst). Seeding the compares' registers west of
+the column (run r36) made it worse, and the storage redesign that the
+closure plan sets after three failed placements, a pool of four line
+buffers for the eight miss-status entries (run r39), took the overflow to
+790 but left it at the same column, cost 140 ps of placed setup, and was
+found by its review to break the specification's eight outstanding misses;
+it is not adopted, and the RTL stays at the freeze. With M8 open to
+signals, which the specification reserves for power, the global route of
+r39's placement fell from 790 to 191 (run r41), so the column lacks a few
+hundred horizontal tracks. The grid's missing connections are fixed, and an
 own solve reads 1.86% and 1.64% of static drop against 2.3% (run r27), not
-yet confirmed by sign-off. The bank's scripted ECO stage (run r38) now
-routes only its touched nets, with no marker, along guides from a whole
-global route, but none of its five attempts kept hold and closed the last
-transitions, so r34 stays the bank's A0 database. The bank's B0 ECO on r34
-(run r40) routes to 10 markers with the same guides and passes the frozen
-and clock checks, and its sign-off leaves routing, LVS, setup (-41.6 ps)
-and 75 transitions over the B0 limit open. Neither level is signed off in A0 or B0, and release 1.0 is not
-made. The figures come from the commits and runs that each row names, all
-of them reachable from the commit of this README.
+yet confirmed by sign-off. Only the bank's A0 revision is signed off; the
+slice is not signed off in A0 or B0, the bank not in B0, and release 1.0
+is not made. The figures come from the commits and runs that each row
+names, all of them reachable from the commit of this README.
 
 ## Targets and results
 
@@ -92,15 +98,15 @@ and power rest on the macros' typical-only views and are estimates.
 | slice static IR drop at the bumps | at most 2.3% (0.7% in the bank) | own solve on the grid of 44623e6 rebuilt on r20's final database: VDD 1.86% (13.0 mV at the bank pins), VSS 1.64% (11.4 mV), the top's cells 5.4 and 7.0 mV; sign-off's `ir` not yet run on it (r20: VDD 7.34%, VSS 31.1%) | run r27, runs/r27_slice_grid.rst |
 | slice flat timing, both levels' sign-off netlists and parasitics | setup and hold met | all 51,042 registers clocked in both modes; `func` SS: setup -242.1 ps / -66.1 ns, hold -38.9 ps / -2.4 ns; `func` FF: setup +154.1 ps, hold -57.4 ps / -15.0 ns; `scan_shift`: setup met, hold -38.9 ps at SS and -57.4 ps at FF on functional paths into D pins, and -19.5 ps at SS and -44.7 ps at FF on 22 and 322 shift paths into SI pins | `make flat-timing` on runs r20 and r19, runs r25 and r25b, ff979f9; runs/r25_flat_timing.rst |
 | slice final timing, flow's extraction | setup and hold met | setup -242.1 ps / -66.2 ns at SS, hold -57.4 ps / -12.2 ns; bank clock pins 13.8 to 43.0 ps early at SS, -21.4 to +18.3 ps at FF against the view's 330.0 ps of insertion (r17: 80 to 119 ps early at SS); against the mean latency of the banks' flip-flops, their registers are 69 to 99 ps early at SS | run r20, f7f7749; runs/r20_flat_bank_edge.rst |
-| bank clock, SS, final | macros about 100 ps ahead | flip-flops 283.9 to 373.1 ps, macros 102.7 ps ahead (r23: 288.3 to 402.4 ps, 101.2 ps) | run r34, 21aa02a |
-| bank final timing, sign-off | setup and hold met | setup +33.9 ps at SS, hold +22.7 ps at SS and +8.0 ps at FF (r23: +10.5, +4.8 and +1.6 ps), which keeps the 4 to 6 ps that flat timing asks for | run r34, 21aa02a |
-| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +16.9 ps over 1,527 pins, an estimate (r19: +30.2 ps) | `make macro-hold` on run r34's sign-off run, 21aa02a |
-| bank route | no violation | no router marker after 12 passes (r23: 11), LVS clean, no DRC marker | run r34, 21aa02a |
-| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | passed: no clock pin over 60 ps at TT (r23: 60.8 ps on 4 `compare_tag` pins), port skew 20.0 ps | run r34, 21aa02a |
-| bank transitions, sign-off | 100 ps | 31 pins over at SS (2 at TT, 2 at FF), worst 159.8 ps at the D pins of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, the clock port's net 114.9 ps (r23: 24, worst 159.0 ps); with a clock port buffer 58 to 61 (runs r32, r33) | run r34, 21aa02a |
-| bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | routes only its touched nets, with no marker, along guides from a whole global route; best attempt (5): 12 pins over 100 ps at SS in the flow's final report (from 31), setup +35.4 ps, hold +2.1 ps at FF, the clock roots still 115.7 ps; a repeater at the clock pin (attempts 3, 4) left the roots at 150 to 157 ps and hold at -22.7 to -24.7 ps; the incremental global route (attempt 2) made nets 4 times longer; not adopted, r34 stays | run r38, 721802e and 1a2502b |
-| bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.2 mV) with ideal supplies at the M5 pins (r23: 0.50%); power 73.6 mW, estimates | run r34, 21aa02a |
-| bank sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN, 26 groups passed, open: electrical (its row in `signoff/pending`); `lock` passed in a run of its own, since the run was made in a second checkout | run r34, 21aa02a |
+| bank clock, SS, final | macros about 100 ps ahead | flip-flops 262.1 to 364.6 ps (mean 291.8 ps), macros 111.2 ps ahead (r34: 283.9 to 373.1 ps, 102.7 ps) | run r42, 46f5c3e |
+| bank final timing, sign-off | setup and hold met | setup +17.7 ps at SS, hold +2.8 ps at FF (r34: +33.9 and +8.0 ps); hold is below the 4 to 6 ps that flat timing asks for | run r42, 46f5c3e |
+| bank hold at the macro inputs, FF (DR-14) | met, 10 ps uncertainty in B0 | +31.4 ps over 1,527 pins with A0's 5 ps, an estimate (r34: +16.9 ps) | `make macro-hold` on run r42's sign-off run, 46f5c3e |
+| bank route | no violation | no router marker, LVS clean, no DRC marker; the ECO's three rounds routed 165, 80 and 7 nets again and ended with 2, 1 and 0 markers | run r42, 46f5c3e |
+| bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | passed: clock pins at most 36.4 ps at TT, port skew 24.8 ps at SS (r34: 20.0 ps) | run r42, 46f5c3e |
+| bank transitions, sign-off | 100 ps | no pin over at any corner, worst 98.0 ps at output `sts_victim_tag[5]` at SS; the clock port's loads 73.4 ps (r34: 31 pins over, worst 159.8 ps, the port's net 114.9 ps) | run r42, 46f5c3e |
+| bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | three rounds on r34's route, each on the extraction of the one before: 83, 58 and 4 cells added, 1 resized, 2 moved (the tree's roots, onto the clock pin's line); later rounds estimate their changed nets at 2.25 and 2.29 times their length, the longest detour measured in the round before; 2.3 hours at 4 threads (r38, one round: 12 pins over, hold +2.1 ps) | run r42, 46f5c3e |
+| bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.17 mV on VSS) with ideal supplies at the M5 pins; power 73.6 mW, estimates | run r42, 46f5c3e |
+| bank sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, recorded in `runs/signoff.csv`; `lock` is N/A in the run, made in a second checkout, and passed in a run of its own | run r42, 46f5c3e |
 | bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,167 added (837 long-wire repeaters, 316 load buffers, 12 detours, 2 hold buffers), 45 resized, 3 swapped, 14 moved (0.05%), none removed; hold buffers 1.91%; the touched nets routed along guides from a whole global route: 10 router markers after 16 passes (r37, incremental global route: 1,246 after pass 11); sign-off's `frozen` group passed | run r40, 721802e |
 | bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed: `clocks` and `drc` failed only because their pending rows no longer applied (both groups pass and the rows are removed); open: routing (10 markers), lvs (3 shorts), slack (setup -41.6 ps at SS on 9 endpoints), electrical (75 pins over 75 ps, worst 186.7 ps), record | run r40, 721802e |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
@@ -108,8 +114,8 @@ and power rest on the macros' typical-only views and are estimates.
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
 | early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
-| SLVT cells of each level | at most 28% | bank 0 of 26,987 (final, run r34); slice 0 of 108,476 (final, run r20) | `make slvt-share`, runs r34 and r20 |
-| scan shift through every chain | every chain shifts | bank: 4 chains of 1,188 on its final netlist (run r34); slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `make scan-shift`, runs r34, r20 and r19 |
+| SLVT cells of each level | at most 28% | bank 0 of 27,132 (final, run r42); slice 0 of 108,476 (final, run r20) | `scripts/slvt_share.tcl` as `make slvt-share` runs it, runs r42 and r20 |
+| scan shift through every chain | every chain shifts | bank: 4 chains, 1,444 shift cycles, on its sign-off netlist (run r42); slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `scripts/scan_shift.sh` as `make scan-shift` runs it, runs r42, r20 and r19 |
 
 `MSHR_ENTRIES` is 8, the count in its range of 8 to 16 nearest the planned top
 size (run r01).
@@ -251,17 +257,13 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   data (design review F-1, tests/cases/tag_scrub_on_hit.case). Containing
   it needs an error port or a correcting tag code, an RTL change that would
   reopen both levels, and it is not made.
-- The bank (run r34) misses sign-off only on transitions: 31 pins over
-  100 ps at SS, most of them up to 115 ps, the worst 159.8 ps at the D pins
-  of `u_write_buffer.g_line[*].g_beat[0].data_q[209]`, and the clock
-  port's net at 114.9 ps into the tree's root buffers above the tag macro.
-  A buffer at the clock pin (runs r32 and r33) moved the tree's upper
-  levels to the south edge, where the builder's first-level buffers drove
-  leaves up to 130 um away over the macros, and raised the count to 58 to
-  61. The ECO stage on the routed database (`make llc_bank-eco`), whose
-  detailed route now runs each attempt from the database as written, has
-  not run on r34. The earlier ECO runs (r22, r24) cleared the clock pins
-  but left router markers and broke hold at a clock port repeater.
+- The bank's A0 is signed off (run r42), but its hold at FF is +2.8 ps,
+  under the 4 to 6 ps by which flat timing of the slice reads hold inside
+  a bank worse than the bank alone, so the slice's flat timing may find
+  hold misses inside the banks. Its ECO's hold repair found 7 endpoints
+  under its 6 ps margin and inserted nothing; the cause is not analysed.
+- The bank's ECO rounds take 2.3 hours at 4 threads (run r42), which the
+  5 hours of `make signoff` must hold beside the slice.
 - Run r09b, the bank routed before its chains were restitched by clock gate
   copy, is kept as the record of the hold and tag-corner misses that r15
   removed (hold -54.8 ps at FF, 190 router markers).
@@ -276,7 +278,8 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   a loaded machine (run r28) with a global route that does not end while it
   overflows, and the slice's whole sign-off run in 5.4 hours at 11 jobs, of
   which DRC took about 3.5 (run r20). The 5 hours asked of the whole run are
-  not met until the slice routes in one pass of its flow.
+  not met until the slice routes in one pass of its flow, and the bank's ECO
+  rounds add 2.3 hours (run r42).
 - The bank's own mutant draw leaves four survivors. Three change the bank's
   `rd_` and `sts_` outputs only in cycles without `rd_valid` or `sts_valid`, or
   the tag macro's pins during reset, none of which the interface defines or
@@ -341,7 +344,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 | `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 26 minutes on a clean clone of 4e1f666 here with an empty HOME, beside a bank run, ending `ci: 7 passed, 0 failed` (30 minutes on 21aa02a) |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
-| `make llc_bank-eco` | repair on the routed database's extracted parasitics, with the level routed again; outside the chain to the final stage since run r18 |
+| `make llc_bank-eco`, `llc_bank-eco-2`, `llc_bank-eco-3` | three rounds of repair on the routed database's extracted parasitics, each routing only its changed nets again; the bank's final stage reads the third round's database |
 | `make llc_bank-abstract` | LEF and one Liberty view per corner of the bank, from its final database (`ABSTRACT_SOURCE=3_place` for the placed one) |
 | `make signoff-bank`, `make signoff-slice` | the whole sign-off run of a level from its GDS; `SIGNOFF_RECORD=--record` writes its figures to `runs/signoff.csv` |
 | `make macro-hold` | worst hold at the bank's SRAM inputs at FF, on the bank's sign-off database and parasitics |
