@@ -575,11 +575,21 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - 211 and 257 violations after ten passes
      - n/a
+   * - r44
+     - bank B0
+     - 46f5c3e, on r42's signed-off bank
+     - ECO stage of the first round; its route was running when recorded
+     - +17.7 (ECO stage, before repair)
+     - 0
+     - -2.2 (FF, B0 uncertainty, before repair)
+     - n/a
+     - not known
+     - n/a
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
 ``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``,
-``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

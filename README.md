@@ -44,7 +44,7 @@ times their half-perimeter, so each later round scales its wire estimate by
 the largest such ratio of the round before (runs/r42_bank_eco_rounds.rst).
 Hold at FF (+2.8 ps) is below the 4 to 6 ps that flat timing of the slice
 takes from hold inside a bank. The bank's B0 ECO is being run again on the
-new A0 database; its last finished run (r40, on r34) left routing, LVS,
+new A0 database (run r44); its last finished run (r40, on r34) left routing, LVS,
 setup (-41.6 ps) and 75 transitions over the B0 limit open, and trial
 second rounds on it (run r43) did not route clean at the mouth of a data
 macro pin channel. The slice does not route yet: its placed database's
@@ -109,6 +109,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, recorded in `runs/signoff.csv`; `lock` is N/A in the run, made in a second checkout, and passed in a run of its own | run r42, 46f5c3e |
 | bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,167 added (837 long-wire repeaters, 316 load buffers, 12 detours, 2 hold buffers), 45 resized, 3 swapped, 14 moved (0.05%), none removed; hold buffers 1.91%; the touched nets routed along guides from a whole global route: 10 router markers after 16 passes (r37, incremental global route: 1,246 after pass 11); sign-off's `frozen` group passed | run r40, 721802e |
 | bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed: `clocks` and `drc` failed only because their pending rows no longer applied (both groups pass and the rows are removed); open: routing (10 markers), lvs (3 shorts), slack (setup -41.6 ps at SS on 9 endpoints), electrical (75 pins over 75 ps, worst 186.7 ps), record | run r40, 721802e |
+| bank B0 ECO, on r42's signed-off bank (first round) | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,059 added (728 long-wire repeaters, 310 load buffers, 11 detours, 10 hold buffers), 19 resized, 3 swapped, 8 moved (0.03%), none removed; hold buffers 1.92%; its route, second round and sign-off had not finished when this README was written | run r44, 46f5c3e |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
