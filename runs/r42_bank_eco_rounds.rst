@@ -151,10 +151,16 @@ Findings
   111.2 ps instead of 102.7 ps, and paths into the macros lose the
   difference (final stage's clock report against r34's).
 - Hold at FF fell from +8.0 to +2.9 ps on write-data registers of
-  ``u_write_buffer.g_line[0]``, whose branch buffer ``clkbuf_1_0__f_clk``
-  became a ``BUFx16f``; their paths were not compared with r34's. Hold
-  repair in the third round found 7 endpoints under its 6 ps margin and
-  inserted nothing. Hold is met, but without the 4 to 6 ps that flat
-  timing of the slice takes from hold inside a bank.
+  ``u_write_buffer.g_line[0]``. The worst path (final stage, FF) runs from
+  ``u_write_buffer.beat_data[50]``, clocked through the delay chain that
+  ``delaybuf_33_mesh_clk`` starts beside the pin, to
+  ``g_line[0].g_beat[0].data_q[50]``, clocked through the moved root
+  ``clkbuf_0_clk``, the ``BUFx16f`` branch buffer (39.8 ps) and a clock
+  gate. The port's net reaches ``delaybuf_33_mesh_clk`` at 7.7 ps and the
+  moved root at 22.7 ps, so the capture clock arrives later than the
+  launch by more than before. Hold repair in the third round found 7
+  endpoints under its 6 ps margin and inserted nothing; why was not
+  analysed. Hold is met, but without the 4 to 6 ps that flat timing of the
+  slice takes from hold inside a bank.
 - The three rounds take 2.3 hours at 4 threads, most of it in the detailed
   router's pin access and first passes, however few nets change.
