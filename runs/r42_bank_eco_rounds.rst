@@ -156,9 +156,10 @@ Findings
   ``delaybuf_33_mesh_clk`` starts beside the pin, to
   ``g_line[0].g_beat[0].data_q[50]``, clocked through the moved root
   ``clkbuf_0_clk``, the ``BUFx16f`` branch buffer (39.8 ps) and a clock
-  gate. The port's net reaches ``delaybuf_33_mesh_clk`` at 7.7 ps and the
-  moved root at 22.7 ps, so the capture clock arrives later than the
-  launch by more than before. Hold repair in the third round found 7
+  gate. The report gives the clock port 7.7 ps on the launch side and
+  22.7 ps on the capture side, and the capture register's clock arrives
+  81.9 ps after the launch register's (225.7 against 143.8 ps). The same
+  path was not read on r34. Hold repair in the third round found 7
   endpoints under its 6 ps margin and inserted nothing; why was not
   analysed. Hold is met, but without the 4 to 6 ps that flat timing of the
   slice takes from hold inside a bank.

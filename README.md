@@ -262,9 +262,9 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   under the 4 to 6 ps by which flat timing of the slice reads hold inside
   a bank worse than the bank alone, so the slice's flat timing may find
   hold misses inside the banks. The worst paths launch from registers on
-  the delay chain beside the clock pin and capture on the main tree, whose
-  moved root the port's net reaches 15 ps later at FF (22.7 against
-  7.7 ps). The ECO's hold repair found 7 endpoints under its 6 ps margin
+  the delay chain beside the clock pin and capture behind the moved root
+  and a clock gate, 81.9 ps later at FF (runs/r42_bank_eco_rounds.rst).
+  The ECO's hold repair found 7 endpoints under its 6 ps margin
   and inserted nothing, for a reason not yet analysed.
 - The bank's ECO rounds take 2.3 hours at 4 threads (run r42), which the
   5 hours of `make signoff` must hold beside the slice.
