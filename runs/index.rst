@@ -564,7 +564,7 @@ before the clock tree. Overflow is the global router's, where it was run.
      - +2.8 (FF)
      - n/a
      - no router marker
-     - SIGNOFF_AREA
+     - 4,263.7 (sign-off)
    * - r43
      - bank B0
      - 25c1fa2 and later, scratch, on r40's B0 database
