@@ -21,6 +21,7 @@ module llc_reset
   logic                   request;
   logic                   reset_next;
   logic                   reset_end;
+  logic                   both_low;
   logic                   power_on;
   logic [COUNT_WIDTH-1:0] stretch_count;
 
@@ -53,9 +54,14 @@ module llc_reset
     reset <= reset_next;
   end
 
-  // reset generation
+  // reset generation: cleared while both reset inputs are low together, as at
+  // power-up, and advanced by one at the end of every other reset, so that
+  // replies to transactions from before a reset of either input alone carry
+  // another generation than the transactions after it
+  assign both_low = ~por_sync_n & ~rst_sync_n;
+
   always_ff @(posedge clk) begin
-    if (~por_sync_n) begin
+    if (both_low) begin
       power_on <= 1'b1;
     end else if (reset_end) begin
       power_on <= 1'b0;
@@ -63,7 +69,7 @@ module llc_reset
   end
 
   always_ff @(posedge clk) begin
-    if (~por_sync_n) begin
+    if (both_low) begin
       generation <= '0;
     end else if (reset_end && !power_on) begin
       generation <= generation + GEN_WIDTH'(1);

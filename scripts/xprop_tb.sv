@@ -289,9 +289,9 @@ module llc_xprop_tb;
     end
   endtask
 
-  task automatic reset_pins(input bit power_on);
+  task automatic reset_pins(input bit power_on, input bit warm);
     @(negedge clk);
-    rst_n <= 1'b0;
+    rst_n <= !warm;
     por_n <= !power_on;
     wait_cycles(RESET_CYCLES);
     rxreq_sent = 0;
@@ -336,7 +336,7 @@ module llc_xprop_tb;
     failures = 0;
 
     // power-on reset with both pins, then idle
-    reset_pins(1'b1);
+    reset_pins(1'b1, 1'b1);
     checking = 1'b1;
     $display("reset pins released in cycle %0d", cycle);
     wait_cycles(IDLE_CYCLES);
@@ -363,13 +363,24 @@ module llc_xprop_tb;
     end
 
     // warm reset alone after traffic, then one read
-    reset_pins(1'b0);
+    reset_pins(1'b0, 1'b1);
     wait_cycles(IDLE_CYCLES);
     read_beats = 0;
     send_request(REQ_READ, LINE_A, 7);
     wait_cycles(DRAIN_CYCLES);
     if (read_beats != 2) begin
       $display("FAIL traffic: %0d of 2 read beats after the warm reset", read_beats);
+      failures = failures + 1;
+    end
+
+    // power-on reset alone after traffic, then one read
+    reset_pins(1'b1, 1'b0);
+    wait_cycles(IDLE_CYCLES);
+    read_beats = 0;
+    send_request(REQ_READ, LINE_C, 8);
+    wait_cycles(DRAIN_CYCLES);
+    if (read_beats != 2) begin
+      $display("FAIL traffic: %0d of 2 read beats after the power-on reset", read_beats);
       failures = failures + 1;
     end
 

@@ -457,33 +457,20 @@ package llc_mem_agent_pkg;
       end
     endfunction
 
-    // stale replies that a new generation would take for its own are dropped
-    function void drop_aliasing(logic [GEN_WIDTH-1:0] new_gen);
-      int i;
-      i = 0;
-      while (i < reads.size()) begin
-        if (reads[i].stale && reads[i].stxn.gen == new_gen) begin
-          reads.delete(i);
-        end else begin
-          i++;
-        end
+    // held replies from before a reset that a new generation would take for its own
+    function int aliasing(logic [GEN_WIDTH-1:0] new_gen);
+      int count;
+      count = 0;
+      foreach (reads[i]) begin
+        count += int'(reads[i].stale && reads[i].stxn.gen == new_gen);
       end
-      i = 0;
-      while (i < beats.size()) begin
-        if (beats[i].stale && beats[i].stxn.gen == new_gen) begin
-          beats.delete(i);
-        end else begin
-          i++;
-        end
+      foreach (beats[i]) begin
+        count += int'(beats[i].stale && beats[i].stxn.gen == new_gen);
       end
-      i = 0;
-      while (i < responses.size()) begin
-        if (responses[i].stale && responses[i].stxn.gen == new_gen) begin
-          responses.delete(i);
-        end else begin
-          i++;
-        end
+      foreach (responses[i]) begin
+        count += int'(responses[i].stale && responses[i].stxn.gen == new_gen);
       end
+      return count;
     endfunction
 
     function bit idle();

@@ -121,6 +121,7 @@ module llc_slice_tb;
   bit port_in_reset;
   bit cause_por;
   bit cause_warm;
+  bit both_low;
   logic [GEN_WIDTH-1:0] gen;
   int por_left;
   int rst_left;
@@ -223,10 +224,11 @@ module llc_slice_tb;
     reset_seen = 1'b0;
     port_in_reset = 1'b0;
     cause_por = 1'b1;
-    cause_warm = 1'b0;
+    cause_warm = 1'b1;
+    both_low = 1'b0;
     gen = '0;
     por_left = 8;
-    rst_left = 0;
+    rst_left = 8;
     pin_assert_cycle = 0;
     pin_release_cycle = 0;
     pin_reset_open = 1'b1;
@@ -431,6 +433,9 @@ module llc_slice_tb;
     end else begin
       rst_n = 1'b1;
     end
+    if (!por_n && !rst_n) begin
+      both_low = 1'b1;
+    end
     if ((por_was && !por_n) || (rst_was && !rst_n)) begin
       pin_assert_cycle = cycle;
       pin_reset_open = 1'b1;
@@ -486,22 +491,23 @@ module llc_slice_tb;
     int i;
     port_in_reset = 1'b0;
     reset_exit_cycle = cycle;
-    if (cause_por) begin
+    if (both_low) begin
       gen = '0;
-    end else if (cause_warm) begin
+    end else begin
       gen = gen + 1'b1;
     end
     cause_por = 1'b0;
     cause_warm = 1'b0;
+    both_low = 1'b0;
     mem.gen = gen;
-    mem.drop_aliasing(gen);
-    i = 0;
-    while (i < core_beats.size()) begin
-      if (core_beats[i].stale && core_beats[i].stxn.gen == gen) begin
-        core_beats.delete(i);
-      end else begin
-        i++;
-      end
+
+    // memory and the requesters still deliver every held reply, so none may carry the new generation
+    i = mem.aliasing(gen);
+    foreach (core_beats[k]) begin
+      i += int'(core_beats[k].stale && core_beats[k].stxn.gen == gen);
+    end
+    if (i > 0) begin
+      fail($sformatf("%0d replies from before the reset carry the new generation %0d, beyond the bench's reset schedule", i, gen));
     end
     note($sformatf("crosspoint port leaves reset, generation %0d", gen));
   endfunction
@@ -2403,6 +2409,7 @@ module llc_slice_tb;
   endtask
 
   task automatic run_por_reset();
+    logic [GEN_WIDTH-1:0] generation_before;
     int lengths [4];
     int baseline [3];
     int after [3];
@@ -2413,13 +2420,10 @@ module llc_slice_tb;
     seed = $urandom() | 1;
     run_workload(2400, 1'b0, seed, baseline);
     for (int round = 0; round < 4; round++) begin
-      // a warm reset first, so that stale replies carry a generation other than zero
-      warm_reset(2);
-      wait_out_of_reset();
-      drain();
+      generation_before = gen;
       reset_round(1'b1, round, lengths[round]);
-      if (gen != 0) begin
-        fail("generation not zero after a power-on reset");
+      if (gen != generation_before + 1'b1) begin
+        fail($sformatf("generation %0d after a power-on reset from generation %0d", gen, generation_before));
       end
     end
     random_traffic(200, 4, 0, 8, 10, 1, 25, 10, 5, 8);
