@@ -275,7 +275,9 @@ the line buffers, writeback data and configuration read data, one beat a cycle.
 A hit's return is scheduled when the bank reports the hit, several cycles
 before the data reaches the crossbar (see the Pipeline chapter). Bank returns
 go ahead of the other sources, except that a return whose status arrives while
-another source wants the slot competes only from the next cycle on.
+another source wants the slot competes only from the next cycle on, and the
+other sources, once one of them has lost the slot, take the next one that no
+started bank line needs for its second beat.
 
 Each miss-status entry's request to serve a beat from its line buffer comes
 from a register. It is raised in the cycle after the fill beat that it needs

@@ -193,7 +193,9 @@ internal reset lasts at least as many cycles as the reset pipeline to the banks
 is deep, plus one, so that every register of both levels is in reset in a
 common cycle (DR-8). The internal reset also drives ``mesh_rst_n``, so the
 crosspoint port that faces the slice leaves reset in the same cycle as the
-slice.
+slice. A reset input asserted again before ``mesh_rst_n`` rises either extends
+that reset, which then counts once for the generation, or gives a second reset
+right after it.
 
 While reset is asserted the slice returns no credits and drives no ``valid``.
 After reset each receiver returns its full credit count, one credit a cycle,

@@ -170,6 +170,9 @@ time. Each enters a two-stage synchronizer in the top, so ``clk`` must run while
 either is low and until ``mesh_rst_n`` has risen. An input held low for two
 cycles of ``clk`` is always seen. ``mesh_rst_n`` is the slice's internal reset,
 synchronous to ``clk`` and timed like the other mesh outputs.
+From power-up until the fourth rising edge of ``clk`` with ``por_n`` low,
+``mesh_rst_n``, the slice's tx valids and its rx credits are undefined, and the
+chip must hold the crosspoint port in reset over that time.
 
 The scan ports are ``scan_enable``, ``scan_in[39:0]`` and ``scan_out[39:0]``,
 40 chains numbered as in the Interface chapter. The chip's test controller
@@ -223,7 +226,17 @@ clock skew and the hold uncertainty alone.
      - 370 ps
      - 741 ps
      - first or last register of a chain; ``scan_out`` has no setup check
-   * - every input and output
+   * - ``mesh_*``, ``mesh_rst_n``
+     - ``scan_shift``
+     - 4.01 ns
+     - 5.99 ns
+     - as in ``func``
+   * - ``ft_*``
+     - ``scan_shift``
+     - 5.00 ns
+     - 5.00 ns
+     - as in ``func``
+   * - ``scan_in``, ``scan_out``
      - ``scan_shift``
      - 3.33 ns
      - 6.67 ns
@@ -383,7 +396,8 @@ The crosspoint
 
 The crosspoint port that faces the slice must do the following:
 
-- Hold its port in reset while ``mesh_rst_n`` is low.
+- Hold its port in reset while ``mesh_rst_n`` is low, and from power-up until
+  the fourth rising edge of ``clk`` with ``por_n`` low.
 - While in reset, return no credits and drive no ``valid`` to the slice, and
   set its counts of the slice's credits to zero.
 - From the first cycle with ``mesh_rst_n`` high, return its credits on each

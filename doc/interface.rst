@@ -115,10 +115,10 @@ sends on ``tx`` channels.
      - the request's lookup resolves (one cycle later for a request that takes a miss-status entry), it merges, or it completes without a lookup; a request that the slice answers from the queue (a completion without data, or the error beats of a failed read) frees its entry when the answer is sent
    * - rxdat
      - 4
-     - the beat is written into its buffer, one cycle after it arrives
+     - the beat is written into its buffer, and its credit pulse comes two cycles after the transfer
    * - rxrsp
      - 4
-     - the grant or completion is consumed, one cycle after it arrives
+     - the grant or completion is consumed, and its credit pulse comes two cycles after the transfer
 
 The slice accepts an rxdat or rxrsp transfer in every cycle, so these two
 channels never stall in the slice. The crosspoint may grant the slice from 1 to
@@ -148,7 +148,10 @@ Flit layouts
 
 ``la`` is the line address, bits 43:6 of the 44-bit physical address. A
 requester is identified by ``{src, txn}`` (the requester identifier, 15 bits);
-the slice returns it unchanged in every response to that request. Beat 0 of a
+the slice returns it unchanged in every response to that request and never
+compares it, so one may be reused once the last response to its request has
+arrived (for a victim write that is granted a line buffer, the grant). A txrsp
+completion carries ``stxn`` 0. Beat 0 of a
 line holds bytes 0 to 31 (``data[7:0]`` is byte 0) and beat 1 bytes 32 to 63.
 
 .. list-table:: Request opcodes
@@ -243,21 +246,21 @@ Transactions
      - two txdat beats with ``err`` 1 and all-zero data, ``last`` on beat 1; no memory read, nothing allocated
    * - WRITE_DIRTY
      - any
-     - txrsp grant (``comp`` 0, kind 2); the requester then sends two rxdat beats with that ``stxn``; the line is written into the cache with its dirty bit set, or, with a zero mask and a miss, written to memory. No completion follows
+     - txrsp grant (``comp`` 0, kind 2); the requester then sends two rxdat beats with that ``stxn``, in either order; the line is written into the cache with its dirty bit set, or, with a zero mask and a miss, written to memory. No completion follows
    * - WRITE_CLEAN
      - hit, or miss with a zero mask
      - txrsp completion (``comp`` 1) at once; no data is taken and nothing changes
    * - WRITE_CLEAN
      - miss, nonzero mask
-     - txrsp grant (kind 2); the two beats are allocated into the cache clean
+     - txrsp grant (kind 2); the requester sends two rxdat beats, in either order, which are allocated into the cache clean
    * - READ in the window
-     - configuration read
-     - one txdat beat (``beat`` 0, ``last`` 1) holding the way masks
+     - configuration read, any partition
+     - one txdat beat (``beat`` 0, ``last`` 1, ``err`` 0) holding the way masks
    * - WRITE_DIRTY in the window
-     - configuration write
+     - configuration write, any partition
      - txrsp grant (kind 3); the requester sends one rxdat beat (``beat`` 0); the masks are written; then txrsp completion
    * - WRITE_CLEAN in the window
-     - any
+     - any partition
      - txrsp completion at once; nothing changes
 
 A memory write takes four steps, all with the ``stxn`` of its writeback buffer:
@@ -265,8 +268,8 @@ A memory write takes four steps, all with the ``stxn`` of its writeback buffer:
 1. The slice sends a txreq with ``write`` 1 (kind 1).
 2. Memory reserves a write buffer for it and answers with an rxrsp grant
    (``grant`` 1).
-3. The slice sends the two txdat beats, beat 0 first, with ``to_mem`` 1 and
-   ``id`` equal to the zero-extended ``stxn``.
+3. The slice sends the two txdat beats, beat 0 first, with ``to_mem`` 1,
+   ``id`` equal to the zero-extended ``stxn`` and ``last`` on beat 1.
 4. Memory answers the beats with an rxrsp completion (``grant`` 0), and the
    writeback buffer is free from then on.
 
@@ -325,7 +328,7 @@ Ordering and collisions
    * - one line, read after read miss
      - The later read merges into the miss while the fill has not arrived and the entry has one of its four requester slots free. It is then answered from the fill. Otherwise it waits for the miss to retire and hits. The order of the merged requesters' responses is free.
    * - one set, other lines
-     - One lookup or miss at a time per set. The order among them is free.
+     - One lookup or miss at a time per set. They are looked up in arrival order, except that a read that merges into a miss of its line may go ahead of older requests of its set.
    * - one miss-status entry
      - With every entry busy, a request whose lookup needs an entry goes back to waiting and is retried when an entry frees. Hits proceed meanwhile. ``MSHR_ENTRIES`` misses and victim writes may be outstanding. The oldest request so turned away holds a reservation: the next entry that frees is kept for it, and every other lookup that needs an entry while the reservation stands is turned away as if the table were full, unless a further entry is free beside the one kept. When its holder resolves (it allocates, hits, merges or completes otherwise), the reservation passes to the oldest request still waiting for an entry. There is at most one, a request turned away that is older than its holder takes it over, and a reset clears it.
    * - one writeback buffer
@@ -367,10 +370,14 @@ Reset
 ~~~~~
 
 ``por_n`` and ``rst_n`` are synchronized separately; either one resets the whole
-slice. While reset is asserted and for a fixed stretch after it, the slice
+slice. From power-up until the fourth rising edge of ``clk`` with ``por_n``
+low, ``mesh_rst_n``, the tx valids and the rx credits are undefined, and the
+chip must hold the crosspoint port in reset over that time. From then on, while
+reset is asserted and for a fixed stretch after it, the slice
 drives ``mesh_rst_n`` low, returns no credit and drives no ``valid``.
 ``mesh_rst_n`` rises in the same cycle as the slice leaves reset. The slice then
-returns its full credit count on each rx channel, one credit a cycle, and counts
+returns its full credit count on each rx channel, one credit a cycle, the first
+in the cycle in which ``mesh_rst_n`` rises, and counts
 tx credits from zero, so the first transfer in each direction happens in the
 first cycle in which the sender holds a credit. Requests accepted before the
 eight banks have cleared their tags wait in the request queue. The
