@@ -181,10 +181,13 @@ Reset
      - Reset generation
    * - ``por_n``
      - power-on, active low, asynchronous
-     - cleared to 0
+     - advanced by one at the end of a reset
    * - ``rst_n``
      - warm, active low, asynchronous
-     - advanced by one at the end of a reset caused by ``rst_n`` alone
+     - advanced by one at the end of a reset
+   * - both together
+     - power-up
+     - cleared to 0 while both are low
 
 Each input passes through its own two-stage synchronizer in the top, and either
 one resets the whole slice. Every register uses a synchronous reset, because
@@ -197,7 +200,7 @@ slice. A reset input asserted again before ``mesh_rst_n`` rises either extends
 that reset, which then counts once for the generation, or gives a second reset
 right after it.
 
-While reset is asserted the slice returns no credits and drives no ``valid``.
+While ``mesh_rst_n`` is low the slice returns no credits and drives no ``valid``.
 After reset each receiver returns its full credit count, one credit a cycle,
 and each sender's count starts at zero. The first transfer on a channel
 therefore happens in the first cycle in which its sender holds a credit. Each
@@ -210,16 +213,20 @@ A reset of the slice has these effects:
 - Every request accepted before the reset is lost without a response.
 - Every line in the cache is lost, dirty lines included.
 - Every way mask returns to ``0xFF``.
-- The reset generation is cleared (``por_n``) or advanced (``rst_n`` alone).
+- The reset generation is advanced by one, or cleared to 0 if both inputs were
+  low together.
 - The crosspoint port that faces the slice is reset through ``mesh_rst_n``.
 - The feedthrough goes on passing mesh traffic in both directions.
 
 Every slice transaction number (memory reads, memory writes and data grants)
 carries the two-bit reset generation. An rxdat or rxrsp transfer of another
 generation is credited and discarded, so a reply to a transaction from before a
-warm reset cannot reach an entry or buffer that has been reused since (DR-7).
-The generation returns to the same value after four warm resets, so a reply
-that outlives four warm resets would be taken as current.
+reset of either input alone cannot reach an entry or buffer that has been
+reused since (DR-7). The generation returns to the same value after four such
+resets, so a reply that outlives four of them would be taken as current. A
+register without a reset would hold an unknown generation from power-up, so
+the generation is cleared while both inputs are low together. The chip asserts
+both only at power-up, when no reply is in flight.
 
 Scan
 ----

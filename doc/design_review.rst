@@ -97,10 +97,12 @@ bench run of commit ``cbb0bc8`` (``make bench``, Verilator, seed 1).
        is returned to B's requester as B.
      - critical
      - A two-bit reset generation in every slice transaction number, cleared
-       by ``por_n`` and advanced by each warm reset. Transfers of another
+       while ``por_n`` and ``rst_n`` are low together (power-up) and advanced
+       at the end of every reset by either input alone. Transfers of another
        generation are credited and discarded.
-     - ``+test=warm_reset`` in mid-traffic, with the memory model answering
-       old requests after the reset, and ``tests/cases/dr07_stale_replies.case`` and ``model_stale_fill.case``
+     - ``+test=warm_reset`` and ``+test=por_reset`` in mid-traffic, with the
+       memory model answering every old request after the reset, and
+       ``tests/cases/dr07_stale_replies.case``, ``por_stale_replies.case`` and ``model_stale_fill.case``
      - passed
    * - DR-8
      - The crosspoint leaves reset a cycle before the slice and returns a
@@ -394,6 +396,7 @@ measured figures.
      - sign-off's ``size`` check
      - 66,275 cells against 122,000, passed (``signoff run --only size`` on
        the netlist of run r20, ``5c65642``)
+
 Line buffer pool
 ----------------
 

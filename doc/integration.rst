@@ -257,7 +257,11 @@ clock skew and the hold uncertainty alone.
      - ``func``
      - 370 ps
      - 741 ps
-   * - every input and output
+   * - ``rst_n``, ``cmd_*``, ``wr_*``, ``rd_*``, ``sts_*``
+     - ``scan_shift``
+     - 7.00 ns
+     - 3.00 ns
+   * - ``scan_*``
      - ``scan_shift``
      - 3.33 ns
      - 6.67 ns
@@ -403,7 +407,7 @@ The crosspoint port that faces the slice must do the following:
 - From the first cycle with ``mesh_rst_n`` high, return its credits on each
   channel that the slice sends on (1 to 16 a channel), one a cycle, and send to
   the slice only on credits that the slice has returned since.
-- Go on delivering replies to transactions from before a warm reset. The slice
+- Go on delivering replies to transactions from before a reset. The slice
   credits and discards a reply of an older generation.
 
 Memory must answer every memory read with two data beats, across slice
@@ -413,7 +417,9 @@ completion, because a writeback buffer is freed only by its completion. A
 slice has at most three memory writes outstanding. A write that a warm reset
 cuts short receives no more beats, and memory drops it as the Interface chapter
 describes. Since the reset generation has two bits, a reply must reach the
-slice before the fourth warm reset after its request. A
+slice before the fourth reset after its request, by either input alone. Both
+inputs low together clear the generation, so the chip must assert them
+together only at power-up, with no reply to the slice in flight. A
 requester whose request was accepted before a slice reset receives no response,
 and the chip must recover it by its own means.
 

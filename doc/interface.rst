@@ -401,8 +401,8 @@ Architectural registers
      - configuration read, byte ``p``; bytes 16 to 31 read as zero
    * - reset generation
      - 2
-     - 0 after ``por_n``
-     - advanced by one at the end of each reset caused by ``rst_n`` alone
+     - 0 after ``por_n`` and ``rst_n`` are low together
+     - advanced by one at the end of every other reset, by either input
      - ``gen`` of every ``stxn`` sent
 
 A way mask bit ``w`` allows partition ``p`` to allocate into way ``w``.

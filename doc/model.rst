@@ -446,8 +446,8 @@ A stale transfer and credits
   The crosspoint's credit count restarts at a reset, so a stale fill beat
   arriving after it uses a new credit. If the slice drops it without returning
   the credit, two stale beats leave the model's crosspoint with no rxdat
-  credit, and the next fill never arrives. A stale transfer is credited one
-  cycle after it arrives, as any other. Test: ``model_stale_credit.case``.
+  credit, and the next fill never arrives. A stale transfer is credited as any
+  other, two cycles after it. Test: ``model_stale_credit.case``.
 
 Decisions
 ---------
@@ -479,8 +479,8 @@ chapter leaves open. The answers are part of the specification.
        makes the read wait by the same-line rule and the read then hits the
        victim's data.
    * - What does a stale reply do to credits?
-     - It is credited one cycle after it arrives and is then dropped, with no
-       other effect.
+     - It is credited as any other transfer, two cycles after it, and is then
+       dropped, with no other effect.
    * - What does a lookup result that needs an entry do in the cycle in which
        an entry retires?
      - The request is turned away and sets its wait flag. The free entry at
@@ -501,11 +501,12 @@ chapter leaves open. The answers are part of the specification.
        grant until its completion, so a configuration read behind it returns
        the new masks.
    * - How long may a reply stay in flight?
-     - The reset generation has two bits, so a reply that outlives four warm
-       resets would be taken as current. The models allow one reset. Memory
-       must answer, or the system must drop, every reply before three more
-       warm resets follow its request. The testbench's memory agent drops such
-       replies.
+     - The reset generation has two bits, so a reply that outlives four
+       resets by either input alone would be taken as current. The models
+       allow one reset. Memory must answer, or the system must drop, every
+       reply before three more such resets follow its request. The testbench's
+       memory agent delivers every held reply, and a run fails if one of them
+       carries the generation that a reset has just begun.
 
 Design review findings
 ----------------------
