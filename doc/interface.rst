@@ -359,9 +359,25 @@ its entry.
 Latency
 ~~~~~~~
 
-A read that hits in an idle slice returns beat 0 on txdat at most 11 cycles
-after the cycle in which its request is valid at the port, when the slice holds
-txdat credits.
+A read that hits and meets no contention returns beat 0 on txdat at most 11
+cycles after the cycle in which its request is valid at the port. The hit is
+uncontended when all of the following hold:
+
+- Its bank has no command waiting. No earlier request to that bank is still
+  being served, and no line write or evict read for it is due.
+- No older request delays it at the issue decision. The decision issues the
+  oldest ready request, one a cycle, so an older request that is ready in the
+  second cycle after the hit is valid at the port issues first.
+- The slice holds a txdat credit.
+- No other data takes the hit's place on the return path. No other beat is sent
+  on txdat in the cycle in which beat 0 is due, and no other bank's return FIFO
+  is popped for a displaced dirty line in the cycle in which beat 0 would be
+  popped.
+
+Work in the other banks delays a hit only through these conditions. The 11
+cycles therefore hold while other banks do the line writes of victims and
+fills, while clean victims are completed at once, and while up to
+``MSHR_ENTRIES`` read misses wait for their fills.
 
 Reset
 ~~~~~

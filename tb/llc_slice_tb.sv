@@ -2647,7 +2647,532 @@ module llc_slice_tb;
     starvation_case();
     reservation_case();
     reservation_wait_case();
+    busy_hit_case();
     finish_run();
+  endtask
+
+  // hit latency in a busy slice
+  localparam int BUSY_ROUNDS = 20;
+  localparam int BUSY_WINDOW = 72;
+  localparam int BUSY_MIN_HITS = 60;
+  localparam int BUSY_TXDAT_CREDITS = 16;
+  // the specification's miss-status entries
+  localparam int MISS_ENTRIES = 8;
+
+  typedef enum int {
+    BUSY_PROBE,
+    BUSY_WRITES,
+    BUSY_CLEAN,
+    BUSY_MISSES,
+    BUSY_MIXED
+  } busy_kind_e;
+
+  typedef enum int {
+    WORK_HIT,
+    WORK_MISS,
+    WORK_GRANT,
+    WORK_COMPLETION
+  } busy_work_e;
+
+  typedef struct {
+    int round;
+    busy_kind_e kind;
+    bit timed;
+    int bank;
+    req_op_e op;
+    bit granted;
+    bit failed;
+    longint unsigned port;
+    longint unsigned memrd;
+    longint unsigned beat0;
+    longint unsigned beat1;
+    longint unsigned resolve;
+    longint unsigned data_sent;
+  } busy_entry_t;
+
+  typedef struct {
+    req_op_e op;
+    la_t la;
+    int step;
+  } busy_plan_t;
+
+  busy_entry_t busy_log [$];
+  llc_request busy_open [$];
+  bit busy_timed [$];
+  longint unsigned busy_resolve [$];
+  longint unsigned busy_data_sent [$];
+  int busy_lines_made = 0;
+
+  // A victim write resolves at the port with its grant or completion, which the
+  // request marks without a cycle, so the cycles are taken here. The flags are set
+  // on the falling edge and read on the next rising edge, in the same cycle.
+  always @(posedge clk) begin
+    foreach (busy_open[i]) begin
+      if (busy_resolve[i] == 0 && busy_open[i].op != REQ_READ && busy_open[i].resolved) begin
+        busy_resolve[i] = cycle;
+      end
+      if (busy_data_sent[i] == 0 && busy_open[i].beats_queued > 0 && busy_open[i].beats_sent == busy_open[i].beats_queued) begin
+        busy_data_sent[i] = cycle;
+      end
+    end
+  end
+
+  // lines of the busy rounds
+  function automatic la_t timed_line(int bank, int which);
+    return line(bank, 12 + which, 5000 + 8 * which + bank);
+  endfunction
+
+  function automatic la_t victim_line(int bank, int set_index, int which);
+    return line(bank, 14 + set_index, 5100 + 32 * set_index + 8 * which + bank);
+  endfunction
+
+  function automatic la_t fresh_line(int bank, int set_index);
+    busy_lines_made++;
+    return line(bank, 16 + set_index, 6000 + busy_lines_made);
+  endfunction
+
+  function automatic llc_request busy_send(req_op_e op, int src, la_t la, bit timed);
+    llc_request r;
+    r = push(op, src, la, 0);
+    busy_open.push_back(r);
+    busy_timed.push_back(timed);
+    busy_resolve.push_back(0);
+    busy_data_sent.push_back(0);
+    return r;
+  endfunction
+
+  function automatic busy_work_e busy_work(busy_entry_t entry);
+    if (entry.op == REQ_READ) begin
+      return entry.memrd != 0 ? WORK_MISS : WORK_HIT;
+    end
+    return entry.granted ? WORK_GRANT : WORK_COMPLETION;
+  endfunction
+
+  function automatic string busy_kind_text(busy_kind_e kind);
+    case (kind)
+      BUSY_WRITES: return "dirty victim hits";
+      BUSY_CLEAN: return "clean victim hits";
+      BUSY_MISSES: return "read misses";
+      BUSY_MIXED: return "mixed work";
+      default: return "idle probes";
+    endcase
+  endfunction
+
+  // called once the round has drained
+  task automatic busy_record(int round, busy_kind_e kind);
+    busy_entry_t entry;
+    llc_request r;
+    foreach (busy_open[i]) begin
+      r = busy_open[i];
+      entry.round = round;
+      entry.kind = kind;
+      entry.timed = busy_timed[i];
+      entry.bank = bank_of_la(r.la);
+      entry.op = r.op;
+      entry.granted = r.got_grant;
+      entry.failed = r.failed;
+      entry.port = r.port_cycle;
+      entry.memrd = r.memrd_cycle;
+      entry.beat0 = r.first_beat_cycle;
+      entry.beat1 = r.last_beat_cycle;
+      entry.data_sent = busy_data_sent[i];
+      if (r.op == REQ_READ) begin
+        entry.resolve = r.memrd_cycle != 0 ? r.memrd_cycle : r.first_beat_cycle;
+      end else begin
+        entry.resolve = busy_resolve[i];
+      end
+      if (entry.port == 0 || entry.resolve == 0) begin
+        fail($sformatf("busy round %0d: no port or resolution cycle for %s", round, r.text()));
+      end else begin
+        busy_log.push_back(entry);
+      end
+    end
+    busy_open.delete();
+    busy_timed.delete();
+    busy_resolve.delete();
+    busy_data_sent.delete();
+  endtask
+
+  // Two banks take the timed hits and the other six the background work of the
+  // round. A timed hit goes to its bank only once the bank's previous hit has
+  // returned both beats, so its bank has no command waiting.
+  task automatic busy_round(int round, busy_kind_e kind, int pass);
+    busy_plan_t plan [$];
+    busy_plan_t item;
+    llc_request last_timed [2];
+    int timed_bank [2];
+    int other [$];
+    int misses;
+    int turn;
+    int pick;
+    bit sent;
+
+    // banks
+    timed_bank[0] = pass % BANKS;
+    timed_bank[1] = (pass + 3) % BANKS;
+    for (int b = 0; b < BANKS; b++) begin
+      if (b != timed_bank[0] && b != timed_bank[1]) begin
+        other.push_back(b);
+      end
+    end
+
+    case (kind)
+      BUSY_WRITES: begin
+        grant_delay = $urandom_range(12, 0);
+        foreach (other[i]) begin
+          item.op = REQ_WRITE_DIRTY;
+          item.la = victim_line(other[i], pass % 2, (pass / 2) % 2);
+          item.step = $urandom_range(48, 0);
+          plan.push_back(item);
+        end
+      end
+      BUSY_CLEAN: begin
+        foreach (other[i]) begin
+          for (int s = 0; s < 2; s++) begin
+            item.op = REQ_WRITE_CLEAN;
+            item.la = victim_line(other[i], s, pass % 2);
+            item.step = $urandom_range(56, 0);
+            plan.push_back(item);
+          end
+        end
+      end
+      BUSY_MISSES: begin
+        misses = pass % 4 == 3 ? $urandom_range(MISS_ENTRIES - 1, 1) : MISS_ENTRIES;
+        if (pass % 2 == 0) begin
+          mem.hold_read = 1'b1;
+        end else begin
+          mem.delay = $urandom_range(48, 8);
+        end
+        for (int i = 0; i < misses; i++) begin
+          item.op = REQ_READ;
+          item.la = fresh_line(other[i % other.size()], i / other.size() + 2 * (pass % 4));
+          item.step = $urandom_range(16, 0);
+          plan.push_back(item);
+        end
+      end
+      default: begin
+        // a clean victim behind a dirty victim of its set waits for the dirty one's
+        // line write, so older requests become ready while the timed hits go by
+        grant_delay = $urandom_range(8, 0);
+        mem.delay = $urandom_range(40, 8);
+        for (int k = 0; k < 2; k++) begin
+          item.step = $urandom_range(40, 0);
+          item.op = REQ_WRITE_DIRTY;
+          item.la = victim_line(other[k], 0, 0);
+          plan.push_back(item);
+          item.step++;
+          item.op = REQ_WRITE_CLEAN;
+          item.la = victim_line(other[k], 0, 1);
+          plan.push_back(item);
+        end
+        for (int k = 2; k < 4; k++) begin
+          item.op = REQ_WRITE_CLEAN;
+          item.la = victim_line(other[k], 1, pass % 2);
+          item.step = $urandom_range(48, 0);
+          plan.push_back(item);
+        end
+        for (int k = 0; k < 3; k++) begin
+          item.op = REQ_READ;
+          item.la = fresh_line(other[(k + 2) % other.size()], 2 + k);
+          item.step = $urandom_range(24, 0);
+          plan.push_back(item);
+        end
+      end
+    endcase
+
+    // background on its steps, timed hits between
+    turn = 0;
+    for (int step = 0; step < BUSY_WINDOW; step++) begin
+      sent = 1'b0;
+      foreach (plan[i]) begin
+        if (plan[i].step == step) begin
+          void'(busy_send(plan[i].op, 90 + i % 8, plan[i].la, 1'b0));
+          sent = 1'b1;
+        end
+      end
+      if (!sent && pending.size() == 0 && $urandom_range(2, 0) == 0) begin
+        for (int k = 0; k < 2; k++) begin
+          pick = (turn + k) % 2;
+          if (last_timed[pick] == null || request_done(last_timed[pick])) begin
+            last_timed[pick] = busy_send(REQ_READ, 100 + pick, timed_line(timed_bank[pick], $urandom_range(1, 0)), 1'b1);
+            turn = pick + 1;
+            break;
+          end
+        end
+      end
+      @(posedge clk);
+    end
+
+    mem.hold_read = 1'b0;
+    drain();
+    busy_record(round, kind);
+    grant_delay = 0;
+    mem.delay = 4;
+  endtask
+
+  // An older request can have delayed a hit at the issue when the latest cycle in
+  // which it can have issued, its resolution at the port less the fastest time from
+  // issue to port of its kind in the run, is not before the hit's first decision.
+  task automatic busy_judge();
+    busy_entry_t hit;
+    busy_entry_t other;
+    int fastest [4];
+    int work;
+    int latency;
+    bit at_issue;
+    bit at_txdat;
+    bit bank_busy;
+    bit near_write;
+    bit near_fill;
+    bit near_completion;
+    int misses_open;
+    int uncontended;
+    int contended;
+    int contended_issue;
+    int contended_txdat;
+    int contended_bank;
+    int not_hit;
+    int worst;
+    int best;
+    int contended_worst;
+    int contended_late;
+    int write_count;
+    int write_worst;
+    int fill_count;
+    int fill_worst;
+    int completion_count;
+    int completion_worst;
+    int miss_count;
+    int miss_full_count;
+    int miss_worst;
+    int misses_max;
+    int kind_count [5];
+    int kind_worst [5];
+
+    for (int w = 0; w < 4; w++) begin
+      fastest[w] = -1;
+    end
+    foreach (busy_log[i]) begin
+      work = busy_work(busy_log[i]);
+      latency = int'(busy_log[i].resolve - busy_log[i].port);
+      if (fastest[work] < 0 || latency < fastest[work]) begin
+        fastest[work] = latency;
+      end
+    end
+    for (int w = 0; w < 4; w++) begin
+      if (fastest[w] < 0) begin
+        fail($sformatf("busy slice: no request of work kind %0d resolved, so no issue bound", w));
+        fastest[w] = 2;
+      end
+    end
+
+    uncontended = 0;
+    contended = 0;
+    contended_issue = 0;
+    contended_txdat = 0;
+    contended_bank = 0;
+    not_hit = 0;
+    worst = -1;
+    best = -1;
+    contended_worst = -1;
+    contended_late = 0;
+    write_count = 0;
+    write_worst = -1;
+    fill_count = 0;
+    fill_worst = -1;
+    completion_count = 0;
+    completion_worst = -1;
+    miss_count = 0;
+    miss_full_count = 0;
+    miss_worst = -1;
+    misses_max = 0;
+    for (int k = 0; k < 5; k++) begin
+      kind_count[k] = 0;
+      kind_worst[k] = -1;
+    end
+
+    foreach (busy_log[h]) begin
+      if (!busy_log[h].timed) begin
+        continue;
+      end
+      hit = busy_log[h];
+      if (hit.memrd != 0 || hit.failed || hit.beat0 == 0) begin
+        not_hit++;
+        continue;
+      end
+      latency = int'(hit.beat0 - hit.port);
+      at_issue = 1'b0;
+      at_txdat = 1'b0;
+      bank_busy = 1'b0;
+      near_write = 1'b0;
+      near_fill = 1'b0;
+      near_completion = 1'b0;
+      misses_open = 0;
+
+      // the other requests of its round
+      foreach (busy_log[i]) begin
+        other = busy_log[i];
+        if (i == h || other.round != hit.round) begin
+          continue;
+        end
+        if (other.port < hit.port) begin
+          if (longint'(other.resolve) - fastest[busy_work(other)] + 2 >= longint'(hit.port) + 2) begin
+            at_issue = 1'b1;
+          end
+          if (other.bank == hit.bank && (other.op != REQ_READ || other.beat1 >= hit.port)) begin
+            bank_busy = 1'b1;
+          end
+        end
+        if (other.op == REQ_READ && (other.beat0 == hit.port + HIT_LATENCY_LIMIT || other.beat1 == hit.port + HIT_LATENCY_LIMIT)) begin
+          at_txdat = 1'b1;
+        end
+        if (other.op == REQ_WRITE_DIRTY && other.data_sent != 0 && other.data_sent + 4 >= hit.port && other.data_sent <= hit.port + 8) begin
+          near_write = 1'b1;
+        end
+        if (other.op == REQ_READ && other.memrd != 0 && other.beat0 + 1 >= hit.port && other.beat0 <= hit.port + 11) begin
+          near_fill = 1'b1;
+        end
+        if (other.op != REQ_READ && !other.granted && other.resolve >= hit.port && other.resolve <= hit.beat0) begin
+          near_completion = 1'b1;
+        end
+        if (other.op == REQ_READ && other.memrd != 0 && other.memrd <= hit.port && other.beat0 > hit.beat0) begin
+          misses_open++;
+        end
+      end
+
+      if (at_issue || at_txdat || bank_busy) begin
+        contended++;
+        contended_issue += at_issue;
+        contended_txdat += at_txdat;
+        contended_bank += bank_busy;
+        contended_late += latency > HIT_LATENCY_LIMIT;
+        if (latency > contended_worst) begin
+          contended_worst = latency;
+        end
+        continue;
+      end
+
+      uncontended++;
+      if (latency > worst) begin
+        worst = latency;
+      end
+      if (best < 0 || latency < best) begin
+        best = latency;
+      end
+      kind_count[hit.kind]++;
+      if (latency > kind_worst[hit.kind]) begin
+        kind_worst[hit.kind] = latency;
+      end
+      if (near_write) begin
+        write_count++;
+        if (latency > write_worst) begin
+          write_worst = latency;
+        end
+      end
+      if (near_fill) begin
+        fill_count++;
+        if (latency > fill_worst) begin
+          fill_worst = latency;
+        end
+      end
+      if (near_completion) begin
+        completion_count++;
+        if (latency > completion_worst) begin
+          completion_worst = latency;
+        end
+      end
+      if (misses_open > 0) begin
+        miss_count++;
+        if (latency > miss_worst) begin
+          miss_worst = latency;
+        end
+      end
+      if (misses_open >= MISS_ENTRIES) begin
+        miss_full_count++;
+      end
+      if (misses_open > misses_max) begin
+        misses_max = misses_open;
+      end
+      if (latency > HIT_LATENCY_LIMIT) begin
+        fail($sformatf("uncontended hit in bank %0d beside %s (round %0d, port cycle %0d) returned its first beat %0d cycles after the request",
+                       hit.bank, busy_kind_text(hit.kind), hit.round, hit.port, latency));
+      end
+    end
+
+    // figures
+    $display("FIGURE busy_hits_uncontended %0d", uncontended);
+    $display("FIGURE hit_latency_busy_cycles %0d", worst);
+    $display("FIGURE hit_latency_busy_best_cycles %0d", best);
+    $display("FIGURE busy_hits_victim_writes %0d", write_count);
+    $display("FIGURE hit_latency_victim_writes_cycles %0d", write_worst);
+    $display("FIGURE busy_hits_fill_writes %0d", fill_count);
+    $display("FIGURE hit_latency_fill_writes_cycles %0d", fill_worst);
+    $display("FIGURE busy_hits_completions %0d", completion_count);
+    $display("FIGURE hit_latency_completions_cycles %0d", completion_worst);
+    $display("FIGURE busy_hits_misses %0d", miss_count);
+    $display("FIGURE busy_hits_misses_table_full %0d", miss_full_count);
+    $display("FIGURE hit_latency_misses_cycles %0d", miss_worst);
+    $display("FIGURE busy_hits_contended %0d", contended);
+    $display("FIGURE hit_latency_contended_cycles %0d", contended_worst);
+    for (int k = BUSY_WRITES; k <= BUSY_MIXED; k++) begin
+      $display("busy rounds of %s: %0d uncontended hits, first beat at most %0d cycles after the request",
+               busy_kind_text(busy_kind_e'(k)), kind_count[k], kind_worst[k]);
+    end
+    $display("busy slice: %0d hits contended (%0d at the issue, %0d at txdat, %0d in their bank), %0d of them late; %0d timed reads missed; at most %0d misses in flight beside a hit; fastest resolution at the port: read hit %0d, read miss %0d, grant %0d, completion %0d cycles",
+             contended, contended_issue, contended_txdat, contended_bank, contended_late, not_hit, misses_max,
+             fastest[WORK_HIT], fastest[WORK_MISS], fastest[WORK_GRANT], fastest[WORK_COMPLETION]);
+
+    if (not_hit > 0) begin
+      fail($sformatf("busy slice: %0d timed reads of resident lines did not hit", not_hit));
+    end
+    if (write_count < BUSY_MIN_HITS || fill_count == 0 || completion_count < BUSY_MIN_HITS || miss_count < BUSY_MIN_HITS || miss_full_count == 0) begin
+      fail($sformatf("busy slice: too few uncontended hits beside victims' line writes (%0d), fills' line writes (%0d), completions (%0d) or read misses (%0d, %0d with the table full)",
+                     write_count, fill_count, completion_count, miss_count, miss_full_count));
+    end
+  endtask
+
+  // Sixteen txdat credits, the most that the crosspoint may grant, keep one at the
+  // slice throughout. The slice keeps what it holds, so the limit stays raised for
+  // the rest of the run.
+  task automatic busy_hit_case();
+    set_credits(CH_DAT, BUSY_TXDAT_CREDITS);
+
+    // resident lines
+    for (int b = 0; b < BANKS; b++) begin
+      for (int which = 0; which < 2; which++) begin
+        void'(push(REQ_READ, 95, timed_line(b, which), 0));
+        void'(push(REQ_READ, 95, victim_line(b, 0, which), 0));
+        void'(push(REQ_READ, 95, victim_line(b, 1, which), 0));
+        throttle(8);
+      end
+    end
+    drain();
+    clear_counts();
+
+    // the fastest resolution of each kind, one request at a time
+    for (int b = 0; b < BANKS; b++) begin
+      void'(busy_send(REQ_READ, 96, timed_line(b, 0), 1'b0));
+      drain();
+      idle(8);
+      void'(busy_send(REQ_READ, 96, fresh_line(b, 7), 1'b0));
+      drain();
+      idle(8);
+      void'(busy_send(REQ_WRITE_DIRTY, 96, victim_line(b, 0, 0), 1'b0));
+      drain();
+      idle(8);
+      void'(busy_send(REQ_WRITE_CLEAN, 96, victim_line(b, 1, 0), 1'b0));
+      drain();
+      idle(8);
+    end
+    busy_record(0, BUSY_PROBE);
+
+    for (int round = 1; round <= BUSY_ROUNDS * 4; round++) begin
+      busy_round(round, busy_kind_e'(BUSY_WRITES + (round - 1) % 4), (round - 1) / 4);
+    end
+    if (count_memwr != 0) begin
+      fail($sformatf("busy slice: %0d memory writes, where no dirty line is displaced", count_memwr));
+    end
+    busy_judge();
   endtask
 
   // a draw for the workload mix; a nonzero seed repeats the same stream of requests
