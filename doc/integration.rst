@@ -484,14 +484,14 @@ Only the bank's A0 revision is signed off.
      - none: sign-off ends SIGNOFF PASS, with setup +17.7 ps at SS and hold
        +2.8 ps at FF; hold is below the 4 to 6 ps by which flat timing of
        the slice reads hold inside a bank worse than the bank alone
-     - r42
+     - r42, r46
    * - A0, slice
      - not routed: the placed database's global route overflows at the
-       feedthrough column (1,814 after two rounds), and the last detailed
+       feedthrough column (2,320 after two rounds), and the last detailed
        route (r20) left 133,722 router markers, 4,239 LVS shorts and 20 DRC
        rules in the spine's centre, setup -242.1 ps at SS, hold -57.4 ps at
        FF, 2,801 pins over 100 ps and port skew 106.3 ps against 55.6 ps
-     - r20, r35
+     - r20, r45
    * - B0, bank
      - 10 router markers and 3 LVS shorts left by the ECO's route; setup
        -41.6 ps at SS on 9 endpoints (the tag compare's status registers);

@@ -118,8 +118,9 @@ slots' own banks under the pick.
      - 0
      - 0
 
-The latency holds when the slice has a txdat credit. The pipeline uses every
-cycle of the limit, so no further register fits on the hit path.
+The Interface chapter (Latency) says when a hit is uncontended and meets the
+limit. The pipeline uses every cycle of the limit, so no further register
+fits on the hit path.
 
 Evict beats from the banks pass one more register before they load the
 writeback buffers. The fill is one cycle later, which only delays the buffer's

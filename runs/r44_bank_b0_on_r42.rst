@@ -4,8 +4,7 @@ B0 ECO of the bank on its signed-off A0 database
 Run r44 runs the bank's B0 ECO (``make llc_bank-b0``, 4 threads) with the
 flow of ``46f5c3e`` on the A0 database of run r42, which passed sign-off.
 The B0 stamps start from that database, so r40's B0 (on r34) no longer
-applies. This record was written while the first round's detailed route was
-running. The first attempt of the ECO stage stopped in its change report
+applies. The first attempt of the ECO stage stopped in its change report
 with ``wrong # args`` from ``dict for``, after its global route; the report
 now walks its dictionaries as lists, and the second attempt ran through.
 
@@ -28,5 +27,7 @@ with 905 pins over the B0 limit and needs 108 fewer cells. Its hold at FF
 misses the B0 uncertainty of 10 ps by 2.2 ps before repair, where r34 had
 +3.0 ps.
 
-Not yet known: the first round's route, its extraction, the second round,
-and the B0 sign-off.
+The run ended when its machine was replaced, in the first round's detailed
+route after pass 3 (13,635, 2,106 and 13,662 violations), so its route, the
+second round and the B0 sign-off were not made. Run r47 repeats it on the
+rebuilt A0 database of run r46.
