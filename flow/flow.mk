@@ -219,29 +219,9 @@ build/b0/$(1)/6_3_eco_grt.odb: build/b0/$(1)/eco_2.sha256
 build/b0/$(1)/route_2.sha256: build/b0/$(1)/6_3_eco_grt.odb FORCE
 	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
 
-build/b0/$(1)/6_4_final.odb: build/b0/$(1)/route_2.sha256
+build/b0/$(1)/6_final.odb: build/b0/$(1)/route_2.sha256
 	@echo "$(1) B0: second round's detailed route, fill, extraction and timing"
-	@$$(call b0_run,$(1),6_eco_route_2,ROUTE_INPUT=6_3_eco_grt ROUTE_OUTPUT=6_4_eco_route ROUTE_FINAL=6_4_final ROUTE_REPORT=eco_route_2 \
-	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco_route.tcl)
-
-# A third round repairs on the second round's extraction and estimates its
-# changed nets with the longest detour of the second round's new nets, as
-# the A0 rounds do: in run r47 a detour buffer of the second round drove a
-# load at 206 ps once routed.
-build/b0/$(1)/eco_3.sha256: build/b0/$(1)/6_4_final.odb FORCE
-	@$$(call stamp,$$@,$$< build/b0/$(1)/6_4_final.spef flow/stages/eco_detour.py $$($(1)_b0_views) flow/b0/eco.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
-
-build/b0/$(1)/6_5_eco_grt.odb: build/b0/$(1)/eco_3.sha256
-	@echo "$(1) B0: third ECO round"
-	@$$(call b0_run,$(1),6_eco_3,ECO_SOURCE=build/b0/$(1)/6_4_final ECO_TARGET=6_5_eco_grt ECO_REPORT=eco_3 ECO_MARKERS=eco_route_2.drc.rpt \
-	  ECO_PREVIOUS=eco_2.changes.rpt $$($(1)_b0_env) $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco.tcl)
-
-build/b0/$(1)/route_3.sha256: build/b0/$(1)/6_5_eco_grt.odb FORCE
-	@$$(call stamp,$$@,$$< flow/b0/eco_route.tcl flow/stages/eco_detail.tcl flow/stages/eco_detail_run.tcl flow/b0/common.tcl flow/stages/clock_report.tcl $$($(1)_scripts) $$($(1)_clock_scripts) $$($(1)_sdc) constraints/$(1)_b0.sdc)
-
-build/b0/$(1)/6_final.odb: build/b0/$(1)/route_3.sha256
-	@echo "$(1) B0: third round's detailed route, fill, extraction and timing"
-	@$$(call b0_run,$(1),6_eco_route_3,ROUTE_INPUT=6_5_eco_grt ROUTE_OUTPUT=6_6_eco_route ROUTE_FINAL=6_final ROUTE_REPORT=eco_route_3 \
+	@$$(call b0_run,$(1),6_eco_route_2,ROUTE_INPUT=6_3_eco_grt ROUTE_OUTPUT=6_4_eco_route ROUTE_FINAL=6_final ROUTE_REPORT=eco_route_2 \
 	  QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -threads 4 flow/b0/eco_route.tcl)
 
 build/b0/$(1)/6_final.gds: build/b0/$(1)/6_final.odb $$(foreach block,$$($(1)_blocks),build/b0/$$(block)/6_final.gds)

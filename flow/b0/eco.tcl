@@ -37,27 +37,6 @@ foreach lef [cell_lefs $vts] {
   }
 }
 source $platform/setRC.tcl
-
-# wire estimate of a later round
-# A round that names the changes of the round before (ECO_PREVIOUS) scales
-# the estimate of its changed nets by the longest detour of that round's new
-# nets, as the A0 rounds do (flow/stages/eco.tcl).
-if {[info exists ::env(ECO_PREVIOUS)]} {
-  set output [exec env ECO_DATABASE=$eco_source.odb ECO_CHANGES=$build_dir/reports/$::env(ECO_PREVIOUS) \
-    openroad -no_init -python -exit flow/stages/eco_detour.py 2>@ stderr]
-  if {![regexp {eco detour: (\S+) (\d+)} $output -> ratio nets]} {
-    error "eco: no detour figure from flow/stages/eco_detour.py"
-  }
-  set wire_scale [expr {max(1.0, $ratio)}]
-  set input [open $platform/setRC.tcl]
-  set found [regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} [read $input] -> resistance capacitance]
-  close $input
-  if {!$found} {
-    error "eco: no signal wire estimate in $platform/setRC.tcl"
-  }
-  set_wire_rc -signal -resistance [expr {$resistance * $wire_scale}] -capacitance [expr {$capacitance * $wire_scale}]
-  puts [format "eco: changed nets estimated at %.2f times their length, from %d nets of the round before" $wire_scale $nets]
-}
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_clock_layer
 set_dont_use $dont_use
 set block [ord::get_db_block]
