@@ -493,13 +493,13 @@ Only the bank's A0 revision is signed off.
        FF, 2,801 pins over 100 ps and port skew 106.3 ps against 55.6 ps
      - r20, r45
    * - B0, bank
-     - 10 router markers and 3 LVS shorts left by the ECO's route; setup
-       -41.6 ps at SS on 9 endpoints (the tag compare's status registers);
-       75 pins over the B0 transition of 75 ps, worst 186.7 ps; the frozen
-       tree passes the clock checks, and hold is met under 10 ps; these
-       figures are of the ECO on r34's route, and the B0 ECO on the signed-off
-       A0 database (r42) has not finished
-     - r40
+     - 4 router markers and 4 DRC markers (M4 and M2 spacing beside the
+       straps left of a data macro and at the tag macro) left by the ECO's
+       route; setup -9.6 ps at SS on 3 endpoints (the tag compare's status
+       registers); 54 pins over the B0 transition of 75 ps, worst 206.3 ps;
+       LVS clean, the frozen tree passes the clock checks, and hold is met
+       under 10 ps
+     - r47
    * - B0, slice
      - not run: the ECO waits for a routed A0 slice, and its run needs about
        14 GB

@@ -578,18 +578,47 @@ before the clock tree. Overflow is the global router's, where it was run.
    * - r44
      - bank B0
      - 46f5c3e, on r42's signed-off bank
-     - ECO stage of the first round; its route was running when recorded
+     - ECO stage of the first round; its route ended with its machine
      - +17.7 (ECO stage, before repair)
      - 0
      - -2.2 (FF, B0 uncertainty, before repair)
      - n/a
      - not known
      - n/a
-
+   * - r45
+     - slice
+     - 784eb14, the flow of r35
+     - placement and its global route, on the bank's clock-stage views (r45a) and on r46's final views (r45b)
+     - -307.9 (r45a: -268.7)
+     - -20,004.9 (r45a: -74,839.8)
+     - +40.3
+     - 2,320 (r45a: 1,627)
+     - not routed
+     - n/a
+   * - r46
+     - bank
+     - 3546a1d (flow), a9280fe (sign-off)
+     - rebuilt from the repository to its views, and sign-off
+     - +17.7 (sign-off)
+     - 0
+     - +2.8 (FF)
+     - n/a
+     - no router marker
+     - 4,263.7 (sign-off)
+   * - r47
+     - bank B0
+     - 46f5c3e, on r46's A0 bank; third round trial 14d1380
+     - two ECO rounds, routes and sign-off; third round stopped in its route
+     - -9.6 (sign-off)
+     - -27.1
+     - +2.9 (FF, B0 uncertainty)
+     - n/a
+     - 4 router markers, 4 DRC markers (M4.S.1)
+     - 4,386.1 (sign-off)
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
 ``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``,
-``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

@@ -29,12 +29,18 @@ the band below it, the mesh port registers under the north pins, and the
 feedthrough column at the die's centre line, where the global route still
 overflows.
 
-The state of the work: both levels are built from the RTL frozen at 5c65642.
-The bank's A0 database is the route of run r34 (flow of 21aa02a, which the
-flow rebuilds unchanged) after three rounds of the scripted ECO stage on
-the routed database (run r42). Its whole sign-off run ends SIGNOFF PASS:
-no router marker, LVS and DRC clean, setup +17.7 ps at SS, hold +2.8 ps at
-FF, and no pin over 100 ps of transition (31 in r34). The clock port's net,
+The state of the work: the bank is built from the RTL frozen at 5c65642,
+and the top from that RTL with one change since, to its reset generation
+(784eb14), which the failing case `tests/cases/por_stale_replies.case` asked
+for. A power-on reset alone now advances the generation as a warm reset
+does, so replies to transactions from before it are dropped, and only both
+reset inputs low together, as at power-up, clear it. The bank's A0 database
+is the route of run r34 (flow of 21aa02a, which the flow rebuilds unchanged)
+after three rounds of the scripted ECO stage on the routed database (run
+r42). Built again from the repository on a replaced machine (run r46), every
+stage gave r42's figures, and its whole sign-off run ends SIGNOFF PASS: no
+router marker, LVS and DRC clean, setup +17.7 ps at SS, hold +2.8 ps at FF,
+and no pin over 100 ps of transition (31 in r34). The clock port's net,
 114.9 ps at the tree's roots in r34, reads 73.4 ps since the ECO moves the
 roots onto the straight line from the clock pin, where the net runs on M5
 over the tag macro; a stronger driver on the clock port was refused by
@@ -43,28 +49,36 @@ drives clock ports too. Nets that a round routes again came out up to 2.25
 times their half-perimeter, so each later round scales its wire estimate by
 the largest such ratio of the round before (runs/r42_bank_eco_rounds.rst).
 Hold at FF (+2.8 ps) is below the 4 to 6 ps that flat timing of the slice
-takes from hold inside a bank. The bank's B0 ECO is being run again on the
-new A0 database (run r44); its last finished run (r40, on r34) left routing, LVS,
-setup (-41.6 ps) and 75 transitions over the B0 limit open, and trial
-second rounds on it (run r43) did not route clean at the mouth of a data
-macro pin channel. The slice does not route yet: its placed database's
-global route still overflows at the centre column (1,814 after two rounds
-in run r35), where the feedthrough registers meet the top's buses
-(runs/r35_slice_centre_nets.rst). Seeding the compares' registers west of
-the column (run r36) made it worse, and the storage redesign that the
-closure plan sets after three failed placements, a pool of four line
-buffers for the eight miss-status entries (run r39), took the overflow to
-790 but left it at the same column, cost 140 ps of placed setup, and was
-found by its review to break the specification's eight outstanding misses;
-it is not adopted, and the RTL stays at the freeze. With M8 open to
-signals, which the specification reserves for power, the global route of
-r39's placement fell from 790 to 191 (run r41), so the column lacks a few
-hundred horizontal tracks. The grid's missing connections are fixed, and an
-own solve reads 1.86% and 1.64% of static drop against 2.3% (run r27), not
-yet confirmed by sign-off. Only the bank's A0 revision is signed off; the
-slice is not signed off in A0 or B0, the bank not in B0, and release 1.0
-is not made. The figures come from the commits and runs that each row
-names, all of them reachable from the commit of this README.
+takes from hold inside a bank. The bank's B0 ECO on the signed-off database
+(run r44) did not finish before its machine was replaced; repeated on the
+rebuilt database with two rounds (run r47), it is LVS clean and meets
+hold, its hold buffers (1.92%) and SLVT share (0.41%), but its sign-off
+ends SIGNOFF FAIL with 4 router and 4 DRC spacing markers on M4 and M2
+beside the straps left of a data macro and at the tag macro, setup -9.6 ps
+at SS on 3 endpoints, and 54 pins over the B0 transition of 75 ps (worst
+206.3 ps behind a buffer that the second round added); the DRC markers
+had no pending row when it ran and have one now. A third round with the
+A0 rounds' detour-scaled estimate made the route worse (231 violations
+after 13 passes) and was stopped. The slice does not route yet. Placed
+with the new reset rule on the bank's final views (run r45), its global
+route overflows by 2,320 after two rounds (r35 at the freeze: 1,814), 963
+of its 1,099 gcells at the centre column, where the feedthrough registers
+meet the top's buses (runs/r35_slice_centre_nets.rst), and its placed
+setup is -307.9 ps at SS (r35: -22.4 ps).
+Seeding the compares' registers west of the column (run r36) made it worse,
+and the storage redesign that the closure plan sets after three failed
+placements, a pool of four line buffers for the eight miss-status entries
+(run r39), took the overflow to 790 but left it at the same column, cost
+140 ps of placed setup, and was found by its review to break the
+specification's eight outstanding misses; it is not adopted. With M8 open
+to signals, which the specification reserves for power, the global route
+of r39's placement fell from 790 to 191 (run r41), so the column lacks a
+few hundred horizontal tracks. The grid's missing connections are fixed,
+and an own solve reads 1.86% and 1.64% of static drop against 2.3% (run
+r27), not yet confirmed by sign-off. Only the bank's A0 revision is signed
+off; the slice is not signed off in A0 or B0, the bank not in B0, and
+release 1.0 is not made. The figures come from the commits and runs that
+each row names, all of them reachable from the commit of this README.
 
 ## Targets and results
 
@@ -73,16 +87,17 @@ and power rest on the macros' typical-only views and are estimates.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| bench, 12 runs on the RTL | all pass | all pass (15 of 15 cases) | `make bench`, dd58bc4 |
+| bench, 12 runs on the RTL | all pass | all pass (15 of 15 items) | `make bench`, 52ee34f |
 | lookups, txdat, rxdat per hundred cycles (workload) | at least 90 each | 96, 96, 96 | `+test=workload`, cda4839 |
-| first beat of an uncontended hit | at most 11 cycles | 11 cycles | `+test=latency`, cda4839 |
-| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, dd58bc4 |
-| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 29 of 30, 19 of 20 | `make bench`, dd58bc4 |
-| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 28 of 30, 18 of 20 | `make bench-bank`, dd58bc4 |
+| first beat of an uncontended hit | at most 11 cycles | 11 cycles in each of 588 hits: 8 in an idle slice and 580 in a busy one, beside other banks' victim line writes (92), fill line writes (33), clean-victim completions (158) and read misses in flight (113, 57 of them with all 8 entries taken); 174 hits that an older request or another beat could have delayed counted as contended, worst 13 cycles | `+test=latency` in `make bench`, 52ee34f |
+| line and branch coverage, all runs | at least 90% each | 99.8%, 99.6% | `make bench`, 52ee34f |
+| mutants caught, slice draw | 85% of 30, 70% of 20 (control) | 28 of 30, 19 of 20 | `make bench`, 52ee34f |
+| mutants caught, bank draw through the slice bench | 85% of 30, 70% of 20 (control) | 28 of 30, 18 of 20 | bank sign-off of run r46, a9280fe |
 | wait of the oldest request turned away for a miss-status entry | memory read at most 6 cycles after beat 1 of the answer that frees the entry | 6 cycles; 67 (fails) on a copy of the RTL with the turn-away removed | `+test=latency` (`reservation_wait_case`), dd58bc4 |
 | protocol model check | no error | no error, 488 k and 318 k states | `make model`, 4142c7c |
 | bank cells, synthesized, without buffers and ties | at most 72,000 (planned 48,000) | 19,358 | run r15, f07f4e1 |
 | slice cells, synthesized (sign-off's `size`, banks not counted) | the locked 122,000, with the top planned at 61,000 at 8 miss-status entries | 66,275, passes (60,935 logic cells without buffers and ties) | `signoff run --only size` on the netlist of run r20, 5c65642 |
+| slice cells, synthesized with the new reset rule | the locked 122,000 | 65,812, passes | `signoff run --only size` on the netlist of run r45, 784eb14 |
 | bank placed setup WNS / TNS, SS | WNS at least -56 ps | +55.4 ps / 0, hold +18.8 ps | runs r13d and r13e, flow of f07f4e1 |
 | slice placed setup WNS / TNS, SS, bank outputs timed | WNS at least -56 ps | +3.7 ps / 0, hold +15.7 ps, on the spine of 122.6 um, placed for routability (r12b: +4.7 ps, r11b -87.8 ps, r10 -405.0 ps) | run r20, f7f7749 |
 | slice after its clock tree, SS | | setup -58.1 ps / -4.9 ns, hold +8.8 ps, bank edge skew +0.8 to +13.2 ps (FF -5.7 to +7.6 ps), placement parasitics | run r16, RTL of 9a0c8f0 |
@@ -92,6 +107,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice spread for the router's capacity | | placed setup -2.3 ps, hold +16.5 ps; clock stage setup -65.0 ps, hold +23.6 ps; global route at adjustments of 0.5 (M2) to 0.1 (M5 to M7): overflow 1,428, setup -617.9 ps and hold -311.4 ps at SS with the top's clock nets detoured; detailed router's first pass 30,604 markers at 80% of the pass, against r20's 100,841 at the same point (133,722 at its end) | run r21, flow of 061e6b9 |
 | slice placed from the spine's routing budget (seeded registers) | global route without overflow | placed setup -12.8 ps, hold +36.3 ps; clock stage setup -47.5 ps, hold +24.2 ps with 1,874 hold buffers, bank edge skew -7.3 to +15.7 ps at SS; global route of the placed database 4,725 overflow after two rounds, 2,041 of it at the feedthrough column; the flow's global route still overflowing after 20 rounds (stopped) | run r28, flow of 197eaa6 with the grid of 44623e6 |
 | slice placed with the feedthrough registers in the spine's lower half | global route without overflow | placed setup +3.9 ps, hold +37.0 ps, 44 endpoints repaired after legalization in 15 s; global route of the placed database 2,951 overflow after two rounds (M2 1,163, M4 982, M6 796), 2,115 of 2,189 gcells between x 320 and 400 um | run r30, f97dd21 |
+| slice placed with the new reset rule on the bank's final views | global route without overflow | placed setup -307.9 ps / -20.0 ns, hold +40.3 ps (before repair -341.8 ps); the global placer diverged and went back to an iteration at 19% overflow; global route of the placed database 2,320 overflow after two rounds (M2 1,412, M4 684, M6 220), 963 of 1,099 gcells at x 340 to 400 um; on the bank's clock-stage views (r45a) 1,627 and -268.7 ps | run r45, 784eb14 |
 | slice placed as r30 on the bank views of the day, centre nets traced | global route without overflow | placed setup -22.4 ps, hold +40.5 ps; global route of the placed database 1,814 overflow after two rounds (M2 899, M4 553, M6 354), 989 of 1,137 gcells at x 340 to 400 um; nets there: feedthrough 1,142, address compares 1,202, unnamed logic 1,732 of 6,020 | run r35, b0cebda |
 | slice with the address registers seeded in one band west of the centre | global route without overflow | placed setup -867.2 ps; global route 69,096 overflow after two rounds; taken out | run r36, 21aa02a |
 | slice with a pool of four line buffers for the eight miss-status entries (storage redesign) | global route without overflow | synthesized top 59,756 cells (66,283 at the freeze); placed setup -162.6 ps, hold +39.4 ps; global route 790 overflow after two rounds (M2 466, M4 228, M6 96), 404 of 442 gcells at x 360 to 380 um; workload 90 (96 at the freeze); not adopted (design review PR-1 to PR-11) | run r39, f67c235 with runs/r39_line_buffer_pool.patch |
@@ -107,14 +123,17 @@ and power rest on the macros' typical-only views and are estimates.
 | bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | three rounds on r34's route, each on the extraction of the one before: 83, 58 and 4 cells added, 1 resized, 2 moved (the tree's roots, onto the clock pin's line); later rounds estimate their changed nets at 2.25 and 2.29 times their length, the longest detour measured in the round before; 2.3 hours at 4 threads (r38, one round: 12 pins over, hold +2.1 ps) | run r42, 46f5c3e |
 | bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.17 mV on VSS) with ideal supplies at the M5 pins; power 73.6 mW, estimates | run r42, 46f5c3e |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, recorded in `runs/signoff.csv`; `lock` is N/A in the run, made in a second checkout, and passed in a run of its own | run r42, 46f5c3e |
+| bank rebuilt from the repository on a replaced machine | the same database | every stage's figures equal r34's and r42's (12 route passes, ECO rounds 83, 58 and 4 added); SIGNOFF PASS, 29 groups passed, lock and record among them; 6,196 s of tool time at 4 threads | run r46, 3546a1d (flow) and a9280fe (sign-off) |
 | bank B0 ECO, on r34's routed bank | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,167 added (837 long-wire repeaters, 316 load buffers, 12 detours, 2 hold buffers), 45 resized, 3 swapped, 14 moved (0.05%), none removed; hold buffers 1.91%; the touched nets routed along guides from a whole global route: 10 router markers after 16 passes (r37, incremental global route: 1,246 after pass 11); sign-off's `frozen` group passed | run r40, 721802e |
 | bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 22 groups passed: `clocks` and `drc` failed only because their pending rows no longer applied (both groups pass and the rows are removed); open: routing (10 markers), lvs (3 shorts), slack (setup -41.6 ps at SS on 9 endpoints), electrical (75 pins over 75 ps, worst 186.7 ps), record | run r40, 721802e |
-| bank B0 ECO, on r42's signed-off bank (first round) | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,059 added (728 long-wire repeaters, 310 load buffers, 11 detours, 10 hold buffers), 19 resized, 3 swapped, 8 moved (0.03%), none removed; hold buffers 1.92%; its route, second round and sign-off had not finished when this README was written | run r44, 46f5c3e |
+| bank B0 ECO, on r42's signed-off bank (first round) | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,059 added (728 long-wire repeaters, 310 load buffers, 11 detours, 10 hold buffers), 19 resized, 3 swapped, 8 moved (0.03%), none removed; hold buffers 1.92%; its route had not finished when the machine running it was replaced | run r44, 46f5c3e |
+| bank B0 ECO, on r46's rebuilt A0 bank (two rounds) | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | round 1 as r44; round 2 on round 1's extraction: 95 added, 6 resized, 5 swapped, 2 moved, 226 nets routed again, 4 router markers after 17 passes; hold buffers 1.92%, SLVT 117 of 28,286 cells (0.41%), B0 hold uncertainty and transition limit in both modes, each passed with its bad case rejected; a third round (14d1380) stopped at 231 violations after 13 passes | run r47, 46f5c3e and 01a8c44 |
+| bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 24 groups passed: `lvs` failed only because its pending row no longer applied (LVS clean, row removed), `drc` on 4 M4.S.1 markers with no row then (row added); open: routing (4 markers), slack (setup -9.6 ps at SS on 3 endpoints), electrical (54 pins over 75 ps at SS, worst 206.3 ps), record; with the pending rows of this README, `--only lvs,drc,routing,slack,electrical,record` reads lvs PASS and the other five OPEN | run r47, 8424f94 and 9c35378 |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
-| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on cda4839 |
-| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,359 cycles | `make xprop`, cda4839 |
+| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on 52ee34f |
+| control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,973 cycles, through a power-up, a warm reset and a power-on reset alone, each with traffic after it | `make xprop`, 784eb14 |
 | SLVT cells of each level | at most 28% | bank 0 of 27,132 (final, run r42); slice 0 of 108,476 (final, run r20) | `scripts/slvt_share.tcl` as `make slvt-share` runs it, runs r42 and r20 |
 | scan shift through every chain | every chain shifts | bank: 4 chains, 1,444 shift cycles, on its sign-off netlist (run r42); slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `scripts/scan_shift.sh` as `make scan-shift` runs it, runs r42, r20 and r19 |
 
@@ -142,6 +161,12 @@ RTL freeze is declared at `5c65642`, the last change to `rtl/`, whose RTL
 both levels were built from in runs r19 and r20. From here an RTL change
 needs a reason from a report, a review finding or a failing test, given in
 its commit message.
+
+One change has been made since: 784eb14 changes the top's reset generation
+(`rtl/llc_reset.sv`) for the failing case `tests/cases/por_stale_replies.case`,
+in which fills, a write grant, victim beats and a configuration beat from
+before a power-on reset alone were taken by the entries and buffers reused
+after it. The bank's RTL is unchanged.
 
 The outline that goes with it, from the measured standard-cell area of both
 levels (cells and taps, without fill; floorplan check on the final databases
@@ -188,6 +213,10 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   the feedthrough registers meet the top's buses, and it is not closed
   (runs/r28_slice_seeded.rst, runs/r35_slice_centre_nets.rst,
   runs/r36_slice_address_band.rst, runs/r39_slice_line_buffer_pool.rst).
+  The slice's run with the new reset rule (r45) overflows by 2,320 at the
+  same column and places 285 ps worse than r35 on the same scripts; both
+  of its placements diverged in the global placer, and the cause of the
+  worse setup is not analysed (runs/r45_slice_reset_generation.rst).
 - The global router takes the wide rule of the clock tree's upper levels
   off one net at a time while overflow lasts, and starts its rounds again
   after each, so the rule holds the clock's tracks only in a route without
@@ -304,16 +333,16 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   the bank or the crossbar can move it out of the case's range of idle steps.
 - The bank's outputs are checked only through the slice ports, because the
   sign-off's design check rejects a bench that binds a monitor into the bank.
-- Mutant survivors of the slice's draw at cda4839, none with an effect that
+- Mutant survivors of the slice's draw at 52ee34f, none with an effect that
   the specification constrains: the writeback arbiter's priority mask
   (`llc_rr_arbiter.sv:29`), an order the specification leaves free with no
   bound on the wait; and the kind and sent terms of a miss-status entry's
   data-beat match (`llc_mshr.sv:542`), since every beat of the current
   generation with the entry's index is one that the entry awaits
   (configuration beats carry index 0). The buffer-live term of a writeback
-  buffer's response (`llc_wb_buffers.sv:161`), a survivor of the draw at
-  5111f8e that the tool has set aside since, changes no register, so no test
-  can catch it. The response feeds only the buffer's grant, which needs the
+  buffer's response (`llc_wb_buffers.sv:161`), a survivor of the draws at
+  5111f8e and 52ee34f that the tool set aside in the draws between, changes
+  no register, so no test can catch it. The response feeds only the buffer's grant, which needs the
   request sent, and its completion, which needs the grant. A buffer that is
   not live has its request-sent and granted flags both clear after reset, or
   both set after the completion that freed it, and an allocation clears both.
@@ -336,10 +365,32 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   the B0 hold uncertainty or transition limit, so its sdc check holds the
   B0 constraints to A0's figures and `make b0-constraints` checks the B0
   ones.
+- The reset generation is cleared while both reset inputs are low
+  together, so the chip must assert them together only at power-up, with no
+  reply to the slice in flight (Integration notes, The crosspoint). A
+  register without any reset would hold an unknown generation from power-up,
+  and in the four-state run every read then stalls (a trial with the
+  generation never cleared). The bench's `+test=feedthrough` asserts both
+  inputs together in mid-traffic, and its guard found no held reply of the
+  generation that followed.
+- The bench no longer deletes held replies at a reset. It fails a run in
+  which a held reply carries the generation that a reset has just begun, so
+  every run keeps within the limit of the Integration notes (a reply reaches
+  the slice before the fourth reset after its request), and no run shows
+  what a reply beyond that limit does. In `tests/cases/por_stale_replies.case`
+  the write completion held over the power-on reset changed no result with
+  the old rule; only that guard caught it there.
+- The latency run's test of contention is cautious: a hit that an older
+  request could have delayed at the issue decision, or whose beat 0 cycle
+  held another txdat beat, counts as contended (174 hits, 71 of them on
+  time), so a late hit among those would not fail the run. The busy rounds
+  displace no dirty line and hold 16 txdat credits, so a displaced line's
+  pop and a missing credit, both stated as contention, never occur in them,
+  and a hit that loses exactly one issue decision (12 cycles) is not timed on
+  its own.
 - Not yet done: a converged route of the slice, its sign-off `ir` on the
-  new grid, A0 sign-off at either level (the bank is open on transitions
-  alone), a routed B0 bank that passes sign-off, the slice's B0 ECO, and
-  release 1.0.
+  new grid, A0 sign-off of the slice, a routed B0 bank that passes
+  sign-off, the slice's B0 ECO, and release 1.0.
 
 ## Building
 
