@@ -160,8 +160,8 @@ Findings
   22.7 ps on the capture side, and the capture register's clock arrives
   81.9 ps after the launch register's (225.7 against 143.8 ps). The same
   path was not read on r34. Hold repair in the third round found 7
-  endpoints under its 6 ps margin and inserted nothing; why was not
-  analysed. Hold is met, but without the 4 to 6 ps that flat timing of the
+  endpoints under its 6 ps margin and inserted nothing; run r46 narrows
+  the cause (``r46_bank_rebuilt.rst``). Hold is met, but without the 4 to 6 ps that flat timing of the
   slice takes from hold inside a bank.
 - The three rounds take 2.3 hours at 4 threads, most of it in the detailed
   router's pin access and first passes, however few nets change.

@@ -47,3 +47,24 @@ and r42's rounds 8,246 s.
 The sign-off run was not made with ``--record``, since its figures equal
 those that ``runs/signoff.csv`` already holds from r42. Its ``record``
 group held it to them and passed.
+
+Hold repair in the third round
+------------------------------
+
+The third round's log shows its hold repair at work with nothing to show
+for it::
+
+   [INFO RSZ-0046] Found 7 endpoints with hold violations.
+           0 |       0 |       0 |            0 |    +0.0% |   2.940 |   0.000 | u_write_buffer.g_line[0].g_beat[0].data_q[50]$_DFF_P_/D
+       final |       0 |       0 |            0 |    +0.0% |   6.845 |   0.000 | u_write_buffer.g_line[0].g_beat[0].data_q[57]$_DFF_P_/D
+
+Scratch copies of the round's script, run on r46's ``5_3_eco`` database
+and SPEF with the round's settings and stopped after its hold repair, read
+hold at 2.94 ps after ``repair_design`` and after setup repair, and 6.84 ps
+after the hold repair, while setup (+17.61 ps) and the capacitance of a
+net on the path stayed as they were, and no cell but the round's four
+slew buffers was new. The same ``repair_timing -hold -hold_margin 6``, run
+alone on the same database and SPEF without the round's earlier steps,
+inserted 7 ``BUFx2`` buffers and reached the same 6.845 ps. The routed
+database then reads +2.8 ps at FF. Which of the round's earlier steps
+leaves the hold repair judging the paths met is not yet found.

@@ -293,8 +293,12 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   hold misses inside the banks. The worst paths launch from registers on
   the delay chain beside the clock pin and capture behind the moved root
   and a clock gate, 81.9 ps later at FF (runs/r42_bank_eco_rounds.rst).
-  The ECO's hold repair found 7 endpoints under its 6 ps margin
-  and inserted nothing, for a reason not yet analysed.
+  In the third ECO round the hold repair found 7 endpoints at 2.94 ps,
+  under its 6 ps margin, changed no cell and ended at 6.845 ps, which the
+  session's timing then read too, with setup and the endpoints' nets
+  unchanged. Run alone on the same database and SPEF, the same command
+  inserted 7 `BUFx2` buffers and reached the same 6.845 ps. The step of the
+  round that makes the difference is not yet found (runs/r46_bank_rebuilt.rst).
 - The bank's ECO rounds take 2.3 hours at 4 threads (run r42), which the
   5 hours of `make signoff` must hold beside the slice.
 - Run r09b, the bank routed before its chains were restitched by clock gate
