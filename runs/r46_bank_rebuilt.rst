@@ -65,6 +65,8 @@ after the hold repair, while setup (+17.61 ps) and the capacitance of a
 net on the path stayed as they were, and no cell but the round's four
 slew buffers was new. The same ``repair_timing -hold -hold_margin 6``, run
 alone on the same database and SPEF without the round's earlier steps,
-inserted 7 ``BUFx2`` buffers and reached the same 6.845 ps. The routed
+inserted 7 ``BUFx2`` buffers and reached the same 6.845 ps, with the
+platform's wire estimate and with the round's estimate scaled 2.29 times
+alike, and with the round's dont-use list. The routed
 database then reads +2.8 ps at FF. Which of the round's earlier steps
 leaves the hold repair judging the paths met is not yet found.

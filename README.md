@@ -400,7 +400,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 29 minutes on a clean clone of f51a45f here with an empty HOME, beside a bank B0 route, ending `ci: 7 passed, 0 failed` (26 minutes on 4e1f666) |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 13 minutes on a clean clone of 9d5d394 here with an empty HOME, ending `ci: 7 passed, 0 failed` (15 minutes on 52ee34f beside a B0 route) |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
 | `make llc_bank-eco`, `llc_bank-eco-2`, `llc_bank-eco-3` | three rounds of repair on the routed database's extracted parasitics, each routing only its changed nets again; the bank's final stage reads the third round's database |
