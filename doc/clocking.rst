@@ -200,10 +200,10 @@ slice. A reset input asserted again before ``mesh_rst_n`` rises either extends
 that reset, which then counts once for the generation, or gives a second reset
 right after it.
 
-While ``mesh_rst_n`` is low the slice returns no credits and drives no ``valid``.
-After reset each receiver returns its full credit count, one credit a cycle,
-and each sender's count starts at zero. The first transfer on a channel
-therefore happens in the first cycle in which its sender holds a credit. Each
+What the slice's ports show while ``mesh_rst_n`` is low, and from power-up, is
+given in the Interface chapter (Reset). After reset each receiver returns its
+full credit count, one credit a cycle, and each sender's count starts at zero.
+The first transfer on a channel therefore happens in the first cycle in which its sender holds a credit. Each
 bank first writes its 64 tag rows as invalid and only then returns its command
 and write credits, so no lookup reaches a bank earlier than 64 cycles after the
 bank leaves reset. Requests accepted in the meantime wait in the request queue.

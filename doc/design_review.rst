@@ -241,8 +241,8 @@ lock,design,bench``).
      - high
      - Memory grants each write on rxrsp (``grant`` bit) once it has reserved
        a buffer, and the slice sends the beats only after the grant. Memory
-       drops a write cut by a warm reset on a newer generation or after a
-       time-out.
+       drops a write cut by a reset of either input alone on a newer
+       generation or after a time-out.
      - the bench's memory agent (two buffers, grants in random order) and its
        assertion on any beat before its grant, the grant and stale-reply cases,
        the message model with ``WRITE_GRANT`` set false (deadlock)

@@ -165,10 +165,11 @@ report of run r42 the latest flip-flop is 72.8 ps later than the mean at
 SS. The slice's own insertion delay is open
 until a slice routes clean and its views are written.
 
-``por_n`` and ``rst_n`` are active low and may be asserted and released at any
-time. Each enters a two-stage synchronizer in the top, so ``clk`` must run while
-either is low and until ``mesh_rst_n`` has risen. An input held low for two
-cycles of ``clk`` is always seen. ``mesh_rst_n`` is the slice's internal reset,
+``por_n`` and ``rst_n`` are active low. Each may be asserted and released at
+any time, and both together only at power-up (see The crosspoint). Each enters
+a two-stage synchronizer in the top, so ``clk`` must run while either is low
+and until ``mesh_rst_n`` has risen. An input held low for two cycles of ``clk``
+is always seen. ``mesh_rst_n`` is the slice's internal reset,
 synchronous to ``clk`` and timed like the other mesh outputs.
 From power-up until the fourth rising edge of ``clk`` with ``por_n`` low,
 ``mesh_rst_n``, the slice's tx valids and its rx credits are undefined, and the
@@ -414,9 +415,9 @@ Memory must answer every memory read with two data beats, across slice
 resets too. It must answer every memory write with one grant, sent once it has
 reserved a write buffer for the line, and the write's two beats with one
 completion, because a writeback buffer is freed only by its completion. A
-slice has at most three memory writes outstanding. A write that a warm reset
-cuts short receives no more beats, and memory drops it as the Interface chapter
-describes. Since the reset generation has two bits, a reply must reach the
+slice has at most three memory writes outstanding. A write that a reset of
+either input alone cuts short receives no more beats, and memory drops it as
+the Interface chapter describes. Since the reset generation has two bits, a reply must reach the
 slice before the fourth reset after its request, by either input alone. Both
 inputs low together clear the generation, so the chip must assert them
 together only at power-up, with no reply to the slice in flight. A

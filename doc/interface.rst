@@ -115,15 +115,17 @@ sends on ``tx`` channels.
      - the request's lookup resolves (one cycle later for a request that takes a miss-status entry), it merges, or it completes without a lookup; a request that the slice answers from the queue (a completion without data, or the error beats of a failed read) frees its entry when the answer is sent
    * - rxdat
      - 4
-     - the beat is written into its buffer, and its credit pulse comes two cycles after the transfer
+     - the beat is written into its buffer, and its credit is owed from the cycle after the transfer
    * - rxrsp
      - 4
-     - the grant or completion is consumed, and its credit pulse comes two cycles after the transfer
+     - the grant or completion is consumed, and its credit is owed from the cycle after the transfer
 
 The slice accepts an rxdat or rxrsp transfer in every cycle, so these two
-channels never stall in the slice. The crosspoint may grant the slice from 1 to
-16 credits on each tx channel; the slice's counters start at zero after every
-reset.
+channels never stall in the slice. On each of them the slice pulses one owed
+credit a cycle, the reset's full count first, so a transfer's pulse comes two
+cycles after the transfer unless earlier credits are still owed. The crosspoint
+may grant the slice from 1 to 16 credits on each tx channel; the slice's
+counters start at zero after every reset.
 
 Flit layouts
 ~~~~~~~~~~~~
@@ -279,14 +281,14 @@ interleaved. A grant for a buffer whose txreq has not been sent, a second
 grant, and a completion before the grant are dropped. Memory answers a read
 with two rxdat beats, in either order.
 
-A warm reset can cut a memory write short, leaving memory with a request and
-none or one of its beats. Memory must drop such a partial write once it sees a
-transfer of a newer generation, or once a time-out of its own choosing expires
-with no beat of that write, since a slice that leaves reset may send nothing for
-a long time and the reserved buffer would otherwise stay taken. Memory must
-perform every complete write sent
-before a reset ahead of any write of the same line sent after it, because the
-slice cannot order the two.
+A reset of either input alone can cut a memory write short, leaving memory
+with a request and none or one of its beats. Memory must drop such a partial
+write once it sees a transfer of a newer generation, or once a time-out of its
+own choosing expires with no beat of that write, since a slice that leaves reset
+may send nothing for a long time and the reserved buffer would otherwise stay
+taken. Memory must perform every complete write sent before a reset ahead of
+any write of the same line sent after it, because the slice cannot order the
+two.
 
 The two beats of a response are sent in order, beat 0 first. Other beats may be
 sent between them. A single-bit error in a 64-bit word of the data array is

@@ -447,7 +447,7 @@ A stale transfer and credits
   arriving after it uses a new credit. If the slice drops it without returning
   the credit, two stale beats leave the model's crosspoint with no rxdat
   credit, and the next fill never arrives. A stale transfer is credited as any
-  other, two cycles after it. Test: ``model_stale_credit.case``.
+  other. Test: ``model_stale_credit.case``.
 
 Decisions
 ---------
@@ -479,8 +479,8 @@ chapter leaves open. The answers are part of the specification.
        makes the read wait by the same-line rule and the read then hits the
        victim's data.
    * - What does a stale reply do to credits?
-     - It is credited as any other transfer, two cycles after it, and is then
-       dropped, with no other effect.
+     - It is credited as any other transfer, and is then dropped, with no
+       other effect.
    * - What does a lookup result that needs an entry do in the cycle in which
        an entry retires?
      - The request is turned away and sets its wait flag. The free entry at
