@@ -390,9 +390,10 @@ Reset
 ``por_n`` and ``rst_n`` are synchronized separately; either one resets the whole
 slice. From power-up until the fourth rising edge of ``clk`` with ``por_n``
 low, ``mesh_rst_n``, the tx valids and the rx credits are undefined, and the
-chip must hold the crosspoint port in reset over that time. From then on, while
-reset is asserted and for a fixed stretch after it, the slice
-drives ``mesh_rst_n`` low, returns no credit and drives no ``valid``.
+chip must hold the crosspoint port in reset over that time. From then on, the
+slice drives ``mesh_rst_n`` low, returns no credit and drives no ``valid`` from
+the fourth rising edge of ``clk`` with either input low until a fixed stretch
+after both are high again.
 ``mesh_rst_n`` rises in the same cycle as the slice leaves reset. The slice then
 returns its full credit count on each rx channel, one credit a cycle, the first
 in the cycle in which ``mesh_rst_n`` rises, and counts
