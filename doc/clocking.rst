@@ -241,8 +241,8 @@ SRAMs, clock gates and synchronizers sit behind wrappers, so that each kind of
 kit cell is instantiated in one module.
 
 Chains are stitched by the placement stage, after global placement and the
-level's own placement steps (the slice moves its feedthrough registers to the
-middle of the spine first), and the flow writes their order to ``build/LEVEL/scan_chains.tsv``. Flip-flops are
+level's own placement steps (the slice buffers its feedthrough links
+first), and the flow writes their order to ``build/LEVEL/scan_chains.tsv``. Flip-flops are
 taken clock gate by clock gate, from west to east, and within a clock gate in
 columns 5 um wide, up one column and down the next. The whole order is then
 cut into chains of equal length. Neighbours on a chain thus mostly share a

@@ -513,3 +513,58 @@ per entry, and the RTL stays at the freeze of ``5c65642``.
      - Keep one buffer per entry; run r39's record names both runs.
      - run r39's record
      - not adopted
+
+Feedthrough in the middle channels
+----------------------------------
+
+After the placements of runs r20 to r45 had overflowed the global route at the
+column of feedthrough registers in the spine's middle, the registers were
+moved into the middle channels of the bank rows, and the links cross the inner
+banks on M6 (Floorplan and power, Feedthrough links). The changed plan was
+read against the requirements by working cases through it, with only the
+requirements, the plan and the flow scripts at hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 18 8
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - FT-1
+     - A crossing of an inner bank is 182 to 190 um of M6 with no site for a
+       repeater. At 186 um the wire is 2.21 kohm and 32.8 fF, and the far end
+       reads 85 to 92 ps of transition at SS from a BUFx12f, against the
+       75 ps of B0; no driver size brings it under 75 ps, and the B0 ECO has
+       no site over the bank either.
+     - high
+     - The crossing starts and ends at the channel edges that face the bank
+       (about 178 um), and the detailed router gives the crossings twice the
+       M6 spacing. The transition must be read on the extracted slice.
+     - the slice's electrical check in its A0 and B0 sign-off
+     - open: no routed slice
+   * - FT-2
+     - The placement stage runs repair right after the level's own steps, on
+       the platform's wire estimate (32.3 ohm/um), at which a crossing reads
+       about 226 ps. Repair then puts its repeaters on the straight line over
+       the bank, and the legalizer has to carry each one up to 87 um to a
+       site.
+     - high
+     - The 1,200 crossing nets are held from repair (do not touch), so each
+       keeps its two cells.
+     - the placement log of run r48 (1,200 crossings, no repeater over a
+       bank after legalization)
+     - fixed in the flow
+   * - FT-3
+     - The port budget table still gave the feedthrough path as about 370 um
+       of spine, and the Grid section still said that only the mesh nets
+       cross the banks. Worked on the new route, an output path reads about
+       480 ps of 556 ps at SS, which leaves about 43 ps for clock skew.
+     - low
+     - Both texts were corrected. The output budget is judged by the slice's
+       setup check at its ports.
+     - the slice's timing in sign-off
+     - documents fixed; timing open

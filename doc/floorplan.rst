@@ -6,8 +6,9 @@ horizontal spine. The north row is placed R0 and the south row MX, so every
 bank has its pins on its spine edge. Bank ``k`` of the north row faces bank
 ``k+4`` of the south row, and the two form a column whose returns meet in a
 2:1 merge in the spine. The spine holds the top's logic, the port registers,
-the feedthrough registers at its middle, and every horizontal top-level bus
-with its repeaters. No top-level cell stands over a bank.
+and every horizontal top-level bus with its repeaters. The feedthrough
+registers stand in the middle channels of the two bank rows, and their links
+cross the inner banks on M6. No top-level cell stands over a bank.
 
 .. list-table:: Planned outline
    :header-rows: 1
@@ -173,7 +174,8 @@ Spine
 The densest cut of the spine is the one beside its centre, where the buses of
 the four banks on one side pass. The count below takes one command bus for each
 bank and one write-data bus shared by the banks of a side, with the widths of
-the bank ports.
+the bank ports. It was made with the feedthrough in the spine, where the first
+plan had it.
 
 .. list-table:: Long wires at the cut beside the centre
    :header-rows: 1
@@ -205,9 +207,11 @@ local wiring of the spine's own cells. The 2,347 usable tracks carry the 1,838
 wires at 78% (55% of all tracks). A spine of 70 um would have 1,786 usable
 tracks, fewer than the wires (DR-10).
 
-A bus that left the spine to cross a bank on M6 would run about 187 um without
-a repeater, which gives about 80 ps of transition against the 75 ps of B0.
-Every horizontal bus therefore stays in the spine with its repeaters.
+A bus that crosses a bank on M6 runs about 187 um without a repeater, which
+gives about 80 ps of transition at single spacing against the 75 ps of B0.
+The top's own buses therefore stay in the spine with their repeaters. Only the
+feedthrough links cross the banks (see Feedthrough links below), each crossing
+from a BUFx12f of its own at twice the spacing.
 
 Routing budget
 ~~~~~~~~~~~~~~
@@ -244,10 +248,11 @@ adjustments (0.5 on M2, 0.2 on M4 and 0.1 on M6).
      - 3,643
 
 The wires that cross a cut depend on where the top's registers stand. The
-count below is for the placement described next, at the channel between the
-first two columns (x about 182 um), at the centre (x about 368 um) and at the
-channel between the last two columns (x about 555 um). A broadcast to several
-banks counts once.
+count below is for the placement described next, beside the channel between
+the first two columns (x about 182 um), at the centre (x about 368 um) and
+beside the channel between the last two columns (x about 555 um). A broadcast
+to several banks counts once. The feedthrough links run in the spine only
+between the edges and the outer channels.
 
 .. list-table:: Long wires at each cut
    :header-rows: 1
@@ -258,7 +263,7 @@ banks counts once.
      - Column 2 to 3
    * - feedthrough, both directions
      - 600
-     - 600
+     - 0
      - 600
    * - write data and its valids
      - 258
@@ -302,11 +307,11 @@ banks counts once.
      - 34
    * - total
      - 1,508
-     - 2,233
+     - 1,633
      - 1,508
    * - share of the usable M4 and M6 tracks
      - 41%
-     - 61%
+     - 45%
      - 41%
 
 The local wiring of the spine's own cells comes on top, mostly on M2 and M3,
@@ -365,6 +370,11 @@ Each seed goes to the nearest free site in its band.
      - 682
      - 111 to 119
      - under the pin
+   * - feedthrough registers
+     - 600
+     - middle channel of the north row (west to east) or the south row (east
+       to west), in bit order over the channel's height
+     - in four columns across the channel
 
 In bit order, bit ``b`` of every beat register stands at
 368 + 1.95 (b - 127.5) um, so the 256 bits span 500 um about the middle of the
@@ -373,18 +383,27 @@ multiplexers and its write-data spine register stay together, and no register
 is added to the hit path: the column merge stays a multiplexer in front of
 the banks' return pins, with repeaters on its way to the txdat register.
 
-The global route of the slice's clock-tree database (run r10, on the placement
-of run r07) confirms the cut along most of the spine, where M4 and M6 are
-below half full, and corrects it at the middle. There the top's own logic and
-the 600 feedthrough registers meet in a strip about 30 um wide, and almost
-all the overflow lies in that strip, from the spine into the middle channel
-of the north row. With the platform's layer adjustment of 0.25 the router
-left 7,628 gcells of overflow after two rounds (M2 3,697, M4 2,260, M6 1,623).
-With 0.10 none was left after 14 rounds, at 42% usage on M2, 26% on M4 and
-10% on M6 over the whole die. The fresh placement of the same run routed
-without overflow after 13 rounds at the same usage.
+Feedthrough links
+~~~~~~~~~~~~~~~~~
 
-.. image:: images/llc_slice_congestion.png
+With its registers at the middle of the spine, the feedthrough took every
+horizontal track of a column about 20 um wide at the centre line, which the
+top's own buses cross too, and the global route overflowed in that column in
+every placement from run r20 to run r45. The registers therefore stand in the
+middle channel between the inner banks: the 300 west-to-east registers in the
+north row and the 300 east-to-west registers in the south row, in bit order
+over the channel's height.
+
+Each link runs from its pin along the spine, at the pin's height, to the
+outer channel on its side, and in that channel to its register's row. A
+BUFx12f at the channel's edge drives the crossing of the inner bank on M6 to
+the register, about 178 um without a repeater. The register drives a BUFx12f
+beside it, which crosses the other inner bank to the edge of the other outer
+channel, and the link returns along the spine to the pin on the far edge.
+Repeaters stand at most 90 um apart in the spine and the outer channels. The
+crossings are held from timing repair, which would put its repeaters over the
+bank, and have twice the M6 spacing, so that over the inner banks of a row
+the 300 crossings take about two M6 tracks in seven.
 
 Pins and channels
 -----------------
@@ -416,8 +435,7 @@ row on M7 between that buffer and the spine, about 141 um. Without the buffer
 the pin would see about 95 ps of transition, which meets the 100 ps of A0 and
 not the 75 ps of B0 (DR-11). The clock, reset and scan pins are buffered up the
 middle channel of the south row to the spine. The feedthrough pins meet the
-spine directly, and each direction runs about 370 um from its pin to the
-register at the middle and as far again to the other edge.
+spine directly.
 
 Layers
 ------
@@ -544,8 +562,10 @@ them by 25 um in both directions. On the outline of run r20 (core 733.1 x
 
 The spine's M6 straps stay narrow and sparse, because M6 carries the spine's
 horizontal buses. Over the banks the top's only signal wires are the mesh nets
-across the north row, so M6 takes the widest width of the technology's width
-table there and M7 is doubled (M7 held 43 mm of wire in run r20). M8 and M9
+across the north row and the feedthrough crossings over the inner banks, which
+take about two M6 tracks in seven. M6 therefore takes the widest width of the
+technology's width table there, and M7 is doubled (M7 held 43 mm of wire in
+run r20). M8 and M9
 carry power alone, at the densest pitch that their 1.0 um spacing for wide
 straps allows. Vias between M6 and M7 over
 the banks have a cut pitch of 0.078 um (49 cuts), and 0.34 by 0.08 um in the

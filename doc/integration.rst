@@ -216,12 +216,14 @@ clock skew and the hold uncertainty alone.
      - ``func``
      - 555 ps
      - 556 ps
-     - about 370 um of spine to the register at its middle
+     - about 182 um of spine, up to 149 um of the outer channel and 178 um
+       over the inner bank to the register in the middle channel
    * - ``ft_ew_out``, ``ft_we_out``
      - ``func``
      - 555 ps
      - 556 ps
-     - register at the middle of the spine, about 370 um of spine
+     - register in the middle channel, 178 um over the inner bank, up to 149 um
+       of the outer channel and about 182 um of spine
    * - ``scan_in``, ``scan_out``
      - ``func``
      - 370 ps
@@ -279,7 +281,8 @@ The east-west link passes through exactly one register stage in each
 direction, so ``ft_we_out`` is ``ft_we_in`` delayed by one cycle of ``clk``,
 and ``ft_ew_out`` is ``ft_ew_in`` delayed by one cycle, in every cycle and
 every reset state. The registers are never reset and have no clock gate. They
-stand in a column at the middle of the spine, about 370 um from either edge,
+stand in the middle channels between the inner banks, west-to-east in the
+north row and east-to-west in the south row, about 370 um from either edge,
 and are scan flip-flops on the top's chains, so in the ``scan_shift`` mode
 the link carries no mesh traffic.
 

@@ -5,15 +5,10 @@ foreach inst $seeded {
   $inst setPlacementStatus PLACED
 }
 
-# feedthrough registers
-# Global placement leaves each feedthrough register at one end of its link,
-# which puts about 700 um of wire on one side of it. Every register is moved to
-# the die's centre line before repair buffers both halves and the legalizer
-# finds it a site. West-to-east registers line up west of the line and
-# east-to-west ones east of it.
-# The registers keep their pins' order but stand in the spine's lower half,
-# since at the centre the upper half carries the mesh ports, the north banks'
-# interface and the line buffers, where run r28 overflowed.
+# feedthrough links
+# The feedthrough registers are seeded in the middle channels of the bank rows.
+# Global placement leaves each link's buffers along the straight line to the
+# register, over the banks, so they are taken out and the links buffered again.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -100,12 +95,11 @@ proc link_cell_kind {inst} {
 # Each link runs from its input pin through the port buffer, the buffers and
 # inverters of synthesis and repair, the register, and more of them to the
 # output port buffer. Both halves are taken apart and buffered again.
-set center_x [expr {([$die xMin] + [$die xMax]) / 2}]
 set moved 0
-set taken {}
 set link_buffers {}
 set registers {}
-foreach {pattern side} {ft_we_in* west ft_ew_in* east} {
+set links {}
+foreach pattern {ft_we_in* ft_ew_in*} {
   foreach bterm [$block getBTerms] {
     if {![string match $pattern [$bterm getName]]} {
       continue
@@ -132,19 +126,11 @@ foreach {pattern side} {ft_we_in* west ft_ew_in* east} {
       }
       lappend link_cells $cell
     }
+    lappend links [list $bterm $register $cell]
 
-    set width [[$register getMaster] getWidth]
-    set pin_y [expr {([[$bterm getBBox] yMin] + [[$bterm getBBox] yMax]) / 2}]
-    set row [expr {($pin_y - [$core yMin] - $row_height / 2) / $row_height}]
-    set row [expr {min(max($row, $lowest_row), $highest_row)}]
-    set row [expr {$lowest_row + ($row - $lowest_row) / 2}]
-    set y [expr {[$core yMin] + $row * $row_height}]
-    dict incr taken "$side $row"
-    set offset [expr {[dict get $taken "$side $row"] * $width}]
-    set x [expr {$side eq "west" ? $center_x - $offset : $center_x + $offset - $width}]
-    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
-    $register setLocation $x $y
-    $register setPlacementStatus PLACED
+    set x [$register getLocation]
+    set y [lindex $x 1]
+    set x [lindex $x 0]
     foreach cell $link_cells {
       if {[link_cell_kind $cell] eq "buffer"} {
         lappend link_buffers [$cell getName]
@@ -162,8 +148,135 @@ if {$moved == 0} {
 if {[llength $link_buffers] > 0} {
   remove_buffers {*}$link_buffers
 }
-puts "feedthrough: $moved registers moved to x [format %.1f [expr {$center_x / double($dbu)}]] um,\
- [llength $link_buffers] link buffers removed"
+puts "feedthrough: $moved links, [llength $link_buffers] link buffers removed"
+
+# link repeaters
+# A link crosses the two inner banks of its row on M6, unbuffered for about
+# 178 um each, from a repeater at the near edge of the outer channel to the
+# register and from a repeater beside the register to the near edge of the
+# other outer channel. Both ends of the link come down those outer channels
+# to the spine and run along it at their pins' height, with a repeater at
+# least every 90 um. The spine between the outer channels then carries no
+# feedthrough wire.
+# The crossings are held from repair, whose repeaters would go on the straight
+# line over the bank, where the legalizer finds no site. Each has its own
+# BUFx12f, and the detailed router gives it twice the M6 spacing.
+set link_step [expr {90.0 * $dbu}]
+set link_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]]]
+set crossing_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_[dict get $vt_tags [lindex $vts 0]]]
+set crossing_width [$crossing_master getWidth]
+set bank_columns [lsort -integer -unique [lmap box [dict values $bank_boxes] {$box xMin}]]
+set bank_width [[lindex [dict values $bank_boxes] 0] getDX]
+set halo [expr {round($halo_x * $dbu)}]
+set west_channel_x [expr {[lindex $bank_columns 1] - $halo - $crossing_width}]
+set east_channel_x [expr {[lindex $bank_columns end-1] + $bank_width + $halo}]
+set crossings {}
+set repeaters 0
+
+proc box_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# points at equal steps of at most link_step along a path, its start left out
+proc path_points {path} {
+  global link_step
+  set total 0.0
+  foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+    if {$x2 ne ""} {
+      set total [expr {$total + abs($x2 - $x1) + abs($y2 - $y1)}]
+    }
+  }
+  set count [expr {max(1, int(ceil($total / $link_step)))}]
+  set points {}
+  for {set index 1} {$index <= $count} {incr index} {
+    set distance [expr {$total * $index / $count}]
+    foreach {x1 y1} [lrange $path 0 end-2] {x2 y2} [lrange $path 2 end] {
+      if {$x2 eq ""} {
+        break
+      }
+      set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+      if {$distance <= $length + 1} {
+        set fraction [expr {$length == 0 ? 0.0 : min(1.0, $distance / $length)}]
+        lappend points [list [expr {$x1 + ($x2 - $x1) * $fraction}] [expr {$y1 + ($y2 - $y1) * $fraction}]]
+        break
+      }
+      set distance [expr {$distance - $length}]
+    }
+  }
+  return $points
+}
+
+proc add_repeaters {net loads points masters name} {
+  global repeaters core site_width row_height
+  set block [ord::get_db_block]
+  set index 0
+  foreach point $points master $masters {
+    lassign $point x y
+    set x [expr {[$core xMin] + (round($x) - [$core xMin]) / $site_width * $site_width}]
+    set y [expr {[$core yMin] + (round($y) - [$core yMin]) / $row_height * $row_height}]
+    incr index
+    set buffer [odb::dbInst_create $block $master ${name}_repeater_$index]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_repeater_${index}_net]
+    [$buffer findITerm Y] connect $net
+    incr repeaters
+  }
+  foreach load $loads {
+    $load disconnect
+    $load connect $net
+  }
+}
+
+foreach link $links {
+  lassign $link bterm register output_buffer
+  regsub {_in\[(\d+)\]$} [$bterm getName] {_\1} name
+  lassign [box_center [$bterm getBBox]] pin_x pin_y
+  lassign [box_center [$register getBBox]] register_x register_y
+  set output_bterm [lindex [[[$output_buffer getFirstOutput] getNet] getBTerms] 0]
+  lassign [box_center [$output_bterm getBBox]] out_x out_y
+  if {$pin_x < $out_x} {
+    set in_channel $west_channel_x
+    set out_channel $east_channel_x
+  } else {
+    set in_channel $east_channel_x
+    set out_channel $west_channel_x
+  }
+
+  # pin to the outer channel's repeater, which drives the crossing
+  # The register's scan input stays behind, for the chains to take.
+  set port_buffer [lindex [load_insts [$bterm getNet]] 0]
+  set net [[$port_buffer getFirstOutput] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "SI"} {
+      lappend loads $iterm
+    }
+  }
+  set points [path_points [list $pin_x $pin_y $in_channel $pin_y $in_channel $register_y]]
+  set masters [lrepeat [llength $points] $link_master]
+  lset masters end $crossing_master
+  add_repeaters $net $loads $points $masters ${name}_in
+  set crossing [[[$block findInst ${name}_in_repeater_[llength $points]] getFirstOutput] getNet]
+  $crossing rename ${name}_in_crossing
+  lappend crossings $crossing
+
+  # register to the other outer channel, then to the pin
+  set load [$output_buffer findITerm A]
+  set beside_x [expr {$pin_x < $out_x ? $channel_east - $crossing_width : $channel_west}]
+  set points [concat [list [list $beside_x $register_y] [list $out_channel $register_y]] \
+    [lrange [path_points [list $out_channel $register_y $out_channel $out_y $out_x $out_y]] 0 end-1]]
+  set masters [concat [list $crossing_master] [lrepeat [expr {[llength $points] - 1}] $link_master]]
+  add_repeaters [$load getNet] [list $load] $points $masters ${name}_out
+  set crossing [[[$block findInst ${name}_out_repeater_1] getFirstOutput] getNet]
+  $crossing rename ${name}_out_crossing
+  lappend crossings $crossing
+}
+foreach net $crossings {
+  $net setDoNotTouch 1
+}
+puts "feedthrough: $repeaters link repeaters, [llength $crossings] bank crossings"
 
 # scan enable
 # The moved registers take their scan enable from one new buffer in the middle

@@ -289,4 +289,93 @@ set bus_xs [lmap cell $bus_cells {
     + [iterm_x [[$block findInst u_bank2] findITerm "wr_data\[$bit\]"]] / 2}
 }]
 puts "preplace: [seed_band $bus_cells $bus_xs [expr {$middle - 12}] [expr {$middle - 6}]] write-data bus registers"
+# feedthrough registers
+# Each direction's registers stand in the middle channel of one bank row, in
+# bit order up the channel, in two columns on the side that its input comes
+# from: west-to-east in the north row, east-to-west in the south row. Their
+# links cross the inner banks on M6, so the spine between the outer channels
+# carries no feedthrough wire.
+set center_x [expr {([$core xMin] + [$core xMax]) / 2}]
+set channel_west [$core xMin]
+set channel_east [$core xMax]
+set north_low [$core yMax]
+set north_high [$core yMin]
+set south_low [$core yMax]
+set south_high [$core yMin]
+dict for {name box} $bank_boxes {
+  if {[$box xMax] <= $center_x} {
+    set channel_west [expr {max($channel_west, [$box xMax] + round($halo_x * $dbu))}]
+  } else {
+    set channel_east [expr {min($channel_east, [$box xMin] - round($halo_x * $dbu))}]
+  }
+  if {[$box yMin] >= $spine_top} {
+    set north_low [expr {min($north_low, [$box yMin] + round($halo_y * $dbu))}]
+    set north_high [expr {max($north_high, [$box yMax] - round($halo_y * $dbu))}]
+  } else {
+    set south_low [expr {min($south_low, [$box yMin] + round($halo_y * $dbu))}]
+    set south_high [expr {max($south_high, [$box yMax] - round($halo_y * $dbu))}]
+  }
+}
+# A register's row must leave its crossings an M6 track free of the straps
+# over the banks, which the global router counts as full for two gcells.
+set strap_spans {}
+set strap_keep [expr {round(0.6 * $dbu)}]
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [[$wire getTechLayer] getName] eq "M6" && [$wire xMin] < $channel_west && [$wire xMax] > [$core xMin] + [$core dx] / 4} {
+        lappend strap_spans [list [expr {[$wire yMin] - $strap_keep}] [expr {[$wire yMax] + $strap_keep}]]
+      }
+    }
+  }
+}
+proc clear_rows {low high} {
+  global core row_height strap_spans
+  set rows {}
+  for {set row [expr {($low - [$core yMin] + $row_height - 1) / $row_height}]} {[$core yMin] + ($row + 1) * $row_height <= $high} {incr row} {
+    set y0 [expr {[$core yMin] + $row * $row_height}]
+    set y1 [expr {$y0 + $row_height}]
+    set clear 1
+    foreach span $strap_spans {
+      if {$y1 > [lindex $span 0] && $y0 < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    if {$clear} {
+      lappend rows $row
+    }
+  }
+  return $rows
+}
+
+foreach {pattern low high side} [list ft_we_out* $north_low $north_high west ft_ew_out* $south_low $south_high east] {
+  set registers [find_registers $pattern]
+  set rows [clear_rows $low $high]
+  if {[llength $rows] < [llength $registers]} {
+    error "preplace: [llength $rows] rows clear of the M6 straps for [llength $registers] feedthrough registers"
+  }
+  foreach register $registers {
+    set bit [bit_of $register {out\\\[([0-9]+)\\\]}]
+    set width [[$register getMaster] getWidth]
+    set row [lindex $rows [expr {$bit * [llength $rows] / [llength $registers]}]]
+    set offset [expr {($bit % 2) * 2 * $width}]
+    set x [expr {$side eq "west" ? $channel_west + $offset : $channel_east - $width - $offset}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_width * $site_width}]
+    $register setLocation $x [expr {[$core yMin] + $row * $row_height}]
+    $register setPlacementStatus FIRM
+    lappend seeded $register
+    lappend seeded_names [$register getName]
+  }
+  puts [format "preplace: %d feedthrough registers %s in the middle channel, x %.1f to %.1f um, y %.1f to %.1f um, %d rows clear of straps" \
+    [llength $registers] [string range $pattern 0 4] [expr {$channel_west / double($dbu)}] [expr {$channel_east / double($dbu)}] \
+    [expr {$low / double($dbu)}] [expr {$high / double($dbu)}] [llength $rows]]
+}
+if {$channel_east - $channel_west < 4 * $row_height} {
+  error "preplace: middle channel from $channel_west to $channel_east is too narrow"
+}
+
 puts "preplace: [llength $seeded] cells seeded"

@@ -14,6 +14,11 @@ if {![info exists build_dir]} {
 # so there is nothing for repair_antennas to do. The check still runs after
 # detailed routing.
 
+# level's own rules for the detailed router
+if {[file exists flow/$design/detail_route.tcl]} {
+  source flow/$design/detail_route.tcl
+}
+
 # detailed route
 # The router's passes are bounded, so that a few markers it cannot clear end
 # the stage rather than hold it for an hour. Whatever is left stands in the
