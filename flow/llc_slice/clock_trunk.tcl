@@ -291,14 +291,13 @@ foreach corner $repair_corners {
   }
 }
 
-# wide rule on the upper levels
-# Under congestion the global router detoured the top's clock nets through
-# the spine's centre, one tree net by 252 ps (run r21). The trunk, with its
-# nets to the banks, and every tree net that drives no register or gate get
-# double width and spacing, which holds their tracks in the global route.
-# The leaves keep the default rule, since a rule on every tree net left the
-# router taking it off one net at a time.
-create_ndr -name clock_upper -spacing {*2} -width {*2}
+# spaced rule on the upper levels
+# The trunk, with its nets to the banks, and every tree net that drives no
+# register or gate get double spacing from the detailed router. Their width
+# stays the minimum, since wider wires must take a width from each layer's
+# width table (0.032 um, then 0.16 um on M6). The leaves keep the default
+# rule.
+create_ndr -name clock_upper -spacing {*2}
 set upper_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
