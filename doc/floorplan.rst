@@ -373,8 +373,8 @@ Each seed goes to the nearest free site in its band.
    * - feedthrough registers
      - 600
      - middle channel of the north row (west to east) or the south row (east
-       to west), in bit order over the channel's height
-     - in four columns across the channel
+       to west), in bit order on the rows clear of the M6 straps
+     - in two columns on the channel's input side
 
 In bit order, bit ``b`` of every beat register stands at
 368 + 1.95 (b - 127.5) um, so the 256 bits span 500 um about the middle of the
@@ -392,7 +392,8 @@ top's own buses cross too, and the global route overflowed in that column in
 every placement from run r20 to run r45. The registers therefore stand in the
 middle channel between the inner banks: the 300 west-to-east registers in the
 north row and the 300 east-to-west registers in the south row, in bit order
-over the channel's height.
+on the rows that the M6 straps over the banks leave free, so that each
+crossing runs straight on M6 at its register's height.
 
 Each link runs from its pin along the spine, at the pin's height, to the
 outer channel on its side, and in that channel to its register's row. A

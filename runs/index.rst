@@ -615,10 +615,21 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - 4 router markers, 4 DRC markers (M4.S.1)
      - 4,386.1 (sign-off)
+   * - r49
+     - bank B0
+     - 241b770, on r47's B0 bank
+     - a third ECO round like the second, its route and extraction; not adopted
+     - -5.8 (flow's extraction)
+     - n/a
+     - +2.9 (FF, B0 uncertainty)
+     - n/a
+     - 26 router markers after 17 passes
+     - n/a
+
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
 ``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``,
-``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r49_bank_b0_third_round.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

@@ -39,19 +39,18 @@ set line_spread 500.0
 # beside every bank edge for the hold buffers and upsizing of a later ECO,
 # which has to work around a frozen clock tree.
 set place_density 0.6
-# Placement is routability-driven against the capacity that the detailed
-# router can use. Under a global route that could use every track, the
-# spine's centre was routed globally without overflow and the detailed
-# router's first pass still left 133,722 markers there (run r20), nearly all
-# on M2 to M4 where pin access takes its share. The placer now inflates
-# the cells of every bin that overflows with those layers held back.
-set place_routability 1
-set place_routability_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
+# Placement is timing-driven only. With the feedthrough in the middle
+# channels, the routability loop spread the top's logic, cost 150 ps of
+# placed setup and made the global placer diverge, and its global route
+# still overflowed by 196, where the placement without it routed globally
+# without overflow (runs r48 and r48b).
+set place_routability 0
 
 # global route
-# The global route keeps the placer's adjustments, so that what it routes
-# without overflow leaves the detailed router its pin access.
-set routing_adjustment $place_routability_adjustment
+# M2 to M4 are held back for pin access, since under a global route that
+# could use every track the detailed router's first pass left 133,722
+# markers in the spine's centre (run r20), nearly all on those layers.
+set routing_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.1 M6 0.1 M7 0.1}
 
 # routing layers
 set min_routing_layer M2
