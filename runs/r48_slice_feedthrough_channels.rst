@@ -132,13 +132,17 @@ the 20 rounds again, as in run r28; that try was stopped.
 
 The timing on global-route parasitics is far from the clock stage's. In
 r48b the worst hold path at SS runs between two line buffer registers of
-miss-status entry 6 whose capture clock's leaf net
-(``clkbuf_leaf_1_u_mshr.g_entry[6].g_beat[1].gated_clk``) reads 562.9 ps of
-wire delay to the register. That net is one leaf of the gated clock of the
-entry's second beat, and its 31 registers stand in one row over 156 um
+miss-status entry 6, whose capture clock reads 562.9 ps of wire delay from
+the leaf buffer ``clkbuf_leaf_1_u_mshr.g_entry[6].g_beat[1].gated_clk`` to
+the register. That leaf belongs to the gated clock of the entry's second
+beat, and its 31 registers stand in one row over 156 um
 (x 314 to 471 um), since the line buffers are seeded in bit order over
 500 um, so the clock stage's leaf clusters of 25 um did not hold for it. The
 clock pin transitions of run r20 (168 ps at TT on 3,018 line buffer
 registers) may have the same cause; it is not yet analysed.
+
+The picture is r48b's placement: the top's logic about the spine's centre,
+the seeded bands of line and writeback buffers, and the feedthrough cells in
+the middle and outer channels of both bank rows.
 
 .. image:: r48_slice_place.png

@@ -21,18 +21,17 @@ pins and their buffers on the north edge above the middle channel, the
 clock, reset and scan pins on the south edge below it, and the feedthrough
 pins on the west and east edges.
 
-![slice placed from the routing budget](runs/r28_slice_place.png)
+![slice placed with the feedthrough in the middle channels](runs/r48_slice_place.png)
 
-The slice placed from the spine's routing budget (run r28): the line buffers
-in bit order in the band above the spine's middle, the writeback buffers in
-the band below it, the mesh port registers under the north pins, and the
-feedthrough column at the die's centre line, where the global route still
-overflows.
+The slice placed with its feedthrough registers in the middle channels of
+the bank rows (run r48b): the top's logic about the spine's centre, the line
+and writeback buffers in bit order in their bands, and the feedthrough
+cells in the middle and outer channels. Its global route has no overflow.
 
 The state of the work: the bank is built from the RTL frozen at 5c65642,
 and the top from that RTL with one change since, to its reset generation
 (784eb14), which the failing case `tests/cases/por_stale_replies.case` asked
-for. A power-on reset alone now advances the generation as a warm reset
+for. A power-on reset alone advances the generation as a warm reset
 does, so replies to transactions from before it are dropped, and only both
 reset inputs low together, as at power-up, clear it. The bank's A0 database
 is the route of run r34 (flow of 21aa02a, which the flow rebuilds unchanged)
@@ -59,21 +58,22 @@ at SS on 3 endpoints, and 54 pins over the B0 transition of 75 ps (worst
 206.3 ps behind a buffer that the second round added); the DRC markers
 had no pending row when it ran and have one now. A third round with the
 A0 rounds' detour-scaled estimate made the route worse (231 violations
-after 13 passes) and was stopped. The slice does not route yet. Placed
-with the new reset rule on the bank's final views (run r45), its global
-route overflows by 2,320 after two rounds (r35 at the freeze: 1,814), 963
-of its 1,099 gcells at the centre column, where the feedthrough registers
-meet the top's buses (runs/r35_slice_centre_nets.rst), and its placed
-setup is -307.9 ps at SS (r35: -22.4 ps).
-Seeding the compares' registers west of the column (run r36) made it worse,
-and the storage redesign that the closure plan sets after three failed
-placements, a pool of four line buffers for the eight miss-status entries
-(run r39), took the overflow to 790 but left it at the same column, cost
-140 ps of placed setup, and was found by its review to break the
-specification's eight outstanding misses; it is not adopted. With M8 open
-to signals, which the specification reserves for power, the global route
-of r39's placement fell from 790 to 191 (run r41), so the column lacks a
-few hundred horizontal tracks. The grid's missing connections are fixed,
+after 13 passes) and was stopped, and a third round like the second (run
+r49) cleared those markers but left 26 new ones where its own cells went
+(setup -5.8 ps, 36 pins over 75 ps), so it is not adopted either. The
+slice does not route yet. Every placement from r20 to r45 overflowed its
+global route in one column at the die's centre line, where the 600
+feedthrough registers stood in the spine and met the top's buses. The
+registers now stand in the middle channels of the bank rows, and each link
+crosses the inner banks on M6, buffered only in the spine's outer parts and
+the outer channels (runs/r48_slice_feedthrough_channels.rst). Placed that
+way without the routability loop (run r48b), the slice's route stage ends
+its global route without overflow, the first time since r20 with the
+flow's layer adjustments, at placed setup -29.3 ps and clock-stage setup
+-92.0 ps at SS. On global-route parasitics it reads setup -544.2 ps and hold
+-651.5 ps at SS, the worst behind one leaf of a line buffer's gated clock
+whose 31 registers stand over 156 um; its detailed route was running when
+these figures were written. The grid's missing connections are fixed,
 and an own solve reads 1.86% and 1.64% of static drop against 2.3% (run
 r27), not yet confirmed by sign-off. Only the bank's A0 revision is signed
 off; the slice is not signed off in A0 or B0, the bank not in B0, and
@@ -108,6 +108,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice placed from the spine's routing budget (seeded registers) | global route without overflow | placed setup -12.8 ps, hold +36.3 ps; clock stage setup -47.5 ps, hold +24.2 ps with 1,874 hold buffers, bank edge skew -7.3 to +15.7 ps at SS; global route of the placed database 4,725 overflow after two rounds, 2,041 of it at the feedthrough column; the flow's global route still overflowing after 20 rounds (stopped) | run r28, flow of 197eaa6 with the grid of 44623e6 |
 | slice placed with the feedthrough registers in the spine's lower half | global route without overflow | placed setup +3.9 ps, hold +37.0 ps, 44 endpoints repaired after legalization in 15 s; global route of the placed database 2,951 overflow after two rounds (M2 1,163, M4 982, M6 796), 2,115 of 2,189 gcells between x 320 and 400 um | run r30, f97dd21 |
 | slice placed with the new reset rule on the bank's final views | global route without overflow | placed setup -307.9 ps / -20.0 ns, hold +40.3 ps (before repair -341.8 ps); the global placer diverged and went back to an iteration at 19% overflow; global route of the placed database 2,320 overflow after two rounds (M2 1,412, M4 684, M6 220), 963 of 1,099 gcells at x 340 to 400 um; on the bank's clock-stage views (r45a) 1,627 and -268.7 ps | run r45, 784eb14 |
+| slice with the feedthrough registers in the middle channels of the bank rows, links across the inner banks on M6 | global route without overflow | placed setup -29.3 ps / -0.4 ns, hold +36.8 ps; clock stage setup -92.0 ps at SS, hold +10.0 ps at FF; the route stage's global route (20 rounds) without overflow; on its parasitics setup -544.2 ps and hold -651.5 ps at SS; placed with the routability loop (r48): -182.9 ps / -11.0 ns and 196 overflow | runs r48b and r48, 7b65700 and e1186a7 |
 | slice placed as r30 on the bank views of the day, centre nets traced | global route without overflow | placed setup -22.4 ps, hold +40.5 ps; global route of the placed database 1,814 overflow after two rounds (M2 899, M4 553, M6 354), 989 of 1,137 gcells at x 340 to 400 um; nets there: feedthrough 1,142, address compares 1,202, unnamed logic 1,732 of 6,020 | run r35, b0cebda |
 | slice with the address registers seeded in one band west of the centre | global route without overflow | placed setup -867.2 ps; global route 69,096 overflow after two rounds; taken out | run r36, 21aa02a |
 | slice with a pool of four line buffers for the eight miss-status entries (storage redesign) | global route without overflow | synthesized top 59,756 cells (66,283 at the freeze); placed setup -162.6 ps, hold +39.4 ps; global route 790 overflow after two rounds (M2 466, M4 228, M6 96), 404 of 442 gcells at x 360 to 380 um; workload 90 (96 at the freeze); not adopted (design review PR-1 to PR-11) | run r39, f67c235 with runs/r39_line_buffer_pool.patch |
@@ -129,6 +130,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank B0 ECO, on r42's signed-off bank (first round) | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | 1,059 added (728 long-wire repeaters, 310 load buffers, 11 detours, 10 hold buffers), 19 resized, 3 swapped, 8 moved (0.03%), none removed; hold buffers 1.92%; its route had not finished when the machine running it was replaced | run r44, 46f5c3e |
 | bank B0 ECO, on r46's rebuilt A0 bank (two rounds) | at most 2% moved, hold buffers under 10% of the cell area, SLVT at most 28% | round 1 as r44; round 2 on round 1's extraction: 95 added, 6 resized, 5 swapped, 2 moved, 226 nets routed again, 4 router markers after 17 passes; hold buffers 1.92%, SLVT 117 of 28,286 cells (0.41%), B0 hold uncertainty and transition limit in both modes, each passed with its bad case rejected; a third round (14d1380) stopped at 231 violations after 13 passes | run r47, 46f5c3e and 01a8c44 |
 | bank B0 sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL, 24 groups passed: `lvs` failed only because its pending row no longer applied (LVS clean, row removed), `drc` on 4 M4.S.1 markers with no row then (row added); open: routing (4 markers), slack (setup -9.6 ps at SS on 3 endpoints), electrical (54 pins over 75 ps at SS, worst 206.3 ps), record; with the pending rows of this README, `--only lvs,drc,routing,slack,electrical,record` reads lvs PASS and the other five OPEN | run r47, 8424f94 and 9c35378 |
+| bank B0, a third round like the second, on r47 | no router marker | 42 added, 2 resized, 5 swapped, 1 moved; 26 router markers after 17 passes (r47: 4), setup -5.8 ps at SS, hold +2.9 ps at FF, 36 pins over 75 ps; not adopted | run r49, 241b770 |
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
@@ -187,40 +189,31 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 ## Open
 
-- The slice does not route. Runs r20 and r21 placed the top's logic as one
-  cluster at the spine's centre. Run r28 placed it from the spine's routing
-  budget (Floorplan and power, Routing budget), and runs r30 and r35 moved
-  the feedthrough registers into the spine's lower half. The placed
-  database's global route still overflows by 1,814 after two rounds (run
-  r35), 989 of its 1,137 gcells at x 340 to 400 um over the spine's whole
-  height. Traced to their registers, the nets there are the feedthrough
-  (1,142), the compares between the request queue's 16 addresses and the
-  miss-status and writeback addresses (1,202), and unnamed logic (1,732).
-  The feedthrough's register stage cannot leave the centre, since each half
-  of a link already uses its budget. Seeding the compares' registers in
-  one band west of the column (r36) raised the overflow to 69,096. The
-  placements that reached a global route without clearing it are r20, r21,
-  r28, r30, r35 and r36 (and r28b, r28c and r29 stopped before). The
-  storage redesign that follows three failed placements was tried in run
-  r39: a pool of four line buffers for the eight miss-status entries took
-  the synthesized top from 66,283 to 59,756 cells and the overflow from
-  1,814 to 790, but 404 of the 442 overflowing gcells still lie at the
-  feedthrough column (x 360 to 380 um), placed setup fell from -22.4 to
-  -162.6 ps, and the review of the changed plan found that it allows only
-  four memory reads where the specification lets eight misses be
-  outstanding (design review PR-1 to PR-11). The pool is not adopted and the
-  RTL stays at the freeze. The overflow's cause is the centre column, where
-  the feedthrough registers meet the top's buses, and it is not closed
-  (runs/r28_slice_seeded.rst, runs/r35_slice_centre_nets.rst,
-  runs/r36_slice_address_band.rst, runs/r39_slice_line_buffer_pool.rst).
-  The slice's run with the new reset rule (r45) overflows by 2,320 at the
-  same column and places 285 ps worse than r35 on the same scripts; both
-  of its placements diverged in the global placer, and the cause of the
-  worse setup is not analysed (runs/r45_slice_reset_generation.rst).
-- The global router takes the wide rule of the clock tree's upper levels
-  off one net at a time while overflow lasts, and starts its rounds again
-  after each, so the rule holds the clock's tracks only in a route without
-  overflow (run r28).
+- The slice does not route yet. Every placement from r20 to r45 overflowed
+  its global route in a column at the die's centre line, where the 600
+  feedthrough registers stood in the spine and met the top's own buses
+  (runs/r35_slice_centre_nets.rst). Seeding the address compares' registers
+  away from the column (r36) and a pool of four line buffers (r39, not
+  adopted: it breaks the eight outstanding misses) did not clear it, and
+  with M8 open to signals the column lacked a few hundred tracks (r41).
+  With the registers in the middle channels of the bank rows and the links
+  across the inner banks on M6, the route stage's global route of run r48b
+  has no overflow (runs/r48_slice_feedthrough_channels.rst). Still open:
+  the detailed route of r48b, which was running when this was written; its
+  timing on global-route parasitics (setup -544.2 ps, hold -651.5 ps at SS,
+  the worst behind a leaf of a line buffer's gated clock whose 31 registers
+  stand over 156 um, so the clock stage's 25 um leaf clusters did not hold
+  for the line buffers seeded in bit order); the crossings' transition
+  against the 75 ps of B0 (design review FT-1), which only an extracted
+  route can show; and the global placer's divergence with the routability
+  loop (runs r45 and r48), which the flow no longer runs.
+- The global router gives a non-default rule up one net at a time while
+  any overflow lasts and starts its rounds again after each (runs r28 and
+  r48), so the slice's rules, the clock tree's upper levels at twice the
+  spacing and the feedthrough crossings at twice the M6 spacing, are held
+  back from the global route and applied by the detailed router only. The
+  clock rule no longer doubles the width, which no layer's width table
+  allows.
 - The slice's whole sign-off run of r20 (`make signoff-slice`, 11 jobs, 5.4
   hours beside other runs) ended SIGNOFF FAIL, 19 groups passed, failed:
   macros, ir and clocks, open: size, routing, drc, lvs, slack, electrical
