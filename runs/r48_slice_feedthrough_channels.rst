@@ -6,7 +6,7 @@ route in a column about 20 um wide at the die's centre line, where the 600
 feedthrough registers stood in the spine and their links met the top's own
 buses (r35: 1,814; r45b: 2,320). Run r48 moves the registers into the middle
 channels of the bank rows and takes the links across the inner banks on M6,
-which the banks leave free (flow of ``7b65700`` and ``e1186a7``; Floorplan
+which the banks leave free (flow of ``9e94dcb`` and ``29b9b26``; Floorplan
 and power, Feedthrough links).
 
 Trials on r45b's placement
@@ -126,7 +126,7 @@ r48b's database goes on to the detailed route; r48's route was stopped
 there.
 
 The clock rule of the tree's upper levels was held back from both global
-routes (``e1186a7``). On the first try of r48's route stage, the global
+routes (``29b9b26``). On the first try of r48's route stage, the global
 router ran its 20 rounds, then took the rule off one clock net and began
 the 20 rounds again, as in run r28; that try was stopped.
 

@@ -108,7 +108,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice placed from the spine's routing budget (seeded registers) | global route without overflow | placed setup -12.8 ps, hold +36.3 ps; clock stage setup -47.5 ps, hold +24.2 ps with 1,874 hold buffers, bank edge skew -7.3 to +15.7 ps at SS; global route of the placed database 4,725 overflow after two rounds, 2,041 of it at the feedthrough column; the flow's global route still overflowing after 20 rounds (stopped) | run r28, flow of 197eaa6 with the grid of 44623e6 |
 | slice placed with the feedthrough registers in the spine's lower half | global route without overflow | placed setup +3.9 ps, hold +37.0 ps, 44 endpoints repaired after legalization in 15 s; global route of the placed database 2,951 overflow after two rounds (M2 1,163, M4 982, M6 796), 2,115 of 2,189 gcells between x 320 and 400 um | run r30, f97dd21 |
 | slice placed with the new reset rule on the bank's final views | global route without overflow | placed setup -307.9 ps / -20.0 ns, hold +40.3 ps (before repair -341.8 ps); the global placer diverged and went back to an iteration at 19% overflow; global route of the placed database 2,320 overflow after two rounds (M2 1,412, M4 684, M6 220), 963 of 1,099 gcells at x 340 to 400 um; on the bank's clock-stage views (r45a) 1,627 and -268.7 ps | run r45, 784eb14 |
-| slice with the feedthrough registers in the middle channels of the bank rows, links across the inner banks on M6 | global route without overflow | placed setup -29.3 ps / -0.4 ns, hold +36.8 ps; clock stage setup -92.0 ps at SS, hold +10.0 ps at FF; the route stage's global route (20 rounds) without overflow; on its parasitics setup -544.2 ps and hold -651.5 ps at SS; placed with the routability loop (r48): -182.9 ps / -11.0 ns and 196 overflow | runs r48b and r48, 7b65700 and e1186a7 |
+| slice with the feedthrough registers in the middle channels of the bank rows, links across the inner banks on M6 | global route without overflow | placed setup -29.3 ps / -0.4 ns, hold +36.8 ps; clock stage setup -92.0 ps at SS, hold +10.0 ps at FF; the route stage's global route (20 rounds) without overflow; on its parasitics setup -544.2 ps and hold -651.5 ps at SS; placed with the routability loop (r48): -182.9 ps / -11.0 ns and 196 overflow | runs r48b and r48, 9e94dcb and 29b9b26 |
 | slice placed as r30 on the bank views of the day, centre nets traced | global route without overflow | placed setup -22.4 ps, hold +40.5 ps; global route of the placed database 1,814 overflow after two rounds (M2 899, M4 553, M6 354), 989 of 1,137 gcells at x 340 to 400 um; nets there: feedthrough 1,142, address compares 1,202, unnamed logic 1,732 of 6,020 | run r35, b0cebda |
 | slice with the address registers seeded in one band west of the centre | global route without overflow | placed setup -867.2 ps; global route 69,096 overflow after two rounds; taken out | run r36, 21aa02a |
 | slice with a pool of four line buffers for the eight miss-status entries (storage redesign) | global route without overflow | synthesized top 59,756 cells (66,283 at the freeze); placed setup -162.6 ps, hold +39.4 ps; global route 790 overflow after two rounds (M2 466, M4 228, M6 96), 404 of 442 gcells at x 360 to 380 um; workload 90 (96 at the freeze); not adopted (design review PR-1 to PR-11) | run r39, f67c235 with runs/r39_line_buffer_pool.patch |
