@@ -134,7 +134,7 @@ and power rest on the macros' typical-only views and are estimates.
 | slice B0 ECO | | not run: it waits for a routed A0 slice | |
 | slice sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL after 5.4 hours, 19 groups passed; failed: macros, ir, clocks, which had no pending row then and have one now; open: size, routing, drc, lvs, slack, electrical, and levels for the bank's OPEN (each in `signoff/pending` with its figure); power 643.1 mW, an estimate | run r20, f7f7749 |
 | flat utilization | 53% | 53.1%: top cells 15,547 um2, bank cells 8 x 4,334 um2, macros 8 x 14,196 um2 over a core of 308,190 um2 (cells with taps, without fill) | floorplan check on the final databases of runs r20 and r19; f7f7749 |
-| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on 52ee34f |
+| early sign-off, both levels | PARTIAL, no failure | PARTIAL, no failure | `make early-bank early-slice`, CI rehearsal on 21d3905 |
 | control outputs after reset, four-state RTL run | never X or Z | 47 outputs known in all 1,973 cycles, through a power-up, a warm reset and a power-on reset alone, each with traffic after it | `make xprop`, 784eb14 |
 | SLVT cells of each level | at most 28% | bank 0 of 27,132 (final, run r42); slice 0 of 108,476 (final, run r20) | `scripts/slvt_share.tcl` as `make slvt-share` runs it, runs r42 and r20 |
 | scan shift through every chain | every chain shifts | bank: 4 chains, 1,444 shift cycles, on its sign-off netlist (run r42); slice with its banks: 40 chains, 1,874 shift cycles (328 s), on the sign-off netlists of runs r20 and r19 | `scripts/scan_shift.sh` as `make scan-shift` runs it, runs r42, r20 and r19 |
@@ -393,7 +393,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 13 minutes on a clean clone of 9d5d394 here with an empty HOME, ending `ci: 7 passed, 0 failed` (15 minutes on 52ee34f beside a B0 route) |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 16 minutes on a clean clone of 21d3905 here with an empty HOME, beside the slice's detailed route, ending `ci: 7 passed, 0 failed` (13 minutes on 9d5d394) |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
 | `make llc_bank-eco`, `llc_bank-eco-2`, `llc_bank-eco-3` | three rounds of repair on the routed database's extracted parasitics, each routing only its changed nets again; the bank's final stage reads the third round's database |
