@@ -137,9 +137,16 @@ the leaf buffer ``clkbuf_leaf_1_u_mshr.g_entry[6].g_beat[1].gated_clk`` to
 the register. That leaf belongs to the gated clock of the entry's second
 beat, and its 31 registers stand in one row over 156 um
 (x 314 to 471 um), since the line buffers are seeded in bit order over
-500 um, so the clock stage's leaf clusters of 25 um did not hold for it. The
-clock pin transitions of run r20 (168 ps at TT on 3,018 line buffer
-registers) may have the same cause; it is not yet analysed.
+500 um, so the clock stage's leaf clusters of 25 um did not hold for it. Of the
+clock stage's leaf nets that drive only registers, 80 span more than 50 um
+(half-perimeter of their registers) and 15 more than 150 um, up to 227 um;
+62 of the 80 are leaves of the line buffers' gated clocks and 12 of the
+writeback buffers'. The tree builder clusters the sinks of one clock gate,
+and each gate's 256 registers lie along the 500 um of the bit order, so a
+leaf takes registers far apart. The clock pin transitions of run r20 (168
+ps at TT on 3,018 line buffer registers) may have the same cause. Copies of
+each line and writeback buffer gate along the bit order, as the bank's
+flow copies its gates by pin channel, are the next step; not yet run.
 
 The picture is r48b's placement: the top's logic about the spine's centre,
 the seeded bands of line and writeback buffers, and the feedthrough cells in

@@ -202,8 +202,10 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   the detailed route of r48b, which was running when this was written; its
   timing on global-route parasitics (setup -544.2 ps, hold -651.5 ps at SS,
   the worst behind a leaf of a line buffer's gated clock whose 31 registers
-  stand over 156 um, so the clock stage's 25 um leaf clusters did not hold
-  for the line buffers seeded in bit order); the crossings' transition
+  stand over 156 um: the tree builder clusters each clock gate's sinks, and
+  each line or writeback buffer gate's 256 registers lie along the 500 um of
+  the bit order, so 62 line buffer and 12 writeback buffer leaves span more
+  than 50 um); the crossings' transition
   against the 75 ps of B0 (design review FT-1), which only an extracted
   route can show; and the global placer's divergence with the routability
   loop (runs r45 and r48), which the flow no longer runs.
