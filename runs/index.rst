@@ -615,6 +615,16 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - 4 router markers, 4 DRC markers (M4.S.1)
      - 4,386.1 (sign-off)
+   * - r48
+     - slice
+     - 9e94dcb and 29b9b26, with (r48) and without (r48b, 391b46f) the routability loop
+     - placement, clock stage, the route stage's global route; r48b's detailed route running
+     - -29.3 placed, -92.0 clock stage (r48: -182.9, -205.9)
+     - -413.4 placed (r48: -11,040.9)
+     - +10.0 (FF, clock stage)
+     - 0 after 20 rounds (r48: 196); quick route 4,887 (r48: 3,104)
+     - 40,688 violations at 40% of the first pass
+     - n/a
    * - r49
      - bank B0
      - 241b770, on r47's B0 bank
@@ -629,7 +639,7 @@ before the clock tree. Overflow is the global router's, where it was run.
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
 ``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``,
-``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r49_bank_b0_third_round.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r48_slice_feedthrough_channels.rst`` (runs r48 and r48b), ``r49_bank_b0_third_round.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

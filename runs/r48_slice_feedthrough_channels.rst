@@ -146,7 +146,29 @@ and each gate's 256 registers lie along the 500 um of the bit order, so a
 leaf takes registers far apart. The clock pin transitions of run r20 (168
 ps at TT on 3,018 line buffer registers) may have the same cause. Copies of
 each line and writeback buffer gate along the bit order, as the bank's
-flow copies its gates by pin channel, are the next step; not yet run.
+flow copies its gates by pin channel, are the next step.
+
+A first trial of that step ran the clock stage on r48b's placement with a
+scratch script (not in the repository) ahead of the tree builder: every
+clock gate whose sinks spread over more than 60 um got a copy for each 60 um
+of its sinks' x, at their centre, on the gate's own enable and clock. 23
+gates took 179 copies. No leaf that drives only registers then spans more
+than 68.6 um (12 over 50 um, all small leaves of the register tree), but
+setup at SS read -151.9 ps (TNS -26.7 ns) against r48b's -92.0 ps (TNS
+-13.8 ns), on paths out of the line buffers (``rd_pop``, the txdat flit,
+``u_mshr.serve_offer``), and hold +9.8 ps at FF. It is not adopted; the
+copies' latency against the rest of the tree, and the scan chains, which
+were stitched by the original gates, are still to be dealt with.
+
+Detailed route
+--------------
+
+r48b's detailed route (``flow/stages/detail_route.tcl`` inside the route
+stage, 6 threads) put the 278 clock rules back and gave the 1,200 crossings
+their spacing rule. Its first pass had reached 40% with 40,688 violations
+about 95 minutes in, when this record was written (r20 at 80% of its first
+pass: 100,841; r21: 30,604); 29 GB of memory. Its end, the extraction, the
+crossings' transitions (FT-1) and the slice's sign-off are not yet run.
 
 The picture is r48b's placement: the top's logic about the spine's centre,
 the seeded bands of line and writeback buffers, and the feedthrough cells in

@@ -72,8 +72,9 @@ its global route without overflow, the first time since r20 with the
 flow's layer adjustments, at placed setup -29.3 ps and clock-stage setup
 -92.0 ps at SS. On global-route parasitics it reads setup -544.2 ps and hold
 -651.5 ps at SS, the worst behind one leaf of a line buffer's gated clock
-whose 31 registers stand over 156 um; its detailed route was running when
-these figures were written. The grid's missing connections are fixed,
+whose 31 registers stand over 156 um. Its detailed route's first pass had
+reached 40% with 40,688 violations when these figures were written (r20:
+100,841 at 80%). The grid's missing connections are fixed,
 and an own solve reads 1.86% and 1.64% of static drop against 2.3% (run
 r27), not yet confirmed by sign-off. Only the bank's A0 revision is signed
 off; the slice is not signed off in A0 or B0, the bank not in B0, and
@@ -199,7 +200,8 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   With the registers in the middle channels of the bank rows and the links
   across the inner banks on M6, the route stage's global route of run r48b
   has no overflow (runs/r48_slice_feedthrough_channels.rst). Still open:
-  the detailed route of r48b, which was running when this was written; its
+  the detailed route of r48b, whose first pass had reached 40% with 40,688
+  violations when this was written; its
   timing on global-route parasitics (setup -544.2 ps, hold -651.5 ps at SS,
   the worst behind a leaf of a line buffer's gated clock whose 31 registers
   stand over 156 um: the tree builder clusters each clock gate's sinks, and
