@@ -1,7 +1,7 @@
 SIGNOFF_JOBS ?= 8
 MODES := func scan_shift
 
-.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-slice-nodrc signoff-bank-b0 signoff-slice-b0 hold-buffers b0-constraints handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
+.PHONY: all bench bench-bank signoff signoff-bank signoff-slice signoff-slice-nodrc signoff-bank-b0 signoff-slice-b0 clock-transition clock-transition-bad hold-buffers b0-constraints handoff early-bank early-slice model floorplan-check xprop slvt-share scan-shift flat-timing netlist ci ci-checks pictures clean
 
 all: bench
 
@@ -53,8 +53,8 @@ signoff:
 	part -j 2 signoff-bank llc_slice-final; \
 	part -j 2 $(SLICE_SIGNOFF) signoff-bank-b0; \
 	part signoff-slice-b0; \
-	part -k slvt-share scan-shift flat-timing xprop; \
-	part -k slvt-share hold-buffers b0-constraints SLVT_BUILD=build/b0; \
+	part -k slvt-share scan-shift flat-timing xprop clock-transition; \
+	part -k slvt-share hold-buffers b0-constraints clock-transition SLVT_BUILD=build/b0 CLOCK_BUILD=build/b0; \
 	echo "signoff: $$(( $$(date +%s) - start )) s, status $$status" | tee -a build/signoff.times; \
 	exit $$status
 
@@ -92,6 +92,31 @@ slvt-share:
 	done; \
 	bash tests/cases/slvt_bad/run.sh || status=1; \
 	exit $$status
+
+# transition of every clock-path pin of each level's final database against
+# the constraints' clock-path limit, in both modes at every corner (each corner
+# in a session of its own), then the bad case that the check must reject.
+# Sign-off's electrical group judges clock pins against the design's limit
+# only. CLOCK_BUILD=build/b0 checks B0 with its constraints, and
+# CLOCK_LEVELS=llc_bank one level.
+CLOCK_BUILD ?= build
+CLOCK_LEVELS ?= $(LEVELS)
+clock-transition:
+	@status=0; for level in $(CLOCK_LEVELS); do for mode in $(MODES); do for corner in $(CORNERS); do \
+	  views=; [ $$level = llc_slice ] && views=$(CLOCK_BUILD)/llc_bank/views/llc_bank; \
+	  b0=; [ $(CLOCK_BUILD) = build/b0 ] && b0=constraints/$${level}_b0.sdc; \
+	  log=$(CLOCK_BUILD)/$$level/clock_transition.$$mode.$$corner.log; mkdir -p $(CLOCK_BUILD)/$$level; \
+	  LEVEL=$$level MODE=$$mode CORNER=$$corner INPUT=$(CLOCK_BUILD)/$$level/6_final.odb SPEF=$(CLOCK_BUILD)/$$level/6_final.spef \
+	    BLOCK_VIEWS=$$views SDC_FILES="constraints/$$level.$$mode.sdc constraints/$$level.ports.sdc $$b0" \
+	    openroad -no_init -exit scripts/clock_transition.tcl > $$log 2>&1 || status=1; \
+	  grep -E "^(PASS|FAIL) clock_transition" $$log || \
+	    { echo "FAIL clock_transition: $$level $$mode $$corner: no verdict, see $$log"; status=1; }; \
+	done; done; done; \
+	bash tests/cases/clock_transition_bad/run.sh || status=1; \
+	exit $$status
+
+clock-transition-bad:
+	bash tests/cases/clock_transition_bad/run.sh
 
 # hold buffers of each level's B0 database against 10% of its cell area,
 # then the bad case that the count must reject
@@ -216,9 +241,9 @@ flat-timing:
 # stage's prerequisites are fixed when the makefile is read.
 ci:
 	$(MAKE) ci-checks ABSTRACT_SOURCE=3_place
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
-ci-checks: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop
+ci-checks: bench bench-bank llc_bank-abstract early-bank early-slice floorplan-check xprop clock-transition-bad
 
 # small layout pictures for the documents, from the placement and final reports (ImageMagick)
 # Each is made on its own, so that a level that is not routed yet stops only its own picture.
