@@ -485,10 +485,14 @@ Only the bank's A0 revision is signed off.
      - Misses
      - Run
    * - A0, bank
-     - none: sign-off ends SIGNOFF PASS, with setup +17.7 ps at SS and hold
+     - sign-off ends SIGNOFF PASS, with setup +17.7 ps at SS and hold
        +2.8 ps at FF; hold is below the 4 to 6 ps by which flat timing of
-       the slice reads hold inside a bank worse than the bank alone
-     - r42, r46
+       the slice reads hold inside a bank worse than the bank alone. The
+       clock transition of 75 ps is missed on 7 leaf buffer inputs of the
+       tree's upper levels at SS (worst 90.66 ps), 3 at TT and 2 at FF, in
+       both modes, which sign-off's electrical group judges against 100 ps
+       only (``make clock-transition``)
+     - r42, r46, r50
    * - A0, slice
      - not routed: the placed database's global route overflows at the
        feedthrough column (2,320 after two rounds), and the last detailed

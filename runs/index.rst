@@ -635,11 +635,21 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
      - 26 router markers after 17 passes
      - n/a
+   * - r50
+     - bank
+     - 6bcf7d3; trials with runs/r50_clock_trials.patch
+     - the A0 bank rebuilt to its final stage (r46's figures) and checked against the clock-path limit: 7 pins over 75 ps at SS, 3 at TT, 2 at FF (worst 90.66 ps); six trials on the clock tree and the ECO, none adopted
+     - +17.7 (final stage)
+     - 0
+     - +2.8 (FF)
+     - n/a
+     - no router marker
+     - as r46 (same database)
 
 Records: ``r32_bank_port_buffer.rst``, ``r33_r34_bank_clock.rst``,
 ``r35_slice_centre_nets.rst``, ``r36_slice_address_band.rst``, ``r37_bank_b0_incremental.rst``, ``r38_bank_eco_guides.rst``,
 ``r39_slice_line_buffer_pool.rst``, ``r40_bank_b0_guides.rst``,
-``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r48_slice_feedthrough_channels.rst`` (runs r48 and r48b), ``r49_bank_b0_third_round.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
+``r41_slice_m8_capacity.rst``, ``r42_bank_eco_rounds.rst``, ``r43_bank_b0_second_round.rst``, ``r44_bank_b0_on_r42.rst``, ``r45_slice_reset_generation.rst``, ``r46_bank_rebuilt.rst``, ``r47_bank_b0_rounds.rst``, ``r48_slice_feedthrough_channels.rst`` (runs r48 and r48b), ``r49_bank_b0_third_round.rst``, ``r50_bank_clock_transition.rst``, ``r01_first_synthesis.rst``, ``r02_bank_place.rst``,
 ``r03_slice_place.rst``, ``r04_slice_place_timing.rst``, ``r05_bank_route.rst``,
 ``r06_top_size.rst``, ``r07_merged_place.rst``, ``r08_slice_place_timing.rst``
 (runs r08 to r08c), ``r09_bank_route.rst``, ``r10_slice_route.rst``,

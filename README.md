@@ -39,7 +39,11 @@ after three rounds of the scripted ECO stage on the routed database (run
 r42). Built again from the repository on a replaced machine (run r46), every
 stage gave r42's figures, and its whole sign-off run ends SIGNOFF PASS: no
 router marker, LVS and DRC clean, setup +17.7 ps at SS, hold +2.8 ps at FF,
-and no pin over 100 ps of transition (31 in r34). The clock port's net,
+and no pin over 100 ps of transition (31 in r34). Held to the clock-path
+transition of 75 ps, which sign-off's electrical group does not judge, the
+same database (rebuilt again in run r50) misses on 7 leaf buffer inputs of
+the clock tree's upper levels at SS, worst 90.66 ps, 3 at TT and 2 at FF,
+in both modes (Known issues). The clock port's net,
 114.9 ps at the tree's roots in r34, reads 73.4 ps since the ECO moves the
 roots onto the straight line from the clock pin, where the net runs on M5
 over the tag macro; a stronger driver on the clock port was refused by
@@ -77,7 +81,7 @@ reached 40% with 40,688 violations when these figures were written (r20:
 100,841 at 80%). The grid's missing connections are fixed,
 and an own solve reads 1.86% and 1.64% of static drop against 2.3% (run
 r27), not yet confirmed by sign-off. Only the bank's A0 revision is signed
-off; the slice is not signed off in A0 or B0, the bank not in B0, and
+off, with the clock-path misses above; the slice is not signed off in A0 or B0, the bank not in B0, and
 release 1.0 is not made. The figures come from the commits and runs that
 each row names, all of them reachable from the commit of this README.
 
@@ -122,6 +126,7 @@ and power rest on the macros' typical-only views and are estimates.
 | bank route | no violation | no router marker, LVS clean, no DRC marker; the ECO's three rounds routed 165, 80 and 7 nets again and ended with 2, 1 and 0 markers | run r42, 46f5c3e |
 | bank clock and port checks, sign-off | clock pins 60 ps at TT, port skew 55.6 ps | passed: clock pins at most 36.4 ps at TT, port skew 24.8 ps at SS (r34: 20.0 ps) | run r42, 46f5c3e |
 | bank transitions, sign-off | 100 ps | no pin over at any corner, worst 98.0 ps at output `sts_victim_tag[5]` at SS; the clock port's loads 73.4 ps (r34: 31 pins over, worst 159.8 ps, the port's net 114.9 ps) | run r42, 46f5c3e |
+| bank clock-path transitions, own check (sign-off does not judge them) | 75 ps at every corner, both modes | missed: 7 pins over at SS (worst `clkbuf_leaf_12_clk/A` 90.66 ps), 3 at TT (83.54 ps), 2 at FF (82.34 ps), all leaf buffer inputs behind the branch nets `clknet_1_0__leaf_clk`, `clknet_1_1__leaf_clk` and `clknet_2_2__leaf_clk_regs` | `make clock-transition` on run r50 (flow of 6bcf7d3), check of 8ad6621 |
 | bank ECO on the routed database (scripted stage) | transitions at most 100 ps, no new router marker, hold kept | three rounds on r34's route, each on the extraction of the one before: 83, 58 and 4 cells added, 1 resized, 2 moved (the tree's roots, onto the clock pin's line); later rounds estimate their changed nets at 2.25 and 2.29 times their length, the longest detour measured in the round before; 2.3 hours at 4 threads (r38, one round: 12 pins over, hold +2.1 ps) | run r42, 46f5c3e |
 | bank static IR drop, power | at most 0.7% | IR drop 0.45% (3.17 mV on VSS) with ideal supplies at the M5 pins; power 73.6 mW, estimates | run r42, 46f5c3e |
 | bank sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 groups passed, recorded in `runs/signoff.csv`; `lock` is N/A in the run, made in a second checkout, and passed in a run of its own | run r42, 46f5c3e |
@@ -187,6 +192,39 @@ bank (4,222 um2 without taps in the bank's sign-off run), 50,219 um2 flat,
 and the macros take 113,571 um2. The width follows from four bank columns
 with channels of 11.664 um; the height is the core area over that width, in
 whole rows of 0.27 um, with a margin of 2.16 um round the core.
+
+## Known issues
+
+Misses of the kit's rules or the project's own limits that the installed
+sign-off command does not show, by the names that its items take:
+
+- `llc_bank:electrical:slew/func/SS`: 7 pins over the constraints'
+  clock-path limit of 75 ps (the design's limit, 100 ps, is met):
+  `clkbuf_leaf_12_clk/A` 90.66 ps, `clkbuf_leaf_4_clk/A` 86.08,
+  `clkbuf_leaf_16_clk_regs/A` 85.30, `clkbuf_leaf_11_clk/A` 83.95,
+  `clkbuf_leaf_13_clk/A` 82.74, `clkbuf_leaf_17_clk_regs/A` 82.67,
+  `clkbuf_leaf_15_clk_regs/A` 77.97.
+- `llc_bank:electrical:slew/func/TT`: 3 pins over 75 ps:
+  `clkbuf_leaf_12_clk/A` 83.54 ps, `clkbuf_leaf_4_clk/A` 77.93,
+  `clkbuf_leaf_16_clk_regs/A` 75.66.
+- `llc_bank:electrical:slew/func/FF`: 2 pins over 75 ps:
+  `clkbuf_leaf_12_clk/A` 82.34 ps, `clkbuf_leaf_4_clk/A` 75.46.
+- `llc_bank:electrical:slew/scan_shift/SS`, `/TT` and `/FF`: the same
+  pins and figures as in `func`, since both modes time the same tree.
+
+The figures are those of `make clock-transition` (the project's own check,
+each corner and mode in a session of its own) on the A0 bank's final
+database and SPEF of run r50, built from the flow of 6bcf7d3, which gives
+every figure of runs r42 and r46. Every pin over is a leaf buffer's input
+on a net of the tree's upper levels, whose far leaves stand 50 to 70 um
+from their branch buffer: `clknet_1_0__leaf_clk` has 191.7 um of wire, and
+its leaves are 0.9 to 2.3 kohm from a branch buffer that the ECO has
+already made `BUFx16f`. Six trials on the clock stage, the route's clock layers and the
+ECO's clock bound each left pins over the limit or broke hold, and none is
+in the flow (runs/r50_bank_clock_transition.rst, with the trials' flow in
+runs/r50_clock_trials.patch). The B0 bank of run r47 was built on the same
+A0 database; its sign-off's electrical group, which holds every pin to
+B0's 75 ps, already fails (54 pins, a pending row).
 
 ## Open
 
@@ -390,14 +428,15 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
   and a hit that loses exactly one issue decision (12 cycles) is not timed on
   its own.
 - Not yet done: a converged route of the slice, its sign-off `ir` on the
-  new grid, A0 sign-off of the slice, a routed B0 bank that passes
-  sign-off, the slice's B0 ECO, and release 1.0.
+  new grid, A0 sign-off of the slice, an A0 bank whose clock paths meet
+  75 ps (Known issues), a routed B0 bank that passes sign-off, the slice's
+  B0 ECO, and release 1.0.
 
 ## Building
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; about 16 minutes on a clean clone of 21d3905 here with an empty HOME, beside the slice's detailed route, ending `ci: 7 passed, 0 failed` (13 minutes on 9d5d394) |
+| `bash .ci/run` (calls `make ci`) | the test command: lock, design, bench, coverage and mutants of both draws; the bank through placement and its abstract; early sign-off of both levels; the floorplan check and the four-state reset run, each with its bad case; the clock-path transition check's bad case; ending `ci: 8 passed, 0 failed`, about 15 minutes on a clean clone of 8ad6621 here with an empty HOME, beside a bank ECO run (16 minutes on 21d3905 with 7 checks) |
 | `make llc_bank-place`, `make llc_slice-place` | synthesis, floorplan and placement of a level, databases under `build/LEVEL/` |
 | `make llc_bank-cts`, `make llc_bank-route`, `make llc_bank-final` | clock tree, routing, and fill, extraction and GDS of a level (the slice's GDS holds its banks' streams) |
 | `make llc_bank-eco`, `llc_bank-eco-2`, `llc_bank-eco-3` | three rounds of repair on the routed database's extracted parasitics, each routing only its changed nets again; the bank's final stage reads the third round's database |
@@ -409,6 +448,7 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 | `make llc_bank-b0`, `make llc_slice-b0` | a level's B0 ECO, route and stream into `build/b0/LEVEL/` |
 | `make signoff-bank-b0`, `make signoff-slice-b0` | the B0 sign-off run of a level on its B0 ECO's database |
 | `make hold-buffers`, `make b0-constraints`, `make slvt-share SLVT_BUILD=build/b0` | B0 checks that sign-off does not make, each with its bad case |
+| `make clock-transition` | every clock-path pin of each level's final database against the constraints' clock-path limit of 75 ps, in both modes at SS, TT and FF, each corner in a session of its own, then the check's bad case; sign-off's electrical group judges clock pins against the design's 100 ps only (`CLOCK_LEVELS=llc_bank` for one level, `CLOCK_BUILD=build/b0` for B0) |
 | `make bench` | `signoff run signoff/llc_slice.toml --only lock,design,bench,coverage,mutants` |
 | `make model` | the two Murphi models with rumur (Debian package `rumur`), outside CI |
 | `make xprop` | four-state Icarus run of the slice RTL from its reset pins: no control output X or Z after they are released (Icarus reads all of the RTL and skips three timing paths in the specify block of a kit cell that the design does not use) |
@@ -419,7 +459,10 @@ whole rows of 0.27 um, with a margin of 2.16 um round the core.
 | `make pictures` | the small layout pictures in `doc/images/`, each resized on its own from the stage reports with ImageMagick |
 
 Sign-off is the installed `signoff` command (version 1.6d), which the project
-needs; only its `SIGNOFF PASS` counts as signed off. The flow needs OpenROAD,
+needs; only its `SIGNOFF PASS` counts as signed off. Its electrical group
+does not judge clock-path pins against the constraints' clock-path limit
+(75 ps, where the design's limit is 100 ps), so `make clock-transition`, the
+project's own check, stands in for that limit. The flow needs OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog and KLayout, and the ASAP7
 platform of OpenROAD-flow-scripts in `$FLOW_HOME`. `build/` holds every
 generated file and is never committed. Each flow stage reruns when the content
@@ -435,6 +478,6 @@ of its inputs changes.
 | `constraints/` | SDC by level and mode (`func`, `scan_shift`) |
 | `flow/` | Tcl flow: synthesis, stages, and setup, floorplan and clock files per level |
 | `designs/`, `signoff/` | design descriptions and sign-off configurations, with the locked limits |
-| `scripts/` | the project's own checks: floorplan and scan targets, reset run, SLVT share, scan shift, flat timing |
+| `scripts/` | the project's own checks: floorplan and scan targets, reset run, SLVT share, scan shift, flat timing, clock-path transitions |
 | `doc/` | specification, interface, integration notes, model findings, design review |
 | `runs/` | table of runs and records of the runs that decided something |
