@@ -637,8 +637,8 @@ before the clock tree. Overflow is the global router's, where it was run.
      - n/a
    * - r50
      - bank
-     - 6bcf7d3; trials with runs/r50_clock_trials.patch
-     - the A0 bank rebuilt to its final stage (r46's figures) and checked against the clock-path limit: 7 pins over 75 ps at SS, 3 at TT, 2 at FF (worst 90.66 ps); six trials on the clock tree and the ECO, none adopted
+     - 6bcf7d3; trials with runs/r50_clock_trials.patch and r50_clock_trial7.patch
+     - the A0 bank rebuilt to its final stage (r46's figures) and checked against the clock-path limit: 7 pins over 75 ps at SS, 3 at TT, 2 at FF (worst 90.66 ps); seven trials on the clock tree, the clock layers and the ECO, none adopted
      - +17.7 (final stage)
      - 0
      - +2.8 (FF)

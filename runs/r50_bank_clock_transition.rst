@@ -69,7 +69,7 @@ On the clock stage's own estimate (M5 wires) those inputs read up to
 Trials
 ------
 
-Each trial started from r50's database of the stage named.
+Each trial started from r50's database of the stage named, at 4 threads.
 
 1. ECO rounds held to the clock-path limit (from r50's route): the rounds
    checked the clock nets' loads against 65 ps at every corner (the
@@ -116,6 +116,20 @@ Each trial started from r50's database of the stage named.
    with 4.07 kohm to ``clkbuf_leaf_5_clk/A``, and the leaf inputs read
    146.9 to 230.0 ps on its extraction. Stopped in ECO round 1.
 
+7. r50's flow with one addition to the ECO rounds (from r50's route): a
+   clock buffer whose input is over 65 ps at any corner moves 40% of the
+   way toward the cell that drives it, with no driver resized for it and
+   every other clock rule as in r50. Round 1 moved 19 clock buffers (83
+   cells added, 186 nets routed again, no marker); on its extraction
+   ``clkbuf_leaf_5_clk/A`` read 119.1 ps (87.5 before), ``clkbuf_1_0__f_clk/A``
+   102.1 ps and 24 register clock pins were over 55 ps at TT. Round 2 moved
+   7 more, added 232 cells and routed 452 nets again without a marker; on
+   its extraction 11 clock loads were over 90 ps at SS and hold read
+   -46.5 ps at FF (TNS -5.6 ns) before repair. Round 3 stopped on the
+   ECO's check that the clock port's slow loads are clock buffers, since
+   round 2 had resized the root ``clkbuf_0_clk`` to ``BUFx16f``. Not
+   adopted; its flow is ``runs/r50_clock_trial7.patch``.
+
 ``runs/r50_clock_trials.patch`` holds the flow of trial 6 against 6bcf7d3:
 the ECO's bound at the clock-path limit less 10 ps at every corner, gates
 moved only over the limit, slow loads of a ``BUFx16f`` moved toward it
@@ -139,4 +153,6 @@ the stronger driver, nor shorter nets at the clock stage, nor the clock
 layer range brought the far leaves under the limit, and the ECO rounds
 that routed the tree's upper nets again made them longer. What was not tried: a clock tree whose upper levels stay
 within one pin channel, and non-default rules of wider wire for the upper
-nets (M3 and M4 allow 0.09 and 0.12 um).
+nets (M3 and M4 allow 0.09 and 0.12 um). Trials 1 and 7 show that the
+ECO's route, which lays the nets it touches among the wires it keeps,
+leaves the tree's upper nets slower each time it routes them again.

@@ -219,10 +219,10 @@ every figure of runs r42 and r46. Every pin over is a leaf buffer's input
 on a net of the tree's upper levels, whose far leaves stand 50 to 70 um
 from their branch buffer: `clknet_1_0__leaf_clk` has 191.7 um of wire, and
 its leaves are 0.9 to 2.3 kohm from a branch buffer that the ECO has
-already made `BUFx16f`. Six trials on the clock stage, the route's clock layers and the
-ECO's clock bound each left pins over the limit or broke hold, and none is
-in the flow (runs/r50_bank_clock_transition.rst, with the trials' flow in
-runs/r50_clock_trials.patch). The B0 bank of run r47 was built on the same
+already made `BUFx16f`. Seven trials on the clock stage, the route's clock layers and
+the ECO's clock rules each left pins over the limit or broke hold, and none
+is in the flow (runs/r50_bank_clock_transition.rst, with the trials' flow in
+runs/r50_clock_trials.patch and runs/r50_clock_trial7.patch). The B0 bank of run r47 was built on the same
 A0 database; its sign-off's electrical group, which holds every pin to
 B0's 75 ps, already fails (54 pins, a pending row).
 
