@@ -81,8 +81,8 @@ reached 40% with 40,688 violations when these figures were written (r20:
 100,841 at 80%). The grid's missing connections are fixed,
 and an own solve reads 1.86% and 1.64% of static drop against 2.3% (run
 r27), not yet confirmed by sign-off. Only the bank's A0 revision is signed
-off, with the clock-path misses above; the slice is not signed off in A0 or B0, the bank not in B0, and
-release 1.0 is not made. The figures come from the commits and runs that
+off, with the clock-path misses above; the slice is not signed off in A0
+or B0, the bank not in B0, and release 1.0 is not made. The figures come from the commits and runs that
 each row names, all of them reachable from the commit of this README.
 
 ## Targets and results
@@ -216,15 +216,20 @@ The figures are those of `make clock-transition` (the project's own check,
 each corner and mode in a session of its own) on the A0 bank's final
 database and SPEF of run r50, built from the flow of 6bcf7d3, which gives
 every figure of runs r42 and r46. Every pin over is a leaf buffer's input
-on a net of the tree's upper levels, whose far leaves stand 50 to 70 um
-from their branch buffer: `clknet_1_0__leaf_clk` has 191.7 um of wire, and
-its leaves are 0.9 to 2.3 kohm from a branch buffer that the ECO has
-already made `BUFx16f`. Seven trials on the clock stage, the route's clock layers and
-the ECO's clock rules each left pins over the limit or broke hold, and none
-is in the flow (runs/r50_bank_clock_transition.rst, with the trials' flow in
-runs/r50_clock_trials.patch and runs/r50_clock_trial7.patch). The B0 bank of run r47 was built on the same
-A0 database; its sign-off's electrical group, which holds every pin to
-B0's 75 ps, already fails (54 pins, a pending row).
+on a net of the tree's upper levels, 22 to 70 um from its branch buffer:
+`clknet_1_0__leaf_clk` has 191.7 um of wire, and its leaves are 0.9 to
+2.3 kohm from a branch buffer that the ECO has already made `BUFx16f`
+(`clkbuf_leaf_12_clk` and `clkbuf_leaf_4_clk`, 68.1 and 69.6 um away);
+the branch buffers of the other two nets are `BUFx12f`, and making them
+`BUFx16f` in the ECO (trial 1) left `clknet_1_1__leaf_clk`'s leaves slower
+once it was routed again (`clkbuf_leaf_11_clk/A` 83.3 to 92.5 ps).
+Seven trials on the clock stage, the route's clock layers and the ECO's
+clock rules each left pins over the limit or broke hold, and none is in
+the flow (runs/r50_bank_clock_transition.rst, with the trials' flow in
+runs/r50_clock_trials.patch and runs/r50_clock_trial7.patch). The B0 bank
+of run r47 was built on the same A0 database; its sign-off's electrical
+group, which holds every pin to B0's 75 ps, already fails (54 pins, a
+pending row).
 
 ## Open
 
